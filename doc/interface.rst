@@ -1,0 +1,400 @@
+=======================================
+Courser-RTX interface and behaviour
+=======================================
+
+Courser-RTX numbers the outgoing send and RDMA-write packets of 1,024
+resident reliable connections, retires them on cumulative acknowledgments
+and rebuilds their headers for go-back-N recovery. This document states what
+is seen at the ports and registers, fully enough to verify the block from.
+Times are in cycles of ``clk`` (0.8 ns) unless stated otherwise.
+
+1. Ports
+========
+
+Every data interface is valid/ready. A transfer happens on a rising edge of
+its clock at which both valid and ready are high. A valid, once high, must
+stay high with its data unchanged until the transfer, on the inputs as on the
+outputs. The ports are listed in the following table.
+
+==================  =====  =====  ======  ==========================================
+Port                Dir    Width  Clock   Function
+==================  =====  =====  ======  ==========================================
+``clk``             in     1      --      Core clock, 1.25 GHz
+``rst_n``           in     1      --      Core reset, active low, asynchronous assertion
+``hclk``            in     1      --      Fabric clock, 500 MHz, asynchronous to ``clk``
+``hresetn``         in     1      --      Fabric reset, active low, asynchronous assertion
+``req_valid``       in     1      clk     Packet request offered
+``req_ready``       out    1      clk     Packet request accepted
+``req_data``        in     192    clk     Packet request word (section 2.1)
+``hdr_valid``       out    1      clk     Header command offered
+``hdr_ready``       in     1      clk     Header command accepted
+``hdr_data``        out    256    clk     Header command word (section 2.2)
+``ack_valid``       in     1      clk     Acknowledgment offered
+``ack_ready``       out    1      clk     Acknowledgment accepted
+``ack_data``        in     64     clk     Acknowledgment word (section 2.3)
+``cpl_valid``       out    1      clk     Completion offered
+``cpl_ready``       in     1      clk     Completion accepted
+``cpl_data``        out    64     clk     Completion word (section 2.4)
+``ahb_hsel``        in     1      hclk    AHB-Lite slave select
+``ahb_haddr``       in     32     hclk    Address (bits 7:0 decoded)
+``ahb_htrans``      in     2      hclk    Transfer type
+``ahb_hwrite``      in     1      hclk    Write
+``ahb_hsize``       in     3      hclk    Size, word only
+``ahb_hwdata``      in     32     hclk    Write data
+``ahb_hready``      in     1      hclk    Previous transfer done on the bus
+``ahb_hreadyout``   out    1      hclk    This slave's transfer done
+``ahb_hrdata``      out    32     hclk    Read data
+``ahb_hresp``       out    1      hclk    Error response
+``scan_en``         in     1      --      Scan shift enable, 0 in functional mode
+``scan_mode``       in     1      --      Scan test mode, 0 in functional mode
+``scan_in``         in     16     --      Scan chain inputs
+``scan_out``        out    16     --      Scan chain outputs
+==================  =====  =====  ======  ==========================================
+
+Every output is driven from a register, and every input is captured in a
+register. ``req_ready`` and ``ack_ready`` are low while ``rst_n`` is asserted
+and until the initialization of section 7 has finished. ``hdr_valid`` and
+``cpl_valid`` are low in that time. Bits marked reserved are ignored on
+inputs and driven to zero on outputs.
+
+2. Words
+========
+
+2.1 Packet request
+------------------
+
+One request stands for one packet. The send pipeline offers the packets of
+one connection in order, the packets of one message consecutively with offsets
+0, 1, ... and the place that matches them, and every packet of a message with
+the same kind, work-request index and message length. The remote address of
+the packet at offset k equals the message's address plus k times the
+connection's MTU (section 5.3). The engine relies on these rules and does not
+check them.
+
+=========  ============  ===============================================
+Bits       Field         Meaning
+=========  ============  ===============================================
+63:0       ``addr``      Remote address of this packet
+85:64      ``msg_len``   Message length in packets, 1 or more
+95:86      reserved
+117:96     ``offset``    Packet offset in its message
+127:118    reserved
+143:128    ``wr_index``  Work-request index
+153:144    ``conn``      Connection index, 0 to 1,023
+159:154    reserved
+161:160    ``place``     0 first, 1 middle, 2 last, 3 only
+163:162    ``kind``      0 send, 1 send with immediate, 2 RDMA write, 3 RDMA write with immediate
+191:164    reserved
+=========  ============  ===============================================
+
+2.2 Header command
+------------------
+
+A header command either describes a packet for the send pipeline to transmit
+(``notice`` = 0) or tells it to hold (1) or release (2) a connection. On a hold
+or release notice only ``conn`` is meaningful and every other field is zero.
+
+=========  ==============  ===============================================
+Bits       Field           Meaning
+=========  ==============  ===============================================
+63:0       ``addr``        Remote address of the packet
+85:64      ``offset``      Packet offset in its message
+95:86      reserved
+119:96     ``psn``         Packet sequence number
+127:120    ``opcode``      InfiniBand RC opcode (table below)
+143:128    ``wr_index``    Work-request index
+153:144    ``conn``        Connection index
+159:154    reserved
+161:160    ``notice``      0 packet, 1 hold, 2 release
+162        ``retransmit``  1 on a replayed header
+255:163    reserved
+=========  ==============  ===============================================
+
+The opcode follows the message kind and the packet's place, as in the
+InfiniBand reliable-connection opcode table.
+
+=================  =====  ======  =================  ===================
+Kind               First  Middle  Last               Only
+=================  =====  ======  =================  ===================
+send               0x00   0x01    0x02               0x04
+send, immediate    0x00   0x01    0x03               0x05
+RDMA write         0x06   0x07    0x08               0x0A
+RDMA write, imm.   0x06   0x07    0x09               0x0B
+=================  =====  ======  =================  ===================
+
+A replayed header equals the original header of its PSN in every field except
+``retransmit``. For a replay the engine rebuilds the place from the offset and
+the message length (offset 0 and length 1 is only, offset 0 first, offset
+length-1 last, otherwise middle) and the address from the record (section
+5.3).
+
+2.3 Acknowledgment
+------------------
+
+=========  ==============  ===============================================
+Bits       Field           Meaning
+=========  ==============  ===============================================
+23:0       ``psn``         PSN acknowledged, or the PSN named by a NAK
+28:24      ``rnr_code``    RNR wait code of an RNR NAK (InfiniBand timer code)
+31:29      reserved
+41:32      ``conn``        Connection index
+47:42      reserved
+49:48      ``code``        0 ACK, 1 sequence-error NAK, 2 RNR NAK, 3 reserved
+63:50      reserved
+=========  ==============  ===============================================
+
+2.4 Completion
+--------------
+
+One completion is returned for each message, in message order within a
+connection.
+
+=========  ==============  ===============================================
+Bits       Field           Meaning
+=========  ==============  ===============================================
+15:0       ``wr_index``    Work-request index of the message
+25:16      ``conn``        Connection index
+31:26      reserved
+34:32      ``status``      0 success, 1 retry count exceeded, 2 RNR retry count exceeded, 3 flushed, 4 connection not open
+36:35      ``kind``        Message kind
+63:37      reserved
+=========  ==============  ===============================================
+
+3. Normal operation
+===================
+
+3.1 Numbering
+-------------
+
+A connection is opened through the registers with a start PSN, an ack timeout
+code, an MTU code and two retry limits (section 6). Its next PSN and its oldest
+unacknowledged PSN are then both the start PSN, its ring of outstanding
+messages is empty and both retry counts equal their limits.
+
+Each accepted request of an open connection is given the connection's next
+PSN, which then advances by one modulo 2^24. A header command with that PSN
+follows on the header stream. The first (or only) packet of a message writes
+a record of the message (first PSN, length, kind, work-request index, address)
+into the connection's ring, which holds at most four messages. The ack timer is
+armed when the connection has packets outstanding and no timer running.
+
+3.2 Acknowledgment
+------------------
+
+All PSN comparisons are modulo 2^24 against the window of the connection.
+An ACK of p is accepted when p lies in the window from the oldest
+unacknowledged PSN minus one to the next PSN minus one, and is ignored
+otherwise (a stale or duplicate acknowledgment). An accepted ACK of p:
+
+- retires, in order, every message whose last PSN (first PSN plus length minus
+  one) is at or before p, and returns one completion with status 0 for each;
+- sets the oldest unacknowledged PSN to p + 1;
+- reloads both retry counts to their limits when the oldest unacknowledged PSN
+  moved;
+- restarts the ack timer while packets remain outstanding, and stops it
+  otherwise.
+
+A message stays in the ring until its last packet is acknowledged, so a
+partial acknowledgment retires nothing and only moves the oldest PSN.
+
+3.3 Holding and parking
+-----------------------
+
+A request parks, instead of taking a PSN, when its connection is replaying,
+has a rewind pending, has a full ring (for a first or only packet), or already
+has parked requests. When a connection parks its first request, the engine
+sends a hold notice for it on the header stream. The send pipeline must stop
+offering requests of a held connection within 8 cycles of the notice's
+transfer. Parked requests of a connection are released in their arrival order,
+ahead of any newer request of that connection, when the condition that parked
+them ends (replay done, or a retirement that frees a ring slot). An entry whose
+condition still holds is passed over, so one connection never blocks another.
+When the last parked request of a connection leaves, a release notice follows
+its header. Each bank parks at most 8 requests. Only when a bank's park storage
+is full does that bank stop taking requests, which then slows every connection
+of that bank.
+
+4. Recovery
+===========
+
+4.1 Rewinds
+-----------
+
+Three events rewind a connection:
+
+- a sequence-error NAK of p, accepted when p lies from the oldest
+  unacknowledged PSN to the next PSN minus one, acts as an ACK of p - 1 and then
+  rewinds to p;
+- an RNR NAK of p, accepted in the same window, acts as an ACK of p - 1, stops
+  the ack timer and arms the RNR wait with the NAK's wait code; the wait's
+  expiry rewinds to the oldest unacknowledged PSN;
+- the ack timer's expiry rewinds to the oldest unacknowledged PSN.
+
+A NAK outside its window is ignored. Each rewind first decrements the retry
+count of its kind (the RNR count for an RNR wait, the retry count otherwise).
+A rewind whose count is already zero is an exhaustion (section 4.3).
+
+A rewind replays every packet from the restart PSN to the next PSN minus one,
+one header a cycle, each equal to its original except for ``retransmit``. Every
+header of the connection that left before the rewind precedes the replay on
+the header stream, and no newer header of the connection appears before the
+replay has finished. New requests of the connection park during the replay and
+are released after it.
+
+4.2 Overlapping recovery
+------------------------
+
+The ack timer is stopped from the start of a rewind until its replay is done.
+An accepted NAK during that time retires what it acknowledges and marks the
+connection rewind pending. A rewind that cannot start because the regenerator's
+queue is full does the same. When the replay ends, or a queue place becomes
+free, a pending rewind starts from the oldest unacknowledged PSN, without new
+PSNs being issued in between. Acknowledgments of other connections are never
+held up by a rewind that cannot start.
+
+4.3 Exhaustion and the error state
+----------------------------------
+
+On exhaustion the head message completes with status 1 (retry count exceeded)
+or 2 (RNR retry count exceeded), every other outstanding message and then
+every parked request's message completes with status 3 (flushed), in order,
+and the connection enters the error state. In the error state every later
+request of the connection completes with status 3 at its last or only packet,
+with no header and no PSN, acknowledgments are ignored and no timer runs. A
+held connection gets its release notice after its last flushed parked request.
+The error state lasts until the connection is closed.
+
+4.4 Closing
+-----------
+
+A close is an event in the connection's order. It completes every outstanding
+message and every parked request's message with status 3, in order, clears the
+timer and leaves the connection closed. A close waits until no rewind or replay
+of the connection remains, so a reopened connection never inherits old state.
+The send pipeline must have stopped offering requests of the connection before
+the close is issued. Requests of a closed connection complete with status 4 at
+their last or only packet, with no header. Acknowledgments of a closed
+connection are ignored.
+
+5. Timing rules
+===============
+
+5.1 Throughput
+--------------
+
+With ``hdr_ready`` and ``cpl_ready`` held high, the engine accepts one request
+and one acknowledgment in every cycle, over connections chosen at random,
+without ``req_ready`` or ``ack_ready`` falling. Back-to-back events on one
+connection each see the other's update.
+
+5.2 Recovery latency
+--------------------
+
+From the cycle in which a sequence-error NAK transfers on the acknowledgment
+port to the cycle in which the first replayed header is valid on the header
+port takes at most 16 cycles, for any bank, when no other replay is running and
+``hdr_ready`` is high.
+
+5.3 Timers
+----------
+
+The time base counts ticks. A tick is 64 timer visits, and a visit is made
+every ``SWEEP`` cycles (section 6), so a tick is 4,096 cycles (3.2768 us) after
+reset. The ack timeout of code c (1 to 31) is 4.096 us times 2^c, and code 0
+disables the timer. The RNR wait codes are those of the InfiniBand
+specification (code 1 is 0.01 ms, code 0 is 655.36 ms). A timeout T is held as
+N units of 2^s ticks, where s is the smallest scale for which
+N = ceil(T / 2^s) is below 1,024. A timer fires no earlier than T and no later
+than T plus 2^s ticks plus two ticks.
+
+The MTU code m (1 to 5, InfiniBand encoding) gives an MTU of 128 * 2^m bytes.
+Other codes are not used.
+
+6. Registers
+============
+
+The AHB-Lite slave decodes ``ahb_haddr[7:0]`` and takes word accesses only. A
+transfer of another size gets an ERROR response. Every access crosses to the
+core clock and waits there, so each takes several wait states. While the core
+is in reset or initializing, every access gets an ERROR response. Unmapped
+addresses read as zero and ignore writes, and writes to read-only registers
+are ignored. The registers are listed in the following table.
+
+=======  ============  ======  ===========  ====================================
+Offset   Name          Access  Reset        Fields
+=======  ============  ======  ===========  ====================================
+0x00     ``ID``        RO      0x4352_5801  Block identifier and version
+0x04     ``STATUS``    RO      0x0000_0001  Bit 0: core ready
+0x08     ``SWEEP``     RW      64           Bits 15:0: cycles between timer visits, 1 or more
+0x10     ``PSN``       RW      0            Bits 23:0: start PSN for the next open
+0x14     ``PARAMS``    RW      0            Bits 4:0 ack timeout code, 10:8 MTU code, 14:12 retry limit, 18:16 RNR retry limit
+0x18     ``COMMAND``   WO      --           Bits 9:0 connection, 17:16 operation: 0 open, 1 close, 2 read
+0x20     ``STATE_LO``  RO      0            State word of the last read, bits 31:0
+0x24     ``STATE_HI``  RO      0            State word of the last read, bits 63:32
+0x28     ``TIMER``     RO      0            Timer word of the last read
+=======  ============  ======  ===========  ====================================
+
+A write to ``COMMAND`` completes only when the operation has taken effect. An
+open of an open connection and a close of a closed one are refused with an
+ERROR response and change nothing. A read copies the connection's state and
+timer words into ``STATE_LO``, ``STATE_HI`` and ``TIMER``.
+
+The state word holds, from bit 0 upward: next PSN (24 bits), oldest
+unacknowledged PSN (24), retry count left (3), RNR retry count left (3), ring
+head (2), ring count (3), open, replaying, parked, error and rewind pending. The
+timer word holds, from bit 0 upward: timer kind (2 bits, 0 off, 1 ack, 2 RNR
+wait), deadline (11), scale (5), ack timeout code (5), MTU code (3), retry limit
+(3) and RNR retry limit (3).
+
+7. Resets
+=========
+
+Both resets assert asynchronously and are released through a two-stage
+synchronizer in their own clock domain. The following table gives their
+minimum lengths and effects.
+
+===========  ====================  ==================================================
+Reset        Minimum low time      Effect
+===========  ====================  ==================================================
+``rst_n``    16 ``clk`` cycles     Every connection is closed and all queued work is
+                                   dropped without completions. The registers return
+                                   to their reset values. ``req_ready`` and
+                                   ``ack_ready`` stay low, and every AHB access gets
+                                   ERROR, until initialization has written every
+                                   state word closed, 128 to 160 cycles after
+                                   ``rst_n`` rises.
+``hresetn``  8 ``hclk`` cycles     The AHB slave returns to idle with ``hreadyout``
+                                   high. An operation already handed to the core
+                                   completes there, but its response is dropped.
+                                   Core traffic is not affected.
+===========  ====================  ==================================================
+
+An AHB transfer whose address phase falls while the slave's synchronized reset
+is still asserted is recorded, held with wait states until the reset has been
+released, and then answered with ERROR. It is never reported as done.
+
+8. Ordering
+===========
+
+Wherever requests meet on one connection or resource, the outcome is as
+follows.
+
+- A request and an acknowledgment of one connection offered in the same
+  cycle: the order between them is free. An acknowledgment never refers to a
+  PSN that has not left on the header stream, so the outcome is the same.
+- Back-to-back events on one connection: each sees the previous one's update
+  of the state, the ring and the timer.
+- An ack timeout and an acknowledgment that arrive together: the order is
+  free. Either the acknowledgment retires first and the timer restarts, or the
+  timeout rewinds first and the acknowledgment retires during the replay.
+- An RNR wait expiry and an acknowledgment: as for the ack timeout.
+- A register operation and traffic on the same connection: the operation is
+  ordered with the connection's events in its bank. Which traffic event it
+  follows is free.
+- Headers of different connections: the order is free. Headers of one
+  connection leave in PSN order, except that a replay starts again at its
+  restart PSN.
+- Completions of different connections: the order is free. Completions of one
+  connection leave in message order.
+- Replayed and new headers, both waiting at the output: they take alternate
+  cycles.
