@@ -143,6 +143,8 @@ Bits       Field           Meaning
 63:50      reserved
 =========  ==============  ===============================================
 
+An acknowledgment with code 3 is accepted and dropped without effect.
+
 2.4 Completion
 --------------
 
@@ -259,10 +261,12 @@ On exhaustion the head message completes with status 1 (retry count exceeded)
 or 2 (RNR retry count exceeded), every other outstanding message and then
 every parked request's message completes with status 3 (flushed), in order,
 and the connection enters the error state. In the error state every later
-request of the connection completes with status 3 at its last or only packet,
-with no header and no PSN, acknowledgments are ignored and no timer runs. A
-held connection gets its release notice after its last flushed parked request.
-The error state lasts until the connection is closed.
+message of the connection completes with status 3 at its first or only packet,
+with no header and no PSN. A middle or last packet gives neither a header nor
+a completion, so a message whose first packet was outstanding or parked when
+the flush came completes exactly once. Acknowledgments are ignored and no timer
+runs. A held connection gets its release notice after its last flushed parked
+request. The error state lasts until the connection is closed.
 
 4.4 Closing
 -----------
@@ -272,8 +276,9 @@ message and every parked request's message with status 3, in order, clears the
 timer and leaves the connection closed. A close waits until no rewind or replay
 of the connection remains, so a reopened connection never inherits old state.
 The send pipeline must have stopped offering requests of the connection before
-the close is issued. Requests of a closed connection complete with status 4 at
-their last or only packet, with no header. Acknowledgments of a closed
+the close is issued. A message of a closed connection completes with status 4
+at its first or only packet, with no header, and its middle and last packets
+give nothing. Acknowledgments of a closed
 connection are ignored.
 
 5. Timing rules

@@ -1,0 +1,258 @@
+=========================
+Courser-RTX design review
+=========================
+
+The plan of Courser-RTX was reviewed before any design work by reviewers who
+had no part in it and were given only the requirements and the plan. They
+worked concrete cases through it step by step, recomputed its budgets and
+reported only the faults that they could show, each with its failing case. The
+plan was then fixed. The tables below keep the result. The cover of a case is
+the test or run that is to show the fix, and its result is recorded with that
+run. The testbench runs are named by their ``+test`` argument and the models by
+their titles.
+
+1. First review
+===============
+
+The first review found the thirteen cases in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 30 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-01
+     - Bank 7's queue fills, and the registered ``req_ready`` falls four cycles
+       later. The 5 to 8 requests already in the intake, centre and pair
+       registers reach a full queue and are dropped. Acknowledgments and bank
+       outputs fail the same way.
+     - Major
+     - Credits for every bank queue at the intakes and for every bank output.
+       A ready falls while any bank lacks credits for the transfers still in
+       the loop, and each queue holds the loop plus a burst.
+     - ``+test=backpressure``, ``+test=workload``
+   * - DR-02
+     - A connection with four messages outstanding parks the first packet of
+       its fifth message on ring full, while the middle and last packets take
+       PSNs and leave first. Nothing releases the park, the in-order park queue
+       blocks other connections and ``req_ready`` stays low.
+     - Major
+     - A ``parked`` bit makes later packets of the connection park too.
+       Release on replay done or on a retirement that frees a slot, with a
+       connection's parked entries first and blocked entries passed over. Hold
+       and release notices go to the send pipeline.
+     - ``+test=park``, ``+test=order``, bank pipeline model
+   * - DR-03
+     - Reads are sampled at the end of B0 and writes land at the end of B3, so
+       the three events behind a write read stale state. With two forwarding
+       sources, requests of one connection every third cycle get the same PSN
+       twice.
+     - Major
+     - Forwarding from every write in flight (distances 1 to 3), with the
+       matches in B1, and the loop timed at SS with its mux.
+     - ``+test=order``, bank pipeline model, placed timing of the PSN loop
+   * - DR-04
+     - Two single-packet sends of one connection write slots 0 and 1 of one
+       ring word in consecutive events. The second reads the word before the
+       first writes it and erases the first record, so its completion and any
+       replay are wrong.
+     - Major
+     - A ring write buffer in each bank, compared by word address on every
+       ring read.
+     - ``+test=order``, bank pipeline model
+   * - DR-05
+     - With an ACK that carries the last PSN received and a rule that retires
+       messages ending before it, ACK 100 leaves a one-packet message at PSN
+       100 unretired, and its completion never comes.
+     - Major
+     - The acknowledgment carries the last PSN acknowledged. Messages ending at
+       or before it retire, the oldest PSN becomes p + 1, and a NAK of p acts
+       as an ACK of p - 1.
+     - Reference model in every run, ``+test=workload``, ``+test=nak``
+   * - DR-06
+     - A NAK for P arrives while new headers N-2 and N-1 of the connection wait
+       at the merge under ``hdr_ready`` backpressure. The merge alternates, the
+       wire sees P, N-2, P+1, the responder NAKs again and the retries run out
+       on a healthy link.
+     - Major
+     - Planned as a rewind marker on the bank's header path, with the replay
+       held until the marker has passed the merge. This design sends the
+       descriptor itself down the lane instead (DR-19).
+     - ``+test=nak`` under backpressure
+   * - DR-07
+     - The record has no byte length, so a replayed only or last packet cannot
+       rebuild the original header's payload length.
+     - Major
+     - The header carries the work-request index and the packet offset, and
+       the send pipeline derives the payload length.
+     - ``+test=nak`` (replayed header equals the original)
+   * - DR-08
+     - After a link outage every connection times out. The rewind queue fills
+       while the regenerator waits for a record fetch that sits behind a
+       committed rewind in the same bank.
+     - Major
+     - A bank starts a rewind only with a rewind credit, and fetches and their
+       replies travel in their own credited queues.
+     - ``+test=timeout`` (mass timeouts), bank pipeline model
+   * - DR-09
+     - A connection closed and reopened while its rewind is queued inherits the
+       old replay, the old parked requests and an old timeout.
+     - Major
+     - A close is an event in the bank's order. It flushes outstanding and
+       parked work, clears the timer and finishes only when no rewind or
+       replay remains.
+     - ``+test=config``
+   * - DR-10
+     - At idle the intake's gate is closed, so ``req_ready`` never sees the
+       synchronous reset and accepts transfers during reset and
+       initialization.
+     - Major
+     - The synchronized reset and the initialization force every coarse gate
+       open, the ready registers are on the free branch, and the crossing
+       answers ERROR until initialization ends.
+     - ``+test=reset``, ``+test=idle``, four-state simulation after reset
+   * - DR-11
+     - A 14-bit deadline wraps. Ack timeout code 14 (67 ms) fires after
+       13.4 ms, RNR code 0 (655 ms) after 11 ms, and the retries run out early.
+     - Major
+     - An 11-bit deadline in units of 2^scale ticks, a 5-bit scale and a 40-bit
+       time base. The ``SWEEP`` register lets tests shorten the tick.
+     - ``+test=timeout``, ``+test=rnr``
+   * - DR-12
+     - With a register in every pair crossed and a ring read that waits for the
+       head from the state word, the far bank's first replayed header leaves
+       in cycle 17 or 18.
+     - Major
+     - Every bank two stages from the centre, and the head's word bit in flops
+       so that the state and the head's word are read together.
+     - ``+test=nak`` (latency of the farthest bank)
+   * - DR-13
+     - The 40 macro clock pins draw 1.345 pJ an edge whether enabled or not,
+       110 to 134 mW at full load, which puts full load near 290 mW. With bumps
+       in two rows the M8 and M9 drop alone is about 1.9% of the 2.4% limit.
+     - Major
+     - Each macro port's clock gated by its access, a bump array with three
+       rows across the core, and the grid sized from an IR run on the first
+       placement.
+     - Power of ``+test=workload``, ``+test=quarter`` and ``+test=idle``, IR
+       run on the first placement, sign-off IR
+
+2. Second review
+================
+
+A second round on the plan, held under the same rules, found the five cases in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 30 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-14
+     - Acknowledgments A and B of one connection arrive back to back. The
+       head's word bit is written only with the state word in B3, so B reads
+       the old ring word in B0 and applies the forwarded head to it. Message
+       M0 completes twice and M2 never.
+     - Major
+     - Each event carries the ring word address that it read, and the bank
+       makes sure it is the head's word before the event retires anything. The
+       select holds a connection's events while an event of it that can move
+       the head is in B1 to B3.
+     - Bank pipeline model, ``+test=order``
+   * - DR-15
+     - A NAK that finds no rewind credit waits in the pipeline and holds up the
+       acknowledgments of every connection for the length of a long replay.
+     - Major
+     - The NAK retires its messages, sets rewind pending and leaves the queue.
+       The rewind starts when a credit returns.
+     - ``+test=order``, bank pipeline model
+   * - DR-16
+     - A timeout or a NAK during a queued or running replay starts a second
+       rewind, which gives false error completions and PSNs out of order.
+     - Major
+     - The ack timer stops from the rewind until replay done. A NAK in that
+       time only retires and sets rewind pending, and replay done starts the
+       pending rewind without clearing ``replaying``.
+     - ``+test=order``, go-back-N protocol model
+   * - DR-17
+     - On retry exhaustion the outstanding and parked messages get no
+       completion, and later requests overtake them.
+     - Major
+     - Exhaustion flushes the outstanding messages and then the parked ones,
+       in order, and then every later request.
+     - ``+test=exhaust``
+   * - DR-18
+     - An AHB write in the first cycle after ``hresetn`` ends meets the slave's
+       synchronized reset still asserted. It is reported done but never
+       performed.
+     - Major
+     - The address-phase capture takes priority over the synchronized reset,
+       and the access is answered ERROR after the release.
+     - ``+test=reset``
+
+3. Changes to the plan
+======================
+
+This implementation changes the plan in four places. Each change is entered
+in the following table as a case that it must survive, with the test that is
+to show it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 30 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+   * - DR-19
+     - The rewind descriptor travels down the bank's own output lane in place
+       of a separate rewind path and marker. A NAK for P arrives while headers
+       N-2 and N-1 of the connection, and headers of the other bank of the
+       pair, wait in the lane under ``hdr_ready`` backpressure. No older header
+       of the connection may follow the replay.
+     - Major
+     - The descriptor follows every earlier header of its connection in one
+       lane, and the merge never reorders a lane, so it reaches the
+       regenerator only after N-2 and N-1 have entered the port register. The
+       NAK latency grows with the backlog ahead, and the 16-cycle budget
+       applies without contention.
+     - ``+test=nak`` under backpressure
+   * - DR-20
+     - Timer accuracy is 1/512 of the timeout plus two ticks, in place of the
+       plan's thousandth. A timeout that is not a multiple of its unit fires up
+       to that much late.
+     - Minor
+     - None. A thousandth needs a 12-bit deadline for the modulo compare, and
+       the timer half word has no spare bit. The timer never fires early.
+     - ``+test=timeout``, ``+test=rnr``
+   * - DR-21
+     - Every AHB access crosses to the core, so during a core reset and the
+       initialization every access gets ERROR, reads of ``ID`` and ``STATUS``
+       included. An access already waiting on the crossing when ``rst_n``
+       asserts must end, not hang.
+     - Minor
+     - None for the reads, because the interface specifies ERROR while the
+       core is not ready and software takes it as not ready. A waiting access
+       ends with ERROR when ``core_ready`` falls.
+     - ``+test=reset``, ``+test=config``
+   * - DR-22
+     - The request word carries the packet's offset, so the bank builds the
+       header of a middle or last packet without a ring read, while a replay
+       rebuilds the address from the record and the MTU. A send pipeline
+       whose packet addresses are not spaced by the MTU gets replayed headers
+       that differ from the originals.
+     - Minor
+     - None in the engine. The request rules of the interface bind the send
+       pipeline and are not checked. The change removes the ring read from
+       every middle and last packet, which lightens the ring port.
+     - ``+test=nak`` (replayed header equals the original), ``+test=workload``
