@@ -1,0 +1,111 @@
+Protocol model findings
+=======================
+
+The go-back-N protocol of one connection was model-checked at message level before the bank and regenerator RTL were written. The model holds the requester as the engine behaves at transaction level, a link each way that keeps order and may lose any packet or acknowledgment, and an InfiniBand responder that accepts only the expected PSN, sends one sequence-error NAK per gap, may answer RNR NAK on the first packet of a message and acknowledges cumulatively, coalesced or not. The regenerator's rewind queue is one credit that another connection can hold. Its sizes are a PSN space of 8 compared modulo with half the space, three messages of one or two packets in every combination, two ring records, a park queue of two, a retry limit of 2 and an RNR retry limit of 1. The check explores 5,317,691 states in about 50 s and finds no error. The model and its sizes are described in the model folder.
+
+Every reachable state satisfies the following. Each message is delivered by the responder exactly once, in order and with its own data tag. Completions leave the requester in message order, one a message, and a success only after delivery. Every header, original or replayed, equals the original header of its PSN apart from the retransmit flag. No header leaves for a connection in the error state. From every state a state is reachable in which every message has completed, so no state deadlocks.
+
+1. Rules
+--------
+
+The check holds with the rules below. Each rule that section 2 names was also left out in turn, and the counterexample that the check then gave is that section's test.
+
+1.1 Acknowledgment and retire
+'''''''''''''''''''''''''''''
+
+A PSN x is at or before p when (p - x) mod 2^24 is less than 2^23. An acknowledgment of p retires every message whose last PSN is at or before p, and a sequence-error or RNR NAK of p acts as an acknowledgment of p - 1 first. Progress, meaning a new oldest unacknowledged PSN, reloads both retry counts.
+
+An acknowledgment of p is valid only for p from the oldest unacknowledged PSN minus 1 to the next PSN minus 1, and a NAK of p only from the oldest unacknowledged PSN to the next PSN minus 1. A conforming responder never sends anything else over an in-order link, so the engine drops any other acknowledgment. A connection in the error state drops every acknowledgment.
+
+1.2 Rewind and retry counts
+'''''''''''''''''''''''''''
+
+A sequence-error NAK and an ack timeout each make a rewind pending, and the expiry of an RNR wait makes an RNR rewind pending. A second cause while a rewind is pending or a replay runs merges with it, so it is counted once. The count is taken when the rewind starts, not when its cause arrives. A rewind starts from the oldest unacknowledged PSN at that moment, which can lie past the PSN of the NAK that raised it, and replays every PSN up to the next PSN minus 1.
+
+A pending rewind starts when the connection is not replaying and a rewind credit is free. If its count is exhausted it needs no credit and puts the connection in the error state instead. If nothing is outstanding by then, the rewind is dropped without taking a count.
+
+The credit is held from the start of a rewind until replay done. A rewind that became pending during the replay starts at replay done with the same credit, and the connection stays in replay between the two. If its count is exhausted at that point, the connection enters the error state at replay done. A NAK or timeout during a replay therefore never cuts the replay short, and the error state is entered only when no replayed header of the connection remains to be sent.
+
+The ack timer runs only while packets are outstanding and no rewind is pending, no replay runs and no RNR wait is armed. An RNR NAK arms the RNR wait, which does not expire during a replay or while a rewind is pending. A rewind that starts clears the RNR wait, because it restarts from the oldest unacknowledged PSN anyway. The model lets every timer expire at any moment, so a premature timeout is safe and costs only a retry.
+
+1.3 Ring records during a replay
+''''''''''''''''''''''''''''''''
+
+A record retired by an acknowledgment during a replay must stay readable by the regenerator until replay done, because the replay can still have to send headers of that message. No new record can overwrite it in that time, because new requests of a replaying connection park.
+
+1.4 Parking
+'''''''''''
+
+A request parks while its connection is replaying, has a rewind pending or has parked entries, and the first packet of a message also parks while the ring is full. A parked entry leaves only when none of these holds for it. A NAK that finds no credit retires its messages, leaves the acknowledgment queue and makes the rewind pending, which holds the connection's new requests. Without the rule on parked entries, the next packet of a message whose first packet parked on a full ring takes the PSN meant for that first packet.
+
+1.5 Error state
+'''''''''''''''
+
+On entering the error state the outstanding messages complete in ring order, the oldest with an error completion and the rest with flush errors. Then the parked entries leave in order, and only then do later requests. A request of a connection in the error state parks while records or parked entries remain. In the error state the first packet of a message completes it with a flush error and no header, and a middle or last packet is dropped without a completion, so a message whose first packet was outstanding completes exactly once.
+
+1.6 Consequences
+''''''''''''''''
+
+A sequence-error NAK that was already on its way when a timeout rewind started is counted as a new rewind, because the engine cannot tell it from a fresh NAK. With a retry limit of 1, one lost packet and one premature timeout are then enough to end in an error completion, although the responder has delivered the message.
+
+The hold of new requests while a rewind is pending, the chained rewind at replay done, the stopped ack timer during a replay and the dropping of a rewind with nothing outstanding are not needed for correctness at message level. The check still holds when each is left out. They keep the replay range fixed at the rewind's start for the regenerator and keep the header order at the merge, which the message model does not see, and the stopped timer avoids spending retries on a replay in progress.
+
+2. Test cases
+-------------
+
+Each case is drawn from the counterexample that the model gave when the rule that the case names was left out, restated at the engine's sizes. GBN-6 instead exercises the chained rewind, which the check reaches but does not need. In each case, PSN p is a PSN of the connection, messages are single-packet unless stated, and every header is checked against the original of its PSN.
+
+2.1 GBN-1 Acknowledgment of the last PSN
+''''''''''''''''''''''''''''''''''''''''
+
+A single-packet message is sent at PSN p and the bench returns ACK p. The message completes with success, the oldest unacknowledged PSN becomes p + 1 and the ack timer stops. Retiring only messages before p leaves the completion missing for good. The case is repeated for messages of two and three packets, acknowledged at their last PSN.
+
+2.2 GBN-2 Sequence-error NAK
+'''''''''''''''''''''''''''
+
+Messages A and B are sent at p and p + 1. The bench drops A's packet and returns NAK p. Nothing completes, and headers p and p + 1 are replayed with the retransmit flag set. After ACK p + 1, A and B complete with success in that order. Taking the NAK as an acknowledgment of p completes A before the responder has it.
+
+2.3 GBN-3 Retire across the PSN wrap
+''''''''''''''''''''''''''''''''''''
+
+Message A is sent at PSN 2^24 - 2 and the two-packet message B at 2^24 - 1 and 0. ACK 2^24 - 2 completes A only. B completes after ACK 0. A plain compare of PSNs retires B early.
+
+2.4 GBN-4 Record retired during a replay
+''''''''''''''''''''''''''''''''''''''''
+
+A single-packet message is sent at PSN p and the ack timer expires. After the rewind is taken and before the replayed header of p leaves, the bench returns ACK p. The message completes once, with success, and the replayed header of p still equals its original with the retransmit flag set.
+
+2.5 GBN-5 Rewind that waits for a credit
+''''''''''''''''''''''''''''''''''''''''
+
+Another connection holds the rewind credit. Messages A and B are sent at p and p + 1, and the bench returns NAK p. Nothing retires, the rewind is pending, and a request for message C that arrives now parks with no header. The bench then returns ACK p, which completes A. When the credit is free the replay starts at p + 1, not at p. C's header follows the replay with PSN p + 2.
+
+2.6 GBN-6 NAK during a replay
+'''''''''''''''''''''''''''''
+
+With a retry limit of 2, messages A and B are sent at p and p + 1, and the ack timer expires, so a replay from p starts. The bench drops the original of p and returns NAK p while the replay runs. The replay runs to p + 1, a second replay from the oldest unacknowledged PSN follows at once with no new PSN between, and the retry count reaches 0. With no further fault, A and B complete with success.
+
+2.7 GBN-7 Retry exhausted during a replay
+'''''''''''''''''''''''''''''''''''''''''
+
+As GBN-6 with a retry limit of 1. The first replay runs to p + 1, and at replay done the connection enters the error state. A completes with an error and B with a flush error, although the responder delivered A, and no header of the connection follows. Entering the error state when the NAK arrives sends replayed headers for a connection in the error state. The case also pins the counting rule of section 1.6.
+
+2.8 GBN-8 Request at retry exhaustion
+'''''''''''''''''''''''''''''''''''''
+
+With a retry limit of 1, message A is outstanding and the ack timer expires twice without progress. A request for message B arrives just as the connection enters the error state, and the case is repeated with the request in each of the following few cycles. A completes with an error and then B with a flush error, with no header for B. Completing B at once puts its completion ahead of A's.
+
+2.9 GBN-9 Parked request at retry exhaustion
+''''''''''''''''''''''''''''''''''''''''''''
+
+With a retry limit of 1, four messages fill the ring, and the first packet of message E parks on the full ring. The ack timer expires twice without progress and the connection enters the error state. The four messages complete in order, the oldest with an error and the rest with flush errors, then E with a flush error, and no header leaves for E. Releasing the parked entry before the records are flushed puts E's completion first.
+
+2.10 GBN-10 Trailing packet of a flushed message
+''''''''''''''''''''''''''''''''''''''''''''''''
+
+With a retry limit of 1, the first packet of the two-packet message A is sent and the connection enters the error state before A's last packet is requested. A completes once, with an error. A's last packet then arrives and gives neither a header nor a completion, and the next message completes with a flush error.
+
+2.11 GBN-11 Parked entries keep their order
+'''''''''''''''''''''''''''''''''''''''''''
+
+Four messages fill the connection's ring. The first packet of the two-packet message E parks on the full ring, and its last packet arrives next and parks behind it. An acknowledgment retires the oldest message, and E's two packets leave with consecutive PSNs, first packet first.
