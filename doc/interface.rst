@@ -318,7 +318,7 @@ Other codes are not used.
 6. Registers
 ============
 
-The AHB-Lite slave decodes ``ahb_haddr[7:0]`` and takes word accesses only. A
+The AHB-Lite slave decodes ``ahb_haddr[7:2]`` and takes word accesses only. A
 transfer of another size gets an ERROR response. Every access crosses to the
 core clock and waits there, so each takes several wait states. While the core
 is in reset or initializing, every access gets an ERROR response. Unmapped
@@ -330,7 +330,7 @@ Offset   Name          Access  Reset        Fields
 =======  ============  ======  ===========  ====================================
 0x00     ``ID``        RO      0x4352_5801  Block identifier and version
 0x04     ``STATUS``    RO      0x0000_0001  Bit 0: core ready
-0x08     ``SWEEP``     RW      64           Bits 15:0: cycles between timer visits, 1 or more
+0x08     ``SWEEP``     RW      64           Bits 15:0: cycles between timer visits (0 acts as 1)
 0x10     ``PSN``       RW      0            Bits 23:0: start PSN for the next open
 0x14     ``PARAMS``    RW      0            Bits 4:0 ack timeout code, 10:8 MTU code, 14:12 retry limit, 18:16 RNR retry limit
 0x18     ``COMMAND``   WO      --           Bits 9:0 connection, 17:16 operation: 0 open, 1 close, 2 read
@@ -341,7 +341,7 @@ Offset   Name          Access  Reset        Fields
 
 A write to ``COMMAND`` completes only when the operation has taken effect. An
 open of an open connection and a close of a closed one are refused with an
-ERROR response and change nothing. A read copies the connection's state and
+ERROR response and change nothing, as is operation 3. A read copies the connection's state and
 timer words into ``STATE_LO``, ``STATE_HI`` and ``TIMER``.
 
 The state word holds, from bit 0 upward: next PSN (24 bits), oldest
@@ -376,7 +376,9 @@ Reset        Minimum low time      Effect
 
 An AHB transfer whose address phase falls while the slave's synchronized reset
 is still asserted is recorded, held with wait states until the reset has been
-released, and then answered with ERROR. It is never reported as done.
+released, and then answered with ERROR. A transfer whose data phase is open
+when ``hresetn`` asserts is answered the same way. Neither is ever reported as
+done.
 
 8. Ordering
 ===========
