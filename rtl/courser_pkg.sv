@@ -22,8 +22,10 @@ package courser_pkg;
   localparam int REQ_QUEUE_DEPTH   = 12;
   localparam int ACK_QUEUE_DEPTH   = 12;
   localparam int REGEN_QUEUE_DEPTH = 4;
-  localparam int REWIND_CREDITS    = 2;
+  localparam int REWIND_CREDITS    = 1;
   localparam int PARK_DEPTH        = 8;
+  localparam int LANE_QUEUE_DEPTH  = 4;
+  localparam int CPL_QUEUE_DEPTH   = 4;
 
   // ====================================================================
   // Codes
