@@ -72,6 +72,20 @@ module courser_rtx
     .rst       (hrst)
   );
 
+  // Port handshakes in reset
+  // The synchronizer's output falls with the reset pin, so these masks stop
+  // a transfer at the first edge of a reset, before the synchronous resets
+  // of the ready and valid registers have acted.
+  logic req_ready_q;
+  logic ack_ready_q;
+  logic hdr_valid_q;
+  logic cpl_valid_q;
+
+  assign req_ready = req_ready_q && !rst;
+  assign ack_ready = ack_ready_q && !rst;
+  assign hdr_valid = hdr_valid_q && !rst;
+  assign cpl_valid = cpl_valid_q && !rst;
+
   // ====================================================================
   // Initialization (free branch)
   // ====================================================================
@@ -212,6 +226,7 @@ module courser_rtx
   logic              en_cpl;
   logic              en_sweep;
   logic              en_csr;
+  logic              csr_busy;
 
   // Intakes, credit returns
   assign en_req = force_open || req_seen || (|req_pop);
@@ -238,7 +253,7 @@ module courser_rtx
   assign en_hdr   = force_open || hdr_busy || (|lane_valid) || replay_valid;
   assign en_cpl   = force_open || cpl_busy || (|cpl_lane_valid);
   assign en_sweep = force_open || any_armed || visit_valid;
-  assign en_csr   = force_open || cmd_seen || cmd_ack;
+  assign en_csr   = force_open || cmd_seen || cmd_ack || csr_busy;
 
   clock_gate u_gate_req (
     .clk     (clk),
@@ -324,7 +339,7 @@ module courser_rtx
     .clk       (clk_req),
     .rst       (rst),
     .req_valid (req_valid),
-    .req_ready (req_ready),
+    .req_ready (req_ready_q),
     .req_data  (req_data),
     .init_done (init_done),
     .req_seen  (req_seen),
@@ -340,7 +355,7 @@ module courser_rtx
     .clk       (clk_ack),
     .rst       (rst),
     .ack_valid (ack_valid),
-    .ack_ready (ack_ready),
+    .ack_ready (ack_ready_q),
     .ack_data  (ack_data),
     .init_done (init_done),
     .ack_seen  (ack_seen),
@@ -489,7 +504,7 @@ module courser_rtx
     .rewind_item  (rewind_item),
     .record_valid (record_valid),
     .record_item  (record_item),
-    .hdr_valid    (hdr_valid),
+    .hdr_valid    (hdr_valid_q),
     .hdr_ready    (hdr_ready),
     .hdr_data     (hdr_data),
     .busy         (hdr_busy)
@@ -503,7 +518,7 @@ module courser_rtx
     .lane_valid (cpl_lane_valid),
     .lane_item  (cpl_lane_item),
     .lane_pop   (cpl_lane_pop),
-    .cpl_valid  (cpl_valid),
+    .cpl_valid  (cpl_valid_q),
     .cpl_ready  (cpl_ready),
     .cpl_data   (cpl_data),
     .busy       (cpl_busy)
@@ -577,7 +592,8 @@ module courser_rtx
     .cfg_req        (cfg_req),
     .cfg_rsp_valid  (cfg_rsp_valid),
     .cfg_rsp        (cfg_rsp),
-    .sweep_interval (sweep_interval)
+    .sweep_interval (sweep_interval),
+    .busy           (csr_busy)
   );
 
 endmodule

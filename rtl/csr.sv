@@ -21,7 +21,8 @@ module csr
   output cfg_req_t         cfg_req,
   input  logic             cfg_rsp_valid,
   input  cfg_rsp_t         cfg_rsp,
-  output logic [15:0]      sweep_interval
+  output logic [15:0]      sweep_interval,
+  output logic             busy
 );
 
   localparam int BANK_BITS = $clog2(BANKS);
@@ -117,6 +118,9 @@ module csr
   assign bank_retry    = bank_answered && cfg_rsp.status == CFG_BUSY;
   assign bank_finished = bank_answered && cfg_rsp.status != CFG_BUSY;
   assign bank_failed   = cfg_rsp.status != CFG_DONE;
+
+  // Clock gate request
+  assign busy = phase != PHASE_IDLE || request || (|cfg_valid);
 
   // ====================================================================
   // Control

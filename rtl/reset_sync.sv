@@ -19,8 +19,7 @@ module reset_sync (
     end
   end
 
-  // The pin also acts directly, so that the output is known at the first
-  // edge, before the flops have been cleared. Scan mode leaves only the pin.
-  assign rst = !arst_n || (!scan_mode && !release_stage[1]);
+  // Scan mode bypasses the stages
+  assign rst = scan_mode ? !arst_n : !release_stage[1];
 
 endmodule
