@@ -24,7 +24,7 @@ package courser_pkg;
   localparam int REGEN_QUEUE_DEPTH = 4;
   localparam int REWIND_CREDITS    = 1;
   localparam int PARK_DEPTH        = 8;
-  localparam int LANE_QUEUE_DEPTH  = 4;
+  localparam int LANE_QUEUE_DEPTH  = 6;
   localparam int CPL_QUEUE_DEPTH   = 4;
 
   // ====================================================================
