@@ -18,6 +18,7 @@
     "rtl/xbar_pair.sv",
     "rtl/event_xbar.sv",
     "rtl/ctx_bank.sv",
+    "rtl/regen_fifo.sv",
     "rtl/regenerator.sv",
     "rtl/hdr_merge.sv",
     "rtl/cpl_merge.sv",

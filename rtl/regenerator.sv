@@ -1,0 +1,461 @@
+// ----------------------------------------------------------------------
+// regenerator.sv  Rewind queue, record fetch and header replay
+// ----------------------------------------------------------------------
+module regenerator
+  import courser_pkg::*;
+#(
+  parameter int BANKS = 8
+) (
+  input  logic              clk,
+  input  logic              rst,
+
+  input  logic              rewind_valid,
+  input  lane_item_t        rewind_item,
+  input  logic              record_valid,
+  input  lane_item_t        record_item,
+
+  output logic [BANKS-1:0]  rewind_credit,
+
+  output logic [BANKS-1:0]  regen_valid,
+  output regen_req_t        regen_req,
+  input  logic [BANKS-1:0]  regen_pop,
+
+  output logic              replay_valid,
+  input  logic              replay_ready,
+  output hdr_word_t         replay_hdr,
+
+  output logic              busy
+);
+
+  localparam int BANK_BITS    = $clog2(BANKS);
+  localparam int QUEUE_DEPTH  = BANKS * REWIND_CREDITS;
+  localparam int QUEUE_W      = $clog2(QUEUE_DEPTH + 1);
+  localparam int RECORD_DEPTH = RING_SLOTS - 1;
+  localparam int RECORD_W     = $clog2(RECORD_DEPTH + 1);
+  localparam int CREDIT_W     = $clog2(REGEN_QUEUE_DEPTH + 1);
+
+  // Replays started and not yet reported done. This bounds the queue of
+  // replay done requests, which can wait for a bank's credits while the
+  // next replays run.
+  localparam int OPEN_LIMIT   = 4;
+  localparam int OPEN_W       = $clog2(OPEN_LIMIT + 1);
+
+  // Rewind descriptor as queued
+  typedef struct packed {
+    logic [9:0]   conn;
+    logic [23:0]  psn;
+    logic [23:0]  next_psn;
+    logic [2:0]   mtu;
+    logic [1:0]   slot;
+    logic [2:0]   count;
+    record_t      record;
+  } rewind_t;
+
+  // Fetched record. Its first PSN is not kept, because it always follows
+  // the last PSN of the message before it.
+  typedef struct packed {
+    logic [63:0]  addr;
+    logic [15:0]  wr_index;
+    kind_t        kind;
+    logic [21:0]  msg_len;
+  } message_t;
+
+  // Rebuilt header
+  typedef struct packed {
+    logic         last;
+    logic [9:0]   conn;
+    logic [15:0]  wr_index;
+    logic [7:0]   opcode;
+    logic [23:0]  psn;
+    logic [21:0]  offset;
+    logic [63:0]  addr;
+  } header_t;
+
+  // ====================================================================
+  // Rewind queue
+  // ====================================================================
+  rewind_t              arriving;
+  rewind_t              queued;
+  logic [QUEUE_W-1:0]   queue_count;
+  logic                 start;
+
+  always_comb begin
+    arriving.conn     = rewind_item.conn;
+    arriving.psn      = rewind_item.psn;
+    arriving.next_psn = rewind_item.next_psn;
+    arriving.mtu      = rewind_item.mtu;
+    arriving.slot     = rewind_item.slot;
+    arriving.count    = rewind_item.count;
+    arriving.record   = rewind_item.record;
+  end
+
+  // The descriptor is registered as it arrives, because it comes through
+  // the merge's lane select late in the cycle. An empty queue adds no
+  // cycle, since the replay starts from the entry in the next one.
+  regen_fifo #(
+    .WIDTH ($bits(rewind_t)),
+    .DEPTH (QUEUE_DEPTH)
+  ) u_rewind_queue (
+    .clk       (clk),
+    .rst       (rst),
+    .push      (rewind_valid),
+    .push_data (arriving),
+    .pop       (start),
+    .head      (queued),
+    .count     (queue_count)
+  );
+
+  // ====================================================================
+  // Fetched records
+  // ====================================================================
+  message_t             fetched;
+  message_t             waiting;
+  logic [RECORD_W-1:0]  record_count;
+  logic                 reload;
+
+  always_comb begin
+    fetched.addr     = record_item.record.addr;
+    fetched.wr_index = record_item.record.wr_index;
+    fetched.kind     = record_item.record.kind;
+    fetched.msg_len  = record_item.record.msg_len;
+  end
+
+  regen_fifo #(
+    .WIDTH ($bits(message_t)),
+    .DEPTH (RECORD_DEPTH)
+  ) u_record_buffer (
+    .clk       (clk),
+    .rst       (rst),
+    .push      (record_valid),
+    .push_data (fetched),
+    .pop       (reload),
+    .head      (waiting),
+    .count     (record_count)
+  );
+
+  // ====================================================================
+  // Cursor
+  // ====================================================================
+  logic                 cursor_valid;
+  logic                 cursor_wait;
+  logic [9:0]           cursor_conn;
+  logic [4:0]           cursor_scale;
+  logic [PSN_W-1:0]     cursor_psn;
+  logic [PSN_W-1:0]     cursor_end;
+  logic [LEN_W-1:0]     cursor_offset;
+  logic [LEN_W-1:0]     cursor_last_offset;
+  kind_t                cursor_kind;
+  logic [WR_W-1:0]      cursor_wr_index;
+  logic [ADDR_W-1:0]    cursor_addr;
+
+  logic [4:0]           scale;
+  logic                 spare_valid;
+  logic [OPEN_W-1:0]    open_count;
+  logic                 at_first;
+  logic                 at_last;
+  logic                 at_end;
+  logic                 issue;
+  logic                 cursor_free;
+  logic                 next_needed;
+
+  // Place of the PSN under the cursor
+  assign at_first = (cursor_offset == '0);
+  assign at_last  = (cursor_offset == cursor_last_offset);
+  assign at_end   = (cursor_psn == cursor_end);
+
+  // One header a cycle while the output has room
+  assign issue       = cursor_valid && !cursor_wait && !spare_valid;
+  assign cursor_free = !cursor_valid || (issue && at_end);
+  assign start       = (queue_count != '0) && cursor_free && (open_count != OPEN_W'(OPEN_LIMIT));
+
+  // Next message, taken at once when its record is here, else waited for
+  assign next_needed = (issue && at_last && !at_end) || cursor_wait;
+  assign reload      = next_needed && (record_count != '0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cursor_valid <= 1'b0;
+      cursor_wait  <= 1'b0;
+    end else begin
+      if (start) begin
+        cursor_valid <= 1'b1;
+      end else if (issue && at_end) begin
+        cursor_valid <= 1'b0;
+      end
+      if (next_needed) begin
+        cursor_wait <= (record_count == '0);
+      end
+    end
+  end
+
+  // MTU codes 1 to 5, one-hot, so the shift of the offset is one select
+  always_comb begin
+    for (int i = 0; i < 5; i++) begin
+      scale[i] = (queued.mtu == 3'(i + 1));
+    end
+  end
+
+  // Load at the start, then step
+  always_ff @(posedge clk) begin
+    if (start) begin
+      cursor_conn        <= queued.conn;
+      cursor_scale       <= scale;
+      cursor_psn         <= queued.psn;
+      cursor_end         <= queued.next_psn - PSN_W'(1);
+      cursor_offset      <= LEN_W'(queued.psn - queued.record.first_psn);
+      cursor_last_offset <= queued.record.msg_len - LEN_W'(1);
+      cursor_kind        <= queued.record.kind;
+      cursor_wr_index    <= queued.record.wr_index;
+      cursor_addr        <= queued.record.addr;
+    end else begin
+      if (issue) begin
+        cursor_psn    <= cursor_psn + PSN_W'(1);
+        cursor_offset <= at_last ? '0 : cursor_offset + LEN_W'(1);
+      end
+      if (reload) begin
+        cursor_last_offset <= waiting.msg_len - LEN_W'(1);
+        cursor_kind        <= waiting.kind;
+        cursor_wr_index    <= waiting.wr_index;
+        cursor_addr        <= waiting.addr;
+      end
+    end
+  end
+
+  // ====================================================================
+  // Address and opcode
+  // ====================================================================
+  place_t            place;
+  logic [ADDR_W-1:0] step;
+  header_t           built;
+
+  always_comb begin
+    if (at_first && at_last) begin
+      place = PLACE_ONLY;
+    end else if (at_first) begin
+      place = PLACE_FIRST;
+    end else if (at_last) begin
+      place = PLACE_LAST;
+    end else begin
+      place = PLACE_MIDDLE;
+    end
+  end
+
+  // Offset times the MTU of 128 << mtu bytes
+  always_comb begin
+    step = '0;
+    for (int i = 0; i < 5; i++) begin
+      step = step | ({ADDR_W{cursor_scale[i]}} & (ADDR_W'(cursor_offset) << (8 + i)));
+    end
+  end
+
+  always_comb begin
+    built.last     = at_end;
+    built.conn     = cursor_conn;
+    built.wr_index = cursor_wr_index;
+    built.opcode   = opcode_of(cursor_kind, place);
+    built.psn      = cursor_psn;
+    built.offset   = cursor_offset;
+    built.addr     = cursor_addr + step;
+  end
+
+  // ====================================================================
+  // Replay header register and spare entry
+  // ====================================================================
+  // The spare entry takes the header issued while the merge stalls, so
+  // replay_ready only steers these two registers and never the cursor.
+  header_t out;
+  header_t spare;
+  logic    out_free;
+
+  assign out_free = !replay_valid || replay_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      replay_valid <= 1'b0;
+      spare_valid  <= 1'b0;
+    end else begin
+      if (out_free) begin
+        replay_valid <= issue || spare_valid;
+        spare_valid  <= 1'b0;
+      end else if (issue) begin
+        spare_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_free && spare_valid) begin
+      out <= spare;
+    end else if (out_free && issue) begin
+      out <= built;
+    end
+    if (!out_free && issue) begin
+      spare <= built;
+    end
+  end
+
+  always_comb begin
+    replay_hdr            = '0;
+    replay_hdr.retransmit = 1'b1;
+    replay_hdr.notice     = NOTICE_PACKET;
+    replay_hdr.conn       = out.conn;
+    replay_hdr.wr_index   = out.wr_index;
+    replay_hdr.opcode     = out.opcode;
+    replay_hdr.psn        = out.psn;
+    replay_hdr.offset     = out.offset;
+    replay_hdr.addr       = out.addr;
+  end
+
+  // ====================================================================
+  // Replay done queue
+  // ====================================================================
+  logic [9:0]           done_conn;
+  logic [OPEN_W-1:0]    done_count;
+  logic                 done_taken;
+  logic                 send_done;
+
+  assign done_taken = replay_valid && replay_ready && out.last;
+
+  regen_fifo #(
+    .WIDTH (CONN_W),
+    .DEPTH (OPEN_LIMIT)
+  ) u_done_queue (
+    .clk       (clk),
+    .rst       (rst),
+    .push      (done_taken),
+    .push_data (out.conn),
+    .pop       (send_done),
+    .head      (done_conn),
+    .count     (done_count)
+  );
+
+  // ====================================================================
+  // Requests to the banks
+  // ====================================================================
+  logic [1:0]                      fetch_left;
+  logic [1:0]                      fetch_slot;
+  logic [9:0]                      fetch_conn;
+  logic [RECORD_W-1:0]             replies_due;
+  logic [BANKS-1:0][CREDIT_W-1:0]  credit;
+  logic [BANK_BITS-1:0]            fetch_bank;
+  logic [BANK_BITS-1:0]            done_bank;
+  logic                            record_room;
+  logic                            send_fetch;
+  logic [BANKS-1:0]                sent;
+
+  assign fetch_bank = fetch_conn[BANK_BITS-1:0];
+  assign done_bank  = done_conn[BANK_BITS-1:0];
+
+  // Room for the reply is reserved before its fetch is sent
+  assign record_room = ((RECORD_W+1)'(replies_due) + (RECORD_W+1)'(record_count) < (RECORD_W+1)'(RECORD_DEPTH));
+
+  // Fetches go first, because the replay in progress may be waiting for them
+  assign send_fetch = (fetch_left != '0) && (credit[fetch_bank] != '0) && record_room;
+  assign send_done  = !send_fetch && (done_count != '0) && (credit[done_bank] != '0);
+
+  always_comb begin
+    sent = '0;
+    if (send_fetch) begin
+      sent[fetch_bank] = 1'b1;
+    end else if (send_done) begin
+      sent[done_bank] = 1'b1;
+    end
+  end
+
+  // Later records of the restart message's ring, all fetched at the start
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_left <= '0;
+    end else if (start) begin
+      fetch_left <= 2'(queued.count - 3'd1);
+    end else if (send_fetch) begin
+      fetch_left <= fetch_left - 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      fetch_conn <= queued.conn;
+      fetch_slot <= queued.slot + 2'd1;
+    end else if (send_fetch) begin
+      fetch_slot <= fetch_slot + 2'd1;
+    end
+  end
+
+  // Request register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      regen_valid <= '0;
+    end else begin
+      regen_valid <= sent;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send_fetch) begin
+      regen_req.op   <= REGEN_FETCH;
+      regen_req.conn <= fetch_conn;
+      regen_req.slot <= fetch_slot;
+    end else if (send_done) begin
+      regen_req.op   <= REGEN_DONE;
+      regen_req.conn <= done_conn;
+      regen_req.slot <= '0;
+    end
+  end
+
+  // Credits of the banks' regenerator queues
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (rst) begin
+        credit[b] <= CREDIT_W'(REGEN_QUEUE_DEPTH);
+      end else begin
+        credit[b] <= credit[b] - CREDIT_W'(sent[b]) + CREDIT_W'(regen_pop[b]);
+      end
+    end
+  end
+
+  // Counts of replies due and of open replays
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      replies_due <= '0;
+      open_count  <= '0;
+    end else begin
+      replies_due <= replies_due + RECORD_W'(send_fetch) - RECORD_W'(record_valid);
+      open_count  <= open_count + OPEN_W'(start) - OPEN_W'(send_done);
+    end
+  end
+
+  // ====================================================================
+  // Rewind credit returns
+  // ====================================================================
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rewind_credit <= '0;
+    end else begin
+      rewind_credit <= '0;
+      if (start) begin
+        rewind_credit[queued.conn[BANK_BITS-1:0]] <= 1'b1;
+      end
+    end
+  end
+
+  assign busy = (queue_count != '0) || (open_count != '0) || (|regen_valid) || (|rewind_credit);
+
+  // ====================================================================
+  // Checks
+  // ====================================================================
+  // A replay uses every record it fetched, so none is left at the next start
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(start && (queued.count == '0 || queued.count > 3'(RING_SLOTS))));
+      assert (!(start && queued.psn == queued.next_psn));
+      assert (!(start && (fetch_left != '0 || replies_due != '0 || record_count != '0)));
+      assert (!(record_valid && replies_due == '0));
+      assert (!(record_valid && record_item.conn != fetch_conn));
+      for (int b = 0; b < BANKS; b++) begin
+        assert (!(regen_pop[b] && !sent[b] && credit[b] == CREDIT_W'(REGEN_QUEUE_DEPTH)));
+      end
+    end
+  end
+
+endmodule
