@@ -1,0 +1,1319 @@
+-- ----------------------------------------------------------------------
+-- bank_pipeline.m  Context bank state pipeline, cycle by cycle
+-- ----------------------------------------------------------------------
+
+-- ----------------------------------------------------------------------
+-- Sizes
+-- ----------------------------------------------------------------------
+
+const
+  CONNS          : 2;
+  PSN_SPACE      : 8;
+  PSN_HALF       : 4;
+  START_PSN      : 6;
+  MESSAGES       : 5;
+  CONN0_MESSAGES : 5;
+  CONN1_MESSAGES : 1;
+  SLOTS          : 4;
+  PARK_SLOTS     : 2;
+  REQ_DEPTH      : 2;
+  BUF_DEPTH      : 2;
+  CONT_DEPTH     : 3;
+  ACKS           : 2;
+  TIMERS         : false;
+  CLOSE          : false;
+  LIVENESS       : true;
+  RETRY_LIMIT    : 1;
+  RNR_LIMIT      : 1;
+
+  -- Hold a connection's events while an event of it that can move the
+  -- ring head is in B1 to B3.  False gives the pipeline without the hold.
+  HEAD_HOLD      : true;
+
+type
+  conn_t       : 0..CONNS-1;
+  psn_t        : 0..PSN_SPACE-1;
+  msg_t        : 0..MESSAGES-1;
+  msg_count_t  : 0..MESSAGES;
+  slot_t       : 0..SLOTS-1;
+  fill_t       : 0..SLOTS;
+  half_t       : 0..1;
+  offset_t     : 0..1;
+  length_t     : 1..2;
+  park_t       : 0..PARK_SLOTS-1;
+  park_fill_t  : 0..PARK_SLOTS;
+  queue_t      : 0..REQ_DEPTH-1;
+  queue_fill_t : 0..REQ_DEPTH;
+  buf_t        : 0..BUF_DEPTH-1;
+  buf_fill_t   : 0..BUF_DEPTH;
+  cont_t       : 0..CONT_DEPTH-1;
+  cont_fill_t  : 0..CONT_DEPTH;
+
+  timer_t  : enum { TIMER_OFF, TIMER_ACK, TIMER_RNR };
+  status_t : enum { CPL_OK, CPL_RETRY, CPL_RNR, CPL_FLUSHED, CPL_NOT_OPEN };
+  kind_t   : enum { EV_REQ, EV_PARKED, EV_ACK, EV_NAK, EV_RNR, EV_FLUSH,
+                    EV_EXPIRY, EV_RESUME, EV_DONE, EV_FETCH, EV_CLOSE };
+  source_t : enum { SRC_NONE, SRC_REQ, SRC_ACK, SRC_PARK, SRC_CONT,
+                    SRC_EXPIRY, SRC_RESUME, SRC_REGEN, SRC_CFG };
+  regen_op_t : enum { REGEN_FETCH, REGEN_DONE };
+
+  packet_t : record
+    message : msg_t;
+    offset  : offset_t;
+  end;
+
+  -- Send state and the connection's timer half word
+  state_t : record
+    next_psn   : psn_t;
+    oldest_psn : psn_t;
+    retry_left : 0..RETRY_LIMIT;
+    rnr_left   : 0..RNR_LIMIT;
+    head       : slot_t;
+    count      : fill_t;
+    open       : boolean;
+    replaying  : boolean;
+    parked     : boolean;
+    failed     : boolean;
+    pending    : boolean;
+    timer      : timer_t;
+  end;
+
+  event_t : record
+    kind   : kind_t;
+    conn   : conn_t;
+    packet : packet_t;
+    psn    : psn_t;
+    word   : half_t;
+    status : status_t;
+    slot   : slot_t;
+  end;
+
+  stage_t : record
+    valid : boolean;
+    event : event_t;
+    state : state_t;
+    ring  : array [half_t] of msg_t;
+  end;
+
+  written_t : record
+    valid : boolean;
+    conn  : conn_t;
+    state : state_t;
+  end;
+
+  buffer_entry_t : record
+    conn  : conn_t;
+    word  : half_t;
+    full  : array [half_t] of boolean;
+    data  : array [half_t] of msg_t;
+  end;
+
+  park_entry_t : record
+    conn     : conn_t;
+    packet   : packet_t;
+    ready    : boolean;
+    inflight : boolean;
+  end;
+
+  rewind_t : record
+    conn    : conn_t;
+    restart : psn_t;
+    next    : psn_t;
+    slot    : slot_t;
+    message : msg_t;
+  end;
+
+  regen_req_t : record
+    op   : regen_op_t;
+    conn : conn_t;
+    slot : slot_t;
+  end;
+
+-- ----------------------------------------------------------------------
+-- State
+-- ----------------------------------------------------------------------
+
+var
+  -- macros and flops
+  state_mem   : array [conn_t] of state_t;
+  ring_mem    : array [conn_t] of array [half_t] of array [half_t] of msg_t;
+  head_word   : array [conn_t] of half_t;
+  armed       : array [conn_t] of boolean;
+  pend        : array [conn_t] of boolean;
+  credit      : 0..1;
+
+  -- pipeline
+  b1          : stage_t;
+  b2          : stage_t;
+  b3          : written_t;
+  b3_event    : event_t;
+  b3_record   : boolean;
+  b3_slot     : slot_t;
+  b3_message  : msg_t;
+  written     : written_t;
+
+  -- ring write buffer and its fill read
+  buffer      : array [buf_t] of buffer_entry_t;
+  buffer_fill : buf_fill_t;
+  fill_valid  : boolean;
+  fill_conn   : conn_t;
+  fill_word   : half_t;
+
+  -- queues
+  req_queue   : array [queue_t] of packet_t;
+  req_conn    : array [queue_t] of conn_t;
+  req_fill    : queue_fill_t;
+  ack_valid   : boolean;
+  ack_event   : event_t;
+  park        : array [park_t] of park_entry_t;
+  park_fill   : park_fill_t;
+  cont        : array [cont_t] of event_t;
+  cont_fill   : cont_fill_t;
+  expiry_valid: boolean;
+  expiry_conn : conn_t;
+  regen_valid : boolean;
+  regen_req   : regen_req_t;
+  cfg_valid   : boolean;
+  closed_once : boolean;
+
+  -- regenerator
+  rewind_valid: boolean;
+  rewind      : rewind_t;
+  replay_on   : boolean;
+  replay      : rewind_t;
+  replay_psn  : psn_t;
+  fetching    : boolean;
+
+  -- send pipeline
+  offered     : array [conn_t] of msg_count_t;
+  acks_left   : 0..ACKS;
+  offer_off   : array [conn_t] of offset_t;
+
+  -- reference: the state as every earlier event left it, in issue order
+  shadow      : array [conn_t] of state_t;
+  shadow_ring : array [conn_t] of array [slot_t] of msg_t;
+
+  -- observed outputs
+  header_next : array [conn_t] of psn_t;
+  completed   : array [conn_t] of msg_count_t;
+  held        : array [conn_t] of boolean;
+  error_seen  : array [conn_t] of boolean;
+
+-- ----------------------------------------------------------------------
+-- Workload: connection 0 sends one-packet messages, connection 1 starts
+-- with a two-packet message.
+-- ----------------------------------------------------------------------
+
+function messages(c: conn_t): msg_count_t;
+begin
+  if c = 0 then return CONN0_MESSAGES; else return CONN1_MESSAGES; endif;
+end;
+
+function length(c: conn_t; m: msg_t): length_t;
+begin
+  if c = 1 & m = 0 then return 2; else return 1; endif;
+end;
+
+function first_psn(c: conn_t; m: msg_t): psn_t;
+var p: 0..16;
+begin
+  p := START_PSN;
+  for i: msg_t do
+    if i < m then p := p + length(c, i); endif;
+  endfor;
+  return p % PSN_SPACE;
+end;
+
+-- ----------------------------------------------------------------------
+-- PSN arithmetic
+-- ----------------------------------------------------------------------
+
+function psn_add(a: psn_t; b: 0..PSN_SPACE): psn_t;
+begin
+  return (a + b) % PSN_SPACE;
+end;
+
+function psn_sub(a: psn_t; b: 0..PSN_SPACE): psn_t;
+begin
+  return (a + PSN_SPACE - b) % PSN_SPACE;
+end;
+
+function distance(a: psn_t; b: psn_t): psn_t;
+begin
+  return (b + PSN_SPACE - a) % PSN_SPACE;
+end;
+
+function at_or_before(a: psn_t; b: psn_t): boolean;
+begin
+  return distance(a, b) < PSN_HALF;
+end;
+
+function last_psn(c: conn_t; m: msg_t): psn_t;
+begin
+  return psn_add(first_psn(c, m), length(c, m) - 1);
+end;
+
+function holds_psn(c: conn_t; m: msg_t; p: psn_t): boolean;
+begin
+  return distance(first_psn(c, m), p) < length(c, m);
+end;
+
+-- ----------------------------------------------------------------------
+-- Helpers
+-- ----------------------------------------------------------------------
+
+function same_state(a: state_t; b: state_t): boolean;
+begin
+  return a.next_psn = b.next_psn & a.oldest_psn = b.oldest_psn &
+         a.retry_left = b.retry_left & a.rnr_left = b.rnr_left &
+         a.head = b.head & a.count = b.count & a.open = b.open &
+         a.replaying = b.replaying & a.parked = b.parked &
+         a.failed = b.failed & a.pending = b.pending & a.timer = b.timer;
+end;
+
+function reads_state(k: kind_t): boolean;
+begin
+  return k != EV_FETCH;
+end;
+
+function reads_ring(k: kind_t): boolean;
+begin
+  return k = EV_ACK | k = EV_NAK | k = EV_RNR | k = EV_FLUSH | k = EV_EXPIRY |
+         k = EV_RESUME | k = EV_DONE | k = EV_FETCH;
+end;
+
+-- Events that can move the ring head or leave a continuation
+function mover(k: kind_t): boolean;
+begin
+  return k = EV_ACK | k = EV_NAK | k = EV_RNR | k = EV_FLUSH | k = EV_EXPIRY |
+         k = EV_DONE | k = EV_CLOSE;
+end;
+
+function blocked(c: conn_t): boolean;
+begin
+  if !HEAD_HOLD then return false; endif;
+  return (b1.valid & b1.event.conn = c & mover(b1.event.kind)) |
+         (b2.valid & b2.event.conn = c & mover(b2.event.kind)) |
+         (b3.valid & b3.conn = c & mover(b3_event.kind));
+end;
+
+function requests_in_flight(): 0..2;
+var n: 0..2;
+begin
+  n := 0;
+  if b1.valid & (b1.event.kind = EV_REQ | b1.event.kind = EV_PARKED) then n := n + 1; endif;
+  if b2.valid & (b2.event.kind = EV_REQ | b2.event.kind = EV_PARKED) then n := n + 1; endif;
+  return n;
+end;
+
+function new_requests_in_flight(): 0..2;
+var n: 0..2;
+begin
+  n := 0;
+  if b1.valid & b1.event.kind = EV_REQ then n := n + 1; endif;
+  if b2.valid & b2.event.kind = EV_REQ then n := n + 1; endif;
+  return n;
+end;
+
+function park_find(c: conn_t; p: packet_t): park_fill_t;
+var found: park_fill_t;
+begin
+  found := PARK_SLOTS;
+  for i: park_t do
+    if i < park_fill & found = PARK_SLOTS then
+      if park[i].conn = c & park[i].packet.message = p.message &
+         park[i].packet.offset = p.offset then
+        found := i;
+      endif;
+    endif;
+  endfor;
+  return found;
+end;
+
+function park_eligible(i: park_t): boolean;
+var ok: boolean;
+begin
+  if !(i < park_fill) then return false; endif;
+  if !park[i].ready | park[i].inflight then return false; endif;
+  ok := true;
+  for j: park_t do
+    if j < i & park[j].conn = park[i].conn & !park[j].inflight then
+      ok := false;
+    endif;
+  endfor;
+  return ok;
+end;
+
+function resume_in_flight(c: conn_t): boolean;
+begin
+  return (b1.valid & b1.event.kind = EV_RESUME & b1.event.conn = c) |
+         (b2.valid & b2.event.kind = EV_RESUME & b2.event.conn = c);
+end;
+
+function eligible(s: source_t; i: 0..1): boolean;
+begin
+  -- A queued continuation goes first, and nothing else issues meanwhile.
+  if cont_fill > 0 then
+    return (s = SRC_CONT & i = 0) | (s = SRC_NONE & i = 0);
+  endif;
+  switch s
+  case SRC_NONE:
+    return i = 0;
+  case SRC_REQ:
+    return i = 0 & req_fill > 0 & !blocked(req_conn[0]) &
+           park_fill + new_requests_in_flight() < PARK_SLOTS &
+           buffer_fill + requests_in_flight() < BUF_DEPTH;
+  case SRC_ACK:
+    return i = 0 & ack_valid & !blocked(ack_event.conn) & buffer_fill < BUF_DEPTH;
+  case SRC_PARK:
+    return park_eligible(i) & !blocked(park[i].conn) &
+           buffer_fill + requests_in_flight() < BUF_DEPTH;
+  case SRC_CONT:
+    return false;
+  case SRC_EXPIRY:
+    return i = 0 & expiry_valid & !blocked(expiry_conn) & buffer_fill < BUF_DEPTH;
+  case SRC_RESUME:
+    return pend[i] & credit > 0 & !resume_in_flight(i) & !blocked(i) &
+           buffer_fill < BUF_DEPTH;
+  case SRC_REGEN:
+    return i = 0 & regen_valid & !blocked(regen_req.conn) & buffer_fill < BUF_DEPTH;
+  case SRC_CFG:
+    return i = 0 & cfg_valid & !blocked(1) & buffer_fill < BUF_DEPTH;
+  endswitch;
+end;
+
+-- ----------------------------------------------------------------------
+-- Outputs, checked as they leave
+-- ----------------------------------------------------------------------
+
+procedure complete(c: conn_t; m: msg_t; s: status_t; acked: psn_t);
+begin
+  assert m = completed[c] "completion out of message order";
+  if s = CPL_OK then
+    assert at_or_before(last_psn(c, m), acked) "success for a message not acknowledged";
+  endif;
+  if s = CPL_RETRY | s = CPL_RNR then
+    assert !error_seen[c] "second error completion";
+    error_seen[c] := true;
+  endif;
+  completed[c] := completed[c] + 1;
+end;
+
+procedure new_header(c: conn_t; p: psn_t; k: packet_t);
+begin
+  assert p = header_next[c] "new header PSN not the next in order";
+  assert holds_psn(c, k.message, p) & distance(first_psn(c, k.message), p) = k.offset
+    "new header differs from the request numbering";
+  assert !((rewind_valid & rewind.conn = c) | (replay_on & replay.conn = c))
+    "new header during a rewind of its connection";
+  header_next[c] := psn_add(p, 1);
+end;
+
+procedure notice_hold(c: conn_t);
+begin
+  assert !held[c] "hold notice for a held connection";
+  held[c] := true;
+end;
+
+procedure notice_release(c: conn_t);
+begin
+  assert held[c] "release notice without a hold";
+  for i: park_t do
+    if i < park_fill then
+      assert park[i].conn != c "release while requests remain parked";
+    endif;
+  endfor;
+  held[c] := false;
+end;
+
+-- ----------------------------------------------------------------------
+-- B2 compute
+-- ----------------------------------------------------------------------
+
+var
+  s      : state_t;
+  e      : event_t;
+  rd     : array [half_t] of msg_t;
+  cont_new_valid : boolean;
+  cont_new : event_t;
+  record_new : boolean;
+  record_slot : slot_t;
+  record_message : msg_t;
+
+-- A record that the pass uses must be the one last written there.
+procedure check_record(h: half_t);
+begin
+  assert !isundefined(rd[h]) & !isundefined(shadow_ring[e.conn][e.word * 2 + h]) "record read before it was written";
+  assert rd[h] = shadow_ring[e.conn][e.word * 2 + h] "ring word read differs from the last record written";
+end;
+
+procedure continue_with(k: kind_t; st: status_t);
+begin
+  cont_new_valid := true;
+  cont_new := e;
+  cont_new.kind := k;
+  cont_new.status := st;
+  cont_new.word := s.head / 2;
+end;
+
+procedure record_write(c: conn_t; slot: slot_t; m: msg_t);
+var found: buf_fill_t;
+begin
+  shadow_ring[c][slot] := m;
+  record_new := true;
+  record_slot := slot;
+  record_message := m;
+  found := BUF_DEPTH;
+  for i: buf_t do
+    if i < buffer_fill & found = BUF_DEPTH then
+      if buffer[i].conn = c & buffer[i].word = slot / 2 then found := i; endif;
+    endif;
+  endfor;
+  -- An entry that drains in this cycle is not merged into, see drain.
+  if found = BUF_DEPTH then
+    assert buffer_fill < BUF_DEPTH "ring write buffer overrun";
+    found := buffer_fill;
+    buffer[found].conn := c;
+    buffer[found].word := slot / 2;
+    buffer[found].full[0] := false;
+    buffer[found].full[1] := false;
+    undefine buffer[found].data;
+    buffer_fill := buffer_fill + 1;
+  endif;
+  buffer[found].full[slot % 2] := true;
+  buffer[found].data[slot % 2] := m;
+end;
+
+procedure start_rewind();
+begin
+  if HEAD_HOLD then
+    assert s.head / 2 = e.word "rewind record read from the wrong ring word";
+  endif;
+  assert credit > 0 "rewind without a credit";
+  assert !rewind_valid "rewind queue overrun";
+  check_record(s.head % 2);
+  assert holds_psn(e.conn, rd[s.head % 2], s.oldest_psn) "rewind record does not hold the restart PSN";
+  credit := credit - 1;
+  rewind_valid := true;
+  rewind.conn := e.conn;
+  rewind.restart := s.oldest_psn;
+  rewind.next := s.next_psn;
+  rewind.slot := s.head;
+  rewind.message := rd[s.head % 2];
+  s.replaying := true;
+  s.pending := false;
+  pend[e.conn] := false;
+end;
+
+procedure exhaust(st: status_t);
+begin
+  s.failed := true;
+  s.timer := TIMER_OFF;
+  s.pending := false;
+  s.replaying := false;
+  pend[e.conn] := false;
+  assert s.count > 0 "exhaustion with an empty ring";
+  continue_with(EV_FLUSH, st);
+end;
+
+-- A rewind decided outside a replay takes its count now.
+procedure decide_rewind(rnr: boolean);
+begin
+  if rnr & s.rnr_left = 0 then
+    exhaust(CPL_RNR);
+  elsif !rnr & s.retry_left = 0 then
+    exhaust(CPL_RETRY);
+  else
+    if rnr then s.rnr_left := s.rnr_left - 1; else s.retry_left := s.retry_left - 1; endif;
+    s.timer := TIMER_OFF;
+    if credit > 0 then
+      start_rewind();
+    else
+      s.pending := true;
+      pend[e.conn] := true;
+    endif;
+  endif;
+end;
+
+-- One pass of an acknowledgment over the ring word that it read
+procedure acknowledge();
+var target: psn_t;
+var accept: boolean;
+var more: boolean;
+var stop: boolean;
+var index: 0..2;
+var m: msg_t;
+begin
+  if e.kind = EV_ACK then
+    target := e.psn;
+    accept := distance(psn_sub(s.oldest_psn, 1), e.psn) <= distance(psn_sub(s.oldest_psn, 1), psn_sub(s.next_psn, 1));
+  else
+    target := psn_sub(e.psn, 1);
+    accept := distance(s.oldest_psn, e.psn) < distance(s.oldest_psn, s.next_psn);
+  endif;
+  if !s.open | s.failed | !accept then return; endif;
+
+  if HEAD_HOLD then
+    assert s.count = 0 | s.head / 2 = e.word "ring word read is not the head's word";
+  endif;
+
+  -- retire within the word read
+  more := false;
+  stop := false;
+  index := s.head % 2;
+  for k: half_t do
+    if !stop then
+      if s.count = 0 then
+        stop := true;
+      elsif index > 1 then
+        more := true;
+        stop := true;
+      else
+        check_record(index);
+        m := rd[index];
+        if at_or_before(last_psn(e.conn, m), target) then
+          complete(e.conn, m, CPL_OK, target);
+          s.head := (s.head + 1) % SLOTS;
+          s.count := s.count - 1;
+          index := index + 1;
+        else
+          stop := true;
+        endif;
+      endif;
+    endif;
+  endfor;
+  if !stop & s.count > 0 then more := true; endif;
+
+  if psn_add(target, 1) != s.oldest_psn then
+    s.retry_left := RETRY_LIMIT;
+    s.rnr_left := RNR_LIMIT;
+  endif;
+  s.oldest_psn := psn_add(target, 1);
+
+  if more then
+    continue_with(e.kind, CPL_OK);
+    return;
+  endif;
+
+  -- final pass
+  switch e.kind
+  case EV_ACK:
+    if !s.replaying & !s.pending then
+      if s.oldest_psn = s.next_psn then
+        s.timer := TIMER_OFF;
+      elsif s.timer != TIMER_RNR then
+        s.timer := TIMER_ACK;
+      endif;
+    endif;
+  case EV_NAK:
+    if s.replaying | s.pending then
+      s.pending := true;
+    else
+      decide_rewind(false);
+    endif;
+  case EV_RNR:
+    if s.replaying | s.pending then
+      s.pending := true;
+    else
+      s.timer := TIMER_RNR;
+    endif;
+  endswitch;
+end;
+
+procedure flush_pass();
+var index: 0..2;
+var first: boolean;
+begin
+  if HEAD_HOLD then
+    assert s.head / 2 = e.word "flush read the wrong ring word";
+  endif;
+  index := s.head % 2;
+  first := true;
+  for k: half_t do
+    if s.count > 0 & index <= 1 then
+      check_record(index);
+      if first then
+        complete(e.conn, rd[index], e.status, s.oldest_psn);
+      else
+        complete(e.conn, rd[index], CPL_FLUSHED, s.oldest_psn);
+      endif;
+      first := false;
+      s.head := (s.head + 1) % SLOTS;
+      s.count := s.count - 1;
+      index := index + 1;
+    endif;
+  endfor;
+  if s.count > 0 then
+    continue_with(EV_FLUSH, CPL_FLUSHED);
+  elsif !s.open then
+    cfg_valid := false;
+  endif;
+end;
+
+procedure issue(c: conn_t; k: packet_t);
+begin
+  new_header(c, s.next_psn, k);
+  s.next_psn := psn_add(s.next_psn, 1);
+  if k.offset = 0 then
+    record_write(c, (s.head + s.count) % SLOTS, k.message);
+    s.count := s.count + 1;
+  endif;
+  if s.timer = TIMER_OFF then
+    s.timer := TIMER_ACK;
+  endif;
+end;
+
+procedure park_remove(i: park_t);
+begin
+  for j: park_t do
+    if j >= i & j + 1 < park_fill then park[j] := park[j + 1]; endif;
+  endfor;
+  undefine park[park_fill - 1];
+  park_fill := park_fill - 1;
+end;
+
+function park_has(c: conn_t): boolean;
+var r: boolean;
+begin
+  r := false;
+  for i: park_t do
+    if i < park_fill then
+      if park[i].conn = c then r := true; endif;
+    endif;
+  endfor;
+  return r;
+end;
+
+procedure request(i: park_fill_t);
+var c: conn_t;
+var k: packet_t;
+var first: boolean;
+var wait: boolean;
+var oldest: boolean;
+begin
+  c := e.conn;
+  k := e.packet;
+  first := k.offset = 0;
+
+  if e.kind = EV_REQ then
+    if !s.open | s.failed then
+      -- Requests of a flushed connection complete at their first packet.
+      if s.parked then
+        assert park_fill < PARK_SLOTS "park overrun";
+        park[park_fill].conn := c;
+        park[park_fill].packet := k;
+        park[park_fill].ready := false;
+        park[park_fill].inflight := false;
+        park_fill := park_fill + 1;
+      elsif first then
+        if s.open then
+          complete(c, k.message, CPL_FLUSHED, s.oldest_psn);
+        else
+          complete(c, k.message, CPL_NOT_OPEN, s.oldest_psn);
+        endif;
+      endif;
+      return;
+    endif;
+    wait := s.replaying | s.pending | s.parked | (first & s.count = SLOTS);
+    if wait then
+      assert park_fill < PARK_SLOTS "park overrun";
+      park[park_fill].conn := c;
+      park[park_fill].packet := k;
+      park[park_fill].ready := false;
+      park[park_fill].inflight := false;
+      park_fill := park_fill + 1;
+      if !s.parked then notice_hold(c); endif;
+      s.parked := true;
+    else
+      issue(c, k);
+    endif;
+    return;
+  endif;
+
+  -- parked entry
+  assert i < PARK_SLOTS "parked event lost its entry";
+  oldest := true;
+  for j: park_t do
+    if j < i & park[j].conn = c then oldest := false; endif;
+  endfor;
+  if !s.open | s.failed then
+    wait := !oldest;
+  else
+    wait := !oldest | s.replaying | s.pending | (first & s.count = SLOTS);
+  endif;
+  if wait then
+    park[i].ready := false;
+    park[i].inflight := false;
+    return;
+  endif;
+  park_remove(i);
+  if !s.open | s.failed then
+    if first then complete(c, k.message, CPL_FLUSHED, s.oldest_psn); endif;
+  else
+    issue(c, k);
+  endif;
+  if !park_has(c) then
+    s.parked := false;
+    notice_release(c);
+  endif;
+end;
+
+procedure b2_compute(expired: boolean);
+var i: park_fill_t;
+begin
+  e := b2.event;
+  s := b2.state;
+  rd := b2.ring;
+  cont_new_valid := false;
+
+  -- data checks against the reference
+  if reads_state(e.kind) then
+    assert same_state(s, shadow[e.conn]) "event computes on a stale state";
+  endif;
+
+  switch e.kind
+  case EV_REQ, EV_PARKED:
+    if e.kind = EV_PARKED then i := park_find(e.conn, e.packet); else i := PARK_SLOTS; endif;
+    request(i);
+  case EV_ACK, EV_NAK, EV_RNR:
+    acknowledge();
+  case EV_FLUSH:
+    flush_pass();
+  case EV_EXPIRY:
+    if s.open & !s.failed & !s.replaying & !s.pending & s.timer != TIMER_OFF & expired then
+      assert s.oldest_psn != s.next_psn "timer running with nothing outstanding";
+      decide_rewind(s.timer = TIMER_RNR);
+    endif;
+  case EV_RESUME:
+    if s.open & !s.failed & s.pending & !s.replaying then
+      if s.oldest_psn = s.next_psn then
+        s.pending := false;
+        pend[e.conn] := false;
+      elsif credit > 0 then
+        start_rewind();
+      endif;
+    endif;
+  case EV_DONE:
+    assert s.replaying "replay done without a replay";
+    if s.pending then
+      -- rewind decided during the replay takes its count now
+      if s.oldest_psn = s.next_psn then
+        s.pending := false;
+        s.replaying := false;
+        s.timer := TIMER_OFF;
+      elsif s.retry_left = 0 then
+        exhaust(CPL_RETRY);
+      else
+        s.retry_left := s.retry_left - 1;
+        if credit > 0 then
+          start_rewind();
+        else
+          s.replaying := false;
+          pend[e.conn] := true;
+        endif;
+      endif;
+    else
+      s.replaying := false;
+      if s.oldest_psn != s.next_psn then s.timer := TIMER_ACK; else s.timer := TIMER_OFF; endif;
+    endif;
+  case EV_FETCH:
+    assert replay_on & replay.conn = e.conn & fetching "record fetch without a replay";
+    check_record(e.slot % 2);
+    replay.slot := e.slot;
+    replay.message := rd[e.slot % 2];
+    fetching := false;
+  case EV_CLOSE:
+    if !s.open then
+      cfg_valid := false;
+    elsif !s.replaying then
+      s.open := false;
+      s.failed := false;
+      s.pending := false;
+      pend[e.conn] := false;
+      s.timer := TIMER_OFF;
+      if s.count > 0 then
+        continue_with(EV_FLUSH, CPL_FLUSHED);
+      else
+        cfg_valid := false;
+      endif;
+    endif;
+  endswitch;
+
+  if reads_state(e.kind) then
+    shadow[e.conn] := s;
+  endif;
+end;
+
+-- ----------------------------------------------------------------------
+-- One clock cycle
+-- ----------------------------------------------------------------------
+
+procedure wake(c: conn_t; st: state_t);
+begin
+  if st.parked & !st.replaying & !st.pending &
+     ((st.open & !st.failed) | st.count = 0) then
+    for i: park_t do
+      if i < park_fill then
+        if park[i].conn = c then park[i].ready := true; endif;
+      endif;
+    endfor;
+  endif;
+end;
+
+procedure cycle(src: source_t; i: 0..1; expired: boolean);
+var b0: stage_t;
+var ring_read: boolean;
+var c: conn_t;
+begin
+  -- B0 select
+  b0.valid := src != SRC_NONE;
+  undefine b0.event;
+  switch src
+  case SRC_NONE:
+  case SRC_REQ:
+    b0.event.kind := EV_REQ;
+    b0.event.conn := req_conn[0];
+    b0.event.packet := req_queue[0];
+    for j: queue_t do
+      if j + 1 < req_fill then
+        req_queue[j] := req_queue[j + 1];
+        req_conn[j] := req_conn[j + 1];
+      endif;
+    endfor;
+    undefine req_queue[req_fill - 1];
+    undefine req_conn[req_fill - 1];
+    req_fill := req_fill - 1;
+  case SRC_ACK:
+    b0.event := ack_event;
+    ack_valid := false;
+    undefine ack_event;
+  case SRC_PARK:
+    b0.event.kind := EV_PARKED;
+    b0.event.conn := park[i].conn;
+    b0.event.packet := park[i].packet;
+    park[i].inflight := true;
+  case SRC_CONT:
+    b0.event := cont[0];
+    for j: cont_t do
+      if j + 1 < cont_fill then cont[j] := cont[j + 1]; endif;
+    endfor;
+    undefine cont[cont_fill - 1];
+    cont_fill := cont_fill - 1;
+  case SRC_EXPIRY:
+    b0.event.kind := EV_EXPIRY;
+    b0.event.conn := expiry_conn;
+    expiry_valid := false;
+    undefine expiry_conn;
+  case SRC_RESUME:
+    b0.event.kind := EV_RESUME;
+    b0.event.conn := i;
+  case SRC_REGEN:
+    if regen_req.op = REGEN_FETCH then
+      b0.event.kind := EV_FETCH;
+      b0.event.slot := regen_req.slot;
+      b0.event.word := regen_req.slot / 2;
+    else
+      b0.event.kind := EV_DONE;
+    endif;
+    b0.event.conn := regen_req.conn;
+    regen_valid := false;
+    undefine regen_req;
+  case SRC_CFG:
+    b0.event.kind := EV_CLOSE;
+    b0.event.conn := 1;
+  endswitch;
+
+  -- B0 read of state, head word flop and ring word, all before this
+  -- cycle's writes
+  ring_read := false;
+  undefine b0.state;
+  undefine b0.ring;
+  if b0.valid then
+    c := b0.event.conn;
+    if reads_state(b0.event.kind) then
+      b0.state := state_mem[c];
+    endif;
+    if reads_ring(b0.event.kind) then
+      if b0.event.kind != EV_FETCH & src != SRC_CONT then
+        b0.event.word := head_word[c];
+      endif;
+      b0.ring := ring_mem[c][b0.event.word];
+      ring_read := true;
+    endif;
+  endif;
+
+  -- B1: distance-2 and -3 writes forwarded, ring word merged with the
+  -- write buffer as it stands in this cycle
+  if b1.valid then
+    c := b1.event.conn;
+    if reads_state(b1.event.kind) then
+      if b3.valid & b3.conn = c then
+        b1.state := b3.state;
+      elsif written.valid & written.conn = c then
+        b1.state := written.state;
+      endif;
+    endif;
+    if reads_ring(b1.event.kind) then
+      for j: buf_t do
+        if j < buffer_fill then
+          if buffer[j].conn = c & buffer[j].word = b1.event.word then
+            for h: half_t do
+              if buffer[j].full[h] then
+                if isundefined(buffer[j].data[h]) then
+                  undefine b1.ring[h];
+                else
+                  b1.ring[h] := buffer[j].data[h];
+                endif;
+              endif;
+            endfor;
+          endif;
+        endif;
+      endfor;
+    endif;
+  endif;
+
+  -- parked entries woken by the state that B3 writes
+  if b3.valid then
+    wake(b3.conn, b3.state);
+  endif;
+
+  -- ring write buffer: a fill read returns, or one drain access if the
+  -- port is free
+  if fill_valid then
+    for j: buf_t do
+      if j < buffer_fill then
+        if buffer[j].conn = fill_conn & buffer[j].word = fill_word then
+          for h: half_t do
+            if !buffer[j].full[h] then
+              if isundefined(ring_mem[fill_conn][fill_word][h]) then
+                undefine buffer[j].data[h];
+              else
+                buffer[j].data[h] := ring_mem[fill_conn][fill_word][h];
+              endif;
+              buffer[j].full[h] := true;
+            endif;
+          endfor;
+        endif;
+      endif;
+    endfor;
+    fill_valid := false;
+    undefine fill_conn;
+    undefine fill_word;
+  elsif !ring_read & buffer_fill > 0 then
+    if buffer[0].full[0] & buffer[0].full[1] then
+      ring_mem[buffer[0].conn][buffer[0].word] := buffer[0].data;
+      for j: buf_t do
+        if j + 1 < buffer_fill then buffer[j] := buffer[j + 1]; endif;
+      endfor;
+      undefine buffer[buffer_fill - 1];
+      buffer_fill := buffer_fill - 1;
+    else
+      fill_valid := true;
+      fill_conn := buffer[0].conn;
+      fill_word := buffer[0].word;
+    endif;
+  endif;
+
+  -- B2 compute, with the distance-1 write forwarded; a record write
+  -- enters the buffer at the end of B2 and never merges into the entry
+  -- that drains in the same cycle
+  if b2.valid then
+    if reads_state(b2.event.kind) & b3.valid & b3.conn = b2.event.conn then
+      b2.state := b3.state;
+    endif;
+    -- The record that the event ahead wrote reaches the buffer only at
+    -- the end of this event's B1, so it is forwarded here.
+    if reads_ring(b2.event.kind) & b3_record & b3.conn = b2.event.conn &
+       b3_slot / 2 = b2.event.word then
+      b2.ring[b3_slot % 2] := b3_message;
+    endif;
+    b2_compute(expired);
+  endif;
+
+  -- B3 write of the state word, head word and armed flops
+  written := b3;
+  if b3.valid then
+    state_mem[b3.conn] := b3.state;
+    head_word[b3.conn] := b3.state.head / 2;
+    armed[b3.conn] := b3.state.timer != TIMER_OFF;
+  endif;
+
+  -- register stages
+  undefine b3;
+  b3.valid := false;
+  undefine b3_event;
+  b3_record := false;
+  undefine b3_slot;
+  undefine b3_message;
+  if b2.valid then
+    if reads_state(b2.event.kind) then
+      b3.valid := true;
+      b3.conn := b2.event.conn;
+      b3.state := s;
+      b3_event := b2.event;
+    endif;
+    if record_new then
+      b3_record := true;
+      b3_slot := record_slot;
+      b3_message := record_message;
+    endif;
+    if cont_new_valid then
+      assert cont_fill < CONT_DEPTH "continuation overrun";
+      cont[cont_fill] := cont_new;
+      cont_fill := cont_fill + 1;
+    endif;
+  endif;
+  b2 := b1;
+  b1 := b0;
+  if !b1.valid then undefine b1; b1.valid := false; endif;
+  if !b2.valid then undefine b2; b2.valid := false; endif;
+  if !written.valid then undefine written; written.valid := false; endif;
+  undefine s;
+  undefine e;
+  undefine rd;
+  undefine cont_new;
+  cont_new_valid := false;
+  record_new := false;
+  undefine record_slot;
+  undefine record_message;
+end;
+
+function pipeline_busy(): boolean;
+begin
+  return b1.valid | b2.valid | b3.valid | buffer_fill > 0 | fill_valid;
+end;
+
+-- ----------------------------------------------------------------------
+-- Start
+-- ----------------------------------------------------------------------
+
+startstate "open"
+begin
+  undefine state_mem;
+  undefine ring_mem;
+  undefine shadow_ring;
+  for c: conn_t do
+    state_mem[c].next_psn := START_PSN;
+    state_mem[c].oldest_psn := START_PSN;
+    state_mem[c].retry_left := RETRY_LIMIT;
+    state_mem[c].rnr_left := RNR_LIMIT;
+    state_mem[c].head := 0;
+    state_mem[c].count := 0;
+    state_mem[c].open := true;
+    state_mem[c].replaying := false;
+    state_mem[c].parked := false;
+    state_mem[c].failed := false;
+    state_mem[c].pending := false;
+    state_mem[c].timer := TIMER_OFF;
+    shadow[c] := state_mem[c];
+    head_word[c] := 0;
+    armed[c] := false;
+    pend[c] := false;
+    offered[c] := 0;
+    offer_off[c] := 0;
+    header_next[c] := START_PSN;
+    completed[c] := 0;
+    held[c] := false;
+    error_seen[c] := false;
+  endfor;
+  credit := 1;
+
+  undefine b1; b1.valid := false;
+  undefine b2; b2.valid := false;
+  undefine b3; b3.valid := false;
+  undefine b3_event;
+  undefine written; written.valid := false;
+  undefine s; undefine e; undefine rd; undefine cont_new;
+  cont_new_valid := false;
+  b3_record := false; undefine b3_slot; undefine b3_message;
+  record_new := false; undefine record_slot; undefine record_message;
+
+  undefine buffer; buffer_fill := 0;
+  fill_valid := false; undefine fill_conn; undefine fill_word;
+
+  undefine req_queue; undefine req_conn; req_fill := 0;
+  ack_valid := false; undefine ack_event;
+  undefine park; park_fill := 0;
+  undefine cont; cont_fill := 0;
+  expiry_valid := false; undefine expiry_conn;
+  regen_valid := false; undefine regen_req;
+  cfg_valid := false; closed_once := false;
+
+  rewind_valid := false; undefine rewind;
+  replay_on := false; undefine replay; undefine replay_psn;
+  fetching := false;
+  acks_left := ACKS;
+end;
+
+-- ----------------------------------------------------------------------
+-- Bank clock
+-- ----------------------------------------------------------------------
+
+ruleset src: source_t; i: 0..1; expired: boolean do
+  rule "cycle"
+    eligible(src, i) &
+    (src = SRC_NONE -> pipeline_busy()) &
+    (expired -> (b2.valid & b2.event.kind = EV_EXPIRY))
+  ==>
+  begin
+    cycle(src, i, expired);
+  end;
+endruleset;
+
+-- ----------------------------------------------------------------------
+-- Send pipeline, receiver and timer sweep
+-- ----------------------------------------------------------------------
+
+ruleset c: conn_t do
+  rule "request offered"
+    offered[c] < messages(c) & req_fill < REQ_DEPTH
+  ==>
+  begin
+    req_queue[req_fill].message := offered[c];
+    req_queue[req_fill].offset := offer_off[c];
+    req_conn[req_fill] := c;
+    req_fill := req_fill + 1;
+    if offer_off[c] + 1 < length(c, offered[c]) then
+      offer_off[c] := offer_off[c] + 1;
+    else
+      offer_off[c] := 0;
+      offered[c] := offered[c] + 1;
+    endif;
+  end;
+
+  -- Any PSN that has left may be acknowledged or named by a NAK.
+  ruleset p: psn_t; k: kind_t do
+    rule "acknowledgment arrives"
+      !ack_valid & acks_left > 0 & (k = EV_ACK | k = EV_NAK | k = EV_RNR) &
+      shadow[c].open & !shadow[c].failed &
+      distance(p, psn_sub(header_next[c], 1)) < distance(START_PSN, header_next[c]) &
+      distance(p, psn_sub(header_next[c], 1)) < PSN_HALF &
+      at_or_before(psn_sub(shadow[c].oldest_psn, 1), p)
+    ==>
+    begin
+      ack_valid := true;
+      acks_left := acks_left - 1;
+      undefine ack_event;
+      ack_event.kind := k;
+      ack_event.conn := c;
+      ack_event.psn := p;
+    end;
+  endruleset;
+
+  rule "timer visit finds the timer due"
+    TIMERS & armed[c] & !expiry_valid
+  ==>
+  begin
+    expiry_valid := true;
+    expiry_conn := c;
+  end;
+endruleset;
+
+rule "close issued"
+  CLOSE & !closed_once & offered[1] = messages(1) & !cfg_valid
+==>
+begin
+  cfg_valid := true;
+  closed_once := true;
+end;
+
+-- ----------------------------------------------------------------------
+-- Regenerator with one rewind credit for this bank.  A rewind waits in
+-- its queue for any time, as it does behind other banks' replays.
+-- ----------------------------------------------------------------------
+
+rule "rewind leaves the queue"
+  rewind_valid & !replay_on
+==>
+begin
+  replay_on := true;
+  replay := rewind;
+  replay_psn := rewind.restart;
+  rewind_valid := false;
+  undefine rewind;
+  credit := credit + 1;
+end;
+
+-- The headers of one record go out in one step, then the next record is
+-- fetched.
+rule "replayed headers"
+  replay_on & !fetching & replay_psn != replay.next
+==>
+begin
+  while replay_psn != replay.next & holds_psn(replay.conn, replay.message, replay_psn) do
+    assert distance(replay_psn, header_next[replay.conn]) > 0 "replay of a PSN never sent";
+    replay_psn := psn_add(replay_psn, 1);
+  endwhile;
+  if replay_psn != replay.next & !regen_valid then
+    regen_valid := true;
+    regen_req.op := REGEN_FETCH;
+    regen_req.conn := replay.conn;
+    regen_req.slot := (replay.slot + 1) % SLOTS;
+    fetching := true;
+  endif;
+end;
+
+rule "replay done"
+  replay_on & !fetching & replay_psn = replay.next & !regen_valid
+==>
+begin
+  regen_valid := true;
+  regen_req.op := REGEN_DONE;
+  regen_req.conn := replay.conn;
+  undefine regen_req.slot;
+  replay_on := false;
+  undefine replay;
+  undefine replay_psn;
+end;
+
+-- ----------------------------------------------------------------------
+-- Properties
+-- ----------------------------------------------------------------------
+
+invariant "head word flop matches the state word"
+  forall c: conn_t do head_word[c] = state_mem[c].head / 2 endforall;
+
+invariant "armed flop matches the timer word"
+  forall c: conn_t do armed[c] = (state_mem[c].timer != TIMER_OFF) endforall;
+
+invariant "parked bit matches the park queue"
+  forall c: conn_t do
+    (shadow[c].parked -> (park_has(c) | (b1.valid & b1.event.conn = c) | (b2.valid & b2.event.conn = c))) &
+    (park_has(c) -> shadow[c].parked)
+  endforall;
+
+invariant "pending flop marks a rewind waiting for a credit"
+  forall c: conn_t do
+    pend[c] = (shadow[c].pending & !shadow[c].replaying & shadow[c].open & !shadow[c].failed)
+  endforall;
+
+invariant "replaying exactly while a rewind of the connection is out"
+  forall c: conn_t do
+    (shadow[c].replaying & shadow[c].open) ->
+      ((rewind_valid & rewind.conn = c) | (replay_on & replay.conn = c) |
+       (regen_valid & regen_req.conn = c) |
+       (b1.valid & b1.event.conn = c & b1.event.kind = EV_DONE) |
+       (b2.valid & b2.event.conn = c & b2.event.kind = EV_DONE))
+  endforall;
+
+invariant "outstanding window within half the PSN space"
+  forall c: conn_t do distance(shadow[c].oldest_psn, shadow[c].next_psn) <= PSN_HALF endforall;
+
+function settled(): boolean;
+begin
+  return req_fill = 0 & !ack_valid & park_fill = 0 & cont_fill = 0 &
+         !pipeline_busy() & !expiry_valid & !regen_valid & !rewind_valid &
+         !replay_on & !cfg_valid &
+         forall c: conn_t do offered[c] = messages(c) & completed[c] = messages(c) endforall;
+end;
+
+rule "bank settled"
+  settled()
+==>
+begin
+end;
+
+-- Without timers a message completes only if an acknowledgment is left
+-- to retire it.
+liveness "every message completes and the bank drains"
+  !LIVENESS | settled() | (!TIMERS & acks_left = 0);
