@@ -17,6 +17,8 @@
     "rtl/rr_arbiter.sv",
     "rtl/xbar_pair.sv",
     "rtl/event_xbar.sv",
+    "rtl/bank_fifo.sv",
+    "rtl/bank_park.sv",
     "rtl/ctx_bank.sv",
     "rtl/regen_fifo.sv",
     "rtl/regenerator.sv",
