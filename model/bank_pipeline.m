@@ -22,7 +22,7 @@ const
   ACKS           : 2;
   TIMERS         : false;
   CLOSE          : false;
-  LIVENESS       : true;
+  PROVE_LIVENESS : true;
   RETRY_LIMIT    : 1;
   RNR_LIMIT      : 1;
 
@@ -1316,4 +1316,4 @@ end;
 -- Without timers a message completes only if an acknowledgment is left
 -- to retire it.
 liveness "every message completes and the bank drains"
-  !LIVENESS | settled() | (!TIMERS & acks_left = 0);
+  !PROVE_LIVENESS | settled() | (!TIMERS & acks_left = 0);
