@@ -303,9 +303,9 @@ port takes at most 16 cycles, for any bank, when no other replay is running and
 5.3 Timers
 ----------
 
-The time base counts ticks. A tick is 64 timer visits, and a visit is made
-every ``SWEEP`` cycles (section 6), so a tick is 4,096 cycles (3.2768 us) after
-reset. The ack timeout of code c (1 to 31) is 4.096 us times 2^c, and code 0
+The time base counts ticks. A tick is one visit to each of a bank's timer
+words, which is 128 visits, and a visit is made every ``SWEEP`` cycles (section
+6), so a tick is 4,096 cycles (3.2768 us) after reset. The ack timeout of code c (1 to 31) is 4.096 us times 2^c, and code 0
 disables the timer. The RNR wait codes are those of the InfiniBand
 specification (code 1 is 0.01 ms, code 0 is 655.36 ms). A timeout T is held as
 N units of 2^s ticks, where s is the smallest scale for which
@@ -330,7 +330,7 @@ Offset   Name          Access  Reset        Fields
 =======  ============  ======  ===========  ====================================
 0x00     ``ID``        RO      0x4352_5801  Block identifier and version
 0x04     ``STATUS``    RO      0x0000_0001  Bit 0: core ready
-0x08     ``SWEEP``     RW      64           Bits 15:0: cycles between timer visits (0 acts as 1)
+0x08     ``SWEEP``     RW      32           Bits 15:0: cycles between timer visits (0 acts as 1)
 0x10     ``PSN``       RW      0            Bits 23:0: start PSN for the next open
 0x14     ``PARAMS``    RW      0            Bits 4:0 ack timeout code, 10:8 MTU code, 14:12 retry limit, 18:16 RNR retry limit
 0x18     ``COMMAND``   WO      --           Bits 9:0 connection, 17:16 operation: 0 open, 1 close, 2 read
@@ -366,7 +366,7 @@ Reset        Minimum low time      Effect
                                    to their reset values. ``req_ready`` and
                                    ``ack_ready`` stay low, and every AHB access gets
                                    ERROR, until initialization has written every
-                                   state word closed, 128 to 160 cycles after
+                                   state word closed, 256 to 300 cycles after
                                    ``rst_n`` rises.
 ``hresetn``  8 ``hclk`` cycles     The AHB slave returns to idle with ``hreadyout``
                                    high. An operation already handed to the core

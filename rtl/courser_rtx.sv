@@ -4,7 +4,7 @@
 module courser_rtx
   import courser_pkg::*;
 #(
-  parameter int BANKS = 8
+  parameter int BANKS = 4
 ) (
   input  logic          clk,
   input  logic          rst_n,

@@ -184,7 +184,7 @@ module csr
   // ====================================================================
   always_ff @(posedge clk) begin
     if (rst) begin
-      sweep_interval <= 16'd64;
+      sweep_interval <= 16'(8 * BANKS);
       start_psn      <= '0;
       timeout        <= '0;
       mtu            <= '0;
