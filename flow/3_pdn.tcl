@@ -1,0 +1,139 @@
+# ----------------------------------------------------------------------
+# 3_pdn.tcl  Tap cells, power grid and bump map
+# ----------------------------------------------------------------------
+
+source [file dirname [info script]]/settings.tcl
+
+open_stage 2_floorplan
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------
+
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# ----------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------
+
+# M2 doubles the M1 rails, as in the kit's own grid, and lands the vias
+# up to M5. The M5 and M7 pitches were halved from the kit's after the
+# first IR run on a placement. M8 and M9 carry nothing but supply, so
+# they are laid as dense meshes of wide straps.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7  -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4  -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.0   -pitch 5.2  -offset 0.8
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.0   -pitch 5.2  -offset 0.8
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Default via arrays from M6 to M7 and from M8 to M9 break the kit's
+# cut spacing rules.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------
+# Macro grids
+# ----------------------------------------------------------------------
+
+# The supply pins of every macro are M4 bars across its full width, so
+# M5 straps over the macro pick them up and meet the core's M6.
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo {0 0 0 0}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+
+pdngen
+
+# ----------------------------------------------------------------------
+# Bumps
+# ----------------------------------------------------------------------
+
+# Three bump rows cross the core: one at its middle and one a pitch to
+# either side. VDD and VSS alternate along rows and columns. Each bump
+# is written once with its pad, and again as feed points on the M9
+# straps of its net under the pad.
+set core      [$block getCoreArea]
+set core_lx   [expr {[$core xMin] / double($dbu)}]
+set core_ly   [expr {[$core yMin] / double($dbu)}]
+set core_w    [expr {[$core dx] / double($dbu)}]
+set core_h    [expr {[$core dy] / double($dbu)}]
+
+set columns   [expr {int(floor(($core_w - 2 * $bump_edge_inset) / $bump_pitch)) + 1}]
+set x_first   [expr {$core_lx + ($core_w - ($columns - 1) * $bump_pitch) / 2.0}]
+set y_mid     [expr {$core_ly + $core_h / 2.0}]
+set rows      [list [expr {$y_mid - $bump_pitch}] $y_mid [expr {$y_mid + $bump_pitch}]]
+
+proc m9_straps {net_name} {
+  set xs {}
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
+        continue
+      }
+      lappend xs [list [$box xMin] [$box xMax]]
+    }
+  }
+  return [lsort -unique -integer -index 0 $xs]
+}
+set straps(VDD) [m9_straps VDD]
+set straps(VSS) [m9_straps VSS]
+
+set bump_list [open $results_dir/bumps.csv w]
+puts $bump_list "net,layer,x,y,pad"
+set points(VDD) {}
+set points(VSS) {}
+set half [expr {$bump_pad / 2.0}]
+for {set row 0} {$row < 3} {incr row} {
+  set y [lindex $rows $row]
+  for {set column 0} {$column < $columns} {incr column} {
+    set x [expr {$x_first + $column * $bump_pitch}]
+    set net [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
+    puts $bump_list [format "%s,M9,%.3f,%.3f,%.1f" $net $x $y $bump_pad]
+    foreach strap $straps($net) {
+      set centre [expr {([lindex $strap 0] + [lindex $strap 1]) / 2.0 / $dbu}]
+      if {abs($centre - $x) <= $half} {
+        lappend points($net) [format {["M9", %.3f, %.3f]} $centre $y]
+      }
+    }
+  }
+}
+close $bump_list
+
+set sources [open $results_dir/bumps.toml w]
+puts $sources "\[power\]"
+foreach net {VDD VSS} {
+  puts $sources "sources.$net = \[\n  [join $points($net) ",\n  "]\n\]"
+}
+close $sources
+puts "bumps: $columns columns x 3 rows, [llength $points(VDD)] VDD and [llength $points(VSS)] VSS feed points"
+
+# ----------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------
+
+set_layer_parasitics
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage 3_pdn

@@ -1,0 +1,174 @@
+# ----------------------------------------------------------------------
+# settings.tcl  Layout settings and loaders shared by every stage
+# ----------------------------------------------------------------------
+
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# ----------------------------------------------------------------------
+# Design and files
+# ----------------------------------------------------------------------
+
+set design        courser_rtx
+set platform_dir  [env_or PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
+set results_dir   [env_or RESULTS_DIR build/flow]
+set netlist_file  [env_or SYNTH_NETLIST build/synth/courser_rtx.v]
+set sdc_file      [env_or SDC_FILE constraints/func.sdc]
+set threads       [env_or NUM_CORES 4]
+
+set tech_lef      $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_vts      {L R SL}
+set site_name     asap7sc7p5t
+set lib_corner    SS
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+
+set ring_master     fakeram7_256x256
+set state_master    fakeregfile_128x64
+set timer_master    fakeregfile_64x64
+set macro_masters   [list $ring_master $state_master $timer_master]
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+set target_util       62.0
+set util_tolerance    3.0
+set aspect            5.0
+set core_margin       0.54
+set macro_halo        2.0
+set min_row_piece     14.0
+set ahb_slice         20.0
+set column_plan       50.0
+set centre_plan       70.0
+
+# Macro rows sit on a common multiple of the row height and the M4 track
+# pitch, so the macros' M4 pins fall on tracks.
+set macro_y_step      2.16
+
+# ----------------------------------------------------------------------
+# Routing layers and pins
+# ----------------------------------------------------------------------
+
+set signal_layers     M2-M7
+set clock_layers      M4-M7
+set pin_layer_hor     M4
+set pin_layer_ver     M5
+
+# ----------------------------------------------------------------------
+# Taps and power grid
+# ----------------------------------------------------------------------
+
+set tap_master        TAPCELL_ASAP7_75t_L
+set tap_distance      25
+set bump_pitch        50.0
+set bump_edge_inset   3.0
+set bump_pad          16.0
+
+# ----------------------------------------------------------------------
+# Placement and timing
+# ----------------------------------------------------------------------
+
+set place_density     0.70
+# Repair keeps to the threshold flavours that synthesis uses.
+set dont_use_cells    {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R}
+set timing_derate     0.05
+
+# ----------------------------------------------------------------------
+# IR estimate
+# ----------------------------------------------------------------------
+
+set full_load_mw      200.0
+set macro_ir_mw       [dict create $ring_master 5.0 $state_master 2.0 $timer_master 2.0]
+set ir_limit_pct      2.4
+
+# ----------------------------------------------------------------------
+# Loaders
+# ----------------------------------------------------------------------
+
+proc read_lefs {} {
+  global platform_dir tech_lef cell_vts macro_masters
+  read_lef $tech_lef
+  foreach vt $cell_vts {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach master $macro_masters {
+    read_lef $platform_dir/lef/$master.lef
+  }
+}
+
+proc read_libraries {} {
+  global platform_dir cell_vts lib_corner macro_masters
+  read_lefs
+
+  set lib_dir $platform_dir/lib/NLDM
+  foreach vt $cell_vts {
+    foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}VT_${lib_corner}_nldm_*]] {
+      if {[string match *FAKE* $lib]} {
+        continue
+      }
+      read_liberty $lib
+    }
+  }
+  foreach master $macro_masters {
+    read_liberty $lib_dir/$master.lib
+  }
+  suppress_message STA 1212
+}
+
+proc open_stage {name} {
+  global results_dir threads
+  set_thread_count $threads
+  read_libraries
+  read_db $results_dir/$name.odb
+}
+
+proc save_stage {name} {
+  global results_dir
+  write_db $results_dir/$name.odb
+  write_def $results_dir/$name.def
+}
+
+# The kit gives M8 and M9 no resistance, which stops grid analysis.
+proc set_layer_parasitics {} {
+  source $::platform_dir/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-01
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-01
+}
+
+proc macros_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc bank_of {inst} {
+  if {![regexp {bank[^0-9]*([0-9]+)} [$inst getName] -> bank]} {
+    error "no bank index in [$inst getName]"
+  }
+  return [scan $bank %d]
+}
+
+# Macros of one master in bank order. With fewer than eight banks each
+# bank holds several of each kind, and they take neighbouring places.
+proc macros_by_bank {master} {
+  set keyed {}
+  foreach inst [macros_of $master] {
+    lappend keyed [list [bank_of $inst] [$inst getName] $inst]
+  }
+  set ordered {}
+  foreach entry [lsort -index 1 [lsort -integer -index 0 $keyed]] {
+    lappend ordered [lindex $entry 2]
+  }
+  return $ordered
+}
