@@ -57,34 +57,37 @@ module courser_rtx
   // ====================================================================
   logic rst;
   logic hrst;
+  logic core_released;
 
   reset_sync u_rst_core (
     .clk       (clk),
     .arst_n    (rst_n),
     .scan_mode (scan_mode),
-    .rst       (rst)
+    .rst       (rst),
+    .released  (core_released)
   );
 
   reset_sync u_rst_fabric (
     .clk       (hclk),
     .arst_n    (hresetn),
     .scan_mode (scan_mode),
-    .rst       (hrst)
+    .rst       (hrst),
+    .released  ()
   );
 
   // Port handshakes in reset
-  // The synchronizer's output falls with the reset pin, so these masks stop
-  // a transfer at the first edge of a reset, before the synchronous resets
-  // of the ready and valid registers have acted.
+  // The synchronizer's last stage clears with the reset pin, so these masks
+  // stop a transfer at the first edge of a reset, before the synchronous
+  // resets of the ready and valid registers have acted.
   logic req_ready_q;
   logic ack_ready_q;
   logic hdr_valid_q;
   logic cpl_valid_q;
 
-  assign req_ready = req_ready_q && !rst;
-  assign ack_ready = ack_ready_q && !rst;
-  assign hdr_valid = hdr_valid_q && !rst;
-  assign cpl_valid = cpl_valid_q && !rst;
+  assign req_ready = req_ready_q && core_released;
+  assign ack_ready = ack_ready_q && core_released;
+  assign hdr_valid = hdr_valid_q && core_released;
+  assign cpl_valid = cpl_valid_q && core_released;
 
   // ====================================================================
   // Initialization (free branch)

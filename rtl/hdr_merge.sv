@@ -91,7 +91,7 @@ module hdr_merge
     .clk     (clk),
     .rst     (rst),
     .request (is_rewind),
-    .advance (rewind_valid),
+    .advance (rewind_take),
     .grant   (rewind_grant)
   );
 
@@ -99,23 +99,50 @@ module hdr_merge
     .clk     (clk),
     .rst     (rst),
     .request (is_record),
-    .advance (record_valid),
+    .advance (record_take),
     .grant   (record_grant)
   );
 
-  assign rewind_valid = |is_rewind;
-  assign record_valid = |is_record;
+  // Registered toward the regenerator
+  // The lane select is late in the cycle, so the descriptor and record
+  // leave from registers. The regenerator never refuses them.
+  logic       rewind_take;
+  logic       record_take;
+  lane_item_t rewind_next;
+  lane_item_t record_next;
+
+  assign rewind_take = |is_rewind;
+  assign record_take = |is_record;
 
   always_comb begin
-    rewind_item = '0;
-    record_item = '0;
+    rewind_next = '0;
+    record_next = '0;
     for (int l = 0; l < PAIRS; l++) begin
       if (rewind_grant[l]) begin
-        rewind_item = lane_item_t'(rewind_item | head[l]);
+        rewind_next = lane_item_t'(rewind_next | head[l]);
       end
       if (record_grant[l]) begin
-        record_item = lane_item_t'(record_item | head[l]);
+        record_next = lane_item_t'(record_next | head[l]);
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rewind_valid <= 1'b0;
+      record_valid <= 1'b0;
+    end else begin
+      rewind_valid <= rewind_take;
+      record_valid <= record_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rewind_take) begin
+      rewind_item <= rewind_next;
+    end
+    if (record_take) begin
+      record_item <= record_next;
     end
   end
 
@@ -246,6 +273,6 @@ module hdr_merge
     hdr_data        = word;
   end
 
-  assign busy = (|stored) || hdr_valid || skid_valid;
+  assign busy = (|stored) || hdr_valid || skid_valid || rewind_valid || record_valid;
 
 endmodule

@@ -5,7 +5,8 @@ module reset_sync (
   input  logic clk,
   input  logic arst_n,
   input  logic scan_mode,
-  output logic rst
+  output logic rst,
+  output logic released
 );
 
   logic [1:0] release_stage;
@@ -21,5 +22,8 @@ module reset_sync (
 
   // Scan mode bypasses the stages
   assign rst = scan_mode ? !arst_n : !release_stage[1];
+
+  // Register output for the port handshake masks
+  assign released = release_stage[1];
 
 endmodule
