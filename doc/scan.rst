@@ -1,0 +1,146 @@
+=======================
+Courser-RTX scan chains
+=======================
+
+Courser-RTX has full scan. Synthesis maps every flop to a ``DFFHQNx*`` cell,
+placement swaps each one for its ``SDFHx*`` twin after the floorplan, and the
+scan stage stitches the scan flops into 16 chains by their placed location
+after detailed placement. Every flop of the block is in a chain except the four
+flops of the two reset synchronizers. The 24 SRAM macros are not in any chain,
+and the flops at their pins are scanned like all others. Every clock gate is an
+``ICGx*`` cell whose test enable is ``scan_en``.
+
+1. Ports
+========
+
+The scan ports stand on the east edge, in the stretch beside the north channel.
+They are listed in the following table.
+
+=================  =====  ===================================================
+Port               Width  Function
+=================  =====  ===================================================
+``scan_en``        1      Selects SI at every scan flop and holds every clock
+                          gate open
+``scan_mode``      1      Bypasses the reset synchronizers, so that ``rst_n``
+                          and ``hresetn`` act directly
+``scan_in``        16     Chain inputs, bit n feeding chain n
+``scan_out``       16     Chain outputs, bit n driven by chain n
+=================  =====  ===================================================
+
+In functional mode both ``scan_en`` and ``scan_mode`` must be held at 0.
+
+2. Chains
+=========
+
+Chains 0 to 14 hold the flops clocked by ``clk``, gated branches included, and
+chain 15 holds every flop clocked by ``hclk`` (the AHB slave and the fabric
+side of the crossing). No chain crosses clocks, and every scan flop shifts on
+the rising edge. The ``clk`` flops are shared out so that the 15 chains differ
+by at most one flop, or two where a synchronizer straddles the cut. The chains
+of the current layout (72,641 scan flops) are given in the following table.
+
+=====  ========  =====  ==========  ====================
+Chain  Clock     Flops  Band        ``scan_out`` gives
+=====  ========  =====  ==========  ====================
+0      ``clk``   4,837  1 (north)   complement
+1      ``clk``   4,838  2           true value
+2      ``clk``   4,838  3           true value
+3      ``clk``   4,837  4           complement
+4      ``clk``   4,838  5           true value
+5      ``clk``   4,838  6           true value
+6      ``clk``   4,838  7           true value
+7      ``clk``   4,837  8           complement
+8      ``clk``   4,838  9           true value
+9      ``clk``   4,838  10          true value
+10     ``clk``   4,838  11          true value
+11     ``clk``   4,837  12          complement
+12     ``clk``   4,838  13          true value
+13     ``clk``   4,838  14          true value
+14     ``clk``   4,838  15 (south)  true value
+15     ``hclk``  75     AHB slave   complement
+=====  ========  =====  ==========  ====================
+
+Shift time is set by the longest chain, 4,838 cycles a load at 100 MHz
+(48.4 us).
+
+3. Order
+========
+
+The ``clk`` flops are cut into 15 bands of equal flop count from the north edge
+to the south edge, one band a chain. Within its band a chain runs along the
+long axis in an even number of strips, westward in the first and back eastward
+in the next, so that it starts and ends at the east edge beside its pins. The
+strip height follows the band's flop density. The ``hclk`` chain is ordered the
+same way over the flops of the AHB slave. On the current layout the chains take
+about 106 mm of wire between neighbours, 1.5 um a flop.
+
+Each synchronizer keeps its two stages together in the chain, the first stage
+followed by its own second stage. The first stage thus feeds only the second,
+and no chain ends on a first stage, where ``scan_out`` would read a metastable
+value. A hop of 5 um or more that starts at a flop whose functional path misses
+setup is moved behind a buffer beside that flop, so the functional net carries
+one short extra pin.
+
+The scan stage writes the order as ``5_scan_chains.tsv`` beside the layout,
+with one line a flop giving its chain, its clock, its position (0 next to
+``scan_in``) and its instance name as the netlist spells it.
+
+4. Shift
+========
+
+The chains shift with both ``scan_en`` and ``scan_mode`` at 1, ``rst_n`` and
+``hresetn`` held high, and ``clk`` and ``hclk`` running at 100 MHz. The two
+clocks may run in phase, since no chain crosses between them.
+
+``SDFHx*`` has only the output QN, and each flop's SI takes the QN of the flop
+before it, so the data are complemented at every flop. For a chain of L flops,
+``scan_out`` shows after rising edge e the bit that ``scan_in`` held at edge
+e - L + 1, complemented when L is odd. After a load of L edges, the register at
+position p holds the bit applied p edges before the last, complemented when p
+is odd.
+
+5. Flops outside the chains
+===========================
+
+The flops left out of the chains are listed in the following table. None of
+the kit's scan flops has an asynchronous clear, and in test mode ``scan_mode``
+bypasses these stages, so they take no part in a test.
+
+===================================  ========  ==========================================
+Flop                                 Clock     Role
+===================================  ========  ==========================================
+``u_rst_core.release_stage[1:0]``    ``clk``   Reset synchronizer of ``rst_n``, cleared
+                                               asynchronously
+``u_rst_fabric.release_stage[1:0]``  ``hclk``  Reset synchronizer of ``hresetn``, cleared
+                                               asynchronously
+===================================  ========  ==========================================
+
+6. Verification
+===============
+
+The scan stage checks its own result before it writes the layout. It walks
+every chain from ``scan_in`` to ``scan_out`` along SI and QN, and fails if a
+chain mixes clocks, ends on a synchronizer's first stage, or misses a scan
+flop, or if the SE pin of a scan flop or clock gate is not driven from
+``scan_en``.
+
+The shift simulation (``tests/scan_shift.py``, run by ``make scan-shift``)
+runs the scan-inserted netlist with cell models made from the kit's Liberty
+and the project's own SRAM models, starting from unknown state. It shifts
+random data into all 16 chains at once for the longest chain's length plus 256
+cycles, and compares every bit that leaves each ``scan_out`` with the bit
+given L edges earlier, allowing for the complement. An unknown bit counts as a
+miss. It also fails if the chain list and the netlist disagree on the scan
+flops. With ``SCAN_CUT=n`` it leaves the SI pin of chain n's middle flop open.
+The results on the current layout are given in the following table.
+
+========================  ==========================================  ========
+Run                       Result                                      Time
+========================  ==========================================  ========
+Scan stage                16 chains, every check passed               7 s
+Shift, netlist as built   Pass, every chain, 5,093 edges              12 s
+Shift, chain 7 cut        Fail, chain 7 only: 257 of 257 bits wrong   11 s
+========================  ==========================================  ========
+
+The simulation has no delays, so shift timing is left to the ``shift`` mode of
+sign-off.
