@@ -55,6 +55,7 @@
     "top": "courser_tb",
     "files": [
       "model/courser_ref.sv",
+      "tb/courser_stimulus.sv",
       "tb/courser_tb.sv"
     ],
     "inc": [],
