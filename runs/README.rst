@@ -1,0 +1,24 @@
+====================
+Courser-RTX run log
+====================
+
+Every run that decided something is listed below, with the stage it reached
+and its figures. Times are in ps, areas in um2. WNS, TNS and hold are at the
+slow corner (SS, 0.63 V, 100 C) with 5% derates, unless the record says
+otherwise. A dash means that the run did not reach the figure.
+
+=====  ==========  =========================  ===========  =========  ============  =======  ========  =====  ========  ===========================
+Run    Commit      Stage reached              Cells        WNS        TNS           Hold     Overflow  DRC    Area      Record
+=====  ==========  =========================  ===========  =========  ============  =======  ========  =====  ========  ===========================
+r01    2a35337     synthesis, BANKS = 8       199,592      --         --            --       --        --     61,297    `r01_trial_synthesis.rst`_
+r02    2a35337     placement, BANKS = 8       199,592      -235.9     -1,641,000    -8.3     0         --     108,663   `r02_trial_placement.rst`_
+r03    711912d     testbench on the RTL       --           --         --            --       --        --     --        `r03_first_bench.rst`_
+=====  ==========  =========================  ===========  =========  ============  =======  ========  =====  ========  ===========================
+
+The area column is the cell area plus the macros for a synthesis run, and the
+core area for a layout run. Overflow is the global router's count of gcell
+edges short of tracks at the end of a trial route.
+
+.. _r01_trial_synthesis.rst: r01_trial_synthesis.rst
+.. _r02_trial_placement.rst: r02_trial_placement.rst
+.. _r03_first_bench.rst: r03_first_bench.rst
