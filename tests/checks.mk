@@ -1,0 +1,81 @@
+# ----------------------------------------------------------------------
+# checks.mk  Targets of the project's own measurement scripts
+# ----------------------------------------------------------------------
+
+OPENROAD ?= openroad -no_init -no_splash -exit
+
+CHECK_DIR       ?= build/checks
+POWER_DIR       ?= build/power
+POWER_NETLIST   ?= $(SYNTH_NETLIST)
+POWER_REGISTERS ?= $(SYNTH_DIR)/$(TOP).registers.tsv
+POWER_SPEF      ?=
+POWER_DEF       ?=
+SLVT_NETLIST    ?= $(SYNTH_NETLIST)
+UTIL_DEF        ?= $(FLOW_DIR)/4_place.def
+CHECK_TIMEOUT   ?= 3600
+
+WORKLOADS   := workload quarter idle
+BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+SIM_SOURCES := $(wildcard rtl/macros/*.sv) $(RTL_FILES) $(BENCH_FILES)
+
+.PHONY: checks activity power sram-enables xcheck slvt-share utilization
+
+checks: sram-enables xcheck slvt-share utilization power
+
+# ======================================================================
+# Workload activity
+# ======================================================================
+
+$(POWER_DIR)/%.vcd: $(SIM_SOURCES) tests/cases/activity_harness.sv tests/activity.sh
+	tests/activity.sh $* $(POWER_DIR)
+
+$(POWER_DIR)/%.act: $(POWER_DIR)/%.vcd $(POWER_NETLIST) $(POWER_REGISTERS) tests/register_activity.py
+	python3 tests/register_activity.py --vcd $< --registers $(POWER_REGISTERS) \
+	    --netlist $(POWER_NETLIST) --out $@
+
+activity: $(WORKLOADS:%=$(POWER_DIR)/%.vcd)
+
+.SECONDARY: $(WORKLOADS:%=$(POWER_DIR)/%.vcd) $(WORKLOADS:%=$(POWER_DIR)/%.act)
+
+# ======================================================================
+# Power and SRAM enables
+# ======================================================================
+
+# Runs outside CI: the timer takes several minutes a workload.
+power: $(WORKLOADS:%=$(POWER_DIR)/%.act)
+	set -o pipefail; \
+	POWER_NETLIST=$(POWER_NETLIST) POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_SDC=constraints/func.sdc \
+	POWER_FULL=$(POWER_DIR)/workload.act POWER_QUARTER=$(POWER_DIR)/quarter.act \
+	POWER_IDLE=$(POWER_DIR)/idle.act POWER_OUT=$(POWER_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	timeout $(CHECK_TIMEOUT) $(OPENROAD) tests/power.tcl 2>&1 \
+	    | grep -v "^\[INFO" | tee $(POWER_DIR)/power.txt
+
+sram-enables: $(WORKLOADS:%=$(POWER_DIR)/%.vcd)
+	mkdir -p $(CHECK_DIR)
+	set -o pipefail; \
+	python3 tests/sram_enables.py --full $(POWER_DIR)/workload.vcd \
+	    --quarter $(POWER_DIR)/quarter.vcd --idle $(POWER_DIR)/idle.vcd \
+	    --table $(CHECK_DIR)/sram_enables.tsv | tee $(CHECK_DIR)/sram_enables.txt
+
+# ======================================================================
+# Four-state reset check
+# ======================================================================
+
+# SIM_RUN is the simulator's compile-and-run command, from the tool settings.
+xcheck:
+	SIM_RUN="$(SIM_RUN)" tests/xcheck.sh idle $(CHECK_DIR)
+
+# ======================================================================
+# Netlist and layout targets
+# ======================================================================
+
+slvt-share:
+	mkdir -p $(CHECK_DIR)
+	set -o pipefail; \
+	python3 tests/slvt_share.py $(SLVT_NETLIST) | tee $(CHECK_DIR)/slvt_share.txt
+
+utilization:
+	mkdir -p $(CHECK_DIR)
+	set -o pipefail; \
+	UTIL_DEF=$(UTIL_DEF) PLATFORM_DIR=$(PLATFORM_DIR) timeout 600 $(OPENROAD) tests/utilization.tcl 2>&1 \
+	    | grep -v "^\[INFO" | tee $(CHECK_DIR)/utilization.txt
