@@ -1,0 +1,39 @@
+# ----------------------------------------------------------------------
+# Makefile  Build, test and sign-off targets of courser_rtx
+# ----------------------------------------------------------------------
+
+SHELL := /bin/bash
+
+.DEFAULT_GOAL := all
+
+# OpenROAD itself, for pictures and the project's checks
+OPENROAD ?= openroad -no_init -no_splash -exit
+
+include tools/tools.mk
+include flow/flow.mk
+include flow/scan.mk
+include model/Makefile.inc
+include tests/checks.mk
+
+SIGNOFF        ?= signoff
+SIGNOFF_CONFIG := signoff/courser_rtx.toml
+SIGNOFF_OUT    ?= build/signoff
+
+# ======================================================================
+# Main targets
+# ======================================================================
+
+.PHONY: all ci bench early
+
+all: place
+
+# Testbench on the RTL, through the sign-off command
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+# Constraints and taps on the placed design
+early: $(FLOW_DIR)/4_place.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_place.def --out $(SIGNOFF_OUT)/early
+
+# What every landing must pass
+ci: bench place floorplan-check early eqcheck-layout
