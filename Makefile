@@ -9,6 +9,9 @@ SHELL := /bin/bash
 # OpenROAD itself, for pictures and the project's checks
 OPENROAD ?= openroad -no_init -no_splash -exit
 
+# Checks read the layout's netlist
+SLVT_NETLIST ?= build/flow/5_scan.v
+
 include tools/tools.mk
 include flow/flow.mk
 include flow/scan.mk
@@ -31,9 +34,13 @@ all: place
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
-# Constraints and taps on the placed design
-early: $(FLOW_DIR)/4_place.def
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_place.def --out $(SIGNOFF_OUT)/early
+# Constraints and taps on the placed, scan-stitched design
+early: $(FLOW_DIR)/5_scan.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/5_scan.def --out $(SIGNOFF_OUT)/early
+
+# The stitched netlist against the RTL
+eqcheck-layout: $(FLOW_DIR)/5_scan.odb
 
 # What every landing must pass
-ci: bench place floorplan-check early eqcheck-layout
+ci: bench place scan floorplan-check scan-shift xcheck early eqcheck-layout
+	$(MAKE) slvt-share

@@ -76,7 +76,7 @@ synth: $(SYNTH_NETLIST)
 EQ_DIR            ?= build/eq
 EQ_THREADS        ?= 8
 EQ_WALL_S         ?= 3600
-LAYOUT_NETLIST    ?= build/flow/$(TOP).v
+LAYOUT_NETLIST    ?= build/flow/5_scan.v
 
 EQ_ENV = EQ_TOP=$(TOP) EQ_PARAMETERS="BANKS=$(BANKS)" EQ_INCLUDES="$(RTL_INCLUDES)" \
          EQ_THREADS=$(EQ_THREADS) EQ_WALL_S=$(EQ_WALL_S)
