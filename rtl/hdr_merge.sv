@@ -86,6 +86,8 @@ module hdr_merge
   // ====================================================================
   logic [PAIRS-1:0] rewind_grant;
   logic [PAIRS-1:0] record_grant;
+  logic             rewind_take;
+  logic             record_take;
 
   rr_arbiter #(.N(PAIRS)) u_rewind_arb (
     .clk     (clk),
@@ -106,8 +108,6 @@ module hdr_merge
   // Registered toward the regenerator
   // The lane select is late in the cycle, so the descriptor and record
   // leave from registers. The regenerator never refuses them.
-  logic       rewind_take;
-  logic       record_take;
   lane_item_t rewind_next;
   lane_item_t record_next;
 
