@@ -82,8 +82,13 @@ quoted=$(printf "'%s', " "${liberty[@]}")
     # Two asynchronous clocks: pulses and crossings are judged by timing
     # and the crossing check, not here.
     echo "control_rule: off"
+    # Both resets start both designs in the state that the RTL defines.
+    echo "reset: {rst_n: 0, hresetn: 0}"
+    echo "reset_cycles: 4"
     if (( scan )); then
-        echo "constants: {scan_en: 0}"
+        echo "constants: {scan_en: 0, scan_mode: 0}"
+    else
+        echo "constants: {scan_mode: 0}"
     fi
     if [[ -n $hints ]]; then
         echo "hints: ['in/hints']"
