@@ -2,7 +2,6 @@
 # checks.mk  Targets of the project's own measurement scripts
 # ----------------------------------------------------------------------
 
-OPENROAD ?= openroad -no_init -no_splash -exit
 
 CHECK_DIR       ?= build/checks
 POWER_DIR       ?= build/power
