@@ -16,6 +16,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/scan.mk
 include model/Makefile.inc
+include flow/route.mk
 include tests/checks.mk
 
 SIGNOFF        ?= signoff

@@ -1,0 +1,227 @@
+# ----------------------------------------------------------------------
+# 6_cts.tcl  Coarse gates at the root, clock tree, timing repair
+# ----------------------------------------------------------------------
+
+source [file dirname [info script]]/settings.tcl
+
+# ----------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------
+
+# Setup is repaired and judged at the slow corner, hold at both. The
+# macros have one typical view, which serves both corners and takes the
+# SDC's wider derate.
+define_corners slow fast
+set_thread_count $threads
+read_lefs
+foreach corner {slow fast} corner_libs {SS FF} {
+  foreach vt $cell_vts {
+    foreach lib [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}VT_${corner_libs}_nldm_*]] {
+      if {![string match *FAKE* $lib]} {
+        read_liberty -corner $corner $lib
+      }
+    }
+  }
+  foreach master $macro_masters {
+    read_liberty -corner $corner $platform_dir/lib/NLDM/$master.lib
+  }
+}
+suppress_message STA 1212
+
+set cts_input [env_or CTS_INPUT 4_place]
+read_db $results_dir/$cts_input.odb
+read_sdc $sdc_file
+set_layer_parasitics
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------
+# Cell choice
+# ----------------------------------------------------------------------
+
+proc slvt_share {} {
+  set cells 0
+  set slvt  0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  return [expr {100.0 * $slvt / $cells}]
+}
+
+# Placement kept to LVT. The tree may take SLVT buffers, and the SLVT
+# share left after it decides what timing repair may use.
+unset_dont_use *_ASAP7_75t_SL
+set_dont_use $dont_use_cells
+
+# ----------------------------------------------------------------------
+# Coarse clock gates beside the root
+# ----------------------------------------------------------------------
+
+# The coarse gates stand in a block under the clk pin, in the central
+# slice, so that every gated branch starts at the root. The gates inside
+# the SRAM wrappers and those that synthesis inferred stay where
+# placement put them.
+set clock_pin [$block findBTerm clk]
+set pin_box   [$clock_pin getBBox]
+set pin_x     [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set core      [$block getCoreArea]
+
+set coarse_gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICGx* [[$inst getMaster] getName]] &&
+      [regexp {^(u_gate_|g_bank_gate|g_pair_gate)} [$inst getName]]} {
+    lappend coarse_gates $inst
+  }
+}
+set coarse_gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $coarse_gates]
+if {[llength $coarse_gates] == 0} {
+  error "no coarse clock gates found"
+}
+
+set gates_per_row 6
+set gate_pitch    [expr {round(1.5 * $dbu)}]
+set row_height    [[[lindex [$block getRows] 0] getSite] getHeight]
+set gate_top      [expr {[$core yMax] - 2 * $row_height}]
+set index 0
+foreach inst $coarse_gates {
+  set column [expr {$index % $gates_per_row}]
+  set row    [expr {$index / $gates_per_row}]
+  set x [expr {$pin_x + ($column - $gates_per_row / 2) * $gate_pitch}]
+  set y [expr {$gate_top - ($row + 1) * $row_height}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr index
+}
+detailed_placement
+foreach inst $coarse_gates {
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "coarse gate %-40s %8.3f %8.3f" [$inst getName] \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+}
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# Clock wires are estimated on M5, whose resistance is well under the
+# kit's mean clock wire value.
+set_wire_rc -clock -layer M5
+
+# The tree is built of SLVT buffers. Against LVT they took 90 ps off the
+# insertion delay, which every enable into a coarse gate at the root
+# gains, and cost under 2% of the cells in SLVT share.
+set clock_buffers {}
+foreach drive {4 6f 8 12f 16f} {
+  lappend clock_buffers BUFx${drive}_ASAP7_75t_SL
+}
+
+# Skew is bounded, or the tree builder trades it for slack, and the port
+# registers must stay within 40 ps of the mean arrival. The slew aim is
+# at the slow corner, where 70 ps gives about 45 ps at the typical one
+# against its 60 ps limit.
+set cts_max_skew 40
+set cts_max_slew 70
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL \
+  -max_skew $cts_max_skew -max_slew $cts_max_slew -no_gate_clones
+report_cts -out_file $results_dir/6_cts_tree.rpt
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set report $results_dir/6_cts_clock.rpt
+report_clock_skew > $report
+report_clock_skew -hold >> $report
+report_clock_latency >> $report
+report_check_types -max_slew -violators >> $report
+report_clock_skew
+report_clock_latency
+
+# ----------------------------------------------------------------------
+# Threshold choice for repair
+# ----------------------------------------------------------------------
+
+# SLVT stays barred while the share is near the limit, so that repair
+# can never carry it past 25%.
+set slvt_limit    25.0
+set slvt_headroom 4.0
+set slvt_before   [slvt_share]
+if {$slvt_before < $slvt_limit - $slvt_headroom} {
+  set_dont_use $dont_use_cells
+  puts [format "SLVT share %.1f%%: repair may use SLVT" $slvt_before]
+} else {
+  set_dont_use [concat $dont_use_cells *_ASAP7_75t_SL]
+  puts [format "SLVT share %.1f%%: repair kept to LVT" $slvt_before]
+}
+
+# ----------------------------------------------------------------------
+# Constraints again
+# ----------------------------------------------------------------------
+
+# Port budgets count from the mean arrival of the built tree.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc report_corners {stage} {
+  foreach corner {slow fast} {
+    puts "$stage $corner:"
+    report_check_types -scenes $corner -max_delay -min_delay -format slack_only
+  }
+  report_tns
+  report_wns
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
+report_corners "before repair"
+
+# ----------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------
+
+# Hold takes the kit's delay cells, which the placement's list of barred
+# cells holds back. Against buffers alone they took a quarter off the
+# hold cells, most of them on the scan hops between clock branches.
+set hold_margin 10
+repair_timing -setup
+unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
+repair_timing -hold -hold_margin $hold_margin
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+
+report_corners "after repair"
+
+set report $results_dir/6_cts_timing.rpt
+file delete -force $report
+foreach corner {slow fast} {
+  report_checks -scenes $corner -path_delay max -group_path_count 5 -format full_clock_expanded >> $report
+  report_checks -scenes $corner -path_delay min -group_path_count 5 -format full_clock_expanded >> $report
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_clock_skew >> $report
+report_design_area >> $report
+report_design_area
+
+set slvt_after [slvt_share]
+puts [format "threshold mix: SLVT %.1f%% (%.1f%% before repair)" $slvt_after $slvt_before]
+if {$slvt_after > $slvt_limit} {
+  error [format "SLVT share %.1f%% is over the %.0f%% limit" $slvt_after $slvt_limit]
+}
+
+save_stage 6_cts
