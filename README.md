@@ -11,20 +11,38 @@ each, placed between the send pipeline (north) and the receive pipeline
 
 ![Placed layout](doc/figures/place.png)
 
+The picture shows the placed floorplan of run r04: west to east the AHB
+slice, banks 0 and 1, the central slice, banks 2 and 3, each bank with its two
+ring macros at the edges of its column and its two-port macros in the middle.
+It is drawn by `flow/image.tcl` from the placed DEF at 0.3 um a pixel, a scale
+at which the viewer leaves standard cells undrawn.
+
 ## Targets and results
 
-Status: trial netlist. The design is not signed off.
+Status: trial netlist. The design is **not signed off**; no whole sign-off run
+has been made. The figures below come from run r04 (commit named in the table)
+unless stated, at `BANKS` = 4.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Sustained requests | 1,000 per 1,000 cycles | not yet measured | |
-| Sustained acknowledgments | 1,000 per 1,000 cycles | not yet measured | |
-| NAK to first replayed header | at most 16 cycles | not yet measured | |
-| Synthesized cells at `BANKS` = 8 | about 82,000 planned | not yet measured | |
-| Placed WNS, `func`, slow corner | at least -40 ps at this stage | not yet measured | |
-| Utilization | 62% | not yet measured | |
-| Static IR drop per rail | at most 2.4% at workload power | not yet measured | |
+| Sustained requests | 1,000 per 1,000 cycles | 995 (`+test=workload` fails) | r03, 711912d |
+| Sustained acknowledgments | 1,000 per 1,000 cycles | 1,000 | r03, 711912d |
+| NAK to first replayed header | at most 16 cycles | 13 to 15 | r03, 711912d |
+| Testbench runs | 12 of 12 pass | 9 of 12 pass | r03, 711912d |
+| Synthesized cells | about 82,000 planned | 199,592 at 8 banks; 114,928 at 4 banks | r01, r04 |
+| SLVT share | at most 25% | 17.5% (synthesis) | r04 |
+| Placed WNS, `func`, slow corner | at least -40 ps at this stage | -577 ps | r04 |
+| Placed TNS, `func`, slow corner | 0 | -661.5 ns | r04 |
+| Hold, ideal clocks | 0 or more | -8.2 ps | r04 |
+| Core, utilization | 5:1 at 62% | 629.1 x 125.8 um, 61.9% (63.7% placed) | r04 |
+| Static IR drop per rail | at most 2.4% at workload power | 0.93% VDD, 1.06% VSS (estimate, 8 banks) | r02 |
+| Idle SRAM enables | none | none | r04 |
+| Quarter-load SRAM enables | at most 30% of full | 24.8% (full-load activity from a failing run) | r04 |
+| Scan shift, 16 chains | every chain passes | pass | r04 |
+| Equivalence, stitched netlist | proved | inconclusive | r04 |
 | Sign-off verdict | SIGNOFF PASS | not run | |
+
+Open items stand in `signoff/pending`.
 
 ## Building and testing
 
