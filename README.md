@@ -29,17 +29,17 @@ unless stated, at `BANKS` = 4.
 | Sustained acknowledgments | 1,000 per 1,000 cycles | 1,000 | r03, 711912d |
 | NAK to first replayed header | at most 16 cycles | 13 to 15 | r03, 711912d |
 | Testbench runs | 12 of 12 pass | 9 of 12 pass | r03, 711912d |
-| Synthesized cells | about 82,000 planned | 199,592 at 8 banks; 114,928 at 4 banks | r01, r04 |
-| SLVT share | at most 25% | 17.5% (synthesis) | r04 |
-| Placed WNS, `func`, slow corner | at least -40 ps at this stage | -577 ps | r04 |
-| Placed TNS, `func`, slow corner | 0 | -661.5 ns | r04 |
-| Hold, ideal clocks | 0 or more | -8.2 ps | r04 |
-| Core, utilization | 5:1 at 62% | 629.1 x 125.8 um, 61.9% (63.7% placed) | r04 |
+| Synthesized cells | about 82,000 planned | 199,592 at 8 banks; 114,928 at 4 banks | r01; r04, 7944964 |
+| SLVT share | at most 25% | 17.5% (synthesis) | r04, 7944964 |
+| Placed WNS, `func`, slow corner | at least -40 ps at this stage | -577 ps | r04, 7944964 |
+| Placed TNS, `func`, slow corner | 0 | -661.5 ns | r04, 7944964 |
+| Hold, ideal clocks | 0 or more | -8.2 ps | r04, 7944964 |
+| Core, utilization | 5:1 at 62% | 629.1 x 125.8 um, 61.9% (63.7% placed) | r04, 7944964 |
 | Static IR drop per rail | at most 2.4% at workload power | 0.93% VDD, 1.06% VSS (estimate, 8 banks) | r02 |
-| Idle SRAM enables | none | none | r04 |
-| Quarter-load SRAM enables | at most 30% of full | 24.8% (full-load activity from a failing run) | r04 |
-| Scan shift, 16 chains | every chain passes | pass | r04 |
-| Equivalence, stitched netlist | proved | inconclusive | r04 |
+| Idle SRAM enables | none | none | r04, 7944964 |
+| Quarter-load SRAM enables | at most 30% of full | 24.8% (full-load activity from a failing run) | r04, 7944964 |
+| Scan shift, 16 chains | every chain passes | pass | r04, 7944964 |
+| Equivalence, stitched netlist | proved | inconclusive | r04, 7944964 |
 | Sign-off verdict | SIGNOFF PASS | not run | |
 
 Open items stand in `signoff/pending`.
