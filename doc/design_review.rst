@@ -256,3 +256,27 @@ to show it.
        pipeline and are not checked. The change removes the ring read from
        every middle and last packet, which lightens the ring port.
      - ``+test=nak`` (replayed header equals the original), ``+test=workload``
+   * - DR-23
+     - Trial synthesis at ``BANKS`` = 8 gave 199,592 cells, 2.4 times the plan
+       and beyond what the sign-off command fits on one machine (about
+       110,000).
+     - Major
+     - ``BANKS`` = 4, the accepted value nearest the plan, gave 114,928 cells.
+       Each bank holds two macros of each kind behind the same wrappers, and
+       the floorplan gives each bank one pair column.
+     - Runs r01 and r04
+   * - DR-24
+     - A ready or valid register with a synchronous reset still shows its
+       old value at the first edge after ``rst_n`` asserts, so a port could
+       take a transfer while the logic behind it is in reset.
+     - Major
+     - Each port handshake is masked by the last stage of the core reset
+       synchronizer, which clears with the pin.
+     - ``+test=reset``
+   * - DR-25
+     - The lane select into the regenerator's rewind queue missed the clock
+       by 230 ps at placement.
+     - Major
+     - The rewind and record items leave the header merge from registers,
+       which adds one cycle to the NAK path (13 to 15 cycles measured).
+     - ``+test=nak``, run r02

@@ -654,13 +654,14 @@ first packet (64), from bit 0 upward, 128 bits in all.
 9.1 Sweep
 ---------
 
-The timer sweep makes one visit every ``SWEEP`` cycles (64 after reset). A
+The timer sweep makes one visit every ``SWEEP`` cycles (8 x ``BANKS`` after
+reset, 32 at ``BANKS`` = 4). A
 visit names one timer word. Each bank turns it into one event for each of the
 word's two connections whose armed bit is set, and that event reads the
 connection's state and timer words and checks the deadline in B2. A tick ends after a full round of 512/``BANKS`` words and
 advances a 40-bit time base. At ``BANKS`` = 8 a round is 64 visits, so a tick is
-4,096 cycles (3.2768 us). At ``BANKS`` = 4 a round is 128 visits, and the tick
-doubles at the same ``SWEEP``. The visits and the time base run only while a
+4,096 cycles (3.2768 us). At ``BANKS`` = 4 a round is 128 visits, and the
+reset value of ``SWEEP`` halves so that the tick stays 4,096 cycles. The visits and the time base run only while a
 timer is armed.
 
 9.2 Deadlines
@@ -938,6 +939,11 @@ be the largest part of a bank.
 The first synthesis counts the cells, and ``BANKS`` is then set to come nearest
 82,000. If the count stays far off with ``BANKS`` set, the planned size is
 corrected, and the design is neither padded nor cut.
+
+The first synthesis (run r01) gave 199,592 cells at ``BANKS`` = 8, 7,390
+flip-flops in each bank. ``BANKS`` is therefore 4, which gave 114,928 cells
+(run r04). That is still 40% over the plan, and the planned size is corrected
+to that figure until the bank carries only the fields each stage needs.
 
 15. Verification
 ================
