@@ -30,7 +30,7 @@ unless stated, at `BANKS` = 4.
 | NAK to first replayed header | at most 16 cycles | 13 to 15 | r03, 711912d |
 | Testbench runs | 12 of 12 pass | 9 of 12 pass | r03, 711912d |
 | Synthesized cells | about 82,000 planned | 199,592 at 8 banks; 114,928 at 4 banks | r01; r04, 7944964 |
-| SLVT share | at most 25% | 17.5% (synthesis) | r04, 7944964 |
+| SLVT share | at most 25% | 17.5% (synthesis), 13.6% (stitched netlist) | r04, 7944964 |
 | Placed WNS, `func`, slow corner | at least -40 ps at this stage | -577 ps | r04, 7944964 |
 | Placed TNS, `func`, slow corner | 0 | -661.5 ns | r04, 7944964 |
 | Hold, ideal clocks | 0 or more | -8.2 ps | r04, 7944964 |
