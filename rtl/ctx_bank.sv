@@ -56,7 +56,7 @@ module ctx_bank
   localparam int LW         = $clog2(LOCAL);
   localparam int PIW        = $clog2(PARK_DEPTH);
   localparam int LANE_DEPTH = 4;
-  localparam int CPL_DEPTH  = 4;
+  localparam int CPL_DEPTH  = 6;
   localparam int CONT_DEPTH = 3;
   localparam int BUF_DEPTH  = 2;
 
@@ -206,23 +206,28 @@ module ctx_bank
            kind == EV_DONE || kind == EV_CLOSE;
   endfunction
 
-  function automatic logic writes_record(input event_kind_t kind);
-    return kind == EV_REQ || kind == EV_PARKED;
+  // Only a first or only packet writes a record or completes when flushed.
+  function automatic logic opens_message(input bank_event_t candidate);
+    return (candidate.kind == EV_REQ || candidate.kind == EV_PARKED) &&
+           (candidate.request.place == PLACE_FIRST || candidate.request.place == PLACE_ONLY);
   endfunction
 
-  function automatic logic [1:0] lane_need(input event_kind_t kind);
-    case (kind)
+  // Output entries an event can push, reserved from issue until B2. Only a
+  // sequence-error NAK among the acknowledgments can push a rewind.
+  function automatic logic [1:0] lane_need(input bank_event_t candidate);
+    case (candidate.kind)
       EV_PARKED:                                   return 2'd2;
-      EV_REQ, EV_ACK, EV_EXPIRY, EV_RESUME,
+      EV_ACK:                                      return 2'(candidate.code == ACK_NAK_SEQ);
+      EV_REQ, EV_EXPIRY, EV_RESUME,
       EV_DONE, EV_FETCH:                           return 2'd1;
       default:                                     return 2'd0;
     endcase
   endfunction
 
-  function automatic logic [1:0] cpl_need(input event_kind_t kind);
-    case (kind)
+  function automatic logic [1:0] cpl_need(input bank_event_t candidate);
+    case (candidate.kind)
       EV_ACK, EV_FLUSH:    return 2'd2;
-      EV_REQ, EV_PARKED:   return 2'd1;
+      EV_REQ, EV_PARKED:   return 2'(opens_message(candidate));
       default:             return 2'd0;
     endcase
   endfunction
@@ -245,7 +250,6 @@ module ctx_bank
   bank_event_t       cont_event;
   logic              expiry_valid;
   logic [LW-1:0]     expiry_conn;
-  logic [1:0]        expiry_count;
   logic              visit_pending;
   logic [VW-1:0]     visit_index;
   logic              cfg_pending;
@@ -295,6 +299,7 @@ module ctx_bank
   logic              b2_forward;
   logic              b3_valid;
   logic              b3_moves;
+  logic              b3_kept;
   logic [LW-1:0]     b3_conn;
   state_word_t       b3_state;
   timer_word_t       b3_timer;
@@ -398,6 +403,47 @@ module ctx_bank
     .count       ()
   );
 
+  // Connections of the queued requests, kept beside the queue so that the
+  // last parked entry of a connection can see later requests still waiting
+  localparam int QW = $clog2(REQ_QUEUE_DEPTH);
+
+  logic [LW-1:0]              queued_conn [REQ_QUEUE_DEPTH];
+  logic [REQ_QUEUE_DEPTH-1:0] queued_valid;
+  logic [QW-1:0]              queued_write;
+  logic [QW-1:0]              queued_read;
+  logic                       request_waiting;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queued_valid <= '0;
+      queued_write <= '0;
+      queued_read  <= '0;
+    end else begin
+      if (take_req) begin
+        queued_valid[queued_read] <= 1'b0;
+        queued_read <= (queued_read == QW'(REQ_QUEUE_DEPTH - 1)) ? '0 : queued_read + 1'b1;
+      end
+      if (req_valid) begin
+        queued_valid[queued_write] <= 1'b1;
+        queued_write <= (queued_write == QW'(REQ_QUEUE_DEPTH - 1)) ? '0 : queued_write + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (req_valid)
+      queued_conn[queued_write] <= local_of(req_event.conn);
+  end
+
+  // A request of the B2 connection queued, arriving or in B1
+  always_comb begin
+    request_waiting = (req_valid && local_of(req_event.conn) == b2_event.local_conn) ||
+                      (b1_valid && b1_event.kind == EV_REQ && b1_event.local_conn == b2_event.local_conn);
+    for (int i = 0; i < REQ_QUEUE_DEPTH; i++)
+      if (queued_valid[i] && queued_conn[i] == b2_event.local_conn)
+        request_waiting = 1'b1;
+  end
+
   assign req_pop   = take_req;
   assign ack_pop   = take_ack;
   assign regen_pop = take_regen;
@@ -415,8 +461,9 @@ module ctx_bank
     .count       ()
   );
 
-  // Timers found due by a visit
-  bank_fifo #(.WIDTH(LW), .DEPTH(2)) u_expiry_queue (
+  // Timers found due by a visit. Two visits may be in B1 and B2 when a third
+  // issues, and each can find two timers due.
+  bank_fifo #(.WIDTH(LW), .DEPTH(6)) u_expiry_queue (
     .clk, .rst,
     .push_first  (expiry_push_low),
     .data_first  ({b2_event.local_conn[LW-1:1], 1'b0}),
@@ -425,7 +472,7 @@ module ctx_bank
     .pop         (take_expiry),
     .valid       (expiry_valid),
     .data        (expiry_conn),
-    .count       (expiry_count)
+    .count       ()
   );
 
   // Visit and configuration holding registers
@@ -457,7 +504,9 @@ module ctx_bank
   // ====================================================================
   logic park_wake;
 
-  assign park_wake = b3_valid && b3_state.parked && !b3_state.replaying &&
+  // An entry kept at B2 must not wake its own connection again, or it
+  // would retry in every other cycle and starve the bank's queues.
+  assign park_wake = b3_valid && !b3_kept && b3_state.parked && !b3_state.replaying &&
                      !b3_state.rewind_pending &&
                      ((b3_state.open && !b3_state.error) || b3_state.ring_count == '0);
 
@@ -490,7 +539,6 @@ module ctx_bank
   logic          resume_valid;
   logic [LW-1:0] resume_conn;
   logic          resume_in_flight;
-  logic          visit_in_flight;
   logic          visit_armed;
 
   always_comb begin
@@ -499,20 +547,20 @@ module ctx_bank
     writers       = '0;
     new_requests  = '0;
     if (b1_valid) begin
-      lane_reserved = lane_reserved + 3'(lane_need(b1_event.kind));
-      cpl_reserved  = cpl_reserved + 3'(cpl_need(b1_event.kind));
-      writers       = writers + 2'(writes_record(b1_event.kind));
+      lane_reserved = lane_reserved + 3'(lane_need(b1_event));
+      cpl_reserved  = cpl_reserved + 3'(cpl_need(b1_event));
+      writers       = writers + 2'(opens_message(b1_event));
       new_requests  = new_requests + 2'(b1_event.kind == EV_REQ);
     end
     if (b2_valid) begin
-      lane_reserved = lane_reserved + 3'(lane_need(b2_event.kind));
-      cpl_reserved  = cpl_reserved + 3'(cpl_need(b2_event.kind));
-      writers       = writers + 2'(writes_record(b2_event.kind));
+      lane_reserved = lane_reserved + 3'(lane_need(b2_event));
+      cpl_reserved  = cpl_reserved + 3'(cpl_need(b2_event));
+      writers       = writers + 2'(opens_message(b2_event));
       new_requests  = new_requests + 2'(b2_event.kind == EV_REQ);
     end
   end
 
-  function automatic logic room(input event_kind_t kind,
+  function automatic logic room(input bank_event_t candidate,
                                 input logic [$clog2(LANE_DEPTH+1)-1:0] lanes,
                                 input logic [$clog2(CPL_DEPTH+1)-1:0] cpls,
                                 input logic [2:0] lane_held,
@@ -520,11 +568,11 @@ module ctx_bank
                                 input logic [1:0] buffered,
                                 input logic [1:0] writing);
     logic fits;
-    fits = 4'(lanes) + 4'(lane_held) + 4'(lane_need(kind)) <= 4'(LANE_DEPTH) &&
-           4'(cpls) + 4'(cpl_held) + 4'(cpl_need(kind)) <= 4'(CPL_DEPTH);
-    if (writes_record(kind))
+    fits = 4'(lanes) + 4'(lane_held) + 4'(lane_need(candidate)) <= 4'(LANE_DEPTH) &&
+           4'(cpls) + 4'(cpl_held) + 4'(cpl_need(candidate)) <= 4'(CPL_DEPTH);
+    if (opens_message(candidate))
       fits = fits && 3'(buffered) + 3'(writing) < 3'(BUF_DEPTH);
-    if (reads_ring(kind))
+    if (reads_ring(candidate.kind))
       fits = fits && buffered < 2'(BUF_DEPTH);
     return fits;
   endfunction
@@ -574,8 +622,6 @@ module ctx_bank
   always_comb begin
     resume_in_flight = (b1_valid && b1_event.kind == EV_RESUME) ||
                        (b2_valid && b2_event.kind == EV_RESUME);
-    visit_in_flight  = (b1_valid && b1_event.kind == EV_VISIT) ||
-                       (b2_valid && b2_event.kind == EV_VISIT);
     visit_armed      = armed[{visit_index, 1'b0}] || armed[{visit_index, 1'b1}];
   end
 
@@ -622,10 +668,10 @@ module ctx_bank
       candidate.kind       = EV_EXPIRY;
       candidate.local_conn = expiry_conn;
       found = 1'b1;
-    end else if (visit_pending && expiry_count == '0 && !visit_in_flight) begin
+    end else if (visit_pending && visit_armed) begin
       candidate.kind       = EV_VISIT;
       candidate.local_conn = {visit_index, 1'b0};
-      found = visit_armed;
+      found = 1'b1;
     end else if (resume_valid && credits != '0 && !resume_in_flight) begin
       candidate.kind       = EV_RESUME;
       candidate.local_conn = resume_conn;
@@ -657,7 +703,7 @@ module ctx_bank
       candidate.word = candidate.slot[1];
 
     issue = found &&
-            room(candidate.kind, lane_count, cpl_count, lane_reserved, cpl_reserved,
+            room(candidate, lane_count, cpl_count, lane_reserved, cpl_reserved,
                  buffer_count, writers) &&
             (is_cont || !blocked(candidate.local_conn, b1_valid, b1_event, b2_valid, b2_event,
                                  b3_valid, b3_moves, b3_conn));
@@ -674,7 +720,7 @@ module ctx_bank
       take_req    = candidate.kind == EV_REQ;
     end
     if (!init_active && !cont_valid && !cfg_pending && !regen_q_valid && !expiry_valid &&
-        visit_pending && expiry_count == '0 && !visit_in_flight && !visit_armed)
+        visit_pending && !visit_armed)
       drop_visit = 1'b1;
   end
 
@@ -886,7 +932,9 @@ module ctx_bank
               if (t.kind == TIMER_OFF && t.timeout != '0)
                 next_timer = arm(t, TIMER_ACK, ack_span(t.timeout), time_base);
             end
-            if (e.kind == EV_PARKED && park_last[e.park_index]) begin
+            // A later request of the connection that is still queued parks
+            // behind this one, so the release waits for it.
+            if (e.kind == EV_PARKED && park_last[e.park_index] && !request_waiting) begin
               next_state.parked = 1'b0;
               item.kind = OUT_RELEASE;
               item.conn = q.conn;
@@ -1188,6 +1236,7 @@ module ctx_bank
       b2_valid        <= 1'b0;
       b3_valid        <= 1'b0;
       b3_moves        <= 1'b0;
+      b3_kept         <= 1'b0;
       b3_record_valid <= 1'b0;
       written_valid   <= 1'b0;
     end else begin
@@ -1195,6 +1244,7 @@ module ctx_bank
       b2_valid        <= b1_valid;
       b3_valid        <= b2_valid && reads_state(b2_event.kind);
       b3_moves        <= b2_valid && moves_head(b2_event.kind);
+      b3_kept         <= b2_valid && park_keep;
       b3_record_valid <= b2_valid && record_valid;
       written_valid   <= b3_valid;
     end
