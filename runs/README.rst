@@ -15,6 +15,7 @@ r02    2a35337     placement, BANKS = 8       199,592      -235.9     -1,641,000
 r03    711912d     testbench on the RTL       --           --         --            --       --        --     --        `r03_first_bench.rst`_
 r04    7944964     scan stitching, BANKS = 4  114,928      -577.2     -661,538      -8.2     --        --     79,153    `r04_four_banks.rst`_
 r05    bc64428     testbench on the RTL       --           --         --            --       --        --     --        `r05_bank_fixes.rst`_
+r06    bc64428     scan stitching, BANKS = 4  117,898      -255.7     -671,096      -8.2     --        --     80,517    `r06_ci_after_fixes.rst`_
 =====  ==========  =========================  ===========  =========  ============  =======  ========  =====  ========  ===========================
 
 The area column is the cell area plus the macros for a synthesis run, and the
@@ -26,3 +27,4 @@ edges short of tracks at the end of a trial route.
 .. _r03_first_bench.rst: r03_first_bench.rst
 .. _r04_four_banks.rst: r04_four_banks.rst
 .. _r05_bank_fixes.rst: r05_bank_fixes.rst
+.. _r06_ci_after_fixes.rst: r06_ci_after_fixes.rst

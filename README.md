@@ -29,12 +29,12 @@ unless stated, at `BANKS` = 4.
 | Sustained acknowledgments | 1,000 per 1,000 cycles | 1,000 | r05, bc64428 |
 | NAK to first replayed header | at most 16 cycles | 14 | r05, bc64428 |
 | Testbench runs | 12 of 12 pass | 12 of 12 pass (seeds 1 to 3; mutants not yet run) | r05, bc64428 |
-| Synthesized cells | about 82,000 planned | 199,592 at 8 banks; 114,928 at 4 banks | r01; r04, 7944964 |
-| SLVT share | at most 25% | 17.5% (synthesis), 13.6% (stitched netlist) | r04, 7944964 |
-| Placed WNS, `func`, slow corner | at least -40 ps at this stage | -577 ps | r04, 7944964 |
-| Placed TNS, `func`, slow corner | 0 | -661.5 ns | r04, 7944964 |
+| Synthesized cells | about 82,000 planned | 199,592 at 8 banks; 117,898 at 4 banks | r01; r06, bc64428 |
+| SLVT share | at most 25% | 15.4% (stitched netlist) | r06, bc64428 |
+| Placed WNS, `func`, slow corner | at least -40 ps at this stage | -255.7 ps | r06, bc64428 |
+| Placed TNS, `func`, slow corner | 0 | -671.1 ns | r06, bc64428 |
 | Hold, ideal clocks | 0 or more | -8.2 ps | r04, 7944964 |
-| Core, utilization | 5:1 at 62% | 629.1 x 125.8 um, 61.9% (63.7% placed) | r04, 7944964 |
+| Core, utilization | 5:1 at 62% | 634.5 x 126.9 um, 61.6% | r06, bc64428 |
 | Static IR drop per rail | at most 2.4% at workload power | 0.93% VDD, 1.06% VSS (estimate, 8 banks) | r02 |
 | Idle SRAM enables | none | none | r04, 7944964 |
 | Quarter-load SRAM enables | at most 30% of full | 24.8% (full-load activity from a run that failed before r05) | r04, 7944964 |
