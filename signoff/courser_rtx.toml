@@ -5,7 +5,8 @@ design  = "design.json"
 
 [files]
 synth = "build/synth/courser_rtx.v"
-def   = "build/flow/courser_rtx.def"
+def   = "build/flow/final.def"
+gds   = "build/flow/final.gds"
 
 # ======================================================================
 # Modes
