@@ -201,9 +201,9 @@ the following table.
 3. Changes to the plan
 ======================
 
-This implementation changes the plan in four places. Each change is entered
-in the following table as a case that it must survive, with the test that is
-to show it.
+This implementation changes the plan in the places listed below. Each change
+is entered in the following table as a case that it must survive, with the
+test that is to show it.
 
 .. list-table::
    :header-rows: 1
@@ -280,3 +280,25 @@ to show it.
      - The rewind and record items leave the header merge from registers,
        which adds one cycle to the NAK path (13 to 15 cycles measured).
      - ``+test=nak``, run r02
+   * - DR-26
+     - At ``BANKS`` = 4 the design had 117,898 cells, 44% over the plan and
+       close to what the sign-off command fits. The banks held 7,820 flops
+       each, most of them in forwarding registers for ring words and in a
+       write buffer keyed by word address.
+     - Major
+     - Ring readers wait while an event of their connection that reads the
+       state is in B1 to B3, so ring words need no forwarding. The write
+       buffer holds three records in write order. Queue entries hold only
+       the fields that the select reads. A bank fell to 5,934 flops and the
+       design to 95,263 cells.
+     - *Bank pipeline model* (runs park, ring, recovery; run "no wait"
+       fails as expected), every testbench run, run r07
+   * - DR-27
+     - With ring readers waiting, a parked first packet that a full ring
+       keeps parked is woken by its own state write and issues again every
+       few cycles. Under the wait rule it keeps the acknowledgment that
+       would free the ring out for good, and the connection stops.
+     - Major
+     - A parked first or only packet is woken only when the ring has a free
+       slot or the connection is flushing.
+     - ``+test=exhaust``, ``+test=park``, ``+test=workload``

@@ -169,6 +169,15 @@ request queue is in order, so a request held this way also holds the requests
 behind it. With connections chosen at random this is rare at the sustained
 rate.
 
+An event that reads the ring (acknowledgment, flush pass, timer expiry,
+pending-rewind start, replay done, record fetch, and their continuations)
+also waits while any event of its connection that reads the state word is in
+B1 to B3. It then reads the current state, timer and ring words in B0 and
+needs no forwarding, so B1 can compute its window check, retirements and
+timer re-arm from the words read. One ring reader is picked ahead from the
+queue heads, and a picked reader that cannot issue yet keeps the other
+readers waiting.
+
 The select takes an event only when the bank's output FIFOs have room for
 every item that the events in B0 to B3 can still push, when the park queue has
 room for every new request in flight, and when the ring write buffer has room
@@ -209,7 +218,9 @@ words' fields.
 --------------
 
 A read is sampled at the end of B0 and a write takes effect at the end of B3,
-so an event misses the writes of the three events ahead of it. In B1 the event
+so an event misses the writes of the three events ahead of it. Only requests
+and configuration operations are forwarded, since ring readers wait (section
+3.1). In B1 the event
 takes the state and timer words of the event two ahead (then in B3) or three
 ahead (written in the cycle before) when the connection matches, the nearer
 one first. In B2 it takes the words of the event one ahead (then in B3) when
@@ -227,15 +238,15 @@ Each connection owns four ring slots in two ring words, two records a word.
 Slot ``s`` of local connection ``l`` lies in word ``2l + s/2``, in its lower
 half for even ``s``. The ring macro is single-port and has no write mask.
 
-A record write leaves B2 as a half-word entry in the ring write buffer, keyed
-by its word address. A second record for the same word merges into the same
-entry, except into an entry that is being drained in that cycle. When the
-port is free of reads, the buffer drains its oldest entry. An entry with both
-halves is written to the macro, and an entry with one half first reads the
-word's other half from the macro (a fill read) and is written afterwards. Every
-ring read is merged in B1 with the buffer's entries for its word, so records
-written by events one to three cycles apart are never lost. Requests never read
-the ring themselves.
+A record write leaves B2 as an entry of the ring write buffer, which holds
+three records in write order. Every ring read is merged in B1 with the
+buffer's entries for its word, later entries over earlier ones, so records
+written by events one to three cycles apart are never lost. The head entry
+drains on a cycle without a ring read: it first reads its word (a fill read)
+and writes the whole word in the next cycle, and no ring read may take that
+cycle. Two entries that make up one word are written together without the
+fill read. A full buffer keeps ring readers out until it drains. Requests
+never read the ring themselves.
 
 Acknowledgments, flushes, expiries, pending-rewind starts, replay done and
 close read the head's word in B0, and a record fetch reads the word of its
@@ -259,7 +270,11 @@ has a full ring (for a first or only packet), or already has parked requests
 (the ``parked`` bit), so a later packet never overtakes a parked one. The park
 queue holds 8 requests a bank. A connection's first parked request puts a hold
 item on the lane. When B3 writes a state in which the connection's condition
-has ended, its parked entries are marked ready. A ready entry is selected only
+has ended, its parked entries are marked ready. A parked first or only
+packet is marked ready only when the ring has a free slot or the connection
+is flushing, because an entry kept for a full ring would otherwise be woken
+by its own state write and issue again every few cycles, and keep out the
+acknowledgment that frees the ring. A ready entry is selected only
 when no older entry of its connection is still parked, so a connection's
 entries leave in arrival order and ahead of its newer requests. An entry whose
 condition still holds is passed over, so one connection never blocks another.
@@ -976,8 +991,9 @@ stale state or ring word, that completions come in message order, that new
 headers leave in PSN order and never during a rewind of their connection, that
 hold and release notices pair up, that the flops equal the fields they copy,
 and that ``replaying`` is set exactly while a rewind of the connection is out.
-A switch removes the head hold, which gives the pipeline in which the design
-review found the case of back-to-back acknowledgments. Each counterexample that
+One switch removes the head hold, which gives the pipeline in which the
+design review found the case of back-to-back acknowledgments, and another lets
+ring readers issue without waiting for their connection's events ahead. Each counterexample that
 the models find becomes a testbench case, among them the cases GBN-1 to GBN-11
 of *Protocol model findings*.
 

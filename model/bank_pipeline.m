@@ -30,6 +30,10 @@ const
   -- ring head is in B1 to B3.  False gives the pipeline without the hold.
   HEAD_HOLD      : true;
 
+  -- Keep a ring reader back while any event of its connection is in B1 to
+  -- B3, so it computes on the words read in B0 without forwarding.
+  READER_WAIT    : true;
+
 type
   conn_t       : 0..CONNS-1;
   psn_t        : 0..PSN_SPACE-1;
@@ -101,11 +105,11 @@ type
     state : state_t;
   end;
 
+  -- one record waiting for its ring word
   buffer_entry_t : record
     conn  : conn_t;
-    word  : half_t;
-    full  : array [half_t] of boolean;
-    data  : array [half_t] of msg_t;
+    slot  : slot_t;
+    data  : msg_t;
   end;
 
   park_entry_t : record
@@ -147,17 +151,14 @@ var
   b2          : stage_t;
   b3          : written_t;
   b3_event    : event_t;
-  b3_record   : boolean;
-  b3_slot     : slot_t;
-  b3_message  : msg_t;
   written     : written_t;
 
-  -- ring write buffer and its fill read
+  -- ring write buffer; a fill read of the head entry's word, whose write
+  -- takes the port in the next cycle
   buffer      : array [buf_t] of buffer_entry_t;
   buffer_fill : buf_fill_t;
   fill_valid  : boolean;
-  fill_conn   : conn_t;
-  fill_word   : half_t;
+  fill_other  : msg_t;
 
   -- queues
   req_queue   : array [queue_t] of packet_t;
@@ -297,6 +298,22 @@ begin
          (b3.valid & b3.conn = c & mover(b3_event.kind));
 end;
 
+-- A state reader of the connection in B1 to B3
+function near(c: conn_t): boolean;
+begin
+  if !READER_WAIT then return false; endif;
+  return (b1.valid & b1.event.conn = c & reads_state(b1.event.kind)) |
+         (b2.valid & b2.event.conn = c & reads_state(b2.event.kind)) |
+         (b3.valid & b3.conn = c);
+end;
+
+-- Room for a ring reader: the buffer drains, and the cycle after a fill
+-- read belongs to the write.
+function reader_room(): boolean;
+begin
+  return buffer_fill < BUF_DEPTH & !fill_valid;
+end;
+
 function requests_in_flight(): 0..2;
 var n: 0..2;
 begin
@@ -354,7 +371,7 @@ function eligible(s: source_t; i: 0..1): boolean;
 begin
   -- A queued continuation goes first, and nothing else issues meanwhile.
   if cont_fill > 0 then
-    return (s = SRC_CONT & i = 0) | (s = SRC_NONE & i = 0);
+    return (s = SRC_CONT & i = 0 & !near(cont[0].conn) & reader_room()) | (s = SRC_NONE & i = 0);
   endif;
   switch s
   case SRC_NONE:
@@ -364,19 +381,18 @@ begin
            park_fill + new_requests_in_flight() < PARK_SLOTS &
            buffer_fill + requests_in_flight() < BUF_DEPTH;
   case SRC_ACK:
-    return i = 0 & ack_valid & !blocked(ack_event.conn) & buffer_fill < BUF_DEPTH;
+    return i = 0 & ack_valid & !blocked(ack_event.conn) & !near(ack_event.conn) & reader_room();
   case SRC_PARK:
     return park_eligible(i) & !blocked(park[i].conn) &
            buffer_fill + requests_in_flight() < BUF_DEPTH;
   case SRC_CONT:
     return false;
   case SRC_EXPIRY:
-    return i = 0 & expiry_valid & !blocked(expiry_conn) & buffer_fill < BUF_DEPTH;
+    return i = 0 & expiry_valid & !blocked(expiry_conn) & !near(expiry_conn) & reader_room();
   case SRC_RESUME:
-    return pend[i] & credit > 0 & !resume_in_flight(i) & !blocked(i) &
-           buffer_fill < BUF_DEPTH;
+    return pend[i] & credit > 0 & !resume_in_flight(i) & !blocked(i) & !near(i) & reader_room();
   case SRC_REGEN:
-    return i = 0 & regen_valid & !blocked(regen_req.conn) & buffer_fill < BUF_DEPTH;
+    return i = 0 & regen_valid & !blocked(regen_req.conn) & !near(regen_req.conn) & reader_room();
   case SRC_CFG:
     return i = 0 & cfg_valid & !blocked(1) & buffer_fill < BUF_DEPTH;
   endswitch;
@@ -436,9 +452,6 @@ var
   rd     : array [half_t] of msg_t;
   cont_new_valid : boolean;
   cont_new : event_t;
-  record_new : boolean;
-  record_slot : slot_t;
-  record_message : msg_t;
 
 -- A record that the pass uses must be the one last written there.
 procedure check_record(h: half_t);
@@ -457,31 +470,13 @@ begin
 end;
 
 procedure record_write(c: conn_t; slot: slot_t; m: msg_t);
-var found: buf_fill_t;
 begin
   shadow_ring[c][slot] := m;
-  record_new := true;
-  record_slot := slot;
-  record_message := m;
-  found := BUF_DEPTH;
-  for i: buf_t do
-    if i < buffer_fill & found = BUF_DEPTH then
-      if buffer[i].conn = c & buffer[i].word = slot / 2 then found := i; endif;
-    endif;
-  endfor;
-  -- An entry that drains in this cycle is not merged into, see drain.
-  if found = BUF_DEPTH then
-    assert buffer_fill < BUF_DEPTH "ring write buffer overrun";
-    found := buffer_fill;
-    buffer[found].conn := c;
-    buffer[found].word := slot / 2;
-    buffer[found].full[0] := false;
-    buffer[found].full[1] := false;
-    undefine buffer[found].data;
-    buffer_fill := buffer_fill + 1;
-  endif;
-  buffer[found].full[slot % 2] := true;
-  buffer[found].data[slot % 2] := m;
+  assert buffer_fill < BUF_DEPTH "ring write buffer overrun";
+  buffer[buffer_fill].conn := c;
+  buffer[buffer_fill].slot := slot;
+  buffer[buffer_fill].data := m;
+  buffer_fill := buffer_fill + 1;
 end;
 
 procedure start_rewind();
@@ -848,13 +843,18 @@ end;
 -- One clock cycle
 -- ----------------------------------------------------------------------
 
+-- A first packet is woken only when it can take a ring slot, so an entry
+-- kept for a full ring is not woken again by its own write.
 procedure wake(c: conn_t; st: state_t);
 begin
   if st.parked & !st.replaying & !st.pending &
      ((st.open & !st.failed) | st.count = 0) then
     for i: park_t do
       if i < park_fill then
-        if park[i].conn = c then park[i].ready := true; endif;
+        if park[i].conn = c &
+           (park[i].packet.offset != 0 | !st.open | st.failed | st.count < SLOTS) then
+          park[i].ready := true;
+        endif;
       endif;
     endfor;
   endif;
@@ -946,6 +946,10 @@ begin
   -- write buffer as it stands in this cycle
   if b1.valid then
     c := b1.event.conn;
+    if READER_WAIT & reads_ring(b1.event.kind) then
+      assert !(b3.valid & b3.conn = c) & !(written.valid & written.conn = c)
+        "ring reader needs a forwarded state";
+    endif;
     if reads_state(b1.event.kind) then
       if b3.valid & b3.conn = c then
         b1.state := b3.state;
@@ -956,16 +960,8 @@ begin
     if reads_ring(b1.event.kind) then
       for j: buf_t do
         if j < buffer_fill then
-          if buffer[j].conn = c & buffer[j].word = b1.event.word then
-            for h: half_t do
-              if buffer[j].full[h] then
-                if isundefined(buffer[j].data[h]) then
-                  undefine b1.ring[h];
-                else
-                  b1.ring[h] := buffer[j].data[h];
-                endif;
-              endif;
-            endfor;
+          if buffer[j].conn = c & buffer[j].slot / 2 = b1.event.word then
+            b1.ring[buffer[j].slot % 2] := buffer[j].data;
           endif;
         endif;
       endfor;
@@ -977,55 +973,45 @@ begin
     wake(b3.conn, b3.state);
   endif;
 
-  -- ring write buffer: a fill read returns, or one drain access if the
-  -- port is free
+  -- ring write buffer: the write after a fill read, or, if the port is
+  -- free, a write of two entries that make up one word or a fill read
   if fill_valid then
+    ring_mem[buffer[0].conn][buffer[0].slot / 2][buffer[0].slot % 2] := buffer[0].data;
+    if isundefined(fill_other) then
+      undefine ring_mem[buffer[0].conn][buffer[0].slot / 2][1 - buffer[0].slot % 2];
+    else
+      ring_mem[buffer[0].conn][buffer[0].slot / 2][1 - buffer[0].slot % 2] := fill_other;
+    endif;
     for j: buf_t do
-      if j < buffer_fill then
-        if buffer[j].conn = fill_conn & buffer[j].word = fill_word then
-          for h: half_t do
-            if !buffer[j].full[h] then
-              if isundefined(ring_mem[fill_conn][fill_word][h]) then
-                undefine buffer[j].data[h];
-              else
-                buffer[j].data[h] := ring_mem[fill_conn][fill_word][h];
-              endif;
-              buffer[j].full[h] := true;
-            endif;
-          endfor;
-        endif;
-      endif;
+      if j + 1 < buffer_fill then buffer[j] := buffer[j + 1]; endif;
     endfor;
+    undefine buffer[buffer_fill - 1];
+    buffer_fill := buffer_fill - 1;
     fill_valid := false;
-    undefine fill_conn;
-    undefine fill_word;
+    undefine fill_other;
   elsif !ring_read & buffer_fill > 0 then
-    if buffer[0].full[0] & buffer[0].full[1] then
-      ring_mem[buffer[0].conn][buffer[0].word] := buffer[0].data;
-      for j: buf_t do
-        if j + 1 < buffer_fill then buffer[j] := buffer[j + 1]; endif;
-      endfor;
-      undefine buffer[buffer_fill - 1];
-      buffer_fill := buffer_fill - 1;
+    if buffer_fill = 2 & buffer[1].conn = buffer[0].conn &
+       buffer[1].slot / 2 = buffer[0].slot / 2 & buffer[1].slot != buffer[0].slot then
+      ring_mem[buffer[0].conn][buffer[0].slot / 2][buffer[0].slot % 2] := buffer[0].data;
+      ring_mem[buffer[1].conn][buffer[1].slot / 2][buffer[1].slot % 2] := buffer[1].data;
+      undefine buffer;
+      buffer_fill := 0;
     else
       fill_valid := true;
-      fill_conn := buffer[0].conn;
-      fill_word := buffer[0].word;
+      if isundefined(ring_mem[buffer[0].conn][buffer[0].slot / 2][1 - buffer[0].slot % 2]) then
+        undefine fill_other;
+      else
+        fill_other := ring_mem[buffer[0].conn][buffer[0].slot / 2][1 - buffer[0].slot % 2];
+      endif;
     endif;
   endif;
 
   -- B2 compute, with the distance-1 write forwarded; a record write
-  -- enters the buffer at the end of B2 and never merges into the entry
-  -- that drains in the same cycle
+  -- enters the buffer at the end of B2, after this cycle's drain
   if b2.valid then
     if reads_state(b2.event.kind) & b3.valid & b3.conn = b2.event.conn then
+      assert !(READER_WAIT & reads_ring(b2.event.kind)) "ring reader needs a forwarded state";
       b2.state := b3.state;
-    endif;
-    -- The record that the event ahead wrote reaches the buffer only at
-    -- the end of this event's B1, so it is forwarded here.
-    if reads_ring(b2.event.kind) & b3_record & b3.conn = b2.event.conn &
-       b3_slot / 2 = b2.event.word then
-      b2.ring[b3_slot % 2] := b3_message;
     endif;
     b2_compute(expired);
   endif;
@@ -1042,20 +1028,12 @@ begin
   undefine b3;
   b3.valid := false;
   undefine b3_event;
-  b3_record := false;
-  undefine b3_slot;
-  undefine b3_message;
   if b2.valid then
     if reads_state(b2.event.kind) then
       b3.valid := true;
       b3.conn := b2.event.conn;
       b3.state := s;
       b3_event := b2.event;
-    endif;
-    if record_new then
-      b3_record := true;
-      b3_slot := record_slot;
-      b3_message := record_message;
     endif;
     if cont_new_valid then
       assert cont_fill < CONT_DEPTH "continuation overrun";
@@ -1073,9 +1051,6 @@ begin
   undefine rd;
   undefine cont_new;
   cont_new_valid := false;
-  record_new := false;
-  undefine record_slot;
-  undefine record_message;
 end;
 
 function pipeline_busy(): boolean;
@@ -1125,11 +1100,9 @@ begin
   undefine written; written.valid := false;
   undefine s; undefine e; undefine rd; undefine cont_new;
   cont_new_valid := false;
-  b3_record := false; undefine b3_slot; undefine b3_message;
-  record_new := false; undefine record_slot; undefine record_message;
 
   undefine buffer; buffer_fill := 0;
-  fill_valid := false; undefine fill_conn; undefine fill_word;
+  fill_valid := false; undefine fill_other;
 
   undefine req_queue; undefine req_conn; req_fill := 0;
   ack_valid := false; undefine ack_event;

@@ -1,34 +1,43 @@
 // ----------------------------------------------------------------------
 // bank_park.sv  Park queue of one context bank
 // ----------------------------------------------------------------------
-module bank_park
-  import courser_pkg::*;
-#(
-  parameter int DEPTH = PARK_DEPTH
+module bank_park #(
+  parameter int DEPTH = 4,
+  parameter int CW    = 8,
+  parameter int DW    = 128
 ) (
-  input  logic                     clk,
-  input  logic                     rst,
+  input  logic                       clk,
+  input  logic                       rst,
 
   // new entry from B2
-  input  logic                     alloc,
-  input  req_event_t               alloc_event,
+  input  logic                       alloc,
+  input  logic [CW-1:0]              alloc_conn,
+  input  logic [DW-1:0]              alloc_data,
+  input  logic                       alloc_first,
 
   // connection whose parking condition may have ended
-  input  logic                     wake,
-  input  logic [CONN_W-1:0]        wake_conn,
+  input  logic                       wake,
+  input  logic [CW-1:0]              wake_conn,
+  input  logic                       wake_first,
 
   // entry issued at B0, then left or kept at B2
-  input  logic                     issue,
-  input  logic [$clog2(DEPTH)-1:0] issue_index,
-  input  logic                     keep,
-  input  logic                     remove,
-  input  logic [$clog2(DEPTH)-1:0] done_index,
+  input  logic                       issue,
+  input  logic [$clog2(DEPTH)-1:0]   issue_index,
+  input  logic                       keep,
+  input  logic                       remove,
+  input  logic [$clog2(DEPTH)-1:0]   done_index,
 
-  output logic                     select_valid,
-  output logic [$clog2(DEPTH)-1:0] select_index,
-  output req_event_t               select_event,
-  output logic [DEPTH-1:0]         oldest,
-  output logic [DEPTH-1:0]         last,
+  output logic                       select_valid,
+  output logic [$clog2(DEPTH)-1:0]   select_index,
+  output logic [CW-1:0]              select_conn,
+  output logic [DW-1:0]              select_data,
+
+  // read of an entry in B2
+  input  logic [$clog2(DEPTH)-1:0]   read_index,
+  output logic [DW-1:0]              read_data,
+
+  output logic [DEPTH-1:0]           oldest,
+  output logic [DEPTH-1:0]           last,
   output logic [$clog2(DEPTH+1)-1:0] count
 );
 
@@ -38,25 +47,29 @@ module bank_park
   logic             ready    [DEPTH];
   logic             inflight [DEPTH];
   logic [DEPTH-1:0] older    [DEPTH];
-  req_event_t       entry    [DEPTH];
+  logic [CW-1:0]    conn     [DEPTH];
+  logic             first    [DEPTH];
+  logic [DW-1:0]    data     [DEPTH];
 
   logic [DEPTH-1:0] same_conn;
-  logic [DEPTH-1:0] free;
+  logic [DEPTH-1:0] woken;
   logic [IW-1:0]    alloc_index;
   logic [DEPTH-1:0] eligible;
 
-  // Same-connection entries of a new request
+  // Same-connection entries of a new request and of a wake. A first
+  // packet is woken only when it can take a ring slot, so an entry kept for
+  // a full ring is not woken again by its own write.
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      same_conn[i] = valid[i] && entry[i].conn == alloc_event.conn;
-      free[i]      = !valid[i];
+      same_conn[i] = valid[i] && conn[i] == alloc_conn;
+      woken[i]     = wake && valid[i] && conn[i] == wake_conn && (wake_first || !first[i]);
     end
   end
 
   always_comb begin
     alloc_index = '0;
     for (int i = DEPTH - 1; i >= 0; i--)
-      if (free[i])
+      if (!valid[i])
         alloc_index = IW'(i);
   end
 
@@ -91,7 +104,9 @@ module bank_park
     end
   end
 
-  assign select_event = entry[select_index];
+  assign select_conn = conn[select_index];
+  assign select_data = data[select_index];
+  assign read_data   = data[read_index];
 
   always_comb begin
     count = '0;
@@ -101,8 +116,11 @@ module bank_park
 
   // Entry data
   always_ff @(posedge clk) begin
-    if (alloc)
-      entry[alloc_index] <= alloc_event;
+    if (alloc) begin
+      conn[alloc_index]  <= alloc_conn;
+      first[alloc_index] <= alloc_first;
+      data[alloc_index]  <= alloc_data;
+    end
   end
 
   // Entry control
@@ -116,7 +134,7 @@ module bank_park
       end
     end else begin
       for (int i = 0; i < DEPTH; i++) begin
-        if (wake && valid[i] && entry[i].conn == wake_conn)
+        if (woken[i])
           ready[i] <= 1'b1;
         if (issue && issue_index == IW'(i))
           inflight[i] <= 1'b1;

@@ -48,6 +48,7 @@ module ctx_bank
   output logic              init_done
 );
 
+
   // ====================================================================
   // Sizes and internal types
   // ====================================================================
@@ -55,37 +56,114 @@ module ctx_bank
   localparam int LOCAL      = CONNS / BANKS;
   localparam int LW         = $clog2(LOCAL);
   localparam int PIW        = $clog2(PARK_DEPTH);
+  localparam int QIW        = $clog2(REQ_QUEUE_DEPTH);
   localparam int LANE_DEPTH = 4;
   localparam int CPL_DEPTH  = 6;
   localparam int CONT_DEPTH = 3;
-  localparam int BUF_DEPTH  = 2;
+  localparam int BUF_DEPTH  = 3;
+  localparam int DUE_DEPTH  = 6;
+  localparam int LCW        = $clog2(LANE_DEPTH + 1);
+  localparam int CCW        = $clog2(CPL_DEPTH + 1);
 
   typedef enum logic [3:0] {
     EV_REQ, EV_PARKED, EV_ACK, EV_FLUSH, EV_EXPIRY, EV_RESUME,
     EV_DONE, EV_FETCH, EV_OPEN, EV_CLOSE, EV_READ, EV_VISIT
   } event_kind_t;
 
+  // Request fields without the connection. A first or only packet has
+  // offset 0 and keeps the message length, a later packet keeps its offset
+  // and needs no length, so one field holds either.
   typedef struct packed {
-    event_kind_t      kind;
-    logic [LW-1:0]    local_conn;
-    req_event_t       request;
+    place_t        place;
+    kind_t         kind;
+    logic [15:0]   wr_index;
+    logic [21:0]   length_or_offset;
+    logic [63:0]   addr;
+  } request_t;
+
+  // Acknowledgment fields, flush status and fetch slot
+  typedef struct packed {
+    cpl_status_t      status;
+    logic [1:0]       slot;
     ack_code_t        code;
     logic [4:0]       rnr_code;
     logic [PSN_W-1:0] psn;
-    logic             word;
-    cpl_status_t      status;
-    logic [1:0]       slot;
-    logic [PIW-1:0]   park_index;
-    cfg_req_t         cfg;
-  } bank_event_t;
+  } control_t;
 
   typedef struct packed {
-    logic             full_high;
-    logic             full_low;
+    event_kind_t      kind;
+    logic [LW-1:0]    conn;
+    logic             word;
+    logic             first;
+    logic [PIW-1:0]   park_index;
+    logic [QIW-1:0]   queue_index;
+    control_t         control;
+  } bank_event_t;
+
+  // Queue entries keep the fields that the arbiter reads at the bottom,
+  // where the queue holds a registered copy of them.
+  typedef struct packed {
+    request_t         request;
+    logic [LW-1:0]    conn;
+  } queued_request_t;
+
+  typedef struct packed {
+    logic [PSN_W-1:0] psn;
+    logic [4:0]       rnr_code;
+    ack_code_t        code;
+    logic [LW-1:0]    conn;
+  } queued_ack_t;
+
+  typedef struct packed {
+    ack_code_t        code;
+    logic [LW-1:0]    conn;
+  } ack_key_t;
+
+  typedef struct packed {
+    regen_op_t        op;
+    logic [LW-1:0]    conn;
+    logic [1:0]       slot;
+  } queued_regen_t;
+
+  typedef struct packed {
+    cfg_op_t          op;
+    logic [LW-1:0]    conn;
+    logic [PSN_W-1:0] start_psn;
+    logic [4:0]       timeout;
+    logic [2:0]       mtu;
+    logic [2:0]       retry_limit;
+    logic [2:0]       rnr_limit;
+  } held_cfg_t;
+
+  // Lane item as queued. A packet keeps its opcode and offset in extra, a
+  // rewind its next PSN, MTU and count.
+  typedef struct packed {
+    out_kind_t        kind;
+    logic [LW-1:0]    conn;
+    logic [PSN_W-1:0] psn;
+    logic [1:0]       slot;
+    logic [29:0]      extra;
+    record_t          record;
+  } lane_entry_t;
+
+  typedef struct packed {
+    logic [LW-1:0]    conn;
+    logic [15:0]      wr_index;
+    cpl_status_t      status;
+    kind_t            kind;
+  } cpl_entry_t;
+
+  // One record waiting to be written into its ring word
+  typedef struct packed {
     logic [LW:0]      address;
-    record_t          high;
-    record_t          low;
+    logic             half;
+    record_t          record;
   } buffer_entry_t;
+
+  typedef struct packed {
+    logic [15:0]      wr_index;
+    kind_t            kind;
+  } record_tag_t;
 
   // ====================================================================
   // Helpers
@@ -98,15 +176,16 @@ module ctx_bank
     return conn[BANK_BITS +: LW];
   endfunction
 
-  // a at or before b, modulo 2^24
-  function automatic logic at_or_before(input logic [PSN_W-1:0] a, input logic [PSN_W-1:0] b);
-    logic [PSN_W-1:0] difference;
-    difference = b - a;
-    return !difference[PSN_W-1];
-  endfunction
-
-  function automatic logic [PSN_W-1:0] last_psn(input record_t record);
-    return record.first_psn + PSN_W'(record.msg_len) - 1'b1;
+  // a < b, unsigned, as a tree of 6-bit compares rather than a ripple
+  function automatic logic below(input logic [PSN_W-1:0] a, input logic [PSN_W-1:0] b);
+    logic [3:0] less;
+    logic [3:1] same;
+    less[0] = a[5:0] < b[5:0];
+    for (int k = 1; k < 4; k++) begin
+      less[k] = a[6*k +: 6] < b[6*k +: 6];
+      same[k] = a[6*k +: 6] == b[6*k +: 6];
+    end
+    return less[3] || (same[3] && (less[2] || (same[2] && (less[1] || (same[1] && less[0])))));
   endfunction
 
   function automatic logic [10:0] units(input logic [39:0] base, input logic [4:0] scale);
@@ -115,28 +194,34 @@ module ctx_bank
     return shifted[10:0];
   endfunction
 
-  // Expired once the deadline is at most 2^10 units behind the time base
+  // Expired once the deadline is at most 2^10 units behind the time base,
+  // that is when bit 10 of the time base minus the deadline is clear. The
+  // borrow into that bit comes from a compare of the bits below.
   function automatic logic expired(input timer_word_t timer, input logic [39:0] base);
-    logic [10:0] late;
-    late = units(base, timer.scale) - timer.deadline;
-    return timer.kind != TIMER_OFF && !late[10];
+    logic [10:0] now;
+    logic        borrow;
+    now    = units(base, timer.scale);
+    borrow = now[9:5] < timer.deadline[9:5] ||
+             (now[9:5] == timer.deadline[9:5] && now[4:0] < timer.deadline[4:0]);
+    return timer.kind != TIMER_OFF && !(now[10] ^ timer.deadline[10] ^ borrow);
   endfunction
 
   // Ack timeout of code c is 1.25 * 2^c ticks
   function automatic logic [14:0] ack_span(input logic [4:0] code);
-    logic [4:0] scale;
-    logic [9:0] count;
-    if (code > 5'd9) begin
-      scale = code - 5'd9;
-      count = 10'd640;
-    end else if (code == 5'd1) begin
-      scale = '0;
-      count = 10'd3;
-    end else begin
-      scale = '0;
-      count = (10'd1 << code) + (10'd1 << (code - 5'd2));
-    end
-    return {scale, count};
+    logic [14:0] span;
+    case (code)
+      5'd0:    span = {5'd0, 10'd1};
+      5'd1:    span = {5'd0, 10'd3};
+      5'd2:    span = {5'd0, 10'd5};
+      5'd3:    span = {5'd0, 10'd10};
+      5'd4:    span = {5'd0, 10'd20};
+      5'd5:    span = {5'd0, 10'd40};
+      5'd6:    span = {5'd0, 10'd80};
+      5'd7:    span = {5'd0, 10'd160};
+      5'd8:    span = {5'd0, 10'd320};
+      default: span = {code - 5'd9, 10'd640};
+    endcase
+    return span;
   endfunction
 
   // RNR wait codes as scale and count of ticks of 4,096 cycles
@@ -179,18 +264,6 @@ module ctx_bank
     return span;
   endfunction
 
-  // The deadline lies N + 1 units ahead, so a timer armed late in a unit
-  // still waits at least N whole units.
-  function automatic timer_word_t arm(input timer_word_t timer, input timer_kind_t kind,
-                                      input logic [14:0] span, input logic [39:0] base);
-    timer_word_t result;
-    result          = timer;
-    result.kind     = kind;
-    result.scale    = span[14:10];
-    result.deadline = units(base, span[14:10]) + 11'(span[9:0]) + 11'd1;
-    return result;
-  endfunction
-
   function automatic logic reads_state(input event_kind_t kind);
     return kind != EV_FETCH && kind != EV_VISIT;
   endfunction
@@ -200,36 +273,19 @@ module ctx_bank
            kind == EV_RESUME || kind == EV_DONE || kind == EV_FETCH;
   endfunction
 
-  // Events that can move the ring head or leave a continuation
-  function automatic logic moves_head(input event_kind_t kind);
+  // Events that hold later events of their connection while in B1 to B3:
+  // those that can move the ring head or leave a continuation, and an
+  // open, which rewrites the timer fields that B1 works from.
+  function automatic logic holds(input event_kind_t kind);
     return kind == EV_ACK || kind == EV_FLUSH || kind == EV_EXPIRY ||
-           kind == EV_DONE || kind == EV_CLOSE;
+           kind == EV_DONE || kind == EV_CLOSE || kind == EV_OPEN;
   endfunction
 
-  // Only a first or only packet writes a record or completes when flushed.
-  function automatic logic opens_message(input bank_event_t candidate);
-    return (candidate.kind == EV_REQ || candidate.kind == EV_PARKED) &&
-           (candidate.request.place == PLACE_FIRST || candidate.request.place == PLACE_ONLY);
-  endfunction
-
-  // Output entries an event can push, reserved from issue until B2. Only a
-  // sequence-error NAK among the acknowledgments can push a rewind.
-  function automatic logic [1:0] lane_need(input bank_event_t candidate);
-    case (candidate.kind)
-      EV_PARKED:                                   return 2'd2;
-      EV_ACK:                                      return 2'(candidate.code == ACK_NAK_SEQ);
-      EV_REQ, EV_EXPIRY, EV_RESUME,
-      EV_DONE, EV_FETCH:                           return 2'd1;
-      default:                                     return 2'd0;
-    endcase
-  endfunction
-
-  function automatic logic [1:0] cpl_need(input bank_event_t candidate);
-    case (candidate.kind)
-      EV_ACK, EV_FLUSH:    return 2'd2;
-      EV_REQ, EV_PARKED:   return 2'(opens_message(candidate));
-      default:             return 2'd0;
-    endcase
+  function automatic record_tag_t tag_of(input record_t record);
+    record_tag_t tag;
+    tag.wr_index = record.wr_index;
+    tag.kind     = record.kind;
+    return tag;
   endfunction
 
   // ====================================================================
@@ -237,42 +293,48 @@ module ctx_bank
   // ====================================================================
   // initialization
   logic              init_active;
-  logic [LW-1:0]     init_count;
 
   // queues
   logic              req_q_valid;
-  req_event_t        req_q_event;
+  queued_request_t   req_q_head;
+  logic [LW-1:0]     req_q_conn;
   logic              ack_q_valid;
-  ack_event_t        ack_q_event;
+  queued_ack_t       ack_q_head;
+  ack_key_t          ack_q_key;
   logic              regen_q_valid;
-  regen_req_t        regen_q_req;
+  queued_regen_t     regen_q_head;
   logic              cont_valid;
   bank_event_t       cont_event;
   logic              expiry_valid;
   logic [LW-1:0]     expiry_conn;
+  logic [2:0]        expiry_count;
   logic              visit_pending;
   logic [VW-1:0]     visit_index;
   logic              cfg_pending;
-  cfg_req_t          cfg_held;
+  held_cfg_t         cfg_held;
   logic              prefer_ack;
 
   // park queue
   logic              park_select_valid;
   logic [PIW-1:0]    park_select_index;
-  req_event_t        park_select_event;
+  logic [LW-1:0]     park_select_conn;
+  request_t          park_select_request;
+  request_t          park_read_request;
   logic [PARK_DEPTH-1:0] park_oldest;
   logic [PARK_DEPTH-1:0] park_last;
   logic [$clog2(PARK_DEPTH+1)-1:0] park_count;
 
-  // per-connection flops
+  // per-connection flops, counters
   logic [LOCAL-1:0]  head_word;
-  logic [LOCAL-1:0]  armed;
   logic [LOCAL-1:0]  pend;
+  logic [LOCAL/2-1:0] armed_word;
   logic [$clog2(REWIND_CREDITS+1)-1:0] credits;
 
   // output FIFOs
-  logic [$clog2(LANE_DEPTH+1)-1:0] lane_count;
-  logic [$clog2(CPL_DEPTH+1)-1:0]  cpl_count;
+  logic [LCW-1:0]    lane_count;
+  logic [CCW-1:0]    cpl_count;
+  lane_entry_t       lane_head;
+  cpl_entry_t        cpl_head;
 
   // issue
   logic              issue;
@@ -282,6 +344,7 @@ module ctx_bank
   logic              take_regen;
   logic              take_expiry;
   logic              take_visit;
+  logic              take_resume;
   logic              take_park;
   logic              take_ack;
   logic              take_req;
@@ -292,20 +355,39 @@ module ctx_bank
   bank_event_t       b1_event;
   logic              b2_valid;
   bank_event_t       b2_event;
+  request_t          b2_request;
+  logic [QIW-1:0]    req_q_index;
+  logic [QIW-1:0]    req_q_tail;
+  queued_request_t   req_q_peek;
   state_word_t       b2_state;
   timer_word_t       b2_timer;
-  logic [63:0]       b2_timer_word;
-  record_t           b2_ring [2];
   logic              b2_forward;
+  logic              b2_accept;
+  logic              b2_retire_low;
+  logic              b2_retire_high;
+  logic              b2_moved;
+  logic              b2_all_acked;
+  logic              b2_drained;
+  logic              b2_expired;
+  logic              b2_expired_other;
+  logic              b2_word_armed;
+  logic [4:0]        b2_arm_scale;
+  logic [10:0]       b2_arm_units;
+  logic [9:0]        b2_arm_count;
+  logic              b2_record_half;
+  record_t           b2_record;
+  record_tag_t       b2_other_tag;
   logic              b3_valid;
-  logic              b3_moves;
-  logic              b3_kept;
+  logic              b3_holds;
+  logic [LW-1:0]     b3_hold_conn;
   logic [LW-1:0]     b3_conn;
   state_word_t       b3_state;
   timer_word_t       b3_timer;
-  logic              b3_record_valid;
-  logic [1:0]        b3_record_slot;
-  record_t           b3_record;
+  logic              b3_arming;
+  logic [10:0]       b3_arm_deadline;
+  timer_word_t       b3_timer_final;
+  logic              b3_pend_set;
+  logic              b3_pend_clear;
   logic              written_valid;
   logic [LW-1:0]     written_conn;
   state_word_t       written_state;
@@ -340,17 +422,21 @@ module ctx_bank
   // B2 results
   state_word_t       next_state;
   timer_word_t       next_timer;
+  logic              arming;
+  logic              timer_arm;
+  logic              timer_rnr;
+  logic              timer_stop;
+  logic              timer_open;
   logic              record_valid;
   logic [1:0]        record_slot;
-  record_t           record_data;
   logic              lane_push_first;
-  lane_item_t        lane_first;
+  lane_entry_t       lane_first;
   logic              lane_push_second;
-  lane_item_t        lane_second;
+  lane_entry_t       lane_second;
   logic              cpl_push_first;
-  cpl_item_t         cpl_first;
+  cpl_entry_t        cpl_first;
   logic              cpl_push_second;
-  cpl_item_t         cpl_second;
+  cpl_entry_t        cpl_second;
   logic              cont_push;
   bank_event_t       cont_next;
   logic              park_alloc;
@@ -367,82 +453,79 @@ module ctx_bank
   // ====================================================================
   // Input queues
   // ====================================================================
-  bank_fifo #(.WIDTH($bits(req_event_t)), .DEPTH(REQ_QUEUE_DEPTH)) u_req_queue (
+  queued_request_t req_in;
+  queued_ack_t     ack_in;
+  queued_regen_t   regen_in;
+
+  always_comb begin
+    req_in.conn                     = local_of(req_event.conn);
+    req_in.request.place            = req_event.place;
+    req_in.request.kind             = req_event.kind;
+    req_in.request.wr_index         = req_event.wr_index;
+    req_in.request.length_or_offset = req_event.place inside {PLACE_FIRST, PLACE_ONLY}
+                                      ? req_event.msg_len : req_event.offset;
+    req_in.request.addr             = req_event.addr;
+
+    ack_in.conn     = local_of(ack_event.conn);
+    ack_in.code     = ack_event.code;
+    ack_in.rnr_code = ack_event.rnr_code;
+    ack_in.psn      = ack_event.psn;
+
+    regen_in.op   = regen_req.op;
+    regen_in.conn = local_of(regen_req.conn);
+    regen_in.slot = regen_req.slot;
+  end
+
+  bank_fifo #(.WIDTH($bits(queued_request_t)), .DEPTH(REQ_QUEUE_DEPTH), .KEY_W(LW)) u_req_queue (
     .clk, .rst,
     .push_first  (req_valid),
-    .data_first  (req_event),
+    .data_first  (req_in),
     .push_second (1'b0),
     .data_second ('0),
     .pop         (take_req),
     .valid       (req_q_valid),
-    .data        (req_q_event),
-    .count       ()
+    .data        (req_q_head),
+    .key         (req_q_conn),
+    .count       (),
+    .head_index  (req_q_index),
+    .tail_index  (req_q_tail),
+    .peek_index  (b2_event.queue_index),
+    .peek_data   (req_q_peek)
   );
 
-  bank_fifo #(.WIDTH($bits(ack_event_t)), .DEPTH(ACK_QUEUE_DEPTH)) u_ack_queue (
+  bank_fifo #(.WIDTH($bits(queued_ack_t)), .DEPTH(ACK_QUEUE_DEPTH), .KEY_W($bits(ack_key_t))) u_ack_queue (
     .clk, .rst,
     .push_first  (ack_valid),
-    .data_first  (ack_event),
+    .data_first  (ack_in),
     .push_second (1'b0),
     .data_second ('0),
     .pop         (take_ack),
     .valid       (ack_q_valid),
-    .data        (ack_q_event),
-    .count       ()
+    .data        (ack_q_head),
+    .key         (ack_q_key),
+    .count       (),
+    .head_index  (),
+    .tail_index  (),
+    .peek_index  ('0),
+    .peek_data   ()
   );
 
-  bank_fifo #(.WIDTH($bits(regen_req_t)), .DEPTH(REGEN_QUEUE_DEPTH)) u_regen_queue (
+  bank_fifo #(.WIDTH($bits(queued_regen_t)), .DEPTH(REGEN_QUEUE_DEPTH)) u_regen_queue (
     .clk, .rst,
     .push_first  (regen_valid),
-    .data_first  (regen_req),
+    .data_first  (regen_in),
     .push_second (1'b0),
     .data_second ('0),
     .pop         (take_regen),
     .valid       (regen_q_valid),
-    .data        (regen_q_req),
-    .count       ()
+    .data        (regen_q_head),
+    .count       (),
+    .key         (),
+    .head_index  (),
+    .tail_index  (),
+    .peek_index  ('0),
+    .peek_data   ()
   );
-
-  // Connections of the queued requests, kept beside the queue so that the
-  // last parked entry of a connection can see later requests still waiting
-  localparam int QW = $clog2(REQ_QUEUE_DEPTH);
-
-  logic [LW-1:0]              queued_conn [REQ_QUEUE_DEPTH];
-  logic [REQ_QUEUE_DEPTH-1:0] queued_valid;
-  logic [QW-1:0]              queued_write;
-  logic [QW-1:0]              queued_read;
-  logic                       request_waiting;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      queued_valid <= '0;
-      queued_write <= '0;
-      queued_read  <= '0;
-    end else begin
-      if (take_req) begin
-        queued_valid[queued_read] <= 1'b0;
-        queued_read <= (queued_read == QW'(REQ_QUEUE_DEPTH - 1)) ? '0 : queued_read + 1'b1;
-      end
-      if (req_valid) begin
-        queued_valid[queued_write] <= 1'b1;
-        queued_write <= (queued_write == QW'(REQ_QUEUE_DEPTH - 1)) ? '0 : queued_write + 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (req_valid)
-      queued_conn[queued_write] <= local_of(req_event.conn);
-  end
-
-  // A request of the B2 connection queued, arriving or in B1
-  always_comb begin
-    request_waiting = (req_valid && local_of(req_event.conn) == b2_event.local_conn) ||
-                      (b1_valid && b1_event.kind == EV_REQ && b1_event.local_conn == b2_event.local_conn);
-    for (int i = 0; i < REQ_QUEUE_DEPTH; i++)
-      if (queued_valid[i] && queued_conn[i] == b2_event.local_conn)
-        request_waiting = 1'b1;
-  end
 
   assign req_pop   = take_req;
   assign ack_pop   = take_ack;
@@ -458,21 +541,30 @@ module ctx_bank
     .pop         (take_cont),
     .valid       (cont_valid),
     .data        (cont_event),
-    .count       ()
+    .count       (),
+    .key         (),
+    .head_index  (),
+    .tail_index  (),
+    .peek_index  ('0),
+    .peek_data   ()
   );
 
-  // Timers found due by a visit. Two visits may be in B1 and B2 when a third
-  // issues, and each can find two timers due.
-  bank_fifo #(.WIDTH(LW), .DEPTH(6)) u_expiry_queue (
+  // Timers found due by a visit
+  bank_fifo #(.WIDTH(LW), .DEPTH(DUE_DEPTH)) u_expiry_queue (
     .clk, .rst,
     .push_first  (expiry_push_low),
-    .data_first  ({b2_event.local_conn[LW-1:1], 1'b0}),
+    .data_first  ({b2_event.conn[LW-1:1], 1'b0}),
     .push_second (expiry_push_high),
-    .data_second ({b2_event.local_conn[LW-1:1], 1'b1}),
+    .data_second ({b2_event.conn[LW-1:1], 1'b1}),
     .pop         (take_expiry),
     .valid       (expiry_valid),
     .data        (expiry_conn),
-    .count       ()
+    .count       (expiry_count),
+    .key         (),
+    .head_index  (),
+    .tail_index  (),
+    .peek_index  ('0),
+    .peek_data   ()
   );
 
   // Visit and configuration holding registers
@@ -492,11 +584,20 @@ module ctx_bank
     end
   end
 
+  // The held operation stays until its answer, since the configuration
+  // unit sends one operation at a time; B2 reads its fields from here.
   always_ff @(posedge clk) begin
     if (visit_valid)
       visit_index <= visit_word;
-    if (cfg_valid)
-      cfg_held <= cfg_req;
+    if (cfg_valid) begin
+      cfg_held.op          <= cfg_req.op;
+      cfg_held.conn        <= local_of(cfg_req.conn);
+      cfg_held.start_psn   <= cfg_req.start_psn;
+      cfg_held.timeout     <= cfg_req.timeout;
+      cfg_held.mtu         <= cfg_req.mtu;
+      cfg_held.retry_limit <= cfg_req.retry_limit;
+      cfg_held.rnr_limit   <= cfg_req.rnr_limit;
+    end
   end
 
   // ====================================================================
@@ -504,18 +605,19 @@ module ctx_bank
   // ====================================================================
   logic park_wake;
 
-  // An entry kept at B2 must not wake its own connection again, or it
-  // would retry in every other cycle and starve the bank's queues.
-  assign park_wake = b3_valid && !b3_kept && b3_state.parked && !b3_state.replaying &&
+  assign park_wake = b3_valid && b3_state.parked && !b3_state.replaying &&
                      !b3_state.rewind_pending &&
                      ((b3_state.open && !b3_state.error) || b3_state.ring_count == '0);
 
-  bank_park u_park (
+  bank_park #(.DEPTH(PARK_DEPTH), .CW(LW), .DW($bits(request_t))) u_park (
     .clk, .rst,
     .alloc        (park_alloc),
-    .alloc_event  (b2_event.request),
+    .alloc_conn   (b2_event.conn),
+    .alloc_data   (b2_request),
+    .alloc_first  (b2_event.first),
     .wake         (park_wake),
-    .wake_conn    (full_conn(b3_conn)),
+    .wake_conn    (b3_conn),
+    .wake_first   (!b3_state.open || b3_state.error || b3_state.ring_count != 3'd4),
     .issue        (take_park),
     .issue_index  (park_select_index),
     .keep         (park_keep),
@@ -523,7 +625,10 @@ module ctx_bank
     .done_index   (b2_event.park_index),
     .select_valid (park_select_valid),
     .select_index (park_select_index),
-    .select_event (park_select_event),
+    .select_conn  (park_select_conn),
+    .select_data  (park_select_request),
+    .read_index   (b2_event.park_index),
+    .read_data    (park_read_request),
     .oldest       (park_oldest),
     .last         (park_last),
     .count        (park_count)
@@ -532,60 +637,111 @@ module ctx_bank
   // ====================================================================
   // Arbiter (B0)
   // ====================================================================
-  logic [2:0]    lane_reserved;
-  logic [2:0]    cpl_reserved;
-  logic [1:0]    writers;
-  logic [1:0]    new_requests;
-  logic          resume_valid;
-  logic [LW-1:0] resume_conn;
-  logic          resume_in_flight;
-  logic          visit_armed;
+  // Room in the output FIFOs counts this cycle's pop and every event in
+  // B1 and B2 at its largest need. The needs are registered at issue.
+  logic [1:0]     b1_lane_need;
+  logic [1:0]     b1_cpl_need;
+  logic           b1_writes;
+  logic           b1_new_request;
+  logic [2:0]     lane_reserved;
+  logic [2:0]     cpl_reserved;
+  logic [1:0]     writers;
+  logic [1:0]     new_requests;
+  logic [1:0]     issue_lane_need;
+  logic [1:0]     issue_cpl_need;
+  logic [3:0]     lane_held;
+  logic [3:0]     cpl_held;
+  logic           lane_pop;
+  logic           cpl_pop;
+  logic           lane_room1;
+  logic           lane_room2;
+  logic           cpl_room1;
+  logic           cpl_room2;
+  logic           write_room;
+  logic           read_room;
+  logic           resume_valid;
+  logic [LW-1:0]  resume_conn;
+  logic           resume_in_flight;
+  logic [2:0]     visits_in_flight;
 
-  always_comb begin
-    lane_reserved = '0;
-    cpl_reserved  = '0;
-    writers       = '0;
-    new_requests  = '0;
-    if (b1_valid) begin
-      lane_reserved = lane_reserved + 3'(lane_need(b1_event));
-      cpl_reserved  = cpl_reserved + 3'(cpl_need(b1_event));
-      writers       = writers + 2'(opens_message(b1_event));
-      new_requests  = new_requests + 2'(b1_event.kind == EV_REQ);
-    end
-    if (b2_valid) begin
-      lane_reserved = lane_reserved + 3'(lane_need(b2_event));
-      cpl_reserved  = cpl_reserved + 3'(cpl_need(b2_event));
-      writers       = writers + 2'(opens_message(b2_event));
-      new_requests  = new_requests + 2'(b2_event.kind == EV_REQ);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      b1_lane_need   <= '0;
+      b1_cpl_need    <= '0;
+      b1_writes      <= 1'b0;
+      b1_new_request <= 1'b0;
+      lane_reserved  <= '0;
+      cpl_reserved   <= '0;
+      writers        <= '0;
+      new_requests   <= '0;
+    end else begin
+      b1_lane_need   <= issue_lane_need;
+      b1_cpl_need    <= issue_cpl_need;
+      b1_writes      <= take_park || take_req;
+      b1_new_request <= take_req;
+      lane_reserved  <= 3'(issue_lane_need) + 3'(b1_lane_need);
+      cpl_reserved   <= 3'(issue_cpl_need) + 3'(b1_cpl_need);
+      writers        <= 2'(take_park || take_req) + 2'(b1_writes);
+      new_requests   <= 2'(take_req) + 2'(b1_new_request);
     end
   end
 
-  function automatic logic room(input bank_event_t candidate,
-                                input logic [$clog2(LANE_DEPTH+1)-1:0] lanes,
-                                input logic [$clog2(CPL_DEPTH+1)-1:0] cpls,
-                                input logic [2:0] lane_held,
-                                input logic [2:0] cpl_held,
-                                input logic [1:0] buffered,
-                                input logic [1:0] writing);
-    logic fits;
-    fits = 4'(lanes) + 4'(lane_held) + 4'(lane_need(candidate)) <= 4'(LANE_DEPTH) &&
-           4'(cpls) + 4'(cpl_held) + 4'(cpl_need(candidate)) <= 4'(CPL_DEPTH);
-    if (opens_message(candidate))
-      fits = fits && 3'(buffered) + 3'(writing) < 3'(BUF_DEPTH);
-    if (reads_ring(candidate.kind))
-      fits = fits && buffered < 2'(BUF_DEPTH);
-    return fits;
+  assign lane_pop   = lane_valid && lane_ready;
+  assign cpl_pop    = cpl_valid && cpl_ready;
+  assign lane_held  = 4'(lane_count) + 4'(lane_reserved);
+  assign cpl_held   = 4'(cpl_count) + 4'(cpl_reserved);
+  assign lane_room1 = lane_held <= 4'(LANE_DEPTH - 1) || (lane_pop && lane_held <= 4'(LANE_DEPTH));
+  assign lane_room2 = lane_held <= 4'(LANE_DEPTH - 2) || (lane_pop && lane_held <= 4'(LANE_DEPTH - 1));
+  assign cpl_room1  = cpl_held <= 4'(CPL_DEPTH - 1) || (cpl_pop && cpl_held <= 4'(CPL_DEPTH));
+  assign cpl_room2  = cpl_held <= 4'(CPL_DEPTH - 2) || (cpl_pop && cpl_held <= 4'(CPL_DEPTH - 1));
+
+  // A full buffer keeps ring readers out so that it drains.
+  assign write_room = 3'(buffer_count) + 3'(writers) < 3'(BUF_DEPTH);
+  assign read_room  = buffer_count < 2'(BUF_DEPTH);
+
+  // Kinds of the events in B1 and B2, registered at issue
+  logic b1_holds;
+  logic b1_stateful;
+  logic b2_holds;
+  logic b2_stateful;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      b1_holds    <= 1'b0;
+      b1_stateful <= 1'b0;
+      b2_holds    <= 1'b0;
+      b2_stateful <= 1'b0;
+    end else begin
+      b1_holds    <= issue && holds(issue_event.kind);
+      b1_stateful <= issue && reads_state(issue_event.kind);
+      b2_holds    <= b1_holds;
+      b2_stateful <= b1_stateful;
+    end
+  end
+
+  // A connection with a holding event in B1 to B3 waits.
+  function automatic logic held_back(input logic [LW-1:0] conn);
+    return (b1_holds && b1_event.conn == conn) ||
+           (b2_holds && b2_event.conn == conn) ||
+           (b3_holds && b3_hold_conn == conn);
   endfunction
 
-  // A connection with a head-moving event in B1 to B3 waits, so the head
-  // word flop it reads in B0 is current and no continuation is overtaken.
-  function automatic logic blocked(input logic [LW-1:0] conn,
-                                   input logic v1, input bank_event_t e1,
-                                   input logic v2, input bank_event_t e2,
-                                   input logic v3, input logic m3, input logic [LW-1:0] c3);
-    return (v1 && moves_head(e1.kind) && e1.local_conn == conn) ||
-           (v2 && moves_head(e2.kind) && e2.local_conn == conn) ||
-           (v3 && m3 && c3 == conn);
+  // A ring reader waits while any event of its connection is in B1 to B3,
+  // so the words it reads in B0 are current and B1 computes on them
+  // without forwarding. Every holding event reads the state, so this
+  // covers the hold too.
+  function automatic logic behind(input logic [LW-1:0] conn);
+    return (b1_stateful && b1_event.conn == conn) ||
+           (b2_stateful && b2_event.conn == conn) ||
+           (b3_valid && b3_hold_conn == conn);
+  endfunction
+
+  // A visit waits in the same way for the two connections of its word,
+  // so the words it reads are current when it clears the word's flop.
+  function automatic logic behind_word(input logic [LW-2:0] word);
+    return (b1_stateful && b1_event.conn[LW-1:1] == word) ||
+           (b2_stateful && b2_event.conn[LW-1:1] == word) ||
+           (b3_valid && b3_hold_conn[LW-1:1] == word);
   endfunction
 
   // Lowest pending connection, registered. A stale choice is harmless
@@ -597,6 +753,9 @@ module ctx_bank
   logic [2:0]        first_member;
   logic [7:0]        group_bits;
 
+  // The group is found in one cycle and its member in the next.
+  logic [LW-4:0]     resume_group;
+
   always_comb begin
     for (int g = 0; g < GROUPS; g++)
       pend_group[g] = |pend[g*8 +: 8];
@@ -604,7 +763,7 @@ module ctx_bank
     for (int g = GROUPS - 1; g >= 0; g--)
       if (pend_group[g])
         first_group = (LW-3)'(g);
-    group_bits   = pend[first_group*8 +: 8];
+    group_bits   = pend[resume_group*8 +: 8];
     first_member = '0;
     for (int i = 7; i >= 0; i--)
       if (group_bits[i])
@@ -615,113 +774,185 @@ module ctx_bank
     if (rst)
       resume_valid <= 1'b0;
     else
-      resume_valid <= |pend_group;
-    resume_conn <= {first_group, first_member};
+      resume_valid <= |group_bits;
+    resume_group <= first_group;
+    resume_conn  <= {resume_group, first_member};
   end
 
-  always_comb begin
-    resume_in_flight = (b1_valid && b1_event.kind == EV_RESUME) ||
-                       (b2_valid && b2_event.kind == EV_RESUME);
-    visit_armed      = armed[{visit_index, 1'b0}] || armed[{visit_index, 1'b1}];
+  // Resumes in flight, up to the B3 update of the pending flop
+  logic [3:1] resume_stage;
+  logic [2:1] visit_stage;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      resume_stage <= '0;
+      visit_stage  <= '0;
+    end else begin
+      resume_stage <= {resume_stage[2:1], take_resume};
+      visit_stage  <= {visit_stage[1], take_visit};
+    end
   end
 
+  assign resume_in_flight = |resume_stage;
+  assign visits_in_flight = 3'(visit_stage[1]) + 3'(visit_stage[2]);
+
+  // One ring reader is picked ahead from the queue heads alone, so the
+  // head word lookup runs beside the arbitration. A picked reader that
+  // cannot issue yet keeps the other readers waiting. Readers go ahead of
+  // parked requests: an entry kept for a full ring is woken again by its
+  // own write, and would otherwise shut out the acknowledgment it waits
+  // for.
+  logic          resume_ready;
+  logic          pick_regen;
+  logic          pick_expiry;
+  logic          pick_resume;
+  logic          pick_ack;
+  logic [LW-1:0] reader_conn;
+  logic          reader_word;
+
   always_comb begin
-    bank_event_t candidate;
-    logic        found;
-    logic        is_cont;
+    resume_ready = resume_valid && credits != '0 && !resume_in_flight;
+    pick_regen   = regen_q_valid;
+    pick_expiry  = !regen_q_valid && expiry_valid;
+    pick_resume  = !regen_q_valid && !expiry_valid && resume_ready;
+    pick_ack     = !regen_q_valid && !expiry_valid && !resume_ready;
+    if (pick_regen)
+      reader_conn = regen_q_head.conn;
+    else if (pick_expiry)
+      reader_conn = expiry_conn;
+    else if (pick_resume)
+      reader_conn = resume_conn;
+    else
+      reader_conn = ack_q_key.conn;
+    reader_word = pick_regen ? regen_q_head.slot[1] : head_word[reader_conn];
+  end
+
+  // The picked reader as an event
+  bank_event_t reader_event;
+  logic        reader_fetch;
+
+  always_comb begin
+    reader_fetch = pick_regen && regen_q_head.op == REGEN_FETCH;
+    reader_event = '0;
+    reader_event.conn = reader_conn;
+    reader_event.word = reader_word;
+    if (pick_regen) begin
+      reader_event.kind         = reader_fetch ? EV_FETCH : EV_DONE;
+      reader_event.control.slot = regen_q_head.slot;
+    end else if (pick_expiry) begin
+      reader_event.kind = EV_EXPIRY;
+    end else if (pick_resume) begin
+      reader_event.kind = EV_RESUME;
+    end else begin
+      reader_event.kind             = EV_ACK;
+      reader_event.control.code     = ack_q_key.code;
+      reader_event.control.rnr_code = ack_q_head.rnr_code;
+      reader_event.control.psn      = ack_q_head.psn;
+    end
+  end
+
+  // Eligible sources
+  logic          cont_lane_ok;
+  logic          reader_room;
+  logic          ok_cont;
+  logic          ok_cfg;
+  logic          ok_reader;
+  logic          ok_visit;
+  logic          ok_park;
+  logic          ok_req;
+  logic          take_reader;
+  event_kind_t   cfg_kind;
+
+  always_comb begin
+    case (cfg_held.op)
+      CFG_OPEN:  cfg_kind = EV_OPEN;
+      CFG_CLOSE: cfg_kind = EV_CLOSE;
+      default:   cfg_kind = EV_READ;
+    endcase
+
+    cont_lane_ok = cont_event.kind != EV_ACK || cont_event.control.code != ACK_NAK_SEQ || lane_room1;
+    reader_room  = pick_ack ? (ack_q_key.code != ACK_NAK_SEQ || lane_room1) && cpl_room2
+                            : lane_room1;
+
+    // Only continuations issue while any is queued.
+    ok_cont   = cont_valid && !behind(cont_event.conn) && cont_lane_ok && cpl_room2 && read_room;
+    ok_cfg    = cfg_pending && !held_back(cfg_held.conn);
+    ok_reader = (!pick_ack || ack_q_valid) && !behind(reader_conn) && read_room && reader_room;
+    ok_visit  = visit_pending && armed_word[visit_index] && !behind_word(visit_index) &&
+                4'(expiry_count) + 4'(2 * visits_in_flight) <= 4'(DUE_DEPTH - 2);
+    ok_park   = park_select_valid && !held_back(park_select_conn) && lane_room2 && cpl_room1 &&
+                write_room;
+    ok_req    = req_q_valid && 4'(park_count) + 4'(new_requests) < 4'(PARK_DEPTH) &&
+                !held_back(req_q_conn) && lane_room1 && cpl_room1 && write_room;
 
     take_cont   = 1'b0;
     take_cfg    = 1'b0;
-    take_regen  = 1'b0;
-    take_expiry = 1'b0;
+    take_reader = 1'b0;
     take_visit  = 1'b0;
     take_park   = 1'b0;
-    take_ack    = 1'b0;
     take_req    = 1'b0;
-    drop_visit  = 1'b0;
-    candidate   = '0;
-    found       = 1'b0;
-    is_cont     = 1'b0;
+    if (init_active)
+      ;
+    else if (cont_valid)
+      take_cont = ok_cont;
+    else if (ok_cfg)
+      take_cfg = 1'b1;
+    else if (ok_visit)
+      take_visit = 1'b1;
+    else if (ok_reader && (!pick_ack || prefer_ack || !ok_req))
+      take_reader = 1'b1;
+    else if (ok_park)
+      take_park = 1'b1;
+    else if (ok_req)
+      take_req = 1'b1;
 
-    if (init_active) begin
-      found = 1'b0;
-    end else if (cont_valid) begin
-      // Only continuations issue while any is queued.
-      candidate = cont_event;
-      is_cont   = 1'b1;
-      found     = 1'b1;
-    end else if (cfg_pending) begin
-      candidate.local_conn = local_of(cfg_held.conn);
-      candidate.cfg        = cfg_held;
-      case (cfg_held.op)
-        CFG_OPEN:  candidate.kind = EV_OPEN;
-        CFG_CLOSE: candidate.kind = EV_CLOSE;
-        default:   candidate.kind = EV_READ;
-      endcase
-      found = 1'b1;
-    end else if (regen_q_valid) begin
-      candidate.kind       = regen_q_req.op == REGEN_FETCH ? EV_FETCH : EV_DONE;
-      candidate.local_conn = local_of(regen_q_req.conn);
-      candidate.slot       = regen_q_req.slot;
-      found = 1'b1;
-    end else if (expiry_valid) begin
-      candidate.kind       = EV_EXPIRY;
-      candidate.local_conn = expiry_conn;
-      found = 1'b1;
-    end else if (visit_pending && visit_armed) begin
-      candidate.kind       = EV_VISIT;
-      candidate.local_conn = {visit_index, 1'b0};
-      found = 1'b1;
-    end else if (resume_valid && credits != '0 && !resume_in_flight) begin
-      candidate.kind       = EV_RESUME;
-      candidate.local_conn = resume_conn;
-      found = 1'b1;
-    end else if (park_select_valid) begin
-      candidate.kind       = EV_PARKED;
-      candidate.local_conn = local_of(park_select_event.conn);
-      candidate.request    = park_select_event;
-      candidate.park_index = park_select_index;
-      found = 1'b1;
-    end else if (ack_q_valid && (prefer_ack || !req_q_valid)) begin
-      candidate.kind       = EV_ACK;
-      candidate.local_conn = local_of(ack_q_event.conn);
-      candidate.code       = ack_q_event.code;
-      candidate.rnr_code   = ack_q_event.rnr_code;
-      candidate.psn        = ack_q_event.psn;
-      found = 1'b1;
-    end else if (req_q_valid && 4'(park_count) + 4'(new_requests) < 4'(PARK_DEPTH)) begin
-      candidate.kind       = EV_REQ;
-      candidate.local_conn = local_of(req_q_event.conn);
-      candidate.request    = req_q_event;
-      found = 1'b1;
+    take_regen  = take_reader && pick_regen;
+    take_expiry = take_reader && pick_expiry;
+    take_resume = take_reader && pick_resume;
+    take_ack    = take_reader && pick_ack;
+
+    issue_lane_need = '0;
+    if (take_park)
+      issue_lane_need = 2'd2;
+    else if (take_req || (take_reader && !pick_ack) ||
+             (take_ack && ack_q_key.code == ACK_NAK_SEQ) ||
+             (take_cont && cont_event.kind == EV_ACK && cont_event.control.code == ACK_NAK_SEQ))
+      issue_lane_need = 2'd1;
+    issue_cpl_need = '0;
+    if (take_ack || take_cont)
+      issue_cpl_need = 2'd2;
+    else if (take_park || take_req)
+      issue_cpl_need = 2'd1;
+
+    drop_visit = !init_active && visit_pending && !armed_word[visit_index];
+    issue = take_cont || take_cfg || take_reader || take_visit || take_park || take_req;
+    ring_read = take_cont || take_reader;
+  end
+
+  // Issued event
+  always_comb begin
+    issue_event   = '0;
+    if (take_cont) begin
+      issue_event = cont_event;
+    end else if (take_cfg) begin
+      issue_event.kind = cfg_kind;
+      issue_event.conn = cfg_held.conn;
+    end else if (take_reader) begin
+      issue_event = reader_event;
+    end else if (take_visit) begin
+      issue_event.kind = EV_VISIT;
+      issue_event.conn = {visit_index, 1'b0};
+    end else if (take_park) begin
+      issue_event.kind       = EV_PARKED;
+      issue_event.conn       = park_select_conn;
+      issue_event.park_index = park_select_index;
+      issue_event.first      = park_select_request.place inside {PLACE_FIRST, PLACE_ONLY};
+    end else if (take_req) begin
+      issue_event.kind = EV_REQ;
+      issue_event.conn        = req_q_conn;
+      issue_event.queue_index = req_q_index;
+      issue_event.first       = req_q_head.request.place inside {PLACE_FIRST, PLACE_ONLY};
     end
-
-    // head word of the connection, unless a continuation names its own
-    if (!is_cont && candidate.kind != EV_FETCH)
-      candidate.word = head_word[candidate.local_conn];
-    else if (candidate.kind == EV_FETCH)
-      candidate.word = candidate.slot[1];
-
-    issue = found &&
-            room(candidate, lane_count, cpl_count, lane_reserved, cpl_reserved,
-                 buffer_count, writers) &&
-            (is_cont || !blocked(candidate.local_conn, b1_valid, b1_event, b2_valid, b2_event,
-                                 b3_valid, b3_moves, b3_conn));
-    issue_event = candidate;
-
-    if (issue) begin
-      take_cont   = is_cont;
-      take_cfg    = !is_cont && candidate.kind inside {EV_OPEN, EV_CLOSE, EV_READ};
-      take_regen  = candidate.kind inside {EV_FETCH, EV_DONE};
-      take_expiry = candidate.kind == EV_EXPIRY && !is_cont;
-      take_visit  = candidate.kind == EV_VISIT;
-      take_park   = candidate.kind == EV_PARKED;
-      take_ack    = candidate.kind == EV_ACK && !is_cont;
-      take_req    = candidate.kind == EV_REQ;
-    end
-    if (!init_active && !cont_valid && !cfg_pending && !regen_q_valid && !expiry_valid &&
-        visit_pending && !visit_armed)
-      drop_visit = 1'b1;
   end
 
   always_ff @(posedge clk) begin
@@ -734,40 +965,64 @@ module ctx_bank
   end
 
   // B0 reads
-  assign state_rd_en   = issue && reads_state(issue_event.kind);
-  assign state_rd_addr = issue_event.local_conn;
-  assign timer_rd_en   = issue && (reads_state(issue_event.kind) || issue_event.kind == EV_VISIT);
-  assign timer_rd_addr = issue_event.local_conn[LW-1:1];
-  assign ring_read     = issue && reads_ring(issue_event.kind);
+  assign state_rd_en   = issue && !take_visit && !(take_reader && reader_fetch);
+  assign state_rd_addr = issue_event.conn;
+  assign timer_rd_en   = issue && !(take_reader && reader_fetch);
+  assign timer_rd_addr = issue_event.conn[LW-1:1];
 
   // ====================================================================
-  // B1: read data, forwarding of distances 2 and 3, ring merge
+  // B1: forwarding of distances 2 and 3, ring merge, precomputed checks
   // ====================================================================
-  state_word_t b1_state;
-  timer_word_t b1_timer;
-  record_t     b1_ring [2];
-  logic        b1_forward;
+  state_word_t      b1_state;
+  timer_word_t      b1_timer;
+  state_word_t      b1_state_read;
+  timer_word_t      b1_timer_read;
+  timer_word_t      b1_timer_low;
+  timer_word_t      b1_timer_high;
+  logic             b1_expired_low;
+  logic             b1_expired_high;
+  logic             b1_armed_low;
+  logic             b1_armed_high;
+  record_t          b1_ring [2];
+  logic             b1_forward;
+  logic             b1_index;
+  logic [PSN_W-1:0] b1_target_next;
+  logic             b1_accept;
+  logic [1:0]       b1_covered;
+  logic             b1_retire_low;
+  logic             b1_retire_high;
+  logic [14:0]      b1_span;
+  logic             b1_record_half;
 
   always_comb begin
     logic [255:0] word;
-    b1_state = state_word_t'(state_rd_data);
-    b1_timer = b1_event.local_conn[0] ? timer_word_t'(timer_rd_data[63:32])
+    b1_state_read  = state_word_t'(state_rd_data);
+    b1_timer_read  = b1_event.conn[0] ? timer_word_t'(timer_rd_data[63:32])
                                       : timer_word_t'(timer_rd_data[31:0]);
-    if (b3_valid && b3_conn == b1_event.local_conn) begin
+    b1_timer_low    = timer_word_t'(timer_rd_data[31:0]);
+    b1_timer_high   = timer_word_t'(timer_rd_data[63:32]);
+    b1_expired_low  = expired(b1_timer_low, time_base);
+    b1_expired_high = expired(b1_timer_high, time_base);
+    b1_armed_low    = b1_timer_low.kind != TIMER_OFF;
+    b1_armed_high   = b1_timer_high.kind != TIMER_OFF;
+    b1_state       = b1_state_read;
+    b1_timer       = b1_timer_read;
+    if (b3_valid && b3_conn == b1_event.conn) begin
       b1_state = b3_state;
-      b1_timer = b3_timer;
-    end else if (written_valid && written_conn == b1_event.local_conn) begin
+      b1_timer = b3_timer_final;
+    end else if (written_valid && written_conn == b1_event.conn) begin
       b1_state = written_state;
       b1_timer = written_timer;
     end
 
+    // younger buffer entries win
     word = ring_rd_data;
     for (int i = 0; i < BUF_DEPTH; i++) begin
-      if (i < int'(buffer_count) && buffer[i].address == {b1_event.local_conn, b1_event.word}) begin
-        if (buffer[i].full_low)
-          word[127:0] = buffer[i].low;
-        if (buffer[i].full_high)
-          word[255:128] = buffer[i].high;
+      if (i < int'(buffer_count) && buffer[i].address == {b1_event.conn, b1_event.word}) begin
+        if (buffer[i].half)
+          word[255:128] = buffer[i].record;
+        else
+          word[127:0] = buffer[i].record;
       end
     end
     b1_ring[0] = record_t'(word[127:0]);
@@ -775,43 +1030,112 @@ module ctx_bank
 
     // The event now in B2 writes at the end of this event's B2.
     b1_forward = b2_valid && reads_state(b2_event.kind) &&
-                 b2_event.local_conn == b1_event.local_conn;
+                 b2_event.conn == b1_event.conn;
+  end
+
+  // Acknowledgment window and retirement, from the words read. A ring
+  // reader has no event of its connection in B1 to B3 at its issue, so
+  // these need no forwarding. The timeout field, which the re-arm of any
+  // event uses, changes only by an open, which holds later events.
+  // An ACK of p acknowledges up to p, a NAK of p up to p - 1, so the new
+  // oldest PSN is p + 1 or p.
+  function automatic logic [PSN_W-1:0] after_target(input control_t control);
+    return control.psn + PSN_W'(control.code == ACK_ACK);
+  endfunction
+
+  always_comb begin
+    logic target_wrapped;
+    logic next_wrapped;
+    b1_index       = b1_state_read.ring_head[0];
+    b1_target_next = after_target(b1_event.control);
+
+    // The new oldest PSN must lie in the window from the oldest to the next
+    // PSN, both ends included for an ACK and the next excluded for a NAK.
+    // The window is compared by unsigned compares that wrap around the
+    // oldest PSN, rather than by distances, to save an adder level.
+    target_wrapped = below(b1_target_next, b1_state_read.oldest_psn);
+    next_wrapped   = below(b1_state_read.next_psn, b1_state_read.oldest_psn);
+    if (target_wrapped != next_wrapped)
+      b1_accept = !target_wrapped;
+    else if (b1_event.control.code == ACK_ACK)
+      b1_accept = !below(b1_state_read.next_psn, b1_target_next);
+    else
+      b1_accept = below(b1_target_next, b1_state_read.next_psn);
+
+    // A record is covered when its last PSN is at or before the target.
+    for (int h = 0; h < 2; h++) begin
+      logic [PSN_W-1:0] gap;
+      gap           = b1_target_next - b1_ring[h].first_psn - PSN_W'(b1_ring[h].msg_len);
+      b1_covered[h] = !gap[PSN_W-1];
+    end
+
+    b1_retire_low  = b1_accept && b1_state_read.ring_count != '0 && b1_covered[b1_index];
+    b1_retire_high = b1_retire_low && !b1_index && b1_state_read.ring_count > 3'd1 && b1_covered[1];
+
+    // The record that a rewind or fetch hands on: the head after the
+    // retirement of this pass.
+    if (b1_event.kind == EV_FETCH)
+      b1_record_half = b1_event.control.slot[0];
+    else if (b1_event.kind == EV_ACK)
+      b1_record_half = b1_index || b1_covered[0];
+    else
+      b1_record_half = b1_index;
+
+    // timer re-arm: scale and count of the span, time base in its units
+    if (b1_event.kind == EV_ACK && b1_event.control.code == ACK_NAK_RNR)
+      b1_span = rnr_span(b1_event.control.rnr_code);
+    else
+      b1_span = ack_span(b1_timer_read.timeout);
+  end
+
+  // ====================================================================
+  // B2: request fields
+  // ====================================================================
+  // A request's fields are read from its entry in B2. A parked entry stays
+  // until B2 decides on it. A request queue entry is free from its pop in
+  // B0, but the credit takes at least four crossbar stages to come back as
+  // a new push, so the entry is still unchanged in B2.
+  assign b2_request = b2_event.kind == EV_PARKED ? park_read_request : req_q_peek.request;
+
+  always_ff @(posedge clk) begin
+    if (!rst && req_valid) begin
+      assert (!(b1_valid && b1_event.kind == EV_REQ && b1_event.queue_index == req_q_tail));
+      assert (!(b2_valid && b2_event.kind == EV_REQ && b2_event.queue_index == req_q_tail));
+    end
   end
 
   // ====================================================================
   // B2: compute, with the distance-1 write forwarded
   // ====================================================================
-  state_word_t state_now;
-  timer_word_t timer_now;
-  record_t     ring_now [2];
+  state_word_t      state_now;
+  timer_word_t      timer_now;
+  record_tag_t      head_tag;
+  record_tag_t      second_tag;
+  logic [PSN_W-1:0] b2_target_next;
 
-  // This mux closes the single-cycle PSN loop through B3.
+  // This mux closes the single-cycle PSN loop through B3. Ring readers
+  // never take it, so their checks come precomputed from B1.
   assign state_now = b2_forward ? b3_state : b2_state;
-  assign timer_now = b2_forward ? b3_timer : b2_timer;
+  assign timer_now = b2_forward ? b3_timer_final : b2_timer;
 
-  // The record written by the event ahead is in the buffer only from the
-  // end of this event's B1, so it is forwarded from B3.
-  always_comb begin
-    ring_now[0] = b2_ring[0];
-    ring_now[1] = b2_ring[1];
-    if (b3_record_valid && b3_conn == b2_event.local_conn &&
-        b3_record_slot[1] == b2_event.word)
-      ring_now[b3_record_slot[0]] = b3_record;
-  end
+  assign head_tag       = (b2_record_half == b2_state.ring_head[0]) ? tag_of(b2_record) : b2_other_tag;
+  assign second_tag     = b2_record_half ? tag_of(b2_record) : b2_other_tag;
+  assign b2_target_next = after_target(b2_event.control);
 
   always_comb begin
     state_word_t      s;
     timer_word_t      t;
+    state_word_t      r;
+    timer_word_t      rt;
     bank_event_t      e;
-    req_event_t       q;
+    request_t         q;
     logic             first;
     logic             flushing;
+    logic             stopped;
+    logic             reloaded;
+    logic [2:0]       retry_now;
+    logic [2:0]       rnr_now;
     logic             wait_here;
-    logic             accept;
-    logic [PSN_W-1:0] target;
-    logic [PSN_W-1:0] outstanding;
-    logic             retire_low;
-    logic             retire_high;
     logic             more;
     logic             index;
     logic [1:0]       retired;
@@ -820,20 +1144,22 @@ module ctx_bank
     logic             decide_rnr;
     logic             exhaust;
     cpl_status_t      exhaust_status;
-    record_t          head_record;
-    record_t          second_record;
-    lane_item_t       item;
+    lane_entry_t      item;
 
-    s = state_now;
-    t = timer_now;
-    e = b2_event;
-    q = b2_event.request;
+    s  = state_now;
+    t  = timer_now;
+    r  = b2_state;
+    rt = b2_timer;
+    e  = b2_event;
+    q = b2_request;
 
     next_state       = s;
-    next_timer       = t;
+    timer_arm        = 1'b0;
+    timer_rnr        = 1'b0;
+    timer_stop       = 1'b0;
+    timer_open       = 1'b0;
     record_valid     = 1'b0;
     record_slot      = s.ring_head + 2'(s.ring_count);
-    record_data      = '0;
     lane_push_first  = 1'b0;
     lane_first       = '0;
     lane_push_second = 1'b0;
@@ -855,24 +1181,21 @@ module ctx_bank
     expiry_push_low  = 1'b0;
     expiry_push_high = 1'b0;
 
-    first          = q.place == PLACE_FIRST || q.place == PLACE_ONLY;
+    first          = e.first;
     flushing       = !s.open || s.error;
+    stopped        = !r.open || r.error;
+    reloaded       = e.kind == EV_ACK && b2_moved;
+    retry_now      = reloaded ? rt.retry_limit : r.retry_left;
+    rnr_now        = reloaded ? rt.rnr_limit : r.rnr_left;
     wait_here      = 1'b0;
-    accept         = 1'b0;
-    target         = '0;
-    outstanding    = s.next_psn - s.oldest_psn;
-    retire_low     = 1'b0;
-    retire_high    = 1'b0;
     more           = 1'b0;
-    index          = s.ring_head[0];
+    index          = r.ring_head[0];
     retired        = '0;
     rewind_start   = 1'b0;
     decide         = 1'b0;
     decide_rnr     = 1'b0;
     exhaust        = 1'b0;
     exhaust_status = CPL_RETRY_EXCEEDED;
-    head_record    = ring_now[s.ring_head[0]];
-    second_record  = ring_now[1];
     item           = '0;
 
     if (b2_valid) begin
@@ -896,7 +1219,7 @@ module ctx_bank
             if (!s.parked) begin
               lane_push_first = 1'b1;
               lane_first.kind = OUT_HOLD;
-              lane_first.conn = q.conn;
+              lane_first.conn = e.conn;
             end
             next_state.parked = 1'b1;
           end else if (wait_here) begin
@@ -905,39 +1228,33 @@ module ctx_bank
             park_remove = e.kind == EV_PARKED;
             if (flushing) begin
               // A flushed message completes at its first packet.
-              cpl_push_first        = first;
-              cpl_first.conn        = q.conn;
-              cpl_first.wr_index    = q.wr_index;
-              cpl_first.kind        = q.kind;
-              cpl_first.status      = (s.open || e.kind == EV_PARKED) ? CPL_FLUSHED : CPL_NOT_OPEN;
+              cpl_push_first     = first;
+              cpl_first.conn     = e.conn;
+              cpl_first.wr_index = q.wr_index;
+              cpl_first.kind     = q.kind;
+              cpl_first.status   = (s.open || e.kind == EV_PARKED) ? CPL_FLUSHED : CPL_NOT_OPEN;
             end else begin
-              lane_push_first           = 1'b1;
-              lane_first.kind           = OUT_PACKET;
-              lane_first.conn           = q.conn;
-              lane_first.psn            = s.next_psn;
-              lane_first.opcode         = opcode_of(q.kind, q.place);
-              lane_first.offset         = q.offset;
-              lane_first.record.wr_index = q.wr_index;
-              lane_first.record.addr    = q.addr;
-              next_state.next_psn       = s.next_psn + 1'b1;
+              lane_push_first                = 1'b1;
+              lane_first.kind                = OUT_PACKET;
+              lane_first.conn                = e.conn;
+              lane_first.psn                 = s.next_psn;
+              lane_first.extra               = {opcode_of(q.kind, q.place),
+                                                first ? 22'd0 : q.length_or_offset};
+              lane_first.record.wr_index     = q.wr_index;
+              lane_first.record.addr         = q.addr;
+              next_state.next_psn            = s.next_psn + 1'b1;
               if (first) begin
-                record_valid           = 1'b1;
-                record_data.addr       = q.addr;
-                record_data.wr_index   = q.wr_index;
-                record_data.kind       = q.kind;
-                record_data.msg_len    = q.msg_len;
-                record_data.first_psn  = s.next_psn;
-                next_state.ring_count  = s.ring_count + 1'b1;
+                record_valid          = 1'b1;
+                next_state.ring_count = s.ring_count + 1'b1;
               end
-              if (t.kind == TIMER_OFF && t.timeout != '0)
-                next_timer = arm(t, TIMER_ACK, ack_span(t.timeout), time_base);
+              if (t.kind == TIMER_OFF && t.timeout != '0) begin
+                timer_arm = 1'b1;
+              end
             end
-            // A later request of the connection that is still queued parks
-            // behind this one, so the release waits for it.
-            if (e.kind == EV_PARKED && park_last[e.park_index] && !request_waiting) begin
+            if (e.kind == EV_PARKED && park_last[e.park_index]) begin
               next_state.parked = 1'b0;
               item.kind = OUT_RELEASE;
-              item.conn = q.conn;
+              item.conn = e.conn;
               if (lane_push_first) begin
                 lane_push_second = 1'b1;
                 lane_second      = item;
@@ -953,64 +1270,56 @@ module ctx_bank
         // Acknowledgments, one ring word a pass
         // ----------------------------------------------------------------
         EV_ACK: begin
-          if (e.code == ACK_ACK) begin
-            target = e.psn;
-            accept = (e.psn - s.oldest_psn + 1'b1) <= outstanding;
-          end else begin
-            target = e.psn - 1'b1;
-            accept = (e.psn - s.oldest_psn) < outstanding;
-          end
+          if (!stopped && b2_accept) begin
+            retired     = 2'(b2_retire_low) + 2'(b2_retire_high);
+            next_state.ring_head  = r.ring_head + retired;
+            next_state.ring_count = r.ring_count - 3'(retired);
+            more = b2_retire_low && (index || b2_retire_high) && next_state.ring_count != '0;
 
-          if (!flushing && accept) begin
-            retire_low  = s.ring_count != '0 && at_or_before(last_psn(head_record), target);
-            retire_high = retire_low && !index && s.ring_count > 3'd1 &&
-                          at_or_before(last_psn(second_record), target);
-            retired     = 2'(retire_low) + 2'(retire_high);
-            next_state.ring_head  = s.ring_head + retired;
-            next_state.ring_count = s.ring_count - 3'(retired);
-            more = retire_low && (index || retire_high) && next_state.ring_count != '0;
-
-            cpl_push_first      = retire_low;
-            cpl_first.conn      = full_conn(e.local_conn);
-            cpl_first.wr_index  = head_record.wr_index;
-            cpl_first.kind      = head_record.kind;
+            cpl_push_first      = b2_retire_low;
+            cpl_first.conn      = e.conn;
+            cpl_first.wr_index  = head_tag.wr_index;
+            cpl_first.kind      = head_tag.kind;
             cpl_first.status    = CPL_OK;
-            cpl_push_second     = retire_high;
-            cpl_second.conn     = full_conn(e.local_conn);
-            cpl_second.wr_index = second_record.wr_index;
-            cpl_second.kind     = second_record.kind;
+            cpl_push_second     = b2_retire_high;
+            cpl_second.conn     = e.conn;
+            cpl_second.wr_index = second_tag.wr_index;
+            cpl_second.kind     = second_tag.kind;
             cpl_second.status   = CPL_OK;
 
-            next_state.oldest_psn = target + 1'b1;
-            if (target + 1'b1 != s.oldest_psn) begin
-              next_state.retry_left = t.retry_limit;
-              next_state.rnr_left   = t.rnr_limit;
+            next_state.oldest_psn = b2_target_next;
+            if (b2_moved) begin
+              next_state.retry_left = rt.retry_limit;
+              next_state.rnr_left   = rt.rnr_limit;
             end
 
             if (more) begin
               cont_push      = 1'b1;
               cont_next.word = next_state.ring_head[1];
             end else begin
-              case (e.code)
+              case (e.control.code)
                 ACK_ACK: begin
-                  if (!s.replaying && !s.rewind_pending) begin
-                    if (next_state.oldest_psn == s.next_psn)
-                      next_timer.kind = TIMER_OFF;
-                    else if (t.kind != TIMER_RNR && t.timeout != '0)
-                      next_timer = arm(t, TIMER_ACK, ack_span(t.timeout), time_base);
+                  if (!r.replaying && !r.rewind_pending) begin
+                    if (b2_all_acked)
+                      timer_stop = 1'b1;
+                    else if (rt.kind != TIMER_RNR && rt.timeout != '0) begin
+                      timer_arm = 1'b1;
+                    end
                   end
                 end
                 ACK_NAK_SEQ: begin
-                  if (s.replaying || s.rewind_pending)
+                  if (r.replaying || r.rewind_pending)
                     next_state.rewind_pending = 1'b1;
                   else
                     decide = 1'b1;
                 end
                 default: begin
-                  if (s.replaying || s.rewind_pending)
+                  if (r.replaying || r.rewind_pending) begin
                     next_state.rewind_pending = 1'b1;
-                  else
-                    next_timer = arm(t, TIMER_RNR, rnr_span(e.rnr_code), time_base);
+                  end else begin
+                    timer_arm = 1'b1;
+                    timer_rnr = 1'b1;
+                  end
                 end
               endcase
             end
@@ -1021,28 +1330,26 @@ module ctx_bank
         // Flush of the ring on exhaustion or close
         // ----------------------------------------------------------------
         EV_FLUSH: begin
-          retire_low  = s.ring_count != '0;
-          retire_high = !index && s.ring_count > 3'd1;
-          retired     = 2'(retire_low) + 2'(retire_high);
-          next_state.ring_head  = s.ring_head + retired;
-          next_state.ring_count = s.ring_count - 3'(retired);
+          cpl_push_first  = r.ring_count != '0;
+          cpl_push_second = !index && r.ring_count > 3'd1;
+          retired     = 2'(cpl_push_first) + 2'(cpl_push_second);
+          next_state.ring_head  = r.ring_head + retired;
+          next_state.ring_count = r.ring_count - 3'(retired);
 
-          cpl_push_first      = retire_low;
-          cpl_first.conn      = full_conn(e.local_conn);
-          cpl_first.wr_index  = head_record.wr_index;
-          cpl_first.kind      = head_record.kind;
-          cpl_first.status    = e.status;
-          cpl_push_second     = retire_high;
-          cpl_second.conn     = full_conn(e.local_conn);
-          cpl_second.wr_index = second_record.wr_index;
-          cpl_second.kind     = second_record.kind;
+          cpl_first.conn      = e.conn;
+          cpl_first.wr_index  = head_tag.wr_index;
+          cpl_first.kind      = head_tag.kind;
+          cpl_first.status    = e.control.status;
+          cpl_second.conn     = e.conn;
+          cpl_second.wr_index = second_tag.wr_index;
+          cpl_second.kind     = second_tag.kind;
           cpl_second.status   = CPL_FLUSHED;
 
           if (next_state.ring_count != '0) begin
-            cont_push        = 1'b1;
-            cont_next.word   = next_state.ring_head[1];
-            cont_next.status = CPL_FLUSHED;
-          end else if (!s.open) begin
+            cont_push                = 1'b1;
+            cont_next.word           = next_state.ring_head[1];
+            cont_next.control.status = CPL_FLUSHED;
+          end else if (!r.open) begin
             rsp_valid_next  = 1'b1;
             rsp_status_next = CFG_DONE;
           end
@@ -1052,15 +1359,15 @@ module ctx_bank
         // Timer expiry, pending rewind, replay done
         // ----------------------------------------------------------------
         EV_EXPIRY: begin
-          if (!flushing && !s.replaying && !s.rewind_pending && expired(t, time_base)) begin
+          if (!stopped && !r.replaying && !r.rewind_pending && b2_expired) begin
             decide     = 1'b1;
-            decide_rnr = t.kind == TIMER_RNR;
+            decide_rnr = rt.kind == TIMER_RNR;
           end
         end
 
         EV_RESUME: begin
-          if (!flushing && s.rewind_pending && !s.replaying) begin
-            if (s.oldest_psn == s.next_psn) begin
+          if (!stopped && r.rewind_pending && !r.replaying) begin
+            if (b2_drained) begin
               next_state.rewind_pending = 1'b0;
               pend_clear = 1'b1;
             end else if (credits != '0) begin
@@ -1072,18 +1379,18 @@ module ctx_bank
         end
 
         EV_DONE: begin
-          if (s.replaying) begin
-            if (s.rewind_pending) begin
+          if (r.replaying) begin
+            if (r.rewind_pending) begin
               // A rewind asked for during the replay takes its count now.
-              if (s.oldest_psn == s.next_psn) begin
+              if (b2_drained) begin
                 next_state.rewind_pending = 1'b0;
                 next_state.replaying      = 1'b0;
-                next_timer.kind           = TIMER_OFF;
-              end else if (s.retry_left == '0) begin
+                timer_stop               = 1'b1;
+              end else if (r.retry_left == '0) begin
                 exhaust        = 1'b1;
                 exhaust_status = CPL_RETRY_EXCEEDED;
               end else begin
-                next_state.retry_left = s.retry_left - 1'b1;
+                next_state.retry_left = r.retry_left - 1'b1;
                 if (credits != '0) begin
                   rewind_start = 1'b1;
                 end else begin
@@ -1093,20 +1400,21 @@ module ctx_bank
               end
             end else begin
               next_state.replaying = 1'b0;
-              if (s.oldest_psn != s.next_psn && t.timeout != '0)
-                next_timer = arm(t, TIMER_ACK, ack_span(t.timeout), time_base);
-              else
-                next_timer.kind = TIMER_OFF;
+              if (!b2_drained && rt.timeout != '0) begin
+                timer_arm = 1'b1;
+              end else begin
+                timer_stop = 1'b1;
+              end
             end
           end
         end
 
         EV_FETCH: begin
-          lane_push_first    = 1'b1;
-          lane_first.kind    = OUT_RECORD;
-          lane_first.conn    = full_conn(e.local_conn);
-          lane_first.slot    = e.slot;
-          lane_first.record  = ring_now[e.slot[0]];
+          lane_push_first   = 1'b1;
+          lane_first.kind   = OUT_RECORD;
+          lane_first.conn   = e.conn;
+          lane_first.slot   = e.control.slot;
+          lane_first.record = b2_record;
         end
 
         // ----------------------------------------------------------------
@@ -1119,17 +1427,13 @@ module ctx_bank
           end else if (s.parked) begin
             rsp_status_next = CFG_BUSY;
           end else begin
-            next_state            = '0;
-            next_state.open       = 1'b1;
-            next_state.next_psn   = e.cfg.start_psn;
-            next_state.oldest_psn = e.cfg.start_psn;
-            next_state.retry_left = e.cfg.retry_limit;
-            next_state.rnr_left   = e.cfg.rnr_limit;
-            next_timer             = '0;
-            next_timer.timeout     = e.cfg.timeout;
-            next_timer.mtu         = e.cfg.mtu;
-            next_timer.retry_limit = e.cfg.retry_limit;
-            next_timer.rnr_limit   = e.cfg.rnr_limit;
+            next_state             = '0;
+            next_state.open        = 1'b1;
+            next_state.next_psn    = cfg_held.start_psn;
+            next_state.oldest_psn  = cfg_held.start_psn;
+            next_state.retry_left  = cfg_held.retry_limit;
+            next_state.rnr_left    = cfg_held.rnr_limit;
+            timer_open             = 1'b1;
           end
         end
 
@@ -1144,13 +1448,13 @@ module ctx_bank
             next_state.open           = 1'b0;
             next_state.error          = 1'b0;
             next_state.rewind_pending = 1'b0;
-            next_timer.kind           = TIMER_OFF;
+            timer_stop               = 1'b1;
             pend_clear                = 1'b1;
             if (s.ring_count != '0) begin
-              cont_push        = 1'b1;
-              cont_next.kind   = EV_FLUSH;
-              cont_next.word   = s.ring_head[1];
-              cont_next.status = CPL_FLUSHED;
+              cont_push                = 1'b1;
+              cont_next.kind           = EV_FLUSH;
+              cont_next.word           = s.ring_head[1];
+              cont_next.control.status = CPL_FLUSHED;
             end else begin
               rsp_valid_next  = 1'b1;
               rsp_status_next = CFG_DONE;
@@ -1164,10 +1468,8 @@ module ctx_bank
         end
 
         EV_VISIT: begin
-          expiry_push_low  = armed[{e.local_conn[LW-1:1], 1'b0}] &&
-                             expired(timer_word_t'(b2_timer_word[31:0]), time_base);
-          expiry_push_high = armed[{e.local_conn[LW-1:1], 1'b1}] &&
-                             expired(timer_word_t'(b2_timer_word[63:32]), time_base);
+          expiry_push_low  = b2_expired;
+          expiry_push_high = b2_expired_other;
         end
 
         default: ;
@@ -1176,15 +1478,15 @@ module ctx_bank
       // Rewind decision: the count of its kind is taken now, and an
       // exhausted count flushes the ring.
       if (decide) begin
-        if (decide_rnr ? next_state.rnr_left == '0 : next_state.retry_left == '0) begin
+        if (decide_rnr ? rnr_now == '0 : retry_now == '0) begin
           exhaust        = 1'b1;
           exhaust_status = decide_rnr ? CPL_RNR_EXCEEDED : CPL_RETRY_EXCEEDED;
         end else begin
           if (decide_rnr)
-            next_state.rnr_left = next_state.rnr_left - 1'b1;
+            next_state.rnr_left = rnr_now - 1'b1;
           else
-            next_state.retry_left = next_state.retry_left - 1'b1;
-          next_timer.kind = TIMER_OFF;
+            next_state.retry_left = retry_now - 1'b1;
+          timer_stop = 1'b1;
           if (credits != '0) begin
             rewind_start = 1'b1;
           end else begin
@@ -1198,12 +1500,12 @@ module ctx_bank
         next_state.error          = 1'b1;
         next_state.replaying      = 1'b0;
         next_state.rewind_pending = 1'b0;
-        next_timer.kind           = TIMER_OFF;
+        timer_stop               = 1'b1;
         pend_clear                = 1'b1;
         cont_push                 = 1'b1;
         cont_next.kind            = EV_FLUSH;
         cont_next.word            = next_state.ring_head[1];
-        cont_next.status          = exhaust_status;
+        cont_next.control.status  = exhaust_status;
       end
 
       // The restart message is the head after any retirement, in the word read.
@@ -1211,20 +1513,41 @@ module ctx_bank
         credit_take               = 1'b1;
         next_state.replaying      = 1'b1;
         next_state.rewind_pending = 1'b0;
-        next_timer.kind           = TIMER_OFF;
+        timer_stop               = 1'b1;
         pend_clear                = 1'b1;
         lane_push_first           = 1'b1;
         lane_first                = '0;
         lane_first.kind           = OUT_REWIND;
-        lane_first.conn           = full_conn(e.local_conn);
+        lane_first.conn           = e.conn;
         lane_first.psn            = next_state.oldest_psn;
-        lane_first.next_psn       = next_state.next_psn;
-        lane_first.mtu            = t.mtu;
         lane_first.slot           = next_state.ring_head;
-        lane_first.count          = next_state.ring_count;
-        lane_first.record         = ring_now[next_state.ring_head[0]];
+        lane_first.extra          = {next_state.next_psn, rt.mtu, next_state.ring_count};
+        lane_first.record         = b2_record;
       end
     end
+  end
+
+  // Timer word: an open writes it anew, a stop wins over an arm, and a new
+  // arm's deadline is put in by B3.
+  always_comb begin
+    next_timer = timer_now;
+    if (timer_open) begin
+      next_timer             = '0;
+      next_timer.timeout     = cfg_held.timeout;
+      next_timer.mtu         = cfg_held.mtu;
+      next_timer.retry_limit = cfg_held.retry_limit;
+      next_timer.rnr_limit   = cfg_held.rnr_limit;
+    end else begin
+      if (timer_arm)
+        next_timer.scale = b2_arm_scale;
+      if (timer_stop)
+        next_timer.kind = TIMER_OFF;
+      else if (timer_rnr)
+        next_timer.kind = TIMER_RNR;
+      else if (timer_arm)
+        next_timer.kind = TIMER_ACK;
+    end
+    arming = timer_arm && !timer_open;
   end
 
   // ====================================================================
@@ -1232,80 +1555,120 @@ module ctx_bank
   // ====================================================================
   always_ff @(posedge clk) begin
     if (rst) begin
-      b1_valid        <= 1'b0;
-      b2_valid        <= 1'b0;
-      b3_valid        <= 1'b0;
-      b3_moves        <= 1'b0;
-      b3_kept         <= 1'b0;
-      b3_record_valid <= 1'b0;
-      written_valid   <= 1'b0;
+      b1_valid      <= 1'b0;
+      b2_valid      <= 1'b0;
+      b3_valid      <= 1'b0;
+      b3_holds      <= 1'b0;
+      b3_pend_set   <= 1'b0;
+      b3_pend_clear <= 1'b0;
+      written_valid <= 1'b0;
     end else begin
-      b1_valid        <= issue;
-      b2_valid        <= b1_valid;
-      b3_valid        <= b2_valid && reads_state(b2_event.kind);
-      b3_moves        <= b2_valid && moves_head(b2_event.kind);
-      b3_kept         <= b2_valid && park_keep;
-      b3_record_valid <= b2_valid && record_valid;
-      written_valid   <= b3_valid;
+      b1_valid      <= issue;
+      b2_valid      <= b1_valid;
+      b3_valid      <= b2_valid && reads_state(b2_event.kind);
+      b3_holds      <= b2_valid && holds(b2_event.kind);
+      b3_pend_set   <= b2_valid && pend_set;
+      b3_pend_clear <= b2_valid && pend_clear;
+      written_valid <= b3_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    b1_event       <= issue_event;
-    b2_event       <= b1_event;
-    b2_state       <= b1_state;
-    b2_timer       <= b1_timer;
-    b2_timer_word  <= timer_rd_data;
-    b2_ring[0]     <= b1_ring[0];
-    b2_ring[1]     <= b1_ring[1];
-    b2_forward     <= b1_forward;
-    b3_conn        <= b2_event.local_conn;
-    b3_state       <= next_state;
-    b3_timer       <= next_timer;
-    b3_record_slot <= record_slot;
-    b3_record      <= record_data;
-    written_conn   <= b3_conn;
-    written_state  <= b3_state;
-    written_timer  <= b3_timer;
+    if (issue) begin
+      b1_event   <= issue_event;
+    end
+    if (b1_valid) begin
+      b2_event         <= b1_event;
+      b2_state         <= b1_state;
+      b2_timer         <= b1_timer;
+      b2_forward       <= b1_forward;
+      b2_accept        <= b1_accept;
+      b2_retire_low    <= b1_retire_low;
+      b2_retire_high   <= b1_retire_high;
+      b2_moved         <= b1_target_next != b1_state_read.oldest_psn;
+      b2_all_acked     <= b1_target_next == b1_state_read.next_psn;
+      b2_drained       <= b1_state_read.next_psn == b1_state_read.oldest_psn;
+      b2_expired       <= b1_event.conn[0] ? b1_expired_high : b1_expired_low;
+      b2_expired_other <= b1_expired_high;
+      b2_word_armed    <= b1_armed_low || b1_armed_high;
+      b2_arm_scale     <= b1_span[14:10];
+      b2_arm_units     <= units(time_base, b1_span[14:10]);
+      b2_arm_count     <= b1_span[9:0];
+      b2_record_half   <= b1_record_half;
+      b2_record        <= b1_ring[b1_record_half];
+      b2_other_tag     <= tag_of(b1_ring[!b1_record_half]);
+    end
+    b3_hold_conn  <= b2_event.conn;
+    written_conn  <= b3_conn;
+    written_state <= b3_state;
+    written_timer <= b3_timer_final;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      b3_conn      <= '0;
+      b3_state     <= '0;
+      b3_timer     <= '0;
+      b3_arming    <= 1'b0;
+      b3_arm_deadline <= '0;
+    end else if (init_active) begin
+      b3_conn <= b3_conn + 1'b1;
+    end else begin
+      b3_conn <= b2_event.conn;
+      if (b2_valid) begin
+        b3_state     <= next_state;
+        b3_timer     <= next_timer;
+        b3_arming       <= arming;
+        b3_arm_deadline <= b2_arm_units + 11'(b2_arm_count) + 11'd1;
+      end
+    end
+  end
+
+  // The deadline of a new arm lies N + 1 units ahead, so a timer armed
+  // late in a unit still waits at least N whole units. It is added beside
+  // B2's decisions and put into the word in B3.
+  always_comb begin
+    b3_timer_final = b3_timer;
+    if (b3_arming)
+      b3_timer_final.deadline = b3_arm_deadline;
   end
 
   // ====================================================================
-  // Per-connection flops, credits
+  // Per-connection flops, counters
   // ====================================================================
   always_ff @(posedge clk) begin
     if (rst) begin
-      head_word <= '0;
-      armed     <= '0;
-      pend      <= '0;
-      credits   <= ($clog2(REWIND_CREDITS+1))'(REWIND_CREDITS);
+      head_word   <= '0;
+      pend        <= '0;
+      armed_word  <= '0;
+      credits     <= ($clog2(REWIND_CREDITS+1))'(REWIND_CREDITS);
     end else begin
-      if (b3_valid) begin
+      if (b3_valid)
         head_word[b3_conn] <= b3_state.ring_head[1];
-        armed[b3_conn]     <= b3_timer.kind != TIMER_OFF;
-      end
-      if (b2_valid && pend_set)
-        pend[b2_event.local_conn] <= 1'b1;
-      else if (b2_valid && pend_clear)
-        pend[b2_event.local_conn] <= 1'b0;
+      if (b3_pend_set)
+        pend[b3_hold_conn] <= 1'b1;
+      else if (b3_pend_clear)
+        pend[b3_hold_conn] <= 1'b0;
+      if (b3_valid && b3_timer.kind != TIMER_OFF)
+        armed_word[b3_conn[LW-1:1]] <= 1'b1;
+      else if (b2_valid && b2_event.kind == EV_VISIT && !b2_word_armed)
+        armed_word[b2_event.conn[LW-1:1]] <= 1'b0;
       credits <= credits + ($clog2(REWIND_CREDITS+1))'(rewind_credit)
                          - ($clog2(REWIND_CREDITS+1))'(b2_valid && credit_take);
     end
   end
 
-  assign timer_armed = |armed;
+  assign timer_armed = |armed_word;
 
   // ====================================================================
   // Initialization
   // ====================================================================
+  // B3's connection register counts the words during initialization.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       init_active <= 1'b1;
-      init_count  <= '0;
-    end else if (init_active) begin
-      init_count <= init_count + 1'b1;
-      if (init_count == LW'(LOCAL - 1))
-        init_active <= 1'b0;
-    end
+    else if (b3_conn == LW'(LOCAL - 1))
+      init_active <= 1'b0;
   end
 
   assign init_done = !init_active;
@@ -1313,83 +1676,74 @@ module ctx_bank
   // ====================================================================
   // State and timer writes (B3)
   // ====================================================================
+  // Initialization writes the B3 words, cleared by the reset, to every
+  // connection. The timer words are cleared too, so that no word left from
+  // before the reset counts as armed.
   assign state_wr_en   = init_active || b3_valid;
-  assign state_wr_addr = init_active ? init_count : b3_conn;
-  assign state_wr_data = init_active ? 64'd0 : 64'(b3_state);
+  assign state_wr_addr = b3_conn;
+  assign state_wr_data = 64'(b3_state);
 
-  assign timer_wr_en   = !init_active && b3_valid;
+  assign timer_wr_en   = init_active || b3_valid;
   assign timer_wr_addr = b3_conn[LW-1:1];
-  assign timer_wr_data = {32'(b3_timer), 32'(b3_timer)};
+  assign timer_wr_data = {32'(b3_timer_final), 32'(b3_timer_final)};
   assign timer_wr_mask = b3_conn[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
 
   // ====================================================================
   // Ring write buffer
   // ====================================================================
-  // A record write merges into a buffered word by address. Entry 0 drains
-  // when the port is free: a half-filled entry first reads the rest of its
-  // word, and a full entry is written whole.
+  // Each entry holds one record. Entry 0 drains when the port is free: a
+  // fill read of its word, and in the next cycle the write of the word
+  // with the record put in. A ring reader in that cycle takes the port and
+  // the drain starts again later. Two entries that make up one word are
+  // written together without a read.
   buffer_entry_t buffer_next [BUF_DEPTH];
+  buffer_entry_t record_entry;
   logic [1:0]    buffer_count_next;
   logic          fill_issue;
-  logic          drain_write;
+  logic          fill_write;
+  logic          pair_write;
+  logic          pair_match;
+
+  assign fill_write = fill_inflight && !ring_read;
+  assign pair_match = buffer_count >= 2'd2 && buffer[1].address == buffer[0].address &&
+                      buffer[1].half != buffer[0].half;
 
   always_comb begin
-    logic [$clog2(BUF_DEPTH)-1:0] found;
-    logic       merged;
-    logic [LW:0] address;
+    record_entry.address          = {b2_event.conn, record_slot[1]};
+    record_entry.half             = record_slot[0];
+    record_entry.record           = '0;
+    record_entry.record.addr      = b2_request.addr;
+    record_entry.record.wr_index  = b2_request.wr_index;
+    record_entry.record.kind      = b2_request.kind;
+    record_entry.record.msg_len   = b2_request.length_or_offset;
+    record_entry.record.first_psn = state_now.next_psn;
+  end
 
+  always_comb begin
     for (int i = 0; i < BUF_DEPTH; i++)
       buffer_next[i] = buffer[i];
     buffer_count_next = buffer_count;
-    fill_issue  = 1'b0;
-    drain_write = 1'b0;
+    fill_issue = 1'b0;
+    pair_write = 1'b0;
 
-    // fill read returns
-    if (fill_inflight) begin
-      if (!buffer[0].full_low) begin
-        buffer_next[0].low      = record_t'(ring_rd_data[127:0]);
-        buffer_next[0].full_low = 1'b1;
-      end
-      if (!buffer[0].full_high) begin
-        buffer_next[0].high      = record_t'(ring_rd_data[255:128]);
-        buffer_next[0].full_high = 1'b1;
-      end
-    end else if (!ring_read && !init_active && buffer_count != '0) begin
-      if (buffer[0].full_low && buffer[0].full_high) begin
-        drain_write = 1'b1;
-        for (int i = 0; i < BUF_DEPTH - 1; i++)
-          buffer_next[i] = buffer_next[i + 1];
-        buffer_count_next = buffer_count - 1'b1;
+    if (fill_write) begin
+      for (int i = 0; i < BUF_DEPTH - 1; i++)
+        buffer_next[i] = buffer[i + 1];
+      buffer_count_next = buffer_count - 2'd1;
+    end else if (!ring_read && !fill_inflight && !init_active && buffer_count != '0) begin
+      if (pair_match) begin
+        pair_write = 1'b1;
+        for (int i = 0; i < BUF_DEPTH - 2; i++)
+          buffer_next[i] = buffer[i + 2];
+        buffer_count_next = buffer_count - 2'd2;
       end else begin
         fill_issue = 1'b1;
       end
     end
 
-    // record write from B2
-    address = {b2_event.local_conn, record_slot[1]};
-    found   = '0;
-    merged  = 1'b0;
     if (b2_valid && record_valid) begin
-      for (int i = 0; i < BUF_DEPTH; i++) begin
-        if (!merged && i < int'(buffer_count_next) && buffer_next[i].address == address) begin
-          merged = 1'b1;
-          found  = ($clog2(BUF_DEPTH))'(i);
-        end
-      end
-      if (!merged) begin
-        found = ($clog2(BUF_DEPTH))'(buffer_count_next);
-        buffer_next[found].address   = address;
-        buffer_next[found].full_low  = 1'b0;
-        buffer_next[found].full_high = 1'b0;
-        buffer_count_next = buffer_count_next + 1'b1;
-      end
-      if (record_slot[0]) begin
-        buffer_next[found].high      = record_data;
-        buffer_next[found].full_high = 1'b1;
-      end else begin
-        buffer_next[found].low      = record_data;
-        buffer_next[found].full_low = 1'b1;
-      end
+      buffer_next[buffer_count_next] = record_entry;
+      buffer_count_next = buffer_count_next + 1'b1;
     end
   end
 
@@ -1397,33 +1751,34 @@ module ctx_bank
     if (rst) begin
       buffer_count  <= '0;
       fill_inflight <= 1'b0;
-      for (int i = 0; i < BUF_DEPTH; i++) begin
-        buffer[i].full_low  <= 1'b0;
-        buffer[i].full_high <= 1'b0;
-      end
     end else begin
       buffer_count  <= buffer_count_next;
       fill_inflight <= fill_issue;
-      for (int i = 0; i < BUF_DEPTH; i++) begin
-        buffer[i].full_low  <= buffer_next[i].full_low;
-        buffer[i].full_high <= buffer_next[i].full_high;
-      end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < BUF_DEPTH; i++) begin
-      buffer[i].address <= buffer_next[i].address;
-      buffer[i].low     <= buffer_next[i].low;
-      buffer[i].high    <= buffer_next[i].high;
-    end
+    for (int i = 0; i < BUF_DEPTH; i++)
+      buffer[i] <= buffer_next[i];
   end
 
   // Ring port
-  assign ring_en      = ring_read || fill_issue || drain_write;
-  assign ring_we      = drain_write;
-  assign ring_addr    = ring_read ? {issue_event.local_conn, issue_event.word} : buffer[0].address;
-  assign ring_wr_data = {buffer[0].high, buffer[0].low};
+  assign ring_en   = ring_read || fill_issue || fill_write || pair_write;
+  assign ring_we   = fill_write || pair_write;
+  assign ring_addr = !ring_read ? buffer[0].address
+                   : take_cont ? {cont_event.conn, cont_event.word} : {reader_conn, reader_word};
+
+  always_comb begin
+    ring_wr_data = ring_rd_data;
+    if (pair_write) begin
+      ring_wr_data[127:0]   = buffer[0].half ? buffer[1].record : buffer[0].record;
+      ring_wr_data[255:128] = buffer[0].half ? buffer[0].record : buffer[1].record;
+    end else if (buffer[0].half) begin
+      ring_wr_data[255:128] = buffer[0].record;
+    end else begin
+      ring_wr_data[127:0] = buffer[0].record;
+    end
+  end
 
   // ====================================================================
   // Macros
@@ -1461,45 +1816,84 @@ module ctx_bank
   // ====================================================================
   // Outputs
   // ====================================================================
-  bank_fifo #(.WIDTH($bits(lane_item_t)), .DEPTH(LANE_DEPTH)) u_lane_fifo (
+  bank_fifo #(.WIDTH($bits(lane_entry_t)), .DEPTH(LANE_DEPTH)) u_lane_fifo (
     .clk, .rst,
     .push_first  (b2_valid && lane_push_first),
     .data_first  (lane_first),
     .push_second (b2_valid && lane_push_second),
     .data_second (lane_second),
-    .pop         (lane_valid && lane_ready),
+    .pop         (lane_pop),
     .valid       (lane_valid),
-    .data        (lane_item),
-    .count       (lane_count)
+    .data        (lane_head),
+    .count       (lane_count),
+    .key         (),
+    .head_index  (),
+    .tail_index  (),
+    .peek_index  ('0),
+    .peek_data   ()
   );
 
-  bank_fifo #(.WIDTH($bits(cpl_item_t)), .DEPTH(CPL_DEPTH)) u_cpl_fifo (
+  // Lane item fields that the kind does not use are zero.
+  always_comb begin
+    lane_item        = '0;
+    lane_item.kind   = lane_head.kind;
+    lane_item.conn   = full_conn(lane_head.conn);
+    lane_item.psn    = lane_head.psn;
+    lane_item.slot   = lane_head.slot;
+    lane_item.record = lane_head.record;
+    if (lane_head.kind == OUT_PACKET)
+      {lane_item.opcode, lane_item.offset} = lane_head.extra;
+    if (lane_head.kind == OUT_REWIND)
+      {lane_item.next_psn, lane_item.mtu, lane_item.count} = lane_head.extra;
+  end
+
+  bank_fifo #(.WIDTH($bits(cpl_entry_t)), .DEPTH(CPL_DEPTH)) u_cpl_fifo (
     .clk, .rst,
     .push_first  (b2_valid && cpl_push_first),
     .data_first  (cpl_first),
     .push_second (b2_valid && cpl_push_second),
     .data_second (cpl_second),
-    .pop         (cpl_valid && cpl_ready),
+    .pop         (cpl_pop),
     .valid       (cpl_valid),
-    .data        (cpl_item),
-    .count       (cpl_count)
+    .data        (cpl_head),
+    .count       (cpl_count),
+    .key         (),
+    .head_index  (),
+    .tail_index  (),
+    .peek_index  ('0),
+    .peek_data   ()
   );
 
-  always_ff @(posedge clk) begin
-    if (rst)
-      cfg_rsp_valid <= 1'b0;
-    else
-      cfg_rsp_valid <= b2_valid && rsp_valid_next;
-  end
+  assign cpl_item.conn     = full_conn(cpl_head.conn);
+  assign cpl_item.wr_index = cpl_head.wr_index;
+  assign cpl_item.status   = cpl_head.status;
+  assign cpl_item.kind     = cpl_head.kind;
+
+  // The answer leaves one stage after B3, with the words that its event
+  // wrote, which a read leaves unchanged.
+  logic        rsp_pending;
+  cfg_status_t rsp_pending_status;
+  cfg_status_t rsp_status;
 
   always_ff @(posedge clk) begin
-    cfg_rsp.status <= rsp_status_next;
-    cfg_rsp.state  <= state_now;
-    cfg_rsp.timer  <= timer_now;
+    if (rst) begin
+      rsp_pending   <= 1'b0;
+      cfg_rsp_valid <= 1'b0;
+    end else begin
+      rsp_pending   <= b2_valid && rsp_valid_next;
+      cfg_rsp_valid <= rsp_pending;
+    end
+    rsp_pending_status <= rsp_status_next;
+    rsp_status         <= rsp_pending_status;
   end
+
+  assign cfg_rsp.status = rsp_status;
+  assign cfg_rsp.state  = written_state;
+  assign cfg_rsp.timer  = written_timer;
 
   assign busy = init_active || req_q_valid || ack_q_valid || regen_q_valid || cont_valid ||
                 expiry_valid || visit_pending || cfg_pending || park_count != '0 ||
+                (resume_valid && credits != '0) ||
                 b1_valid || b2_valid || b3_valid || buffer_count != '0 || fill_inflight ||
                 lane_valid || cpl_valid || cfg_rsp_valid;
 
