@@ -113,13 +113,15 @@ set_output_delay {*}$hclk_edge -max 1000 [get_ports {scan_out[15]}]
 # Resets
 # ======================================================================
 
-set_input_delay {*}$clk_edge  -min 0   [get_ports rst_n]
-set_input_delay {*}$clk_edge  -max 400 [get_ports rst_n]
-set_input_delay {*}$hclk_edge -min 0   [get_ports hresetn]
-set_input_delay {*}$hclk_edge -max 400 [get_ports hresetn]
+# The resets are asynchronous and take no share of the period outside the
+# block, so the bounds below cover their whole path from the pin. A share
+# here would be charged to the assertion paths, which run through the
+# synchronizer's clear into the synchronous resets and the port masks.
+set_input_delay {*}$clk_edge  0 [get_ports rst_n]
+set_input_delay {*}$hclk_edge 0 [get_ports hresetn]
 
 # rst_n is asynchronous and feeds only the core reset synchronizer. Its
-# wire is bounded to one clk period.
+# paths from the pin are bounded to one clk period.
 set_max_delay -ignore_clock_latency 800 -from [get_ports rst_n]
 
 # rst_n has no hold relation to clk, because the synchronizer takes it.

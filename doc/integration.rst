@@ -98,8 +98,10 @@ them passes the block's own synchronizers. Registers on port paths are clocked
 within 40 ps of the mean arrival, and the top's tree must balance its
 neighbours' registers against the latency in the abstract.
 
-Both resets assert asynchronously and may be released at any time. Each must
-stay low for at least the time in the following table.
+Both resets assert asynchronously and may be released at any time. The block
+bounds every path from a reset pin to one ``clk`` period, and needs no timing
+of the reset's edges at the pin. Each reset must stay low for at least the
+time in the following table.
 
 ===========  ==================  ==============================================
 Reset        Minimum low time    Note
