@@ -52,3 +52,13 @@ eqcheck-ci: $(FLOW_DIR)/5_scan.odb
 # What every landing must pass
 ci: bench place scan floorplan-check scan-shift xcheck early eqcheck-ci
 	$(MAKE) slvt-share
+
+# ======================================================================
+# Documentation figure
+# ======================================================================
+
+# The placed layout, drawn at a scale that shows the standard cells and
+# then scaled down and reduced to 32 colours for the README.
+.PHONY: figures
+figures: $(FLOW_DIR)/place.png
+	convert $< -resize 1800x -colors 32 -strip doc/figures/place.png
