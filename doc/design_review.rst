@@ -302,3 +302,23 @@ test that is to show it.
      - A parked first or only packet is woken only when the ring has a free
        slot or the connection is flushing.
      - ``+test=exhaust``, ``+test=park``, ``+test=workload``
+   * - DR-28
+     - The rework keeps one armed bit a timer word, cleared by the next
+       visit that finds both timers stopped. After the last acknowledgment
+       of a run, each word that had a timer running is still visited once,
+       so the idle workload reads the timer macros (8 reads at ``BANKS`` =
+       4) although no timer is armed.
+     - Minor
+     - None yet. The miss is listed, and the fix is to clear the bit in B3
+       when both halves of the word written are stopped and no other event
+       of the word is in flight.
+     - ``make sram-enables``
+   * - DR-29
+     - The header port takes one word a cycle, as many as requests arrive,
+       so a cycle without a header is never made up and hold and release
+       notices take slots of their own. Some sequences of connections build
+       enough backlog in 8,192 cycles to drop ``req_ready`` for a few
+       cycles.
+     - Minor
+     - None. The margin is measured over seeds and listed.
+     - Run r09, ``+test=workload``

@@ -443,10 +443,10 @@ Regenerator queue       4      A replay fetches at most three later records and 
                                replay done, so a replay never waits for a credit
 Rewind credits          1      One rewind of a bank waits in the regenerator's queue, and the
                                rest wait as rewind pending in their banks
-Rewind queue            8      ``BANKS`` x 1, one place for every credit
+Rewind queue            4      ``BANKS`` x 1, one place for every credit
 Park queue              8      A bank's parked requests, section 3.5
-Merge lane queues       4      The pair lane's credit loop of four cycles, so one pair can
-                               stream one item a cycle
+Merge lane queues       6      The pair lane's credit loop of four cycles, so one pair can
+                               stream one item a cycle, and two more for the backlog below
 Completion lane queues  4      As the merge lane queues
 ======================  =====  =============================================================
 
@@ -457,6 +457,18 @@ connections at the sustained rate a bank sees a quarter of an event a cycle,
 its queues stay short and the readies are expected to stay high, which
 ``+test=workload`` checks. Every returning pop opens the gate of the unit that
 holds the credits, so no pop is missed.
+
+The header port carries at most one word a cycle, the same as the request
+port, so at the sustained rate the header path has no spare capacity. A cycle
+in which the port register has nothing to take, because a request was held
+behind an event of its connection or a pair lane was briefly empty, is never
+made up, and each hold or release notice takes a slot of its own. Each such
+cycle leaves one more item waiting inside the engine until the offered load
+falls. The lane queues, the banks' output FIFOs and the request queues hold
+this backlog, and ``req_ready`` falls only when a bank's request queue has
+taken so much of it that its credits run short. In a window of 8,192 cycles
+this happens for some sequences of connections (run r09), so the sustained
+rate holds with a small margin that depends on the traffic.
 
 6. Clocks, resets and modes
 ===========================
@@ -671,9 +683,15 @@ first packet (64), from bit 0 upward, 128 bits in all.
 
 The timer sweep makes one visit every ``SWEEP`` cycles (8 x ``BANKS`` after
 reset, 32 at ``BANKS`` = 4). A
-visit names one timer word. Each bank turns it into one event for each of the
-word's two connections whose armed bit is set, and that event reads the
-connection's state and timer words and checks the deadline in B2. A tick ends after a full round of 512/``BANKS`` words and
+visit names one timer word. Each bank keeps an armed bit for each timer word,
+set by a write that arms either of its two connections' timers. A visit to a
+word whose bit is clear is dropped without a macro read. Otherwise it becomes
+one event that reads the timer word alone and checks both deadlines in B2. A
+connection whose timer has expired is put in the bank's expiry queue, and its
+expiry event later reads the state and ring words as an event of its own. The
+visit clears the word's bit when it finds neither timer running. A timer stopped by an acknowledgment therefore leaves its
+word's bit set until the next visit, so in the round after traffic ends (at
+most 4,096 cycles) the timer macro is still read once for each such word. A tick ends after a full round of 512/``BANKS`` words and
 advances a 40-bit time base. At ``BANKS`` = 8 a round is 64 visits, so a tick is
 4,096 cycles (3.2768 us). At ``BANKS`` = 4 a round is 128 visits, and the
 reset value of ``SWEEP`` halves so that the tick stays 4,096 cycles. The visits and the time base run only while a

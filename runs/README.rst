@@ -18,6 +18,7 @@ r05    bc64428     testbench on the RTL       --           --         --        
 r06    bc64428     scan stitching, BANKS = 4  117,898      -255.7     -671,096      -8.2     --        --     80,517    `r06_ci_after_fixes.rst`_
 r07    abd37a5     scan stitching, BANKS = 4  95,263       -146.2     -68,985       -8.2     --        --     73,157    `r07_bank_rework.rst`_
 r08    0d5f3f0     placement, BANKS = 4       95,263       -67.7      -11,297       -8.3     --        --     73,157    `r08_reset_budget.rst`_
+r09    b22f277     testbench, 16 seeds        --           --         --            --       --        --     --        `r09_workload_seeds.rst`_
 =====  ==========  =========================  ===========  =========  ============  =======  ========  =====  ========  ===========================
 
 The area column is the cell area plus the macros for a synthesis run, and the
@@ -32,3 +33,4 @@ edges short of tracks at the end of a trial route.
 .. _r06_ci_after_fixes.rst: r06_ci_after_fixes.rst
 .. _r07_bank_rework.rst: r07_bank_rework.rst
 .. _r08_reset_budget.rst: r08_reset_budget.rst
+.. _r09_workload_seeds.rst: r09_workload_seeds.rst

@@ -35,13 +35,23 @@ has been made. Figures are at `BANKS` = 4 and name their run and commit.
 | Hold, ideal clocks | 0 or more | -8.3 ps | r08, 0d5f3f0 |
 | Core, utilization | 5:1 at 62% | 604.8 x 121.0 um, 61.6% | r07, abd37a5 |
 | Static IR drop per rail | at most 2.4% at workload power | 0.98% VDD, 0.99% VSS (estimated power) | r08, 0d5f3f0 |
-| Idle SRAM enables | none | none (before the bank rework) | r04, 7944964 |
-| Quarter-load SRAM enables | at most 30% of full | 24.8% (before the bank rework, full-load activity from a failing run) | r04, 7944964 |
+| Idle SRAM enables | none | 8 timer-macro reads in the idle window (miss) | `make sram-enables`, b22f277 |
+| Quarter-load SRAM enables | at most 30% of full | 24.5% | `make sram-enables`, b22f277 |
 | Scan shift, 16 chains | every chain passes | pass | r07, abd37a5 |
 | Equivalence, stitched netlist | proved | inconclusive | r07, abd37a5 |
 | Sign-off verdict | SIGNOFF PASS | not run | |
 
-Open items stand in `signoff/pending`.
+Open items stand in `signoff/pending`. Known weaknesses, each with its
+record:
+
+- The workload run passes with the sign-off bench's seed, but 3 of 16 seeds
+  drop a ready for 1 to 6 cycles in the window (999 requests per 1,000
+  cycles), because the header port has no spare capacity at the sustained
+  rate (run r09).
+- A timer word's armed bit is cleared only by the next visit, so in the round
+  after traffic ends (up to 4,096 cycles) the timer macros are still read,
+  and the idle run of `make sram-enables` counts 8 reads (specification,
+  section 9.1).
 
 ## Building and testing
 
