@@ -17,6 +17,7 @@ include flow/flow.mk
 include flow/scan.mk
 include model/Makefile.inc
 include flow/route.mk
+include flow/views.mk
 include tests/checks.mk
 
 SIGNOFF        ?= signoff
