@@ -55,6 +55,27 @@ ci: bench place scan floorplan-check scan-shift xcheck early eqcheck-ci
 	$(MAKE) slvt-share
 
 # ======================================================================
+# Whole sign-off
+# ======================================================================
+
+# The layout to GDS and its hand-off views, the sign-off command on it, and
+# the project's own checks on the final netlist. Every part runs, and the
+# target fails if any of them failed.
+SIGNOFF_CHECKS := scan-shift xcheck sram-enables slvt-share utilization power eqcheck-layout
+
+.PHONY: signoff
+signoff:
+	$(MAKE) gds handoff
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full || status=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) $$check SLVT_NETLIST=$(FLOW_DIR)/final.v UTIL_DEF=$(FLOW_DIR)/final.def \
+	        POWER_NETLIST=$(FLOW_DIR)/final.v POWER_SPEF=$(FLOW_DIR)/final.spef \
+	        POWER_DEF=$(FLOW_DIR)/final.def || { echo "FAILED $$check"; status=1; }; \
+	done; \
+	exit $$status
+
+# ======================================================================
 # Documentation figure
 # ======================================================================
 
