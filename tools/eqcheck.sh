@@ -45,6 +45,14 @@ if (( scan )); then
 fi
 gatesyn ref "${ref_options[@]}" "$@"
 
+# Unknown values of the reference
+# Reads past the end of arrays that are not a power of two deep, and
+# cases that leave a value open, give x. They are listed on every run,
+# since the job takes each as any value.
+x_places=$(grep -c '^x ' "$run/in/ref.findings" || true)
+echo "reference: $x_places places of x, taken as any value:"
+sed -n 's/^x /  /p' "$run/in/ref.findings"
+
 # Netlist
 if (( scan )); then
     python3 - "$netlist" "$run/in/net.v" "$top" <<'PY'
@@ -76,7 +84,10 @@ quoted=$(printf "'%s', " "${liberty[@]}")
     echo "verilog_design2_top: '$top'"
     echo "liberty_files: [${quoted%, }]"
     echo "mode: replace"
-    echo "golden_x: free"
+    # An x of the RTL may be any value in the netlist. Under golden_x: free
+    # the search must also close each x at pointer values that no run
+    # reaches, and it does not converge at full size.
+    echo "golden_x: dont_care"
     echo "coarse_cells: true"
     echo "clock: ['clk', 'hclk']"
     # Two asynchronous clocks: pulses and crossings are judged by timing

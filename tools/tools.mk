@@ -74,9 +74,10 @@ synth: $(SYNTH_NETLIST)
 # ======================================================================
 
 EQ_DIR            ?= build/eq
-EQ_THREADS        ?= 8
+EQ_THREADS        ?= 4
 EQ_WALL_S         ?= 3600
 LAYOUT_NETLIST    ?= build/flow/5_scan.v
+SYNTH_HINTS       := $(SYNTH_DIR)/hints
 
 EQ_ENV = EQ_TOP=$(TOP) EQ_PARAMETERS="BANKS=$(BANKS)" EQ_INCLUDES="$(RTL_INCLUDES)" \
          EQ_THREADS=$(EQ_THREADS) EQ_WALL_S=$(EQ_WALL_S)
@@ -85,10 +86,14 @@ EQ_ENV = EQ_TOP=$(TOP) EQ_PARAMETERS="BANKS=$(BANKS)" EQ_INCLUDES="$(RTL_INCLUDE
 .PHONY: eqcheck-synth
 eqcheck-synth: $(SYNTH_NETLIST)
 	$(EQ_ENV) timeout $(EQCHECK_TIMEOUT) tools/eqcheck.sh \
-	    $(SYNTH_NETLIST) $(SYNTH_DIR)/hints $(EQ_DIR)/synth $(RTL_FILES)
+	    $(SYNTH_NETLIST) $(SYNTH_HINTS) $(EQ_DIR)/synth $(RTL_FILES)
 
-# The last layout netlist against the RTL, with scan held off
+# The last layout netlist against the RTL, with scan held off. The hints
+# only fit the synthesis run that the layout was built from, so the
+# netlist's hash must stand in the floorplan stage's record.
 .PHONY: eqcheck-layout
 eqcheck-layout:
+	@grep -q "^$$(sha256sum < $(SYNTH_NETLIST) | cut -d' ' -f1) " $(FLOW_DIR)/2_floorplan.hash \
+	    || (echo "eqcheck-layout: $(LAYOUT_NETLIST) was not built from $(SYNTH_NETLIST)"; exit 1)
 	$(EQ_ENV) timeout $(EQCHECK_TIMEOUT) tools/eqcheck.sh --scan \
-	    $(LAYOUT_NETLIST) "" $(EQ_DIR)/layout $(RTL_FILES)
+	    $(LAYOUT_NETLIST) $(SYNTH_HINTS) $(EQ_DIR)/layout $(RTL_FILES)
