@@ -739,6 +739,17 @@ module courser_tb;
                    model.conns[index].replays, limit, count));
   endtask
 
+  // Every message of the connection completed, within limit cycles
+  task automatic wait_completions(int index, int limit, string what);
+    for (int i = 0; i < limit; i++) begin
+      @(negedge clk);
+      if (model.conns[index].messages.size() == 0)
+        return;
+    end
+    fail($sformatf("%s: conn %0d still has %0d completions due after %0d cycles", what, index,
+                   model.conns[index].messages.size(), limit));
+  endtask
+
   task automatic wait_acks_sent(int limit);
     for (int i = 0; i < limit; i++) begin
       @(negedge clk);
@@ -1177,6 +1188,35 @@ module courser_tb;
     end
     close_conn(index);
     wait_quiet(index, 400, "rnr codes");
+
+    // An RNR NAK during a replay marks a rewind pending, which starts at
+    // replay done and takes a retry, so no RNR retry is needed.
+    index = conn_of(3, 21);
+    open_conn(index, stim.rand_psn(), 16, 1, 7, 0);
+    stim.add_responder(index);
+    @(negedge clk);
+    stim.resp_muted[index] = 1;
+    stim.script_messages(index, 3, 4, 1);
+    wait_headers(index, 200, "rnr in replay");
+    hdr_mode = READY_RANDOM;
+    hdr_ready_rate = 100;
+    stim.script_ack(index, ACK_NAK_SEQ, model.conns[index].oldest, 0, 1, 0);
+    wait_acks_sent(50);
+    for (int i = 0; i < 400 && !model.conns[index].replaying; i++)
+      @(negedge clk);
+    stim.script_ack(index, ACK_NAK_RNR, psn_add(model.conns[index].oldest, 2), 2, 1, 0);
+    wait_acks_sent(50);
+    if (!model.conns[index].replaying)
+      fail("rnr in replay: the replay ended before the RNR NAK");
+    model.conns[index].rnr_wait = 0;
+    model.conns[index].expect_replay_next = 1;
+    wait_replay(index, 2, 2000, "rnr in replay");
+    hdr_mode = READY_HIGH;
+    @(negedge clk);
+    stim.resp_muted[index] = 0;
+    wait_quiet(index, 400, "rnr in replay");
+    if (model.conns[index].error)
+      fail("rnr in replay: the pending rewind took an RNR retry");
     drain(4000);
   endtask
 
@@ -1299,6 +1339,56 @@ module courser_tb;
       end
     join
     drain(4000);
+  endtask
+
+  // Six-packet messages stream with a pause of five cycles while an RNR
+  // wait with no RNR retry left runs out. The expiry waits for a pause in
+  // its connection's events, so the next first packet follows it by one or
+  // two cycles. The first header of each message acknowledges the one
+  // before, which keeps the ring below full and a message outstanding, so
+  // the wait is never stopped.
+  task automatic requests_at_rnr_exhaustion(int index);
+    script_request_t item;
+    logic [23:0] seen;
+    longint unsigned latest;
+    state_word_t state;
+    timer_word_t timer;
+    ref_conn c;
+    c = model.conns[index];
+    open_conn(index, stim.rand_psn(), 16, 1, 7, 0);
+    stim.add_responder(index);
+    @(negedge clk);
+    stim.resp_muted[index] = 1;
+    stim.script_message(index, 2, KIND_SEND, 1);
+    wait_headers(index, 200, "requests at RNR exhaustion");
+    stim.script_ack(index, ACK_NAK_RNR, c.oldest, 1, 1, 0);
+    wait_acks_sent(50);
+    seen = c.last_sent;
+    latest = timer_max_cycles(rnr_wait_fraction(1), TICK_VISITS) + 48;
+    while (!c.error && cycle - last_ack_cycle[index] < longint'(latest)) begin
+      @(negedge clk);
+      if (!stim.scripted_for(index)) begin
+        stim.begin_message(index, 6, kind_t'(cycle % 4));
+        for (int k = 0; k < 6; k++) begin
+          item.word = stim.packet_word(index);
+          item.gap = k == 0 ? 5 : 1;
+          stim.req_script.push_back(item);
+        end
+      end
+      if (c.last_sent != seen) begin
+        seen = c.last_sent;
+        if (c.sent[seen].offset == '0)
+          stim.script_ack(index, ACK_ACK, psn_add(seen, -1), 0, 1, 0);
+      end
+    end
+    stim.req_script.delete();
+    if (!c.error) begin
+      read_conn(index, state, timer);
+      fail($sformatf("requests at RNR exhaustion: conn %0d not exhausted after %0d cycles, timer kind %0d deadline %0d",
+                     index, latest, timer.kind, timer.deadline));
+    end
+    wait_quiet(index, 600, "requests at RNR exhaustion");
+    close_conn(index);
   endtask
 
   task automatic test_exhaust();
@@ -1440,11 +1530,55 @@ module courser_tb;
     if (!model.conns[index].error)
       fail("requests at exhaustion: no exhaustion");
     close_conn(index);
+
+    // A full ring with two parked messages, retry limit 0: an acknowledgment
+    // frees a slot and wakes the parked entries, and a NAK right behind it
+    // exhausts. The NAK issues first, so the woken entries must wait for the
+    // flush. Every bank is tried, with the other traffic stopped.
+    @(negedge clk);
+    stim.gen_enable = 0;
+    stim.resp_enable = 0;
+    wait_cycles(100);
+    for (int bank = 0; bank < BANK_COUNT; bank++) begin
+      index = conn_of(bank, 48);
+      open_conn(index, stim.rand_psn(), 14, 1, 0, 0);
+      stim.add_responder(index);
+      @(negedge clk);
+      stim.resp_muted[index] = 1;
+      stim.hold_grace = 7;
+      stim.script_messages(index, 6, 2, 1);
+      for (int i = 0; i < 300; i++) begin
+        @(negedge clk);
+        if (model.conns[index].held && model.conns[index].any_sent &&
+            psn_distance(model.conns[index].oldest, model.conns[index].last_sent) == 7)
+          break;
+      end
+      if (!model.conns[index].held)
+        fail($sformatf("wake and exhaust: conn %0d never held", index));
+      wait_cycles(10);
+      stim.script_ack(index, ACK_ACK, psn_add(model.conns[index].oldest, 1), 0, 1, 0);
+      stim.script_ack(index, ACK_NAK_SEQ, psn_add(model.conns[index].oldest, 2), 0, 1, 0);
+      wait_quiet(index, 600, "wake and exhaust");
+      if (!model.conns[index].error)
+        fail($sformatf("wake and exhaust: conn %0d did not exhaust", index));
+      stim.hold_grace = 0;
+      close_conn(index);
+    end
+    @(negedge clk);
+    stim.gen_enable = 1;
+    stim.resp_enable = 1;
+
+    // Requests right behind an RNR wait that exhausts, on every bank
+    set_sweep(1);
+    for (int bank = 0; bank < BANK_COUNT; bank++)
+      requests_at_rnr_exhaustion(conn_of(bank, 56));
+    set_sweep(2);
     drain(4000);
   endtask
 
   task automatic test_backpressure();
     int index;
+    int keys[6];
     longint low_before;
 
     start_background(0, 4, 768);
@@ -1487,6 +1621,60 @@ module courser_tb;
     cpl_mode = READY_HIGH;
     wait_cycles(400);
     drain(6000);
+
+    // Requests and acknowledgments of one bank take turns, so that neither
+    // stream holds up the other. Every bank is tried.
+    for (int bank = 0; bank < BANK_COUNT; bank++) begin
+      index = conn_of(bank, 101);
+      open_conn(index, stim.rand_psn(), 16, 1, 7, 7);
+      stim.add_responder(index);
+      foreach (keys[k]) begin
+        keys[k] = conn_of(bank, 102 + k);
+        open_conn(keys[k], stim.rand_psn(), 16, 2, 7, 7);
+        stim.add_responder(keys[k]);
+      end
+      @(negedge clk);
+      stim.resp_enable = 1;
+      stim.resp_muted[index] = 1;
+      foreach (keys[k]) begin
+        stim.resp_muted[keys[k]] = 1;
+        stim.script_message(keys[k], 2, KIND_SEND, 1);
+      end
+      foreach (keys[k])
+        wait_headers(keys[k], 300, "turns");
+
+      // An acknowledgment among a request a cycle
+      stim.script_message(index, 64, KIND_WRITE, 1);
+      stim.script_message(index, 64, KIND_SEND, 1);
+      wait_cycles(40);
+      stim.script_ack(keys[0], ACK_ACK, model.conns[keys[0]].last_sent, 0, 1, 0);
+      wait_acks_sent(20);
+      wait_completions(keys[0], 30, "acknowledgment among requests");
+      if (!stim.scripted_for(index))
+        fail("turns: the request stream ended before the acknowledgment was served");
+      wait_headers(index, 400, "turns");
+
+      // A request among an acknowledgment a cycle, each a duplicate
+      for (int i = 0; i < 160; i++)
+        stim.script_ack(keys[1 + i % 5], ACK_ACK, psn_add(model.conns[keys[1 + i % 5]].oldest, -1), 0, 1, 0);
+      wait_cycles(40);
+      stim.script_message(keys[0], 1, KIND_SEND, 1);
+      while (stim.scripted_for(keys[0]))
+        @(negedge clk);
+      wait_headers(keys[0], 30, "request among acknowledgments");
+      if (stim.ack_script.size() == 0)
+        fail("turns: the acknowledgment stream ended before the request was served");
+      wait_acks_sent(300);
+      @(negedge clk);
+      stim.resp_muted[index] = 0;
+      foreach (keys[k])
+        stim.resp_muted[keys[k]] = 0;
+      wait_quiet(index, 600, "turns");
+      foreach (keys[k])
+        wait_quiet(keys[k], 600, "turns");
+    end
+
+    drain(4000);
   endtask
 
   task automatic test_config();
@@ -1767,6 +1955,41 @@ module courser_tb;
       end
     join
     reg_check(REG_SWEEP, 32'd100, "SWEEP after hresetn");
+
+    // Accesses a few hclk cycles after hresetn ends. The slave's reset is
+    // released at the second edge, so an address phase at the first two
+    // edges may be answered ERROR and a later one must not.
+    for (int delay = 1; delay <= 4; delay++) begin
+      pulse_fabric_reset(8);
+      repeat (delay) @(posedge hclk);
+      #0.05;
+      ahb_transfer(1'b0, REG_SWEEP, 32'h0, 3'b010, 1'b0, data, outcome);
+      if (outcome == AHB_TIMEOUT || (outcome == AHB_ERROR && delay > 1) ||
+          (outcome == AHB_DONE && data !== 32'd100))
+        fail($sformatf("read %0d hclk cycles after hresetn ended %0d with %08h", delay, outcome, data));
+    end
+
+    // hresetn in each cycle of transfers that end ERROR: a byte write, and
+    // an operation that the core refuses
+    for (int k = 0; k <= 4; k++)
+      for (int op = 0; op < 2; op++) begin
+        fork
+          if (op == 0)
+            ahb_transfer(1'b1, REG_SWEEP, 32'h77, 3'b000, 1'b1, data, outcome);
+          else
+            ahb_transfer(1'b1, REG_COMMAND, command_word(cfg_op_t'(3), 7), 3'b010, 1'b1, data, outcome);
+          begin
+            @(posedge hclk);
+            repeat (op == 0 ? k : 2 * k + 6) @(posedge hclk);
+            pulse_fabric_reset(8);
+          end
+        join
+        if (outcome != AHB_ERROR)
+          fail($sformatf("refused %s met by hresetn in cycle %0d ended %0d", op == 0 ? "byte write" : "operation 3",
+                         k, outcome));
+        repeat (4) @(posedge hclk);
+      end
+    reg_check(REG_SWEEP, 32'd100, "SWEEP after refused transfers");
     set_sweep(SWEEP_RESET);
     wait_cycles(1000);
 
@@ -1819,6 +2042,7 @@ module courser_tb;
   endtask
 
   task automatic test_park();
+    int churn[3];
     int held;
     int passed;
     int held_b;
@@ -1910,6 +2134,86 @@ module courser_tb;
     wait_quiet(passed, 600, "passed over");
     wait_quiet(held_b, 600, "passed over");
     drain(4000);
+
+    // Three connections of one bank fill their rings over and over, so park
+    // places are freed and taken again in every order. Every bank is tried.
+    for (int bank = 0; bank < BANK_COUNT; bank++) begin
+      stim.gen_conns.delete();
+      foreach (churn[k]) begin
+        churn[k] = conn_of(bank, 64 + k);
+        open_conn(churn[k], stim.rand_psn(), 16, 2, 7, 7);
+        stim.gen_conns.push_back(churn[k]);
+      end
+      @(negedge clk);
+      stim.resp_conns = stim.gen_conns;
+      stim.gen_max_len = 3;
+      stim.gen_rate = 1024;
+      stim.resp_rate = 90;
+      stim.hold_grace = 7;
+      stim.gen_enable = 1;
+      stim.resp_enable = 1;
+      wait_cycles(500);
+      stim.gen_enable = 0;
+      stim.resp_rate = 1024;
+      foreach (churn[k])
+        wait_quiet(churn[k], 1000, "park churn");
+      stim.hold_grace = 0;
+    end
+    drain(4000);
+  endtask
+
+  // Three connections of one bank are NAKed while headers stall. The first
+  // replays and takes a second NAK, the second takes the bank's rewind
+  // credit and the third waits for it. With drained set, the first and the
+  // third are then acknowledged in full while they wait, so the first
+  // replays only once and the third not at all.
+  task automatic waiting_rewinds(int bank, bit drained);
+    int trio[3];
+    string what;
+    what = drained ? "waiting rewinds drained" : "waiting rewinds";
+    foreach (trio[k]) begin
+      trio[k] = conn_of(bank, 74 + 3 * int'(drained) + k);
+      open_conn(trio[k], stim.rand_psn(), 16, 2, 7, 7);
+      stim.add_responder(trio[k]);
+    end
+    @(negedge clk);
+    foreach (trio[k])
+      stim.resp_muted[trio[k]] = 1;
+    stim.script_messages(trio[0], 2, 8, 1);
+    stim.script_messages(trio[1], 1, 3, 1);
+    stim.script_messages(trio[2], 1, 3, 1);
+    foreach (trio[k])
+      wait_headers(trio[k], 300, what);
+    wait_cycles(20);
+
+    hdr_mode = READY_LOW;
+    stim.script_ack(trio[0], ACK_NAK_SEQ, model.conns[trio[0]].oldest, 0, 1, 0);
+    stim.script_ack(trio[1], ACK_NAK_SEQ, model.conns[trio[1]].oldest, 0, 12, 0);
+    stim.script_ack(trio[2], ACK_NAK_SEQ, psn_add(model.conns[trio[2]].oldest, 1), 0, 8, 0);
+    stim.script_ack(trio[0], ACK_NAK_SEQ, psn_add(model.conns[trio[0]].oldest, 4), 0, 8, 0);
+    if (drained) begin
+      stim.script_ack(trio[2], ACK_ACK, model.conns[trio[2]].last_sent, 0, 4, 0);
+      stim.script_ack(trio[0], ACK_ACK, model.conns[trio[0]].last_sent, 0, 4, 0);
+    end
+    wait_acks_sent(100);
+    wait_cycles(20);
+    if (!drained)
+      model.conns[trio[0]].expect_replay_next = 1;
+    hdr_mode = READY_HIGH;
+
+    wait_replay(trio[0], drained ? 1 : 2, 1000, what);
+    wait_replay(trio[1], 1, 1000, what);
+    if (!drained)
+      wait_replay(trio[2], 1, 1000, what);
+    @(negedge clk);
+    foreach (trio[k])
+      stim.resp_muted[trio[k]] = 0;
+    foreach (trio[k])
+      wait_quiet(trio[k], 600, what);
+    if (model.conns[trio[0]].replays != (drained ? 1 : 2) || model.conns[trio[1]].replays != 1 ||
+        model.conns[trio[2]].replays != (drained ? 0 : 1))
+      fail($sformatf("%s on bank %0d: %0d, %0d and %0d replays", what, bank, model.conns[trio[0]].replays,
+                     model.conns[trio[1]].replays, model.conns[trio[2]].replays));
   endtask
 
   task automatic test_order();
@@ -2048,6 +2352,16 @@ module courser_tb;
     if (model.conns[slow].replays != 2)
       fail($sformatf("nak in replay: %0d replays, expected 2", model.conns[slow].replays));
     set_sweep(SWEEP_RESET);
+
+    // Rewinds that wait for the bank's credit, on every bank
+    @(negedge clk);
+    stim.gen_enable = 0;
+    for (int bank = 0; bank < BANK_COUNT; bank++) begin
+      waiting_rewinds(bank, 0);
+      waiting_rewinds(bank, 1);
+    end
+    @(negedge clk);
+    stim.gen_enable = 1;
     drain(4000);
   endtask
 
