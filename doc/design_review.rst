@@ -322,3 +322,15 @@ test that is to show it.
      - Minor
      - None. The margin is measured over seeds and listed.
      - Run r09, ``+test=workload``
+   * - DR-30
+     - A rewind that waits for the bank's credit has already taken its
+       count. An acknowledgment that moves the oldest PSN in that time
+       reloads the counts, so the replay that follows is not counted, and a
+       connection can make one attempt more than its retry limit before an
+       error completion.
+     - Minor
+     - None. The behaviour follows the rule that progress restores the
+       counts, and the specification states it (section 3.7). The
+       testbench reads a retry count of 7 where counting at the start would
+       give 6.
+     - ``+test=order``

@@ -318,11 +318,14 @@ neither word has a spare bit. A second cause that arrives while a
 rewind is pending or a replay runs merges with it, so it is counted once.
 
 A pending rewind starts when the connection is not replaying and the bank
-holds its rewind credit. It takes its count when it starts, not when its cause
-arrived. If the count of its kind is already zero, the connection is exhausted
-(section 3.8) and no credit is needed. If nothing is outstanding by then, the
-rewind is dropped without taking a count. Otherwise the count is decremented,
-``replaying`` is set, the RNR wait is cleared and the rewind descriptor is put
+holds its rewind credit. Its count is taken when its cause is decided in B2,
+also when the rewind then waits for a credit, and a cause that merges into a
+replay is counted at replay done. An acknowledgment that moves the oldest PSN
+while a rewind waits reloads both counts, so that rewind is not counted, in
+the same way as any progress of the connection restores its counts. If the
+count of its kind is already zero, the connection is exhausted (section 3.8)
+and no credit is needed. If nothing is outstanding when it would start, the
+rewind is dropped. Otherwise ``replaying`` is set, the RNR wait is cleared and the rewind descriptor is put
 on the bank's output lane. The restart PSN is the oldest unacknowledged PSN at
 that moment, which can lie past the PSN of the NAK that raised the rewind, and
 the replay runs to the next PSN minus one. The descriptor carries the restart
@@ -340,8 +343,8 @@ The ack timer runs only while packets are outstanding, no rewind is pending, no
 replay runs and no RNR wait is armed, so a timeout cannot strike a replay in
 progress. An RNR wait does not expire during a replay or while a rewind is
 pending. A sequence-error NAK during a replay therefore only retires what it
-acknowledges and merges into a pending rewind, and an RNR NAK retires and arms
-the RNR wait, which can expire only after replay done. At replay done a pending rewind starts at once if
+acknowledges and merges into a pending rewind, and an RNR NAK does the same,
+as the interface specification (section 4.2) gives it. At replay done a pending rewind starts at once if
 the bank holds its credit, and ``replaying`` stays set. Otherwise ``replaying``
 is cleared and the rewind stays pending, which keeps new requests parked, so no
 new PSN goes out between the two replays. If its count is exhausted at replay
