@@ -330,7 +330,7 @@ test that is to show it.
        error completion.
      - Minor
      - None. The behaviour follows the rule that progress restores the
-       counts, and the specification states it (section 3.7). The
-       testbench reads a retry count of 7 where counting at the start would
-       give 6.
-     - ``+test=order``
+       counts, and the specification states it (section 3.7).
+     - None yet. A trial check in ``+test=order`` read a retry count of 7
+       where counting at the start would give 6, and is not in the
+       testbench.
