@@ -2,9 +2,11 @@
 // bank_fifo.sv  Bank FIFO with two push ports
 // ----------------------------------------------------------------------
 module bank_fifo #(
-  parameter int WIDTH = 8,
-  parameter int DEPTH = 4,
-  parameter int KEY_W = 1
+  parameter int WIDTH    = 8,
+  parameter int DEPTH    = 4,
+  parameter int KEY_W    = 1,
+  parameter bit LATE_POP = 1'b0,
+  parameter bit PAUSE    = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -26,6 +28,7 @@ module bank_fifo #(
 );
 
   localparam int PW = $clog2(DEPTH);
+  localparam int CW = $clog2(DEPTH+1);
 
   logic [WIDTH-1:0] store [DEPTH];
   logic [PW-1:0]    read_ptr;
@@ -33,6 +36,10 @@ module bank_fifo #(
   logic [PW-1:0]    second_ptr;
   logic [PW-1:0]    read_next;
   logic [PW-1:0]    write_next;
+  logic [CW-1:0]    held;
+  logic             held_any;
+  logic [KEY_W-1:0] head_key;
+  logic             apply;
 
   // Pointer wrap for depths that are not a power of two
   function automatic logic [PW-1:0] advance(input logic [PW-1:0] ptr);
@@ -40,17 +47,14 @@ module bank_fifo #(
   endfunction
 
   // The pop comes late in the cycle, so it only selects.
-  logic [$clog2(DEPTH+1)-1:0] count_pushed;
-  logic [$clog2(DEPTH+1)-1:0] count_after_pop;
+  logic [CW-1:0] count_pushed;
+  logic [CW-1:0] count_after_pop;
 
-  assign count_pushed    = count + ($clog2(DEPTH+1))'(push_first) + ($clog2(DEPTH+1))'(push_second);
+  assign count_pushed    = held + CW'(push_first) + CW'(push_second);
   assign count_after_pop = count_pushed - 1'b1;
   assign read_next       = advance(read_ptr);
   assign write_next      = advance(write_ptr);
   assign second_ptr      = push_first ? write_next : write_ptr;
-  assign valid           = count != 0;
-  assign data            = store[read_ptr];
-  assign head_index      = read_ptr;
   assign tail_index      = write_ptr;
   assign peek_data       = store[peek_index];
 
@@ -61,8 +65,7 @@ module bank_fifo #(
       store[second_ptr] <= data_second;
   end
 
-  // The low bits of the head entry, registered, for a consumer that
-  // cannot wait for the read mux. The pop comes late, so it only selects.
+  // Low bits of an entry as they will be after this cycle's pushes
   function automatic logic [KEY_W-1:0] key_at(input logic [PW-1:0] index);
     logic [KEY_W-1:0] value;
     value = store[index][KEY_W-1:0];
@@ -73,24 +76,101 @@ module bank_fifo #(
     return value;
   endfunction
 
+  // The low bits of the head entry are registered, for a consumer that
+  // cannot wait for the read mux. The valid flag is a flop of its own, so
+  // that the consumer's select does not share the count's fanout.
   always_ff @(posedge clk) begin
-    key <= pop ? key_at(read_next) : key_at(read_ptr);
+    head_key <= apply ? key_at(read_next) : key_at(read_ptr);
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       read_ptr  <= '0;
       write_ptr <= '0;
-      count     <= '0;
+      held      <= '0;
+      held_any  <= 1'b0;
     end else begin
-      if (pop)
+      if (apply)
         read_ptr <= read_next;
       if (push_second)
         write_ptr <= advance(second_ptr);
       else if (push_first)
         write_ptr <= write_next;
-      count <= pop ? count_after_pop : count_pushed;
+      held     <= apply ? count_after_pop : count_pushed;
+      held_any <= apply ? count_pushed > 1 : count_pushed != 0;
     end
+  end
+
+  // ====================================================================
+  // Pop applied at once
+  // ====================================================================
+  if (!LATE_POP) begin : g_pop_now
+    assign apply      = pop;
+    assign valid      = held_any;
+    assign key        = head_key;
+    assign count      = held;
+    assign head_index = read_ptr;
+    assign data       = store[read_ptr];
+  end
+
+  // ====================================================================
+  // Pop applied a cycle later, with a pause
+  // ====================================================================
+  // The pop is registered and moves the pointers and count in the next
+  // cycle, and in that cycle the queue shows no head. It suits a queue
+  // whose consumer can wait a cycle between entries.
+  else if (PAUSE) begin : g_pop_pause
+    logic popped;
+
+    always_ff @(posedge clk) begin
+      if (rst)
+        popped <= 1'b0;
+      else
+        popped <= pop;
+    end
+
+    assign apply      = popped;
+    assign valid      = held_any && !popped;
+    assign key        = head_key;
+    assign count      = held - CW'(popped);
+    assign head_index = read_ptr;
+    assign data       = store[read_ptr];
+  end
+
+  // ====================================================================
+  // Pop applied a cycle later
+  // ====================================================================
+  // The pop is registered and moves the pointers and count in the next
+  // cycle, which keeps the consumer's late decision off this state. Until
+  // then the outputs already show the queue after it: the head is the
+  // second entry, whose key is registered beside the head's.
+  // The pop flop is duplicated: one copy selects the key and valid flag,
+  // which the consumer's checks start from, the other the wide data read.
+  else begin : g_pop_late
+    logic             popped;
+    logic             popped_data;
+    logic             held_two;
+    logic [KEY_W-1:0] second_key;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        popped      <= 1'b0;
+        popped_data <= 1'b0;
+        held_two    <= 1'b0;
+      end else begin
+        popped      <= pop;
+        popped_data <= pop;
+        held_two    <= apply ? count_pushed > 2 : count_pushed > 1;
+      end
+      second_key <= apply ? key_at(advance(read_next)) : key_at(read_next);
+    end
+
+    assign apply      = popped_data;
+    assign valid      = popped ? held_two : held_any;
+    assign key        = popped ? second_key : head_key;
+    assign count      = held - CW'(popped_data);
+    assign head_index = popped_data ? read_next : read_ptr;
+    assign data       = store[head_index];
   end
 
 endmodule

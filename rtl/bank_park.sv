@@ -4,7 +4,8 @@
 module bank_park #(
   parameter int DEPTH = 4,
   parameter int CW    = 8,
-  parameter int DW    = 128
+  parameter int DW    = 128,
+  parameter int HW    = 4
 ) (
   input  logic                       clk,
   input  logic                       rst,
@@ -19,6 +20,10 @@ module bank_park #(
   input  logic                       wake,
   input  logic [CW-1:0]              wake_conn,
   input  logic                       wake_first,
+
+  // low bits of the connections whose events hold back later ones
+  input  logic [2:0]                 hold_valid,
+  input  logic [2:0][HW-1:0]         hold_conn,
 
   // entry issued at B0, then left or kept at B2
   input  logic                       issue,
@@ -53,6 +58,7 @@ module bank_park #(
 
   logic [DEPTH-1:0] same_conn;
   logic [DEPTH-1:0] woken;
+  logic [DEPTH-1:0] held;
   logic [IW-1:0]    alloc_index;
   logic [DEPTH-1:0] eligible;
 
@@ -63,6 +69,10 @@ module bank_park #(
     for (int i = 0; i < DEPTH; i++) begin
       same_conn[i] = valid[i] && conn[i] == alloc_conn;
       woken[i]     = wake && valid[i] && conn[i] == wake_conn && (wake_first || !first[i]);
+      held[i]      = 1'b0;
+      for (int k = 0; k < 3; k++)
+        if (hold_valid[k] && conn[i][HW-1:0] == hold_conn[k])
+          held[i] = 1'b1;
     end
   end
 
@@ -74,7 +84,9 @@ module bank_park #(
   end
 
   // An entry may issue when every older entry of its connection is in
-  // flight ahead of it, so a connection's entries stream in order.
+  // flight ahead of it, so a connection's entries stream in order. Each
+  // entry is checked against the held connections on its own, so that the
+  // select passes over a held entry to the next one.
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       logic blocked;
@@ -87,7 +99,7 @@ module bank_park #(
         if (older[j][i])
           younger = 1'b1;
       end
-      eligible[i] = valid[i] && ready[i] && !inflight[i] && !blocked;
+      eligible[i] = valid[i] && ready[i] && !inflight[i] && !blocked && !held[i];
       oldest[i]   = older[i] == '0;
       last[i]     = !younger;
     end
@@ -108,12 +120,6 @@ module bank_park #(
   assign select_data = data[select_index];
   assign read_data   = data[read_index];
 
-  always_comb begin
-    count = '0;
-    for (int i = 0; i < DEPTH; i++)
-      count = count + ($clog2(DEPTH+1))'(valid[i]);
-  end
-
   // Entry data
   always_ff @(posedge clk) begin
     if (alloc) begin
@@ -126,6 +132,7 @@ module bank_park #(
   // Entry control
   always_ff @(posedge clk) begin
     if (rst) begin
+      count <= '0;
       for (int i = 0; i < DEPTH; i++) begin
         valid[i]    <= 1'b0;
         ready[i]    <= 1'b0;
@@ -133,6 +140,7 @@ module bank_park #(
         older[i]    <= '0;
       end
     end else begin
+      count <= count + ($clog2(DEPTH+1))'(alloc) - ($clog2(DEPTH+1))'(remove);
       for (int i = 0; i < DEPTH; i++) begin
         if (woken[i])
           ready[i] <= 1'b1;

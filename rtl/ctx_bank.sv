@@ -64,6 +64,7 @@ module ctx_bank
   localparam int DUE_DEPTH  = 6;
   localparam int LCW        = $clog2(LANE_DEPTH + 1);
   localparam int CCW        = $clog2(CPL_DEPTH + 1);
+  localparam int HOLD_W     = 4;
 
   typedef enum logic [3:0] {
     EV_REQ, EV_PARKED, EV_ACK, EV_FLUSH, EV_EXPIRY, EV_RESUME,
@@ -197,13 +198,11 @@ module ctx_bank
   // Expired once the deadline is at most 2^10 units behind the time base,
   // that is when bit 10 of the time base minus the deadline is clear. The
   // borrow into that bit comes from a compare of the bits below.
-  function automatic logic expired(input timer_word_t timer, input logic [39:0] base);
-    logic [10:0] now;
-    logic        borrow;
-    now    = units(base, timer.scale);
-    borrow = now[9:5] < timer.deadline[9:5] ||
-             (now[9:5] == timer.deadline[9:5] && now[4:0] < timer.deadline[4:0]);
-    return timer.kind != TIMER_OFF && !(now[10] ^ timer.deadline[10] ^ borrow);
+  function automatic logic expired(input logic [10:0] now, input logic [10:0] deadline,
+                                   input timer_kind_t kind);
+    logic borrow;
+    borrow = now[9:5] < deadline[9:5] || (now[9:5] == deadline[9:5] && now[4:0] < deadline[4:0]);
+    return kind != TIMER_OFF && !(now[10] ^ deadline[10] ^ borrow);
   endfunction
 
   // Ack timeout of code c is 1.25 * 2^c ticks
@@ -308,11 +307,14 @@ module ctx_bank
   logic              expiry_valid;
   logic [LW-1:0]     expiry_conn;
   logic [2:0]        expiry_count;
+  logic              visit_arrived;
+  logic [VW-1:0]     visit_arrival;
   logic              visit_pending;
   logic [VW-1:0]     visit_index;
   logic              cfg_pending;
   held_cfg_t         cfg_held;
   logic              prefer_ack;
+  logic              req_was_ok;
 
   // park queue
   logic              park_select_valid;
@@ -329,6 +331,7 @@ module ctx_bank
   logic [LOCAL-1:0]  pend;
   logic [LOCAL/2-1:0] armed_word;
   logic [$clog2(REWIND_CREDITS+1)-1:0] credits;
+  logic [$clog2(REWIND_CREDITS+1)-1:0] credits_next;
 
   // output FIFOs
   logic [LCW-1:0]    lane_count;
@@ -348,11 +351,23 @@ module ctx_bank
   logic              take_park;
   logic              take_ack;
   logic              take_req;
+  logic              take_reader;
+  logic              pick_regen;
+  logic              pick_expiry;
+  logic              pick_resume;
+  logic              pick_ack;
+  logic              reader_fetch;
   logic              drop_visit;
 
   // pipeline registers
   logic              b1_valid;
   bank_event_t       b1_event;
+  logic              issue_holds;
+  logic              b1_holds;
+  logic              b1_stateful;
+  logic              b2_holds;
+  logic              b2_stateful;
+  logic [2:0][HOLD_W-1:0] park_hold_conn;
   logic              b2_valid;
   bank_event_t       b2_event;
   request_t          b2_request;
@@ -363,6 +378,8 @@ module ctx_bank
   timer_word_t       b2_timer;
   logic              b2_forward;
   logic              b2_accept;
+  logic              b2_covered_head;
+  logic              b2_covered_next;
   logic              b2_retire_low;
   logic              b2_retire_high;
   logic              b2_moved;
@@ -370,16 +387,22 @@ module ctx_bank
   logic              b2_drained;
   logic              b2_expired;
   logic              b2_expired_other;
+  logic [10:0]       b2_now;
+  logic [10:0]       b2_now_other;
+  logic [10:0]       b2_deadline_other;
+  timer_kind_t       b2_kind_other;
   logic              b2_word_armed;
   logic [4:0]        b2_arm_scale;
   logic [10:0]       b2_arm_units;
   logic [9:0]        b2_arm_count;
-  logic              b2_record_half;
+  record_t           b2_head_record;
+  record_t           b2_next_record;
+  logic              b2_shift;
   record_t           b2_record;
-  record_tag_t       b2_other_tag;
   logic              b3_valid;
   logic              b3_holds;
   logic [LW-1:0]     b3_hold_conn;
+  logic [LW-1:0]     b3_flag_conn;
   logic [LW-1:0]     b3_conn;
   state_word_t       b3_state;
   timer_word_t       b3_timer;
@@ -449,6 +472,7 @@ module ctx_bank
   cfg_status_t       rsp_status_next;
   logic              expiry_push_low;
   logic              expiry_push_high;
+  logic [LW-2:0]     expiry_word;
 
   // ====================================================================
   // Input queues
@@ -476,7 +500,10 @@ module ctx_bank
     regen_in.slot = regen_req.slot;
   end
 
-  bank_fifo #(.WIDTH($bits(queued_request_t)), .DEPTH(REQ_QUEUE_DEPTH), .KEY_W(LW)) u_req_queue (
+  // The request and acknowledgment queues apply a pop in the cycle after
+  // it, so the issue decision reaches only their pop flops.
+  bank_fifo #(.WIDTH($bits(queued_request_t)), .DEPTH(REQ_QUEUE_DEPTH), .KEY_W(LW),
+              .LATE_POP(1'b1)) u_req_queue (
     .clk, .rst,
     .push_first  (req_valid),
     .data_first  (req_in),
@@ -493,7 +520,8 @@ module ctx_bank
     .peek_data   (req_q_peek)
   );
 
-  bank_fifo #(.WIDTH($bits(queued_ack_t)), .DEPTH(ACK_QUEUE_DEPTH), .KEY_W($bits(ack_key_t))) u_ack_queue (
+  bank_fifo #(.WIDTH($bits(queued_ack_t)), .DEPTH(ACK_QUEUE_DEPTH), .KEY_W($bits(ack_key_t)),
+              .LATE_POP(1'b1)) u_ack_queue (
     .clk, .rst,
     .push_first  (ack_valid),
     .data_first  (ack_in),
@@ -510,7 +538,11 @@ module ctx_bank
     .peek_data   ()
   );
 
-  bank_fifo #(.WIDTH($bits(queued_regen_t)), .DEPTH(REGEN_QUEUE_DEPTH)) u_regen_queue (
+  // The regenerator and expiry queues give their whole head registered,
+  // for the ring reader's address. Both pause for a cycle after each pop,
+  // which fetches, replay done and expiries can afford.
+  bank_fifo #(.WIDTH($bits(queued_regen_t)), .DEPTH(REGEN_QUEUE_DEPTH), .KEY_W($bits(queued_regen_t)),
+              .LATE_POP(1'b1), .PAUSE(1'b1)) u_regen_queue (
     .clk, .rst,
     .push_first  (regen_valid),
     .data_first  (regen_in),
@@ -518,9 +550,9 @@ module ctx_bank
     .data_second ('0),
     .pop         (take_regen),
     .valid       (regen_q_valid),
-    .data        (regen_q_head),
+    .data        (),
     .count       (),
-    .key         (),
+    .key         (regen_q_head),
     .head_index  (),
     .tail_index  (),
     .peek_index  ('0),
@@ -550,30 +582,33 @@ module ctx_bank
   );
 
   // Timers found due by a visit
-  bank_fifo #(.WIDTH(LW), .DEPTH(DUE_DEPTH)) u_expiry_queue (
+  bank_fifo #(.WIDTH(LW), .DEPTH(DUE_DEPTH), .KEY_W(LW), .LATE_POP(1'b1), .PAUSE(1'b1)) u_expiry_queue (
     .clk, .rst,
     .push_first  (expiry_push_low),
-    .data_first  ({b2_event.conn[LW-1:1], 1'b0}),
+    .data_first  ({expiry_word, 1'b0}),
     .push_second (expiry_push_high),
-    .data_second ({b2_event.conn[LW-1:1], 1'b1}),
+    .data_second ({expiry_word, 1'b1}),
     .pop         (take_expiry),
     .valid       (expiry_valid),
-    .data        (expiry_conn),
+    .data        (),
     .count       (expiry_count),
-    .key         (),
+    .key         (expiry_conn),
     .head_index  (),
     .tail_index  (),
     .peek_index  ('0),
     .peek_data   ()
   );
 
-  // Visit and configuration holding registers
+  // Visit and configuration holding registers. A visit waits one cycle in
+  // its arrival register, where its armed flop is looked up.
   always_ff @(posedge clk) begin
     if (rst) begin
+      visit_arrived <= 1'b0;
       visit_pending <= 1'b0;
       cfg_pending   <= 1'b0;
     end else begin
-      if (visit_valid)
+      visit_arrived <= visit_valid;
+      if (visit_arrived)
         visit_pending <= 1'b1;
       else if (take_visit || drop_visit)
         visit_pending <= 1'b0;
@@ -588,7 +623,9 @@ module ctx_bank
   // unit sends one operation at a time; B2 reads its fields from here.
   always_ff @(posedge clk) begin
     if (visit_valid)
-      visit_index <= visit_word;
+      visit_arrival <= visit_word;
+    if (visit_arrived)
+      visit_index <= visit_arrival;
     if (cfg_valid) begin
       cfg_held.op          <= cfg_req.op;
       cfg_held.conn        <= local_of(cfg_req.conn);
@@ -609,8 +646,10 @@ module ctx_bank
                      !b3_state.rewind_pending &&
                      ((b3_state.open && !b3_state.error) || b3_state.ring_count == '0);
 
-  bank_park #(.DEPTH(PARK_DEPTH), .CW(LW), .DW($bits(request_t))) u_park (
+  bank_park #(.DEPTH(PARK_DEPTH), .CW(LW), .DW($bits(request_t)), .HW(HOLD_W)) u_park (
     .clk, .rst,
+    .hold_valid   ({b3_holds, b2_holds, b1_holds}),
+    .hold_conn    (park_hold_conn),
     .alloc        (park_alloc),
     .alloc_conn   (b2_event.conn),
     .alloc_data   (b2_request),
@@ -637,20 +676,22 @@ module ctx_bank
   // ====================================================================
   // Arbiter (B0)
   // ====================================================================
-  // Room in the output FIFOs counts this cycle's pop and every event in
-  // B1 and B2 at its largest need. The needs are registered at issue.
+  // Room in the output FIFOs is registered a cycle ahead. The flags count
+  // the FIFO after this cycle's pops and pushes, the event now in B1 and
+  // the one issued now at their largest need. Only the next cycle's pop
+  // selects between them.
   logic [1:0]     b1_lane_need;
   logic [1:0]     b1_cpl_need;
   logic           b1_writes;
   logic           b1_new_request;
-  logic [2:0]     lane_reserved;
-  logic [2:0]     cpl_reserved;
   logic [1:0]     writers;
   logic [1:0]     new_requests;
   logic [1:0]     issue_lane_need;
   logic [1:0]     issue_cpl_need;
-  logic [3:0]     lane_held;
-  logic [3:0]     cpl_held;
+  logic [3:0]     lane_base;
+  logic [3:0]     cpl_base;
+  logic [2:0]     lane_fits;
+  logic [2:0]     cpl_fits;
   logic           lane_pop;
   logic           cpl_pop;
   logic           lane_room1;
@@ -661,49 +702,72 @@ module ctx_bank
   logic           read_room;
   logic           resume_valid;
   logic [LW-1:0]  resume_conn;
-  logic           resume_in_flight;
+  logic           resume_ready;
   logic [2:0]     visits_in_flight;
+
+  // Bit k is set when the FIFO will hold at most depth - k items next
+  // cycle. The compares see only registers, each late item (B2's pushes,
+  // the issued event's need) shifts the result, and the pop, which comes
+  // from the pair stage, selects last.
+  function automatic logic [2:0] fits_next(input logic [3:0] base, input logic push_first,
+                                           input logic push_second, input logic [1:0] need,
+                                           input logic pop, input int depth);
+    logic [7:0] room;
+    for (int j = 0; j < 8; j++)
+      room[j] = int'(base) + j <= depth + 1;
+    if (push_first)
+      room = room >> 1;
+    if (push_second)
+      room = room >> 1;
+    if (need == 2'd2)
+      room = room >> 2;
+    else if (need == 2'd1)
+      room = room >> 1;
+    return pop ? room[2:0] : room[3:1];
+  endfunction
+
+  assign lane_pop  = lane_valid && lane_ready;
+  assign cpl_pop   = cpl_valid && cpl_ready;
+  assign lane_base = 4'(lane_count) + 4'(b1_lane_need);
+  assign cpl_base  = 4'(cpl_count) + 4'(b1_cpl_need);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       b1_lane_need   <= '0;
       b1_cpl_need    <= '0;
+      lane_fits      <= '1;
+      cpl_fits       <= '1;
       b1_writes      <= 1'b0;
       b1_new_request <= 1'b0;
-      lane_reserved  <= '0;
-      cpl_reserved   <= '0;
       writers        <= '0;
       new_requests   <= '0;
     end else begin
       b1_lane_need   <= issue_lane_need;
       b1_cpl_need    <= issue_cpl_need;
+      lane_fits      <= fits_next(lane_base, b2_valid && lane_push_first, b2_valid && lane_push_second,
+                                  issue_lane_need, lane_pop, LANE_DEPTH);
+      cpl_fits       <= fits_next(cpl_base, b2_valid && cpl_push_first, b2_valid && cpl_push_second,
+                                  issue_cpl_need, cpl_pop, CPL_DEPTH);
       b1_writes      <= take_park || take_req;
       b1_new_request <= take_req;
-      lane_reserved  <= 3'(issue_lane_need) + 3'(b1_lane_need);
-      cpl_reserved   <= 3'(issue_cpl_need) + 3'(b1_cpl_need);
       writers        <= 2'(take_park || take_req) + 2'(b1_writes);
       new_requests   <= 2'(take_req) + 2'(b1_new_request);
     end
   end
 
-  assign lane_pop   = lane_valid && lane_ready;
-  assign cpl_pop    = cpl_valid && cpl_ready;
-  assign lane_held  = 4'(lane_count) + 4'(lane_reserved);
-  assign cpl_held   = 4'(cpl_count) + 4'(cpl_reserved);
-  assign lane_room1 = lane_held <= 4'(LANE_DEPTH - 1) || (lane_pop && lane_held <= 4'(LANE_DEPTH));
-  assign lane_room2 = lane_held <= 4'(LANE_DEPTH - 2) || (lane_pop && lane_held <= 4'(LANE_DEPTH - 1));
-  assign cpl_room1  = cpl_held <= 4'(CPL_DEPTH - 1) || (cpl_pop && cpl_held <= 4'(CPL_DEPTH));
-  assign cpl_room2  = cpl_held <= 4'(CPL_DEPTH - 2) || (cpl_pop && cpl_held <= 4'(CPL_DEPTH - 1));
+  assign lane_room1 = lane_fits[1] || (lane_pop && lane_fits[0]);
+  assign lane_room2 = lane_fits[2] || (lane_pop && lane_fits[1]);
+  assign cpl_room1  = cpl_fits[1] || (cpl_pop && cpl_fits[0]);
+  assign cpl_room2  = cpl_fits[2] || (cpl_pop && cpl_fits[1]);
 
   // A full buffer keeps ring readers out so that it drains.
   assign write_room = 3'(buffer_count) + 3'(writers) < 3'(BUF_DEPTH);
   assign read_room  = buffer_count < 2'(BUF_DEPTH);
 
-  // Kinds of the events in B1 and B2, registered at issue
-  logic b1_holds;
-  logic b1_stateful;
-  logic b2_holds;
-  logic b2_stateful;
+  // Kinds of the events in B1 and B2, registered at issue from the source
+  // taken rather than from the issued event's kind
+  assign issue_holds = take_cont || (take_cfg && cfg_held.op != CFG_READ) ||
+                       (take_reader && !pick_resume && !reader_fetch);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -712,11 +776,23 @@ module ctx_bank
       b2_holds    <= 1'b0;
       b2_stateful <= 1'b0;
     end else begin
-      b1_holds    <= issue && holds(issue_event.kind);
-      b1_stateful <= issue && reads_state(issue_event.kind);
+      b1_holds    <= issue_holds;
+      b1_stateful <= take_cont || take_cfg || (take_reader && !reader_fetch) || take_park || take_req;
       b2_holds    <= b1_holds;
       b2_stateful <= b1_stateful;
     end
+  end
+
+  // Copies of the connections in B1 to B3 for the park queue's compares,
+  // so that these do not load the flops of the other checks. The park queue
+  // compares only their low bits: a false match only keeps a parked entry
+  // back until the holding event has left.
+  always_ff @(posedge clk) begin
+    if (issue)
+      park_hold_conn[0] <= issue_event.conn[HOLD_W-1:0];
+    if (b1_valid)
+      park_hold_conn[1] <= park_hold_conn[0];
+    park_hold_conn[2] <= park_hold_conn[1];
   end
 
   // A connection with a holding event in B1 to B3 waits.
@@ -779,39 +855,65 @@ module ctx_bank
     resume_conn  <= {resume_group, first_member};
   end
 
-  // Resumes in flight, up to the B3 update of the pending flop
-  logic [3:1] resume_stage;
-  logic [2:1] visit_stage;
+  // Resumes in B1 and B2. Next cycle these and the one taken now are the
+  // resumes in flight up to the B3 update of the pending flop.
+  logic [2:1] resume_stage;
+  logic [3:1] visit_stage;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       resume_stage <= '0;
       visit_stage  <= '0;
     end else begin
-      resume_stage <= {resume_stage[2:1], take_resume};
-      visit_stage  <= {visit_stage[1], take_visit};
+      resume_stage <= {resume_stage[1], take_resume};
+      visit_stage  <= {visit_stage[2:1], take_visit};
     end
   end
 
-  assign resume_in_flight = |resume_stage;
-  assign visits_in_flight = 3'(visit_stage[1]) + 3'(visit_stage[2]);
+  // Visits in B1, B2 and the expiry queue's input register
+  assign visits_in_flight = 3'(visit_stage[1]) + 3'(visit_stage[2]) + 3'(visit_stage[3]);
 
-  // One ring reader is picked ahead from the queue heads alone, so the
-  // head word lookup runs beside the arbitration. A picked reader that
+  // A resume may be picked when a connection is pending, a credit is held
+  // and no resume is in flight, registered from the next cycle's values.
+  always_ff @(posedge clk) begin
+    if (rst)
+      resume_ready <= 1'b0;
+    else
+      resume_ready <= |group_bits && credits_next != '0 && resume_stage[2:1] == '0 && !take_resume;
+  end
+
+  // Armed flop of the word that a visit waits on, looked up a cycle ahead
+  // with this cycle's updates to the flops.
+  logic          visit_armed;
+  logic [VW-1:0] visit_index_next;
+  logic          armed_set;
+  logic          armed_clear;
+
+  assign armed_set        = b3_valid && b3_timer.kind != TIMER_OFF;
+  assign armed_clear      = b2_valid && b2_event.kind == EV_VISIT && !b2_word_armed;
+  assign visit_index_next = visit_arrived ? visit_arrival : visit_index;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      visit_armed <= 1'b0;
+    else if (armed_set && b3_flag_conn[LW-1:1] == visit_index_next)
+      visit_armed <= 1'b1;
+    else if (!armed_set && armed_clear && b2_event.conn[LW-1:1] == visit_index_next)
+      visit_armed <= 1'b0;
+    else
+      visit_armed <= armed_word[visit_index_next];
+  end
+
+  // One ring reader is picked ahead from the registered queue heads alone,
+  // so the head word lookup runs beside the arbitration. A picked reader that
   // cannot issue yet keeps the other readers waiting. Readers go ahead of
   // parked requests: an entry kept for a full ring is woken again by its
   // own write, and would otherwise shut out the acknowledgment it waits
   // for.
-  logic          resume_ready;
-  logic          pick_regen;
-  logic          pick_expiry;
-  logic          pick_resume;
-  logic          pick_ack;
   logic [LW-1:0] reader_conn;
   logic          reader_word;
 
   always_comb begin
-    resume_ready = resume_valid && credits != '0 && !resume_in_flight;
     pick_regen   = regen_q_valid;
     pick_expiry  = !regen_q_valid && expiry_valid;
     pick_resume  = !regen_q_valid && !expiry_valid && resume_ready;
@@ -829,7 +931,6 @@ module ctx_bank
 
   // The picked reader as an event
   bank_event_t reader_event;
-  logic        reader_fetch;
 
   always_comb begin
     reader_fetch = pick_regen && regen_q_head.op == REGEN_FETCH;
@@ -856,11 +957,11 @@ module ctx_bank
   logic          reader_room;
   logic          ok_cont;
   logic          ok_cfg;
+  logic          cfg_ready;
   logic          ok_reader;
   logic          ok_visit;
   logic          ok_park;
   logic          ok_req;
-  logic          take_reader;
   event_kind_t   cfg_kind;
 
   always_comb begin
@@ -876,12 +977,11 @@ module ctx_bank
 
     // Only continuations issue while any is queued.
     ok_cont   = cont_valid && !behind(cont_event.conn) && cont_lane_ok && cpl_room2 && read_room;
-    ok_cfg    = cfg_pending && !held_back(cfg_held.conn);
+    ok_cfg    = cfg_ready;
     ok_reader = (!pick_ack || ack_q_valid) && !behind(reader_conn) && read_room && reader_room;
-    ok_visit  = visit_pending && armed_word[visit_index] && !behind_word(visit_index) &&
+    ok_visit  = visit_pending && visit_armed && !behind_word(visit_index) &&
                 4'(expiry_count) + 4'(2 * visits_in_flight) <= 4'(DUE_DEPTH - 2);
-    ok_park   = park_select_valid && !held_back(park_select_conn) && lane_room2 && cpl_room1 &&
-                write_room;
+    ok_park   = park_select_valid && lane_room2 && cpl_room1 && write_room;
     ok_req    = req_q_valid && 4'(park_count) + 4'(new_requests) < 4'(PARK_DEPTH) &&
                 !held_back(req_q_conn) && lane_room1 && cpl_room1 && write_room;
 
@@ -899,7 +999,7 @@ module ctx_bank
       take_cfg = 1'b1;
     else if (ok_visit)
       take_visit = 1'b1;
-    else if (ok_reader && (!pick_ack || prefer_ack || !ok_req))
+    else if (ok_reader && (!pick_ack || prefer_ack || !req_was_ok))
       take_reader = 1'b1;
     else if (ok_park)
       take_park = 1'b1;
@@ -924,7 +1024,7 @@ module ctx_bank
     else if (take_park || take_req)
       issue_cpl_need = 2'd1;
 
-    drop_visit = !init_active && visit_pending && !armed_word[visit_index];
+    drop_visit = !init_active && visit_pending && !visit_armed;
     issue = take_cont || take_cfg || take_reader || take_visit || take_park || take_req;
     ring_read = take_cont || take_reader;
   end
@@ -955,13 +1055,38 @@ module ctx_bank
     end
   end
 
+  // A configuration operation's check against the holding events is
+  // registered from the events that will be in B1 to B3 next cycle, since
+  // its connection is known a cycle ahead.
+  logic [LW-1:0] cfg_conn_next;
+
+  assign cfg_conn_next = cfg_valid ? local_of(cfg_req.conn) : cfg_held.conn;
+
   always_ff @(posedge clk) begin
     if (rst)
+      cfg_ready <= 1'b0;
+    else
+      cfg_ready <= (cfg_valid || (cfg_pending && !take_cfg)) &&
+                   !(issue_holds && issue_event.conn == cfg_conn_next) &&
+                   !(b1_holds && b1_event.conn == cfg_conn_next) &&
+                   !(b2_holds && b2_event.conn == cfg_conn_next);
+  end
+
+  // Acknowledgments and requests take turns. An acknowledgment gives way
+  // to a request that was eligible in the cycle before, which keeps the
+  // request's checks out of the acknowledgment's path; a cycle in which
+  // that request is no longer eligible is lost.
+  always_ff @(posedge clk) begin
+    if (rst) begin
       prefer_ack <= 1'b0;
-    else if (take_ack)
-      prefer_ack <= 1'b0;
-    else if (take_req)
-      prefer_ack <= 1'b1;
+      req_was_ok <= 1'b0;
+    end else begin
+      if (take_ack)
+        prefer_ack <= 1'b0;
+      else if (take_req)
+        prefer_ack <= 1'b1;
+      req_was_ok <= ok_req;
+    end
   end
 
   // B0 reads
@@ -979,8 +1104,6 @@ module ctx_bank
   timer_word_t      b1_timer_read;
   timer_word_t      b1_timer_low;
   timer_word_t      b1_timer_high;
-  logic             b1_expired_low;
-  logic             b1_expired_high;
   logic             b1_armed_low;
   logic             b1_armed_high;
   record_t          b1_ring [2];
@@ -989,10 +1112,8 @@ module ctx_bank
   logic [PSN_W-1:0] b1_target_next;
   logic             b1_accept;
   logic [1:0]       b1_covered;
-  logic             b1_retire_low;
-  logic             b1_retire_high;
   logic [14:0]      b1_span;
-  logic             b1_record_half;
+  logic             b1_head_half;
 
   always_comb begin
     logic [255:0] word;
@@ -1001,8 +1122,6 @@ module ctx_bank
                                       : timer_word_t'(timer_rd_data[31:0]);
     b1_timer_low    = timer_word_t'(timer_rd_data[31:0]);
     b1_timer_high   = timer_word_t'(timer_rd_data[63:32]);
-    b1_expired_low  = expired(b1_timer_low, time_base);
-    b1_expired_high = expired(b1_timer_high, time_base);
     b1_armed_low    = b1_timer_low.kind != TIMER_OFF;
     b1_armed_high   = b1_timer_high.kind != TIMER_OFF;
     b1_state       = b1_state_read;
@@ -1043,11 +1162,32 @@ module ctx_bank
     return control.psn + PSN_W'(control.code == ACK_ACK);
   endfunction
 
+  // The target is added in B0 from the acknowledgment queue's head and the
+  // continuation, which come from flops, rather than from the B1 event.
+  // Only acknowledgments use it.
+  control_t ack_control;
+
+  always_comb begin
+    ack_control      = '0;
+    ack_control.code = ack_q_key.code;
+    ack_control.psn  = ack_q_head.psn;
+  end
+
+  always_ff @(posedge clk) begin
+    b1_target_next <= cont_valid ? after_target(cont_event.control) : after_target(ack_control);
+  end
+
+  // A record is covered when its last PSN is at or before the target.
+  function automatic logic covers(input logic [PSN_W-1:0] target, input record_t record);
+    logic [PSN_W-1:0] gap;
+    gap = target - record.first_psn - PSN_W'(record.msg_len);
+    return !gap[PSN_W-1];
+  endfunction
+
   always_comb begin
     logic target_wrapped;
     logic next_wrapped;
     b1_index       = b1_state_read.ring_head[0];
-    b1_target_next = after_target(b1_event.control);
 
     // The new oldest PSN must lie in the window from the oldest to the next
     // PSN, both ends included for an ACK and the next excluded for a NAK.
@@ -1062,24 +1202,17 @@ module ctx_bank
     else
       b1_accept = below(b1_target_next, b1_state_read.next_psn);
 
-    // A record is covered when its last PSN is at or before the target.
-    for (int h = 0; h < 2; h++) begin
-      logic [PSN_W-1:0] gap;
-      gap           = b1_target_next - b1_ring[h].first_psn - PSN_W'(b1_ring[h].msg_len);
-      b1_covered[h] = !gap[PSN_W-1];
+    // Each record read and each buffered record is checked on its own, and
+    // the buffer merge then selects, so the merge is not in the adders' path.
+    for (int h = 0; h < 2; h++)
+      b1_covered[h] = covers(b1_target_next, record_t'(ring_rd_data[128*h +: 128]));
+    for (int i = 0; i < BUF_DEPTH; i++) begin
+      if (i < int'(buffer_count) && buffer[i].address == {b1_event.conn, b1_event.word})
+        b1_covered[buffer[i].half] = covers(b1_target_next, buffer[i].record);
     end
 
-    b1_retire_low  = b1_accept && b1_state_read.ring_count != '0 && b1_covered[b1_index];
-    b1_retire_high = b1_retire_low && !b1_index && b1_state_read.ring_count > 3'd1 && b1_covered[1];
-
-    // The record that a rewind or fetch hands on: the head after the
-    // retirement of this pass.
-    if (b1_event.kind == EV_FETCH)
-      b1_record_half = b1_event.control.slot[0];
-    else if (b1_event.kind == EV_ACK)
-      b1_record_half = b1_index || b1_covered[0];
-    else
-      b1_record_half = b1_index;
+    // The head record, or a fetch's own, and the other record of the word
+    b1_head_half = b1_event.kind == EV_FETCH ? b1_event.control.slot[0] : b1_index;
 
     // timer re-arm: scale and count of the span, time base in its units
     if (b1_event.kind == EV_ACK && b1_event.control.code == ACK_NAK_RNR)
@@ -1089,12 +1222,34 @@ module ctx_bank
   end
 
   // ====================================================================
+  // B2: timer checks
+  // ====================================================================
+  // The time base is put in each timer's units in B1 and compared with the
+  // deadline here. Readers and visits wait for their words, so the timer
+  // word that B2 holds is the one read. A visit's word holds its own
+  // connection in the lower half.
+  assign b2_expired       = expired(b2_now, b2_timer.deadline, b2_timer.kind);
+  assign b2_expired_other = expired(b2_now_other, b2_deadline_other, b2_kind_other);
+
+  // Timers found due are queued a cycle after B2, from flops.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      expiry_push_low  <= 1'b0;
+      expiry_push_high <= 1'b0;
+    end else begin
+      expiry_push_low  <= b2_valid && b2_event.kind == EV_VISIT && b2_expired;
+      expiry_push_high <= b2_valid && b2_event.kind == EV_VISIT && b2_expired_other;
+    end
+    expiry_word <= b2_event.conn[LW-1:1];
+  end
+
+  // ====================================================================
   // B2: request fields
   // ====================================================================
   // A request's fields are read from its entry in B2. A parked entry stays
-  // until B2 decides on it. A request queue entry is free from its pop in
-  // B0, but the credit takes at least four crossbar stages to come back as
-  // a new push, so the entry is still unchanged in B2.
+  // until B2 decides on it. A request queue entry is free from the cycle
+  // after its pop in B0, but the credit takes at least four crossbar stages
+  // to come back as a new push, so the entry is still unchanged in B2.
   assign b2_request = b2_event.kind == EV_PARKED ? park_read_request : req_q_peek.request;
 
   always_ff @(posedge clk) begin
@@ -1118,8 +1273,16 @@ module ctx_bank
   assign state_now = b2_forward ? b3_state : b2_state;
   assign timer_now = b2_forward ? b3_timer_final : b2_timer;
 
-  assign head_tag       = (b2_record_half == b2_state.ring_head[0]) ? tag_of(b2_record) : b2_other_tag;
-  assign second_tag     = b2_record_half ? tag_of(b2_record) : b2_other_tag;
+  // The window check and the retirement compares end in separate flops,
+  // and B2 joins them.
+  assign b2_retire_low  = b2_accept && b2_covered_head;
+  assign b2_retire_high = b2_retire_low && b2_covered_next;
+
+  // A rewind hands on the head after this pass, which is the upper record
+  // when an acknowledgment has just retired the lower one.
+  assign head_tag       = tag_of(b2_head_record);
+  assign second_tag     = tag_of(b2_next_record);
+  assign b2_record      = b2_shift ? b2_next_record : b2_head_record;
   assign b2_target_next = after_target(b2_event.control);
 
   always_comb begin
@@ -1178,8 +1341,6 @@ module ctx_bank
     credit_take      = 1'b0;
     rsp_valid_next   = 1'b0;
     rsp_status_next  = CFG_DONE;
-    expiry_push_low  = 1'b0;
-    expiry_push_high = 1'b0;
 
     first          = e.first;
     flushing       = !s.open || s.error;
@@ -1467,11 +1628,6 @@ module ctx_bank
           rsp_status_next = CFG_DONE;
         end
 
-        EV_VISIT: begin
-          expiry_push_low  = b2_expired;
-          expiry_push_high = b2_expired_other;
-        end
-
         default: ;
       endcase
 
@@ -1583,22 +1739,28 @@ module ctx_bank
       b2_timer         <= b1_timer;
       b2_forward       <= b1_forward;
       b2_accept        <= b1_accept;
-      b2_retire_low    <= b1_retire_low;
-      b2_retire_high   <= b1_retire_high;
+      b2_covered_head  <= b1_state_read.ring_count != '0 && b1_covered[b1_index];
+      b2_covered_next  <= !b1_index && b1_state_read.ring_count > 3'd1 && b1_covered[1];
       b2_moved         <= b1_target_next != b1_state_read.oldest_psn;
       b2_all_acked     <= b1_target_next == b1_state_read.next_psn;
       b2_drained       <= b1_state_read.next_psn == b1_state_read.oldest_psn;
-      b2_expired       <= b1_event.conn[0] ? b1_expired_high : b1_expired_low;
-      b2_expired_other <= b1_expired_high;
+      b2_now           <= units(time_base, b1_timer_read.scale);
+      b2_now_other     <= units(time_base, b1_timer_high.scale);
+      b2_deadline_other <= b1_timer_high.deadline;
+      b2_kind_other    <= b1_timer_high.kind;
       b2_word_armed    <= b1_armed_low || b1_armed_high;
       b2_arm_scale     <= b1_span[14:10];
       b2_arm_units     <= units(time_base, b1_span[14:10]);
       b2_arm_count     <= b1_span[9:0];
-      b2_record_half   <= b1_record_half;
-      b2_record        <= b1_ring[b1_record_half];
-      b2_other_tag     <= tag_of(b1_ring[!b1_record_half]);
+      b2_head_record   <= b1_ring[b1_head_half];
+      b2_next_record   <= b1_ring[!b1_head_half];
+      b2_shift         <= b1_event.kind == EV_ACK && !b1_index && b1_covered[0];
     end
     b3_hold_conn  <= b2_event.conn;
+
+    // A copy for the decode of the per-connection flops, whose load would
+    // otherwise sit on the write port address and initialization count
+    b3_flag_conn  <= b2_event.conn;
     written_conn  <= b3_conn;
     written_state <= b3_state;
     written_timer <= b3_timer_final;
@@ -1644,19 +1806,21 @@ module ctx_bank
       credits     <= ($clog2(REWIND_CREDITS+1))'(REWIND_CREDITS);
     end else begin
       if (b3_valid)
-        head_word[b3_conn] <= b3_state.ring_head[1];
+        head_word[b3_flag_conn] <= b3_state.ring_head[1];
       if (b3_pend_set)
         pend[b3_hold_conn] <= 1'b1;
       else if (b3_pend_clear)
         pend[b3_hold_conn] <= 1'b0;
-      if (b3_valid && b3_timer.kind != TIMER_OFF)
-        armed_word[b3_conn[LW-1:1]] <= 1'b1;
-      else if (b2_valid && b2_event.kind == EV_VISIT && !b2_word_armed)
+      if (armed_set)
+        armed_word[b3_flag_conn[LW-1:1]] <= 1'b1;
+      else if (armed_clear)
         armed_word[b2_event.conn[LW-1:1]] <= 1'b0;
-      credits <= credits + ($clog2(REWIND_CREDITS+1))'(rewind_credit)
-                         - ($clog2(REWIND_CREDITS+1))'(b2_valid && credit_take);
+      credits <= credits_next;
     end
   end
+
+  assign credits_next = credits + ($clog2(REWIND_CREDITS+1))'(rewind_credit)
+                                - ($clog2(REWIND_CREDITS+1))'(b2_valid && credit_take);
 
   assign timer_armed = |armed_word;
 
@@ -1694,19 +1858,22 @@ module ctx_bank
   // Each entry holds one record. Entry 0 drains when the port is free: a
   // fill read of its word, and in the next cycle the write of the word
   // with the record put in. A ring reader in that cycle takes the port and
-  // the drain starts again later. Two entries that make up one word are
-  // written together without a read.
+  // the drain starts again later, so that a stream of requests cannot keep
+  // an acknowledgment of their connection out. Two entries that make up
+  // one word are written together without a read.
   buffer_entry_t buffer_next [BUF_DEPTH];
   buffer_entry_t record_entry;
   logic [1:0]    buffer_count_next;
+  logic          drain_ready;
   logic          fill_issue;
   logic          fill_write;
   logic          pair_write;
   logic          pair_match;
 
-  assign fill_write = fill_inflight && !ring_read;
-  assign pair_match = buffer_count >= 2'd2 && buffer[1].address == buffer[0].address &&
-                      buffer[1].half != buffer[0].half;
+  assign drain_ready = !fill_inflight && !init_active && buffer_count != '0;
+  assign fill_write  = fill_inflight && !ring_read;
+  assign pair_match  = buffer_count >= 2'd2 && buffer[1].address == buffer[0].address &&
+                       buffer[1].half != buffer[0].half;
 
   always_comb begin
     record_entry.address          = {b2_event.conn, record_slot[1]};
@@ -1730,7 +1897,7 @@ module ctx_bank
       for (int i = 0; i < BUF_DEPTH - 1; i++)
         buffer_next[i] = buffer[i + 1];
       buffer_count_next = buffer_count - 2'd1;
-    end else if (!ring_read && !fill_inflight && !init_active && buffer_count != '0) begin
+    end else if (drain_ready && !ring_read) begin
       if (pair_match) begin
         pair_write = 1'b1;
         for (int i = 0; i < BUF_DEPTH - 2; i++)
@@ -1762,15 +1929,18 @@ module ctx_bank
       buffer[i] <= buffer_next[i];
   end
 
-  // Ring port
-  assign ring_en   = ring_read || fill_issue || fill_write || pair_write;
-  assign ring_we   = fill_write || pair_write;
-  assign ring_addr = !ring_read ? buffer[0].address
-                   : take_cont ? {cont_event.conn, cont_event.word} : {reader_conn, reader_word};
+  // Ring port. The write data and the reader's address come from flops,
+  // and the issue decision only selects and enables.
+  logic [LW:0] read_address;
+
+  assign read_address = cont_valid ? {cont_event.conn, cont_event.word} : {reader_conn, reader_word};
+  assign ring_en      = ring_read || fill_inflight || drain_ready;
+  assign ring_we      = fill_write || pair_write;
+  assign ring_addr    = ring_read ? read_address : buffer[0].address;
 
   always_comb begin
     ring_wr_data = ring_rd_data;
-    if (pair_write) begin
+    if (!fill_inflight) begin
       ring_wr_data[127:0]   = buffer[0].half ? buffer[1].record : buffer[0].record;
       ring_wr_data[255:128] = buffer[0].half ? buffer[0].record : buffer[1].record;
     end else if (buffer[0].half) begin
@@ -1892,7 +2062,8 @@ module ctx_bank
   assign cfg_rsp.timer  = written_timer;
 
   assign busy = init_active || req_q_valid || ack_q_valid || regen_q_valid || cont_valid ||
-                expiry_valid || visit_pending || cfg_pending || park_count != '0 ||
+                expiry_valid || expiry_push_low || expiry_push_high ||
+                visit_arrived || visit_pending || cfg_pending || park_count != '0 ||
                 (resume_valid && credits != '0) ||
                 b1_valid || b2_valid || b3_valid || buffer_count != '0 || fill_inflight ||
                 lane_valid || cpl_valid || cfg_rsp_valid;
