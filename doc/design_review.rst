@@ -334,3 +334,15 @@ test that is to show it.
      - None yet. A trial check in ``+test=order`` read a retry count of 7
        where counting at the start would give 6, and is not in the
        testbench.
+   * - DR-31
+     - The bank's select missed the clock by 146 ps at placement: the room
+       check of the output FIFOs fed the select, which drove the queue pops,
+       the macro addresses and the ring write data in one cycle.
+     - Major
+     - Room flags, queue heads, resume readiness and the request turn are
+       registered a cycle ahead, and the ring port's data comes from flops.
+       The regenerator and expiry queues pause a cycle after each pop and a
+       visit waits a cycle, stalls that the bank model's free choice of
+       order already covers.
+     - *Bank pipeline model* (four runs), every testbench run, placement
+       run r10

@@ -179,11 +179,20 @@ queue heads, and a picked reader that cannot issue yet keeps the other
 readers waiting.
 
 The select takes an event only when the bank's output FIFOs have room for
-every item that the events in B0 to B3 can still push, when the park queue has
+every item that the events in B0 to B3 can still push (flags registered a
+cycle ahead, exact against B2's pushes and the pair stage's pop), when the park queue has
 room for every new request in flight, and when the ring write buffer has room
 for every record write in flight. At the sustained rate a bank is offered a
 quarter of an event a cycle and its ring port about 0.4 accesses a cycle
 (estimate).
+
+Four details of the select are registered for timing, each at a cost of at
+most one cycle. An acknowledgment gives way to a request that was eligible in
+the previous cycle. The regenerator and expiry queues pause for one cycle
+after each pop. A timer visit waits one cycle in an arrival register, where
+its word's armed bit is looked up, and an expiry enters its queue one cycle
+after B2. The request and acknowledgment queues apply a pop one cycle late
+but show the entry behind it at once, so they do not pause.
 
 3.2 State pipeline
 ------------------
