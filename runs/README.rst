@@ -19,6 +19,7 @@ r06    bc64428     scan stitching, BANKS = 4  117,898      -255.7     -671,096  
 r07    abd37a5     scan stitching, BANKS = 4  95,263       -146.2     -68,985       -8.2     --        --     73,157    `r07_bank_rework.rst`_
 r08    0d5f3f0     placement, BANKS = 4       95,263       -67.7      -11,297       -8.3     --        --     73,157    `r08_reset_budget.rst`_
 r09    b22f277     testbench, 16 seeds        --           --         --            --       --        --     --        `r09_workload_seeds.rst`_
+r10    1ef4aee     scan stitching, BANKS = 4  99,910       -74.8      -912          -7.7     --        --     74,468    `r10_bank_timing.rst`_
 =====  ==========  =========================  ===========  =========  ============  =======  ========  =====  ========  ===========================
 
 The area column is the cell area plus the macros for a synthesis run, and the
@@ -34,3 +35,4 @@ edges short of tracks at the end of a trial route.
 .. _r07_bank_rework.rst: r07_bank_rework.rst
 .. _r08_reset_budget.rst: r08_reset_budget.rst
 .. _r09_workload_seeds.rst: r09_workload_seeds.rst
+.. _r10_bank_timing.rst: r10_bank_timing.rst

@@ -24,21 +24,21 @@ has been made. Figures are at `BANKS` = 4 and name their run and commit.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Sustained requests | 1,000 per 1,000 cycles | 1,000 | r07, abd37a5 |
-| Sustained acknowledgments | 1,000 per 1,000 cycles | 1,000 | r07, abd37a5 |
-| NAK to first replayed header | at most 16 cycles | 14 | r07, abd37a5 |
-| Testbench runs | 12 of 12 pass | 12 of 12 pass (mutants not yet run) | r07, abd37a5 |
-| Synthesized cells | about 82,000 planned | 199,592 at 8 banks; 95,263 at 4 banks | r01; r07, abd37a5 |
-| SLVT share | at most 25% | 5.7% (stitched netlist) | r07, abd37a5 |
-| Placed WNS, `func`, slow corner | at least -40 ps at this stage | -67.7 ps | r08, 0d5f3f0 |
-| Placed TNS, `func`, slow corner | 0 | -11.3 ns | r08, 0d5f3f0 |
-| Hold, ideal clocks | 0 or more | -8.3 ps | r08, 0d5f3f0 |
-| Core, utilization | 5:1 at 62% | 604.8 x 121.0 um, 61.6% | r07, abd37a5 |
+| Sustained requests | 1,000 per 1,000 cycles | 1,000 | r10, 1ef4aee |
+| Sustained acknowledgments | 1,000 per 1,000 cycles | 1,000 | r10, 1ef4aee |
+| NAK to first replayed header | at most 16 cycles | 14 | r10, 1ef4aee |
+| Testbench runs | 12 of 12 pass | 12 of 12 pass | r10, 1ef4aee |
+| Synthesized cells | about 82,000 planned | 199,592 at 8 banks; 99,910 at 4 banks | r01; r10, 1ef4aee |
+| SLVT share | at most 25% | 3.7% (stitched netlist) | r10, 1ef4aee |
+| Placed WNS, `func`, slow corner | at least -40 ps at this stage | -74.8 ps | r10, 1ef4aee |
+| Placed TNS, `func`, slow corner | 0 | -0.91 ns | r10, 1ef4aee |
+| Hold, ideal clocks | 0 or more | -7.7 ps | r10, 1ef4aee |
+| Core, utilization | 5:1 at 62% | 610.2 x 122.0 um, 61.6% | r10, 1ef4aee |
 | Static IR drop per rail | at most 2.4% at workload power | 0.98% VDD, 0.99% VSS (estimated power) | r08, 0d5f3f0 |
 | Idle SRAM enables | none | 8 timer-macro reads in the idle window (miss) | `make sram-enables`, b22f277 |
 | Quarter-load SRAM enables | at most 30% of full | 24.5% | `make sram-enables`, b22f277 |
-| Scan shift, 16 chains | every chain passes | pass | r07, abd37a5 |
-| Equivalence, stitched netlist | proved | inconclusive | r07, abd37a5 |
+| Scan shift, 16 chains | every chain passes | pass | r10, 1ef4aee |
+| Equivalence, stitched netlist | proved | proved | r10, 1ef4aee |
 | Sign-off verdict | SIGNOFF PASS | not run | |
 
 Open items stand in `signoff/pending`. Known weaknesses, each with its
