@@ -58,10 +58,72 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # The supply pins of every macro are M4 bars across its full width, so
 # M5 straps over the macro pick them up and meet the core's M6.
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo {0 0 0 0}
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+#
+# Every signal pin of a macro lies on one edge, on M4 at a 0.144 um
+# pitch, and its wire turns up to M5 and M6 on either side of that edge.
+# M5 straps within a halo of the edge, the core's beside the macro or the
+# macro's own over it, leave the router too little room there, and a
+# routed trial kept over a thousand violations at those edges. So each
+# macro grid takes a halo on its pin side, which keeps the core straps out
+# of that strip (the halo can reach no further than the row ends), and its
+# own straps start a halo inside the pin edge.
+proc pin_side {master} {
+  set width [$master getWidth]
+  set sides [dict create]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box xMin] == 0} {
+          dict set sides west 1
+        } elseif {[$box xMax] == $width} {
+          dict set sides east 1
+        } else {
+          dict set sides inside 1
+        }
+      }
+    }
+  }
+  if {[dict keys $sides] ni {west east}} {
+    error "signal pins of [$master getName] are not all on its west or east edge"
+  }
+  return [dict keys $sides]
+}
+
+# Macro straps: VDD and VSS at 0.192 um centres, repeated every 2.7 um.
+# The offset places the first strap's centre from the macro's west edge.
+set strap_width   0.12
+set strap_spacing 0.072
+set strap_pitch   2.7
+set strap_span    [expr {2 * $strap_width + $strap_spacing}]
+
+set mirrored [dict create west east east west]
+foreach master_name $macro_masters {
+  set master [[ord::get_db] findMaster $master_name]
+  set width  [expr {[$master getWidth] / double($dbu)}]
+  set side   [pin_side $master]
+  foreach orient {R0 MY} {
+    if {$orient eq "MY"} {
+      set side [dict get $mirrored $side]
+    }
+    if {$side eq "west"} {
+      set halo   [list $macro_halo 0 0 0]
+      set offset [expr {$macro_halo + $strap_width / 2}]
+    } else {
+      set halo   [list 0 0 $macro_halo 0]
+      set offset [expr {$strap_width / 2 + fmod($width - $macro_halo - $strap_span, $strap_pitch)}]
+    }
+    set grid macros_${master_name}_$orient
+    define_pdn_grid -name $grid -voltage_domains CORE -macro -cells $master_name -orient $orient -halo $halo
+    add_pdn_stripe -grid $grid -layer M5 -width $strap_width -spacing $strap_spacing \
+      -pitch $strap_pitch -offset [format %.3f $offset]
+    add_pdn_connect -grid $grid -layers {M4 M5}
+    add_pdn_connect -grid $grid -layers {M5 M6}
+    puts [format "macro grid %s: pins %s, straps from %.3f um" $grid $side $offset]
+  }
+}
 
 pdngen
 
