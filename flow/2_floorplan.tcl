@@ -146,9 +146,15 @@ puts [format "slices: AHB %.2f, pair %.2f (column %.2f), centre %.2f um" \
 # macros stand back to back in the column with their pins facing the
 # ring of their own bank.
 set ring_y  [snap_down [expr {$core_y + ($core_h - $ring_h + $y_step) / 2}] $y_step]
-set stack_h [expr {[snap_up $timer_h $y_step] + $state_h}]
+
+# Logic sits on both sides of a back-to-back stack, and above the macros
+# only M6 runs across. A channel of rows between the timer and the state
+# macro gives that traffic M2 and M4 too, with 4 um of rows between the
+# halos.
+set stack_gap [snap_up [expr {(2 * $macro_halo + 4.0) * $dbu}] $y_step]
+set stack_h [expr {[snap_up $timer_h $y_step] + $stack_gap + $state_h}]
 set timer_y [snap_down [expr {$core_y + ($core_h - $stack_h + $y_step) / 2}] $y_step]
-set state_y [expr {$timer_y + [snap_up $timer_h $y_step]}]
+set state_y [expr {$timer_y + [snap_up $timer_h $y_step] + $stack_gap}]
 
 proc put_macro {inst x y orient} {
   place_macro -macro_name [$inst getName] -location [list [um $x] [um $y]] \
@@ -156,13 +162,18 @@ proc put_macro {inst x y orient} {
   $inst setPlacementStatus FIRM
 }
 
+# Macros that stand back to back are kept apart by the 72 nm that wide
+# M4 needs, rounded up to sites. Snapped flush to the site grid they
+# would be 10 to 14 nm apart, and their M1 to M4 obstructions would break
+# the metal spacing rules.
+set macro_gap [snap_up [expr {0.072 * $dbu}] $site_w]
 set slot 0
 foreach ring $rings {
   set x0 [lindex $pair_x [expr {$slot / 2}]]
   if {$slot % 2 == 0} {
     put_macro $ring $x0 $ring_y MY
   } else {
-    put_macro $ring [snap_down [expr {$x0 + $pair_w - $ring_w}] $site_w] $ring_y R0
+    put_macro $ring [snap_down [expr {$x0 + $pair_w - $ring_w - $macro_gap}] $site_w] $ring_y R0
   }
   incr slot
 }
@@ -172,7 +183,7 @@ foreach column [list $states $timers] y [list $state_y $timer_y] {
   foreach rf $column {
     set mid [snap_down [expr {[lindex $pair_x [expr {$slot / 2}]] + $ring_w + $column_w / 2}] $site_w]
     if {$slot % 2 == 0} {
-      put_macro $rf [snap_down [expr {$mid - [[$rf getMaster] getWidth]}] $site_w] $y R0
+      put_macro $rf [snap_down [expr {$mid - [[$rf getMaster] getWidth] - $macro_gap}] $site_w] $y R0
     } else {
       put_macro $rf $mid $y MY
     }
@@ -188,6 +199,25 @@ foreach inst [concat $rings $states $timers] {
 
 # Rows stop a halo short of every macro.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# The supply bars of the state macro end 24 nm behind its M4 pins. A via
+# dropped onto a pin from M5 reaches the bar with its M4 enclosure, and a
+# routed trial did so at half of those pins. A V4 blockage over the pin
+# column of every macro leaves the router the planar way in alone, along
+# M4 from outside the macro.
+set pin_column [expr {round(0.1 * $dbu)}]
+set via_layer  [[[ord::get_db] getTech] findLayer V4]
+foreach inst [concat $rings $states $timers] {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set x1 [$box xMin]
+    set x2 [expr {$x1 + $pin_column}]
+  } else {
+    set x2 [$box xMax]
+    set x1 [expr {$x2 - $pin_column}]
+  }
+  odb::dbObstruction_create $block $via_layer $x1 [$box yMin] $x2 [$box yMax]
+}
 
 # ----------------------------------------------------------------------
 # Pins
