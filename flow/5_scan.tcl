@@ -13,8 +13,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # Chain plan
 # ----------------------------------------------------------------------
 
-# Chains 0 to 14 take the clk flops in bands from north to south, and
-# chain 15 takes every hclk flop.
+# Chains 0 to 14 take the clk flops, and chain 15 takes every hclk flop.
 set chain_clocks [dict create clk 15 hclk 1]
 set chain_count  16
 
@@ -74,6 +73,37 @@ proc source_port {net} {
   }
   set source_of($start) $found
   return $found
+}
+
+# Clock gates met on the way from a clock net back to its port, the
+# nearest first. The path holds only buffers, inverters and gates, as
+# clock_root has found.
+proc clock_gates {net} {
+  global gates_of
+  if {[info exists gates_of($net)]} {
+    return $gates_of($net)
+  }
+  set start $net
+  set gates {}
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      lappend gates [$driver getName]
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  set gates_of($start) $gates
+  return $gates
 }
 
 proc clock_root {net} {
@@ -160,7 +190,9 @@ dict for {scope stages} $stages_of {
   }
 }
 
-# Chain items: a lone flop, or a synchronizer's two stages in order
+# Chain items: a lone flop, or a synchronizer's two stages in order. Each
+# item also names its branch, the gate nearest the root, and its gate, the
+# one nearest the flop. Flops behind no gate are on the free branch.
 set items_of [dict create clk {} hclk {}]
 set seconds  [dict values $second_of]
 dict for {root flops} $flops_of {
@@ -172,69 +204,150 @@ dict for {root flops} $flops_of {
     if {[dict exists $second_of $inst]} {
       lappend members [dict get $second_of $inst]
     }
-    dict lappend items_of $root [list $members {*}[centre $inst]]
+    set gates [clock_gates [[$inst findITerm CLK] getNet]]
+    if {[llength $gates] == 0} {
+      set gates free
+    }
+    dict lappend items_of $root [list $members {*}[centre $inst] [lindex $gates end] [lindex $gates 0]]
   }
 }
 
 # ----------------------------------------------------------------------
-# Order by location
+# Chain order
 # ----------------------------------------------------------------------
 
-# Items cut into parts of equal flop count, from north to south. A
-# synchronizer is never split, so a part may hold one flop more.
-proc split_north_south {items parts} {
-  set total 0
+proc pin_centre {port} {
+  set box [[$::block findBTerm $port] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc centroid {items} {
+  set x 0.0
+  set y 0.0
   foreach item $items {
-    incr total [llength [lindex $item 0]]
+    set x [expr {$x + [lindex $item 1]}]
+    set y [expr {$y + [lindex $item 2]}]
   }
-  set result {}
-  set part   {}
-  set count  0
-  foreach item [lsort -integer -decreasing -index 2 $items] {
-    lappend part $item
-    incr count [llength [lindex $item 0]]
-    if {[llength $result] < $parts - 1 && $count >= ([llength $result] + 1) * $total / $parts} {
-      lappend result $part
-      set part {}
+  return [list [expr {round($x / [llength $items])}] [expr {round($y / [llength $items])}]]
+}
+
+# Index of the item nearest a point, by Manhattan distance
+proc nearest {items x y} {
+  set best  0
+  set least inf
+  set index 0
+  foreach item $items {
+    set distance [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
+    if {$distance < $least} {
+      set least $distance
+      set best  $index
+    }
+    incr index
+  }
+  return $best
+}
+
+# A shift path between two clock gates shares little of the tree, so the
+# skew and the derates on the rest of it must be paid for in hold delay.
+# Flops are therefore taken gate by gate. The walk goes on to the gate
+# whose flops' centre lies nearest, and through its flops from each one
+# to the nearest left, because a gate's flops lie scattered among others.
+# The result is the flops in order and the place where the walk ends.
+proc branch_order {items x y} {
+  set by_gate [dict create]
+  foreach item $items {
+    dict lappend by_gate [lindex $item 4] $item
+  }
+  set groups {}
+  dict for {gate members} $by_gate {
+    lappend groups [list $members {*}[centroid $members]]
+  }
+
+  set order {}
+  while {[llength $groups] > 0} {
+    set index   [nearest $groups $x $y]
+    set members [lindex $groups $index 0]
+    set groups  [lreplace $groups $index $index]
+    while {[llength $members] > 0} {
+      set next    [nearest $members $x $y]
+      set item    [lindex $members $next]
+      set members [lreplace $members $next $next]
+      lappend order {*}[lindex $item 0]
+      lassign $item - x y
     }
   }
-  lappend result $part
+  return [list $order $x $y]
+}
+
+# Branches follow one another from west to east, and the whole sequence
+# is cut into chains of equal length, so that a chain changes branch at
+# a few places only. A cut never follows a synchronizer's first stage.
+proc cut_equal {flops parts} {
+  global first_stage
+  set total [llength $flops]
+  set result {}
+  set start 0
+  for {set part 1} {$part <= $parts} {incr part} {
+    set end [expr {$part * $total / $parts - 1}]
+    while {$end < $total - 1 && [dict exists $first_stage [lindex $flops $end]]} {
+      incr end
+    }
+    lappend result [lrange $flops $start $end]
+    set start [expr {$end + 1}]
+  }
   return $result
 }
 
-# A chain runs in an even number of strips along x, west in the first
-# strip and back east in the next, so it starts and ends at the east
-# edge, where the scan pins are. The strip height suits the band's flop
-# density.
-proc serpentine {items} {
-  set xs [lmap item $items {lindex $item 1}]
-  set ys [lmap item $items {lindex $item 2}]
-  set width  [expr {max(1.0, double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]))}]
-  set height [expr {max(1.0, double([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]))}]
-  set strip  [expr {sqrt(3.0 * $width * $height / [llength $items])}]
-  set strips [expr {2 * max(1, round($height / $strip / 2.0))}]
-
-  set order {}
-  set west  1
-  foreach part [split_north_south $items $strips] {
-    set sorted [lsort -integer -index 1 $part]
-    if {$west} {
-      set sorted [lreverse $sorted]
+# The scan ports are timed in functional mode with the edge budgets, so
+# each clk chain starts and ends at a flop beside its own pins on the
+# east edge. These flops are set aside first. The way from them to the
+# rest of the chain is then a path between flops, which has the period.
+set clk_items  [dict get $items_of clk]
+set port_flops [dict create]
+set passed     {}
+for {set index 0} {$index < [dict get $chain_clocks clk]} {incr index} {
+  foreach port [list scan_in\[$index\] scan_out\[$index\]] {
+    lassign [pin_centre $port] x y
+    while {1} {
+      set next [nearest $clk_items $x $y]
+      set item [lindex $clk_items $next]
+      set clk_items [lreplace $clk_items $next $next]
+      set flop [lindex $item 0 0]
+      if {[llength [lindex $item 0]] == 1 && ![dict exists $first_stage $flop]} {
+        break
+      }
+      lappend passed $item
     }
-    foreach item $sorted {
-      lappend order {*}[lindex $item 0]
-    }
-    set west [expr {!$west}]
+    dict set port_flops $port $flop
   }
-  return $order
+}
+lappend clk_items {*}$passed
+
+set branches [dict create]
+foreach item $clk_items {
+  dict lappend branches [lindex $item 3] $item
+}
+set keyed {}
+dict for {branch items} $branches {
+  lappend keyed [list [lindex [centroid $items] 0] $items]
+}
+set sequence {}
+lassign [list [[$block getDieArea] xMin] [[$block getDieArea] yMax]] x y
+foreach entry [lsort -integer -index 0 $keyed] {
+  lassign [branch_order [lindex $entry 1] $x $y] order x y
+  lappend sequence {*}$order
 }
 
-# The clk flops are cut into bands from north to south, one a chain.
 set chains {}
-foreach band [split_north_south [dict get $items_of clk] [dict get $chain_clocks clk]] {
-  lappend chains [list clk [serpentine $band]]
+set index 0
+foreach order [cut_equal $sequence [dict get $chain_clocks clk]] {
+  set head [dict get $port_flops scan_in\[$index\]]
+  set tail [dict get $port_flops scan_out\[$index\]]
+  lappend chains [list clk [list $head {*}$order $tail]]
+  incr index
 }
-lappend chains [list hclk [serpentine [dict get $items_of hclk]]]
+lappend chains [list hclk [lindex [branch_order [dict get $items_of hclk] $x $y] 0]]
+puts "scan branches: [dict size $branches] on clk"
 
 if {[llength $chains] != $chain_count} {
   error "planned $chain_count chains, built [llength $chains]"
@@ -300,11 +413,6 @@ proc drop_idle_tie {net} {
     }
   }
   odb::dbNet_destroy $net
-}
-
-proc pin_centre {port} {
-  set box [[$::block findBTerm $port] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 proc distance {from to} {
@@ -378,15 +486,19 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Each chain is walked from scan_in to scan_out along SI and QN.
+# Each chain is walked from scan_in to scan_out along SI and QN. Hops
+# from one clock gate or branch to another are counted on the way.
 set visited 0
 set lengths {}
+set gate_hops   0
+set branch_hops 0
 for {set index 0} {$index < $chain_count} {incr index} {
   set net  [[$block findBTerm scan_in\[$index\]] getNet]
   set tail [port_source scan_out\[$index\]]
   set roots {}
   set length 0
   set last ""
+  set last_gates ""
   while {$net ne $tail} {
     set next {}
     foreach iterm [$net getITerms] {
@@ -404,6 +516,14 @@ for {set index 0} {$index < $chain_count} {incr index} {
       break
     }
     dict set roots [lindex [clock_root [[$last findITerm CLK] getNet]] 0] 1
+    set gates [clock_gates [[$last findITerm CLK] getNet]]
+    if {$length > 0 && [lindex $gates 0] ne [lindex $last_gates 0]} {
+      incr gate_hops
+    }
+    if {$length > 0 && [lindex $gates end] ne [lindex $last_gates end]} {
+      incr branch_hops
+    }
+    set last_gates $gates
     set net [[$last findITerm QN] getNet]
     incr length
   }
@@ -437,6 +557,7 @@ foreach wire $wires {
   set wire_total [expr {$wire_total + $wire}]
 }
 puts [format "scan wire: %.0f um from pin to pin, neighbours by Manhattan distance" $wire_total]
+puts "scan crossings: $gate_hops between clock gates, $branch_hops between branches"
 
 # ----------------------------------------------------------------------
 # Scan loads on failing paths
@@ -469,6 +590,11 @@ puts "scan hops: [llength $long_hops] of $long_hop um or more, $isolated behind 
 
 # Chain nets that break a slew or load limit, such as the hclk chain's
 # long way to its pins, are buffered before the cells are legalized.
+# scan_en and scan_mode are held constant by the functional constraints,
+# and repair leaves a constant net alone. They are released for this
+# repair, so that the scan enable's tree to every scan flop and clock gate
+# keeps the slew limit, which sign-off holds it to in both modes.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
 repair_design
 
