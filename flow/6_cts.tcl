@@ -62,6 +62,80 @@ unset_dont_use *_ASAP7_75t_SL
 set_dont_use $dont_use_cells
 
 # ----------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------
+
+# Every SRAM port takes its clock from a gate of its own, whose output
+# drives the SRAM's 25 fF clock pin alone. The gates are sized up to drive
+# that pin, so that the tree builder adds no buffer behind them. The pins
+# stay on their gates during the tree: taken off, as for SRAMs on a
+# shared tree, each gate was balanced as a register and its SRAM clocked
+# about 70 ps late.
+set sram_gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+set sram_gates 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      set gate [$driver getInst]
+      if {[$driver isOutputSignal] && [string match ICG* [[$gate getMaster] getName]]} {
+        $gate swapMaster $sram_gate_master
+        incr sram_gates
+      }
+    }
+  }
+}
+puts "SRAM clock gates: $sram_gates sized to [$sram_gate_master getName]"
+
+# ----------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------
+
+# Every port that switches must meet a buffer or an inverter rather than
+# logic, and synthesis left a few on gates. Those get a buffer beside
+# their pin, which timing repair may not take away again. The clocks are
+# left to the tree, and scan_en and scan_mode are constant in both modes.
+set port_buffer_master BUFx4_ASAP7_75t_L
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net  [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $name in {clk hclk scan_en scan_mode}} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![regexp {^(BUF|INV|HB)} $master] && ([$bterm getIoType] eq "INPUT") == [$iterm isInputSignal]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set buffer [insert_buffer -buffer_cell $port_buffer_master -net [get_nets -of_objects [get_ports $name]] \
+      -location $location -buffer_name port_buffer -net_name port_buffer]
+  } else {
+    set buffer [insert_buffer -buffer_cell $port_buffer_master -load_pins [get_ports $name] \
+      -location $location -buffer_name port_buffer -net_name port_buffer]
+  }
+  lappend port_buffers $buffer
+}
+if {[llength $port_buffers] > 0} {
+  set_dont_touch $port_buffers
+}
+puts "port buffers: [llength $port_buffers] added"
+
+# ----------------------------------------------------------------------
 # Coarse clock gates beside the root
 # ----------------------------------------------------------------------
 
@@ -191,11 +265,49 @@ report_corners "before repair"
 
 # Hold takes the kit's delay cells, which the placement's list of barred
 # cells holds back. Against buffers alone they took a quarter off the
-# hold cells, most of them on the scan hops between clock branches.
-set hold_margin 10
+# hold cells. The margin covers the change from estimated to routed
+# wires and comes on top of the constraints' hold uncertainty.
+set hold_margin 5
 repair_timing -setup
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 repair_timing -hold -hold_margin $hold_margin
+
+# Both resets reach the clear pins of their synchronizers through buffers
+# alone. The functional constraints cut hold from the reset ports, but
+# shift mode times them as inputs, and the removal check at the core
+# synchronizer missed by 37 ps at SS. A delay cell ahead of those clear
+# pins keeps it, and costs the ports' one-period bound little.
+proc clear_pins {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] in {RESETN SETN}} {
+      lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+    } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      lappend found {*}[clear_pins [[$inst getFirstOutput] getNet]]
+    }
+  }
+  return $found
+}
+
+set reset_delays {}
+foreach port {rst_n hresetn} {
+  set by_net [dict create]
+  foreach pin [clear_pins [[$block findBTerm $port] getNet]] {
+    dict lappend by_net [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
+  }
+  dict for {net pins} $by_net {
+    lappend reset_delays [insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins [get_pins $pins] \
+      -buffer_name reset_delay -net_name reset_delay]
+  }
+}
+if {[llength $reset_delays] > 0} {
+  set_dont_touch $reset_delays
+}
+puts "reset delays: [llength $reset_delays] ahead of synchronizer clear pins"
 
 detailed_placement
 check_placement -verbose
