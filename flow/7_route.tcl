@@ -70,7 +70,9 @@ report_corners "global route"
 # Repair on global routes
 # ----------------------------------------------------------------------
 
-set hold_margin 10
+# The hold margin is the tree stage's. Extracted wires leave less to
+# allow for, so the last repair keeps 2 ps.
+set hold_margin 5
 global_route -start_incremental
 repair_design
 repair_timing -setup
@@ -91,19 +93,28 @@ set drc_report $results_dir/7_route_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
 
 # ----------------------------------------------------------------------
-# Hold on extracted wires
+# Timing on extracted wires
 # ----------------------------------------------------------------------
 
 # The routed clock nets shift some branch latencies by tens of ps against
-# the estimate, which opens hold misses between branches. Hold is
-# repaired once more on extracted wires, and the touched nets are routed
-# again.
+# the estimate, which opens hold misses between branches, and port paths
+# that take both a hold delay and a port buffer can end a few ps short
+# of their setup budget. Both are repaired once more on extracted wires,
+# and the touched nets are routed again.
 set rc_rules $platform_dir/rcx_patterns.rules
 extract_parasitics -ext_model_file $rc_rules -allow_connection_faults -for_timing
 report_corners "detailed route"
 
+# The functional constraints hold scan_en and scan_mode at 0, so no
+# repair sees the slew on the scan enable's tree, which sign-off holds to
+# the limit in both modes. They are released for one electrical repair
+# here and held again before timing repair.
 global_route -start_incremental
-repair_timing -hold -hold_margin [expr {$hold_margin / 2}]
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+repair_timing -setup
+repair_timing -hold -hold_margin 2
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
