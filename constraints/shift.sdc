@@ -32,8 +32,8 @@ set_timing_derate -late  1.10 -cell_delay $macros
 # Scan flops take their scan input, and clock gates are forced open.
 set_case_analysis 1 [get_ports scan_en]
 
-# Test mode bypasses the reset synchronizers, so both resets come
-# straight from their ports.
+# Test mode holds the reset synchronizers released, so neither reset pin
+# reaches any register.
 set_case_analysis 1 [get_ports scan_mode]
 
 # ======================================================================

@@ -131,7 +131,7 @@ ring macros and 2 mW for each of the sixteen two-port macros.
 The block has 16 scan chains, 15 on ``clk`` and one on ``hclk``, from
 ``scan_in[15:0]`` to ``scan_out[15:0]`` on the east edge. They shift at 100 MHz
 in ``shift`` mode with ``scan_en`` and ``scan_mode`` at 1, which forces every
-clock gate open and bypasses the reset synchronizers. The reset synchronizers
+clock gate open and holds the reset synchronizers released. The reset synchronizers
 are not scanned. In functional mode the top must hold ``scan_en`` and
 ``scan_mode`` at 0. The chain lengths and the order of each chain come with the
 scan-inserted netlist.

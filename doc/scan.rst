@@ -21,8 +21,8 @@ Port               Width  Function
 =================  =====  ===================================================
 ``scan_en``        1      Selects SI at every scan flop and holds every clock
                           gate open
-``scan_mode``      1      Bypasses the reset synchronizers, so that ``rst_n``
-                          and ``hresetn`` act directly
+``scan_mode``      1      Holds the reset synchronizers released, so that
+                          ``rst_n`` and ``hresetn`` have no effect
 ``scan_in``        16     Chain inputs, bit n feeding chain n
 ``scan_out``       16     Chain outputs, bit n driven by chain n
 =================  =====  ===================================================
@@ -104,7 +104,8 @@ is odd.
 
 The flops left out of the chains are listed in the following table. None of
 the kit's scan flops has an asynchronous clear, and in test mode ``scan_mode``
-bypasses these stages, so they take no part in a test.
+holds these stages released, so they take no part in a test and every
+synchronous reset stays inactive.
 
 ===================================  ========  ==========================================
 Flop                                 Clock     Role

@@ -565,8 +565,9 @@ which gives the 128 to 160 cycles of the interface at ``BANKS`` = 8. At
 
 In ``func``, ``scan_en`` and ``scan_mode`` are held at 0 by case analysis. In
 ``shift``, both are 1 and both clocks run at 10 ns. Every clock gate is then
-forced open through its test enable (``scan_en``) and the reset synchronizers
-are bypassed by ``scan_mode``.
+forced open through its test enable (``scan_en``) and ``scan_mode`` holds the
+reset synchronizers released, so the reset pins reach nothing but the
+synchronizers' clear pins in any mode.
 
 7. Clock gating and power
 =========================

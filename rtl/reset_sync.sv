@@ -10,20 +10,23 @@ module reset_sync (
 );
 
   logic [1:0] release_stage;
+  logic       clear_n;
+
+  // Test mode holds the stages released, so the reset pin reaches nothing
+  // but these two clear pins in any mode, and a scan test starts from the
+  // state that the chains load.
+  assign clear_n = arst_n || scan_mode;
 
   // Asynchronous clear, not scanned
-  always_ff @(posedge clk or negedge arst_n) begin
-    if (!arst_n) begin
+  always_ff @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
       release_stage <= 2'b00;
     end else begin
       release_stage <= {release_stage[0], 1'b1};
     end
   end
 
-  // Scan mode bypasses the stages
-  assign rst = scan_mode ? !arst_n : !release_stage[1];
-
-  // Register output for the port handshake masks
+  assign rst      = !release_stage[1];
   assign released = release_stage[1];
 
 endmodule

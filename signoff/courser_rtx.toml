@@ -50,7 +50,29 @@ reason = "each reset asserts asynchronously and is released through a reset sync
 scheme = "other"
 from   = ["rst_n", "hresetn"]
 modes  = ["shift"]
-reason = "test mode bypasses the reset synchronizers, and the tester holds both resets inactive while it shifts"
+reason = "test mode holds the reset synchronizers released, so neither reset reaches a register, and the tester holds both resets inactive while it shifts"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb.cmd_req"]
+to     = ["u_csr.u_request_sync.first", "u_cmd_seen.first"]
+reason = "the AHB command request enters the core domain through two-flop synchronizers, one in the configuration unit and one that opens its clock gate"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_csr.cmd_ack", "u_csr.core_ready"]
+to     = ["u_ahb.u_ack_sync.first", "u_ahb.u_ready_sync.first"]
+reason = "acknowledge and core-ready return to the fabric domain through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb.cmd_write", "u_ahb.word_addr", "u_ahb.cmd_wdata"]
+reason = "the command is held while the synchronized request is high and is read only after it"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_csr.rsp_rdata", "u_csr.rsp_error"]
+reason = "read data and error are held while the synchronized acknowledge is high and are read only after it"
 
 # ======================================================================
 # Scan, added after synthesis
