@@ -183,6 +183,7 @@ for {set row 0} {$row < 3} {incr row} {
 close $bump_list
 
 set sources [open $results_dir/bumps.toml w]
+puts $sources "# Bump feed points of the grid, written by flow/3_pdn.tcl"
 puts $sources "\[power\]"
 foreach net {VDD VSS} {
   puts $sources "sources.$net = \[\n  [join $points($net) ",\n  "]\n\]"
