@@ -59,11 +59,24 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the testbench through the sign-off command, synthesis, the layout flow
-through detailed placement, the floorplan check, the early sign-off on the
-placed design and the equivalence check of the placed netlist against the RTL.
-Other targets are `make model` (the Murphi models, outside CI), `make synth`,
-`make floorplan`, `make pdn`, `make place`, `make scan`, `make ir-place`, and, outside CI, the clock tree, routing and GDS stages (`make cts`, `make route`, `make finish`, `make gds`), the hand-off views (`make views`, and `make handoff`, which gathers GDS, LEF, slow and fast Liberty, the scan-inserted netlist, SPEF and both SDC files in `build/handoff`) and the measurement scripts (`make power`, `make sram-enables`). `make signoff` builds the layout to GDS and its hand-off views, runs the whole sign-off command on them and then the project's own checks on the final netlist, and fails if any part failed.
+It runs the testbench and its mutants through the sign-off command, synthesis,
+the layout flow through detailed routing and fill, the floorplan check, the
+scan shift through every chain, the reset X check, the early sign-off on the
+placed design, the check of router violations and routed slack, the check
+that the committed bump list matches the grid, the equivalence check of the
+routed netlist against the RTL, and the SLVT share. A miss of one of the
+project's own checks fails CI unless `signoff/pending` lists it.
+
+Other targets are `make model` (the Murphi models, outside CI), the stages
+one by one (`make synth`, `make floorplan`, `make pdn`, `make place`,
+`make scan`, `make cts`, `make route`, `make finish`, `make gds`),
+`make ir-place`, `make bumps` (renews `signoff/bumps.toml` from the grid
+stage), the hand-off views (`make views`, and `make handoff`, which gathers
+GDS, LEF, slow and fast Liberty, the scan-inserted netlist, SPEF and both SDC
+files in `build/handoff`), the measurement scripts (`make power`,
+`make sram-enables`) and `make figures`. `make signoff` builds the layout to
+GDS and its hand-off views, runs the whole sign-off command on them and then
+the project's own checks on the final netlist, and fails if any part failed.
 
 The project needs the sign-off command `signoff`, the OpenROAD tools, Yosys,
 Verilator, rumur (for `make model`), ImageMagick (for `make figures`) and the ASAP7 platform of
