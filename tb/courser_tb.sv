@@ -2041,6 +2041,62 @@ module courser_tb;
     drain(4000);
   endtask
 
+  // A full ring with one parked message at a chosen park place, retry limit
+  // 0: an acknowledgment frees a slot and wakes the entry, and a NAK right
+  // behind it exhausts, so the entry must wait for the flush. Another
+  // connection of the bank parks first to fill the places below.
+  task automatic wake_and_exhaust_at(int bank, int place);
+    int filler;
+    int index;
+    string what;
+    what = $sformatf("wake and exhaust at place %0d", place);
+    // Swap the rows on the second pass over the banks, so that the parked
+    // connection's low bits, which the park queue compares, take both values.
+    filler = conn_of(bank, bank < BANK_COUNT / 2 ? 80 : 81);
+    index = conn_of(bank, bank < BANK_COUNT / 2 ? 81 : 80);
+    stim.hold_grace = 1000;
+    if (place > 0) begin
+      open_conn(filler, stim.rand_psn(), 14, 1, 7, 7);
+      stim.add_responder(filler);
+      @(negedge clk);
+      stim.resp_muted[filler] = 1;
+      stim.script_messages(filler, 4 + place, 1, 1);
+      for (int i = 0; i < 300 && !(stim.req_script.size() == 0 && model.conns[filler].held); i++)
+        @(negedge clk);
+      if (!model.conns[filler].held)
+        fail($sformatf("%s on bank %0d: filler conn %0d never held", what, bank, filler));
+    end
+
+    open_conn(index, stim.rand_psn(), 14, 1, 0, 0);
+    stim.add_responder(index);
+    @(negedge clk);
+    stim.resp_muted[index] = 1;
+    stim.script_messages(index, 5, 1, 1);
+    for (int i = 0; i < 300; i++) begin
+      @(negedge clk);
+      if (stim.req_script.size() == 0 && model.conns[index].held && model.conns[index].any_sent &&
+          psn_distance(model.conns[index].oldest, model.conns[index].last_sent) == 3)
+        break;
+    end
+    if (!model.conns[index].held)
+      fail($sformatf("%s on bank %0d: conn %0d never held", what, bank, index));
+    wait_cycles(10);
+    stim.script_ack(index, ACK_ACK, model.conns[index].oldest, 0, 1, 0);
+    stim.script_ack(index, ACK_NAK_SEQ, psn_add(model.conns[index].oldest, 1), 0, 1, 0);
+    wait_quiet(index, 600, what);
+    if (!model.conns[index].error)
+      fail($sformatf("%s on bank %0d: conn %0d did not exhaust", what, bank, index));
+    close_conn(index);
+
+    if (place > 0) begin
+      @(negedge clk);
+      stim.resp_muted[filler] = 0;
+      wait_quiet(filler, 600, what);
+      close_conn(filler);
+    end
+    stim.hold_grace = 0;
+  endtask
+
   task automatic test_park();
     int churn[3];
     int held;
@@ -2048,6 +2104,14 @@ module courser_tb;
     int held_b;
     longint headers_before;
     longint low_before;
+
+    // Every park place of every bank, before any other parking
+    @(negedge clk);
+    stim.resp_rate = 1024;
+    stim.resp_enable = 1;
+    for (int bank = 0; bank < BANK_COUNT; bank++)
+      for (int place = 0; place < PARK_DEPTH; place++)
+        wake_and_exhaust_at(bank, place);
 
     start_background(0, 3, 700);
 
@@ -2164,12 +2228,15 @@ module courser_tb;
 
   // Three connections of one bank are NAKed while headers stall. The first
   // replays and takes a second NAK, the second takes the bank's rewind
-  // credit and the third waits for it. With drained set, the first and the
-  // third are then acknowledged in full while they wait, so the first
-  // replays only once and the third not at all.
+  // credit and the third waits for it. Without drained, the third then has
+  // its oldest PSN moved while it waits. With drained, the first and the
+  // third are acknowledged in full while they wait, so the first replays
+  // only once and the third not at all.
   task automatic waiting_rewinds(int bank, bit drained);
     int trio[3];
     string what;
+    state_word_t state;
+    timer_word_t timer;
     what = drained ? "waiting rewinds drained" : "waiting rewinds";
     foreach (trio[k]) begin
       trio[k] = conn_of(bank, 74 + 3 * int'(drained) + k);
@@ -2194,6 +2261,8 @@ module courser_tb;
     if (drained) begin
       stim.script_ack(trio[2], ACK_ACK, model.conns[trio[2]].last_sent, 0, 4, 0);
       stim.script_ack(trio[0], ACK_ACK, model.conns[trio[0]].last_sent, 0, 4, 0);
+    end else begin
+      stim.script_ack(trio[2], ACK_ACK, psn_add(model.conns[trio[2]].oldest, 1), 0, 4, 0);
     end
     wait_acks_sent(100);
     wait_cycles(20);
@@ -2203,8 +2272,19 @@ module courser_tb;
 
     wait_replay(trio[0], drained ? 1 : 2, 1000, what);
     wait_replay(trio[1], 1, 1000, what);
-    if (!drained)
+    if (!drained) begin
       wait_replay(trio[2], 1, 1000, what);
+
+      // The waiting rewind took its retry when it was decided, and the
+      // acknowledgment during the wait gave it back. The model counts at the
+      // first replayed header, so the count is checked here and not there.
+      read_conn(trio[2], state, timer);
+      if (state.retry_left != 3'(model.conns[trio[2]].retry_limit) ||
+          state.oldest_psn != model.conns[trio[2]].oldest)
+        fail($sformatf("%s on bank %0d: conn %0d after its replay has retry %0d oldest %06h, expected %0d and %06h",
+                       what, bank, trio[2], state.retry_left, state.oldest_psn,
+                       model.conns[trio[2]].retry_limit, model.conns[trio[2]].oldest));
+    end
     @(negedge clk);
     foreach (trio[k])
       stim.resp_muted[trio[k]] = 0;
