@@ -101,8 +101,9 @@ signoff:
 # Documentation figure
 # ======================================================================
 
-# The placed layout, drawn at a scale that shows the standard cells and
-# then scaled down and reduced to 32 colours for the README.
+# The placed and the routed layout, drawn at a scale that shows the
+# standard cells and then scaled down and reduced to 32 colours.
 .PHONY: figures
-figures: $(FLOW_DIR)/place.png
-	convert $< -resize 1800x -colors 32 -strip doc/figures/place.png
+figures: $(FLOW_DIR)/place.png $(FLOW_DIR)/layout.png
+	convert $(FLOW_DIR)/place.png -resize 1800x -colors 32 -strip doc/figures/place.png
+	convert $(FLOW_DIR)/layout.png -resize 1800x -colors 32 -strip doc/figures/layout.png

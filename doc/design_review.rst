@@ -331,9 +331,8 @@ test that is to show it.
      - Minor
      - None. The behaviour follows the rule that progress restores the
        counts, and the specification states it (section 3.7).
-     - None yet. A trial check in ``+test=order`` read a retry count of 7
-       where counting at the start would give 6, and is not in the
-       testbench.
+     - ``+test=order`` (the state read after such a replay shows the full
+       retry count)
    * - DR-31
      - The bank's select missed the clock by 146 ps at placement: the room
        check of the output FIFOs fed the select, which drove the queue pops,

@@ -9,13 +9,14 @@ after a sequence-error NAK, an RNR NAK or an ack timeout. It is one flat block,
 and the receive pipeline (south). It is built with `BANKS` = 4 context banks,
 each holding two macros of each of the three SRAM kinds (24 in all).
 
-![Placed layout](doc/figures/place.png)
+![Routed layout](doc/figures/layout.png)
 
-The picture shows the placed design of run r08: west to east the AHB slice,
-banks 0 and 1, the central slice, banks 2 and 3, each bank with its two ring
-macros at the edges of its column and its two-port macros in the middle. It is
-drawn from the placed DEF by `make figures` (`flow/image.tcl`, then scaled
-down with ImageMagick).
+The picture shows the routed design of run r11 with its signal wires: west to
+east the AHB slice, banks 0 and 1, the central slice, banks 2 and 3, each bank
+with its two ring macros at the edges of its column and its two-port macros in
+the middle. It is drawn from the final DEF by `make figures` (`flow/image.tcl`,
+then scaled down with ImageMagick), which also draws the placement in
+`doc/figures/place.png`.
 
 ## Targets and results
 
