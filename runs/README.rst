@@ -20,6 +20,7 @@ r07    abd37a5     scan stitching, BANKS = 4  95,263       -146.2     -68,985   
 r08    0d5f3f0     placement, BANKS = 4       95,263       -67.7      -11,297       -8.3     --        --     73,157    `r08_reset_budget.rst`_
 r09    b22f277     testbench, 16 seeds        --           --         --            --       --        --     --        `r09_workload_seeds.rst`_
 r10    1ef4aee     scan stitching, BANKS = 4  99,910       -74.8      -912          -7.7     --        --     74,468    `r10_bank_timing.rst`_
+r11    3b8ded5     routed, fill, GDS          99,325       +13.4      0             +7.9     0         0      74,468    `r11_first_route.rst`_
 =====  ==========  =========================  ===========  =========  ============  =======  ========  =====  ========  ===========================
 
 The area column is the cell area plus the macros for a synthesis run, and the
@@ -36,3 +37,4 @@ edges short of tracks at the end of a trial route.
 .. _r08_reset_budget.rst: r08_reset_budget.rst
 .. _r09_workload_seeds.rst: r09_workload_seeds.rst
 .. _r10_bank_timing.rst: r10_bank_timing.rst
+.. _r11_first_route.rst: r11_first_route.rst
