@@ -39,3 +39,21 @@ Hold slack                         +7.9 ps
 The SRAMs appear as empty cells in the GDS, because the kit has no layout for
 them. The whole sign-off run on this layout is recorded below as far as it
 went.
+
+The project's power script (``make power``) ran on the routed netlist with
+its parasitics at the typical corner, with register activity from the three
+workload runs on the RTL. The following table gives its result in mW.
+
+==========  ==========  =============  =====  ===========  ======  =======
+Workload    Sequential  Combinational  Clock  Cells        Macros  Of full
+==========  ==========  =============  =====  ===========  ======  =======
+Full        19.7        17.5           16.7   53.9         61.8    100%
+Quarter     9.0         4.2            11.1   24.3         17.1    45.0%
+Idle        1.0         0.3            1.8    3.1          3.1     5.8%
+==========  ==========  =============  =====  ===========  ======  =======
+
+Idle meets its 15%, but quarter load misses its 40%. Clock power is the
+largest part of the quarter figure (11.1 of 24.3 mW) and falls by only a
+third from full load, so the coarse gates stay open in more quarter-load
+cycles than the traffic needs; which enables hold them open was not yet
+traced. The miss is listed in ``signoff/pending``.

@@ -20,8 +20,8 @@ then scaled down with ImageMagick), which also draws the placement in
 
 ## Targets and results
 
-Status: trial netlist. The design is **not signed off**; no whole sign-off run
-has been made. Figures are at `BANKS` = 4 and name their run and commit.
+Status: first full pass. The design is **not signed off**. Figures are at
+`BANKS` = 4 and name their run and commit.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
@@ -34,8 +34,14 @@ has been made. Figures are at `BANKS` = 4 and name their run and commit.
 | Placed WNS, `func`, slow corner | at least -40 ps at this stage | -74.8 ps | r10, 1ef4aee |
 | Placed TNS, `func`, slow corner | 0 | -0.91 ns | r10, 1ef4aee |
 | Hold, ideal clocks | 0 or more | -7.7 ps | r10, 1ef4aee |
+| Routed setup slack, flow's timing, slow corner | 0 or more | +13.4 ps | r11, 3b8ded5 |
+| Routed hold slack, flow's timing | 0 or more | +7.9 ps | r11, 3b8ded5 |
+| Router violations after fill | 0 | 0 | r11, 3b8ded5 |
+| Clock tree, `clk`, slow corner | registers at ports within 40 ps of the mean | latency 282 to 312 ps, skew 30.2 ps | r11, 3b8ded5 |
 | Core, utilization | 5:1 at 62% | 610.2 x 122.0 um, 61.6% | r10, 1ef4aee |
 | Static IR drop per rail | at most 2.4% at workload power | 0.98% VDD, 0.99% VSS (estimated power) | r08, 0d5f3f0 |
+| Standard-cell power, idle / full | at most 15% | 5.8% (3.1 of 53.9 mW, typical corner) | r11, 3b8ded5 |
+| Standard-cell power, quarter / full | at most 40% | 45.0% (miss) | r11, 3b8ded5 |
 | Idle SRAM enables | none | 8 timer-macro reads in the idle window (miss) | `make sram-enables`, b22f277 |
 | Quarter-load SRAM enables | at most 30% of full | 24.5% | `make sram-enables`, b22f277 |
 | Scan shift, 16 chains | every chain passes | pass | r10, 1ef4aee |
