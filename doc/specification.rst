@@ -806,6 +806,13 @@ Rings of neighbouring pairs stand back to back. Macros keep R0 or MY
 orientation, lie on the manufacturing grid, keep a halo of at least 2 um, and
 have rows flush with their edges.
 
+Two macros placed back to back stand two sites apart, because their
+obstructions would otherwise break the M1 to M4 spacing rules. A channel of
+rows (8.64 um) separates each bank's timer macro from its state macro, so that
+traffic across the column has M2 and M4 as well as M6. Over each macro's pin
+column a V4 blockage makes the router reach the M4 pins along M4, since a via
+dropped onto a pin reaches the macro's own supply bars.
+
 The ring macros are centred vertically, which leaves channels of about 13.7 um
 at the north and south edges (11.7 um inside the halos). The north channel
 carries the request and header crossbar, and the south channel the
@@ -842,7 +849,9 @@ East   ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``               34
 
 The grid uses M1 rails, vertical straps on M5 and M7, horizontal straps on M6,
 and M8 and M9 as dense power-only meshes under the bumps. Macro grids on M5
-reach the macros' M4 supply pins.
+reach the macros' M4 supply pins. No M5 strap runs within 2 um of a macro's
+pin edge, on either side, and a macro's own straps start a halo inside that
+edge, so that every pin can be reached on M4 and M5.
 
 Supply comes from bumps on a 50 um pitch, VDD and VSS alternating. The array
 is aligned so that three rows cross the core height, about 5 um inside each
