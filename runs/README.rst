@@ -5,7 +5,8 @@ Courser-RTX run log
 Every run that decided something is listed below, with the stage it reached
 and its figures. Times are in ps, areas in um2. WNS, TNS and hold are at the
 slow corner (SS, 0.63 V, 100 C) with 5% derates, unless the record says
-otherwise. A dash means that the run did not reach the figure.
+otherwise. A dash means that the run did not reach the figure. For run r12 the WNS, TNS
+and hold columns are those of placement; its routed figures equal r11's.
 
 =====  ==========  =========================  ===========  =========  ============  =======  ========  =====  ========  ===========================
 Run    Commit      Stage reached              Cells        WNS        TNS           Hold     Overflow  DRC    Area      Record
@@ -21,6 +22,7 @@ r08    0d5f3f0     placement, BANKS = 4       95,263       -67.7      -11,297   
 r09    b22f277     testbench, 16 seeds        --           --         --            --       --        --     --        `r09_workload_seeds.rst`_
 r10    1ef4aee     scan stitching, BANKS = 4  99,910       -74.8      -912          -7.7     --        --     74,468    `r10_bank_timing.rst`_
 r11    3b8ded5     routed, fill, GDS          99,325       +13.4      0             +7.9     0         0      74,468    `r11_first_route.rst`_
+r12    9516f8a     CI, routed, fill           99,325       -47.1      -5,801        -7.0     0         0      74,468    `r12_ci_routed.rst`_
 =====  ==========  =========================  ===========  =========  ============  =======  ========  =====  ========  ===========================
 
 The area column is the cell area plus the macros for a synthesis run, and the
@@ -38,3 +40,4 @@ edges short of tracks at the end of a trial route.
 .. _r09_workload_seeds.rst: r09_workload_seeds.rst
 .. _r10_bank_timing.rst: r10_bank_timing.rst
 .. _r11_first_route.rst: r11_first_route.rst
+.. _r12_ci_routed.rst: r12_ci_routed.rst

@@ -28,12 +28,13 @@ Status: first full pass. The design is **not signed off**. Figures are at
 | Sustained requests | 1,000 per 1,000 cycles | 1,000 | r10, 1ef4aee |
 | Sustained acknowledgments | 1,000 per 1,000 cycles | 1,000 | r10, 1ef4aee |
 | NAK to first replayed header | at most 16 cycles | 14 | r10, 1ef4aee |
-| Testbench runs | 12 of 12 pass | 12 of 12 pass | r10, 1ef4aee |
+| Testbench runs | 12 of 12 pass | 12 of 12 pass | r12, 9516f8a |
+| Mutants caught | 85% overall, 70% in control | 27 of 30, 14 of 20 | r12, 9516f8a |
 | Synthesized cells | about 82,000 planned | 199,592 at 8 banks; 99,910 at 4 banks | r01; r10, 1ef4aee |
-| SLVT share | at most 25% | 3.7% (stitched netlist) | r10, 1ef4aee |
-| Placed WNS, `func`, slow corner | at least -40 ps at this stage | -74.8 ps | r10, 1ef4aee |
-| Placed TNS, `func`, slow corner | 0 | -0.91 ns | r10, 1ef4aee |
-| Hold, ideal clocks | 0 or more | -7.7 ps | r10, 1ef4aee |
+| SLVT share | at most 25% | 4.2% (routed netlist) | r12, 9516f8a |
+| Placed WNS, `func`, slow corner | at least -40 ps at this stage | -47.1 ps | r12, 9516f8a |
+| Placed TNS, `func`, slow corner | 0 | -5.8 ns | r12, 9516f8a |
+| Hold at placement, ideal clocks | 0 or more | -7.0 ps | r12, 9516f8a |
 | Routed setup slack, flow's timing, slow corner | 0 or more | +13.4 ps | r11, 3b8ded5 |
 | Routed hold slack, flow's timing | 0 or more | +7.9 ps | r11, 3b8ded5 |
 | Router violations after fill | 0 | 0 | r11, 3b8ded5 |
@@ -45,7 +46,7 @@ Status: first full pass. The design is **not signed off**. Figures are at
 | Idle SRAM enables | none | 8 timer-macro reads in the idle window (miss) | `make sram-enables`, b22f277 |
 | Quarter-load SRAM enables | at most 30% of full | 24.5% | `make sram-enables`, b22f277 |
 | Scan shift, 16 chains | every chain passes | pass | r10, 1ef4aee |
-| Equivalence, stitched netlist | proved | proved | r10, 1ef4aee |
+| Equivalence, routed netlist | proved | proved | r12, 9516f8a |
 | Sign-off verdict | SIGNOFF PASS | not run | |
 
 Open items stand in `signoff/pending`. Known weaknesses, each with its
