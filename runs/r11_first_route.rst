@@ -57,3 +57,13 @@ largest part of the quarter figure (11.1 of 24.3 mW) and falls by only a
 third from full load, so the coarse gates stay open in more quarter-load
 cycles than the traffic needs; which enables hold them open was not yet
 traced. The miss is listed in ``signoff/pending``.
+
+The first whole run of the sign-off command on this layout started with
+``-j 4``. When this record was written it had passed lock, rebuilt, size,
+placement, design, structure, grid, crossings, lvs, equiv, rtl, coverage,
+power, macros, electrical, parasitics, slack (39 of 39 items, both modes,
+both corners), corners, bench and ir (VDD 1.22%, VSS 1.20%, against 2.4%),
+and had failed none. Frozen and antenna do not apply. The drc, routing,
+clocks, gatesim, mutants, sdc, constrained, exceptions, goals and record checks
+had not finished, so the run has no verdict, and runs/signoff.csv, which the
+record check reads, does not exist yet.

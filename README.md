@@ -40,14 +40,14 @@ Status: first full pass. The design is **not signed off**. Figures are at
 | Router violations after fill | 0 | 0 | r11, 3b8ded5 |
 | Clock tree, `clk`, slow corner | registers at ports within 40 ps of the mean | latency 282 to 312 ps, skew 30.2 ps | r11, 3b8ded5 |
 | Core, utilization | 5:1 at 62% | 610.2 x 122.0 um, 61.6% | r10, 1ef4aee |
-| Static IR drop per rail | at most 2.4% at workload power | 0.98% VDD, 0.99% VSS (estimated power) | r08, 0d5f3f0 |
+| Static IR drop per rail | at most 2.4% at workload power | 1.22% VDD, 1.20% VSS (sign-off `ir`, estimated macro power) | r11, 3b8ded5 |
 | Standard-cell power, idle / full | at most 15% | 5.8% (3.1 of 53.9 mW, typical corner) | r11, 3b8ded5 |
 | Standard-cell power, quarter / full | at most 40% | 45.0% (miss) | r11, 3b8ded5 |
 | Idle SRAM enables | none | 8 timer-macro reads in the idle window (miss) | `make sram-enables`, b22f277 |
 | Quarter-load SRAM enables | at most 30% of full | 24.5% | `make sram-enables`, b22f277 |
 | Scan shift, 16 chains | every chain passes | pass | r10, 1ef4aee |
 | Equivalence, routed netlist | proved | proved | r12, 9516f8a |
-| Sign-off verdict | SIGNOFF PASS | not run | |
+| Sign-off verdict | SIGNOFF PASS | not yet: the first whole run on r11's layout had passed 20 checks and failed none when this was written; drc, routing, clocks, gatesim, mutants, sdc, constrained, exceptions, goals and record had not finished | r11, 3b8ded5 |
 
 Open items stand in `signoff/pending`. Known weaknesses, each with its
 record:
