@@ -309,10 +309,12 @@ test that is to show it.
        so the idle workload reads the timer macros (8 reads at ``BANKS`` =
        4) although no timer is armed.
      - Minor
-     - None yet. The miss is listed, and the fix is to clear the bit in B3
-       when both halves of the word written are stopped and no other event
-       of the word is in flight.
-     - ``make sram-enables``
+     - A write in B3 that leaves both halves of its word stopped clears the
+       word's bit. The other half is taken as read, or from a write of the
+       other connection in B3 in the three cycles from the read, the newest
+       first. The visit's clear stays for words that it finds stopped.
+     - ``make sram-enables`` (idle: 8 timer reads before the fix, 0 after),
+       every testbench run
    * - DR-29
      - The header port takes one word a cycle, as many as requests arrive,
        so a cycle without a header is never made up and hold and release
@@ -345,3 +347,20 @@ test that is to show it.
        order already covers.
      - *Bank pipeline model* (four runs), every testbench run, placement
        run r10
+   * - DR-32
+     - A visit waited while any event of its word was in B1 to B3, and the
+       next visit took its place. With ``SWEEP`` at 1 and requests to one
+       connection issued back to back, the visits to that word were lost
+       round after round, so its RNR wait never expired. ``+test=exhaust``
+       passed only because visits to other words, kept armed by DR-28's
+       late clear, broke the pattern; with DR-28's fix alone it ran into
+       its watchdog.
+     - Major
+     - A visit no longer waits for its word. An event in flight either stops
+       a timer or arms it at least one unit ahead, so a timer that the visit
+       finds not due is not due after that write either, and a timer found
+       due is checked again by its expiry event. Only the visit's clearing
+       of the word's bit still needs a word with no event in flight, and is
+       skipped otherwise.
+     - ``+test=exhaust`` (requests behind an RNR wait on every bank, at
+       ``SWEEP`` 1), every testbench run

@@ -701,10 +701,17 @@ set by a write that arms either of its two connections' timers. A visit to a
 word whose bit is clear is dropped without a macro read. Otherwise it becomes
 one event that reads the timer word alone and checks both deadlines in B2. A
 connection whose timer has expired is put in the bank's expiry queue, and its
-expiry event later reads the state and ring words as an event of its own. The
-visit clears the word's bit when it finds neither timer running. A timer stopped by an acknowledgment therefore leaves its
-word's bit set until the next visit, so in the round after traffic ends (at
-most 4,096 cycles) the timer macro is still read once for each such word. A tick ends after a full round of 512/``BANKS`` words and
+expiry event later reads the state and ring words as an event of its own. A
+visit does not wait for events of its word in B1 to B3: such an event either
+stops a timer or arms it at least one unit ahead, so a timer found not due
+stays not due, and one found due is checked again by its expiry event.
+
+The write in B3 that leaves both timers of its word stopped clears the word's
+bit. It takes the other timer as read, or as written by the other connection's
+event in B3 in the cycle of the read or the two after it. A visit that finds
+neither timer running, with no event of its word in flight at its issue,
+clears the bit as well. Once the last timer stops, the timer macro is therefore
+not read again. A tick ends after a full round of 512/``BANKS`` words and
 advances a 40-bit time base. At ``BANKS`` = 8 a round is 64 visits, so a tick is
 4,096 cycles (3.2768 us). At ``BANKS`` = 4 a round is 128 visits, and the
 reset value of ``SWEEP`` halves so that the tick stays 4,096 cycles. The visits and the time base run only while a

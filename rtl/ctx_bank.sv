@@ -413,6 +413,15 @@ module ctx_bank
   logic              b3_pend_clear;
   logic              written_valid;
   logic [LW-1:0]     written_conn;
+  logic              written2_valid;
+  logic [LW-1:0]     written2_conn;
+  logic              written2_off;
+  logic [LW-1:0]     b2_other_conn;
+  logic              b2_other_off;
+  logic              b1_visit_clean;
+  logic              b2_visit_clean;
+  logic              b3_other_off;
+  logic              b3_clear;
   state_word_t       written_state;
   timer_word_t       written_timer;
 
@@ -812,8 +821,12 @@ module ctx_bank
            (b3_valid && b3_hold_conn == conn);
   endfunction
 
-  // A visit waits in the same way for the two connections of its word,
-  // so the words it reads are current when it clears the word's flop.
+  // An event of either connection of a visit's word in B1 to B3 writes the
+  // timer word after the visit's read. The visit does not wait for it: the
+  // event either stops a timer or arms it at least one unit ahead, so a
+  // timer that the visit finds running and not due is not due after the
+  // write either, and a timer found due is checked again by its expiry
+  // event. Only the clearing of the word's flop needs the current word.
   function automatic logic behind_word(input logic [LW-2:0] word);
     return (b1_stateful && b1_event.conn[LW-1:1] == word) ||
            (b2_stateful && b2_event.conn[LW-1:1] == word) ||
@@ -890,7 +903,10 @@ module ctx_bank
   logic          armed_clear;
 
   assign armed_set        = b3_valid && b3_timer.kind != TIMER_OFF;
-  assign armed_clear      = b2_valid && b2_event.kind == EV_VISIT && !b2_word_armed;
+  assign armed_clear      = b2_valid && b2_event.kind == EV_VISIT && !b2_word_armed && b2_visit_clean;
+  // A write that leaves both halves of its word stopped clears the word's
+  // flop at once.
+  assign b3_clear         = b3_valid && b3_timer.kind == TIMER_OFF && b3_other_off;
   assign visit_index_next = visit_arrived ? visit_arrival : visit_index;
 
   always_ff @(posedge clk) begin
@@ -898,7 +914,9 @@ module ctx_bank
       visit_armed <= 1'b0;
     else if (armed_set && b3_flag_conn[LW-1:1] == visit_index_next)
       visit_armed <= 1'b1;
-    else if (!armed_set && armed_clear && b2_event.conn[LW-1:1] == visit_index_next)
+    else if (b3_clear && b3_flag_conn[LW-1:1] == visit_index_next)
+      visit_armed <= 1'b0;
+    else if (!armed_set && !b3_clear && armed_clear && b2_event.conn[LW-1:1] == visit_index_next)
       visit_armed <= 1'b0;
     else
       visit_armed <= armed_word[visit_index_next];
@@ -979,7 +997,7 @@ module ctx_bank
     ok_cont   = cont_valid && !behind(cont_event.conn) && cont_lane_ok && cpl_room2 && read_room;
     ok_cfg    = cfg_ready;
     ok_reader = (!pick_ack || ack_q_valid) && !behind(reader_conn) && read_room && reader_room;
-    ok_visit  = visit_pending && visit_armed && !behind_word(visit_index) &&
+    ok_visit  = visit_pending && visit_armed &&
                 4'(expiry_count) + 4'(2 * visits_in_flight) <= 4'(DUE_DEPTH - 2);
     ok_park   = park_select_valid && lane_room2 && cpl_room1 && write_room;
     ok_req    = req_q_valid && 4'(park_count) + 4'(new_requests) < 4'(PARK_DEPTH) &&
@@ -1718,6 +1736,7 @@ module ctx_bank
       b3_pend_set   <= 1'b0;
       b3_pend_clear <= 1'b0;
       written_valid <= 1'b0;
+      written2_valid <= 1'b0;
     end else begin
       b1_valid      <= issue;
       b2_valid      <= b1_valid;
@@ -1726,12 +1745,14 @@ module ctx_bank
       b3_pend_set   <= b2_valid && pend_set;
       b3_pend_clear <= b2_valid && pend_clear;
       written_valid <= b3_valid;
+      written2_valid <= written_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      b1_event   <= issue_event;
+      b1_event       <= issue_event;
+      b1_visit_clean <= !behind_word(visit_index);
     end
     if (b1_valid) begin
       b2_event         <= b1_event;
@@ -1749,6 +1770,8 @@ module ctx_bank
       b2_deadline_other <= b1_timer_high.deadline;
       b2_kind_other    <= b1_timer_high.kind;
       b2_word_armed    <= b1_armed_low || b1_armed_high;
+      b2_visit_clean   <= b1_visit_clean;
+      b2_other_off     <= b1_event.conn[0] ? !b1_armed_low : !b1_armed_high;
       b2_arm_scale     <= b1_span[14:10];
       b2_arm_units     <= units(time_base, b1_span[14:10]);
       b2_arm_count     <= b1_span[9:0];
@@ -1764,7 +1787,23 @@ module ctx_bank
     written_conn  <= b3_conn;
     written_state <= b3_state;
     written_timer <= b3_timer_final;
+    written2_conn <= written_conn;
+    written2_off  <= written_timer.kind == TIMER_OFF;
+
+    // The other half of the word as it stands when this event writes in
+    // B3: the half read, unless the other connection wrote it in B3 in the
+    // cycle of the read or in the two cycles after it, the newest first.
+    if (b3_valid && b3_conn == b2_other_conn)
+      b3_other_off <= b3_timer.kind == TIMER_OFF;
+    else if (written_valid && written_conn == b2_other_conn)
+      b3_other_off <= written_timer.kind == TIMER_OFF;
+    else if (written2_valid && written2_conn == b2_other_conn)
+      b3_other_off <= written2_off;
+    else
+      b3_other_off <= b2_other_off;
   end
+
+  assign b2_other_conn = {b2_event.conn[LW-1:1], !b2_event.conn[0]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1813,6 +1852,8 @@ module ctx_bank
         pend[b3_hold_conn] <= 1'b0;
       if (armed_set)
         armed_word[b3_flag_conn[LW-1:1]] <= 1'b1;
+      else if (b3_clear)
+        armed_word[b3_flag_conn[LW-1:1]] <= 1'b0;
       else if (armed_clear)
         armed_word[b2_event.conn[LW-1:1]] <= 1'b0;
       credits <= credits_next;
