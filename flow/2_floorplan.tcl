@@ -69,9 +69,19 @@ set row_h      [$site getHeight]
 
 # Core and die both keep the aspect ratio, so the margin at the ends is
 # that ratio times the margin along the long edges.
-set core_um2   [expr {($cell_area + $macro_area) / ($target_util / 100.0)}]
-set core_h     [snap_up [expr {sqrt($core_um2 / $aspect) * $dbu}] [expr {2 * $row_h}]]
-set core_w     [snap_up [expr {$aspect * $core_h}] $site_w]
+# The outline is fixed (settings.tcl); without a fixed size it follows the
+# netlist's area at the target utilization.
+if {[info exists core_size]} {
+  set core_w   [expr {round([lindex $core_size 0] * $dbu)}]
+  set core_h   [expr {round([lindex $core_size 1] * $dbu)}]
+  if {$core_w % $site_w != 0 || $core_h % (2 * $row_h) != 0} {
+    error "fixed core size $core_size is not on the site and row-pair grid"
+  }
+} else {
+  set core_um2 [expr {($cell_area + $macro_area) / ($target_util / 100.0)}]
+  set core_h   [snap_up [expr {sqrt($core_um2 / $aspect) * $dbu}] [expr {2 * $row_h}]]
+  set core_w   [snap_up [expr {$aspect * $core_h}] $site_w]
+}
 set margin_y   [snap_up [expr {$core_margin * $dbu}] $row_h]
 set margin_x   [snap_up [expr {$aspect * $margin_y}] $site_w]
 set die_w      [expr {$core_w + 2 * $margin_x}]

@@ -40,6 +40,12 @@ set macro_masters   [list $ring_master $state_master $timer_master]
 
 set target_util       62.0
 set util_tolerance    3.0
+# The core outline, fixed at the RTL freeze: 62% utilization of the area
+# measured on the frozen RTL (19,378 um2 of cells at scan size and 26,464
+# um2 of macros), rounded up to whole row pairs and sites at an aspect of
+# 5:1. The floorplan check holds later netlists to the target within the
+# tolerance above.
+set core_size         {610.200 122.040}
 set aspect            5.0
 set core_margin       0.54
 set macro_halo        2.0
