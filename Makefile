@@ -83,13 +83,17 @@ ci:
 # The layout to GDS and its hand-off views, the sign-off command on it, and
 # the project's own checks on the final netlist. Every part runs, and the
 # target fails if any of them failed.
+# SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv,
+# which later whole runs are held to.
+SIGNOFF_JOBS   ?= 6
+SIGNOFF_RECORD ?=
 SIGNOFF_CHECKS := scan-shift xcheck sram-enables slvt-share utilization power eqcheck-layout
 
 .PHONY: signoff
 signoff:
 	$(MAKE) gds handoff
 	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/full || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) $$check SLVT_NETLIST=$(FLOW_DIR)/final.v UTIL_DEF=$(FLOW_DIR)/final.def \
 	        POWER_NETLIST=$(FLOW_DIR)/final.v POWER_SPEF=$(FLOW_DIR)/final.spef \
