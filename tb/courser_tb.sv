@@ -1477,29 +1477,32 @@ module courser_tb;
       fail("retry limit 0: NAK did not exhaust at once");
     close_conn(index);
 
-    // A NAK during the last retry's replay exhausts at replay done.
-    index = conn_of(3, 53);
-    open_conn(index, stim.rand_psn(), 1, 1, 1, 7);
-    stim.add_responder(index);
-    @(negedge clk);
-    stim.resp_muted[index] = 1;
-    count_before = model.completions_by_status[CPL_RETRY_EXCEEDED];
-    stim.script_messages(index, 2, 6, 1);
-    wait_headers(index, 200, "exhaustion in replay");
-    hdr_mode = READY_RANDOM;
-    hdr_ready_rate = 300;
-    for (int i = 0; i < 3000 && !model.conns[index].replaying; i++)
+    // A NAK during the last retry's replay exhausts at replay done, on
+    // every bank.
+    for (int bank = 0; bank < BANK_COUNT; bank++) begin
+      index = conn_of(bank, 53);
+      open_conn(index, stim.rand_psn(), 1, 1, 1, 7);
+      stim.add_responder(index);
       @(negedge clk);
-    stim.script_ack(index, ACK_NAK_SEQ, model.conns[index].oldest, 0, 1, 0);
-    for (int i = 0; i < 3000 && !model.conns[index].error; i++)
-      @(negedge clk);
-    hdr_mode = READY_HIGH;
-    wait_quiet(index, 600, "exhaustion in replay");
-    if (!model.conns[index].error || model.conns[index].replays != 1 ||
-        model.completions_by_status[CPL_RETRY_EXCEEDED] != count_before + 1)
-      fail($sformatf("exhaustion in replay: error %0d after %0d replays",
-                     model.conns[index].error, model.conns[index].replays));
-    close_conn(index);
+      stim.resp_muted[index] = 1;
+      count_before = model.completions_by_status[CPL_RETRY_EXCEEDED];
+      stim.script_messages(index, 2, 6, 1);
+      wait_headers(index, 200, "exhaustion in replay");
+      hdr_mode = READY_RANDOM;
+      hdr_ready_rate = 300;
+      for (int i = 0; i < 3000 && !model.conns[index].replaying; i++)
+        @(negedge clk);
+      stim.script_ack(index, ACK_NAK_SEQ, model.conns[index].oldest, 0, 1, 0);
+      for (int i = 0; i < 3000 && !model.conns[index].error; i++)
+        @(negedge clk);
+      hdr_mode = READY_HIGH;
+      wait_quiet(index, 600, "exhaustion in replay");
+      if (!model.conns[index].error || model.conns[index].replays != 1 ||
+          model.completions_by_status[CPL_RETRY_EXCEEDED] != count_before + 1)
+        fail($sformatf("exhaustion in replay on bank %0d: error %0d after %0d replays", bank,
+                       model.conns[index].error, model.conns[index].replays));
+      close_conn(index);
+    end
 
     // The trailing packet of a message flushed at exhaustion gives nothing.
     index = conn_of(4, 54);
@@ -1576,6 +1579,68 @@ module courser_tb;
     drain(4000);
   endtask
 
+  // Forty connections of banks 0 and 1, one bank pair, each retire four
+  // messages while completions stall, which leaves their pair's completion
+  // lane with about 160 completions to send. One completion of bank 2, of
+  // the next pair, waits in its own lane and must leave within 30 cycles of
+  // cpl_ready rising.
+  task automatic lanes_take_turns();
+    int stream[$];
+    int probe;
+    int backlog;
+    longint release_cycle;
+
+    for (int row = 108; row < 128; row++)
+      for (int bank = 0; bank < 2; bank++)
+        stream.push_back(conn_of(bank, row));
+    probe = conn_of(2, 108);
+    foreach (stream[k])
+      open_conn(stream[k], stim.rand_psn(), 16, 1, 7, 7);
+    open_conn(probe, stim.rand_psn(), 16, 1, 7, 7);
+    @(negedge clk);
+    stim.resp_enable = 1;
+    stim.add_responder(probe);
+    stim.resp_muted[probe] = 1;
+    foreach (stream[k]) begin
+      stim.add_responder(stream[k]);
+      stim.resp_muted[stream[k]] = 1;
+      stim.script_messages(stream[k], 4, 1, 1);
+    end
+    stim.script_messages(probe, 1, 1, 1);
+    foreach (stream[k])
+      wait_headers(stream[k], 400, "completion lanes");
+    wait_headers(probe, 400, "completion lanes");
+
+    cpl_mode = READY_LOW;
+    foreach (stream[k]) begin
+      if (k == 8)
+        stim.script_ack(probe, ACK_ACK, model.conns[probe].last_sent, 0, 1, 0);
+      stim.script_ack(stream[k], ACK_ACK, model.conns[stream[k]].last_sent, 0, 1, 0);
+    end
+    wait_cycles(100);
+    backlog = 0;
+    foreach (stream[k])
+      backlog += model.conns[stream[k]].messages.size();
+    cpl_mode = READY_HIGH;
+    release_cycle = cycle;
+    while (model.conns[probe].messages.size() != 0 && cycle - release_cycle <= 31)
+      @(negedge clk);
+    if (model.conns[probe].messages.size() != 0)
+      fail($sformatf("completion lanes: conn %0d not completed %0d cycles after cpl_ready rose, with %0d completions of banks 0 and 1 due",
+                     probe, cycle - release_cycle, backlog));
+    if (backlog < 100)
+      fail($sformatf("completion lanes: only %0d completions of banks 0 and 1 waited", backlog));
+
+    wait_acks_sent(600);
+    @(negedge clk);
+    stim.resp_muted[probe] = 0;
+    foreach (stream[k])
+      stim.resp_muted[stream[k]] = 0;
+    wait_quiet(probe, 600, "completion lanes");
+    foreach (stream[k])
+      wait_quiet(stream[k], 600, "completion lanes");
+  endtask
+
   task automatic test_backpressure();
     int index;
     int keys[6];
@@ -1621,6 +1686,9 @@ module courser_tb;
     cpl_mode = READY_HIGH;
     wait_cycles(400);
     drain(6000);
+
+    // Completion lanes take turns
+    lanes_take_turns();
 
     // Requests and acknowledgments of one bank take turns, so that neither
     // stream holds up the other. Every bank is tried.
@@ -1675,6 +1743,58 @@ module courser_tb;
     end
 
     drain(4000);
+  endtask
+
+  // A record of one connection waits in its bank's ring write buffer while
+  // duplicate acknowledgments of four others read the ring in every cycle.
+  // The connection is closed and reopened, and its first new message takes
+  // the same ring slot while the old record may still wait, so the buffer
+  // can hold two records for one slot. The new message must complete with
+  // its own work-request index and kind.
+  task automatic reopen_behind_buffer(int bank);
+    int index;
+    int keys[4];
+    string what;
+    what = $sformatf("reopen behind the write buffer on bank %0d", bank);
+    index = conn_of(bank, 30);
+    foreach (keys[k]) begin
+      keys[k] = conn_of(bank, 31 + k);
+      open_conn(keys[k], stim.rand_psn(), 16, 1, 7, 7);
+      stim.add_responder(keys[k]);
+    end
+    open_conn(index, stim.rand_psn(), 16, 1, 7, 7);
+    stim.add_responder(index);
+    @(negedge clk);
+    stim.resp_enable = 1;
+    stim.resp_muted[index] = 1;
+    foreach (keys[k]) begin
+      stim.resp_muted[keys[k]] = 1;
+      stim.script_message(keys[k], 1, KIND_SEND, 1);
+    end
+    foreach (keys[k])
+      wait_headers(keys[k], 300, what);
+
+    for (int i = 0; i < 400; i++)
+      stim.script_ack(keys[i % 4], ACK_ACK, psn_add(model.conns[keys[i % 4]].oldest, -1), 0, 1, 0);
+    wait_cycles(20);
+    stim.script_message(index, 1, KIND_SEND, 1);
+    wait_headers(index, 100, what);
+    close_conn(index);
+    open_conn(index, stim.rand_psn(), 16, 1, 7, 7);
+    @(negedge clk);
+    stim.script_message(index, 1, KIND_SEND, 1);
+    wait_headers(index, 100, what);
+    if (stim.ack_script.size() == 0)
+      fail($sformatf("%s: the acknowledgment stream ended before the new record was written", what));
+
+    wait_acks_sent(600);
+    @(negedge clk);
+    stim.resp_muted[index] = 0;
+    foreach (keys[k])
+      stim.resp_muted[keys[k]] = 0;
+    wait_quiet(index, 400, what);
+    foreach (keys[k])
+      wait_quiet(keys[k], 400, what);
   endtask
 
   task automatic test_config();
@@ -1839,6 +1959,11 @@ module courser_tb;
     stim.script_messages(index, 2, 1, 1);
     wait_quiet(index, 400, "reopen with timer");
     set_sweep(SWEEP_RESET);
+    drain(3000);
+
+    // Reopen while the old record still waits to be written
+    for (int bank = 0; bank < BANK_COUNT; bank++)
+      reopen_behind_buffer(bank);
     drain(3000);
 
     // Accesses while the core is in reset and initializing
