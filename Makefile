@@ -34,9 +34,10 @@ BENCH_JOBS     ?= 6
 
 all: place
 
-# Testbench on the RTL, through the sign-off command
+# Testbench, its mutants and its coverage on the RTL, through the sign-off
+# command. Coverage joined at the RTL freeze.
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(BENCH_JOBS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(BENCH_JOBS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/bench
 
 # Constraints and taps on the placed, scan-stitched design
 early: $(FLOW_DIR)/5_scan.odb
@@ -67,7 +68,7 @@ bumps-check: $(FLOW_DIR)/bumps.toml
 
 # What every landing must pass. Mutants, the layout and its checks run side
 # by side.
-CI_CHECKS := bench place scan floorplan-check scan-shift xcheck early route-check bumps-check eqcheck-ci
+CI_CHECKS := bench place scan floorplan-check scan-shift xcheck early route-check bumps-check eqcheck-ci clock-tree
 
 .PHONY: ci-checks
 ci-checks: $(CI_CHECKS)
@@ -87,7 +88,7 @@ ci:
 # which later whole runs are held to.
 SIGNOFF_JOBS   ?= 6
 SIGNOFF_RECORD ?=
-SIGNOFF_CHECKS := scan-shift xcheck sram-enables slvt-share utilization power eqcheck-layout
+SIGNOFF_CHECKS := scan-shift xcheck sram-enables slvt-share utilization power eqcheck-layout clock-tree
 
 .PHONY: signoff
 signoff:

@@ -17,9 +17,9 @@ WORKLOADS   := workload quarter idle
 BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 SIM_SOURCES := $(wildcard rtl/macros/*.sv) $(RTL_FILES) $(BENCH_FILES)
 
-.PHONY: checks activity power sram-enables xcheck slvt-share utilization
+.PHONY: checks activity power sram-enables xcheck slvt-share utilization clock-tree
 
-checks: sram-enables xcheck slvt-share utilization power
+checks: sram-enables xcheck slvt-share utilization power clock-tree
 
 # ======================================================================
 # Workload activity
@@ -78,3 +78,17 @@ utilization:
 	set -o pipefail; \
 	UTIL_DEF=$(UTIL_DEF) PLATFORM_DIR=$(PLATFORM_DIR) timeout 600 $(OPENROAD) tests/utilization.tcl 2>&1 \
 	    | grep -v "^\[INFO" | tee $(CHECK_DIR)/utilization.txt
+
+# ======================================================================
+# Clock tree
+# ======================================================================
+
+# Insertion delay, skew and slew at the registers of the routed layout,
+# typical corner, with its parasitics.
+clock-tree: $(FLOW_DIR)/final.odb
+	mkdir -p $(CHECK_DIR)
+	set -o pipefail; \
+	CLOCK_DEF=$(FLOW_DIR)/final.def CLOCK_SPEF=$(FLOW_DIR)/final.spef CLOCK_SDC=constraints/func.sdc \
+	CLOCK_OUT=$(CHECK_DIR)/clock_tree.tsv PLATFORM_DIR=$(PLATFORM_DIR) \
+	timeout $(CHECK_TIMEOUT) $(OPENROAD) tests/clock_tree.tcl 2>&1 \
+	    | grep -v "^\[INFO" | tee $(CHECK_DIR)/clock_tree.txt
