@@ -364,3 +364,19 @@ test that is to show it.
        skipped otherwise.
      - ``+test=exhaust`` (requests behind an RNR wait on every bank, at
        ``SWEEP`` 1), every testbench run
+   * - DR-33
+     - The AHB slave keeps a transfer that is open when ``hresetn`` asserts
+       waiting through the reset (DR-18). At power-up its step register and
+       ``hreadyout`` start at any value, and with ``hready`` taken from
+       ``hreadyout`` a start in a waiting step with ``hreadyout`` low looks
+       exactly like such a transfer. The slave then holds ``hreadyout`` low
+       through the whole reset and answers one ERROR after it. The gate-level
+       runs of the synthesized netlist from the second random start state
+       fail on it in every test.
+     - Major
+     - None yet. The slave needs a rule that a random start cannot meet,
+       such as answering a held transfer with ERROR while the reset is still
+       asserted, which changes the interface (section 7) and the reset run.
+       The miss is listed.
+     - Sign-off gate-level simulation of the synthesized netlist, start state
+       2
