@@ -1090,8 +1090,10 @@ Run               Traffic and checks
 -----------------
 
 The project's own scripts measure the power of the three workloads, the SRAM
-enable counts, utilization, the SLVT share, skew and insertion delay, flat
-timing and the scan shift. A four-state simulation checks that no control
-output is unknown after reset. Sign-off covers the testbench on RTL and
-netlists, equivalence, clock-domain crossings, timing in both modes at the slow
-and fast corners, the layout checks and static IR drop.
+enable counts, utilization, the SLVT share, skew, insertion delay and clock
+slew at the typical corner, and the scan shift. A four-state simulation checks
+that no control output is unknown after reset. Sign-off covers the testbench
+on RTL and netlists, equivalence, clock-domain crossings, timing in both modes
+at the slow and fast corners, the layout checks and static IR drop. The block
+has no partitions, so sign-off's timing of the routed layout is its flat
+timing.

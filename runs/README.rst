@@ -5,8 +5,9 @@ Courser-RTX run log
 Every run that decided something is listed below, with the stage it reached
 and its figures. Times are in ps, areas in um2. WNS, TNS and hold are at the
 slow corner (SS, 0.63 V, 100 C) with 5% derates, unless the record says
-otherwise. A dash means that the run did not reach the figure. For run r12 the WNS, TNS
-and hold columns are those of placement; its routed figures equal r11's.
+otherwise. A dash means that the run did not reach the figure. For runs r12 and r14 the
+WNS, TNS and hold columns are those of placement, and r12's routed figures
+equal r11's. For r13 they are sign-off's slack.
 
 =====  ==========  =========================  ===========  =========  ============  =======  ========  =====  ========  ===========================
 Run    Commit      Stage reached              Cells        WNS        TNS           Hold     Overflow  DRC    Area      Record
@@ -23,6 +24,8 @@ r09    b22f277     testbench, 16 seeds        --           --         --        
 r10    1ef4aee     scan stitching, BANKS = 4  99,910       -74.8      -912          -7.7     --        --     74,468    `r10_bank_timing.rst`_
 r11    3b8ded5     routed, fill, GDS          99,325       +13.4      0             +7.9     0         0      74,468    `r11_first_route.rst`_
 r12    9516f8a     CI, routed, fill           99,325       -47.1      -5,801        -7.0     0         0      74,468    `r12_ci_routed.rst`_
+r13    c4801e7     whole sign-off             99,325       +22.0      0             +7.8     0         0      74,469    `r13_whole_signoff.rst`_
+r14    249f074     routed, fill, GDS          99,165       -96.9      -5,434        -8.2     0         0      74,469    `r14_timer_clear.rst`_
 =====  ==========  =========================  ===========  =========  ============  =======  ========  =====  ========  ===========================
 
 The area column is the cell area plus the macros for a synthesis run, and the
@@ -41,3 +44,5 @@ edges short of tracks at the end of a trial route.
 .. _r10_bank_timing.rst: r10_bank_timing.rst
 .. _r11_first_route.rst: r11_first_route.rst
 .. _r12_ci_routed.rst: r12_ci_routed.rst
+.. _r13_whole_signoff.rst: r13_whole_signoff.rst
+.. _r14_timer_clear.rst: r14_timer_clear.rst
