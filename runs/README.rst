@@ -7,7 +7,7 @@ and its figures. Times are in ps, areas in um2. WNS, TNS and hold are at the
 slow corner (SS, 0.63 V, 100 C) with 5% derates, unless the record says
 otherwise. A dash means that the run did not reach the figure. For runs r12 and r14 the
 WNS, TNS and hold columns are those of placement, and r12's routed figures
-equal r11's. For r13 they are sign-off's slack.
+equal r11's. For r13 and r15 they are sign-off's slack.
 
 =====  ==========  =========================  ===========  =========  ============  =======  ========  =====  ========  ===========================
 Run    Commit      Stage reached              Cells        WNS        TNS           Hold     Overflow  DRC    Area      Record
@@ -26,7 +26,12 @@ r11    3b8ded5     routed, fill, GDS          99,325       +13.4      0         
 r12    9516f8a     CI, routed, fill           99,325       -47.1      -5,801        -7.0     0         0      74,468    `r12_ci_routed.rst`_
 r13    c4801e7     whole sign-off             99,325       +22.0      0             +7.8     0         0      74,469    `r13_whole_signoff.rst`_
 r14    249f074     routed, fill, GDS          99,165       -96.9      -5,434        -8.2     0         0      74,469    `r14_timer_clear.rst`_
+r15    bfcf281     whole sign-off             99,165       +13.0      0             +7.5     0         0      74,469    `r15_release_signoff.rst`_
 =====  ==========  =========================  ===========  =========  ============  =======  ========  =====  ========  ===========================
+
+The file ``signoff.csv`` is generated: the sign-off command wrote it in run
+r15 (``make signoff SIGNOFF_RECORD=--record``), and its record check holds
+later whole runs to those figures within 2%.
 
 The area column is the cell area plus the macros for a synthesis run, and the
 core area for a layout run. Overflow is the global router's count of gcell
@@ -46,3 +51,4 @@ edges short of tracks at the end of a trial route.
 .. _r12_ci_routed.rst: r12_ci_routed.rst
 .. _r13_whole_signoff.rst: r13_whole_signoff.rst
 .. _r14_timer_clear.rst: r14_timer_clear.rst
+.. _r15_release_signoff.rst: r15_release_signoff.rst

@@ -13,8 +13,8 @@ pattern by chance. The visit now issues at once and skips only its own clear
 of the bit when an event of the word is in flight (DR-32). All 12 testbench
 runs pass.
 
-The layout was built on the commit with 6 layout threads, against the 4 and
-8 of CI and the release build, so its placement is not theirs.
+The layout was built on the commit with 6 layout threads. The default 4
+and 8 of CI and the release build gave the same figures to the last digit.
 
 =======================================  ==========  ==========
 Figure                                   r11, r12    r14
