@@ -75,11 +75,11 @@ module ahb_slave (
   // Transfer steps
   // ====================================================================
   // A transfer must never be reported done unless the core performed it.
-  // An address phase taken while the reset is asserted, or a data phase
-  // still open when it asserts, is therefore kept waiting through the reset
-  // and answered ERROR after it. While ahb_hready is high no data phase of
-  // this slave is open, so the reset then clears every step from a known
-  // input.
+  // A data phase open under the reset, whether from before it or from a
+  // power-up state, is answered ERROR at once, so hreadyout is high from the
+  // second edge of the reset on. An address phase taken in the last cycle
+  // of the synchronized reset, after hresetn has risen, thus waits one cycle
+  // and is answered ERROR after the release.
   always_ff @(posedge hclk) begin
     if (rst) begin
       cmd_req <= 1'b0;
@@ -92,9 +92,9 @@ module ahb_slave (
         ahb_hreadyout <= 1'b1;
         ahb_hresp     <= 1'b1;
       end else if (step == STEP_START || step == STEP_WAIT || step == STEP_HELD) begin
-        step          <= STEP_HELD;
+        step          <= STEP_ERROR;
         ahb_hreadyout <= 1'b0;
-        ahb_hresp     <= 1'b0;
+        ahb_hresp     <= 1'b1;
       end else begin
         step          <= STEP_IDLE;
         ahb_hreadyout <= 1'b1;

@@ -87,3 +87,13 @@ min = 1000
 [[goal]]
 figure = "bench_sustained_acks_per_kcycle"
 min = 1000
+
+# NAK at the south input to the first replayed header at the north output.
+[[goal]]
+figure = "bench_nak_latency_max_cycles"
+max = 16
+
+# Outline frozen at the RTL freeze: 62% utilization of the measured area.
+[[goal]]
+figure = "die_area_um2"
+max = 75800
