@@ -368,17 +368,21 @@ Reset        Minimum low time      Effect
                                    ERROR, until initialization has written every
                                    state word closed, 256 to 300 cycles after
                                    ``rst_n`` rises.
-``hresetn``  8 ``hclk`` cycles     The AHB slave returns to idle with ``hreadyout``
-                                   high. An operation already handed to the core
-                                   completes there, but its response is dropped.
-                                   Core traffic is not affected.
+``hresetn``  8 ``hclk`` cycles     The AHB slave returns to idle and drives
+                                   ``hreadyout`` high from the second ``hclk`` edge
+                                   of the reset on. An operation already handed to
+                                   the core completes there, but its response is
+                                   dropped. Core traffic is not affected.
 ===========  ====================  ==================================================
 
-An AHB transfer whose address phase falls while the slave's synchronized reset
-is still asserted is recorded, held with wait states until the reset has been
-released, and then answered with ERROR. A transfer whose data phase is open
-when ``hresetn`` asserts is answered the same way. Neither is ever reported as
-done.
+As in AHB-Lite, the master and every slave are reset by ``hresetn``, so no
+transfer stays open across the reset and the master starts again from IDLE.
+A data phase that is open when ``hresetn`` asserts, or that the slave finds
+open at power-up, is answered with ERROR in the first two edges of the reset.
+The synchronized reset ends two ``hclk`` edges after ``hresetn`` rises, so an
+address phase that falls in the first cycle after the release is held with a
+wait state and then answered with ERROR. None of these transfers is ever
+reported as done or performed.
 
 8. Ordering
 ===========
