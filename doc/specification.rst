@@ -156,10 +156,17 @@ done from the regenerator, configuration accesses, and continuations. A
 continuation is a second pass of an acknowledgment or a flush that must read
 the connection's other ring word. A waiting continuation goes first, and
 nothing else is selected until it has left. Among the other sources the order
-is free, except that the acknowledgment and request queues take turns when
-both wait, so neither stream can stop the other. A queue that is empty is
-bypassed, so an event reaches B0 in the cycle after it leaves the pair
-register.
+is free, except between the acknowledgment and request queues. These take
+turns when both wait, unless three or more requests are queued and fewer than
+four acknowledgments, in which case the requests go first. A request that
+waits costs a header slot that the port never makes up, while an
+acknowledgment that waits costs only queue space, and the four
+acknowledgments bound that wait. A queue that is empty is bypassed, so an
+event reaches B0 in the cycle after it leaves the pair register.
+
+Only a message's first packet writes a record into the ring write buffer,
+so only those requests count against the buffer's room when the select
+decides.
 
 The select holds every event of a connection while an event of that
 connection that can move the ring head is in B1 to B3. Such events are
@@ -419,7 +426,10 @@ the port register. Packet, hold and release items become header words with
 without using a slot, and one that arrives at an empty lane queue passes
 straight from the centre register to the regenerator. When replayed and lane
 headers both wait, they take alternate slots, so other connections keep
-streaming during a replay. An item in the port register is never reordered.
+streaming during a replay. Each lane item carries a flag that is set while its
+bank holds four or more queued requests. The pair stage and the header merge
+take a flagged item ahead of an unflagged one and alternate among equals, so
+the header slots follow the backlog instead of splitting evenly. An item in the port register is never reordered.
 After the last replayed header has entered the port register, the regenerator
 sends ``REGEN_DONE`` to the bank.
 
@@ -448,9 +458,10 @@ the following table.
 ======================  =====  =============================================================
 Queue                   Depth  Reason
 ======================  =====  =============================================================
-Request queue           12     Six for the credit loop and six for a burst that arrives while
-                               the bank serves other sources
-Acknowledgment queue    12     As the request queue
+Request queue           16     Six for the credit loop and ten for a burst that arrives while
+                               the bank serves other sources (twelve dropped the ready in 22
+                               of 160 workload seeds, run r16)
+Acknowledgment queue    16     As the request queue
 Regenerator queue       4      A replay fetches at most three later records and then sends
                                replay done, so a replay never waits for a credit
 Rewind credits          1      One rewind of a bank waits in the regenerator's queue, and the

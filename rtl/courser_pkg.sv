@@ -19,8 +19,8 @@ package courser_pkg;
   localparam int RING_SLOTS = 4;
 
   // Queue depths that the credit loops are sized to
-  localparam int REQ_QUEUE_DEPTH   = 12;
-  localparam int ACK_QUEUE_DEPTH   = 12;
+  localparam int REQ_QUEUE_DEPTH   = 16;
+  localparam int ACK_QUEUE_DEPTH   = 16;
   localparam int REGEN_QUEUE_DEPTH = 4;
   localparam int REWIND_CREDITS    = 1;
   localparam int PARK_DEPTH        = 8;
@@ -240,6 +240,7 @@ package courser_pkg;
   //                to the ring tail
   //   OUT_RECORD   conn, slot, record (reply to a REGEN_FETCH)
   typedef struct packed {
+    logic         urgent;
     out_kind_t    kind;
     logic [9:0]   conn;
     logic [23:0]  psn;

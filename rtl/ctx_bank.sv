@@ -522,7 +522,7 @@ module ctx_bank
     .valid       (req_q_valid),
     .data        (req_q_head),
     .key         (req_q_conn),
-    .count       (),
+    .count       (req_q_count),
     .head_index  (req_q_index),
     .tail_index  (req_q_tail),
     .peek_index  (b2_event.queue_index),
@@ -540,7 +540,7 @@ module ctx_bank
     .valid       (ack_q_valid),
     .data        (ack_q_head),
     .key         (ack_q_key),
-    .count       (),
+    .count       (ack_q_count),
     .head_index  (),
     .tail_index  (),
     .peek_index  ('0),
@@ -692,6 +692,11 @@ module ctx_bank
   logic [1:0]     b1_lane_need;
   logic [1:0]     b1_cpl_need;
   logic           b1_writes;
+  logic           issue_writes;
+  logic [$clog2(REQ_QUEUE_DEPTH+1)-1:0] req_q_count;
+  logic [$clog2(ACK_QUEUE_DEPTH+1)-1:0] ack_q_count;
+  logic           req_backlog;
+  logic           ack_backlog;
   logic           b1_new_request;
   logic [1:0]     writers;
   logic [1:0]     new_requests;
@@ -757,9 +762,9 @@ module ctx_bank
                                   issue_lane_need, lane_pop, LANE_DEPTH);
       cpl_fits       <= fits_next(cpl_base, b2_valid && cpl_push_first, b2_valid && cpl_push_second,
                                   issue_cpl_need, cpl_pop, CPL_DEPTH);
-      b1_writes      <= take_park || take_req;
+      b1_writes      <= issue_writes;
       b1_new_request <= take_req;
-      writers        <= 2'(take_park || take_req) + 2'(b1_writes);
+      writers        <= 2'(issue_writes) + 2'(b1_writes);
       new_requests   <= 2'(take_req) + 2'(b1_new_request);
     end
   end
@@ -768,6 +773,23 @@ module ctx_bank
   assign lane_room2 = lane_fits[2] || (lane_pop && lane_fits[1]);
   assign cpl_room1  = cpl_fits[1] || (cpl_pop && cpl_fits[0]);
   assign cpl_room2  = cpl_fits[2] || (cpl_pop && cpl_fits[1]);
+
+  // A bank whose requests queue up asks the merges for its lane first.
+  logic req_crowded;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      req_crowded <= 1'b0;
+    else
+      req_crowded <= req_q_count >= 4;
+  end
+
+  // Requests go first while they queue up and acknowledgments do not.
+  assign req_backlog = req_q_count >= 3;
+  assign ack_backlog = ack_q_count >= 4;
+
+  // Only a message's first packet writes a record.
+  assign issue_writes = (take_park || take_req) && issue_event.first;
 
   // A full buffer keeps ring readers out so that it drains.
   assign write_room = 3'(buffer_count) + 3'(writers) < 3'(BUF_DEPTH);
@@ -1102,7 +1124,7 @@ module ctx_bank
       if (take_ack)
         prefer_ack <= 1'b0;
       else if (take_req)
-        prefer_ack <= 1'b1;
+        prefer_ack <= !(req_backlog && !ack_backlog);
       req_was_ok <= ok_req;
     end
   end
@@ -2047,6 +2069,7 @@ module ctx_bank
   // Lane item fields that the kind does not use are zero.
   always_comb begin
     lane_item        = '0;
+    lane_item.urgent = req_crowded;
     lane_item.kind   = lane_head.kind;
     lane_item.conn   = full_conn(lane_head.conn);
     lane_item.psn    = lane_head.psn;

@@ -157,6 +157,16 @@ module hdr_merge
   logic             take_lane;
   logic [PAIRS-1:0] header_grant;
 
+  // Lanes that carry a crowded bank's headers go first
+  logic [PAIRS-1:0] urgent_header;
+  logic [PAIRS-1:0] header_request;
+
+  always_comb begin
+    for (int l = 0; l < PAIRS; l++)
+      urgent_header[l] = is_header[l] && head[l].urgent;
+    header_request = (|urgent_header) ? urgent_header : is_header;
+  end
+
   // Replay and lane headers alternate while both wait
   assign slot_free    = !skid_valid;
   assign lane_waiting = |is_header;
@@ -167,7 +177,7 @@ module hdr_merge
   rr_arbiter #(.N(PAIRS)) u_header_arb (
     .clk     (clk),
     .rst     (rst),
-    .request (is_header),
+    .request (header_request),
     .advance (take_lane),
     .grant   (header_grant)
   );

@@ -135,11 +135,18 @@ module xbar_pair
   logic                     lane_last;
   logic                     lane_send;
 
-  // Alternate between the banks while both offer
+  // A bank whose requests queue up goes first, and the banks alternate
+  // while both or neither do.
+  logic lane_first;
+
   always_comb begin
+    if (lane_item[0].urgent != lane_item[1].urgent)
+      lane_first = lane_item[0].urgent;
+    else
+      lane_first = lane_last;
     lane_ready = '0;
     if (lane_credit != '0) begin
-      if (lane_valid[0] && (!lane_valid[1] || lane_last)) begin
+      if (lane_valid[0] && (!lane_valid[1] || lane_first)) begin
         lane_ready[0] = 1'b1;
       end else begin
         lane_ready[1] = lane_valid[1];
