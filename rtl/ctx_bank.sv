@@ -1859,27 +1859,70 @@ module ctx_bank
   // ====================================================================
   // Per-connection flops, counters
   // ====================================================================
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      head_word   <= '0;
-      pend        <= '0;
-      armed_word  <= '0;
-      credits     <= ($clog2(REWIND_CREDITS+1))'(REWIND_CREDITS);
-    end else begin
-      if (b3_valid)
-        head_word[b3_flag_conn] <= b3_state.ring_head[1];
-      if (b3_pend_set)
-        pend[b3_hold_conn] <= 1'b1;
-      else if (b3_pend_clear)
-        pend[b3_hold_conn] <= 1'b0;
-      if (armed_set)
-        armed_word[b3_flag_conn[LW-1:1]] <= 1'b1;
-      else if (b3_clear)
-        armed_word[b3_flag_conn[LW-1:1]] <= 1'b0;
-      else if (armed_clear)
-        armed_word[b2_event.conn[LW-1:1]] <= 1'b0;
-      credits <= credits_next;
+  // The flags are kept in groups of 16 that load only when one of their
+  // flags is written, so that synthesis gives each group a clock gate and
+  // the rest of a bank's flags are not clocked by every event.
+  localparam int FLAG_GROUP = 16;
+  localparam int FGW        = $clog2(FLAG_GROUP);
+
+  logic [LW-1:0] armed_target;
+
+  assign armed_target = (armed_set || b3_clear) ? b3_flag_conn : b2_event.conn;
+
+  for (genvar g = 0; g < LOCAL / FLAG_GROUP; g++) begin : g_flag_group
+    logic                  head_load;
+    logic                  pend_load;
+    logic [FLAG_GROUP-1:0] head_next;
+    logic [FLAG_GROUP-1:0] pend_next;
+
+    assign head_load = b3_valid && b3_flag_conn[LW-1:FGW] == (LW-FGW)'(g);
+    assign pend_load = (b3_pend_set || b3_pend_clear) && b3_hold_conn[LW-1:FGW] == (LW-FGW)'(g);
+
+    always_comb begin
+      head_next = head_word[g*FLAG_GROUP +: FLAG_GROUP];
+      head_next[b3_flag_conn[FGW-1:0]] = b3_state.ring_head[1];
+      pend_next = pend[g*FLAG_GROUP +: FLAG_GROUP];
+      pend_next[b3_hold_conn[FGW-1:0]] = b3_pend_set;
     end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        head_word[g*FLAG_GROUP +: FLAG_GROUP] <= '0;
+        pend[g*FLAG_GROUP +: FLAG_GROUP]      <= '0;
+      end else begin
+        if (head_load)
+          head_word[g*FLAG_GROUP +: FLAG_GROUP] <= head_next;
+        if (pend_load)
+          pend[g*FLAG_GROUP +: FLAG_GROUP] <= pend_next;
+      end
+    end
+  end
+
+  for (genvar g = 0; g < LOCAL / 2 / FLAG_GROUP; g++) begin : g_armed_group
+    logic                  armed_load;
+    logic [FLAG_GROUP-1:0] armed_next;
+
+    assign armed_load = (armed_set || b3_clear || armed_clear) &&
+                        armed_target[LW-1:FGW+1] == (LW-FGW-1)'(g);
+
+    always_comb begin
+      armed_next = armed_word[g*FLAG_GROUP +: FLAG_GROUP];
+      armed_next[armed_target[FGW:1]] = armed_set;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst)
+        armed_word[g*FLAG_GROUP +: FLAG_GROUP] <= '0;
+      else if (armed_load)
+        armed_word[g*FLAG_GROUP +: FLAG_GROUP] <= armed_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      credits <= ($clog2(REWIND_CREDITS+1))'(REWIND_CREDITS);
+    else
+      credits <= credits_next;
   end
 
   assign credits_next = credits + ($clog2(REWIND_CREDITS+1))'(rewind_credit)
