@@ -1859,9 +1859,9 @@ module ctx_bank
   // ====================================================================
   // Per-connection flops, counters
   // ====================================================================
-  // The flags are kept in groups of 16 that load only when one of their
-  // flags is written, so that synthesis gives each group a clock gate and
-  // the rest of a bank's flags are not clocked by every event.
+  // The flags are kept in groups of 16, each behind a clock gate that
+  // opens only when one of its flags is written (or in reset), so that an
+  // event clocks one group and not all 640 flags of the bank.
   localparam int FLAG_GROUP = 16;
   localparam int FGW        = $clog2(FLAG_GROUP);
 
@@ -1870,52 +1870,64 @@ module ctx_bank
   assign armed_target = (armed_set || b3_clear) ? b3_flag_conn : b2_event.conn;
 
   for (genvar g = 0; g < LOCAL / FLAG_GROUP; g++) begin : g_flag_group
-    logic                  head_load;
-    logic                  pend_load;
-    logic [FLAG_GROUP-1:0] head_next;
-    logic [FLAG_GROUP-1:0] pend_next;
+    logic                  head_clk;
+    logic                  pend_clk;
+    logic [FLAG_GROUP-1:0] head_bits;
+    logic [FLAG_GROUP-1:0] pend_bits;
 
-    assign head_load = b3_valid && b3_flag_conn[LW-1:FGW] == (LW-FGW)'(g);
-    assign pend_load = (b3_pend_set || b3_pend_clear) && b3_hold_conn[LW-1:FGW] == (LW-FGW)'(g);
+    clock_gate u_head_gate (
+      .clk     (clk),
+      .en      (rst || (b3_valid && b3_flag_conn[LW-1:FGW] == (LW-FGW)'(g))),
+      .test_en (scan_en),
+      .gclk    (head_clk)
+    );
 
-    always_comb begin
-      head_next = head_word[g*FLAG_GROUP +: FLAG_GROUP];
-      head_next[b3_flag_conn[FGW-1:0]] = b3_state.ring_head[1];
-      pend_next = pend[g*FLAG_GROUP +: FLAG_GROUP];
-      pend_next[b3_hold_conn[FGW-1:0]] = b3_pend_set;
+    clock_gate u_pend_gate (
+      .clk     (clk),
+      .en      (rst || ((b3_pend_set || b3_pend_clear) &&
+                        b3_hold_conn[LW-1:FGW] == (LW-FGW)'(g))),
+      .test_en (scan_en),
+      .gclk    (pend_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      if (rst)
+        head_bits <= '0;
+      else
+        head_bits[b3_flag_conn[FGW-1:0]] <= b3_state.ring_head[1];
     end
 
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        head_word[g*FLAG_GROUP +: FLAG_GROUP] <= '0;
-        pend[g*FLAG_GROUP +: FLAG_GROUP]      <= '0;
-      end else begin
-        if (head_load)
-          head_word[g*FLAG_GROUP +: FLAG_GROUP] <= head_next;
-        if (pend_load)
-          pend[g*FLAG_GROUP +: FLAG_GROUP] <= pend_next;
-      end
+    always_ff @(posedge pend_clk) begin
+      if (rst)
+        pend_bits <= '0;
+      else
+        pend_bits[b3_hold_conn[FGW-1:0]] <= b3_pend_set;
     end
+
+    assign head_word[g*FLAG_GROUP +: FLAG_GROUP] = head_bits;
+    assign pend[g*FLAG_GROUP +: FLAG_GROUP]      = pend_bits;
   end
 
   for (genvar g = 0; g < LOCAL / 2 / FLAG_GROUP; g++) begin : g_armed_group
-    logic                  armed_load;
-    logic [FLAG_GROUP-1:0] armed_next;
+    logic                  armed_clk;
+    logic [FLAG_GROUP-1:0] armed_bits;
 
-    assign armed_load = (armed_set || b3_clear || armed_clear) &&
-                        armed_target[LW-1:FGW+1] == (LW-FGW-1)'(g);
+    clock_gate u_armed_gate (
+      .clk     (clk),
+      .en      (rst || ((armed_set || b3_clear || armed_clear) &&
+                        armed_target[LW-1:FGW+1] == (LW-FGW-1)'(g))),
+      .test_en (scan_en),
+      .gclk    (armed_clk)
+    );
 
-    always_comb begin
-      armed_next = armed_word[g*FLAG_GROUP +: FLAG_GROUP];
-      armed_next[armed_target[FGW:1]] = armed_set;
-    end
-
-    always_ff @(posedge clk) begin
+    always_ff @(posedge armed_clk) begin
       if (rst)
-        armed_word[g*FLAG_GROUP +: FLAG_GROUP] <= '0;
-      else if (armed_load)
-        armed_word[g*FLAG_GROUP +: FLAG_GROUP] <= armed_next;
+        armed_bits <= '0;
+      else
+        armed_bits[armed_target[FGW:1]] <= armed_set;
     end
+
+    assign armed_word[g*FLAG_GROUP +: FLAG_GROUP] = armed_bits;
   end
 
   always_ff @(posedge clk) begin
