@@ -113,6 +113,7 @@ set per_ns_to_user [expr {[sta::time_ui_sta 1.0] * 1e9}]
 proc annotate {table} {
   set flops 0
   set inputs 0
+  set gates 0
   set missing 0
   set file [open $table]
   while {[gets $file line] >= 0} {
@@ -129,6 +130,14 @@ proc annotate {table} {
       }
       set_power_activity -pins $pin -density $density -duty $duty
       incr flops
+    } elseif {$kind eq "gate"} {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] != 1} {
+        close $file
+        fail "clock gate enable $name of $table not in the netlist"
+      }
+      set_power_activity -pins $pin -density $density -duty $duty
+      incr gates
     } elseif {$kind eq "port"} {
       set port [get_ports -quiet $name]
       if {[llength $port] != 1} {
@@ -143,7 +152,10 @@ proc annotate {table} {
     }
   }
   close $file
-  return [list $flops $inputs $missing]
+  if {$gates == 0} {
+    fail "no clock gate enable in $table"
+  }
+  return [list $flops $inputs $gates $missing]
 }
 
 # Group totals in mW from the timer's report
@@ -161,10 +173,10 @@ proc group_power {report} {
 set results {}
 foreach workload {full quarter idle} {
   set table [dict get $tables $workload]
-  lassign [annotate $table] flops inputs missing
+  lassign [annotate $table] flops inputs gates missing
   set mapped [expr {100.0 * $flops / $registers}]
-  puts [format "%-8s %d of %d registers annotated (%.1f%%), %d inputs, %d names not in the netlist" \
-    $workload $flops $registers $mapped $inputs $missing]
+  puts [format "%-8s %d of %d registers annotated (%.1f%%), %d inputs, %d gate enables, %d names not in the netlist" \
+    $workload $flops $registers $mapped $inputs $gates $missing]
   if {$mapped < $mapped_least} {
     fail [format "%s: only %.1f%% of the registers annotated from %s" $workload $mapped $table]
   }
@@ -191,9 +203,10 @@ foreach workload {full quarter idle} {
 
 puts ""
 puts "Netlist $netlist, typical corner, $wires."
-puts "Register activity from the RTL run, carried onto flops by name; the timer"
-puts "propagates it through logic without glitches. Clocks are ideal, so no"
-puts "clock tree is counted until a netlist with one is given."
+puts "Register activity from the RTL run, carried onto flops and the RTL's clock"
+puts "gate enables by name; the timer propagates it through logic without"
+puts "glitches. Clocks are ideal, so no clock tree is counted until a netlist"
+puts "with one is given."
 puts ""
 puts [format "%-8s %10s %10s %10s %10s %10s %8s" \
   workload sequential combin clock cells_mW macro_mW of_full]

@@ -7,7 +7,12 @@
 Each register bit that synthesis kept is looked up in the dump by its RTL
 name, and its toggle rate and duty go to the flop's output pin, inverted
 where the flop holds the complement. Input ports take the activity of the
-engine's ports. Everything else is left to the power tool to propagate.
+engine's ports, and the enable of each clock gate of the RTL takes that of
+its enable net. Everything else is left to the power tool to propagate.
+
+The gate enables are carried over because they are wide ORs of valid flags
+that move together: propagated as if independent, a bank gate open in 55% of
+the quarter-load cycles read as open in most of them.
 """
 
 import argparse
@@ -54,6 +59,20 @@ def read_inputs(path, clocks):
             elif line.lstrip().startswith(("assign", "endmodule")) or re.match(r"^\s*\w+\s+\\?\S+\s*\($", line):
                 break
     return ports
+
+
+def read_gates(path):
+    # Clock gates of the RTL keep the wrapper's cell name, u_icg.
+    gates = []
+    cell = re.compile(r"^\s*ICG\w*\s+\\?(\S+)\.u_icg\s*\(")
+    with open(path) as netlist:
+        for line in netlist:
+            match = cell.match(line)
+            if match:
+                gates.append(match.group(1))
+    if not gates:
+        raise ValueError(f"{path}: no clock gate of the RTL")
+    return gates
 
 
 def read_dump_header(stream, scope_name):
@@ -153,32 +172,33 @@ def measure(stream, watch, targets):
         old = value.get(code)
         value[code] = new
         if old is None:
-            for bit, target in bits_of_code.items():
+            for bit, bit_targets in bits_of_code.items():
                 if new >> bit & 1:
-                    rise[target] = time
+                    for target in bit_targets:
+                        rise[target] = time
             continue
         changed = old ^ new
         while changed:
             lowest = changed & -changed
             bit = lowest.bit_length() - 1
             changed ^= lowest
-            target = bits_of_code.get(bit)
-            if target is None:
-                continue
-            toggles[target] += 1
-            if new >> bit & 1:
-                rise[target] = time
-            else:
-                high[target] += time - rise[target]
+            # Nets that the dump merged share one code.
+            for target in bits_of_code.get(bit, ()):
+                toggles[target] += 1
+                if new >> bit & 1:
+                    rise[target] = time
+                else:
+                    high[target] += time - rise[target]
 
     if start is None:
         raise ValueError("the dump has no time step")
     end = time
     for code, bits_of_code in watch.items():
         current = value.get(code, 0)
-        for bit, target in bits_of_code.items():
+        for bit, bit_targets in bits_of_code.items():
             if current >> bit & 1:
-                high[target] += end - rise[target]
+                for target in bit_targets:
+                    high[target] += end - rise[target]
     return toggles, high, end - start
 
 
@@ -198,6 +218,7 @@ def main():
     try:
         registers = read_registers(args.registers)
         inputs = read_inputs(args.netlist, set(args.clocks.split(",")))
+        gates = read_gates(args.netlist)
         with open(args.vcd) as stream:
             variables, timescale_ps = read_dump_header(stream, args.scope)
 
@@ -210,15 +231,22 @@ def main():
                 if place is None:
                     missing.append(source)
                     continue
-                watch.setdefault(place[0], {})[place[1]] = len(names)
+                watch.setdefault(place[0], {}).setdefault(place[1], []).append(len(names))
                 names.append(("pin", pin, inverted))
             for port, bit in inputs:
                 place = locate(variables, port.lstrip("\\"), bit)
                 if place is None:
                     missing.append(port if bit is None else f"{port}[{bit}]")
                     continue
-                watch.setdefault(place[0], {})[place[1]] = len(names)
+                watch.setdefault(place[0], {}).setdefault(place[1], []).append(len(names))
                 names.append(("port", port if bit is None else f"{port}[{bit}]", False))
+            for gate in gates:
+                place = locate(variables, f"{gate}.en", None)
+                if place is None:
+                    missing.append(f"{gate}.en")
+                    continue
+                watch.setdefault(place[0], {}).setdefault(place[1], []).append(len(names))
+                names.append(("gate", f"{gate}.u_icg/ENA", False))
 
             toggles, high, span = measure(stream, watch, len(names))
     except (OSError, ValueError) as error:
@@ -239,13 +267,16 @@ def main():
             table.write(f"{kind}\t{name}\t{count / span_ns:.6g}\t{duty:.4f}\n")
 
     flops = sum(1 for kind, _, _ in names if kind == "pin")
+    ports = sum(1 for kind, _, _ in names if kind == "port")
+    enables = sum(1 for kind, _, _ in names if kind == "gate")
     print(f"window {span_ns:.1f} ns, flops {flops} of {len(registers)} mapped, "
-          f"inputs {len(names) - flops} of {len(inputs)}, unmapped {len(missing)}")
+          f"inputs {ports} of {len(inputs)}, gate enables {enables} of {len(gates)}, "
+          f"unmapped {len(missing)}")
     for source in missing[:10]:
         print(f"  unmapped {source}")
-    if flops < MAPPED_SHARE * len(registers) or len(names) - flops < len(inputs):
+    if flops < MAPPED_SHARE * len(registers) or ports < len(inputs) or enables < len(gates):
         print(f"REGISTER ACTIVITY FAIL: fewer than {100 * MAPPED_SHARE:.0f}% of the flops, "
-              f"or not every input, found in the dump")
+              f"or not every input and clock gate enable, found in the dump")
         return 1
     return 0
 
