@@ -195,7 +195,10 @@ the following table.
        performed.
      - Major
      - The address-phase capture takes priority over the synchronized reset,
-       and the access is answered ERROR after the release.
+       and the access is answered ERROR after the release. Since DR-33 a
+       data phase that is still open while the reset is asserted is answered
+       ERROR at once, so no transfer stays open across the reset and none is
+       ever reported done unless performed.
      - ``+test=reset``
 
 3. Changes to the plan
@@ -321,9 +324,20 @@ test that is to show it.
        notices take slots of their own. Some sequences of connections build
        enough backlog in 8,192 cycles to drop ``req_ready`` for a few
        cycles.
-     - Minor
-     - None. The margin is measured over seeds and listed.
-     - Run r09, ``+test=workload``
+     - Major
+     - At four banks a bank sees bursts of one connection's packets, and the
+       traces of the failing seeds showed three causes: the select gave every
+       other slot to an acknowledgment while requests queued up, the pair and
+       header merges split the port evenly while one bank held the backlog,
+       and middle packets counted against the ring buffer that only first
+       packets write. Requests now take up to four turns in a row while three
+       or more queue and fewer than four acknowledgments do, a bank with four
+       or more queued requests flags its lane items and the merges take
+       flagged items first, only first packets count against the buffer, and
+       the request and acknowledgment queues hold 16 and 14 (specification,
+       sections 3 and 5). Seeds 1 to 64 failed in 27 cases before, and seeds
+       1 to 320 in none after.
+     - Run r16, ``+test=workload``, ``+test=seeds``
    * - DR-30
      - A rewind that waits for the bank's credit has already taken its
        count. An acknowledgment that moves the oldest PSN in that time
@@ -374,9 +388,12 @@ test that is to show it.
        runs of the synthesized netlist from the second random start state
        fail on it in every test.
      - Major
-     - None yet. The slave needs a rule that a random start cannot meet,
-       such as answering a held transfer with ERROR while the reset is still
-       asserted, which changes the interface (section 7) and the reset run.
-       The miss is listed.
-     - Sign-off gate-level simulation of the synthesized netlist, start state
-       2
+     - As AHB-Lite requires, the slave drives ``hreadyout`` high while
+       ``hresetn`` is asserted. A data phase that is open under the reset,
+       from before it or from any power-up state, is answered ERROR at once,
+       so ``hreadyout`` is high from the second edge of the reset on. An
+       address phase in the cycle after the release is still held and
+       answered ERROR (DR-18). The interface, section 7, states the rule.
+     - ``+test=reset`` with the slave started from random states, sign-off
+       gate-level simulation of the synthesized and final netlists from
+       every start state

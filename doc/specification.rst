@@ -158,10 +158,10 @@ the connection's other ring word. A waiting continuation goes first, and
 nothing else is selected until it has left. Among the other sources the order
 is free, except between the acknowledgment and request queues. These take
 turns when both wait, unless three or more requests are queued and fewer than
-four acknowledgments, in which case the requests go first. A request that
-waits costs a header slot that the port never makes up, while an
-acknowledgment that waits costs only queue space, and the four
-acknowledgments bound that wait. A queue that is empty is bypassed, so an
+four acknowledgments, in which case the requests take up to four turns in a
+row. A request that waits costs a header slot that the port never makes up,
+while an acknowledgment that waits costs only queue space, and the four turns
+and four acknowledgments bound that wait. A queue that is empty is bypassed, so an
 event reaches B0 in the cycle after it leaves the pair register.
 
 Only a message's first packet writes a record into the ring write buffer,
@@ -459,17 +459,18 @@ the following table.
 Queue                   Depth  Reason
 ======================  =====  =============================================================
 Request queue           16     Six for the credit loop and ten for a burst that arrives while
-                               the bank serves other sources (twelve dropped the ready in 22
-                               of 160 workload seeds, run r16)
-Acknowledgment queue    16     As the request queue
+                               the bank serves other sources (twelve dropped a ready in 22
+                               of 160 workload seeds, fourteen in 8 of 320, run r16)
+Acknowledgment queue    14     Six for the credit loop and eight for a burst; acknowledgments
+                               wait at most four turns behind requests
 Regenerator queue       4      A replay fetches at most three later records and then sends
                                replay done, so a replay never waits for a credit
 Rewind credits          1      One rewind of a bank waits in the regenerator's queue, and the
                                rest wait as rewind pending in their banks
 Rewind queue            4      ``BANKS`` x 1, one place for every credit
 Park queue              8      A bank's parked requests, section 3.5
-Merge lane queues       6      The pair lane's credit loop of four cycles, so one pair can
-                               stream one item a cycle, and two more for the backlog below
+Merge lane queues       5      The pair lane's credit loop of four cycles, so one pair can
+                               stream one item a cycle, and one more for the backlog below
 Completion lane queues  4      As the merge lane queues
 ======================  =====  =============================================================
 

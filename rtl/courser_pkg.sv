@@ -20,11 +20,11 @@ package courser_pkg;
 
   // Queue depths that the credit loops are sized to
   localparam int REQ_QUEUE_DEPTH   = 16;
-  localparam int ACK_QUEUE_DEPTH   = 16;
+  localparam int ACK_QUEUE_DEPTH   = 14;
   localparam int REGEN_QUEUE_DEPTH = 4;
   localparam int REWIND_CREDITS    = 1;
   localparam int PARK_DEPTH        = 8;
-  localparam int LANE_QUEUE_DEPTH  = 6;
+  localparam int LANE_QUEUE_DEPTH  = 5;
   localparam int CPL_QUEUE_DEPTH   = 4;
 
   // ====================================================================

@@ -1115,16 +1115,24 @@ module ctx_bank
   // Acknowledgments and requests take turns. An acknowledgment gives way
   // to a request that was eligible in the cycle before, which keeps the
   // request's checks out of the acknowledgment's path; a cycle in which
-  // that request is no longer eligible is lost.
+  // that request is no longer eligible is lost. A backlog of requests
+  // takes up to four turns in a row while an acknowledgment waits.
+  logic [1:0] req_run;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       prefer_ack <= 1'b0;
       req_was_ok <= 1'b0;
+      req_run    <= '0;
     end else begin
       if (take_ack)
         prefer_ack <= 1'b0;
       else if (take_req)
-        prefer_ack <= !(req_backlog && !ack_backlog);
+        prefer_ack <= !(req_backlog && !ack_backlog && req_run != 2'd3);
+      if (take_ack || !ack_q_valid)
+        req_run <= '0;
+      else if (take_req && req_run != 2'd3)
+        req_run <= req_run + 1'b1;
       req_was_ok <= ok_req;
     end
   end
