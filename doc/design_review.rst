@@ -336,8 +336,8 @@ test that is to show it.
        flagged items first, only first packets count against the buffer, and
        the request and acknowledgment queues hold 16 and 14 (specification,
        sections 3 and 5). Seeds 1 to 64 failed in 27 cases before, and seeds
-       1 to 320 in none after. Seeds 321 to 960 still fail in 5 cases, by 1
-       to 9 cycles of a low ready, where one bank receives more than one
+       1 to 320 in none after. Seeds 321 to 960 still fail in 5 cases, by 2
+       to 4 cycles of a low ready, where one bank receives more than one
        event a cycle for dozens of cycles; the promise of one request and one
        acknowledgment a cycle holds for random connections, not for every
        sequence, and this is listed as a weakness.
