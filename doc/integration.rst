@@ -8,150 +8,320 @@ to the north and the receive pipeline to the south, with its AHB-Lite slave on
 the fabric clock at the west end. The adapter holds one engine a port. These
 notes give what the adapter's top level receives and what it must meet. The
 ports, words and registers are specified in *Courser-RTX interface and
-behaviour*, and the design and its budgets in *Courser-RTX specification*. The
-design is in its trial-netlist stage and is not signed off (section 8).
+behaviour*, and the design and its budgets in *Courser-RTX specification*.
+
+The block is not signed off. Its last whole sign-off, run r15 on commit
+bfcf281, ended SIGNOFF OPEN (section 10). Each figure below names the run that
+made it. Figures from run r15 are replaced by those of the release run, and the
+ones that will change are listed in section 10. The SRAM macros have a typical
+view only, so every figure that rests on them is marked as an estimate.
 
 1. Views
 ========
 
-The hand-off contains the views in the following table. The repository's
-Makefile builds them from a checkout.
+``make handoff`` builds the views from a checkout, from the same finished
+layout that sign-off reads, and gathers them in ``build/handoff``. They are
+listed in the following table.
 
-====================  =================================================================
-View                  Contents
-====================  =================================================================
-GDS                   Layout of the block, merged with the kit's cells and macros
-LEF                   Abstract with outline, pins, routing obstructions and supply pins
-Liberty               Timing abstract, one a corner: SS 0.63 V 100 C, TT 0.70 V 25 C,
-                      FF 0.77 V 0 C
-Netlist               Scan-inserted gate-level Verilog
-SPEF                  Parasitics extracted from the routed block
-SDC                   One a mode: ``func`` and ``shift``
-Power figures         Full load, quarter load and idle, from the testbench's activity
-====================  =================================================================
+=============================  ===========================================================
+File                           Contents
+=============================  ===========================================================
+``courser_rtx.gds``            Layout of the block, merged with the kit's standard cells
+``courser_rtx.lef``            Abstract with the outline, signal pins, obstructions and
+                               the supply pins on M8 and M9
+``courser_rtx_ss.lib``         Timing view at SS, 0.63 V, 100 C
+``courser_rtx_tt.lib``         Timing view at TT, 0.70 V, 25 C
+``courser_rtx_ff.lib``         Timing view at FF, 0.77 V, 0 C
+``courser_rtx.v``              Scan-inserted routed netlist
+``courser_rtx_chains.tsv``     Scan chain order, one line a flop
+``courser_rtx.spef``           Parasitics of the routed block, for every corner
+``courser_rtx_func.sdc``       Constraints of the ``func`` mode, standing alone
+``courser_rtx_shift.sdc``      Constraints of the ``shift`` mode, standing alone
+``port_check.txt``             Port timing of each timing view against the flat block
+``power/``                     Power of the three workloads, SRAM enables and the activity
+``SHA256SUMS``                 Checksums of every file
+=============================  ===========================================================
 
-The kit gives the SRAM macros a typical view only. Every path through a macro
-is timed on that view with 10% derating each way, so the abstract's figures for
-those paths are estimates.
+The kit has no layout for the three SRAM macros (``fakeram7_256x256``,
+``fakeregfile_128x64`` and ``fakeregfile_64x64``). They stand in the GDS as
+empty cells of their own names, as the block's sign-off reads them, and the
+top's GDS merge must treat them the same way.
+
+The kit has one set of extraction rules, and sign-off uses that one extraction
+at SS, TT and FF, so one SPEF file serves every corner. It is the router's
+extraction of the finished layout. Sign-off extracts the layout again in its own
+way, which gave 9% less total capacitance on the layout of commit 4e18fba
+(238.9 pF against 261.8 pF), so timing on this SPEF is slightly pessimistic.
+
+Each timing view is written in a session with its own corner alone, from
+constraints without a driving cell on the ports. Its setup and hold arcs carry
+the block's on-chip derates, and its clock-to-output arcs are nominal, so the
+top derates them as it derates its own cells. Paths through an SRAM macro are
+timed on the macro's typical view with 10% derating each way, so the view's
+minimum period (774 ps at SS on commit 4e18fba) is an estimate. No port path
+passes a macro, because every port is driven from or captured in a register.
+
+The standalone SDC files source nothing. Every port delay is the budget of
+section 3, given against the clock pin of a named reference register, the one
+whose arrival is nearest the block's mean at every corner, as sign-off times
+the budgets. The file's comments give that register's arrival after the edge
+at the clock port, for a tool that needs the delays from the port edge alone.
+
+The port timing of each view was checked against the flat routed block on 16
+ports, setup and hold, with the same constraints on both sides. The results on
+the hand-off build of commit 4e18fba are given in the following table.
+
+======  ==========  ====================  =========
+Corner  Port paths  Largest difference    Tolerance
+======  ==========  ====================  =========
+SS      32          1.02 ps               2 ps
+TT      32          0.53 ps               2 ps
+FF      32          0.51 ps               2 ps
+======  ==========  ====================  =========
+
+The check failed, as it must, on a view written from the layout after the clock
+tree with estimated wires (25 of 32 paths beyond the tolerance, up to 31.3 ps)
+and on the TT view taken for SS (32 of 32, up to 164.9 ps).
 
 2. Outline and pins
 ===================
 
-The outline is 5:1 with the long edges facing the two neighbours, a core of
-about 557 x 111 um (estimate). It is fixed at RTL freeze from the measured area
-at 62% utilization. Signals use M1 to M7. M8 and M9 carry the block's power
-mesh, so the top routes no signal over the block.
+The die is 615.6 x 123.12 um (75,793 um2) and the core 610.2 x 122.04 um
+(74,469 um2), 5:1 with the long edges facing the two neighbours (run r15). The
+final cells and macros fill 63.8% of the core (run r15). The block is placed in
+R0, so that its north pins face the send pipeline.
 
-The pins stand on the sides given in the following table. Pins on the north
-and south edges are on M5 and those on the west and east edges on M4.
+The pins stand on the edges given in the following table. Positions are in um
+from the die's south-west corner, along the edge.
 
-=====  =============================================================  =====
-Edge   Ports                                                          Pins
-=====  =============================================================  =====
-North  ``req_*`` and ``hdr_*`` over the central slice, ``clk`` and     454
-       ``rst_n`` at the middle
-South  ``ack_*`` and ``cpl_*`` under the central slice                132
-West   ``ahb_*``, ``hclk``, ``hresetn``                               108
-East   ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``          34
-=====  =============================================================  =====
+=====  ==================================================  =====  ====  ==============
+Edge   Ports                                               Layer  Pins  Span (um)
+=====  ==================================================  =====  ====  ==============
+North  ``req_*``, ``hdr_*``, ``clk`` at 307.8, ``rst_n``    M5     454   276.0 to 359.7
+       at 308.8
+South  ``ack_*``, ``cpl_*``                                M5     132   276.0 to 359.7
+West   ``ahb_*``, ``hclk`` at 78.2, ``hresetn`` at 97.4     M4     108   0.7 to 122.4
+East   ``scan_en``, ``scan_mode``, ``scan_in``,             M4     34    105.5 to 122.4
+       ``scan_out``
+=====  ==================================================  =====  ====  ==============
 
 3. Port budgets
 ===============
 
-Every port of the block is driven from or captured in a register. Budgets
-count from the mean clock arrival at the block's registers, which the Liberty
-abstract gives as the clock pin's latency, and assume a ``BUFx4_ASAP7_75t_L``
-driver and a 5 fF load at each port. A ready takes the budget of the neighbour
-that it faces. An input budget is the latest arrival at the block's pin after
-the clock, which the neighbour must meet from a register. An output budget is
-the latest time at which the block's output is valid at its pin, and the
-neighbour captures it in a register in the rest of the cycle. The budgets are
-given in the following table, with a minimum delay of 0 on every input.
+Every port of the block is driven from or captured in a register. Budgets count
+from the mean clock arrival at the block's registers and assume a
+``BUFx4_ASAP7_75t_L`` driver and a 5 fF load at each port. A ready takes the
+budget of the neighbour that it faces. An input budget is the latest arrival at
+the block's pin after the mean clock arrival, which the neighbour must meet
+from a register. An output budget is the latest time at which the block's
+output is valid at its pin, and the neighbour captures it in the rest of the
+cycle. Every input has a minimum delay of 0. The budgets of the ``func`` mode
+are given in the following table.
 
-==================================================  ======  =========
-Ports                                               Dir     Budget
-==================================================  ======  =========
-``req_valid``, ``req_data``, ``hdr_ready``          in      320 ps
-``req_ready``, ``hdr_valid``, ``hdr_data``          out     360 ps
-``ack_valid``, ``ack_data``, ``cpl_ready``          in      400 ps
-``ack_ready``, ``cpl_valid``, ``cpl_data``          out     440 ps
-``ahb_*`` on ``hclk``                               both    1.0 ns
-``scan_*`` in ``shift``                             both    3.0 ns
-==================================================  ======  =========
+==================================================  =====  =========  =========
+Ports                                               Dir    Clock      Budget
+==================================================  =====  =========  =========
+``req_valid``, ``req_data``, ``hdr_ready``          in     ``clk``    320 ps
+``req_ready``, ``hdr_valid``, ``hdr_data``          out    ``clk``    360 ps
+``ack_valid``, ``ack_data``, ``cpl_ready``          in     ``clk``    400 ps
+``ack_ready``, ``cpl_valid``, ``cpl_data``          out    ``clk``    440 ps
+``ahb_*`` inputs                                    in     ``hclk``   1.0 ns
+``ahb_*`` outputs                                   out    ``hclk``   1.0 ns
+``scan_en``, ``scan_mode``, ``scan_in[14:0]``       in     ``clk``    400 ps
+``scan_out[14:0]``                                  out    ``clk``    440 ps
+``scan_in[15]``, ``scan_out[15]``                   both   ``hclk``   1.0 ns
+==================================================  =====  =========  =========
+
+In the ``shift`` mode both clocks run at 10 ns, ``scan_en`` and ``scan_mode``
+are 1, and every port has a budget of 3.0 ns each way, on ``clk`` for the
+ports of the engine and chains 0 to 14 and on ``hclk`` for the AHB ports and
+chain 15.
 
 The send pipeline must also keep the request rules of section 2.1 of the
-interface: the packets of a connection in order, the packets of a message
-consecutive with offsets 0, 1, ... and the matching place, and the address of
-the packet at offset k equal to the message's address plus k times the MTU.
-The engine relies on these rules and does not check them. On a hold notice the
+interface. The packets of a connection come in order, the packets of a message
+are consecutive with offsets 0, 1, ... and the matching place, and the address
+of the packet at offset k is the message's address plus k times the MTU. The
+engine relies on these rules and does not check them. On a hold notice the
 send pipeline must stop offering requests of that connection within 8 cycles
 of the notice's transfer. It must have stopped offering requests of a
 connection before a close of that connection is issued. On every port a valid,
 once high, stays high with its data unchanged until the transfer.
 
-4. Clocks and resets
-====================
+4. Clocks
+=========
 
 ``clk`` (0.8 ns) enters at the middle of the north edge and ``hclk`` (2.0 ns)
 on the west edge. The two need no phase relation, because every signal between
-them passes the block's own synchronizers. Registers on port paths are clocked
-within 40 ps of the mean arrival, and the top's tree must balance its
-neighbours' registers against the latency in the abstract.
+them passes the block's own synchronizers. The block's clock figures are given
+in the following table.
+
+==========================================  ===========================  ===============
+Figure                                      Value                        Run
+==========================================  ===========================  ===============
+``clk`` mean arrival at the registers, SS   276 ps                       r15, sign-off
+``clk`` insertion at the registers, TT      214 to 254 ps                r15
+``clk`` skew, TT                            39.6 ps                      r15
+``clk`` slew at the register pins, TT       49.1 ps (limit 60 ps)        r15
+Port registers from the mean, TT and SS     11.4 ps and 18.1 ps          r15
+==========================================  ===========================  ===============
+
+The port budgets count from the mean arrival, so the top's tree must clock the
+neighbours' registers at the time that ``clk`` reaches the block's pin plus
+that mean. The timing views give the block's insertion delay as the clock
+pin's latency.
+
+5. Resets
+=========
 
 Both resets assert asynchronously and may be released at any time. The block
 bounds every path from a reset pin to one ``clk`` period, and needs no timing
-of the reset's edges at the pin. Each reset must stay low for at least the
-time in the following table.
+of the reset's edges at the pin. Each reset must stay low for at least the time
+in the following table.
 
-===========  ==================  ==============================================
+===========  ==================  ==================================================
 Reset        Minimum low time    Note
-===========  ==================  ==============================================
-``rst_n``    16 ``clk`` cycles   ``req_ready`` and ``ack_ready`` rise 128 to
-                                 160 cycles after release, and AHB accesses get
-                                 ERROR until then
+===========  ==================  ==================================================
+``rst_n``    16 ``clk`` cycles   ``req_ready`` and ``ack_ready`` rise 256 to 300
+                                 cycles after release, and AHB accesses get ERROR
+                                 until then
 ``hresetn``  8 ``hclk`` cycles   Core traffic is not affected
-===========  ==================  ==============================================
-
-5. IR drop
-==========
-
-The block's limit is the specification's: a static drop of at most 3% per rail
-at 1.25 times full-load power, which is 2.4% at the workload's power, measured
-from the bumps above the block. The drop of the top level and the package up to
-those bumps adds to the block's, so the top must hold its own share within
-whatever the chip's total allows beyond the block's 2.4%. The block's grid
-assumes bumps on a 50 um pitch, VDD and VSS alternating, aligned so that three
-rows cross its core height, and reaches them on M8 and M9. Full-load power is
-estimated at 150 to 200 mW, and the IR analysis adds 5 mW for each of the eight
-ring macros and 2 mW for each of the sixteen two-port macros.
+===========  ==================  ==================================================
 
 6. Scan
 =======
 
 The block has 16 scan chains, 15 on ``clk`` and one on ``hclk``, from
-``scan_in[15:0]`` to ``scan_out[15:0]`` on the east edge. They shift at 100 MHz
-in ``shift`` mode with ``scan_en`` and ``scan_mode`` at 1, which forces every
-clock gate open and holds the reset synchronizers released. The reset synchronizers
-are not scanned. In functional mode the top must hold ``scan_en`` and
-``scan_mode`` at 0. The chain lengths and the order of each chain come with the
-scan-inserted netlist.
+``scan_in[15:0]`` to ``scan_out[15:0]`` on the east edge. They shift at
+100 MHz in the ``shift`` mode. The test pins are listed in the following table.
 
-7. Power figures
-================
+=================  =====  ===================================================
+Port               Width  Function
+=================  =====  ===================================================
+``scan_en``        1      Selects the scan input of every flop and holds every
+                          clock gate open
+``scan_mode``      1      Holds the reset synchronizers released
+``scan_in``        16     Chain inputs, bit n feeding chain n
+``scan_out``       16     Chain outputs, bit n driven by chain n
+=================  =====  ===================================================
 
-Power is reported for three workloads, on the typical corner, from the
-testbench's activity on the final netlist. Full load offers one request and one
-acknowledgment each cycle over random connections. Quarter load offers a
-quarter of that. Idle has the clock running, no traffic and no timer armed. The
-block's targets are standard-cell power at idle of at most 15% of full load,
-at quarter load at most 40%, no SRAM enabled in an idle cycle, and SRAM enables
-at quarter load at most 30% of the full-load count.
+In functional mode the top must hold ``scan_en`` and ``scan_mode`` at 0. The
+four flops of the two reset synchronizers are not scanned. The chains of the
+hand-off build of commit 4e18fba hold 32,959 flops, as given in the following
+table. Every scan flop inverts, so a chain of odd length gives the complement
+at ``scan_out``.
 
-8. Status
-=========
+================================  ========  =====  ====================
+Chains                            Clock     Flops  ``scan_out`` gives
+================================  ========  =====  ====================
+0 to 2, 4 to 6, 8 to 10, 12, 13   ``clk``   2,192  True value
+3, 7, 11, 14                      ``clk``   2,193  Complement
+15                                ``hclk``  75     Complement
+================================  ========  =====  ====================
 
-The design is in its trial-netlist stage and is not signed off. None of the
-views in section 1 has been delivered, and no power figure has been measured.
-The outline, the pin placement and every figure in these notes are limits or
-estimates from the specification until the runs that measure them are
-recorded. The recovery latency of 16 cycles is planned and not yet measured.
+A load takes 2,193 cycles at 100 MHz (21.9 us). Run r15 shifted every chain
+clean through the scan-inserted netlist. The order of each chain comes with the
+netlist in ``courser_rtx_chains.tsv``.
+
+7. Power grid and IR drop
+=========================
+
+The block's grid is given in the following table. M8 and M9 are dense
+power-only meshes. The supply pins of the abstract are the straps of both,
+and the top reaches the M9 straps from the bumps.
+
+=====  ==========  ==========  ==========  ======================================
+Layer  Direction   Width (um)  Pitch (um)  Use
+=====  ==========  ==========  ==========  ======================================
+M1     Horizontal  0.018       0.54        Rails of the rows
+M2     Horizontal  0.018       0.54        Doubles the rails
+M5     Vertical    0.12        2.7         Straps, and macro grids over their M4
+                                           supply pins
+M6     Horizontal  0.288       5.4         Straps
+M7     Vertical    0.544       5.4         Straps
+M8     Horizontal  1.6         5.2         Mesh and supply pins
+M9     Vertical    1.6         5.2         Mesh and supply pins
+=====  ==========  ==========  ==========  ======================================
+
+Supply comes from bumps on a 50 um pitch, VDD and VSS alternating. The grid
+assumes 39 bumps of 16 um in 13 columns and 3 rows, 20 of VDD and 19 of VSS. The
+columns stand at x = 7.8 + 50 k um (k = 0 to 12) and the rows at y = 11.56,
+61.56 and 111.56 um from the die's south-west corner. A bump carries VDD where
+its column and row numbers, counted from 0 at that corner, add up to an even
+number. Sign-off feeds each bump on the M9 straps of its net under the pad,
+58 feed points a net.
+
+The block's limit is a static drop of at most 3% per rail at 1.25 times
+full-load power, which is 2.4% at the workload's power, measured from the bumps
+above the block. Run r15 gave 1.24% on VDD and 1.22% on VSS (estimates, with
+5 mW for each ring macro and 2 mW for each two-port macro added for IR). The
+drop of the top level and the package up to those bumps adds to the block's,
+so the top must hold its own share within whatever the chip's total allows
+beyond the block's 2.4%.
+
+8. Power
+========
+
+Power is reported for three workloads, at the typical corner, on the routed
+netlist with its parasitics, with register activity from the testbench's runs
+on the RTL. Full load offers one request and one acknowledgment each cycle over
+random connections. Quarter load offers a quarter of that. Idle has the clock
+running, no traffic and no timer armed. The results of run r15, which repeated
+those of run r14, are given in the following table, in mW. The macro column rests on the SRAMs' typical view and is
+an estimate.
+
+==========  ==========  =============  =====  ======  ==================  =======
+Workload    Sequential  Combinational  Clock  Cells   Macros (estimate)   Of full
+==========  ==========  =============  =====  ======  ==================  =======
+Full        19.8        17.3           16.6   53.7    62.5                100%
+Quarter     9.1         4.3            10.9   24.2    17.7                45.1%
+Idle        0.2         0.3            0.4    0.9     3.1                 1.6%
+==========  ==========  =============  =====  ======  ==================  =======
+
+The last column is the cells' share of their full-load power. The block's
+targets are at most 15% at idle, which is met, and at most 40% at quarter
+load, which is missed. In run r15 no SRAM was enabled in an idle cycle, and the
+quarter-load run enabled the SRAMs in 24.3% of the full-load count, against a
+limit of 30%. Sign-off's own power check of the workload gave 131.4 mW in all
+(run r15, estimate).
+
+The ``power`` folder of the hand-off holds the summary and the report of each
+workload, the SRAM enable counts of each workload (``sram_enables.tsv``), the
+register activity that the power was computed from (``*.act``), and the
+testbench's dump of each workload's window (``*.vcd.gz``) with the run's log.
+
+9. Rules for the top level
+==========================
+
+The top level must meet the following rules.
+
+- The block is placed in R0, with its north pins facing the send pipeline.
+- No cell of the top is placed over the block and no signal crosses it. The
+  abstract obstructs M1 to M9 over the whole outline, because the block's
+  signals use M1 to M7 throughout and its supply mesh fills M8 and M9.
+- The supply reaches the block from the bumps above it, at the positions of
+  section 7, on the M9 pins. The IR figure holds only for that bump map.
+- Each input is driven from a register through a driver no weaker than
+  ``BUFx4_ASAP7_75t_L``, each output sees at most 5 fF, and both keep to the
+  budgets of section 3.
+- The neighbours' registers are clocked at the block's mean arrival
+  (section 4). The top's own 5% cell derates apply to the views'
+  clock-to-output arcs as to any cell, and no derate is added to their setup
+  and hold arcs, which carry the block's own.
+- ``scan_en`` and ``scan_mode`` are held at 0 in functional mode, and each
+  reset is held for its minimum length (section 5).
+- The top's GDS merge keeps the three SRAM macros as empty cells.
+
+10. Status
+==========
+
+Run r15 ended SIGNOFF OPEN with 28 checks passed. The gate-level runs of the
+synthesized netlist from one random start state failed on a power-up state of
+the AHB slave (review case DR-33), which stands listed as open. Of the
+project's own checks, power missed its quarter-load target (45.1% of full load
+against 40%), which is listed too. The RTL change of commit b118cdd answers
+DR-33, and the release run will show its result.
+
+Figures of run r15 in these notes will be replaced by the release run. Those
+taken from the hand-off build of commit 4e18fba (the SPEF comparison, the
+views' minimum period and port check, the pin positions and the scan chains)
+will be taken again from the release layout.
