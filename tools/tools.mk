@@ -83,17 +83,17 @@ EQ_ENV = EQ_TOP=$(TOP) EQ_PARAMETERS="BANKS=$(BANKS)" EQ_INCLUDES="$(RTL_INCLUDE
          EQ_THREADS=$(EQ_THREADS) EQ_WALL_S=$(EQ_WALL_S)
 
 # The synthesized netlist against the RTL
-.PHONY: eqcheck-synth
-eqcheck-synth: $(SYNTH_NETLIST)
+.PHONY: equivalence-synth
+equivalence-synth: $(SYNTH_NETLIST)
 	$(EQ_ENV) timeout $(EQCHECK_TIMEOUT) tools/eqcheck.sh \
 	    $(SYNTH_NETLIST) $(SYNTH_HINTS) $(EQ_DIR)/synth $(RTL_FILES)
 
 # The last layout netlist against the RTL, with scan held off. The hints
 # only fit the synthesis run that the layout was built from, so the
 # netlist's hash must stand in the floorplan stage's record.
-.PHONY: eqcheck-layout
-eqcheck-layout:
+.PHONY: equivalence-layout
+equivalence-layout:
 	@grep -q "^$$(sha256sum < $(SYNTH_NETLIST) | cut -d' ' -f1) " $(FLOW_DIR)/2_floorplan.hash \
-	    || (echo "eqcheck-layout: $(LAYOUT_NETLIST) was not built from $(SYNTH_NETLIST)"; exit 1)
+	    || (echo "equivalence-layout: $(LAYOUT_NETLIST) was not built from $(SYNTH_NETLIST)"; exit 1)
 	$(EQ_ENV) timeout $(EQCHECK_TIMEOUT) tools/eqcheck.sh --scan \
 	    $(LAYOUT_NETLIST) $(SYNTH_HINTS) $(EQ_DIR)/layout $(RTL_FILES)
