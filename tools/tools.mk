@@ -9,12 +9,29 @@
 SYNTH    ?= gatesyn
 PNR      ?= laypnr -no_splash -exit
 SIM      ?= poppy
-SIM_RUN  ?= $(SIM) sim --threads 4
 EQCHECK  ?= eqcheck
+
+# A testbench run, compiled and run at once. {files} is a file that lists
+# the sources, one a line, and {top} the top module. Sources without a
+# timescale of their own take 1ns/1ps.
+SIM_RUN  ?= $(SIM) sim --threads 4 --timescale 1ns/1ps -f {files} --top {top}
 
 # Time-outs in seconds
 SYNTH_TIMEOUT   ?= 3600
 EQCHECK_TIMEOUT ?= 5400
+
+# ======================================================================
+# Layout stages
+# ======================================================================
+
+# The router's own options and checks, which the stages source
+ROUTER_HOOKS ?= tools/pnr_hooks.tcl
+export ROUTER_HOOKS
+
+# Router messages that the make output keeps: latency and skew of each
+# tree, wire length and the overflow of each global route pass
+ROUTER_TREE_MESSAGES  ?= CTS-0901
+ROUTER_ROUTE_MESSAGES ?= GRT-0018 GRT-9038
 
 # ======================================================================
 # Kit and design
@@ -97,3 +114,21 @@ equivalence-layout:
 	    || (echo "equivalence-layout: $(LAYOUT_NETLIST) was not built from $(SYNTH_NETLIST)"; exit 1)
 	$(EQ_ENV) timeout $(EQCHECK_TIMEOUT) tools/eqcheck.sh --scan \
 	    $(LAYOUT_NETLIST) $(SYNTH_HINTS) $(EQ_DIR)/layout $(RTL_FILES)
+
+# ======================================================================
+# Tool check
+# ======================================================================
+
+# Each of the four tools must be on the path and print its version.
+.PHONY: tools-check
+tools-check:
+	@status=0; \
+	for tool in $(firstword $(SYNTH)) $(firstword $(PNR)) $(firstword $(SIM)) $(firstword $(EQCHECK)); do \
+	    if version=$$(timeout 60 $$tool --version < /dev/null 2>&1) && [ -n "$$version" ]; then \
+	        echo "$$version" | head -1; \
+	    else \
+	        echo "FAIL tools-check: $$tool is missing or does not run"; \
+	        status=1; \
+	    fi; \
+	done; \
+	exit $$status
