@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 
 source [file dirname [info script]]/settings.tcl
+source $::env(ROUTER_HOOKS)
 
 # ----------------------------------------------------------------------
 # Corners
@@ -102,7 +103,7 @@ detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
 # of their setup budget. Both are repaired once more on extracted wires,
 # and the touched nets are routed again.
 set rc_rules $platform_dir/rcx_patterns.rules
-extract_parasitics -ext_model_file $rc_rules -allow_connection_faults -for_timing
+extract_parasitics -ext_model_file $rc_rules {*}[extraction_options timing]
 report_corners "detailed route"
 
 # The functional constraints hold scan_en and scan_mode at 0, so no
@@ -123,7 +124,7 @@ detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
 # address path at +0.10 ps here, and the final extraction, which writes
 # the SPEF, read it 0.24 ps worse. Setup under 1 ps is resized on extracted
 # parasitics to keep 3 ps, and only the touched nets are routed again.
-extract_parasitics -ext_model_file $rc_rules -allow_connection_faults -for_timing
+extract_parasitics -ext_model_file $rc_rules {*}[extraction_options timing]
 report_corners "second route"
 if {[sta::worst_slack -max] < 1.0} {
   global_route -start_incremental
@@ -160,5 +161,5 @@ puts "antenna violations: $antennas"
 # router's patches.
 save_stage 7_route
 
-extract_parasitics -ext_model_file $rc_rules -allow_connection_faults -for_timing
+extract_parasitics -ext_model_file $rc_rules {*}[extraction_options timing]
 report_corners "hold repaired"

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 
 source [file dirname [info script]]/settings.tcl
+source $::env(ROUTER_HOOKS)
 
 # ----------------------------------------------------------------------
 # Corners
@@ -57,7 +58,7 @@ puts "fill cells: $fills"
 # Decap cells carry M1 shapes, so the router's checker runs again once
 # the fill is in.
 set drc_report $results_dir/8_finish_drc.rpt
-detailed_route -check_only -output_drc $drc_report
+check_routing $drc_report
 set violations 0
 if {[file exists $drc_report]} {
   set file [open $drc_report]
@@ -90,9 +91,8 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 # The kit has one set of extraction rules, so both corners share the
-# same parasitics. Shorts that the router left are counted in its own
-# report, so extraction keeps its result despite them.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
+# same parasitics.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}[extraction_options spef]
 write_spef $results_dir/final.spef
 read_spef $results_dir/final.spef
 

@@ -20,9 +20,12 @@ export CTS_INPUT ROUTE_THREADS
 # Stage inputs
 # ======================================================================
 
-FLOW_IN_CTS    := $(FLOW_DIR)/$(CTS_INPUT).odb $(FLOW_SDC) flow/6_cts.tcl flow/route.mk $(FLOW_COMMON)
-FLOW_IN_ROUTE  := $(FLOW_DIR)/6_cts.odb $(FLOW_SDC) flow/7_route.tcl flow/route.mk $(FLOW_COMMON)
-FLOW_IN_FINISH := $(FLOW_DIR)/7_route.odb $(FLOW_SDC) flow/8_finish.tcl flow/route.mk $(FLOW_COMMON)
+FLOW_IN_CTS    := $(FLOW_DIR)/$(CTS_INPUT).odb $(FLOW_SDC) flow/6_cts.tcl flow/route.mk $(FLOW_COMMON) \
+                  $(ROUTER_HOOKS)
+FLOW_IN_ROUTE  := $(FLOW_DIR)/6_cts.odb $(FLOW_SDC) flow/7_route.tcl flow/route.mk $(FLOW_COMMON) \
+                  $(ROUTER_HOOKS)
+FLOW_IN_FINISH := $(FLOW_DIR)/7_route.odb $(FLOW_SDC) flow/8_finish.tcl flow/route.mk $(FLOW_COMMON) \
+                  $(ROUTER_HOOKS)
 FLOW_IN_GDS    := $(FLOW_DIR)/final.def flow/gds_merge.py flow/route.mk
 FLOW_IN_LAYOUT := $(FLOW_DIR)/final.def flow/image.tcl $(FLOW_COMMON)
 
@@ -43,11 +46,13 @@ $(FLOW_DIR)/layout.png.hash: $(FLOW_DIR)/final.odb flow-always
 
 $(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/6_cts.hash
 	$(call flow_run,6_cts)
-	grep -E "^(coarse gate|SLVT share|threshold mix|before repair|after repair)|CTS-0901|^(clk|hclk|path delay) " $(FLOW_DIR)/6_cts.log
+	grep -E -e "^(coarse gate|SLVT share|threshold mix|before repair|after repair)|^(clk|hclk|path delay) " \
+	    $(ROUTER_TREE_MESSAGES:%=-e %) $(FLOW_DIR)/6_cts.log
 
 $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/7_route.hash
 	$(call flow_run,7_route)
-	grep -E "^(global route|after repair|detailed route|hold repaired|router violations|antenna violations)|GRT-0018|GRT-9038|^Total .*%|^(clk|hclk|path delay) " $(FLOW_DIR)/7_route.log
+	grep -E -e "^(global route|after repair|detailed route|hold repaired|router violations|antenna violations)|^Total .*%|^(clk|hclk|path delay) " \
+	    $(ROUTER_ROUTE_MESSAGES:%=-e %) $(FLOW_DIR)/7_route.log
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/8_finish.hash
 	$(call flow_run,8_finish)

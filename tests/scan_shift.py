@@ -319,12 +319,17 @@ def main():
     parser.add_argument("--chains", required=True, help="chain list of the scan stage")
     parser.add_argument("--liberty", required=True, help="Liberty files, separated by spaces")
     parser.add_argument("--macro-models", nargs="*", default=[])
-    parser.add_argument("--simulator", required=True, help="command that takes -f FILE and --top NAME")
+    parser.add_argument("--simulator", required=True,
+                        help="simulator command, with {files} for the file list and {top} for the top module")
     parser.add_argument("--out", required=True)
     parser.add_argument("--pattern", type=int, default=256, help="bits compared on the longest chain")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--cut", type=int, help="open this chain at its middle flop")
     args = parser.parse_args()
+    simulator = shlex.split(args.simulator)
+    for placeholder in ("{files}", "{top}"):
+        if not any(placeholder in word for word in simulator):
+            sys.exit(f"scan_shift: the simulator command holds no {placeholder}")
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -367,7 +372,7 @@ def main():
     files = [out / "cells.v", *map(Path, args.macro_models), netlist, out / "bench.sv"]
     (out / "files.f").write_text("".join(f"{path.resolve()}\n" for path in files))
 
-    command = shlex.split(args.simulator) + ["-f", str(out / "files.f"), "--top", BENCH]
+    command = [word.replace("{files}", str(out / "files.f")).replace("{top}", BENCH) for word in simulator]
     print("scan_shift: " + " ".join(command))
     with open(out / "sim.log", "w") as log:
         result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)

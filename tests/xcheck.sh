@@ -17,8 +17,10 @@ fail() {
   exit 1
 }
 
-# The simulator's compile-and-run command comes from the tool settings.
+# The simulator's command comes from the tool settings, with the file
+# list and the top module left open as {files} and {top}.
 [[ -n ${SIM_RUN:-} ]] || fail "SIM_RUN is not set"
+[[ $SIM_RUN == *"{files}"* && $SIM_RUN == *"{top}"* ]] || fail "SIM_RUN holds no {files} or {top}"
 
 if [[ $# -gt 0 ]]; then
   sources=("$@")
@@ -34,10 +36,15 @@ for source in "${sources[@]}"; do
   [[ -f $source ]] || fail "missing source $source"
 done
 
+list=$out_dir/xcheck_$test_name.f
+realpath "${sources[@]}" > "$list"
+command=${SIM_RUN//\{files\}/$list}
+command=${command//\{top\}/xcheck_harness}
+read -r -a command <<< "$command"
+
 log=$out_dir/xcheck_$test_name.log
 status=0
-timeout 900 $SIM_RUN --timescale 1ns/1ps --top xcheck_harness "${sources[@]}" \
-    +test="$test_name" > "$log" 2>&1 || status=$?
+timeout 900 "${command[@]}" +test="$test_name" > "$log" 2>&1 || status=$?
 
 grep "XCHECK" "$log" | head -12 || true
 grep -q "^XCHECK PASS" "$log" || fail "see $log"
