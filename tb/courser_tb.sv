@@ -126,10 +126,6 @@ module courser_tb;
   bit               check_init_window;
   bit               hclk_reset_seen;
 
-  // AHB transfer under way
-  bit               ahb_open;
-  realtime          ahb_done_time;
-
   // Debug trace
   int               trace_conn;
   logic             trace_req_ready;
@@ -438,35 +434,104 @@ module courser_tb;
   // ====================================================================
   // Fabric side checks
   // ====================================================================
-  int hclk_reset_edges;
-  longint hclk_edges;
+  // The bus is judged at every hclk edge by what the slave drove at the
+  // edge before. Edge n of a reset is the n-th edge with hresetn low, and
+  // edge n of a release the n-th edge with it high again.
+  int      hclk_reset_edges;
+  int      hclk_release_edges;
+  longint  hclk_edges;
 
-  // A transfer open when hresetn asserts is held with wait states, so the
-  // slave must be idle with hreadyout high only when none is open.
-  bit open_at_fabric_reset;
+  // Data phases as the bus shows them
+  bit          bus_armed;
+  bit          bus_shape_known;
+  logic        bus_last_ready;
+  logic        bus_last_resp;
+  bit          bus_open;
+  bit          bus_error_due;
+  string       bus_open_what;
+  int          bus_starts;
+  int          bus_ends;
+  bit          bus_end_error;
+  logic [31:0] bus_end_data;
+
+  function automatic void fabric_edge_checks();
+    bit ready;
+    bit error;
+    if ($isunknown({ahb_hreadyout, ahb_hresp})) begin
+      fail($sformatf("AHB response unknown: hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+      return;
+    end
+    ready = ahb_hreadyout;
+    error = ahb_hresp;
+
+    // No wait state from the first edge of hresetn, and hreadyout high from
+    // the second
+    if (hclk_reset_edges == 2 && !ready && !error)
+      fail("wait state after the first hclk edge of hresetn");
+    if (hclk_reset_edges >= 3 && !ready && (hclk_reset_edges == 3 || bus_last_ready === 1'b1))
+      fail($sformatf("ahb_hreadyout low after hclk edge %0d of hresetn", hclk_reset_edges - 1));
+
+    // ERROR takes two cycles, hreadyout low in the first.
+    if (bus_shape_known) begin
+      if (bus_last_ready === 1'b0 && bus_last_resp === 1'b1 && !(ready && error))
+        fail("ERROR response without its second cycle");
+      if (ready && error && !(bus_last_ready === 1'b0 && bus_last_resp === 1'b1))
+        fail("ERROR response without its first cycle");
+    end
+
+    // Data phases end, and begin, where hready is high.
+    if (ready) begin
+      if (bus_open) begin
+        bus_ends++;
+        bus_end_error = error;
+        bus_end_data = ahb_hrdata;
+        if (bus_error_due && !error)
+          fail($sformatf("%s reported done", bus_open_what));
+        bus_open = 0;
+      end
+      if (ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1) begin
+        bus_open = 1;
+        bus_starts++;
+        bus_error_due = hclk_reset_edges > 0 || hclk_release_edges == 1;
+        bus_open_what = hclk_reset_edges > 0 ? "transfer started under hresetn" :
+                                               "transfer in the first cycle after hresetn";
+      end
+    end else if (hclk_reset_edges == 1 && bus_open) begin
+      bus_error_due = 1;
+      bus_open_what = "transfer open when hresetn asserted";
+    end
+  endfunction
 
   always @(posedge hclk) begin
     hclk_edges++;
     if (hresetn !== 1'b1) begin
-      if (hclk_reset_edges == 0)
-        open_at_fabric_reset = ahb_open;
-      if (hclk_reset_edges > 0 && !open_at_fabric_reset && ahb_hreadyout !== 1'b1 && !finished)
-        fail("ahb_hreadyout low while hresetn is asserted");
       hclk_reset_edges++;
+      hclk_release_edges = 0;
       hclk_reset_seen = 1;
     end else begin
       hclk_reset_edges = 0;
-      if (hclk_reset_seen && !finished && $isunknown({ahb_hreadyout, ahb_hresp}))
-        fail($sformatf("AHB response unknown: hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+      if (hclk_reset_seen)
+        hclk_release_edges++;
     end
+
+    // Any start state may show until the first edge of the first reset has
+    // acted.
+    if (hclk_reset_edges == 2)
+      bus_armed = 1;
+    if (bus_armed && !finished)
+      fabric_edge_checks();
+    bus_shape_known = bus_armed;
+    bus_last_ready = ahb_hreadyout;
+    bus_last_resp = ahb_hresp;
   end
 
   // ====================================================================
   // AHB-Lite master
   // ====================================================================
-  localparam int AHB_DONE    = 0;
-  localparam int AHB_ERROR   = 1;
-  localparam int AHB_TIMEOUT = 3;
+  localparam int AHB_DONE      = 0;
+  localparam int AHB_ERROR     = 1;
+  localparam int AHB_ABANDONED = 2;
+  localparam int AHB_TIMEOUT   = 3;
 
   task automatic ahb_idle();
     ahb_hsel = 1'b0;
@@ -477,27 +542,43 @@ module courser_tb;
     ahb_hwdata = '0;
   endtask
 
+  // Next hclk edge, or the assertion of hresetn if that comes first
+  task automatic ahb_next_edge(output bit reached);
+    @(posedge hclk or negedge hresetn);
+    reached = hresetn === 1'b1;
+  endtask
+
   // Signals change 50 ps after an hclk edge. With align clear the address
   // phase is driven at once, so that it can meet the first edge after a reset.
+  // As in AHB-Lite the master is reset by hresetn: it starts a transfer only
+  // while hresetn is high and drops it to IDLE the moment hresetn asserts.
   task automatic ahb_execute(input bit write, input logic [31:0] address, input logic [31:0] data,
                               input logic [2:0] size, input bit align,
                               output logic [31:0] rdata, output int outcome);
     int waits;
-    bit error_first;
+    bit reached;
     rdata = '0;
+    outcome = AHB_ABANDONED;
+    if (hresetn !== 1'b1)
+      wait (hresetn === 1'b1);
     if (align) begin
-      @(posedge hclk);
+      ahb_next_edge(reached);
       #0.05;
+      if (hresetn !== 1'b1)
+        return;
     end
     ahb_hsel = 1'b1;
     ahb_htrans = 2'b10;
     ahb_haddr = address;
     ahb_hwrite = write;
     ahb_hsize = size;
-    ahb_open = 1;
     waits = 0;
     forever begin
-      @(posedge hclk);
+      ahb_next_edge(reached);
+      if (!reached) begin
+        ahb_idle();
+        return;
+      end
       if (ahb_hreadyout === 1'b1)
         break;
       waits++;
@@ -512,21 +593,18 @@ module courser_tb;
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
     ahb_hwdata = write ? data : 32'h0;
-    error_first = 0;
     waits = 0;
     forever begin
-      @(posedge hclk);
+      ahb_next_edge(reached);
+      if (!reached) begin
+        ahb_idle();
+        return;
+      end
       if (ahb_hreadyout === 1'b1) begin
-        if (ahb_hresp === 1'b1 && !error_first)
-          fail($sformatf("AHB ERROR at %02h without its first cycle", address));
-        if (ahb_hresp !== 1'b1 && error_first)
-          fail($sformatf("AHB ERROR at %02h ended as OKAY", address));
         rdata = ahb_hrdata;
         outcome = ahb_hresp === 1'b1 ? AHB_ERROR : AHB_DONE;
-        ahb_done_time = $realtime;
         break;
       end
-      error_first = ahb_hresp === 1'b1;
       waits++;
       if (waits > 4000) begin
         fail($sformatf("AHB transfer at %02h never completed", address));
@@ -535,7 +613,6 @@ module courser_tb;
       end
     end
     #0.05;
-    ahb_open = 0;
     ahb_idle();
   endtask
 
@@ -829,14 +906,10 @@ module courser_tb;
     fail($sformatf("drain: work still outstanding after %0d cycles", limit));
   endtask
 
-  realtime core_reset_time;
-  realtime fabric_reset_time;
-
   // rst_n low for a given number of clk periods, from a random phase
   task automatic pulse_core_reset(int periods);
     #(stim.rand_below(700) / 1000.0 + 0.05);
     rst_n = 1'b0;
-    core_reset_time = $realtime;
     #(periods * clk_period);
     rst_n = 1'b1;
   endtask
@@ -844,7 +917,6 @@ module courser_tb;
   task automatic pulse_fabric_reset(int periods);
     #(stim.rand_below(1900) / 1000.0 + 0.05);
     hresetn = 1'b0;
-    fabric_reset_time = $realtime;
     #(periods * 2.0);
     hresetn = 1'b1;
   endtask
@@ -1987,34 +2059,60 @@ module courser_tb;
     reg_check(REG_ID, ID_VALUE, "ID after reset");
   endtask
 
-  // Operation hit by a reset: open of a connection, then its state read back.
-  // Under hresetn the operation may or may not have been handed over, but it
-  // is answered ERROR unless it finished first. Under rst_n it must end, and
-  // ERROR means that it did not take effect after the initialization.
-  task automatic reset_during_transfer(bit core, int edge_count, int index);
-    logic [31:0] data;
+  // A transfer hit by hresetn a given number of hclk edges after it starts,
+  // at a drawn phase. The answer is the one the bus gave, also where the
+  // master dropped the transfer, and AHB_ABANDONED where no data phase began.
+  task automatic transfer_under_fabric_reset(bit write, logic [31:0] address, logic [31:0] wdata,
+                                             logic [2:0] size, int edge_count, int periods,
+                                             output int answer, output logic [31:0] rdata);
     int outcome;
-    realtime asserted;
-    state_word_t state;
-    timer_word_t timer;
+    int starts;
+    int ends;
+    starts = bus_starts;
+    ends = bus_ends;
     fork
-      ahb_transfer(1'b1, REG_COMMAND, command_word(CFG_OPEN, index), 3'b010, 1'b1, data, outcome);
+      ahb_transfer(write, address, wdata, size, 1'b1, rdata, outcome);
       begin
         @(posedge hclk);
         repeat (edge_count) @(posedge hclk);
-        if (core)
-          pulse_core_reset(16);
-        else
-          pulse_fabric_reset(8);
+        pulse_fabric_reset(periods);
       end
     join
-    // A response already registered when hresetn asserts may still be
-    // OKAY, so ERROR is required only when the reset came a period earlier.
-    asserted = core ? core_reset_time : fabric_reset_time;
-    if (!core && asserted < ahb_done_time - 2.1 && outcome != AHB_ERROR)
-      fail($sformatf("open met by hresetn in cycle %0d of the transfer ended %0d, expected ERROR", edge_count, outcome));
-    if (!core && asserted > ahb_done_time && outcome != AHB_DONE)
-      fail($sformatf("open finished before hresetn in cycle %0d ended %0d", edge_count, outcome));
+    answer = outcome;
+    if (outcome == AHB_ABANDONED && bus_starts != starts) begin
+      if (bus_open || bus_ends == ends) begin
+        fail($sformatf("transfer at %02h dropped by hresetn still open after the reset", address));
+        answer = AHB_TIMEOUT;
+      end else begin
+        answer = bus_end_error ? AHB_ERROR : AHB_DONE;
+        rdata = bus_end_data;
+      end
+    end
+  endtask
+
+  // Operation hit by a reset: open of a connection, then its state read back.
+  // Under hresetn an operation handed to the core may still take effect, so
+  // only an open that the bus reported done must have, and one that never
+  // reached the bus must not. Under rst_n the transfer must end, and ERROR
+  // means that the open did not take effect after the initialization.
+  task automatic reset_during_transfer(bit core, int edge_count, int index);
+    logic [31:0] data;
+    int outcome;
+    state_word_t state;
+    timer_word_t timer;
+    if (core) begin
+      fork
+        ahb_transfer(1'b1, REG_COMMAND, command_word(CFG_OPEN, index), 3'b010, 1'b1, data, outcome);
+        begin
+          @(posedge hclk);
+          repeat (edge_count) @(posedge hclk);
+          pulse_core_reset(16);
+        end
+      join
+    end else begin
+      transfer_under_fabric_reset(1'b1, REG_COMMAND, command_word(CFG_OPEN, index), 3'b010, edge_count, 8,
+                                  outcome, data);
+    end
     if (outcome == AHB_TIMEOUT)
       fail($sformatf("open met by a reset in cycle %0d of the transfer never ended", edge_count));
     if (core) begin
@@ -2026,6 +2124,8 @@ module courser_tb;
     if (state.open) begin
       if (core && outcome == AHB_ERROR)
         fail($sformatf("open answered ERROR across a core reset took effect (cycle %0d of the transfer)", edge_count));
+      if (!core && outcome == AHB_ABANDONED)
+        fail($sformatf("open dropped before its address phase took effect (cycle %0d of the transfer)", edge_count));
       @(negedge clk);
       model.open_done(index, state.next_psn, int'(timer.timeout), int'(timer.mtu),
                       int'(timer.retry_limit), int'(timer.rnr_limit));
@@ -2036,6 +2136,81 @@ module courser_tb;
       fail($sformatf("open answered OKAY did not take effect (cycle %0d of the transfer)", edge_count));
     end
     regs_known = 0;
+  endtask
+
+  // hresetn meets the slave in a state drawn from the seed: a transfer of a
+  // drawn kind, hit after a drawn number of hclk edges at a drawn phase, for a
+  // drawn length, with or without an address phase in the first cycle after
+  // the release. The first draw is fixed on an operation that waits for the
+  // core with hreadyout low, the state that a power-up start can also show.
+  task automatic fabric_reset_draws(int count);
+    // About the length of each kind of transfer, in hclk edges
+    int edge_limit[5] = '{8, 8, 12, 3, 12};
+    logic [31:0] sweep;
+    logic [31:0] wanted;
+    logic [31:0] data;
+    int kind;
+    int edge_count;
+    int periods;
+    int answer;
+    int outcome;
+    string what;
+    sweep = 32'd100;
+    set_sweep(sweep);
+    for (int draw = 0; draw < count; draw++) begin
+      kind = draw == 0 ? 2 : int'(stim.rand_below(5));
+      edge_count = draw == 0 ? 6 : int'(stim.rand_below(edge_limit[kind]));
+      periods = 8 + int'(stim.rand_below(5));
+      wanted = sweep + 1;
+      case (kind)
+        0: begin
+          what = "read";
+          transfer_under_fabric_reset(1'b0, REG_SWEEP, 32'h0, 3'b010, edge_count, periods, answer, data);
+        end
+        1: begin
+          what = "write";
+          transfer_under_fabric_reset(1'b1, REG_SWEEP, wanted, 3'b010, edge_count, periods, answer, data);
+        end
+        2: begin
+          what = "state read operation";
+          transfer_under_fabric_reset(1'b1, REG_COMMAND, command_word(CFG_READ, draw), 3'b010, edge_count,
+                                      periods, answer, data);
+        end
+        3: begin
+          what = "byte write";
+          transfer_under_fabric_reset(1'b1, REG_SWEEP, wanted, 3'b000, edge_count, periods, answer, data);
+        end
+        default: begin
+          what = "operation 3";
+          transfer_under_fabric_reset(1'b1, REG_COMMAND, command_word(cfg_op_t'(3), draw), 3'b010,
+                                      edge_count, periods, answer, data);
+        end
+      endcase
+      if (answer == AHB_DONE && (kind == 3 || kind == 4))
+        fail($sformatf("draw %0d: refused %s met by hresetn at edge %0d reported done", draw, what, edge_count));
+      if (answer == AHB_DONE && kind == 0 && data !== sweep)
+        fail($sformatf("draw %0d: read met by hresetn at edge %0d returned %08h, expected %08h", draw,
+                       edge_count, data, sweep));
+
+      // A write in the first cycle after the release is refused and not
+      // performed.
+      if (draw == 0 || stim.chance(512)) begin
+        ahb_transfer(1'b1, REG_SWEEP, 32'hBAD, 3'b010, 1'b0, data, outcome);
+        if (outcome != AHB_ERROR)
+          fail($sformatf("draw %0d: write in the first cycle after hresetn ended %0d", draw, outcome));
+      end
+
+      repeat (2) @(posedge hclk);
+      reg_read(REG_SWEEP, data, 1'b0, "SWEEP after a drawn hresetn");
+      if (kind == 1 && answer == AHB_DONE && data !== wanted ||
+          kind == 1 && answer == AHB_ABANDONED && data !== sweep ||
+          kind == 1 && answer == AHB_ERROR && data !== sweep && data !== wanted ||
+          kind != 1 && data !== sweep)
+        fail($sformatf("draw %0d: SWEEP is %08h after a %s met by hresetn at edge %0d, answer %0d", draw, data,
+                       what, edge_count, answer));
+      sweep = data;
+    end
+    set_sweep(SWEEP_RESET);
   endtask
 
   task automatic test_reset();
@@ -2095,27 +2270,24 @@ module courser_tb;
     end
 
     // hresetn in each cycle of transfers that end ERROR: a byte write, and
-    // an operation that the core refuses
+    // an operation that the core refuses. The master drops the transfer, and
+    // the bus must still answer ERROR where a data phase began.
     for (int k = 0; k <= 4; k++)
       for (int op = 0; op < 2; op++) begin
-        fork
-          if (op == 0)
-            ahb_transfer(1'b1, REG_SWEEP, 32'h77, 3'b000, 1'b1, data, outcome);
-          else
-            ahb_transfer(1'b1, REG_COMMAND, command_word(cfg_op_t'(3), 7), 3'b010, 1'b1, data, outcome);
-          begin
-            @(posedge hclk);
-            repeat (op == 0 ? k : 2 * k + 6) @(posedge hclk);
-            pulse_fabric_reset(8);
-          end
-        join
-        if (outcome != AHB_ERROR)
+        if (op == 0)
+          transfer_under_fabric_reset(1'b1, REG_SWEEP, 32'h77, 3'b000, k, 8, outcome, data);
+        else
+          transfer_under_fabric_reset(1'b1, REG_COMMAND, command_word(cfg_op_t'(3), 7), 3'b010, 2 * k + 6, 8,
+                                      outcome, data);
+        if (outcome != AHB_ERROR && outcome != AHB_ABANDONED)
           fail($sformatf("refused %s met by hresetn in cycle %0d ended %0d", op == 0 ? "byte write" : "operation 3",
                          k, outcome));
         repeat (4) @(posedge hclk);
       end
     reg_check(REG_SWEEP, 32'd100, "SWEEP after refused transfers");
-    set_sweep(SWEEP_RESET);
+
+    // hresetn on slave states drawn from the seed
+    fabric_reset_draws(24);
     wait_cycles(1000);
 
     // Both together
@@ -2577,8 +2749,8 @@ module courser_tb;
     longint unsigned seed;
     clk = 1'b0;
     hclk = 1'b0;
-    rst_n = 1'b0;
-    hresetn = 1'b0;
+    rst_n = 1'b1;
+    hresetn = 1'b1;
     req_valid = 1'b0;
     req_data = '0;
     ack_valid = 1'b0;
@@ -2615,12 +2787,19 @@ module courser_tb;
     check_init_window = 0;
     hclk_reset_seen = 0;
     hclk_reset_edges = 0;
+    hclk_release_edges = 0;
     hclk_edges = 0;
-    ahb_open = 0;
-    ahb_done_time = 0;
-    open_at_fabric_reset = 0;
-    core_reset_time = 0;
-    fabric_reset_time = 0;
+    bus_armed = 0;
+    bus_shape_known = 0;
+    bus_last_ready = 1'b0;
+    bus_last_resp = 1'b0;
+    bus_open = 0;
+    bus_error_due = 0;
+    bus_open_what = "";
+    bus_starts = 0;
+    bus_ends = 0;
+    bus_end_error = 0;
+    bus_end_data = '0;
     hdr_waiting = 0;
     hdr_waiting_data = '0;
     cpl_waiting = 0;
@@ -2659,7 +2838,12 @@ module courser_tb;
       run_hclk();
     join_none
 
-    // Power-up: both resets from the first edge, released apart
+    // Power-up: both resets from before the first edge, released apart. They
+    // fall 10 ps in, so that the synchronizers see a clearing edge whatever
+    // their start state.
+    #0.01;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
     fork
       begin
         repeat (10) @(posedge hclk);
