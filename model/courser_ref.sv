@@ -152,7 +152,9 @@ package courser_ref_pkg;
     logic [23:0]   first_psn;
     bit            numbered;
     bit            acked;
+    bit            header_seen;
     bit            flush_allowed;
+    bit            not_open_allowed;
     bit            fixed;
     cpl_status_t   fixed_status;
 
@@ -165,7 +167,9 @@ package courser_ref_pkg;
       first_psn = '0;
       numbered = 0;
       acked = 0;
+      header_seen = 0;
       flush_allowed = 0;
+      not_open_allowed = 0;
       fixed = 0;
       fixed_status = CPL_OK;
     endfunction
@@ -405,13 +409,17 @@ package courser_ref_pkg;
     endfunction
 
     // Requests have stopped; acknowledged messages may still retire first.
+    // A message with no header out yet may still wait in its bank, where the
+    // close can pass it, so it may also complete as not open.
     function void close_issued(int index);
       ref_conn c;
       c = conns[index];
       c.closing = 1;
       foreach (c.messages[i])
-        if (!c.messages[i].fixed)
+        if (!c.messages[i].fixed) begin
           c.messages[i].flush_allowed = 1;
+          c.messages[i].not_open_allowed = !c.messages[i].header_seen;
+        end
       foreach (c.expected[i])
         c.expected[i].optional = 1;
     endfunction
@@ -648,6 +656,10 @@ package courser_ref_pkg;
       c.sent[word.psn] = word;
       c.last_sent = word.psn;
       c.any_sent = 1;
+      foreach (c.messages[i])
+        if (c.messages[i].numbered && c.messages[i].incarnation == entry.incarnation &&
+            psn_within(word.psn, c.messages[i].first_psn, c.messages[i].last_psn()))
+          c.messages[i].header_seen = 1;
     endfunction
 
     function void replayed_header(ref_conn c, hdr_word_t word);
@@ -757,6 +769,10 @@ package courser_ref_pkg;
         CPL_FLUSHED: begin
           if (!m.flush_allowed)
             fail($sformatf("flush of a live message: %s", completion_text(word)));
+        end
+        CPL_NOT_OPEN: begin
+          if (!m.not_open_allowed)
+            fail($sformatf("message of an open connection completed as not open: %s", completion_text(word)));
         end
         default:
           fail($sformatf("completion status not expected: %s", completion_text(word)));

@@ -1296,6 +1296,7 @@ module courser_tb;
     int codes[6] = '{1, 2, 4, 6, 9, 10};
     int conn_list[6];
     int mass[16];
+    int first_word[BANK_COUNT];
     int stage[6];
     longint end_first[6];
     int left;
@@ -1410,6 +1411,28 @@ module courser_tb;
         wait_quiet(index, 400, "timeout code 0");
       end
     join
+
+    // The first timer word of each bank, with the word beside it idle, so
+    // that only the word's own armed bit brings its visits
+    foreach (first_word[bank]) begin
+      first_word[bank] = conn_of(bank, 0);
+      open_conn(first_word[bank], stim.rand_psn(), 1, 2, 7, 7);
+      stim.add_responder(first_word[bank]);
+      @(negedge clk);
+      stim.resp_muted[first_word[bank]] = 1;
+      stim.script_message(first_word[bank], 1, KIND_SEND, 1);
+    end
+    foreach (first_word[bank]) begin
+      wait_replay(first_word[bank], 1, 2000, "first timer word");
+      if (model.conns[first_word[bank]].replays > 0)
+        check_expiry("first timer word ack timeout code 1", first_word[bank], arm_cycle[first_word[bank]],
+                     model.conns[first_word[bank]].first_replay_cycle, ack_timeout_fraction(1), TICK_VISITS, 100);
+    end
+    @(negedge clk);
+    foreach (first_word[bank])
+      stim.resp_muted[first_word[bank]] = 0;
+    foreach (first_word[bank])
+      wait_quiet(first_word[bank], 1000, "first timer word");
     drain(4000);
   endtask
 
@@ -1869,11 +1892,55 @@ module courser_tb;
       wait_quiet(keys[k], 400, what);
   endtask
 
+  // A close meets a first packet of its own connection that waits in the
+  // bank's request queue behind stalled headers. The close starts 6 cycles
+  // after the fork and hdr_ready rises a given number of cycles after it, so
+  // the packet issues before, during or after the close's passage through
+  // the bank. Either order is allowed, but the packet's completion must
+  // follow those of the two messages that the close flushes.
+  task automatic close_meets_request(int index, int filler, int rise, output bit ahead);
+    logic [23:0] psn;
+    string what;
+    what = $sformatf("close of conn %0d with hdr_ready at %0d", index, rise);
+    open_conn(index, stim.rand_psn(), 16, 1, 7, 7);
+    stim.add_responder(index);
+    @(negedge clk);
+    stim.resp_muted[index] = 1;
+    stim.script_messages(index, 2, 1, 1);
+    wait_headers(index, 200, what);
+
+    hdr_mode = READY_LOW;
+    stim.script_message(filler, 20, KIND_WRITE, 1);
+    psn = model.conns[index].next_psn;
+    stim.script_message(index, 1, KIND_SEND, 1);
+    for (int i = 0; i < 200 && (stim.req_script.size() != 0 || req_valid === 1'b1); i++)
+      @(negedge clk);
+    if (stim.req_script.size() != 0)
+      fail($sformatf("%s: requests not taken with headers stalled", what));
+    wait_cycles(10);
+    fork
+      begin
+        wait_cycles(6);
+        close_conn(index);
+      end
+      begin
+        wait_cycles(rise);
+        hdr_mode = READY_HIGH;
+      end
+    join
+    wait_quiet(index, 400, what);
+    wait_quiet(filler, 400, what);
+    ahead = model.conns[index].sent.exists(psn);
+  endtask
+
   task automatic test_config();
     logic [31:0] data;
     int index;
     int outcome;
     int replays;
+    bit ahead;
+    int aheads;
+    int last_ahead;
 
     // Reset values, aliases, unmapped and read-only addresses
     reg_check(REG_ID, ID_VALUE, "ID");
@@ -2031,6 +2098,30 @@ module courser_tb;
     stim.script_messages(index, 2, 1, 1);
     wait_quiet(index, 400, "reopen with timer");
     set_sweep(SWEEP_RESET);
+    drain(3000);
+
+    // A close and a queued first packet of its connection, in every order,
+    // on every bank. The sweep must see the packet go both ahead of the close
+    // and after it.
+    @(negedge clk);
+    stim.resp_enable = 1;
+    stim.resp_rate = 1024;
+    for (int bank = 0; bank < BANK_COUNT; bank++) begin
+      open_conn(conn_of(bank, 41), stim.rand_psn(), 16, 1, 7, 7);
+      stim.add_responder(conn_of(bank, 41));
+      aheads = 0;
+      last_ahead = -1;
+      for (int rise = 4; rise < 16; rise++) begin
+        close_meets_request(conn_of(bank, 40), conn_of(bank, 41), rise, ahead);
+        if (ahead) begin
+          aheads++;
+          last_ahead = rise;
+        end
+      end
+      if (aheads == 0 || last_ahead > 12)
+        fail($sformatf("close meets a request on bank %0d: the sweep does not span the close (packet ahead %0d times, last at %0d)",
+                       bank, aheads, last_ahead));
+    end
     drain(3000);
 
     // Reopen while the old record still waits to be written
@@ -2829,6 +2920,7 @@ module courser_tb;
 
     case (test_name)
       "timeout": cycle_limit = 220000;
+      "config":  cycle_limit = 60000;
       "reset":   cycle_limit = 40000;
       default:   cycle_limit = 40000;
     endcase
