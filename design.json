@@ -64,8 +64,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=quarter",
-      "+test=idle",
+      "+test=quarter+idle",
       "+test=nak",
       "+test=rnr",
       "+test=timeout",
@@ -74,7 +73,8 @@
       "+test=config",
       "+test=reset",
       "+test=park",
-      "+test=order"
+      "+test=order",
+      "+test=seeds"
     ]
   },
   "spec": "doc/specification.rst",

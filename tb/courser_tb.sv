@@ -111,6 +111,7 @@ module courser_tb;
   // Bench state
   // ====================================================================
   courser_ref       model;
+  int               earlier_errors;
   string            test_name;
   longint           cycle;
   longint           cycle_limit;
@@ -187,8 +188,11 @@ module courser_tb;
     return (hclk_state >> 8) % limit;
   endfunction
 
+  process hclk_process;
+
   task automatic run_hclk();
     real period;
+    hclk_process = process::self();
     #(0.137 + hclk_draw(1800) / 1000.0);
     forever begin
       period = 1.95 + hclk_draw(101) / 1000.0;
@@ -214,10 +218,10 @@ module courser_tb;
     $display("SUMMARY cycles %0d requests %0d headers %0d replayed %0d notices %0d completions %0d ignored acks %0d",
              cycle, model.requests, model.headers_new, model.headers_replayed, model.notices,
              model.completions, model.acks_ignored);
-    if (model.errors == 0) begin
+    if (earlier_errors + model.errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL %0d mismatches in %s", model.errors, test_name);
+      $display("BENCH FAIL %0d mismatches in %s", earlier_errors + model.errors, test_name);
       $error("%s failed", test_name);
     end
     $finish;
@@ -228,7 +232,7 @@ module courser_tb;
       return;
     fail(text);
     finished = 1;
-    $display("BENCH FAIL %0d mismatches in %s", model.errors, test_name);
+    $display("BENCH FAIL %0d mismatches in %s", earlier_errors + model.errors, test_name);
     $error("%s failed", test_name);
     $finish;
   endtask
@@ -942,9 +946,10 @@ module courser_tb;
   // ====================================================================
   // Runs
   // ====================================================================
-  task automatic test_load(int unsigned rate, string label);
+  // 64 connections over every bank, eight start PSNs near the wrap, with
+  // load offered for 600 cycles before a window of the given length
+  task automatic load_window(int unsigned rate, int length, output real start_ns);
     int index;
-    real start_ns;
     for (int k = 0; k < 64; k++) begin
       index = conn_of(k % BANK_COUNT, (k * 13) % 128);
       open_conn(index, k < 8 ? 24'hFFFFFF - 24'(stim.rand_below(64)) : 24'(stim.rand32()),
@@ -965,8 +970,13 @@ module courser_tb;
     window_ready_drops = 0;
     window_active = 1;
     start_ns = $realtime;
-    wait_cycles(8192);
+    wait_cycles(length);
     window_active = 0;
+  endtask
+
+  task automatic test_load(int unsigned rate, string label);
+    real start_ns;
+    load_window(rate, 8192, start_ns);
     $display("FIGURE %s_requests_per_kcycle %0d", label, window_requests * 1000 / 8192);
     $display("FIGURE %s_acks_per_kcycle %0d", label, window_acks * 1000 / 8192);
     if (label == "sustained") begin
@@ -979,6 +989,44 @@ module courser_tb;
     if (window_ready_drops != 0)
       fail($sformatf("ready low in %0d cycles of the window", window_ready_drops));
     drain(4000);
+  endtask
+
+  // The workload of every seed from 1 to SEED_COUNT, each from a power-up of
+  // its own, so that seed N offers the traffic of the workload run with that
+  // seed. The window is cut to SEED_WINDOW cycles to keep the run short.
+  localparam int SEED_COUNT  = 16;
+  localparam int SEED_WINDOW = 6144;
+
+  task automatic test_seeds();
+    real start_ns;
+    longint requests;
+    longint acks;
+    longint lowest_requests;
+    longint lowest_acks;
+    longint low_cycles;
+    lowest_requests = 1000;
+    lowest_acks = 1000;
+    low_cycles = 0;
+    for (int seed = 1; seed <= SEED_COUNT; seed++) begin
+      restart(seed);
+      load_window(1024, SEED_WINDOW, start_ns);
+      requests = window_requests * 1000 / SEED_WINDOW;
+      acks = window_acks * 1000 / SEED_WINDOW;
+      $display("SEED %0d requests_per_kcycle %0d acks_per_kcycle %0d ready_low_cycles %0d", seed, requests, acks,
+               window_ready_drops);
+      if (requests < 1000 || acks < 1000 || window_ready_drops != 0)
+        fail($sformatf("seed %0d: %0d requests and %0d acknowledgments per 1,000 cycles, ready low in %0d cycles",
+                       seed, requests, acks, window_ready_drops));
+      if (requests < lowest_requests)
+        lowest_requests = requests;
+      if (acks < lowest_acks)
+        lowest_acks = acks;
+      low_cycles += window_ready_drops;
+      drain(4000);
+    end
+    $display("FIGURE seeds_requests_per_kcycle %0d", lowest_requests);
+    $display("FIGURE seeds_acks_per_kcycle %0d", lowest_acks);
+    $display("FIGURE seeds_ready_low_cycles %0d", low_cycles);
   endtask
 
   task automatic test_idle();
@@ -2836,39 +2884,21 @@ module courser_tb;
   // ====================================================================
   // Main sequence
   // ====================================================================
-  initial begin
-    longint unsigned seed;
-    clk = 1'b0;
-    hclk = 1'b0;
-    rst_n = 1'b1;
-    hresetn = 1'b1;
+  task automatic ports_idle();
     req_valid = 1'b0;
     req_data = '0;
     ack_valid = 1'b0;
     ack_data = '0;
     hdr_ready = 1'b1;
     cpl_ready = 1'b1;
-    scan_en = 1'b0;
-    scan_mode = 1'b0;
-    scan_in = '0;
     ahb_idle();
+  endtask
 
-    clk_period = 0.8;
-    void'($value$plusargs("period_ns=%f", clk_period));
-    test_name = "workload";
-    void'($value$plusargs("test=%s", test_name));
-    seed = 1;
-    void'($value$plusargs("seed=%d", seed));
-    trace_conn = -1;
-    void'($value$plusargs("trace=%d", trace_conn));
-    trace_req_ready = 1'b0;
-    trace_ack_ready = 1'b0;
+  // Bench, model and generators as at time 0
+  function automatic void bench_init(longint unsigned seed);
     model = new();
     stim = new(model, seed);
     hclk_state = 32'(seed) ^ 32'h5EED_C10C;
-    cycle = 0;
-    cycle_limit = 60000;
-    finished = 0;
     reset_seen = 0;
     core_in_reset = 0;
     reset_edge = 0;
@@ -2876,21 +2906,6 @@ module courser_tb;
     req_up = 0;
     ack_up = 0;
     check_init_window = 0;
-    hclk_reset_seen = 0;
-    hclk_reset_edges = 0;
-    hclk_release_edges = 0;
-    hclk_edges = 0;
-    bus_armed = 0;
-    bus_shape_known = 0;
-    bus_last_ready = 1'b0;
-    bus_last_resp = 1'b0;
-    bus_open = 0;
-    bus_error_due = 0;
-    bus_open_what = "";
-    bus_starts = 0;
-    bus_ends = 0;
-    bus_end_error = 0;
-    bus_end_data = '0;
     hdr_waiting = 0;
     hdr_waiting_data = '0;
     cpl_waiting = 0;
@@ -2917,22 +2932,13 @@ module courser_tb;
     regs_known = 0;
     reg_psn = '0;
     reg_params = '0;
+    opened.delete();
+  endfunction
 
-    case (test_name)
-      "timeout": cycle_limit = 220000;
-      "config":  cycle_limit = 60000;
-      "reset":   cycle_limit = 40000;
-      default:   cycle_limit = 40000;
-    endcase
-
-    fork
-      run_clk();
-      run_hclk();
-    join_none
-
-    // Power-up: both resets from before the first edge, released apart. They
-    // fall 10 ps in, so that the synchronizers see a clearing edge whatever
-    // their start state.
+  // Both resets from before the first edge, released apart. They fall 10 ps
+  // in, so that the synchronizers see a clearing edge whatever their start
+  // state.
+  task automatic power_up();
     #0.01;
     rst_n = 1'b0;
     hresetn = 1'b0;
@@ -2950,8 +2956,36 @@ module courser_tb;
     join
     wait_core_ready(INIT_MAX + 100);
     wait_cycles(4);
+  endtask
 
-    case (test_name)
+  // A power-up in mid-run with a given seed. It starts at a falling clk edge,
+  // where clk stands as at time 0, and restarts hclk from its first draw, so
+  // the run that follows is the one that the seed gives from time 0.
+  task automatic restart(longint unsigned seed);
+    @(negedge clk);
+    model.final_check();
+    earlier_errors += model.errors;
+    hclk_process.kill();
+    hclk = 1'b0;
+    ports_idle();
+    bench_init(seed);
+    fork
+      run_hclk();
+    join_none
+    power_up();
+  endtask
+
+  function automatic longint test_cycle_limit(string name);
+    case (name)
+      "timeout": return 220000;
+      "config":  return 60000;
+      "seeds":   return 400000;
+      default:   return 40000;
+    endcase
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
       "workload":     test_load(1024, "sustained");
       "quarter":      test_load(256, "quarter");
       "idle":         test_idle();
@@ -2964,8 +2998,77 @@ module courser_tb;
       "reset":        test_reset();
       "park":         test_park();
       "order":        test_order();
-      default:        abort_run($sformatf("unknown test %s", test_name));
+      "seeds":        test_seeds();
+      default:        abort_run($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // +test takes one run or several joined by '+'. Each run after the first
+  // starts from a power-up of its own, so it is the same as alone.
+  initial begin
+    longint unsigned seed;
+    string names[$];
+    int from;
+    clk = 1'b0;
+    hclk = 1'b0;
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+    ports_idle();
+
+    clk_period = 0.8;
+    void'($value$plusargs("period_ns=%f", clk_period));
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    trace_conn = -1;
+    void'($value$plusargs("trace=%d", trace_conn));
+    trace_req_ready = 1'b0;
+    trace_ack_ready = 1'b0;
+    earlier_errors = 0;
+    cycle = 0;
+    finished = 0;
+    hclk_reset_seen = 0;
+    hclk_reset_edges = 0;
+    hclk_release_edges = 0;
+    hclk_edges = 0;
+    bus_armed = 0;
+    bus_shape_known = 0;
+    bus_last_ready = 1'b0;
+    bus_last_resp = 1'b0;
+    bus_open = 0;
+    bus_error_due = 0;
+    bus_open_what = "";
+    bus_starts = 0;
+    bus_ends = 0;
+    bus_end_error = 0;
+    bus_end_data = '0;
+    bench_init(seed);
+
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == "+") begin
+        names.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
+    cycle_limit = 0;
+    foreach (names[i])
+      cycle_limit += test_cycle_limit(names[i]);
+
+    fork
+      run_clk();
+      run_hclk();
+    join_none
+    power_up();
+
+    foreach (names[i]) begin
+      if (i > 0)
+        restart(seed);
+      run_test(names[i]);
+    end
     $display("FIGURE cycles %0d", cycle);
     finish_run();
   end
