@@ -5,7 +5,7 @@ Courser-RTX run log
 Every run that decided something is listed below, with the stage it reached
 and its figures. Times are in ps, areas in um2. WNS, TNS and hold are at the
 slow corner (SS, 0.63 V, 100 C) with 5% derates, unless the record says
-otherwise. A dash means that the run did not reach the figure. For runs r12 and r14 the
+otherwise. A dash means that the run did not reach the figure. For runs r12, r14 and r16 the
 WNS, TNS and hold columns are those of placement, and r12's routed figures
 equal r11's. For r13 and r15 they are sign-off's slack.
 
@@ -27,6 +27,7 @@ r12    9516f8a     CI, routed, fill           99,325       -47.1      -5,801    
 r13    c4801e7     whole sign-off             99,325       +22.0      0             +7.8     0         0      74,469    `r13_whole_signoff.rst`_
 r14    249f074     routed, fill, GDS          99,165       -96.9      -5,434        -8.2     0         0      74,469    `r14_timer_clear.rst`_
 r15    bfcf281     whole sign-off             99,165       +13.0      0             +7.5     0         0      74,469    `r15_release_signoff.rst`_
+r16    24a52a7     routed, fill, GDS          98,684       -63.2      -8,940        -8.2     0         0      74,469    `r16_closure_changes.rst`_
 =====  ==========  =========================  ===========  =========  ============  =======  ========  =====  ========  ===========================
 
 The file ``signoff.csv`` is generated: the sign-off command wrote it in run
@@ -52,3 +53,4 @@ edges short of tracks at the end of a trial route.
 .. _r13_whole_signoff.rst: r13_whole_signoff.rst
 .. _r14_timer_clear.rst: r14_timer_clear.rst
 .. _r15_release_signoff.rst: r15_release_signoff.rst
+.. _r16_closure_changes.rst: r16_closure_changes.rst
