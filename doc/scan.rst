@@ -37,31 +37,32 @@ chain 15 holds every flop clocked by ``hclk`` (the AHB slave and the fabric
 side of the crossing). No chain crosses clocks, and every scan flop shifts on
 the rising edge. The ``clk`` flops are shared out so that the 15 chains differ
 by at most one flop, or two where a synchronizer straddles the cut. The chains
-of the current layout (72,641 scan flops) are given in the following table.
+of the layout of run r16 (34,681 scan flops) are given in the following
+table.
 
 =====  ========  =====  ==========  ====================
 Chain  Clock     Flops  Band        ``scan_out`` gives
 =====  ========  =====  ==========  ====================
-0      ``clk``   4,837  1 (north)   complement
-1      ``clk``   4,838  2           true value
-2      ``clk``   4,838  3           true value
-3      ``clk``   4,837  4           complement
-4      ``clk``   4,838  5           true value
-5      ``clk``   4,838  6           true value
-6      ``clk``   4,838  7           true value
-7      ``clk``   4,837  8           complement
-8      ``clk``   4,838  9           true value
-9      ``clk``   4,838  10          true value
-10     ``clk``   4,838  11          true value
-11     ``clk``   4,837  12          complement
-12     ``clk``   4,838  13          true value
-13     ``clk``   4,838  14          true value
-14     ``clk``   4,838  15 (south)  true value
+0      ``clk``   2,307  1 (north)   complement
+1      ``clk``   2,307  2           complement
+2      ``clk``   2,307  3           complement
+3      ``clk``   2,307  4           complement
+4      ``clk``   2,307  5           complement
+5      ``clk``   2,307  6           complement
+6      ``clk``   2,307  7           complement
+7      ``clk``   2,307  8           complement
+8      ``clk``   2,307  9           complement
+9      ``clk``   2,307  10          complement
+10     ``clk``   2,307  11          complement
+11     ``clk``   2,307  12          complement
+12     ``clk``   2,307  13          complement
+13     ``clk``   2,307  14          complement
+14     ``clk``   2,308  15 (south)  true value
 15     ``hclk``  75     AHB slave   complement
 =====  ========  =====  ==========  ====================
 
-Shift time is set by the longest chain, 4,838 cycles a load at 100 MHz
-(48.4 us).
+Shift time is set by the longest chain, 2,308 cycles a load at 100 MHz
+(23.1 us).
 
 3. Order
 ========
@@ -71,8 +72,8 @@ to the south edge, one band a chain. Within its band a chain runs along the
 long axis in an even number of strips, westward in the first and back eastward
 in the next, so that it starts and ends at the east edge beside its pins. The
 strip height follows the band's flop density. The ``hclk`` chain is ordered the
-same way over the flops of the AHB slave. On the current layout the chains take
-about 106 mm of wire between neighbours, 1.5 um a flop.
+same way over the flops of the AHB slave. On the layout of run r16 the chains take
+about 119 mm of wire between neighbours, 3.4 um a flop.
 
 Each synchronizer keeps its two stages together in the chain, the first stage
 followed by its own second stage. The first stage thus feeds only the second,
