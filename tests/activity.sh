@@ -40,10 +40,13 @@ for source in "${sources[@]}"; do
   [[ -f $source ]] || fail "missing source $source"
 done
 
-# Build once per set of sources
+# Build once per set of sources. The workloads may run side by side, so the
+# first takes a lock on the build and the others wait for it.
 build_dir=$out_dir/sim
 stamp=$(cat "${sources[@]}" | sha256sum | cut -c1-16)
 binary=$build_dir/obj/Vactivity_harness
+exec 9> "$out_dir/sim.lock"
+flock 9 || fail "no lock on $out_dir/sim.lock"
 if [[ ! -x $binary || "$(cat "$build_dir/stamp" 2> /dev/null)" != "$stamp" ]]; then
   rm -rf "$build_dir"
   mkdir -p "$build_dir"
@@ -53,6 +56,7 @@ if [[ ! -x $binary || "$(cat "$build_dir/stamp" 2> /dev/null)" != "$stamp" ]]; t
       > "$build_dir/build.log" 2>&1 || { tail -20 "$build_dir/build.log"; fail "build failed"; }
   echo "$stamp" > "$build_dir/stamp"
 fi
+exec 9>&-
 
 vcd=$out_dir/$workload.vcd
 rm -f "$vcd"
