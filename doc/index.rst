@@ -15,4 +15,6 @@ Document                                   Contents
 *Courser-RTX design review*                The cases found against the plan and their covers
 *Protocol model findings*                  Rules and test cases from the protocol model
 *Courser-RTX integration notes*            Views, pins, budgets and rules for the top level
+*Courser-RTX scan chains*                  Test pins, chains and their order
+*Courser-RTX release 1.0*                  Release, its sign-off run, views and limitations
 =========================================  ==================================================

@@ -1,8 +1,8 @@
 name,figure,value
 courser_rtx,bench_ahb_operation_hclk_cycles,12
-courser_rtx,bench_cycles,13696
-courser_rtx,bench_idle_window_end_ns,5450
-courser_rtx,bench_idle_window_start_ns,2174
+courser_rtx,bench_cycles,13688
+courser_rtx,bench_idle_window_end_ns,16395
+courser_rtx,bench_idle_window_start_ns,13118
 courser_rtx,bench_nak_latency_first_bank_cycles,14
 courser_rtx,bench_nak_latency_last_bank_cycles,14
 courser_rtx,bench_nak_latency_max_cycles,14
@@ -10,20 +10,23 @@ courser_rtx,bench_quarter_acks_per_kcycle,250
 courser_rtx,bench_quarter_requests_per_kcycle,252
 courser_rtx,bench_quarter_window_end_ns,10821
 courser_rtx,bench_quarter_window_start_ns,4267
+courser_rtx,bench_seeds_acks_per_kcycle,1000
+courser_rtx,bench_seeds_ready_low_cycles,0
+courser_rtx,bench_seeds_requests_per_kcycle,1000
 courser_rtx,bench_sustained_acks_per_kcycle,1000
 courser_rtx,bench_sustained_requests_per_kcycle,1000
 courser_rtx,bench_window_end_ns,10821
 courser_rtx,bench_window_start_ns,4267
-courser_rtx,cell_area_um2,20790.6
+courser_rtx,cell_area_um2,21557.9
 courser_rtx,core_area_um2,74468.8
 courser_rtx,die_area_um2,75792.7
 courser_rtx,excepted_endpoints,740
 courser_rtx,exceptions,16
-courser_rtx,hold_slack_ns,0.007549
+courser_rtx,hold_slack_ns,0.007339
 courser_rtx,max_delays_ns,10.8
 courser_rtx,period_ns,0.8
-courser_rtx,power_mw,131.425
-courser_rtx,setup_slack_ns,0.012963
-courser_rtx,synth_cells,99165
-courser_rtx,timed_endpoints,144098
-courser_rtx,wire_length_um,1.3478e+06
+courser_rtx,power_mw,128.988
+courser_rtx,setup_slack_ns,0.031907
+courser_rtx,synth_cells,98684
+courser_rtx,timed_endpoints,151580
+courser_rtx,wire_length_um,1.38696e+06
