@@ -3,6 +3,18 @@
 include = ["signoff/courser_rtx.limits.toml", "signoff/bumps.toml"]
 design  = "design.json"
 
+# Every tool's time-out is multiplied by five. The longest runs are the
+# gate-level runs of the final netlist: test=seeds covers 149 us and
+# test=timeout 133 us. This machine ran them at about 260 ns/s (575 s and
+# 496 s in run r17), but a clean run on a slower machine of the same kind
+# ran the final netlist at 73 ns/s, which puts test=seeds at about 2,040 s
+# and test=timeout at about 1,820 s, past the 20-minute time-out of a run.
+# Five gives 6,000 s, 2.9 times the slowest estimate; four (4,800 s, 2.35
+# times) would leave too little for a slower share of the machine at the
+# job count of the whole run (SIGNOFF_JOBS in the Makefile). The cause of
+# the slower final netlist is in the run log, run r18.
+patience = 5
+
 [files]
 synth = "build/synth/courser_rtx.v"
 def   = "build/flow/final.def"
