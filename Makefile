@@ -88,12 +88,14 @@ ci:
 # which later whole runs are held to. Power and the SRAM enables ran on the
 # final netlist for the hand-off's power view, so their results are read
 # from there.
-# Twelve of the machine's fifteen cores: the gate-level runs of the final
-# netlist are the longest part of the command, take about 26 MB each, and
-# ran 12 side by side at the speed of one (test=nak, 13.6 s against 13.2 s,
-# run r18), so twelve halve that part against six. The tools' time-out
-# factor (patience) is set beside the configuration's reasons.
-SIGNOFF_JOBS   ?= 12
+# Eight cores. The gate-level runs of the final netlist are the longest
+# part of the command, take about 26 MB each, and ran 12 side by side at
+# the speed of one (test=nak, 13.6 s against 13.2 s, run r18). Twelve
+# jobs ran out of memory beside other work, when the command's own
+# process held 12 GB and its checks up to 2.7 GB each, so eight leave
+# room for the drc and timing checks. The tools' time-out factor
+# (patience) is set beside the configuration's reasons.
+SIGNOFF_JOBS   ?= 8
 SIGNOFF_RECORD ?=
 SIGNOFF_CHECKS := scan-shift xcheck slvt-share utilization equivalence-layout clock-tree
 
