@@ -49,6 +49,14 @@ power: $(WORKLOADS:%=$(POWER_DIR)/%.act)
 	timeout $(CHECK_TIMEOUT) $(OPENROAD) tests/power.tcl 2>&1 \
 	    | grep -v "^\[INFO" | tee $(POWER_DIR)/power.txt
 
+# Cell power of the final layout by unit and kind, outside CI: six timer
+# sessions side by side, about 8 minutes.
+.PHONY: power-breakdown
+power-breakdown: $(WORKLOADS:%=$(POWER_DIR)/%.act) $(FLOW_DIR)/final.odb
+	OPENROAD="$(OPENROAD)" POWER_DIR=$(POWER_DIR) tests/power_breakdown.sh $(FLOW_DIR)/final.v \
+	    $(FLOW_DIR)/final.def $(FLOW_DIR)/final.spef $(CHECK_DIR)/power_breakdown
+	cat $(CHECK_DIR)/power_breakdown/breakdown.txt
+
 sram-enables: $(WORKLOADS:%=$(POWER_DIR)/%.vcd)
 	mkdir -p $(CHECK_DIR)
 	set -o pipefail; \

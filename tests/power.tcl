@@ -20,6 +20,11 @@ set spef     [setting POWER_SPEF ""]
 set sdc      [setting POWER_SDC constraints/func.sdc]
 set platform [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
 set out_dir  [setting POWER_OUT build/power]
+# With POWER_INSTANCES=1 each workload's power is also written per
+# instance, for the breakdown by unit and kind (tests/power_breakdown.py).
+set instances [setting POWER_INSTANCES 0]
+# A subset of the workloads gives figures only and no verdict.
+set workloads [setting POWER_WORKLOADS "full quarter idle"]
 set tables [dict create \
   full    [setting POWER_FULL    build/power/workload.act] \
   quarter [setting POWER_QUARTER build/power/quarter.act] \
@@ -171,7 +176,10 @@ proc group_power {report} {
 }
 
 set results {}
-foreach workload {full quarter idle} {
+foreach workload $workloads {
+  if {![dict exists $tables $workload]} {
+    fail "unknown workload $workload"
+  }
   set table [dict get $tables $workload]
   lassign [annotate $table] flops inputs gates missing
   set mapped [expr {100.0 * $flops / $registers}]
@@ -186,6 +194,10 @@ foreach workload {full quarter idle} {
   set channel [open $report_file]
   set report [read $channel]
   close $channel
+
+  if {$instances} {
+    report_power -instances [get_cells *] -digits 7 > $out_dir/instances_$workload.rpt
+  }
 
   set groups [group_power $report]
   foreach group {Sequential Combinational Clock Macro Total} {
@@ -210,6 +222,16 @@ puts "with one is given."
 puts ""
 puts [format "%-8s %10s %10s %10s %10s %10s %8s" \
   workload sequential combin clock cells_mW macro_mW of_full]
+if {$workloads ne "full quarter idle"} {
+  foreach workload $workloads {
+    set groups [dict get $results $workload]
+    puts [format "%-8s %10.3f %10.3f %10.3f %10.3f %10.3f" $workload \
+      [dict get $groups Sequential] [dict get $groups Combinational] [dict get $groups Clock] \
+      [dict get $groups Cells] [dict get $groups Macro]]
+  }
+  puts "POWER PARTIAL: only $workloads, so no ratio was judged"
+  exit 1
+}
 set full_cells [dict get $results full Cells]
 if {$full_cells <= 0} {
   fail "full-load power is not positive"
