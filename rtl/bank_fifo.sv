@@ -10,6 +10,7 @@ module bank_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             test_en,
   input  logic             push_first,
   input  logic [WIDTH-1:0] data_first,
   input  logic             push_second,
@@ -58,7 +59,19 @@ module bank_fifo #(
   assign tail_index      = write_ptr;
   assign peek_data       = store[peek_index];
 
-  always_ff @(posedge clk) begin
+  // The entries take their clock from a gate that opens on a push, so
+  // that the entries' own gates and their clock wires are quiet while no
+  // entry is written.
+  logic store_clk;
+
+  clock_gate u_store_gate (
+    .clk     (clk),
+    .en      (push_first || push_second),
+    .test_en (test_en),
+    .gclk    (store_clk)
+  );
+
+  always_ff @(posedge store_clk) begin
     if (push_first)
       store[write_ptr] <= data_first;
     if (push_second)
@@ -79,8 +92,15 @@ module bank_fifo #(
   // The low bits of the head entry are registered, for a consumer that
   // cannot wait for the read mux. The valid flag is a flop of its own, so
   // that the consumer's select does not share the count's fanout.
+  // The head's key changes only with a push or a pop, so it is loaded
+  // only then.
+  logic moved;
+
+  assign moved = push_first || push_second || apply;
+
   always_ff @(posedge clk) begin
-    head_key <= apply ? key_at(read_next) : key_at(read_ptr);
+    if (moved)
+      head_key <= apply ? key_at(read_next) : key_at(read_ptr);
   end
 
   always_ff @(posedge clk) begin
@@ -162,7 +182,8 @@ module bank_fifo #(
         popped_data <= pop;
         held_two    <= apply ? count_pushed > 2 : count_pushed > 1;
       end
-      second_key <= apply ? key_at(advance(read_next)) : key_at(read_next);
+      if (moved)
+        second_key <= apply ? key_at(advance(read_next)) : key_at(read_next);
     end
 
     assign apply      = popped_data;

@@ -9,6 +9,7 @@ module bank_park #(
 ) (
   input  logic                       clk,
   input  logic                       rst,
+  input  logic                       test_en,
 
   // new entry from B2
   input  logic                       alloc,
@@ -120,8 +121,20 @@ module bank_park #(
   assign select_data = data[select_index];
   assign read_data   = data[read_index];
 
+  // Every entry changes only with an allocation, a wake, an issue or a
+  // decision at B2, so the queue takes its clock from a gate that opens on
+  // these and in reset.
+  logic park_clk;
+
+  clock_gate u_park_gate (
+    .clk     (clk),
+    .en      (rst || alloc || wake || issue || keep || remove),
+    .test_en (test_en),
+    .gclk    (park_clk)
+  );
+
   // Entry data
-  always_ff @(posedge clk) begin
+  always_ff @(posedge park_clk) begin
     if (alloc) begin
       conn[alloc_index]  <= alloc_conn;
       first[alloc_index] <= alloc_first;
@@ -130,7 +143,7 @@ module bank_park #(
   end
 
   // Entry control
-  always_ff @(posedge clk) begin
+  always_ff @(posedge park_clk) begin
     if (rst) begin
       count <= '0;
       for (int i = 0; i < DEPTH; i++) begin

@@ -514,6 +514,7 @@ module ctx_bank
   bank_fifo #(.WIDTH($bits(queued_request_t)), .DEPTH(REQ_QUEUE_DEPTH), .KEY_W(LW),
               .LATE_POP(1'b1)) u_req_queue (
     .clk, .rst,
+    .test_en     (scan_en),
     .push_first  (req_valid),
     .data_first  (req_in),
     .push_second (1'b0),
@@ -532,6 +533,7 @@ module ctx_bank
   bank_fifo #(.WIDTH($bits(queued_ack_t)), .DEPTH(ACK_QUEUE_DEPTH), .KEY_W($bits(ack_key_t)),
               .LATE_POP(1'b1)) u_ack_queue (
     .clk, .rst,
+    .test_en     (scan_en),
     .push_first  (ack_valid),
     .data_first  (ack_in),
     .push_second (1'b0),
@@ -553,6 +555,7 @@ module ctx_bank
   bank_fifo #(.WIDTH($bits(queued_regen_t)), .DEPTH(REGEN_QUEUE_DEPTH), .KEY_W($bits(queued_regen_t)),
               .LATE_POP(1'b1), .PAUSE(1'b1)) u_regen_queue (
     .clk, .rst,
+    .test_en     (scan_en),
     .push_first  (regen_valid),
     .data_first  (regen_in),
     .push_second (1'b0),
@@ -575,6 +578,7 @@ module ctx_bank
   // Continuations of multi-word events
   bank_fifo #(.WIDTH($bits(bank_event_t)), .DEPTH(CONT_DEPTH)) u_cont_queue (
     .clk, .rst,
+    .test_en     (scan_en),
     .push_first  (cont_push),
     .data_first  (cont_next),
     .push_second (1'b0),
@@ -593,6 +597,7 @@ module ctx_bank
   // Timers found due by a visit
   bank_fifo #(.WIDTH(LW), .DEPTH(DUE_DEPTH), .KEY_W(LW), .LATE_POP(1'b1), .PAUSE(1'b1)) u_expiry_queue (
     .clk, .rst,
+    .test_en     (scan_en),
     .push_first  (expiry_push_low),
     .data_first  ({expiry_word, 1'b0}),
     .push_second (expiry_push_high),
@@ -657,6 +662,7 @@ module ctx_bank
 
   bank_park #(.DEPTH(PARK_DEPTH), .CW(LW), .DW($bits(request_t)), .HW(HOLD_W)) u_park (
     .clk, .rst,
+    .test_en     (scan_en),
     .hold_valid   ({b3_holds, b2_holds, b1_holds}),
     .hold_conn    (park_hold_conn),
     .alloc        (park_alloc),
@@ -823,7 +829,8 @@ module ctx_bank
       park_hold_conn[0] <= issue_event.conn[HOLD_W-1:0];
     if (b1_valid)
       park_hold_conn[1] <= park_hold_conn[0];
-    park_hold_conn[2] <= park_hold_conn[1];
+    if (b2_valid)
+      park_hold_conn[2] <= park_hold_conn[1];
   end
 
   // A connection with a holding event in B1 to B3 waits.
@@ -1222,7 +1229,8 @@ module ctx_bank
   end
 
   always_ff @(posedge clk) begin
-    b1_target_next <= cont_valid ? after_target(cont_event.control) : after_target(ack_control);
+    if (issue)
+      b1_target_next <= cont_valid ? after_target(cont_event.control) : after_target(ack_control);
   end
 
   // A record is covered when its last PSN is at or before the target.
@@ -1288,7 +1296,8 @@ module ctx_bank
       expiry_push_low  <= b2_valid && b2_event.kind == EV_VISIT && b2_expired;
       expiry_push_high <= b2_valid && b2_event.kind == EV_VISIT && b2_expired_other;
     end
-    expiry_word <= b2_event.conn[LW-1:1];
+    if (b2_valid)
+      expiry_word <= b2_event.conn[LW-1:1];
   end
 
   // ====================================================================
@@ -1809,16 +1818,24 @@ module ctx_bank
       b2_next_record   <= b1_ring[!b1_head_half];
       b2_shift         <= b1_event.kind == EV_ACK && !b1_index && b1_covered[0];
     end
-    b3_hold_conn  <= b2_event.conn;
+    // The connection, state and timer copies are read only behind their
+    // stage's valid flag, so they load only with a valid event.
+    if (b2_valid) begin
+      b3_hold_conn <= b2_event.conn;
 
-    // A copy for the decode of the per-connection flops, whose load would
-    // otherwise sit on the write port address and initialization count
-    b3_flag_conn  <= b2_event.conn;
-    written_conn  <= b3_conn;
-    written_state <= b3_state;
-    written_timer <= b3_timer_final;
-    written2_conn <= written_conn;
-    written2_off  <= written_timer.kind == TIMER_OFF;
+      // A copy for the decode of the per-connection flops, whose load would
+      // otherwise sit on the write port address and initialization count
+      b3_flag_conn <= b2_event.conn;
+    end
+    if (b3_valid) begin
+      written_conn  <= b3_conn;
+      written_state <= b3_state;
+      written_timer <= b3_timer_final;
+    end
+    if (written_valid) begin
+      written2_conn <= written_conn;
+      written2_off  <= written_timer.kind == TIMER_OFF;
+    end
 
     // The other half of the word as it stands when this event writes in
     // B3: the half read, unless the other connection wrote it in B3 in the
@@ -2114,6 +2131,7 @@ module ctx_bank
   // ====================================================================
   bank_fifo #(.WIDTH($bits(lane_entry_t)), .DEPTH(LANE_DEPTH)) u_lane_fifo (
     .clk, .rst,
+    .test_en     (scan_en),
     .push_first  (b2_valid && lane_push_first),
     .data_first  (lane_first),
     .push_second (b2_valid && lane_push_second),
@@ -2146,6 +2164,7 @@ module ctx_bank
 
   bank_fifo #(.WIDTH($bits(cpl_entry_t)), .DEPTH(CPL_DEPTH)) u_cpl_fifo (
     .clk, .rst,
+    .test_en     (scan_en),
     .push_first  (b2_valid && cpl_push_first),
     .data_first  (cpl_first),
     .push_second (b2_valid && cpl_push_second),
