@@ -83,8 +83,12 @@ set_design_rules -same_polarity -keep_macros -rebuild [setting SYNTH_REBUILD non
 
 # Fine clock gates from register enables. Their test enable is tied low
 # here and is wired to scan_en when scan is inserted.
+# A gate's clock pin loads the tree above it like four or five register
+# clock pins, so a gate serves up to SYNTH_GATE_BITS registers and the
+# tree builder puts the buffers behind it, where they are quiet while the
+# gate is closed.
 if {[setting SYNTH_CLOCK_GATING 1]} {
-    set_clock_gating
+    set_clock_gating -max_bits [setting SYNTH_GATE_BITS 64]
 }
 
 read_sdc -read_dir [setting SYNTH_SDC_DIR] [setting SYNTH_SDC]
