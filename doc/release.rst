@@ -3,33 +3,41 @@ Courser-RTX release 1.0
 =========================
 
 Release 1.0 of ``courser_rtx`` is the flat ASAP7 block at ``BANKS`` = 4 and
-1.25 GHz whose layout was signed off by run r17. The release is summarized in
-the following table.
+1.25 GHz of commit 2041709. Run r17 passed sign-off on that commit, but a
+clean run on a slower machine of the same kind timed out in the gate-level
+runs of the final netlist, so the pass was not reproduced by a clean run
+until the sign-off's time-outs were raised. Run r18 signs off the release.
+The release is summarized in the following table.
 
 =======================  =====================================================
 Item                     Value
 =======================  =====================================================
-Version                  1.0, tag ``v1.0``
-Signed-off commit        2041709
-Sign-off run             r17, ``make signoff SIGNOFF_RECORD=--record`` from a
-                         clean checkout and an empty build folder
-Verdict                  SIGNOFF PASS, 28 checks passed, and every check of
+Version                  1.0
+Design commit            2041709
+Signed-off commit        3fafff8, which adds to 2041709 only the sign-off's
+                         time-out factor (``patience = 5``), its job count
+                         and documents
+Sign-off run             r18, ``make signoff SIGNOFF_RECORD=--record`` from a
+                         clean checkout and an empty build folder, 95.6
+                         minutes on 15 cores
+Verdict                  SIGNOFF PASS, 29 checks passed, and every check of
                          the project's own passed
 Die                      615.6 x 123.12 um (75,793 um2)
 Setup and hold, SS       +31.9 ps and +17.5 ps (``func``)
 =======================  =====================================================
 
-The tag holds the README, the record of run r17, the layout pictures and this
-note, written from the run's results on top of the signed-off commit. None of
-them is read by the build.
+The repository holds no tags, so each release is named by its commit. Every
+figure of run r18 equals run r17's. Its views are byte for byte those of r17,
+except that the GDS differs in the dates of its library and structure records
+and the power folder in its run logs and compressed dumps.
 
 1. Hand-off views
 =================
 
 ``make handoff`` builds the views from the signed-off layout into
 ``build/handoff``. The integration notes describe each view, the pins, the
-budgets and the rules that the top level must meet. Run r17 built the views
-with the following sizes.
+budgets and the rules that the top level must meet. Runs r17 and r18 built
+the views with the following sizes.
 
 ==========================  =============  ===========================================
 File                        Size (bytes)   Contents

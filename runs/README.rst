@@ -7,7 +7,7 @@ and its figures. Times are in ps, areas in um2. WNS, TNS and hold are at the
 slow corner (SS, 0.63 V, 100 C) with 5% derates, unless the record says
 otherwise. A dash means that the run did not reach the figure. For runs r12, r14 and r16 the
 WNS, TNS and hold columns are those of placement, and r12's routed figures
-equal r11's. For r13, r15 and r17 they are sign-off's slack.
+equal r11's. For r13, r15, r17 and r18 they are sign-off's slack.
 
 =====  ==========  =========================  ===========  =========  ============  =======  ========  =====  ========  ===========================
 Run    Commit      Stage reached              Cells        WNS        TNS           Hold     Overflow  DRC    Area      Record
@@ -29,11 +29,13 @@ r14    249f074     routed, fill, GDS          99,165       -96.9      -5,434    
 r15    bfcf281     whole sign-off             99,165       +13.0      0             +7.5     0         0      74,469    `r15_release_signoff.rst`_
 r16    24a52a7     routed, fill, GDS          98,684       -63.2      -8,940        -8.2     0         0      74,469    `r16_closure_changes.rst`_
 r17    2041709     whole sign-off             98,684       +31.9      0             +7.3     0         0      74,469    `r17_release_signoff.rst`_
+r18    3fafff8     whole sign-off, clean      98,684       +31.9      0             +7.3     0         0      74,469    `r18_clean_signoff.rst`_
 =====  ==========  =========================  ===========  =========  ============  =======  ========  =====  ========  ===========================
 
 The file ``signoff.csv`` is generated: the sign-off command wrote it in run
-r17 (``make signoff SIGNOFF_RECORD=--record``), and its record check holds
-later whole runs to those figures within 2%.
+r17 (``make signoff SIGNOFF_RECORD=--record``) and again, with the same
+content, in run r18, and its record check holds later whole runs to those
+figures within 2%.
 
 The area column is the cell area plus the macros for a synthesis run, and the
 core area for a layout run. Overflow is the global router's count of gcell
@@ -56,3 +58,4 @@ edges short of tracks at the end of a trial route.
 .. _r15_release_signoff.rst: r15_release_signoff.rst
 .. _r16_closure_changes.rst: r16_closure_changes.rst
 .. _r17_release_signoff.rst: r17_release_signoff.rst
+.. _r18_clean_signoff.rst: r18_clean_signoff.rst

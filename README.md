@@ -20,9 +20,20 @@ placement in `doc/figures/place.png`.
 
 ## Release 1.0
 
-Status: **signed off** (SIGNOFF PASS, run r17, commit 2041709), released as
-1.0 (tag `v1.0`). Every target of the specification below is met, and every
-check of the project's own passed on the final netlist.
+Status: **signed off** by run r18 (SIGNOFF PASS), the whole sign-off of
+commit 3fafff8 from a clean checkout. Release 1.0 is the design and layout of
+commit 2041709; commit 3fafff8 adds only the sign-off's time-out factor
+(`patience = 5` in the configuration), its job count (8) and documents. Every
+target of the specification below is met, and every check of the project's
+own passed on the final netlist.
+
+Run r17 had passed sign-off on commit 2041709, but that pass was not
+reproduced by a clean run until this fix: a clean run on a slower machine of
+the same kind failed, because the gate-level runs of the final netlist took
+longer than the command's 20-minute time-out (run r18 gives the cause). Run
+r18 took 95.6 minutes on this machine (15 cores, 47 GB), 67 minutes of them in
+the sign-off command. Releases are named by their commit, since the
+repository holds no tags.
 
 The RTL was frozen at commit 249f074 for the first full pass and reopened for
 the closure with a reason from a report or a failing run for each change: the
@@ -39,7 +50,8 @@ note is [doc/release.rst](doc/release.rst).
 
 Figures are at `BANKS` = 4 and name their run and commit. Run r17 is the
 whole sign-off (`make signoff SIGNOFF_RECORD=--record`) of commit 2041709
-from a clean checkout.
+from a clean checkout, and run r18 repeated it on commit 3fafff8 with every
+figure equal.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
@@ -73,7 +85,7 @@ from a clean checkout.
 | Four-state reset check | no control output unknown after reset | pass (idle run, 6,811 `clk` and 2,724 `hclk` cycles) | r17, 2041709 |
 | Equivalence, routed netlist | proved | proved (scan held off) | r17, 2041709 |
 | Hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC per mode, power | all built; Liberty port timing within 0.97 ps of the flat block | r17, 2041709 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed; lock, frozen, antenna, levels, faults and record did not apply | r17, 2041709 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 29 checks passed, the lock check included; frozen, antenna, levels, faults and record did not apply; 95.6 minutes | r18, 3fafff8 |
 
 ## Closed and open
 
@@ -107,9 +119,12 @@ Open, as weaknesses of the release (release note, section 2):
 - The SRAM macros have a typical timing view and no layout in the kit, so
   their paths, power and IR share are estimates, and the GDS holds them as
   empty cells.
-- The sign-off's lock check did not apply in run r17's clean checkout, where
-  no locked copy of the limits stands beside it; it passes where one does,
-  and `signoff/courser_rtx.limits.toml` is that copy, unedited.
+- The sign-off's lock check applies only where the locked copy of the limits
+  stands beside the checkout (it passed in run r18);
+  `signoff/courser_rtx.limits.toml` is that copy, unedited.
+- Run r18 was not repeated on the slower machine where the clean run of
+  release 1.0 timed out; the time-out factor rests on that machine's reported
+  simulation speeds.
 
 ## Building and testing
 
