@@ -193,18 +193,31 @@ set_wire_rc -clock -layer M5
 
 # The tree is built of SLVT buffers. Against LVT they took 90 ps off the
 # insertion delay, which every enable into a coarse gate at the root
-# gains, and cost under 2% of the cells in SLVT share.
+# gains, and cost under 2% of the cells in SLVT share. BUFx16f is left
+# out, because the tree meets its skew and slew without it and draws
+# less power.
 set clock_buffers {}
-foreach drive {4 6f 8 12f 16f} {
+foreach drive {4 6f 8 12f} {
   lappend clock_buffers BUFx${drive}_ASAP7_75t_SL
 }
+
+# The root buffer also heads every branch that is built behind a clock
+# gate, most of them behind fine gates of 14 to 16 registers. With
+# BUFx16f there, about 580 of them were the largest buffer of the tree.
+set clock_root_buffer BUFx6f_ASAP7_75t_SL
+
+# Leaves take up to 24 sinks, which took about one buffer in seven out
+# of the bank branches. Larger clusters needed larger leaf buffers and
+# drew more power.
+set cts_cluster_size 24
 
 # The port registers must stay within 40 ps of the mean arrival, so the
 # tree's skew is bounded there. The slew aim is at the slow corner, where
 # 70 ps gives about 45 ps at the typical one against its 60 ps limit.
 set cts_max_skew 40
 set cts_max_slew 70
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL \
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   {*}[clock_tree_options $cts_max_skew $cts_max_slew]
 report_cts -out_file $results_dir/6_cts_tree.rpt
 
