@@ -1814,9 +1814,13 @@ module ctx_bank
       b2_arm_scale     <= b1_span[14:10];
       b2_arm_units     <= units(time_base, b1_span[14:10]);
       b2_arm_count     <= b1_span[9:0];
-      b2_head_record   <= b1_ring[b1_head_half];
-      b2_next_record   <= b1_ring[!b1_head_half];
       b2_shift         <= b1_event.kind == EV_ACK && !b1_index && b1_covered[0];
+    end
+
+    // Only events that read the ring use its two records in B2.
+    if (b1_valid && reads_ring(b1_event.kind)) begin
+      b2_head_record <= b1_ring[b1_head_half];
+      b2_next_record <= b1_ring[!b1_head_half];
     end
     // The connection, state and timer copies are read only behind their
     // stage's valid flag, so they load only with a valid event.
