@@ -68,6 +68,15 @@ Module           Function
 ``courser_rtx``  Top level, reset synchronizers and coarse clock gates
 ===============  =============================================================
 
+Inside each bank the clock is gated further. The per-connection flags stand
+in groups of 16 behind gates opened by a write to the group. The entries of
+each bank FIFO stand behind a gate opened by a push, and the park queue behind
+a gate opened by an allocation, a wake, an issue, a decision at B2 or the
+reset. Synthesis turns the remaining register enables into gates of up to 64
+registers. Every gate of the RTL is a ``clock_gate`` whose test enable is
+``scan_en``, and the scan stage wires the inferred gates' test enable to
+``scan_en`` as well.
+
 Memories, clock gates and synchronizers sit behind wrappers: ``sram_state``,
 ``sram_timer`` and ``sram_ring`` for the three macros, ``clock_gate`` for the
 kit's integrated clock gate, ``sync_cell`` for a two-flop synchronizer and

@@ -5,7 +5,7 @@ Courser-RTX run log
 Every run that decided something is listed below, with the stage it reached
 and its figures. Times are in ps, areas in um2. WNS, TNS and hold are at the
 slow corner (SS, 0.63 V, 100 C) with 5% derates, unless the record says
-otherwise. A dash means that the run did not reach the figure. For runs r12, r14 and r16 the
+otherwise. A dash means that the run did not reach the figure. For runs r12, r14, r16 and r19 the
 WNS, TNS and hold columns are those of placement, and r12's routed figures
 equal r11's. For r13, r15, r17 and r18 they are sign-off's slack.
 
@@ -30,6 +30,7 @@ r15    bfcf281     whole sign-off             99,165       +13.0      0         
 r16    24a52a7     routed, fill, GDS          98,684       -63.2      -8,940        -8.2     0         0      74,469    `r16_closure_changes.rst`_
 r17    2041709     whole sign-off             98,684       +31.9      0             +7.3     0         0      74,469    `r17_release_signoff.rst`_
 r18    3fafff8     whole sign-off, clean      98,684       +31.9      0             +7.3     0         0      74,469    `r18_clean_signoff.rst`_
+r19    7e0c523     routed, fill, GDS          99,566       -344.8     -83,866       -8.3     0         0      74,469    `r19_power_recovery.rst`_
 =====  ==========  =========================  ===========  =========  ============  =======  ========  =====  ========  ===========================
 
 The file ``signoff.csv`` is generated: the sign-off command wrote it in run
@@ -59,3 +60,4 @@ edges short of tracks at the end of a trial route.
 .. _r16_closure_changes.rst: r16_closure_changes.rst
 .. _r17_release_signoff.rst: r17_release_signoff.rst
 .. _r18_clean_signoff.rst: r18_clean_signoff.rst
+.. _r19_power_recovery.rst: r19_power_recovery.rst

@@ -231,7 +231,12 @@ def main():
                 table[(workload, unit(name), k)] += value
             if k == "clock buffer":
                 gate = gate_above(name)
-                group = unit(gate) + " (" + re.sub(r"\.u_icg$", "", gate) + ")" if gate else "root"
+                if gate is None:
+                    group = "root"
+                elif "." in gate:
+                    group = re.sub(r"\.u_icg$", "", gate)
+                else:
+                    group = f"{gate} ({unit(gate)})"
                 buffer_groups[workload][group] += value
                 if workload == workloads[0]:
                     buffer_counts[group] += 1
