@@ -5,8 +5,10 @@ r19: Full-load power recovery attempts
 Release 1.0 drew 50.2 mW of standard-cell power at full load (run r17, typical
 corner, routed netlist with parasitics). Release 1.1 aims at 42.7 mW or less,
 15% lower, with every other target of 1.0 kept. Each attempt below was built
-from synthesis to the routed and filled layout with the default thread
-counts, and measured as in r17: the project's power script on the routed
+from synthesis to the routed and filled layout, attempts 4 and 5 with the
+default thread counts and attempts 1 to 3 with the router on 6 or 4 threads
+(attempt 2 rebuilt with the default counts gave the same placement, tree,
+final area and slack), and measured as in r17: the project's power script on the routed
 netlist with its parasitics at the typical corner, with register activity and
 RTL clock-gate enables from the RTL runs of the three workloads. The
 testbench was held fixed.
