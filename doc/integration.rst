@@ -10,8 +10,8 @@ notes give what the adapter's top level receives and what it must meet. The
 ports, words and registers are specified in *Courser-RTX interface and
 behaviour*, and the design and its budgets in *Courser-RTX specification*.
 
-The block is signed off. Run r17, the whole sign-off of commit 2041709 from
-a clean checkout, ended SIGNOFF PASS (section 10), and release 1.0 is built
+The block is signed off. Run r20, the whole sign-off of commit 7e0c523 from
+a clean checkout, ended SIGNOFF PASS (section 10), and release 1.1 is built
 from it. Each figure below names the run that made it. The SRAM macros have a
 typical view only, so every figure that rests on them is marked as an
 estimate.
@@ -58,7 +58,8 @@ constraints without a driving cell on the ports. Its setup and hold arcs carry
 the block's on-chip derates, and its clock-to-output arcs are nominal, so the
 top derates them as it derates its own cells. Paths through an SRAM macro are
 timed on the macro's typical view with 10% derating each way, so the view's
-minimum period (775 ps at SS, run r17) is an estimate. No port path
+minimum period (796 ps at SS, run r20, against 775 ps in release 1.0) is an
+estimate. No port path
 passes a macro, because every port is driven from or captured in a register.
 
 The standalone SDC files source nothing. Every port delay is the budget of
@@ -69,14 +70,14 @@ at the clock port, for a tool that needs the delays from the port edge alone.
 
 The port timing of each view was checked against the flat routed block on 16
 ports, setup and hold, with the same constraints on both sides. The results of
-the hand-off build of run r17 are given in the following table.
+the hand-off build of run r20 are given in the following table.
 
 ======  ==========  ====================  =========
 Corner  Port paths  Largest difference    Tolerance
 ======  ==========  ====================  =========
-SS      32          0.97 ps               2 ps
-TT      32          0.56 ps               2 ps
-FF      32          0.55 ps               2 ps
+SS      32          0.48 ps               2 ps
+TT      32          0.53 ps               2 ps
+FF      32          0.68 ps               2 ps
 ======  ==========  ====================  =========
 
 The check failed, as it must, on a view written from the layout after the clock
@@ -87,8 +88,8 @@ and on the TT view taken for SS (32 of 32, up to 164.9 ps).
 ===================
 
 The die is 615.6 x 123.12 um (75,793 um2) and the core 610.2 x 122.04 um
-(74,469 um2), 5:1 with the long edges facing the two neighbours (run r17). The
-final cells and macros fill 64.8% of the core (run r17). The block is placed in
+(74,469 um2), 5:1 with the long edges facing the two neighbours. The final
+cells and macros fill 64.6% of the core (run r20). The block is placed in
 R0, so that its north pins face the send pipeline.
 
 The pins stand on the edges given in the following table. Positions are in um
@@ -158,12 +159,12 @@ in the following table.
 ==========================================  ===========================  ===============
 Figure                                      Value                        Run
 ==========================================  ===========================  ===============
-``clk`` mean arrival at the registers, SS   289 ps                       r17, sign-off
-``clk`` mean arrival at the registers, TT   222 ps                       r17, sign-off
-``clk`` insertion at the registers, TT      222 to 268 ps                r17
-``clk`` skew, TT                            45.9 ps                      r17
-``clk`` slew at the register pins, TT       40.3 ps (limit 60 ps)        r17
-Port registers from the mean, TT and SS     16.1 ps and 19.1 ps          r17
+``clk`` mean arrival at the registers, SS   340 ps                       r20, sign-off
+``clk`` mean arrival at the registers, TT   258 ps                       r20, sign-off
+``clk`` insertion at the registers, TT      254 to 300 ps                r20
+``clk`` skew, TT                            45.5 ps                      r20
+``clk`` slew at the register pins, TT       51.9 ps (limit 60 ps)        r20
+Port registers from the mean, TT and SS     21.8 ps and 24.6 ps          r20
 ==========================================  ===========================  ===============
 
 The port budgets count from the mean arrival, so the top's tree must clock the
@@ -207,7 +208,7 @@ Port               Width  Function
 
 In functional mode the top must hold ``scan_en`` and ``scan_mode`` at 0. The
 four flops of the two reset synchronizers are not scanned. The chains of run
-r17 hold 34,681 flops, as given in the following table. Every scan flop
+r20 hold 34,681 flops, as given in the following table. Every scan flop
 inverts, so a chain of odd length gives the complement at ``scan_out``.
 
 ================================  ========  =====  ====================
@@ -218,7 +219,7 @@ Chains                            Clock     Flops  ``scan_out`` gives
 15                                ``hclk``  75     Complement
 ================================  ========  =====  ====================
 
-A load takes 2,308 cycles at 100 MHz (23.1 us). Run r17 shifted every chain
+A load takes 2,308 cycles at 100 MHz (23.1 us). Run r20 shifted every chain
 clean through the scan-inserted netlist. The order of each chain comes with the
 netlist in ``courser_rtx_chains.tsv``.
 
@@ -252,7 +253,7 @@ number. Sign-off feeds each bump on the M9 straps of its net under the pad,
 
 The block's limit is a static drop of at most 3% per rail at 1.25 times
 full-load power, which is 2.4% at the workload's power, measured from the bumps
-above the block. Run r17 gave 1.22% on VDD and 1.20% on VSS (estimates, with
+above the block. Run r20 gave 1.20% on VDD and 1.18% on VSS (estimates, with
 5 mW for each ring macro and 2 mW for each two-port macro added for IR). The
 drop of the top level and the package up to those bumps adds to the block's,
 so the top must hold its own share within whatever the chip's total allows
@@ -267,23 +268,25 @@ on the RTL. Full load offers one request and one acknowledgment each cycle over
 random connections. Quarter load offers a quarter of that. Idle has the clock
 running, no traffic and no timer armed. The register activity and the
 enables of the RTL's clock gates come from those runs, and the rest is
-propagated by the timer. The results of run r17 are given in the following
-table, in mW. The macro column rests on the SRAMs' typical view and is an
-estimate.
+propagated by the timer. The results of run r20 (release 1.1) are given in
+the following table, in mW. The macro column rests on the SRAMs' typical view
+and is an estimate.
 
 ==========  ==========  =============  =====  ======  ==================  =======
 Workload    Sequential  Combinational  Clock  Cells   Macros (estimate)   Of full
 ==========  ==========  =============  =====  ======  ==================  =======
-Full        16.2        18.0           16.0   50.2    49.5                100%
-Quarter     5.0         4.4            8.2    17.6    10.2                35.0%
-Idle        0.2         0.2            0.4    0.8     3.1                 1.6%
+Full        13.8        18.3           9.4    41.5    49.5                100%
+Quarter     3.9         4.5            4.2    12.6    10.2                30.3%
+Idle        0.2         0.3            0.4    0.8     3.1                 2.0%
 ==========  ==========  =============  =====  ======  ==================  =======
 
 The last column is the cells' share of their full-load power. The block's
-targets are at most 15% at idle and at most 40% at quarter load, and both are
-met. In run r17 no SRAM was enabled in an idle cycle, and the quarter-load run
-enabled the SRAMs in 24.4% of the full-load count, against a limit of 30%. Sign-off's own power check of the workload gave 129.0 mW in all
-(run r17, estimate).
+targets are at most 42.7 mW at full load, at most 15% at idle and at most 40%
+at quarter load, and all are met. Release 1.0 drew 50.2, 17.6 and 0.8 mW
+(run r17). In run r20 no SRAM was enabled in
+an idle cycle, and the quarter-load run enabled the SRAMs in 24.4% of the
+full-load count, against a limit of 30%, as in release 1.0. Sign-off's own power check of the workload
+gave 123.4 mW in all (run r20, estimate), against 129.0 mW in run r17.
 
 The ``power`` folder of the hand-off holds the summary and the report of each
 workload, the SRAM enable counts of each workload (``sram_enables.tsv``), the
@@ -315,8 +318,9 @@ The top level must meet the following rules.
 10. Status
 ==========
 
-Run r17 ended SIGNOFF PASS with 28 checks passed, and every check of the
-project's own passed on the final netlist. The gate-level runs of the
-synthesized and final netlists passed from every start state, which closes
-the power-up case of the AHB slave (review case DR-33). The known limitations
-of the release stand in its release note.
+Run r20 ended SIGNOFF PASS with 29 checks passed, and every check of the
+project's own passed on the final netlist, including the gate-level runs of
+the synthesized and final netlists from every start state. Release 1.1 draws
+less clock power than 1.0, and its clock arrives about 50 ps later at the
+registers, which the views carry. The known limitations of the release stand
+in its release note.

@@ -1,6 +1,119 @@
-=========================
-Courser-RTX release 1.0
-=========================
+===========================
+Courser-RTX release notes
+===========================
+
+``courser_rtx`` is the flat ASAP7 block at ``BANKS`` = 4 and 1.25 GHz. The
+repository holds no tags, so each release is named by its commit.
+
+1. Release 1.1
+==============
+
+Release 1.1 takes the full-load standard-cell power down from 50.2 to
+41.5 mW (17%) and keeps every target of release 1.0. The interface, the
+behaviour, the outline and the testbench are unchanged. The release is
+summarized in the following table.
+
+=======================  =====================================================
+Item                     Value
+=======================  =====================================================
+Version                  1.1
+Design commit            7e0c523
+Sign-off run             r20, ``make signoff SIGNOFF_RECORD=--record`` from a
+                         clean checkout and an empty build folder,
+                         91.7 minutes on 15 cores
+Verdict                  SIGNOFF PASS, 29 checks passed with the lock
+                         check, and every check of the project's own passed
+Die                      615.6 x 123.12 um (75,793 um2)
+Setup and hold, SS       +19.1 ps and +24.4 ps (``func``)
+=======================  =====================================================
+
+1.1 Changes
+-----------
+
+Each change comes from the full-load power breakdown by unit and kind
+(run r19), in which the clock network drew 15.7 of the 50.2 mW.
+
+- The entries of each bank FIFO take their clock from a gate that opens on a
+  push, and the park queue from a gate that opens on its events and in reset.
+- The bank's B3 and written copies, the park hold copy, the expiry word and
+  the target register load only with their stage's valid event, and B2's two
+  ring records only for the events that read the ring.
+- Synthesis puts up to 64 registers behind an inferred clock gate instead of
+  about 16 (736 gates instead of 2,146).
+- The clock tree heads every branch with BUFx6f, leaves BUFx16f out and takes
+  up to 24 sinks a leaf.
+
+1.2 Power before and after
+--------------------------
+
+Cell power at the typical corner, on the routed netlists with their
+parasitics, is given in the following table, in mW.
+
+============================  ===========  ===========  ===========
+Figure                        1.0 (r17)    1.1 (r20)    Limit
+============================  ===========  ===========  ===========
+Full load                     50.2         41.5         42.7
+Quarter load                  17.6, 35.0%  12.6, 30.3%  40% of full
+Idle                          0.8, 1.6%    0.8, 2.0%    15% of full
+Sign-off's power, all cells   30.3         24.6         --
+Sign-off's power with macros  129.0        123.4        --
+============================  ===========  ===========  ===========
+
+The first three rows are the project's power script. The last two are
+sign-off's own power check on the workload window of the final netlist, whose
+macro share rests on the SRAMs' typical view and is an estimate.
+
+No SRAM is enabled in an idle cycle, and the quarter-load SRAM enables are
+24.4% of full load, as in release 1.0.
+
+1.3 Known limitations
+---------------------
+
+- The placement comes out 305 ps short of its -40 ps aim (1.0: 23 ps short),
+  on a path from a bank's continuation FIFO pointer to its lane room flag.
+  The repairs after the tree close it, with the SLVT share at 9.2% and
+  sign-off setup slack of +19.1 ps at SS against +31.9 ps in 1.0.
+- Mutants that survive the changed RTL are listed in the pending list, since
+  the testbench was held fixed for this release. One of them, a request
+  counted against the ring write buffer when it writes no record, has no
+  case yet and is carried over from 1.0.
+- The workload run passes with every seed from 1 to 320, and 5 of seeds 321
+  to 960 drop a ready for 2 to 4 cycles, as in release 1.0 (review case
+  DR-29, run r20).
+- The SRAM macros have a typical timing view and no layout in the kit, so
+  their paths, power and IR share are estimates, and the GDS holds them as
+  empty cells.
+- No run reaches the visit's own clear of a timer word's armed bit.
+
+1.4 Hand-off views
+------------------
+
+``make handoff`` builds the views of release 1.1 from commit 7e0c523. The
+views of run r20 are listed with their sizes in the following table.
+
+==========================  =============  ===========================================
+File                        Size (bytes)   Contents
+==========================  =============  ===========================================
+``courser_rtx.gds``         217,684,680    Merged layout; the SRAM macros are empty cells
+``courser_rtx.lef``         127,801        Abstract with pins, obstructions and the
+                                           M8 and M9 supply pins
+``courser_rtx_ss.lib``      1,348,936      Timing view at SS
+``courser_rtx_tt.lib``      1,336,428      Timing view at TT
+``courser_rtx_ff.lib``      1,313,729      Timing view at FF
+``courser_rtx.v``           24,058,434     Scan-inserted routed netlist
+``courser_rtx_chains.tsv``  2,057,106      Scan chain order
+``courser_rtx.spef``        229,320,514    Parasitics for every corner
+``courser_rtx_func.sdc``    10,207         Standalone constraints, ``func``
+``courser_rtx_shift.sdc``   7,341          Standalone constraints, ``shift``
+``port_check.txt``          4,536          Port timing of the views against the
+                                           flat block, within 0.68 ps
+``power/``                  41,598,956     Power of the three workloads, SRAM enables,
+                                           activity and dumps (15 files)
+``SHA256SUMS``              2,280          Checksums of every file
+==========================  =============  ===========================================
+
+2. Release 1.0
+==============
 
 Release 1.0 of ``courser_rtx`` is the flat ASAP7 block at ``BANKS`` = 4 and
 1.25 GHz of commit 2041709. Run r17 passed sign-off on that commit, but a
@@ -31,8 +144,8 @@ figure of run r18 equals run r17's. Its views are byte for byte those of r17,
 except that the GDS differs in the dates of its library and structure records
 and the power folder in its run logs and compressed dumps.
 
-1. Hand-off views
-=================
+2.1 Hand-off views
+------------------
 
 ``make handoff`` builds the views from the signed-off layout into
 ``build/handoff``. The integration notes describe each view, the pins, the
@@ -61,8 +174,8 @@ File                        Size (bytes)   Contents
 ``SHA256SUMS``              2,280          Checksums of every file
 ==========================  =============  ===========================================
 
-2. Known limitations
-====================
+2.2 Known limitations
+---------------------
 
 - The three SRAM macros have a typical timing view and no layout in the kit.
   Paths through them, their power and the IR figure are estimates, and the
