@@ -36,8 +36,8 @@ Status: **signed off** by run r18 (SIGNOFF PASS), the whole sign-off of
 commit 3fafff8 from a clean checkout. Release 1.0 is the design and layout of
 commit 2041709; commit 3fafff8 adds only the sign-off's time-out factor
 (`patience = 5` in the configuration), its job count (8) and documents. Every
-target of the specification below is met, and every check of the project's
-own passed on the final netlist.
+target of the specification was met (runs r17 and r18), and every check of
+the project's own passed on the final netlist.
 
 Run r17 had passed sign-off on commit 2041709, but that pass was not
 reproduced by a clean run until this fix: a clean run on a slower machine of
