@@ -19,6 +19,7 @@ include model/Makefile.inc
 include flow/route.mk
 include flow/views.mk
 include tests/checks.mk
+include eco/eco.mk
 
 SIGNOFF        ?= signoff
 SIGNOFF_CONFIG := signoff/courser_rtx.toml
