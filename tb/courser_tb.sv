@@ -1048,6 +1048,70 @@ module courser_tb;
       fail("ready low at idle");
   endtask
 
+  // A hold notice leaves ten cycles after its request, as a header does, with
+  // one cycle more for a regenerator event taken ahead of the request and one
+  // for a replayed header sent ahead of the notice.
+  localparam int FETCH_NOTICE_LIMIT = 12;
+
+  // A connection with four messages of six packets is NAKed at its oldest
+  // PSN, and a single-packet request of it follows the NAK by 4 to 20
+  // cycles, one offset for each replay, so that it meets the record fetches
+  // of the replay in its bank. A fetch holds no event, so the request parks
+  // at once, and its hold notice must leave within FETCH_NOTICE_LIMIT cycles
+  // of its transfer. The earliest offset clears the NAK's own hold.
+  task automatic request_during_fetches(int bank, output longint worst);
+    int index;
+    int replays;
+    logic [23:0] first;
+    longint nak_cycle;
+    longint latency;
+    string what;
+
+    index = conn_of(bank, 8);
+    open_conn(index, stim.rand_psn(), 0, bank % 5 + 1, 7, 7);
+    stim.add_responder(index);
+    worst = 0;
+    for (int offset = 4; offset <= 20; offset++) begin
+      what = $sformatf("request %0d cycles after a NAK on bank %0d", offset, bank);
+      @(negedge clk);
+      stim.resp_muted[index] = 1;
+      first = model.conns[index].next_psn;
+      replays = model.conns[index].replays;
+      for (int k = 0; k < 4; k++)
+        stim.script_message(index, 6, kind_t'(k), 1);
+      wait_headers(index, 200, what);
+      stim.script_ack(index, ACK_NAK_SEQ, first, 0, 1, 0);
+      wait_acks_sent(50);
+      nak_cycle = stim.last_script_ack;
+
+      // A request scripted at a falling edge transfers two edges later.
+      while (cycle < nak_cycle + longint'(offset) - 2)
+        @(negedge clk);
+      stim.script_message(index, 1, KIND_SEND, 1);
+      for (int i = 0; i < 100 && !model.conns[index].held; i++)
+        @(negedge clk);
+      latency = model.conns[index].hold_cycle - last_req_cycle[index];
+      if (last_req_cycle[index] != nak_cycle + longint'(offset))
+        fail($sformatf("%s: request taken %0d cycles after the NAK", what, last_req_cycle[index] - nak_cycle));
+      else if (!model.conns[index].held)
+        fail($sformatf("%s: no hold notice", what));
+      else begin
+        if (latency > longint'(FETCH_NOTICE_LIMIT))
+          fail($sformatf("%s: hold notice %0d cycles after the request, limit %0d", what, latency,
+                         FETCH_NOTICE_LIMIT));
+        if (latency > worst)
+          worst = latency;
+      end
+
+      wait_replay(index, replays + 1, 400, what);
+      stim.script_ack(index, ACK_ACK, psn_add(first, 23), 0, 1, 0);
+      wait_headers(index, 200, what);
+      @(negedge clk);
+      stim.resp_muted[index] = 0;
+      wait_quiet(index, 400, what);
+    end
+  endtask
+
   task automatic test_nak();
     longint latency;
     longint worst[BANK_COUNT];
@@ -1190,6 +1254,17 @@ module courser_tb;
       wait_quiet(index, 400, "mid-message");
     end
     drain(4000);
+
+    // Requests among record fetches, on every bank, with nothing else running
+    stim.resp_enable = 1;
+    worst_all = 0;
+    for (int bank = 0; bank < BANK_COUNT; bank++) begin
+      request_during_fetches(bank, latency);
+      if (latency > worst_all)
+        worst_all = latency;
+    end
+    $display("FETCH hold notice at most %0d cycles after its request, limit %0d", worst_all, FETCH_NOTICE_LIMIT);
+    drain(1000);
   endtask
 
   // Expiry measured in cycles against the timer bounds
@@ -2732,6 +2807,58 @@ module courser_tb;
                      model.conns[trio[1]].replays, model.conns[trio[2]].replays));
   endtask
 
+  // A single-packet message and a message of twelve packets are offered back
+  // to back into one bank. They write two records, which the ring write
+  // buffer of three always has room for, so no request of the burst waits in
+  // the bank and the thirteen headers must leave in consecutive cycles.
+  task automatic burst_rate(int bank, output int widest);
+    int single;
+    int index;
+    longint taken[$];
+    longint sent[$];
+    string what;
+
+    what = $sformatf("burst on bank %0d", bank);
+    single = conn_of(bank, 80);
+    index = conn_of(bank, 81);
+    open_conn(single, stim.rand_psn(), 0, 1, 7, 7);
+    open_conn(index, stim.rand_psn(), 0, 2, 7, 7);
+    stim.add_responder(single);
+    stim.add_responder(index);
+    @(negedge clk);
+    stim.resp_muted[single] = 1;
+    stim.resp_muted[index] = 1;
+    stim.script_message(single, 1, KIND_SEND, 1);
+    stim.script_message(index, 12, KIND_WRITE, 1);
+    for (int i = 0; i < 100 && sent.size() < 13; i++) begin
+      @(negedge clk);
+      if (last_req_cycle[single] == cycle || last_req_cycle[index] == cycle)
+        taken.push_back(cycle);
+      if (model.conns[single].last_header_cycle == cycle || model.conns[index].last_header_cycle == cycle)
+        sent.push_back(cycle);
+    end
+
+    widest = 0;
+    if (taken.size() != 13 || taken[12] - taken[0] != 12)
+      fail($sformatf("%s: requests not taken in consecutive cycles", what));
+    else if (sent.size() != 13)
+      fail($sformatf("%s: %0d of 13 headers within 100 cycles", what, sent.size()));
+    else
+      for (int k = 1; k < 13; k++) begin
+        if (sent[k] - sent[k - 1] > longint'(widest))
+          widest = int'(sent[k] - sent[k - 1]);
+        if (sent[k] - sent[k - 1] != 1)
+          fail($sformatf("%s: header %0d of 13 left %0d cycles after the one before", what, k + 1,
+                         sent[k] - sent[k - 1]));
+      end
+
+    @(negedge clk);
+    stim.resp_muted[single] = 0;
+    stim.resp_muted[index] = 0;
+    wait_quiet(single, 400, what);
+    wait_quiet(index, 400, what);
+  endtask
+
   task automatic test_order();
     int index;
     int group[8];
@@ -2739,6 +2866,8 @@ module courser_tb;
     longint low_before;
     int slow;
     int other;
+    int bank_gap;
+    int widest;
 
     start_background(0, 2, 600);
 
@@ -2879,6 +3008,17 @@ module courser_tb;
     @(negedge clk);
     stim.gen_enable = 1;
     drain(4000);
+
+    // Issue rate of a burst, on every bank, with nothing else running
+    stim.resp_enable = 1;
+    widest = 0;
+    for (int bank = 0; bank < BANK_COUNT; bank++) begin
+      burst_rate(bank, bank_gap);
+      if (bank_gap > widest)
+        widest = bank_gap;
+    end
+    $display("BURST widest gap between headers %0d cycles, limit 1", widest);
+    drain(1000);
   endtask
 
   // ====================================================================
