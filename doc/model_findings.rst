@@ -1,9 +1,20 @@
 Protocol model findings
 =======================
 
-The go-back-N protocol of one connection was model-checked at message level before the bank and regenerator RTL were written. The model holds the requester as the engine behaves at transaction level, a link each way that keeps order and may lose any packet or acknowledgment, and an InfiniBand responder that accepts only the expected PSN, sends one sequence-error NAK per gap, may answer RNR NAK on the first packet of a message and acknowledges cumulatively, coalesced or not. The regenerator's rewind queue is one credit that another connection can hold. Its sizes are a PSN space of 8 compared modulo with half the space, three messages of one or two packets in every combination, two ring records, a park queue of two, a retry limit of 2 and an RNR retry limit of 1. The check explores 5,317,691 states in about 50 s and finds no error. The model and its sizes are described in the model folder.
+The go-back-N protocol of one connection was model-checked at message level before the bank and regenerator RTL were written. The model holds the requester as the engine behaves at transaction level, a link each way that keeps order and may lose any packet or acknowledgment, and an InfiniBand responder that accepts only the expected PSN, may answer RNR NAK on the first packet of a message and acknowledges cumulatively, coalesced or not. The regenerator's rewind queue is one credit that another connection can hold. Its sizes are a PSN space of 8 compared modulo with half the space, three messages of one or two packets in every combination, two ring records, a park queue of two, a retry limit of 2 and an RNR retry limit of 1. The model and its sizes are described in the model folder.
 
-Every reachable state satisfies the following. Each message is delivered by the responder exactly once, in order and with its own data tag. Completions leave the requester in message order, one a message, and a success only after delivery. Every header, original or replayed, equals the original header of its PSN apart from the retransmit flag. No header leaves for a connection in the error state. From every state a state is reachable in which every message has completed, so no state deadlocks.
+From release 1.2 the responder takes one of two settings. The first sends one sequence-error NAK per gap and then stays silent until the expected PSN arrives, as in release 1.1. The second sends a sequence-error NAK for every packet that arrives out of order. A third run gives the second responder a connection with ack timeout code 0, whose recovery rests on NAKs alone. It loses no acknowledgment and never the newest PSN sent, because no NAK can recover those in either release. The runs are given in the following table, with rumur on four threads. None finds an error.
+
+=======  ============================================  ==========  ========
+Release  Setting                                       States      Time
+=======  ============================================  ==========  ========
+1.1      One NAK per gap                               5,317,691   50 s
+1.2      One NAK per gap                               7,396,836   97 s
+1.2      NAK for every packet out of order             9,144,405   132 s
+1.2      NAK for every packet, ack timer off           1,066,275   10 s
+=======  ============================================  ==========  ========
+
+Every reachable state satisfies the following. Each message is delivered by the responder exactly once, in order and with its own data tag. Completions leave the requester in message order, one a message, and a success only after delivery. Every header, original or replayed, equals the original header of its PSN apart from the retransmit flag. No header leaves for a connection in the error state. From every state a state is reachable in which every message has completed, so no state deadlocks. From release 1.2, a sequence-error NAK that the requester takes as an acknowledgment names a PSN that is sent again without further news, and a NAK that was on the link when a rewind from its PSN started makes no rewind pending (section 1.3).
 
 1. Rules
 --------
@@ -20,7 +31,7 @@ An acknowledgment of p is valid only for p from the oldest unacknowledged PSN mi
 1.2 Rewind and retry counts
 '''''''''''''''''''''''''''
 
-A sequence-error NAK and an ack timeout each make a rewind pending, and the expiry of an RNR wait makes an RNR rewind pending. A second cause while a rewind is pending or a replay runs merges with it, so it is counted once. The count is taken when the rewind starts, not when its cause arrives. A rewind starts from the oldest unacknowledged PSN at that moment, which can lie past the PSN of the NAK that raised it, and replays every PSN up to the next PSN minus 1.
+A sequence-error NAK and an ack timeout each make a rewind pending, and the expiry of an RNR wait makes an RNR rewind pending. From release 1.2 a repeated sequence-error NAK makes none (section 1.3). A second cause while a rewind is pending or a replay runs merges with it, so it is counted once. The count is taken when the rewind starts, not when its cause arrives. A rewind starts from the oldest unacknowledged PSN at that moment, which can lie past the PSN of the NAK that raised it, and replays every PSN up to the next PSN minus 1.
 
 A pending rewind starts when the connection is not replaying and a rewind credit is free. If its count is exhausted it needs no credit and puts the connection in the error state instead. If nothing is outstanding by then, the rewind is dropped without taking a count.
 
@@ -28,32 +39,64 @@ The credit is held from the start of a rewind until replay done. A rewind that b
 
 The ack timer runs only while packets are outstanding and no rewind is pending, no replay runs and no RNR wait is armed. An RNR NAK arms the RNR wait, which does not expire during a replay or while a rewind is pending. A rewind that starts clears the RNR wait, because it restarts from the oldest unacknowledged PSN anyway. The model lets every timer expire at any moment, so a premature timeout is safe and costs only a retry.
 
-1.3 Ring records during a replay
+1.3 Repeated sequence-error NAK
+'''''''''''''''''''''''''''''''
+
+From release 1.2 a sequence-error NAK of p that is accepted in its window, with p equal to the oldest unacknowledged PSN, while either retry count is below its limit and the ack timer is enabled, acts as an acknowledgment of p - 1. It makes no rewind pending, takes no count and does not merge into a running replay. The engine leaves the ack timer as it is, where an acknowledgment would restart it. Every other NAK behaves as in release 1.1, in which every accepted sequence-error NAK made a rewind pending.
+
+Both counts are reloaded whenever the oldest PSN moves and fall only when a rewind is counted, and every rewind restarts at the oldest PSN. A count below its limit therefore shows that a replay from p has started since the oldest PSN last moved, so p has been sent again or is being sent again. The model checks this argument as a property: a NAK taken as an acknowledgment must name a PSN that a pending rewind, an armed RNR wait, the running replay or a replay since the oldest PSN last moved sends again. It also checks the rule's purpose: a NAK of p that was on the link when a rewind from p started must make no rewind pending.
+
+A NAK taken in this way is either stale, sent before the resent copy of p reached the responder, or sent after that copy was lost too. The second kind comes from a responder of either setting, for instance when the originals of p and p + 1 and the resent copy of p are all lost. The rule drops its news and leaves the lost copy to the ack timer, which runs again from replay done. The rule as first proposed had no condition on the timer. With the ack timer off and the second responder, the check then reached a state from which the workload cannot complete:
+
+- Message A is sent at p, and the two-packet message B at p + 1, whose second packet parks.
+- The responder answers A's packet with an RNR NAK, and the wait's expiry replays p and p + 1, taking the RNR count.
+- The NAK of p that the original of p + 1 drew arrives during the replay and is taken as stale.
+- The replayed p is lost, and the responder NAKs p again for the replayed p + 1 and for every later packet. Each NAK is taken as an acknowledgment, and with no timer nothing sends p again.
+
+Release 1.1 recovers from that state by the NAK. The smallest change that the check accepts is the condition on the timer, so a connection with ack timeout code 0 keeps the rule of release 1.1. With the first responder and no timer, a lost resent copy draws no second NAK, so neither release recovers it and that setting is not run.
+
+Each part of the rule was left out in turn in a copy of the model. The failures are given in the following table, and sections 2.12 to 2.16 give the test cases drawn from them.
+
+====================================================  ==========================================================  ======
+Part left out                                         First failure                                               Case
+====================================================  ==========================================================  ======
+Whole rule, as release 1.1                            stale NAK makes a rewind pending                            GBN-12
+Count below its limit                                 NAK taken as an acknowledgment for a PSN not sent again     GBN-2
+p equal to the oldest PSN                             NAK taken as an acknowledgment for a PSN not sent again     GBN-15
+No merge into a running replay                        stale NAK makes a rewind pending                            GBN-12
+Rule outside a replay                                 stale NAK makes a rewind pending                            GBN-13
+RNR count, second responder                           stale NAK makes a rewind pending                            GBN-14
+Ack timer enabled, second responder with no timer     liveness, a message never completes                         GBN-16
+====================================================  ==========================================================  ======
+
+1.4 Ring records during a replay
 ''''''''''''''''''''''''''''''''
 
 A record retired by an acknowledgment during a replay must stay readable by the regenerator until replay done, because the replay can still have to send headers of that message. No new record can overwrite it in that time, because new requests of a replaying connection park.
 
-1.4 Parking
+1.5 Parking
 '''''''''''
 
 A request parks while its connection is replaying, has a rewind pending or has parked entries, and the first packet of a message also parks while the ring is full. A parked entry leaves only when none of these holds for it. A NAK that finds no credit retires its messages, leaves the acknowledgment queue and makes the rewind pending, which holds the connection's new requests. Without the rule on parked entries, the next packet of a message whose first packet parked on a full ring takes the PSN meant for that first packet.
 
-1.5 Error state
+1.6 Error state
 '''''''''''''''
 
 On entering the error state the outstanding messages complete in ring order, the oldest with an error completion and the rest with flush errors. Then the parked entries leave in order, and only then do later requests. A request of a connection in the error state parks while records or parked entries remain. In the error state the first packet of a message completes it with a flush error and no header, and a middle or last packet is dropped without a completion, so a message whose first packet was outstanding completes exactly once.
 
-1.6 Consequences
+1.7 Consequences
 ''''''''''''''''
 
-A sequence-error NAK that was already on its way when a timeout rewind started is counted as a new rewind, because the engine cannot tell it from a fresh NAK. With a retry limit of 1, one lost packet and one premature timeout are then enough to end in an error completion, although the responder has delivered the message.
+In release 1.1 a sequence-error NAK that was already on its way when a timeout rewind started is counted as a new rewind, because the engine cannot tell it from a fresh NAK. With a retry limit of 1, one lost packet and one premature timeout are then enough to end in an error completion, although the responder has delivered the message. From release 1.2 such a NAK of the oldest PSN only acknowledges, and in the model no sequence-error NAK finds its count exhausted at replay done any more, because one that merges into a replay has found the counts full.
 
-The hold of new requests while a rewind is pending, the chained rewind at replay done, the stopped ack timer during a replay and the dropping of a rewind with nothing outstanding are not needed for correctness at message level. The check still holds when each is left out. They keep the replay range fixed at the rewind's start for the regenerator and keep the header order at the merge, which the message model does not see, and the stopped timer avoids spending retries on a replay in progress.
+A stale NAK of a later PSN still makes a rewind pending in release 1.2. It acknowledges the PSNs before it, which reloads both counts, so it costs a second replay and a retry but never an error completion. A connection with ack timeout code 0 counts every stale NAK as in release 1.1. A resent copy whose loss only a NAK reports is recovered by the ack timer, later than the NAK would have recovered it. A NAK taken as an acknowledgment leaves the timer as it is, because with the second responder every new packet of the connection draws another such NAK, and restarting the timer on each would keep that recovery waiting while the connection streams. The model's timers carry no time, so this part of the rule rests on the argument alone.
+
+The hold of new requests while a rewind is pending, the chained rewind at replay done, the stopped ack timer during a replay and the dropping of a rewind with nothing outstanding are not needed for correctness at message level. The check of release 1.1 still holds when each is left out. They keep the replay range fixed at the rewind's start for the regenerator and keep the header order at the merge, which the message model does not see, and the stopped timer avoids spending retries on a replay in progress.
 
 2. Test cases
 -------------
 
-Each case is drawn from the counterexample that the model gave when the rule that the case names was left out, restated at the engine's sizes. GBN-6 instead exercises the chained rewind, which the check reaches but does not need. In each case, PSN p is a PSN of the connection, messages are single-packet unless stated, and every header is checked against the original of its PSN.
+Each case is drawn from the counterexample that the model gave when the rule that the case names was left out, restated at the engine's sizes. GBN-6 instead exercises the chained rewind, which the check reaches but does not need. GBN-6 and GBN-7 are given as from release 1.2, and each says what release 1.1 did. Where a case needs an ack timer, its code is small and the tick short, so that the timer expires within the case. In each case, PSN p is a PSN of the connection, messages are single-packet unless stated, and every header is checked against the original of its PSN.
 
 2.1 GBN-1 Acknowledgment of the last PSN
 ''''''''''''''''''''''''''''''''''''''''
@@ -61,9 +104,9 @@ Each case is drawn from the counterexample that the model gave when the rule tha
 A single-packet message is sent at PSN p and the bench returns ACK p. The message completes with success, the oldest unacknowledged PSN becomes p + 1 and the ack timer stops. Retiring only messages before p leaves the completion missing for good. The case is repeated for messages of two and three packets, acknowledged at their last PSN.
 
 2.2 GBN-2 Sequence-error NAK
-'''''''''''''''''''''''''''
+''''''''''''''''''''''''''''
 
-Messages A and B are sent at p and p + 1. The bench drops A's packet and returns NAK p. Nothing completes, and headers p and p + 1 are replayed with the retransmit flag set. After ACK p + 1, A and B complete with success in that order. Taking the NAK as an acknowledgment of p completes A before the responder has it.
+Messages A and B are sent at p and p + 1. The bench drops A's packet and returns NAK p. Nothing completes, and headers p and p + 1 are replayed with the retransmit flag set. After ACK p + 1, A and B complete with success in that order. Taking the NAK as an acknowledgment of p completes A before the responder has it. Taking a NAK of the oldest PSN as stale while both counts are full leaves p unsent, which is the failure of the repeated-NAK rule without its count condition.
 
 2.3 GBN-3 Retire across the PSN wrap
 ''''''''''''''''''''''''''''''''''''
@@ -83,12 +126,12 @@ Another connection holds the rewind credit. Messages A and B are sent at p and p
 2.6 GBN-6 NAK during a replay
 '''''''''''''''''''''''''''''
 
-With a retry limit of 2, messages A and B are sent at p and p + 1, and the ack timer expires, so a replay from p starts. The bench drops the original of p and returns NAK p while the replay runs. The replay runs to p + 1, a second replay from the oldest unacknowledged PSN follows at once with no new PSN between, and the retry count reaches 0. With no further fault, A and B complete with success.
+With a retry limit of 2, messages A, B and C are sent at p, p + 1 and p + 2, and the ack timer expires, so a replay from p starts. The bench drops the original of p + 1 and returns NAK p + 1 while the replay runs. The NAK completes A and reloads the retry count. The replay runs to p + 2, a second replay from p + 1 follows at once with no new PSN between, and the retry count is 1 after it. With no further fault, B and C complete with success. Release 1.1 also chained a second replay on NAK p, which release 1.2 takes as stale (GBN-12).
 
 2.7 GBN-7 Retry exhausted during a replay
 '''''''''''''''''''''''''''''''''''''''''
 
-As GBN-6 with a retry limit of 1. The first replay runs to p + 1, and at replay done the connection enters the error state. A completes with an error and B with a flush error, although the responder delivered A, and no header of the connection follows. Entering the error state when the NAK arrives sends replayed headers for a connection in the error state. The case also pins the counting rule of section 1.6.
+With a retry limit of 1, messages A and B are sent at p and p + 1, and the ack timer expires, so a replay from p starts and the retry count reaches 0. The bench returns RNR NAK p while the replay runs, which the engine merges as a retry rewind. The replay runs to p + 1, and at replay done the connection enters the error state. A completes with an error and B with a flush error, and no header of the connection follows. Entering the error state when the RNR NAK arrives sends replayed headers for a connection in the error state. Release 1.1 gave the same outcome for a sequence-error NAK of p, although the responder delivered A, which is the weakness of section 1.7. From release 1.2 that NAK is stale, and no sequence-error NAK can exhaust a count at replay done.
 
 2.8 GBN-8 Request at retry exhaustion
 '''''''''''''''''''''''''''''''''''''
@@ -109,3 +152,28 @@ With a retry limit of 1, the first packet of the two-packet message A is sent an
 '''''''''''''''''''''''''''''''''''''''''''
 
 Four messages fill the connection's ring. The first packet of the two-packet message E parks on the full ring, and its last packet arrives next and parks behind it. An acknowledgment retires the oldest message, and E's two packets leave with consecutive PSNs, first packet first.
+
+2.12 GBN-12 Stale NAK during a replay
+'''''''''''''''''''''''''''''''''''''
+
+With a retry limit of 1, messages A and B are sent at p and p + 1, and the ack timer expires, so a replay from p starts and the retry count reaches 0. The bench drops the original of p and, while the replay runs, returns the NAK of p that the responder sent for the original of p + 1. The replay runs to p + 1, no second replay follows and no error completes. After ACK p + 1, A and B complete with success. Release 1.1 makes a rewind pending, which at replay done finds the count exhausted and ends in an error completion for A, although the responder has it.
+
+2.13 GBN-13 Stale NAK after replay done
+'''''''''''''''''''''''''''''''''''''''
+
+As GBN-12, with the NAK of p returned after the last replayed header has left. No replay follows. The ack timer that replay done restarted runs on, because the NAK leaves it as it is. After ACK p + 1, A and B complete with success. Taking the NAK as stale only during a replay makes a rewind pending, which with this limit ends in an error completion.
+
+2.14 GBN-14 Stale NAK after an RNR replay
+'''''''''''''''''''''''''''''''''''''''''
+
+Message A is sent at p and the two-packet message B at p + 1 and p + 2. The bench answers A's packet with RNR NAK p, and when the wait expires a replay from p starts, taking the RNR count. The bench then returns NAK p, sent for the original of p + 1 by a responder that NAKs every packet out of order. No second replay follows, and the retry count stays at its limit. Testing the retry count alone, and not the RNR count, starts a second replay.
+
+2.15 GBN-15 NAK past the last replay
+''''''''''''''''''''''''''''''''''''
+
+With a retry limit of 2, message A is sent at p and the ack timer expires, so p is replayed and the retry count is 1. The two-packet message B is then sent at p + 1 and p + 2. The bench drops p + 1 and returns NAK p + 1, with no ACK of p before it. A completes with success, and a replay from p + 1 follows. Taking every NAK as stale while a count is spent leaves p + 1, which no replay has sent again, to the ack timer.
+
+2.16 GBN-16 Repeated NAK with the ack timer off
+'''''''''''''''''''''''''''''''''''''''''''''''
+
+A connection is opened with ack timeout code 0, a retry limit of 2 and an RNR retry limit of 1. Message A is sent at p and the two-packet message B at p + 1 and p + 2. The bench answers A's packet with RNR NAK p, and when the wait expires a replay from p follows, taking the RNR count. The bench drops the replayed p and returns NAK p for the replayed p + 1. A replay from p follows and takes a retry, and after ACK p + 2 A and B complete with success. Taking the NAK as an acknowledgment leaves p unsent for good.

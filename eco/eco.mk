@@ -7,7 +7,8 @@ ECO_SRC   := $(ECO_DIR)/src
 ECO_PATCH := eco/release-1.2.patch
 
 # Everything that the patch may touch is copied, so that the patched tree
-# builds and simulates on its own.
+# builds and simulates on its own. The sign-off of release 1.2 reads the
+# patched design description, with its paths into the copy.
 ECO_BASE := design.json $(wildcard rtl/*.sv rtl/macros/*.sv tb/*.sv tb/*.rst model/*.m model/*.sv \
             model/*.rst model/Makefile.inc)
 
@@ -20,6 +21,13 @@ $(ECO_SRC)/applied: $(ECO_PATCH) $(ECO_BASE) eco/eco.mk
 	mkdir -p $(ECO_SRC)
 	cp --parents $(ECO_BASE) $(ECO_SRC)
 	patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $(ECO_PATCH)
+	python3 -c "import json, sys; \
+	    design = json.load(open('$(ECO_SRC)/design.json')); \
+	    prefix = lambda files: ['$(ECO_SRC)/' + name for name in files]; \
+	    design['files'] = prefix(design['files']); \
+	    design['bench']['files'] = prefix(design['bench']['files']); \
+	    design['model'] = '$(ECO_SRC)/' + design['model']; \
+	    json.dump(design, open('$(ECO_DIR)/design.json', 'w'), indent=2)"
 	sha256sum $(ECO_PATCH) > $@
 
 .PHONY: eco-src eco-patch
@@ -43,4 +51,113 @@ eco-patch:
 
 .PHONY: eco-model
 eco-model: $(ECO_SRC)/applied
-	$(MAKE) model MODEL_SRC=$(ECO_SRC)/model MODEL_BUILD=$(ECO_DIR)/model
+	$(MAKE) -f $(ECO_SRC)/model/Makefile.inc model MODEL_SRC=$(ECO_SRC)/model MODEL_BUILD=$(ECO_DIR)/model
+
+# ======================================================================
+# Synthesis of release 1.2
+# ======================================================================
+
+# The project's synthesis, run on the patched sources
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SYNTH     := $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_RTL       := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+
+# The synthesis rule itself is the tool layer's, run again with the
+# patched files, so this rule stands only in the outer make.
+ifneq ($(SYNTH_DIR),$(ECO_SYNTH_DIR))
+$(ECO_SYNTH): $(ECO_SRC)/applied constraints/func.sdc tools/synth.tcl tools/tools.mk
+	$(MAKE) synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL)"
+endif
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH)
+
+# ======================================================================
+# ECO on the routed 1.1 block
+# ======================================================================
+
+ECO_FLOW_DIR := $(ECO_DIR)/flow
+ECO_BASE_ODB := $(FLOW_DIR)/final.odb
+ECO_ENV       = $(FLOW_ENV) ECO_FLOW_DIR=$(ECO_FLOW_DIR) ECO_BASE=$(ECO_BASE_ODB) \
+                ECO_PATCH=$(ECO_FLOW_DIR)/patch.txt
+
+# Every threshold that the layout may hold, for pin directions and cell
+# functions
+ECO_LIBERTY := $(filter-out %FAKE.lib,$(foreach vt,LVT RVT SLVT,\
+                 $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_*))) \
+               $(foreach macro,$(call design_key,macros),$(LIB_DIR)/$(macro).lib)
+
+define eco_run
+	$(ECO_ENV) timeout $(FLOW_TIMEOUT) $(PNR) flow/$(1).tcl \
+	    > $(ECO_FLOW_DIR)/$(1).log 2>&1 || (tail -30 $(ECO_FLOW_DIR)/$(1).log; rm -f $@; exit 1)
+endef
+
+ECO_IN_PATCH := $(SYNTH_NETLIST) $(ECO_SYNTH) $(FLOW_DIR)/final.v $(ECO_FLOW_DIR)/changed.txt \
+                flow/eco_patch.py eco/eco.mk
+ECO_IN_PLACE := $(ECO_FLOW_DIR)/patch.txt $(ECO_BASE_ODB) flow/10_eco_place.tcl $(FLOW_COMMON) \
+                $(ROUTER_HOOKS)
+ECO_IN_ROUTE := $(ECO_FLOW_DIR)/10_eco_place.odb $(FLOW_SDC) flow/11_eco_route.tcl $(FLOW_COMMON) \
+                $(ROUTER_HOOKS)
+
+$(ECO_FLOW_DIR)/patch.hash: $(ECO_SYNTH) $(FLOW_DIR)/final.odb $(ECO_FLOW_DIR)/changed.txt flow-always
+	$(call flow_hash,$(ECO_IN_PATCH))
+$(ECO_FLOW_DIR)/10_eco_place.hash: $(ECO_FLOW_DIR)/patch.txt flow-always
+	$(call flow_hash,$(ECO_IN_PLACE))
+$(ECO_FLOW_DIR)/11_eco_route.hash: $(ECO_FLOW_DIR)/10_eco_place.odb flow-always
+	$(call flow_hash,$(ECO_IN_ROUTE))
+
+# The patch: the changed logic, from the two syntheses and the layout
+$(ECO_FLOW_DIR)/patch.txt: $(ECO_FLOW_DIR)/patch.hash
+	python3 flow/eco_patch.py --old $(SYNTH_NETLIST) --new $(ECO_SYNTH) --layout $(FLOW_DIR)/final.v \
+	    --changed $(ECO_FLOW_DIR)/changed.txt --liberty $(ECO_LIBERTY) \
+	    --ignore 'scan_out*' --hold scan_en scan_mode \
+	    --out $@ --report $(ECO_FLOW_DIR)/patch_report.txt
+
+$(ECO_FLOW_DIR)/10_eco_place.odb: $(ECO_FLOW_DIR)/10_eco_place.hash
+	$(call eco_run,10_eco_place)
+	grep -E "^eco (cells|nets)" $(ECO_FLOW_DIR)/10_eco_place.log
+
+$(ECO_FLOW_DIR)/final.odb: $(ECO_FLOW_DIR)/11_eco_route.hash
+	$(call eco_run,11_eco_route)
+	grep -E "^(eco|fill cells|router violations|routed|tns|wns|worst slack|Design area)|^(clk|hclk|path delay) " \
+	    $(ECO_FLOW_DIR)/11_eco_route.log
+
+$(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.v $(ECO_FLOW_DIR)/final_pg.v $(ECO_FLOW_DIR)/final.spef: \
+        $(ECO_FLOW_DIR)/final.odb
+
+.PHONY: eco-patch-netlist eco-place eco-route
+eco-patch-netlist: $(ECO_FLOW_DIR)/patch.txt
+eco-place: $(ECO_FLOW_DIR)/10_eco_place.odb
+eco-route: $(ECO_FLOW_DIR)/final.odb
+
+$(ECO_FLOW_DIR)/final.gds: $(ECO_FLOW_DIR)/final.odb flow/gds_merge.py
+	timeout $(GDS_TIMEOUT) $(GDS_PYTHON) flow/gds_merge.py --def $(ECO_FLOW_DIR)/final.def \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) --gds $(GDS_CELLS) \
+	    --empty $(GDS_EMPTY) --top $(TOP) --out $@ \
+	    > $(ECO_FLOW_DIR)/gds_merge.log 2>&1 || (tail -30 $(ECO_FLOW_DIR)/gds_merge.log; rm -f $@; exit 1)
+	grep "^gds_merge" $(ECO_FLOW_DIR)/gds_merge.log
+
+.PHONY: eco-gds
+eco-gds: $(ECO_FLOW_DIR)/final.gds
+
+# ======================================================================
+# Checks of release 1.2
+# ======================================================================
+
+ECO_CONFIG := signoff/courser_rtx_eco.toml
+
+.PHONY: eco-bench eco-early eco-route-check equivalence-eco equivalence-eco-ci
+
+# The patched testbench and reference model on the patched RTL
+eco-bench: $(ECO_SRC)/applied
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(BENCH_JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/eco_bench
+
+# Constraints and taps on the patched placement
+eco-early: $(ECO_FLOW_DIR)/10_eco_place.odb
+	$(SIGNOFF) run $(ECO_CONFIG) --early $(ECO_FLOW_DIR)/10_eco_place.def --out $(SIGNOFF_OUT)/eco_early
+
+eco-route-check: $(ECO_FLOW_DIR)/final.odb
+	tests/route_check.sh $(ECO_FLOW_DIR)/11_eco_route.log
+
+equivalence-eco-ci: $(ECO_FLOW_DIR)/final.odb
+	$(MAKE) equivalence-eco EQ_WALL_S=$(CI_EQ_WALL_S) || tests/listed_miss.sh equivalence_eco
