@@ -401,3 +401,93 @@ test that is to show it.
      - ``+test=reset`` with the slave started from random states, sign-off
        gate-level simulation of the synthesized and final netlists from
        every start state
+
+4. Release 1.2 review
+=====================
+
+The rule of release 1.2, that a repeated sequence-error NAK of the oldest
+PSN only acknowledges (specification, section 3.7), was reviewed by a
+reviewer with no part in the change. The reviewer was given the
+requirements, the specification and the change to the context bank, worked
+the cases below through the B0 to B3 pipeline and the state and timer words,
+and ran each case in the simulator on both releases. The rule as first
+proposed left the ack timer to be restarted by a repeated NAK and did not
+depend on the timeout code. The cases that the review found correct were a
+NAK while a rewind waits for its credit, an ACK that moves the oldest PSN
+followed in the next cycle by a NAK of the new oldest PSN (the NAK is held
+behind the ACK and reads the reloaded counts, so it rewinds and counts), a
+NAK in the cycle of replay done in either order, a NAK that retires in two
+passes, and a stale NAK while an RNR wait is armed. The faults are given in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 30 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-34
+     - The release 1.1 testbench on the patched RTL fails ``+test=nak``: its
+       latency loop sends a second NAK of the oldest PSN with no progress
+       after a NAK replay and expects a second replay, which release 1.2
+       takes as a repeated NAK. The exhaustion-in-replay case of
+       ``+test=exhaust`` then reaches its error through the next ack
+       timeout and no longer tests its case.
+     - Major
+     - The second latency NAK names the oldest PSN plus one, so it moves the
+       oldest PSN. The exhaustion case (GBN-7) exhausts through an RNR NAK
+       during the last replay. The interface (sections 4.1, 4.2 and 5.2)
+       states the release 1.2 rule and which NAK the 16-cycle latency covers.
+     - ``+test=nak+stale``, ``+test=exhaust`` of the release 1.2 testbench
+   * - DR-35
+     - A repeated NAK restarted the ack timer, as an acknowledgment does.
+       When the resent copy of ``p`` is lost too, recovery came one whole
+       timeout after the NAK, 2,725 cycles at timeout code 4 against 14 in
+       release 1.1, and a responder that NAKs every packet out of order
+       would keep restarting the timer while the connection streams.
+     - Major
+     - A repeated NAK leaves the ack timer as it is, so the timer that
+       replay done started recovers the lost copy within one timeout of
+       replay done.
+     - ``+test=nak+stale`` (double loss, replay 1,280 to 1,712 cycles after
+       replay done at code 3)
+   * - DR-36
+     - With ack timeout code 0 there is no timer to recover a lost resent
+       copy. A second NAK of the oldest PSN after a NAK or RNR replay was
+       taken as repeated and nothing was sent again (no replay in 8,000
+       cycles; release 1.1 replays after 14). The message model with the
+       ack timer off and a responder that NAKs every packet out of order
+       shows the same as a liveness failure.
+     - Critical
+     - The rule applies only with a timeout code other than 0
+       (``nak_repeat`` includes ``rt.timeout != 0``); without the timer
+       every NAK counts, as in release 1.1.
+     - ``+test=nak+stale`` (GBN-16), *Protocol model findings* (setting with
+       the ack timer off)
+   * - DR-37
+     - A stale NAK of a PSN past the oldest one, or of ``p`` after an ACK
+       moved the oldest PSN to ``p`` during the replay, reloads both counts
+       first and is counted: with a retry limit of 1 it costs a second
+       replay and leaves the retry count at 0, in both releases.
+     - Minor
+     - None. Telling such a NAK apart needs more state a connection, and
+       neither word has a spare bit. The specification (section 3.7) states
+       it as the remaining weakness; it never gives an error completion on
+       its own.
+     - ``+test=nak+stale`` (GBN-15: a NAK past the last replay with a count
+       spent still rewinds)
+   * - DR-38
+     - The reference model took a NAK of the replay's restart PSN as stale
+       when the replay followed a rewind that had waited for its credit
+       while an ACK moved the oldest PSN. That ACK gives the count back
+       (DR-30), so the NAK must rewind, and the model reported a replay that
+       only a stale NAK could cause.
+     - Minor
+     - The model keeps upper and lower counts and treats a replay as counted
+       only where no earlier cause can still wait for a credit; where it
+       cannot tell, it does not judge the NAK.
+     - ``+test=order`` (the waiting-rewind case NAKs the given-back
+       connection after its replay and expects a second replay)

@@ -236,6 +236,16 @@ A NAK outside its window is ignored. Each rewind first decrements the retry
 count of its kind (the RNR count for an RNR wait, the retry count otherwise).
 A rewind whose count is already zero is an exhaustion (section 4.3).
 
+From release 1.2 an accepted sequence-error NAK of p only acts as an ACK of
+p - 1 when p equals the oldest unacknowledged PSN, either retry count is below
+its limit and the ack timeout code is not 0. Such a NAK follows a rewind that
+has sent p again or is sending it, since both counts are reloaded whenever the
+oldest unacknowledged PSN moves. It rewinds nothing, decrements no count and marks no
+rewind pending, and unlike an ACK it leaves the ack timer as it is.
+Every other sequence-error NAK rewinds as above. In release 1.1 every accepted
+sequence-error NAK rewound, so a NAK sent before a timeout's replay reached
+the responder took a second retry.
+
 A rewind replays every packet from the restart PSN to the next PSN minus one,
 one header a cycle, each equal to its original except for ``retransmit``. Every
 header of the connection that left before the rewind precedes the replay on
@@ -248,8 +258,9 @@ are released after it.
 
 The ack timer is stopped from the start of a rewind until its replay is done.
 An accepted NAK during that time retires what it acknowledges and marks the
-connection rewind pending. A rewind that cannot start because the regenerator's
-queue is full does the same. When the replay ends, or a queue place becomes
+connection rewind pending, except a sequence-error NAK that from release 1.2
+only acknowledges (section 4.1). A rewind that cannot start because the
+regenerator's queue is full does the same. When the replay ends, or a queue place becomes
 free, a pending rewind starts from the oldest unacknowledged PSN, without new
 PSNs being issued in between. Acknowledgments of other connections are never
 held up by a rewind that cannot start.
@@ -297,8 +308,10 @@ connection each see the other's update.
 
 From the cycle in which a sequence-error NAK transfers on the acknowledgment
 port to the cycle in which the first replayed header is valid on the header
-port takes at most 16 cycles, for any bank, when no other replay is running and
-``hdr_ready`` is high.
+port takes at most 16 cycles, for any bank, when no other replay is running,
+``hdr_ready`` is high and no event of the NAK's connection is ahead of it in
+its bank. A NAK that transfers in the cycle after an ACK of its connection
+takes 17 cycles in releases 1.1 and 1.2.
 
 5.3 Timers
 ----------

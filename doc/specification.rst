@@ -327,7 +327,8 @@ because the regenerator may still have to send headers of their messages, and
 no record can be written then because requests park during a replay.
 
 A sequence-error NAK of ``p`` acts as an acknowledgment of ``p - 1`` and then
-rewinds to ``p``. An RNR NAK acts as an acknowledgment of ``p - 1``, stops the
+rewinds to ``p``, except that from release 1.2 a repeated NAK (section 3.7)
+only acknowledges. An RNR NAK acts as an acknowledgment of ``p - 1``, stops the
 ack timer and arms the RNR wait from its code. An acknowledgment or NAK outside
 its window is dropped, and a connection in the error state drops every
 acknowledgment. The windows are those of *Courser-RTX interface and
@@ -337,7 +338,8 @@ behaviour*, sections 3.2 and 4.1.
 -----------
 
 A sequence-error NAK and an ack timer expiry each make a retry rewind pending,
-and an RNR wait expiry makes an RNR rewind pending. The state word's
+and an RNR wait expiry makes an RNR rewind pending. From release 1.2 a
+repeated sequence-error NAK, as defined below, makes none. The state word's
 ``rewind_pending`` bit marks it, and a flop beside it keeps its kind, because
 neither word has a spare bit. A second cause that arrives while a
 rewind is pending or a replay runs merges with it, so it is counted once.
@@ -368,19 +370,38 @@ The ack timer runs only while packets are outstanding, no rewind is pending, no
 replay runs and no RNR wait is armed, so a timeout cannot strike a replay in
 progress. An RNR wait does not expire during a replay or while a rewind is
 pending. A sequence-error NAK during a replay therefore only retires what it
-acknowledges and merges into a pending rewind, and an RNR NAK does the same,
-as the interface specification (section 4.2) gives it. At replay done a pending rewind starts at once if
-the bank holds its credit, and ``replaying`` stays set. Otherwise ``replaying``
+acknowledges and, unless it is a repeated NAK, merges into a pending rewind. An
+RNR NAK does the same, as the interface specification (section 4.2) gives it.
+At replay done a pending rewind starts at once if the bank holds its credit, and ``replaying`` stays set. Otherwise ``replaying``
 is cleared and the rewind stays pending, which keeps new requests parked, so no
 new PSN goes out between the two replays. If its count is exhausted at replay
 done, the connection enters the error state then, so no replayed header of the
 connection remains to be sent. Replay done without a pending rewind clears
 ``replaying`` and restarts the ack timer while packets remain outstanding.
 
-Note that a sequence-error NAK already on its way when a timeout rewind starts
-counts as a new rewind, because the engine cannot tell it from a fresh NAK.
-With a retry limit of 1, one lost packet and one early timeout are then enough
-for an error completion, although the responder has the message.
+From release 1.2 a sequence-error NAK of ``p`` is a repeated NAK when it is
+accepted in its window, ``p`` equals the oldest unacknowledged PSN, either
+retry count is below its limit and the ack timeout code is not 0. B2 computes
+it as ``nak_repeat`` from the counts after any reload and the timer word, and
+the NAK then acts as an acknowledgment of ``p - 1``. It makes no rewind
+pending, takes no count and does not merge into a running replay. Unlike an
+acknowledgment it leaves the ack timer as it is, because a responder that NAKs
+every packet out of order would otherwise keep restarting the timer that
+recovers a lost resent copy while new packets go out. Both counts are reloaded whenever the oldest PSN moves and fall only when
+a rewind is counted, and every rewind restarts at the oldest PSN, so a count
+below its limit shows that ``p`` has been sent again, or is being sent again,
+since the oldest PSN last moved. If that copy is lost too, the ack timer
+recovers it, because it runs again from replay done. A connection with ack
+timeout code 0 has no such timer and keeps the rule of release 1.1. The rule,
+its check and its test cases are given in *Protocol model findings*, section
+1.3.
+
+In release 1.1 every accepted sequence-error NAK made a rewind pending, so one
+already on its way when a timeout rewind started counted as a new rewind. With
+a retry limit of 1, one lost packet and one early timeout were then enough for
+an error completion, although the responder had the message. A stale NAK of a
+PSN past the oldest one still counts from release 1.2, but it reloads both
+counts first, so it costs a replay and never an error completion.
 
 3.8 Exhaustion and closing
 --------------------------
@@ -1062,8 +1083,11 @@ and that ``replaying`` is set exactly while a rewind of the connection is out.
 One switch removes the head hold, which gives the pipeline in which the
 design review found the case of back-to-back acknowledgments, and another lets
 ring readers issue without waiting for their connection's events ahead. Each counterexample that
-the models find becomes a testbench case, among them the cases GBN-1 to GBN-11
-of *Protocol model findings*.
+the models find becomes a testbench case, among them the cases GBN-1 to GBN-16
+of *Protocol model findings*. From release 1.2 the go-back-N model is run with
+two responders, one that sends one sequence-error NAK per gap and one that
+sends one for every packet out of order, the second also with the ack timer
+off.
 
 15.2 Testbench runs
 -------------------
