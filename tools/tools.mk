@@ -115,6 +115,17 @@ equivalence-layout:
 	$(EQ_ENV) timeout $(EQCHECK_TIMEOUT) tools/eqcheck.sh --scan \
 	    $(LAYOUT_NETLIST) $(SYNTH_HINTS) $(EQ_DIR)/layout $(RTL_FILES)
 
+# The register-paired check of two gate netlists that finds the ECO
+# patch's differences; {golden}, {candidate} and {run} are filled in.
+ECO_CHECK_COMMAND ?= tools/eqnets.sh {golden} {candidate} {run}
+
+# The release 1.2 ECO netlist against the patched RTL, with the hints of
+# the patched synthesis, whose registers the ECO netlist keeps
+.PHONY: equivalence-eco
+equivalence-eco: $(ECO_FLOW_DIR)/final.odb
+	$(EQ_ENV) timeout $(EQCHECK_TIMEOUT) tools/eqcheck.sh --scan \
+	    $(ECO_FLOW_DIR)/final.v $(ECO_SYNTH_DIR)/hints $(EQ_DIR)/eco $(ECO_RTL)
+
 # ======================================================================
 # Tool check
 # ======================================================================
