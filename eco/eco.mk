@@ -92,26 +92,38 @@ define eco_run
 	    > $(ECO_FLOW_DIR)/$(1).log 2>&1 || (tail -30 $(ECO_FLOW_DIR)/$(1).log; rm -f $@; exit 1)
 endef
 
-ECO_IN_PATCH := $(SYNTH_NETLIST) $(ECO_SYNTH) $(FLOW_DIR)/final.v $(ECO_FLOW_DIR)/changed.txt \
-                flow/eco_patch.py eco/eco.mk
+ECO_IN_PATCH := $(SYNTH_NETLIST) $(ECO_SYNTH) $(FLOW_DIR)/final.v flow/eco_patch.py tools/eqnets.sh \
+                eco/eco.mk
 ECO_IN_PLACE := $(ECO_FLOW_DIR)/patch.txt $(ECO_BASE_ODB) flow/10_eco_place.tcl $(FLOW_COMMON) \
                 $(ROUTER_HOOKS)
 ECO_IN_ROUTE := $(ECO_FLOW_DIR)/10_eco_place.odb $(FLOW_SDC) flow/11_eco_route.tcl $(FLOW_COMMON) \
                 $(ROUTER_HOOKS)
 
-$(ECO_FLOW_DIR)/patch.hash: $(ECO_SYNTH) $(FLOW_DIR)/final.odb $(ECO_FLOW_DIR)/changed.txt flow-always
+$(ECO_FLOW_DIR)/patch.hash: $(ECO_SYNTH) $(FLOW_DIR)/final.odb flow-always
 	$(call flow_hash,$(ECO_IN_PATCH))
 $(ECO_FLOW_DIR)/10_eco_place.hash: $(ECO_FLOW_DIR)/patch.txt flow-always
 	$(call flow_hash,$(ECO_IN_PLACE))
 $(ECO_FLOW_DIR)/11_eco_route.hash: $(ECO_FLOW_DIR)/10_eco_place.odb flow-always
 	$(call flow_hash,$(ECO_IN_ROUTE))
 
-# The patch: the changed logic, from the two syntheses and the layout
+# The patch: the changed logic, from the two syntheses and the layout.
+# Each round's patched netlist goes to the register-paired equivalence
+# check against the patched synthesis, whose differences come back as
+# patterns, until the two are equal.
+ECO_ROUNDS   ?= 16
+ECO_PATTERNS ?= 32768
+
 $(ECO_FLOW_DIR)/patch.txt: $(ECO_FLOW_DIR)/patch.hash
-	python3 flow/eco_patch.py --old $(SYNTH_NETLIST) --new $(ECO_SYNTH) --layout $(FLOW_DIR)/final.v \
-	    --changed $(ECO_FLOW_DIR)/changed.txt --liberty $(ECO_LIBERTY) \
-	    --ignore 'scan_out*' --hold scan_en scan_mode \
-	    --out $@ --report $(ECO_FLOW_DIR)/patch_report.txt
+	rm -rf $(ECO_FLOW_DIR)/equivalence
+	EQ_THREADS=$(EQ_THREADS) timeout $(FLOW_TIMEOUT) python3 flow/eco_patch.py \
+	    --old $(SYNTH_NETLIST) --new $(ECO_SYNTH) --layout $(FLOW_DIR)/final.v \
+	    --liberty $(ECO_LIBERTY) --ignore 'scan_out*' --hold scan_en scan_mode --rounds $(ECO_ROUNDS) \
+	    --patterns $(ECO_PATTERNS) \
+	    --check "$(ECO_CHECK_COMMAND)" --check-dir $(ECO_FLOW_DIR)/equivalence \
+	    --netlist $(ECO_FLOW_DIR)/patched.v --out $@.new --report $(ECO_FLOW_DIR)/patch_report.txt \
+	    > $(ECO_FLOW_DIR)/patch.log 2>&1 || (tail -30 $(ECO_FLOW_DIR)/patch.log; rm -f $@.new; exit 1)
+	grep -E "^(endpoints|points of change|cells added|round .*equivalent)" $(ECO_FLOW_DIR)/patch_report.txt
+	mv $@.new $@
 
 $(ECO_FLOW_DIR)/10_eco_place.odb: $(ECO_FLOW_DIR)/10_eco_place.hash
 	$(call eco_run,10_eco_place)
@@ -161,3 +173,47 @@ eco-route-check: $(ECO_FLOW_DIR)/final.odb
 
 equivalence-eco-ci: $(ECO_FLOW_DIR)/final.odb
 	$(MAKE) equivalence-eco EQ_WALL_S=$(CI_EQ_WALL_S) || tests/listed_miss.sh equivalence_eco
+
+# ======================================================================
+# The project's own checks on the ECO layout
+# ======================================================================
+
+ECO_BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_DIR)/design.json'))['bench']['files']))")
+
+# The checks of release 1.1, run again with the ECO layout, the patched
+# sources and their own result folders. The scan chains are unchanged, so
+# the stitching stage's chain list serves.
+ECO_CHECK_VARS = CHECK_DIR=$(ECO_DIR)/checks POWER_DIR=$(ECO_DIR)/power SCAN_TEST_DIR=$(ECO_DIR)/scan \
+                 EQ_DIR=$(ECO_DIR)/eq DESIGN_JSON=$(ECO_DIR)/design.json \
+                 SLVT_NETLIST=$(ECO_FLOW_DIR)/final.v UTIL_DEF=$(ECO_FLOW_DIR)/final.def \
+                 CLOCK_LAYOUT=$(ECO_FLOW_DIR)/final \
+                 POWER_NETLIST=$(ECO_FLOW_DIR)/final.v POWER_SPEF=$(ECO_FLOW_DIR)/final.spef \
+                 POWER_DEF=$(ECO_FLOW_DIR)/final.def POWER_REGISTERS=$(ECO_SYNTH_DIR)/$(TOP).registers.tsv \
+                 RTL_FILES="$(ECO_RTL)" SIM_SOURCES="$(wildcard rtl/macros/*.sv) $(ECO_RTL) $(ECO_BENCH_FILES)"
+
+ECO_CHECKS := eco-scan-shift xcheck slvt-share utilization equivalence-eco clock-tree
+
+.PHONY: eco-scan-shift eco-checks
+eco-scan-shift: $(ECO_FLOW_DIR)/final.odb
+	$(if $(SIM_RUN),,$(error SIM_RUN, the simulator's run command, is not set))
+	timeout $(SCAN_TIMEOUT) tests/scan_shift.py --netlist $(ECO_FLOW_DIR)/final.v \
+	    --chains $(FLOW_DIR)/5_scan_chains.tsv --liberty "$(SCAN_LIBERTY)" \
+	    --macro-models $(SCAN_MODELS) --simulator "$(SIM_RUN)" \
+	    --pattern $(SCAN_PATTERN) --out $(ECO_DIR)/scan/shift
+
+# Every check runs, and the target fails if any of them failed.
+eco-checks: $(ECO_FLOW_DIR)/final.odb $(ECO_SRC)/applied
+	status=0; \
+	for check in $(ECO_CHECKS); do \
+	    $(MAKE) $$check $(ECO_CHECK_VARS) -o $(ECO_FLOW_DIR)/final.odb || { echo "FAILED eco $$check"; status=1; }; \
+	done; \
+	exit $$status
+
+# Hand-off views, power and GDS from the ECO database
+ECO_HANDOFF_DIR ?= build/handoff_eco
+
+.PHONY: eco-handoff
+eco-handoff: $(ECO_FLOW_DIR)/final.gds $(ECO_SRC)/applied
+	cp $(FLOW_DIR)/5_scan_chains.tsv $(ECO_FLOW_DIR)/5_scan_chains.tsv
+	$(MAKE) handoff FLOW_DIR=$(ECO_FLOW_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR) $(ECO_CHECK_VARS) \
+	    -o $(ECO_FLOW_DIR)/final.odb -o $(ECO_FLOW_DIR)/final.gds

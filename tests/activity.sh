@@ -25,13 +25,13 @@ fail() {
 command -v verilator > /dev/null || fail "verilator not found"
 
 # Sources: the macro and clock-gate models, the RTL and the bench from
-# design.json, unless a list is given
+# design.json (or DESIGN_JSON), unless a list is given
 if [[ $# -gt 0 ]]; then
   sources=("$@")
 else
   read -r -a sources <<< "$(python3 -c '
-import json
-design = json.load(open("design.json"))
+import json, os
+design = json.load(open(os.environ.get("DESIGN_JSON", "design.json")))
 print(" ".join(design["files"] + design["bench"]["files"]))')"
   sources=(rtl/macros/*.sv "${sources[@]}")
 fi

@@ -93,10 +93,12 @@ utilization:
 
 # Insertion delay, skew and slew at the registers of the routed layout,
 # typical corner, with its parasitics.
-clock-tree: $(FLOW_DIR)/final.odb
+CLOCK_LAYOUT ?= $(FLOW_DIR)/final
+
+clock-tree: $(CLOCK_LAYOUT).odb
 	mkdir -p $(CHECK_DIR)
 	set -o pipefail; \
-	CLOCK_DEF=$(FLOW_DIR)/final.def CLOCK_SPEF=$(FLOW_DIR)/final.spef CLOCK_SDC=constraints/func.sdc \
+	CLOCK_DEF=$(CLOCK_LAYOUT).def CLOCK_SPEF=$(CLOCK_LAYOUT).spef CLOCK_SDC=constraints/func.sdc \
 	CLOCK_OUT=$(CHECK_DIR)/clock_tree.tsv PLATFORM_DIR=$(PLATFORM_DIR) \
 	timeout $(CHECK_TIMEOUT) $(OPENROAD) tests/clock_tree.tcl 2>&1 \
 	    | grep -v "^\[INFO" | tee $(CHECK_DIR)/clock_tree.txt

@@ -26,8 +26,8 @@ if [[ $# -gt 0 ]]; then
   sources=("$@")
 else
   read -r -a sources <<< "$(python3 -c '
-import json
-design = json.load(open("design.json"))
+import json, os
+design = json.load(open(os.environ.get("DESIGN_JSON", "design.json")))
 print(" ".join(design["files"] + design["bench"]["files"]))')"
   sources=(rtl/macros/*.sv "${sources[@]}")
 fi
