@@ -120,9 +120,10 @@ equivalence-layout:
 ECO_CHECK_COMMAND ?= tools/eqnets.sh {golden} {candidate} {run}
 
 # The release 1.2 ECO netlist against the patched RTL, with the hints of
-# the patched synthesis, whose registers the ECO netlist keeps
+# the patched synthesis, whose registers the ECO netlist keeps. The ECO
+# rules come later in the Makefile, so the callers build the layout first.
 .PHONY: equivalence-eco
-equivalence-eco: $(ECO_FLOW_DIR)/final.odb
+equivalence-eco:
 	$(EQ_ENV) timeout $(EQCHECK_TIMEOUT) tools/eqcheck.sh --scan \
 	    $(ECO_FLOW_DIR)/final.v $(ECO_SYNTH_DIR)/hints $(EQ_DIR)/eco $(ECO_RTL)
 
