@@ -209,11 +209,14 @@ eco-checks: $(ECO_FLOW_DIR)/final.odb $(ECO_SRC)/applied
 	done; \
 	exit $$status
 
-# Hand-off views, power and GDS from the ECO database
+# Hand-off views, power and GDS from the ECO database. Make passes no -o
+# to the hand-off's own sub-make, so HANDOFF_OLD carries it there, and no
+# stage of release 1.1 is rebuilt in the ECO folder.
 ECO_HANDOFF_DIR ?= build/handoff_eco
 
 .PHONY: eco-handoff
 eco-handoff: $(ECO_FLOW_DIR)/final.gds $(ECO_SRC)/applied
 	cp $(FLOW_DIR)/5_scan_chains.tsv $(ECO_FLOW_DIR)/5_scan_chains.tsv
 	$(MAKE) handoff FLOW_DIR=$(ECO_FLOW_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR) $(ECO_CHECK_VARS) \
+	    HANDOFF_OLD="$(ECO_FLOW_DIR)/final.odb $(ECO_FLOW_DIR)/final.gds" \
 	    -o $(ECO_FLOW_DIR)/final.odb -o $(ECO_FLOW_DIR)/final.gds

@@ -134,8 +134,12 @@ views: $(VIEW_FILES)
 # The power runs take most of the time, so they go beside the views.
 handoff-parts: $(VIEW_FILES) $(VIEW_DIR)/power/power.txt $(FLOW_DIR)/final.gds
 
+# HANDOFF_OLD names layout files that the parts must take as they stand,
+# for a hand-off from a layout that another stage wrote.
+HANDOFF_OLD ?=
+
 handoff:
-	$(MAKE) -j 2 handoff-parts
+	$(MAKE) -j 2 handoff-parts $(HANDOFF_OLD:%=-o %)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(FLOW_DIR)/final.gds          $(HANDOFF_DIR)/$(TOP).gds

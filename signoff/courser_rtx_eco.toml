@@ -24,19 +24,18 @@ gds   = "build/eco/flow/final.gds"
 # 1.1 holds no spare cells, so the patch brings new cells into free sites
 # and reroutes on every layer. The exceptions are the cells that the patch
 # removes (48, listed by name as the patch stage writes them), whose logic
-# the patched RTL no longer needs, and the fill and decap cells, which are
-# taken out for the new cells and placed again.
+# the patched RTL no longer needs. Fill and decap, which are taken out for
+# the new cells and placed again, are not counted by the check.
 [frozen]
 start  = "build/flow/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER*",
-          "_150266_", "_144046_", "_144045_", "_150265_", "_150264_", "_153068_", "remap20444", "remap20443",
+except = ["_150266_", "_144046_", "_144045_", "_150265_", "_150264_", "_153068_", "remap20444", "remap20443",
           "_139816_", "_124286_", "_153067_", "_150466_", "_150385_", "remap23246", "_150294_", "_108342_",
           "_144671_", "_124730_", "_137984_", "_137983_", "_137982_", "_137980_", "_137979_", "_137978_",
           "_137976_", "_137975_", "_137974_", "_137972_", "_137971_", "_137970_", "_137968_", "_137966_",
           "_137967_", "_137964_", "_137963_", "_137962_", "_137960_", "_137959_", "_137957_", "_137956_",
           "_137955_", "_137954_", "_137958_", "_137945_", "_137944_", "_137947_", "_137946_", "_137942_"]
-reason = "the patch's removed cells carry the logic that release 1.2 replaces; fill and decap are placed again around the new cells"
+reason = "the patch's removed cells carry the logic that release 1.2 replaces"
 # Targets of the ECO, set from the size of the patch before its first
 # sign-off run. The patch adds 113 cells and removes 48, and the repair of
 # the changed paths may add up to about a hundred buffers.
@@ -44,7 +43,7 @@ reason = "the patch's removed cells carry the logic that release 1.2 replaces; f
 figure = "cells_added"
 max = 250
 
-# The patch's removed cells; fill is excepted above.
+# The patch's removed cells.
 [[goal]]
 figure = "cells_removed"
 max = 48
