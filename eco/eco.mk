@@ -181,7 +181,8 @@ equivalence-eco-ci: $(ECO_FLOW_DIR)/final.odb
 ECO_BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_DIR)/design.json'))['bench']['files']))")
 
 # The checks of release 1.1, run again with the ECO layout, the patched
-# sources and their own result folders. The scan chains are unchanged, so
+# sources and their own result folders. RTL_FILES stays as it is, since
+# with the patched files the 1.1 synthesis would be redone from them. The scan chains are unchanged, so
 # the stitching stage's chain list serves.
 ECO_CHECK_VARS = CHECK_DIR=$(ECO_DIR)/checks POWER_DIR=$(ECO_DIR)/power SCAN_TEST_DIR=$(ECO_DIR)/scan \
                  EQ_DIR=$(ECO_DIR)/eq DESIGN_JSON=$(ECO_DIR)/design.json \
@@ -189,7 +190,7 @@ ECO_CHECK_VARS = CHECK_DIR=$(ECO_DIR)/checks POWER_DIR=$(ECO_DIR)/power SCAN_TES
                  CLOCK_LAYOUT=$(ECO_FLOW_DIR)/final \
                  POWER_NETLIST=$(ECO_FLOW_DIR)/final.v POWER_SPEF=$(ECO_FLOW_DIR)/final.spef \
                  POWER_DEF=$(ECO_FLOW_DIR)/final.def POWER_REGISTERS=$(ECO_SYNTH_DIR)/$(TOP).registers.tsv \
-                 RTL_FILES="$(ECO_RTL)" SIM_SOURCES="$(wildcard rtl/macros/*.sv) $(ECO_RTL) $(ECO_BENCH_FILES)"
+                 SIM_SOURCES="$(wildcard rtl/macros/*.sv) $(ECO_RTL) $(ECO_BENCH_FILES)"
 
 ECO_CHECKS := eco-scan-shift xcheck slvt-share utilization equivalence-eco clock-tree
 

@@ -109,8 +109,8 @@ $(VIEW_DIR)/power.hash: $(FLOW_DIR)/final.odb flow-always
 
 $(VIEW_DIR)/power/power.txt: $(VIEW_DIR)/power.hash
 	rm -rf $(VIEW_DIR)/power $(VIEW_DIR)/power.new
-	$(MAKE) power $(HANDOFF_POWER) || tests/listed_miss.sh power_ratio
-	$(MAKE) sram-enables
+	$(MAKE) power $(HANDOFF_POWER) $(HANDOFF_OLD:%=-o %) || tests/listed_miss.sh power_ratio
+	$(MAKE) sram-enables $(HANDOFF_OLD:%=-o %)
 	@for workload in full quarter idle; do \
 	    grep -q "^$$workload " $(POWER_DIR)/power.txt \
 	        || { echo "FAIL handoff: no $$workload power in $(POWER_DIR)/power.txt"; exit 1; }; \
