@@ -10,9 +10,11 @@ notes give what the adapter's top level receives and what it must meet. The
 ports, words and registers are specified in *Courser-RTX interface and
 behaviour*, and the design and its budgets in *Courser-RTX specification*.
 
-The block is signed off. Run r20, the whole sign-off of commit 7e0c523 from
-a clean checkout, ended SIGNOFF PASS (section 10), and release 1.1 is built
-from it. Each figure below names the run that made it. The SRAM macros have a
+Release 1.1 is signed off. Run r20, the whole sign-off of commit 7e0c523
+from a clean checkout, ended SIGNOFF PASS (section 10), and release 1.1 is
+built from it. Release 1.2, an ECO of that layout that changes one rule of
+the acknowledgment handling, is described in section 11 and is not yet
+signed off. Each figure below names the run that made it. The SRAM macros have a
 typical view only, so every figure that rests on them is marked as an
 estimate.
 
@@ -324,3 +326,35 @@ the synthesized and final netlists from every start state. Release 1.1 draws
 less clock power than 1.0, and its clock arrives about 50 ps later at the
 registers, which the views carry. The known limitations of the release stand
 in its release note.
+
+11. Release 1.2
+===============
+
+Release 1.2 changes the handling of a repeated sequence-error NAK. A NAK of
+the oldest unacknowledged PSN that arrives while a retry count of its
+connection is spent and the ack timeout code is not 0 only acknowledges: it
+starts no rewind and takes no count, so a NAK that was already on its way
+when a timeout rewind started no longer costs a retry or ends in an error
+completion (*Courser-RTX interface and behaviour*, sections 4.1, 4.2 and
+5.2). Every other NAK behaves as in release 1.1, and software sees no new
+register, field or status.
+
+The ports, their budgets, the pins, the outline, the abstract and the clock
+tree are those of release 1.1, and every cell of release 1.1 keeps its
+place. The ECO brings in 113 logic cells and 38 buffers in free sites of
+the four banks' B2 stages, near the cells that they connect to, and removes
+48 cells; 945 nets were routed again (runs r21 and r22). The changes to the
+figures of sections 3 to 8 are within the rounding of their tables: setup
+slack at SS +18.3 ps against +19.1 ps, hold unchanged, clock arrivals and
+port spread unchanged, IR drop 1.20%, full-load cell power 41.5 mW with
+quarter load at 30.3% and idle at 2.0%.
+
+The views of release 1.2 are rebuilt from the ECO database by
+``make eco-handoff`` into ``build/handoff_eco``, with the same files as
+section 1. So far the standalone SDC files, the SS timing view and the
+power of the three workloads were built from the ECO layout; the TT and FF
+views, the abstract and the port check were not, because the hand-off was
+stopped when a fault of its make rules began to rebuild the 1.1 stages in
+the ECO folder (since mended). The views must be taken from the release run
+of release 1.2 once it is made.
+

@@ -5,7 +5,108 @@ Courser-RTX release notes
 ``courser_rtx`` is the flat ASAP7 block at ``BANKS`` = 4 and 1.25 GHz. The
 repository holds no tags, so each release is named by its commit.
 
-1. Release 1.1
+1. Release 1.2
+==============
+
+Release 1.2 changes one rule of the acknowledgment handling and is built as a
+functional ECO on the signed-off layout of release 1.1. The ports, the
+outline, the placement of every 1.1 cell and the clock tree are unchanged.
+The release is not yet signed off: the whole sign-off of the ECO
+configuration (run r22) passed 29 checks and failed ``frozen``, on an
+exception that the check does not use, and ``record``, which needs a run
+with ``--record``, and the release run from a clean checkout remains to be
+made. The state of the release is summarized in the following table.
+
+=======================  =====================================================
+Item                     Value
+=======================  =====================================================
+Version                  1.2 (candidate)
+Commit                   1565982 (ECO stage and patch); later commits add
+                         the record, documents and make fixes
+Layout runs              r21 (``make eco-gds``), r22 (sign-off command on
+                         ``signoff/courser_rtx_eco.toml``, 63 minutes)
+Verdict                  SIGNOFF FAIL in r22: 29 passed, ``frozen`` and
+                         ``record`` failed; ``frozen`` passed alone after
+                         its exception list was mended
+Start                    Release 1.1 final database (commit 7e0c523, r20)
+Setup and hold, SS       +18.3 ps and +24.4 ps (``func``)
+=======================  =====================================================
+
+1.1 Behaviour change
+--------------------
+
+A sequence-error NAK of PSN ``p`` that is accepted in its window, with ``p``
+equal to the oldest unacknowledged PSN, while either retry count of the
+connection is below its limit and the ack timeout code is not 0, only
+acknowledges ``p - 1``. It makes no rewind pending, takes no count, does not
+merge into a running replay and leaves the ack timer as it is. Every other
+NAK behaves as in release 1.1. A NAK that was already on its way when a
+timeout rewind started therefore costs no retry and no second replay, and
+with a retry limit of 1 one lost packet and one early timeout no longer end
+in an error completion. If the resent copy is lost too, the ack timer, which
+replay done restarted, recovers it within one timeout. The rule holds in the
+go-back-N model with both responders and was reviewed (DR-34 to DR-38). The
+specification (sections 3.6 and 3.7) and the interface (sections 4.1, 4.2
+and 5.2) state it.
+
+1.2 The ECO
+-----------
+
+Release 1.1 holds no spare cells, so the ECO adds cells in free sites and
+reroutes on every layer while keeping the placement. The changed logic was
+found by register and macro pin, and the patch was proved equal, register by
+register, to the synthesis of the patched RTL. Its figures against the
+frozen 1.1 layout are given in the following table.
+
+================================  ==========  ==================================
+Figure                            Value       Note
+================================  ==========  ==================================
+Cells added                       151         113 patch cells, 38 repair buffers
+Cells removed                     48          Logic only the old rule read
+Cells moved or resized            0, 0
+Nets rerouted                     945
+Ports, pins, outline, clock tree  unchanged   ``frozen`` check, run r22
+================================  ==========  ==================================
+
+1.3 Targets on the ECO layout
+-----------------------------
+
+Every target of release 1.1 was measured again on the ECO layout by the same
+scripts, as given in the following table.
+
+=====================================  =====================  =====================
+Figure                                 1.1 (r20)              1.2 ECO (r21, r22)
+=====================================  =====================  =====================
+Sign-off setup, ``func``, SS/TT/FF     +19.1/+153.8/+198.0    +18.3/+156.4/+197.6
+                                       ps                     ps
+Sign-off hold, ``func``, SS/TT/FF      +24.4/+14.2/+7.7 ps    +24.4/+14.2/+7.7 ps
+Sign-off setup, ``shift``, SS          +6.40 ns               +6.40 ns
+Cell power, full load                  41.5 mW                41.5 mW
+Quarter load and idle, of full         30.3%, 2.0%            30.3%, 2.0%
+SRAM enables, quarter of full; idle    24.4%; none            24.4%; none
+IR drop, VDD                           1.20%                  1.20%
+Utilization, SLVT share                64.6%, 9.2%            64.6%, 9.2%
+Clock slew, TT (sign-off / own)        49.7 / 51.9 ps         49.7 / 51.9 ps
+Port registers from the mean, SS       24.6 ps                24.6 ps
+Scan shift, reset X check              pass, pass             pass, pass
+Equivalence with the RTL               proved                 proved (patched RTL)
+DRC, LVS                               0, pass                0, pass
+Sustained rate, NAK latency            1,000, 14 cycles       1,000, 14 cycles
+Mutants, overall and control           28/30, 17/20           30/30, 17/20
+=====================================  =====================  =====================
+
+No setup or hold margin fell by more than 5 ps.
+
+1.4 Known limitations
+---------------------
+
+- Not signed off, as stated above.
+- A stale NAK of a PSN past the oldest one still reloads both counts and
+  costs a retry (DR-37).
+- The seeds 321 to 960 were not rerun on the patched RTL.
+- The limitations of release 1.1 (section 2.3) stand.
+
+2. Release 1.1
 ==============
 
 Release 1.1 takes the full-load standard-cell power down from 50.2 to
@@ -27,7 +128,7 @@ Die                      615.6 x 123.12 um (75,793 um2)
 Setup and hold, SS       +19.1 ps and +24.4 ps (``func``)
 =======================  =====================================================
 
-1.1 Changes
+2.1 Changes
 -----------
 
 Each change comes from the full-load power breakdown by unit and kind
@@ -43,7 +144,7 @@ Each change comes from the full-load power breakdown by unit and kind
 - The clock tree heads every branch with BUFx6f, leaves BUFx16f out and takes
   up to 24 sinks a leaf.
 
-1.2 Power before and after
+2.2 Power before and after
 --------------------------
 
 Cell power at the typical corner, on the routed netlists with their
@@ -66,7 +167,7 @@ macro share rests on the SRAMs' typical view and is an estimate.
 No SRAM is enabled in an idle cycle, and the quarter-load SRAM enables are
 24.4% of full load, as in release 1.0.
 
-1.3 Known limitations
+2.3 Known limitations
 ---------------------
 
 - The placement comes out 305 ps short of its -40 ps aim (1.0: 23 ps short),
@@ -85,7 +186,7 @@ No SRAM is enabled in an idle cycle, and the quarter-load SRAM enables are
   empty cells.
 - No run reaches the visit's own clear of a timer word's armed bit.
 
-1.4 Hand-off views
+2.4 Hand-off views
 ------------------
 
 ``make handoff`` builds the views of release 1.1 from commit 7e0c523. The
@@ -112,7 +213,7 @@ File                        Size (bytes)   Contents
 ``SHA256SUMS``              2,280          Checksums of every file
 ==========================  =============  ===========================================
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
 Release 1.0 of ``courser_rtx`` is the flat ASAP7 block at ``BANKS`` = 4 and
@@ -144,7 +245,7 @@ figure of run r18 equals run r17's. Its views are byte for byte those of r17,
 except that the GDS differs in the dates of its library and structure records
 and the power folder in its run logs and compressed dumps.
 
-2.1 Hand-off views
+3.1 Hand-off views
 ------------------
 
 ``make handoff`` builds the views from the signed-off layout into
@@ -174,7 +275,7 @@ File                        Size (bytes)   Contents
 ``SHA256SUMS``              2,280          Checksums of every file
 ==========================  =============  ===========================================
 
-2.2 Known limitations
+3.2 Known limitations
 ---------------------
 
 - The three SRAM macros have a typical timing view and no layout in the kit.

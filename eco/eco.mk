@@ -221,3 +221,11 @@ eco-handoff: $(ECO_FLOW_DIR)/final.gds $(ECO_SRC)/applied
 	$(MAKE) handoff FLOW_DIR=$(ECO_FLOW_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR) $(ECO_CHECK_VARS) \
 	    HANDOFF_OLD="$(ECO_FLOW_DIR)/final.odb $(ECO_FLOW_DIR)/final.gds" \
 	    -o $(ECO_FLOW_DIR)/final.odb -o $(ECO_FLOW_DIR)/final.gds
+
+# The routed ECO layout, drawn as make figures draws release 1.1's
+.PHONY: eco-figure
+eco-figure: $(ECO_FLOW_DIR)/final.odb
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO_FLOW_DIR)/final.def IMAGE_FILE=$(ECO_FLOW_DIR)/layout.png \
+	    timeout $(FLOW_TIMEOUT) $(OPENROAD) flow/image.tcl > $(ECO_FLOW_DIR)/layout_image.log 2>&1 \
+	    || (tail -30 $(ECO_FLOW_DIR)/layout_image.log; exit 1)
+	convert $(ECO_FLOW_DIR)/layout.png -resize 1800x -colors 32 -strip doc/figures/layout_eco.png

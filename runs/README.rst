@@ -7,7 +7,7 @@ and its figures. Times are in ps, areas in um2. WNS, TNS and hold are at the
 slow corner (SS, 0.63 V, 100 C) with 5% derates, unless the record says
 otherwise. A dash means that the run did not reach the figure. For runs r12, r14, r16 and r19 the
 WNS, TNS and hold columns are those of placement, and r12's routed figures
-equal r11's. For r13, r15, r17, r18 and r20 they are sign-off's slack.
+equal r11's. For r13, r15, r17, r18, r20 and r22 they are sign-off's slack, and for r21 the flow's routed slack of the ECO.
 
 =====  ==========  =========================  ===========  =========  ============  =======  ========  =====  ========  ===========================
 Run    Commit      Stage reached              Cells        WNS        TNS           Hold     Overflow  DRC    Area      Record
@@ -32,6 +32,8 @@ r17    2041709     whole sign-off             98,684       +31.9      0         
 r18    3fafff8     whole sign-off, clean      98,684       +31.9      0             +7.3     0         0      74,469    `r18_clean_signoff.rst`_
 r19    7e0c523     routed, fill, GDS          99,566       -344.8     -83,866       -8.3     0         0      74,469    `r19_power_recovery.rst`_
 r20    7e0c523     whole sign-off             99,542       +19.1      0             +7.7     0         0      74,469    `r20_release_signoff.rst`_
+r21    1565982     ECO routed, fill, GDS      98,497       +4.5       0             +7.8     0         0      74,469    `r21_eco_release_1_2.rst`_
+r22    1565982     ECO sign-off command       98,497       +18.3      0             +7.7     0         0      74,469    `r22_eco_signoff.rst`_
 =====  ==========  =========================  ===========  =========  ============  =======  ========  =====  ========  ===========================
 
 The file ``signoff.csv`` is generated: the sign-off command wrote it in run
@@ -63,3 +65,5 @@ edges short of tracks at the end of a trial route.
 .. _r18_clean_signoff.rst: r18_clean_signoff.rst
 .. _r19_power_recovery.rst: r19_power_recovery.rst
 .. _r20_release_signoff.rst: r20_release_signoff.rst
+.. _r21_eco_release_1_2.rst: r21_eco_release_1_2.rst
+.. _r22_eco_signoff.rst: r22_eco_signoff.rst

@@ -16,7 +16,36 @@ to east the AHB slice, banks 0 and 1, the central slice, banks 2 and 3, each
 bank with its two ring macros at the edges of its column and its two-port
 macros in the middle. It is drawn from the final DEF by `make figures`
 (`flow/image.tcl`, then scaled down with ImageMagick), which also draws the
-placement in `doc/figures/place.png`.
+placement in `doc/figures/place.png`. The ECO layout of release 1.2 (run
+r21), drawn the same way by `make eco-figure`, is
+`doc/figures/layout_eco.png`; its 113 new cells sit among the four banks'
+B2 logic and do not show at this scale.
+
+## Release 1.2
+
+Status: **not yet signed off**. Release 1.2 changes one rule: a repeated
+sequence-error NAK of the oldest PSN, while a retry count is spent and the
+ack timer is on, only acknowledges, so a NAK that was already on its way when
+a timeout rewind started no longer costs a retry, a second replay or an
+error completion (specification, section 3.7). The rule was worked through
+the protocol model first, which added the ack-timer condition, and reviewed
+(DR-34 to DR-38). It is a patch (`eco/release-1.2.patch`) that `make`
+applies to a copy of the sources, so the 1.1 sources stay as they are and
+`make` still builds release 1.1 exactly.
+
+The change is an ECO on the signed-off 1.1 layout (run r21): the patch tool
+finds the changed logic by register and macro pin from the two syntheses and
+proves the patched netlist equal to the 1.2 synthesis, and the layout stage
+brings in 113 cells, removes 48, keeps every cell of 1.1 in place and
+reroutes 945 nets. Release 1.1 holds no spare cells, so it is an all-layer
+ECO that keeps the placement. The sign-off of the ECO configuration
+(`signoff/courser_rtx_eco.toml`, run r22 on commit 1565982) passed 29
+checks and failed two: `frozen`, on an exception that named fill which the
+check does not count (since removed; `--only frozen` then passed 7 of 7), and
+`record`, because `runs/signoff.csv` holds no row for the ECO configuration
+until a whole run with `--record`. The release run, `make signoff
+SIGNOFF_RECORD=--record` of both configurations from a clean checkout, has
+not been made. The release note's section 1 describes the release.
 
 ## Release 1.1
 
@@ -62,69 +91,91 @@ note is [doc/release.rst](doc/release.rst).
 
 Figures are at `BANKS` = 4 and name their run and commit. Run r20 is the
 whole sign-off (`make signoff SIGNOFF_RECORD=--record`) of commit 7e0c523,
-release 1.1, from a clean checkout. Release 1.0's figures stand in runs r17
-and r18.
+release 1.1, from a clean checkout. Release 1.2's column is the ECO layout
+of commit 1565982: run r21 built it (`make eco-gds`), and run r22 is the
+whole sign-off command on its configuration, with the project's checks on
+its final netlist (`make eco-checks` and the power script), not yet from a
+clean checkout. Release 1.0's figures stand in runs r17 and r18.
 
-| Target | Specification | Result | Run, commit |
-|---|---|---|---|
-| Sustained requests | 1,000 per 1,000 cycles | 1,000 | r20, 7e0c523 |
-| Sustained acknowledgments | 1,000 per 1,000 cycles | 1,000 | r20, 7e0c523 |
-| Sustained rate over seeds | every seed | seeds 1 to 16 (`+test=seeds`) and 1 to 320 pass; 5 of seeds 321 to 960 drop a ready for 2 to 4 cycles | r20, 7e0c523 |
-| Quarter load | 250 per 1,000 cycles | 252 requests, 250 acknowledgments | r20, 7e0c523 |
-| NAK to first replayed header | at most 16 cycles | 14 | r20, 7e0c523 |
-| Testbench runs | 12 of 12 pass | 12 of 12 pass | r20, 7e0c523 |
-| Gate-level runs, synthesized and final netlists | pass from every start state | 24 of 24 | r20, 7e0c523 |
-| Mutants caught | 85% overall, 70% in control | 28 of 30, 17 of 20 (survivors listed in `signoff/pending`) | r20, 7e0c523 |
-| Coverage | 90% of lines and branches | 99.8% lines, 99.5% branches | r20, 7e0c523 |
-| Synthesized cells | about 82,000 planned | 199,592 at 8 banks; 99,542 at 4 banks (34,685 registers) | r01; r20, 7e0c523 |
-| SLVT share | at most 25% | 9.2% (routed netlist) | r20, 7e0c523 |
-| Placed WNS, `func`, slow corner | at least -40 ps at this stage | -344.8 ps (miss) | r19, 7e0c523 |
-| Sign-off setup slack, `func`, SS / TT / FF | 0 or more | +19.1 / +153.8 / +198.0 ps, TNS 0 | r20, 7e0c523 |
-| Sign-off hold slack, `func`, SS / TT / FF | 0 or more | +24.4 / +14.2 / +7.7 ps, TNS 0 | r20, 7e0c523 |
-| Sign-off setup slack, `shift`, SS / TT / FF | 0 or more | +6.40 / +6.56 / +6.64 ns | r20, 7e0c523 |
-| Sign-off hold slack, `shift`, SS / TT / FF | 0 or more | +24.4 / +14.2 / +7.7 ps | r20, 7e0c523 |
-| Routed slack, flow's own timing, SS | 0 or more | setup +4.0 ps, hold +7.8 ps | r20, 7e0c523 |
-| Router violations, DRC, LVS | 0, 0, pass | 0, 0, pass | r20, 7e0c523 |
-| Clock tree, `clk`, typical corner | slew at most 60 ps, port registers within 40 ps of the mean | insertion 254 to 300 ps, skew 45.5 ps, slew 51.9 ps, port registers within 21.8 ps (`make clock-tree`); sign-off slew 49.7 ps | r20, 7e0c523 |
-| Clock tree, `clk`, slow corner | port registers within 40 ps of the mean | mean arrival 340 ps, port spread 24.6 ps (sign-off) | r20, 7e0c523 |
-| Core, die, utilization | 5:1 at 62%, die at most 75,800 um2 | core 610.2 x 122.0 um (74,469 um2), die 615.6 x 123.1 um (75,793 um2), 64.6% final | r20, 7e0c523 |
-| Static IR drop per rail | at most 2.4% at workload power | 1.20% VDD, 1.18% VSS (sign-off `ir`, estimated macro power) | r20, 7e0c523 |
-| Standard-cell power, full load | at most 42.7 mW | 41.5 mW (typical corner, routed netlist with parasitics; 50.2 mW in release 1.0) | r20, 7e0c523 |
-| Standard-cell power, idle / full | at most 15% | 2.0% (0.84 of 41.5 mW) | r20, 7e0c523 |
-| Standard-cell power, quarter / full | at most 40% | 30.3% (12.6 of 41.5 mW) | r20, 7e0c523 |
-| Idle SRAM enables | none | none | r20, 7e0c523 |
-| Quarter-load SRAM enables | at most 30% of full | 24.4% | r20, 7e0c523 |
-| Scan shift, 16 chains | every chain passes | pass, 2,563 chain edges | r20, 7e0c523 |
-| Four-state reset check | no control output unknown after reset | pass (idle run, 6,811 `clk` and 2,724 `hclk` cycles) | r20, 7e0c523 |
-| Equivalence, routed netlist | proved | proved (scan held off) | r20, 7e0c523 |
-| Hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC per mode, power | all built; Liberty port timing within 0.68 ps of the flat block | r20, 7e0c523 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 29 checks passed, the lock check included; frozen, antenna, levels, faults and record did not apply; 91.7 minutes | r20, 7e0c523 |
+| Target | Specification | 1.1 result | Run, commit | 1.2 ECO result (r21, r22, 1565982) |
+|---|---|---|---|---|
+| Sustained requests | 1,000 per 1,000 cycles | 1,000 | r20, 7e0c523 | 1,000 |
+| Sustained acknowledgments | 1,000 per 1,000 cycles | 1,000 | r20, 7e0c523 | 1,000 |
+| Sustained rate over seeds | every seed | seeds 1 to 16 (`+test=seeds`) and 1 to 320 pass; 5 of seeds 321 to 960 drop a ready for 2 to 4 cycles | r20, 7e0c523 | seeds 1 to 16 (`+test=seeds`) pass; 321 to 960 not rerun |
+| Quarter load | 250 per 1,000 cycles | 252 requests, 250 acknowledgments | r20, 7e0c523 | 252 requests, 250 acknowledgments |
+| NAK to first replayed header | at most 16 cycles | 14 | r20, 7e0c523 | 14 |
+| Testbench runs | 12 of 12 pass | 12 of 12 pass | r20, 7e0c523 | 12 of 12 pass (patched bench, with the stale-NAK run) |
+| Gate-level runs, synthesized and final netlists | pass from every start state | 24 of 24 | r20, 7e0c523 | 24 of 24 |
+| Mutants caught | 85% overall, 70% in control | 28 of 30, 17 of 20 (survivors listed in `signoff/pending`) | r20, 7e0c523 | 30 of 30, 17 of 20 (survivors 91, 106, 109 change no output) |
+| Coverage | 90% of lines and branches | 99.8% lines, 99.5% branches | r20, 7e0c523 | 99.8% lines, 99.5% branches |
+| Synthesized cells | about 82,000 planned | 199,592 at 8 banks; 99,542 at 4 banks (34,685 registers) | r01; r20, 7e0c523 | 98,497 (patched RTL); final 121,925 placed cells |
+| SLVT share | at most 25% | 9.2% (routed netlist) | r20, 7e0c523 | 9.2% |
+| Placed WNS, `func`, slow corner | at least -40 ps at this stage | -344.8 ps (miss) | r19, 7e0c523 | not measured (placement kept from 1.1) |
+| Sign-off setup slack, `func`, SS / TT / FF | 0 or more | +19.1 / +153.8 / +198.0 ps, TNS 0 | r20, 7e0c523 | +18.3 / +156.4 / +197.6 ps, TNS 0 |
+| Sign-off hold slack, `func`, SS / TT / FF | 0 or more | +24.4 / +14.2 / +7.7 ps, TNS 0 | r20, 7e0c523 | +24.4 / +14.2 / +7.7 ps, TNS 0 |
+| Sign-off setup slack, `shift`, SS / TT / FF | 0 or more | +6.40 / +6.56 / +6.64 ns | r20, 7e0c523 | +6.40 / +6.56 / +6.64 ns |
+| Sign-off hold slack, `shift`, SS / TT / FF | 0 or more | +24.4 / +14.2 / +7.7 ps | r20, 7e0c523 | +24.4 / +14.2 / +7.7 ps |
+| Routed slack, flow's own timing, SS | 0 or more | setup +4.0 ps, hold +7.8 ps | r20, 7e0c523 | setup +4.5 ps, hold +7.8 ps |
+| Router violations, DRC, LVS | 0, 0, pass | 0, 0, pass | r20, 7e0c523 | 0, 0, pass |
+| Clock tree, `clk`, typical corner | slew at most 60 ps, port registers within 40 ps of the mean | insertion 254 to 300 ps, skew 45.5 ps, slew 51.9 ps, port registers within 21.8 ps (`make clock-tree`); sign-off slew 49.7 ps | r20, 7e0c523 | insertion 254 to 300 ps, skew 45.8 ps, slew 51.9 ps, port registers within 21.8 ps; sign-off slew 49.7 ps |
+| Clock tree, `clk`, slow corner | port registers within 40 ps of the mean | mean arrival 340 ps, port spread 24.6 ps (sign-off) | r20, 7e0c523 | mean arrival 340 ps, port spread 24.6 ps |
+| Core, die, utilization | 5:1 at 62%, die at most 75,800 um2 | core 610.2 x 122.0 um (74,469 um2), die 615.6 x 123.1 um (75,793 um2), 64.6% final | r20, 7e0c523 | unchanged outline, 64.6% final |
+| Static IR drop per rail | at most 2.4% at workload power | 1.20% VDD, 1.18% VSS (sign-off `ir`, estimated macro power) | r20, 7e0c523 | 1.20% (sign-off `ir`) |
+| Standard-cell power, full load | at most 42.7 mW | 41.5 mW (typical corner, routed netlist with parasitics; 50.2 mW in release 1.0) | r20, 7e0c523 | 41.5 mW (41.50 against 41.48) |
+| Standard-cell power, idle / full | at most 15% | 2.0% (0.84 of 41.5 mW) | r20, 7e0c523 | 2.0% (0.84 of 41.5 mW) |
+| Standard-cell power, quarter / full | at most 40% | 30.3% (12.6 of 41.5 mW) | r20, 7e0c523 | 30.3% (12.6 of 41.5 mW) |
+| Idle SRAM enables | none | none | r20, 7e0c523 | none |
+| Quarter-load SRAM enables | at most 30% of full | 24.4% | r20, 7e0c523 | 24.4% |
+| Scan shift, 16 chains | every chain passes | pass, 2,563 chain edges | r20, 7e0c523 | pass, 2,563 chain edges |
+| Four-state reset check | no control output unknown after reset | pass (idle run, 6,811 `clk` and 2,724 `hclk` cycles) | r20, 7e0c523 | pass (idle run of the patched RTL) |
+| Equivalence, routed netlist | proved | proved (scan held off) | r20, 7e0c523 | proved against the patched RTL; equal register by register to the patched synthesis |
+| Hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC per mode, power | all built; Liberty port timing within 0.68 ps of the flat block | r20, 7e0c523 | standalone SDC and the SS Liberty view built from the ECO layout, and the power script and SRAM enables run on its final netlist; TT and FF views, LEF and port check not built, since `make eco-handoff` has not run through in one piece |
+| ECO cells added, removed, moved (frozen) | at most 250, 48, 0 (targets set from the patch before its first run) | -- | -- | 151 (113 patch cells, 38 repair buffers), 48, 0; no cell resized |
+| ECO nets rerouted | at most 2,000 | -- | -- | 945 |
+| ECO frozen items: ports, pins, pin order, outline, placement, clock tree | unchanged | -- | -- | 0 changes each |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 29 checks passed, the lock check included; frozen, antenna, levels, faults and record did not apply; 91.7 minutes | r20, 7e0c523 | SIGNOFF FAIL: 29 checks passed; `frozen` failed on an exception naming fill (fixed, then passed alone) and `record` on the missing rows of the ECO configuration; 63 minutes |
 
 ## Closed and open
 
-Closed for release 1.1, each with its record:
+Done for release 1.2, each with its record:
 
-- A clean sign-off of release 1.0 timed out in the gate-level runs of the
-  final netlist on a slower machine. The final netlist simulates 4.6 times
-  slower than the synthesized one because every scan cell names the previous
-  register of its chain. The configuration's `patience = 5` gives each run
-  6,000 s against an estimated 2,040 s there, and the whole run uses 8 cores
-  (run r18).
-- Full-load cell power fell from 50.2 to 41.5 mW, with quarter load at 30.3%
-  and idle at 2.0% of the new figure (runs r19 and r20).
+- Mutant survivors 1 (a record fetch holding later events of its
+  connection, up to 6 cycles late) and 25 (every request counted against the
+  ring write buffer, 2 cycles late) are caught by new cases of the 1.1
+  testbench, and their rows left `signoff/pending` (mutants 30 of 30). The
+  rows of survivors 91, 106 and 109 say how each was shown to change no
+  output.
+- The rule of release 1.2 was checked in the protocol model (two responder
+  settings and one with the ack timer off), reviewed (DR-34 to DR-38), put
+  into the reference model and the patched testbench, whose new stale run
+  fails on the 1.1 RTL, and given to the RTL as a patch.
+- The ECO stage: patch from the two syntheses, proved equal to the 1.2
+  synthesis, placed with every 1.1 cell locked, rerouted and filled (run
+  r21); CI runs it through routing with the ECO's bench, early and
+  equivalence checks (21.6 minutes for all of CI on commit 3343b44). Every
+  1.1 target holds on the ECO layout (run r22, table above); the setup slack
+  at SS fell by 0.8 ps and no hold margin moved.
 
-Open, as weaknesses of the release (release note, section 1.3):
+Open:
 
-- Placement alone misses its -40 ps aim by 305 ps (run r19), on a path from a
-  bank's continuation FIFO pointer to its lane room flag. The repairs after
-  the tree close it, and sign-off's setup slack at SS is +19.1 ps
-  against +31.9 ps in release 1.0.
-- Mutants that survive the changed RTL are listed in `signoff/pending`,
-  because the testbench was held fixed for this release. One of them, a
-  request counted against the ring write buffer when it writes no record,
-  has no case written for it (testbench notes, section 6).
-- 5 of seeds 321 to 960 still drop a ready for 2 to 4 cycles, where one bank
-  receives more than one event a cycle for dozens of cycles (DR-29, run r20).
+- Release 1.2 is not signed off. Run r22 ended SIGNOFF FAIL on `frozen`
+  (an exception for fill, which the check does not count; removed, and the
+  check passed when run alone) and on `record` (no rows for the ECO
+  configuration in `runs/signoff.csv` until a whole run with `--record`).
+  The release run, `make signoff SIGNOFF_RECORD=--record` of both
+  configurations from a clean checkout, and `make handoff` of the ECO in one
+  piece remain to be run; the ECO's hand-off views and power were built in
+  parts in this session.
+- The stale NAK of a PSN past the oldest one, or of the oldest after an ACK
+  moved it during the replay, still costs a retry (DR-37).
+- Bank 3's patch was found in fewer patterns than the other banks' in some
+  runs of the patch tool; a search that misses a point of change copies the
+  endpoint's whole cone, which gave a 318-cell patch and a setup miss in one
+  trial (run r21). Make's patch is deterministic and is the 113-cell one.
+- 5 of seeds 321 to 960 drop a ready for 2 to 4 cycles (DR-29, run r20); not
+  rerun on 1.2.
+- Placement alone missed its -40 ps aim by 305 ps in release 1.1 (run r19);
+  the ECO keeps that placement.
 - Since the armed bit of a timer word is cleared by the write that stops its
   second timer, no run reaches the visit's own clear of the bit, which stays
   as a fallback; coverage lists it.
@@ -132,11 +183,8 @@ Open, as weaknesses of the release (release note, section 1.3):
   their paths, power and IR share are estimates, and the GDS holds them as
   empty cells.
 - The sign-off's lock check applies only where the locked copy of the limits
-  stands beside the checkout (it passed in runs r18 and r20);
-  `signoff/courser_rtx.limits.toml` is that copy, unedited.
-- Runs r18 and r20 were not repeated on the slower machine where the clean
-  run of release 1.0 timed out; the time-out factor rests on that machine's
-  reported simulation speeds.
+  stands beside the checkout; `signoff/courser_rtx.limits.toml` is that
+  copy, unedited.
 
 ## Building and testing
 
@@ -150,9 +198,13 @@ floorplan check, the scan shift through every chain, the reset X check, the
 early sign-off on the placed design, the check of router violations and
 routed slack, the check that the committed bump list matches the grid, the
 equivalence check of the routed netlist against the RTL, the clock tree's
-insertion delay, skew and slew at the typical corner, and the SLVT share. A
-miss of one of the project's own checks fails CI unless `signoff/pending`
-lists it.
+insertion delay, skew and slew at the typical corner, and the SLVT share.
+For release 1.2 it builds the patched sources, synthesizes them, derives the
+ECO patch and runs the ECO through routing and fill, then runs the patched
+testbench and the early check on the ECO configuration, the routing check
+of the ECO layout and the equivalence of the ECO netlist against the patched
+RTL. A miss of one of the project's own checks fails CI unless
+`signoff/pending` lists it.
 
 Other targets are `make model` (the Murphi models, outside CI), the stages
 one by one (`make synth`, `make floorplan`, `make pdn`, `make place`,
@@ -163,9 +215,15 @@ the GDS, the LEF abstract, Liberty at SS, TT and FF with their port check,
 the scan-inserted netlist with its chain order, the SPEF, a standalone SDC
 for each mode and the power view in `build/handoff`), the measurement
 scripts (`make power`, `make sram-enables`, `make clock-tree`) and
-`make figures`. `make signoff` builds the layout to GDS and its hand-off
-views, runs the whole sign-off command on them and then the project's own
-checks on the final netlist, and fails if any part failed.
+`make figures`. Release 1.2 has its own targets: `make eco-src` (the
+patched sources in `build/eco/src`), `make eco-model`, `make eco-synth`,
+`make eco-place`, `make eco-route`, `make eco-gds`, `make eco-checks` (the
+project's checks on the ECO layout), `make eco-handoff` (views and power from
+the ECO database into `build/handoff_eco`) and `make eco-patch`, which writes
+`eco/release-1.2.patch` back from a working copy of the patched tree.
+`make signoff` builds both layouts to GDS with their hand-off views, runs the
+whole sign-off command on both configurations and the project's own checks
+on both final netlists, and fails if any part failed.
 `SIGNOFF_RECORD=--record` makes it write `runs/signoff.csv`.
 
 The project needs the sign-off command `signoff`, the OpenROAD tools,
@@ -183,9 +241,10 @@ each runs are described in [tools/README.rst](tools/README.rst);
 | `tb/` | Self-checking top-level testbench |
 | `model/` | Reference model and Murphi models |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | Layout scripts, one per stage, and the hand-off views |
+| `flow/` | Layout scripts, one per stage, the ECO stages and patch tool, and the hand-off views |
+| `eco/` | Release 1.2: the patch to the 1.1 sources and its make rules |
 | `tools/` | Tool-specific make rules, hooks, synthesis and equivalence scripts |
-| `signoff/` | Sign-off configuration and locked limits |
+| `signoff/` | Sign-off configurations of release 1.1 and of the ECO, and locked limits |
 | `doc/` | Specification, interface, design review, integration notes, scan chains, release note |
 | `runs/` | Table of runs and records of the runs that decided something |
 | `tests/` | Project checks and their inputs |
