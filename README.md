@@ -152,7 +152,7 @@ Done for release 1.2, each with its record:
 - The ECO stage: patch from the two syntheses, proved equal to the 1.2
   synthesis, placed with every 1.1 cell locked, rerouted and filled (run
   r21); CI runs it through routing with the ECO's bench, early and
-  equivalence checks (21.6 minutes for all of CI on commit 3343b44). Every
+  equivalence checks (all of CI took 16.6 minutes on commit efc0091 from a clean clone). Every
   1.1 target holds on the ECO layout (run r22, table above); the setup slack
   at SS fell by 0.8 ps and no hold margin moved.
 
