@@ -210,6 +210,11 @@ eco-checks: $(ECO_FLOW_DIR)/final.odb $(ECO_SRC)/applied
 	done; \
 	exit $$status
 
+# The workload over seeds on the patched RTL and bench
+.PHONY: eco-seed-sweep
+eco-seed-sweep: $(ECO_SRC)/applied
+	DESIGN_JSON=$(ECO_DIR)/design.json tests/seed_sweep.sh $(SEED_FIRST) $(SEED_LAST) $(ECO_DIR)/seeds $(SEED_JOBS)
+
 # Hand-off views, power and GDS from the ECO database. Make passes no -o
 # to the hand-off's own sub-make, so HANDOFF_OLD carries it there, and no
 # stage of release 1.1 is rebuilt in the ECO folder.

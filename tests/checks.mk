@@ -65,6 +65,21 @@ sram-enables: $(WORKLOADS:%=$(POWER_DIR)/%.vcd)
 	    --table $(CHECK_DIR)/sram_enables.tsv | tee $(CHECK_DIR)/sram_enables.txt
 
 # ======================================================================
+# Workload over seeds (review case DR-29)
+# ======================================================================
+
+# The workload run with seeds 1 to 960, outside CI (about a minute on
+# four cores after a four-minute build). It fails while any seed drops a
+# ready in its window, which the README lists as a known miss.
+SEED_FIRST ?= 1
+SEED_LAST  ?= 960
+SEED_JOBS  ?= 4
+
+.PHONY: seed-sweep
+seed-sweep:
+	tests/seed_sweep.sh $(SEED_FIRST) $(SEED_LAST) $(CHECK_DIR)/seeds $(SEED_JOBS)
+
+# ======================================================================
 # Four-state reset check
 # ======================================================================
 
