@@ -351,10 +351,17 @@ quarter load at 30.3% and idle at 2.0%.
 
 The views of release 1.2 are rebuilt from the ECO database by
 ``make eco-handoff`` into ``build/handoff_eco``, with the same files as
-section 1. So far the standalone SDC files, the SS timing view and the
-power of the three workloads were built from the ECO layout; the TT and FF
-views, the abstract and the port check were not, because the hand-off was
-stopped when a fault of its make rules began to rebuild the 1.1 stages in
-the ECO folder (since mended). The views must be taken from the release run
-of release 1.2 once it is made.
-
+section 1, and were built so in the release run (run r23). The abstract and
+the scan chain list are byte-equal to release 1.1's, so a top level that
+placed and routed to release 1.1 keeps its placement, pins and scan
+stitching. The standalone SDC files differ only in a comment, where the
+``hclk`` register arrival at SS rounds to 181.3 ps in place of 181.2 ps. The
+GDS, the netlist, the SPEF, the three timing views and the power view are
+new and replace release 1.1's. Each timing view was written in a session of
+its own corner, and its port timing lies within 0.48, 0.53 and 0.68 ps of
+the flat block at SS, TT and FF. A top level that closed its timing on the
+1.1 views should time again on the 1.2 views. The flat block's port slack
+of the two releases (run r23) differs by at most 0.53 ps of setup and
+0.32 ps of hold on the ``clk`` ports, and by up to 3.3 ps of setup and
+2.9 ps of hold on a few AHB ports, which keep more than 240 ps of setup and
+140 ps of hold at every corner; no run here has timed a top level.

@@ -11,23 +11,25 @@ repository holds no tags, so each release is named by its commit.
 Release 1.2 changes one rule of the acknowledgment handling and is built as a
 functional ECO on the signed-off layout of release 1.1. The ports, the
 outline, the placement of every 1.1 cell and the clock tree are unchanged.
-The release is not yet signed off: the whole sign-off of the ECO
-configuration (run r22) passed 29 checks and failed ``frozen``, on an
-exception that the check does not use, and ``record``, which needs a run
-with ``--record``, and the release run from a clean checkout remains to be
-made. The state of the release is summarized in the following table.
+The release was signed off by run r23, the release run of both
+configurations from a clean checkout, which also rebuilt release 1.1 byte
+for byte and signed it off again. The release is summarized in the following
+table.
 
 =======================  =====================================================
 Item                     Value
 =======================  =====================================================
-Version                  1.2 (candidate)
-Commit                   1565982 (ECO stage and patch); later commits add
-                         the record, documents and make fixes
-Layout runs              r21 (``make eco-gds``), r22 (sign-off command on
-                         ``signoff/courser_rtx_eco.toml``, 63 minutes)
-Verdict                  SIGNOFF FAIL in r22: 29 passed, ``frozen`` and
-                         ``record`` failed; ``frozen`` passed alone after
-                         its exception list was mended
+Version                  1.2
+Commit                   b7f9cb4
+Sign-off run             r23, ``make signoff SIGNOFF_RECORD=--record`` from a
+                         clean checkout and an empty build folder, both
+                         configurations, 163.9 minutes on 15 cores
+Verdict                  SIGNOFF PASS on ``signoff/courser_rtx_eco.toml``,
+                         30 checks passed with the lock and frozen checks,
+                         and every check of the project's own passed
+Earlier runs             r21 (ECO layout), r22 (sign-off command, not clean:
+                         ``frozen`` failed on a fill exception since
+                         removed, ``record`` had no rows)
 Start                    Release 1.1 final database (commit 7e0c523, r20)
 Setup and hold, SS       +18.3 ps and +24.4 ps (``func``)
 =======================  =====================================================
@@ -65,7 +67,7 @@ Cells added                       151         113 patch cells, 38 repair buffers
 Cells removed                     48          Logic only the old rule read
 Cells moved or resized            0, 0
 Nets rerouted                     945
-Ports, pins, outline, clock tree  unchanged   ``frozen`` check, run r22
+Ports, pins, outline, clock tree  unchanged   ``frozen`` check, runs r22, r23
 ================================  ==========  ==================================
 
 1.3 Targets on the ECO layout
@@ -75,7 +77,7 @@ Every target of release 1.1 was measured again on the ECO layout by the same
 scripts, as given in the following table.
 
 =====================================  =====================  =====================
-Figure                                 1.1 (r20)              1.2 ECO (r21, r22)
+Figure                                 1.1 (r20, r23)         1.2 ECO (r23)
 =====================================  =====================  =====================
 Sign-off setup, ``func``, SS/TT/FF     +19.1/+153.8/+198.0    +18.3/+156.4/+197.6
                                        ps                     ps
@@ -92,7 +94,8 @@ Scan shift, reset X check              pass, pass             pass, pass
 Equivalence with the RTL               proved                 proved (patched RTL)
 DRC, LVS                               0, pass                0, pass
 Sustained rate, NAK latency            1,000, 14 cycles       1,000, 14 cycles
-Mutants, overall and control           28/30, 17/20           30/30, 17/20
+Mutants, overall and control           30/30, 17/20 (r23)     30/30, 17/20
+Timing views, port check               within 0.68 ps         within 0.68 ps
 =====================================  =====================  =====================
 
 No setup or hold margin fell by more than 5 ps.
@@ -100,11 +103,23 @@ No setup or hold margin fell by more than 5 ps.
 1.4 Known limitations
 ---------------------
 
-- Not signed off, as stated above.
 - A stale NAK of a PSN past the oldest one still reloads both counts and
   costs a retry (DR-37).
-- The seeds 321 to 960 were not rerun on the patched RTL.
+- Over seeds 1 to 960 of the workload run, the same five seeds as in release
+  1.1 (344, 607, 644, 682 and 828) drop a ready for 2 to 4 cycles
+  (``make eco-seed-sweep``, DR-29).
 - The limitations of release 1.1 (section 2.3) stand.
+
+1.5 Hand-off
+------------
+
+``make eco-handoff`` writes the views of release 1.2 into
+``build/handoff_eco``, with the same files as release 1.1 (*Courser-RTX
+integration notes*, section 1). The abstract and the scan chain list are byte-equal to
+release 1.1's, and the standalone SDC files differ only in a comment (the
+``hclk`` register arrival at SS rounds to 181.3 ps in place of 181.2 ps).
+The GDS, the netlist, the SPEF, the three timing views and the power view
+are new.
 
 2. Release 1.1
 ==============

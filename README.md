@@ -23,7 +23,10 @@ B2 logic and do not show at this scale.
 
 ## Release 1.2
 
-Status: **not yet signed off**. Release 1.2 changes one rule: a repeated
+Status: **signed off** (SIGNOFF PASS, run r23). Release 1.2 is commit
+b7f9cb4, signed off with release 1.1 by run r23 (`make signoff
+SIGNOFF_RECORD=--record` of both configurations from a clean checkout,
+163.9 minutes on this machine). Release 1.2 changes one rule: a repeated
 sequence-error NAK of the oldest PSN, while a retry count is spent and the
 ack timer is on, only acknowledges, so a NAK that was already on its way when
 a timeout rewind started no longer costs a retry, a second replay or an
@@ -38,14 +41,13 @@ finds the changed logic by register and macro pin from the two syntheses and
 proves the patched netlist equal to the 1.2 synthesis, and the layout stage
 brings in 113 cells, removes 48, keeps every cell of 1.1 in place and
 reroutes 945 nets. Release 1.1 holds no spare cells, so it is an all-layer
-ECO that keeps the placement. The sign-off of the ECO configuration
-(`signoff/courser_rtx_eco.toml`, run r22 on commit 1565982) passed 29
-checks and failed two: `frozen`, on an exception that named fill which the
-check does not count (since removed; `--only frozen` then passed 7 of 7), and
-`record`, because `runs/signoff.csv` holds no row for the ECO configuration
-until a whole run with `--record`. The release run, `make signoff
-SIGNOFF_RECORD=--record` of both configurations from a clean checkout, has
-not been made. The release note's section 1 describes the release.
+ECO that keeps the placement. In run r23 the sign-off command passed 30
+checks on the ECO configuration (`signoff/courser_rtx_eco.toml`), `frozen`
+(ports, pins, pin order, outline, placement and clock tree unchanged) and
+the ECO's goals included, and 29 on release 1.1, which the run rebuilt byte
+for byte. The ECO's hand-off (`make eco-handoff`) ran in one piece. The
+release note's section 1 describes the release, and the integration notes'
+section 11 what changes for the top level.
 
 ## Release 1.1
 
@@ -57,7 +59,9 @@ keeps every target of release 1.0: the queue entries and park queue of each
 bank sit behind clock gates of their own, bank copies and ring records load
 only with a valid event, synthesis puts up to 64 registers behind a gate, and
 the clock tree's branch heads are smaller (run r19). The testbench was held
-fixed. The release note is [doc/release.rst](doc/release.rst).
+fixed. Run r23 rebuilt release 1.1 byte for byte from a clean checkout of
+commit b7f9cb4 and signed it off again. The release note is
+[doc/release.rst](doc/release.rst).
 
 ## Release 1.0
 
@@ -91,22 +95,23 @@ note is [doc/release.rst](doc/release.rst).
 
 Figures are at `BANKS` = 4 and name their run and commit. Run r20 is the
 whole sign-off (`make signoff SIGNOFF_RECORD=--record`) of commit 7e0c523,
-release 1.1, from a clean checkout. Release 1.2's column is the ECO layout
-of commit 1565982: run r21 built it (`make eco-gds`), and run r22 is the
-whole sign-off command on its configuration, with the project's checks on
-its final netlist (`make eco-checks` and the power script), not yet from a
-clean checkout. Release 1.0's figures stand in runs r17 and r18.
+release 1.1, from a clean checkout. Release 1.2's column is run r23, the
+same target on commit b7f9cb4 from a clean checkout, which rebuilt release
+1.1 exactly (every 1.1 figure of r20 came out again) and built, checked
+and signed off the ECO layout; its seed figures come from `make
+eco-seed-sweep` on the same sources. Release 1.0's figures stand in runs
+r17 and r18.
 
-| Target | Specification | 1.1 result | Run, commit | 1.2 ECO result (r21, r22, 1565982) |
+| Target | Specification | 1.1 result | Run, commit | 1.2 ECO result (r23, b7f9cb4) |
 |---|---|---|---|---|
 | Sustained requests | 1,000 per 1,000 cycles | 1,000 | r20, 7e0c523 | 1,000 |
 | Sustained acknowledgments | 1,000 per 1,000 cycles | 1,000 | r20, 7e0c523 | 1,000 |
-| Sustained rate over seeds | every seed | seeds 1 to 16 (`+test=seeds`) and 1 to 320 pass; 5 of seeds 321 to 960 drop a ready for 2 to 4 cycles | r20, 7e0c523 | seeds 1 to 16 (`+test=seeds`) pass; 321 to 960 not rerun |
+| Sustained rate over seeds | every seed | seeds 1 to 16 (`+test=seeds`) and 1 to 320 pass; 5 of seeds 321 to 960 drop a ready for 2 to 4 cycles | r20, 7e0c523 | seeds 1 to 16 (`+test=seeds`) pass; over seeds 1 to 960 the same 5 seeds (344, 607, 644, 682, 828) drop a ready for 2 to 4 cycles, all others pass (miss, DR-29) |
 | Quarter load | 250 per 1,000 cycles | 252 requests, 250 acknowledgments | r20, 7e0c523 | 252 requests, 250 acknowledgments |
 | NAK to first replayed header | at most 16 cycles | 14 | r20, 7e0c523 | 14 |
 | Testbench runs | 12 of 12 pass | 12 of 12 pass | r20, 7e0c523 | 12 of 12 pass (patched bench, with the stale-NAK run) |
 | Gate-level runs, synthesized and final netlists | pass from every start state | 24 of 24 | r20, 7e0c523 | 24 of 24 |
-| Mutants caught | 85% overall, 70% in control | 28 of 30, 17 of 20 (survivors listed in `signoff/pending`) | r20, 7e0c523 | 30 of 30, 17 of 20 (survivors 91, 106, 109 change no output) |
+| Mutants caught | 85% overall, 70% in control | 28 of 30, 17 of 20 (survivors listed in `signoff/pending`) | r20, 7e0c523 | 30 of 30, 17 of 20 (survivors 91, 106, 109 change no output; 1.1 also 30 of 30 in r23) |
 | Coverage | 90% of lines and branches | 99.8% lines, 99.5% branches | r20, 7e0c523 | 99.8% lines, 99.5% branches |
 | Synthesized cells | about 82,000 planned | 199,592 at 8 banks; 99,542 at 4 banks (34,685 registers) | r01; r20, 7e0c523 | 98,497 (patched RTL); final 121,925 placed cells |
 | SLVT share | at most 25% | 9.2% (routed netlist) | r20, 7e0c523 | 9.2% |
@@ -129,11 +134,11 @@ clean checkout. Release 1.0's figures stand in runs r17 and r18.
 | Scan shift, 16 chains | every chain passes | pass, 2,563 chain edges | r20, 7e0c523 | pass, 2,563 chain edges |
 | Four-state reset check | no control output unknown after reset | pass (idle run, 6,811 `clk` and 2,724 `hclk` cycles) | r20, 7e0c523 | pass (idle run of the patched RTL) |
 | Equivalence, routed netlist | proved | proved (scan held off) | r20, 7e0c523 | proved against the patched RTL; equal register by register to the patched synthesis |
-| Hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC per mode, power | all built; Liberty port timing within 0.68 ps of the flat block | r20, 7e0c523 | standalone SDC and the SS Liberty view built from the ECO layout, and the power script and SRAM enables run on its final netlist; TT and FF views, LEF and port check not built, since `make eco-handoff` has not run through in one piece |
+| Hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC per mode, power | all built; Liberty port timing within 0.68 ps of the flat block | r20, 7e0c523 | all built by `make eco-handoff`; Liberty port timing within 0.68 ps of the flat block; abstract equal to 1.1's |
 | ECO cells added, removed, moved (frozen) | at most 250, 48, 0 (targets set from the patch before its first run) | -- | -- | 151 (113 patch cells, 38 repair buffers), 48, 0; no cell resized |
 | ECO nets rerouted | at most 2,000 | -- | -- | 945 |
 | ECO frozen items: ports, pins, pin order, outline, placement, clock tree | unchanged | -- | -- | 0 changes each |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 29 checks passed, the lock check included; frozen, antenna, levels, faults and record did not apply; 91.7 minutes | r20, 7e0c523 | SIGNOFF FAIL: 29 checks passed; `frozen` failed on an exception naming fill (fixed, then passed alone) and `record` on the missing rows of the ECO configuration; 63 minutes |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 29 checks passed, the lock check included; frozen, antenna, levels, faults and record did not apply; 91.7 minutes | r20, 7e0c523 | SIGNOFF PASS: 30 checks passed, lock and frozen included; antenna, levels, faults and record did not apply; 58.6 minutes of the command, 163.9 minutes for both releases |
 
 ## Closed and open
 
@@ -152,28 +157,30 @@ Done for release 1.2, each with its record:
 - The ECO stage: patch from the two syntheses, proved equal to the 1.2
   synthesis, placed with every 1.1 cell locked, rerouted and filled (run
   r21); CI runs it through routing with the ECO's bench, early and
-  equivalence checks (all of CI took 16.6 minutes on commit efc0091 from a clean clone). Every
-  1.1 target holds on the ECO layout (run r22, table above); the setup slack
-  at SS fell by 0.8 ps and no hold margin moved.
+  equivalence checks.
+- The release run (r23, commit b7f9cb4): SIGNOFF PASS on both
+  configurations, every project check passed on both final netlists, both
+  layouts rebuilt byte for byte, and the ECO's hand-off built in one piece.
+  Every 1.1 target holds on the ECO layout; the setup slack at SS fell by
+  0.8 ps and no hold margin moved. `runs/signoff.csv` now holds the rows of
+  both configurations.
+- The workload over seeds 1 to 960 is a make target (`make seed-sweep`,
+  `make eco-seed-sweep`), and was run on 1.2.
 
 Open:
 
-- Release 1.2 is not signed off. Run r22 ended SIGNOFF FAIL on `frozen`
-  (an exception for fill, which the check does not count; removed, and the
-  check passed when run alone) and on `record` (no rows for the ECO
-  configuration in `runs/signoff.csv` until a whole run with `--record`).
-  The release run, `make signoff SIGNOFF_RECORD=--record` of both
-  configurations from a clean checkout, and `make handoff` of the ECO in one
-  piece remain to be run; the ECO's hand-off views and power were built in
-  parts in this session.
 - The stale NAK of a PSN past the oldest one, or of the oldest after an ACK
   moved it during the replay, still costs a retry (DR-37).
-- Bank 3's patch was found in fewer patterns than the other banks' in some
-  runs of the patch tool; a search that misses a point of change copies the
-  endpoint's whole cone, which gave a 318-cell patch and a setup miss in one
-  trial (run r21). Make's patch is deterministic and is the 113-cell one.
-- 5 of seeds 321 to 960 drop a ready for 2 to 4 cycles (DR-29, run r20); not
-  rerun on 1.2.
+- 5 of seeds 1 to 960 (344, 607, 644, 682 and 828) drop a ready for 2 to 4
+  cycles on both releases (DR-29, runs r20 and r23); `make seed-sweep`
+  fails on them.
+- The patch tool's random search is not repeatable in its intermediate
+  counts (46 and 60 endpoints that no pattern showed, in runs r21 and r23),
+  though both runs gave the same 113-cell patch. A search that misses a
+  point of change copies the endpoint's whole cone, which gave a 318-cell
+  patch and a setup miss in one trial (run r21); the equivalence check would
+  still hold such a patch to the 1.2 synthesis, but its size and timing
+  would differ.
 - Placement alone missed its -40 ps aim by 305 ps in release 1.1 (run r19);
   the ECO keeps that placement.
 - Since the armed bit of a timer word is cleared by the write that stops its
@@ -214,7 +221,9 @@ stage), the hand-off views (`make views`, and `make handoff`, which gathers
 the GDS, the LEF abstract, Liberty at SS, TT and FF with their port check,
 the scan-inserted netlist with its chain order, the SPEF, a standalone SDC
 for each mode and the power view in `build/handoff`), the measurement
-scripts (`make power`, `make sram-enables`, `make clock-tree`) and
+scripts (`make power`, `make sram-enables`, `make clock-tree`), the workload
+over seeds 1 to 960 (`make seed-sweep`, and `make eco-seed-sweep` for release
+1.2; `SEED_FIRST`, `SEED_LAST` and `SEED_JOBS` set the range and jobs) and
 `make figures`. Release 1.2 has its own targets: `make eco-src` (the
 patched sources in `build/eco/src`), `make eco-model`, `make eco-synth`,
 `make eco-place`, `make eco-route`, `make eco-gds`, `make eco-checks` (the
