@@ -157,7 +157,8 @@ Done for release 1.2, each with its record:
 - The ECO stage: patch from the two syntheses, proved equal to the 1.2
   synthesis, placed with every 1.1 cell locked, rerouted and filled (run
   r21); CI runs it through routing with the ECO's bench, early and
-  equivalence checks.
+  equivalence checks (all of CI took 13.6 minutes on commit d2af5b5 from a
+  clean clone with an empty `HOME`).
 - The release run (r23, commit b7f9cb4): SIGNOFF PASS on both
   configurations, every project check passed on both final netlists, both
   layouts rebuilt byte for byte, and the ECO's hand-off built in one piece.
