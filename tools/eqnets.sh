@@ -54,7 +54,7 @@ job() {
     echo "control_rule: off"
     echo "constants: {scan_en: 0, scan_mode: 0}"
     echo "max_reported_differences: 5000"
-    echo "threads: ${EQ_THREADS:-4}"
+    echo "threads: $1"
     echo "budget_wall_s: ${EQ_WALL_S:-900}"
 }
 
@@ -62,9 +62,12 @@ job() {
 # differs or stays open; with none left the designs are equal. A run that
 # writes the values of a difference stops at its first one, so it comes
 # second.
-job > "$run/job.yaml"
+job "${EQ_THREADS:-4}" > "$run/job.yaml"
 { echo "search: points"; echo "report_json: report.json"; echo "log_file: eqcheck.log"; } >> "$run/job.yaml"
-job > "$run/trace.yaml"
+# On several threads the search gives other values of the same difference
+# from run to run, and the patch tool draws its patterns from them. The
+# second run takes one thread, so that the patch repeats.
+job 1 > "$run/trace.yaml"
 { echo "report_json: trace.json"; echo "log_file: trace.log"; echo "trace_vcd: difference.vcd"; } >> "$run/trace.yaml"
 
 cd "$run"

@@ -119,7 +119,7 @@ equivalence-layout:
 # patch's differences; {golden}, {candidate} and {run} are filled in.
 ECO_CHECK_COMMAND ?= tools/eqnets.sh {golden} {candidate} {run}
 
-# The release 1.2 ECO netlist against the patched RTL, with the hints of
+# The ECO netlist against the patched RTL, with the hints of
 # the patched synthesis, whose registers the ECO netlist keeps. The ECO
 # rules come later in the Makefile, so the callers build the layout first.
 .PHONY: equivalence-eco
