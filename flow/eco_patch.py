@@ -373,7 +373,7 @@ def pattern(width, source):
     value = 0
     half = width // 2
     for start in range(0, half, BLOCK):
-        value |= biased(random, BLOCK) << start
+        value |= biased(GENERATOR, BLOCK) << start
     name = re.sub(r"g_bank\[\d+\]", "g_bank", " ".join(str(part) for part in source))
     alike = random.Random(zlib.crc32(name.encode()) + SEED[0])
     for start in range(half, width, BLOCK):
@@ -381,6 +381,9 @@ def pattern(width, source):
     return value & ((1 << width) - 1)
 
 
+# The one shared generator, seeded in main. The upper half of each
+# pattern seeds a generator of its own from its source's name.
+GENERATOR = random.Random(1)
 SEED = [1]
 
 
@@ -455,7 +458,7 @@ def main():
     parser.add_argument("--out", required=True, help="patch for the layout stage")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
-    random.seed(args.seed)
+    GENERATOR.seed(args.seed)
     SEED[0] = args.seed
 
     IGNORED.extend(args.ignore)
@@ -471,7 +474,7 @@ def main():
         extra = set(ends) - set(old_ends)
         lost = set(old_ends) - set(ends)
         if extra or lost:
-            sample = sorted(map(str, list(extra)[:3] + list(lost)[:3]))
+            sample = sorted(map(str, sorted(extra)[:3] + sorted(lost)[:3]))
             fail(f"endpoints of the {name} netlist differ from the old one "
                  f"({len(extra)} added, {len(lost)} lost): {sample}")
 
@@ -506,7 +509,7 @@ def main():
         for key in list(sources):
             value = extra_sources.get(key)
             if value is None:
-                value = 0 if key in extra_sources or key[0] == "port" and key[1] in args.hold else random.getrandbits(count)
+                value = 0 if key in extra_sources or key[0] == "port" and key[1] in args.hold else GENERATOR.getrandbits(count)
                 extra_sources[key] = value
             sources[key] |= value << width
         for values, netlist in ((old_values, old), (new_values, new), (layout_values, layout)):
@@ -1039,7 +1042,9 @@ def read_difference(path, layout, cells):
                 found[key] = value
     if not found:
         fail(f"{path}: no source values read")
-    return {"point": point, "values": found}
+    # Sorted, so that the patterns drawn from them do not depend on the
+    # order in which the checker lists its variables.
+    return {"point": point, "values": dict(sorted(found.items()))}
 
 
 def rotated_patterns(difference, held, variants):
@@ -1069,7 +1074,7 @@ def rotated_patterns(difference, held, variants):
             for shift, mask in groups:
                 word = mask
                 for _ in range(shift):
-                    word &= random.getrandbits(block)
+                    word &= GENERATOR.getrandbits(block)
                 flips |= word
             bits |= (value ^ flips) << (rotation * block)
         patterns[key] = bits
