@@ -69,8 +69,7 @@ bumps-check: $(FLOW_DIR)/bumps.toml
 
 # What every landing must pass. Mutants, the layout and its checks run side
 # by side.
-CI_CHECKS := bench place scan floorplan-check scan-shift xcheck early route-check bumps-check equivalence-ci clock-tree \
-             eco-bench eco-early eco-route-check equivalence-eco-ci
+CI_CHECKS := bench place scan floorplan-check scan-shift xcheck early route-check bumps-check equivalence-ci clock-tree
 
 .PHONY: ci-checks
 ci-checks: $(CI_CHECKS)
@@ -83,10 +82,9 @@ ci:
 # Whole sign-off
 # ======================================================================
 
-# Release 1.1 and its ECO, release 1.2: each layout to GDS and its
-# hand-off views, the sign-off command on each configuration, and the
-# project's own checks on each final netlist. Every part runs, and the
-# target fails if any of them failed.
+# The layout to GDS and its hand-off views, the sign-off command, and the
+# project's own checks on the final netlist and layout. Every part runs,
+# and the target fails if any of them failed.
 # SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv,
 # which later whole runs are held to. Power and the SRAM enables ran on the
 # final netlist for the hand-off's power view, so their results are read
@@ -114,12 +112,7 @@ signoff:
 	done; \
 	grep -q "^POWER PASS" $(VIEW_DIR)/power/power.txt || { echo "FAILED power"; status=1; }; \
 	grep -q "^SRAM ENABLES PASS" $(VIEW_DIR)/power/sram_enables.txt || { echo "FAILED sram-enables"; status=1; }; \
-	$(MAKE) eco-handoff || { echo "FAILED eco-handoff"; status=1; }; \
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/eco || status=1; \
-	$(MAKE) eco-checks || status=1; \
-	grep -q "^POWER PASS" $(ECO_FLOW_DIR)/views/power/power.txt || { echo "FAILED eco power"; status=1; }; \
-	grep -q "^SRAM ENABLES PASS" $(ECO_FLOW_DIR)/views/power/sram_enables.txt \
-	    || { echo "FAILED eco sram-enables"; status=1; }; \
+	$(MAKE) floorplan-check CHECK_STAGE=final || { echo "FAILED floorplan-check on the final layout"; status=1; }; \
 	exit $$status
 
 # ======================================================================

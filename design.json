@@ -65,7 +65,7 @@
     "plusargs": [
       "+test=workload",
       "+test=quarter+idle",
-      "+test=nak",
+      "+test=nak+stale",
       "+test=rnr",
       "+test=timeout",
       "+test=exhaust",

@@ -1,14 +1,23 @@
 # ----------------------------------------------------------------------
-# eco.mk  Release 1.2 sources, patched from release 1.1
+# eco.mk  Functional ECO on the routed layout, from a source patch
 # ----------------------------------------------------------------------
 
-ECO_DIR   ?= build/eco
-ECO_SRC   := $(ECO_DIR)/src
-ECO_PATCH := eco/release-1.2.patch
+# A functional change to a released layout is written as a patch of the
+# sources (ECO_PATCH) with a sign-off configuration of its own
+# (ECO_CONFIG), which holds the frozen rules against the base layout.
+# Neither is in the tree until a change is under way.
+ECO_DIR    ?= build/eco
+ECO_SRC    := $(ECO_DIR)/src
+ECO_PATCH  ?=
+ECO_CONFIG ?=
+
+define eco_needs
+	@test -n "$(ECO_PATCH)" -a -f "$(ECO_PATCH)" || { echo "ECO: set ECO_PATCH to a source patch (eco/README.rst)"; exit 1; }
+endef
 
 # Everything that the patch may touch is copied, so that the patched tree
-# builds and simulates on its own. The sign-off of release 1.2 reads the
-# patched design description, with its paths into the copy.
+# builds and simulates on its own. The ECO's sign-off reads the patched
+# design description, with its paths into the copy.
 ECO_BASE := design.json $(wildcard rtl/*.sv rtl/macros/*.sv tb/*.sv tb/*.rst model/*.m model/*.sv \
             model/*.rst model/Makefile.inc)
 
@@ -17,6 +26,7 @@ ECO_BASE := design.json $(wildcard rtl/*.sv rtl/macros/*.sv tb/*.sv tb/*.rst mod
 # ======================================================================
 
 $(ECO_SRC)/applied: $(ECO_PATCH) $(ECO_BASE) eco/eco.mk
+	$(call eco_needs)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp --parents $(ECO_BASE) $(ECO_SRC)
@@ -37,6 +47,7 @@ eco-src: $(ECO_SRC)/applied
 # (ECO_WORK) and written back here, one file at a time in a fixed order.
 ECO_WORK ?= $(ECO_SRC)
 eco-patch:
+	$(call eco_needs)
 	@test -d $(ECO_WORK) || { echo "eco-patch: $(ECO_WORK) is missing"; exit 1; }
 	@for file in $(ECO_BASE); do \
 	    diff -u --label a/$$file --label b/$$file $$file $(ECO_WORK)/$$file; \
@@ -46,7 +57,7 @@ eco-patch:
 	@grep -c "^+++ " $(ECO_PATCH) | sed 's/$$/ files in the patch/'
 
 # ======================================================================
-# Models of release 1.2
+# Models of the patched sources
 # ======================================================================
 
 .PHONY: eco-model
@@ -54,7 +65,7 @@ eco-model: $(ECO_SRC)/applied
 	$(MAKE) -f $(ECO_SRC)/model/Makefile.inc model MODEL_SRC=$(ECO_SRC)/model MODEL_BUILD=$(ECO_DIR)/model
 
 # ======================================================================
-# Synthesis of release 1.2
+# Synthesis of the patched sources
 # ======================================================================
 
 # The project's synthesis, run on the patched sources
@@ -73,7 +84,7 @@ endif
 eco-synth: $(ECO_SYNTH)
 
 # ======================================================================
-# ECO on the routed 1.1 block
+# ECO on the routed block
 # ======================================================================
 
 ECO_FLOW_DIR := $(ECO_DIR)/flow
@@ -153,19 +164,23 @@ $(ECO_FLOW_DIR)/final.gds: $(ECO_FLOW_DIR)/final.odb flow/gds_merge.py
 eco-gds: $(ECO_FLOW_DIR)/final.gds
 
 # ======================================================================
-# Checks of release 1.2
+# Checks of the ECO
 # ======================================================================
 
-ECO_CONFIG := signoff/courser_rtx_eco.toml
+define eco_config
+	@test -n "$(ECO_CONFIG)" -a -f "$(ECO_CONFIG)" || { echo "ECO: set ECO_CONFIG to the change's sign-off configuration"; exit 1; }
+endef
 
 .PHONY: eco-bench eco-early eco-route-check equivalence-eco equivalence-eco-ci
 
 # The patched testbench and reference model on the patched RTL
 eco-bench: $(ECO_SRC)/applied
+	$(call eco_config)
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(BENCH_JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/eco_bench
 
 # Constraints and taps on the patched placement
 eco-early: $(ECO_FLOW_DIR)/10_eco_place.odb
+	$(call eco_config)
 	$(SIGNOFF) run $(ECO_CONFIG) --early $(ECO_FLOW_DIR)/10_eco_place.def --out $(SIGNOFF_OUT)/eco_early
 
 eco-route-check: $(ECO_FLOW_DIR)/final.odb
@@ -180,10 +195,11 @@ equivalence-eco-ci: $(ECO_FLOW_DIR)/final.odb
 
 ECO_BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_DIR)/design.json'))['bench']['files']))")
 
-# The checks of release 1.1, run again with the ECO layout, the patched
+# The base release's checks, run again with the ECO layout, the patched
 # sources and their own result folders. RTL_FILES stays as it is, since
-# with the patched files the 1.1 synthesis would be redone from them. The scan chains are unchanged, so
-# the stitching stage's chain list serves.
+# with the patched files the base synthesis would be redone from them.
+# The scan chains are unchanged, so the stitching stage's chain list
+# serves.
 ECO_CHECK_VARS = CHECK_DIR=$(ECO_DIR)/checks POWER_DIR=$(ECO_DIR)/power SCAN_TEST_DIR=$(ECO_DIR)/scan \
                  EQ_DIR=$(ECO_DIR)/eq DESIGN_JSON=$(ECO_DIR)/design.json \
                  SLVT_NETLIST=$(ECO_FLOW_DIR)/final.v UTIL_DEF=$(ECO_FLOW_DIR)/final.def \
@@ -217,7 +233,7 @@ eco-seed-sweep: $(ECO_SRC)/applied
 
 # Hand-off views, power and GDS from the ECO database. Make passes no -o
 # to the hand-off's own sub-make, so HANDOFF_OLD carries it there, and no
-# stage of release 1.1 is rebuilt in the ECO folder.
+# stage of the base release is rebuilt in the ECO folder.
 ECO_HANDOFF_DIR ?= build/handoff_eco
 
 .PHONY: eco-handoff
@@ -227,7 +243,7 @@ eco-handoff: $(ECO_FLOW_DIR)/final.gds $(ECO_SRC)/applied
 	    HANDOFF_OLD="$(ECO_FLOW_DIR)/final.odb $(ECO_FLOW_DIR)/final.gds" \
 	    -o $(ECO_FLOW_DIR)/final.odb -o $(ECO_FLOW_DIR)/final.gds
 
-# The routed ECO layout, drawn as make figures draws release 1.1's
+# The routed ECO layout, drawn as make figures draws the base layout
 .PHONY: eco-figure
 eco-figure: $(ECO_FLOW_DIR)/final.odb
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO_FLOW_DIR)/final.def IMAGE_FILE=$(ECO_FLOW_DIR)/layout.png \

@@ -102,6 +102,13 @@ package courser_ref_pkg;
     return (fraction * tick_cycles + FRACTION - 1) / FRACTION;
   endfunction
 
+  // A tick is at least 128 cycles, at SWEEP = 1.
+  localparam int MIN_TICK_CYCLES = 128;
+
+  function automatic longint unsigned ack_timeout_floor(int code);
+    return timer_min_cycles(ack_timeout_fraction(code), MIN_TICK_CYCLES);
+  endfunction
+
   // Latest legal expiry in cycles: T plus 2^s ticks plus two ticks
   function automatic longint unsigned timer_max_cycles(longint unsigned fraction, int tick_cycles);
     longint unsigned slack;
@@ -152,6 +159,7 @@ package courser_ref_pkg;
     logic [23:0]   first_psn;
     bit            numbered;
     bit            acked;
+    longint        acked_cycle;
     bit            header_seen;
     bit            flush_allowed;
     bit            not_open_allowed;
@@ -167,6 +175,7 @@ package courser_ref_pkg;
       first_psn = '0;
       numbered = 0;
       acked = 0;
+      acked_cycle = -1;
       header_seen = 0;
       flush_allowed = 0;
       not_open_allowed = 0;
@@ -216,6 +225,10 @@ package courser_ref_pkg;
     bit               rnr_wait;
     int               rnr_code;
 
+    // Counts at most, where a rewind's count may have been given back
+    int               retry_most;
+    int               rnr_most;
+
     ref_message       messages[$];
     ref_message       building;
     expected_header_t expected[$];
@@ -238,6 +251,20 @@ package courser_ref_pkg;
     longint           history_floor;
     bit               expect_replay_next;
 
+    // Causes of a rewind, by the cycle of their transfer
+    longint           oldest_since;
+    longint           cause_cycle;
+    longint           stale_cycle;
+    longint           replay_done_floor;
+
+    // Rewinds that may have waited for a credit across the last move
+    longint           taken_cycle;
+    bit               moved_by_ack;
+    bit               cause_waiting;
+    bit               drain_open;
+    bit               drained;
+    int               oldest_replays;
+
     // Notices
     bit               strict_release;
     bit               held;
@@ -259,6 +286,8 @@ package courser_ref_pkg;
       oldest = '0;
       retry_left = 0;
       rnr_left = 0;
+      retry_most = 0;
+      rnr_most = 0;
       rnr_wait = 0;
       rnr_code = 0;
       building = null;
@@ -276,6 +305,16 @@ package courser_ref_pkg;
       last_header_cycle = -1;
       history_floor = 0;
       expect_replay_next = 0;
+      oldest_since = 0;
+      cause_cycle = -1;
+      stale_cycle = -1;
+      replay_done_floor = -1;
+      taken_cycle = -1;
+      moved_by_ack = 0;
+      cause_waiting = 0;
+      drain_open = 0;
+      drained = 0;
+      oldest_replays = 0;
       strict_release = 0;
       held = 0;
       hold_cycle = -1;
@@ -323,6 +362,10 @@ package courser_ref_pkg;
     longint       acks_ignored;
     longint       requests;
 
+    // Header port transfers, of any connection
+    longint       header_cycle;
+    longint       prior_header_cycle;
+
     // Replay start latency probe
     int           probe_conn;
     longint       probe_cycle;
@@ -344,6 +387,8 @@ package courser_ref_pkg;
         completions_by_status[i] = 0;
       acks_ignored = 0;
       requests = 0;
+      header_cycle = -1;
+      prior_header_cycle = -1;
       probe_conn = -1;
       probe_cycle = -1;
       probe_latency = -1;
@@ -365,6 +410,12 @@ package courser_ref_pkg;
       entry.superseded = cycle;
       c.history.push_back(entry);
       c.oldest = psn;
+      c.oldest_since = cycle;
+      c.moved_by_ack = 1;
+      c.cause_waiting = c.cause_cycle > c.taken_cycle;
+      c.drain_open = c.outstanding() == 0 && c.pending_headers() == 0;
+      c.drained = 0;
+      c.oldest_replays = 0;
       while (c.history.size() > 0 && c.history[0].superseded < c.history_floor)
         void'(c.history.pop_front());
     endfunction
@@ -376,6 +427,51 @@ package courser_ref_pkg;
         if (c.history[i].psn == psn && c.history[i].superseded >= c.history_floor)
           return 1;
       return 0;
+    endfunction
+
+    // A sequence-error NAK of the oldest PSN after a counted replay from that
+    // PSN, with the ack timer enabled, acknowledges only. Its responder may
+    // have sent it before the replay reached it. Where the count of that
+    // replay is in doubt, the NAK is taken as a cause and nothing is flagged.
+    function bit stale_nak(ref_conn c, logic [23:0] psn);
+      return c.timeout_code != 0 && psn == c.oldest &&
+             (c.retry_most < c.retry_limit || c.rnr_most < c.rnr_limit);
+    endfunction
+
+    // A rewind that waits for its bank's credit has taken its count, and a
+    // move of the oldest PSN during the wait gives the count back. The wait
+    // cannot be seen at the ports, so the first replay from a PSN that an
+    // acknowledgment made the oldest counts for certain only where no rewind
+    // can have waited across that acknowledgment. That holds when every
+    // earlier cause has started a rewind and the ack timer cannot have expired
+    // before the replay, or when the acknowledgment left nothing outstanding
+    // and one of its completions came before any new request.
+    function bit surely_counted(ref_conn c);
+      if (c.oldest_replays > 0 || !c.moved_by_ack || c.drained)
+        return 1;
+      if (c.cause_waiting)
+        return 0;
+      return c.timeout_code == 0 ||
+             cycle - c.replay_done_floor < longint'(ack_timeout_floor(c.timeout_code));
+    endfunction
+
+    // The ack timer stops at a rewind and restarts at replay done, which is
+    // no earlier than the header transfer ahead of the replay's last header.
+    function bit timer_could_expire(ref_conn c);
+      longint done_floor;
+      if (c.timeout_code == 0)
+        return 0;
+      done_floor = c.replaying ? header_cycle : c.replay_done_floor;
+      return cycle - done_floor >= longint'(ack_timeout_floor(c.timeout_code));
+    endfunction
+
+    // Since the last replay started, nothing but a stale NAK can have made a
+    // rewind. A NAK taken up to the last move of the oldest PSN was taken
+    // before that replay started at it, so it cannot have chained another.
+    function bit stale_cause_only(ref_conn c);
+      return c.replays > 0 && c.oldest == c.replay_start_psn &&
+             c.stale_cycle > c.replay_start_cycle && c.cause_cycle <= c.oldest_since &&
+             !timer_could_expire(c);
     endfunction
 
     // ------------------------------------------------------------------
@@ -400,12 +496,24 @@ package courser_ref_pkg;
       c.oldest = start;
       c.retry_left = retry_limit;
       c.rnr_left = rnr_limit;
+      c.retry_most = retry_limit;
+      c.rnr_most = rnr_limit;
       c.rnr_wait = 0;
       c.building = null;
       c.history.delete();
       c.history_floor = cycle;
       c.expect_replay_next = 0;
       c.first_replay_cycle = -1;
+      c.oldest_since = cycle;
+      c.cause_cycle = -1;
+      c.stale_cycle = -1;
+      c.replay_done_floor = cycle;
+      c.taken_cycle = cycle;
+      c.moved_by_ack = 0;
+      c.cause_waiting = 0;
+      c.drain_open = 0;
+      c.drained = 0;
+      c.oldest_replays = 0;
     endfunction
 
     // Requests have stopped; acknowledged messages may still retire first.
@@ -510,6 +618,7 @@ package courser_ref_pkg;
         end
       end
       m.packets++;
+      c.drain_open = 0;
       entry.word = header_of(word, c.next_psn);
       entry.incarnation = c.incarnation;
       entry.optional = c.closing;
@@ -534,10 +643,13 @@ package courser_ref_pkg;
         if (!psn_within(m.last_psn(), c.oldest, psn))
           break;
         m.acked = 1;
+        m.acked_cycle = cycle;
       end
       if (psn_add(psn, 1) != c.oldest) begin
         c.retry_left = c.retry_limit;
         c.rnr_left = c.rnr_limit;
+        c.retry_most = c.retry_limit;
+        c.rnr_most = c.rnr_limit;
         note_oldest(c, psn_add(psn, 1));
       end
     endfunction
@@ -546,6 +658,7 @@ package courser_ref_pkg;
     function bit ack(ack_word_t word);
       ref_conn c;
       logic [23:0] last;
+      bit stale;
       c = conns[word.conn];
       if (!c.open || c.error || c.closing) begin
         acks_ignored++;
@@ -565,7 +678,12 @@ package courser_ref_pkg;
             acks_ignored++;
             return 0;
           end
+          stale = stale_nak(c, word.psn);
           retire(c, psn_add(word.psn, -1));
+          if (stale)
+            c.stale_cycle = cycle;
+          else
+            c.cause_cycle = cycle;
         end
         ACK_NAK_RNR: begin
           if (c.outstanding() == 0 || !psn_within(word.psn, c.oldest, last)) begin
@@ -573,6 +691,7 @@ package courser_ref_pkg;
             return 0;
           end
           retire(c, psn_add(word.psn, -1));
+          c.cause_cycle = cycle;
           c.rnr_wait = 1;
           c.rnr_code = 32'(word.rnr_code);
         end
@@ -592,6 +711,8 @@ package courser_ref_pkg;
       c = conns[word.conn];
       if (word.reserved0 != '0 || word.reserved1 != '0 || word.reserved2 != '0)
         fail($sformatf("header with reserved bits set: %s", header_text(word)));
+      prior_header_cycle = header_cycle;
+      header_cycle = cycle;
 
       if (word.notice == NOTICE_HOLD || word.notice == NOTICE_RELEASE) begin
         hdr_word_t bare;
@@ -662,6 +783,35 @@ package courser_ref_pkg;
           c.messages[i].header_seen = 1;
     endfunction
 
+    // The low counts take every replay from the oldest PSN as counted, and
+    // the high ones only those that are counted for certain. A replay from a
+    // PSN that is no longer the oldest started before the acknowledgment
+    // that moved it, which gave its count back.
+    function void count_rewind(ref_conn c, logic [23:0] psn);
+      bit counted;
+      if (psn == c.oldest) begin
+        counted = surely_counted(c);
+        c.oldest_replays++;
+        c.taken_cycle = c.oldest_since;
+        if (c.rnr_wait) begin
+          if (c.rnr_most == 0)
+            fail($sformatf("RNR rewind of conn %0d with no RNR retry left", c.index));
+          if (c.rnr_left > 0)
+            c.rnr_left--;
+          if (counted && c.rnr_most > 0)
+            c.rnr_most--;
+        end else begin
+          if (c.retry_most == 0)
+            fail($sformatf("rewind of conn %0d with no retry left", c.index));
+          if (c.retry_left > 0)
+            c.retry_left--;
+          if (counted && c.retry_most > 0)
+            c.retry_most--;
+        end
+      end
+      c.rnr_wait = 0;
+    endfunction
+
     function void replayed_header(ref_conn c, hdr_word_t word);
       hdr_word_t original;
       headers_replayed++;
@@ -688,16 +838,10 @@ package courser_ref_pkg;
                          c.index, word.psn, c.oldest));
         if (!psn_at_or_before(word.psn, c.last_sent))
           fail($sformatf("replay of conn %0d starts beyond the last PSN sent: %s", c.index, header_text(word)));
-        if (c.rnr_wait) begin
-          if (c.rnr_left == 0)
-            fail($sformatf("RNR rewind of conn %0d with no RNR retry left", c.index));
-          c.rnr_left--;
-          c.rnr_wait = 0;
-        end else begin
-          if (c.retry_left == 0)
-            fail($sformatf("rewind of conn %0d with no retry left", c.index));
-          c.retry_left--;
-        end
+        if (word.psn == c.replay_start_psn && stale_cause_only(c))
+          fail($sformatf("replay of conn %0d at %06h that only the stale NAK of cycle %0d can have caused",
+                         c.index, word.psn, c.stale_cycle));
+        count_rewind(c, word.psn);
         c.replaying = 1;
         c.replay_last = c.last_sent;
         if (c.first_replay_cycle < 0)
@@ -721,6 +865,7 @@ package courser_ref_pkg;
       if (word.psn == c.replay_last) begin
         c.replaying = 0;
         c.replay_end_cycle = cycle;
+        c.replay_done_floor = prior_header_cycle;
       end
     endfunction
 
@@ -745,6 +890,10 @@ package courser_ref_pkg;
                        m.wr_index, m.kind, completion_text(word)));
         return;
       end
+      if (c.drain_open && m.acked && m.acked_cycle == c.oldest_since) begin
+        c.drain_open = 0;
+        c.drained = 1;
+      end
       if (m.fixed) begin
         if (word.status != m.fixed_status)
           fail($sformatf("completion status: expected %0d, seen %s", m.fixed_status, completion_text(word)));
@@ -761,6 +910,9 @@ package courser_ref_pkg;
           else if (word.status == CPL_RETRY_EXCEEDED && c.retry_left != 0)
             fail($sformatf("retry exhaustion of conn %0d with %0d retries left: %s",
                            c.index, c.retry_left, completion_text(word)));
+          else if (word.status == CPL_RETRY_EXCEEDED && stale_cause_only(c))
+            fail($sformatf("retry exhaustion of conn %0d that only the stale NAK of cycle %0d can have caused: %s",
+                           c.index, c.stale_cycle, completion_text(word)));
           else if (word.status == CPL_RNR_EXCEEDED && (c.rnr_left != 0 || !c.rnr_wait))
             fail($sformatf("RNR exhaustion of conn %0d with %0d RNR retries left (wait %0d): %s",
                            c.index, c.rnr_left, c.rnr_wait, completion_text(word)));

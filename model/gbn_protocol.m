@@ -18,6 +18,15 @@ const
   RETRY_LIMIT : 2;
   RNR_LIMIT   : 1;
 
+  -- Responder: false sends one sequence-error NAK per gap, true sends one
+  -- for every packet that arrives out of order.
+  NAK_EVERY_PACKET : false;
+
+  -- false stands for ack timeout code 0, with which only NAKs recover.
+  -- Acknowledgments and the newest PSN are then never lost, because no
+  -- NAK can recover them in any release.
+  ACK_TIMER        : true;
+
 type
   psn_t      : 0..PSN_SPACE-1;
   message_t  : 0..MESSAGES-1;
@@ -47,9 +56,12 @@ type
     offset  : offset_t;
   end;
 
+  -- stale marks a sequence-error NAK of the restart PSN that was on the
+  -- link when a rewind started, and is undefined for other entries.
   ack_t : record
-    kind : ack_kind_t;
-    psn  : psn_t;
+    kind  : ack_kind_t;
+    psn   : psn_t;
+    stale : boolean;
   end;
 
   ring_record_t : record
@@ -84,6 +96,10 @@ var
   rewind       : rewind_t;
   rnr_wait     : boolean;
   failed       : boolean;
+
+  -- PSNs from the oldest unacknowledged one up to resent_end, exclusive,
+  -- have been replayed since the oldest last moved
+  resent_end   : psn_t;
 
   -- regenerator rewind queue, shared with another connection
   credit       : credit_t;
@@ -228,6 +244,7 @@ begin
   if p != psn_sub(oldest_psn, 1) then
     retry_left := RETRY_LIMIT;
     rnr_left := RNR_LIMIT;
+    undefine resent_end;
   endif;
   oldest_psn := psn_add(p, 1);
 end;
@@ -240,6 +257,7 @@ begin
   rnr_wait := false;
   replaying := false;
   undefine replay_psn;
+  undefine resent_end;
   if credit = CREDIT_OWN then
     credit := CREDIT_FREE;
   endif;
@@ -256,6 +274,33 @@ begin
   rnr_wait := false;
   replaying := true;
   replay_psn := oldest_psn;
+
+  for i: link_t do
+    if i < ack_count then
+      if ack_link[i].kind = NAK_SEQ & ack_link[i].psn = oldest_psn then
+        ack_link[i].stale := true;
+      endif;
+    endif;
+  endfor;
+end;
+
+-- Whether PSN p is sent again without further news: by the replay that
+-- runs, by a rewind or RNR wait to come, or by a replay since the oldest
+-- PSN last moved
+function resent(p: psn_t): boolean;
+begin
+  if rewind != NO_REWIND | rnr_wait then
+    return true;
+  endif;
+  if replaying then
+    if distance(replay_psn, p) < distance(replay_psn, next_psn) then
+      return true;
+    endif;
+  endif;
+  if !isundefined(resent_end) then
+    return distance(oldest_psn, p) < distance(oldest_psn, resent_end);
+  endif;
+  return false;
 end;
 
 function rewind_exhausted(): boolean;
@@ -333,6 +378,9 @@ begin
   if ack_count < LINK_SLOTS then
     ack_link[ack_count].kind := k;
     ack_link[ack_count].psn := p;
+    if k = NAK_SEQ then
+      ack_link[ack_count].stale := false;
+    endif;
     ack_count := ack_count + 1;
   endif;
 end;
@@ -350,6 +398,7 @@ ruleset l0: length_t; l1: length_t; l2: length_t do
     undefine header_link;
     undefine ack_link;
     undefine replay_psn;
+    undefine resent_end;
 
     length[0] := l0;
     length[1] := l1;
@@ -429,6 +478,7 @@ rule "acknowledgment arrives"
   ack_count > 0
 ==>
 var a: ack_t;
+var nak_repeat: boolean;
 begin
   a := ack_link[0];
   for i: link_t do
@@ -448,8 +498,21 @@ begin
       if !(distance(oldest_psn, a.psn) < outstanding()) then
         error "sequence NAK outside the send window";
       endif;
+
+      -- A NAK of the oldest PSN while a count is spent asks for a PSN that
+      -- the last rewind sends again, so it only acknowledges p - 1.  The
+      -- ack timer must run, because it alone recovers a lost resent copy.
+      nak_repeat := ACK_TIMER & a.psn = oldest_psn &
+                    (retry_left < RETRY_LIMIT | rnr_left < RNR_LIMIT);
+      if ACK_TIMER & a.stale & !nak_repeat & rewind = NO_REWIND then
+        error "stale NAK makes a rewind pending";
+      endif;
+      if nak_repeat & !resent(a.psn) then
+        error "NAK taken as an acknowledgment for a PSN not sent again";
+      endif;
+
       retire(psn_sub(a.psn, 1));
-      if rewind = NO_REWIND then
+      if !nak_repeat & rewind = NO_REWIND then
         rewind := RETRY_REWIND;
       endif;
     case NAK_RNR:
@@ -469,6 +532,7 @@ end;
 -- The ack timer runs only while packets are outstanding and no rewind,
 -- replay or RNR wait holds it.  Its expiry is free to come at any time.
 rule "ack timeout"
+  ACK_TIMER &
   !failed & outstanding() > 0 & !replaying & rewind = NO_REWIND & !rnr_wait
 ==>
 begin
@@ -520,6 +584,14 @@ begin
   assert found "replay PSN has no ring record";
   send_header(replay_psn, ring[s].message, distance(ring[s].first_psn, replay_psn));
   replay_psn := psn_add(replay_psn, 1);
+
+  if distance(oldest_psn, psn_sub(replay_psn, 1)) < outstanding() then
+    if isundefined(resent_end) then
+      resent_end := replay_psn;
+    elsif distance(oldest_psn, resent_end) < distance(oldest_psn, replay_psn) then
+      resent_end := replay_psn;
+    endif;
+  endif;
 end;
 
 -- A rewind that became due during the replay follows it at once, so the
@@ -582,6 +654,7 @@ end;
 ruleset not_ready: boolean do
   rule "responder takes a packet"
     header_count > 0 &
+    (!ACK_TIMER -> ack_count < LINK_SLOTS) &
     (not_ready -> header_link[0].psn = expected_psn & header_link[0].offset = 0)
   ==>
   var h: header_t;
@@ -618,7 +691,7 @@ ruleset not_ready: boolean do
       ack_owed := false;
     elsif !(distance(expected_psn, h.psn) < PSN_HALF) then
       error "packet outside the receive window";
-    elsif !nak_sent then
+    elsif NAK_EVERY_PACKET | !nak_sent then
       respond(NAK_SEQ, expected_psn);
       nak_sent := true;
       ack_owed := false;
@@ -639,9 +712,17 @@ end;
 -- Loss
 -- ----------------------------------------------------------------------
 
+function may_lose_header(i: link_t): boolean;
+begin
+  if i >= header_count then
+    return false;
+  endif;
+  return ACK_TIMER | header_link[i].psn != psn_sub(next_psn, 1);
+end;
+
 ruleset i: link_t do
   rule "header lost"
-    i < header_count
+    may_lose_header(i)
   ==>
   begin
     for j: link_t do
@@ -654,7 +735,7 @@ ruleset i: link_t do
   end;
 
   rule "acknowledgment lost"
-    i < ack_count
+    ACK_TIMER & i < ack_count
   ==>
   begin
     for j: link_t do

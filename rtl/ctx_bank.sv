@@ -1355,6 +1355,7 @@ module ctx_bank
     logic             reloaded;
     logic [2:0]       retry_now;
     logic [2:0]       rnr_now;
+    logic             nak_repeat;
     logic             wait_here;
     logic             more;
     logic             index;
@@ -1405,6 +1406,7 @@ module ctx_bank
     reloaded       = e.kind == EV_ACK && b2_moved;
     retry_now      = reloaded ? rt.retry_limit : r.retry_left;
     rnr_now        = reloaded ? rt.rnr_limit : r.rnr_left;
+    nak_repeat     = rt.timeout != '0 && (retry_now != rt.retry_limit || rnr_now != rt.rnr_limit);
     wait_here      = 1'b0;
     more           = 1'b0;
     index          = r.ring_head[0];
@@ -1526,10 +1528,17 @@ module ctx_bank
                   end
                 end
                 ACK_NAK_SEQ: begin
-                  if (r.replaying || r.rewind_pending)
-                    next_state.rewind_pending = 1'b1;
-                  else
-                    decide = 1'b1;
+                  // Once a count is spent, a NAK of the oldest PSN names a
+                  // PSN that the counted rewind sends again, and the ack
+                  // timer, which runs again from replay done, covers that
+                  // copy. Such a NAK only acknowledges, and leaves the
+                  // timer as it is. Without the ack timer every NAK counts.
+                  if (!nak_repeat) begin
+                    if (r.replaying || r.rewind_pending)
+                      next_state.rewind_pending = 1'b1;
+                    else
+                      decide = 1'b1;
+                  end
                 end
                 default: begin
                   if (r.replaying || r.rewind_pending) begin

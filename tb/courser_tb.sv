@@ -143,6 +143,7 @@ module courser_tb;
   longint           last_req_cycle[CONNS];
   longint           arm_cycle[CONNS];
   longint           last_ack_cycle[CONNS];
+  int               replayed_headers[CONNS];
 
   // Output readies
   int               hdr_mode;
@@ -366,8 +367,11 @@ module courser_tb;
         model.probe_latency = -1;
       end
     end
-    if (hdr_xfer)
+    if (hdr_xfer) begin
       model.header(hdr_data);
+      if (hdr_data[161:160] == 2'(NOTICE_PACKET) && hdr_data[162])
+        replayed_headers[hdr_data[153:144]]++;
+    end
     if (cpl_xfer)
       model.completion(cpl_data);
     if (reset_now) begin
@@ -1141,7 +1145,7 @@ module courser_tb;
       nak(index, psn_add(first, 3), 1, latency);
       worst[bank] = latency;
       wait_cycles(8);
-      nak(index, model.conns[index].oldest, 1, latency);
+      nak(index, psn_add(model.conns[index].oldest, 1), 1, latency);
       if (latency > worst[bank])
         worst[bank] = latency;
       if (worst[bank] > 16)
@@ -1609,9 +1613,15 @@ module courser_tb;
     close_conn(index);
   endtask
 
+  // An exhaustion at replay done puts its error completion out some 10 to 40
+  // cycles after the last replayed header. The ack timer of code 1 at a tick
+  // of 256 cycles expires 640 cycles after replay done at the earliest.
+  localparam int EXHAUST_AT_DONE_LIMIT = 100;
+
   task automatic test_exhaust();
     int index;
     longint count_before;
+    longint error_cycle;
 
     start_background(10, 1, 300);
     set_sweep(2);
@@ -1695,8 +1705,9 @@ module courser_tb;
       fail("retry limit 0: NAK did not exhaust at once");
     close_conn(index);
 
-    // A NAK during the last retry's replay exhausts at replay done, on
-    // every bank.
+    // An RNR NAK during the last retry's replay merges as a retry rewind,
+    // which exhausts at replay done, on every bank. The error must come well
+    // before the ack timer, restarted by replay done, could expire.
     for (int bank = 0; bank < BANK_COUNT; bank++) begin
       index = conn_of(bank, 53);
       open_conn(index, stim.rand_psn(), 1, 1, 1, 7);
@@ -1710,15 +1721,23 @@ module courser_tb;
       hdr_ready_rate = 300;
       for (int i = 0; i < 3000 && !model.conns[index].replaying; i++)
         @(negedge clk);
-      stim.script_ack(index, ACK_NAK_SEQ, model.conns[index].oldest, 0, 1, 0);
+      stim.script_ack(index, ACK_NAK_RNR, model.conns[index].oldest, 1, 1, 0);
+      wait_acks_sent(50);
+      if (!model.conns[index].replaying)
+        fail($sformatf("exhaustion in replay on bank %0d: the replay ended before the RNR NAK", bank));
+      model.conns[index].rnr_wait = 0;
       for (int i = 0; i < 3000 && !model.conns[index].error; i++)
         @(negedge clk);
+      error_cycle = cycle;
       hdr_mode = READY_HIGH;
       wait_quiet(index, 600, "exhaustion in replay");
       if (!model.conns[index].error || model.conns[index].replays != 1 ||
           model.completions_by_status[CPL_RETRY_EXCEEDED] != count_before + 1)
         fail($sformatf("exhaustion in replay on bank %0d: error %0d after %0d replays", bank,
                        model.conns[index].error, model.conns[index].replays));
+      else if (error_cycle - model.conns[index].replay_end_cycle > longint'(EXHAUST_AT_DONE_LIMIT))
+        fail($sformatf("exhaustion in replay on bank %0d: error completion %0d cycles after the last replayed header, limit %0d",
+                       bank, error_cycle - model.conns[index].replay_end_cycle, EXHAUST_AT_DONE_LIMIT));
       close_conn(index);
     end
 
@@ -2740,14 +2759,16 @@ module courser_tb;
   // Three connections of one bank are NAKed while headers stall. The first
   // replays and takes a second NAK, the second takes the bank's rewind
   // credit and the third waits for it. Without drained, the third then has
-  // its oldest PSN moved while it waits. With drained, the first and the
-  // third are acknowledged in full while they wait, so the first replays
+  // its oldest PSN moved while it waits, which gives its count back, so a NAK
+  // of that PSN after its replay rewinds again. With drained, the first and
+  // the third are acknowledged in full while they wait, so the first replays
   // only once and the third not at all.
   task automatic waiting_rewinds(int bank, bit drained);
     int trio[3];
     string what;
     state_word_t state;
     timer_word_t timer;
+    longint latency;
     what = drained ? "waiting rewinds drained" : "waiting rewinds";
     foreach (trio[k]) begin
       trio[k] = conn_of(bank, 74 + 3 * int'(drained) + k);
@@ -2795,6 +2816,9 @@ module courser_tb;
         fail($sformatf("%s on bank %0d: conn %0d after its replay has retry %0d oldest %06h, expected %0d and %06h",
                        what, bank, trio[2], state.retry_left, state.oldest_psn,
                        model.conns[trio[2]].retry_limit, model.conns[trio[2]].oldest));
+
+      // With both counts at their limits, a NAK of the oldest PSN rewinds.
+      nak(trio[2], model.conns[trio[2]].oldest, 0, latency);
     end
     @(negedge clk);
     foreach (trio[k])
@@ -2802,7 +2826,7 @@ module courser_tb;
     foreach (trio[k])
       wait_quiet(trio[k], 600, what);
     if (model.conns[trio[0]].replays != (drained ? 1 : 2) || model.conns[trio[1]].replays != 1 ||
-        model.conns[trio[2]].replays != (drained ? 0 : 1))
+        model.conns[trio[2]].replays != (drained ? 0 : 2))
       fail($sformatf("%s on bank %0d: %0d, %0d and %0d replays", what, bank, model.conns[trio[0]].replays,
                      model.conns[trio[1]].replays, model.conns[trio[2]].replays));
   endtask
@@ -3021,6 +3045,545 @@ module courser_tb;
     drain(1000);
   endtask
 
+  // Ack timeout code of the stale NAK cases. At a tick of 128 cycles it
+  // expires 640 cycles after replay done, which leaves room for a state
+  // read before the acknowledgment.
+  localparam int STALE_TIMEOUT = 2;
+
+  // Replay number count has started at the header port. With stall set,
+  // hdr_ready falls at once, so that at most one more header of the replay
+  // leaves before it is raised again.
+  task automatic wait_replay_start(int index, int count, int limit, bit stall, string what);
+    for (int i = 0; i < limit && model.conns[index].replays < count; i++)
+      @(negedge clk);
+    if (model.conns[index].replays < count)
+      fail($sformatf("%s: conn %0d has %0d replays after %0d cycles, expected %0d", what, index,
+                     model.conns[index].replays, limit, count));
+    if (stall)
+      hdr_mode = READY_LOW;
+  endtask
+
+  // Replays and replayed headers of a connection since the case began
+  task automatic check_replays(int index, int replays, int headers, int count_before, string what);
+    if (model.conns[index].replays != replays || replayed_headers[index] - count_before != headers)
+      fail($sformatf("%s: conn %0d has %0d replays of %0d headers, expected %0d of %0d", what, index,
+                     model.conns[index].replays, replayed_headers[index] - count_before, replays, headers));
+  endtask
+
+  // Message A (one packet) and message B (four packets) go unanswered until
+  // the ack timer rewinds to A. The NAK of A that the original of B drew then
+  // arrives, while the replay waits behind hdr_ready or after its last
+  // header. It only acknowledges: one replay of five headers, no count, and
+  // after the acknowledgment of B both complete with success.
+  task automatic stale_nak(int bank, int limit, bit after_done);
+    int index;
+    int count_before;
+    logic [23:0] first;
+    string what;
+
+    index = conn_of(bank, 90 + 2 * int'(limit > 1) + int'(after_done));
+    what = $sformatf("stale NAK %s on bank %0d, retry limit %0d", after_done ? "after replay done" : "in the replay",
+                     bank, limit);
+    open_conn(index, stim.rand_psn(), STALE_TIMEOUT, bank % 5 + 1, limit, 7);
+    stim.add_responder(index);
+    @(negedge clk);
+    stim.resp_muted[index] = 1;
+    first = model.conns[index].next_psn;
+    count_before = replayed_headers[index];
+    stim.script_message(index, 1, KIND_SEND, 1);
+    stim.script_message(index, 4, KIND_WRITE, 1);
+    wait_headers(index, 200, what);
+
+    wait_replay_start(index, 1, 3000, !after_done, what);
+    if (after_done) begin
+      wait_replay(index, 1, 200, what);
+      wait_cycles(20);
+    end
+    stim.script_ack(index, ACK_NAK_SEQ, first, 0, 1, 0);
+    wait_acks_sent(50);
+    if (!after_done) begin
+      wait_cycles(10);
+      if (!model.conns[index].replaying)
+        fail($sformatf("%s: the replay ended before the NAK", what));
+      hdr_mode = READY_HIGH;
+    end
+
+    wait_cycles(60);
+    check_replays(index, 1, 5, count_before, what);
+    if (!model.conns[index].error)
+      check_state(index, 2, what);
+    stim.script_ack(index, ACK_ACK, psn_add(first, 4), 0, 1, 0);
+    wait_quiet(index, 400, what);
+    if (model.conns[index].error)
+      fail($sformatf("%s: conn %0d ended in the error state", what, index));
+    check_replays(index, 1, 5, count_before, what);
+    @(negedge clk);
+    stim.resp_muted[index] = 0;
+  endtask
+
+  // The stale NAK of A transfers from six cycles before the last replayed
+  // header to six cycles after it, one offset a round, so that it meets
+  // replay done in the bank on either side. With a retry limit of 1 every
+  // round must complete with success after one replay. Nothing else runs.
+  task automatic stale_nak_around_done(int bank);
+    int index;
+    int count_before;
+    int left;
+    int earliest;
+    int latest;
+    longint release_cycle;
+    longint nak_cycle;
+    longint offset_seen;
+    logic [23:0] first;
+    string what;
+
+    index = conn_of(bank, 94);
+    open_conn(index, stim.rand_psn(), STALE_TIMEOUT, 2, 1, 7);
+    stim.add_responder(index);
+    earliest = 0;
+    latest = 0;
+    for (int offset = -6; offset <= 6; offset++) begin
+      what = $sformatf("stale NAK %0d cycles from the end of the replay on bank %0d", offset, bank);
+      @(negedge clk);
+      stim.resp_muted[index] = 1;
+      first = model.conns[index].next_psn;
+      count_before = replayed_headers[index];
+      stim.script_message(index, 1, KIND_SEND, 1);
+      stim.script_message(index, 4, KIND_SEND_IMM, 1);
+      wait_headers(index, 200, what);
+      wait_replay_start(index, model.conns[index].replays + 1, 3000, 1, what);
+      wait_cycles(4);
+
+      // An acknowledgment transfers two edges after the falling edge that
+      // offers it, and the rest of the replay leaves a header a cycle from
+      // about three cycles after hdr_ready rises. The offset is measured
+      // all the same.
+      left = int'(psn_distance(model.conns[index].replay_next, model.conns[index].replay_last)) + 1;
+      release_cycle = cycle + 4;
+      nak_cycle = release_cycle + longint'(left + 1 + offset);
+      while (cycle < release_cycle || cycle < nak_cycle) begin
+        if (cycle == release_cycle)
+          hdr_mode = READY_HIGH;
+        if (cycle == nak_cycle)
+          stim.script_ack(index, ACK_NAK_SEQ, first, 0, 1, 0);
+        @(negedge clk);
+      end
+      if (cycle == release_cycle)
+        hdr_mode = READY_HIGH;
+      if (cycle == nak_cycle)
+        stim.script_ack(index, ACK_NAK_SEQ, first, 0, 1, 0);
+      wait_acks_sent(50);
+      wait_replay(index, model.conns[index].replays, 200, what);
+      offset_seen = last_ack_cycle[index] - model.conns[index].replay_end_cycle;
+      if (offset_seen < earliest)
+        earliest = int'(offset_seen);
+      if (offset_seen > latest)
+        latest = int'(offset_seen);
+
+      wait_cycles(60);
+      check_replays(index, offset + 7, 5, count_before, what);
+      stim.script_ack(index, ACK_ACK, psn_add(first, 4), 0, 1, 0);
+      wait_quiet(index, 400, what);
+      if (model.conns[index].error) begin
+        fail($sformatf("%s: conn %0d ended in the error state", what, index));
+        break;
+      end
+      @(negedge clk);
+      stim.resp_muted[index] = 0;
+    end
+    $display("STALE NAK from %0d to %0d cycles after the last replayed header", earliest, latest);
+    if (!model.conns[index].error && (earliest >= 0 || latest <= 0))
+      fail($sformatf("stale NAK around replay done: offsets %0d to %0d do not span the last replayed header",
+                     earliest, latest));
+  endtask
+
+  // The replay that the ack timer started is lost too, and the NAK of A
+  // comes halfway through the next timeout. It only acknowledges, so the
+  // timer that replay done restarted must rewind within its own bound,
+  // neither restarted by the NAK nor stopped. Code 3 at a tick of 128
+  // cycles gives 1,280 to 1,712 cycles, and a restart at the NAK 1,920 at
+  // the least.
+  task automatic double_loss(int bank);
+    int index;
+    int count_before;
+    longint done_cycle;
+    logic [23:0] first;
+    string what;
+
+    what = $sformatf("double loss on bank %0d", bank);
+    index = conn_of(bank, 95);
+    open_conn(index, stim.rand_psn(), 3, 1, 7, 7);
+    stim.add_responder(index);
+    @(negedge clk);
+    stim.resp_muted[index] = 1;
+    first = model.conns[index].next_psn;
+    count_before = replayed_headers[index];
+    stim.script_message(index, 1, KIND_WRITE, 1);
+    stim.script_message(index, 2, KIND_SEND, 1);
+    wait_headers(index, 200, what);
+    wait_replay(index, 1, 4000, what);
+
+    done_cycle = model.conns[index].replay_end_cycle;
+    while (cycle < done_cycle + longint'(timer_min_cycles(ack_timeout_fraction(3), TICK_VISITS) / 2))
+      @(negedge clk);
+    stim.script_ack(index, ACK_NAK_SEQ, first, 0, 1, 0);
+    wait_acks_sent(50);
+    wait_replay(index, 2, 4000, what);
+    if (model.conns[index].replays == 2)
+      check_expiry("ack timeout after a repeated NAK", index, done_cycle, model.conns[index].replay_start_cycle,
+                   ack_timeout_fraction(3), TICK_VISITS);
+    check_replays(index, 2, 6, count_before, what);
+    wait_cycles(10);
+    check_state(index, 2, what);
+    stim.script_ack(index, ACK_ACK, psn_add(first, 2), 0, 1, 0);
+    wait_quiet(index, 400, what);
+    if (model.conns[index].error)
+      fail($sformatf("%s: conn %0d ended in the error state", what, index));
+    @(negedge clk);
+    stim.resp_muted[index] = 0;
+  endtask
+
+  // An acknowledgment that moves the oldest PSN after a replay, and in the
+  // next cycle a NAK of the new oldest PSN. The NAK must see the counts
+  // that the acknowledgment reloaded, so it rewinds and takes a retry.
+  task automatic ack_then_nak(int bank);
+    int index;
+    longint ack_cycle;
+    longint nak_cycle;
+    longint latency;
+    logic [23:0] first;
+    string what;
+
+    what = $sformatf("ACK and NAK back to back on bank %0d", bank);
+    index = conn_of(bank, 96);
+    open_conn(index, stim.rand_psn(), 16, bank % 5 + 1, 7, 7);
+    stim.add_responder(index);
+    @(negedge clk);
+    stim.resp_muted[index] = 1;
+    first = model.conns[index].next_psn;
+    stim.script_message(index, 1, KIND_SEND, 1);
+    stim.script_message(index, 2, KIND_WRITE_IMM, 1);
+    wait_headers(index, 200, what);
+    nak(index, first, 0, latency);
+    wait_cycles(20);
+
+    stim.script_ack(index, ACK_ACK, first, 0, 1, 0);
+    stim.script_ack(index, ACK_NAK_SEQ, psn_add(first, 1), 0, 1, 1);
+    ack_cycle = -1;
+    nak_cycle = -1;
+    for (int i = 0; i < 50 && nak_cycle < 0; i++) begin
+      @(negedge clk);
+      if (last_ack_cycle[index] == cycle) begin
+        if (ack_cycle < 0)
+          ack_cycle = cycle;
+        else
+          nak_cycle = cycle;
+      end
+    end
+    if (nak_cycle != ack_cycle + 1)
+      fail($sformatf("%s: ACK at cycle %0d and NAK at %0d are not back to back", what, ack_cycle, nak_cycle));
+    wait_replay(index, 2, 400, what);
+    if (model.conns[index].replay_start_psn != psn_add(first, 1))
+      fail($sformatf("%s: replay from %06h, expected %06h", what, model.conns[index].replay_start_psn,
+                     psn_add(first, 1)));
+    $display("STALE ACK and NAK back to back on bank %0d: replay %0d cycles after the NAK", bank,
+             model.probe_latency);
+    wait_cycles(10);
+    check_state(index, 1, what);
+    stim.script_ack(index, ACK_ACK, psn_add(first, 2), 0, 1, 0);
+    wait_quiet(index, 400, what);
+    @(negedge clk);
+    stim.resp_muted[index] = 0;
+  endtask
+
+  // Message A and the two-packet message B with the ack timer off (code 0).
+  // After a rewind, the NAK of A that the replayed B draws must rewind again
+  // within the recovery latency and take a retry, because no timer would
+  // send A again. The first rewind is an RNR wait's or a NAK's.
+  task automatic repeat_without_timer(int bank, bit rnr_first);
+    int index;
+    int count_before;
+    longint latency;
+    logic [23:0] first;
+    string what;
+
+    what = $sformatf("repeated NAK with the ack timer off after %s on bank %0d", rnr_first ? "an RNR wait" : "a NAK",
+                     bank);
+    index = conn_of(bank, 97 + int'(rnr_first));
+    if (rnr_first)
+      open_conn(index, stim.rand_psn(), 0, 1, 2, 1);
+    else
+      open_conn(index, stim.rand_psn(), 0, 1, 7, 7);
+    stim.add_responder(index);
+    @(negedge clk);
+    stim.resp_muted[index] = 1;
+    first = model.conns[index].next_psn;
+    count_before = replayed_headers[index];
+    stim.script_message(index, 1, KIND_SEND, 1);
+    stim.script_message(index, 2, KIND_WRITE, 1);
+    wait_headers(index, 200, what);
+    if (rnr_first) begin
+      stim.script_ack(index, ACK_NAK_RNR, first, 1, 1, 0);
+      wait_acks_sent(50);
+      wait_replay(index, 1, 2000, what);
+    end else begin
+      nak(index, first, 0, latency);
+    end
+
+    wait_cycles(20);
+    nak(index, first, 1, latency);
+    if (latency > 16)
+      fail($sformatf("%s: %0d cycles from NAK to first replayed header", what, latency));
+    check_replays(index, 2, 6, count_before, what);
+    wait_cycles(10);
+    check_state(index, 2, what);
+    stim.script_ack(index, ACK_ACK, psn_add(first, 2), 0, 1, 0);
+    wait_quiet(index, 400, what);
+    if (model.conns[index].error)
+      fail($sformatf("%s: conn %0d ended in the error state", what, index));
+    @(negedge clk);
+    stim.resp_muted[index] = 0;
+  endtask
+
+  // After an RNR wait's replay, a NAK of A sent for the original of B by a
+  // responder that NAKs every packet out of order. The RNR count is spent,
+  // so the NAK only acknowledges: no second replay, and the retry count
+  // stays at its limit.
+  task automatic stale_nak_after_rnr(int bank, bit after_done);
+    int index;
+    int count_before;
+    logic [23:0] first;
+    string what;
+
+    what = $sformatf("stale NAK %s of an RNR wait on bank %0d", after_done ? "after the replay" : "in the replay", bank);
+    index = conn_of(bank, 99 + int'(after_done));
+    open_conn(index, stim.rand_psn(), 10, 2, 7, 7);
+    stim.add_responder(index);
+    @(negedge clk);
+    stim.resp_muted[index] = 1;
+    first = model.conns[index].next_psn;
+    count_before = replayed_headers[index];
+    stim.script_message(index, 1, KIND_SEND, 1);
+    stim.script_message(index, 3, KIND_SEND, 1);
+    wait_headers(index, 200, what);
+    stim.script_ack(index, ACK_NAK_RNR, first, 1, 1, 0);
+    wait_acks_sent(50);
+
+    wait_replay_start(index, 1, 2000, !after_done, what);
+    if (after_done) begin
+      wait_replay(index, 1, 200, what);
+      wait_cycles(20);
+    end
+    stim.script_ack(index, ACK_NAK_SEQ, first, 0, 1, 0);
+    wait_acks_sent(50);
+    if (!after_done) begin
+      wait_cycles(10);
+      if (!model.conns[index].replaying)
+        fail($sformatf("%s: the replay ended before the NAK", what));
+      hdr_mode = READY_HIGH;
+    end
+
+    wait_cycles(60);
+    check_replays(index, 1, 4, count_before, what);
+    check_state(index, 2, what);
+    stim.script_ack(index, ACK_ACK, psn_add(first, 3), 0, 1, 0);
+    wait_quiet(index, 400, what);
+    @(negedge clk);
+    stim.resp_muted[index] = 0;
+  endtask
+
+  // With a retry limit of 2, the ack timer replays A and retry 1 is left.
+  // Message B then goes out, its first packet is lost and the NAK of it
+  // comes with no acknowledgment of A before it. That NAK names a PSN past
+  // the last replay, so A completes and a replay from B follows.
+  task automatic nak_past_replay(int bank);
+    int index;
+    longint latency;
+    logic [23:0] first;
+    string what;
+
+    what = $sformatf("NAK past the last replay on bank %0d", bank);
+    index = conn_of(bank, 101);
+    open_conn(index, stim.rand_psn(), STALE_TIMEOUT, 3, 2, 7);
+    stim.add_responder(index);
+    @(negedge clk);
+    stim.resp_muted[index] = 1;
+    first = model.conns[index].next_psn;
+    stim.script_message(index, 1, KIND_WRITE_IMM, 1);
+    wait_headers(index, 200, what);
+    wait_replay(index, 1, 3000, what);
+
+    stim.script_message(index, 2, KIND_SEND, 1);
+    wait_headers(index, 200, what);
+    nak(index, psn_add(first, 1), 0, latency);
+    if (model.conns[index].messages.size() != 1)
+      fail($sformatf("%s: %0d messages outstanding after the NAK, expected 1", what,
+                     model.conns[index].messages.size()));
+    wait_cycles(10);
+    check_state(index, 1, what);
+    stim.script_ack(index, ACK_ACK, psn_add(first, 2), 0, 1, 0);
+    wait_quiet(index, 400, what);
+    @(negedge clk);
+    stim.resp_muted[index] = 0;
+  endtask
+
+  // With a retry limit of 2, the ack timer replays A, B and C. The original
+  // of B was lost, and its NAK arrives during the replay. It completes A,
+  // reloads the count and chains a second replay from B, with no new PSN
+  // between, after which retry 1 is left.
+  task automatic nak_in_timeout_replay(int bank);
+    int index;
+    logic [23:0] first;
+    string what;
+
+    what = $sformatf("NAK of B in a timeout replay on bank %0d", bank);
+    index = conn_of(bank, 102);
+    open_conn(index, stim.rand_psn(), STALE_TIMEOUT, 4, 2, 7);
+    stim.add_responder(index);
+    @(negedge clk);
+    stim.resp_muted[index] = 1;
+    first = model.conns[index].next_psn;
+    stim.script_message(index, 1, KIND_SEND, 1);
+    stim.script_message(index, 1, KIND_WRITE_IMM, 1);
+    stim.script_message(index, 2, KIND_SEND_IMM, 1);
+    wait_headers(index, 200, what);
+    wait_replay_start(index, 1, 3000, 1, what);
+
+    stim.script_ack(index, ACK_NAK_SEQ, psn_add(first, 1), 0, 1, 0);
+    wait_acks_sent(50);
+    wait_cycles(10);
+    if (!model.conns[index].replaying)
+      fail($sformatf("%s: the replay ended before the NAK", what));
+    model.conns[index].expect_replay_next = 1;
+    hdr_mode = READY_HIGH;
+    wait_replay(index, 2, 400, what);
+    if (model.conns[index].replay_start_psn != psn_add(first, 1))
+      fail($sformatf("%s: second replay from %06h, expected %06h", what, model.conns[index].replay_start_psn,
+                     psn_add(first, 1)));
+    wait_cycles(10);
+    check_state(index, 2, what);
+    stim.script_ack(index, ACK_ACK, psn_add(first, 3), 0, 1, 0);
+    wait_quiet(index, 400, what);
+    @(negedge clk);
+    stim.resp_muted[index] = 0;
+  endtask
+
+  // Three connections of one bank NAKed while headers stall: the first
+  // replays, the second takes the bank's rewind credit and the third waits
+  // for it. A second NAK of the oldest PSN of the second finds its replay
+  // started in the bank and not yet at the port, and one of the third finds
+  // its rewind pending with the count taken. Each only acknowledges, so
+  // each connection replays once and the two keep retry 6.
+  task automatic stale_nak_waiting(int bank);
+    int trio[3];
+    string what;
+
+    what = $sformatf("stale NAK while rewinds wait on bank %0d", bank);
+    foreach (trio[k]) begin
+      trio[k] = conn_of(bank, 103 + k);
+      open_conn(trio[k], stim.rand_psn(), 16, 2, 7, 7);
+      stim.add_responder(trio[k]);
+    end
+    @(negedge clk);
+    foreach (trio[k])
+      stim.resp_muted[trio[k]] = 1;
+    stim.script_messages(trio[0], 2, 8, 1);
+    stim.script_messages(trio[1], 1, 3, 1);
+    stim.script_messages(trio[2], 1, 3, 1);
+    foreach (trio[k])
+      wait_headers(trio[k], 300, what);
+    wait_cycles(20);
+
+    hdr_mode = READY_LOW;
+    stim.script_ack(trio[0], ACK_NAK_SEQ, model.conns[trio[0]].oldest, 0, 1, 0);
+    stim.script_ack(trio[1], ACK_NAK_SEQ, model.conns[trio[1]].oldest, 0, 12, 0);
+    stim.script_ack(trio[2], ACK_NAK_SEQ, model.conns[trio[2]].oldest, 0, 8, 0);
+    stim.script_ack(trio[1], ACK_NAK_SEQ, model.conns[trio[1]].oldest, 0, 8, 0);
+    stim.script_ack(trio[2], ACK_NAK_SEQ, model.conns[trio[2]].oldest, 0, 4, 0);
+    wait_acks_sent(100);
+    wait_cycles(20);
+    hdr_mode = READY_HIGH;
+
+    foreach (trio[k])
+      wait_replay(trio[k], 1, 1000, what);
+    wait_cycles(10);
+    check_state(trio[1], 1, what);
+    check_state(trio[2], 1, what);
+    @(negedge clk);
+    foreach (trio[k])
+      stim.resp_muted[trio[k]] = 0;
+    foreach (trio[k])
+      wait_quiet(trio[k], 600, what);
+    foreach (trio[k])
+      if (model.conns[trio[k]].replays != 1)
+        fail($sformatf("%s: conn %0d replayed %0d times, expected once", what, trio[k], model.conns[trio[k]].replays));
+  endtask
+
+  // Retry limit 0 with RNR retries to spare: a NAK of the oldest PSN finds
+  // both counts at their limits and exhausts at once.
+  task automatic nak_at_limit_zero(int bank);
+    int index;
+    longint count_before;
+    string what;
+
+    what = $sformatf("NAK at retry limit 0 on bank %0d", bank);
+    index = conn_of(bank, 106);
+    open_conn(index, stim.rand_psn(), 14, 1, 0, 3);
+    stim.add_responder(index);
+    @(negedge clk);
+    stim.resp_muted[index] = 1;
+    count_before = model.completions_by_status[CPL_RETRY_EXCEEDED];
+    stim.script_messages(index, 2, 2, 1);
+    wait_headers(index, 200, what);
+    stim.script_ack(index, ACK_NAK_SEQ, model.conns[index].oldest, 0, 1, 0);
+    wait_quiet(index, 600, what);
+    if (!model.conns[index].error || model.conns[index].replays != 0 ||
+        model.completions_by_status[CPL_RETRY_EXCEEDED] != count_before + 1)
+      fail($sformatf("%s: error %0d after %0d replays", what, model.conns[index].error,
+                     model.conns[index].replays));
+    close_conn(index);
+  endtask
+
+  task automatic test_stale();
+    set_sweep(1);
+    @(negedge clk);
+    stim.resp_enable = 1;
+    stim.resp_rate = 1024;
+
+    // Recovery latency and back-to-back events, with nothing else running
+    for (int bank = 0; bank < BANK_COUNT; bank++) begin
+      ack_then_nak(bank);
+      repeat_without_timer(bank, bank % 2 == 1);
+    end
+    stale_nak_around_done(3);
+    drain(1000);
+
+    // The rest among other connections' traffic
+    start_background(10, 1, 300);
+    for (int bank = 0; bank < BANK_COUNT; bank++) begin
+      stale_nak(bank, 1, 0);
+      stale_nak(bank, 1, 1);
+      stale_nak(bank, 7, 0);
+      stale_nak(bank, 7, 1);
+    end
+    double_loss(1);
+    double_loss(6);
+    stale_nak_after_rnr(2, 0);
+    stale_nak_after_rnr(5, 1);
+    nak_past_replay(4);
+    nak_in_timeout_replay(7);
+    nak_at_limit_zero(0);
+
+    @(negedge clk);
+    stim.gen_enable = 0;
+    stale_nak_waiting(2);
+    stale_nak_waiting(7);
+    @(negedge clk);
+    stim.gen_enable = 1;
+    drain(4000);
+    set_sweep(SWEEP_RESET);
+  endtask
+
   // ====================================================================
   // Main sequence
   // ====================================================================
@@ -3054,6 +3617,7 @@ module courser_tb;
       last_req_cycle[i] = 0;
       arm_cycle[i] = 0;
       last_ack_cycle[i] = 0;
+      replayed_headers[i] = 0;
     end
     hdr_mode = READY_HIGH;
     cpl_mode = READY_HIGH;
@@ -3120,6 +3684,7 @@ module courser_tb;
       "timeout": return 220000;
       "config":  return 60000;
       "seeds":   return 400000;
+      "stale":   return 120000;
       default:   return 40000;
     endcase
   endfunction
@@ -3139,6 +3704,7 @@ module courser_tb;
       "park":         test_park();
       "order":        test_order();
       "seeds":        test_seeds();
+      "stale":        test_stale();
       default:        abort_run($sformatf("unknown test %s", name));
     endcase
   endtask
