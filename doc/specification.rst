@@ -893,6 +893,78 @@ West   ``ahb_*``, ``hclk``, ``hresetn``                                    108
 East   ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``               34
 =====  ==================================================================  =====
 
+10.5 Spare cells
+----------------
+
+Islands of spare cells let a later functional change be made in the metal
+layers alone. Each island holds the cells in the following table. The mix
+follows what the functional change of release 1.2 added (113 cells: 21
+inverters, 58 AND-OR and OR-AND gates, 20 AND and OR gates, 6 NAND and NOR
+gates and 4 XOR and XNOR gates), mapped onto cells from which any small
+function can be built: NAND2, NOR2 and inverters for any logic, AOI and OAI
+gates for the AND-OR forms in one stage, XOR for compares, a buffer for a net
+that has to be carried further, and a scan flop for a new state bit.
+
+==================  =====  ==========  ==============================================
+Cell                Count  Area (um2)  Use
+==================  =====  ==========  ==============================================
+INVx2               2      0.117       Inversion, drive of a patched net
+BUFx2               1      0.073       Repeater
+NAND2x1             2      0.175       Any logic with the inverters
+NOR2x1              2      0.175       Any logic with the inverters
+AOI21x1, OAI21x1    2      0.233       AND-OR and OR-AND forms in one stage
+AOI22x1, OAI22x1    2      0.292       Two-way selects
+XOR2x1              1      0.175       Compares, parity
+SDFHx1              1      0.365       A new state bit, scannable
+TIELOx1             1      0.044       Ties every input of the island low
+TIEHIx1             1      0.044       Constant one for a patch, output open
+Island              15     1.688
+==================  =====  ==========  ==============================================
+
+Every standard cell of the core has a spare of each kind within 30 um,
+measured as the Manhattan distance between cell centres. A patch through a
+spare then adds at most 60 um of wire to a path. At the slow corner an INVx2
+slows by 2.5 ps per fF and the wire adds 0.17 fF and 32 ohm per um, so the
+60 um cost about 26 ps of load and 10 ps of distributed delay, under 5% of
+the 800 ps period.
+
+The islands stand on a diamond lattice whose rows lie 26 um apart, with
+islands 52 um apart along a row and alternate rows offset by half that, so
+every spot of the core lies within 26 um of a lattice site. The 4 um left of
+the reach cover the spread of an island's cells (about 3.4 um) and their
+legalization. A site that falls on a macro moves to the nearest free row,
+every spot that the moved sites leave out of reach gets an island of its
+own, and a site whose spots all have another site in reach is dropped. The
+islands are placed after global placement, so legalization moves them by a
+few sites at most, and the count follows from this rule and the rows, not
+from an area budget. Release 1.3 has 84 islands (1,260 cells, 142.1 um2),
+0.68% of the standard-cell area at placement and 0.65% of the finished
+layout, against a limit of 1%. The utilization band of 62% within 3 points
+counts them.
+
+Each island has its own tie cells, so that an island that a change uses
+touches no other island, and every spare input is tied low, so that no gate
+floats. Outputs stay open. The spare gates, their tie cells and the tie nets
+are ``dont_touch``, so that no repair sizes, buffers or removes them. The
+spare flops are not, because the clock tree builder stops on a
+``dont_touch`` flop; nothing else changes them, since they are on no timed
+path. The spare flops' clock pins are tied low, not joined to the tree: on
+the tree each would load a leaf every cycle, also when the block is idle. A
+change that uses a spare flop joins its clock pin to the nearest leaf net
+of the branch that the new state belongs to, which adds one sink to that
+leaf, and its sign-off checks that leaf's skew and the flop's hold. The
+spare flop is a scan flop with its scan enable and scan input tied low, so
+a change can splice it into the nearest chain in metal alone (scan enable
+to ``scan_en``, scan input from the chain's previous flop, and the next
+flop's scan input from the spare's output), and full scan holds. The
+scan-stitching stage leaves spare flops out of the chains.
+
+Spare cells are named ``spare_NNN_`` with the island's number, followed by
+the cell's name and index (``spare_017_NAND2x1_1``), or ``tielo`` and
+``tiehi`` for the ties, whose nets are ``spare_NNN_low``. They have no load,
+so the equivalence of the routed netlist with the RTL needs no rule for them.
+At the typical corner they draw leakage alone.
+
 11. Power grid and IR drop
 ==========================
 

@@ -113,6 +113,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -timing_driven -routability_driven -density $place_density
 
 # ----------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------
+
+source [file dirname [info script]]/spares.tcl
+
+# ----------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------
 

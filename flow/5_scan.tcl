@@ -137,9 +137,10 @@ set falling  {}
 set foreign  {}
 set scanned  0
 
+# Spare flops stay out of the chains until an ECO puts one to use.
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![regexp {^SDF([HL])x} $master -> edge]} {
+  if {![regexp {^SDF([HL])x} $master -> edge] || [string match ${spare_prefix}* [$inst getName]]} {
     continue
   }
   incr scanned
@@ -478,7 +479,7 @@ set faults {}
 
 # Every scan flop and clock gate takes scan_en on SE.
 foreach inst [$block getInsts] {
-  if {![regexp {^(SDF|ICG)} [[$inst getMaster] getName]]} {
+  if {![regexp {^(SDF|ICG)} [[$inst getMaster] getName]] || [string match ${spare_prefix}* [$inst getName]]} {
     continue
   }
   if {[source_port [[$inst findITerm SE] getNet]] ne {scan_en 0}} {

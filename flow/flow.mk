@@ -21,7 +21,7 @@ FLOW_ENV = RESULTS_DIR=$(FLOW_DIR) SYNTH_NETLIST=$(FLOW_NETLIST) \
 FLOW_COMMON       := flow/settings.tcl flow/flow.mk
 FLOW_IN_FLOORPLAN := $(FLOW_NETLIST) flow/2_floorplan.tcl $(FLOW_COMMON)
 FLOW_IN_PDN       := $(FLOW_DIR)/2_floorplan.odb flow/3_pdn.tcl $(FLOW_COMMON)
-FLOW_IN_PLACE     := $(FLOW_DIR)/3_pdn.odb $(FLOW_SDC) flow/4_place.tcl $(FLOW_COMMON)
+FLOW_IN_PLACE     := $(FLOW_DIR)/3_pdn.odb $(FLOW_SDC) flow/4_place.tcl flow/spares.tcl $(FLOW_COMMON)
 FLOW_IN_IR        := $(FLOW_DIR)/4_place.odb $(FLOW_DIR)/bumps.csv flow/ir_place.tcl $(FLOW_COMMON)
 FLOW_IN_IMAGE     := $(FLOW_DIR)/4_place.def flow/image.tcl $(FLOW_COMMON)
 
@@ -89,6 +89,9 @@ ir-place: $(FLOW_DIR)/ir_place.rpt
 # Floorplan and pin rules on the placed design
 # ======================================================================
 
-floorplan-check: $(FLOW_DIR)/4_place.def
-	$(if $(OPENROAD),,$(error OPENROAD, the command that runs an OpenROAD script, is not set))
-	CHECK_DEF=$(FLOW_DIR)/4_place.def timeout 600 $(OPENROAD) tests/floorplan_check.tcl
+# The check reads the stage's database, which holds the spare cells'
+# dont_touch marks. CHECK_STAGE=final holds the finished layout to it.
+CHECK_STAGE ?= 4_place
+
+floorplan-check: $(FLOW_DIR)/$(CHECK_STAGE).odb
+	CHECK_ODB=$(FLOW_DIR)/$(CHECK_STAGE).odb RESULTS_DIR=$(FLOW_DIR) timeout 900 $(PNR) tests/floorplan_check.tcl

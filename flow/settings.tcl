@@ -87,6 +87,34 @@ set dont_use_cells    {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
 set timing_derate     0.05
 
 # ----------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------
+
+# Islands of spare gates for metal-only changes. Every standard cell has
+# a spare of each kind within the reach, as a Manhattan distance between
+# cell centres. The mix and the reach are derived in the specification.
+set spare_prefix           spare_
+set spare_reach            30.0
+set spare_island_allowance 4.0
+set spare_area_limit       1.0
+set spare_sample_step      2.0
+set spare_sample_rows      8
+set spare_tie_low          TIELOx1_ASAP7_75t_L
+set spare_tie_high         TIEHIx1_ASAP7_75t_L
+set spare_mix {
+  INVx2_ASAP7_75t_L   2
+  BUFx2_ASAP7_75t_L   1
+  NAND2x1_ASAP7_75t_L 2
+  NOR2x1_ASAP7_75t_L  2
+  AOI21x1_ASAP7_75t_L 1
+  OAI21x1_ASAP7_75t_L 1
+  AOI22x1_ASAP7_75t_L 1
+  OAI22x1_ASAP7_75t_L 1
+  XOR2x1_ASAP7_75t_L  1
+  SDFHx1_ASAP7_75t_L  1
+}
+
+# ----------------------------------------------------------------------
 # IR estimate
 # ----------------------------------------------------------------------
 

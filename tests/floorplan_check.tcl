@@ -5,8 +5,9 @@
 set root [file normalize [file dirname [info script]]/..]
 source $root/flow/settings.tcl
 
-read_lefs
-read_def [env_or CHECK_DEF $results_dir/4_place.def]
+# The database holds the dont_touch marks, which a DEF does not carry.
+read_libraries
+read_db [env_or CHECK_ODB $results_dir/4_place.odb]
 
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
@@ -37,10 +38,14 @@ proc blocks {} {
 # Utilization
 # ----------------------------------------------------------------------
 
+# Fill and decap cells of a finished layout are not counted.
 proc check_utilization {} {
   set area 0.0
   foreach inst [$::block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    }
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
   }
   set core_area [expr {double([$::core dx]) * [$::core dy]}]
@@ -270,6 +275,207 @@ proc check_layers {} {
 }
 
 # ----------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------
+
+# Islands by name, each a dict of kind to its cells
+proc spare_islands {} {
+  set islands [dict create]
+  foreach inst [$::block getInsts] {
+    if {[regexp "^${::spare_prefix}(\\d+)_" [$inst getName] -> island]} {
+      dict lappend islands $island [$inst getName]
+    }
+  }
+  return $islands
+}
+
+proc spare_mix_of {names} {
+  set mix [dict create]
+  foreach name $names {
+    dict incr mix [[[$::block findInst $name] getMaster] getName]
+  }
+  return $mix
+}
+
+proc wanted_mix {} {
+  set mix [dict create $::spare_tie_low 1 $::spare_tie_high 1]
+  foreach {kind count} $::spare_mix {
+    dict incr mix $kind $count
+  }
+  return $mix
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] \
+               [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+proc check_spare_islands {} {
+  set islands [spare_islands]
+  set wanted  [wanted_mix]
+  set faults  {}
+  if {[dict size $islands] == 0} {
+    return [list "no spare islands"]
+  }
+  set area 0.0
+  dict for {island names} $islands {
+    set mix [spare_mix_of $names]
+    foreach kind [lsort -unique [concat [dict keys $mix] [dict keys $wanted]]] {
+      set have [expr {[dict exists $mix $kind] ? [dict get $mix $kind] : 0}]
+      set want [expr {[dict exists $wanted $kind] ? [dict get $wanted $kind] : 0}]
+      if {$have != $want} {
+        lappend faults "island $island holds $have of $kind, not $want"
+      }
+    }
+    foreach name $names {
+      set master [[$::block findInst $name] getMaster]
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu}]
+    }
+  }
+  set cell_area 0.0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [$master getType] ne "CORE_SPACER"} {
+      set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu}]
+    }
+  }
+  set share [expr {100.0 * $area / $cell_area}]
+  puts [format "  spare islands %d, %.1f um2, %.2f%% of the standard-cell area (at most %.1f%%)" \
+    [dict size $islands] $area $share $::spare_area_limit]
+  if {$share > $::spare_area_limit} {
+    lappend faults [format "spare cells take %.2f%% of the standard-cell area" $share]
+  }
+  return $faults
+}
+
+# Every standard cell outside the islands has a spare of each kind within
+# the reach. Most cells have a whole island in reach, which settles them
+# at once; the others are measured kind by kind.
+proc check_spare_reach {{without ""}} {
+  set islands [spare_islands]
+  if {$without ne ""} {
+    dict unset islands $without
+  }
+  set wanted  [wanted_mix]
+  set reach   $::spare_reach
+  set buckets [dict create]
+  set far     [dict create]
+  set whole   [dict create]
+  dict for {island names} $islands {
+    set points {}
+    foreach name $names {
+      set inst [$::block findInst $name]
+      lappend points [list [[$inst getMaster] getName] {*}[centre $inst]]
+    }
+    dict set whole $island [expr {[dict size [spare_mix_of $names]] == [dict size $wanted]}]
+    lassign [centre [$::block findInst [lindex $names 0]]] x y
+    dict lappend buckets "[expr {int(floor($x / $reach))}] [expr {int(floor($y / $reach))}]" [list $island $points]
+  }
+
+  set faults  {}
+  set checked 0
+  set worst   0.0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || [string match ${::spare_prefix}* [$inst getName]]} {
+      continue
+    }
+    incr checked
+    lassign [centre $inst] x y
+    set bx [expr {int(floor($x / $reach))}]
+    set by [expr {int(floor($y / $reach))}]
+    set near {}
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set key "[expr {$bx + $dx}] [expr {$by + $dy}]"
+        if {[dict exists $buckets $key]} {
+          lappend near {*}[dict get $buckets $key]
+        }
+      }
+    }
+    set settled 0
+    set best [dict create]
+    foreach entry $near {
+      lassign $entry island points
+      set farthest 0.0
+      foreach point $points {
+        lassign $point kind px py
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$distance > $farthest} {
+          set farthest $distance
+        }
+        if {![dict exists $best $kind] || $distance < [dict get $best $kind]} {
+          dict set best $kind $distance
+        }
+      }
+      if {[dict get $whole $island] && $farthest <= $reach} {
+        set settled 1
+        break
+      }
+    }
+    if {$settled} {
+      continue
+    }
+    foreach kind [dict keys $wanted] {
+      set distance [expr {[dict exists $best $kind] ? [dict get $best $kind] : 1e9}]
+      if {$distance > $worst && $distance < 1e9} {
+        set worst $distance
+      }
+      if {$distance > $reach} {
+        lappend faults [format "%s at (%.1f, %.1f) has no %s within %.1f um" [$inst getName] $x $y $kind $reach]
+      }
+    }
+  }
+  if {$without eq ""} {
+    puts [format "  spare reach: %d cells, %d spare kinds missing within %.1f um" $checked [llength $faults] $reach]
+  }
+  return $faults
+}
+
+# Each spare input is tied by its own island's tie cells, and the spare
+# gates, ties and tie nets are dont_touch. Spare flops are left free for
+# the clock tree builder.
+proc check_spare_ties {} {
+  set faults {}
+  dict for {island names} [spare_islands] {
+    foreach name $names {
+      set inst [$::block findInst $name]
+      set master [$inst getMaster]
+      if {![string match SDF* [$master getName]] && ![$inst isDoNotTouch]} {
+        lappend faults "$name is not dont_touch"
+      }
+      if {[string match TIE* [$master getName]]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend faults "$name/[[$iterm getMTerm] getName] drives a net"
+          }
+          continue
+        }
+        set net [$iterm getNet]
+        set tie ""
+        if {$net ne "NULL"} {
+          foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+              set tie [[$other getInst] getName]
+            }
+          }
+        }
+        if {![string match "${::spare_prefix}${island}_tie*" $tie]} {
+          lappend faults "$name/[[$iterm getMTerm] getName] is not tied by its island"
+        } elseif {![$net isDoNotTouch]} {
+          lappend faults "[$net getName] is not dont_touch"
+        }
+      }
+    }
+  }
+  return $faults
+}
+
+# ----------------------------------------------------------------------
 # Run
 # ----------------------------------------------------------------------
 
@@ -282,6 +488,9 @@ set checks {
   macro_halo        check_macro_halo
   pins              check_pins
   routing_layers    check_layers
+  spare_islands     check_spare_islands
+  spare_reach       check_spare_reach
+  spare_ties        check_spare_ties
 }
 
 set passed 0
@@ -315,6 +524,24 @@ if {$caught} {
   incr passed
 } else {
   puts "FAIL bad_input: [$ring getName] turned R180 passes"
+  incr failed
+}
+
+# Taking out an island must leave cells out of reach. Islands are tried
+# in order until one is missed.
+set caught ""
+foreach island [lsort [dict keys [spare_islands]]] {
+  set lost [llength [check_spare_reach $island]]
+  if {$lost > 0} {
+    set caught $island
+    break
+  }
+}
+if {$caught ne ""} {
+  puts "PASS bad_input: without island $caught, $lost spare kinds are out of reach"
+  incr passed
+} else {
+  puts "FAIL bad_input: no island is missed when taken out"
   incr failed
 }
 
