@@ -106,6 +106,104 @@ foreach name $plain {
 }
 
 # ----------------------------------------------------------------------
+# Clock model
+# ----------------------------------------------------------------------
+
+# Clock arrivals that the tree will give (settings.tcl), relative to the
+# registers', which stay at 0 so that the port budgets hold as the
+# constraints give them. An ideal latency on a gate's pin would pass on to
+# the registers behind it, so every register and macro clock pin of clk
+# gets its own. Every other clock gate of clk is a fine one, close to the
+# registers.
+set coarse_pins [dict create]
+foreach {pattern latency} $place_gate_latency {
+  set pins [get_pins -quiet $pattern]
+  if {[llength $pins] == 0} {
+    error "no clock gate pin matches $pattern"
+  }
+  set_clock_latency [expr {$latency - $place_clock_latency}] $pins
+  foreach pin $pins {
+    dict set coarse_pins [get_full_name $pin] 1
+  }
+}
+set fine_pins {}
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*" *]] {
+  set name [get_full_name $pin]
+  if {[string match */CLK $name] && ![dict exists $coarse_pins $name] &&
+      [get_full_name [get_property $pin clocks]] eq "clk"} {
+    lappend fine_pins $pin
+  }
+}
+set_clock_latency [expr {$place_fine_gate_latency - $place_clock_latency}] $fine_pins
+set register_pins [all_registers -clock clk -clock_pins]
+set_clock_latency 0 $register_pins
+puts "clock model: [dict size $coarse_pins] coarse and [llength $fine_pins] fine gates, [llength $register_pins] register and macro clock pins"
+
+# ----------------------------------------------------------------------
+# Coarse clock gates beside the root
+# ----------------------------------------------------------------------
+
+# The coarse gates stand in a block under the clk pin, in the central
+# slice, so that every gated branch starts at the root. They are fixed
+# there before global placement, so that their enable logic is placed and
+# repaired against the wires that it keeps. The gates inside the SRAM
+# wrappers and those that synthesis inferred are placed with the logic.
+set dbu       [$block getDbUnitsPerMicron]
+set clock_pin [$block findBTerm clk]
+set pin_box   [$clock_pin getBBox]
+set pin_x     [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set core      [$block getCoreArea]
+
+set coarse_gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICGx* [[$inst getMaster] getName]] &&
+      [regexp {^(u_gate_|g_bank_gate|g_pair_gate)} [$inst getName]]} {
+    lappend coarse_gates $inst
+  }
+}
+set coarse_gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $coarse_gates]
+if {[llength $coarse_gates] == 0} {
+  error "no coarse clock gates found"
+}
+
+# Rows by their lower edge, for the orientation
+set rows_at [dict create]
+foreach row [$block getRows] {
+  dict lappend rows_at [[$row getBBox] yMin] $row
+}
+
+set gates_per_row 6
+set gate_pitch    [expr {round(1.5 * $dbu)}]
+set site          [[lindex [$block getRows] 0] getSite]
+set site_width    [$site getWidth]
+set row_height    [$site getHeight]
+set gate_top      [expr {[$core yMax] - 2 * $row_height}]
+set index 0
+foreach inst $coarse_gates {
+  set column [expr {$index % $gates_per_row}]
+  set y [expr {$gate_top - ($index / $gates_per_row + 1) * $row_height}]
+  set row ""
+  foreach candidate [dict get $rows_at $y] {
+    set box [$candidate getBBox]
+    if {[$box xMin] <= $pin_x && $pin_x < [$box xMax]} {
+      set row $candidate
+    }
+  }
+  if {$row eq ""} {
+    error "no row under the clk pin at y [expr {$y / double($dbu)}]"
+  }
+  set row_x [[$row getBBox] xMin]
+  set x [expr {$pin_x + ($column - $gates_per_row / 2) * $gate_pitch}]
+  set x [expr {$row_x + (($x - $row_x) / $site_width) * $site_width}]
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  puts [format "coarse gate %-40s %8.3f %8.3f" [$inst getName] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  incr index
+}
+
+# ----------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------
 
@@ -124,6 +222,13 @@ source [file dirname [info script]]/spares.tcl
 
 estimate_parasitics -placement
 repair_design
+
+# Setup repair on the placed wires, in LVT. The placer spreads a bank's
+# event select over both channels and into the neighbouring column in
+# some draws, and without repair here the stage's slack showed those wires
+# raw, 300 ps worse from one netlist to the next, and said nothing about
+# the routed design.
+repair_timing -setup
 
 detailed_placement
 improve_placement

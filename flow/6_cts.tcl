@@ -140,47 +140,14 @@ puts "port buffers: [llength $port_buffers] added"
 # Coarse clock gates beside the root
 # ----------------------------------------------------------------------
 
-# The coarse gates stand in a block under the clk pin, in the central
-# slice, so that every gated branch starts at the root. The gates inside
-# the SRAM wrappers and those that synthesis inferred stay where
-# placement put them.
-set clock_pin [$block findBTerm clk]
-set pin_box   [$clock_pin getBBox]
-set pin_x     [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-set core      [$block getCoreArea]
-
-set coarse_gates {}
+# The placement stage fixed the coarse gates under the clk pin.
 foreach inst [$block getInsts] {
   if {[string match ICGx* [[$inst getMaster] getName]] &&
       [regexp {^(u_gate_|g_bank_gate|g_pair_gate)} [$inst getName]]} {
-    lappend coarse_gates $inst
+    set box [$inst getBBox]
+    puts [format "coarse gate %-40s %8.3f %8.3f %s" [$inst getName] \
+      [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [$inst getPlacementStatus]]
   }
-}
-set coarse_gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $coarse_gates]
-if {[llength $coarse_gates] == 0} {
-  error "no coarse clock gates found"
-}
-
-set gates_per_row 6
-set gate_pitch    [expr {round(1.5 * $dbu)}]
-set row_height    [[[lindex [$block getRows] 0] getSite] getHeight]
-set gate_top      [expr {[$core yMax] - 2 * $row_height}]
-set index 0
-foreach inst $coarse_gates {
-  set column [expr {$index % $gates_per_row}]
-  set row    [expr {$index / $gates_per_row}]
-  set x [expr {$pin_x + ($column - $gates_per_row / 2) * $gate_pitch}]
-  set y [expr {$gate_top - ($row + 1) * $row_height}]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  incr index
-}
-detailed_placement
-foreach inst $coarse_gates {
-  $inst setPlacementStatus FIRM
-  set box [$inst getBBox]
-  puts [format "coarse gate %-40s %8.3f %8.3f" [$inst getName] \
-    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
 }
 
 # ----------------------------------------------------------------------
@@ -281,7 +248,7 @@ report_corners "before repair"
 # hold cells. The margin covers the change from estimated to routed
 # wires and comes on top of the constraints' hold uncertainty.
 set hold_margin 5
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 repair_timing -hold -hold_margin $hold_margin
 

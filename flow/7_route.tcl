@@ -76,7 +76,7 @@ report_corners "global route"
 set hold_margin 5
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
@@ -114,21 +114,21 @@ global_route -start_incremental
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
-repair_timing -setup -setup_margin 3
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin 2
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
 
-# ECO on the routed wires. The hold buffers' routing left a timer macro's
-# address path at +0.10 ps here, and the final extraction, which writes
-# the SPEF, read it 0.24 ps worse. Setup under 1 ps is resized on extracted
-# parasitics to keep 3 ps, and only the touched nets are routed again.
+# ECO on the routed wires. The hold buffers' routing can take a path
+# back under the margin, and the final extraction, which writes the SPEF,
+# read one such path 0.24 ps worse. Setup under the margin is resized on
+# extracted parasitics, and only the touched nets are routed again.
 extract_parasitics -ext_model_file $rc_rules {*}[extraction_options timing]
 report_corners "second route"
-if {[sta::worst_slack -max] < 1.0} {
+if {[sta::worst_slack -max] < $setup_margin} {
   global_route -start_incremental
-  repair_timing -setup -setup_margin 3 -skip_pin_swap
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1

@@ -86,6 +86,31 @@ set place_density     0.70
 set dont_use_cells    {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R}
 set timing_derate     0.05
 
+# Setup margin that every repair after the tree keeps. Sign-off read the
+# slow corner 8 to 14 ps better than the flow's own routed timing (runs
+# r17 and r23), and the aim there is the +31.9 ps of release 1.0.
+set setup_margin      25
+
+# Clock arrivals for placement, when the clocks are still ideal: the
+# registers' insertion, and each clock gate's own arrival, which lies far
+# earlier for the coarse gates. Taken from the tree of run r25 at the slow
+# corner on placement wires. Without them a gate's enable path gets the
+# whole period at placement and loses up to 330 ps once the tree is built.
+set place_clock_latency 370
+set place_gate_latency {
+  g_bank_gate*.u_gate_bank.u_icg/CLK  40
+  g_pair_gate*.u_gate_pair.u_icg/CLK  130
+  u_gate_centre.u_icg/CLK             100
+  u_gate_hdr.u_icg/CLK                155
+  u_gate_regen.u_icg/CLK              180
+  u_gate_csr.u_icg/CLK                195
+  u_gate_sweep.u_icg/CLK              215
+  u_gate_cpl.u_icg/CLK                225
+  u_gate_req.u_icg/CLK                250
+  u_gate_ack.u_icg/CLK                280
+}
+set place_fine_gate_latency 290
+
 # ----------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------
