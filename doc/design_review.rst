@@ -491,3 +491,126 @@ the following table.
        cannot tell, it does not judge the NAK.
      - ``+test=order`` (the waiting-rewind case NAKs the given-back
        connection after its replay and expects a second replay)
+
+5. Release 1.3 review
+=====================
+
+The spare cells and the setup-margin changes of release 1.3 (specification,
+section 10.5, and the placement, tree and route stages) were reviewed by a
+reviewer with no part in them, who was given the requirements, the
+specification and the changes and worked the cases below on the layout of
+run r25. No pipeline stage was added or moved, so the NAK latency of 16
+cycles and the port budgets were checked only for the placement stage's
+clock model, which keeps every register and macro clock pin at the
+constraints' arrival. The cases that the review found correct were a spare
+flop on the clock tree against the idle budget (84 flops would add about
+0.13 mW at idle, 2.0% to 2.3% of full load, so tying their clocks is not
+needed for the budget but saves it), one tie driving the 31 inputs of its
+island (at most 2.0 fF of wire, no antenna or capacitance fault), the
+equivalence proof with spares in the netlist (proved with no rule), the
+utilization band with spares counted (63.7% placed, 64.75% final), and the
+setup margin against hold, SLVT share and area. The faults are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 30 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-39
+     - The scan-shift check required every scan flop of the netlist to be in
+       a chain, and the stitching stage leaves the 84 spare flops out: the
+       check stopped with 34,681 flops in chains against 34,765 scan flops,
+       so CI and the whole sign-off failed.
+     - Critical
+     - A spare flop stays out of the count only while its clock, scan enable
+       and scan input sit on its island's tie net; a spare that a change put
+       to use counts as a scan flop and must be in a chain.
+     - ``make scan-shift`` passes on the stitched netlist, and fails with
+       ``SCAN_USE_SPARE=spare_017_SDFHx1_0`` (the spare's scan enable on
+       ``scan_en``, no chain)
+   * - DR-40
+     - The ECO patch tool refused the release 1.3 layout: its endpoints
+       differed from the synthesis by the 84 spare flops' data pins, so
+       every ECO target failed on the base that the spares were added for.
+     - Major
+     - The tool leaves out of the layout netlist the spare cells that drive
+       no net and the ties that serve only them, before it compares
+       endpoints and writes the netlist for the check.
+     - ``make eco-null`` (in CI): the synthesis against itself on the final
+       layout reads every endpoint and finds nothing to patch
+   * - DR-41
+     - The island rules could not judge a layout after a metal-only change:
+       a spare put to use still counted for the reach rule, and its cleared
+       ``dont_touch`` and its driven output were reported as faults. The ECO
+       checks did not run the floorplan check at all.
+     - Major
+     - The reach, tie and ``dont_touch`` rules hold for unused spares (those
+       whose outputs drive no net); the check reports how many are in use,
+       and the ECO checks run it on the ECO layout.
+     - Floorplan check bad input: a spare XOR2 put to use leaves cells
+       without an XOR2 in reach; ``eco-floorplan-check``
+   * - DR-42
+     - A change that splices a spare flop into a chain lengthens the chain
+       by one and flips its polarity, but the ECO's scan shift and hand-off
+       reuse the base chain list, which is then wrong.
+     - Major
+     - Open. The ECO must write its chain list by tracing the scan input
+       from ``scan_in`` to ``scan_out`` on its own layout before a change
+       that uses a spare flop; the ECO notes say so. Until then a used
+       spare flop that is left out of the chains fails the scan check.
+     - ``make scan-shift SCAN_USE_SPARE=...`` fails (DR-39); the tracing is
+       not written
+   * - DR-43
+     - The 30 um reach does not bound a spare flop's clock join: 9 of 84
+       spare flops are over 30 um from the nearest leaf sink (61.8 um at
+       most), and joining one 50 um away gives an estimated 77.7 ps slew at
+       its clock pin at TT against the 60 ps limit.
+     - Minor
+     - A change that uses a spare flop more than 20 um from a leaf sink of
+       its branch takes the clock through the island's BUFx2
+       (specification, section 10.5); the ECO's clock-tree check holds the
+       slew and port-register rules.
+     - ``clock-tree`` in the ECO checks
+   * - DR-44
+     - The placement stage's clock model gave every gate that was not a
+       coarse gate an 80 ps lead, but the bank queues' store and park gates
+       lead the registers by 110 to 190 ps, so their enable paths got up to
+       110 ps too much time at placement.
+     - Minor
+     - The model names those gates with their own leads, and the tree
+       stage reports each group's model lead against the built tree.
+     - Tree stage log (``clock model`` lines, run r25 D: every group within
+       30 ps of the tree)
+   * - DR-45
+     - The ECO route stage repaired setup to 3 ps while its comment said
+       that it keeps the route stage's margin, which is now 25 ps.
+     - Minor
+     - The ECO route stage uses the setup margin of the settings.
+     - ECO route log of the next change
+   * - DR-46
+     - Only the reach rule of the floorplan check was seen to fail on a bad
+       input; the mix, tie and ``dont_touch`` rules had no such case, and
+       the island count was claimed as held while nothing checks it (24
+       islands can each be removed with every cell still in reach).
+     - Minor
+     - Bad inputs for a wrong kind, an open input and a missing
+       ``dont_touch``. The count is reported, not held; the reach rule is
+       what the islands must meet.
+     - Floorplan check: five bad-input lines pass
+   * - DR-47
+     - The settings and a commit cited run r25 for the model's figures
+       before the record existed.
+     - Minor
+     - Record r25 with the tree arrivals and the before-and-after tables.
+     - ``runs/r25_placement_cause.rst``
+   * - DR-48
+     - The specification gave an island's area as 1.688 um2, where its
+       cells sum to 1.691 um2 (84 islands, 142.1 um2).
+     - Minor
+     - Corrected.
+     - Specification, section 10.5

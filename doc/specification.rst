@@ -918,7 +918,7 @@ XOR2x1              1      0.175       Compares, parity
 SDFHx1              1      0.365       A new state bit, scannable
 TIELOx1             1      0.044       Ties every input of the island low
 TIEHIx1             1      0.044       Constant one for a patch, output open
-Island              15     1.688
+Island              15     1.691
 ==================  =====  ==========  ==============================================
 
 Every standard cell of the core has a spare of each kind within 30 um,
@@ -952,12 +952,20 @@ path. The spare flops' clock pins are tied low, not joined to the tree: on
 the tree each would load a leaf every cycle, also when the block is idle. A
 change that uses a spare flop joins its clock pin to the nearest leaf net
 of the branch that the new state belongs to, which adds one sink to that
-leaf, and its sign-off checks that leaf's skew and the flop's hold. The
-spare flop is a scan flop with its scan enable and scan input tied low, so
+leaf, and its sign-off checks that leaf's skew and the flop's hold. Nine of
+the 84 spare flops stand more than 30 um from the nearest leaf sink (62 um
+at most), and a 50 um join was estimated at 78 ps of slew against the 60 ps
+limit, so a spare flop more than 20 um from a leaf sink of its branch takes
+its clock through its island's BUFx2. The spare flop is a scan flop with its scan enable and scan input tied low, so
 a change can splice it into the nearest chain in metal alone (scan enable
 to ``scan_en``, scan input from the chain's previous flop, and the next
 flop's scan input from the spare's output), and full scan holds. The
 scan-stitching stage leaves spare flops out of the chains.
+
+The floorplan check holds every island to the mix above and the area share,
+and the unused spares (those whose outputs drive no net) to the reach, the
+ties and ``dont_touch``, so that it also judges a layout after a change. It
+reports the island count and the spares in use.
 
 Spare cells are named ``spare_NNN_`` with the island's number, followed by
 the cell's name and index (``spare_017_NAND2x1_1``), or ``tielo`` and

@@ -62,7 +62,21 @@ Release 1.3 carries spare cell islands (``spare_NNN_*``), whose mix, reach
 and tie-off the specification gives in its floorplan section. The ECO stage
 as it stands places the patch's cells as new cells, so a change made with
 it alters the base layers. A metal-only change maps each added cell onto a
-free spare of the same function within reach, connects it in place of the
-tie, and routes the changed nets only. That mapping step is not written
-yet. The floorplan check's island rules then hold for the unused spares
-alone.
+free spare of the same function within reach. That mapping step is not
+written yet, and it must do the following:
+
+- Clear ``dont_touch`` on the spare and on its island's tie net
+  (``spare_NNN_low``), cut the spare's inputs from the tie, connect it in the
+  patch's place, and set ``dont_touch`` on the tie net again.
+- For a spare flop, join its clock pin to the nearest leaf net of its branch,
+  through the island's BUFx2 where that leaf's nearest sink is more than
+  20 um away, put its scan enable on ``scan_en`` and splice it into the
+  nearest chain, and write the ECO's chain list by tracing the scan input
+  from each ``scan_in`` on the ECO layout: the base chain list no longer
+  holds, since the chain grows by one flop and changes polarity.
+- Route the changed nets only.
+
+The floorplan check's island rules then hold for the unused spares, and the
+ECO checks run it on the ECO layout (``eco-floorplan-check``). The patch tool
+leaves unused spares out of the layout netlist, and ``make eco-null``, which
+CI runs, checks that it reads the current layout with nothing to patch.

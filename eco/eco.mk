@@ -136,6 +136,28 @@ $(ECO_FLOW_DIR)/patch.txt: $(ECO_FLOW_DIR)/patch.hash
 	grep -E "^(endpoints|points of change|cells added|round .*equivalent)" $(ECO_FLOW_DIR)/patch_report.txt
 	mv $@.new $@
 
+# The patch tool on the base layout with no change, the synthesis against
+# itself, must read the layout with its spare cells, match every endpoint
+# and find the layout equal, which it reports as nothing to patch. CI runs
+# it, so that the tool keeps reading the current layout.
+ECO_NULL_DIR := $(ECO_DIR)/null
+
+.PHONY: eco-null
+eco-null: $(FLOW_DIR)/final.odb
+	rm -rf $(ECO_NULL_DIR)
+	mkdir -p $(ECO_NULL_DIR)
+	EQ_THREADS=$(EQ_THREADS) timeout $(FLOW_TIMEOUT) python3 flow/eco_patch.py \
+	    --old $(SYNTH_NETLIST) --new $(SYNTH_NETLIST) --layout $(FLOW_DIR)/final.v \
+	    --liberty $(ECO_LIBERTY) --ignore 'scan_out*' --hold scan_en scan_mode --rounds $(ECO_ROUNDS) \
+	    --patterns $(ECO_PATTERNS) \
+	    --check "$(ECO_CHECK_COMMAND)" --check-dir $(ECO_NULL_DIR)/equivalence \
+	    --netlist $(ECO_NULL_DIR)/patched.v --out $(ECO_NULL_DIR)/patch.txt --report $(ECO_NULL_DIR)/patch_report.txt \
+	    > $(ECO_NULL_DIR)/patch.log 2>&1; \
+	tail -3 $(ECO_NULL_DIR)/patch.log; \
+	grep -q "the layout netlist already equals the new one" $(ECO_NULL_DIR)/patch.log \
+	    || { echo "FAIL eco-null: the patch tool did not find the unchanged layout equal"; exit 1; }
+	@echo "ECO NULL PASS"
+
 $(ECO_FLOW_DIR)/10_eco_place.odb: $(ECO_FLOW_DIR)/10_eco_place.hash
 	$(call eco_run,10_eco_place)
 	grep -E "^eco (cells|nets)" $(ECO_FLOW_DIR)/10_eco_place.log
@@ -208,9 +230,14 @@ ECO_CHECK_VARS = CHECK_DIR=$(ECO_DIR)/checks POWER_DIR=$(ECO_DIR)/power SCAN_TES
                  POWER_DEF=$(ECO_FLOW_DIR)/final.def POWER_REGISTERS=$(ECO_SYNTH_DIR)/$(TOP).registers.tsv \
                  SIM_SOURCES="$(wildcard rtl/macros/*.sv) $(ECO_RTL) $(ECO_BENCH_FILES)"
 
-ECO_CHECKS := eco-scan-shift xcheck slvt-share utilization equivalence-eco clock-tree
+ECO_CHECKS := eco-scan-shift eco-floorplan-check xcheck slvt-share utilization equivalence-eco clock-tree
 
-.PHONY: eco-scan-shift eco-checks
+# The island rules on the ECO layout hold for the spares that the change
+# left unused.
+.PHONY: eco-scan-shift eco-floorplan-check eco-checks
+eco-floorplan-check: $(ECO_FLOW_DIR)/final.odb
+	$(MAKE) floorplan-check FLOW_DIR=$(ECO_FLOW_DIR) CHECK_STAGE=final -o $(ECO_FLOW_DIR)/final.odb
+
 eco-scan-shift: $(ECO_FLOW_DIR)/final.odb
 	$(if $(SIM_RUN),,$(error SIM_RUN, the simulator's run command, is not set))
 	timeout $(SCAN_TIMEOUT) tests/scan_shift.py --netlist $(ECO_FLOW_DIR)/final.v \

@@ -132,7 +132,7 @@ global_route -start_incremental
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
-repair_timing -setup -setup_margin 3
+repair_timing -setup -setup_margin $setup_margin
 # Hold is repaired only where the patch left a miss, so that the base
 # layout's paths keep their cells.
 if {[sta::worst_slack -min] < 0} {

@@ -219,6 +219,31 @@ class Netlist:
                 fail(f"{self.path}: {master} has no pin {pin}")
         self.instances[name] = (master, pins)
 
+    def drop_unused_spares(self, cells):
+        """Spare cells that drive no net, and the ties that serve only them,
+        take no part in the function, so they are left out."""
+        spare = re.compile(re.escape(SPARE_PREFIX) + r"\d+_")
+        dropped = set()
+        for name, (master, pins) in self.instances.items():
+            if spare.match(name) and not master.startswith("TIE") and \
+                    not any(net for pin, net in pins.items() if pin in cells[master].outputs):
+                dropped.add(name)
+        for name, (master, pins) in self.instances.items():
+            if spare.match(name) and master.startswith("TIE"):
+                nets = [net for pin, net in pins.items() if pin in cells[master].outputs and net]
+                if all(load[0] in dropped for net in nets for load in self.loads[net]):
+                    dropped.add(name)
+        for name in sorted(dropped):
+            master, pins = self.instances.pop(name)
+            for pin, net in pins.items():
+                if net is None:
+                    continue
+                if pin in cells[master].outputs:
+                    self.driver.pop(net, None)
+                else:
+                    self.loads[net] = [load for load in self.loads[net] if load[0] != name]
+        return len(dropped)
+
     @staticmethod
     def expression_nets(expression):
         expression = expression.strip()
@@ -385,6 +410,7 @@ def pattern(width, source):
 # pattern seeds a generator of its own from its source's name.
 GENERATOR = random.Random(1)
 SEED = [1]
+SPARE_PREFIX = "spare_"
 
 
 def simulate(netlist, cells, sources, width, functions):
@@ -466,7 +492,7 @@ def main():
     old = Netlist(args.old, cells)
     new = Netlist(args.new, cells)
     layout = Netlist(args.layout, cells)
-    report = []
+    report = [f"unused spare cells left out of the layout netlist: {layout.drop_unused_spares(cells)}"]
 
     # Registers, macros and ports must be the same three times.
     old_ends, new_ends, layout_ends = (endpoints(item, cells) for item in (old, new, layout))

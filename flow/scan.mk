@@ -58,14 +58,18 @@ $(SCAN_TEST_DIR)/shift.pass: $(SCAN_TEST_DIR)/shift.hash
 	$(call scan_shift,shift)
 	cp $(SCAN_TEST_DIR)/shift/sim.log $@
 
-# With SCAN_CUT=N, chain N is opened at its middle flop and the
-# simulation must fail.
+# With SCAN_CUT=N, chain N is opened at its middle flop, and with
+# SCAN_USE_SPARE=NAME that spare flop takes scan_en on its scan enable
+# without joining a chain; either must fail.
 .PHONY: scan scan-shift
 scan: $(FLOW_DIR)/5_scan.odb
 
-ifeq ($(SCAN_CUT),)
-scan-shift: $(SCAN_TEST_DIR)/shift.pass
-else
+ifneq ($(SCAN_CUT),)
 scan-shift: $(FLOW_DIR)/5_scan.odb
 	$(call scan_shift,shift_cut,--cut $(SCAN_CUT))
+else ifneq ($(SCAN_USE_SPARE),)
+scan-shift: $(FLOW_DIR)/5_scan.odb
+	$(call scan_shift,shift_spare,--use-spare $(SCAN_USE_SPARE))
+else
+scan-shift: $(SCAN_TEST_DIR)/shift.pass
 endif

@@ -12,6 +12,7 @@ read_db [env_or CHECK_ODB $results_dir/4_place.odb]
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
 set dbu   [$block getDbUnitsPerMicron]
+set db    [ord::get_db]
 set die   [$block getDieArea]
 set core  [$block getCoreArea]
 
@@ -305,6 +306,20 @@ proc wanted_mix {} {
   return $mix
 }
 
+# A spare that drives a net has been put to use by a change, and only
+# the unused ones are held to the reach and tie rules.
+proc spare_in_use {inst} {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] \
@@ -341,8 +356,14 @@ proc check_spare_islands {} {
     }
   }
   set share [expr {100.0 * $area / $cell_area}]
-  puts [format "  spare islands %d, %.1f um2, %.2f%% of the standard-cell area (at most %.1f%%)" \
-    [dict size $islands] $area $share $::spare_area_limit]
+  set used 0
+  dict for {island names} $islands {
+    foreach name $names {
+      incr used [spare_in_use [$::block findInst $name]]
+    }
+  }
+  puts [format "  spare islands %d, %.1f um2, %.2f%% of the standard-cell area (at most %.1f%%), %d spares in use" \
+    [dict size $islands] $area $share $::spare_area_limit $used]
   if {$share > $::spare_area_limit} {
     lappend faults [format "spare cells take %.2f%% of the standard-cell area" $share]
   }
@@ -364,11 +385,16 @@ proc check_spare_reach {{without ""}} {
   set whole   [dict create]
   dict for {island names} $islands {
     set points {}
+    set free {}
     foreach name $names {
       set inst [$::block findInst $name]
-      lappend points [list [[$inst getMaster] getName] {*}[centre $inst]]
+      if {![spare_in_use $inst]} {
+        lappend points [list [[$inst getMaster] getName] {*}[centre $inst]]
+        lappend free $name
+      }
     }
-    dict set whole $island [expr {[dict size [spare_mix_of $names]] == [dict size $wanted]}]
+    dict set whole $island [expr {[spare_mix_of $free] eq [spare_mix_of $names] &&
+                                  [dict size [spare_mix_of $names]] == [dict size $wanted]}]
     lassign [centre [$::block findInst [lindex $names 0]]] x y
     dict lappend buckets "[expr {int(floor($x / $reach))}] [expr {int(floor($y / $reach))}]" [list $island $points]
   }
@@ -442,10 +468,10 @@ proc check_spare_ties {} {
     foreach name $names {
       set inst [$::block findInst $name]
       set master [$inst getMaster]
-      if {![string match SDF* [$master getName]] && ![$inst isDoNotTouch]} {
+      if {![string match SDF* [$master getName]] && ![spare_in_use $inst] && ![$inst isDoNotTouch]} {
         lappend faults "$name is not dont_touch"
       }
-      if {[string match TIE* [$master getName]]} {
+      if {[string match TIE* [$master getName]] || [spare_in_use $inst]} {
         continue
       }
       foreach iterm [$inst getITerms] {
@@ -543,6 +569,62 @@ if {$caught ne ""} {
 } else {
   puts "FAIL bad_input: no island is missed when taken out"
   incr failed
+}
+
+# The other island rules, each on one cell of that island changed in
+# memory and put back: a wrong kind, an open input, a dont_touch mark
+# taken off, and a spare put to use, which no longer counts for reach.
+proc bad_input {name faults} {
+  if {[llength $faults] > 0} {
+    puts "PASS bad_input: $name is refused ([lindex $faults 0])"
+    incr ::passed
+  } else {
+    puts "FAIL bad_input: $name passes"
+    incr ::failed
+  }
+}
+
+set xor  [$block findInst ${spare_prefix}${caught}_XOR2x1_0]
+set nand [$block findInst ${spare_prefix}${caught}_NAND2x1_0]
+set low  [$block findNet ${spare_prefix}${caught}_low]
+if {$xor eq "NULL" || $nand eq "NULL" || $low eq "NULL"} {
+  puts "FAIL bad_input: island $caught has no XOR2x1_0, NAND2x1_0 or tie net"
+  incr failed
+} else {
+  $xor setDoNotTouch 0
+  $xor swapMaster [$db findMaster XNOR2x1_ASAP7_75t_L]
+  bad_input "an XNOR2 in place of island $caught's XOR2" [check_spare_islands]
+  $xor swapMaster [$db findMaster XOR2x1_ASAP7_75t_L]
+  $xor setDoNotTouch 1
+
+  set input [$nand findITerm A]
+  $nand setDoNotTouch 0
+  $low setDoNotTouch 0
+  $input disconnect
+  $nand setDoNotTouch 1
+  $low setDoNotTouch 1
+  bad_input "island $caught's NAND2 with input A open" [check_spare_ties]
+  $nand setDoNotTouch 0
+  $low setDoNotTouch 0
+  $input connect $low
+  $low setDoNotTouch 1
+
+  bad_input "island $caught's NAND2 without dont_touch" [check_spare_ties]
+  $nand setDoNotTouch 1
+
+  $xor setDoNotTouch 0
+  set used [odb::dbNet_create $block spare_check_used]
+  [$xor findITerm Y] connect $used
+  bad_input "island $caught's XOR2 in use" [check_spare_reach]
+  [$xor findITerm Y] disconnect
+  odb::dbNet_destroy $used
+  $xor setDoNotTouch 1
+
+  set after [concat [check_spare_islands] [check_spare_ties]]
+  if {[llength $after] > 0} {
+    puts "FAIL bad_input: island $caught not restored: [lindex $after 0]"
+    incr failed
+  }
 }
 
 puts "floorplan_check: $passed passed, $failed failed"

@@ -14,6 +14,7 @@ from pathlib import Path
 
 CHAINS = 16
 TOP = "courser_rtx"
+SPARE_PREFIX = "spare_"
 BENCH = "scan_shift_tb"
 
 
@@ -164,20 +165,51 @@ INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-
 PORT = re.compile(r"^\s*(input|output)\s*(\[(\d+):(\d+)\])?\s*([A-Za-z_][A-Za-z0-9_]*)\s*;", re.M)
 
 
-def read_netlist(path):
+def read_netlist(path, use_spare=None):
     text = Path(path).read_text()
+    if use_spare:
+        text = put_spare_to_use(text, use_spare)
     top = re.search(rf"\bmodule\s+{TOP}\b(.*?)\bendmodule", text, re.S)
     if not top:
         sys.exit(f"scan_shift: no module {TOP} in {path}")
     body = top.group(1)
     ports = [(m.group(1), m.group(5)) for m in PORT.finditer(body)]
     masters = {}
+    spares = 0
     for match in INSTANCE.finditer(body):
         if match.group(1) in ("input", "output", "wire", "assign", "module"):
             continue
+        # A spare flop stays out of the chains while its clock, scan enable
+        # and scan input are on its island's tie; once a change uses it, it
+        # counts as a scan flop and must be in a chain.
+        if match.group(1).startswith("SDF") and unused_spare(match.group(2), body, match.end()):
+            spares += 1
+            continue
         masters.setdefault(match.group(1), 0)
         masters[match.group(1)] += 1
-    return text, ports, masters
+    return text, ports, masters, spares
+
+
+def put_spare_to_use(text, flop):
+    """Move one spare flop's scan enable to scan_en, as a change that uses
+    it but leaves it out of the chains would."""
+    found = re.search(rf"^\s*SDF\S+\s+{re.escape(flop)}\s*\(", text, re.M)
+    if not found:
+        sys.exit(f"scan_shift: spare flop {flop} not found in the netlist")
+    end = text.index(";", found.start())
+    block, count = re.subn(r"\.SE\([^)]*\)", ".SE(scan_en)", text[found.start():end])
+    if count != 1:
+        sys.exit(f"scan_shift: spare flop {flop} has no SE pin")
+    return text[:found.start()] + block + text[end:]
+
+
+def unused_spare(name, body, start):
+    island = re.match(rf"\\?({SPARE_PREFIX}\d+)_", name)
+    if not island:
+        return False
+    pins = dict(re.findall(r"\.(\w+)\(([^)]*)\)", body[start:body.index(";", start)]))
+    tie = island.group(1) + "_low"
+    return all(pins.get(pin, "").strip() == tie for pin in ("CLK", "SE", "SI"))
 
 
 def open_scan_input(text, flop):
@@ -325,6 +357,7 @@ def main():
     parser.add_argument("--pattern", type=int, default=256, help="bits compared on the longest chain")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--cut", type=int, help="open this chain at its middle flop")
+    parser.add_argument("--use-spare", help="put this spare flop to use without a chain, which must fail")
     args = parser.parse_args()
     simulator = shlex.split(args.simulator)
     for placeholder in ("{files}", "{top}"):
@@ -333,7 +366,7 @@ def main():
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    text, ports, masters = read_netlist(args.netlist)
+    text, ports, masters, spares = read_netlist(args.netlist, args.use_spare)
     chains = read_chains(args.chains)
 
     # Every scan flop of the netlist is in exactly one chain.
@@ -342,7 +375,9 @@ def main():
     flops = sum(count for master, count in masters.items() if master.startswith("SDF"))
     listed = [flop for chain in chains.values() for flop in chain["flops"]]
     if len(listed) != len(set(listed)) or len(listed) != flops:
-        sys.exit(f"scan_shift: {len(set(listed))} flops in chains, {flops} scan flops in the netlist")
+        sys.exit(f"scan_shift: {len(set(listed))} flops in chains, {flops} scan flops in the netlist"
+                 f" besides {spares} spare flops")
+    print(f"scan_shift: {flops} scan flops in {len(chains)} chains, {spares} spare flops left out")
 
     if args.cut is not None:
         flop = chains[args.cut]["flops"][len(chains[args.cut]["flops"]) // 2]
