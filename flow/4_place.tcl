@@ -113,31 +113,30 @@ foreach name $plain {
 # registers', which stay at 0 so that the port budgets hold as the
 # constraints give them. An ideal latency on a gate's pin would pass on to
 # the registers behind it, so every register and macro clock pin of clk
-# gets its own. Every other clock gate of clk is a fine one, close to the
-# registers.
-set coarse_pins [dict create]
-foreach {pattern latency} $place_gate_latency {
+# gets its own.
+set modelled_pins [dict create]
+foreach {pattern lead} $place_gate_lead {
   set pins [get_pins -quiet $pattern]
   if {[llength $pins] == 0} {
     error "no clock gate pin matches $pattern"
   }
-  set_clock_latency [expr {$latency - $place_clock_latency}] $pins
+  set_clock_latency [expr {-$lead}] $pins
   foreach pin $pins {
-    dict set coarse_pins [get_full_name $pin] 1
+    dict set modelled_pins [get_full_name $pin] 1
   }
 }
 set fine_pins {}
 foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*" *]] {
   set name [get_full_name $pin]
-  if {[string match */CLK $name] && ![dict exists $coarse_pins $name] &&
+  if {[string match */CLK $name] && ![dict exists $modelled_pins $name] &&
       [get_full_name [get_property $pin clocks]] eq "clk"} {
     lappend fine_pins $pin
   }
 }
-set_clock_latency [expr {$place_fine_gate_latency - $place_clock_latency}] $fine_pins
+set_clock_latency [expr {-$place_fine_gate_lead}] $fine_pins
 set register_pins [all_registers -clock clk -clock_pins]
 set_clock_latency 0 $register_pins
-puts "clock model: [dict size $coarse_pins] coarse and [llength $fine_pins] fine gates, [llength $register_pins] register and macro clock pins"
+puts "clock model: [dict size $modelled_pins] gates by name and [llength $fine_pins] fine gates, [llength $register_pins] register and macro clock pins"
 
 # ----------------------------------------------------------------------
 # Coarse clock gates beside the root

@@ -100,10 +100,14 @@ puts "SRAM clock gates: $sram_gates sized to [$sram_gate_master getName]"
 
 # Every port that switches must meet a buffer or an inverter rather than
 # logic, and synthesis left a few on gates. Those get a buffer beside
-# their pin, which timing repair may not take away again. The clocks are
-# left to the tree, and scan_en and scan_mode are constant in both modes.
+# their pin, which timing repair may not take away again. A port that
+# already meets buffers keeps them the same way, since setup repair
+# removes buffers and once joined a reset port straight to a gate. The
+# clocks are left to the tree, and scan_en and scan_mode are constant in
+# both modes.
 set port_buffer_master BUFx4_ASAP7_75t_L
 set port_buffers {}
+set kept_buffers {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set net  [$bterm getNet]
@@ -111,13 +115,20 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set bare 0
+  set buffers {}
   foreach iterm [$net getITerms] {
-    set master [[[$iterm getInst] getMaster] getName]
-    if {![regexp {^(BUF|INV|HB)} $master] && ([$bterm getIoType] eq "INPUT") == [$iterm isInputSignal]} {
+    set inst [$iterm getInst]
+    if {([$bterm getIoType] eq "INPUT") != [$iterm isInputSignal]} {
+      continue
+    }
+    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      lappend buffers [$inst getName]
+    } else {
       set bare 1
     }
   }
   if {!$bare} {
+    lappend kept_buffers {*}$buffers
     continue
   }
   set box [$bterm getBBox]
@@ -134,7 +145,10 @@ foreach bterm [$block getBTerms] {
 if {[llength $port_buffers] > 0} {
   set_dont_touch $port_buffers
 }
-puts "port buffers: [llength $port_buffers] added"
+foreach name $kept_buffers {
+  [$block findInst $name] setDoNotTouch 1
+}
+puts "port buffers: [llength $port_buffers] added, [llength $kept_buffers] kept"
 
 # ----------------------------------------------------------------------
 # Coarse clock gates beside the root
@@ -236,6 +250,36 @@ proc report_corners {stage} {
   report_worst_slack -max
   report_worst_slack -min
 }
+
+# Placement's clock model against the built tree, as the median lead of
+# each group of gates over the registers' median arrival. The figures go
+# into the next revision of the model; they stop nothing.
+proc median {values} {
+  set values [lsort -real $values]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+set register_median [median [lmap pin [all_registers -clock clk -clock_pins] {
+  get_property $pin arrival_max_rise
+}]]
+set modelled [dict create]
+foreach {pattern lead} $place_gate_lead {
+  set pins [get_pins -quiet $pattern]
+  foreach pin $pins {
+    dict set modelled [get_full_name $pin] 1
+  }
+  set tree [median [lmap pin $pins {expr {$register_median - [get_property $pin arrival_max_rise]}}]]
+  puts [format "clock model %-52s lead %4.0f ps, tree %6.1f ps%s" $pattern $lead $tree \
+    [expr {abs($tree - $lead) > 30 ? ", off by more than 30 ps" : ""}]]
+}
+set fine_leads {}
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*" *]] {
+  set name [get_full_name $pin]
+  if {[string match */CLK $name] && ![dict exists $modelled $name] &&
+      [get_full_name [get_property $pin clocks]] eq "clk"} {
+    lappend fine_leads [expr {$register_median - [get_property $pin arrival_max_rise]}]
+  }
+}
+puts [format "clock model %-52s lead %4.0f ps, tree %6.1f ps" "other gates" $place_fine_gate_lead [median $fine_leads]]
 
 report_corners "before repair"
 

@@ -91,25 +91,33 @@ set timing_derate     0.05
 # r17 and r23), and the aim there is the +31.9 ps of release 1.0.
 set setup_margin      25
 
-# Clock arrivals for placement, when the clocks are still ideal: the
-# registers' insertion, and each clock gate's own arrival, which lies far
-# earlier for the coarse gates. Taken from the tree of run r25 at the slow
-# corner on placement wires. Without them a gate's enable path gets the
-# whole period at placement and loses up to 330 ps once the tree is built.
-set place_clock_latency 370
-set place_gate_latency {
-  g_bank_gate*.u_gate_bank.u_icg/CLK  40
-  g_pair_gate*.u_gate_pair.u_icg/CLK  130
-  u_gate_centre.u_icg/CLK             100
-  u_gate_hdr.u_icg/CLK                155
-  u_gate_regen.u_icg/CLK              180
-  u_gate_csr.u_icg/CLK                195
-  u_gate_sweep.u_icg/CLK              215
-  u_gate_cpl.u_icg/CLK                225
-  u_gate_req.u_icg/CLK                250
-  u_gate_ack.u_icg/CLK                280
+# Clock arrivals for placement, when the clocks are still ideal, as the
+# lead of each clock gate's arrival over the registers' median. The coarse
+# gates at the root lead by far, and so do the gates of the bank queues
+# that the tree puts ahead of their entries' own gates. Every other gate is
+# a fine one, close to its registers. Taken from the tree of run r25 at
+# the slow corner on placement wires. Without them a gate's enable path
+# gets the whole period at placement and loses up to 330 ps once the tree
+# is built.
+set place_gate_lead {
+  g_bank_gate*.u_gate_bank.u_icg/CLK                   310
+  g_pair_gate*.u_gate_pair.u_icg/CLK                   230
+  u_gate_centre.u_icg/CLK                              230
+  u_gate_hdr.u_icg/CLK                                 200
+  u_gate_regen.u_icg/CLK                               180
+  u_gate_csr.u_icg/CLK                                 160
+  u_gate_sweep.u_icg/CLK                               160
+  u_gate_cpl.u_icg/CLK                                 160
+  u_gate_req.u_icg/CLK                                 70
+  u_gate_ack.u_icg/CLK                                 70
+  g_bank*.u_bank.u_lane_fifo.u_store_gate.u_icg/CLK    185
+  g_bank*.u_bank.u_req_queue.u_store_gate.u_icg/CLK    180
+  g_bank*.u_bank.u_park.u_park_gate.u_icg/CLK          180
+  g_bank*.u_bank.u_ack_queue.u_store_gate.u_icg/CLK    145
+  g_bank*.u_bank.u_cont_queue.u_store_gate.u_icg/CLK   140
+  g_bank*.u_bank.u_cpl_fifo.u_store_gate.u_icg/CLK     110
 }
-set place_fine_gate_latency 290
+set place_fine_gate_lead 80
 
 # ----------------------------------------------------------------------
 # Spare cells
