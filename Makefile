@@ -69,7 +69,8 @@ bumps-check: $(FLOW_DIR)/bumps.toml
 
 # What every landing must pass. Mutants, the layout and its checks run side
 # by side.
-CI_CHECKS := bench place scan floorplan-check scan-shift xcheck early route-check bumps-check equivalence-ci clock-tree
+CI_CHECKS := bench place scan floorplan-check scan-shift xcheck early route-check bumps-check equivalence-ci clock-tree \
+             eco-null
 
 .PHONY: ci-checks
 ci-checks: $(CI_CHECKS)
@@ -120,8 +121,14 @@ signoff:
 # ======================================================================
 
 # The placed and the routed layout, drawn at a scale that shows the
-# standard cells and then scaled down and reduced to 32 colours.
+# standard cells and then scaled down and reduced to 32 colours, and the
+# spare cell islands of the routed layout on their own.
 .PHONY: figures
-figures: $(FLOW_DIR)/place.png $(FLOW_DIR)/layout.png
+figures: $(FLOW_DIR)/place.png $(FLOW_DIR)/layout.png $(FLOW_DIR)/spares.png
 	convert $(FLOW_DIR)/place.png -resize 1800x -colors 32 -strip doc/figures/place.png
 	convert $(FLOW_DIR)/layout.png -resize 1800x -colors 32 -strip doc/figures/layout.png
+	cp $(FLOW_DIR)/spares.png doc/figures/spares.png
+
+$(FLOW_DIR)/spares.png: $(FLOW_DIR)/final.def flow/spare_image.py
+	python3 flow/spare_image.py --def $(FLOW_DIR)/final.def --out $@ \
+	    --lef $(filter %.lef,$(GDS_LEFS))

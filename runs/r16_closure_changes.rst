@@ -2,8 +2,8 @@
 r16: Workload on every seed, bank flag gates, AHB reset
 =======================================================
 
-Issue 9 reopened the frozen RTL for three reasons from reports and failing
-runs: the gate-level runs of the synthesized netlist failed from a random
+The frozen RTL was reopened for closure, for three reasons from reports and
+failing runs: the gate-level runs of the synthesized netlist failed from a random
 start state (DR-33), quarter load drew 45.1% of full-load cell power (run
 r14), and 3 of 16 workload seeds dropped a ready (run r09, DR-29). The
 changes landed in commits b118cdd to 24a52a7, and the layout was built on

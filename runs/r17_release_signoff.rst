@@ -7,8 +7,8 @@ checkout and an empty build folder: synthesis, the layout to GDS with the
 default thread counts (4 for the stages to the tree, 8 for routing), the
 hand-off views with their power view, the whole sign-off command with
 ``-j 6``, and the project's own checks on the final netlist. It took 101
-minutes and exited 0. The run serves as the closure run of issue 9 and the
-release run of issue 10. A first attempt on commit a5b3557 stopped in the
+minutes and exited 0. The run is both the closure run, which brought the
+design to SIGNOFF PASS, and the release run of release 1.0. A first attempt on commit a5b3557 stopped in the
 hand-off, when the three workload simulations built into one folder side by
 side; commit 2041709 puts a lock on that build and changes nothing else.
 
