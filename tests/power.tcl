@@ -163,6 +163,20 @@ proc annotate {table} {
   return [list $flops $inputs $gates $missing]
 }
 
+# A tie cell holds its output, which the timer would otherwise give its
+# default activity, and so would every spare cell's inputs and clock.
+proc hold_ties {} {
+  set held 0
+  foreach cell [get_cells -quiet -filter "ref_name =~ TIE*" *] {
+    set duty [expr {[string match TIEHI* [get_property $cell ref_name]] ? 1 : 0}]
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+      set_power_activity -pins $pin -density 0 -duty $duty
+      incr held
+    }
+  }
+  return $held
+}
+
 # Group totals in mW from the timer's report
 proc group_power {report} {
   set result {}
@@ -182,9 +196,10 @@ foreach workload $workloads {
   }
   set table [dict get $tables $workload]
   lassign [annotate $table] flops inputs gates missing
+  set ties [hold_ties]
   set mapped [expr {100.0 * $flops / $registers}]
-  puts [format "%-8s %d of %d registers annotated (%.1f%%), %d inputs, %d gate enables, %d names not in the netlist" \
-    $workload $flops $registers $mapped $inputs $gates $missing]
+  puts [format "%-8s %d of %d registers annotated (%.1f%%), %d inputs, %d gate enables, %d tie outputs held, %d names not in the netlist" \
+    $workload $flops $registers $mapped $inputs $gates $ties $missing]
   if {$mapped < $mapped_least} {
     fail [format "%s: only %.1f%% of the registers annotated from %s" $workload $mapped $table]
   }
