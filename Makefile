@@ -121,12 +121,14 @@ signoff:
 # ======================================================================
 
 # The placed and the routed layout, drawn at a scale that shows the
-# standard cells and then scaled down and reduced to 32 colours, and the
-# spare cell islands of the routed layout on their own.
+# standard cells and then scaled down and reduced to 32 colours (the routed
+# one also small, for the README), and the spare cell islands of the routed
+# layout on their own.
 .PHONY: figures
 figures: $(FLOW_DIR)/place.png $(FLOW_DIR)/layout.png $(FLOW_DIR)/spares.png
 	convert $(FLOW_DIR)/place.png -resize 1800x -colors 32 -strip doc/figures/place.png
 	convert $(FLOW_DIR)/layout.png -resize 1800x -colors 32 -strip doc/figures/layout.png
+	convert $(FLOW_DIR)/layout.png -resize 900x -colors 32 -strip doc/figures/layout_small.png
 	cp $(FLOW_DIR)/spares.png doc/figures/spares.png
 
 $(FLOW_DIR)/spares.png: $(FLOW_DIR)/final.def flow/spare_image.py

@@ -10,13 +10,12 @@ notes give what the adapter's top level receives and what it must meet. The
 ports, words and registers are specified in *Courser-RTX interface and
 behaviour*, and the design and its budgets in *Courser-RTX specification*.
 
-Release 1.1 is signed off. Run r20, the whole sign-off of commit 7e0c523
-from a clean checkout, ended SIGNOFF PASS (section 10), and release 1.1 is
-built from it. Release 1.2, an ECO of that layout that changes one rule of
-the acknowledgment handling, is described in section 11 and is not yet
-signed off. Each figure below names the run that made it. The SRAM macros have a
-typical view only, so every figure that rests on them is marked as an
-estimate.
+Sections 1 to 10 describe release 1.1 (run r20). Release 1.2, an ECO of
+that layout that changes one rule of the acknowledgment handling, is
+described in section 11, and release 1.3, a new layout of release 1.2's
+function with spare cells for later metal-only changes, in section 12. Each
+figure names the run that made it. The SRAM macros have a typical view only,
+so every figure that rests on them is marked as an estimate.
 
 1. Views
 ========
@@ -365,3 +364,64 @@ of the two releases (run r23) differs by at most 0.53 ps of setup and
 0.32 ps of hold on the ``clk`` ports, and by up to 3.3 ps of setup and
 2.9 ps of hold on a few AHB ports, which keep more than 240 ps of setup and
 140 ps of hold at every corner; no run here has timed a top level.
+
+12. Release 1.3
+===============
+
+Release 1.3 (commit 7276b3d, run r26) is laid out anew from release
+1.2's function. Its ports, their budgets, the outline, the die and the
+supply bumps are those of release 1.1, and each pin stays on its edge and in
+its stretch of that edge (section 2). The floorplan stage places the pins
+for the netlist that it reads, so 621 of the 730 pins moved along their
+edges against release 1.2, by 3.6 um at the median and 56.2 um at most
+(``req_data[13]``); a top level that routed to the 1.2 abstract must route
+to the new pins. Every view of section 1 was
+rebuilt by ``make handoff`` in the release run and replaces release 1.2's:
+the GDS, the abstract (new obstructions over the new placement), the three
+timing views, the netlist, the SPEF, the scan chain list, the standalone SDC
+files and the power view. Each timing view was written in a session of its
+own corner, and its port timing lies within 0.65, 0.65 and 0.68 ps at SS, TT and FF of the flat block.
+
+The scan chains keep their count, lengths and polarity (section 6: 2,307
+flops in chains 0 to 13, 2,308 in chain 14, 75 on ``hclk``), but their order
+follows the new placement, so a top level takes the new chain list. The 84
+spare flops are in no chain.
+
+The port timing of the flat block moved with the new placement, as the
+following table shows for the least slack of each group of ports at each
+corner (run r23 for release 1.2, r26 for release 1.3, in ps).
+
+=========================  ====================  ====================
+Ports, corner              1.2 setup, hold       1.3 setup, hold
+=========================  ====================  ====================
+``clk`` ports, SS          4.5, 23.5             25.7, 23.2
+``clk`` ports, TT          122.1, 15.6           128.9, 15.7
+``clk`` ports, FF          168.2, 7.8            171.9, 7.9
+AHB ports, SS              176.7, 33.7           166.0, 34.8
+AHB ports, FF              464.9, 11.1           434.9, 12.0
+Scan ports, SS             95.9, 59.6            80.8, 57.7
+=========================  ====================  ====================
+
+Single ports moved by up to 94 ps of setup and 80 ps of hold at SS on
+``clk`` and more on the AHB and scan ports, which keep over 80 ps of setup
+and 12 ps of hold. A top level that closed its timing on the 1.2 views must
+time again on the 1.3 views; no run here has timed a top level.
+
+The clock tree of ``clk`` at the typical corner has an insertion delay of
+253.8 to 298.8 ps (mean 282.6 ps), 45.0 ps of skew and 54.4 ps of slew at
+most, with the port registers within 16.6 ps of the mean (``make
+clock-tree``). Sign-off read a clock slew of 51.9 ps at TT and the port registers
+within 19.6 ps of the mean at SS. The static IR drop is 1.20% on VDD and
+1.17% on VSS (an estimate, section 7), and the cell power at the typical
+corner is 41.6 mW at full load, 29.4% of it at quarter load and 1.8% idle,
+with no SRAM enabled when idle (section 8 for the power view).
+
+The spare cells are for a later change of this layout in the metal layers
+alone. Their names are ``spare_NNN_KIND_I`` for island NNN (000 to 083),
+cell kind KIND and index I, with ``spare_NNN_tielo`` and
+``spare_NNN_tiehi`` the island's ties and ``spare_NNN_low`` the net that ties
+its inputs low (specification, section 10.5, for the mix and reach). They
+drive no net, are ``dont_touch`` except the flops, and sit in the netlist,
+the GDS and the views; a top level leaves them as they are. A change that
+uses them keeps the block's ports and abstract, and its views replace these.
+

@@ -3,9 +3,128 @@ Courser-RTX release notes
 ===========================
 
 ``courser_rtx`` is the flat ASAP7 block at ``BANKS`` = 4 and 1.25 GHz. The
-repository holds no tags, so each release is named by its commit.
+repository holds no tags, so each release is named by its commit. The
+releases are given newest first.
 
-1. Release 1.2
+1. Release 1.3
+==============
+
+Release 1.3 is a base-layer revision of release 1.2. Its sources carry
+release 1.2's function, its layout carries 84 islands of spare cells so that
+a later functional change can be made in the metal layers alone, and its
+placement and repair stages win back the setup margin that release 1.1's
+changes spent. The ports, their budgets and the outline are those of
+release 1.2, and the pins stay on their edges but moved along them
+(section 1.4). The release is summarized in the following table.
+
+=======================  =====================================================
+Item                     Value
+=======================  =====================================================
+Version                  1.3
+Commit                   7276b3d
+Sign-off run             r26, ``make signoff SIGNOFF_RECORD=--record`` from a
+                         clean checkout and an empty build folder,
+                         90.5 minutes on 15 cores
+Verdict                  SIGNOFF PASS, 29 checks passed with the lock check, and
+                         every check of the project's own passed
+Start                    Release 1.2's function in the sources (commit
+                         83de837), a new layout from synthesis on
+Setup and hold, SS       +35.8 ps and +22.1 ps (``func``)
+=======================  =====================================================
+
+1.1 Changes
+-----------
+
+- Release 1.2's patch is applied to the RTL, testbench, reference model and
+  design description, so the sources are release 1.2's and the testbench
+  equals the locked copy. Releases 1.0, 1.1 and 1.2 build from their commits.
+- Spare cell islands of 15 cells (inverters, a buffer, NAND2, NOR2, AOI and
+  OAI gates, XOR2, a scan flop and tie cells) stand on a lattice that gives
+  every standard cell a spare of each kind within 30 um (specification,
+  section 10.5).
+- The placement stage fixes the coarse clock gates at the root before
+  global placement, times the clock gates' enables with the arrivals that
+  the tree gives them, and repairs setup on the placed wires; the repairs
+  after the tree keep a 25 ps setup margin (run r25).
+- The tree stage keeps the buffers that a port already meets.
+- The power script holds tie outputs at their constant (run r25), so the
+  idle figure no longer counts tie nets as switching.
+- The ECO patch tool repeats its search exactly (run r24) and reads a layout
+  with spare cells.
+
+1.2 Targets against release 1.2
+-------------------------------
+
+Every target was measured on release 1.3's layout by the release run and
+the project's scripts, as given in the following table.
+
+=====================================  =====================  =====================
+Figure                                 1.2 (r23)              1.3 (r26)
+=====================================  =====================  =====================
+Sign-off setup, ``func``, SS/TT/FF     +18.3/+156.4/+197.6    +35.8/+162.5/+199.4
+                                       ps                     ps
+Sign-off hold, ``func``, SS/TT/FF      +24.4/+14.2/+7.7 ps    +22.1/+15.0/+7.1 ps
+Sign-off setup, ``shift``, SS/TT/FF    +6.40/+6.56/+6.64 ns   +6.32/+6.51/+6.62 ns
+Placed WNS, ``func``, SS               -344.8 ps (1.1)        -80.2 ps
+Flow's routed setup and hold, SS       +4.5, +7.8 ps          +25.7, +7.9 ps
+Cell power, full load                  41.5 mW                41.6 mW
+Quarter load and idle, of full         30.3%, 2.0%            29.4%, 1.8%
+SRAM enables, quarter of full; idle    24.4%; none            24.4%; none
+IR drop, VDD                           1.20%                  1.20%
+Utilization, SLVT share                64.6%, 9.2%            64.9%, 9.4%
+Clock slew, TT (sign-off / own)        49.7 / 51.9 ps         51.9 / 54.4 ps
+Port registers from the mean, SS       24.6 ps                19.6 ps
+Spare cells                            none                   84 islands, 142.1 um2
+Scan shift, reset X check              pass, pass             pass, pass
+Equivalence with the RTL               proved                 proved
+DRC, LVS                               0, pass                0, pass
+Sustained rate, NAK latency            1,000, 14 cycles       1,000, 14 cycles
+Gate-level runs                        24 of 24               24 of 24
+Mutants, overall and control           30/30, 17/20           30/30, 17/20
+Coverage, lines and branches           99.8%, 99.5%           99.8%, 99.5%
+Timing views, port check               within 0.68 ps         within 0.68 ps
+=====================================  =====================  =====================
+
+Release 1.2's idle and quarter figures were made before the power script
+held tie outputs at their constant, and counted the synthesis ties' nets as
+switching. Hold at SS fell by 2.3 ps and at FF by 0.6 ps, and every other
+margin grew.
+
+1.3 Known limitations
+---------------------
+
+- The placed WNS misses its -40 ps aim by 40 ps, and the tree stage reads
+  its worst path about 100 ps below the placed figure before its repair,
+  because the placement's clock model gives one lead to every fine clock
+  gate. The placer's draw can still move the placed figure by up to 300 ps
+  from one netlist to the next (run r25).
+- A metal-only change needs a step that maps the patch onto spare cells and
+  writes its own scan chain list; neither is written (DR-42, ECO notes).
+- A stale NAK of a PSN past the oldest one still costs a retry (DR-37).
+- Over seeds 1 to 960 of the workload run, the same five seeds as in
+  releases 1.1 and 1.2 (344, 607, 644, 682 and 828) drop a ready for 2 to 4
+  cycles (``make seed-sweep``, DR-29).
+- The SRAM macros have a typical timing view and no layout in the kit, so
+  their paths, power and IR share are estimates, and the GDS holds them as
+  empty cells.
+- No run reaches the visit's own clear of a timer word's armed bit.
+- Pin positions are not held from one release to the next (section 1.4).
+
+1.4 Hand-off
+------------
+
+``make handoff`` writes the views of release 1.3 into ``build/handoff``,
+with the same files as release 1.1 (section 3.4), all rebuilt from the new
+layout; the integration notes' section 12 gives what changes for the top
+level. The abstract keeps its size and pin list, but 621 of the 730 pins
+moved along their edges (3.6 um at the median, 56.2 um at most), because
+the floorplan stage places the pins for the netlist that it reads and
+release 1.2 kept release 1.1's. The scan chain list keeps its lengths and
+polarity with a new order. Run r26 built the views: GDS 216,984,400 bytes,
+abstract 127,820 bytes, and the port check within 0.65, 0.65 and 0.68 ps
+at SS, TT and FF.
+
+2. Release 1.2
 ==============
 
 Release 1.2 changes one rule of the acknowledgment handling and is built as a
@@ -15,6 +134,14 @@ The release was signed off by run r23, the release run of both
 configurations from a clean checkout, which also rebuilt release 1.1 byte
 for byte and signed it off again. The release is summarized in the following
 table.
+
+Release 1.2 builds from its commit. Its patch of the release 1.1 sources
+(``eco/release-1.2.patch``) and its ECO sign-off configuration
+(``signoff/courser_rtx_eco.toml``) left the tree with release 1.3, which
+carries release 1.2's function in its sources: once the sources hold the
+change, a patch that makes them from release 1.1's has nothing left to
+apply to, and its configuration judged a layout that release 1.3 replaces.
+The ECO stage and its make rules stay for the next change.
 
 =======================  =====================================================
 Item                     Value
@@ -34,7 +161,7 @@ Start                    Release 1.1 final database (commit 7e0c523, r20)
 Setup and hold, SS       +18.3 ps and +24.4 ps (``func``)
 =======================  =====================================================
 
-1.1 Behaviour change
+2.1 Behaviour change
 --------------------
 
 A sequence-error NAK of PSN ``p`` that is accepted in its window, with ``p``
@@ -51,7 +178,7 @@ go-back-N model with both responders and was reviewed (DR-34 to DR-38). The
 specification (sections 3.6 and 3.7) and the interface (sections 4.1, 4.2
 and 5.2) state it.
 
-1.2 The ECO
+2.2 The ECO
 -----------
 
 Release 1.1 holds no spare cells, so the ECO adds cells in free sites and
@@ -70,7 +197,7 @@ Nets rerouted                     945
 Ports, pins, outline, clock tree  unchanged   ``frozen`` check, runs r22, r23
 ================================  ==========  ==================================
 
-1.3 Targets on the ECO layout
+2.3 Targets on the ECO layout
 -----------------------------
 
 Every target of release 1.1 was measured again on the ECO layout by the same
@@ -100,7 +227,7 @@ Timing views, port check               within 0.68 ps         within 0.68 ps
 
 No setup or hold margin fell by more than 5 ps.
 
-1.4 Known limitations
+2.4 Known limitations
 ---------------------
 
 - A stale NAK of a PSN past the oldest one still reloads both counts and
@@ -108,9 +235,9 @@ No setup or hold margin fell by more than 5 ps.
 - Over seeds 1 to 960 of the workload run, the same five seeds as in release
   1.1 (344, 607, 644, 682 and 828) drop a ready for 2 to 4 cycles
   (``make eco-seed-sweep``, DR-29).
-- The limitations of release 1.1 (section 2.3) stand.
+- The limitations of release 1.1 (section 3.3) stand.
 
-1.5 Hand-off
+2.5 Hand-off
 ------------
 
 ``make eco-handoff`` writes the views of release 1.2 into
@@ -121,7 +248,7 @@ release 1.1's, and the standalone SDC files differ only in a comment (the
 The GDS, the netlist, the SPEF, the three timing views and the power view
 are new.
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
 Release 1.1 takes the full-load standard-cell power down from 50.2 to
@@ -143,7 +270,7 @@ Die                      615.6 x 123.12 um (75,793 um2)
 Setup and hold, SS       +19.1 ps and +24.4 ps (``func``)
 =======================  =====================================================
 
-2.1 Changes
+3.1 Changes
 -----------
 
 Each change comes from the full-load power breakdown by unit and kind
@@ -159,7 +286,7 @@ Each change comes from the full-load power breakdown by unit and kind
 - The clock tree heads every branch with BUFx6f, leaves BUFx16f out and takes
   up to 24 sinks a leaf.
 
-2.2 Power before and after
+3.2 Power before and after
 --------------------------
 
 Cell power at the typical corner, on the routed netlists with their
@@ -182,7 +309,7 @@ macro share rests on the SRAMs' typical view and is an estimate.
 No SRAM is enabled in an idle cycle, and the quarter-load SRAM enables are
 24.4% of full load, as in release 1.0.
 
-2.3 Known limitations
+3.3 Known limitations
 ---------------------
 
 - The placement comes out 305 ps short of its -40 ps aim (1.0: 23 ps short),
@@ -201,7 +328,7 @@ No SRAM is enabled in an idle cycle, and the quarter-load SRAM enables are
   empty cells.
 - No run reaches the visit's own clear of a timer word's armed bit.
 
-2.4 Hand-off views
+3.4 Hand-off views
 ------------------
 
 ``make handoff`` builds the views of release 1.1 from commit 7e0c523. The
@@ -228,7 +355,7 @@ File                        Size (bytes)   Contents
 ``SHA256SUMS``              2,280          Checksums of every file
 ==========================  =============  ===========================================
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
 Release 1.0 of ``courser_rtx`` is the flat ASAP7 block at ``BANKS`` = 4 and
@@ -260,7 +387,7 @@ figure of run r18 equals run r17's. Its views are byte for byte those of r17,
 except that the GDS differs in the dates of its library and structure records
 and the power folder in its run logs and compressed dumps.
 
-3.1 Hand-off views
+4.1 Hand-off views
 ------------------
 
 ``make handoff`` builds the views from the signed-off layout into
@@ -290,7 +417,7 @@ File                        Size (bytes)   Contents
 ``SHA256SUMS``              2,280          Checksums of every file
 ==========================  =============  ===========================================
 
-3.2 Known limitations
+4.2 Known limitations
 ---------------------
 
 - The three SRAM macros have a typical timing view and no layout in the kit.

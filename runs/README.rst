@@ -7,7 +7,7 @@ and its figures. Times are in ps, areas in um2. WNS, TNS and hold are at the
 slow corner (SS, 0.63 V, 100 C) with 5% derates, unless the record says
 otherwise. A dash means that the run did not reach the figure. For runs r12, r14, r16 and r19 the
 WNS, TNS and hold columns are those of placement, and r12's routed figures
-equal r11's. For r13, r15, r17, r18, r20, r22 and r23 they are sign-off's slack (r23's row gives release 1.2's), and for r21 the flow's routed slack of the ECO.
+equal r11's. For r13, r15, r17, r18, r20, r22, r23 and r26 they are sign-off's slack (r23's row gives release 1.2's), for r21 the flow's routed slack of the ECO, and for r25 sign-off's slack of its run E (``--only slack,electrical``).
 
 =====  ==========  =========================  ===========  =========  ============  =======  ========  =====  ========  ===========================
 Run    Commit      Stage reached              Cells        WNS        TNS           Hold     Overflow  DRC    Area      Record
@@ -35,13 +35,18 @@ r20    7e0c523     whole sign-off             99,542       +19.1      0         
 r21    1565982     ECO routed, fill, GDS      98,497       +4.5       0             +7.8     0         0      74,469    `r21_eco_release_1_2.rst`_
 r22    1565982     ECO sign-off command       98,497       +18.3      0             +7.7     0         0      74,469    `r22_eco_signoff.rst`_
 r23    b7f9cb4     release run, 1.1 and 1.2   98,497       +18.3      0             +7.7     0         0      74,469    `r23_release_1_2_signoff.rst`_
+r24    cd23e97     patch tool, 1.2 inputs     --           --         --            --       --        --     --        `r24_patch_repeatability.rst`_
+r25    7276b3d     placement cause, run E     98,497       +35.8      0             +7.1     0         0      74,469    `r25_placement_cause.rst`_
+r26    7276b3d     release run, 1.3           98,497       +35.8      0             +7.1     0         0      74,469    `r26_release_1_3_signoff.rst`_
 =====  ==========  =========================  ===========  =========  ============  =======  ========  =====  ========  ===========================
 
 The file ``signoff.csv`` is generated: the sign-off command wrote it in run
 r17 (``make signoff SIGNOFF_RECORD=--record``) and again, with the same
 content, in run r18, and run r20 rewrote it for release 1.1. Run r23 wrote both configurations:
 the rows of ``courser_rtx`` came out unchanged, and the rows of
-``courser_rtx_eco`` (release 1.2) are new. Its record check holds later whole
+``courser_rtx_eco`` (release 1.2) are new. Run r26 rewrote the rows of
+``courser_rtx`` for release 1.3; the rows of ``courser_rtx_eco`` stay as
+release 1.2's record, since its configuration left the tree. Its record check holds later whole
 runs to those figures within 2%.
 
 The area column is the cell area plus the macros for a synthesis run, and the
@@ -71,3 +76,6 @@ edges short of tracks at the end of a trial route.
 .. _r21_eco_release_1_2.rst: r21_eco_release_1_2.rst
 .. _r22_eco_signoff.rst: r22_eco_signoff.rst
 .. _r23_release_1_2_signoff.rst: r23_release_1_2_signoff.rst
+.. _r24_patch_repeatability.rst: r24_patch_repeatability.rst
+.. _r25_placement_cause.rst: r25_placement_cause.rst
+.. _r26_release_1_3_signoff.rst: r26_release_1_3_signoff.rst
