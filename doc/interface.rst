@@ -236,6 +236,14 @@ A NAK outside its window is ignored. Each rewind first decrements the retry
 count of its kind (the RNR count for an RNR wait, the retry count otherwise).
 A rewind whose count is already zero is an exhaustion (section 4.3).
 
+From release 1.4 an RNR retry limit of 7 means that the RNR wait's expiry
+rewinds without limit, as in InfiniBand. The RNR count then falls to zero and
+stays there, and an expiry at zero still rewinds. Since the count stays below
+its limit, a sequence-error NAK of the oldest unacknowledged PSN after such a
+rewind only acknowledges, as below. A retry limit of 7 still allows seven
+retries. In release 1.3 and earlier an RNR retry limit of 7 allowed seven RNR
+rewinds and the eighth expiry was an exhaustion with status 2.
+
 From release 1.2 an accepted sequence-error NAK of p only acts as an ACK of
 p - 1 when p equals the oldest unacknowledged PSN, either retry count is below
 its limit and the ack timeout code is not 0. Such a NAK follows a rewind that
@@ -269,7 +277,8 @@ held up by a rewind that cannot start.
 ----------------------------------
 
 On exhaustion the head message completes with status 1 (retry count exceeded)
-or 2 (RNR retry count exceeded), every other outstanding message and then
+or 2 (RNR retry count exceeded, never with an RNR retry limit of 7 from
+release 1.4), every other outstanding message and then
 every parked request's message completes with status 3 (flushed), in order,
 and the connection enters the error state. In the error state every later
 message of the connection completes with status 3 at its first or only packet,

@@ -14,7 +14,9 @@ Release  Setting                                       States      Time
 1.2      NAK for every packet, ack timer off           1,066,275   10 s
 =======  ============================================  ==========  ========
 
-Every reachable state satisfies the following. Each message is delivered by the responder exactly once, in order and with its own data tag. Completions leave the requester in message order, one a message, and a success only after delivery. Every header, original or replayed, equals the original header of its PSN apart from the retransmit flag. No header leaves for a connection in the error state. From every state a state is reachable in which every message has completed, so no state deadlocks. From release 1.2, a sequence-error NAK that the requester takes as an acknowledgment names a PSN that is sent again without further news, and a NAK that was on the link when a rewind from its PSN started makes no rewind pending (section 1.3).
+From release 1.4 a fourth run gives the second responder a connection whose RNR retry limit is 7, which retries without limit. Section 1.4 gives that run and the runs made to decide its rule.
+
+Every reachable state satisfies the following. Each message is delivered by the responder exactly once, in order and with its own data tag. Completions leave the requester in message order, one a message, and a success only after delivery. Every header, original or replayed, equals the original header of its PSN apart from the retransmit flag. No header leaves for a connection in the error state. From every state a state is reachable in which every message has completed, so no state deadlocks. From release 1.2, a sequence-error NAK that the requester takes as an acknowledgment names a PSN that is sent again without further news, and a NAK that was on the link when a rewind from its PSN started makes no rewind pending (section 1.3). From release 1.4, an RNR rewind at an RNR retry limit of 7 never exhausts the connection, and in a run in which nothing is lost every message can still complete with success (section 1.4).
 
 1. Rules
 --------
@@ -33,7 +35,7 @@ An acknowledgment of p is valid only for p from the oldest unacknowledged PSN mi
 
 A sequence-error NAK and an ack timeout each make a rewind pending, and the expiry of an RNR wait makes an RNR rewind pending. From release 1.2 a repeated sequence-error NAK makes none (section 1.3). A second cause while a rewind is pending or a replay runs merges with it, so it is counted once. The count is taken when the rewind starts, not when its cause arrives. A rewind starts from the oldest unacknowledged PSN at that moment, which can lie past the PSN of the NAK that raised it, and replays every PSN up to the next PSN minus 1.
 
-A pending rewind starts when the connection is not replaying and a rewind credit is free. If its count is exhausted it needs no credit and puts the connection in the error state instead. If nothing is outstanding by then, the rewind is dropped without taking a count.
+A pending rewind starts when the connection is not replaying and a rewind credit is free. If its count is exhausted it needs no credit and puts the connection in the error state instead. From release 1.4 an RNR count at a limit of 7 is never exhausted (section 1.4). If nothing is outstanding by then, the rewind is dropped without taking a count.
 
 The credit is held from the start of a rewind until replay done. A rewind that became pending during the replay starts at replay done with the same credit, and the connection stays in replay between the two. If its count is exhausted at that point, the connection enters the error state at replay done. A NAK or timeout during a replay therefore never cuts the replay short, and the error state is entered only when no replayed header of the connection remains to be sent.
 
@@ -69,22 +71,75 @@ RNR count, second responder                           stale NAK makes a rewind p
 Ack timer enabled, second responder with no timer     liveness, a message never completes                         GBN-16
 ====================================================  ==========================================================  ======
 
-1.4 Ring records during a replay
+1.4 RNR retry limit 7
+'''''''''''''''''''''
+
+InfiniBand gives the 3-bit RNR retry count one special value, 7, with which the requester retries after RNR NAKs without limit. Up to release 1.3 the engine took a limit of 7 as seven retries, and the eighth RNR wait expiry completed the head message with status 2. From release 1.4 an RNR wait expiry at this limit never exhausts the connection and always rewinds. The RNR count falls by one at each counted RNR rewind, as at other limits, and stays at 0 once it gets there. After n counted RNR rewinds since the oldest PSN last moved, a ``STATE`` read gives 7 - n for n below 7 and 0 from then on. An acknowledgment that moves the oldest PSN reloads both counts to their limits, as before. The retry count keeps its plain meaning, in which 7 is seven retries. Ack timeouts and sequence-error NAKs still count against it while RNR rewinds repeat, a rewind that merges into a replay is still counted against it at replay done, and its exhaustion still completes the head message with status 1.
+
+Because the count stays below its limit once an RNR rewind has been counted, a sequence-error NAK of the oldest PSN after RNR rewinds at limit 7 is a repeated NAK under section 1.3, as at every other limit. The argument of section 1.3 needs this, because a count below its limit must show that p has been sent again since the oldest PSN last moved. Two other counts were considered and rejected. A count that wraps from 0 back to 7 equals its limit again after every eighth RNR rewind, so a stale NAK that arrives then is counted as a new rewind. A count that is not decremented at limit 7 never shows an RNR rewind, so the stale NAK after the first RNR replay is counted, which is the failure that GBN-14 tests at other limits.
+
+The model takes the rule in the setting ``gbn_rnr_unlimited``, in which the responder NAKs every packet out of order. The model's RNR count has one bit, and its limit of 1 stands for 7. Both are the all-ones value of their count, so saturation, wrapping and exhaustion fall at the same point, after two RNR rewinds in the model and eight in the engine. The setting also starts every workload a second time with no loss on either link and no ack timeout, so that only the responder's RNR NAKs, and the sequence-error NAKs that follow them, hold a message back. Two properties are added for the rule. An RNR rewind at limit 7 must never exhaust the connection. In a run without loss or timeout, a state in which every message has completed with success must be reachable from every state, which is the liveness of a connection whose responder acknowledges after any number of RNR NAKs. Every property of release 1.2 is checked as well. The bank model takes the same count in its setting ``bank_rnr_unlimited``, in which two acknowledgments let a second RNR wait expire without progress. It has no repeated-NAK rule, so it checks only that the expiry at a count of 0 rewinds and that every state and ring check still holds.
+
+The runs of the rule are given in the following table, with rumur on four threads. The first two are those of ``make model MODEL_THREADS=4``. The others ran on a copy of ``gbn_rnr_unlimited`` with the constant named changed, built and run as ``make model`` builds and runs it.
+
+=================================================  ==========  ============  ========  ======
+Run                                                States      Rules fired   Result    Time
+=================================================  ==========  ============  ========  ======
+``gbn_rnr_unlimited``                              9,108,570   57,284,384    no error  106 s
+``bank_rnr_unlimited``                             2,812,240   8,889,340     no error  36 s
+``gbn_rnr_unlimited``, retry limit 1               4,079,266   24,919,152    no error  48 s
+``gbn_rnr_unlimited``, one NAK per gap             7,348,652   45,734,357    no error  93 s
+``gbn_rnr_unlimited``, RNR limit 3 in two bits     15,727,053  98,737,599    no error  204 s
+``gbn_rnr_unlimited``, RNR limit 7 in three bits   27,984,374  175,191,712   no error  381 s
+=================================================  ==========  ============  ========  ======
+
+The runs with counts of two and three bits find no more than the one-bit count does. The last one takes longer than the five-minute limit of ``make model``, so it is not part of that run.
+
+Each rejected count, and the rule of release 1.3, was put into a copy of the same setting, with the lines that the model's description gives. The following table gives the first failure of each and the case drawn from it. These runs were made on one thread, so that the count of states at the error repeats from run to run.
+
+===============================  ==============================================  ==========  ============  =====  ======
+Count at limit 7                 First failure                                   States      Rules fired   Time   Case
+===============================  ==============================================  ==========  ============  =====  ======
+Wraps from 0 to 7                stale NAK makes a rewind pending                116,827     385,623       1 s    GBN-18
+Not decremented                  stale NAK makes a rewind pending                6,731       16,330        0 s    GBN-19
+Release 1.3                      RNR rewind exhausts a count without limit       30,863      89,998        0 s    GBN-17
+Release 1.3, that check removed  liveness, every message succeeds without loss   9,206,886   58,142,172    191 s  GBN-17
+Release 1.3, bank model          RNR exhaustion of a count without limit         2,058,500   6,507,340     106 s  GBN-17
+===============================  ==============================================  ==========  ============  =====  ======
+
+The wrapping count failed in a run with no loss and no timeout, as follows.
+
+- Message A is sent at p. The responder answers it with an RNR NAK, and the wait's expiry replays p, which takes the RNR count from 1 to 0.
+- Message B is sent at p + 1. The responder answers the replayed p with an RNR NAK again, and the wait expires.
+- The responder takes B's packet out of order and NAKs p. The rewind starts while that NAK is on the link, and the count wraps to 1, its limit.
+- The NAK arrives with both counts at their limits and makes a rewind pending.
+
+With an RNR limit of 3 in two bits and of 7 in three bits, the same run fails after four and eight RNR rewinds (3,312,848 and 17,596,726 states). The count that is not decremented failed in a shorter run, also without loss or timeout.
+
+- Messages A and B are sent at p and p + 1. The responder answers A's packet with an RNR NAK, and the wait expires.
+- The responder takes B's packet out of order and NAKs p. The RNR rewind starts while that NAK is on the link, and the count stays at 1, its limit.
+- The NAK arrives with both counts at their limits and makes a rewind pending.
+
+With the check of stale NAKs left out, neither rejected count breaks any other property. The wrapping count then finds no error in 10,360,055 states and the count that is not decremented none in 5,841,382. The decision therefore rests on the purpose of the repeated-NAK rule, which both counts break in runs that lose nothing. Each stale NAK that they count costs a replay and a retry. With a retry limit of 1, one later loss or premature timeout then ends in an error completion for a message that the responder may already have, which is the weakness of release 1.1 that section 1.8 describes. The model has no property for that last step, which rests on the argument alone.
+
+The rule of release 1.3 failed at the first RNR wait expiry that found a count of 0. Message A is sent at p, the responder answers it with an RNR NAK, and the wait's expiry replays p and takes the count to 0. The replayed p draws another RNR NAK, and the next expiry exhausts the connection. With that check removed and three two-packet messages, the search reaches a run in which A's first packet is replayed once on RNR NAKs, the sequence-error NAK of p that A's second packet draws is taken as repeated, and the next RNR wait expiry completes A with an error and B and C with flush errors, although nothing was lost. No state in which every message succeeded is reachable from there, so the liveness property fails. The bank model fails in the same way. A first packet draws two RNR NAKs, the first wait's expiry replays it and takes the count to 0, and the second wait's expiry completes the message with status 2.
+
+1.5 Ring records during a replay
 ''''''''''''''''''''''''''''''''
 
 A record retired by an acknowledgment during a replay must stay readable by the regenerator until replay done, because the replay can still have to send headers of that message. No new record can overwrite it in that time, because new requests of a replaying connection park.
 
-1.5 Parking
+1.6 Parking
 '''''''''''
 
 A request parks while its connection is replaying, has a rewind pending or has parked entries, and the first packet of a message also parks while the ring is full. A parked entry leaves only when none of these holds for it. A NAK that finds no credit retires its messages, leaves the acknowledgment queue and makes the rewind pending, which holds the connection's new requests. Without the rule on parked entries, the next packet of a message whose first packet parked on a full ring takes the PSN meant for that first packet.
 
-1.6 Error state
+1.7 Error state
 '''''''''''''''
 
 On entering the error state the outstanding messages complete in ring order, the oldest with an error completion and the rest with flush errors. Then the parked entries leave in order, and only then do later requests. A request of a connection in the error state parks while records or parked entries remain. In the error state the first packet of a message completes it with a flush error and no header, and a middle or last packet is dropped without a completion, so a message whose first packet was outstanding completes exactly once.
 
-1.7 Consequences
+1.8 Consequences
 ''''''''''''''''
 
 In release 1.1 a sequence-error NAK that was already on its way when a timeout rewind started is counted as a new rewind, because the engine cannot tell it from a fresh NAK. With a retry limit of 1, one lost packet and one premature timeout are then enough to end in an error completion, although the responder has delivered the message. From release 1.2 such a NAK of the oldest PSN only acknowledges, and in the model no sequence-error NAK finds its count exhausted at replay done any more, because one that merges into a replay has found the counts full.
@@ -96,7 +151,7 @@ The hold of new requests while a rewind is pending, the chained rewind at replay
 2. Test cases
 -------------
 
-Each case is drawn from the counterexample that the model gave when the rule that the case names was left out, restated at the engine's sizes. GBN-6 instead exercises the chained rewind, which the check reaches but does not need. GBN-6 and GBN-7 are given as from release 1.2, and each says what release 1.1 did. Where a case needs an ack timer, its code is small and the tick short, so that the timer expires within the case. In each case, PSN p is a PSN of the connection, messages are single-packet unless stated, and every header is checked against the original of its PSN.
+Each case is drawn from the counterexample that the model gave when the rule that the case names was left out, restated at the engine's sizes. GBN-6 instead exercises the chained rewind, which the check reaches but does not need. GBN-6 and GBN-7 are given as from release 1.2, and each says what release 1.1 did. GBN-17 to GBN-19 are given as from release 1.4, and each says what release 1.3 or a rejected count does. In them the RNR wait code is small, and the ack timer's code is long enough that the timer expires only where the case says so. Where a case needs an ack timer, its code is small and the tick short, so that the timer expires within the case. In each case, PSN p is a PSN of the connection, messages are single-packet unless stated, and every header is checked against the original of its PSN.
 
 2.1 GBN-1 Acknowledgment of the last PSN
 ''''''''''''''''''''''''''''''''''''''''
@@ -131,7 +186,7 @@ With a retry limit of 2, messages A, B and C are sent at p, p + 1 and p + 2, and
 2.7 GBN-7 Retry exhausted during a replay
 '''''''''''''''''''''''''''''''''''''''''
 
-With a retry limit of 1, messages A and B are sent at p and p + 1, and the ack timer expires, so a replay from p starts and the retry count reaches 0. The bench returns RNR NAK p while the replay runs, which the engine merges as a retry rewind. The replay runs to p + 1, and at replay done the connection enters the error state. A completes with an error and B with a flush error, and no header of the connection follows. Entering the error state when the RNR NAK arrives sends replayed headers for a connection in the error state. Release 1.1 gave the same outcome for a sequence-error NAK of p, although the responder delivered A, which is the weakness of section 1.7. From release 1.2 that NAK is stale, and no sequence-error NAK can exhaust a count at replay done.
+With a retry limit of 1, messages A and B are sent at p and p + 1, and the ack timer expires, so a replay from p starts and the retry count reaches 0. The bench returns RNR NAK p while the replay runs, which the engine merges as a retry rewind. The replay runs to p + 1, and at replay done the connection enters the error state. A completes with an error and B with a flush error, and no header of the connection follows. Entering the error state when the RNR NAK arrives sends replayed headers for a connection in the error state. Release 1.1 gave the same outcome for a sequence-error NAK of p, although the responder delivered A, which is the weakness of section 1.8. From release 1.2 that NAK is stale, and no sequence-error NAK can exhaust a count at replay done.
 
 2.8 GBN-8 Request at retry exhaustion
 '''''''''''''''''''''''''''''''''''''
@@ -177,3 +232,20 @@ With a retry limit of 2, message A is sent at p and the ack timer expires, so p 
 '''''''''''''''''''''''''''''''''''''''''''''''
 
 A connection is opened with ack timeout code 0, a retry limit of 2 and an RNR retry limit of 1. Message A is sent at p and the two-packet message B at p + 1 and p + 2. The bench answers A's packet with RNR NAK p, and when the wait expires a replay from p follows, taking the RNR count. The bench drops the replayed p and returns NAK p for the replayed p + 1. A replay from p follows and takes a retry, and after ACK p + 2 A and B complete with success. Taking the NAK as an acknowledgment leaves p unsent for good.
+
+2.17 GBN-17 RNR retries without limit
+'''''''''''''''''''''''''''''''''''''
+
+A connection is opened with an RNR retry limit of 7, a retry limit of 1 and the ack timer enabled, and message A is sent at p. The bench answers A's packet and each of its first nine replays with RNR NAK p. Each of the ten waits expires no earlier than its code gives and replays p with the retransmit flag set, and nothing completes. A ``STATE`` read after the k-th replay gives an RNR count of 7 - k up to the seventh replay and 0 after the eighth, ninth and tenth, with a retry count of 1, no error and no rewind pending. After ACK p, A completes with status 0, and the ``STATE`` read gives a retry count of 1 and an RNR count of 7. Release 1.3 sends no eighth replay and completes A with status 2 at the eighth expiry.
+
+The case is repeated with the bench silent after the tenth replay. The ack timer expires and replays p, which leaves a retry count of 0, and its next expiry completes A with status 1, so the retry count is exhausted as at any other RNR limit. GBN-7 is also run with an RNR retry limit of 7, with the outcome that it gives at other limits.
+
+2.18 GBN-18 Stale NAK after the eighth RNR replay
+'''''''''''''''''''''''''''''''''''''''''''''''''
+
+A connection is opened with an RNR retry limit of 7, a retry limit of 1 and the ack timer enabled. Message A is sent at p. The bench answers A's packet and its first six replays with RNR NAK p, so that seven replays of p take the RNR count to 0. Message B is then sent at p + 1. The bench answers the seventh replay of p with RNR NAK p, and the wait's expiry starts an eighth replay, of p and p + 1. When the replayed p has left, the bench returns NAK p, as a responder that NAKs every packet out of order sends for the original of p + 1. No further replay follows, and the ``STATE`` read gives a retry count of 1, an RNR count of 0 and no rewind pending. After ACK p + 1, A and B complete with status 0. The case is repeated with the NAK returned after the last replayed header has left, with the same outcome. A count that wraps reads 7 after the eighth replay and takes the NAK as a new rewind, which replays p and p + 1 again and leaves a retry count of 0.
+
+2.19 GBN-19 Stale NAK after the first RNR replay at limit 7
+'''''''''''''''''''''''''''''''''''''''''''''''''''''''''''
+
+A connection is opened with an RNR retry limit of 7, a retry limit of 1 and the ack timer enabled. Messages A and B are sent at p and p + 1. The bench answers A's packet with RNR NAK p, and the wait's expiry starts a replay of p and p + 1. When the replayed p has left, the bench returns NAK p, sent for the original of p + 1. No second replay follows, and the ``STATE`` read gives a retry count of 1 and an RNR count of 6. After ACK p + 1, A and B complete with status 0. A count that is not decremented at limit 7 reads 7 and takes the NAK as a new rewind, which gives a second replay and leaves a retry count of 0. The case is GBN-14 at an RNR retry limit of 7.

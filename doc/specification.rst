@@ -396,6 +396,20 @@ timeout code 0 has no such timer and keeps the rule of release 1.1. The rule,
 its check and its test cases are given in *Protocol model findings*, section
 1.3.
 
+From release 1.4 an RNR retry limit of 7 retries without limit, which is the
+meaning that InfiniBand gives that value. An RNR wait expiry of such a
+connection always rewinds and never exhausts it. Its RNR count falls by one at
+each counted RNR rewind, as at other limits, and then stays at 0, so a read
+returns 7 - n after n counted RNR rewinds since the oldest PSN last moved, and
+0 from the seventh on. The count is thus below its limit once an RNR rewind is
+counted, and a sequence-error NAK of the oldest PSN after such a rewind is a
+repeated NAK, as at any other limit. A count that wrapped from 0 to 7 would
+equal the limit after every eighth rewind and make that NAK count again, and
+one that did not fall would never mark a rewind (*Protocol model findings*,
+section 1.4). The retry count keeps its plain meaning, so a retry limit of 7
+allows seven retries. B2 makes the decision: an RNR rewind with its count at 0
+exhausts the connection only when the limit is below 7.
+
 In release 1.1 every accepted sequence-error NAK made a rewind pending, so one
 already on its way when a timeout rewind started counted as a new rewind. With
 a retry limit of 1, one lost packet and one early timeout were then enough for
@@ -407,7 +421,8 @@ counts first, so it costs a replay and never an error completion.
 --------------------------
 
 On exhaustion the bank puts the connection in the error state and flushes its
-ring, up to two messages a pass. The head message completes with status 1 or
+ring, up to two messages a pass. From release 1.4 a connection with an RNR
+retry limit of 7 is never exhausted by an RNR wait expiry (section 3.7). The head message completes with status 1 or
 2, and every other outstanding message with status 3, in ring order. Its
 parked requests then leave in order and complete with status 3, and only then
 do later requests. A request of a connection in the error state parks while
@@ -1163,11 +1178,13 @@ and that ``replaying`` is set exactly while a rewind of the connection is out.
 One switch removes the head hold, which gives the pipeline in which the
 design review found the case of back-to-back acknowledgments, and another lets
 ring readers issue without waiting for their connection's events ahead. Each counterexample that
-the models find becomes a testbench case, among them the cases GBN-1 to GBN-16
+the models find becomes a testbench case, among them the cases GBN-1 to GBN-19
 of *Protocol model findings*. From release 1.2 the go-back-N model is run with
 two responders, one that sends one sequence-error NAK per gap and one that
 sends one for every packet out of order, the second also with the ack timer
-off.
+off. From release 1.4 both models also run with an RNR retry limit of 7, and
+the go-back-N model then also starts each workload once with no loss and no
+ack timeout.
 
 15.2 Testbench runs
 -------------------
@@ -1192,6 +1209,11 @@ Run               Traffic and checks
                   latency, checks replayed headers against the originals and
                   the PSN order of each connection.
 ``rnr``           RNR NAKs at the largest wait codes with a shortened tick.
+``rnr7``          From release 1.4, run with ``rnr``: twenty RNR rewinds at an
+                  RNR retry limit of 7 with a state read in each wait, then an
+                  acknowledgment of every message, sequence-error NAKs of the
+                  oldest PSN after 1, 7, 8 and 20 rewinds, exhaustion at an
+                  RNR limit of 6 and at a retry limit of 7.
 ``timeout``       Ack timeouts at the largest codes with a shortened tick, and
                   mass timeouts over many connections with rings of two words.
 ``exhaust``       Retry and RNR exhaustion, with parked and later requests.
