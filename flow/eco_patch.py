@@ -474,6 +474,8 @@ def main():
     parser.add_argument("--trials", type=int, default=200, help="pairs tried for each point of change")
     parser.add_argument("--max-points", type=int, default=64)
     parser.add_argument("--depth", type=int, default=16, help="gates from an endpoint to its point of change")
+    parser.add_argument("--resubstitute", type=int, default=0,
+                        help="most literals of a point's gate on its old net; 0 copies every new cone")
     parser.add_argument("--netlist", required=True, help="patched layout netlist")
     parser.add_argument("--check", default="", help="equivalence command: {golden} {candidate} {run}; "
                         "exit 0 equal, 1 a difference in {run}/difference.vcd")
@@ -523,6 +525,10 @@ def main():
     handled = set()
     kept = []
     banned = set()
+    resubstitute = [args.resubstitute]
+    resubstitute_failures = [0]
+    resub_armed = [False]
+    unchecked = False
 
     def add_round(points_path, difference_path, round_number):
         nonlocal width
@@ -653,7 +659,14 @@ def main():
             def read(net):
                 return trial_values[net] if net in trial_values else current[net]
 
+            # The loads of a net that is already a point of change read
+            # its copy, so the net keeps the value that its point gave it.
+            # A point that takes a gate on its old net passes the old
+            # net's new value through that gate.
+            points = {item[0] for item in substitutions}
             for net in cone:
+                if net in points and net not in resub_forms:
+                    continue
                 instance, pin = layout.driver[net]
                 master, pins = layout.instances[instance]
                 cell = cells[master]
@@ -662,6 +675,9 @@ def main():
                     functions[function] = compile_function(function)
                 names = {name: read(pins[name]) if name in pins else 0 for name in cell.inputs}
                 trial_values[net] = eval(functions[function], {}, names) & mask
+                if net in resub_forms:
+                    kill_value, set_value = resub_forms[net]
+                    trial_values[net] = ((trial_values[net] & ~kill_value) | set_value) & mask
             mended, broken = [], []
             for net in [x_net] + cone:
                 for key in end_nets.get(net, []):
@@ -717,6 +733,7 @@ def main():
         waiting = set(changed) - remaining
         substitutions = []
         affected = set()
+        resub_forms = {}
         new_matched = {net for net in new_values if match(net) is not None}
 
         # Points kept from earlier rounds come first, unless the patterns
@@ -838,144 +855,592 @@ def main():
         # An endpoint that the equivalence check found different twice
         # after it was handled is copied down to nets of the same
         # structure only.
-        mapped_by_mode = {False: {}, True: {}}
-        new_cells = {}
-        new_nets = []
-        cell_order = []
+        current_before_patch = dict(current)
+        report_length = len(report)
+        no_resubstitution = set()
+        to_endpoints = set()
+        copy_ends = set()
+        retries = 0
+        while True:
+            current.clear()
+            current.update(current_before_patch)
+            resubstituted = set()
+            mapped_by_mode = {False: {}, True: {}}
+            new_cells = {}
+            new_nets = []
+            cell_order = []
 
-        def resolve(net, exact=False):
-            mapped = mapped_by_mode[exact]
-            stack = [net]
-            while stack:
-                item = stack[-1]
-                if item in mapped:
+            def resolve(net, exact=False):
+                mapped = mapped_by_mode[exact]
+                stack = [net]
+                while stack:
+                    item = stack[-1]
+                    if item in mapped:
+                        stack.pop()
+                        continue
+                    found = match(item, exact)
+                    if found is not None:
+                        mapped[item] = found
+                        stack.pop()
+                        continue
+                    source = source_key(new, cells, item)
+                    if source is not None:
+                        fail(f"new source {source} has no net in the layout")
+                    instance, pin = new.driver[item]
+                    master, pins = new.instances[instance]
+                    missing = [other for other in pins.values() if other is not None and other not in mapped
+                               and other in new.driver and new.driver[other][0] != instance]
+                    if missing:
+                        stack.extend(missing)
+                        continue
                     stack.pop()
-                    continue
-                found = match(item, exact)
-                if found is not None:
-                    mapped[item] = found
-                    stack.pop()
-                    continue
-                source = source_key(new, cells, item)
-                if source is not None:
-                    fail(f"new source {source} has no net in the layout")
-                instance, pin = new.driver[item]
-                master, pins = new.instances[instance]
-                missing = [other for other in pins.values() if other is not None and other not in mapped
-                           and other in new.driver and new.driver[other][0] != instance]
-                if missing:
-                    stack.extend(missing)
-                    continue
-                stack.pop()
-                if (exact, instance) not in new_cells:
-                    new_cells[(exact, instance)] = f"{args.prefix}{len(new_cells) + 1}"
-                    cell_order.append((exact, instance))
-                    for output in cells[master].outputs:
-                        if pins.get(output) is not None:
-                            net_name = f"{args.prefix}net{len(new_nets) + 1}"
-                            new_nets.append(net_name)
-                            mapped[pins[output]] = net_name
-            return mapped[net]
+                    if (exact, instance) not in new_cells:
+                        new_cells[(exact, instance)] = f"{args.prefix}{len(new_cells) + 1}"
+                        cell_order.append((exact, instance))
+                        for output in cells[master].outputs:
+                            if pins.get(output) is not None:
+                                net_name = f"{args.prefix}net{len(new_nets) + 1}"
+                                new_nets.append(net_name)
+                                mapped[pins[output]] = net_name
+                return mapped[net]
 
-        moves = {}
-        for x_net, y_net, _ in substitutions:
-            target = resolve(y_net)
-            for instance, pin in layout.loads.get(x_net, []):
+            # A point whose new function is its old net with one gate on it,
+            # y = x AND NOT m or y = x OR m, where m is an AND of a few nets of
+            # the layout near x, takes that gate instead of a copy of the new
+            # cone. It is chosen on the patterns, and the equivalence check
+            # decides; after a round that fails, every point is copied.
+            extra_cells = []
+
+            def add_gate(master, pins, output_pin="Y"):
+                name = f"{args.prefix}r{len(extra_cells) + 1}"
+                net_name = f"{args.prefix}rnet{len(extra_cells) + 1}"
+                extra_cells.append((name, master, dict(pins, **{output_pin: net_name})))
+                return net_name
+
+            def nand_of(nets):
+                if len(nets) == 1:
+                    return add_gate("INVx2_ASAP7_75t_L", {"A": nets[0]})
+                if len(nets) == 2:
+                    return add_gate("NAND2x1_ASAP7_75t_L", {"A": nets[0], "B": nets[1]})
+                both = add_gate("INVx2_ASAP7_75t_L", {"A": nand_of(nets[:2])})
+                return nand_of([both] + nets[2:])
+
+            def or_of(nets):
+                if len(nets) == 1:
+                    return nets[0]
+                return add_gate("INVx2_ASAP7_75t_L", {"A": nor_of(nets)})
+
+            def nor_of(nets):
+                if len(nets) == 2:
+                    return add_gate("NOR2x1_ASAP7_75t_L", {"A": nets[0], "B": nets[1]})
+                return add_gate("NOR2x1_ASAP7_75t_L", {"A": or_of(nets[:-1]), "B": nets[-1]})
+
+            def fan_in_nets(net, depth, netlist=layout, limit=4000):
+                found = {}
+                level = [net]
+                for step in range(depth):
+                    following = []
+                    for item in level:
+                        if item is None or item not in netlist.driver or source_key(netlist, cells, item) is not None:
+                            continue
+                        instance, _ = netlist.driver[item]
+                        master, pins = netlist.instances[instance]
+                        for name in cells[master].inputs:
+                            other = pins.get(name)
+                            if other is not None and other not in found and other not in ("1'b0", "1'b1"):
+                                found[other] = step
+                                following.append(other)
+                    if len(found) > limit:
+                        break
+                    level = following
+                return found
+
+            reasons = []
+
+            def truth_table_of(function, inputs):
+                if function is None:
+                    return -1
+                code = compile_function(function)
+                table = 0
+                for row in range(1 << len(inputs)):
+                    values = {name: (row >> index) & 1 for index, name in enumerate(inputs)}
+                    table |= (eval(code, {}, values) & 1) << row
+                return table
+
+            depths = {}
+
+            def logic_depth(net):
+                stack = [net]
+                while stack:
+                    item = stack[-1]
+                    if item in depths:
+                        stack.pop()
+                        continue
+                    if item not in layout.driver or source_key(layout, cells, item) is not None:
+                        depths[item] = 0
+                        stack.pop()
+                        continue
+                    instance, _ = layout.driver[item]
+                    master, pins = layout.instances[instance]
+                    inputs = [pins[name] for name in cells[master].inputs if pins.get(name)]
+                    missing = [other for other in inputs if other not in depths]
+                    if missing:
+                        stack.extend(missing)
+                        continue
+                    depths[item] = 1 + max((depths[other] for other in inputs), default=0)
+                    stack.pop()
+                return depths[net]
+
+            def resubstitution(x_net, y_net):
+                if x_net not in layout.driver or layout.driver[x_net][0] == "":
+                    return None
+                # Literals come from the old net's fan-in and from the layout
+                # nets that stand for the new net's fan-in.
+                nearby = fan_in_nets(x_net, args.depth)
+                for net, step in fan_in_nets(y_net, args.depth, new).items():
+                    found = match(net)
+                    if found is not None and found not in nearby:
+                        nearby[found] = step
+                nearby = {net: step for net, step in nearby.items() if net not in affected}
+                # The old net keeps its driver, whose inputs may lie behind
+                # other points.
+                instance, pin = layout.driver[x_net]
+                master, pins = layout.instances[instance]
+                function = cells[master].outputs[pin]
+                if function is None:
+                    return None
+                if function not in functions:
+                    functions[function] = compile_function(function)
+                x_value = eval(functions[function], {},
+                               {name: current[pins[name]] if name in pins else 0 for name in cells[master].inputs}) & mask
+                y_value = new_values[y_net]
+
+                # Only patterns in which some endpoint behind the point follows
+                # its value need to match the new net.
+                cone = fanout(x_net, 20000)
+                if cone is None:
+                    return None
+                low, _, _ = trial(x_net, 0, cone)
+                high, _, _ = trial(x_net, mask, cone)
+                care = 0
+                for net in [x_net] + cone:
+                    if end_nets.get(net):
+                        care |= low[net] ^ high[net]
+                # z = (x AND NOT k) OR s, where k clears the patterns in
+                # which the new net falls and s sets those in which it rises.
+                kill_hit = x_value & ~y_value & care
+                set_hit = ~x_value & y_value & care
+                # With the gates behind it in place, the old net may already
+                # serve: it then stays, and the check decides.
+                if not kill_hit | set_hit:
+                    return x_net, "kept as it is", [], x_value, 0, 0
+                literals = []
+                for net in sorted(nearby, key=lambda item: (nearby[item], item)):
+                    value = layout_values.get(net)
+                    if value is None:
+                        continue
+                    for inverted in (False, True):
+                        literal = ~value & mask if inverted else value
+                        if literal & (kill_hit | set_hit):
+                            literals.append((net, inverted, literal))
+
+                # Each is a sum of a few products, found greedily: a product
+                # takes literals that clear the kept patterns while keeping
+                # most of the patterns still to cover.
+                def cover(hit, keep):
+                    terms = []
+                    values = []
+                    left = hit
+                    while left and len(terms) < 3:
+                        term = []
+                        value = mask
+                        while value & keep:
+                            useful = [item for item in literals if value & keep & ~item[2] and value & item[2] & left]
+                            if not useful:
+                                break
+                            best = max(useful, key=lambda item: (bin(value & item[2] & left).count("1"),
+                                                                 bin(value & keep & ~item[2]).count("1"),
+                                                                 item[0], item[1]))
+                            term.append(best)
+                            value &= best[2]
+                        if value & keep or not value & left:
+                            break
+                        terms.append(term)
+                        values.append(value)
+                        left &= ~value
+                    return terms, values, left
+
+                kill_terms, kill_values, kill_left = cover(kill_hit, x_value & y_value & care)
+                set_terms, set_values, set_left = cover(set_hit, ~y_value & care & mask)
+                count = sum(len(term) for term in kill_terms + set_terms)
+                if kill_left or set_left or count > resubstitute[0]:
+                    reasons.append(f"{len(kill_terms)} + {len(set_terms)} products of {count} literals, "
+                                   f"{bin(kill_left | set_left).count('1')} of {bin(kill_hit | set_hit).count('1')} "
+                                   f"patterns left, {len(literals)} literals of {len(nearby)} nets")
+                    return None
+
+                # Each product's inverse is (NAND of the positives) OR (OR of
+                # the negatives), and z = NAND(NAND(x, not k), not s).
+                def inverses(terms):
+                    found = []
+                    for term in terms:
+                        positives = [net for net, inverted, _ in term if not inverted]
+                        negatives = [net for net, inverted, _ in term if inverted]
+                        parts = ([nand_of(positives)] if positives else []) + negatives
+                        found.append(or_of(parts))
+                    return found
+
+                kill_value = 0
+                for value in kill_values:
+                    kill_value |= value
+                set_value = 0
+                for value in set_values:
+                    set_value |= value
+
+                # One product, the common case, takes two gates from x to z.
+                def and_of(nets):
+                    return nets[0] if len(nets) == 1 else add_gate("INVx2_ASAP7_75t_L", {"A": nand_of(nets)})
+
+                # Where x is a plain AND (kill) or OR (set) of its inputs,
+                # the gate goes on the input with the fewest gates behind
+                # it, which moves one pin of x's driver and leaves x's own
+                # path as it is.
+                instance, pin = layout.driver[x_net]
+                master, pins = layout.instances[instance]
+                inputs = list(cells[master].inputs)
+                table = truth_table_of(cells[master].outputs[pin], inputs) \
+                    if all(pins.get(name) for name in inputs) else -1
+                full = (1 << (1 << len(inputs))) - 1
+                plain_and = table == 1 << ((1 << len(inputs)) - 1)
+                plain_or = table == full & ~1
+                site, pin_move = x_net, None
+                if len(inputs) > 1 and ((plain_and and kill_terms and not set_terms) or
+                                        (plain_or and set_terms and not kill_terms)):
+                    name = min(inputs, key=lambda item: (logic_depth(pins[item]), item))
+                    site, pin_move = pins[name], (instance, name)
+
+                target = None
+                if len(kill_terms) == 1 and not set_terms:
+                    # z = x AND (OR of the parts of not k)
+                    term = kill_terms[0]
+                    positives = [net for net, inverted, _ in term if not inverted]
+                    parts = ([nand_of(positives)] if positives else []) + \
+                        [net for net, inverted, _ in term if inverted]
+                    while len(parts) > 4:
+                        parts = [or_of(parts[:2])] + parts[2:]
+                    if len(parts) == 1:
+                        low = add_gate("NAND2x1_ASAP7_75t_L", {"A": parts[0], "B": site})
+                        target = add_gate("INVx2_ASAP7_75t_L", {"A": low})
+                    elif len(parts) == 2:
+                        low = add_gate("OAI21x1_ASAP7_75t_L", {"A1": parts[0], "A2": parts[1], "B": site})
+                        target = add_gate("INVx2_ASAP7_75t_L", {"A": low})
+                    else:
+                        first = add_gate("OAI21x1_ASAP7_75t_L", {"A1": parts[0], "A2": parts[1], "B": site})
+                        if len(parts) == 3:
+                            second = add_gate("NAND2x1_ASAP7_75t_L", {"A": parts[2], "B": site})
+                        else:
+                            second = add_gate("OAI21x1_ASAP7_75t_L", {"A1": parts[2], "A2": parts[3], "B": site})
+                        target = add_gate("NAND2x1_ASAP7_75t_L", {"A": first, "B": second})
+                elif len(set_terms) == 1 and not kill_terms:
+                    # z = x OR (AND of the parts of s)
+                    term = set_terms[0]
+                    negatives = [net for net, inverted, _ in term if inverted]
+                    parts = [net for net, inverted, _ in term if not inverted]
+                    if len(negatives) == 1:
+                        parts.append(add_gate("INVx2_ASAP7_75t_L", {"A": negatives[0]}))
+                    elif negatives:
+                        parts.append(nor_of(negatives))
+                    if len(parts) == 1:
+                        low = add_gate("NOR2x1_ASAP7_75t_L", {"A": parts[0], "B": site})
+                    else:
+                        low = add_gate("AOI21x1_ASAP7_75t_L", {"A1": parts[0], "A2": and_of(parts[1:]), "B": site})
+                    target = add_gate("INVx2_ASAP7_75t_L", {"A": low})
+                if target is None:
+                    pin_move = None
+                    x_low = nand_of([x_net] + inverses(kill_terms)) if kill_terms else \
+                        add_gate("INVx2_ASAP7_75t_L", {"A": x_net})
+                    if set_terms:
+                        target = nand_of([x_low] + inverses(set_terms))
+                    else:
+                        target = add_gate("INVx2_ASAP7_75t_L", {"A": x_low})
+                if pin_move is not None:
+                    pin_moves[x_net] = (pin_move, target)
+                form = "kill" if not set_terms else "set" if not kill_terms else "kill and set"
+                chosen = [literal for term in kill_terms + set_terms for literal in term]
+                return target, form, chosen, ((x_value & ~kill_value) | set_value) & mask, kill_value, set_value
+
+            moves = {}
+            pin_moves = {}
+            resub_on = resubstitute[0] and resub_armed[0]
+            resub_forms.clear()
+            changed_keys = set(changed)
+
+            # A small point whose gate left an endpoint wrong stays as it
+            # is, and its endpoints take a gate on their own net instead,
+            # or a copy of the new cone.
+            small = set()
+            end_sites = set(remaining) | copy_ends
+            if resub_on:
+                for x_net, _, count in substitutions:
+                    if x_net in to_endpoints:
+                        small.add(x_net)
+                        resub_forms[x_net] = (0, 0)
+                        for net in [x_net] + (fanout(x_net, 20000) or []):
+                            end_sites.update(key for key in end_nets.get(net, []) if key in changed_keys)
+
+            # Endpoints first, then points from downstream up, so that the
+            # care patterns of each count the gates behind it.
+            for key in sorted(end_sites, key=str):
+                instance, pin, net = layout_ends[key]
                 if instance == "":
-                    fail(f"point of change {x_net} drives output port {pin}")
-                moves[(instance, pin)] = target
-        for key in sorted(remaining, key=str):
-            instance, pin, net = layout_ends[key]
-            if instance == "":
-                fail(f"output port {pin} changed: not supported")
-            moves[(instance, pin)] = resolve(new_ends[key][2], forced.get(key, 0) >= 2)
-        rewires = [(instance, pin, target) for (instance, pin), target in moves.items()]
-
-        # Cells of the layout that only the moved inputs read
-        load_count = defaultdict(int)
-        for net, loads in layout.loads.items():
-            load_count[net] = len(loads)
-        for exact, instance in cell_order:
-            master, pins = new.instances[instance]
-            for name in cells[master].inputs:
-                if pins.get(name) is not None:
-                    load_count[mapped_by_mode[exact][pins[name]]] += 1
-        for instance, pin, target in rewires:
-            load_count[layout.instances[instance][1][pin]] -= 1
-            load_count[target] += 1
-        dead = []
-        seen_dead = set()
-        queue = [net for net, count in load_count.items() if count == 0]
-        while queue:
-            net = queue.pop()
-            if net not in layout.driver or layout.driver[net][0] == "":
-                continue
-            instance, _ = layout.driver[net]
-            master, pins = layout.instances[instance]
-            if cells[master].kind not in ("logic", "tie") or instance in seen_dead:
-                continue
-            outputs = [pins[output] for output in cells[master].outputs if pins.get(output)]
-            if any(load_count.get(item, 0) > 0 for item in outputs):
-                continue
-            seen_dead.add(instance)
-            dead.append(instance)
-            for name in cells[master].inputs:
-                if pins.get(name) is not None:
-                    load_count[pins[name]] -= 1
-                    if load_count[pins[name]] == 0:
-                        queue.append(pins[name])
-
-        report.append(f"cells added {len(new_cells)}, removed {len(dead)}, inputs moved {len(rewires)}")
-        kinds = defaultdict(int)
-        for _, instance in cell_order:
-            kinds[new.instances[instance][0]] += 1
-        for master in sorted(kinds):
-            report.append(f"added {master} {kinds[master]}")
-
-        # ------------------------------------------------------------------
-        # Patched netlist, simulated afresh against the new one
-        # ------------------------------------------------------------------
-        instances = {name: (master, dict(pins)) for name, (master, pins) in layout.instances.items()}
-        for instance, pin, target in rewires:
-            instances[instance][1][pin] = target
-        for instance in dead:
-            del instances[instance]
-        for exact, instance in cell_order:
-            master, pins = new.instances[instance]
-            connections = {}
-            for pin, net in pins.items():
-                if net is None:
+                    fail(f"output port {pin} changed: not supported")
+                found = None
+                alone = len(layout.loads.get(net, [])) == 1
+                # An endpoint that the check listed again takes a gate chosen
+                # with its difference's patterns, twice, before its copy.
+                if resub_on and alone and forced.get(key, 0) < 4 and net not in no_resubstitution \
+                        and key not in copy_ends:
+                    found = resubstitution(net, new_ends[key][2])
+                if found is not None and found[0] == net:
+                    report.append(f"endpoint {' '.join(key[1:])}: kept as it is")
+                    reasons.clear()
                     continue
-                if net in ("1'b0", "1'b1"):
-                    fail(f"constant on {instance}/{pin}: the patch has no tie cells")
-                connections[pin] = mapped_by_mode[exact][net]
-            instances[new_cells[(exact, instance)]] = (master, connections)
-        write_netlist(args.netlist, layout, instances, cells)
+                if found is not None:
+                    target, form, chosen, z_value, kill_value, set_value = found
+                    resubstituted.add(net)
+                    resub_forms[net] = (kill_value, set_value)
+                    current[net] = z_value
+                    report.append(f"endpoint {' '.join(key[1:])}: {form} by an AND of "
+                                  + " ".join(("!" if inverted else "") + item for item, inverted, _ in chosen))
+                    if net in pin_moves:
+                        (driver, driver_pin), gate = pin_moves[net]
+                        moves[(driver, driver_pin)] = gate
+                        report.append(f"endpoint {' '.join(key[1:])}: gate on {driver}/{driver_pin}")
+                        reasons.clear()
+                        continue
+                else:
+                    if resub_on:
+                        report.append(f"endpoint {' '.join(key[1:])}: copied ({'; '.join(reasons) or 'no gate tried'})")
+                    target = resolve(new_ends[key][2], forced.get(key, 0) >= 2)
+                reasons.clear()
+                moves[(instance, pin)] = target
 
-        patched = Netlist(args.netlist, cells)
-        patched_values = simulate(patched, cells, sources, width, functions)
-        patched_ends = endpoints(patched, cells)
-        wrong = [key for key in new_ends if new_ends[key][2] is not None
-                 and patched_values[patched_ends[key][2]] != new_values[new_ends[key][2]]]
-        if wrong:
-            key = wrong[0]
-            fail(f"{len(wrong)} endpoints of the patched netlist differ from the new one, first {key}: "
-                 f"forced {key in forced}, copied {key in remaining}, layout net {layout_ends[key][2]} "
-                 f"moved by a point {layout_ends[key][2] in affected}, now {patched_ends[key][2]}")
+            restart = None
+            for x_net, y_net, count in sorted(substitutions, key=lambda item: -position.get(item[0], 0)):
+                if x_net in small:
+                    report.append(f"point {x_net}: left for its endpoints")
+                    continue
+                found = None
+                if resub_on and x_net not in no_resubstitution:
+                    found = resubstitution(x_net, y_net)
+                if found is not None and found[0] == x_net:
+                    report.append(f"point {x_net}: kept as it is")
+                    resub_forms[x_net] = (0, 0)
+                    trial_values, _, _ = trial(x_net, found[3], fanout(x_net, 20000))
+                    current.update(trial_values)
+                    reasons.clear()
+                    continue
+                if found is not None:
+                    target, form, chosen, z_value, kill_value, set_value = found
+                    resubstituted.add(x_net)
+                    resub_forms[x_net] = (kill_value, set_value)
+                    trial_values, _, _ = trial(x_net, z_value, fanout(x_net, 20000))
+                    current.update(trial_values)
+                    report.append(f"point {x_net}: {form} by an AND of "
+                                  + " ".join(("!" if inverted else "") + net for net, inverted, _ in chosen))
+                    if x_net in pin_moves:
+                        (driver, driver_pin), gate = pin_moves[x_net]
+                        moves[(driver, driver_pin)] = gate
+                        report.append(f"point {x_net}: gate on {driver}/{driver_pin}")
+                        reasons.clear()
+                        continue
+                elif resub_on and count <= 3 and x_net not in no_resubstitution:
+                    # A small point that takes no gate leaves its endpoints
+                    # to gates of their own, and the patch is made again.
+                    restart = x_net
+                    break
+                else:
+                    if resub_on:
+                        report.append(f"point {x_net}: copied ({'; '.join(reasons) or 'no form fits'})")
+                    target = resolve(y_net)
+                reasons.clear()
+                for instance, pin in layout.loads.get(x_net, []):
+                    if instance == "":
+                        fail(f"point of change {x_net} drives output port {pin}")
+                    if (instance, pin) not in moves:
+                        moves[(instance, pin)] = target
+            if restart is not None:
+                to_endpoints.add(restart)
+                del report[report_length:]
+                continue
+            rewires = [(instance, pin, target) for (instance, pin), target in moves.items()]
+
+            # Cells of the layout that only the moved inputs read
+            load_count = defaultdict(int)
+            for net, loads in layout.loads.items():
+                load_count[net] = len(loads)
+            for exact, instance in cell_order:
+                master, pins = new.instances[instance]
+                for name in cells[master].inputs:
+                    if pins.get(name) is not None:
+                        load_count[mapped_by_mode[exact][pins[name]]] += 1
+            for _, master, pins in extra_cells:
+                for name in cells[master].inputs:
+                    load_count[pins[name]] += 1
+            for instance, pin, target in rewires:
+                load_count[layout.instances[instance][1][pin]] -= 1
+                load_count[target] += 1
+            dead = []
+            seen_dead = set()
+            queue = [net for net, count in load_count.items() if count == 0]
+            while queue:
+                net = queue.pop()
+                if net not in layout.driver or layout.driver[net][0] == "":
+                    continue
+                instance, _ = layout.driver[net]
+                master, pins = layout.instances[instance]
+                if cells[master].kind not in ("logic", "tie") or instance in seen_dead:
+                    continue
+                outputs = [pins[output] for output in cells[master].outputs if pins.get(output)]
+                if any(load_count.get(item, 0) > 0 for item in outputs):
+                    continue
+                seen_dead.add(instance)
+                dead.append(instance)
+                for name in cells[master].inputs:
+                    if pins.get(name) is not None:
+                        load_count[pins[name]] -= 1
+                        if load_count[pins[name]] == 0:
+                            queue.append(pins[name])
+
+            report.append(f"cells added {len(new_cells) + len(extra_cells)}, removed {len(dead)}, "
+                          f"inputs moved {len(rewires)}")
+            kinds = defaultdict(int)
+            for _, instance in cell_order:
+                kinds[new.instances[instance][0]] += 1
+            for _, master, _ in extra_cells:
+                kinds[master] += 1
+            for master in sorted(kinds):
+                report.append(f"added {master} {kinds[master]}")
+
+            # ------------------------------------------------------------------
+            # Patched netlist, simulated afresh against the new one
+            # ------------------------------------------------------------------
+            instances = {name: (master, dict(pins)) for name, (master, pins) in layout.instances.items()}
+            for instance, pin, target in rewires:
+                instances[instance][1][pin] = target
+            for instance in dead:
+                del instances[instance]
+            for exact, instance in cell_order:
+                master, pins = new.instances[instance]
+                connections = {}
+                for pin, net in pins.items():
+                    if net is None:
+                        continue
+                    if net in ("1'b0", "1'b1"):
+                        fail(f"constant on {instance}/{pin}: the patch has no tie cells")
+                    connections[pin] = mapped_by_mode[exact][net]
+                instances[new_cells[(exact, instance)]] = (master, connections)
+            for name, master, pins in extra_cells:
+                instances[name] = (master, dict(pins))
+            write_netlist(args.netlist, layout, instances, cells)
+
+            patched = Netlist(args.netlist, cells)
+            patched_values = simulate(patched, cells, sources, width, functions)
+            patched_ends = endpoints(patched, cells)
+            wrong = [key for key in new_ends if new_ends[key][2] is not None
+                     and patched_values[patched_ends[key][2]] != new_values[new_ends[key][2]]]
+            if wrong and extra_cells and retries == 0:
+                # An endpoint that the gates on old nets leave wrong goes back
+                # to its small point, which then takes a copy of its new
+                # cone; one that has no such point takes a copy of its own.
+                retries += 1
+                wrong_nets = {layout_ends[key][2] for key in wrong}
+                owners = {x_net for x_net in small
+                          if x_net in wrong_nets or wrong_nets & set(fanout(x_net, 20000) or [])}
+                to_endpoints.difference_update(owners)
+                no_resubstitution.update(owners)
+                owned = set()
+                for x_net in owners:
+                    cone = set([x_net] + (fanout(x_net, 20000) or []))
+                    owned.update(key for key in wrong if layout_ends[key][2] in cone)
+                copy_ends.update(set(wrong) - owned)
+                print(f"round {round_number}: {len(wrong)} endpoints wrong with gates on old nets, "
+                      f"{len(owners)} small points copied, {len(set(wrong) - owned)} endpoints copied", flush=True)
+                del report[report_length:]
+                continue
+            if wrong and extra_cells and retries < 3:
+                # Then a gate on an old net that some endpoint still shows
+                # wrong gives way to a copy of the new cone. After that the
+                # round copies every point.
+                retries += 1
+                print(f"round {round_number}: {len(wrong)} endpoints wrong with gates on old nets, "
+                      f"try {retries + 1}", flush=True)
+                wrong_nets = {layout_ends[key][2] for key in wrong}
+                suspects = {x_net for x_net in resubstituted | small
+                            if x_net in wrong_nets or wrong_nets & set(fanout(x_net, 20000) or [])}
+                mends = {x_net: count for x_net, _, count in substitutions}
+                smaller = {x_net for x_net in suspects if mends.get(x_net, 0) <= 3 and x_net not in to_endpoints}
+                if smaller:
+                    to_endpoints.update(smaller)
+                    suspects = smaller
+                else:
+                    no_resubstitution.update(suspects or resubstituted)
+                del report[report_length:]
+                report.append("points copied after a wrong gate: " + " ".join(sorted(suspects or resubstituted))
+                              + f" ({len(wrong)} endpoints wrong, first {' '.join(wrong[0][1:])})")
+                report_length += 1
+                continue
+            if wrong and extra_cells:
+                no_resubstitution.update(x_net for x_net, _, _ in substitutions)
+                no_resubstitution.update(layout_ends[key][2] for key in end_sites)
+                to_endpoints.clear()
+                del report[report_length:]
+                report.append(f"round {round_number}: gates on old nets left endpoints wrong three times; "
+                              f"every point is copied")
+                report_length += 1
+                retries += 1
+                continue
+            if wrong:
+                key = wrong[0]
+                fail(f"{len(wrong)} endpoints of the patched netlist differ from the new one, first {key}: "
+                     f"forced {key in forced}, copied {key in remaining}, layout net {layout_ends[key][2]} "
+                     f"moved by a point {layout_ends[key][2] in affected}, now {patched_ends[key][2]}")
+            break
         report.append(f"patched netlist: every one of {len(new_ends)} endpoints equals the new netlist "
                       f"in {width} random patterns")
 
 
         if not args.check:
             report.append("not checked for equivalence: simulation only")
+            unchecked = True
             break
         status = subprocess.run(args.check.format(golden=args.new, candidate=args.netlist,
                                                   run=args.check_dir), shell=True).returncode
         if status == 0:
+            # The copied patch is equivalent: the gates on old nets are then
+            # chosen once more with every pattern that the rounds gathered,
+            # and the check decides again. Should they fail three times,
+            # the rounds go on with copies only.
+            if resubstitute[0] and not resub_armed[0]:
+                resub_armed[0] = True
+                report.append(f"round {round_number}: the copied patch is equivalent; gates on old nets are tried")
+                print(f"round {round_number}: the copied patch is equivalent; gates on old nets are tried",
+                      flush=True)
+                first_report.append(f"round {round_number}: the copied patch, {len(new_cells)} cells, "
+                                    f"is equivalent to the new one")
+                continue
             report.append(f"round {round_number}: the patched netlist is equivalent to the new one")
             break
         if status != 1:
             fail(f"round {round_number}: the equivalence check gave no answer (exit {status})")
+        # Gates on old nets are chosen on the patterns, so a failed check
+        # adds its difference and they are chosen again, up to four times.
+        if extra_cells:
+            resubstitute_failures[0] += 1
+            if resubstitute_failures[0] >= 4:
+                resubstitute[0] = 0
+                report.append(f"round {round_number}: the check failed four times with gates on old nets; "
+                              f"every point is copied")
         if round_number == args.rounds:
             fail(f"the patched netlist still differs from the new one after {round_number} rounds")
         shutil.copy(f"{args.check_dir}/points.txt", f"{args.check_dir}/points_{round_number}.txt")
@@ -983,8 +1448,14 @@ def main():
         add_round(f"{args.check_dir}/points.txt", f"{args.check_dir}/difference.vcd", round_number)
 
     # Patch for the layout stage, one edit a line
-    lines = [f"# generated by flow/eco_patch.py; {len(new_cells)} cells added, {len(dead)} removed"]
+    lines = [f"# generated by flow/eco_patch.py; {len(new_cells) + len(extra_cells)} cells added, "
+             f"{len(dead)} removed"]
     lines += [f"net {net}" for net in new_nets]
+    lines += [f"net {pins['Y']}" for _, _, pins in extra_cells]
+    for name, master, pins in extra_cells:
+        lines.append(f"cell {name} {master} {{}}")
+        for pin, net in sorted(pins.items()):
+            lines.append(f"pin {name} {pin} {{{net}}}")
     for exact, instance in cell_order:
         master, _ = new.instances[instance]
         name = new_cells[(exact, instance)]
@@ -1000,6 +1471,11 @@ def main():
     with open(args.report, "w") as handle:
         handle.write("\n".join(report + listing) + "\n")
     print("\n".join(report))
+    # A patch that no equivalence check has seen is written, but it is not
+    # a pass.
+    if unchecked:
+        print("ECO PATCH UNCHECKED: no equivalence check was run")
+        sys.exit(2)
     print("ECO PATCH PASS")
 
 
