@@ -146,3 +146,48 @@ Shift, chain 7 cut        Fail, chain 7 only: 257 of 257 bits wrong   11 s
 
 The simulation has no delays, so shift timing is left to the ``shift`` mode of
 sign-off.
+
+7. Chains traced from the layout
+================================
+
+A chain list can also be read back from a finished layout
+(``tests/scan_trace.py``). Each chain is followed on the layout's netlist from
+``scan_in[n]`` through the buffers, hold buffers, inverters and lockup latches
+on its way to the SI pin of the next scan flop, and on from that flop's QN,
+until it reaches ``scan_out[n]``. The clock of each flop is followed back
+through buffers, inverters and clock gates to its port. Cell pins and their
+directions come from the kit's LEF files. The list is written in the format
+of section 3, and only when the trace holds. The trace fails if a chain does
+not reach its own ``scan_out``, if it meets a flop twice, if a net on its way
+reaches more than one scan input, or if a scan flop other than an unused spare
+is on no chain.
+
+``make scan-trace`` traces the final netlist and holds the result to the scan
+stage's list, which it must equal line for line. ``SCAN_TRACE_CUT=n`` ties the
+SI pin of chain n's middle flop to 0 in a copy of the netlist, and
+``SCAN_TRACE_SWAP=n`` swaps the middle two flops of chain n in a copy of the
+scan stage's list, and either must fail. A change that splices a spare flop
+into a chain makes that chain one flop longer and flips its polarity, so an ECO
+takes its own traced list (``make eco-scan-chains``, which writes
+``scan_chains.tsv`` beside the ECO's final netlist) for its scan shift and
+hand-off. The results on the layout of release 1.3 (run r26) are given in the
+following table.
+
+=======================================  ============================================  ======
+Run                                      Result                                        Time
+=======================================  ============================================  ======
+Trace of the final netlist               Equal to the scan stage's list: 34,681 flops  6 s
+                                         in 16 chains, 84 unused spare flops, 1,894
+                                         buffers and inverters passed
+Chain 7 cut (``SCAN_TRACE_CUT=7``)       Fail: chain 7 does not reach ``scan_out[7]``  10 s
+                                         after position 1,152
+Chain 7 swapped (``SCAN_TRACE_SWAP=7``)  Fail: lines 17,304 and 17,305 differ          6 s
+Shift, final netlist, traced list        Pass, every chain, 2,563 edges                9 to 14 s
+=======================================  ============================================  ======
+
+A copy of the final netlist with ``spare_017_SDFHx1_0`` spliced into chain 3
+after position 100 was also traced. Chain 3 then held 2,308 flops and gave the
+true value at ``scan_out[3]``. The shift passed with the traced list, while
+with the scan stage's list it stopped on the flop count. Copies with a flop
+met twice, with a net feeding two scan inputs and with a spare flop put to use
+outside the chains each failed the trace with its own message.
