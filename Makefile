@@ -70,7 +70,7 @@ bumps-check: $(FLOW_DIR)/bumps.toml
 # What every landing must pass. Mutants, the layout and its checks run side
 # by side.
 CI_CHECKS := bench place scan floorplan-check scan-shift xcheck early route-check bumps-check equivalence-ci clock-tree \
-             eco-null
+             eco-null scan-trace eco-bench eco-route-check equivalence-eco-ci eco-scan-shift eco-floorplan-check
 
 .PHONY: ci-checks
 ci-checks: $(CI_CHECKS)

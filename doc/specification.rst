@@ -978,9 +978,13 @@ flop's scan input from the spare's output), and full scan holds. The
 scan-stitching stage leaves spare flops out of the chains.
 
 The floorplan check holds every island to the mix above and the area share,
-and the unused spares (those whose outputs drive no net) to the reach, the
-ties and ``dont_touch``, so that it also judges a layout after a change. It
-reports the island count and the spares in use.
+and the unused spares (those whose outputs drive no net) to the ties and
+``dont_touch``. On a layout after a metal-only change it is given the
+change's list of spares: the spares in use must be exactly those, each with
+every input on a live net, and the reach is held with the used spares
+counted as placed, since a change uses islands up. The reach that is left
+after the change is reported, not held, and no floor is set for it. The
+check reports the island count, the spares in use and the islands used.
 
 Spare cells are named ``spare_NNN_`` with the island's number, followed by
 the cell's name and index (``spare_017_NAND2x1_1``), or ``tielo`` and

@@ -23,14 +23,24 @@ Target                        Result
 ``eco-patch-netlist``         Netlist patch from the two syntheses and the routed netlist
                               (``flow/eco_patch.py``), checked round by round against the
                               patched synthesis
-``eco-place``                 Patch applied to the base database, new cells placed with
-                              every base cell locked (``flow/10_eco_place.tcl``)
-``eco-route``                 Repair of the patch's cells, incremental route, fill
-                              (``flow/11_eco_route.tcl``)
+``eco-spares``                Patch rewritten into the spare islands' mix and mapped onto
+                              unused spares (``flow/eco_spares.py``), and applied to the base
+                              database with every cell where it is (``flow/10_eco_spares.tcl``)
+``eco-route``                 Incremental route of the changed nets, fill kept
+                              (``flow/11_eco_metal.tcl``)
 ``eco-gds``, ``eco-handoff``  GDS and hand-off views of the ECO layout
 ``eco-bench``, ``eco-early``  Testbench on the patched sources, constraints on the patch
-``eco-checks``                The project's checks on the ECO netlist and layout
+``eco-checks``                The project's checks on the ECO netlist and layout, with the
+                              chain list traced from the ECO layout (``eco-scan-chains``) and
+                              the layers that differ from the base GDS (``eco-layers``)
+``eco-slack``                 Slack at SS through every moved input and used spare, on the
+                              base and the ECO layout
 ============================  ==============================================================
+
+A change is made in metal by default (``ECO_KIND=metal``). With
+``ECO_KIND=cells`` the patch is placed as new cells instead
+(``flow/10_eco_place.tcl``) and repaired (``flow/11_eco_route.tcl``), which
+changes the base layers, as release 1.2 was made on a layout without spares.
 
 Every target needs two variables on the make command line:
 
@@ -58,25 +68,54 @@ the same log and the same patch.
 3. Spare cells
 ==============
 
-Release 1.3 carries spare cell islands (``spare_NNN_*``), whose mix, reach
-and tie-off the specification gives in its floorplan section. The ECO stage
-as it stands places the patch's cells as new cells, so a change made with
-it alters the base layers. A metal-only change maps each added cell onto a
-free spare of the same function within reach. That mapping step is not
-written yet, and it must do the following:
+Release 1.3 and later carry spare cell islands (``spare_NNN_*``), whose mix,
+reach and tie-off the specification gives in its floorplan section. A
+metal-only change uses them as follows.
 
-- Clear ``dont_touch`` on the spare and on its island's tie net
-  (``spare_NNN_low``), cut the spare's inputs from the tie, connect it in the
-  patch's place, and set ``dont_touch`` on the tie net again.
-- For a spare flop, join its clock pin to the nearest leaf net of its branch,
-  through the island's BUFx2 where that leaf's nearest sink is more than
-  20 um away, put its scan enable on ``scan_en`` and splice it into the
-  nearest chain, and write the ECO's chain list by tracing the scan input
-  from each ``scan_in`` on the ECO layout: the base chain list no longer
-  holds, since the chain grows by one flop and changes polarity.
-- Route the changed nets only.
+- The patch tool first makes a patch of copied cones equivalent, round by
+  round. It then gives each point of change one gate on its old net in
+  place of a copy of the new cone (``ECO_RESUBSTITUTE``, the most literals
+  of such a gate), chosen with every pattern that the rounds gathered, and
+  the equivalence check decides again; after four failed checks it keeps
+  to copies. The gate is z = (x AND NOT k) OR s, where k and s are sums of
+  at most three products of layout nets near the point, chosen on the
+  patterns in which some endpoint behind the point follows its value. One
+  product takes two gates from x to z, and where x's driver is a plain AND
+  (or OR) of its inputs the gate goes on the input with the fewest gates
+  behind it instead. Endpoints are handled first and points from
+  downstream up, so that each sees the gates behind it. A small point whose
+  gate does not fit leaves its endpoints to gates of their own, and an
+  endpoint that the gates leave wrong in simulation takes a copy.
+- ``flow/eco_spares.py`` rewrites each patch cell into the island kinds
+  (INV, BUF, NAND2, NOR2, AOI21, OAI21, AOI22, OAI22, XOR2), checks the
+  rewrite against the cell's Liberty function on every input pattern, and
+  maps each gate onto the nearest free spare of its kind, in two passes that
+  start from the centre of the cells it connects to, the gates that drive
+  base pins choosing first. It fails on a gate that drives no load, and
+  reports the spares, the islands and the span of each changed net.
+- ``flow/10_eco_spares.tcl`` clears ``dont_touch`` on each used spare and on
+  its island's tie net, cuts the spare's inputs from the tie, connects it,
+  and sets ``dont_touch`` on the tie nets again. A base cell that the patch
+  no longer needs keeps its place with its output open and its inputs on the
+  nearest island's tie-low net. The stage stops if any cell moved, changed
+  master or was added, or if an input of a used spare or dropped cell is
+  open.
+- ``flow/11_eco_metal.tcl`` takes up the wires of the nets whose pins
+  changed and routes them again incrementally, with every cell held and
+  each cell's own ``dont_touch`` put back afterwards. No cell is added, so
+  repair is not run. The stage has no input for hand edits yet, so a path
+  that misses stays a miss (design review, DR-52).
+- A spare flop must have its clock pin joined to the nearest leaf net of its
+  branch and its scan enable put on ``scan_en``, and be spliced into the
+  nearest chain. The ECO's chain list is traced from each ``scan_in`` on the
+  ECO layout (``tests/scan_trace.py``), since a chain that gains a flop grows
+  by one and changes polarity. The trace is held to the stitching stage's
+  list on the base layout (``make scan-trace``).
 
-The floorplan check's island rules then hold for the unused spares, and the
-ECO checks run it on the ECO layout (``eco-floorplan-check``). The patch tool
+The ECO checks run the floorplan check on the ECO layout
+(``eco-floorplan-check``) with the spare patch's list: the spares in use must
+be exactly those, each with every input on a live net, the unused ones keep
+the island rules, the reach is held with the used spares counted as placed,
+and the reach left after the change and the islands used are reported. The patch tool
 leaves unused spares out of the layout netlist, and ``make eco-null``, which
 CI runs, checks that it reads the current layout with nothing to patch.

@@ -11,6 +11,24 @@ read_db [env_or CHECK_ODB $results_dir/4_place.odb]
 
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
+
+# A metal-only change lists the spares that it uses. On its layout the
+# spares in use must be exactly those, and reach is reported but not held,
+# since a change uses islands up.
+set spares_used {}
+if {[env_or SPARES_USED ""] ne ""} {
+  set file [open $::env(SPARES_USED)]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^use \{([^\}]*)\}} $line -> name]} {
+      lappend spares_used $name
+    }
+  }
+  close $file
+  if {[llength $spares_used] == 0} {
+    puts "FAIL spares_used: no spare in use in $::env(SPARES_USED)"
+    exit 1
+  }
+}
 set dbu   [$block getDbUnitsPerMicron]
 set db    [ord::get_db]
 set die   [$block getDieArea]
@@ -364,6 +382,33 @@ proc check_spare_islands {} {
   }
   puts [format "  spare islands %d, %.1f um2, %.2f%% of the standard-cell area (at most %.1f%%), %d spares in use" \
     [dict size $islands] $area $share $::spare_area_limit $used]
+  if {[llength $::spares_used] > 0} {
+    set in_use {}
+    set by_island [dict create]
+    dict for {island names} $islands {
+      foreach name $names {
+        if {[spare_in_use [$::block findInst $name]]} {
+          lappend in_use $name
+          dict incr by_island $island
+        }
+      }
+    }
+    foreach name $in_use {
+      if {$name ni $::spares_used} {
+        lappend faults "$name is in use but not in the change's list"
+      }
+    }
+    foreach name $::spares_used {
+      if {$name ni $in_use} {
+        lappend faults "$name is in the change's list but not in use"
+      }
+    }
+    set listing {}
+    foreach island [lsort [dict keys $by_island]] {
+      lappend listing "$island:[dict get $by_island $island]"
+    }
+    puts "  islands used by the change [dict size $by_island]: [join $listing { }]"
+  }
   if {$share > $::spare_area_limit} {
     lappend faults [format "spare cells take %.2f%% of the standard-cell area" $share]
   }
@@ -373,7 +418,10 @@ proc check_spare_islands {} {
 # Every standard cell outside the islands has a spare of each kind within
 # the reach. Most cells have a whole island in reach, which settles them
 # at once; the others are measured kind by kind.
-proc check_spare_reach {{without ""}} {
+proc check_spare_reach {{without ""} {count_used ""}} {
+  if {$count_used eq ""} {
+    set count_used [expr {[llength $::spares_used] > 0}]
+  }
   set islands [spare_islands]
   if {$without ne ""} {
     dict unset islands $without
@@ -388,7 +436,7 @@ proc check_spare_reach {{without ""}} {
     set free {}
     foreach name $names {
       set inst [$::block findInst $name]
-      if {![spare_in_use $inst]} {
+      if {$count_used || ![spare_in_use $inst]} {
         lappend points [list [[$inst getMaster] getName] {*}[centre $inst]]
         lappend free $name
       }
@@ -471,7 +519,18 @@ proc check_spare_ties {} {
       if {![string match SDF* [$master getName]] && ![spare_in_use $inst] && ![$inst isDoNotTouch]} {
         lappend faults "$name is not dont_touch"
       }
-      if {[string match TIE* [$master getName]] || [spare_in_use $inst]} {
+      if {[string match TIE* [$master getName]]} {
+        continue
+      }
+      # A spare in use reads live nets only: the patch tool makes no
+      # constants, so an input left on a tie net is an edit that failed.
+      if {[spare_in_use $inst]} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {[$iterm isInputSignal] && ($net eq "NULL" || [string match "${::spare_prefix}*_low" [$net getName]])} {
+            lappend faults "$name is in use with [[$iterm getMTerm] getName] open or tied"
+          }
+        }
         continue
       }
       foreach iterm [$inst getITerms] {
@@ -523,6 +582,12 @@ set passed 0
 set failed 0
 foreach {name command} $checks {
   set faults [$command]
+  if {$name eq "spare_reach" && [llength $spares_used] > 0} {
+    # The islands as placed, their used spares counted, are held to the
+    # reach; what the change used up is reported.
+    set left [check_spare_reach "" 0]
+    puts "  after the change, [llength $left] spare kinds are beyond reach of a cell (reported, not held)"
+  }
   if {[llength $faults] == 0} {
     puts "PASS $name"
     incr passed
@@ -557,6 +622,13 @@ if {$caught} {
 # in order until one is missed.
 set caught ""
 foreach island [lsort [dict keys [spare_islands]]] {
+  set busy 0
+  foreach name [dict get [spare_islands] $island] {
+    incr busy [spare_in_use [$block findInst $name]]
+  }
+  if {$busy} {
+    continue
+  }
   set lost [llength [check_spare_reach $island]]
   if {$lost > 0} {
     set caught $island
@@ -612,13 +684,53 @@ if {$xor eq "NULL" || $nand eq "NULL" || $low eq "NULL"} {
   bad_input "island $caught's NAND2 without dont_touch" [check_spare_ties]
   $nand setDoNotTouch 1
 
+  # A spare put to use no longer counts for reach: the faults without the
+  # used spares must grow by those of that XOR2.
+  set before [check_spare_reach "" 0]
   $xor setDoNotTouch 0
   set used [odb::dbNet_create $block spare_check_used]
   [$xor findITerm Y] connect $used
-  bad_input "island $caught's XOR2 in use" [check_spare_reach]
+  set added {}
+  foreach fault [check_spare_reach "" 0] {
+    if {$fault ni $before} {
+      lappend added $fault
+    }
+  }
+  bad_input "island $caught's XOR2 in use" $added
   [$xor findITerm Y] disconnect
   odb::dbNet_destroy $used
   $xor setDoNotTouch 1
+
+  if {[llength $spares_used] > 0} {
+    set spare [$block findInst [lindex $spares_used 0]]
+    set iterm ""
+    foreach candidate [$spare getITerms] {
+      if {[$candidate isInputSignal]} {
+        set iterm $candidate
+        break
+      }
+    }
+    regexp "^${spare_prefix}(\\d+)_" [$spare getName] -> spare_island
+    set spare_low [$block findNet ${spare_prefix}${spare_island}_low]
+    set live [$iterm getNet]
+    $spare_low setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $spare_low
+    $spare_low setDoNotTouch 1
+    bad_input "[$spare getName] in use with an input back on its tie" [check_spare_ties]
+    $spare_low setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $live
+    $spare_low setDoNotTouch 1
+
+    $xor setDoNotTouch 0
+    set used [odb::dbNet_create $block spare_check_used]
+    [$xor findITerm Y] connect $used
+    bad_input "island $caught's XOR2 in use, not in the change's list" [check_spare_islands]
+    [$xor findITerm Y] disconnect
+    odb::dbNet_destroy $used
+    $xor setDoNotTouch 1
+  }
 
   set after [concat [check_spare_islands] [check_spare_ties]]
   if {[llength $after] > 0} {

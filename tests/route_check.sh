@@ -7,8 +7,9 @@
 # negative setup or hold slack fails unless it names route_slack.
 set -euo pipefail
 
-log=${1:?usage: tests/route_check.sh FINISH_LOG [PENDING]}
+log=${1:?usage: tests/route_check.sh FINISH_LOG [PENDING] [KEY_PREFIX]}
 pending=${2:-signoff/pending}
+prefix=${3:-}
 [[ -f $log ]] || { echo "ROUTE CHECK FAIL: no log $log"; exit 1; }
 
 figure() {
@@ -35,8 +36,8 @@ judge() {
     fi
   fi
 }
-judge route_drc "$(( violations > 0 ))" "$violations router violations"
-judge route_slack "$(awk -v s="$setup" -v h="$hold" 'BEGIN { print (s < 0 || h < 0) ? 1 : 0 }')" "setup $setup ps, hold $hold ps"
+judge "${prefix}route_drc" "$(( violations > 0 ))" "$violations router violations"
+judge "${prefix}route_slack" "$(awk -v s="$setup" -v h="$hold" 'BEGIN { print (s < 0 || h < 0) ? 1 : 0 }')" "setup $setup ps, hold $hold ps"
 
 (( status == 0 )) && echo "ROUTE CHECK PASS"
 exit $status
