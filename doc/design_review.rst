@@ -614,3 +614,237 @@ following table.
      - Minor
      - Corrected.
      - Specification, section 10.5
+
+6. Release 1.4 review
+=====================
+
+The rule of release 1.4, that an RNR retry limit of 7 retries without limit
+(specification, section 3.7), and its metal-only ECO on the release 1.3
+layout were reviewed by a reviewer with no part in the change. The reviewer
+worked the cases below through stage B2 of the patched context bank, ran
+them in the simulator on the patched RTL with directed cases added to a copy
+of the testbench, ran the go-back-N model with the bank's rule for an RNR NAK
+during a replay, and checked a trial ECO layout made by the ECO stages from an
+equivalent patch (52 spares in 17 islands) with the floorplan check, the
+chain trace and shift, both equivalence checks and a timing run at both
+corners.
+
+The cases that the review found correct were the RNR count after 1, 6, 7, 8,
+9 and 20 counted RNR rewinds (6, 1, 0, 0, 0 and 0 in the state read), a
+sequence-error NAK of the oldest PSN after 1, 7, 8 and 9 RNR rewinds, in the
+replay and after it (no second replay, retry count and timer word unchanged),
+an ACK that moves the oldest PSN after eight RNR rewinds (both counts back to
+their limits), one more RNR rewind (RNR count 6) and then a NAK past the
+oldest PSN (one counted retry replay, retry count 1, RNR count 7, and a second
+NAK of the new oldest PSN only acknowledges), exhaustion at an RNR limit of 6
+and at a retry limit of 7, the time base and counts of an endless RNR loop
+(the 40-bit time base wraps after 2^40 ticks, 41.7 days at ``SWEEP`` 32, which
+the 11-bit modulo compare absorbs because the largest scale is 22, and the RNR
+count saturates), the protocol model's figures for the chosen and the rejected
+counts (9,108,570 states, and first failures at 116,827 and 6,731 states, as
+recorded), the trial layout's netlist against the patched synthesis register
+by register and against the patched RTL (both equal, while the release 1.3
+netlist differs from the patched synthesis at 3,336 points), the chain list
+traced from the trial layout (equal to the scan stage's, 34,681 flops in 16
+chains) and the shift on it, the inputs of the used spares (all off their tie
+nets) and of the unused ones (all tied, outputs open), and hold at FF through
+every patched pin (55.5 ps at worst). The faults are given in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 30 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-49
+     - RNR retry limit 7, retry limit 1, message A at p and the three-packet
+       message B behind it. The bench answers p with an RNR NAK, and after
+       the wait answers the replayed p with an RNR NAK while the replay still
+       runs (held by ``hdr_ready``, as every replay longer than the round
+       trip is). The bank merges that NAK as a retry rewind, which replay done
+       counts against the retry count and starts at once, without the RNR
+       wait. Of three RNR NAKs, the two that met a replay completed A with
+       status 1 and B with status 3, with nothing lost and no ack timeout.
+       The reference model takes such a NAK as an RNR wait and reports
+       "retry exhaustion with 1 retries left", and ``+test=exhaust`` clears
+       the model's RNR wait by hand in its own such case. The go-back-N model
+       also arms the RNR wait there. With the bank's rule put in,
+       ``gbn_rnr_unlimited`` fails "every message succeeds without loss"
+       after 7,660,519 states, so the liveness of *Protocol model findings*,
+       section 1.4, rests on a rule that the RTL does not have.
+     - Major
+     - Open. The state word has no bit for the kind of a merged cause, so
+       the fix proposed is that an RNR NAK during a replay arms the RNR wait
+       in the timer word, which does not expire during the replay, and that
+       replay done then leaves the wait armed instead of starting the merged
+       rewind. It changes B2's acknowledgment and replay-done branches and
+       is decided in the protocol model first (next change of the patch).
+       Until then the interface and the findings must say that RNR NAKs that
+       meet a replay use up the retry count at limit 7.
+     - New GBN case and bench case (an RNR NAK in each of ten replays at
+       limit 7, retry limit 1, no error), ``gbn_rnr_unlimited`` with the
+       bank's rule
+   * - DR-50
+     - A connection of bank 2 at RNR retry limit 7 fills its ring with four
+       one-packet messages and offers a 24-packet message, which parks. The
+       send pipeline stops 8 cycles after the hold notice, as the interface
+       allows, and the bank's 8 park places all hold that connection's
+       requests. Its responder answers every replay with an RNR NAK. The park
+       queue stays full, the bank stops taking requests, and since
+       ``req_ready`` falls when any bank runs short of credits, the request
+       port stops for every connection. In ten RNR rounds (6,700 cycles)
+       ``req_ready`` was low in every cycle and no new header left for any
+       connection. Up to release 1.3 the eighth RNR expiry exhausted the
+       connection and flushed its parked requests, so the stall was bounded.
+       The interface (section 3.3) says only that the connections of that
+       bank slow down.
+     - Major
+     - Open. A larger park queue is a base-layer change; for the metal-only
+       release the interface (sections 3.3 and 4.1) is to state that a
+       connection at limit 7 with a full ring can stop the request port for
+       as long as its responder answers RNR, and that software must close it
+       (a close is taken during the RNR wait).
+     - Bench case: that connection with every bank streaming, ten RNR
+       rounds, ``req_ready`` and other connections' headers checked, then a
+       close
+   * - DR-51
+     - With ack timeout code 0 the repeated-NAK rule is off, so at RNR limit
+       7 every sequence-error NAK that follows an RNR NAK counts against the
+       retry count. The go-back-N model in that setting (ack timer off, a NAK
+       for every packet out of order, ``RNR_UNLIMITED``, runs without loss)
+       fails "every message succeeds without loss" after 1,581,578 states.
+       An RNR NAK of p, the NAK of p that p + 1 draws, and the same after the
+       replay use up a retry limit of 2 and complete the first message with
+       status 1, with nothing lost. The model's notes leave this setting out
+       because the count then decides only exhaustion.
+     - Minor
+     - Open: the interface (section 4.1) is to state that with ack timeout
+       code 0 a limit of 7 does not keep a connection from status 1 when
+       sequence-error NAKs follow its RNR NAKs, and the model's notes are to
+       be corrected.
+     - Go-back-N model with the ack timer off at limit 7, recorded with its
+       trace
+   * - DR-52
+     - The trial ECO layout misses setup at SS by 165.3 ps (TNS -13.5 ns)
+       into bank 3's ``b3_state[52]`` (RNR count bit 1). The patch tool's
+       gate for that endpoint ANDs six literals as a chain of NAND2 or NOR2
+       and inverter pairs, which the spare mapping put on 13 spares in
+       islands 009, 010, 015, 018, 027 and 038, going back and forth in hops
+       of up to 64 um. Its first net, an INVx1 output, grew from 7.7 um to
+       103.1 um and takes 131 ps. Three more endpoints miss (two fine clock
+       gate enables by 87.6 and 58.2 ps, bank 2's ``b3_state[53]`` by
+       10.3 ps). One spare stands 56.9 um from its pin, beyond the 30 um
+       reach, which the mapping notes only beyond 60 um. The last ECO layout
+       of make, with copied cones on 280 spares, misses by 2,324.7 ps. The
+       bound of about 36 ps a patched path (specification, section 10.5)
+       holds for one spare a path, not for a chain. The ECO notes say that a
+       miss is mended by hand in the patch, but make writes the spare patch
+       from the netlist patch and has no place for a hand edit.
+     - Major
+     - Partly. The patch tool builds one product as two gates from the old
+       net to the new one (at most four parts, extra literals merged on
+       their own side), puts the gate on an input of an AND or OR driver
+       where it can, and the spare stage lets the gates that drive base pins
+       choose spares first. The make layout of run r27 still misses setup
+       at SS (see the run record); the rest is open: path-ordered mapping,
+       a refusal beyond the reach and a kept file of hand edits.
+     - ``eco-route-check`` and ``eco-slack`` with no negative setup slack at
+       SS
+   * - DR-53
+     - The trial patch holds a gate whose output nothing reads, an inverter
+       of the first net of DR-52's path mapped onto a spare 55.9 um away.
+       Its net has a driver and no load. It takes a spare out of the pool and
+       hangs about 56 um of wire on the worst setup path. The patch tool
+       sweeps dead gates of copied cones but not the gates that it builds on
+       old nets.
+     - Minor
+     - The builder no longer makes parts that a fall-back then drops, and
+       the spare stage refuses a gate that drives no load.
+     - Spare stage: fails on the trial patch ("1 gates drive no load")
+   * - DR-54
+     - Hold through the ECO's new paths is signed at FF, but the ECO slack
+       report times hold at SS only (118.8 ps into bank 3's
+       ``b3_state[52]``, against 55.5 ps at FF), and the ECO route stage's
+       report lists the five worst paths of each group, all of them base
+       paths (7.94 ps). No ECO report gives the FF hold of a patched pin. A
+       two-corner run in one session with the layout's parasitics for both,
+       as the route stage does, gives 55.5 ps at worst through the 77 patched
+       pins and reproduces the stage's 165.3 ps miss at SS, so hold holds on
+       this layout.
+     - Minor
+     - ``make eco-slack`` times setup and hold at SS and hold at FF, one
+       corner a session, on the base and the ECO layout.
+     - ``eco-slack`` with an FF hold column
+   * - DR-55
+     - The ECO route stage sets ``dont_touch`` on every cell for the route
+       and then clears it on every cell. On the trial layout the floorplan
+       check fails its tie rule with 1,124 faults, which are every unused
+       spare gate and tie cell (84 islands of 14 cells that are not flops,
+       less the 52 in use). The port buffers and reset delays that the tree
+       stage marks lose the mark too. ``eco-floorplan-check`` is now a CI
+       check. The check also passes a spare in use without looking at its
+       inputs, so a used spare with an input left on its island's tie net
+       would pass.
+     - Major
+     - The ECO route stage keeps each cell's own mark and puts it back after
+       the route. The floorplan check fails a spare in use with an input
+       open or on a tie net, with a bad input that puts one back.
+     - ``eco-floorplan-check`` on the ECO layout, and a bad input with a used
+       spare's input left on its tie
+   * - DR-56
+     - The ECO's sign-off configuration holds a bare line
+       ``NETS_REROUTED_GOAL`` where the nets-rerouted goal should stand, so
+       it is not valid TOML (line 48) and the ECO has no budget for rerouted
+       nets. ``eco-bench``, now a CI check, and the ECO's sign-off read it.
+     - Major
+     - The goal is written with its reason, set from the make layout's
+       count of nets whose pins changed before the first sign-off run.
+     - ``eco-bench``, the ECO's sign-off run
+   * - DR-57
+     - Without a check command the patch tool ends with ``ECO PATCH PASS``
+       and the line "not checked for equivalence: simulation only". The patch
+       behind the trial layout was made that way. Its register-paired proof
+       had been run on an earlier netlist in the same folder, seven minutes
+       before the patch was written. The trial layout's netlist was shown
+       equal to the patched synthesis and to the patched RTL only by this
+       review's runs.
+     - Minor
+     - Without a check command the patch tool writes the patch and ends
+       with ``ECO PATCH UNCHECKED`` and exit 2.
+     - The patch tool run without a check exits with a failure
+   * - DR-58
+     - On an ECO layout the floorplan check passes the reach rule whatever it
+       finds ("reported, not held", 28,138 spare kinds out of reach on the
+       trial layout against 0 on release 1.3). Its bad inputs then pass on
+       faults that were there already. Removing island 000 gives the same
+       28,138, and the open-input and ``dont_touch`` bad inputs are refused
+       for the tie cell that DR-55 left unmarked. The specification (section
+       10.5) says that the check holds the unused spares to the reach so that
+       it also judges a layout after a change. After release 1.4 the next
+       change no longer has every spare kind within 30 um of every cell.
+     - Minor
+     - On an ECO layout the reach is held with the used spares counted as
+       placed (the islands as built) and the reach left after the change is
+       reported; the spare-in-use bad input counts only the faults that it
+       adds. A floor for the reach left after a change is not stated (open).
+     - Floorplan check on the ECO layout, each bad input adding a fault
+   * - DR-59
+     - The specification (section 15.1) makes every GBN case a bench case,
+       but ``+test=rnr7`` sends its NAKs of the oldest PSN only more than a
+       tick after replay done, not while the replay runs as GBN-18 and
+       GBN-19 give them. GBN-18's second message sent after the seventh
+       replay and GBN-17's second part (the bench silent after the tenth
+       replay, then status 1 by the ack timer) are not run, and the bench
+       notes list no GBN case for ``rnr7``. The review's runs with the NAK in
+       the replay after 1, 7, 8 and 9 RNR rewinds gave no second replay, a
+       retry count of 1 and RNR counts of 6, 0, 0 and 0, as expected.
+     - Minor
+     - Added to ``rnr7``: GBN-17 with ten RNR rounds then silence (status 1
+       at the second ack timeout), a NAK past the oldest PSN after eight
+       rounds, GBN-18 and GBN-19 with the NAK in the replay; the testbench
+       notes list GBN-17 to GBN-19 against it.
+     - ``+test=rnr+rnr7``

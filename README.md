@@ -60,6 +60,34 @@ ECO on release 1.1's layout. Figures are at `BANKS` = 4.
 | Hand-off views | all built | all built; Liberty port timing within 0.68 ps of the flat block; same abstract size and pin list, 621 of 730 pins moved along their edges (56 um at most) | all built |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 29 checks passed, the lock check included; frozen, antenna, levels, faults and record did not apply; 90.5 minutes for the whole target | SIGNOFF PASS, 30 checks |
 
+## Release 1.4, in progress
+
+Release 1.4 makes an RNR retry limit of 7 retry without limit, as InfiniBand
+defines that value (specification, section 3.7, and interface, section 4.1,
+"from release 1.4"). It is made as a metal-only ECO on release 1.3's routed
+layout from the source patch `eco/release-1.4.patch` (RTL, testbench run
+`rnr7`, reference model and protocol models) with its own sign-off
+configuration, `signoff/courser_rtx_1_4.toml`. It is not signed off. The
+state, from run r27 on the commit that records it:
+
+| Item | Result |
+|---|---|
+| Testbench `rnr+rnr7` | fails on release 1.3's RTL at the eighth RNR wait, passes on the patched RTL; bench check 16 of 16 items |
+| Protocol models (`make eco-model`) | 8 of 8 with no error; a count that wraps to 7 and one that is not decremented fail (*Protocol model findings*, section 1.4) |
+| Mutants on the patched sources | 30 of 30, 17 of 20 |
+| Patch | 46 gates on old nets, 19 inputs moved, proved equal to the patched synthesis and to the patched RTL |
+| Spares | 46 in 15 islands, farthest 66.4 um from its pin; no cell moved, resized, added or dropped |
+| Route | 101 nets, no violation; 13 layers changed (M1 to M7, V1 to V6) |
+| Setup at SS, flow's timing | -63.3 ps (miss), in banks 1 and 2, where the zero test of the RNR count meets the new gate; +25.7 ps in release 1.3 |
+| Scan shift on the traced chain list, floorplan check | pass, pass |
+| ECO sign-off, hand-off views, power | not run |
+
+The review of the change (design review, section 6) found that an RNR NAK
+which meets a replay still counts against the retry count at limit 7
+(DR-49), and that one connection at limit 7 with a full ring can stop the
+request port (DR-50); both are open, with DR-51 and DR-52 (this timing
+miss).
+
 ## Releases
 
 | Release | Commit | Sign-off run | What it changed |
@@ -108,8 +136,9 @@ Open:
   its worst path 100 ps lower before its repair, since the clock model gives
   one lead to every fine gate. The placer's draw still moves the placed
   figure by up to 300 ps from one netlist to the next (r25).
-- DR-42: the step that maps a patch onto spare cells, and the ECO's own scan
-  chain list, are not written ([eco/README.rst](eco/README.rst)).
+- Release 1.4 (above and run r27): the ECO misses setup at SS by 63.3 ps,
+  the review rows DR-49 to DR-52 are open, no floor is set for the spare
+  reach left after a change (DR-58), and the release run is not made.
 - The SRAM macros have a typical timing view and no layout in the kit, so
   their paths, power and IR share are estimates, and the GDS holds them as
   empty cells.
@@ -136,7 +165,10 @@ the reset X check, the early sign-off on the placed design, the check of
 router violations and routed slack, the check that the committed bump list
 matches the grid, the equivalence check of the routed netlist against the
 RTL, the clock tree's insertion delay, skew and slew at the typical corner,
-the patch tool on the unchanged layout (`make eco-null`) and the SLVT share.
+the patch tool on the unchanged layout (`make eco-null`), the scan chains
+traced from the routed netlist against the stitching stage's list, the
+release 1.4 ECO through its detailed route and equivalence with its bench,
+route check, scan shift and floorplan check, and the SLVT share.
 A miss of one of the project's own checks fails CI unless `signoff/pending`
 lists it. CI took 10.7 minutes on commit c5e1eba from a clean clone with an
 empty `HOME`.
@@ -152,9 +184,10 @@ outside CI), the stages one by one (`make synth`, `make floorplan`,
 (`make power`, `make power-breakdown`, `make sram-enables`,
 `make clock-tree`, `make utilization`), the workload over seeds 1 to 960
 (`make seed-sweep`; `SEED_FIRST`, `SEED_LAST` and `SEED_JOBS` set the range
-and jobs) and `make figures`. The ECO stage for a later change takes a
-source patch and its sign-off configuration (`ECO_PATCH`, `ECO_CONFIG`), as
-[eco/README.rst](eco/README.rst) describes.
+and jobs) and `make figures`. The ECO stage takes a source patch and its
+sign-off configuration (`ECO_PATCH`, `ECO_CONFIG`, release 1.4's by default),
+as [eco/README.rst](eco/README.rst) describes, with `make eco-route`,
+`make eco-slack`, `make eco-layers`, `make eco-checks` and `make eco-model`.
 
 The project needs the sign-off command `signoff`, the OpenROAD tools,
 Verilator, rumur (for `make model`), ImageMagick (for `make figures`) and the
