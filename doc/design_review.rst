@@ -683,8 +683,8 @@ table.
        replay done then leaves the wait armed instead of starting the merged
        rewind. It changes B2's acknowledgment and replay-done branches and
        is decided in the protocol model first (next change of the patch).
-       Until then the interface and the findings must say that RNR NAKs that
-       meet a replay use up the retry count at limit 7.
+       Until then the interface (section 4.1) says that RNR NAKs that meet a
+       replay use up the retry count at limit 7.
      - New GBN case and bench case (an RNR NAK in each of ten replays at
        limit 7, retry limit 1, no error), ``gbn_rnr_unlimited`` with the
        bank's rule
@@ -703,8 +703,8 @@ table.
        The interface (section 3.3) says only that the connections of that
        bank slow down.
      - Major
-     - Open. A larger park queue is a base-layer change; for the metal-only
-       release the interface (sections 3.3 and 4.1) is to state that a
+     - A larger park queue is a base-layer change and is open; for the
+       metal-only release the interface (section 3.3) states that a
        connection at limit 7 with a full ring can stop the request port for
        as long as its responder answers RNR, and that software must close it
        (a close is taken during the RNR wait).
@@ -722,10 +722,10 @@ table.
        status 1, with nothing lost. The model's notes leave this setting out
        because the count then decides only exhaustion.
      - Minor
-     - Open: the interface (section 4.1) is to state that with ack timeout
-       code 0 a limit of 7 does not keep a connection from status 1 when
-       sequence-error NAKs follow its RNR NAKs, and the model's notes are to
-       be corrected.
+     - The interface (section 4.1) states that with ack timeout code 0 a
+       limit of 7 does not keep a connection from status 1 when
+       sequence-error NAKs follow its RNR NAKs. The model's notes are still
+       to be corrected (open).
      - Go-back-N model with the ack timer off at limit 7, recorded with its
        trace
    * - DR-52

@@ -214,7 +214,13 @@ condition still holds is passed over, so one connection never blocks another.
 When the last parked request of a connection leaves, a release notice follows
 its header. Each bank parks at most 8 requests. Only when a bank's park storage
 is full does that bank stop taking requests, which then slows every connection
-of that bank.
+of that bank. Since ``req_ready`` falls while any bank runs short of room, a
+full park storage holds up the whole request port. From release 1.4 a
+connection with an RNR retry limit of 7, a full ring and parked requests can
+keep its bank's park storage full for as long as its responder answers with
+RNR NAKs, which up to release 1.3 the eighth RNR wait ended. Software must
+close such a connection to free the port; a close is taken during an RNR
+wait.
 
 4. Recovery
 ===========
@@ -243,6 +249,13 @@ its limit, a sequence-error NAK of the oldest unacknowledged PSN after such a
 rewind only acknowledges, as below. A retry limit of 7 still allows seven
 retries. In release 1.3 and earlier an RNR retry limit of 7 allowed seven RNR
 rewinds and the eighth expiry was an exhaustion with status 2.
+
+The limit holds for RNR waits, not for every RNR NAK. An RNR NAK that arrives
+during a replay marks a rewind pending (section 4.2), and replay done counts
+that rewind against the retry count, so RNR NAKs that meet replays can still
+end in status 1 at an RNR retry limit of 7. With ack
+timeout code 0 the repeated-NAK rule below is off, and the sequence-error
+NAKs that follow RNR NAKs count against the retry count too.
 
 From release 1.2 an accepted sequence-error NAK of p only acts as an ACK of
 p - 1 when p equals the oldest unacknowledged PSN, either retry count is below

@@ -167,6 +167,37 @@ gate; the flop's output takes 177 ps with the longer net, and the two spares
 take 164 ps. Banks 0 and 3 meet. The hold of every patched pin at FF is
 64.1 ps or more.
 
+The sign-off command's timing and electrical checks on the ECO layout
+(``signoff run signoff/courser_rtx_1_4.toml --only slack,electrical``, 11
+minutes) confirm the miss and find one more. The rows are listed in
+``signoff/pending``.
+
+===================================  ====================  =====================
+Check                                Release 1.3 (r26)     ECO, make layout
+===================================  ====================  =====================
+Setup ``func`` SS / TT / FF          +35.8 / +162.5 /      -41.7 / +170.8 /
+                                     +199.4 ps             +220.3 ps
+Setup endpoints missed, SS           0                     102, 1.27 ns in all
+Hold ``func`` SS / TT / FF           +22.1 / +15.0 /       +22.2 / +15.0 /
+                                     +7.1 ps               +7.1 ps
+Setup ``shift`` SS / TT / FF         +6.32 / +6.51 /       +6.39 / +6.55 /
+                                     +6.62 ns              +6.62 ns
+Slew at SS, both modes               pass                  8 pins over 320 ps
+                                                           (324.9 ps at worst)
+===================================  ====================  =====================
+
+The slew faults are inputs of spares (``spare_025_NAND2x1_1/A`` at worst)
+on nets that a size-1 spare or a base cell drives over 20 to 56 um.
+
+The frozen check (``--only frozen,goals``, 3 minutes) finds no change to the
+ports, pin shapes, pin order, outline, base layers, placement or clock tree
+against release 1.3's final DEF, and the change's goals at 0 cells added,
+removed, moved and resized and 305 nets rerouted (bound 400): the 101 nets
+whose pins changed and 204 neighbours that the router moved. The goals of
+the locked limits (sustained rates, NAK latency, die area) need the runs
+that a whole sign-off makes, so that partial run reports them as not
+measured.
+
 ``make eco-layers`` compares the GDS files: every cell is the same, and the
 shapes differ on M1 to M7 and V1 to V6, which is the mask set of the change.
 M8, M9, V7 and V8 are unchanged. The counts are given in the following
@@ -191,7 +222,9 @@ M5 and to fix the other nets' wires there; it was not tried.
   revision that synthesizes the patched RTL adds one term to the
   exhaustion decision, which synthesis can fold into the zero test; its
   timing was not measured here.
-- The ECO's sign-off, its layers, hand-off views and power were not run.
+- Slew at SS on 8 spare inputs (section 3).
+- The ECO's whole sign-off, its hand-off views and power were not run; of
+  the sign-off command only its timing and electrical checks were.
 - Design review section 6: DR-49 (an RNR NAK that meets a replay still
   counts against the retry count at limit 7), DR-50 (one limit-7 connection
   with a full ring can stop the request port), DR-51, DR-52 (this record's

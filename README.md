@@ -80,7 +80,9 @@ state, from run r27 on the commit that records it:
 | Route | 101 nets, no violation; 13 layers changed (M1 to M7, V1 to V6) |
 | Setup at SS, flow's timing | -63.3 ps (miss), in banks 1 and 2, where the zero test of the RNR count meets the new gate; +25.7 ps in release 1.3 |
 | Scan shift on the traced chain list, floorplan check | pass, pass |
-| ECO sign-off, hand-off views, power | not run |
+| Sign-off timing and electrical checks (`--only slack,electrical`) | setup at SS -41.7 ps (102 endpoints), TT +170.8 ps, FF +220.3 ps; hold +22.2 / +15.0 / +7.1 ps; 8 spare inputs over the 320 ps slew limit at SS (fail, listed in `signoff/pending`) |
+| Sign-off frozen check and the change's goals (`--only frozen,goals`) | ports, pins, pin order, outline, base layers, placement and clock tree unchanged; 0 cells added, removed, moved or resized; 305 nets rerouted (at most 400) |
+| Whole ECO sign-off, hand-off views, power | not run |
 
 The review of the change (design review, section 6) found that an RNR NAK
 which meets a replay still counts against the retry count at limit 7
