@@ -322,8 +322,13 @@ eco-handoff: $(ECO_FLOW_DIR)/final.gds $(ECO_FLOW_DIR)/scan_chains.tsv $(ECO_SRC
 	    HANDOFF_OLD="$(ECO_FLOW_DIR)/final.odb $(ECO_FLOW_DIR)/final.gds" \
 	    -o $(ECO_FLOW_DIR)/final.odb -o $(ECO_FLOW_DIR)/final.gds
 
-# The routed ECO layout, drawn as make figures draws the base layout
-.PHONY: eco-figure
+# The routed ECO layout, drawn as make figures draws the base layout, and
+# its spare islands with the spares that the change uses marked
+.PHONY: eco-figure eco-spare-figure
+eco-spare-figure: $(ECO_FLOW_DIR)/final.odb flow/spare_image.py
+	python3 flow/spare_image.py --def $(ECO_FLOW_DIR)/final.def --used $(ECO_FLOW_DIR)/spare_patch.txt \
+	    --out doc/figures/spares_eco.png --lef $(filter %.lef,$(GDS_LEFS))
+
 eco-figure: $(ECO_FLOW_DIR)/final.odb
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO_FLOW_DIR)/final.def IMAGE_FILE=$(ECO_FLOW_DIR)/layout.png \
 	    timeout $(FLOW_TIMEOUT) $(OPENROAD) flow/image.tcl > $(ECO_FLOW_DIR)/layout_image.log 2>&1 \

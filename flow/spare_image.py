@@ -4,7 +4,8 @@
 # ----------------------------------------------------------------------
 """Draws the core with its macros, the standard cells in grey and every
 spare cell in red, as a PNG of its own (the layout pictures cannot pick
-out single cells)."""
+out single cells). With a change's spare patch, the spares that it uses
+are drawn larger in yellow."""
 
 import argparse
 import re
@@ -14,6 +15,7 @@ import zlib
 MACRO_COLOUR = (190, 230, 140)
 CELL_COLOUR = (150, 150, 150)
 SPARE_COLOUR = (220, 30, 30)
+USED_COLOUR = (255, 230, 0)
 BACKGROUND = (0, 0, 0)
 
 
@@ -61,8 +63,16 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--prefix", default="spare_")
     parser.add_argument("--width", type=int, default=1800)
+    parser.add_argument("--used", help="spare patch of a change, whose used spares are marked")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+
+    used = set()
+    if args.used:
+        with open(args.used) as handle:
+            used = set(re.findall(r"^use \{([^}]*)\}", handle.read(), re.M))
+        if not used:
+            raise SystemExit(f"spare_image: no spare in use in {args.used}")
 
     sizes = lef_sizes(args.lef)
     die, cells = components(args.def_file)
@@ -82,12 +92,18 @@ def main():
                 pixels[start:start + span * 3] = bytes(colour) * span
 
     spares = 0
-    for name, master, x, y, orient in sorted(cells, key=lambda cell: cell[0].startswith(args.prefix)):
+    marked = 0
+    order = lambda cell: (cell[0].startswith(args.prefix), cell[0] in used)
+    for name, master, x, y, orient in sorted(cells, key=order):
         width, tall = sizes.get(master, (0.0, 0.0))
         if orient in ("E", "W", "FE", "FW"):
             width, tall = tall, width
         if master.startswith("fake"):
             fill(x, y, x + width, y + tall, MACRO_COLOUR)
+        elif name in used:
+            fill(x - 2.0, y - 2.0, x + width + 2.0, y + tall + 2.0, USED_COLOUR, least=6)
+            spares += 1
+            marked += 1
         elif name.startswith(args.prefix):
             fill(x - 1.0, y - 1.0, x + width + 1.0, y + tall + 1.0, SPARE_COLOUR, least=3)
             spares += 1
@@ -95,7 +111,9 @@ def main():
             fill(x, y, x + width, y + tall, CELL_COLOUR)
 
     write_png(args.out, args.width, height, pixels)
-    print(f"spare_image: {spares} spare cells drawn, {args.width} x {height} pixels")
+    if len(used) != marked:
+        raise SystemExit(f"spare_image: {len(used) - marked} used spares are not in the DEF")
+    print(f"spare_image: {spares} spare cells drawn, {marked} of them in use, {args.width} x {height} pixels")
 
 
 if __name__ == "__main__":

@@ -150,6 +150,10 @@ Equivalence with the patched RTL        --                  proved
 GDS layers that differ                  --                  13 (M1 to M7, V1 to V6)
 ======================================  ==================  ==================
 
+The picture ``doc/figures/spares_eco.png`` (``make eco-spare-figure``)
+marks the used spares in yellow: they stand in the channels beside the four
+banks' pipelines, none in the central slice.
+
 ``make eco-slack`` times the 19 moved inputs and the 46 spare outputs. Seven
 miss setup at SS, all on the paths of two banks' exhaustion decisions:
 

@@ -84,6 +84,10 @@ state, from run r27 on the commit that records it:
 | Sign-off frozen check and the change's goals (`--only frozen,goals`) | ports, pins, pin order, outline, base layers, placement and clock tree unchanged; 0 cells added, removed, moved or resized; 305 nets rerouted (at most 400) |
 | Whole ECO sign-off, hand-off views, power | not run |
 
+[doc/figures/spares_eco.png](doc/figures/spares_eco.png) marks the 46
+spares that the change uses in yellow among the islands in red
+(`make eco-spare-figure`).
+
 The review of the change (design review, section 6) found that an RNR NAK
 which meets a replay still counts against the retry count at limit 7
 (DR-49), and that one connection at limit 7 with a full ring can stop the
