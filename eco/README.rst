@@ -33,8 +33,9 @@ Target                        Result
 ``eco-checks``                The project's checks on the ECO netlist and layout, with the
                               chain list traced from the ECO layout (``eco-scan-chains``) and
                               the layers that differ from the base GDS (``eco-layers``)
-``eco-slack``                 Slack at SS through every moved input and used spare, on the
-                              base and the ECO layout
+``eco-slack``                 Slack at SS and FF through every moved input and used spare,
+                              on the base and the ECO layout
+``eco-spare-figure``          Picture of the islands with the used spares marked
 ============================  ==============================================================
 
 A change is made in metal by default (``ECO_KIND=metal``). With

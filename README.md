@@ -176,8 +176,8 @@ traced from the routed netlist against the stitching stage's list, the
 release 1.4 ECO through its detailed route and equivalence with its bench,
 route check, scan shift and floorplan check, and the SLVT share.
 A miss of one of the project's own checks fails CI unless `signoff/pending`
-lists it. CI took 10.7 minutes on commit c5e1eba from a clean clone with an
-empty `HOME`.
+lists it. CI took 17.2 minutes on commit f40a061 from a clean clone with an
+empty `HOME` (10.7 minutes on c5e1eba, before the release 1.4 ECO joined it).
 
 `make signoff` builds the layout to GDS with its hand-off views, runs the
 whole sign-off command and the project's own checks on the final netlist and
