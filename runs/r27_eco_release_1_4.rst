@@ -39,10 +39,16 @@ exhausted after 7 RNR rewinds``); on the patched RTL every run passes
 (bench check 16 of 16 items). Seven bank variants, each with one part of the
 rule broken (a count that wraps to 7, a count that is not decremented, no
 retry exhaustion at RNR limit 7 and others), each fail a check of the run.
-The mutant check on the patched sources caught 30 of 30 and 17 of 20
-(survivors 91, 106 and 109, as listed). The protocol models' runs, the
-rejected counts and their traces are in *Protocol model findings*, section
-1.4: ``make model`` passes its eight models in 7 minutes 39 seconds.
+The sign-off command's bench, mutant and coverage checks on the patched
+sources (``signoff run signoff/courser_rtx_1_4.toml --only
+lock,design,bench,mutants,coverage``) pass: 12 runs and 16 of 16 items,
+sustained 1,000 and 1,000 per 1,000 cycles, NAK latency 14 cycles, mutants
+30 of 30 and 17 of 20 in control (survivors 91, 106 and 109, as listed for
+release 1.3), coverage 99.8% of lines and 99.5% of branches. The protocol
+models' runs, the rejected counts and their traces are in *Protocol model
+findings*, section 1.4; ``make eco-model`` on the patched sources runs its
+eight models with no error (``gbn_rnr_unlimited`` 9,108,570 states,
+``bank_rnr_unlimited`` 2,812,240).
 
 2. Finding the changed logic
 ============================

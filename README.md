@@ -74,7 +74,7 @@ state, from run r27 on the commit that records it:
 |---|---|
 | Testbench `rnr+rnr7` | fails on release 1.3's RTL at the eighth RNR wait, passes on the patched RTL; bench check 16 of 16 items |
 | Protocol models (`make eco-model`) | 8 of 8 with no error; a count that wraps to 7 and one that is not decremented fail (*Protocol model findings*, section 1.4) |
-| Mutants on the patched sources | 30 of 30, 17 of 20 |
+| Bench, mutants and coverage on the patched sources (sign-off command) | 12 runs pass (16 of 16 items); 1,000 and 1,000 sustained, NAK latency 14 cycles; mutants 30 of 30, 17 of 20; coverage 99.8%, 99.5% |
 | Patch | 46 gates on old nets, 19 inputs moved, proved equal to the patched synthesis and to the patched RTL |
 | Spares | 46 in 15 islands, farthest 66.4 um from its pin; no cell moved, resized, added or dropped |
 | Route | 101 nets, no violation; 13 layers changed (M1 to M7, V1 to V6) |
