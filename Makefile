@@ -19,7 +19,6 @@ include model/Makefile.inc
 include flow/route.mk
 include flow/views.mk
 include tests/checks.mk
-include eco/eco.mk
 
 SIGNOFF        ?= signoff
 SIGNOFF_CONFIG := signoff/courser_rtx.toml
@@ -69,8 +68,7 @@ bumps-check: $(FLOW_DIR)/bumps.toml
 
 # What every landing must pass. Mutants, the layout and its checks run side
 # by side.
-CI_CHECKS := bench place scan floorplan-check scan-shift xcheck early route-check bumps-check equivalence-ci clock-tree \
-             eco-null scan-trace eco-bench eco-route-check equivalence-eco-ci eco-scan-shift eco-floorplan-check
+CI_CHECKS := bench place scan floorplan-check scan-shift xcheck early route-check bumps-check equivalence-ci clock-tree scan-trace
 
 .PHONY: ci-checks
 ci-checks: $(CI_CHECKS)

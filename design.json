@@ -66,7 +66,7 @@
       "+test=workload",
       "+test=quarter+idle",
       "+test=nak+stale",
-      "+test=rnr",
+      "+test=rnr+rnr7",
       "+test=timeout",
       "+test=exhaust",
       "+test=backpressure",

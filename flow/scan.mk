@@ -73,3 +73,24 @@ scan-shift: $(FLOW_DIR)/5_scan.odb
 else
 scan-shift: $(SCAN_TEST_DIR)/shift.pass
 endif
+
+# ======================================================================
+# Chain list traced from the layout
+# ======================================================================
+
+# A layout's chain list is traced from its netlist, from each scan_in
+# through buffers, inverters and lockup latches to its scan_out, and must
+# equal the stitching stage's list. With SCAN_TRACE_CUT=N the middle flop
+# of chain N has its scan input tied to 0, and with SCAN_TRACE_SWAP=N two
+# flops of chain N are swapped in the list that the trace is held to;
+# either must fail.
+SCAN_TRACE_CUT  ?=
+SCAN_TRACE_SWAP ?=
+SCAN_TRACE       = timeout $(SCAN_TIMEOUT) tests/scan_trace.py --lef $(GDS_LEFS)
+
+.PHONY: scan-trace
+scan-trace: $(FLOW_DIR)/final.odb $(FLOW_DIR)/5_scan_chains.tsv
+	mkdir -p $(SCAN_TEST_DIR)/trace
+	$(SCAN_TRACE) --netlist $(FLOW_DIR)/final.v --expect $(FLOW_DIR)/5_scan_chains.tsv \
+	    --out $(SCAN_TEST_DIR)/trace/scan_chains.tsv \
+	    $(if $(SCAN_TRACE_CUT),--cut $(SCAN_TRACE_CUT)) $(if $(SCAN_TRACE_SWAP),--swap $(SCAN_TRACE_SWAP))

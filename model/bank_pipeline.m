@@ -26,6 +26,11 @@ const
   RETRY_LIMIT    : 1;
   RNR_LIMIT      : 1;
 
+  -- true gives the RNR retry limit the meaning of InfiniBand's code 7,
+  -- retries without limit.  RNR_LIMIT then stands for 7, the all-ones
+  -- value of the engine's 3-bit count.
+  RNR_UNLIMITED  : false;
+
   -- Hold a connection's events while an event of it that can move the
   -- ring head is in B1 to B3.  False gives the pipeline without the hold.
   HEAD_HOLD      : true;
@@ -409,6 +414,7 @@ begin
     assert at_or_before(last_psn(c, m), acked) "success for a message not acknowledged";
   endif;
   if s = CPL_RETRY | s = CPL_RNR then
+    assert !(RNR_UNLIMITED & s = CPL_RNR) "RNR exhaustion of a count without limit";
     assert !error_seen[c] "second error completion";
     error_seen[c] := true;
   endif;
@@ -514,12 +520,17 @@ end;
 -- A rewind decided outside a replay takes its count now.
 procedure decide_rewind(rnr: boolean);
 begin
-  if rnr & s.rnr_left = 0 then
+  if rnr & s.rnr_left = 0 & !RNR_UNLIMITED then
     exhaust(CPL_RNR);
   elsif !rnr & s.retry_left = 0 then
     exhaust(CPL_RETRY);
   else
-    if rnr then s.rnr_left := s.rnr_left - 1; else s.retry_left := s.retry_left - 1; endif;
+    -- an RNR count without limit stays at 0
+    if rnr then
+      if s.rnr_left > 0 then s.rnr_left := s.rnr_left - 1; endif;
+    else
+      s.retry_left := s.retry_left - 1;
+    endif;
     s.timer := TIMER_OFF;
     if credit > 0 then
       start_rewind();

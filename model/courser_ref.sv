@@ -794,7 +794,7 @@ package courser_ref_pkg;
         c.oldest_replays++;
         c.taken_cycle = c.oldest_since;
         if (c.rnr_wait) begin
-          if (c.rnr_most == 0)
+          if (c.rnr_most == 0 && c.rnr_limit != 7)
             fail($sformatf("RNR rewind of conn %0d with no RNR retry left", c.index));
           if (c.rnr_left > 0)
             c.rnr_left--;
@@ -913,7 +913,7 @@ package courser_ref_pkg;
           else if (word.status == CPL_RETRY_EXCEEDED && stale_cause_only(c))
             fail($sformatf("retry exhaustion of conn %0d that only the stale NAK of cycle %0d can have caused: %s",
                            c.index, c.stale_cycle, completion_text(word)));
-          else if (word.status == CPL_RNR_EXCEEDED && (c.rnr_left != 0 || !c.rnr_wait))
+          else if (word.status == CPL_RNR_EXCEEDED && (c.rnr_limit == 7 || c.rnr_left != 0 || !c.rnr_wait))
             fail($sformatf("RNR exhaustion of conn %0d with %0d RNR retries left (wait %0d): %s",
                            c.index, c.rnr_left, c.rnr_wait, completion_text(word)));
           enter_error(c);

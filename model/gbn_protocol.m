@@ -27,6 +27,16 @@ const
   -- NAK can recover them in any release.
   ACK_TIMER        : true;
 
+  -- true gives the RNR retry limit the meaning of InfiniBand's code 7,
+  -- retries without limit.  RNR_LIMIT then stands for 7, the all-ones
+  -- value of the engine's 3-bit count, as 1 is of a 1-bit count.
+  RNR_UNLIMITED    : false;
+
+  -- true adds a start state of each workload in which no header or
+  -- acknowledgment is lost and the ack timer never expires, so that only
+  -- the responder's RNR NAKs hold a message back.
+  FAULT_FREE_RUNS  : false;
+
 type
   psn_t      : 0..PSN_SPACE-1;
   message_t  : 0..MESSAGES-1;
@@ -76,6 +86,7 @@ type
 var
   -- workload, fixed at start
   length       : array [message_t] of length_t;
+  faults       : boolean;
 
   -- send pipeline
   offer_done   : boolean;
@@ -252,6 +263,7 @@ end;
 procedure enter_error();
 begin
   assert ring_count > 0 "retry exhausted with nothing outstanding";
+  assert !(RNR_UNLIMITED & rewind = RNR_REWIND) "RNR rewind exhausts a count without limit";
   failed := true;
   rewind := NO_REWIND;
   rnr_wait := false;
@@ -266,7 +278,10 @@ end;
 procedure begin_replay();
 begin
   if rewind = RNR_REWIND then
-    rnr_left := rnr_left - 1;
+    -- stays at 0 without limit
+    if rnr_left > 0 then
+      rnr_left := rnr_left - 1;
+    endif;
   else
     retry_left := retry_left - 1;
   endif;
@@ -306,7 +321,7 @@ end;
 function rewind_exhausted(): boolean;
 begin
   if rewind = RNR_REWIND then
-    return rnr_left = 0;
+    return rnr_left = 0 & !RNR_UNLIMITED;
   else
     return retry_left = 0;
   endif;
@@ -389,7 +404,7 @@ end;
 -- Start
 -- ----------------------------------------------------------------------
 
-ruleset l0: length_t; l1: length_t; l2: length_t do
+ruleset l0: length_t; l1: length_t; l2: length_t; lossy: boolean do
   startstate "workload"
   begin
     undefine length;
@@ -403,6 +418,7 @@ ruleset l0: length_t; l1: length_t; l2: length_t do
     length[0] := l0;
     length[1] := l1;
     length[2] := l2;
+    faults := lossy | !FAULT_FREE_RUNS;
 
     offer_done := false;
     offer.message := 0;
@@ -532,7 +548,7 @@ end;
 -- The ack timer runs only while packets are outstanding and no rewind,
 -- replay or RNR wait holds it.  Its expiry is free to come at any time.
 rule "ack timeout"
-  ACK_TIMER &
+  ACK_TIMER & faults &
   !failed & outstanding() > 0 & !replaying & rewind = NO_REWIND & !rnr_wait
 ==>
 begin
@@ -654,7 +670,7 @@ end;
 ruleset not_ready: boolean do
   rule "responder takes a packet"
     header_count > 0 &
-    (!ACK_TIMER -> ack_count < LINK_SLOTS) &
+    ((!ACK_TIMER | !faults) -> ack_count < LINK_SLOTS) &
     (not_ready -> header_link[0].psn = expected_psn & header_link[0].offset = 0)
   ==>
   var h: header_t;
@@ -714,7 +730,7 @@ end;
 
 function may_lose_header(i: link_t): boolean;
 begin
-  if i >= header_count then
+  if i >= header_count | !faults then
     return false;
   endif;
   return ACK_TIMER | header_link[i].psn != psn_sub(next_psn, 1);
@@ -735,7 +751,7 @@ ruleset i: link_t do
   end;
 
   rule "acknowledgment lost"
-    ACK_TIMER & i < ack_count
+    ACK_TIMER & faults & i < ack_count
   ==>
   begin
     for j: link_t do
@@ -769,3 +785,6 @@ invariant "completions never ahead of delivery unless failed"
 
 liveness "every message completes"
   offer_done & park_count = 0 & completed = MESSAGES;
+
+liveness "every message succeeds without loss"
+  faults | (offer_done & park_count = 0 & completed = MESSAGES & !error_seen);

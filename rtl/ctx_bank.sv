@@ -1698,14 +1698,17 @@ module ctx_bank
       endcase
 
       // Rewind decision: the count of its kind is taken now, and an
-      // exhausted count flushes the ring.
+      // exhausted count flushes the ring. From release 1.4 an RNR retry
+      // limit of 7 retries without limit: its count falls to zero and
+      // stays there, so it stays below the limit for the repeated-NAK
+      // rule, and an RNR wait expiry at zero rewinds.
       if (decide) begin
-        if (decide_rnr ? rnr_now == '0 : retry_now == '0) begin
+        if (decide_rnr ? rnr_now == '0 && rt.rnr_limit != 3'd7 : retry_now == '0) begin
           exhaust        = 1'b1;
           exhaust_status = decide_rnr ? CPL_RNR_EXCEEDED : CPL_RETRY_EXCEEDED;
         end else begin
           if (decide_rnr)
-            next_state.rnr_left = rnr_now - 1'b1;
+            next_state.rnr_left = rnr_now - 3'(rnr_now != '0);
           else
             next_state.retry_left = retry_now - 1'b1;
           timer_stop = 1'b1;

@@ -168,6 +168,7 @@ module courser_tb;
   logic [31:0]      reg_psn;
   logic [31:0]      reg_params;
   int               opened[$];
+  bit               reading;
 
   // ====================================================================
   // Clock generation
@@ -741,25 +742,29 @@ module courser_tb;
     model.close_done(index);
   endtask
 
+  // Cases that run side by side take turns, because the copy registers
+  // hold the last read only.
   task automatic read_conn(int index, output state_word_t state, output timer_word_t timer);
     logic [31:0] low;
     logic [31:0] high;
     logic [31:0] word;
+    while (reading)
+      @(negedge clk);
+    reading = 1;
     reg_write(REG_COMMAND, command_word(CFG_READ, index), 1'b0, $sformatf("read of conn %0d", index));
     reg_read(REG_STATE_LO, low, 1'b0, "STATE_LO");
     reg_read(REG_STATE_HI, high, 1'b0, "STATE_HI");
     reg_read(REG_TIMER, word, 1'b0, "TIMER");
+    reading = 0;
     state = {high, low};
     timer = word;
   endtask
 
   // State of a quiet open connection against the model
-  task automatic check_state(int index, int ring_count, string what);
-    state_word_t state;
-    timer_word_t timer;
+  function automatic void compare_state(int index, state_word_t state, timer_word_t timer, int ring_count,
+                                        string what);
     ref_conn c;
     c = model.conns[index];
-    read_conn(index, state, timer);
     // Parked requests flushed on exhaustion took no PSN, so next is not known in the error state.
     if ((state.next_psn != c.next_psn && !c.error) || state.oldest_psn != c.oldest || state.open != c.open ||
         state.error != c.error || state.ring_count != 3'(ring_count) || state.retry_left != 3'(c.retry_left) ||
@@ -773,6 +778,13 @@ module courser_tb;
                    timer.retry_limit != 3'(c.retry_limit) || timer.rnr_limit != 3'(c.rnr_limit)))
       fail($sformatf("%s: conn %0d timer parameters timeout %0d mtu %0d retry %0d rnr %0d", what, index,
                      timer.timeout, timer.mtu, timer.retry_limit, timer.rnr_limit));
+  endfunction
+
+  task automatic check_state(int index, int ring_count, string what);
+    state_word_t state;
+    timer_word_t timer;
+    read_conn(index, state, timer);
+    compare_state(index, state, timer, ring_count, what);
   endtask
 
   task automatic check_timer(int index, timer_kind_t kind, int scale, string what);
@@ -3584,6 +3596,451 @@ module courser_tb;
     set_sweep(SWEEP_RESET);
   endtask
 
+  // From release 1.4 an RNR retry limit of 7 retries without limit. Its
+  // count falls by one at each counted RNR rewind down to 0 and stays there,
+  // so it reads 7 - n after n rewinds and 0 from the seventh on.
+  localparam int UNLIMITED_ROUNDS = 20;
+
+  function automatic void check_rnr_left(int index, state_word_t state, int rewinds, string what);
+    int expected;
+    expected = rewinds < 7 ? 7 - rewinds : 0;
+    if (int'(state.rnr_left) != expected)
+      fail($sformatf("%s: conn %0d reads RNR count %0d after %0d RNR rewinds, expected %0d", what, index,
+                     state.rnr_left, rewinds, expected));
+  endfunction
+
+  // Replay number count done, or the connection exhausted
+  task automatic wait_replay_or_error(int index, int count, int limit);
+    for (int i = 0; i < limit; i++) begin
+      @(negedge clk);
+      if (model.conns[index].error || (model.conns[index].replays >= count && !model.conns[index].replaying))
+        return;
+    end
+  endtask
+
+  // A NAK of the oldest PSN after RNR rewinds at limit 7 finds the RNR count
+  // below its limit, so it only acknowledges: no replay, no count and the
+  // same timer word. It transfers more than a tick after replay done, so
+  // that a restart of the ack timer would move the deadline.
+  task automatic nak_after_rnr_rounds(int index, int rounds, int headers_before);
+    state_word_t state;
+    timer_word_t timer_old;
+    timer_word_t timer_new;
+    string what;
+
+    what = $sformatf("NAK of the oldest PSN after %0d RNR rewinds at limit 7", rounds);
+    read_conn(index, state, timer_old);
+    if (timer_old.kind != TIMER_ACK)
+      fail($sformatf("%s: conn %0d timer kind %0d after replay done, expected the ack timer", what, index,
+                     timer_old.kind));
+    while (cycle < model.conns[index].replay_end_cycle + TICK_VISITS + 32)
+      @(negedge clk);
+    stim.script_ack(index, ACK_NAK_SEQ, model.conns[index].oldest, 0, 1, 0);
+    wait_acks_sent(50);
+    wait_cycles(40);
+
+    read_conn(index, state, timer_new);
+    compare_state(index, state, timer_new, 2, what);
+    check_rnr_left(index, state, rounds, what);
+    if (timer_new != timer_old)
+      fail($sformatf("%s: conn %0d timer kind %0d deadline %0d, before the NAK kind %0d deadline %0d", what,
+                     index, timer_new.kind, timer_new.deadline, timer_old.kind, timer_old.deadline));
+    check_replays(index, rounds, 4 * rounds, headers_before, what);
+  endtask
+
+  // Twenty RNR waits run out on one connection while others stream, each
+  // after an RNR NAK of the oldest PSN. The state read in each wait gives
+  // the count that the rewinds before it left. The read takes about 100
+  // cycles and a wait of code 1 at least 391.
+  task automatic unlimited_rnr(int index);
+    state_word_t state;
+    timer_word_t timer;
+    int headers_before;
+    logic [23:0] first;
+    string what;
+
+    first = model.conns[index].oldest;
+    headers_before = replayed_headers[index];
+    for (int round = 1; round <= UNLIMITED_ROUNDS; round++) begin
+      what = $sformatf("RNR round %0d at limit 7", round);
+      stim.script_ack(index, ACK_NAK_RNR, first, 1, 1, 0);
+      wait_acks_sent(50);
+      read_conn(index, state, timer);
+      compare_state(index, state, timer, 2, what);
+      check_rnr_left(index, state, round - 1, what);
+
+      wait_replay_or_error(index, round, 1200);
+      if (model.conns[index].error) begin
+        fail($sformatf("%s: conn %0d exhausted after %0d RNR rewinds", what, index, model.conns[index].replays));
+        return;
+      end
+      if (model.conns[index].replays != round || model.conns[index].replaying) begin
+        fail($sformatf("%s: conn %0d has %0d replays, expected %0d", what, index, model.conns[index].replays,
+                       round));
+        return;
+      end
+
+      // An RNR NAK that meets replay done in the bank merges into a retry
+      // rewind, so the next one waits.
+      wait_cycles(20);
+      if (round inside {1, 7, 8, UNLIMITED_ROUNDS})
+        nak_after_rnr_rounds(index, round, headers_before);
+    end
+  endtask
+
+  // At RNR retry limit 6 the seventh RNR wait exhausts.
+  task automatic rnr_limit_six(int index);
+    longint nak_cycle;
+    logic [23:0] first;
+
+    first = model.conns[index].oldest;
+    for (int round = 1; round <= 7; round++) begin
+      stim.script_ack(index, ACK_NAK_RNR, first, 1, 1, 0);
+      wait_acks_sent(50);
+      nak_cycle = last_ack_cycle[index];
+      wait_replay_or_error(index, round, 1200);
+      if (model.conns[index].error || model.conns[index].replays < round)
+        break;
+      wait_cycles(20);
+    end
+    if (!model.conns[index].error)
+      fail($sformatf("RNR limit 6: conn %0d not exhausted after seven RNR waits, %0d replays", index,
+                     model.conns[index].replays));
+    else if (model.conns[index].replays != 6)
+      fail($sformatf("RNR limit 6: conn %0d exhausted after %0d RNR rewinds, expected 6", index,
+                     model.conns[index].replays));
+    else
+      check_expiry("RNR wait code 1 to exhaustion at limit 6", index, nak_cycle, cycle, rnr_wait_fraction(1),
+                   TICK_VISITS);
+  endtask
+
+  // At retry limit 7 the eighth ack timeout exhausts.
+  task automatic retry_limit_seven(int index);
+    for (int i = 0; i < 8000 && !model.conns[index].error; i++)
+      @(negedge clk);
+    if (!model.conns[index].error)
+      fail($sformatf("retry limit 7: conn %0d not exhausted, %0d replays", index, model.conns[index].replays));
+    else if (model.conns[index].replays != 7)
+      fail($sformatf("retry limit 7: conn %0d exhausted after %0d ack timeouts, expected 8", index,
+                     model.conns[index].replays + 1));
+    else
+      check_expiry("ack timeout code 1 to exhaustion at retry limit 7", index,
+                   model.conns[index].replay_end_cycle, cycle, ack_timeout_fraction(1), TICK_VISITS);
+  endtask
+
+  // Retry limit 1 beside RNR retry limit 7
+  localparam int SILENT_ROUNDS = 10;
+  localparam int PAST_ROUNDS   = 8;
+
+  // RNR NAK of the oldest PSN with code 1, and the replay at the end of its
+  // wait. With timed set, the wait is held to its bounds.
+  task automatic rnr_round(int index, bit timed, string what, output bit replayed);
+    int count;
+    longint nak_cycle;
+
+    count = model.conns[index].replays + 1;
+    stim.script_ack(index, ACK_NAK_RNR, model.conns[index].oldest, 1, 1, 0);
+    wait_acks_sent(50);
+    nak_cycle = last_ack_cycle[index];
+    wait_replay_or_error(index, count, 1200);
+    replayed = !model.conns[index].error && model.conns[index].replays == count && !model.conns[index].replaying;
+    if (!replayed) begin
+      fail($sformatf("%s: conn %0d has %0d replays, expected %0d, error %0d", what, index,
+                     model.conns[index].replays, count, model.conns[index].error));
+      return;
+    end
+    if (timed)
+      check_expiry(what, index, nak_cycle, model.conns[index].replay_start_cycle, rnr_wait_fraction(1),
+                   TICK_VISITS);
+    wait_cycles(20);
+  endtask
+
+  // Ack timeout of a muted connection from the last replay done, which
+  // either replays again or exhausts, held to the timer's bounds
+  task automatic silent_timeout(int index, bit exhausts, string what);
+    int count;
+    longint done_cycle;
+
+    count = model.conns[index].replays;
+    done_cycle = model.conns[index].replay_end_cycle;
+    wait_replay_or_error(index, count + 1, 2000);
+    if (exhausts) begin
+      if (!model.conns[index].error || model.conns[index].replays != count)
+        fail($sformatf("%s: conn %0d error %0d after %0d replays, expected exhaustion after %0d", what, index,
+                       model.conns[index].error, model.conns[index].replays, count));
+      else
+        check_expiry(what, index, done_cycle, cycle, ack_timeout_fraction(STALE_TIMEOUT), TICK_VISITS);
+    end else begin
+      if (model.conns[index].error || model.conns[index].replays != count + 1)
+        fail($sformatf("%s: conn %0d error %0d after %0d replays, expected a replay", what, index,
+                       model.conns[index].error, model.conns[index].replays));
+      else
+        check_expiry(what, index, done_cycle, model.conns[index].replay_start_cycle,
+                     ack_timeout_fraction(STALE_TIMEOUT), TICK_VISITS);
+    end
+  endtask
+
+  // Messages A (one packet) and B (two) at retry limit 1. Ten RNR rounds
+  // take the RNR count to 0 and leave the retry count alone. The bench then
+  // stays silent: the first ack timeout replays with the one retry, and the
+  // second exhausts with status 1 for A and 3 for B.
+  task automatic silent_after_rnr(int index);
+    state_word_t state;
+    timer_word_t timer;
+    bit replayed;
+    string what;
+
+    for (int round = 1; round <= SILENT_ROUNDS; round++) begin
+      rnr_round(index, 1, $sformatf("RNR wait code 1, round %0d at limit 7 and retry limit 1", round), replayed);
+      if (!replayed)
+        return;
+    end
+
+    what = $sformatf("retry limit 1 after %0d RNR rewinds", SILENT_ROUNDS);
+    read_conn(index, state, timer);
+    compare_state(index, state, timer, 2, what);
+    check_rnr_left(index, state, SILENT_ROUNDS, what);
+    if (state.retry_left != 3'd1 || timer.kind != TIMER_ACK)
+      fail($sformatf("%s: conn %0d retry count %0d timer kind %0d, expected 1 and the ack timer", what, index,
+                     state.retry_left, timer.kind));
+
+    silent_timeout(index, 0, "ack timeout after RNR rounds at limit 7");
+    if (model.conns[index].error)
+      return;
+    wait_cycles(20);
+    what = "retry limit 1 after an ack timeout";
+    read_conn(index, state, timer);
+    compare_state(index, state, timer, 2, what);
+    check_rnr_left(index, state, SILENT_ROUNDS, what);
+    if (state.retry_left != 3'd0)
+      fail($sformatf("%s: conn %0d retry count %0d after the ack timeout, expected 0", what, index,
+                     state.retry_left));
+
+    silent_timeout(index, 1, "ack timeout to exhaustion after RNR rounds at limit 7");
+  endtask
+
+  // Messages A (one packet), B (two) and C (one) at retry limit 1. After
+  // eight RNR rounds a sequence-error NAK of B, past the oldest PSN, is no
+  // repeated NAK. It completes A, which reloads both counts, and its rewind
+  // takes the one retry. Two RNR rounds from B then leave the retry count
+  // at 0, so the first ack timeout exhausts with status 1 for B and 3 for C.
+  task automatic nak_past_rnr_rounds(int index);
+    state_word_t state;
+    timer_word_t timer;
+    longint latency;
+    bit replayed;
+    logic [23:0] first;
+    string what;
+
+    first = model.conns[index].oldest;
+    for (int round = 1; round <= PAST_ROUNDS; round++) begin
+      rnr_round(index, 0, $sformatf("RNR round %0d before a NAK past the oldest PSN", round), replayed);
+      if (!replayed)
+        return;
+    end
+
+    what = $sformatf("NAK past the oldest PSN after %0d RNR rewinds at limit 7", PAST_ROUNDS);
+    nak(index, psn_add(first, 1), 0, latency);
+    wait_cycles(20);
+    read_conn(index, state, timer);
+    compare_state(index, state, timer, 2, what);
+    check_rnr_left(index, state, 0, what);
+    if (state.oldest_psn != psn_add(first, 1) || state.retry_left != 3'd0)
+      fail($sformatf("%s: conn %0d oldest %06h retry count %0d, expected %06h and 0", what, index,
+                     state.oldest_psn, state.retry_left, psn_add(first, 1)));
+
+    for (int round = 1; round <= 2; round++) begin
+      rnr_round(index, 0, $sformatf("RNR round %0d after a NAK past the oldest PSN", round), replayed);
+      if (!replayed)
+        return;
+    end
+    read_conn(index, state, timer);
+    compare_state(index, state, timer, 2, what);
+    check_rnr_left(index, state, 2, what);
+    if (state.retry_left != 3'd0)
+      fail($sformatf("%s: conn %0d retry count %0d after two RNR rounds, expected 0", what, index,
+                     state.retry_left));
+
+    silent_timeout(index, 1, "ack timeout to exhaustion after a NAK past the oldest PSN");
+  endtask
+
+  // RNR NAK of the oldest PSN, and as soon as the wait's replay has sent it
+  // again, the sequence-error NAK of it that the original of the next PSN
+  // drew. The NAK only acknowledges. The message behind the oldest PSN has
+  // ten packets, so that the replay is still running when the NAK reaches
+  // the bank. A stall of hdr_ready is avoided, because the other cases of
+  // the run would feel it.
+  task automatic stale_nak_in_rnr_replay(int index, int rewinds, int headers, int headers_before, string what);
+    state_word_t state;
+    timer_word_t timer;
+    int count;
+    logic [23:0] oldest;
+
+    oldest = model.conns[index].oldest;
+    count = model.conns[index].replays + 1;
+    stim.script_ack(index, ACK_NAK_RNR, oldest, 1, 1, 0);
+    wait_acks_sent(50);
+    for (int i = 0; i < 1200 && model.conns[index].replays < count && !model.conns[index].error; i++)
+      @(negedge clk);
+    if (model.conns[index].error || model.conns[index].replays < count) begin
+      fail($sformatf("%s: conn %0d has %0d replays, expected %0d, error %0d", what, index,
+                     model.conns[index].replays, count, model.conns[index].error));
+      return;
+    end
+
+    stim.script_ack(index, ACK_NAK_SEQ, oldest, 0, 1, 0);
+    wait_acks_sent(50);
+    wait_cycles(4);
+    if (!model.conns[index].replaying)
+      fail($sformatf("%s: the replay ended before the NAK", what));
+    wait_cycles(60);
+    check_replays(index, count, headers, headers_before, what);
+    read_conn(index, state, timer);
+    compare_state(index, state, timer, 2, what);
+    check_rnr_left(index, state, rewinds, what);
+    if (state.retry_left != 3'd1)
+      fail($sformatf("%s: conn %0d retry count %0d, expected 1", what, index, state.retry_left));
+  endtask
+
+  // An acknowledgment of every PSN completes both messages with success and
+  // reloads both counts.
+  task automatic acknowledge_after_rnr(int index, logic [23:0] last, string what);
+    state_word_t state;
+    timer_word_t timer;
+
+    stim.script_ack(index, ACK_ACK, last, 0, 1, 0);
+    wait_completions(index, 400, what);
+    if (model.conns[index].error) begin
+      fail($sformatf("%s: conn %0d ended in the error state", what, index));
+      return;
+    end
+    read_conn(index, state, timer);
+    compare_state(index, state, timer, 0, what);
+    check_rnr_left(index, state, 0, what);
+    if (state.retry_left != 3'd1)
+      fail($sformatf("%s: conn %0d retry count %0d after the acknowledgment, expected 1", what, index,
+                     state.retry_left));
+  endtask
+
+  // GBN-19 at retry limit 1: A (one packet) and B (ten), and the NAK of A
+  // in the replay that the first RNR wait started.
+  task automatic stale_nak_first_rnr(int index);
+    int headers_before;
+    logic [23:0] first;
+
+    first = model.conns[index].oldest;
+    headers_before = replayed_headers[index];
+    stale_nak_in_rnr_replay(index, 1, 11, headers_before, "NAK of the oldest PSN in the first RNR replay at limit 7");
+    if (!model.conns[index].error)
+      acknowledge_after_rnr(index, psn_add(first, 10), "acknowledgment after the first RNR replay at limit 7");
+  endtask
+
+  // GBN-18 at retry limit 1: seven RNR rounds of A alone take the RNR count
+  // to 0. B (ten packets) then goes out, and the NAK of A comes in the
+  // eighth RNR replay, where a count that wrapped would be back at its
+  // limit.
+  task automatic stale_nak_eighth_rnr(int index);
+    int headers_before;
+    bit replayed;
+    logic [23:0] first;
+
+    first = model.conns[index].oldest;
+    headers_before = replayed_headers[index];
+    for (int round = 1; round <= 7; round++) begin
+      rnr_round(index, 0, $sformatf("RNR round %0d of A alone", round), replayed);
+      if (!replayed)
+        return;
+    end
+    stim.script_message(index, 10, KIND_WRITE, 1);
+    wait_headers(index, 200, "B after seven RNR rounds");
+    stale_nak_in_rnr_replay(index, 8, 18, headers_before, "NAK of the oldest PSN in the eighth RNR replay at limit 7");
+    if (!model.conns[index].error)
+      acknowledge_after_rnr(index, psn_add(first, 10), "acknowledgment after the eighth RNR replay at limit 7");
+  endtask
+
+  task automatic test_rnr7();
+    int unlimited;
+    int limited;
+    int timed;
+    int silent;
+    int past;
+    int first_rnr;
+    int eighth_rnr;
+    int muted[$];
+    longint rnr_errors;
+    longint retry_errors;
+    longint flushed;
+    logic [23:0] first;
+
+    start_background(10, 1, 300);
+    set_sweep(1);
+    unlimited = conn_of(7, 60);
+    limited = conn_of(2, 61);
+    timed = conn_of(5, 62);
+    open_conn(unlimited, stim.rand_psn(), STALE_TIMEOUT, 3, 7, 7);
+    open_conn(limited, stim.rand_psn(), STALE_TIMEOUT, 2, 7, 6);
+    open_conn(timed, stim.rand_psn(), 1, 4, 7, 7);
+    silent = conn_of(3, 63);
+    past = conn_of(6, 64);
+    first_rnr = conn_of(0, 65);
+    eighth_rnr = conn_of(1, 66);
+    open_conn(silent, stim.rand_psn(), STALE_TIMEOUT, 1, 1, 7);
+    open_conn(past, stim.rand_psn(), STALE_TIMEOUT, 5, 1, 7);
+    open_conn(first_rnr, stim.rand_psn(), STALE_TIMEOUT, 2, 1, 7);
+    open_conn(eighth_rnr, stim.rand_psn(), STALE_TIMEOUT, 3, 1, 7);
+    muted = '{unlimited, limited, timed, silent, past, first_rnr, eighth_rnr};
+    foreach (muted[i])
+      stim.add_responder(muted[i]);
+    @(negedge clk);
+    foreach (muted[i])
+      stim.resp_muted[muted[i]] = 1;
+    rnr_errors = model.completions_by_status[CPL_RNR_EXCEEDED];
+    retry_errors = model.completions_by_status[CPL_RETRY_EXCEEDED];
+    flushed = model.completions_by_status[CPL_FLUSHED];
+    first = model.conns[unlimited].next_psn;
+    stim.script_message(unlimited, 1, KIND_SEND, 1);
+    stim.script_message(unlimited, 3, KIND_WRITE, 1);
+    stim.script_messages(limited, 3, 2, 1);
+    stim.script_messages(timed, 2, 2, 1);
+    stim.script_message(silent, 1, KIND_SEND_IMM, 1);
+    stim.script_message(silent, 2, KIND_WRITE, 1);
+    stim.script_message(past, 1, KIND_WRITE_IMM, 1);
+    stim.script_message(past, 2, KIND_SEND, 1);
+    stim.script_message(past, 1, KIND_SEND, 1);
+    stim.script_message(first_rnr, 1, KIND_SEND, 1);
+    stim.script_message(first_rnr, 10, KIND_WRITE, 1);
+    stim.script_message(eighth_rnr, 1, KIND_SEND_IMM, 1);
+    foreach (muted[i])
+      wait_headers(muted[i], 200, "rnr7");
+
+    fork
+      unlimited_rnr(unlimited);
+      rnr_limit_six(limited);
+      retry_limit_seven(timed);
+      silent_after_rnr(silent);
+      nak_past_rnr_rounds(past);
+      stale_nak_first_rnr(first_rnr);
+      stale_nak_eighth_rnr(eighth_rnr);
+    join
+
+    // The head message of each exhausted connection fails and the rest are
+    // flushed.
+    if (model.completions_by_status[CPL_RNR_EXCEEDED] != rnr_errors + 1 ||
+        model.completions_by_status[CPL_RETRY_EXCEEDED] != retry_errors + 3 ||
+        model.completions_by_status[CPL_FLUSHED] != flushed + 5)
+      fail($sformatf("rnr7: %0d RNR and %0d retry exhaustions, %0d flushed, expected 1, 3 and 5",
+                     model.completions_by_status[CPL_RNR_EXCEEDED] - rnr_errors,
+                     model.completions_by_status[CPL_RETRY_EXCEEDED] - retry_errors,
+                     model.completions_by_status[CPL_FLUSHED] - flushed));
+
+    // One acknowledgment completes both messages of the limit-7 connection.
+    stim.script_ack(unlimited, ACK_ACK, psn_add(first, 3), 0, 1, 0);
+    wait_completions(unlimited, 400, "rnr7 acknowledgment");
+    if (model.conns[unlimited].error)
+      fail($sformatf("rnr7: conn %0d ended in the error state", unlimited));
+    drain(4000);
+  endtask
+
   // ====================================================================
   // Main sequence
   // ====================================================================
@@ -3636,6 +4093,7 @@ module courser_tb;
     regs_known = 0;
     reg_psn = '0;
     reg_params = '0;
+    reading = 0;
     opened.delete();
   endfunction
 
@@ -3685,6 +4143,7 @@ module courser_tb;
       "config":  return 60000;
       "seeds":   return 400000;
       "stale":   return 120000;
+      "rnr7":    return 30000;
       default:   return 40000;
     endcase
   endfunction
@@ -3705,6 +4164,7 @@ module courser_tb;
       "order":        test_order();
       "seeds":        test_seeds();
       "stale":        test_stale();
+      "rnr7":         test_rnr7();
       default:        abort_run($sformatf("unknown test %s", name));
     endcase
   endtask
