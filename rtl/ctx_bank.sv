@@ -973,7 +973,9 @@ module ctx_bank
       reader_conn = resume_conn;
     else
       reader_conn = ack_q_key.conn;
-    reader_word = pick_regen ? regen_q_head.slot[1] : head_word[reader_conn];
+    // A replay done reads the head's word, as the other readers do; only a
+    // fetch names its own slot.
+    reader_word = pick_regen && regen_q_head.op == REGEN_FETCH ? regen_q_head.slot[1] : head_word[reader_conn];
   end
 
   // The picked reader as an event
