@@ -171,7 +171,8 @@ Bits       Field           Meaning
 A connection is opened through the registers with a start PSN, an ack timeout
 code, an MTU code and two retry limits (section 6). Its next PSN and its oldest
 unacknowledged PSN are then both the start PSN, its ring of outstanding
-messages is empty and both retry counts equal their limits.
+messages is empty with its head at slot 0, and both retry counts equal their
+limits.
 
 Each accepted request of an open connection is given the connection's next
 PSN, which then advances by one modulo 2^24. A header command with that PSN
@@ -194,7 +195,8 @@ otherwise (a stale or duplicate acknowledgment). An accepted ACK of p:
 - reloads both retry counts to their limits when the oldest unacknowledged PSN
   moved;
 - restarts the ack timer while packets remain outstanding, and stops it
-  otherwise.
+  otherwise. An armed RNR wait instead stays armed while packets remain, and
+  stops when none remain.
 
 A message stays in the ring until its last packet is acknowledged, so a
 partial acknowledgment retires nothing and only moves the oldest PSN.
@@ -280,11 +282,16 @@ are released after it.
 The ack timer is stopped from the start of a rewind until its replay is done.
 An accepted NAK during that time retires what it acknowledges and marks the
 connection rewind pending, except a sequence-error NAK that from release 1.2
-only acknowledges (section 4.1). A rewind that cannot start because the
-regenerator's queue is full does the same. When the replay ends, or a queue place becomes
-free, a pending rewind starts from the oldest unacknowledged PSN, without new
-PSNs being issued in between. Acknowledgments of other connections are never
-held up by a rewind that cannot start.
+only acknowledges (section 4.1). Each bank has one rewind credit, taken when
+a rewind starts and returned when the regenerator begins its replay, so a
+second rewind of the bank can start, with its restart PSN fixed then, while the
+first replays. A rewind that cannot start because its bank's credit is taken
+also marks the connection rewind pending. A rewind that waits for a credit has
+taken its count when it was raised, or at replay done if it was raised during
+a replay. When the replay ends, or the credit returns, a pending rewind starts
+from the oldest unacknowledged PSN, without new PSNs being issued in between.
+Acknowledgments of other connections are never held up by a rewind that cannot
+start.
 
 4.3 Exhaustion and the error state
 ----------------------------------
@@ -306,10 +313,13 @@ request. The error state lasts until the connection is closed.
 
 A close is an event in the connection's order. It completes every outstanding
 message and every parked request's message with status 3, in order, clears the
-timer and leaves the connection closed. A close waits until no rewind or replay
-of the connection remains, so a reopened connection never inherits old state.
-The send pipeline must have stopped offering requests of the connection before
-the close is issued. A message of a closed connection completes with status 4
+timer and leaves the connection closed. A held connection gets its release
+notice after its last flushed parked request. A close waits until no rewind or
+replay of the connection remains, so a reopened connection never inherits old
+state. The send pipeline must have stopped offering requests of the connection
+before the close is issued. A request already valid on the port then stays
+valid (section 1) and is taken after the close, as a request of a closed
+connection. A message of a closed connection completes with status 4
 at its first or only packet, with no header, and its middle and last packets
 give nothing. Acknowledgments of a closed
 connection are ignored.
@@ -321,9 +331,10 @@ connection are ignored.
 --------------
 
 With ``hdr_ready`` and ``cpl_ready`` held high, the engine accepts one request
-and one acknowledgment in every cycle, over connections chosen at random,
-without ``req_ready`` or ``ack_ready`` falling. Back-to-back events on one
-connection each see the other's update.
+and one acknowledgment in every cycle, over connections chosen uniformly at
+random from all 1,024, without ``req_ready`` or ``ack_ready`` falling. The rate
+is not promised when fewer connections carry the load. Back-to-back events on
+one connection each see the other's update.
 
 5.2 Recovery latency
 --------------------
@@ -339,13 +350,14 @@ takes 17 cycles in releases 1.1 and 1.2.
 ----------
 
 The time base counts ticks. A tick is one visit to each of a bank's timer
-words, which is 128 visits, and a visit is made every ``SWEEP`` cycles (section
-6), so a tick is 4,096 cycles (3.2768 us) after reset. The ack timeout of code c (1 to 31) is 4.096 us times 2^c, and code 0
+words, which is 512/``BANKS`` visits with ``BANKS`` context banks, and a visit
+is made every ``SWEEP`` cycles (section 6), so a tick is 4,096 cycles
+(3.2768 us) after reset. The ack timeout of code c (1 to 31) is 4.096 us times 2^c, and code 0
 disables the timer. The RNR wait codes are those of the InfiniBand
 specification (code 1 is 0.01 ms, code 0 is 655.36 ms). A timeout T is held as
 N units of 2^s ticks, where s is the smallest scale for which
 N = ceil(T / 2^s) is below 1,024. A timer fires no earlier than T and no later
-than T plus 2^s ticks plus two ticks.
+than N + 1 units plus two ticks after it is armed.
 
 The MTU code m (1 to 5, InfiniBand encoding) gives an MTU of 128 * 2^m bytes.
 Other codes are not used.
@@ -360,31 +372,36 @@ is in reset or initializing, every access gets an ERROR response. Unmapped
 addresses read as zero and ignore writes, and writes to read-only registers
 are ignored. The registers are listed in the following table.
 
-=======  ============  ======  ===========  ====================================
-Offset   Name          Access  Reset        Fields
-=======  ============  ======  ===========  ====================================
-0x00     ``ID``        RO      0x4352_5801  Block identifier and version
-0x04     ``STATUS``    RO      0x0000_0001  Bit 0: core ready
-0x08     ``SWEEP``     RW      32           Bits 15:0: cycles between timer visits (0 acts as 1)
-0x10     ``PSN``       RW      0            Bits 23:0: start PSN for the next open
-0x14     ``PARAMS``    RW      0            Bits 4:0 ack timeout code, 10:8 MTU code, 14:12 retry limit, 18:16 RNR retry limit
-0x18     ``COMMAND``   WO      --           Bits 9:0 connection, 17:16 operation: 0 open, 1 close, 2 read
-0x20     ``STATE_LO``  RO      0            State word of the last read, bits 31:0
-0x24     ``STATE_HI``  RO      0            State word of the last read, bits 63:32
-0x28     ``TIMER``     RO      0            Timer word of the last read
-=======  ============  ======  ===========  ====================================
+=======  ============  ======  =====================  ====================================
+Offset   Name          Access  Reset                  Fields
+=======  ============  ======  =====================  ====================================
+0x00     ``ID``        RO      0x4352_5801            Block identifier and version
+0x04     ``STATUS``    RO      0x0000_0001            Bit 0: core ready
+0x08     ``SWEEP``     RW      8 x ``BANKS``          Bits 15:0: cycles between timer visits (0 acts as 1)
+                               (32 at ``BANKS`` = 4)
+0x10     ``PSN``       RW      0                      Bits 23:0: start PSN for the next open
+0x14     ``PARAMS``    RW      0                      Bits 4:0 ack timeout code, 10:8 MTU code, 14:12 retry limit, 18:16 RNR retry limit
+0x18     ``COMMAND``   WO      --                     Bits 9:0 connection, 17:16 operation: 0 open, 1 close, 2 read. Other bits are ignored, and the register reads as zero
+0x20     ``STATE_LO``  RO      0                      State word of the last read, bits 31:0
+0x24     ``STATE_HI``  RO      0                      State word of the last read, bits 63:32
+0x28     ``TIMER``     RO      0                      Timer word of the last read
+=======  ============  ======  =====================  ====================================
 
-A write to ``COMMAND`` completes only when the operation has taken effect. An
+A write to ``COMMAND`` completes only when the operation has taken effect.
+The operation waits behind its bank's earlier events, so its transfer is held
+for as long as ``hdr_ready`` or ``cpl_ready`` holds back that bank's output. An
 open of an open connection and a close of a closed one are refused with an
 ERROR response and change nothing, as is operation 3. A read copies the connection's state and
 timer words into ``STATE_LO``, ``STATE_HI`` and ``TIMER``.
 
 The state word holds, from bit 0 upward: next PSN (24 bits), oldest
 unacknowledged PSN (24), retry count left (3), RNR retry count left (3), ring
-head (2), ring count (3), open, replaying, parked, error and rewind pending. The
-timer word holds, from bit 0 upward: timer kind (2 bits, 0 off, 1 ack, 2 RNR
-wait), deadline (11), scale (5), ack timeout code (5), MTU code (3), retry limit
-(3) and RNR retry limit (3).
+head (2), ring count (3), open, replaying, parked, error and rewind pending. In
+a closed connection's state word only the flags are defined, and they are 0
+once its parked requests have been flushed. The timer word holds, from bit 0
+upward: timer kind (2 bits, 0 off, 1 ack, 2 RNR wait), deadline (11), scale
+(5), ack timeout code (5), MTU code (3), retry limit (3) and RNR retry limit
+(3).
 
 7. Resets
 =========
@@ -401,8 +418,9 @@ Reset        Minimum low time      Effect
                                    to their reset values. ``req_ready`` and
                                    ``ack_ready`` stay low, and every AHB access gets
                                    ERROR, until initialization has written every
-                                   state word closed, 256 to 300 cycles after
-                                   ``rst_n`` rises.
+                                   state word closed. The readies rise 256 to 300
+                                   cycles after ``rst_n`` rises at ``BANKS`` = 4,
+                                   and 128 to 160 at ``BANKS`` = 8.
 ``hresetn``  8 ``hclk`` cycles     The AHB slave returns to idle and drives
                                    ``hreadyout`` high from the second ``hclk`` edge
                                    of the reset on. An operation already handed to
@@ -413,11 +431,12 @@ Reset        Minimum low time      Effect
 As in AHB-Lite, the master and every slave are reset by ``hresetn``, so no
 transfer stays open across the reset and the master starts again from IDLE.
 A data phase that is open when ``hresetn`` asserts, or that the slave finds
-open at power-up, is answered with ERROR in the first two edges of the reset.
-The synchronized reset ends two ``hclk`` edges after ``hresetn`` rises, so an
-address phase that falls in the first cycle after the release is held with a
-wait state and then answered with ERROR. None of these transfers is ever
-reported as done or performed.
+open at power-up, ends in the first two edges of the reset, with ERROR while
+``ahb_hready`` stays low and at the first edge otherwise. The synchronized
+reset ends two ``hclk`` edges after ``hresetn`` rises, so an address phase that
+falls in the first cycle after the release is held with a wait state and then
+answered with ERROR. The master, reset as well, takes none of these answers,
+and only an operation already handed to the core is performed.
 
 8. Ordering
 ===========
