@@ -33,11 +33,11 @@ An acknowledgment of p is valid only for p from the oldest unacknowledged PSN mi
 1.2 Rewind and retry counts
 '''''''''''''''''''''''''''
 
-A sequence-error NAK and an ack timeout each make a rewind pending, and the expiry of an RNR wait makes an RNR rewind pending. From release 1.2 a repeated sequence-error NAK makes none (section 1.3). A second cause while a rewind is pending or a replay runs merges with it, so it is counted once. The count is taken when the rewind starts, not when its cause arrives. A rewind starts from the oldest unacknowledged PSN at that moment, which can lie past the PSN of the NAK that raised it, and replays every PSN up to the next PSN minus 1.
+A sequence-error NAK and an ack timeout each make a rewind pending, and the expiry of an RNR wait makes an RNR rewind pending. From release 1.2 a repeated sequence-error NAK makes none (section 1.3). A second cause while a rewind is pending or a replay runs merges with it, so it is counted once. In the model the count is taken when the rewind starts, not when its cause arrives. The engine takes it when the rewind is raised, also when the rewind then waits for a credit, and counts a cause that merged into a replay at replay done (*Courser-RTX interface and behaviour*, section 4.2). A rewind starts from the oldest unacknowledged PSN at that moment, which can lie past the PSN of the NAK that raised it, and replays every PSN up to the next PSN minus 1.
 
 A pending rewind starts when the connection is not replaying and a rewind credit is free. If its count is exhausted it needs no credit and puts the connection in the error state instead. From release 1.4 an RNR count at a limit of 7 is never exhausted (section 1.4). If nothing is outstanding by then, the rewind is dropped without taking a count.
 
-The credit is held from the start of a rewind until replay done. A rewind that became pending during the replay starts at replay done with the same credit, and the connection stays in replay between the two. If its count is exhausted at that point, the connection enters the error state at replay done. A NAK or timeout during a replay therefore never cuts the replay short, and the error state is entered only when no replayed header of the connection remains to be sent.
+The model's single credit stands for the rewind queue and the replay together, so it is held from the start of a rewind until replay done. In the engine a bank's credit returns when the regenerator begins the replay, so a second rewind of the bank can start while the first replays (*Courser-RTX interface and behaviour*, section 4.2). In the model a rewind that became pending during the replay starts at replay done with the same credit, and the connection stays in replay between the two. If its count is exhausted at that point, the connection enters the error state at replay done. A NAK or timeout during a replay therefore never cuts the replay short, and the error state is entered only when no replayed header of the connection remains to be sent.
 
 The ack timer runs only while packets are outstanding and no rewind is pending, no replay runs and no RNR wait is armed. An RNR NAK arms the RNR wait, which does not expire during a replay or while a rewind is pending. A rewind that starts clears the RNR wait, because it restarts from the oldest unacknowledged PSN anyway. The model lets every timer expire at any moment, so a premature timeout is safe and costs only a retry.
 
