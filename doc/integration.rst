@@ -185,7 +185,8 @@ in the following table.
 Reset        Minimum low time    Note
 ===========  ==================  ==================================================
 ``rst_n``    16 ``clk`` cycles   ``req_ready`` and ``ack_ready`` rise 256 to 300
-                                 cycles after release, and AHB accesses get ERROR
+                                 cycles after release at ``BANKS`` = 4 (128 to 160
+                                 at ``BANKS`` = 8), and AHB accesses get ERROR
                                  until then
 ``hresetn``  8 ``hclk`` cycles   Core traffic is not affected
 ===========  ==================  ==================================================

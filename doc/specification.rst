@@ -791,9 +791,10 @@ an expired RNR wait does the same with the RNR count.
 9.3 Accuracy
 ------------
 
-For N from 512 to 1,023 one unit is at most 1/512 of T, so the timer fires no
-earlier than T and at most about 0.2% of T late, plus up to two ticks for the
-visit and the tick boundary. Below 512 ticks the scale is 0 and the resolution
+For N from 512 to 1,023 one unit is at most 1/512 of T. The deadline lies
+N + 1 units past the unit in which the timer was armed, so the timer fires no
+earlier than T and at most two units (about 0.4% of T) late, plus up to two
+ticks for the visit and the tick boundary. Below 512 ticks the scale is 0 and the resolution
 is one tick. This is coarser than a thousandth of T, which would need N of at
 least 1,000 and a 12-bit deadline for the modulo compare. The timer half word
 has no spare bit, because its seven fields fill exactly 32 bits.
