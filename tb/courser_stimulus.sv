@@ -22,6 +22,11 @@ package courser_stimulus_pkg;
     bit          measure;
   } script_ack_t;
 
+  typedef struct {
+    int          conn;
+    logic [23:0] psn;
+  } header_due_t;
+
   // The bench keeps its generators in a class, so that the simulator
   // compiles them once rather than at every call.
   class courser_stimulus;
@@ -52,6 +57,8 @@ package courser_stimulus_pkg;
     bit               resp_enable;
     int unsigned      resp_rate;
     bit               resp_duplicates;
+    bit               resp_in_order;
+    header_due_t      resp_due[$];
     int               resp_conns[$];
     bit               resp_muted[CONNS];
     script_ack_t      ack_script[$];
@@ -62,9 +69,7 @@ package courser_stimulus_pkg;
     function new(courser_ref scoreboard, longint unsigned seed);
       model = scoreboard;
       cycle = 0;
-      rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (seed * 64'hBF58_476D_1CE4_E5B9);
-      for (int i = 0; i < 8; i++)
-        void'(rand32());
+      reseed(seed);
       gen_enable = 0;
       gen_rate = 0;
       gen_max_len = 4;
@@ -84,6 +89,7 @@ package courser_stimulus_pkg;
       resp_enable = 0;
       resp_rate = 0;
       resp_duplicates = 0;
+      resp_in_order = 0;
       last_script_ack = 0;
       ack_from_script = 0;
       ack_measure = 0;
@@ -92,6 +98,12 @@ package courser_stimulus_pkg;
     // ------------------------------------------------------------------
     // Random numbers
     // ------------------------------------------------------------------
+    function void reseed(longint unsigned seed);
+      rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (seed * 64'hBF58_476D_1CE4_E5B9);
+      for (int i = 0; i < 8; i++)
+        void'(rand32());
+    endfunction
+
     function int unsigned rand32();
       rng_state ^= rng_state << 13;
       rng_state ^= rng_state >> 7;
@@ -166,6 +178,8 @@ package courser_stimulus_pkg;
 
     function int random_length();
       int roll;
+      if (gen_max_len <= 1)
+        return 1;
       roll = int'(rand_below(16));
       if (roll < 7)
         return 1;
@@ -260,7 +274,22 @@ package courser_stimulus_pkg;
       word = '0;
       if (!resp_enable || resp_conns.size() == 0 || !chance(resp_rate))
         return 0;
-      for (int tries = 0; tries < 12; tries++) begin
+
+      // In header order, each PSN that is still unacknowledged
+      while (resp_in_order && resp_due.size() > 0) begin
+        header_due_t due;
+        due = resp_due.pop_front();
+        c = model.conns[due.conn];
+        if (!c.open || c.error || c.closing || resp_muted[due.conn] ||
+            !psn_within(due.psn, c.oldest, psn_add(c.next_psn, -1)))
+          continue;
+        word.psn = due.psn;
+        word.conn = 10'(due.conn);
+        word.code = ACK_ACK;
+        return 1;
+      end
+
+      for (int tries = 0; tries < 12 && !resp_in_order; tries++) begin
         index = resp_conns[rand_below(resp_conns.size())];
         c = model.conns[index];
         if (!c.open || c.error || c.closing || resp_muted[index] || !c.has_unacked())
@@ -322,6 +351,16 @@ package courser_stimulus_pkg;
       item.gap = gap;
       item.measure = measure;
       ack_script.push_back(item);
+    endfunction
+
+    // New header seen, for the responder that answers in header order
+    function void header_sent(int index, logic [23:0] psn);
+      header_due_t due;
+      if (!resp_in_order)
+        return;
+      due.conn = index;
+      due.psn = psn;
+      resp_due.push_back(due);
     endfunction
 
     function void add_responder(int index);

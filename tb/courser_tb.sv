@@ -74,7 +74,13 @@ module courser_tb;
   // One slave on the bus
   assign ahb_hready = ahb_hreadyout;
 
-  courser_rtx dut (
+  // An eight-bank build defines BANKS (Verilator -DBANKS=8). Netlists have
+  // no parameter, so the default build passes none.
+  courser_rtx
+`ifdef BANKS
+    #(.BANKS(`BANKS))
+`endif
+    dut (
     .clk           (clk),
     .rst_n         (rst_n),
     .hclk          (hclk),
@@ -372,6 +378,8 @@ module courser_tb;
       model.header(hdr_data);
       if (hdr_data[161:160] == 2'(NOTICE_PACKET) && hdr_data[162])
         replayed_headers[hdr_data[153:144]]++;
+      else if (hdr_data[161:160] == 2'(NOTICE_PACKET))
+        stim.header_sent(int'(hdr_data[153:144]), hdr_data[119:96]);
     end
     if (cpl_xfer)
       model.completion(cpl_data);
@@ -962,22 +970,40 @@ module courser_tb;
   // ====================================================================
   // Runs
   // ====================================================================
-  // 64 connections over every bank, eight start PSNs near the wrap, with
-  // load offered for 600 cycles before a window of the given length
-  task automatic load_window(int unsigned rate, int length, output real start_ns);
-    int index;
-    for (int k = 0; k < 64; k++) begin
-      index = conn_of(k % BANK_COUNT, (k * 13) % 128);
-      open_conn(index, k < 8 ? 24'hFFFFFF - 24'(stim.rand_below(64)) : 24'(stim.rand32()),
-                stim.rand_range(10, 18), stim.rand_range(1, 5), 7, 7);
-      stim.gen_conns.push_back(index);
+  // Every connection open, in groups of 64 that share a start PSN and
+  // parameters, so that most opens write COMMAND alone. The first two groups
+  // start within 8 PSNs of the wrap.
+  localparam int OPEN_GROUP = 64;
+
+  task automatic open_every_connection();
+    logic [23:0] start;
+    int timeout;
+    int mtu;
+    for (int index = 0; index < CONNS; index++) begin
+      if (index % OPEN_GROUP == 0) begin
+        start = index < 2 * OPEN_GROUP ? 24'hFFFFFF - 24'(stim.rand_below(8)) : stim.rand_psn();
+        timeout = stim.rand_range(10, 18);
+        mtu = stim.rand_range(1, 5);
+      end
+      open_conn(index, start, timeout, mtu, 7, 7);
     end
+  endtask
+
+  // One request offered a cycle at full rate on a connection drawn uniformly
+  // from every open one, each a single-packet message of a random kind, so
+  // every request writes a record. The responder acknowledges every new
+  // header in the order they left, with a duplicate acknowledgment where
+  // none is due. Load runs for 600 cycles before a window of the given
+  // length.
+  task automatic offer_load(int unsigned rate, int length, output real start_ns);
     @(negedge clk);
-    stim.resp_conns = stim.gen_conns;
-    stim.gen_max_len = 6;
+    stim.gen_conns = opened;
+    stim.resp_conns = opened;
+    stim.gen_max_len = 1;
     stim.gen_rate = rate;
     stim.resp_rate = rate;
     stim.resp_duplicates = 1;
+    stim.resp_in_order = 1;
     stim.gen_enable = 1;
     stim.resp_enable = 1;
     wait_cycles(600);
@@ -992,7 +1018,8 @@ module courser_tb;
 
   task automatic test_load(int unsigned rate, string label);
     real start_ns;
-    load_window(rate, 8192, start_ns);
+    open_every_connection();
+    offer_load(rate, 8192, start_ns);
     $display("FIGURE %s_requests_per_kcycle %0d", label, window_requests * 1000 / 8192);
     $display("FIGURE %s_acks_per_kcycle %0d", label, window_acks * 1000 / 8192);
     if (label == "sustained") begin
@@ -1007,9 +1034,10 @@ module courser_tb;
     drain(4000);
   endtask
 
-  // The workload of every seed from 1 to SEED_COUNT, each from a power-up of
-  // its own, so that seed N offers the traffic of the workload run with that
-  // seed. The window is cut to SEED_WINDOW cycles to keep the run short.
+  // The workload's traffic with the stimulus generator reseeded for every
+  // seed from 1 to SEED_COUNT, on connections opened once, since opening all
+  // of them takes some 31,000 cycles. The window is cut to SEED_WINDOW cycles
+  // to keep the run short.
   localparam int SEED_COUNT  = 16;
   localparam int SEED_WINDOW = 6144;
 
@@ -1023,9 +1051,10 @@ module courser_tb;
     lowest_requests = 1000;
     lowest_acks = 1000;
     low_cycles = 0;
+    open_every_connection();
     for (int seed = 1; seed <= SEED_COUNT; seed++) begin
-      restart(seed);
-      load_window(1024, SEED_WINDOW, start_ns);
+      stim.reseed(seed);
+      offer_load(1024, SEED_WINDOW, start_ns);
       requests = window_requests * 1000 / SEED_WINDOW;
       acks = window_acks * 1000 / SEED_WINDOW;
       $display("SEED %0d requests_per_kcycle %0d acks_per_kcycle %0d ready_low_cycles %0d", seed, requests, acks,
@@ -1128,6 +1157,40 @@ module courser_tb;
     end
   endtask
 
+  // A NAK whose retirement empties the head's ring word. Acknowledged
+  // single-packet messages move the head of a fresh connection to the given
+  // slot, four more go out, and 40 quiet cycles later a NAK of the message at
+  // position retired retires that many records. Two records from slot 0 or 2
+  // move the head into the other word, three from slot 1 or 3 return it to
+  // the first word, so the NAK makes one or two passes over the other word.
+  task automatic nak_across_words(int bank, int head, int retired, output longint latency);
+    int index;
+    logic [23:0] first;
+    string what;
+
+    what = $sformatf("NAK on bank %0d with the head at slot %0d retiring %0d records", bank, head, retired);
+    index = conn_of(bank, 20 + head);
+    open_conn(index, stim.rand_psn(), 16, bank % 5 + 1, 7, 7);
+    stim.add_responder(index);
+    @(negedge clk);
+    stim.resp_muted[index] = 1;
+    if (head > 0) begin
+      stim.script_messages(index, head, 1, 1);
+      wait_headers(index, 200, what);
+      stim.script_ack(index, ACK_ACK, psn_add(model.conns[index].next_psn, -1), 0, 1, 0);
+      wait_completions(index, 200, what);
+    end
+    first = model.conns[index].next_psn;
+    stim.script_messages(index, 4, 1, 1);
+    wait_headers(index, 200, what);
+    wait_cycles(40);
+    nak(index, psn_add(first, retired), 1, latency);
+    $display("NAK bank %0d head at slot %0d, %0d records retired: %0d cycles", bank, head, retired, latency);
+    @(negedge clk);
+    stim.resp_muted[index] = 0;
+    wait_quiet(index, 400, what);
+  endtask
+
   task automatic test_nak();
     longint latency;
     longint worst[BANK_COUNT];
@@ -1160,13 +1223,20 @@ module courser_tb;
       nak(index, psn_add(model.conns[index].oldest, 1), 1, latency);
       if (latency > worst[bank])
         worst[bank] = latency;
+      @(negedge clk);
+      stim.resp_muted[index] = 0;
+      wait_quiet(index, 400, "nak latency");
+
+      // Retirements that empty the head's word
+      for (int head = 0; head < 4; head++) begin
+        nak_across_words(bank, head, head % 2 == 0 ? 2 : 3, latency);
+        if (latency > worst[bank])
+          worst[bank] = latency;
+      end
       if (worst[bank] > 16)
         fail($sformatf("bank %0d: %0d cycles from NAK to first replayed header", bank, worst[bank]));
       if (worst[bank] > worst_all)
         worst_all = worst[bank];
-      @(negedge clk);
-      stim.resp_muted[index] = 0;
-      wait_quiet(index, 400, "nak latency");
     end
     $display("FIGURE nak_latency_first_bank_cycles %0d", worst[0]);
     $display("FIGURE nak_latency_last_bank_cycles %0d", worst[BANK_COUNT - 1]);
@@ -4140,6 +4210,8 @@ module courser_tb;
   function automatic longint test_cycle_limit(string name);
     case (name)
       "timeout": return 220000;
+      "workload": return 80000;
+      "quarter": return 80000;
       "config":  return 60000;
       "seeds":   return 400000;
       "stale":   return 120000;
