@@ -70,10 +70,10 @@
       "+test=timeout",
       "+test=exhaust",
       "+test=backpressure",
-      "+test=config",
+      "+test=config+tail+overtake",
       "+test=reset",
       "+test=park",
-      "+test=order",
+      "+test=order+chain+pace",
       "+test=seeds"
     ]
   },
