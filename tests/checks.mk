@@ -68,8 +68,8 @@ sram-enables: $(WORKLOADS:%=$(POWER_DIR)/%.vcd)
 # Workload over seeds (review case DR-29)
 # ======================================================================
 
-# The workload run with seeds 1 to 960, outside CI (about a minute on
-# four cores after a four-minute build). It fails while any seed drops a
+# The workload run with seeds 1 to 960, outside CI (about three minutes on
+# four cores after a five-minute build). It fails while any seed drops a
 # ready in its window, which the README lists as a known miss.
 SEED_FIRST ?= 1
 SEED_LAST  ?= 960
