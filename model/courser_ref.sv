@@ -102,13 +102,6 @@ package courser_ref_pkg;
     return (fraction * tick_cycles + FRACTION - 1) / FRACTION;
   endfunction
 
-  // A tick is at least 128 cycles, at SWEEP = 1.
-  localparam int MIN_TICK_CYCLES = 128;
-
-  function automatic longint unsigned ack_timeout_floor(int code);
-    return timer_min_cycles(ack_timeout_fraction(code), MIN_TICK_CYCLES);
-  endfunction
-
   // Latest legal expiry in cycles: T plus 2^s ticks plus two ticks
   function automatic longint unsigned timer_max_cycles(longint unsigned fraction, int tick_cycles);
     longint unsigned slack;
@@ -372,7 +365,10 @@ package courser_ref_pkg;
     longint       probe_latency;
     logic [23:0]  probe_psn;
 
-    function new();
+    // Cycles of a tick at SWEEP = 1, which depend on the bank count
+    int           shortest_tick;
+
+    function new(int tick_cycles);
       foreach (conns[i])
         conns[i] = new(i);
       cycle = 0;
@@ -393,6 +389,7 @@ package courser_ref_pkg;
       probe_cycle = -1;
       probe_latency = -1;
       probe_psn = '0;
+      shortest_tick = tick_cycles;
     endfunction
 
     function void fail(string text);
@@ -438,6 +435,11 @@ package courser_ref_pkg;
              (c.retry_most < c.retry_limit || c.rnr_most < c.rnr_limit);
     endfunction
 
+    // Earliest ack timeout in cycles
+    function longint ack_timeout_floor(int code);
+      return longint'(timer_min_cycles(ack_timeout_fraction(code), shortest_tick));
+    endfunction
+
     // A rewind that waits for its bank's credit has taken its count, and a
     // move of the oldest PSN during the wait gives the count back. The wait
     // cannot be seen at the ports, so the first replay from a PSN that an
@@ -452,7 +454,7 @@ package courser_ref_pkg;
       if (c.cause_waiting)
         return 0;
       return c.timeout_code == 0 ||
-             cycle - c.replay_done_floor < longint'(ack_timeout_floor(c.timeout_code));
+             cycle - c.replay_done_floor < ack_timeout_floor(c.timeout_code);
     endfunction
 
     // The ack timer stops at a rewind and restarts at replay done, which is
@@ -462,7 +464,7 @@ package courser_ref_pkg;
       if (c.timeout_code == 0)
         return 0;
       done_floor = c.replaying ? header_cycle : c.replay_done_floor;
-      return cycle - done_floor >= longint'(ack_timeout_floor(c.timeout_code));
+      return cycle - done_floor >= ack_timeout_floor(c.timeout_code);
     endfunction
 
     // Since the last replay started, nothing but a stale NAK can have made a

@@ -27,11 +27,18 @@ module courser_tb;
   // (4 or 8), so bank b here is bank b modulo the design's count.
   localparam int BANK_COUNT = 8;
 
+  // Bank count of the design. Without the macro it keeps its default of four.
+`ifdef BANKS
+  localparam int DESIGN_BANKS = `BANKS;
+`else
+  localparam int DESIGN_BANKS = 4;
+`endif
+
   // Timer visits in a tick, SWEEP after reset, and the initialization window
-  localparam int TICK_VISITS  = 128;
-  localparam int SWEEP_RESET  = 32;
-  localparam int INIT_MIN     = 256;
-  localparam int INIT_MAX     = 300;
+  localparam int TICK_VISITS  = 512 / DESIGN_BANKS;
+  localparam int SWEEP_RESET  = 8 * DESIGN_BANKS;
+  localparam int INIT_MIN     = DESIGN_BANKS == 8 ? 128 : 256;
+  localparam int INIT_MAX     = DESIGN_BANKS == 8 ? 160 : 300;
 
   // ====================================================================
   // Clocks, resets and ports
@@ -1696,8 +1703,9 @@ module courser_tb;
   endtask
 
   // An exhaustion at replay done puts its error completion out some 10 to 40
-  // cycles after the last replayed header. The ack timer of code 1 at a tick
-  // of 256 cycles expires 640 cycles after replay done at the earliest.
+  // cycles after the last replayed header. The ack timer of code 1 expires
+  // 2.5 ticks after replay done at the earliest, which is 320 cycles at
+  // SWEEP = 2 with eight banks.
   localparam int EXHAUST_AT_DONE_LIMIT = 100;
 
   task automatic test_exhaust();
@@ -3122,9 +3130,9 @@ module courser_tb;
     drain(1000);
   endtask
 
-  // Ack timeout code of the stale NAK cases. At a tick of 128 cycles it
-  // expires 640 cycles after replay done, which leaves room for a state
-  // read before the acknowledgment.
+  // Ack timeout code of the stale NAK cases. It expires 5 ticks after
+  // replay done, 320 cycles at SWEEP = 1 with eight banks, which leaves room
+  // for a state read before the acknowledgment.
   localparam int STALE_TIMEOUT = 2;
 
   // Replay number count has started at the header port. With stall set,
@@ -3277,9 +3285,8 @@ module courser_tb;
   // The replay that the ack timer started is lost too, and the NAK of A
   // comes halfway through the next timeout. It only acknowledges, so the
   // timer that replay done restarted must rewind within its own bound,
-  // neither restarted by the NAK nor stopped. Code 3 at a tick of 128
-  // cycles gives 1,280 to 1,712 cycles, and a restart at the NAK 1,920 at
-  // the least.
+  // neither restarted by the NAK nor stopped. Code 3 gives 10 to 13 ticks
+  // and 48 cycles, and a restart at the NAK 15 ticks at the least.
   task automatic double_loss(int bank);
     int index;
     int count_before;
@@ -3716,7 +3723,8 @@ module courser_tb;
   // Twenty RNR waits run out on one connection while others stream, each
   // after an RNR NAK of the oldest PSN. The state read in each wait gives
   // the count that the rewinds before it left. The read takes about 100
-  // cycles and a wait of code 1 at least 391.
+  // cycles and a wait of code 1 at least 3.05 ticks (196 cycles at SWEEP =
+  // 1 with eight banks).
   task automatic unlimited_rnr(int index);
     state_word_t state;
     timer_word_t timer;
@@ -4424,7 +4432,7 @@ module courser_tb;
 
   // Bench, model and generators as at time 0
   function automatic void bench_init(longint unsigned seed);
-    model = new();
+    model = new(TICK_VISITS);
     stim = new(model, seed);
     hclk_state = 32'(seed) ^ 32'h5EED_C10C;
     reset_seen = 0;
