@@ -271,8 +271,10 @@ A rewind replays every packet from the restart PSN to the next PSN minus one,
 one header a cycle, each equal to its original except for ``retransmit``. Every
 header of the connection that left before the rewind precedes the replay on
 the header stream, and no newer header of the connection appears before the
-replay has finished. New requests of the connection park during the replay and
-are released after it.
+replay has finished. A replay has finished when its last header has entered
+the header port register. Until then a read of the connection gives
+``replaying`` = 1 and a close of it waits (section 4.4). New requests of the
+connection park during the replay and are released after it.
 
 4.2 Overlapping recovery
 ------------------------

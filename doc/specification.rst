@@ -475,8 +475,11 @@ streaming during a replay. Each lane item carries a flag that is set while its
 bank holds four or more queued requests. The pair stage and the header merge
 take a flagged item ahead of an unflagged one and alternate among equals, so
 the header slots follow the backlog instead of splitting evenly. An item in the port register is never reordered.
-After the last replayed header has entered the port register, the regenerator
-sends ``REGEN_DONE`` to the bank.
+The merge reports the load of a replay's last header into the port register,
+with its connection, and the regenerator then queues ``REGEN_DONE`` to the
+bank. A last header that waits in the merge's skid entry while ``hdr_ready``
+is low therefore keeps its replay open, so the connection still reads as
+replaying and a close of it waits (section 3.8).
 
 5. Crossbar and credit loops
 ============================

@@ -136,6 +136,9 @@ module courser_rtx
   logic              replay_valid;
   logic              replay_ready;
   hdr_word_t         replay_hdr;
+  logic              replay_last;
+  logic              last_loaded;
+  logic [CONN_W-1:0] last_conn;
   logic              regen_busy;
 
   // Configuration and crossing
@@ -489,6 +492,9 @@ module courser_rtx
     .replay_valid  (replay_valid),
     .replay_ready  (replay_ready),
     .replay_hdr    (replay_hdr),
+    .replay_last   (replay_last),
+    .last_loaded   (last_loaded),
+    .last_conn     (last_conn),
     .busy          (regen_busy)
   );
 
@@ -503,6 +509,9 @@ module courser_rtx
     .replay_valid (replay_valid),
     .replay_ready (replay_ready),
     .replay_hdr   (replay_hdr),
+    .replay_last  (replay_last),
+    .last_loaded  (last_loaded),
+    .last_conn    (last_conn),
     .rewind_valid (rewind_valid),
     .rewind_item  (rewind_item),
     .record_valid (record_valid),

@@ -16,6 +16,9 @@ module hdr_merge
   input  logic                        replay_valid,
   output logic                        replay_ready,
   input  hdr_word_t                   replay_hdr,
+  input  logic                        replay_last,
+  output logic                        last_loaded,
+  output logic [CONN_W-1:0]           last_conn,
 
   output logic                        rewind_valid,
   output lane_item_t                  rewind_item,
@@ -33,6 +36,7 @@ module hdr_merge
 
   // Header fields that the port register holds
   typedef struct packed {
+    logic         last;
     logic         retransmit;
     notice_t      notice;
     logic [9:0]   conn;
@@ -201,6 +205,7 @@ module hdr_merge
   end
 
   always_comb begin
+    lane_header.last       = 1'b0;
     lane_header.retransmit = 1'b0;
     case (picked.kind)
       OUT_HOLD:    lane_header.notice = NOTICE_HOLD;
@@ -216,6 +221,7 @@ module hdr_merge
   end
 
   always_comb begin
+    replay_header.last       = replay_last;
     replay_header.retransmit = replay_hdr.retransmit;
     replay_header.notice     = replay_hdr.notice;
     replay_header.conn       = replay_hdr.conn;
@@ -256,6 +262,25 @@ module hdr_merge
         last_replay <= take_replay;
       end
     end
+  end
+
+  // The last header of a replay is reported as it enters the port
+  // register, not as it is taken, because the skid entry may hold it
+  // while the port stalls and replay done must not pass it.
+  logic loading_last;
+
+  assign loading_last = out_free && (skid_valid ? skid.last : take_replay && replay_last);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      last_loaded <= 1'b0;
+    else
+      last_loaded <= loading_last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (loading_last)
+      last_conn <= skid_valid ? skid.conn : replay_header.conn;
   end
 
   always_ff @(posedge clk) begin

@@ -23,6 +23,9 @@ module regenerator
   output logic              replay_valid,
   input  logic              replay_ready,
   output hdr_word_t         replay_hdr,
+  output logic              replay_last,
+  input  logic              last_loaded,
+  input  logic [CONN_W-1:0] last_conn,
 
   output logic              busy
 );
@@ -294,6 +297,8 @@ module regenerator
     end
   end
 
+  assign replay_last = out.last;
+
   always_comb begin
     replay_hdr            = '0;
     replay_hdr.retransmit = 1'b1;
@@ -309,12 +314,11 @@ module regenerator
   // ====================================================================
   // Replay done queue
   // ====================================================================
+  // A replay is done once the header merge has loaded its last header
+  // into the port register.
   logic [9:0]           done_conn;
   logic [OPEN_W-1:0]    done_count;
-  logic                 done_taken;
   logic                 send_done;
-
-  assign done_taken = replay_valid && replay_ready && out.last;
 
   regen_fifo #(
     .WIDTH (CONN_W),
@@ -322,8 +326,8 @@ module regenerator
   ) u_done_queue (
     .clk       (clk),
     .rst       (rst),
-    .push      (done_taken),
-    .push_data (out.conn),
+    .push      (last_loaded),
+    .push_data (last_conn),
     .pop       (send_done),
     .head      (done_conn),
     .count     (done_count)
