@@ -268,13 +268,17 @@ sequence-error NAK rewound, so a NAK sent before a timeout's replay reached
 the responder took a second retry.
 
 A rewind replays every packet from the restart PSN to the next PSN minus one,
-one header a cycle, each equal to its original except for ``retransmit``. Every
-header of the connection that left before the rewind precedes the replay on
-the header stream, and no newer header of the connection appears before the
-replay has finished. A replay has finished when its last header has entered
-the header port register. Until then a read of the connection gives
-``replaying`` = 1 and a close of it waits (section 4.4). New requests of the
-connection park during the replay and are released after it.
+one header a cycle, each equal to its original except for ``retransmit``. The
+one exception is the end of the restart message: when it holds n packets from
+the restart PSN, the next message's first header can follow its last after up
+to 9 - n cycles without a replayed header (11 - n when the rewind waited
+behind another replay). Every header of the connection that left before the
+rewind precedes the replay on the header stream, and no newer header of the
+connection appears before the replay has finished. A replay has finished when
+its last header has entered the header port register. Until then a read of
+the connection gives ``replaying`` = 1 and a close of it waits (section 4.4).
+New requests of the connection park during the replay and are released after
+it.
 
 4.2 Overlapping recovery
 ------------------------

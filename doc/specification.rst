@@ -204,11 +204,16 @@ quarter of an event a cycle and its ring port about 0.4 accesses a cycle
 
 Four details of the select are registered for timing, each at a cost of at
 most one cycle. An acknowledgment gives way to a request that was eligible in
-the previous cycle. The regenerator and expiry queues pause for one cycle
-after each pop. A timer visit waits one cycle in an arrival register, where
-its word's armed bit is looked up, and an expiry enters its queue one cycle
-after B2. The request and acknowledgment queues apply a pop one cycle late
-but show the entry behind it at once, so they do not pause.
+the previous cycle. The expiry queue pauses for one cycle after each pop. A
+timer visit waits one cycle in an arrival register, where its word's armed bit
+is looked up, and an expiry enters its queue one cycle after B2. The request,
+acknowledgment and regenerator queues apply a pop one cycle late but show the
+entry behind it at once, so they do not pause.
+
+The regenerator queue issues its fetches back to back, because the replay
+waits for each record (section 4). A regenerator event that follows another
+gives way to a request that was eligible in the previous cycle, so a request
+waits behind at most one regenerator event.
 
 3.2 State pipeline
 ------------------
@@ -461,9 +466,14 @@ offset times the MTU) and the opcode from the kind and the place, which it
 rebuilds from the offset and the message length. It then offers one header a
 cycle up to the next PSN minus one, moving to the following message at its
 first PSN. It fetches each later record from the bank (``REGEN_FETCH``, with
-the slot) ahead of need, and reserves room for the reply before it sends the
-fetch, so a reply never waits at the header merge. A replayed header carries
-``retransmit`` = 1 and otherwise equals the original header of its PSN.
+the slot), one fetch a cycle, and reserves room for the reply before it sends
+the fetch, so a reply never waits at the header merge. A descriptor that
+arrives at an empty rewind queue while the replay in progress needs no more
+records sends its first fetch in its own cycle of arrival. Any other
+descriptor sends its fetches from the replay's start. A record that arrives
+while the replay waits for it goes straight into the cursor. A replayed header
+carries ``retransmit`` = 1 and otherwise equals the original header of its
+PSN.
 
 The header merge keeps one lane queue a pair and takes one item a cycle into
 the port register. Packet, hold and release items become header words with
@@ -480,6 +490,38 @@ with its connection, and the regenerator then queues ``REGEN_DONE`` to the
 bank. A last header that waits in the merge's skid entry while ``hdr_ready``
 is low therefore keeps its replay open, so the connection still reads as
 replaying and a close of it waits (section 3.8).
+
+4.1 Replay rate
+---------------
+
+A fetch takes ten cycles from the regenerator's request to its record's
+arrival: the request register, the crossbar's centre and pair registers, the
+bank's regenerator queue, B0 to B2, and the bank output FIFO, pair lane,
+centre register and merge record register on the way back. The following
+table gives the cycles after the NAK's transfer of a replay of four
+one-packet messages with ``hdr_ready`` high and no other replay. The
+descriptor reaches the regenerator in cycle 10 and sends the first fetch at
+once, and the later records arrive one a cycle.
+
+==============================================  ==========  ==========  ==========
+Step                                            Record 2    Record 3    Record 4
+==============================================  ==========  ==========  ==========
+Fetch sent                                      10          11          12
+Fetch pushed into the bank's queue              13          14          15
+Fetch in B0                                     14          15          16
+Record at the regenerator                       20          21          22
+First header of the record's message valid      23          24          25
+==============================================  ==========  ==========  ==========
+
+The first replayed header is valid in cycle 14. A replay therefore gives one
+header a cycle when its restart message holds at least nine packets from the
+restart PSN. A shorter restart message of n packets leaves 9 - n cycles
+without a replayed header before the next message, and later message
+boundaries cost nothing. A descriptor that waits behind another replay sends
+its fetches from its start, and the first record then arrives 11 cycles after
+it, so the pause is 11 - n cycles. A shorter pause would need the later
+records read by the bank as it starts the rewind, which this design does not
+do.
 
 5. Crossbar and credit loops
 ============================

@@ -315,6 +315,7 @@ module ctx_bank
   held_cfg_t         cfg_held;
   logic              prefer_ack;
   logic              req_was_ok;
+  logic              regen_was_taken;
 
   // park queue
   logic              park_select_valid;
@@ -550,10 +551,11 @@ module ctx_bank
   );
 
   // The regenerator and expiry queues give their whole head registered,
-  // for the ring reader's address. Both pause for a cycle after each pop,
-  // which fetches, replay done and expiries can afford.
+  // for the ring reader's address. The expiry queue pauses for a cycle
+  // after each pop. The regenerator queue does not, because a replay waits
+  // for every fetch it sends.
   bank_fifo #(.WIDTH($bits(queued_regen_t)), .DEPTH(REGEN_QUEUE_DEPTH), .KEY_W($bits(queued_regen_t)),
-              .LATE_POP(1'b1), .PAUSE(1'b1)) u_regen_queue (
+              .LATE_POP(1'b1)) u_regen_queue (
     .clk, .rst,
     .test_en     (scan_en),
     .push_first  (regen_valid),
@@ -1048,7 +1050,8 @@ module ctx_bank
       take_cfg = 1'b1;
     else if (ok_visit)
       take_visit = 1'b1;
-    else if (ok_reader && (!pick_ack || prefer_ack || !req_was_ok))
+    else if (ok_reader && (!pick_ack || prefer_ack || !req_was_ok) &&
+             !(pick_regen && regen_was_taken && req_was_ok))
       take_reader = 1'b1;
     else if (ok_park)
       take_park = 1'b1;
@@ -1125,13 +1128,16 @@ module ctx_bank
   // to a request that was eligible in the cycle before, which keeps the
   // request's checks out of the acknowledgment's path; a cycle in which
   // that request is no longer eligible is lost. A backlog of requests
-  // takes up to four turns in a row while an acknowledgment waits.
+  // takes up to four turns in a row while an acknowledgment waits. The
+  // regenerator queue issues back to back but gives such a request every
+  // second turn, so a request waits behind one fetch at most.
   logic [1:0] req_run;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       prefer_ack <= 1'b0;
       req_was_ok <= 1'b0;
+      regen_was_taken <= 1'b0;
       req_run    <= '0;
     end else begin
       if (take_ack)
@@ -1143,6 +1149,7 @@ module ctx_bank
       else if (take_req && req_run != 2'd3)
         req_run <= req_run + 1'b1;
       req_was_ok <= ok_req;
+      regen_was_taken <= take_regen;
     end
   end
 

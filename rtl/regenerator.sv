@@ -115,6 +115,7 @@ module regenerator
   message_t             waiting;
   logic [RECORD_W-1:0]  record_count;
   logic                 reload;
+  logic                 reload_direct;
 
   always_comb begin
     fetched.addr     = record_item.record.addr;
@@ -129,9 +130,9 @@ module regenerator
   ) u_record_buffer (
     .clk       (clk),
     .rst       (rst),
-    .push      (record_valid),
+    .push      (record_valid && !reload_direct),
     .push_data (fetched),
-    .pop       (reload),
+    .pop       (reload && !reload_direct),
     .head      (waiting),
     .count     (record_count)
   );
@@ -171,9 +172,12 @@ module regenerator
   assign cursor_free = !cursor_valid || (issue && at_end);
   assign start       = (queue_count != '0) && cursor_free && (open_count != OPEN_W'(OPEN_LIMIT));
 
-  // Next message, taken at once when its record is here, else waited for
-  assign next_needed = (issue && at_last && !at_end) || cursor_wait;
-  assign reload      = next_needed && (record_count != '0);
+  // Next message, taken at once when its record is here, else waited for.
+  // A record that arrives while the buffer is empty goes straight to the
+  // cursor.
+  assign next_needed   = (issue && at_last && !at_end) || cursor_wait;
+  assign reload        = next_needed && (record_count != '0 || record_valid);
+  assign reload_direct = reload && (record_count == '0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -185,11 +189,13 @@ module regenerator
       end else if (issue && at_end) begin
         cursor_valid <= 1'b0;
       end
-      if (next_needed) begin
-        cursor_wait <= (record_count == '0);
-      end
+      cursor_wait <= next_needed && !reload;
     end
   end
+
+  message_t next_message;
+
+  assign next_message = reload_direct ? fetched : waiting;
 
   // MTU codes 1 to 5, one-hot, so the shift of the offset is one select
   always_comb begin
@@ -216,10 +222,10 @@ module regenerator
         cursor_offset <= at_last ? '0 : cursor_offset + LEN_W'(1);
       end
       if (reload) begin
-        cursor_last_offset <= waiting.msg_len - LEN_W'(1);
-        cursor_kind        <= waiting.kind;
-        cursor_wr_index    <= waiting.wr_index;
-        cursor_addr        <= waiting.addr;
+        cursor_last_offset <= next_message.msg_len - LEN_W'(1);
+        cursor_kind        <= next_message.kind;
+        cursor_wr_index    <= next_message.wr_index;
+        cursor_addr        <= next_message.addr;
       end
     end
   end
@@ -339,6 +345,11 @@ module regenerator
   logic [1:0]                      fetch_left;
   logic [1:0]                      fetch_slot;
   logic [9:0]                      fetch_conn;
+  logic                            early;
+  logic                            ahead;
+  logic [1:0]                      left_now;
+  logic [1:0]                      slot_now;
+  logic [9:0]                      conn_now;
   logic [RECORD_W-1:0]             replies_due;
   logic [BANKS-1:0][CREDIT_W-1:0]  credit;
   logic [BANK_BITS-1:0]            fetch_bank;
@@ -347,14 +358,24 @@ module regenerator
   logic                            send_fetch;
   logic [BANKS-1:0]                sent;
 
-  assign fetch_bank = fetch_conn[BANK_BITS-1:0];
+  // A descriptor that arrives at an empty queue while no record is due
+  // sends its first fetch in its cycle of arrival, ahead of its own start.
+  // The replay in progress then needs no more records, so the new records
+  // wait in the buffer for their start.
+  assign early    = rewind_valid && (queue_count == '0) && (fetch_left == '0) &&
+                    (replies_due == '0) && (record_count == '0);
+  assign left_now = early ? 2'(arriving.count - 3'd1) : fetch_left;
+  assign slot_now = early ? arriving.slot + 2'd1 : fetch_slot;
+  assign conn_now = early ? arriving.conn : fetch_conn;
+
+  assign fetch_bank = conn_now[BANK_BITS-1:0];
   assign done_bank  = done_conn[BANK_BITS-1:0];
 
   // Room for the reply is reserved before its fetch is sent
   assign record_room = ((RECORD_W+1)'(replies_due) + (RECORD_W+1)'(record_count) < (RECORD_W+1)'(RECORD_DEPTH));
 
   // Fetches go first, because the replay in progress may be waiting for them
-  assign send_fetch = (fetch_left != '0) && (credit[fetch_bank] != '0) && record_room;
+  assign send_fetch = (left_now != '0) && (credit[fetch_bank] != '0) && record_room;
   assign send_done  = !send_fetch && (done_count != '0) && (credit[done_bank] != '0);
 
   always_comb begin
@@ -366,23 +387,33 @@ module regenerator
     end
   end
 
-  // Later records of the restart message's ring, all fetched at the start
+  // Later records of the restart message's ring, fetched on arrival or
+  // else at the start
   always_ff @(posedge clk) begin
     if (rst) begin
       fetch_left <= '0;
-    end else if (start) begin
-      fetch_left <= 2'(queued.count - 3'd1);
-    end else if (send_fetch) begin
-      fetch_left <= fetch_left - 2'd1;
+      ahead      <= 1'b0;
+    end else begin
+      if (start && !ahead) begin
+        fetch_left <= 2'(queued.count - 3'd1);
+      end else begin
+        fetch_left <= left_now - 2'(send_fetch);
+      end
+      if (early) begin
+        ahead <= 1'b1;
+      end else if (start) begin
+        ahead <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (start && !ahead) begin
       fetch_conn <= queued.conn;
       fetch_slot <= queued.slot + 2'd1;
-    end else if (send_fetch) begin
-      fetch_slot <= fetch_slot + 2'd1;
+    end else begin
+      fetch_conn <= conn_now;
+      fetch_slot <= slot_now + 2'(send_fetch);
     end
   end
 
@@ -398,8 +429,8 @@ module regenerator
   always_ff @(posedge clk) begin
     if (send_fetch) begin
       regen_req.op   <= REGEN_FETCH;
-      regen_req.conn <= fetch_conn;
-      regen_req.slot <= fetch_slot;
+      regen_req.conn <= conn_now;
+      regen_req.slot <= slot_now;
     end else if (send_done) begin
       regen_req.op   <= REGEN_DONE;
       regen_req.conn <= done_conn;
@@ -448,12 +479,13 @@ module regenerator
   // ====================================================================
   // Checks
   // ====================================================================
-  // A replay uses every record it fetched, so none is left at the next start
+  // A replay uses every record it fetched, so none is left at the next
+  // start unless that start's own fetches went ahead
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(start && (queued.count == '0 || queued.count > 3'(RING_SLOTS))));
       assert (!(start && queued.psn == queued.next_psn));
-      assert (!(start && (fetch_left != '0 || replies_due != '0 || record_count != '0)));
+      assert (!(start && !ahead && (fetch_left != '0 || replies_due != '0 || record_count != '0)));
       assert (!(record_valid && replies_due == '0));
       assert (!(record_valid && record_item.conn != fetch_conn));
       for (int b = 0; b < BANKS; b++) begin
