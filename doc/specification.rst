@@ -211,9 +211,11 @@ acknowledgment and regenerator queues apply a pop one cycle late but show the
 entry behind it at once, so they do not pause.
 
 The regenerator queue issues its fetches back to back, because the replay
-waits for each record (section 4). A regenerator event that follows another
-gives way to a request that was eligible in the previous cycle, so a request
-waits behind at most one regenerator event.
+waits for each record (section 4). Its pop selects the next head into a
+register before the clock edge, so the ring reader's address still starts
+from flops. A regenerator event that follows another gives way to a request
+that was eligible in the previous cycle, so a request waits behind at most one
+regenerator event.
 
 3.2 State pipeline
 ------------------

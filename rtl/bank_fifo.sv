@@ -6,7 +6,8 @@ module bank_fifo #(
   parameter int DEPTH    = 4,
   parameter int KEY_W    = 1,
   parameter bit LATE_POP = 1'b0,
-  parameter bit PAUSE    = 1'b0
+  parameter bit PAUSE    = 1'b0,
+  parameter bit HEAD_REG = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -187,11 +188,40 @@ module bank_fifo #(
     end
 
     assign apply      = popped_data;
-    assign valid      = popped ? held_two : held_any;
-    assign key        = popped ? second_key : head_key;
     assign count      = held - CW'(popped_data);
     assign head_index = popped_data ? read_next : read_ptr;
     assign data       = store[head_index];
+
+    // With HEAD_REG the valid flag and key are chosen by the pop before
+    // the edge, so that a consumer that starts a long path from them sees
+    // bare flops. The pop then loads the select of those flops.
+    if (HEAD_REG) begin : g_head_reg
+      logic             valid_held;
+      logic [KEY_W-1:0] key_held;
+      logic             any_next;
+      logic             two_next;
+      logic [KEY_W-1:0] head_next;
+      logic [KEY_W-1:0] second_next;
+
+      assign any_next    = apply ? count_pushed > 1 : count_pushed != 0;
+      assign two_next    = apply ? count_pushed > 2 : count_pushed > 1;
+      assign head_next   = !moved ? head_key : apply ? key_at(read_next) : key_at(read_ptr);
+      assign second_next = !moved ? second_key : apply ? key_at(advance(read_next)) : key_at(read_next);
+
+      always_ff @(posedge clk) begin
+        if (rst)
+          valid_held <= 1'b0;
+        else
+          valid_held <= pop ? two_next : any_next;
+        key_held <= pop ? second_next : head_next;
+      end
+
+      assign valid = valid_held;
+      assign key   = key_held;
+    end else begin : g_head_select
+      assign valid = popped ? held_two : held_any;
+      assign key   = popped ? second_key : head_key;
+    end
   end
 
 endmodule

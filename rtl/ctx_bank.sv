@@ -553,9 +553,9 @@ module ctx_bank
   // The regenerator and expiry queues give their whole head registered,
   // for the ring reader's address. The expiry queue pauses for a cycle
   // after each pop. The regenerator queue does not, because a replay waits
-  // for every fetch it sends.
+  // for every fetch it sends, and it registers the head that follows a pop.
   bank_fifo #(.WIDTH($bits(queued_regen_t)), .DEPTH(REGEN_QUEUE_DEPTH), .KEY_W($bits(queued_regen_t)),
-              .LATE_POP(1'b1)) u_regen_queue (
+              .LATE_POP(1'b1), .HEAD_REG(1'b1)) u_regen_queue (
     .clk, .rst,
     .test_en     (scan_en),
     .push_first  (regen_valid),
