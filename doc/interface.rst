@@ -269,10 +269,12 @@ the responder took a second retry.
 
 A rewind replays every packet from the restart PSN to the next PSN minus one,
 one header a cycle, each equal to its original except for ``retransmit``. The
-one exception is the end of the restart message: when it holds n packets from
-the restart PSN, the next message's first header can follow its last after up
-to 9 - n cycles without a replayed header (11 - n when the rewind waited
-behind another replay). Every header of the connection that left before the
+one exception is the end of the restart message. When it holds n packets from
+the restart PSN, n below nine, 9 - n cycles without a replayed header pass
+before the next message's first header, with ``hdr_ready`` high and the
+regenerator and the connection's bank otherwise idle. A rewind that waited
+behind another replay pauses there for 11 - n cycles, and traffic in the bank
+can lengthen either pause. Every header of the connection that left before the
 rewind precedes the replay on the header stream, and no newer header of the
 connection appears before the replay has finished. A replay has finished when
 its last header has entered the header port register. Until then a read of
