@@ -96,6 +96,7 @@ module ctx_bank
     logic [LW-1:0]    conn;
     logic             word;
     logic             first;
+    logic             kept;
     logic [PIW-1:0]   park_index;
     logic [QIW-1:0]   queue_index;
     control_t         control;
@@ -304,6 +305,14 @@ module ctx_bank
   queued_regen_t     regen_q_head;
   logic              cont_valid;
   bank_event_t       cont_event;
+  logic              queued_cont_valid;
+  bank_event_t       queued_cont;
+  logic              chain_valid;
+  bank_event_t       chain_event;
+  logic              cont_bypass;
+  logic              kept_save;
+  logic              kept_busy;
+  record_t           kept_record;
   logic              expiry_valid;
   logic [LW-1:0]     expiry_conn;
   logic [2:0]        expiry_count;
@@ -398,6 +407,8 @@ module ctx_bank
   record_t           b2_head_record;
   record_t           b2_next_record;
   logic              b2_shift;
+  logic              b2_chain;
+  logic              b2_use_kept;
   record_t           b2_record;
   logic              b3_valid;
   logic              b3_holds;
@@ -579,13 +590,13 @@ module ctx_bank
   bank_fifo #(.WIDTH($bits(bank_event_t)), .DEPTH(CONT_DEPTH)) u_cont_queue (
     .clk, .rst,
     .test_en     (scan_en),
-    .push_first  (cont_push),
+    .push_first  (cont_push && !cont_bypass),
     .data_first  (cont_next),
     .push_second (1'b0),
     .data_second ('0),
-    .pop         (take_cont),
-    .valid       (cont_valid),
-    .data        (cont_event),
+    .pop         (take_cont && queued_cont_valid),
+    .valid       (queued_cont_valid),
+    .data        (queued_cont),
     .count       (),
     .key         (),
     .head_index  (),
@@ -593,6 +604,44 @@ module ctx_bank
     .peek_index  ('0),
     .peek_data   ()
   );
+
+  // An acknowledgment pass in B2 that goes on to the other word offers its
+  // continuation to the select at once, two cycles behind it, from flops
+  // set in B1. A queued continuation goes first, and one not taken now is
+  // queued.
+  assign chain_valid = b2_valid && b2_chain;
+  assign kept_save   = chain_valid && b2_event.control.code == ACK_NAK_SEQ &&
+                       b2_state.ring_head[0] && !kept_busy;
+
+  always_comb begin
+    chain_event      = b2_event;
+    chain_event.word = !b2_event.word;
+    chain_event.kept = kept_save;
+  end
+
+  assign cont_valid  = queued_cont_valid || chain_valid;
+  assign cont_event  = queued_cont_valid ? queued_cont : chain_event;
+  assign cont_bypass = take_cont && !queued_cont_valid;
+
+  // A NAK pass that starts at the upper record keeps the lower one, which
+  // is the youngest record when the ring is full. When the continuation
+  // then retires the whole other word, that record holds the restart PSN,
+  // and the rewind takes it from here instead of from a third pass.
+  always_ff @(posedge clk) begin
+    if (rst)
+      kept_busy <= 1'b0;
+    else if (kept_save)
+      kept_busy <= 1'b1;
+    else if (b2_valid && b2_event.kept)
+      kept_busy <= 1'b0;
+    if (kept_save)
+      kept_record <= b2_next_record;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && chain_valid)
+      assert (cont_push && next_state.ring_head == {!b2_event.word, 1'b0});
+  end
 
   // Timers found due by a visit
   bank_fifo #(.WIDTH(LW), .DEPTH(DUE_DEPTH), .KEY_W(LW), .LATE_POP(1'b1), .PAUSE(1'b1)) u_expiry_queue (
@@ -1024,8 +1073,10 @@ module ctx_bank
     reader_room  = pick_ack ? (ack_q_key.code != ACK_NAK_SEQ || lane_room1) && cpl_room2
                             : lane_room1;
 
-    // Only continuations issue while any is queued.
-    ok_cont   = cont_valid && !behind(cont_event.conn) && cont_lane_ok && cpl_room2 && read_room;
+    // Only continuations issue while any is queued. A continuation needs no
+    // wait: nothing else of its connection issues after its parent, and B1
+    // forwards the parent's write.
+    ok_cont   = cont_valid && cont_lane_ok && cpl_room2 && read_room;
     ok_cfg    = cfg_ready;
     ok_reader = (!pick_ack || ack_q_valid) && !behind(reader_conn) && read_room && reader_room;
     ok_visit  = visit_pending && visit_armed &&
@@ -1171,6 +1222,11 @@ module ctx_bank
   logic [1:0]       b1_covered;
   logic [14:0]      b1_span;
   logic             b1_head_half;
+  logic             b1_retire_low;
+  logic             b1_retire_high;
+  logic             b1_more;
+  logic             b1_use_kept;
+  logic             b1_chain;
 
   always_comb begin
     logic [255:0] word;
@@ -1211,8 +1267,13 @@ module ctx_bank
 
   // Acknowledgment window and retirement, from the words read. A ring
   // reader has no event of its connection in B1 to B3 at its issue, so
-  // these need no forwarding. The timeout field, which the re-arm of any
-  // event uses, changes only by an open, which holds later events.
+  // these need no forwarding. A continuation may issue two or three cycles
+  // behind its parent and so read the state from before it, so the head and
+  // count come forwarded. Its window check and PSN compares come out as
+  // its parent's, whose write changes only the oldest PSN and retry counts,
+  // to values that the continuation writes again. The timeout field, which
+  // the re-arm of any event uses, changes only by an open, which holds
+  // later events.
   // An ACK of p acknowledges up to p, a NAK of p up to p - 1, so the new
   // oldest PSN is p + 1 or p.
   function automatic logic [PSN_W-1:0] after_target(input control_t control);
@@ -1245,7 +1306,7 @@ module ctx_bank
   always_comb begin
     logic target_wrapped;
     logic next_wrapped;
-    b1_index       = b1_state_read.ring_head[0];
+    b1_index       = b1_state.ring_head[0];
 
     // The new oldest PSN must lie in the window from the oldest to the next
     // PSN, both ends included for an ACK and the next excluded for a NAK.
@@ -1271,6 +1332,15 @@ module ctx_bank
 
     // The head record, or a fetch's own, and the other record of the word
     b1_head_half = b1_event.kind == EV_FETCH ? b1_event.control.slot[0] : b1_index;
+
+    // Retirement in the word read, and whether a pass must follow
+    b1_retire_low  = b1_accept && b1_state.ring_count != '0 && b1_covered[b1_index];
+    b1_retire_high = b1_retire_low && !b1_index && b1_state.ring_count > 3'd1 && b1_covered[1];
+    b1_more        = b1_retire_low && (b1_index || b1_retire_high) &&
+                     b1_state.ring_count != 3'(b1_retire_low) + 3'(b1_retire_high);
+    b1_use_kept    = b1_event.kept && b1_more;
+    b1_chain       = b1_event.kind == EV_ACK && b1_state.open && !b1_state.error &&
+                     b1_more && !b1_use_kept;
 
     // timer re-arm: scale and count of the span, time base in its units
     if (b1_event.kind == EV_ACK && b1_event.control.code == ACK_NAK_RNR)
@@ -1338,10 +1408,11 @@ module ctx_bank
   assign b2_retire_high = b2_retire_low && b2_covered_next;
 
   // A rewind hands on the head after this pass, which is the upper record
-  // when an acknowledgment has just retired the lower one.
+  // when an acknowledgment has just retired the lower one, or the record
+  // kept from the first pass of a NAK.
   assign head_tag       = tag_of(b2_head_record);
   assign second_tag     = tag_of(b2_next_record);
-  assign b2_record      = b2_shift ? b2_next_record : b2_head_record;
+  assign b2_record      = b2_use_kept ? kept_record : b2_shift ? b2_next_record : b2_head_record;
   assign b2_target_next = after_target(b2_event.control);
 
   always_comb begin
@@ -1393,6 +1464,7 @@ module ctx_bank
     cpl_second       = '0;
     cont_push        = 1'b0;
     cont_next        = e;
+    cont_next.kept   = 1'b0;
     park_alloc       = 1'b0;
     park_keep        = 1'b0;
     park_remove      = 1'b0;
@@ -1496,7 +1568,7 @@ module ctx_bank
             retired     = 2'(b2_retire_low) + 2'(b2_retire_high);
             next_state.ring_head  = r.ring_head + retired;
             next_state.ring_count = r.ring_count - 3'(retired);
-            more = b2_retire_low && (index || b2_retire_high) && next_state.ring_count != '0;
+            more = b2_chain;
 
             cpl_push_first      = b2_retire_low;
             cpl_first.conn      = e.conn;
@@ -1518,6 +1590,7 @@ module ctx_bank
             if (more) begin
               cont_push      = 1'b1;
               cont_next.word = next_state.ring_head[1];
+              cont_next.kept = kept_save;
             end else begin
               case (e.control.code)
                 ACK_ACK: begin
@@ -1813,8 +1886,10 @@ module ctx_bank
       b2_timer         <= b1_timer;
       b2_forward       <= b1_forward;
       b2_accept        <= b1_accept;
-      b2_covered_head  <= b1_state_read.ring_count != '0 && b1_covered[b1_index];
-      b2_covered_next  <= !b1_index && b1_state_read.ring_count > 3'd1 && b1_covered[1];
+      b2_covered_head  <= b1_state.ring_count != '0 && b1_covered[b1_index];
+      b2_covered_next  <= !b1_index && b1_state.ring_count > 3'd1 && b1_covered[1];
+      b2_chain         <= b1_chain;
+      b2_use_kept      <= b1_use_kept;
       b2_moved         <= b1_target_next != b1_state_read.oldest_psn;
       b2_all_acked     <= b1_target_next == b1_state_read.next_psn;
       b2_drained       <= b1_state_read.next_psn == b1_state_read.oldest_psn;
