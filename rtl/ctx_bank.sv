@@ -159,6 +159,7 @@ module ctx_bank
   typedef struct packed {
     logic [LW:0]      address;
     logic             half;
+    logic             fill;
     record_t          record;
   } buffer_entry_t;
 
@@ -846,9 +847,10 @@ module ctx_bank
   // Only a message's first packet writes a record.
   assign issue_writes = (take_park || take_req) && issue_event.first;
 
-  // A full buffer keeps ring readers out so that it drains.
+  // A full buffer keeps ring readers out so that it drains, and the cycle
+  // after a fill read belongs to its write.
   assign write_room = 3'(buffer_count) + 3'(writers) < 3'(BUF_DEPTH);
-  assign read_room  = buffer_count < 2'(BUF_DEPTH);
+  assign read_room  = buffer_count < 2'(BUF_DEPTH) && !fill_inflight;
 
   // Kinds of the events in B1 and B2, registered at issue from the source
   // taken rather than from the issued event's kind
@@ -2093,10 +2095,12 @@ module ctx_bank
   // ====================================================================
   // Each entry holds one record. Entry 0 drains when the port is free: a
   // fill read of its word, and in the next cycle the write of the word
-  // with the record put in. A ring reader in that cycle takes the port and
-  // the drain starts again later, so that a stream of requests cannot keep
-  // an acknowledgment of their connection out. Two entries that make up
-  // one word are written together without a read.
+  // with the record put in, which no ring reader may take. A reader waiting
+  // then goes first in the cycle after, so that a stream of requests cannot
+  // keep an acknowledgment of their connection out. Two entries that make up
+  // one word are written together without a read, and so is a record
+  // whose other half holds no outstanding record: the upper half of the
+  // tail unless the ring then holds three, the lower unless it is empty.
   buffer_entry_t buffer_next [BUF_DEPTH];
   buffer_entry_t record_entry;
   logic [1:0]    buffer_count_next;
@@ -2105,15 +2109,18 @@ module ctx_bank
   logic          fill_write;
   logic          pair_write;
   logic          pair_match;
+  logic          single_write;
 
   assign drain_ready = !fill_inflight && !init_active && buffer_count != '0;
-  assign fill_write  = fill_inflight && !ring_read;
+  assign fill_write  = fill_inflight;
   assign pair_match  = buffer_count >= 2'd2 && buffer[1].address == buffer[0].address &&
                        buffer[1].half != buffer[0].half;
 
   always_comb begin
     record_entry.address          = {b2_event.conn, record_slot[1]};
     record_entry.half             = record_slot[0];
+    record_entry.fill             = record_slot[0] ? state_now.ring_count != '0
+                                                   : state_now.ring_count == 3'd3;
     record_entry.record           = '0;
     record_entry.record.addr      = b2_request.addr;
     record_entry.record.wr_index  = b2_request.wr_index;
@@ -2126,8 +2133,9 @@ module ctx_bank
     for (int i = 0; i < BUF_DEPTH; i++)
       buffer_next[i] = buffer[i];
     buffer_count_next = buffer_count;
-    fill_issue = 1'b0;
-    pair_write = 1'b0;
+    fill_issue   = 1'b0;
+    pair_write   = 1'b0;
+    single_write = 1'b0;
 
     if (fill_write) begin
       for (int i = 0; i < BUF_DEPTH - 1; i++)
@@ -2139,6 +2147,11 @@ module ctx_bank
         for (int i = 0; i < BUF_DEPTH - 2; i++)
           buffer_next[i] = buffer[i + 2];
         buffer_count_next = buffer_count - 2'd2;
+      end else if (!buffer[0].fill) begin
+        single_write = 1'b1;
+        for (int i = 0; i < BUF_DEPTH - 1; i++)
+          buffer_next[i] = buffer[i + 1];
+        buffer_count_next = buffer_count - 2'd1;
       end else begin
         fill_issue = 1'b1;
       end
@@ -2171,14 +2184,17 @@ module ctx_bank
 
   assign read_address = cont_valid ? {cont_event.conn, cont_event.word} : {reader_conn, reader_word};
   assign ring_en      = ring_read || fill_inflight || drain_ready;
-  assign ring_we      = fill_write || pair_write;
+  assign ring_we      = fill_write || pair_write || single_write;
   assign ring_addr    = ring_read ? read_address : buffer[0].address;
 
+  // A single write puts its record in both halves.
   always_comb begin
+    record_t other;
+    other        = pair_match ? buffer[1].record : buffer[0].record;
     ring_wr_data = ring_rd_data;
     if (!fill_inflight) begin
-      ring_wr_data[127:0]   = buffer[0].half ? buffer[1].record : buffer[0].record;
-      ring_wr_data[255:128] = buffer[0].half ? buffer[0].record : buffer[1].record;
+      ring_wr_data[127:0]   = buffer[0].half ? other : buffer[0].record;
+      ring_wr_data[255:128] = buffer[0].half ? buffer[0].record : other;
     end else if (buffer[0].half) begin
       ring_wr_data[255:128] = buffer[0].record;
     end else begin
