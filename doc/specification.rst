@@ -164,7 +164,10 @@ found by a visit, the start of a pending rewind, record fetches and replay
 done from the regenerator, configuration accesses, and continuations. A
 continuation is a second pass of an acknowledgment or a flush that must read
 the connection's other ring word. A waiting continuation goes first, and
-nothing else is selected until it has left. Among the other sources the order
+nothing else is selected until it has left. B1 finds from the words read
+whether an acknowledgment's pass will leave a continuation, so the pass
+offers it to the select from B2, two cycles after its own issue. It is queued
+only when another continuation waits or the output FIFOs lack room. Among the other sources the order
 is free, except between the acknowledgment and request queues. These take
 turns when both wait, unless three or more requests are queued and fewer than
 four acknowledgments, in which case the requests take up to four turns in a
@@ -186,11 +189,13 @@ behind it. With connections chosen at random this is rare at the sustained
 rate.
 
 An event that reads the ring (acknowledgment, flush pass, timer expiry,
-pending-rewind start, replay done, record fetch, and their continuations)
-also waits while any event of its connection that reads the state word is in
-B1 to B3. It then reads the current state, timer and ring words in B0 and
-needs no forwarding, so B1 can compute its window check, retirements and
-timer re-arm from the words read. One ring reader is picked ahead from the
+pending-rewind start, replay done, record fetch) also waits while any event
+of its connection that reads the state word is in B1 to B3. It then reads the
+current state, timer and ring words in B0 and needs no forwarding, so B1 can
+compute its window check, retirements and timer re-arm from the words read.
+A continuation does not wait. No other event of its connection issues
+between its parent and it, so its parent is the one event ahead, two or
+three stages on, and B1 forwards the parent's write (section 3.3). One ring reader is picked ahead from the
 queue heads, and a picked reader that cannot issue yet keeps the other
 readers waiting.
 
@@ -243,13 +248,19 @@ words' fields.
 --------------
 
 A read is sampled at the end of B0 and a write takes effect at the end of B3,
-so an event misses the writes of the three events ahead of it. Only requests
-and configuration operations are forwarded, since ring readers wait (section
-3.1). In B1 the event
+so an event misses the writes of the three events ahead of it. Only requests,
+configuration operations and continuations are forwarded, since the other
+ring readers wait (section 3.1). In B1 the event
 takes the state and timer words of the event two ahead (then in B3) or three
 ahead (written in the cycle before) when the connection matches, the nearer
 one first. In B2 it takes the words of the event one ahead (then in B3) when
 that matches. The bank keeps the last written words for this.
+
+A continuation takes its head and record count from the forwarded state. Its
+window check and PSN compares come from the state word read, which can be the
+one from before its parent. Its parent then accepted the same target in the
+same window, and wrote only the oldest PSN and the retry counts, which the
+continuation writes again with the same values, so the results are the same.
 
 The PSN update and its forwarding form one single-cycle loop in B2: the 24-bit
 add, the 24-bit modulo-2^24 compare of the window check and the two-input
@@ -269,15 +280,28 @@ buffer's entries for its word, later entries over earlier ones, so records
 written by events one to three cycles apart are never lost. The head entry
 drains on a cycle without a ring read: it first reads its word (a fill read)
 and writes the whole word in the next cycle, and no ring read may take that
-cycle. Two entries that make up one word are written together without the
-fill read. A full buffer keeps ring readers out until it drains. Requests
+cycle. A ring reader that waits goes first in the cycle after. Two entries
+that make up one word are written together without the fill read. So is an
+entry whose other half holds no outstanding record, with a copy of its record
+in that half. B2 marks such an entry from the record count before the write:
+a record in an even slot needs the fill read only when the ring then holds
+three records, one in an odd slot whenever it holds any. With few messages
+outstanding on each connection, as at the sustained rate over all
+connections, nearly every record is written in one port cycle. A full buffer
+keeps ring readers out until it drains. Requests
 never read the ring themselves.
 
 Acknowledgments, flushes, expiries, pending-rewind starts, replay done and
 close read the head's word in B0, and a record fetch reads the word of its
 slot. An acknowledgment that retires every record of the word it read and
 still has messages outstanding leaves a continuation for the other word. A
-flush completes up to two messages a pass in the same way. The request word
+flush completes up to two messages a pass in the same way. A sequence-error
+NAK whose first pass starts at the upper record keeps the lower record of that
+word in a register of the bank, with its continuation marked as its owner.
+If the continuation retires both records of the other word, only the kept
+record remains outstanding, and it holds the restart PSN, so the rewind takes
+it from the register instead of from a third pass. One record is kept at a
+time, and a NAK that finds the register in use takes the third pass. The request word
 carries the packet's offset, so the header of a middle or last packet is built
 from the request alone.
 
@@ -1083,7 +1107,7 @@ port, the first replayed header must be valid on the header port within 16
 cycles, for any bank, without contention. In this design the rewind descriptor
 itself travels down the bank's output lane to the header merge and from there
 to the regenerator, in place of a separate rewind path and marker. The count is
-planned as in the following table. A cycle is counted as the one in which the
+given in the following table. A cycle is counted as the one in which the
 register named holds the NAK or its descriptor. The last column is the case in
 which the NAK retires every record of the head's ring word and messages
 remain, so its final pass is a continuation that reads the other word.
@@ -1097,27 +1121,34 @@ Pair register                                                    3      3
 Queue bypass and select (B0), state and head's ring word read    4      4
 Read data registered, forwarding, write buffer merge (B1)        5      5
 Retire and rewind computed, descriptor built (B2)                6      6
-Continuation through B0, B1 and B2                               --     7 to 9
-Bank output FIFO, state written (B3)                             7      10
-Pair lane register                                               8      11
-Crossbar centre register, passed on by the empty lane queue      9      12
-Rewind queue, message select and packet offset                   10     13
-Address and opcode                                               11     14
-Replay header register                                           12     15
-Header port register, ``hdr_valid`` high                         13     16
+Continuation through B0, B1 and B2                               --     6 to 8
+Bank output FIFO, state written (B3)                             7      9
+Pair lane register                                               8      10
+Crossbar centre register, passed on by the empty lane queue      9      11
+Header merge's rewind register                                   10     12
+Rewind queue, message select and packet offset                   11     13
+Address and opcode                                               12     14
+Replay header register                                           13     15
+Header port register, ``hdr_valid`` high                         14     16
 ===============================================================  =====  ============
 
-The first replayed header is valid in cycle 13, or 16 with a continuation, so
-the worst case meets the budget with no cycle to spare. It does so only because
-the header merge passes a rewind item from the centre register straight to the
-regenerator when the pair's lane queue is empty. The order is kept, because an
-empty queue means every earlier header of the lane has entered the port
-register. Without that bypass the worst case is 17 cycles. The plan's separate
-rewind path counted 13 cycles with a two-cycle second ring read. The
-descriptor's way through the lane adds the bank's output FIFO and the replay
-header register, and the continuation costs three cycles where the plan
-counted two. The count is planned until ``+test=nak`` measures the farthest
-bank, with a NAK whose retirement moves the head into the other word.
+The first replayed header is valid in cycle 14, or 16 with a continuation, so
+the worst case meets the budget with no cycle to spare. Two rules of the bank
+keep the continuation at two cycles. The first pass offers its continuation
+from B2, where B1 has already found it, so the continuation's B0 is the first
+pass's B2, and the continuation reads the state without waiting for its
+parent's write, which B1 forwards (sections 3.1 and 3.3). A NAK whose first
+pass starts at the upper record of a full ring and retires three records
+needs a third pass only to read the restart record again, and that record is
+kept from the first pass instead (section 3.4). Every NAK therefore ends in
+one or two passes. The budget also holds only because the header merge passes
+a rewind item from the centre register to its rewind register when the pair's
+lane queue is empty. The order is kept, because an empty queue means every
+earlier header of the lane has entered the port register. Without that bypass
+the worst case is 17 cycles. With four one-packet messages outstanding, the
+head at each of the four slots and a NAK of each message, every bank gives 14
+cycles when the head stays in its word and 16 when it moves, with one
+continuation or two records retired past the word.
 
 13. Scan
 ========
