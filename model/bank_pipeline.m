@@ -95,13 +95,17 @@ type
     word   : half_t;
     status : status_t;
     slot   : slot_t;
+    kept   : boolean;
   end;
 
+  -- cont marks a continuation, chain a pass that leaves one, found in B1
   stage_t : record
     valid : boolean;
     event : event_t;
     state : state_t;
     ring  : array [half_t] of msg_t;
+    cont  : boolean;
+    chain : boolean;
   end;
 
   written_t : record
@@ -115,6 +119,7 @@ type
     conn  : conn_t;
     slot  : slot_t;
     data  : msg_t;
+    fill  : boolean;
   end;
 
   park_entry_t : record
@@ -164,6 +169,11 @@ var
   buffer_fill : buf_fill_t;
   fill_valid  : boolean;
   fill_other  : msg_t;
+
+  -- lower record of a NAK's first pass from the upper one, for the rewind
+  -- of its continuation
+  kept_busy   : boolean;
+  kept_msg    : msg_t;
 
   -- queues
   req_queue   : array [queue_t] of packet_t;
@@ -374,9 +384,11 @@ end;
 
 function eligible(s: source_t; i: 0..1): boolean;
 begin
-  -- A queued continuation goes first, and nothing else issues meanwhile.
-  if cont_fill > 0 then
-    return (s = SRC_CONT & i = 0 & !near(cont[0].conn) & reader_room()) | (s = SRC_NONE & i = 0);
+  -- A queued continuation goes first, then one that B2 leaves in this
+  -- cycle, and nothing else issues meanwhile.  Neither waits for its
+  -- parent, whose write B1 forwards.
+  if cont_fill > 0 | (b2.valid & b2.chain) then
+    return (s = SRC_CONT & i = 0 & reader_room()) | (s = SRC_NONE & i = 0);
   endif;
   switch s
   case SRC_NONE:
@@ -458,6 +470,8 @@ var
   rd     : array [half_t] of msg_t;
   cont_new_valid : boolean;
   cont_new : event_t;
+  use_kept : boolean;
+  pass_cont : boolean;
 
 -- A record that the pass uses must be the one last written there.
 procedure check_record(h: half_t);
@@ -473,6 +487,7 @@ begin
   cont_new.kind := k;
   cont_new.status := st;
   cont_new.word := s.head / 2;
+  cont_new.kept := false;
 end;
 
 procedure record_write(c: conn_t; slot: slot_t; m: msg_t);
@@ -482,25 +497,38 @@ begin
   buffer[buffer_fill].conn := c;
   buffer[buffer_fill].slot := slot;
   buffer[buffer_fill].data := m;
+  if slot % 2 = 1 then
+    buffer[buffer_fill].fill := s.count > 0;
+  else
+    buffer[buffer_fill].fill := s.count = SLOTS - 1;
+  endif;
   buffer_fill := buffer_fill + 1;
 end;
 
 procedure start_rewind();
+var m: msg_t;
 begin
-  if HEAD_HOLD then
-    assert s.head / 2 = e.word "rewind record read from the wrong ring word";
-  endif;
   assert credit > 0 "rewind without a credit";
   assert !rewind_valid "rewind queue overrun";
-  check_record(s.head % 2);
-  assert holds_psn(e.conn, rd[s.head % 2], s.oldest_psn) "rewind record does not hold the restart PSN";
+  if use_kept then
+    assert !isundefined(kept_msg) & kept_msg = shadow_ring[e.conn][s.head]
+      "kept record differs from the last record written";
+    m := kept_msg;
+  else
+    if HEAD_HOLD then
+      assert s.head / 2 = e.word "rewind record read from the wrong ring word";
+    endif;
+    check_record(s.head % 2);
+    m := rd[s.head % 2];
+  endif;
+  assert holds_psn(e.conn, m, s.oldest_psn) "rewind record does not hold the restart PSN";
   credit := credit - 1;
   rewind_valid := true;
   rewind.conn := e.conn;
   rewind.restart := s.oldest_psn;
   rewind.next := s.next_psn;
   rewind.slot := s.head;
-  rewind.message := rd[s.head % 2];
+  rewind.message := m;
   s.replaying := true;
   s.pending := false;
   pend[e.conn] := false;
@@ -589,6 +617,15 @@ begin
     endif;
   endfor;
   if !stop & s.count > 0 then more := true; endif;
+
+  -- A NAK continuation that holds the kept record and retires its whole
+  -- word has left only that record, which then holds the restart PSN.
+  if more & pass_cont & e.kind = EV_NAK then
+    if e.kept then
+      more := false;
+      use_kept := true;
+    endif;
+  endif;
 
   if psn_add(target, 1) != s.oldest_psn then
     s.retry_left := RETRY_LIMIT;
@@ -771,6 +808,8 @@ begin
   s := b2.state;
   rd := b2.ring;
   cont_new_valid := false;
+  use_kept := false;
+  pass_cont := b2.cont;
 
   -- data checks against the reference
   if reads_state(e.kind) then
@@ -871,13 +910,77 @@ begin
   endif;
 end;
 
+-- Whether an acknowledgment pass leaves a continuation, found in B1 from
+-- the forwarded state and the merged ring word, as acknowledge decides it
+function leaves_continuation(st: stage_t): boolean;
+var target: psn_t;
+var accept: boolean;
+var more: boolean;
+var stop: boolean;
+var index: 0..2;
+var count: fill_t;
+begin
+  if !(st.event.kind = EV_ACK | st.event.kind = EV_NAK | st.event.kind = EV_RNR) then
+    return false;
+  endif;
+  if st.event.kind = EV_ACK then
+    target := st.event.psn;
+    accept := distance(psn_sub(st.state.oldest_psn, 1), st.event.psn) <=
+              distance(psn_sub(st.state.oldest_psn, 1), psn_sub(st.state.next_psn, 1));
+  else
+    target := psn_sub(st.event.psn, 1);
+    accept := distance(st.state.oldest_psn, st.event.psn) < distance(st.state.oldest_psn, st.state.next_psn);
+  endif;
+  if !st.state.open | st.state.failed | !accept then
+    return false;
+  endif;
+  more := false;
+  stop := false;
+  index := st.state.head % 2;
+  count := st.state.count;
+  for k: half_t do
+    if !stop then
+      if count = 0 then
+        stop := true;
+      elsif index > 1 then
+        more := true;
+        stop := true;
+      elsif isundefined(st.ring[index]) then
+        stop := true;
+      elsif at_or_before(last_psn(st.event.conn, st.ring[index]), target) then
+        count := count - 1;
+        index := index + 1;
+      else
+        stop := true;
+      endif;
+    endif;
+  endfor;
+  if !stop & count > 0 then more := true; endif;
+  if more & st.cont & st.event.kind = EV_NAK then
+    if st.event.kept then more := false; endif;
+  endif;
+  return more;
+end;
+
 procedure cycle(src: source_t; i: 0..1; expired: boolean);
 var b0: stage_t;
 var ring_read: boolean;
 var c: conn_t;
+var save: boolean;
+var bypass: boolean;
 begin
+  -- A continuation that B2 leaves now keeps the lower record when its
+  -- parent started at the upper one and none is kept yet.
+  save := false;
+  if b2.valid & b2.chain & b2.event.kind = EV_NAK & !kept_busy then
+    save := b2.state.head % 2 = 1;
+  endif;
+  bypass := false;
+
   -- B0 select
   b0.valid := src != SRC_NONE;
+  b0.cont := src = SRC_CONT;
+  b0.chain := false;
   undefine b0.event;
   switch src
   case SRC_NONE:
@@ -904,12 +1007,19 @@ begin
     b0.event.packet := park[i].packet;
     park[i].inflight := true;
   case SRC_CONT:
-    b0.event := cont[0];
-    for j: cont_t do
-      if j + 1 < cont_fill then cont[j] := cont[j + 1]; endif;
-    endfor;
-    undefine cont[cont_fill - 1];
-    cont_fill := cont_fill - 1;
+    if cont_fill > 0 then
+      b0.event := cont[0];
+      for j: cont_t do
+        if j + 1 < cont_fill then cont[j] := cont[j + 1]; endif;
+      endfor;
+      undefine cont[cont_fill - 1];
+      cont_fill := cont_fill - 1;
+    else
+      b0.event := b2.event;
+      b0.event.word := 1 - b2.event.word;
+      b0.event.kept := save;
+      bypass := true;
+    endif;
   case SRC_EXPIRY:
     b0.event.kind := EV_EXPIRY;
     b0.event.conn := expiry_conn;
@@ -957,7 +1067,7 @@ begin
   -- write buffer as it stands in this cycle
   if b1.valid then
     c := b1.event.conn;
-    if READER_WAIT & reads_ring(b1.event.kind) then
+    if READER_WAIT & reads_ring(b1.event.kind) & !b1.cont then
       assert !(b3.valid & b3.conn = c) & !(written.valid & written.conn = c)
         "ring reader needs a forwarded state";
     endif;
@@ -977,6 +1087,7 @@ begin
         endif;
       endfor;
     endif;
+    b1.chain := leaves_continuation(b1);
   endif;
 
   -- parked entries woken by the state that B3 writes
@@ -1007,6 +1118,15 @@ begin
       ring_mem[buffer[1].conn][buffer[1].slot / 2][buffer[1].slot % 2] := buffer[1].data;
       undefine buffer;
       buffer_fill := 0;
+    elsif !buffer[0].fill then
+      -- the other half holds no outstanding record
+      ring_mem[buffer[0].conn][buffer[0].slot / 2][buffer[0].slot % 2] := buffer[0].data;
+      undefine ring_mem[buffer[0].conn][buffer[0].slot / 2][1 - buffer[0].slot % 2];
+      for j: buf_t do
+        if j + 1 < buffer_fill then buffer[j] := buffer[j + 1]; endif;
+      endfor;
+      undefine buffer[buffer_fill - 1];
+      buffer_fill := buffer_fill - 1;
     else
       fill_valid := true;
       if isundefined(ring_mem[buffer[0].conn][buffer[0].slot / 2][1 - buffer[0].slot % 2]) then
@@ -1046,10 +1166,26 @@ begin
       b3.state := s;
       b3_event := b2.event;
     endif;
-    if cont_new_valid then
+    if b2.event.kind = EV_ACK | b2.event.kind = EV_NAK | b2.event.kind = EV_RNR then
+      assert b2.chain = (cont_new_valid & cont_new.kind = b2.event.kind)
+        "continuation found in B1 differs from the pass";
+    endif;
+    if b2.chain then
+      cont_new.kept := save;
+    endif;
+    if bypass then
+      assert cont_new_valid & cont_new.word = b0.event.word & cont_new.kept = b0.event.kept
+        "continuation taken from B2 differs from the pass";
+    elsif cont_new_valid then
       assert cont_fill < CONT_DEPTH "continuation overrun";
       cont[cont_fill] := cont_new;
       cont_fill := cont_fill + 1;
+    endif;
+    if save then
+      kept_busy := true;
+      if isundefined(b2.ring[0]) then undefine kept_msg; else kept_msg := b2.ring[0]; endif;
+    elsif b2.cont then
+      if b2.event.kept then kept_busy := false; endif;
     endif;
   endif;
   b2 := b1;
@@ -1062,6 +1198,8 @@ begin
   undefine rd;
   undefine cont_new;
   cont_new_valid := false;
+  undefine use_kept;
+  undefine pass_cont;
 end;
 
 function pipeline_busy(): boolean;
@@ -1111,9 +1249,11 @@ begin
   undefine written; written.valid := false;
   undefine s; undefine e; undefine rd; undefine cont_new;
   cont_new_valid := false;
+  undefine use_kept; undefine pass_cont;
 
   undefine buffer; buffer_fill := 0;
   fill_valid := false; undefine fill_other;
+  kept_busy := false; undefine kept_msg;
 
   undefine req_queue; undefine req_conn; req_fill := 0;
   ack_valid := false; undefine ack_event;
@@ -1165,14 +1305,17 @@ ruleset c: conn_t do
     endif;
   end;
 
-  -- Any PSN that has left may be acknowledged or named by a NAK.
+  -- Any PSN that has left may be acknowledged or named by a NAK.  A NAK
+  -- may name the fourth outstanding PSN, which lies half the PSN space
+  -- past the PSN before the oldest.
   ruleset p: psn_t; k: kind_t do
     rule "acknowledgment arrives"
       !ack_valid & acks_left > 0 & (k = EV_ACK | k = EV_NAK | k = EV_RNR) &
       shadow[c].open & !shadow[c].failed &
       distance(p, psn_sub(header_next[c], 1)) < distance(START_PSN, header_next[c]) &
       distance(p, psn_sub(header_next[c], 1)) < PSN_HALF &
-      at_or_before(psn_sub(shadow[c].oldest_psn, 1), p)
+      (at_or_before(psn_sub(shadow[c].oldest_psn, 1), p) |
+       (k != EV_ACK & at_or_before(shadow[c].oldest_psn, p)))
     ==>
     begin
       ack_valid := true;
