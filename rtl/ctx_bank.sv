@@ -1224,8 +1224,9 @@ module ctx_bank
   logic [1:0]       b1_covered;
   logic [14:0]      b1_span;
   logic             b1_head_half;
-  logic             b1_retire_low;
-  logic             b1_retire_high;
+  logic             b1_more_upper;
+  logic             b1_more_lower;
+  logic             b1_chain_kind;
   logic             b1_more;
   logic             b1_use_kept;
   logic             b1_chain;
@@ -1335,14 +1336,17 @@ module ctx_bank
     // The head record, or a fetch's own, and the other record of the word
     b1_head_half = b1_event.kind == EV_FETCH ? b1_event.control.slot[0] : b1_index;
 
-    // Retirement in the word read, and whether a pass must follow
-    b1_retire_low  = b1_accept && b1_state.ring_count != '0 && b1_covered[b1_index];
-    b1_retire_high = b1_retire_low && !b1_index && b1_state.ring_count > 3'd1 && b1_covered[1];
-    b1_more        = b1_retire_low && (b1_index || b1_retire_high) &&
-                     b1_state.ring_count != 3'(b1_retire_low) + 3'(b1_retire_high);
-    b1_use_kept    = b1_event.kept && b1_more;
-    b1_chain       = b1_event.kind == EV_ACK && b1_state.open && !b1_state.error &&
-                     b1_more && !b1_use_kept;
+    // A pass goes on when it retires the upper record and a record remains:
+    // from the upper head with two or more, from the lower with three or
+    // more and both retired. The terms without the compares are found
+    // beside the adders, which end late.
+    b1_more_upper = b1_index && b1_state.ring_count > 3'd1;
+    b1_more_lower = !b1_index && b1_state.ring_count > 3'd2;
+    b1_chain_kind = b1_event.kind == EV_ACK && b1_state.open && !b1_state.error && b1_accept;
+    b1_more       = b1_accept && b1_covered[1] && (b1_more_upper || (b1_more_lower && b1_covered[0]));
+    b1_use_kept   = b1_event.kept && b1_more;
+    b1_chain      = b1_chain_kind && !b1_event.kept && b1_covered[1] &&
+                    (b1_more_upper || (b1_more_lower && b1_covered[0]));
 
     // timer re-arm: scale and count of the span, time base in its units
     if (b1_event.kind == EV_ACK && b1_event.control.code == ACK_NAK_RNR)
