@@ -167,7 +167,7 @@ the connection's other ring word. A waiting continuation goes first, and
 nothing else is selected until it has left. B1 finds from the words read
 whether an acknowledgment's pass will leave a continuation, so the pass
 offers it to the select from B2, two cycles after its own issue. It is queued
-only when another continuation waits or the output FIFOs lack room. Among the other sources the order
+only when another continuation waits or the select cannot take it then. Among the other sources the order
 is free, except between the acknowledgment and request queues. These take
 turns when both wait, unless three or more requests are queued and fewer than
 four acknowledgments, in which case the requests take up to four turns in a
@@ -194,8 +194,9 @@ of its connection that reads the state word is in B1 to B3. It then reads the
 current state, timer and ring words in B0 and needs no forwarding, so B1 can
 compute its window check, retirements and timer re-arm from the words read.
 A continuation does not wait. No other event of its connection issues
-between its parent and it, so its parent is the one event ahead, two or
-three stages on, and B1 forwards the parent's write (section 3.3). One ring reader is picked ahead from the
+between its parent and it, so its parent is the one event of the connection
+ahead, two or more stages on, and B1 forwards the parent's write (section
+3.3). One ring reader is picked ahead from the
 queue heads, and a picked reader that cannot issue yet keeps the other
 readers waiting.
 
@@ -1147,8 +1148,8 @@ lane queue is empty. The order is kept, because an empty queue means every
 earlier header of the lane has entered the port register. Without that bypass
 the worst case is 17 cycles. With four one-packet messages outstanding, the
 head at each of the four slots and a NAK of each message, every bank gives 14
-cycles when the head stays in its word and 16 when it moves, with one
-continuation or two records retired past the word.
+cycles when the head stays in its word and 16 when it moves to the other
+word, also when three records are retired.
 
 13. Scan
 ========
