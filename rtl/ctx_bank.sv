@@ -96,6 +96,7 @@ module ctx_bank
     logic [LW-1:0]    conn;
     logic             word;
     logic             first;
+    logic             kept;
     logic [PIW-1:0]   park_index;
     logic [QIW-1:0]   queue_index;
     control_t         control;
@@ -158,6 +159,7 @@ module ctx_bank
   typedef struct packed {
     logic [LW:0]      address;
     logic             half;
+    logic             fill;
     record_t          record;
   } buffer_entry_t;
 
@@ -304,6 +306,14 @@ module ctx_bank
   queued_regen_t     regen_q_head;
   logic              cont_valid;
   bank_event_t       cont_event;
+  logic              queued_cont_valid;
+  bank_event_t       queued_cont;
+  logic              chain_valid;
+  bank_event_t       chain_event;
+  logic              cont_bypass;
+  logic              kept_save;
+  logic              kept_busy;
+  record_t           kept_record;
   logic              expiry_valid;
   logic [LW-1:0]     expiry_conn;
   logic [2:0]        expiry_count;
@@ -399,6 +409,8 @@ module ctx_bank
   record_t           b2_head_record;
   record_t           b2_next_record;
   logic              b2_shift;
+  logic              b2_chain;
+  logic              b2_use_kept;
   record_t           b2_record;
   logic              b3_valid;
   logic              b3_holds;
@@ -581,13 +593,13 @@ module ctx_bank
   bank_fifo #(.WIDTH($bits(bank_event_t)), .DEPTH(CONT_DEPTH)) u_cont_queue (
     .clk, .rst,
     .test_en     (scan_en),
-    .push_first  (cont_push),
+    .push_first  (cont_push && !cont_bypass),
     .data_first  (cont_next),
     .push_second (1'b0),
     .data_second ('0),
-    .pop         (take_cont),
-    .valid       (cont_valid),
-    .data        (cont_event),
+    .pop         (take_cont && queued_cont_valid),
+    .valid       (queued_cont_valid),
+    .data        (queued_cont),
     .count       (),
     .key         (),
     .head_index  (),
@@ -595,6 +607,44 @@ module ctx_bank
     .peek_index  ('0),
     .peek_data   ()
   );
+
+  // An acknowledgment pass in B2 that goes on to the other word offers its
+  // continuation to the select at once, two cycles behind it, from flops
+  // set in B1. A queued continuation goes first, and one not taken now is
+  // queued.
+  assign chain_valid = b2_valid && b2_chain;
+  assign kept_save   = chain_valid && b2_event.control.code == ACK_NAK_SEQ &&
+                       b2_state.ring_head[0] && !kept_busy;
+
+  always_comb begin
+    chain_event      = b2_event;
+    chain_event.word = !b2_event.word;
+    chain_event.kept = kept_save;
+  end
+
+  assign cont_valid  = queued_cont_valid || chain_valid;
+  assign cont_event  = queued_cont_valid ? queued_cont : chain_event;
+  assign cont_bypass = take_cont && !queued_cont_valid;
+
+  // A NAK pass that starts at the upper record keeps the lower one, which
+  // is the youngest record when the ring is full. When the continuation
+  // then retires the whole other word, that record holds the restart PSN,
+  // and the rewind takes it from here instead of from a third pass.
+  always_ff @(posedge clk) begin
+    if (rst)
+      kept_busy <= 1'b0;
+    else if (kept_save)
+      kept_busy <= 1'b1;
+    else if (b2_valid && b2_event.kept)
+      kept_busy <= 1'b0;
+    if (kept_save)
+      kept_record <= b2_next_record;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && chain_valid)
+      assert (cont_push && next_state.ring_head == {!b2_event.word, 1'b0});
+  end
 
   // Timers found due by a visit
   bank_fifo #(.WIDTH(LW), .DEPTH(DUE_DEPTH), .KEY_W(LW), .LATE_POP(1'b1), .PAUSE(1'b1)) u_expiry_queue (
@@ -799,9 +849,10 @@ module ctx_bank
   // Only a message's first packet writes a record.
   assign issue_writes = (take_park || take_req) && issue_event.first;
 
-  // A full buffer keeps ring readers out so that it drains.
+  // A full buffer keeps ring readers out so that it drains, and the cycle
+  // after a fill read belongs to its write.
   assign write_room = 3'(buffer_count) + 3'(writers) < 3'(BUF_DEPTH);
-  assign read_room  = buffer_count < 2'(BUF_DEPTH);
+  assign read_room  = buffer_count < 2'(BUF_DEPTH) && !fill_inflight;
 
   // Kinds of the events in B1 and B2, registered at issue from the source
   // taken rather than from the issued event's kind
@@ -1026,8 +1077,10 @@ module ctx_bank
     reader_room  = pick_ack ? (ack_q_key.code != ACK_NAK_SEQ || lane_room1) && cpl_room2
                             : lane_room1;
 
-    // Only continuations issue while any is queued.
-    ok_cont   = cont_valid && !behind(cont_event.conn) && cont_lane_ok && cpl_room2 && read_room;
+    // Only continuations issue while any is queued. A continuation needs no
+    // wait: nothing else of its connection issues after its parent, and B1
+    // forwards the parent's write.
+    ok_cont   = cont_valid && cont_lane_ok && cpl_room2 && read_room;
     ok_cfg    = cfg_ready;
     ok_reader = (!pick_ack || ack_q_valid) && !behind(reader_conn) && read_room && reader_room;
     ok_visit  = visit_pending && visit_armed &&
@@ -1178,6 +1231,12 @@ module ctx_bank
   logic [1:0]       b1_covered;
   logic [14:0]      b1_span;
   logic             b1_head_half;
+  logic             b1_more_upper;
+  logic             b1_more_lower;
+  logic             b1_chain_kind;
+  logic             b1_more;
+  logic             b1_use_kept;
+  logic             b1_chain;
 
   always_comb begin
     logic [255:0] word;
@@ -1218,8 +1277,13 @@ module ctx_bank
 
   // Acknowledgment window and retirement, from the words read. A ring
   // reader has no event of its connection in B1 to B3 at its issue, so
-  // these need no forwarding. The timeout field, which the re-arm of any
-  // event uses, changes only by an open, which holds later events.
+  // these need no forwarding. A continuation may issue two or three cycles
+  // behind its parent and so read the state from before it, so the head and
+  // count come forwarded. Its window check and PSN compares come out as
+  // its parent's, whose write changes only the oldest PSN and retry counts,
+  // to values that the continuation writes again. The timeout field, which
+  // the re-arm of any event uses, changes only by an open, which holds
+  // later events.
   // An ACK of p acknowledges up to p, a NAK of p up to p - 1, so the new
   // oldest PSN is p + 1 or p.
   function automatic logic [PSN_W-1:0] after_target(input control_t control);
@@ -1252,7 +1316,7 @@ module ctx_bank
   always_comb begin
     logic target_wrapped;
     logic next_wrapped;
-    b1_index       = b1_state_read.ring_head[0];
+    b1_index       = b1_state.ring_head[0];
 
     // The new oldest PSN must lie in the window from the oldest to the next
     // PSN, both ends included for an ACK and the next excluded for a NAK.
@@ -1278,6 +1342,18 @@ module ctx_bank
 
     // The head record, or a fetch's own, and the other record of the word
     b1_head_half = b1_event.kind == EV_FETCH ? b1_event.control.slot[0] : b1_index;
+
+    // A pass goes on when it retires the upper record and a record remains:
+    // from the upper head with two or more, from the lower with three or
+    // more and both retired. The terms without the compares are found
+    // beside the adders, which end late.
+    b1_more_upper = b1_index && b1_state.ring_count > 3'd1;
+    b1_more_lower = !b1_index && b1_state.ring_count > 3'd2;
+    b1_chain_kind = b1_event.kind == EV_ACK && b1_state.open && !b1_state.error && b1_accept;
+    b1_more       = b1_accept && b1_covered[1] && (b1_more_upper || (b1_more_lower && b1_covered[0]));
+    b1_use_kept   = b1_event.kept && b1_more;
+    b1_chain      = b1_chain_kind && !b1_event.kept && b1_covered[1] &&
+                    (b1_more_upper || (b1_more_lower && b1_covered[0]));
 
     // timer re-arm: scale and count of the span, time base in its units
     if (b1_event.kind == EV_ACK && b1_event.control.code == ACK_NAK_RNR)
@@ -1345,10 +1421,11 @@ module ctx_bank
   assign b2_retire_high = b2_retire_low && b2_covered_next;
 
   // A rewind hands on the head after this pass, which is the upper record
-  // when an acknowledgment has just retired the lower one.
+  // when an acknowledgment has just retired the lower one, or the record
+  // kept from the first pass of a NAK.
   assign head_tag       = tag_of(b2_head_record);
   assign second_tag     = tag_of(b2_next_record);
-  assign b2_record      = b2_shift ? b2_next_record : b2_head_record;
+  assign b2_record      = b2_use_kept ? kept_record : b2_shift ? b2_next_record : b2_head_record;
   assign b2_target_next = after_target(b2_event.control);
 
   always_comb begin
@@ -1400,6 +1477,7 @@ module ctx_bank
     cpl_second       = '0;
     cont_push        = 1'b0;
     cont_next        = e;
+    cont_next.kept   = 1'b0;
     park_alloc       = 1'b0;
     park_keep        = 1'b0;
     park_remove      = 1'b0;
@@ -1503,7 +1581,7 @@ module ctx_bank
             retired     = 2'(b2_retire_low) + 2'(b2_retire_high);
             next_state.ring_head  = r.ring_head + retired;
             next_state.ring_count = r.ring_count - 3'(retired);
-            more = b2_retire_low && (index || b2_retire_high) && next_state.ring_count != '0;
+            more = b2_chain;
 
             cpl_push_first      = b2_retire_low;
             cpl_first.conn      = e.conn;
@@ -1525,6 +1603,7 @@ module ctx_bank
             if (more) begin
               cont_push      = 1'b1;
               cont_next.word = next_state.ring_head[1];
+              cont_next.kept = kept_save;
             end else begin
               case (e.control.code)
                 ACK_ACK: begin
@@ -1820,8 +1899,10 @@ module ctx_bank
       b2_timer         <= b1_timer;
       b2_forward       <= b1_forward;
       b2_accept        <= b1_accept;
-      b2_covered_head  <= b1_state_read.ring_count != '0 && b1_covered[b1_index];
-      b2_covered_next  <= !b1_index && b1_state_read.ring_count > 3'd1 && b1_covered[1];
+      b2_covered_head  <= b1_state.ring_count != '0 && b1_covered[b1_index];
+      b2_covered_next  <= !b1_index && b1_state.ring_count > 3'd1 && b1_covered[1];
+      b2_chain         <= b1_chain;
+      b2_use_kept      <= b1_use_kept;
       b2_moved         <= b1_target_next != b1_state_read.oldest_psn;
       b2_all_acked     <= b1_target_next == b1_state_read.next_psn;
       b2_drained       <= b1_state_read.next_psn == b1_state_read.oldest_psn;
@@ -2025,10 +2106,12 @@ module ctx_bank
   // ====================================================================
   // Each entry holds one record. Entry 0 drains when the port is free: a
   // fill read of its word, and in the next cycle the write of the word
-  // with the record put in. A ring reader in that cycle takes the port and
-  // the drain starts again later, so that a stream of requests cannot keep
-  // an acknowledgment of their connection out. Two entries that make up
-  // one word are written together without a read.
+  // with the record put in, which no ring reader may take. A reader waiting
+  // then goes first in the cycle after, so that a stream of requests cannot
+  // keep an acknowledgment of their connection out. Two entries that make up
+  // one word are written together without a read, and so is a record
+  // whose other half holds no outstanding record: the upper half of the
+  // tail unless the ring then holds three, the lower unless it is empty.
   buffer_entry_t buffer_next [BUF_DEPTH];
   buffer_entry_t record_entry;
   logic [1:0]    buffer_count_next;
@@ -2037,15 +2120,18 @@ module ctx_bank
   logic          fill_write;
   logic          pair_write;
   logic          pair_match;
+  logic          single_write;
 
   assign drain_ready = !fill_inflight && !init_active && buffer_count != '0;
-  assign fill_write  = fill_inflight && !ring_read;
+  assign fill_write  = fill_inflight;
   assign pair_match  = buffer_count >= 2'd2 && buffer[1].address == buffer[0].address &&
                        buffer[1].half != buffer[0].half;
 
   always_comb begin
     record_entry.address          = {b2_event.conn, record_slot[1]};
     record_entry.half             = record_slot[0];
+    record_entry.fill             = record_slot[0] ? state_now.ring_count != '0
+                                                   : state_now.ring_count == 3'd3;
     record_entry.record           = '0;
     record_entry.record.addr      = b2_request.addr;
     record_entry.record.wr_index  = b2_request.wr_index;
@@ -2058,8 +2144,9 @@ module ctx_bank
     for (int i = 0; i < BUF_DEPTH; i++)
       buffer_next[i] = buffer[i];
     buffer_count_next = buffer_count;
-    fill_issue = 1'b0;
-    pair_write = 1'b0;
+    fill_issue   = 1'b0;
+    pair_write   = 1'b0;
+    single_write = 1'b0;
 
     if (fill_write) begin
       for (int i = 0; i < BUF_DEPTH - 1; i++)
@@ -2071,6 +2158,11 @@ module ctx_bank
         for (int i = 0; i < BUF_DEPTH - 2; i++)
           buffer_next[i] = buffer[i + 2];
         buffer_count_next = buffer_count - 2'd2;
+      end else if (!buffer[0].fill) begin
+        single_write = 1'b1;
+        for (int i = 0; i < BUF_DEPTH - 1; i++)
+          buffer_next[i] = buffer[i + 1];
+        buffer_count_next = buffer_count - 2'd1;
       end else begin
         fill_issue = 1'b1;
       end
@@ -2103,14 +2195,17 @@ module ctx_bank
 
   assign read_address = cont_valid ? {cont_event.conn, cont_event.word} : {reader_conn, reader_word};
   assign ring_en      = ring_read || fill_inflight || drain_ready;
-  assign ring_we      = fill_write || pair_write;
+  assign ring_we      = fill_write || pair_write || single_write;
   assign ring_addr    = ring_read ? read_address : buffer[0].address;
 
+  // A single write puts its record in both halves.
   always_comb begin
+    record_t other;
+    other        = pair_match ? buffer[1].record : buffer[0].record;
     ring_wr_data = ring_rd_data;
     if (!fill_inflight) begin
-      ring_wr_data[127:0]   = buffer[0].half ? buffer[1].record : buffer[0].record;
-      ring_wr_data[255:128] = buffer[0].half ? buffer[0].record : buffer[1].record;
+      ring_wr_data[127:0]   = buffer[0].half ? other : buffer[0].record;
+      ring_wr_data[255:128] = buffer[0].half ? buffer[0].record : other;
     end else if (buffer[0].half) begin
       ring_wr_data[255:128] = buffer[0].record;
     end else begin
