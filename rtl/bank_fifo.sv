@@ -6,7 +6,8 @@ module bank_fifo #(
   parameter int DEPTH    = 4,
   parameter int KEY_W    = 1,
   parameter bit LATE_POP = 1'b0,
-  parameter bit PAUSE    = 1'b0
+  parameter bit PAUSE    = 1'b0,
+  parameter bit MARK     = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -25,7 +26,13 @@ module bank_fifo #(
   output logic [$clog2(DEPTH)-1:0]   head_index,
   output logic [$clog2(DEPTH)-1:0]   tail_index,
   input  logic [$clog2(DEPTH)-1:0]   peek_index,
-  output logic [WIDTH-1:0]           peek_data
+  output logic [WIDTH-1:0]           peek_data,
+
+  // entries whose key equals mark_key while mark is high get a mark that
+  // stays until the entry is written again
+  input  logic                       mark,
+  input  logic [KEY_W-1:0]           mark_key,
+  output logic [DEPTH-1:0]           marked
 );
 
   localparam int PW = $clog2(DEPTH);
@@ -119,6 +126,28 @@ module bank_fifo #(
       held     <= apply ? count_after_pop : count_pushed;
       held_any <= apply ? count_pushed > 1 : count_pushed != 0;
     end
+  end
+
+  // ====================================================================
+  // Entry marks
+  // ====================================================================
+  // Each compare ends in its entry's mark flop, and a push marks its new
+  // entry from the pushed data.
+  if (MARK) begin : g_mark
+    always_ff @(posedge clk) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (rst)
+          marked[i] <= 1'b0;
+        else if (push_first && write_ptr == PW'(i))
+          marked[i] <= mark && data_first[KEY_W-1:0] == mark_key;
+        else if (push_second && second_ptr == PW'(i))
+          marked[i] <= mark && data_second[KEY_W-1:0] == mark_key;
+        else if (mark && store[i][KEY_W-1:0] == mark_key)
+          marked[i] <= 1'b1;
+      end
+    end
+  end else begin : g_no_mark
+    assign marked = '0;
   end
 
   // ====================================================================

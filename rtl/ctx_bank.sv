@@ -374,6 +374,9 @@ module ctx_bank
   logic [QIW-1:0]    req_q_index;
   logic [QIW-1:0]    req_q_tail;
   queued_request_t   req_q_peek;
+  logic [REQ_QUEUE_DEPTH-1:0] req_q_marked;
+  logic [2:0]        open_fence;
+  logic              b2_marked;
   state_word_t       b2_state;
   timer_word_t       b2_timer;
   logic              b2_forward;
@@ -512,7 +515,7 @@ module ctx_bank
   // The request and acknowledgment queues apply a pop in the cycle after
   // it, so the issue decision reaches only their pop flops.
   bank_fifo #(.WIDTH($bits(queued_request_t)), .DEPTH(REQ_QUEUE_DEPTH), .KEY_W(LW),
-              .LATE_POP(1'b1)) u_req_queue (
+              .LATE_POP(1'b1), .MARK(1'b1)) u_req_queue (
     .clk, .rst,
     .test_en     (scan_en),
     .push_first  (req_valid),
@@ -527,7 +530,10 @@ module ctx_bank
     .head_index  (req_q_index),
     .tail_index  (req_q_tail),
     .peek_index  (b2_event.queue_index),
-    .peek_data   (req_q_peek)
+    .peek_data   (req_q_peek),
+    .mark        (open_fence != '0),
+    .mark_key    (cfg_held.conn),
+    .marked      (req_q_marked)
   );
 
   bank_fifo #(.WIDTH($bits(queued_ack_t)), .DEPTH(ACK_QUEUE_DEPTH), .KEY_W($bits(ack_key_t)),
@@ -546,7 +552,10 @@ module ctx_bank
     .head_index  (),
     .tail_index  (),
     .peek_index  ('0),
-    .peek_data   ()
+    .peek_data   (),
+    .mark        (1'b0),
+    .mark_key    ('0),
+    .marked      ()
   );
 
   // The regenerator and expiry queues give their whole head registered,
@@ -568,7 +577,10 @@ module ctx_bank
     .head_index  (),
     .tail_index  (),
     .peek_index  ('0),
-    .peek_data   ()
+    .peek_data   (),
+    .mark        (1'b0),
+    .mark_key    ('0),
+    .marked      ()
   );
 
   assign req_pop   = take_req;
@@ -591,7 +603,10 @@ module ctx_bank
     .head_index  (),
     .tail_index  (),
     .peek_index  ('0),
-    .peek_data   ()
+    .peek_data   (),
+    .mark        (1'b0),
+    .mark_key    ('0),
+    .marked      ()
   );
 
   // Timers found due by a visit
@@ -610,7 +625,10 @@ module ctx_bank
     .head_index  (),
     .tail_index  (),
     .peek_index  ('0),
-    .peek_data   ()
+    .peek_data   (),
+    .mark        (1'b0),
+    .mark_key    ('0),
+    .marked      ()
   );
 
   // Visit and configuration holding registers. A visit waits one cycle in
@@ -1318,6 +1336,29 @@ module ctx_bank
     end
   end
 
+  // An open marks its connection's requests in the queue for three cycles
+  // from the one after its B2, which also catches those still in the three
+  // register stages from the request port. B2 handles a marked request as
+  // one of a closed connection, so that the opened connection never numbers
+  // it. The open holds these requests until it leaves B3, and by then every
+  // queued one is marked.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open_fence <= '0;
+      b2_marked  <= 1'b0;
+    end else begin
+      open_fence <= {open_fence[1:0], timer_open};
+      b2_marked  <= b1_valid && b1_event.kind == EV_REQ && req_q_marked[b1_event.queue_index];
+    end
+  end
+
+  // The mark compares with the held operation's connection, which changes
+  // only with the next operation.
+  always_ff @(posedge clk) begin
+    if (!rst)
+      assert (!(cfg_valid && open_fence != '0));
+  end
+
   // ====================================================================
   // B2: compute, with the distance-1 write forwarded
   // ====================================================================
@@ -1403,7 +1444,7 @@ module ctx_bank
     rsp_status_next  = CFG_DONE;
 
     first          = e.first;
-    flushing       = !s.open || s.error;
+    flushing       = !s.open || s.error || b2_marked;
     stopped        = !r.open || r.error;
     reloaded       = e.kind == EV_ACK && b2_moved;
     retry_now      = reloaded ? rt.retry_limit : r.retry_left;
@@ -1454,7 +1495,7 @@ module ctx_bank
               cpl_first.conn     = e.conn;
               cpl_first.wr_index = q.wr_index;
               cpl_first.kind     = q.kind;
-              cpl_first.status   = (s.open || e.kind == EV_PARKED) ? CPL_FLUSHED : CPL_NOT_OPEN;
+              cpl_first.status   = ((s.open && !b2_marked) || e.kind == EV_PARKED) ? CPL_FLUSHED : CPL_NOT_OPEN;
             end else begin
               lane_push_first                = 1'b1;
               lane_first.kind                = OUT_PACKET;
@@ -2162,7 +2203,10 @@ module ctx_bank
     .head_index  (),
     .tail_index  (),
     .peek_index  ('0),
-    .peek_data   ()
+    .peek_data   (),
+    .mark        (1'b0),
+    .mark_key    ('0),
+    .marked      ()
   );
 
   // Lane item fields that the kind does not use are zero.
@@ -2195,7 +2239,10 @@ module ctx_bank
     .head_index  (),
     .tail_index  (),
     .peek_index  ('0),
-    .peek_data   ()
+    .peek_data   (),
+    .mark        (1'b0),
+    .mark_key    ('0),
+    .marked      ()
   );
 
   assign cpl_item.conn     = full_conn(cpl_head.conn);
@@ -2230,6 +2277,6 @@ module ctx_bank
                 visit_arrived || visit_pending || cfg_pending || park_count != '0 ||
                 (resume_valid && credits != '0) ||
                 b1_valid || b2_valid || b3_valid || buffer_count != '0 || fill_inflight ||
-                lane_valid || cpl_valid || cfg_rsp_valid;
+                lane_valid || cpl_valid || cfg_rsp_valid || open_fence != '0;
 
 endmodule
