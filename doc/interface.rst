@@ -309,10 +309,11 @@ message and every parked request's message with status 3, in order, clears the
 timer and leaves the connection closed. A close waits until no rewind or replay
 of the connection remains, so a reopened connection never inherits old state.
 The send pipeline must have stopped offering requests of the connection before
-the close is issued. A message of a closed connection completes with status 4
-at its first or only packet, with no header, and its middle and last packets
-give nothing. Acknowledgments of a closed
-connection are ignored.
+the close is issued. Requests that the port took before the close and that
+still wait in the engine never reach the reopened connection (section 8). A
+message of a closed connection completes with status 4 at its first or only
+packet, with no header, and its middle and last packets give nothing.
+Acknowledgments of a closed connection are ignored.
 
 5. Timing rules
 ===============
@@ -434,9 +435,17 @@ follows.
   free. Either the acknowledgment retires first and the timer restarts, or the
   timeout rewinds first and the acknowledgment retires during the replay.
 - An RNR wait expiry and an acknowledgment: as for the ack timeout.
-- A register operation and traffic on the same connection: the operation is
-  ordered with the connection's events in its bank. Which traffic event it
-  follows is free.
+- A register operation and acknowledgments or timer events of its
+  connection: the operation is ordered with the connection's events in its
+  bank. Which of them it follows is free.
+- An open or close and requests of its connection: the operation follows
+  every request of the connection that the request port took before the write
+  to ``COMMAND``. Each such request is either numbered before the operation,
+  as any earlier request, or dropped as a request of a closed connection
+  (status 4 at a first or only packet, nothing at a middle or last packet).
+  Which of the two is free, but an opened connection never numbers such a
+  request. A request taken while the write is in
+  progress may fall on either side of the operation.
 - Headers of different connections: the order is free. Headers of one
   connection leave in PSN order, except that a replay starts again at its
   restart PSN.

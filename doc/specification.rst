@@ -441,6 +441,30 @@ empty, ``open``) and the timer half word with the connection's codes and
 limits. An open of an open connection and a close of a closed one are answered
 ``CFG_REFUSED``. A read returns the state and timer words.
 
+The select takes a configuration operation ahead of the request queue, so
+requests of its connection that the request port took before the operation
+can still wait in the queue or in the three register stages from the port
+(the intake's input register and the crossbar's centre and pair registers).
+An operation never waits for them, because a connection with an RNR retry
+limit of 7 and a full ring can keep the park queue full, and with it the
+request queue, until software closes that connection (*Courser-RTX interface
+and behaviour*, section 3.3). A close needs nothing more, since a request that
+issues after it finds the connection closed. An open marks the requests
+instead. In the three cycles after the B2 of an open that takes effect, the
+request queue marks every entry of the open's connection. Each stored
+entry's connection is compared with the held operation's, and the compare
+ends in the entry's mark flop, while an arriving request is compared as it is
+pushed. The stages from the port never stall and take three cycles, so every
+request that the port took up to the open's B2 cycle is marked. The open holds
+its connection's requests until it leaves B3, and by then every queued one is
+marked. B1 reads the mark of a request's entry into a flop, and B2 handles a
+marked request as one of a closed connection: a first or only packet completes
+with status 4 and a middle or last packet gives nothing. A mark stays with
+its entry until the entry is written again, so it holds through any number of
+later operations while the queue cannot move. Parked requests need no mark.
+A close leaves them to be flushed with status 3, and an open is answered
+``CFG_BUSY`` while the connection's ``parked`` bit is set.
+
 3.9 Initialization
 ------------------
 
@@ -1172,16 +1196,19 @@ forwarding, the write buffer with its fill reads, the park queue, the
 continuations, the head hold and the select rules of section 3, against a
 regenerator with one rewind credit that another bank's replay can hold. It
 has two connections, one sending five one-packet messages and the other a
-two-packet and a one-packet message before it is closed, at a PSN space of 8,
-with four ring slots, two park places, a request queue of two, a write buffer
-of two entries and retry limits of one. It checks that no event computes on a
-stale state or ring word, that completions come in message order, that new
-headers leave in PSN order and never during a rewind of their connection, that
-hold and release notices pair up, that the flops equal the fields they copy,
-and that ``replaying`` is set exactly while a rewind of the connection is out.
-One switch removes the head hold, which gives the pipeline in which the
-design review found the case of back-to-back acknowledgments, and another lets
-ring readers issue without waiting for their connection's events ahead. Each counterexample that
+two-packet and a one-packet message before it is closed and opened again,
+at a PSN space of 8, with four ring slots, two park places, a request queue of
+two, a write buffer of two entries and retry limits of one. It checks that no
+event computes on a stale state or ring word, that completions come in
+message order, that new headers leave in PSN order and never during a rewind
+of their connection, that the opened connection numbers no request taken
+before the open, that hold and release notices pair up, that the flops equal
+the fields they copy, and that ``replaying`` is set exactly while a rewind of
+the connection is out. One switch removes the head hold, which gives the
+pipeline in which the design review found the case of back-to-back
+acknowledgments, another lets ring readers issue without waiting for their
+connection's events ahead, and a third leaves out the open's mark of queued
+requests (section 3.8). Each counterexample that
 the models find becomes a testbench case, among them the cases GBN-1 to GBN-19
 of *Protocol model findings*. From release 1.2 the go-back-N model is run with
 two responders, one that sends one sequence-error NAK per gap and one that
