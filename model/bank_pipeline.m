@@ -39,6 +39,11 @@ const
   -- B3, so it computes on the words read in B0 without forwarding.
   READER_WAIT    : true;
 
+  -- An open marks the requests of its connection that wait in the request
+  -- queue, and B2 drops a marked request as one of a closed connection.
+  -- False lets the opened connection number them.
+  OPEN_MARK      : true;
+
 type
   conn_t       : 0..CONNS-1;
   psn_t        : 0..PSN_SPACE-1;
@@ -61,7 +66,7 @@ type
   timer_t  : enum { TIMER_OFF, TIMER_ACK, TIMER_RNR };
   status_t : enum { CPL_OK, CPL_RETRY, CPL_RNR, CPL_FLUSHED, CPL_NOT_OPEN };
   kind_t   : enum { EV_REQ, EV_PARKED, EV_ACK, EV_NAK, EV_RNR, EV_FLUSH,
-                    EV_EXPIRY, EV_RESUME, EV_DONE, EV_FETCH, EV_CLOSE };
+                    EV_EXPIRY, EV_RESUME, EV_DONE, EV_FETCH, EV_CLOSE, EV_OPEN };
   source_t : enum { SRC_NONE, SRC_REQ, SRC_ACK, SRC_PARK, SRC_CONT,
                     SRC_EXPIRY, SRC_RESUME, SRC_REGEN, SRC_CFG };
   regen_op_t : enum { REGEN_FETCH, REGEN_DONE };
@@ -95,6 +100,7 @@ type
     word   : half_t;
     status : status_t;
     slot   : slot_t;
+    marked : boolean;
   end;
 
   stage_t : record
@@ -168,6 +174,7 @@ var
   -- queues
   req_queue   : array [queue_t] of packet_t;
   req_conn    : array [queue_t] of conn_t;
+  req_marked  : array [queue_t] of boolean;
   req_fill    : queue_fill_t;
   ack_valid   : boolean;
   ack_event   : event_t;
@@ -180,7 +187,10 @@ var
   regen_valid : boolean;
   regen_req   : regen_req_t;
   cfg_valid   : boolean;
+  cfg_open    : boolean;
   closed_once : boolean;
+  opened_once : boolean;
+  reopened    : boolean;
 
   -- regenerator
   rewind_valid: boolean;
@@ -292,7 +302,7 @@ end;
 function mover(k: kind_t): boolean;
 begin
   return k = EV_ACK | k = EV_NAK | k = EV_RNR | k = EV_FLUSH | k = EV_EXPIRY |
-         k = EV_DONE | k = EV_CLOSE;
+         k = EV_DONE | k = EV_CLOSE | k = EV_OPEN;
 end;
 
 function blocked(c: conn_t): boolean;
@@ -428,6 +438,7 @@ begin
     "new header differs from the request numbering";
   assert !((rewind_valid & rewind.conn = c) | (replay_on & replay.conn = c))
     "new header during a rewind of its connection";
+  assert !(c = 1 & reopened) "opened connection numbers a request taken before the open";
   header_next[c] := psn_add(p, 1);
 end;
 
@@ -696,13 +707,16 @@ var k: packet_t;
 var first: boolean;
 var wait: boolean;
 var oldest: boolean;
+var marked: boolean;
 begin
   c := e.conn;
   k := e.packet;
   first := k.offset = 0;
+  marked := false;
+  if e.kind = EV_REQ then marked := e.marked; endif;
 
   if e.kind = EV_REQ then
-    if !s.open | s.failed then
+    if !s.open | s.failed | marked then
       -- Requests of a flushed connection complete at their first packet.
       if s.parked then
         assert park_fill < PARK_SLOTS "park overrun";
@@ -712,7 +726,7 @@ begin
         park[park_fill].inflight := false;
         park_fill := park_fill + 1;
       elsif first then
-        if s.open then
+        if s.open & !marked then
           complete(c, k.message, CPL_FLUSHED, s.oldest_psn);
         else
           complete(c, k.message, CPL_NOT_OPEN, s.oldest_psn);
@@ -843,6 +857,32 @@ begin
         cfg_valid := false;
       endif;
     endif;
+  case EV_OPEN:
+    if s.open then
+      cfg_valid := false;
+    elsif !s.parked then
+      s.next_psn := START_PSN;
+      s.oldest_psn := START_PSN;
+      s.retry_left := RETRY_LIMIT;
+      s.rnr_left := RNR_LIMIT;
+      s.head := 0;
+      s.count := 0;
+      s.open := true;
+      s.replaying := false;
+      s.failed := false;
+      s.pending := false;
+      s.timer := TIMER_OFF;
+      -- the queued requests of the connection were taken before the open
+      if OPEN_MARK then
+        for j: queue_t do
+          if j < req_fill then
+            if req_conn[j] = e.conn then req_marked[j] := true; endif;
+          endif;
+        endfor;
+      endif;
+      reopened := true;
+      cfg_valid := false;
+    endif;
   endswitch;
 
   if reads_state(e.kind) then
@@ -885,14 +925,17 @@ begin
     b0.event.kind := EV_REQ;
     b0.event.conn := req_conn[0];
     b0.event.packet := req_queue[0];
+    b0.event.marked := req_marked[0];
     for j: queue_t do
       if j + 1 < req_fill then
         req_queue[j] := req_queue[j + 1];
         req_conn[j] := req_conn[j + 1];
+        req_marked[j] := req_marked[j + 1];
       endif;
     endfor;
     undefine req_queue[req_fill - 1];
     undefine req_conn[req_fill - 1];
+    undefine req_marked[req_fill - 1];
     req_fill := req_fill - 1;
   case SRC_ACK:
     b0.event := ack_event;
@@ -930,7 +973,7 @@ begin
     regen_valid := false;
     undefine regen_req;
   case SRC_CFG:
-    b0.event.kind := EV_CLOSE;
+    if cfg_open then b0.event.kind := EV_OPEN; else b0.event.kind := EV_CLOSE; endif;
     b0.event.conn := 1;
   endswitch;
 
@@ -1115,13 +1158,14 @@ begin
   undefine buffer; buffer_fill := 0;
   fill_valid := false; undefine fill_other;
 
-  undefine req_queue; undefine req_conn; req_fill := 0;
+  undefine req_queue; undefine req_conn; undefine req_marked; req_fill := 0;
   ack_valid := false; undefine ack_event;
   undefine park; park_fill := 0;
   undefine cont; cont_fill := 0;
   expiry_valid := false; undefine expiry_conn;
   regen_valid := false; undefine regen_req;
-  cfg_valid := false; closed_once := false;
+  cfg_valid := false; cfg_open := false; closed_once := false;
+  opened_once := false; reopened := false;
 
   rewind_valid := false; undefine rewind;
   replay_on := false; undefine replay; undefine replay_psn;
@@ -1156,6 +1200,7 @@ ruleset c: conn_t do
     req_queue[req_fill].message := offered[c];
     req_queue[req_fill].offset := offer_off[c];
     req_conn[req_fill] := c;
+    req_marked[req_fill] := false;
     req_fill := req_fill + 1;
     if offer_off[c] + 1 < length(c, offered[c]) then
       offer_off[c] := offer_off[c] + 1;
@@ -1169,7 +1214,7 @@ ruleset c: conn_t do
   ruleset p: psn_t; k: kind_t do
     rule "acknowledgment arrives"
       !ack_valid & acks_left > 0 & (k = EV_ACK | k = EV_NAK | k = EV_RNR) &
-      shadow[c].open & !shadow[c].failed &
+      shadow[c].open & !shadow[c].failed & !(c = 1 & reopened) &
       distance(p, psn_sub(header_next[c], 1)) < distance(START_PSN, header_next[c]) &
       distance(p, psn_sub(header_next[c], 1)) < PSN_HALF &
       at_or_before(psn_sub(shadow[c].oldest_psn, 1), p)
@@ -1198,7 +1243,19 @@ rule "close issued"
 ==>
 begin
   cfg_valid := true;
+  cfg_open := false;
   closed_once := true;
+end;
+
+-- The connection is opened again once the close has completed, while its
+-- requests may still wait in the request queue.
+rule "open issued"
+  closed_once & !opened_once & !cfg_valid
+==>
+begin
+  cfg_valid := true;
+  cfg_open := true;
+  opened_once := true;
 end;
 
 -- ----------------------------------------------------------------------
