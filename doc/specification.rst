@@ -450,20 +450,25 @@ limit of 7 and a full ring can keep the park queue full, and with it the
 request queue, until software closes that connection (*Courser-RTX interface
 and behaviour*, section 3.3). A close needs nothing more, since a request that
 issues after it finds the connection closed. An open marks the requests
-instead. In the three cycles after the B2 of an open that takes effect, the
-request queue marks every entry of the open's connection. Each stored
-entry's connection is compared with the held operation's, and the compare
-ends in the entry's mark flop, while an arriving request is compared as it is
-pushed. The stages from the port never stall and take three cycles, so every
-request that the port took up to the open's B2 cycle is marked. The open holds
-its connection's requests until it leaves B3, and by then every queued one is
-marked. B1 reads the mark of a request's entry into a flop, and B2 handles a
-marked request as one of a closed connection: a first or only packet completes
-with status 4 and a middle or last packet gives nothing. A mark stays with
-its entry until the entry is written again, so it holds through any number of
-later operations while the queue cannot move. Parked requests need no mark.
-A close leaves them to be flushed with status 3, and an open is answered
-``CFG_BUSY`` while the connection's ``parked`` bit is set.
+instead. While an open that takes effect is in B3, the request queue marks
+every entry of the open's connection. Each stored entry's connection is
+compared with the held operation's, and the compare ends in the entry's mark
+flop, while a request that arrives in that cycle is compared as it is pushed.
+The stages from the port never stall and take three cycles, so every request
+that the port took up to the cycle in which the select took the open is
+marked. That includes every request taken before the write to ``COMMAND``,
+which reaches the bank through ``csr`` and two crossbar stages. The open holds
+its connection's requests until it leaves B3, so none issues unmarked. B1
+reads the mark of a request's entry into a flop, and B2 handles a marked
+request as one of a closed connection: a first or only packet completes with
+status 4 and a middle or last packet gives nothing. A marked request never
+parks, because it reaches B2 ahead of every request that the opened
+connection takes, so only the choice between numbering and dropping reads the
+mark. A mark stays with its entry until the entry is written again, so it
+holds through any number of later operations while the queue cannot move.
+Parked requests need no mark. A close leaves them to be flushed with status 3,
+and an open is answered ``CFG_BUSY`` while the connection's ``parked`` bit is
+set.
 
 3.9 Initialization
 ------------------

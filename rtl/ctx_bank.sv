@@ -375,7 +375,7 @@ module ctx_bank
   logic [QIW-1:0]    req_q_tail;
   queued_request_t   req_q_peek;
   logic [REQ_QUEUE_DEPTH-1:0] req_q_marked;
-  logic [2:0]        open_fence;
+  logic              open_mark;
   logic              b2_marked;
   state_word_t       b2_state;
   timer_word_t       b2_timer;
@@ -531,7 +531,7 @@ module ctx_bank
     .tail_index  (req_q_tail),
     .peek_index  (b2_event.queue_index),
     .peek_data   (req_q_peek),
-    .mark        (open_fence != '0),
+    .mark        (open_mark),
     .mark_key    (cfg_held.conn),
     .marked      (req_q_marked)
   );
@@ -1336,27 +1336,34 @@ module ctx_bank
     end
   end
 
-  // An open marks its connection's requests in the queue for three cycles
-  // from the one after its B2, which also catches those still in the three
-  // register stages from the request port. B2 handles a marked request as
-  // one of a closed connection, so that the opened connection never numbers
-  // it. The open holds these requests until it leaves B3, and by then every
-  // queued one is marked.
+  // An open marks its connection's requests in the queue while it is in
+  // B3, the one arriving in that cycle included. B2 handles a marked request
+  // as one of a closed connection, so that the opened connection never
+  // numbers it. The open holds these requests until it leaves B3, so every
+  // one that waits is marked before it issues. A request that the port took
+  // after the open was taken arrives later and belongs to the opened
+  // connection.
   always_ff @(posedge clk) begin
     if (rst) begin
-      open_fence <= '0;
-      b2_marked  <= 1'b0;
+      open_mark <= 1'b0;
+      b2_marked <= 1'b0;
     end else begin
-      open_fence <= {open_fence[1:0], timer_open};
-      b2_marked  <= b1_valid && b1_event.kind == EV_REQ && req_q_marked[b1_event.queue_index];
+      open_mark <= timer_open;
+      b2_marked <= b1_valid && b1_event.kind == EV_REQ && req_q_marked[b1_event.queue_index];
     end
   end
 
   // The mark compares with the held operation's connection, which changes
-  // only with the next operation.
+  // only with the next operation. A marked request never parks, because it
+  // reaches B2 ahead of every request that the opened connection takes, so
+  // that connection has nothing outstanding or parked. Only the choice
+  // between numbering and dropping reads the mark, which keeps it off the
+  // park queue's gate enable.
   always_ff @(posedge clk) begin
-    if (!rst)
-      assert (!(cfg_valid && open_fence != '0));
+    if (!rst) begin
+      assert (!(cfg_valid && open_mark));
+      assert (!(park_alloc && b2_marked));
+    end
   end
 
   // ====================================================================
@@ -1444,7 +1451,7 @@ module ctx_bank
     rsp_status_next  = CFG_DONE;
 
     first          = e.first;
-    flushing       = !s.open || s.error || b2_marked;
+    flushing       = !s.open || s.error;
     stopped        = !r.open || r.error;
     reloaded       = e.kind == EV_ACK && b2_moved;
     retry_now      = reloaded ? rt.retry_limit : r.retry_left;
@@ -1489,7 +1496,7 @@ module ctx_bank
             park_keep = 1'b1;
           end else begin
             park_remove = e.kind == EV_PARKED;
-            if (flushing) begin
+            if (flushing || b2_marked) begin
               // A flushed message completes at its first packet.
               cpl_push_first     = first;
               cpl_first.conn     = e.conn;
@@ -2277,6 +2284,6 @@ module ctx_bank
                 visit_arrived || visit_pending || cfg_pending || park_count != '0 ||
                 (resume_valid && credits != '0) ||
                 b1_valid || b2_valid || b3_valid || buffer_count != '0 || fill_inflight ||
-                lane_valid || cpl_valid || cfg_rsp_valid || open_fence != '0;
+                lane_valid || cpl_valid || cfg_rsp_valid;
 
 endmodule
