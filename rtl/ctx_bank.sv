@@ -385,6 +385,9 @@ module ctx_bank
   logic [QIW-1:0]    req_q_index;
   logic [QIW-1:0]    req_q_tail;
   queued_request_t   req_q_peek;
+  logic [REQ_QUEUE_DEPTH-1:0] req_q_marked;
+  logic              open_mark;
+  logic              b2_marked;
   state_word_t       b2_state;
   timer_word_t       b2_timer;
   logic              b2_forward;
@@ -525,7 +528,7 @@ module ctx_bank
   // The request and acknowledgment queues apply a pop in the cycle after
   // it, so the issue decision reaches only their pop flops.
   bank_fifo #(.WIDTH($bits(queued_request_t)), .DEPTH(REQ_QUEUE_DEPTH), .KEY_W(LW),
-              .LATE_POP(1'b1)) u_req_queue (
+              .LATE_POP(1'b1), .MARK(1'b1)) u_req_queue (
     .clk, .rst,
     .test_en     (scan_en),
     .push_first  (req_valid),
@@ -540,7 +543,10 @@ module ctx_bank
     .head_index  (req_q_index),
     .tail_index  (req_q_tail),
     .peek_index  (b2_event.queue_index),
-    .peek_data   (req_q_peek)
+    .peek_data   (req_q_peek),
+    .mark        (open_mark),
+    .mark_key    (cfg_held.conn),
+    .marked      (req_q_marked)
   );
 
   bank_fifo #(.WIDTH($bits(queued_ack_t)), .DEPTH(ACK_QUEUE_DEPTH), .KEY_W($bits(ack_key_t)),
@@ -559,7 +565,10 @@ module ctx_bank
     .head_index  (),
     .tail_index  (),
     .peek_index  ('0),
-    .peek_data   ()
+    .peek_data   (),
+    .mark        (1'b0),
+    .mark_key    ('0),
+    .marked      ()
   );
 
   // The regenerator and expiry queues give their whole head registered,
@@ -582,7 +591,10 @@ module ctx_bank
     .head_index  (),
     .tail_index  (),
     .peek_index  ('0),
-    .peek_data   ()
+    .peek_data   (),
+    .mark        (1'b0),
+    .mark_key    ('0),
+    .marked      ()
   );
 
   assign req_pop   = take_req;
@@ -605,7 +617,10 @@ module ctx_bank
     .head_index  (),
     .tail_index  (),
     .peek_index  ('0),
-    .peek_data   ()
+    .peek_data   (),
+    .mark        (1'b0),
+    .mark_key    ('0),
+    .marked      ()
   );
 
   // An acknowledgment pass in B2 that goes on to the other word offers its
@@ -662,7 +677,10 @@ module ctx_bank
     .head_index  (),
     .tail_index  (),
     .peek_index  ('0),
-    .peek_data   ()
+    .peek_data   (),
+    .mark        (1'b0),
+    .mark_key    ('0),
+    .marked      ()
   );
 
   // Visit and configuration holding registers. A visit waits one cycle in
@@ -1401,6 +1419,36 @@ module ctx_bank
     end
   end
 
+  // An open marks its connection's requests in the queue while it is in
+  // B3, the one arriving in that cycle included. B2 handles a marked request
+  // as one of a closed connection, so that the opened connection never
+  // numbers it. The open holds these requests until it leaves B3, so every
+  // one that waits is marked before it issues. A request that the port took
+  // after the open was taken arrives later and belongs to the opened
+  // connection.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open_mark <= 1'b0;
+      b2_marked <= 1'b0;
+    end else begin
+      open_mark <= timer_open;
+      b2_marked <= b1_valid && b1_event.kind == EV_REQ && req_q_marked[b1_event.queue_index];
+    end
+  end
+
+  // The mark compares with the held operation's connection, which changes
+  // only with the next operation. A marked request never parks, because it
+  // reaches B2 ahead of every request that the opened connection takes, so
+  // that connection has nothing outstanding or parked. Only the choice
+  // between numbering and dropping reads the mark, which keeps it off the
+  // park queue's gate enable.
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(cfg_valid && open_mark));
+      assert (!(park_alloc && b2_marked));
+    end
+  end
+
   // ====================================================================
   // B2: compute, with the distance-1 write forwarded
   // ====================================================================
@@ -1533,13 +1581,13 @@ module ctx_bank
             park_keep = 1'b1;
           end else begin
             park_remove = e.kind == EV_PARKED;
-            if (flushing) begin
+            if (flushing || b2_marked) begin
               // A flushed message completes at its first packet.
               cpl_push_first     = first;
               cpl_first.conn     = e.conn;
               cpl_first.wr_index = q.wr_index;
               cpl_first.kind     = q.kind;
-              cpl_first.status   = (s.open || e.kind == EV_PARKED) ? CPL_FLUSHED : CPL_NOT_OPEN;
+              cpl_first.status   = ((s.open && !b2_marked) || e.kind == EV_PARKED) ? CPL_FLUSHED : CPL_NOT_OPEN;
             end else begin
               lane_push_first                = 1'b1;
               lane_first.kind                = OUT_PACKET;
@@ -2264,7 +2312,10 @@ module ctx_bank
     .head_index  (),
     .tail_index  (),
     .peek_index  ('0),
-    .peek_data   ()
+    .peek_data   (),
+    .mark        (1'b0),
+    .mark_key    ('0),
+    .marked      ()
   );
 
   // Lane item fields that the kind does not use are zero.
@@ -2297,7 +2348,10 @@ module ctx_bank
     .head_index  (),
     .tail_index  (),
     .peek_index  ('0),
-    .peek_data   ()
+    .peek_data   (),
+    .mark        (1'b0),
+    .mark_key    ('0),
+    .marked      ()
   );
 
   assign cpl_item.conn     = full_conn(cpl_head.conn);
