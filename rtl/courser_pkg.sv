@@ -72,7 +72,8 @@ package courser_pkg;
     OUT_HOLD    = 3'd1,
     OUT_RELEASE = 3'd2,
     OUT_REWIND  = 3'd3,
-    OUT_RECORD  = 3'd4
+    OUT_RECORD  = 3'd4,
+    OUT_FOLLOW  = 3'd5
   } out_kind_t;
 
   // Timer kinds
@@ -239,6 +240,7 @@ package courser_pkg;
   //                message holding the restart PSN, count of records from it
   //                to the ring tail
   //   OUT_RECORD   conn, slot, record (reply to a REGEN_FETCH)
+  //   OUT_FOLLOW   conn, slot, record, sent by the bank behind its rewind
   typedef struct packed {
     logic         urgent;
     out_kind_t    kind;

@@ -97,6 +97,8 @@ module ctx_bank
     logic             word;
     logic             first;
     logic             kept;
+    logic             follow;
+    logic             pair;
     logic [PIW-1:0]   park_index;
     logic [QIW-1:0]   queue_index;
     control_t         control;
@@ -282,6 +284,13 @@ module ctx_bank
            kind == EV_DONE || kind == EV_CLOSE || kind == EV_OPEN;
   endfunction
 
+  // A slot that holds a record after the head
+  function automatic logic later(input state_word_t state, input logic [1:0] slot);
+    logic [1:0] distance;
+    distance = slot - state.ring_head;
+    return distance != '0 && 3'(distance) < state.ring_count;
+  endfunction
+
   function automatic record_tag_t tag_of(input record_t record);
     record_tag_t tag;
     tag.wr_index = record.wr_index;
@@ -310,6 +319,13 @@ module ctx_bank
   bank_event_t       queued_cont;
   logic              chain_valid;
   bank_event_t       chain_event;
+  logic              follow_valid;
+  logic              follow_upper;
+  logic              follow_keep;
+  bank_event_t       follow_single;
+  bank_event_t       follow_pair;
+  bank_event_t       follow_first;
+  bank_event_t       follow_second;
   logic              cont_bypass;
   logic              kept_save;
   logic              kept_busy;
@@ -410,6 +426,7 @@ module ctx_bank
   record_t           b2_next_record;
   logic              b2_shift;
   logic              b2_chain;
+  logic              b2_follow;
   logic              b2_use_kept;
   record_t           b2_record;
   logic              b3_valid;
@@ -483,6 +500,7 @@ module ctx_bank
   logic              cpl_push_second;
   cpl_entry_t        cpl_second;
   logic              cont_push;
+  logic              cont_offered;
   bank_event_t       cont_next;
   logic              park_alloc;
   logic              park_keep;
@@ -593,10 +611,10 @@ module ctx_bank
   bank_fifo #(.WIDTH($bits(bank_event_t)), .DEPTH(CONT_DEPTH)) u_cont_queue (
     .clk, .rst,
     .test_en     (scan_en),
-    .push_first  (cont_push && !cont_bypass),
-    .data_first  (cont_next),
-    .push_second (1'b0),
-    .data_second ('0),
+    .push_first  (follow_keep ? !cont_bypass : cont_push && !(cont_bypass && cont_offered)),
+    .data_first  (follow_keep ? follow_first : cont_next),
+    .push_second (follow_keep),
+    .data_second (follow_second),
     .pop         (take_cont && queued_cont_valid),
     .valid       (queued_cont_valid),
     .data        (queued_cont),
@@ -622,8 +640,32 @@ module ctx_bank
     chain_event.kept = kept_save;
   end
 
-  assign cont_valid  = queued_cont_valid || chain_valid;
-  assign cont_event  = queued_cont_valid ? queued_cont : chain_event;
+  // A pass that may start a rewind sends the rewind's later records behind
+  // its descriptor by two reads offered in the same way: the other record
+  // of the head's word, and both records of the other word. The read that
+  // holds the next message goes first, the other is queued. B1 flags such
+  // passes before the rewind is decided, and the regenerator drops records
+  // that no rewind of theirs takes.
+  assign follow_valid = b2_valid && b2_follow;
+  assign follow_upper = b2_state.ring_head[0] || b2_shift;
+
+  always_comb begin
+    follow_single              = b2_event;
+    follow_single.kind         = EV_FETCH;
+    follow_single.kept         = 1'b0;
+    follow_single.follow       = 1'b1;
+    follow_single.pair         = 1'b0;
+    follow_single.control.slot = {b2_event.word, !follow_upper};
+    follow_pair                = follow_single;
+    follow_pair.word           = !b2_event.word;
+    follow_pair.pair           = 1'b1;
+    follow_pair.control.slot   = {!b2_event.word, 1'b0};
+    follow_first               = follow_upper ? follow_pair : follow_single;
+    follow_second              = follow_upper ? follow_single : follow_pair;
+  end
+
+  assign cont_valid  = queued_cont_valid || chain_valid || follow_valid;
+  assign cont_event  = queued_cont_valid ? queued_cont : chain_valid ? chain_event : follow_first;
   assign cont_bypass = take_cont && !queued_cont_valid;
 
   // A NAK pass that starts at the upper record keeps the lower one, which
@@ -1056,6 +1098,8 @@ module ctx_bank
 
   // Eligible sources
   logic          cont_lane_ok;
+  logic          cont_one;
+  logic          cont_two;
   logic          reader_room;
   logic          ok_cont;
   logic          ok_cfg;
@@ -1073,7 +1117,10 @@ module ctx_bank
       default:   cfg_kind = EV_READ;
     endcase
 
-    cont_lane_ok = cont_event.kind != EV_ACK || cont_event.control.code != ACK_NAK_SEQ || lane_room1;
+    cont_one     = (cont_event.kind == EV_FETCH && !cont_event.pair) ||
+                   (cont_event.kind == EV_ACK && cont_event.control.code == ACK_NAK_SEQ);
+    cont_two     = cont_event.kind == EV_FETCH && cont_event.pair;
+    cont_lane_ok = cont_two ? lane_room2 : !cont_one || lane_room1;
     reader_room  = pick_ack ? (ack_q_key.code != ACK_NAK_SEQ || lane_room1) && cpl_room2
                             : lane_room1;
 
@@ -1117,11 +1164,10 @@ module ctx_bank
     take_ack    = take_reader && pick_ack;
 
     issue_lane_need = '0;
-    if (take_park)
+    if (take_park || (take_cont && cont_two))
       issue_lane_need = 2'd2;
     else if (take_req || (take_reader && !pick_ack) ||
-             (take_ack && ack_q_key.code == ACK_NAK_SEQ) ||
-             (take_cont && cont_event.kind == EV_ACK && cont_event.control.code == ACK_NAK_SEQ))
+             (take_ack && ack_q_key.code == ACK_NAK_SEQ) || (take_cont && cont_one))
       issue_lane_need = 2'd1;
     issue_cpl_need = '0;
     if (take_ack || take_cont)
@@ -1237,6 +1283,7 @@ module ctx_bank
   logic             b1_more;
   logic             b1_use_kept;
   logic             b1_chain;
+  logic             b1_follow;
 
   always_comb begin
     logic [255:0] word;
@@ -1354,6 +1401,12 @@ module ctx_bank
     b1_use_kept   = b1_event.kept && b1_more;
     b1_chain      = b1_chain_kind && !b1_event.kept && b1_covered[1] &&
                     (b1_more_upper || (b1_more_lower && b1_covered[0]));
+
+    // Passes that may start a rewind with records in the other word
+    b1_follow = b1_state.ring_count > 3'd1 &&
+                (b1_event.kind == EV_EXPIRY || b1_event.kind == EV_RESUME ||
+                 (b1_event.kind == EV_DONE && b1_state.rewind_pending) ||
+                 (b1_chain_kind && b1_event.control.code == ACK_NAK_SEQ && !b1_chain));
 
     // timer re-arm: scale and count of the span, time base in its units
     if (b1_event.kind == EV_ACK && b1_event.control.code == ACK_NAK_RNR)
@@ -1476,6 +1529,8 @@ module ctx_bank
     cpl_push_second  = 1'b0;
     cpl_second       = '0;
     cont_push        = 1'b0;
+    cont_offered     = 1'b1;
+    follow_keep      = 1'b0;
     cont_next        = e;
     cont_next.kept   = 1'b0;
     park_alloc       = 1'b0;
@@ -1724,12 +1779,21 @@ module ctx_bank
           end
         end
 
+        // A read sent behind a rewind gives only records that the replay
+        // uses, found from the state that B1 forwarded from its parent.
         EV_FETCH: begin
-          lane_push_first   = 1'b1;
-          lane_first.kind   = OUT_RECORD;
+          lane_push_first   = !e.follow || (r.replaying && later(r, e.control.slot));
+          lane_first.kind   = e.follow ? OUT_FOLLOW : OUT_RECORD;
           lane_first.conn   = e.conn;
           lane_first.slot   = e.control.slot;
           lane_first.record = b2_record;
+          if (e.pair) begin
+            lane_push_second   = r.replaying && later(r, {e.control.slot[1], 1'b1});
+            lane_second.kind   = OUT_FOLLOW;
+            lane_second.conn   = e.conn;
+            lane_second.slot   = {e.control.slot[1], 1'b1};
+            lane_second.record = b2_next_record;
+          end
         end
 
         // ----------------------------------------------------------------
@@ -1809,7 +1873,12 @@ module ctx_bank
         end
       end
 
+      // The record reads offered from here are queued unless the select
+      // took the first at once. Exhaustion drops them for its flush.
+      follow_keep = b2_follow && !exhaust;
+
       if (exhaust) begin
+        cont_offered              = !b2_follow;
         next_state.error          = 1'b1;
         next_state.replaying      = 1'b0;
         next_state.rewind_pending = 1'b0;
@@ -1902,6 +1971,7 @@ module ctx_bank
       b2_covered_head  <= b1_state.ring_count != '0 && b1_covered[b1_index];
       b2_covered_next  <= !b1_index && b1_state.ring_count > 3'd1 && b1_covered[1];
       b2_chain         <= b1_chain;
+      b2_follow        <= b1_follow;
       b2_use_kept      <= b1_use_kept;
       b2_moved         <= b1_target_next != b1_state_read.oldest_psn;
       b2_all_acked     <= b1_target_next == b1_state_read.next_psn;

@@ -81,7 +81,7 @@ module hdr_merge
                                        head[l].kind == OUT_HOLD ||
                                        head[l].kind == OUT_RELEASE);
       is_rewind[l] = head_valid[l] && (head[l].kind == OUT_REWIND);
-      is_record[l] = head_valid[l] && (head[l].kind == OUT_RECORD);
+      is_record[l] = head_valid[l] && (head[l].kind == OUT_RECORD || head[l].kind == OUT_FOLLOW);
     end
   end
 

@@ -33,8 +33,7 @@ module regenerator
   localparam int BANK_BITS    = $clog2(BANKS);
   localparam int QUEUE_DEPTH  = BANKS * REWIND_CREDITS;
   localparam int QUEUE_W      = $clog2(QUEUE_DEPTH + 1);
-  localparam int RECORD_DEPTH = RING_SLOTS - 1;
-  localparam int RECORD_W     = $clog2(RECORD_DEPTH + 1);
+  localparam int RECORD_W     = $clog2(RING_SLOTS);
   localparam int CREDIT_W     = $clog2(REGEN_QUEUE_DEPTH + 1);
 
   // Replays started and not yet reported done. This bounds the queue of
@@ -54,7 +53,7 @@ module regenerator
     record_t      record;
   } rewind_t;
 
-  // Fetched record. Its first PSN is not kept, because it always follows
+  // Later record. Its first PSN is not kept, because it always follows
   // the last PSN of the message before it.
   typedef struct packed {
     logic [63:0]  addr;
@@ -109,13 +108,20 @@ module regenerator
   );
 
   // ====================================================================
-  // Fetched records
+  // Later records
   // ====================================================================
-  message_t             fetched;
-  message_t             waiting;
-  logic [RECORD_W-1:0]  record_count;
-  logic                 reload;
-  logic                 reload_direct;
+  // Records are kept by ring slot. Only one rewind's records are due or
+  // kept at a time, so a record always finds its entry free.
+  message_t                 fetched;
+  message_t                 waiting;
+  message_t                 store [RING_SLOTS];
+  logic [RING_SLOTS-1:0]    stored;
+  logic [RING_SLOTS-1:0]    expected;
+  logic [1:0]               next_slot;
+  logic                     from_bank;
+  logic                     record_take;
+  logic                     reload;
+  logic                     reload_direct;
 
   always_comb begin
     fetched.addr     = record_item.record.addr;
@@ -124,18 +130,30 @@ module regenerator
     fetched.msg_len  = record_item.record.msg_len;
   end
 
-  regen_fifo #(
-    .WIDTH ($bits(message_t)),
-    .DEPTH (RECORD_DEPTH)
-  ) u_record_buffer (
-    .clk       (clk),
-    .rst       (rst),
-    .push      (record_valid && !reload_direct),
-    .push_data (fetched),
-    .pop       (reload && !reload_direct),
-    .head      (waiting),
-    .count     (record_count)
-  );
+  // A record sent by the bank is kept only for the rewind that took the
+  // bank's records, and only for a slot that its replay uses.
+  assign from_bank   = record_item.kind == OUT_FOLLOW;
+  assign record_take = record_valid && (!from_bank || (expected[record_item.slot] && record_item.conn == fetch_conn));
+  assign waiting     = store[next_slot];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stored <= '0;
+    end else begin
+      if (reload && !reload_direct) begin
+        stored[next_slot] <= 1'b0;
+      end
+      if (record_take && !reload_direct) begin
+        stored[record_item.slot] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (record_take && !reload_direct) begin
+      store[record_item.slot] <= fetched;
+    end
+  end
 
   // ====================================================================
   // Cursor
@@ -148,6 +166,7 @@ module regenerator
   logic [PSN_W-1:0]     cursor_end;
   logic [LEN_W-1:0]     cursor_offset;
   logic [LEN_W-1:0]     cursor_last_offset;
+  logic [1:0]           cursor_slot;
   kind_t                cursor_kind;
   logic [WR_W-1:0]      cursor_wr_index;
   logic [ADDR_W-1:0]    cursor_addr;
@@ -173,11 +192,11 @@ module regenerator
   assign start       = (queue_count != '0) && cursor_free && (open_count != OPEN_W'(OPEN_LIMIT));
 
   // Next message, taken at once when its record is here, else waited for.
-  // A record that arrives while the buffer is empty goes straight to the
-  // cursor.
+  // A record that arrives when it is needed goes straight to the cursor.
+  assign next_slot     = cursor_slot + 2'd1;
   assign next_needed   = (issue && at_last && !at_end) || cursor_wait;
-  assign reload        = next_needed && (record_count != '0 || record_valid);
-  assign reload_direct = reload && (record_count == '0);
+  assign reload_direct = next_needed && !stored[next_slot] && record_take && (record_item.slot == next_slot);
+  assign reload        = (next_needed && stored[next_slot]) || reload_direct;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -208,6 +227,7 @@ module regenerator
   always_ff @(posedge clk) begin
     if (start) begin
       cursor_conn        <= queued.conn;
+      cursor_slot        <= queued.slot;
       cursor_scale       <= scale;
       cursor_psn         <= queued.psn;
       cursor_end         <= queued.next_psn - PSN_W'(1);
@@ -222,6 +242,7 @@ module regenerator
         cursor_offset <= at_last ? '0 : cursor_offset + LEN_W'(1);
       end
       if (reload) begin
+        cursor_slot        <= next_slot;
         cursor_last_offset <= next_message.msg_len - LEN_W'(1);
         cursor_kind        <= next_message.kind;
         cursor_wr_index    <= next_message.wr_index;
@@ -345,37 +366,37 @@ module regenerator
   logic [1:0]                      fetch_left;
   logic [1:0]                      fetch_slot;
   logic [9:0]                      fetch_conn;
-  logic                            early;
+  logic                            take;
   logic                            ahead;
-  logic [1:0]                      left_now;
-  logic [1:0]                      slot_now;
-  logic [9:0]                      conn_now;
-  logic [RECORD_W-1:0]             replies_due;
+  logic [RING_SLOTS-1:0]           later;
+  logic [RECORD_W:0]               replies_due;
   logic [BANKS-1:0][CREDIT_W-1:0]  credit;
   logic [BANK_BITS-1:0]            fetch_bank;
   logic [BANK_BITS-1:0]            done_bank;
-  logic                            record_room;
   logic                            send_fetch;
   logic [BANKS-1:0]                sent;
 
-  // A descriptor that arrives at an empty queue while no record is due
-  // sends its first fetch in its cycle of arrival, ahead of its own start.
-  // The replay in progress then needs no more records, so the new records
-  // wait in the buffer for their start.
-  assign early    = rewind_valid && (queue_count == '0) && (fetch_left == '0) &&
-                    (replies_due == '0) && (record_count == '0);
-  assign left_now = early ? 2'(arriving.count - 3'd1) : fetch_left;
-  assign slot_now = early ? arriving.slot + 2'd1 : fetch_slot;
-  assign conn_now = early ? arriving.conn : fetch_conn;
+  // The bank sends a rewind's later records behind its descriptor. A
+  // descriptor that arrives at an empty queue while no record is due or
+  // kept takes them and sends no fetch. Any other descriptor drops them
+  // and fetches its records from its start, one fetch a cycle.
+  assign take = rewind_valid && (queue_count == '0) && (fetch_left == '0) &&
+                (replies_due == '0) && (stored == '0) && (expected == '0);
 
-  assign fetch_bank = conn_now[BANK_BITS-1:0];
+  always_comb begin
+    later = '0;
+    for (int i = 1; i < RING_SLOTS; i++) begin
+      if (3'(i) < arriving.count) begin
+        later[2'(arriving.slot + 2'(i))] = 1'b1;
+      end
+    end
+  end
+
+  assign fetch_bank = fetch_conn[BANK_BITS-1:0];
   assign done_bank  = done_conn[BANK_BITS-1:0];
 
-  // Room for the reply is reserved before its fetch is sent
-  assign record_room = ((RECORD_W+1)'(replies_due) + (RECORD_W+1)'(record_count) < (RECORD_W+1)'(RECORD_DEPTH));
-
   // Fetches go first, because the replay in progress may be waiting for them
-  assign send_fetch = (left_now != '0) && (credit[fetch_bank] != '0) && record_room;
+  assign send_fetch = (fetch_left != '0) && (credit[fetch_bank] != '0);
   assign send_done  = !send_fetch && (done_count != '0) && (credit[done_bank] != '0);
 
   always_comb begin
@@ -387,33 +408,38 @@ module regenerator
     end
   end
 
-  // Later records of the restart message's ring, fetched on arrival or
-  // else at the start
   always_ff @(posedge clk) begin
     if (rst) begin
       fetch_left <= '0;
       ahead      <= 1'b0;
+      expected   <= '0;
     end else begin
       if (start && !ahead) begin
         fetch_left <= 2'(queued.count - 3'd1);
       end else begin
-        fetch_left <= left_now - 2'(send_fetch);
+        fetch_left <= fetch_left - 2'(send_fetch);
       end
-      if (early) begin
+      if (take) begin
         ahead <= 1'b1;
       end else if (start) begin
         ahead <= 1'b0;
+      end
+      if (take) begin
+        expected <= later;
+      end else if (record_take && from_bank) begin
+        expected[record_item.slot] <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (start && !ahead) begin
+    if (take) begin
+      fetch_conn <= arriving.conn;
+    end else if (start && !ahead) begin
       fetch_conn <= queued.conn;
       fetch_slot <= queued.slot + 2'd1;
     end else begin
-      fetch_conn <= conn_now;
-      fetch_slot <= slot_now + 2'(send_fetch);
+      fetch_slot <= fetch_slot + 2'(send_fetch);
     end
   end
 
@@ -429,8 +455,8 @@ module regenerator
   always_ff @(posedge clk) begin
     if (send_fetch) begin
       regen_req.op   <= REGEN_FETCH;
-      regen_req.conn <= conn_now;
-      regen_req.slot <= slot_now;
+      regen_req.conn <= fetch_conn;
+      regen_req.slot <= fetch_slot;
     end else if (send_done) begin
       regen_req.op   <= REGEN_DONE;
       regen_req.conn <= done_conn;
@@ -455,7 +481,7 @@ module regenerator
       replies_due <= '0;
       open_count  <= '0;
     end else begin
-      replies_due <= replies_due + RECORD_W'(send_fetch) - RECORD_W'(record_valid);
+      replies_due <= replies_due + (RECORD_W+1)'(send_fetch) - (RECORD_W+1)'(record_valid && !from_bank);
       open_count  <= open_count + OPEN_W'(start) - OPEN_W'(send_done);
     end
   end
@@ -479,15 +505,17 @@ module regenerator
   // ====================================================================
   // Checks
   // ====================================================================
-  // A replay uses every record it fetched, so none is left at the next
-  // start unless that start's own fetches went ahead
+  // A replay uses every record it fetched or took, so none is due or left
+  // at the start of a replay that fetches its own
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(start && (queued.count == '0 || queued.count > 3'(RING_SLOTS))));
       assert (!(start && queued.psn == queued.next_psn));
-      assert (!(start && !ahead && (fetch_left != '0 || replies_due != '0 || record_count != '0)));
-      assert (!(record_valid && replies_due == '0));
-      assert (!(record_valid && record_item.conn != fetch_conn));
+      assert (!(start && !ahead && (fetch_left != '0 || replies_due != '0 || stored != '0 || expected != '0)));
+      assert (!(record_valid && !from_bank && replies_due == '0));
+      assert (!(record_valid && !from_bank && record_item.conn != fetch_conn));
+      assert (!(record_take && stored[record_item.slot]));
+      assert (!(cursor_wait && !cursor_valid));
       for (int b = 0; b < BANKS; b++) begin
         assert (!(regen_pop[b] && !sent[b] && credit[b] == CREDIT_W'(REGEN_QUEUE_DEPTH)));
       end
