@@ -270,13 +270,14 @@ sequence-error NAK rewound, so a NAK sent before a timeout's replay reached
 the responder took a second retry.
 
 A rewind replays every packet from the restart PSN to the next PSN minus one,
-one header a cycle, each equal to its original except for ``retransmit``. The
-one exception is the end of the restart message. When it holds n packets from
-the restart PSN, n below nine, 9 - n cycles without a replayed header pass
-before the next message's first header, with ``hdr_ready`` high and the
-regenerator and the connection's bank otherwise idle. A rewind that waited
-behind another replay pauses there for 11 - n cycles, and traffic in the bank
-can lengthen either pause. Every header of the connection that left before the
+one header a cycle, each equal to its original except for ``retransmit``. With
+``hdr_ready`` high, no other replay in progress and the connection's bank
+otherwise idle, this also holds across every message boundary. A rewind that
+starts while another replay is in progress can pause at the end of its restart
+message. When that message holds n packets from the restart PSN, n below 11,
+up to 11 - n cycles without a replayed header then pass before the next
+message's first header. Traffic in the bank can lengthen a replay of either
+kind. Every header of the connection that left before the
 rewind precedes the replay on the header stream, and no newer header of the
 connection appears before the replay has finished. A replay has finished when
 its last header has entered the header port register. Until then a read of

@@ -107,7 +107,8 @@ A rewind leaves the bank as a rewind descriptor on the bank's own output lane,
 behind every header of the connection that the bank has already issued. The
 header merge hands the descriptor to the regenerator when it reaches the head
 of its lane queue, or at once when that queue is empty, without using an
-output slot. The regenerator fetches the later records from the bank, rebuilds
+output slot. The bank sends the later records of the rewind behind its
+descriptor, or the regenerator fetches them from the bank. It rebuilds
 each header and offers the replay to the header merge, which gives replayed
 and new headers alternate slots. When the last replayed header has entered the
 port register, the regenerator tells the bank that the replay is done.
@@ -124,6 +125,7 @@ Item             Contents
 ``OUT_REWIND``   Connection, restart PSN, next PSN, MTU code, slot and record of the
                  message holding the restart PSN, count of records up to the ring tail
 ``OUT_RECORD``   Connection, slot and record, the reply to a record fetch
+``OUT_FOLLOW``   Connection, slot and record, sent by the bank behind a rewind descriptor
 ===============  ====================================================================
 
 2.3 Channels
@@ -300,8 +302,8 @@ keeps ring readers out until it drains. Requests
 never read the ring themselves.
 
 Acknowledgments, flushes, expiries, pending-rewind starts, replay done and
-close read the head's word in B0, and a record fetch reads the word of its
-slot. An acknowledgment that retires every record of the word it read and
+close read the head's word in B0, and a record fetch or a record read sent
+behind a rewind (section 3.7) reads the word of its slot. An acknowledgment that retires every record of the word it read and
 still has messages outstanding leaves a continuation for the other word. A
 flush completes up to two messages a pass in the same way. A sequence-error
 NAK whose first pass starts at the upper record keeps the lower record of that
@@ -392,6 +394,25 @@ PSN, the next PSN, the MTU code, the head's slot and its record, which holds the
 restart PSN. Because the descriptor follows every earlier header of its
 connection down the same lane, no older header of the connection can follow
 the replay.
+
+The bank also sends the rewind's later records, so that the regenerator need
+not fetch them (section 4). B1 flags every pass that can start a rewind while
+two or more records are outstanding: a NAK's last pass, an expiry, a
+pending-rewind start, and a replay done with a rewind pending. In B2 such a
+pass offers the select two record reads, in the same way as continuations.
+One reads the head's word and sends its other record, the other reads the
+other word and sends both of its records, each in its own B2 as
+``OUT_FOLLOW`` items. A read sends only the records that the replay uses,
+judged from the ring head, record count and ``replaying`` that B1 forwards
+from its parent. A request issued between the parent and the reads can change
+only the ``parked`` bit, because the rewind has already set ``replaying``. The
+read that holds the next message in ring order is offered at once, so it
+reaches B0 in its parent's B2, and the other is queued and follows a cycle
+later. A single read needs one lane entry and a read of both records two. The
+reads are offered before B2 decides on the rewind, so they also run where no
+rewind starts, and then send records only during a replay. An exhaustion queues its flush in place
+of the reads not yet taken. The regenerator drops every bank record that no
+waiting rewind of its connection takes.
 
 A rewind that cannot start at once does not wait in the pipeline. Its event
 sets the pending bit and leaves, so acknowledgments of other connections keep
@@ -492,13 +513,15 @@ packet offset (restart PSN minus first PSN), the address (record address plus
 offset times the MTU) and the opcode from the kind and the place, which it
 rebuilds from the offset and the message length. It then offers one header a
 cycle up to the next PSN minus one, moving to the following message at its
-first PSN. It fetches each later record from the bank (``REGEN_FETCH``, with
-the slot), one fetch a cycle, and reserves room for the reply before it sends
-the fetch, so a reply never waits at the header merge. A descriptor that
-arrives at an empty rewind queue while the replay in progress needs no more
-records sends its first fetch in its own cycle of arrival. Any other
-descriptor sends its fetches from the replay's start. A record that arrives
-while the replay waits for it goes straight into the cursor. A replayed header
+first PSN. The later records come from the bank. A descriptor that arrives
+at an empty rewind queue while no record of another replay is due or kept
+takes the records that its bank sends behind it (section 3.7) and keeps those
+of the slots that its replay uses. Any other descriptor drops them and fetches
+its later records from the bank from the replay's start (``REGEN_FETCH``, with
+the slot), one fetch a cycle. Records are kept by ring slot, and only one
+replay's records are due or kept at a time, so a record always finds its entry
+free and their order of arrival does not matter. A record that arrives while the
+replay waits for it goes straight into the cursor. A replayed header
 carries ``retransmit`` = 1 and otherwise equals the original header of its
 PSN.
 
@@ -521,34 +544,39 @@ replaying and a close of it waits (section 3.8).
 4.1 Replay rate
 ---------------
 
-A fetch takes ten cycles from the regenerator's request to its record's
-arrival: the request register, the crossbar's centre and pair registers, the
-bank's regenerator queue, B0 to B2, and the bank output FIFO, pair lane,
-centre register and merge record register on the way back. The following
-table gives the cycles after the NAK's transfer of a replay of four
-one-packet messages with ``hdr_ready`` high and no other replay. The
-descriptor reaches the regenerator in cycle 10 and sends the first fetch at
-once, and the later records arrive one a cycle.
+The later records of a rewind that starts at once reach the regenerator right
+behind its descriptor. The following table gives the cycles after the NAK's
+transfer of a replay of four one-packet messages with ``hdr_ready`` high and
+no other replay, with the ring head in the lower half of its word. The
+descriptor leaves B2 in cycle 6 and reaches the regenerator in cycle 10. The
+read of the head's word follows it two cycles behind, the read of the other
+word three, and the lane carries one item a cycle.
 
 ==============================================  ==========  ==========  ==========
 Step                                            Record 2    Record 3    Record 4
 ==============================================  ==========  ==========  ==========
-Fetch sent                                      10          11          12
-Fetch pushed into the bank's queue              13          14          15
-Fetch in B0                                     14          15          16
-Record at the regenerator                       20          21          22
-First header of the record's message valid      23          24          25
+Record read in B0                               6           7           7
+Put on the lane in B2                           8           9           9
+Record at the regenerator                       12          13          14
+First header of the record's message valid      15          16          17
 ==============================================  ==========  ==========  ==========
 
-The first replayed header is valid in cycle 14. A replay therefore gives one
-header a cycle when its restart message holds at least nine packets from the
-restart PSN. A shorter restart message of n packets leaves 9 - n cycles
-without a replayed header before the next message, and later message
-boundaries cost nothing. A descriptor that waits behind another replay sends
-its fetches from its start, and the first record then arrives 11 cycles after
-it, so the pause is 11 - n cycles. A shorter pause would need the later
-records read by the bank as it starts the rewind, which this design does not
-do.
+A record goes into the cursor in its cycle of arrival, so every record comes
+just in time. With the head in the upper half of its word, the read of the
+other word goes first and records 2 and 3 arrive in cycles 12 and 13, and
+record 4 in cycle 14. Where the NAK's last pass is a continuation, every row
+is two cycles later, as is the first header (section 12.5). A replay that starts at once therefore gives one
+header a cycle across every message boundary.
+
+A descriptor that waits behind another replay drops its bank's records and
+fetches them from its start. A fetch takes ten cycles from the regenerator's
+request to its record's arrival: the request register, the crossbar's centre
+and pair registers, the bank's regenerator queue, B0 to B2, and the bank output
+FIFO, pair lane, centre register and merge record register on the way back.
+The first record then arrives 11 cycles after the start, so a restart message
+of n packets from the restart PSN, n below 11, is followed by 11 - n cycles
+without a replayed header. Later records follow one a cycle, so later message
+boundaries cost nothing.
 
 5. Crossbar and credit loops
 ============================
