@@ -1277,8 +1277,9 @@ rules are those of sections 3.6 to 3.8.
 
 The bank pipeline model runs one bank cycle by cycle with the stages, the
 forwarding, the write buffer with its fill reads, the park queue, the
-continuations, the head hold and the select rules of section 3, against a
-regenerator with one rewind credit that another bank's replay can hold. It
+continuations, the record reads behind a rewind, the head hold and the select
+rules of section 3, against a regenerator with one rewind credit that another
+bank's replay can hold. It
 has two connections, one sending five one-packet messages and the other a
 two-packet and a one-packet message before it is closed, at a PSN space of 8,
 with four ring slots, two park places, a request queue of two, a write buffer

@@ -96,16 +96,20 @@ type
     status : status_t;
     slot   : slot_t;
     kept   : boolean;
+    follow : boolean;
   end;
 
-  -- cont marks a continuation, chain a pass that leaves one, found in B1
+  -- cont marks a continuation, chain a pass that leaves one, follow a pass
+  -- that may start a rewind and offers the record reads behind it, both
+  -- found in B1
   stage_t : record
     valid : boolean;
     event : event_t;
     state : state_t;
     ring  : array [half_t] of msg_t;
-    cont  : boolean;
-    chain : boolean;
+    cont   : boolean;
+    chain  : boolean;
+    follow : boolean;
   end;
 
   written_t : record
@@ -135,6 +139,7 @@ type
     next    : psn_t;
     slot    : slot_t;
     message : msg_t;
+    take    : boolean;
   end;
 
   regen_req_t : record
@@ -199,6 +204,10 @@ var
   replay      : rewind_t;
   replay_psn  : psn_t;
   fetching    : boolean;
+  -- records that the bank sent behind the rewind that took them, by slot
+  expected    : array [slot_t] of boolean;
+  expect_conn : conn_t;
+  taken       : array [slot_t] of msg_t;
 
   -- send pipeline
   offered     : array [conn_t] of msg_count_t;
@@ -387,7 +396,7 @@ begin
   -- A queued continuation goes first, then one that B2 leaves in this
   -- cycle, and nothing else issues meanwhile.  Neither waits for its
   -- parent, whose write B1 forwards.
-  if cont_fill > 0 | (b2.valid & b2.chain) then
+  if cont_fill > 0 | (b2.valid & (b2.chain | b2.follow)) then
     return (s = SRC_CONT & i = 0 & reader_room()) | (s = SRC_NONE & i = 0);
   endif;
   switch s
@@ -480,6 +489,42 @@ begin
   assert rd[h] = shadow_ring[e.conn][e.word * 2 + h] "ring word read differs from the last record written";
 end;
 
+-- The record reads behind a rewind: the head's word first, then the other.
+-- The regenerator keeps records by slot, so their order only decides when
+-- each arrives.
+function follow_read(parent: event_t; n: half_t): event_t;
+var r: event_t;
+begin
+  r := parent;
+  r.kind := EV_FETCH;
+  r.kept := false;
+  r.follow := true;
+  undefine r.status;
+  undefine r.psn;
+  undefine r.packet;
+  undefine r.slot;
+  if n = 1 then r.word := 1 - parent.word; endif;
+  return r;
+end;
+
+-- A slot that holds a record after the head
+function later(st: state_t; slot: slot_t): boolean;
+var distance: 0..SLOTS-1;
+begin
+  distance := (slot + SLOTS - st.head) % SLOTS;
+  return distance != 0 & distance < st.count;
+end;
+
+-- A record sent behind a rewind is kept only for a rewind that took its
+-- bank's records, and only for a slot that its replay uses.
+procedure deliver(c: conn_t; slot: slot_t; m: msg_t);
+begin
+  if expected[slot] & expect_conn = c then
+    taken[slot] := m;
+    expected[slot] := false;
+  endif;
+end;
+
 procedure continue_with(k: kind_t; st: status_t);
 begin
   cont_new_valid := true;
@@ -488,6 +533,7 @@ begin
   cont_new.status := st;
   cont_new.word := s.head / 2;
   cont_new.kept := false;
+  cont_new.follow := false;
 end;
 
 procedure record_write(c: conn_t; slot: slot_t; m: msg_t);
@@ -503,6 +549,14 @@ begin
     buffer[buffer_fill].fill := s.count = SLOTS - 1;
   endif;
   buffer_fill := buffer_fill + 1;
+end;
+
+function no_records(): boolean;
+begin
+  for k: slot_t do
+    if expected[k] | !isundefined(taken[k]) then return false; endif;
+  endfor;
+  return true;
 end;
 
 procedure start_rewind();
@@ -529,6 +583,15 @@ begin
   rewind.next := s.next_psn;
   rewind.slot := s.head;
   rewind.message := m;
+  -- The descriptor takes the records that the bank sends behind it when
+  -- no record of another replay is due or kept.
+  rewind.take := !fetching & no_records();
+  if rewind.take then
+    expect_conn := e.conn;
+    for k: slot_t do
+      expected[k] := later(s, k);
+    endfor;
+  endif;
   s.replaying := true;
   s.pending := false;
   pend[e.conn] := false;
@@ -811,9 +874,14 @@ begin
   use_kept := false;
   pass_cont := b2.cont;
 
-  -- data checks against the reference
+  -- data checks against the reference. A record read behind a rewind can
+  -- miss the write of a request issued between its parent and it, which
+  -- parks, so it relies on the ring fields and the replay flag alone.
   if reads_state(e.kind) then
     assert same_state(s, shadow[e.conn]) "event computes on a stale state";
+  elsif e.follow then
+    assert s.head = shadow[e.conn].head & s.count = shadow[e.conn].count &
+           s.replaying = shadow[e.conn].replaying "record read on a stale ring state";
   endif;
 
   switch e.kind
@@ -862,11 +930,22 @@ begin
       if s.oldest_psn != s.next_psn then s.timer := TIMER_ACK; else s.timer := TIMER_OFF; endif;
     endif;
   case EV_FETCH:
-    assert replay_on & replay.conn = e.conn & fetching "record fetch without a replay";
-    check_record(e.slot % 2);
-    replay.slot := e.slot;
-    replay.message := rd[e.slot % 2];
-    fetching := false;
+    if e.follow then
+      -- records of its word that a replay uses, from the state that B1
+      -- forwarded from the parent
+      for h: half_t do
+        if s.replaying & later(s, e.word * 2 + h) then
+          check_record(h);
+          deliver(e.conn, e.word * 2 + h, rd[h]);
+        endif;
+      endfor;
+    else
+      assert replay_on & replay.conn = e.conn & fetching "record fetch without a replay";
+      check_record(e.slot % 2);
+      replay.slot := e.slot;
+      replay.message := rd[e.slot % 2];
+      fetching := false;
+    endif;
   case EV_CLOSE:
     if !s.open then
       cfg_valid := false;
@@ -981,6 +1060,7 @@ begin
   b0.valid := src != SRC_NONE;
   b0.cont := src = SRC_CONT;
   b0.chain := false;
+  b0.follow := false;
   undefine b0.event;
   switch src
   case SRC_NONE:
@@ -1014,10 +1094,13 @@ begin
       endfor;
       undefine cont[cont_fill - 1];
       cont_fill := cont_fill - 1;
-    else
+    elsif b2.chain then
       b0.event := b2.event;
       b0.event.word := 1 - b2.event.word;
       b0.event.kept := save;
+      bypass := true;
+    else
+      b0.event := follow_read(b2.event, 0);
       bypass := true;
     endif;
   case SRC_EXPIRY:
@@ -1044,6 +1127,10 @@ begin
     b0.event.conn := 1;
   endswitch;
 
+  if b0.valid & src != SRC_CONT then
+    b0.event.follow := false;
+  endif;
+
   -- B0 read of state, head word flop and ring word, all before this
   -- cycle's writes
   ring_read := false;
@@ -1051,7 +1138,7 @@ begin
   undefine b0.ring;
   if b0.valid then
     c := b0.event.conn;
-    if reads_state(b0.event.kind) then
+    if reads_state(b0.event.kind) | b0.event.follow then
       b0.state := state_mem[c];
     endif;
     if reads_ring(b0.event.kind) then
@@ -1071,7 +1158,7 @@ begin
       assert !(b3.valid & b3.conn = c) & !(written.valid & written.conn = c)
         "ring reader needs a forwarded state";
     endif;
-    if reads_state(b1.event.kind) then
+    if reads_state(b1.event.kind) | b1.event.follow then
       if b3.valid & b3.conn = c then
         b1.state := b3.state;
       elsif written.valid & written.conn = c then
@@ -1088,6 +1175,9 @@ begin
       endfor;
     endif;
     b1.chain := leaves_continuation(b1);
+    b1.follow := (b1.event.kind = EV_NAK | b1.event.kind = EV_EXPIRY | b1.event.kind = EV_RESUME |
+                  b1.event.kind = EV_DONE) & !b1.chain & b1.state.count > 1 &
+                 (b1.event.kind != EV_DONE | b1.state.pending);
   endif;
 
   -- parked entries woken by the state that B3 writes
@@ -1173,7 +1263,22 @@ begin
     if b2.chain then
       cont_new.kept := save;
     endif;
-    if bypass then
+    if b2.follow & !cont_new_valid then
+      -- the record reads not taken from B2 are queued
+      assert cont_fill + 2 <= CONT_DEPTH "continuation overrun";
+      if !bypass then
+        cont[cont_fill] := follow_read(b2.event, 0);
+        cont_fill := cont_fill + 1;
+      endif;
+      cont[cont_fill] := follow_read(b2.event, 1);
+      cont_fill := cont_fill + 1;
+    elsif b2.follow then
+      -- an exhaustion queues its flush instead
+      assert cont_new.kind = EV_FLUSH "record reads beside a continuation";
+      assert cont_fill < CONT_DEPTH "continuation overrun";
+      cont[cont_fill] := cont_new;
+      cont_fill := cont_fill + 1;
+    elsif bypass then
       assert cont_new_valid & cont_new.word = b0.event.word & cont_new.kept = b0.event.kept
         "continuation taken from B2 differs from the pass";
     elsif cont_new_valid then
@@ -1266,6 +1371,8 @@ begin
   rewind_valid := false; undefine rewind;
   replay_on := false; undefine replay; undefine replay_psn;
   fetching := false;
+  for k: slot_t do expected[k] := false; endfor;
+  undefine expect_conn; undefine taken;
   acks_left := ACKS;
 end;
 
@@ -1371,7 +1478,13 @@ begin
     assert distance(replay_psn, header_next[replay.conn]) > 0 "replay of a PSN never sent";
     replay_psn := psn_add(replay_psn, 1);
   endwhile;
-  if replay_psn != replay.next & !regen_valid then
+  if replay_psn != replay.next & replay.take then
+    if !isundefined(taken[(replay.slot + 1) % SLOTS]) then
+      replay.slot := (replay.slot + 1) % SLOTS;
+      replay.message := taken[replay.slot];
+      undefine taken[replay.slot];
+    endif;
+  elsif replay_psn != replay.next & !regen_valid then
     regen_valid := true;
     regen_req.op := REGEN_FETCH;
     regen_req.conn := replay.conn;
