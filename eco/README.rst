@@ -6,8 +6,15 @@ A functional change to a released layout is made as an ECO on that
 release's routed database. The change is written as a patch of the sources
 (RTL, testbench, reference model and design description), and it is
 signed off with a configuration of its own, which holds the frozen rules
-against the base layout. Neither is kept in the tree once the change has
-been taken into the sources of a later base-layer release.
+against the base layout.
+
+From release 1.4 these rules are not part of the build or of CI, because
+release 1.4 is a base-layer revision whose sources carry the change. The
+make rules (``eco/eco.mk``), release 1.4's patch and its sign-off
+configuration (``signoff/courser_rtx_1_4.toml``) stay in the tree as they
+ran on release 1.3's layout in run r27, and they run at commit 9e7b3bf,
+where the Makefile includes ``eco/eco.mk`` and the sources are release
+1.3's.
 
 1. Flow
 =======
