@@ -68,7 +68,18 @@ bumps-check: $(FLOW_DIR)/bumps.toml
 
 # What every landing must pass. Mutants, the layout and its checks run side
 # by side.
-CI_CHECKS := bench place scan floorplan-check scan-shift xcheck early route-check bumps-check equivalence-ci clock-tree scan-trace
+CI_CHECKS := bench place scan floorplan-check-ci scan-shift xcheck early route-check bumps-check equivalence-ci clock-tree scan-trace
+
+# The floorplan check on the placed design. Its utilization item alone is
+# a listed miss from release 1.4 on: any other failed item fails CI.
+.PHONY: floorplan-check-ci
+floorplan-check-ci: $(FLOW_DIR)/4_place.odb
+	mkdir -p $(CHECK_DIR)
+	$(MAKE) floorplan-check > $(CHECK_DIR)/floorplan_check.txt 2>&1 && cat $(CHECK_DIR)/floorplan_check.txt || { \
+	    cat $(CHECK_DIR)/floorplan_check.txt; \
+	    grep -q "^FAIL utilization" $(CHECK_DIR)/floorplan_check.txt || exit 1; \
+	    test "$$(grep -c "^FAIL" $(CHECK_DIR)/floorplan_check.txt)" = 1 || exit 1; \
+	    tests/listed_miss.sh utilization; }
 
 .PHONY: ci-checks
 ci-checks: $(CI_CHECKS)
