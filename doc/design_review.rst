@@ -848,3 +848,160 @@ table.
        rounds, GBN-18 and GBN-19 with the NAK in the replay; the testbench
        notes list GBN-17 to GBN-19 against it.
      - ``+test=rnr+rnr7``
+
+7. Release 1.4 defect review
+============================
+
+Release 1.4 became a base-layer revision when six faults were found at the
+ports of the release 1.3 sources with the RNR limit 7 rule applied. Each was
+worked through with its inputs at the ports at ``BANKS`` = 4 and 8, mended
+in the RTL with the documents, given a testbench case that fails before the
+mend, and laid out with the others in a new layout from synthesis (run r28).
+Two testbench figures were also found weaker than their targets, and the
+interface document incomplete in thirteen places. The faults are given in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 30 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-60
+     - Ring head at slot 2, a three-packet message M at P+2 to P+4, a
+       sequence-error NAK of P+2 and three cycles later one of P+4, which
+       merges into the running replay. The chained replay from P+4 rebuilds
+       its header from the record in slot 0 (offset 4, opcode 0x07, another
+       work request) because replay done read ring word 0. Head at slot 3
+       fails alike.
+     - Major
+     - Replay done reads the word at the connection's head, as the other
+       ring readers do; only a fetch names its own slot (specification,
+       section 3.4).
+     - ``chain`` in ``+test=order+chain+pace``: 16 mismatches on the release
+       1.3 sources with the 1.4 rule, passes on 1.4
+   * - DR-61
+     - Three connections fill their rings and the bank's 8 park places, so
+       the request queue holds; packets at offsets 2 to 5 of connection x
+       wait in it while x is closed and opened again. The reopened x sends
+       them as four headers with the new PSNs and the old message's fields.
+     - Major
+     - While an open that takes effect is in B3, the request queue marks
+       every waiting entry of its connection and any request arriving in
+       that cycle, and B2 drops a marked request as one of a closed
+       connection. Neither operation waits for the queue, so a close still
+       completes while a connection at RNR limit 7 holds the park queue
+       full. Interface, section 8, states the order; bank pipeline model,
+       recovery run with the reopen (decision 13).
+     - ``overtake`` in ``+test=config+tail+overtake``; the recovery run
+       without the mark fails
+   * - DR-62
+     - Seven headers replayed, ``hdr_ready`` held low from the cycle after
+       the fifth transfers. The last header waits in the merge's skid
+       entry, but replay done has reached the bank: a read gives
+       ``replaying`` 0, and a close and an open complete before that header
+       leaves with the old PSN.
+     - Major
+     - The header merge reports the load of a replay's last header into the
+       port register, with its connection, and the regenerator sends replay
+       done from that report (specification, section 2.2).
+     - ``tail`` in ``+test=config+tail+overtake``
+   * - DR-63
+     - One connection, four one-packet messages, a sequence-error NAK of the
+       first: replayed headers in cycles t, t+12, t+14 and t+16, because the
+       later records were fetched only when the replay started and the
+       bank's regenerator queue paused after each pop.
+     - Major
+     - A pass that can start a rewind with two or more records outstanding
+       offers two record reads from B2, which send the later records behind
+       the descriptor (records 12, 13 and 14 cycles after the NAK); the
+       regenerator keeps records by slot, takes its bank's records when the
+       rewind starts at once and fetches otherwise; the bank's regenerator
+       queue issues back to back. A rewind that waits behind another replay
+       can still pause up to 11 - n cycles after a restart message of n
+       packets (interface, section 4.1).
+     - ``pace`` in ``+test=order+chain+pace``: widest gap 1 cycle at both
+       bank counts; bank pipeline model, decision 14
+   * - DR-64
+     - A NAK whose retirement moves the head into the other ring word takes
+       18 cycles to the first replayed header, and one with the head at slot
+       1 that retires three records 22, against 16, on every bank, because
+       each continuation waited until its parent left B3.
+     - Major
+     - The continuation is found in B1, offered from B2 and issued two
+       cycles behind its parent with the forwarded state; a NAK whose first
+       pass starts at the upper record keeps the lower record, so no third
+       pass is needed (specification, section 12.5: 14 and 16 cycles).
+     - ``+test=nak`` on every bank with the head moving and with two
+       continuations: 16 cycles at worst
+   * - DR-65
+     - Every connection open, one one-packet request a cycle on a connection
+       chosen uniformly at random and one acknowledgment a cycle, ``BANKS``
+       = 4: ``req_ready`` falls on three of four seeds in 60,000 cycles,
+       because each record write cost a fill read and a write, and
+       acknowledgment reads took the cycles in which the write buffer
+       drained, so a bank took at most two events in three cycles. DR-29
+       understated this with its traffic of 64 connections.
+     - Major
+     - A record whose other half holds no outstanding record is written
+       without a fill read, and ring readers wait in the cycle after a fill
+       read, as the specification (section 3.4) and the model already said.
+     - ``+test=workload`` and ``+test=seeds`` over all 1,024 connections;
+       ``make seed-sweep``, seeds 1 to 960
+   * - DR-66
+     - ``+test=nak`` never retired every record of the head's word, so its
+       figure (14 cycles) was always the case without a continuation; the
+       sustained-rate runs and the seed sweep spread their traffic over 64
+       connections with messages of up to 6 packets, which hid DR-65.
+     - Major
+     - The NAK run measures NAKs that move the head into the other word and
+       NAKs that need two continuations on every bank, and reports the
+       worst; the workload, quarter load, seeds and the seed sweep open all
+       1,024 connections and offer one-packet messages on connections chosen
+       uniformly at random.
+     - ``+test=nak``, ``+test=workload``, ``+test=seeds``,
+       ``make seed-sweep``
+   * - DR-67
+     - The interface document gave the ``SWEEP`` reset value and the
+       initialization time of four banks as if they held at eight, a
+       latest timer firing that a timer armed late in a unit exceeds, a
+       reset answer that the slave gives only while ``ahb_hready`` stays
+       low, and left out ten rules that a verifier needs (rewind credits,
+       a waiting rewind's count, an armed RNR wait after an ACK, the ring
+       head after an open, ``COMMAND`` reads, a closed connection's state
+       word, ``COMMAND`` held behind a bank's output, the release notice at
+       a close, a request valid at a close, which traffic the rate holds
+       for). The testbench held eight banks to four-bank figures.
+     - Minor
+     - The interface gives each value for ``BANKS`` = 4 and 8 and the rules
+       as the design behaves; specification 9.3 gives the timer's lateness
+       as two units; the testbench derives its figures from ``BANKS``.
+     - Twelve testbench runs at ``BANKS`` = 4 and 8
+   * - DR-68
+     - The release 1.4 mends add about 1,900 cells (the record reads and
+       the kept NAK record in each bank, the regenerator's record store by
+       slot, the open's mark), so the frozen core is 65.0% full at
+       placement and 66.6% at the end, against 62% within 3 points. The
+       outline cannot grow, since the die is at its 75,800 um2 limit.
+     - Major
+     - Open. The deepest use of a request queue over seeds 1 to 960 was 10
+       of its 16 credits, so two to three entries could go (about 0.3 to 0.7
+       points), and the spare islands take 0.19 points; neither closes the
+       gap alone, and both change what release 1.3 was sized for.
+     - Floorplan check (utilization item, listed miss in CI) and
+       ``make utilization`` on the final layout
+   * - DR-69
+     - *Protocol model findings*, section 1.2: an acknowledgment that moves
+       the oldest PSN while a rewind waits for a credit reloads the counts;
+       in the engine the waiting rewind took its count when it was raised,
+       so the count reads its limit afterwards, while in the model the
+       start takes the count after the reload and leaves the limit minus
+       one. The repeated-NAK rule depends on whether a count is below its
+       limit, so the model does not cover this case.
+     - Minor
+     - Open. The model notes state the difference; the engine then spends
+       one retry on a stale NAK, as in DR-37.
+     - None yet
