@@ -981,7 +981,7 @@ the following table.
        as two units; the testbench derives its figures from ``BANKS``.
      - Twelve testbench runs at ``BANKS`` = 4 and 8
    * - DR-68
-     - The release 1.4 mends add about 1,900 cells (the record reads and
+     - The release 1.4 mends add about 5,900 synthesized cells (the record reads and
        the kept NAK record in each bank, the regenerator's record store by
        slot, the open's mark), so the frozen core is 65.0% full at
        placement and 66.6% at the end, against 62% within 3 points. The
