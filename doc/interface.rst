@@ -327,8 +327,9 @@ notice after its last flushed parked request. A close waits until no rewind or
 replay of the connection remains, so a reopened connection never inherits old
 state. The send pipeline must have stopped offering requests of the connection
 before the close is issued. A request already valid on the port then stays
-valid (section 1) and is taken after the close, as a request of a closed
-connection. Requests that the port took before the close and that still wait
+valid (section 1). If the port takes it after the close has taken effect, it
+is a request of a closed connection; if earlier, section 8 gives its order
+against the close. Requests that the port took before the close and that still wait
 in the engine never reach the reopened connection (section 8). A message of a
 closed connection completes with status 4 at its first or only packet, with no
 header, and its middle and last packets give nothing. Acknowledgments of a
@@ -352,8 +353,10 @@ one connection each see the other's update.
 From the cycle in which a sequence-error NAK transfers on the acknowledgment
 port to the cycle in which the first replayed header is valid on the header
 port takes at most 16 cycles, for any bank, when no other replay is running,
-``hdr_ready`` is high and no event of the NAK's connection is ahead of it in
-its bank. A NAK that transfers in the cycle after an ACK of its connection
+``hdr_ready`` is high, no event of the NAK's connection is ahead of it in its
+bank and no other event waits in its bank. Events that the bank has taken
+before the NAK, such as a request of another connection whose record needs a
+fill read, do not lengthen it. A NAK that transfers in the cycle after an ACK of its connection
 takes 17 cycles in releases 1.1 and 1.2.
 
 5.3 Timers

@@ -290,7 +290,9 @@ buffer's entries for its word, later entries over earlier ones, so records
 written by events one to three cycles apart are never lost. The head entry
 drains on a cycle without a ring read: it first reads its word (a fill read)
 and writes the whole word in the next cycle, and no ring read may take that
-cycle. A ring reader that waits goes first in the cycle after. Two entries
+cycle but a sequence-error NAK's pass or its continuation, after which the
+fill read is made again, so that the NAK path keeps its count of section
+12.5. A ring reader that waits goes first in the cycle after. Two entries
 that make up one word are written together without the fill read. So is an
 entry whose other half holds no outstanding record, with a copy of its record
 in that half. B2 marks such an entry from the record count before the write:

@@ -348,6 +348,21 @@ begin
   return buffer_fill < BUF_DEPTH & !fill_valid;
 end;
 
+-- A sequence-error NAK's pass or continuation takes the write cycle too,
+-- and the fill read is made again.
+function nak_room(k: kind_t): boolean;
+begin
+  return reader_room() | (k = EV_NAK & buffer_fill < BUF_DEPTH);
+end;
+
+-- Kind of the continuation that would issue in this cycle
+function cont_kind(): kind_t;
+begin
+  if cont_fill > 0 then return cont[0].kind; endif;
+  if b2.chain then return b2.event.kind; endif;
+  return EV_FETCH;
+end;
+
 function requests_in_flight(): 0..2;
 var n: 0..2;
 begin
@@ -407,7 +422,7 @@ begin
   -- cycle, and nothing else issues meanwhile.  Neither waits for its
   -- parent, whose write B1 forwards.
   if cont_fill > 0 | (b2.valid & (b2.chain | b2.follow)) then
-    return (s = SRC_CONT & i = 0 & reader_room()) | (s = SRC_NONE & i = 0);
+    return (s = SRC_CONT & i = 0 & nak_room(cont_kind())) | (s = SRC_NONE & i = 0);
   endif;
   switch s
   case SRC_NONE:
@@ -417,7 +432,7 @@ begin
            park_fill + new_requests_in_flight() < PARK_SLOTS &
            buffer_fill + requests_in_flight() < BUF_DEPTH;
   case SRC_ACK:
-    return i = 0 & ack_valid & !blocked(ack_event.conn) & !near(ack_event.conn) & reader_room();
+    return i = 0 & ack_valid & !blocked(ack_event.conn) & !near(ack_event.conn) & nak_room(ack_event.kind);
   case SRC_PARK:
     return park_eligible(i) & !blocked(park[i].conn) &
            buffer_fill + requests_in_flight() < BUF_DEPTH;
@@ -1230,7 +1245,10 @@ begin
 
   -- ring write buffer: the write after a fill read, or, if the port is
   -- free, a write of two entries that make up one word or a fill read
-  if fill_valid then
+  if fill_valid & ring_read then
+    fill_valid := false;
+    undefine fill_other;
+  elsif fill_valid then
     ring_mem[buffer[0].conn][buffer[0].slot / 2][buffer[0].slot % 2] := buffer[0].data;
     if isundefined(fill_other) then
       undefine ring_mem[buffer[0].conn][buffer[0].slot / 2][1 - buffer[0].slot % 2];

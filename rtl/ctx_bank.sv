@@ -832,6 +832,7 @@ module ctx_bank
   logic           cpl_room2;
   logic           write_room;
   logic           read_room;
+  logic           read_free;
   logic           resume_valid;
   logic [LW-1:0]  resume_conn;
   logic           resume_ready;
@@ -910,9 +911,12 @@ module ctx_bank
   assign issue_writes = (take_park || take_req) && issue_event.first;
 
   // A full buffer keeps ring readers out so that it drains, and the cycle
-  // after a fill read belongs to its write.
+  // after a fill read belongs to its write. A sequence-error NAK's pass and
+  // its continuation take that cycle all the same, and the fill read is
+  // made again, because the NAK path has no cycle to spare.
   assign write_room = 3'(buffer_count) + 3'(writers) < 3'(BUF_DEPTH);
-  assign read_room  = buffer_count < 2'(BUF_DEPTH) && !fill_inflight;
+  assign read_free  = buffer_count < 2'(BUF_DEPTH);
+  assign read_room  = read_free && !fill_inflight;
 
   // Kinds of the events in B1 and B2, registered at issue from the source
   // taken rather than from the issued event's kind
@@ -1145,9 +1149,11 @@ module ctx_bank
     // Only continuations issue while any is queued. A continuation needs no
     // wait: nothing else of its connection issues after its parent, and B1
     // forwards the parent's write.
-    ok_cont   = cont_valid && cont_lane_ok && cpl_room2 && read_room;
+    ok_cont   = cont_valid && cont_lane_ok && cpl_room2 &&
+                (read_room || read_free && cont_event.kind == EV_ACK && cont_event.control.code == ACK_NAK_SEQ);
     ok_cfg    = cfg_ready;
-    ok_reader = (!pick_ack || ack_q_valid) && !behind(reader_conn) && read_room && reader_room;
+    ok_reader = (!pick_ack || ack_q_valid) && !behind(reader_conn) && reader_room &&
+                (read_room || read_free && pick_ack && ack_q_key.code == ACK_NAK_SEQ);
     ok_visit  = visit_pending && visit_armed &&
                 4'(expiry_count) + 4'(2 * visits_in_flight) <= 4'(DUE_DEPTH - 2);
     ok_park   = park_select_valid && lane_room2 && cpl_room1 && write_room;
@@ -2241,7 +2247,7 @@ module ctx_bank
   logic          single_write;
 
   assign drain_ready = !fill_inflight && !init_active && buffer_count != '0;
-  assign fill_write  = fill_inflight;
+  assign fill_write  = fill_inflight && !ring_read;
   assign pair_match  = buffer_count >= 2'd2 && buffer[1].address == buffer[0].address &&
                        buffer[1].half != buffer[0].half;
 
