@@ -858,8 +858,14 @@ worked through with its inputs at the ports at ``BANKS`` = 4 and 8, mended
 in the RTL with the documents, given a testbench case that fails before the
 mend, and laid out with the others in a new layout from synthesis (run r28).
 Two testbench figures were also found weaker than their targets, and the
-interface document incomplete in thirteen places. The faults are given in
-the following table.
+interface document incomplete in thirteen places. The mends were then
+reviewed by two reviewers with no part in them, one for the six mends and
+one for the bank's record reads behind a rewind, who worked cases through
+the RTL and ran them on copies of the testbench with directed and random
+cases added (random requests, acknowledgments, NAKs, RNR NAKs, closes and
+reopens with ``hdr_ready`` patterns over 80 seeds at each bank count, and
+the NAK path from every head slot). Their findings are DR-70 to DR-73. The
+faults are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -1005,3 +1011,57 @@ the following table.
      - Open. The model notes state the difference; the engine then spends
        one retry on a stale NAK, as in DR-37.
      - None yet
+   * - DR-70
+     - Bank 0 holds four connections with three one-packet messages each
+       and silent responders while four others stream with ``hdr_ready``
+       random; the four are NAKed in consecutive cycles. A resume and a NAK
+       pass that both offer record reads meet a write buffer that keeps
+       readers out, and push four entries into the continuation queue of
+       three. The count wraps, entries are lost, a replay waits for records
+       that were never read, every later rewind queues behind it and
+       completions leave out of order (4 of 10 seeds).
+     - Major
+     - The continuation queue holds six, the bound of three events in B0 to
+       B2 with two pushes each (specification, section 3.1), and every bank
+       FIFO asserts that it is never pushed beyond its depth.
+     - Random load with four NAKs in consecutive cycles on one bank, in the
+       testbench
+   * - DR-71
+     - Connection A with four one-packet messages outstanding, connection B
+       of the same bank with one, so that B's next record needs a fill read.
+       B's request transfers 2 to 4 cycles before A's NAK of its third PSN:
+       the first replayed header comes at 17 cycles, because the write after
+       the fill read now keeps the NAK's continuation or pass out.
+     - Major
+     - A sequence-error NAK's pass and its continuation take the write cycle
+       after a fill read, which is made again (specification, section 3.4);
+       16 cycles at every distance.
+     - ``+test=nak`` with a request of another connection 0 to 7 cycles
+       before the NAK
+   * - DR-72
+     - A repeated NAK of another connection of the bank (one that only
+       acknowledges) 1 to 3 cycles before a NAK that needs a continuation
+       puts its first replayed header at 17 or 18 cycles, because every
+       NAK's last pass with two or more records outstanding offers its two
+       record reads, which take the select, whether or not a rewind starts.
+     - Minor
+     - Interface, section 5.2, states the bound without another recovery
+       event of the bank in the four cycles before the NAK. Flagging only
+       the passes that can start a rewind would keep the bound then, and
+       also stop records that the regenerator drops; open.
+     - Review run of this case (17 and 18 cycles)
+   * - DR-73
+     - Interface, section 4.1, said that one header a cycle holds across
+       message boundaries with the connection's bank otherwise idle, but the
+       other bank of the pair and new headers take turns on the pair lane
+       and the header port (widest gap 2 with the pair's other bank
+       streaming); it gave a pause of 11 - n cycles where a replay that
+       needs no more records lets the next rewind fetch at once (no pause);
+       and section 4.4 said that a request valid on the port at a close is
+       taken as one of a closed connection, where the port may take it
+       before the close reaches the bank and number it.
+     - Minor
+     - Section 4.1 states the rate with no other traffic in the engine and a
+       pause of up to 11 - n cycles; section 4.4 refers the request's order
+       to section 8.
+     - Review runs of these cases

@@ -271,13 +271,13 @@ the responder took a second retry.
 
 A rewind replays every packet from the restart PSN to the next PSN minus one,
 one header a cycle, each equal to its original except for ``retransmit``. With
-``hdr_ready`` high, no other replay in progress and the connection's bank
-otherwise idle, this also holds across every message boundary. A rewind that
+``hdr_ready`` high and no other traffic in the engine, this also holds across
+every message boundary. A rewind that
 starts while another replay is in progress can pause at the end of its restart
 message. When that message holds n packets from the restart PSN, n below 11,
 up to 11 - n cycles without a replayed header then pass before the next
-message's first header. Traffic in the bank can lengthen a replay of either
-kind. Every header of the connection that left before the
+message's first header. Other traffic on the header port, in the connection's
+bank or in the other bank of its pair can lengthen a replay of either kind. Every header of the connection that left before the
 rewind precedes the replay on the header stream, and no newer header of the
 connection appears before the replay has finished. A replay has finished when
 its last header has entered the header port register. Until then a read of
@@ -354,9 +354,10 @@ From the cycle in which a sequence-error NAK transfers on the acknowledgment
 port to the cycle in which the first replayed header is valid on the header
 port takes at most 16 cycles, for any bank, when no other replay is running,
 ``hdr_ready`` is high, no event of the NAK's connection is ahead of it in its
-bank and no other event waits in its bank. Events that the bank has taken
-before the NAK, such as a request of another connection whose record needs a
-fill read, do not lengthen it. A NAK that transfers in the cycle after an ACK of its connection
+bank, no other event waits in its bank, and no other sequence-error NAK, ack
+timeout, RNR wait expiry or replay done was taken by its bank in the four
+cycles before it. A request of another connection taken before the NAK, also
+one whose record needs a fill read, does not lengthen it. A NAK that transfers in the cycle after an ACK of its connection
 takes 17 cycles in releases 1.1 and 1.2.
 
 5.3 Timers

@@ -169,7 +169,10 @@ the connection's other ring word. A waiting continuation goes first, and
 nothing else is selected until it has left. B1 finds from the words read
 whether an acknowledgment's pass will leave a continuation, so the pass
 offers it to the select from B2, two cycles after its own issue. It is queued
-only when another continuation waits or the select cannot take it then. Among the other sources the order
+only when another continuation waits or the select cannot take it then. The
+continuation queue holds six: while any entry waits only continuations issue,
+so only the three events in B0 to B2 can still push, each at most two (a
+pass and its two record reads, section 3.7). Among the other sources the order
 is free, except between the acknowledgment and request queues. These take
 turns when both wait, unless three or more requests are queued and fewer than
 four acknowledgments, in which case the requests take up to four turns in a

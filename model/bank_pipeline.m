@@ -18,7 +18,7 @@ const
   PARK_SLOTS     : 2;
   REQ_DEPTH      : 2;
   BUF_DEPTH      : 2;
-  CONT_DEPTH     : 3;
+  CONT_DEPTH     : 6;
   ACKS           : 2;
   TIMERS         : false;
   CLOSE          : false;

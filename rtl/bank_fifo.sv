@@ -253,4 +253,12 @@ module bank_fifo #(
     end
   end
 
+  // ====================================================================
+  // Checks
+  // ====================================================================
+  always_ff @(posedge clk) begin
+    if (!rst)
+      assert (32'(held) + 32'(push_first) + 32'(push_second) <= 32'(DEPTH) + 32'(apply));
+  end
+
 endmodule

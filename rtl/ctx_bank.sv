@@ -59,7 +59,9 @@ module ctx_bank
   localparam int QIW        = $clog2(REQ_QUEUE_DEPTH);
   localparam int LANE_DEPTH = 4;
   localparam int CPL_DEPTH  = 6;
-  localparam int CONT_DEPTH = 3;
+  // Only continuations issue while any is queued, so only the three events
+  // in B0 to B2 can push, each up to two: a pass with its two record reads.
+  localparam int CONT_DEPTH = 6;
   localparam int BUF_DEPTH  = 3;
   localparam int DUE_DEPTH  = 6;
   localparam int LCW        = $clog2(LANE_DEPTH + 1);

@@ -60,39 +60,26 @@ ECO on release 1.1's layout. Figures are at `BANKS` = 4.
 | Hand-off views | all built | all built; Liberty port timing within 0.68 ps of the flat block; same abstract size and pin list, 621 of 730 pins moved along their edges (56 um at most) | all built |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 29 checks passed, the lock check included; frozen, antenna, levels, faults and record did not apply; 90.5 minutes for the whole target | SIGNOFF PASS, 30 checks |
 
-## Release 1.4, in progress
+## Release 1.4
 
-Release 1.4 makes an RNR retry limit of 7 retry without limit, as InfiniBand
-defines that value (specification, section 3.7, and interface, section 4.1,
-"from release 1.4"). It is made as a metal-only ECO on release 1.3's routed
-layout from the source patch `eco/release-1.4.patch` (RTL, testbench run
-`rnr7`, reference model and protocol models) with its own sign-off
-configuration, `signoff/courser_rtx_1_4.toml`. It is not signed off. The
-state, from run r27 on the commit that records it:
+Release 1.4 is a base-layer revision of release 1.3 with a new layout from
+synthesis. Its sources carry the RNR rule of release 1.4 (an RNR retry limit
+of 7 retries without limit, specification, section 3.7, and interface,
+section 4.1) and the mends of six faults that were found at the ports
+(design review, section 7): a chained replay rebuilt from the wrong ring
+record (DR-60), a close and reopen that overtook queued requests (DR-61),
+replay done before the last replayed header was in the port register
+(DR-62), a replay that paused at message boundaries (DR-63), NAK latency of
+18 and 22 cycles across a ring word (DR-64) and `req_ready` falling at full
+load over all connections at four banks (DR-65). The NAK and sustained-rate
+runs now measure the cases their targets name (DR-66), and the interface
+document gives thirteen rules and values that it lacked or misstated
+(DR-67). Runs r28 and r29 record the work.
 
-| Item | Result |
-|---|---|
-| Testbench `rnr+rnr7` | fails on release 1.3's RTL at the eighth RNR wait, passes on the patched RTL; bench check 16 of 16 items |
-| Protocol models (`make eco-model`) | 8 of 8 with no error; a count that wraps to 7 and one that is not decremented fail (*Protocol model findings*, section 1.4) |
-| Bench, mutants and coverage on the patched sources (sign-off command) | 12 runs pass (16 of 16 items); 1,000 and 1,000 sustained, NAK latency 14 cycles; mutants 30 of 30, 17 of 20; coverage 99.8%, 99.5% |
-| Patch | 46 gates on old nets, 19 inputs moved, proved equal to the patched synthesis and to the patched RTL |
-| Spares | 46 in 15 islands, farthest 66.4 um from its pin; no cell moved, resized, added or dropped |
-| Route | 101 nets, no violation; 13 layers changed (M1 to M7, V1 to V6) |
-| Setup at SS, flow's timing | -63.3 ps (miss), in banks 1 and 2, where the zero test of the RNR count meets the new gate; +25.7 ps in release 1.3 |
-| Scan shift on the traced chain list, floorplan check | pass, pass |
-| Sign-off timing and electrical checks (`--only slack,electrical`) | setup at SS -41.7 ps (102 endpoints), TT +170.8 ps, FF +220.3 ps; hold +22.2 / +15.0 / +7.1 ps; 8 spare inputs over the 320 ps slew limit at SS (fail, listed in `signoff/pending`) |
-| Sign-off frozen check and the change's goals (`--only frozen,goals`) | ports, pins, pin order, outline, base layers, placement and clock tree unchanged; 0 cells added, removed, moved or resized; 305 nets rerouted (at most 400) |
-| Whole ECO sign-off, hand-off views, power | not run |
-
-[doc/figures/spares_eco.png](doc/figures/spares_eco.png) marks the 46
-spares that the change uses in yellow among the islands in red
-(`make eco-spare-figure`).
-
-The review of the change (design review, section 6) found that an RNR NAK
-which meets a replay still counts against the retry count at limit 7
-(DR-49), and that one connection at limit 7 with a full ring can stop the
-request port (DR-50); both are open, with DR-51 and DR-52 (this timing
-miss).
+Release 1.4 was first made as a metal-only ECO on release 1.3's layout (run
+r27), which missed setup at SS by 63.3 ps. That ECO's make rules, patch and
+sign-off configuration stay in the tree outside the build and CI, and run at
+commit 9e7b3bf ([eco/README.rst](eco/README.rst)).
 
 ## Releases
 
@@ -166,18 +153,15 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the testbench, its mutants and its coverage through the sign-off
 command, synthesis, the layout flow through detailed routing and fill, the
-floorplan check with the spare islands, the scan shift through every chain,
-the reset X check, the early sign-off on the placed design, the check of
-router violations and routed slack, the check that the committed bump list
-matches the grid, the equivalence check of the routed netlist against the
-RTL, the clock tree's insertion delay, skew and slew at the typical corner,
-the patch tool on the unchanged layout (`make eco-null`), the scan chains
-traced from the routed netlist against the stitching stage's list, the
-release 1.4 ECO through its detailed route and equivalence with its bench,
-route check, scan shift and floorplan check, and the SLVT share.
-A miss of one of the project's own checks fails CI unless `signoff/pending`
-lists it. CI took 17.2 minutes on commit f40a061 from a clean clone with an
-empty `HOME` (10.7 minutes on c5e1eba, before the release 1.4 ECO joined it).
+floorplan check with the spare islands (its utilization item is a listed
+miss, DR-68), the scan shift through every chain, the reset X check, the
+early sign-off on the placed design, the check of router violations and
+routed slack, the check that the committed bump list matches the grid, the
+equivalence check of the routed netlist against the RTL, the clock tree's
+insertion delay, skew and slew at the typical corner, the scan chains traced
+from the routed netlist against the stitching stage's list, and the SLVT
+share. A miss of one of the project's own checks fails CI unless
+`signoff/pending` lists it. CI_TIME_PLACEHOLDER
 
 `make signoff` builds the layout to GDS with its hand-off views, runs the
 whole sign-off command and the project's own checks on the final netlist and
@@ -190,10 +174,7 @@ outside CI), the stages one by one (`make synth`, `make floorplan`,
 (`make power`, `make power-breakdown`, `make sram-enables`,
 `make clock-tree`, `make utilization`), the workload over seeds 1 to 960
 (`make seed-sweep`; `SEED_FIRST`, `SEED_LAST` and `SEED_JOBS` set the range
-and jobs) and `make figures`. The ECO stage takes a source patch and its
-sign-off configuration (`ECO_PATCH`, `ECO_CONFIG`, release 1.4's by default),
-as [eco/README.rst](eco/README.rst) describes, with `make eco-route`,
-`make eco-slack`, `make eco-layers`, `make eco-checks` and `make eco-model`.
+and jobs) and `make figures`.
 
 The project needs the sign-off command `signoff`, the OpenROAD tools,
 Verilator, rumur (for `make model`), ImageMagick (for `make figures`) and the
@@ -207,11 +188,11 @@ each runs are described in [tools/README.rst](tools/README.rst);
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/macros/` holds simulation models of the SRAM macros and the clock-gate cell |
-| `tb/` | Self-checking top-level testbench (locked for release 1.3) |
+| `tb/` | Self-checking top-level testbench |
 | `model/` | Reference model and Murphi models |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | Layout scripts, one per stage, the spare islands, the ECO stages and patch tool, and the hand-off views |
-| `eco/` | Make rules and notes of the ECO stage for a later change |
+| `flow/` | Layout scripts, one per stage, the spare islands, the hand-off views, and the ECO stages and patch tool that run at commit 9e7b3bf |
+| `eco/` | Make rules, notes and release 1.4's patch of the metal-only ECO, outside the build (run r27, commit 9e7b3bf) |
 | `tools/` | Tool-specific make rules, hooks, synthesis and equivalence scripts |
 | `signoff/` | Sign-off configuration, locked limits, pending list and bump list |
 | `doc/` | Specification, interface, design review, integration notes, scan chains, release note |
