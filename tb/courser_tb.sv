@@ -1198,6 +1198,75 @@ module courser_tb;
     wait_quiet(index, 400, what);
   endtask
 
+  // A NAK behind a request of another connection of its bank. The NAKed
+  // connection has four single-packet messages with its ring head at slot 0,
+  // and the NAK of its third PSN retires two records. A single-packet request
+  // of the other connection transfers 0 to 7 cycles ahead of the NAK, with 0,
+  // 1 or 2 of its messages outstanding, so that its record goes to an even or
+  // an odd ring slot. Each request takes a fresh connection, so its ring head
+  // is at slot 0.
+  task automatic nak_behind_request(int bank, output longint worst);
+    int index;
+    int other;
+    logic [23:0] start;
+    logic [23:0] first;
+    longint nak_cycle;
+    longint latency;
+    longint slot_worst;
+    string distances;
+    string what;
+
+    start = stim.rand_psn();
+    index = conn_of(bank, 30);
+    open_conn(index, start, 0, bank % 5 + 1, 7, 7);
+    stim.add_responder(index);
+    worst = 0;
+    for (int slot = 0; slot < 3; slot++) begin
+      slot_worst = 0;
+      distances = "";
+      for (int distance = 0; distance < 8; distance++) begin
+        what = $sformatf("NAK on bank %0d behind a request into ring slot %0d %0d cycles ahead", bank, slot, distance);
+        other = conn_of(bank, 31 + 8 * slot + distance);
+        open_conn(other, start, 0, bank % 5 + 1, 7, 7);
+        stim.add_responder(other);
+        @(negedge clk);
+        stim.resp_muted[index] = 1;
+        stim.resp_muted[other] = 1;
+        first = model.conns[index].next_psn;
+        stim.script_messages(index, 4, 1, 1);
+        stim.script_messages(other, slot, 1, 1);
+        wait_headers(index, 200, what);
+        wait_headers(other, 200, what);
+        wait_cycles(12);
+
+        // Request and NAK scripted at falling edges transfer two edges later.
+        stim.script_message(other, 1, KIND_SEND, 1);
+        wait_cycles(distance);
+        nak(index, psn_add(first, 2), 1, latency);
+        nak_cycle = stim.last_script_ack;
+        $display("NAK bank %0d behind a request into ring slot %0d, %0d cycles ahead: %0d cycles", bank, slot,
+                 distance, latency);
+        if (nak_cycle - last_req_cycle[other] != longint'(distance))
+          fail($sformatf("%s: request taken %0d cycles ahead of the NAK", what, nak_cycle - last_req_cycle[other]));
+        if (latency > 16)
+          distances = {distances, $sformatf(" %0d", distance)};
+        if (latency > slot_worst)
+          slot_worst = latency;
+
+        @(negedge clk);
+        stim.resp_muted[index] = 0;
+        stim.resp_muted[other] = 0;
+        wait_quiet(index, 400, what);
+        wait_quiet(other, 400, what);
+      end
+      if (slot_worst > 16)
+        fail($sformatf("bank %0d: %0d cycles from NAK to first replayed header behind a request into ring slot %0d, at distances%s",
+                       bank, slot_worst, slot, distances));
+      if (slot_worst > worst)
+        worst = slot_worst;
+    end
+  endtask
+
   task automatic test_nak();
     longint latency;
     longint worst[BANK_COUNT];
@@ -1242,6 +1311,11 @@ module courser_tb;
       end
       if (worst[bank] > 16)
         fail($sformatf("bank %0d: %0d cycles from NAK to first replayed header", bank, worst[bank]));
+
+      // Requests of another connection ahead of the NAK
+      nak_behind_request(bank, latency);
+      if (latency > worst[bank])
+        worst[bank] = latency;
       if (worst[bank] > worst_all)
         worst_all = worst[bank];
     end
@@ -4517,6 +4591,7 @@ module courser_tb;
     case (name)
       "timeout": return 220000;
       "workload": return 80000;
+      "nak":     return 80000;
       "quarter": return 80000;
       "config":  return 60000;
       "seeds":   return 400000;
