@@ -69,7 +69,7 @@
       "+test=rnr+rnr7",
       "+test=timeout",
       "+test=exhaust",
-      "+test=backpressure",
+      "+test=backpressure+volley",
       "+test=config+tail+overtake",
       "+test=reset",
       "+test=park",

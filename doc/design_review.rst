@@ -1024,8 +1024,8 @@ faults are given in the following table.
      - The continuation queue holds six, the bound of three events in B0 to
        B2 with two pushes each (specification, section 3.1), and every bank
        FIFO asserts that it is never pushed beyond its depth.
-     - Random load with four NAKs in consecutive cycles on one bank, in the
-       testbench
+     - ``+test=volley``: four NAKs in consecutive cycles under load, on
+       every bank
    * - DR-71
      - Connection A with four one-packet messages outstanding, connection B
        of the same bank with one, so that B's next record needs a fill read.

@@ -4417,6 +4417,82 @@ module courser_tb;
     drain(1000);
   endtask
 
+  // Four connections of one bank, each with three single-packet messages
+  // outstanding and its responder muted, are NAKed at their oldest PSN in
+  // four consecutive cycles, while four other connections of the bank
+  // stream single-packet messages and hdr_ready falls at random. The NAKs
+  // follow the last of their headers by 0 to 7 cycles, one offset a round.
+  // Every NAK must replay its connection once, and every round ends quiet.
+  localparam int VOLLEY_ROUNDS = 16;
+
+  task automatic nak_volley(int bank);
+    int targets[4];
+    int stream[4];
+    string what;
+
+    what = $sformatf("NAK volley on bank %0d", bank);
+    foreach (targets[k]) begin
+      targets[k] = conn_of(bank, 60 + k);
+      stream[k] = conn_of(bank, 70 + k);
+      open_conn(targets[k], stim.rand_psn(), 16, 2, 7, 7);
+      open_conn(stream[k], stim.rand_psn(), 16, 2, 7, 7);
+      stim.add_responder(targets[k]);
+      stim.add_responder(stream[k]);
+    end
+
+    // Stream into the bank
+    @(negedge clk);
+    stim.gen_conns.delete();
+    foreach (stream[k])
+      stim.gen_conns.push_back(stream[k]);
+    stim.gen_max_len = 1;
+    stim.gen_rate = 900;
+    stim.gen_enable = 1;
+    stim.resp_rate = 700;
+    stim.resp_enable = 1;
+    hdr_mode = READY_RANDOM;
+    hdr_ready_rate = 700;
+
+    // Rounds of four NAKs
+    for (int round = 0; round < VOLLEY_ROUNDS; round++) begin
+      @(negedge clk);
+      foreach (targets[k]) begin
+        stim.resp_muted[targets[k]] = 1;
+        stim.script_messages(targets[k], 3, 1, 1);
+      end
+      foreach (targets[k])
+        wait_headers(targets[k], 2000, what);
+      wait_cycles(round % 8);
+      foreach (targets[k])
+        stim.script_ack(targets[k], ACK_NAK_SEQ, model.conns[targets[k]].oldest, 0, 1, 0);
+      wait_acks_sent(400);
+      foreach (targets[k])
+        wait_replay(targets[k], round + 1, 2000, what);
+      @(negedge clk);
+      foreach (targets[k])
+        stim.resp_muted[targets[k]] = 0;
+      foreach (targets[k])
+        wait_quiet(targets[k], 3000, what);
+    end
+    foreach (targets[k])
+      if (model.conns[targets[k]].replays != VOLLEY_ROUNDS)
+        fail($sformatf("%s: conn %0d replayed %0d times in %0d rounds", what, targets[k],
+                       model.conns[targets[k]].replays, VOLLEY_ROUNDS));
+
+    // Stream stopped
+    @(negedge clk);
+    stim.gen_enable = 0;
+    hdr_mode = READY_HIGH;
+    foreach (stream[k])
+      wait_quiet(stream[k], 3000, what);
+  endtask
+
+  task automatic test_volley();
+    for (int bank = 0; bank < BANK_COUNT; bank++)
+      nak_volley(bank);
+    drain(4000);
+  endtask
+
   // ====================================================================
   // Main sequence
   // ====================================================================
@@ -4547,6 +4623,7 @@ module courser_tb;
       "pace":         test_pace();
       "tail":         test_tail();
       "overtake":     test_overtake();
+      "volley":       test_volley();
       default:        abort_run($sformatf("unknown test %s", name));
     endcase
   endtask
