@@ -1164,6 +1164,91 @@ module courser_tb;
     end
   endtask
 
+  // A rewind that waits behind another replay fetches its later records
+  // when its own replay starts. Connection p of another bank pair sends a
+  // message of 30 packets and a single-packet one, and connection d four
+  // single-packet messages. p is NAKed at its oldest PSN and d three cycles
+  // later, so the replay of d starts when the 31 headers of p have left. A
+  // single-packet request of d transfers 22 to 38 cycles after the first
+  // replayed header of p, one offset a round, so that it meets the fetches
+  // of d in its bank. Its hold notice must leave within FETCH_NOTICE_LIMIT
+  // cycles. The bound holds only while no replay done of d can have reached
+  // the bank, which the request must precede by its last replayed header
+  // and four cycles more.
+  task automatic request_during_waiting_fetches(int bank, output longint worst);
+    int index;
+    int other;
+    int replays;
+    logic [23:0] first;
+    logic [23:0] other_first;
+    longint anchor;
+    longint latency;
+    string what;
+
+    index = conn_of(bank, 56);
+    other = conn_of((bank + 2) % BANK_COUNT, 57);
+    open_conn(index, stim.rand_psn(), 0, bank % 5 + 1, 7, 7);
+    open_conn(other, stim.rand_psn(), 0, (bank + 1) % 5 + 1, 7, 7);
+    stim.add_responder(index);
+    stim.add_responder(other);
+    worst = 0;
+    for (int offset = 22; offset <= 38; offset++) begin
+      what = $sformatf("request %0d cycles into a waiting rewind's replay on bank %0d", offset, bank);
+      @(negedge clk);
+      stim.resp_muted[index] = 1;
+      stim.resp_muted[other] = 1;
+      first = model.conns[index].next_psn;
+      other_first = model.conns[other].next_psn;
+      replays = model.conns[index].replays;
+      stim.script_message(other, 30, KIND_WRITE, 1);
+      stim.script_message(other, 1, KIND_SEND, 1);
+      stim.script_messages(index, 4, 1, 1);
+      wait_headers(other, 200, what);
+      wait_headers(index, 200, what);
+      wait_cycles(12);
+      stim.script_ack(other, ACK_NAK_SEQ, other_first, 0, 1, 0);
+      stim.script_ack(index, ACK_NAK_SEQ, first, 0, 3, 0);
+      wait_acks_sent(50);
+
+      // Anchor at the first replayed header of p
+      for (int i = 0; i < 100 && !model.conns[other].replaying; i++)
+        @(negedge clk);
+      anchor = model.conns[other].replay_start_cycle;
+      while (cycle < anchor + longint'(offset) - 2)
+        @(negedge clk);
+      stim.script_message(index, 1, KIND_SEND, 1);
+      for (int i = 0; i < 100 && !model.conns[index].held; i++)
+        @(negedge clk);
+      wait_replay(index, replays + 1, 400, what);
+      latency = model.conns[index].hold_cycle - last_req_cycle[index];
+      if (last_req_cycle[index] != anchor + longint'(offset))
+        fail($sformatf("%s: request taken %0d cycles after the first replayed header of conn %0d", what,
+                       last_req_cycle[index] - anchor, other));
+      else if (last_req_cycle[index] > model.conns[index].replay_end_cycle - 4)
+        fail($sformatf("%s: request taken %0d cycles before the last replayed header, at least 4 needed", what,
+                       model.conns[index].replay_end_cycle - last_req_cycle[index]));
+      else if (!model.conns[index].held)
+        fail($sformatf("%s: no hold notice", what));
+      else begin
+        if (latency > longint'(FETCH_NOTICE_LIMIT))
+          fail($sformatf("%s: hold notice %0d cycles after the request, limit %0d", what, latency,
+                         FETCH_NOTICE_LIMIT));
+        if (latency > worst)
+          worst = latency;
+      end
+
+      wait_replay(other, model.conns[other].replays, 400, what);
+      stim.script_ack(other, ACK_ACK, psn_add(other_first, 30), 0, 1, 0);
+      stim.script_ack(index, ACK_ACK, psn_add(first, 3), 0, 1, 0);
+      wait_headers(index, 200, what);
+      @(negedge clk);
+      stim.resp_muted[index] = 0;
+      stim.resp_muted[other] = 0;
+      wait_quiet(index, 400, what);
+      wait_quiet(other, 400, what);
+    end
+  endtask
+
   // A NAK whose retirement empties the head's ring word. Acknowledged
   // single-packet messages move the head of a fresh connection to the given
   // slot, four more go out, and 40 quiet cycles later a NAK of the message at
@@ -1431,6 +1516,16 @@ module courser_tb;
         worst_all = latency;
     end
     $display("FETCH hold notice at most %0d cycles after its request, limit %0d", worst_all, FETCH_NOTICE_LIMIT);
+
+    // Requests among the fetches of a rewind that waited behind another replay
+    worst_all = 0;
+    for (int bank = 0; bank < BANK_COUNT; bank++) begin
+      request_during_waiting_fetches(bank, latency);
+      if (latency > worst_all)
+        worst_all = latency;
+    end
+    $display("FETCH after a waiting rewind, hold notice at most %0d cycles after its request, limit %0d",
+             worst_all, FETCH_NOTICE_LIMIT);
     drain(1000);
   endtask
 
@@ -4667,7 +4762,7 @@ module courser_tb;
     case (name)
       "timeout": return 220000;
       "workload": return 80000;
-      "nak":     return 80000;
+      "nak":     return 100000;
       "quarter": return 80000;
       "config":  return 60000;
       "seeds":   return 400000;
