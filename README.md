@@ -97,50 +97,45 @@ The repository holds no tags.
 
 ## Closed and open
 
-Closed in release 1.3 (records r24, r25 and r26):
+Closed in release 1.4 (records r27, r28 and r29):
 
-- Release 1.2's function is in the sources; the testbench equals the locked
-  copy and passes, `make model` passes its six models, and release 1.2's
-  patch and ECO configuration left the tree (release note, section 2).
-- The ECO patch tool repeats exactly: three runs with different hash seeds
-  gave byte-equal logs and patches on release 1.2's inputs (r24).
-- Spare cell islands: 84 islands of 15 cells, every standard cell within
-  30 um of a spare of each kind, 0.65% of the cell area; the floorplan check
-  holds them and was seen to fail on each of its bad inputs; equivalence
-  needs no rule for them; they draw 1.2 uW of leakage (specification,
-  section 10.5; r25).
-- The placed WNS of release 1.1 was a draw of the placer (bank 3's event
-  select spread over both channels and into bank 2's column) on a stage
-  that timed clock-gate enables with ideal clocks and moved the coarse gates
-  later (r25). The stage now fixes those gates at the root, times gate
-  enables as the tree will, repairs at placement, and the repairs after the
-  tree keep 25 ps: sign-off setup at SS is +35.8 ps against the +31.9 ps aim.
-- The review of the spares and margin (DR-39 to DR-48) is answered, with one
-  row open (DR-42).
-- The power script holds tie outputs at their constant; release 1.2's idle
-  figure counted tie nets as switching.
+- Release 1.4's RNR rule is in the sources, with its testbench run `rnr7`
+  and the protocol and bank models (`make model`).
+- The six port faults DR-60 to DR-65 are mended, each with a testbench case
+  that fails before its mend, and the review of the mends found DR-70 (a
+  continuation queue overrun that stopped every later replay) and DR-71 (a
+  NAK at 17 cycles behind a fill read), both mended with cases.
+- The NAK and sustained-rate runs measure the cases that their targets
+  name (DR-66): the NAK latency is 16 cycles at worst, and over seeds 1 to
+  960 of the workload over all 1,024 connections no ready falls, which
+  closes DR-29.
+- The interface document gives the rules and values that a verifier needs
+  (DR-67, DR-73), at four and at eight banks, and the testbench passes at
+  both.
 
 Open:
 
-- DR-37: a stale NAK of a PSN past the oldest one still costs a retry.
-- DR-29: 5 of seeds 1 to 960 (344, 607, 644, 682, 828) drop a ready for 2
-  to 4 cycles; `make seed-sweep` fails on them.
-- The placed WNS is -80.2 ps against the -40 ps aim, and the tree stage reads
-  its worst path 100 ps lower before its repair, since the clock model gives
-  one lead to every fine gate. The placer's draw still moves the placed
-  figure by up to 300 ps from one netlist to the next (r25).
-- Release 1.4 (above and run r27): the ECO misses setup at SS by 63.3 ps,
-  the review rows DR-49 to DR-52 are open, no floor is set for the spare
-  reach left after a change (DR-58), and the release run is not made.
+- Utilization is 65.0% placed and @UTIL@ final against 62% within 3
+  points (DR-68, listed in `signoff/pending`), so `make signoff` fails on
+  the project's utilization check and release 1.4 is not signed off. The
+  mends added about 5,900 synthesized cells and the outline is locked.
+- DR-72: a NAK 1 to 3 cycles behind another recovery event of its bank can
+  take 17 or 18 cycles; the interface states the condition.
+- DR-49: an RNR NAK that meets a replay still counts against the retry
+  count at limit 7; DR-50: one limit-7 connection with a full ring can stop
+  the request port while RNR NAKs continue; DR-37: a stale NAK past the
+  oldest PSN still costs a retry; DR-69: the model's count after a reload
+  differs from the engine's.
+- Two mutants of the release 1.4 draw survive the bench (@SURVIVORS@).
+- The full-load cell power is @POWER@ mW on the workload over all 1,024
+  connections, against the 42.7 mW that release 1.1 set on a workload of 64
+  connections; it was not measured again on the old workload.
 - The SRAM macros have a typical timing view and no layout in the kit, so
   their paths, power and IR share are estimates, and the GDS holds them as
   empty cells.
-- Since the armed bit of a timer word is cleared by the write that stops its
-  second timer, no run reaches the visit's own clear of the bit.
-- No top level has been timed on the 1.3 views, and 621 of 730 pins moved
-  along their edges against release 1.2 (up to 56 um), since the floorplan
-  stage places pins for the netlist that it reads (integration notes,
-  section 12); holding a release's pin positions is not written.
+- No run reaches the visit's own clear of a timer word's armed bit.
+- Pins are placed anew in each layout, and no top level has been timed on
+  the 1.4 views.
 - The sign-off's lock check applies only where the locked copy of the limits
   stands beside the checkout; `signoff/courser_rtx.limits.toml` is that
   copy, unedited.
