@@ -13,7 +13,9 @@ behaviour*, and the design and its budgets in *Courser-RTX specification*.
 Sections 1 to 10 describe release 1.1 (run r20). Release 1.2, an ECO of
 that layout that changes one rule of the acknowledgment handling, is
 described in section 11, and release 1.3, a new layout of release 1.2's
-function with spare cells for later metal-only changes, in section 12. Each
+function with spare cells for later metal-only changes, in section 12, and
+release 1.4, a new layout with the RNR rule of 1.4 and six mends at the
+ports, in section 13. Each
 figure names the run that made it. The SRAM macros have a typical view only,
 so every figure that rests on them is marked as an estimate.
 
@@ -426,3 +428,53 @@ drive no net, are ``dont_touch`` except the flops, and sit in the netlist,
 the GDS and the views; a top level leaves them as they are. A change that
 uses them keeps the block's ports and abstract, and its views replace these.
 
+13. Release 1.4
+===============
+
+Release 1.4 (commit 7bb2a95, run r29) is laid out anew from synthesis. Its
+ports, their budgets, the outline, the die and the supply bumps are those of
+release 1.3, and each pin stays on its edge and in its stretch of that edge
+(section 2). The floorplan stage places the pins for the netlist that it
+reads, so the pins move along their edges again; their positions were not
+compared with release 1.3's. Every view of section 1 was rebuilt by
+``make handoff`` in the release run and replaces release 1.3's. Each timing
+view was written in a session of its own corner, and its port timing lies
+within 1.36, 0.92 and 0.86 ps at SS, TT and FF of the flat
+block.
+
+The behaviour at the ports changes as follows (*Courser-RTX interface and
+behaviour*, in the sections named).
+
+- An RNR retry limit of 7 retries without limit, and the RNR count in a
+  state read falls to 0 and stays there (section 4.1).
+- An open or close follows every request of its connection that the request
+  port took before the write to ``COMMAND``; such a request is numbered
+  before the operation or dropped as a request of a closed connection, and a
+  reopened connection never numbers it (section 8).
+- A replay has finished, for a state read and for a close, only when its
+  last header is in the header port register (section 4.1).
+- A replay gives one header a cycle across message boundaries with no other
+  traffic, and a NAK reaches its first replayed header within 16 cycles
+  under the conditions of section 5.2.
+- The engine takes one request and one acknowledgment a cycle over
+  connections chosen uniformly at random from all 1,024 (section 5.1).
+
+The scan chains keep their count and polarity, with an order and lengths
+that follow the new netlist (section 6 and the chain list of the hand-off).
+The scan shift passed through all 16 chains (2,672 chain edges), and the
+84 spare flops are in no chain.
+
+The clock tree of ``clk`` at the typical corner has an insertion delay of
+274.4 to 324.3 ps (mean 294.1 ps), 49.9 ps of skew and 57.5 ps of slew
+at most, with the port registers within 16.3 ps of the mean (``make clock-tree``). The static IR drop is 0.88% on VDD and 0.89% on VSS (an estimate,
+section 7), and the cell power at the typical corner is 47.1 mW at
+full load, 30.2% of it at quarter load and 1.8% idle, on the
+workload that now spreads one-packet messages over all 1,024 connections,
+with no SRAM enabled when idle and the quarter-load run enabling them in 25.3%
+of the full-load count. The full-load figure is above the 42.7 mW that release 1.1
+met on its workload of 64 connections; the two workloads differ, and the
+old one was not run on release 1.4.
+
+The utilization of the frozen core is 66.6% against the floorplan's 62%
+within 3 points (design review, DR-68), and no top level has been timed on
+the 1.4 views.

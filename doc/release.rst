@@ -6,7 +6,142 @@ Courser-RTX release notes
 repository holds no tags, so each release is named by its commit. The
 releases are given newest first.
 
-1. Release 1.3
+1. Release 1.4
+==============
+
+Release 1.4 is a base-layer revision of release 1.3 with a new layout from
+synthesis. Its sources carry release 1.4's RNR rule, that an RNR retry limit
+of 7 retries without limit, and the mends of the faults that were found at
+the ports of the release 1.3 sources with that rule (design review, section
+7). The ports, their budgets, the outline and the die are those of release
+1.3. The release is summarized in the following table.
+
+=======================  =====================================================
+Item                     Value
+=======================  =====================================================
+Version                  1.4
+Commit                   7bb2a95 (sources and scripts of the release run);
+                         later commits add testbench cases and records
+Sign-off run             r29, ``make signoff SIGNOFF_RECORD=--record`` from a
+                         clean checkout and an empty build folder,
+                         97.0 minutes on 15 cores
+Verdict                  SIGNOFF PASS of the sign-off command, 29 checks passed
+                         with the lock check; the project's utilization check
+                         failed (66.6%), so not signed off
+Start                    Release 1.3's sources with the RNR rule applied
+                         (commit 878524b), a new layout from synthesis on
+Setup and hold, SS       +24.0 ps and +25.5 ps (``func``)
+=======================  =====================================================
+
+1.1 Changes
+-----------
+
+- An RNR retry limit of 7 retries without limit: an RNR wait expiry at that
+  limit never exhausts, and the RNR count falls to 0 and stays there
+  (interface, section 4.1). Release 1.4 was first made as a metal-only ECO on
+  release 1.3's layout (run r27), which missed setup at SS by 63.3 ps; its
+  rules and patch stay in the tree and run at commit 9e7b3bf.
+- Replay done reads the ring word at the connection's head, so a chained
+  replay rebuilds its headers from the right record (DR-60).
+- An open marks its connection's requests that wait in the bank's request
+  queue, and the bank drops them as requests of a closed connection, so a
+  reopened connection never numbers a request taken before the open
+  (DR-61; interface, section 8).
+- Replay done follows the load of the last replayed header into the header
+  port register (DR-62).
+- The bank sends a rewind's later records behind its descriptor, so a
+  replay gives one header a cycle across message boundaries with no other
+  traffic (DR-63).
+- Continuations are found in B1 and issued from B2, a NAK keeps the lower
+  record of its first word, and a NAK's pass takes the write cycle after a
+  fill read, so the NAK path is 14 or 16 cycles (DR-64, DR-71).
+- A record whose other half holds no outstanding record is written without
+  a fill read, so a bank takes an event every cycle at full load over all
+  connections (DR-65, which also closes DR-29).
+- The continuation queue holds six, its bound (DR-70).
+- The NAK, workload, quarter-load and seed runs measure the cases that their
+  targets name (DR-66), and the testbench holds eight banks to their own
+  figures (DR-67).
+
+1.2 Targets against release 1.3
+-------------------------------
+
+Every target was measured on release 1.4's layout by the release run and
+the project's scripts, as given in the following table. The full-load,
+quarter-load and seed runs now spread one-packet messages over all 1,024
+connections, where release 1.3's used 64 connections and messages of up to
+six packets, so the power and SRAM-enable figures of the two releases come
+from different workloads.
+
+=====================================  =====================  =====================
+Figure                                 1.3 (r26)              1.4 (r29)
+=====================================  =====================  =====================
+Synthesized cells                      98,497                 105,406
+Placed cells, final                    121,909                129,639
+Utilization, final                     64.9%                  66.6% (miss)
+Sign-off setup, ``func``, SS/TT/FF     +35.8/+162.5/+199.4    +24.0/+147.5/+195.5
+                                       ps                     ps
+Sign-off hold, ``func``, SS/TT/FF      +22.1/+15.0/+7.1 ps    +25.5/+14.3/+7.8 ps
+Sign-off setup, ``shift``, SS/TT/FF    +6.32/+6.51/+6.62 ns   +6.33/+6.52/+6.61 ns
+Placed WNS, ``func``, SS               -80.2 ps               -127.5 ps
+Flow's routed setup and hold, SS       +25.7, +7.9 ps         +21.5, +8.2 ps
+Cell power, full load                  41.6 mW                47.1 mW
+Quarter load and idle, of full         29.4%, 1.8%            30.2%, 1.8%
+SRAM enables, quarter of full; idle    24.4%; none            25.3%; none
+IR drop, VDD                           1.20%                  0.88%
+SLVT share                             9.4%                   14.0%
+Clock slew, TT (sign-off / own)        51.9 / 54.4 ps         56.5 / 57.5 ps
+Port registers from the mean, SS       19.6 ps                22.3 ps
+Scan shift, reset X check              pass, pass             pass, pass
+Equivalence with the RTL               proved                 proved
+DRC, LVS                               0, pass                0, pass
+Sustained rate, NAK latency            1,000, 14 cycles       1,000, 16 cycles
+Gate-level runs                        24 of 24               24 of 24
+Mutants, overall and control           30/30, 17/20           29/30, 16/20
+Coverage, lines and branches           99.8%, 99.5%           99.8%, 99.5%
+Timing views, port check               within 0.68 ps         within 1.36 ps
+=====================================  =====================  =====================
+
+1.3 Known limitations
+---------------------
+
+- Utilization is 66.6% against the floorplan's 62% within 3 points, so the
+  project's utilization check fails and the release is not signed off
+  (DR-68). The mends added about 5,900 synthesized cells, and the outline
+  is locked.
+- Setup at SS is +24.0 ps against the +31.9 ps aim, and the placed WNS
+  misses its -40 ps aim (-127.5 ps, a draw of the placer).
+- A NAK 1 to 3 cycles behind another recovery event of its bank can take 17
+  or 18 cycles (DR-72; interface, section 5.2).
+- An RNR NAK that meets a replay still counts against the retry count at
+  limit 7 (DR-49), and one limit-7 connection with a full ring can stop the
+  request port while RNR NAKs continue (DR-50).
+- A stale NAK of a PSN past the oldest one still costs a retry (DR-37), and
+  the protocol model's count after a reload differs from the engine's
+  (DR-69).
+- Mutant 106 of the sign-off draw (the pair write's half compare) survives
+  the bench, and whether it changes an output is not shown.
+- The full-load cell power of 47.1 mW is on a workload other than release
+  1.1's, whose 42.7 mW limit it exceeds; the old workload was not run.
+- The SRAM macros have a typical timing view and no layout in the kit, so
+  their paths, power and IR share are estimates, and the GDS holds them as
+  empty cells.
+- No run reaches the visit's own clear of a timer word's armed bit, and pin
+  positions are not held from one release to the next (section 1.4).
+
+1.4 Hand-off
+------------
+
+``make handoff`` writes the views of release 1.4 into ``build/handoff``,
+with the same files as release 1.1 (section 4.4), all rebuilt from the new
+layout; the integration notes' section 13 gives what changes for the top
+level. The pins stay on their edges and in their stretches but move along
+them, since the floorplan stage places them for the netlist that it reads;
+their positions were not compared with release 1.3's. Run r29 built the
+views, and the port check found each timing view within 1.36, 0.92 and 0.86
+ps of the flat block at SS, TT and FF.
+
+2. Release 1.3
 ==============
 
 Release 1.3 is a base-layer revision of release 1.2. Its sources carry
@@ -15,7 +150,7 @@ a later functional change can be made in the metal layers alone, and its
 placement and repair stages win back the setup margin that release 1.1's
 changes spent. The ports, their budgets and the outline are those of
 release 1.2, and the pins stay on their edges but moved along them
-(section 1.4). The release is summarized in the following table.
+(section 2.4). The release is summarized in the following table.
 
 =======================  =====================================================
 Item                     Value
@@ -32,7 +167,7 @@ Start                    Release 1.2's function in the sources (commit
 Setup and hold, SS       +35.8 ps and +22.1 ps (``func``)
 =======================  =====================================================
 
-1.1 Changes
+2.1 Changes
 -----------
 
 - Release 1.2's patch is applied to the RTL, testbench, reference model and
@@ -52,7 +187,7 @@ Setup and hold, SS       +35.8 ps and +22.1 ps (``func``)
 - The ECO patch tool repeats its search exactly (run r24) and reads a layout
   with spare cells.
 
-1.2 Targets against release 1.2
+2.2 Targets against release 1.2
 -------------------------------
 
 Every target was measured on release 1.3's layout by the release run and
@@ -90,7 +225,7 @@ held tie outputs at their constant, and counted the synthesis ties' nets as
 switching. Hold at SS fell by 2.3 ps and at FF by 0.6 ps, and every other
 margin grew.
 
-1.3 Known limitations
+2.3 Known limitations
 ---------------------
 
 - The placed WNS misses its -40 ps aim by 40 ps, and the tree stage reads
@@ -108,13 +243,13 @@ margin grew.
   their paths, power and IR share are estimates, and the GDS holds them as
   empty cells.
 - No run reaches the visit's own clear of a timer word's armed bit.
-- Pin positions are not held from one release to the next (section 1.4).
+- Pin positions are not held from one release to the next (section 2.4).
 
-1.4 Hand-off
+2.4 Hand-off
 ------------
 
 ``make handoff`` writes the views of release 1.3 into ``build/handoff``,
-with the same files as release 1.1 (section 3.4), all rebuilt from the new
+with the same files as release 1.1 (section 4.4), all rebuilt from the new
 layout; the integration notes' section 12 gives what changes for the top
 level. The abstract keeps its size and pin list, but 621 of the 730 pins
 moved along their edges (3.6 um at the median, 56.2 um at most), because
@@ -124,7 +259,7 @@ polarity with a new order. Run r26 built the views: GDS 216,984,400 bytes,
 abstract 127,820 bytes, and the port check within 0.65, 0.65 and 0.68 ps
 at SS, TT and FF.
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
 Release 1.2 changes one rule of the acknowledgment handling and is built as a
@@ -161,7 +296,7 @@ Start                    Release 1.1 final database (commit 7e0c523, r20)
 Setup and hold, SS       +18.3 ps and +24.4 ps (``func``)
 =======================  =====================================================
 
-2.1 Behaviour change
+3.1 Behaviour change
 --------------------
 
 A sequence-error NAK of PSN ``p`` that is accepted in its window, with ``p``
@@ -178,7 +313,7 @@ go-back-N model with both responders and was reviewed (DR-34 to DR-38). The
 specification (sections 3.6 and 3.7) and the interface (sections 4.1, 4.2
 and 5.2) state it.
 
-2.2 The ECO
+3.2 The ECO
 -----------
 
 Release 1.1 holds no spare cells, so the ECO adds cells in free sites and
@@ -197,7 +332,7 @@ Nets rerouted                     945
 Ports, pins, outline, clock tree  unchanged   ``frozen`` check, runs r22, r23
 ================================  ==========  ==================================
 
-2.3 Targets on the ECO layout
+3.3 Targets on the ECO layout
 -----------------------------
 
 Every target of release 1.1 was measured again on the ECO layout by the same
@@ -227,7 +362,7 @@ Timing views, port check               within 0.68 ps         within 0.68 ps
 
 No setup or hold margin fell by more than 5 ps.
 
-2.4 Known limitations
+3.4 Known limitations
 ---------------------
 
 - A stale NAK of a PSN past the oldest one still reloads both counts and
@@ -235,9 +370,9 @@ No setup or hold margin fell by more than 5 ps.
 - Over seeds 1 to 960 of the workload run, the same five seeds as in release
   1.1 (344, 607, 644, 682 and 828) drop a ready for 2 to 4 cycles
   (``make eco-seed-sweep``, DR-29).
-- The limitations of release 1.1 (section 3.3) stand.
+- The limitations of release 1.1 (section 4.3) stand.
 
-2.5 Hand-off
+3.5 Hand-off
 ------------
 
 ``make eco-handoff`` writes the views of release 1.2 into
@@ -248,7 +383,7 @@ release 1.1's, and the standalone SDC files differ only in a comment (the
 The GDS, the netlist, the SPEF, the three timing views and the power view
 are new.
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
 Release 1.1 takes the full-load standard-cell power down from 50.2 to
@@ -270,7 +405,7 @@ Die                      615.6 x 123.12 um (75,793 um2)
 Setup and hold, SS       +19.1 ps and +24.4 ps (``func``)
 =======================  =====================================================
 
-3.1 Changes
+4.1 Changes
 -----------
 
 Each change comes from the full-load power breakdown by unit and kind
@@ -286,7 +421,7 @@ Each change comes from the full-load power breakdown by unit and kind
 - The clock tree heads every branch with BUFx6f, leaves BUFx16f out and takes
   up to 24 sinks a leaf.
 
-3.2 Power before and after
+4.2 Power before and after
 --------------------------
 
 Cell power at the typical corner, on the routed netlists with their
@@ -309,7 +444,7 @@ macro share rests on the SRAMs' typical view and is an estimate.
 No SRAM is enabled in an idle cycle, and the quarter-load SRAM enables are
 24.4% of full load, as in release 1.0.
 
-3.3 Known limitations
+4.3 Known limitations
 ---------------------
 
 - The placement comes out 305 ps short of its -40 ps aim (1.0: 23 ps short),
@@ -328,7 +463,7 @@ No SRAM is enabled in an idle cycle, and the quarter-load SRAM enables are
   empty cells.
 - No run reaches the visit's own clear of a timer word's armed bit.
 
-3.4 Hand-off views
+4.4 Hand-off views
 ------------------
 
 ``make handoff`` builds the views of release 1.1 from commit 7e0c523. The
@@ -355,7 +490,7 @@ File                        Size (bytes)   Contents
 ``SHA256SUMS``              2,280          Checksums of every file
 ==========================  =============  ===========================================
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
 Release 1.0 of ``courser_rtx`` is the flat ASAP7 block at ``BANKS`` = 4 and
@@ -387,7 +522,7 @@ figure of run r18 equals run r17's. Its views are byte for byte those of r17,
 except that the GDS differs in the dates of its library and structure records
 and the power folder in its run logs and compressed dumps.
 
-4.1 Hand-off views
+5.1 Hand-off views
 ------------------
 
 ``make handoff`` builds the views from the signed-off layout into
@@ -417,7 +552,7 @@ File                        Size (bytes)   Contents
 ``SHA256SUMS``              2,280          Checksums of every file
 ==========================  =============  ===========================================
 
-4.2 Known limitations
+5.2 Known limitations
 ---------------------
 
 - The three SRAM macros have a typical timing view and no layout in the kit.

@@ -9,9 +9,9 @@ after a sequence-error NAK, an RNR NAK or an ack timeout. It is one flat block,
 and the receive pipeline (south), with `BANKS` = 4 context banks of two
 macros of each of the three SRAM kinds (24 in all).
 
-![Routed layout of release 1.3](doc/figures/layout_small.png)
+![Routed layout of release 1.4](doc/figures/layout_small.png)
 
-The routed layout of release 1.3 (run r26): west to east the AHB slice,
+The routed layout of release 1.4 (run r29): west to east the AHB slice,
 banks 0 and 1, the central slice, banks 2 and 3, each bank with its ring
 macros at the edges of its column and its two-port macros in the middle.
 [doc/figures/spares.png](doc/figures/spares.png) marks its 84 spare cell
@@ -22,43 +22,49 @@ the size. `make figures` draws them from the final DEF (`flow/image.tcl`,
 
 ## Targets and results
 
-Release 1.3 is commit 7276b3d, signed off by run r26 (`make signoff
-SIGNOFF_RECORD=--record` from a clean checkout, 90.5 minutes on 15
-cores); its seed figures come from `make seed-sweep` on the same sources.
-Release 1.2's figures are those of run r23 (commit b7f9cb4), the all-layer
-ECO on release 1.1's layout. Figures are at `BANKS` = 4.
+Release 1.4's sources and scripts are commit 7bb2a95, built and checked by
+run r29 (`make signoff SIGNOFF_RECORD=--record` from a clean checkout, 97.0
+minutes on 15 cores). The sign-off command gave SIGNOFF PASS, but the
+project's utilization check failed, so release 1.4 is not signed off. Later
+commits add testbench cases and records only; the sign-off command's bench,
+coverage and mutant checks on commit 72ec424 give the figures marked (b).
+Release 1.3's figures are those of run r26 (commit 7276b3d). Figures are at
+`BANKS` = 4. The full-load, quarter-load and seed runs of release 1.4 spread
+one-packet messages over all 1,024 connections, where release 1.3's used 64
+connections, so their power and SRAM figures come from different workloads.
 
-| Target | Specification | Release 1.3 (r26, 7276b3d) | Release 1.2 (r23, b7f9cb4) |
+| Target | Specification | Release 1.4 (r29, 7bb2a95) | Release 1.3 (r26, 7276b3d) |
 |---|---|---|---|
-| Sustained requests and acknowledgments | 1,000 each per 1,000 cycles | 1,000 and 1,000 | 1,000 and 1,000 |
-| Sustained rate over seeds | every seed | seeds 1 to 16 pass in the bench; over seeds 1 to 960 (`make seed-sweep`) the same 5 seeds (344, 607, 644, 682, 828) drop a ready for 2 to 4 cycles, all others pass (miss, DR-29) | the same 5 of 960 (miss) |
-| Quarter load | 250 per 1,000 cycles | 252 requests, 250 acknowledgments | 252, 250 |
-| NAK to first replayed header | at most 16 cycles | 14 | 14 |
-| Testbench runs | all pass | 12 of 12 (sign-off bench check, 16 of 16 items) | 12 of 12 |
+| Sustained requests and acknowledgments | 1,000 each per 1,000 cycles, over all connections | 1,000 and 1,000 | 1,000 and 1,000 on 64 connections |
+| Sustained rate over seeds | every seed | seeds 1 to 16 pass in the bench; seeds 1 to 960 pass (`make seed-sweep` on b0c80ff, whose RTL differs only in the continuation queue's depth) | 5 of 960 dropped a ready on 64 connections (DR-29) |
+| Quarter load | 250 per 1,000 cycles | 254 requests, 245 acknowledgments | 252, 250 |
+| NAK to first replayed header | at most 16 cycles | 16, with the head moving to the other ring word and with two continuations, on every bank | 14 (never measured across a ring word) |
+| One replayed header a cycle | with no other traffic | widest gap 1 cycle (`pace`) | gaps of 12, 2, 2 |
+| Testbench runs | all pass | 12 of 12 (sign-off bench check, 16 of 16 items; also at `BANKS` = 8) | 12 of 12 |
 | Gate-level runs, synthesized and final netlists | pass from every start state | 24 of 24 | 24 of 24 |
-| Mutants caught | 85% overall, 70% in control | 30 of 30, 17 of 20 (survivors 91, 106, 109 listed in `signoff/pending`) | 30 of 30, 17 of 20 |
-| Coverage | 90% of lines and branches | 99.8%, 99.5% | 99.8%, 99.5% |
-| Cells | about 82,000 planned | 98,497 synthesized; 121,909 placed in the final layout, 1,260 of them spares | 98,497; 121,925 |
-| SLVT share | at most 25% | 9.4% | 9.2% |
-| Placed WNS, `func`, SS | at least -40 ps at this stage | -80.2 ps (miss), with clock-gate enables timed as the tree will time them (run r25) | placement of 1.1 kept (-344.8 ps) |
-| Sign-off setup, `func`, SS / TT / FF | 0 or more; aim +31.9 ps at SS | +35.8 / +162.5 / +199.4 ps | +18.3 / +156.4 / +197.6 ps |
-| Sign-off hold, `func`, SS / TT / FF | 0 or more | +22.1 / +15.0 / +7.1 ps | +24.4 / +14.2 / +7.7 ps |
-| Sign-off setup, `shift`, SS / TT / FF | 0 or more | +6.32 / +6.51 / +6.62 ns | +6.40 / +6.56 / +6.64 ns |
-| Sign-off hold, `shift`, SS / TT / FF | 0 or more | +22.1 / +15.0 / +7.1 ps | +24.4 / +14.2 / +7.7 ps |
-| Routed slack, flow's own timing, SS | 0 or more (the repairs aim at 25 ps) | setup +25.7 ps, hold +7.9 ps | +4.5, +7.8 ps |
+| Mutants caught | 85% overall, 70% in control | 29 of 30, 16 of 20; (b) 30 of 30, 16 of 20 (survivors 91, 106, 107, 110 listed in `signoff/pending`; 106 open) | 30 of 30, 17 of 20 |
+| Coverage | 90% of lines and branches | 99.8%, 99.5%; (b) 99.8%, 99.6% | 99.8%, 99.5% |
+| Cells | about 82,000 planned | 105,406 synthesized; 129,639 placed in the final layout, 1,260 of them spares | 98,497; 121,909 |
+| SLVT share | at most 25% | 14.0% | 9.4% |
+| Placed WNS, `func`, SS | at least -40 ps at this stage | -127.5 ps (miss; +15.7 ps for the netlist of run r28) | -80.2 ps (miss) |
+| Sign-off setup, `func`, SS / TT / FF | 0 or more; aim +31.9 ps at SS | +24.0 / +147.5 / +195.5 ps (below the aim at SS) | +35.8 / +162.5 / +199.4 ps |
+| Sign-off hold, `func`, SS / TT / FF | 0 or more | +25.5 / +14.3 / +7.8 ps | +22.1 / +15.0 / +7.1 ps |
+| Sign-off setup, `shift`, SS / TT / FF | 0 or more | +6.33 / +6.52 / +6.61 ns | +6.32 / +6.51 / +6.62 ns |
+| Sign-off hold, `shift`, SS / TT / FF | 0 or more | +25.5 / +14.3 / +7.8 ps | +22.1 / +15.0 / +7.1 ps |
+| Routed slack, flow's own timing, SS | 0 or more (the repairs aim at 25 ps) | setup +21.5 ps, hold +8.2 ps | +25.7, +7.9 ps |
 | Router violations, DRC, LVS | 0, 0, pass | 0, 0, pass | 0, 0, pass |
-| Clock tree, `clk`, TT | slew at most 60 ps; port registers within 40 ps of the mean | insertion 253.8 to 298.8 ps, skew 45.0 ps, slew 54.4 ps, port registers within 16.6 ps (`make clock-tree`); sign-off slew 51.9 ps, port registers at SS within 19.6 ps | 254 to 300 ps, 45.8 ps, 51.9 ps, 21.8 ps |
-| Core, die, utilization | 5:1 at 62% within 3 points, die at most 75,800 um2 | outline unchanged (core 610.2 x 122.0 um, die 75,793 um2), 64.9% final with the spares | unchanged, 64.6% |
-| Spare cells | a spare of each kind within 30 um of every cell, about 1% of the area at most | 84 islands, 1,260 cells, 142.1 um2 (0.68% placed, 0.65% final); floorplan check pass | none |
-| Static IR drop per rail | at most 2.4% | 1.20% VDD, 1.17% VSS (sign-off `ir`, estimated macro power) | 1.20% |
-| Cell power, full load | at most 42.7 mW | 41.6 mW | 41.5 mW |
-| Cell power, quarter and idle of full | at most 40% and 15% | 29.4%, 1.8% (idle 0.77 mW) | 30.3%, 2.0% (counted tie nets as switching) |
-| SRAM enables, quarter of full; idle | at most 30%; none | 24.4%; none | 24.4%; none |
-| Scan shift, 16 chains | every chain passes | pass, 2,563 chain edges, 84 spare flops out of the chains | pass |
+| Clock tree, `clk`, TT | slew at most 60 ps; port registers within 40 ps of the mean | insertion 274.4 to 324.3 ps, skew 49.9 ps, slew 57.5 ps, port registers within 16.3 ps (`make clock-tree`); sign-off slew 56.5 ps, port registers at SS within 22.3 ps | 253.8 to 298.8 ps, 45.0 ps, 54.4 ps, 16.6 ps |
+| Core, die, utilization | 5:1 at 62% within 3 points, die at most 75,800 um2 | outline unchanged (core 610.2 x 122.0 um, die 75,793 um2); 66.6% final (miss, DR-68) | unchanged, 64.9% |
+| Spare cells | a spare of each kind within 30 um of every cell, about 1% of the area at most | 84 islands, 1,260 cells, 142.1 um2; floorplan check's spare items pass | the same |
+| Static IR drop per rail | at most 2.4% | 0.88% VDD, 0.89% VSS (sign-off `ir`, estimated macro power) | 1.20%, 1.17% |
+| Cell power, full load | at most 42.7 mW (set by release 1.1 on 64 connections) | 47.1 mW on the workload over all 1,024 connections (not comparable; the old workload was not run) | 41.6 mW |
+| Cell power, quarter and idle of full | at most 40% and 15% | 30.2%, 1.8% (idle 0.86 mW) | 29.4%, 1.8% |
+| SRAM enables, quarter of full; idle | at most 30%; none | 25.3%; none | 24.4%; none |
+| Scan shift, 16 chains | every chain passes | pass, 2,672 chain edges, 84 spare flops out of the chains | pass |
 | Four-state reset check | no control output unknown after reset | pass (6,811 `clk` and 2,724 `hclk` cycles) | pass |
-| Equivalence, routed netlist | proved | proved, with the spare cells in the netlist | proved |
-| Hand-off views | all built | all built; Liberty port timing within 0.68 ps of the flat block; same abstract size and pin list, 621 of 730 pins moved along their edges (56 um at most) | all built |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 29 checks passed, the lock check included; frozen, antenna, levels, faults and record did not apply; 90.5 minutes for the whole target | SIGNOFF PASS, 30 checks |
+| Equivalence, routed netlist | proved | proved | proved |
+| Hand-off views | all built | all built; Liberty port timing within 1.36 ps of the flat block | all built |
+| Sign-off verdict | SIGNOFF PASS and the project's checks | SIGNOFF PASS: 29 checks passed, the lock check included; frozen, antenna, levels, faults and record did not apply; the project's utilization check failed, so not signed off | SIGNOFF PASS |
 
 ## Release 1.4
 
@@ -85,6 +91,7 @@ commit 9e7b3bf ([eco/README.rst](eco/README.rst)).
 
 | Release | Commit | Sign-off run | What it changed |
 |---|---|---|---|
+| 1.4 | 7bb2a95 | r29, not signed off (utilization) | Base-layer revision of 1.3: RNR limit 7 without limit, six port faults mended |
 | 1.3 | 7276b3d | r26 | Base-layer revision of 1.2: spare cell islands, setup margin won back |
 | 1.2 | b7f9cb4 | r23 | Repeated NAK of the oldest PSN only acknowledges; all-layer ECO on 1.1 |
 | 1.1 | 7e0c523 | r20 | Full-load cell power from 50.2 to 41.5 mW |
@@ -115,7 +122,7 @@ Closed in release 1.4 (records r27, r28 and r29):
 
 Open:
 
-- Utilization is 65.0% placed and @UTIL@ final against 62% within 3
+- Utilization is 65.0% placed and 66.6% final against 62% within 3
   points (DR-68, listed in `signoff/pending`), so `make signoff` fails on
   the project's utilization check and release 1.4 is not signed off. The
   mends added about 5,900 synthesized cells and the outline is locked.
@@ -126,8 +133,10 @@ Open:
   the request port while RNR NAKs continue; DR-37: a stale NAK past the
   oldest PSN still costs a retry; DR-69: the model's count after a reload
   differs from the engine's.
-- Two mutants of the release 1.4 draw survive the bench (@SURVIVORS@).
-- The full-load cell power is @POWER@ mW on the workload over all 1,024
+- Four mutants of the release 1.4 draw survive the bench: 106 (the pair
+  write's half compare) is open, and 91, 107 and 110 change no output by the
+  code (testbench notes, section 6).
+- The full-load cell power is 47.1 mW on the workload over all 1,024
   connections, against the 42.7 mW that release 1.1 set on a workload of 64
   connections; it was not measured again on the old workload.
 - The SRAM macros have a typical timing view and no layout in the kit, so
@@ -156,7 +165,8 @@ equivalence check of the routed netlist against the RTL, the clock tree's
 insertion delay, skew and slew at the typical corner, the scan chains traced
 from the routed netlist against the stitching stage's list, and the SLVT
 share. A miss of one of the project's own checks fails CI unless
-`signoff/pending` lists it. CI_TIME_PLACEHOLDER
+`signoff/pending` lists it. CI took 13.7 minutes on commit 72ec424 from a clean
+clone with an empty `HOME`.
 
 `make signoff` builds the layout to GDS with its hand-off views, runs the
 whole sign-off command and the project's own checks on the final netlist and
