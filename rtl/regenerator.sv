@@ -110,18 +110,23 @@ module regenerator
   // ====================================================================
   // Later records
   // ====================================================================
-  // Records are kept by ring slot. Only one rewind's records are due or
-  // kept at a time, so a record always finds its entry free.
-  message_t                 fetched;
-  message_t                 waiting;
-  message_t                 store [RING_SLOTS];
-  logic [RING_SLOTS-1:0]    stored;
-  logic [RING_SLOTS-1:0]    expected;
-  logic [1:0]               next_slot;
-  logic                     from_bank;
-  logic                     record_take;
-  logic                     reload;
-  logic                     reload_direct;
+  // Two stores, each kept by ring slot. The replay under the cursor owns
+  // store current and the head of the rewind queue owns the other. Every
+  // replay uses all the records it took or fetched, so a store is always
+  // empty when it passes to the next head.
+  message_t                       fetched;
+  message_t                       waiting;
+  message_t                       store [2][RING_SLOTS];
+  logic [1:0][RING_SLOTS-1:0]     stored;
+  logic [1:0][RING_SLOTS-1:0]     expected;
+  logic [1:0][CONN_W-1:0]         owner;
+  logic                           current;
+  logic                           head_store;
+  logic [1:0]                     next_slot;
+  logic                           from_bank;
+  logic [1:0]                     record_take;
+  logic                           reload;
+  logic                           reload_direct;
 
   always_comb begin
     fetched.addr     = record_item.record.addr;
@@ -130,28 +135,45 @@ module regenerator
     fetched.msg_len  = record_item.record.msg_len;
   end
 
-  // A record sent by the bank is kept only for the rewind that took the
-  // bank's records, and only for a slot that its replay uses.
-  assign from_bank   = record_item.kind == OUT_FOLLOW;
-  assign record_take = record_valid && (!from_bank || (expected[record_item.slot] && record_item.conn == fetch_conn));
-  assign waiting     = store[next_slot];
+  assign head_store = !current;
+
+  // A record sent by the bank goes to the store that took its rewind's
+  // records, and only for a slot that the replay uses. A fetched record
+  // always belongs to the queue head.
+  assign from_bank = record_item.kind == OUT_FOLLOW;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      if (from_bank) begin
+        record_take[s] = record_valid && expected[s][record_item.slot] && (record_item.conn == owner[s]);
+      end else begin
+        record_take[s] = record_valid && (head_store == 1'(s));
+      end
+    end
+  end
+
+  assign waiting = store[current][next_slot];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       stored <= '0;
     end else begin
       if (reload && !reload_direct) begin
-        stored[next_slot] <= 1'b0;
+        stored[current][next_slot] <= 1'b0;
       end
-      if (record_take && !reload_direct) begin
-        stored[record_item.slot] <= 1'b1;
+      for (int s = 0; s < 2; s++) begin
+        if (record_take[s] && !(reload_direct && current == 1'(s))) begin
+          stored[s][record_item.slot] <= 1'b1;
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (record_take && !reload_direct) begin
-      store[record_item.slot] <= fetched;
+    for (int s = 0; s < 2; s++) begin
+      if (record_take[s] && !(reload_direct && current == 1'(s))) begin
+        store[s][record_item.slot] <= fetched;
+      end
     end
   end
 
@@ -180,6 +202,7 @@ module regenerator
   logic                 issue;
   logic                 cursor_free;
   logic                 next_needed;
+  logic                 head_ready;
 
   // Place of the PSN under the cursor
   assign at_first = (cursor_offset == '0);
@@ -189,14 +212,14 @@ module regenerator
   // One header a cycle while the output has room
   assign issue       = cursor_valid && !cursor_wait && !spare_valid;
   assign cursor_free = !cursor_valid || (issue && at_end);
-  assign start       = (queue_count != '0) && cursor_free && (open_count != OPEN_W'(OPEN_LIMIT));
+  assign start       = (queue_count != '0) && head_ready && cursor_free && (open_count != OPEN_W'(OPEN_LIMIT));
 
   // Next message, taken at once when its record is here, else waited for.
   // A record that arrives when it is needed goes straight to the cursor.
   assign next_slot     = cursor_slot + 2'd1;
   assign next_needed   = (issue && at_last && !at_end) || cursor_wait;
-  assign reload_direct = next_needed && !stored[next_slot] && record_take && (record_item.slot == next_slot);
-  assign reload        = (next_needed && stored[next_slot]) || reload_direct;
+  assign reload_direct = next_needed && !stored[current][next_slot] && record_take[current] && (record_item.slot == next_slot);
+  assign reload        = (next_needed && stored[current][next_slot]) || reload_direct;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -365,9 +388,12 @@ module regenerator
   // ====================================================================
   logic [1:0]                      fetch_left;
   logic [1:0]                      fetch_slot;
-  logic [9:0]                      fetch_conn;
+  logic [CONN_W-1:0]               fetch_conn;
   logic                            take;
-  logic                            ahead;
+  logic                            take_store;
+  logic                            head_took;
+  logic                            head_fetched;
+  logic                            load_fetch;
   logic [RING_SLOTS-1:0]           later;
   logic [RECORD_W:0]               replies_due;
   logic [BANKS-1:0][CREDIT_W-1:0]  credit;
@@ -377,11 +403,12 @@ module regenerator
   logic [BANKS-1:0]                sent;
 
   // The bank sends a rewind's later records behind its descriptor. A
-  // descriptor that arrives at an empty queue while no record is due or
-  // kept takes them and sends no fetch. Any other descriptor drops them
-  // and fetches its records from its start, one fetch a cycle.
-  assign take = rewind_valid && (queue_count == '0) && (fetch_left == '0) &&
-                (replies_due == '0) && (stored == '0) && (expected == '0);
+  // descriptor that will be the queue head after this cycle takes them
+  // into the store that the head owns. Any other descriptor drops them
+  // and fetches its records once it is the head, one fetch a cycle, while
+  // the replay ahead of it runs.
+  assign take       = rewind_valid && ((queue_count == '0) || (queue_count == QUEUE_W'(1) && start));
+  assign take_store = start ? current : head_store;
 
   always_comb begin
     later = '0;
@@ -392,10 +419,17 @@ module regenerator
     end
   end
 
+  assign load_fetch = (queue_count != '0) && !start && !head_took && !head_fetched && (queued.count != 3'd1);
+
+  // A head starts once its records are at hand or on their way right
+  // behind it
+  assign head_ready = head_took || (queued.count == 3'd1) ||
+                      (head_fetched && (fetch_left == '0) && (replies_due == '0));
+
   assign fetch_bank = fetch_conn[BANK_BITS-1:0];
   assign done_bank  = done_conn[BANK_BITS-1:0];
 
-  // Fetches go first, because the replay in progress may be waiting for them
+  // Fetches go first, because the queue head waits for them
   assign send_fetch = (fetch_left != '0) && (credit[fetch_bank] != '0);
   assign send_done  = !send_fetch && (done_count != '0) && (credit[done_bank] != '0);
 
@@ -410,32 +444,50 @@ module regenerator
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      fetch_left <= '0;
-      ahead      <= 1'b0;
-      expected   <= '0;
+      fetch_left   <= '0;
+      head_took    <= 1'b0;
+      head_fetched <= 1'b0;
+      current      <= 1'b0;
+      expected     <= '0;
     end else begin
-      if (start && !ahead) begin
+      if (load_fetch) begin
         fetch_left <= 2'(queued.count - 3'd1);
       end else begin
         fetch_left <= fetch_left - 2'(send_fetch);
       end
+
       if (take) begin
-        ahead <= 1'b1;
+        head_took <= 1'b1;
       end else if (start) begin
-        ahead <= 1'b0;
+        head_took <= 1'b0;
+      end
+
+      if (load_fetch) begin
+        head_fetched <= 1'b1;
+      end else if (start) begin
+        head_fetched <= 1'b0;
+      end
+
+      if (start) begin
+        current <= !current;
+      end
+
+      for (int s = 0; s < 2; s++) begin
+        if (record_take[s] && from_bank) begin
+          expected[s][record_item.slot] <= 1'b0;
+        end
       end
       if (take) begin
-        expected <= later;
-      end else if (record_take && from_bank) begin
-        expected[record_item.slot] <= 1'b0;
+        expected[take_store] <= later;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (take) begin
-      fetch_conn <= arriving.conn;
-    end else if (start && !ahead) begin
+      owner[take_store] <= arriving.conn;
+    end
+    if (load_fetch) begin
       fetch_conn <= queued.conn;
       fetch_slot <= queued.slot + 2'd1;
     end else begin
@@ -505,17 +557,24 @@ module regenerator
   // ====================================================================
   // Checks
   // ====================================================================
-  // A replay uses every record it fetched or took, so none is due or left
-  // at the start of a replay that fetches its own
+  // A replay never waits for a fetched record, and a record never lands
+  // on an entry that is still full
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(start && (queued.count == '0 || queued.count > 3'(RING_SLOTS))));
       assert (!(start && queued.psn == queued.next_psn));
-      assert (!(start && !ahead && (fetch_left != '0 || replies_due != '0 || stored != '0 || expected != '0)));
+      assert (!(start && (fetch_left != '0 || replies_due != '0)));
+      assert (!(start && (stored[current] != '0 || expected[current] != '0)));
+      assert (!(take && (stored[take_store] != '0 || expected[take_store] != '0)));
+      assert (!(load_fetch && (stored[head_store] != '0 || expected[head_store] != '0)));
       assert (!(record_valid && !from_bank && replies_due == '0));
       assert (!(record_valid && !from_bank && record_item.conn != fetch_conn));
-      assert (!(record_take && stored[record_item.slot]));
+      assert (!(record_take[0] && record_take[1]));
+      for (int s = 0; s < 2; s++) begin
+        assert (!(record_take[s] && stored[s][record_item.slot]));
+      end
       assert (!(cursor_wait && !cursor_valid));
+      assert (!(cursor_wait && !expected[current][next_slot]));
       for (int b = 0; b < BANKS; b++) begin
         assert (!(regen_pop[b] && !sent[b] && credit[b] == CREDIT_W'(REGEN_QUEUE_DEPTH)));
       end
