@@ -542,22 +542,46 @@ takes commands only when every bank's ``init_done`` has arrived.
 ===============================
 
 The regenerator holds a rewind queue of ``BANKS`` entries, one for each bank's
-rewind credit, and replays one rewind at a time. For the message holding the restart PSN it computes the
-packet offset (restart PSN minus first PSN), the address (record address plus
-offset times the MTU) and the opcode from the kind and the place, which it
-rebuilds from the offset and the message length. It then offers one header a
-cycle up to the next PSN minus one, moving to the following message at its
-first PSN. The later records come from the bank. A descriptor that arrives
-at an empty rewind queue while no record of another replay is due or kept
-takes the records that its bank sends behind it (section 3.7) and keeps those
-of the slots that its replay uses. Any other descriptor drops them and fetches
-its later records from the bank from the replay's start (``REGEN_FETCH``, with
-the slot), one fetch a cycle. Records are kept by ring slot, and only one
-replay's records are due or kept at a time, so a record always finds its entry
-free and their order of arrival does not matter. A record that arrives while the
-replay waits for it goes straight into the cursor. A replayed header
-carries ``retransmit`` = 1 and otherwise equals the original header of its
-PSN.
+rewind credit, and replays one rewind at a time. For the message holding the
+restart PSN it computes the packet offset (restart PSN minus first PSN), the
+address (record address plus offset times the MTU) and the opcode from the kind
+and the place, which it rebuilds from the offset and the message length. It
+then offers one header a cycle up to the next PSN minus one, moving to the
+following message at its first PSN. A replayed header carries ``retransmit`` =
+1 and otherwise equals the original header of its PSN.
+
+The later records of a rewind are kept in one of two record stores. The replay
+under the cursor owns one store and the rewind at the head of the queue owns
+the other. Because every replay uses all the records that it keeps, a store
+is empty when it passes to the next head. A descriptor that will be the head
+of the queue at the end of its cycle of arrival (the queue is empty, or its
+one entry starts in that cycle) takes the records that its bank sends behind
+it (section 3.7), also while another replay runs, and keeps those of the slots
+that its replay uses. Any other descriptor drops them, and fetches its later
+records from the bank once it is the head (``REGEN_FETCH``, with the slot), one
+fetch a cycle, while the replay ahead of it runs. A descriptor with a single
+record needs neither.
+
+The head starts when the cursor is free and its records are at hand. A head
+that took its bank's records or holds a single record starts at once, and one
+that fetched starts when every fetched record has arrived. A record that
+arrives while the replay waits for it goes straight into the cursor. Only a
+record sent behind the descriptor can arrive that late, so a replay never
+waits for a fetch. The registers of the record stores are listed in the
+following table.
+
+==================  ==========  ======================================================
+Register            Size        Use
+==================  ==========  ======================================================
+``store``           2 x 4       Later records (address, work-request index, kind,
+                                length), by store and ring slot
+``stored``          2 x 4       Record held
+``expected``        2 x 4       Record still due from the bank behind the descriptor
+``owner``           2 x 10      Connection whose descriptor took the bank's records
+``current``         1           Store of the replay under the cursor
+``head_took``       1           Head took its bank's records
+``head_fetched``    1           Head has loaded its fetches
+==================  ==========  ======================================================
 
 The header merge keeps one lane queue a pair and takes one item a cycle into
 the port register. Packet, hold and release items become header words with
@@ -578,7 +602,7 @@ replaying and a close of it waits (section 3.8).
 4.1 Replay rate
 ---------------
 
-The later records of a rewind that starts at once reach the regenerator right
+The later records of a rewind that took them reach the regenerator right
 behind its descriptor. The following table gives the cycles after the NAK's
 transfer of a replay of four one-packet messages with ``hdr_ready`` high and
 no other replay, with the ring head in the lower half of its word. The
@@ -599,18 +623,28 @@ A record goes into the cursor in its cycle of arrival, so every record comes
 just in time. With the head in the upper half of its word, the read of the
 other word goes first and records 2 and 3 arrive in cycles 12 and 13, and
 record 4 in cycle 14. Where the NAK's last pass is a continuation, every row
-is two cycles later, as is the first header (section 12.5). A replay that starts at once therefore gives one
-header a cycle across every message boundary.
+is two cycles later, as is the first header (section 12.5). A descriptor that
+waits behind another replay stores its records before its replay begins.
+Every replay that took its records therefore gives one header a cycle across
+every message boundary.
 
-A descriptor that waits behind another replay drops its bank's records and
-fetches them from its start. A fetch takes ten cycles from the regenerator's
-request to its record's arrival: the request register, the crossbar's centre
-and pair registers, the bank's regenerator queue, B0 to B2, and the bank output
-FIFO, pair lane, centre register and merge record register on the way back.
-The first record then arrives 11 cycles after the start, so a restart message
-of n packets from the restart PSN, n below 11, is followed by 11 - n cycles
-without a replayed header. Later records follow one a cycle, so later message
-boundaries cost nothing.
+A descriptor that arrives behind the queue head fetches its records once it
+is the head, and its replay never pauses either. A fetch takes ten cycles from
+the regenerator's request to its record's arrival: the request register, the
+crossbar's centre and pair registers, the bank's regenerator queue, B0 to B2,
+and the bank output FIFO, pair lane, centre register and merge record register
+on the way back. A head with c records that fetched them requests its fetches
+in the c - 1 cycles after it becomes the head, and starts c + 11 cycles after
+the replay ahead of it started. A replay ahead of it that gives L headers, L
+below c + 11, is therefore followed by c + 11 - L cycles without a replayed
+header. This happens only where three or more rewinds wait behind a short
+replay.
+
+The merge passes one record a cycle to the regenerator and takes the pairs in
+turn, also for records that no rewind takes. Rewinds of different pairs that
+start within a few cycles of each other can therefore delay each other's
+records, and a replay that took its records can then wait a cycle at a message
+boundary.
 
 5. Crossbar and credit loops
 ============================
