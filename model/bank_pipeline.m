@@ -214,10 +214,13 @@ var
   replay      : rewind_t;
   replay_psn  : psn_t;
   fetching    : boolean;
-  -- records that the bank sent behind the rewind that took them, by slot
+  -- record store of the replay, by slot
   expected    : array [slot_t] of boolean;
   expect_conn : conn_t;
   taken       : array [slot_t] of msg_t;
+  -- record store of the queued rewind, by slot
+  queued_due  : array [slot_t] of boolean;
+  queued_kept : array [slot_t] of msg_t;
 
   -- send pipeline
   offered     : array [conn_t] of msg_count_t;
@@ -545,7 +548,10 @@ end;
 -- bank's records, and only for a slot that its replay uses.
 procedure deliver(c: conn_t; slot: slot_t; m: msg_t);
 begin
-  if expected[slot] & expect_conn = c then
+  if rewind_valid & rewind.take & rewind.conn = c & queued_due[slot] then
+    queued_kept[slot] := m;
+    queued_due[slot] := false;
+  elsif expected[slot] & expect_conn = c then
     taken[slot] := m;
     expected[slot] := false;
   endif;
@@ -609,15 +615,14 @@ begin
   rewind.next := s.next_psn;
   rewind.slot := s.head;
   rewind.message := m;
-  -- The descriptor takes the records that the bank sends behind it when
-  -- no record of another replay is due or kept.
-  rewind.take := !fetching & no_records();
-  if rewind.take then
-    expect_conn := e.conn;
-    for k: slot_t do
-      expected[k] := later(s, k);
-    endfor;
-  endif;
+  -- The descriptor takes the records that the bank sends behind it into
+  -- the queue's own store, unless another bank's rewind is ahead of it
+  -- (rule "rewind behind another bank's").
+  rewind.take := true;
+  for k: slot_t do
+    assert isundefined(queued_kept[k]) "queued store not empty at a rewind";
+    queued_due[k] := later(s, k);
+  endfor;
   s.replaying := true;
   s.pending := false;
   pend[e.conn] := false;
@@ -969,10 +974,11 @@ begin
         endif;
       endfor;
     else
-      assert replay_on & replay.conn = e.conn & fetching "record fetch without a replay";
+      assert rewind_valid & !rewind.take & rewind.conn = e.conn & fetching & queued_due[e.slot]
+        "record fetch without a queued rewind";
       check_record(e.slot % 2);
-      replay.slot := e.slot;
-      replay.message := rd[e.slot % 2];
+      queued_kept[e.slot] := rd[e.slot % 2];
+      queued_due[e.slot] := false;
       fetching := false;
     endif;
   case EV_CLOSE:
@@ -1435,6 +1441,8 @@ begin
   fetching := false;
   for k: slot_t do expected[k] := false; endfor;
   undefine expect_conn; undefine taken;
+  for k: slot_t do queued_due[k] := false; endfor;
+  undefine queued_kept;
   acks_left := ACKS;
 end;
 
@@ -1531,47 +1539,94 @@ end;
 -- its queue for any time, as it does behind other banks' replays.
 -- ----------------------------------------------------------------------
 
-rule "rewind leaves the queue"
-  rewind_valid & !replay_on
+-- A descriptor that arrives behind another bank's rewind drops the
+-- records sent behind it. The choice stays open until its first record
+-- arrives.
+rule "rewind behind another bank's"
+  rewind_valid & rewind.take &
+  forall k: slot_t do isundefined(queued_kept[k]) endforall
 ==>
 begin
+  rewind.take := false;
+end;
+
+-- A rewind that dropped its records fetches them while it waits, in ring
+-- order, one at a time.
+rule "queued rewind fetches"
+  rewind_valid & !rewind.take & !fetching & !regen_valid &
+  exists k: slot_t do queued_due[k] endexists
+==>
+var slot: slot_t;
+var found: boolean;
+begin
+  found := false;
+  for d: 1..SLOTS-1 do
+    if !found & queued_due[(rewind.slot + d) % SLOTS] then
+      slot := (rewind.slot + d) % SLOTS;
+      found := true;
+    endif;
+  endfor;
+  regen_valid := true;
+  regen_req.op := REGEN_FETCH;
+  regen_req.conn := rewind.conn;
+  regen_req.slot := slot;
+  fetching := true;
+end;
+
+-- A rewind that took its records may start at once, one that fetched them
+-- only when all have arrived. Its store becomes the replay's.
+rule "rewind leaves the queue"
+  rewind_valid & !replay_on &
+  (rewind.take | (!fetching & forall k: slot_t do !queued_due[k] endforall))
+==>
+begin
+  assert no_records() "replay store not empty at a start";
   replay_on := true;
   replay := rewind;
   replay_psn := rewind.restart;
+  expect_conn := rewind.conn;
+  for k: slot_t do
+    expected[k] := rewind.take & queued_due[k];
+    if isundefined(queued_kept[k]) then
+      undefine taken[k];
+    else
+      taken[k] := queued_kept[k];
+    endif;
+    queued_due[k] := false;
+  endfor;
+  undefine queued_kept;
   rewind_valid := false;
   undefine rewind;
   credit := credit + 1;
 end;
 
 -- The headers of one record go out in one step, then the next record is
--- fetched.
+-- taken from the store. A replay waits only for a record that its bank
+-- sent behind the descriptor.
 rule "replayed headers"
-  replay_on & !fetching & replay_psn != replay.next
+  replay_on & replay_psn != replay.next
 ==>
 begin
   while replay_psn != replay.next & holds_psn(replay.conn, replay.message, replay_psn) do
     assert distance(replay_psn, header_next[replay.conn]) > 0 "replay of a PSN never sent";
     replay_psn := psn_add(replay_psn, 1);
   endwhile;
-  if replay_psn != replay.next & replay.take then
+  if replay_psn != replay.next then
     if !isundefined(taken[(replay.slot + 1) % SLOTS]) then
       replay.slot := (replay.slot + 1) % SLOTS;
       replay.message := taken[replay.slot];
       undefine taken[replay.slot];
+    else
+      assert expected[(replay.slot + 1) % SLOTS] "replay waits for a record that is not on its way";
     endif;
-  elsif replay_psn != replay.next & !regen_valid then
-    regen_valid := true;
-    regen_req.op := REGEN_FETCH;
-    regen_req.conn := replay.conn;
-    regen_req.slot := (replay.slot + 1) % SLOTS;
-    fetching := true;
   endif;
 end;
 
 rule "replay done"
-  replay_on & !fetching & replay_psn = replay.next & !regen_valid
+  replay_on & replay_psn = replay.next & !regen_valid
 ==>
 begin
+  assert no_records() "records left at replay done";
   regen_valid := true;
   regen_req.op := REGEN_DONE;
   regen_req.conn := replay.conn;
