@@ -221,8 +221,9 @@ is looked up, and an expiry enters its queue one cycle after B2. The request,
 acknowledgment and regenerator queues apply a pop one cycle late but show the
 entry behind it at once, so they do not pause.
 
-The regenerator queue issues its fetches back to back, because the replay
-waits for each record (section 4). Its pop selects the next head into a
+The regenerator queue issues its fetches back to back, because the queue
+head of the regenerator waits for every fetched record before it starts
+(section 4). Its pop selects the next head into a
 register before the clock edge, so the ring reader's address still starts
 from flops. A regenerator event that follows another gives way to a request
 that was eligible in the previous cycle, so a request waits behind at most one
@@ -676,8 +677,8 @@ Request queue           16     Six for the credit loop and ten for a burst that 
                                of 160 workload seeds, fourteen in 8 of 320, run r16)
 Acknowledgment queue    14     Six for the credit loop and eight for a burst; acknowledgments
                                wait at most four turns behind requests
-Regenerator queue       4      A replay fetches at most three later records and then sends
-                               replay done, so a replay never waits for a credit
+Regenerator queue       4      A queue head fetches at most three later records, and the
+                               replay ahead of it sends one replay done
 Rewind credits          1      One rewind of a bank waits in the regenerator's queue, and the
                                rest wait as rewind pending in their banks
 Rewind queue            4      ``BANKS`` x 1, one place for every credit
