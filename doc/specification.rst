@@ -564,11 +564,13 @@ fetch a cycle, while the replay ahead of it runs. A descriptor with a single
 record needs neither.
 
 The head starts when the cursor is free and its records are at hand. A head
-that took its bank's records or holds a single record starts at once, and one
-that fetched starts when every fetched record has arrived. A record that
-arrives while the replay waits for it goes straight into the cursor. Only a
-record sent behind the descriptor can arrive that late, so a replay never
-waits for a fetch. The registers of the record stores are listed in the
+that took its bank's records at an idle regenerator, or holds a single record,
+starts at once. A head that took them while another replay ran starts when
+they have all arrived, and one that fetched starts when every fetched record
+has arrived. A record that arrives while the replay waits for it goes straight
+into the cursor. Only a record sent behind the descriptor of a rewind that
+found the regenerator idle can arrive that late, so a replay never waits for
+a fetch. The registers of the record stores are listed in the
 following table.
 
 ==================  ==========  ======================================================
@@ -581,6 +583,7 @@ Register            Size        Use
 ``owner``           2 x 10      Connection whose descriptor took the bank's records
 ``current``         1           Store of the replay under the cursor
 ``head_took``       1           Head took its bank's records
+``head_at_once``    1           Head took them at an idle regenerator
 ``head_fetched``    1           Head has loaded its fetches
 ==================  ==========  ======================================================
 
@@ -627,7 +630,7 @@ record 4 in cycle 14. Where the NAK's last pass is a continuation, every row
 is two cycles later, as is the first header (section 12.5). A descriptor that
 waits behind another replay stores its records before its replay begins.
 Every replay that took its records therefore gives one header a cycle across
-every message boundary.
+every message boundary, unless records of another pair delay them (below).
 
 A descriptor that arrives behind the queue head fetches its records once it
 is the head, and its replay never pauses either. A fetch takes ten cycles from
@@ -644,8 +647,10 @@ replay.
 The merge passes one record a cycle to the regenerator and takes the pairs in
 turn, also for records that no rewind takes. Rewinds of different pairs that
 start within a few cycles of each other can therefore delay each other's
-records, and a replay that took its records can then wait a cycle at a message
-boundary.
+records. A head that took its records behind a running replay waits for all
+of them, so only a replay that started at an idle regenerator can wait a cycle
+at a message boundary, when a rewind of another pair raised within a few
+cycles of it delays one of its records at the merge.
 
 5. Crossbar and credit loops
 ============================

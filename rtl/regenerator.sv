@@ -392,6 +392,7 @@ module regenerator
   logic                            take;
   logic                            take_store;
   logic                            head_took;
+  logic                            head_at_once;
   logic                            head_fetched;
   logic                            load_fetch;
   logic [RING_SLOTS-1:0]           later;
@@ -421,9 +422,12 @@ module regenerator
 
   assign load_fetch = (queue_count != '0) && !start && !head_took && !head_fetched && (queued.count != 3'd1);
 
-  // A head starts once its records are at hand or on their way right
-  // behind it
-  assign head_ready = head_took || (queued.count == 3'd1) ||
+  // A head starts once its records are at hand. Only a head that took its
+  // records at an idle regenerator starts while they are still on their
+  // way, since they then come just in time. Behind a replay, records of
+  // other pairs can delay them at the merge.
+  assign head_ready = (head_took && (head_at_once || expected[head_store] == '0)) ||
+                      (queued.count == 3'd1) ||
                       (head_fetched && (fetch_left == '0) && (replies_due == '0));
 
   assign fetch_bank = fetch_conn[BANK_BITS-1:0];
@@ -446,6 +450,7 @@ module regenerator
     if (rst) begin
       fetch_left   <= '0;
       head_took    <= 1'b0;
+      head_at_once <= 1'b0;
       head_fetched <= 1'b0;
       current      <= 1'b0;
       expected     <= '0;
@@ -457,9 +462,11 @@ module regenerator
       end
 
       if (take) begin
-        head_took <= 1'b1;
+        head_took    <= 1'b1;
+        head_at_once <= !cursor_valid && (queue_count == '0);
       end else if (start) begin
-        head_took <= 1'b0;
+        head_took    <= 1'b0;
+        head_at_once <= 1'b0;
       end
 
       if (load_fetch) begin
