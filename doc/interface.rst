@@ -84,15 +84,18 @@ Bits       Field         Meaning
 159:154    reserved
 161:160    ``place``     0 first, 1 middle, 2 last, 3 only
 163:162    ``kind``      0 send, 1 send with immediate, 2 RDMA write, 3 RDMA write with immediate
-191:164    reserved
+164        ``resume``    1 on the packet that a refuse notice named, offered again (section 3.3)
+191:165    reserved
 =========  ============  ===============================================
 
 2.2 Header command
 ------------------
 
 A header command either describes a packet for the send pipeline to transmit
-(``notice`` = 0) or tells it to hold (1) or release (2) a connection. On a hold
-or release notice only ``conn`` is meaningful and every other field is zero.
+(``notice`` = 0) or tells it to hold (1) or release (2) a connection, or that a
+request was refused (3). On a hold or release notice only ``conn`` is
+meaningful, and a refuse notice adds the refused packet's ``wr_index`` and
+``offset``. Every other field of a notice is zero.
 
 =========  ==============  ===============================================
 Bits       Field           Meaning
@@ -105,7 +108,7 @@ Bits       Field           Meaning
 143:128    ``wr_index``    Work-request index
 153:144    ``conn``        Connection index
 159:154    reserved
-161:160    ``notice``      0 packet, 1 hold, 2 release
+161:160    ``notice``      0 packet, 1 hold, 2 release, 3 refuse
 162        ``retransmit``  1 on a replayed header
 255:163    reserved
 =========  ==============  ===============================================
@@ -212,17 +215,26 @@ offering requests of a held connection within 8 cycles of the notice's
 transfer. Parked requests of a connection are released in their arrival order,
 ahead of any newer request of that connection, when the condition that parked
 them ends (replay done, or a retirement that frees a ring slot). An entry whose
-condition still holds is passed over, so one connection never blocks another.
-When the last parked request of a connection leaves, a release notice follows
-its header. Each bank parks at most 8 requests. Only when a bank's park storage
-is full does that bank stop taking requests, which then slows every connection
-of that bank. Since ``req_ready`` falls while any bank runs short of room, a
-full park storage holds up the whole request port. From release 1.4 a
-connection with an RNR retry limit of 7, a full ring and parked requests can
-keep its bank's park storage full for as long as its responder answers with
-RNR NAKs, which up to release 1.3 the eighth RNR wait ended. Software must
-close such a connection to free the port; a close is taken during an RNR
-wait.
+condition still holds is passed over. When the last parked request of a
+connection leaves, a release notice follows its header.
+
+Each bank parks at most 4 requests. A request that must park while its bank's
+four places are taken is refused. It gets no PSN, no header and no completion,
+and the engine sends a refuse notice that names it by ``wr_index`` and
+``offset``. The engine then drops every later request of the connection until
+one with ``resume`` set arrives. The send pipeline must stop offering requests
+of the connection within 8 cycles of the refuse notice's transfer, and must
+later offer its packets again from the named one, in order, with ``resume``
+set on that packet alone. It may do so at any time. The resumed packet is
+handled as a new request. It parks when the connection's condition still holds
+or the connection still has parked requests, and a hold notice then follows
+even if one was sent before. It is refused again when the bank's places are
+still taken. Otherwise it takes the next PSN. When refused packets follow a
+connection's last parked request, no release notice follows that request's
+header.
+
+Requests that do not park are taken in every cycle whatever the banks' park
+places hold, so one connection never blocks another.
 
 4. Recovery
 ===========
@@ -272,11 +284,11 @@ the responder took a second retry.
 A rewind replays every packet from the restart PSN to the next PSN minus one,
 one header a cycle, each equal to its original except for ``retransmit``. With
 ``hdr_ready`` high and no other traffic in the engine, this also holds across
-every message boundary. A rewind that
-starts while another replay is in progress can pause at the end of its restart
-message. When that message holds n packets from the restart PSN, n below 11,
-up to 11 - n cycles without a replayed header then pass before the next
-message's first header. Other traffic on the header port, in the connection's
+every message boundary. A rewind that waited behind other replays replays one
+header a cycle throughout, and cycles without a replayed header can pass
+between the end of one replay and the start of the next. A rewind that started
+while no other replay ran can wait a cycle at a message boundary when a rewind
+of another bank pair starts within a few cycles of it. Other traffic on the header port, in the connection's
 bank or in the other bank of its pair can lengthen a replay of either kind. Every header of the connection that left before the
 rewind precedes the replay on the header stream, and no newer header of the
 connection appears before the replay has finished. A replay has finished when
@@ -315,7 +327,10 @@ with no header and no PSN. A middle or last packet gives neither a header nor
 a completion, so a message whose first packet was outstanding or parked when
 the flush came completes exactly once. Acknowledgments are ignored and no timer
 runs. A held connection gets its release notice after its last flushed parked
-request. The error state lasts until the connection is closed.
+request, unless refused packets follow that request. A refused connection
+drops its requests in the error state too, until its resumed packet, which is
+then handled as any later packet. The error state lasts until the connection
+is closed.
 
 4.4 Closing
 -----------
@@ -323,7 +338,8 @@ request. The error state lasts until the connection is closed.
 A close is an event in the connection's order. It completes every outstanding
 message and every parked request's message with status 3, in order, clears the
 timer and leaves the connection closed. A held connection gets its release
-notice after its last flushed parked request. A close waits until no rewind or
+notice after its last flushed parked request, and a close ends the dropping of
+a refused connection (section 3.3). A close waits until no rewind or
 replay of the connection remains, so a reopened connection never inherits old
 state. The send pipeline must have stopped offering requests of the connection
 before the close is issued. A request already valid on the port then stays
@@ -410,9 +426,11 @@ timer words into ``STATE_LO``, ``STATE_HI`` and ``TIMER``.
 
 The state word holds, from bit 0 upward: next PSN (24 bits), oldest
 unacknowledged PSN (24), retry count left (3), RNR retry count left (3), ring
-head (2), ring count (3), open, replaying, parked, error and rewind pending. In
-a closed connection's state word only the flags are defined, and they are 0
-once its parked requests have been flushed. The timer word holds, from bit 0
+head (2), ring count (3), open, replaying, parked, error and rewind pending.
+``parked`` is 1 while the connection has parked requests or drops its
+requests after a refusal (section 3.3). In a closed connection's state word
+only the flags are defined, and they are 0 once its parked requests have been
+flushed. The timer word holds, from bit 0
 upward: timer kind (2 bits, 0 off, 1 ack, 2 RNR wait), deadline (11), scale
 (5), ack timeout code (5), MTU code (3), retry limit (3) and RNR retry limit
 (3).

@@ -677,17 +677,21 @@ the following table.
 ======================  =====  =============================================================
 Queue                   Depth  Reason
 ======================  =====  =============================================================
-Request queue           16     Six for the credit loop and ten for a burst that arrives while
-                               the bank serves other sources (twelve dropped a ready in 22
-                               of 160 workload seeds, fourteen in 8 of 320, run r16)
+Request queue           13     Six for the credit loop and seven for a burst that arrives
+                               while the bank serves other sources. Over workload seeds 1 to
+                               960 a queue held at most 10 credits' worth, so one credit is
+                               left above the two that the ready keeps in hand (run r30)
 Acknowledgment queue    14     Six for the credit loop and eight for a burst; acknowledgments
-                               wait at most four turns behind requests
+                               wait at most four turns behind requests (twelve dropped a
+                               ready in 4 of 960 workload seeds, run r30)
 Regenerator queue       4      A queue head fetches at most three later records, and the
                                replay ahead of it sends one replay done
 Rewind credits          1      One rewind of a bank waits in the regenerator's queue, and the
                                rest wait as rewind pending in their banks
 Rewind queue            4      ``BANKS`` x 1, one place for every credit
-Park queue              8      A bank's parked requests, section 3.5
+Park queue              4      A bank's parked requests. A request that finds the four
+                               places taken is refused (section 3.5), which costs the send
+                               pipeline a re-offer but holds up no other connection
 Merge lane queues       5      The pair lane's credit loop of four cycles, so one pair can
                                stream one item a cycle, and one more for the backlog below
 Completion lane queues  4      As the merge lane queues
@@ -705,7 +709,7 @@ The header port carries at most one word a cycle, the same as the request
 port, so at the sustained rate the header path has no spare capacity. A cycle
 in which the port register has nothing to take, because a request was held
 behind an event of its connection or a pair lane was briefly empty, is never
-made up, and each hold or release notice takes a slot of its own. Each such
+made up, and each hold, release or refuse notice takes a slot of its own. Each such
 cycle leaves one more item waiting inside the engine until the offered load
 falls. The lane queues, the banks' output FIFOs and the request queues hold
 this backlog, and ``req_ready`` falls only when a bank's request queue has
