@@ -63,7 +63,8 @@ package courser_pkg;
   typedef enum logic [1:0] {
     NOTICE_PACKET  = 2'd0,
     NOTICE_HOLD    = 2'd1,
-    NOTICE_RELEASE = 2'd2
+    NOTICE_RELEASE = 2'd2,
+    NOTICE_REFUSE  = 2'd3
   } notice_t;
 
   // Items on a bank's output lane
@@ -73,7 +74,8 @@ package courser_pkg;
     OUT_RELEASE = 3'd2,
     OUT_REWIND  = 3'd3,
     OUT_RECORD  = 3'd4,
-    OUT_FOLLOW  = 3'd5
+    OUT_FOLLOW  = 3'd5,
+    OUT_REFUSE  = 3'd6
   } out_kind_t;
 
   // Timer kinds
@@ -106,7 +108,8 @@ package courser_pkg;
   // Port words
   // ====================================================================
   typedef struct packed {
-    logic [27:0]  reserved3;
+    logic [26:0]  reserved3;
+    logic         resume;
     kind_t        kind;
     place_t       place;
     logic [5:0]   reserved2;
@@ -194,6 +197,7 @@ package courser_pkg;
   // Internal events and items
   // ====================================================================
   typedef struct packed {
+    logic         resume;
     logic [9:0]   conn;
     place_t       place;
     kind_t        kind;
@@ -241,6 +245,8 @@ package courser_pkg;
   //                to the ring tail
   //   OUT_RECORD   conn, slot, record (reply to a REGEN_FETCH)
   //   OUT_FOLLOW   conn, slot, record, sent by the bank behind its rewind
+  //   OUT_REFUSE   conn, offset, record.wr_index of a request that found
+  //                the park queue full
   typedef struct packed {
     logic         urgent;
     out_kind_t    kind;

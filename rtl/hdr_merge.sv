@@ -79,7 +79,8 @@ module hdr_merge
     for (int l = 0; l < PAIRS; l++) begin
       is_header[l] = head_valid[l] && (head[l].kind == OUT_PACKET ||
                                        head[l].kind == OUT_HOLD ||
-                                       head[l].kind == OUT_RELEASE);
+                                       head[l].kind == OUT_RELEASE ||
+                                       head[l].kind == OUT_REFUSE);
       is_rewind[l] = head_valid[l] && (head[l].kind == OUT_REWIND);
       is_record[l] = head_valid[l] && (head[l].kind == OUT_RECORD || head[l].kind == OUT_FOLLOW);
     end
@@ -210,6 +211,7 @@ module hdr_merge
     case (picked.kind)
       OUT_HOLD:    lane_header.notice = NOTICE_HOLD;
       OUT_RELEASE: lane_header.notice = NOTICE_RELEASE;
+      OUT_REFUSE:  lane_header.notice = NOTICE_REFUSE;
       default:     lane_header.notice = NOTICE_PACKET;
     endcase
     lane_header.conn     = picked.conn;

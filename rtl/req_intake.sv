@@ -48,6 +48,7 @@ module req_intake
 
   always_ff @(posedge clk_free) begin
     if (take) begin
+      ev.resume   <= word.resume;
       ev.conn     <= word.conn;
       ev.place    <= word.place;
       ev.kind     <= word.kind;
