@@ -17,6 +17,9 @@ module bank_park #(
   input  logic [DW-1:0]              alloc_data,
   input  logic                       alloc_first,
 
+  // request refused behind the youngest entry of alloc_conn
+  input  logic                       refuse,
+
   // connection whose parking condition may have ended
   input  logic                       wake,
   input  logic [CW-1:0]              wake_conn,
@@ -44,7 +47,12 @@ module bank_park #(
 
   output logic [DEPTH-1:0]           oldest,
   output logic [DEPTH-1:0]           last,
-  output logic [$clog2(DEPTH+1)-1:0] count
+  output logic [DEPTH-1:0]           flagged,
+  output logic [$clog2(DEPTH+1)-1:0] count,
+
+  // entries of alloc_conn, from flops
+  output logic                       conn_parked,
+  output logic                       conn_refused
 );
 
   localparam int IW = $clog2(DEPTH);
@@ -55,6 +63,7 @@ module bank_park #(
   logic [DEPTH-1:0] older    [DEPTH];
   logic [CW-1:0]    conn     [DEPTH];
   logic             first    [DEPTH];
+  logic             flag     [DEPTH];
   logic [DW-1:0]    data     [DEPTH];
 
   logic [DEPTH-1:0] same_conn;
@@ -103,6 +112,20 @@ module bank_park #(
       eligible[i] = valid[i] && ready[i] && !inflight[i] && !blocked && !held[i];
       oldest[i]   = older[i] == '0;
       last[i]     = !younger;
+      flagged[i]  = flag[i];
+    end
+  end
+
+  // Only B2 allocates, removes and flags, so these are current for the
+  // event in B2.
+  always_comb begin
+    conn_parked  = 1'b0;
+    conn_refused = 1'b0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (same_conn[i])
+        conn_parked = 1'b1;
+      if (same_conn[i] && last[i] && flag[i])
+        conn_refused = 1'b1;
     end
   end
 
@@ -128,7 +151,7 @@ module bank_park #(
 
   clock_gate u_park_gate (
     .clk     (clk),
-    .en      (rst || alloc || wake || issue || keep || remove),
+    .en      (rst || alloc || wake || issue || keep || remove || refuse),
     .test_en (test_en),
     .gclk    (park_clk)
   );
@@ -150,6 +173,7 @@ module bank_park #(
         valid[i]    <= 1'b0;
         ready[i]    <= 1'b0;
         inflight[i] <= 1'b0;
+        flag[i]     <= 1'b0;
         older[i]    <= '0;
       end
     end else begin
@@ -172,11 +196,14 @@ module bank_park #(
         end
         if (remove)
           older[i][done_index] <= 1'b0;
+        if (refuse && same_conn[i] && last[i])
+          flag[i] <= 1'b1;
 
         if (alloc && alloc_index == IW'(i)) begin
           valid[i]    <= 1'b1;
           ready[i]    <= 1'b0;
           inflight[i] <= 1'b0;
+          flag[i]     <= 1'b0;
           older[i]    <= same_conn & ~(remove ? (DEPTH'(1) << done_index) : '0);
         end
       end

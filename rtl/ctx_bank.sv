@@ -109,6 +109,7 @@ module ctx_bank
   // Queue entries keep the fields that the arbiter reads at the bottom,
   // where the queue holds a registered copy of them.
   typedef struct packed {
+    logic             resume;
     request_t         request;
     logic [LW-1:0]    conn;
   } queued_request_t;
@@ -353,7 +354,10 @@ module ctx_bank
   request_t          park_read_request;
   logic [PARK_DEPTH-1:0] park_oldest;
   logic [PARK_DEPTH-1:0] park_last;
+  logic [PARK_DEPTH-1:0] park_flagged;
   logic [$clog2(PARK_DEPTH+1)-1:0] park_count;
+  logic              park_has;
+  logic              park_refused;
 
   // per-connection flops, counters
   logic [LOCAL-1:0]  head_word;
@@ -510,6 +514,7 @@ module ctx_bank
   logic              park_alloc;
   logic              park_keep;
   logic              park_remove;
+  logic              park_refuse;
   logic              pend_set;
   logic              pend_clear;
   logic              credit_take;
@@ -527,6 +532,7 @@ module ctx_bank
   queued_regen_t   regen_in;
 
   always_comb begin
+    req_in.resume                   = req_event.resume;
     req_in.conn                     = local_of(req_event.conn);
     req_in.request.place            = req_event.place;
     req_in.request.kind             = req_event.kind;
@@ -783,6 +789,7 @@ module ctx_bank
     .alloc_conn   (b2_event.conn),
     .alloc_data   (b2_request),
     .alloc_first  (b2_event.first),
+    .refuse       (park_refuse),
     .wake         (park_wake),
     .wake_conn    (b3_conn),
     .wake_first   (!b3_state.open || b3_state.error || b3_state.ring_count != 3'd4),
@@ -799,7 +806,10 @@ module ctx_bank
     .read_data    (park_read_request),
     .oldest       (park_oldest),
     .last         (park_last),
-    .count        (park_count)
+    .flagged      (park_flagged),
+    .count        (park_count),
+    .conn_parked  (park_has),
+    .conn_refused (park_refused)
   );
 
   // ====================================================================
@@ -817,9 +827,7 @@ module ctx_bank
   logic [$clog2(ACK_QUEUE_DEPTH+1)-1:0] ack_q_count;
   logic           req_backlog;
   logic           ack_backlog;
-  logic           b1_new_request;
   logic [1:0]     writers;
-  logic [1:0]     new_requests;
   logic [1:0]     issue_lane_need;
   logic [1:0]     issue_cpl_need;
   logic [3:0]     lane_base;
@@ -873,9 +881,7 @@ module ctx_bank
       lane_fits      <= '1;
       cpl_fits       <= '1;
       b1_writes      <= 1'b0;
-      b1_new_request <= 1'b0;
       writers        <= '0;
-      new_requests   <= '0;
     end else begin
       b1_lane_need   <= issue_lane_need;
       b1_cpl_need    <= issue_cpl_need;
@@ -884,9 +890,7 @@ module ctx_bank
       cpl_fits       <= fits_next(cpl_base, b2_valid && cpl_push_first, b2_valid && cpl_push_second,
                                   issue_cpl_need, cpl_pop, CPL_DEPTH);
       b1_writes      <= issue_writes;
-      b1_new_request <= take_req;
       writers        <= 2'(issue_writes) + 2'(b1_writes);
-      new_requests   <= 2'(take_req) + 2'(b1_new_request);
     end
   end
 
@@ -1159,8 +1163,7 @@ module ctx_bank
     ok_visit  = visit_pending && visit_armed &&
                 4'(expiry_count) + 4'(2 * visits_in_flight) <= 4'(DUE_DEPTH - 2);
     ok_park   = park_select_valid && lane_room2 && cpl_room1 && write_room;
-    ok_req    = req_q_valid && 4'(park_count) + 4'(new_requests) < 4'(PARK_DEPTH) &&
-                !held_back(req_q_conn) && lane_room1 && cpl_room1 && write_room;
+    ok_req    = req_q_valid && !held_back(req_q_conn) && lane_room1 && cpl_room1 && write_room;
 
     take_cont   = 1'b0;
     take_cfg    = 1'b0;
@@ -1515,6 +1518,9 @@ module ctx_bank
   // ====================================================================
   state_word_t      state_now;
   timer_word_t      timer_now;
+  logic             b2_resume;
+  logic             b2_dropping;
+  logic             park_full;
   record_tag_t      head_tag;
   record_tag_t      second_tag;
   logic [PSN_W-1:0] b2_target_next;
@@ -1523,6 +1529,24 @@ module ctx_bank
   // never take it, so their checks come precomputed from B1.
   assign state_now = b2_forward ? b3_state : b2_state;
   assign timer_now = b2_forward ? b3_timer_final : b2_timer;
+
+  // A held connection whose youngest entry has a refused request behind
+  // it, or that has no entry left, drops its requests until one comes with
+  // resume set. The park queue's facts come from its flops, so only the
+  // parked and open bits pass the forwarding mux.
+  assign b2_resume   = b2_event.kind == EV_REQ && req_q_peek.resume;
+  assign b2_dropping = state_now.parked && state_now.open && (!park_has || park_refused);
+  assign park_full   = park_count == ($clog2(PARK_DEPTH+1))'(PARK_DEPTH);
+
+  // Park queue room and refusals
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(park_alloc && park_full));
+      assert (!(park_alloc && park_refuse));
+      assert (!(b2_valid && b2_event.kind == EV_REQ && b2_dropping && !b2_resume &&
+                lane_push_first && lane_first.kind == OUT_PACKET));
+    end
+  end
 
   // The window check and the retirement compares end in separate flops,
   // and B2 joins them.
@@ -1592,6 +1616,7 @@ module ctx_bank
     park_alloc       = 1'b0;
     park_keep        = 1'b0;
     park_remove      = 1'b0;
+    park_refuse      = 1'b0;
     pend_set         = 1'b0;
     pend_clear       = 1'b0;
     credit_take      = 1'b0;
@@ -1624,17 +1649,27 @@ module ctx_bank
         // ----------------------------------------------------------------
         EV_REQ, EV_PARKED: begin
           if (e.kind == EV_REQ)
-            wait_here = flushing ? s.parked
-                                 : (s.replaying || s.rewind_pending || s.parked ||
+            wait_here = flushing ? park_has
+                                 : (s.replaying || s.rewind_pending || park_has ||
                                     (first && s.ring_count == 3'd4));
           else
             wait_here = !park_oldest[e.park_index] ||
                         (!flushing && (s.replaying || s.rewind_pending ||
                                        (first && s.ring_count == 3'd4)));
 
-          if (e.kind == EV_REQ && wait_here) begin
+          if (e.kind == EV_REQ && b2_dropping && !b2_resume) begin
+            // dropped
+          end else if (e.kind == EV_REQ && wait_here && park_full) begin
+            park_refuse                = 1'b1;
+            lane_push_first            = 1'b1;
+            lane_first.kind            = OUT_REFUSE;
+            lane_first.conn            = e.conn;
+            lane_first.extra           = {8'd0, first ? 22'd0 : q.length_or_offset};
+            lane_first.record.wr_index = q.wr_index;
+            next_state.parked          = 1'b1;
+          end else if (e.kind == EV_REQ && wait_here) begin
             park_alloc = 1'b1;
-            if (!s.parked) begin
+            if (!s.parked || b2_resume) begin
               lane_push_first = 1'b1;
               lane_first.kind = OUT_HOLD;
               lane_first.conn = e.conn;
@@ -1669,7 +1704,14 @@ module ctx_bank
                 timer_arm = 1'b1;
               end
             end
-            if (e.kind == EV_PARKED && park_last[e.park_index]) begin
+            // A resume request that goes through ends the dropping state.
+            if (b2_resume)
+              next_state.parked = 1'b0;
+
+            // The last entry keeps its connection held, without a release,
+            // when requests were refused behind it.
+            if (e.kind == EV_PARKED && park_last[e.park_index] &&
+                !(park_flagged[e.park_index] && s.open)) begin
               next_state.parked = 1'b0;
               item.kind = OUT_RELEASE;
               item.conn = e.conn;
@@ -1883,6 +1925,7 @@ module ctx_bank
             next_state.open           = 1'b0;
             next_state.error          = 1'b0;
             next_state.rewind_pending = 1'b0;
+            next_state.parked         = park_has;
             timer_stop               = 1'b1;
             pend_clear                = 1'b1;
             if (s.ring_count != '0) begin
@@ -2405,7 +2448,7 @@ module ctx_bank
     lane_item.psn    = lane_head.psn;
     lane_item.slot   = lane_head.slot;
     lane_item.record = lane_head.record;
-    if (lane_head.kind == OUT_PACKET)
+    if (lane_head.kind == OUT_PACKET || lane_head.kind == OUT_REFUSE)
       {lane_item.opcode, lane_item.offset} = lane_head.extra;
     if (lane_head.kind == OUT_REWIND)
       {lane_item.next_psn, lane_item.mtu, lane_item.count} = lane_head.extra;
