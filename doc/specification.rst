@@ -207,11 +207,11 @@ readers waiting.
 
 The select takes an event only when the bank's output FIFOs have room for
 every item that the events in B0 to B3 can still push (flags registered a
-cycle ahead, exact against B2's pushes and the pair stage's pop), when the park queue has
-room for every new request in flight, and when the ring write buffer has room
-for every record write in flight. At the sustained rate a bank is offered a
-quarter of an event a cycle and its ring port about 0.4 accesses a cycle
-(estimate).
+cycle ahead, exact against B2's pushes and the pair stage's pop), and when the
+ring write buffer has room for every record write in flight. The park queue's
+room is not checked, because B2 refuses a request that finds it full (section
+3.5). At the sustained rate a bank is offered a quarter of an event a cycle
+and its ring port about 0.4 accesses a cycle (estimate).
 
 Four details of the select are registered for timing, each at a cost of at
 most one cycle. An acknowledgment gives way to a request that was eligible in
@@ -330,9 +330,9 @@ packet of a message writes the message's record at the ring tail (slot
 ``head + count`` modulo 4). A request arms the ack timer when no timer runs.
 
 A request parks instead when its connection is replaying, has a rewind pending,
-has a full ring (for a first or only packet), or already has parked requests
-(the ``parked`` bit), so a later packet never overtakes a parked one. The park
-queue holds 8 requests a bank. A connection's first parked request puts a hold
+has a full ring (for a first or only packet), or already has parked requests,
+so a later packet never overtakes a parked one. The park queue holds 8
+requests a bank. A connection's first parked request puts a hold
 item on the lane. When B3 writes a state in which the connection's condition
 has ended, its parked entries are marked ready. A parked first or only
 packet is marked ready only when the ring has a free slot or the connection
@@ -344,12 +344,46 @@ entries leave in arrival order and ahead of its newer requests. An entry whose
 condition still holds is passed over, so one connection never blocks another.
 The release item follows the header of the connection's last parked request.
 
-When the park queue is full, the select holds the request queue, which slows
-every connection of the bank. This is the one case in which a held connection
-slows others. A connection that streams one request a cycle can fill the park
-queue, because the send pipeline may take up to 8 cycles after the hold notice
-to stop, and about 17 of its requests can arrive after the first one parks
-(estimate).
+A request that must park when the park queue is full is refused. It takes no
+PSN, writes no record and completes nothing, and the bank puts a refuse item
+on the lane with the connection, the work-request index and the offset (0 for
+a first or only packet, whose entry field holds the message length). From then
+on the connection drops every request that arrives without ``resume``, with no
+header, completion or notice, until one with ``resume`` set arrives. A request
+with ``resume`` set is never dropped and is handled as a new request. It parks
+when the connection's condition holds or when the connection still has parked
+entries, and it then puts a hold item on the lane even if the connection is
+already held. Without room it is refused again. Otherwise it takes the next
+PSN, or in the error state completes as any request there. In each case the
+connection stops dropping. The ``resume`` bit travels with the request through
+the intake, the crossbar and the request queue, but a park entry does not keep
+it.
+
+The send-state word has no spare bit, so the dropping state is kept in two
+places. The ``parked`` bit means that the connection is held, by parked
+entries or by a refusal. Each park entry has a flag that is set when a request
+of its connection is refused while the entry is the connection's youngest. An
+open connection drops while ``parked`` is set and it has either no entry or a
+flagged youngest entry. When a flagged entry leaves as its connection's last,
+no release item follows and ``parked`` stays set. A refusal of a connection
+with no entry sets ``parked`` alone. B2 finds whether its event's connection
+has an entry, and whether its youngest entry is flagged, from the park
+queue's own flops. Only B2 allocates, flags and removes entries, so these
+facts are current without forwarding and are not on the PSN loop's mux.
+
+The error state keeps the dropping state, so a request dropped there never
+completes. A close clears ``parked`` when its connection has no entry left, so
+that a later open is not answered ``CFG_BUSY``. A closed connection never
+drops, and the last flushed entry of a closed connection puts its release
+item on the lane whether it is flagged or not.
+
+Requests that do not park are taken whatever the park queue holds, so a held
+connection slows no other connection of its bank, and through the intake's
+credits no connection of the port. A connection that streams one request a
+cycle can still fill the park queue, because the send pipeline may take up to
+8 cycles after the hold notice to stop, and about 17 of its requests can
+arrive after the first one parks (estimate). Its later requests, and those of
+other connections of the bank that must park, are then refused.
 
 3.6 Acknowledgments
 -------------------
@@ -503,11 +537,8 @@ The select takes a configuration operation ahead of the request queue, so
 requests of its connection that the request port took before the operation
 can still wait in the queue or in the three register stages from the port
 (the intake's input register and the crossbar's centre and pair registers).
-An operation never waits for them, because a connection with an RNR retry
-limit of 7 and a full ring can keep the park queue full, and with it the
-request queue, until software closes that connection (*Courser-RTX interface
-and behaviour*, section 3.3). A close needs nothing more, since a request that
-issues after it finds the connection closed. An open marks the requests
+An operation does not wait for them. A close needs nothing more, since a
+request that issues after it finds the connection closed. An open marks the requests
 instead. While an open that takes effect is in B3, the request queue marks
 every entry of the open's connection. Each stored entry's connection is
 compared with the held operation's, and the compare ends in the entry's mark
@@ -526,7 +557,7 @@ mark. A mark stays with its entry until the entry is written again, so it
 holds through any number of later operations while the queue cannot move.
 Parked requests need no mark. A close leaves them to be flushed with status 3,
 and an open is answered ``CFG_BUSY`` while the connection's ``parked`` bit is
-set.
+set, which after a close means that entries remain to be flushed.
 
 3.9 Initialization
 ------------------
@@ -856,7 +887,7 @@ Field                Bits   Meaning
 ``ring_count``       3      Outstanding messages, 0 to 4
 ``open``             1      Connection open
 ``replaying``        1      Rewind or replay in progress
-``parked``           1      Requests parked
+``parked``           1      Requests parked, or dropped after a refusal
 ``error``            1      Error state
 ``rewind_pending``   1      Rewind waiting for a credit or for replay done
 ===================  =====  ===============================================
@@ -1334,7 +1365,8 @@ two responders, one that sends one sequence-error NAK per gap and one that
 sends one for every packet out of order, the second also with the ack timer
 off. From release 1.4 both models also run with an RNR retry limit of 7, and
 the go-back-N model then also starts each workload once with no loss and no
-ack timeout.
+ack timeout. Neither model refuses a request at a full park queue, so
+neither covers the dropping state or the ``resume`` bit of section 3.5.
 
 15.2 Testbench runs
 -------------------
