@@ -126,6 +126,8 @@ Item             Contents
                  message holding the restart PSN, count of records up to the ring tail
 ``OUT_RECORD``   Connection, slot and record, the reply to a record fetch
 ``OUT_FOLLOW``   Connection, slot and record, sent by the bank behind a rewind descriptor
+``OUT_REFUSE``   Connection, offset and work-request index of a refused request,
+                 becomes a refuse notice
 ===============  ====================================================================
 
 2.3 Channels
@@ -591,8 +593,8 @@ carries ``retransmit`` = 1 and otherwise equals the original header of its
 PSN.
 
 The header merge keeps one lane queue a pair and takes one item a cycle into
-the port register. Packet, hold and release items become header words with
-``retransmit`` = 0. Rewind and record items leave the lane to the regenerator
+the port register. Packet, hold, release and refuse items become header words
+with ``retransmit`` = 0. Rewind and record items leave the lane to the regenerator
 without using a slot, and one that arrives at an empty lane queue passes
 straight from the centre register to the regenerator. When replayed and lane
 headers both wait, they take alternate slots, so other connections keep
@@ -696,7 +698,7 @@ The header port carries at most one word a cycle, the same as the request
 port, so at the sustained rate the header path has no spare capacity. A cycle
 in which the port register has nothing to take, because a request was held
 behind an event of its connection or a pair lane was briefly empty, is never
-made up, and each hold or release notice takes a slot of its own. Each such
+made up, and each hold, release or refuse notice takes a slot of its own. Each such
 cycle leaves one more item waiting inside the engine until the offered load
 falls. The lane queues, the banks' output FIFOs and the request queues hold
 this backlog, and ``req_ready`` falls only when a bank's request queue has
