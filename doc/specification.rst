@@ -334,7 +334,7 @@ packet of a message writes the message's record at the ring tail (slot
 
 A request parks instead when its connection is replaying, has a rewind pending,
 has a full ring (for a first or only packet), or already has parked requests,
-so a later packet never overtakes a parked one. The park queue holds 8
+so a later packet never overtakes a parked one. The park queue holds 4
 requests a bank. A connection's first parked request puts a hold
 item on the lane. When B3 writes a state in which the connection's condition
 has ended, its parked entries are marked ready. A parked first or only

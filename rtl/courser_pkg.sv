@@ -19,11 +19,11 @@ package courser_pkg;
   localparam int RING_SLOTS = 4;
 
   // Queue depths that the credit loops are sized to
-  localparam int REQ_QUEUE_DEPTH   = 16;
+  localparam int REQ_QUEUE_DEPTH   = 13;
   localparam int ACK_QUEUE_DEPTH   = 14;
   localparam int REGEN_QUEUE_DEPTH = 4;
   localparam int REWIND_CREDITS    = 1;
-  localparam int PARK_DEPTH        = 8;
+  localparam int PARK_DEPTH        = 4;
   localparam int LANE_QUEUE_DEPTH  = 5;
   localparam int CPL_QUEUE_DEPTH   = 4;
 
