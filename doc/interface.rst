@@ -229,9 +229,12 @@ set on that packet alone. It may do so at any time. The resumed packet is
 handled as a new request. It parks when the connection's condition still holds
 or the connection still has parked requests, and a hold notice then follows
 even if one was sent before. It is refused again when the bank's places are
-still taken. Otherwise it takes the next PSN. When refused packets follow a
-connection's last parked request, no release notice follows that request's
-header.
+still taken. Otherwise it takes the next PSN. A refuse notice ends the
+connection's hold, so no release notice follows it, also not after the header
+of a parked request that came before the refused one. Each refusal costs a
+request slot and a header slot. A send pipeline that offers the packet again
+at once, while the bank's places stay taken, is refused again every time, and
+one that waits for the connection's next completion or header avoids that.
 
 Requests that do not park are taken in every cycle whatever the banks' park
 places hold, so one connection never blocks another.
