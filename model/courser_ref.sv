@@ -112,6 +112,15 @@ package courser_ref_pkg;
   // ====================================================================
   // Words
   // ====================================================================
+  // Request bit 164 and notice code 3 are written as numbers, because they
+  // stand in fields of the word formats that were reserved before.
+  localparam int      REQUEST_RESUME_BIT = 164;
+  localparam notice_t REFUSE_NOTICE      = notice_t'(2'd3);
+
+  function automatic bit resume_of(req_word_t request);
+    return request[REQUEST_RESUME_BIT];
+  endfunction
+
   function automatic logic [21:0] mtu_bytes(int code);
     return 22'(128) << code;
   endfunction
@@ -183,6 +192,7 @@ package courser_ref_pkg;
 
   typedef struct {
     hdr_word_t   word;
+    req_word_t   request;
     int          incarnation;
     bit          optional;
     longint      accepted;
@@ -264,6 +274,17 @@ package courser_ref_pkg;
     longint           hold_cycle;
     int               holds;
 
+    // Refusals. Packets from the refused one up to the resume packet are
+    // dropped, and wait in resend to be offered again.
+    bit               dropping;
+    longint           refuse_cycle;
+    bit               held_at_refuse;
+    req_word_t        resend[$];
+    int               resend_insert;
+    int               refusals;
+    int               resumes;
+    int               dropped;
+
     function new(int number);
       index = number;
       open = 0;
@@ -312,6 +333,13 @@ package courser_ref_pkg;
       held = 0;
       hold_cycle = -1;
       holds = 0;
+      dropping = 0;
+      refuse_cycle = -1;
+      held_at_refuse = 0;
+      resend_insert = 0;
+      refusals = 0;
+      resumes = 0;
+      dropped = 0;
     endfunction
 
     // Packets numbered and not yet acknowledged, as far as the model knows
@@ -354,6 +382,8 @@ package courser_ref_pkg;
     longint       completions_by_status[8];
     longint       acks_ignored;
     longint       requests;
+    longint       refuse_notices;
+    longint       requests_dropped;
 
     // Header port transfers, of any connection
     longint       header_cycle;
@@ -383,6 +413,8 @@ package courser_ref_pkg;
         completions_by_status[i] = 0;
       acks_ignored = 0;
       requests = 0;
+      refuse_notices = 0;
+      requests_dropped = 0;
       header_cycle = -1;
       prior_header_cycle = -1;
       probe_conn = -1;
@@ -525,6 +557,7 @@ package courser_ref_pkg;
       ref_conn c;
       c = conns[index];
       c.closing = 1;
+      c.resend.delete();
       foreach (c.messages[i])
         if (!c.messages[i].fixed) begin
           c.messages[i].flush_allowed = 1;
@@ -546,6 +579,8 @@ package courser_ref_pkg;
       c.building = null;
       c.rnr_wait = 0;
       c.expect_replay_next = 0;
+      c.dropping = 0;
+      c.resend.delete();
     endfunction
 
     function void close_refused(int index);
@@ -569,6 +604,9 @@ package courser_ref_pkg;
         c.replaying = 0;
         c.rnr_wait = 0;
         c.held = 0;
+        c.dropping = 0;
+        c.held_at_refuse = 0;
+        c.resend.delete();
         c.expect_replay_next = 0;
         c.history.delete();
       end
@@ -578,16 +616,43 @@ package courser_ref_pkg;
     // ------------------------------------------------------------------
     // Request accepted on the request port
     // ------------------------------------------------------------------
-    function void request(req_word_t word);
+    // A packet taken from resend that was already on the port when a new
+    // refusal came goes back after the packets that the refusal removed.
+    function void request(req_word_t word, bit from_resend);
       ref_conn c;
       ref_message m;
+      bit resume;
       bit starts;
       bit ends;
       expected_header_t entry;
+
+      // Bit 164 is cleared before any field is read, because the simulator
+      // was seen to give a resume packet's kind as 4 plus its kind.
+      resume = resume_of(word);
+      word[REQUEST_RESUME_BIT] = 1'b0;
       c = conns[word.conn];
       requests++;
       starts = word.place == PLACE_FIRST || word.place == PLACE_ONLY;
       ends = word.place == PLACE_LAST || word.place == PLACE_ONLY;
+
+      // Dropped until the resume packet, which is then taken as new
+      if (c.dropping && !resume) begin
+        if (from_resend) begin
+          c.resend.insert(c.resend_insert, word);
+          c.resend_insert++;
+        end else begin
+          c.resend.push_back(word);
+        end
+        c.dropped++;
+        requests_dropped++;
+        return;
+      end
+      if (resume) begin
+        if (!c.dropping)
+          fail($sformatf("bench offered conn %0d a resume packet while it was not dropping", word.conn));
+        c.dropping = 0;
+        c.resumes++;
+      end
 
       // Closed or failed connection: one completion at the first packet,
       // nothing for the others
@@ -622,6 +687,7 @@ package courser_ref_pkg;
       m.packets++;
       c.drain_open = 0;
       entry.word = header_of(word, c.next_psn);
+      entry.request = word;
       entry.incarnation = c.incarnation;
       entry.optional = c.closing;
       entry.accepted = cycle;
@@ -742,8 +808,18 @@ package courser_ref_pkg;
         end
         return;
       end
-      if (word.notice != NOTICE_PACKET) begin
-        fail($sformatf("header with notice code 3: %s", header_text(word)));
+      if (word.notice == REFUSE_NOTICE) begin
+        hdr_word_t bare;
+        notices++;
+        refuse_notices++;
+        bare = '0;
+        bare.conn = word.conn;
+        bare.wr_index = word.wr_index;
+        bare.offset = word.offset;
+        bare.notice = word.notice;
+        if (word != bare)
+          fail($sformatf("refuse notice with other fields set: %s", header_text(word)));
+        refused(c, word);
         return;
       end
       c.last_header_cycle = cycle;
@@ -751,6 +827,64 @@ package courser_ref_pkg;
         replayed_header(c, word);
       else
         new_header(c, word);
+    endfunction
+
+    // A refusal removes the named packet and every later one that the model
+    // numbered, and the connection's next PSN goes back to the refused one.
+    // Messages whose first packet was removed are due again from the resume.
+    // It also ends a hold, because no release follows the last parked
+    // request of a refused connection. A resume packet that parks sends a
+    // hold of its own.
+    function void refused(ref_conn c, hdr_word_t word);
+      int at;
+      req_word_t removed[$];
+      logic [23:0] restart;
+      at = -1;
+      if (c.dropping)
+        fail($sformatf("second refusal of conn %0d before its resume packet: %s", c.index, header_text(word)));
+      foreach (c.expected[i])
+        if (at < 0 && c.expected[i].incarnation == c.incarnation && !c.expected[i].optional &&
+            c.expected[i].request.wr_index == word.wr_index && c.expected[i].request.offset == word.offset)
+          at = i;
+      if (at < 0) begin
+        fail($sformatf("refusal of a packet that is not waiting for its header: %s", header_text(word)));
+        return;
+      end
+      c.refusals++;
+      c.dropping = 1;
+      c.refuse_cycle = cycle;
+      c.held_at_refuse = c.held;
+      c.held = 0;
+      restart = c.expected[at].word.psn;
+      for (int i = at; i < c.expected.size(); i++) begin
+        removed.push_back(c.expected[i].request);
+        removed[removed.size() - 1][REQUEST_RESUME_BIT] = 1'b0;
+      end
+      while (c.expected.size() > at)
+        void'(c.expected.pop_back());
+      c.resend_insert = removed.size();
+      foreach (c.resend[i])
+        removed.push_back(c.resend[i]);
+      c.resend = removed;
+      c.next_psn = restart;
+
+      // Messages from the refused packet on
+      c.building = null;
+      for (int i = c.messages.size() - 1; i >= 0; i--) begin
+        ref_message m;
+        m = c.messages[i];
+        if (m.fixed || !m.numbered || m.incarnation != c.incarnation)
+          continue;
+        if (psn_at_or_before(restart, m.first_psn)) begin
+          c.messages.delete(i);
+        end else if (psn_at_or_before(restart, m.last_psn())) begin
+          m.packets = psn_distance(m.first_psn, restart);
+          c.building = m;
+          break;
+        end else begin
+          break;
+        end
+      end
     endfunction
 
     function void new_header(ref_conn c, hdr_word_t word);
@@ -949,7 +1083,8 @@ package courser_ref_pkg;
     function bit quiet(int index);
       ref_conn c;
       c = conns[index];
-      return c.messages.size() == 0 && c.pending_headers() == 0 && !c.replaying && !c.held;
+      return c.messages.size() == 0 && c.pending_headers() == 0 && !c.replaying && !c.held &&
+             !c.dropping && c.resend.size() == 0;
     endfunction
 
     function bit all_quiet();
@@ -982,6 +1117,9 @@ package courser_ref_pkg;
           fail($sformatf("conn %0d: replay unfinished at %06h, ends %06h", i, c.replay_next, c.replay_last));
         if (c.held)
           fail($sformatf("conn %0d: still held", i));
+        if (c.dropping || c.resend.size() > 0)
+          fail($sformatf("conn %0d: refused packets not taken again (dropping %0d, %0d to offer)", i,
+                         c.dropping, c.resend.size()));
       end
     endfunction
   endclass

@@ -53,6 +53,13 @@ package courser_stimulus_pkg;
     logic [15:0]      gen_wr[CONNS];
     logic [63:0]      gen_base[CONNS];
 
+    // Refused packets, offered again from a drawn cycle
+    int               resume_low;
+    int               resume_high;
+    longint           resume_at[CONNS];
+    int               resend_conns[$];
+    bit               req_from_resend;
+
     // Acknowledgments
     bit               resp_enable;
     int unsigned      resp_rate;
@@ -77,6 +84,9 @@ package courser_stimulus_pkg;
       offer_always = 0;
       last_script_req = 0;
       req_from_script = 0;
+      resume_low = 8;
+      resume_high = 160;
+      req_from_resend = 0;
       foreach (gen_left[i]) begin
         gen_left[i] = 0;
         gen_offset[i] = 0;
@@ -85,6 +95,7 @@ package courser_stimulus_pkg;
         gen_wr[i] = 16'(i * 37);
         gen_base[i] = '0;
         resp_muted[i] = 0;
+        resume_at[i] = 0;
       end
       resp_enable = 0;
       resp_rate = 0;
@@ -132,6 +143,8 @@ package courser_stimulus_pkg;
     // ------------------------------------------------------------------
     // Requests
     // ------------------------------------------------------------------
+    // A refusal stops new packets as a hold does. Packets offered in the
+    // grace are dropped and join the refused ones, so order is kept.
     function bit offerable(int index);
       ref_conn c;
       c = model.conns[index];
@@ -139,7 +152,51 @@ package courser_stimulus_pkg;
         return 0;
       if (c.held && cycle - c.hold_cycle >= hold_grace)
         return 0;
+      if (c.dropping)
+        return cycle - c.refuse_cycle < hold_grace &&
+               !(c.held_at_refuse && cycle - c.hold_cycle >= hold_grace);
+      if (c.resend.size() > 0)
+        return 0;
       return 1;
+    endfunction
+
+    // Refuse notice seen
+    function void refused(int index);
+      resume_at[index] = cycle + longint'(rand_range(resume_low, resume_high));
+      if (!(index inside {resend_conns}))
+        resend_conns.push_back(index);
+    endfunction
+
+    // The refused packet goes out again with resume set, from its drawn
+    // cycle, also while the connection is held. The packets behind it follow
+    // under the usual hold rule.
+    function bit resend_request(output req_word_t word);
+      ref_conn c;
+      int index;
+      word = '0;
+      for (int k = resend_conns.size() - 1; k >= 0; k--) begin
+        c = model.conns[resend_conns[k]];
+        if (c.resend.size() == 0 && !c.dropping)
+          resend_conns.delete(k);
+      end
+      foreach (resend_conns[k]) begin
+        index = resend_conns[k];
+        c = model.conns[index];
+        if (c.resend.size() == 0 || !c.open || c.closing)
+          continue;
+        if (c.dropping) begin
+          if (cycle < resume_at[index])
+            continue;
+          word = c.resend.pop_front();
+          word[REQUEST_RESUME_BIT] = 1'b1;
+          return 1;
+        end
+        if (c.held && cycle - c.hold_cycle >= hold_grace)
+          continue;
+        word = c.resend.pop_front();
+        return 1;
+      end
+      return 0;
     endfunction
 
     function void begin_message(int index, int length, kind_t kind);
@@ -218,6 +275,11 @@ package courser_stimulus_pkg;
 
     function bit next_request(output req_word_t word);
       req_from_script = 0;
+      req_from_resend = 0;
+      if (resend_conns.size() > 0 && resend_request(word)) begin
+        req_from_resend = 1;
+        return 1;
+      end
       if (req_script.size() > 0) begin
         if (cycle + 1 - last_script_req >= longint'(req_script[0].gap) &&
             offerable(int'(req_script[0].word.conn))) begin

@@ -368,7 +368,7 @@ module courser_tb;
     if (req_xfer) begin
       if (model.conns[req_data[153:144]].outstanding() == 0)
         arm_cycle[req_data[153:144]] = cycle;
-      model.request(req_data);
+      model.request(req_data, stim.req_from_resend);
       last_req_cycle[req_data[153:144]] = cycle;
     end
     if (ack_xfer) begin
@@ -383,6 +383,8 @@ module courser_tb;
     end
     if (hdr_xfer) begin
       model.header(hdr_data);
+      if (hdr_data[161:160] == 2'(REFUSE_NOTICE))
+        stim.refused(int'(hdr_data[153:144]));
       if (hdr_data[161:160] == 2'(NOTICE_PACKET) && hdr_data[162])
         replayed_headers[hdr_data[153:144]]++;
       else if (hdr_data[161:160] == 2'(NOTICE_PACKET))
@@ -394,6 +396,7 @@ module courser_tb;
       model.core_reset();
       foreach (stim.gen_left[i])
         stim.gen_left[i] = 0;
+      stim.resend_conns.delete();
       regs_known = 0;
     end
 
@@ -823,7 +826,8 @@ module courser_tb;
     for (int i = 0; i < limit; i++) begin
       @(negedge clk);
       if (!stim.scripted_for(index) && stim.gen_left[index] == 0 && !(req_valid && int'(req_data[153:144]) == index) &&
-          model.conns[index].pending_headers() == 0)
+          model.conns[index].pending_headers() == 0 && !model.conns[index].dropping &&
+          model.conns[index].resend.size() == 0)
         return;
     end
     fail($sformatf("%s: headers of conn %0d still missing after %0d cycles", what, index, limit));
