@@ -1206,7 +1206,7 @@ module courser_tb;
       replays = model.conns[index].replays;
       stim.script_message(other, 30, KIND_WRITE, 1);
       stim.script_message(other, 1, KIND_SEND, 1);
-      stim.script_messages(index, 4, 1, 1);
+      stim.script_messages(index, 4, 3, 1);
       wait_headers(other, 200, what);
       wait_headers(index, 200, what);
       wait_cycles(12);
@@ -1243,7 +1243,7 @@ module courser_tb;
 
       wait_replay(other, model.conns[other].replays, 400, what);
       stim.script_ack(other, ACK_ACK, psn_add(other_first, 30), 0, 1, 0);
-      stim.script_ack(index, ACK_ACK, psn_add(first, 3), 0, 1, 0);
+      stim.script_ack(index, ACK_ACK, psn_add(first, 11), 0, 1, 0);
       wait_headers(index, 200, what);
       @(negedge clk);
       stim.resp_muted[index] = 0;
@@ -4505,13 +4505,13 @@ module courser_tb;
     drain(1000);
   endtask
 
-  // Connections A, B and C of one bank fill their rings and then the bank's
-  // park queue, so the bank holds its request queue. Packets at offsets 2 to
+  // Connections A, B and C of one bank send headers that stall behind a low
+  // hdr_ready, so the bank holds its request queue. Packets at offsets 2 to
   // 5 of a message of connection x, whose first two packets have left, wait
-  // in that queue when x is closed and opened again. The close and the open
-  // must follow them, so the reopened connection never numbers them. The
-  // rings are acknowledged once the open has completed, or 400 cycles after
-  // the close was issued, since a close that follows the queue waits.
+  // behind them when x is closed and opened again. The close and the open
+  // must follow them, so the reopened connection never numbers them.
+  // hdr_ready rises once the open has completed, or 400 cycles after the
+  // close was issued, since a close that follows the queue waits.
   task automatic close_behind_queue(int bank);
     int fillers[3];
     int index;
@@ -4528,25 +4528,19 @@ module courser_tb;
     open_conn(index, stim.rand_psn(), 0, 2, 7, 7);
     stim.add_responder(index);
     @(negedge clk);
-    foreach (fillers[k])
-      stim.resp_muted[fillers[k]] = 1;
     stim.resp_muted[index] = 1;
 
-    // Full rings, and the first two packets of x
-    stim.hold_grace = 1000;
-    foreach (fillers[k])
-      stim.script_messages(fillers[k], 4, 1, 1);
+    // The first two packets of x
     stim.begin_message(index, 6, KIND_WRITE);
     script_packet(index, 1);
     script_packet(index, 1);
-    foreach (fillers[k])
-      wait_headers(fillers[k], 200, what);
     for (int i = 0; i < 200 && (stim.scripted_for(index) || req_valid === 1'b1 ||
                                 model.conns[index].pending_headers() != 0); i++)
       @(negedge clk);
 
-    // Eight requests park and four wait in the queue, with x's four behind.
-    for (int round = 0; round < 4; round++)
+    // Six headers stall, and x's four packets queue behind them.
+    hdr_mode = READY_LOW;
+    for (int round = 0; round < 2; round++)
       foreach (fillers[k])
         stim.script_message(fillers[k], 1, KIND_SEND, 1);
     for (int k = 0; k < 4; k++)
@@ -4567,13 +4561,11 @@ module courser_tb;
       begin
         for (int i = 0; i < 400 && !reopened; i++)
           @(negedge clk);
-        foreach (fillers[k])
-          stim.resp_muted[fillers[k]] = 0;
+        hdr_mode = READY_HIGH;
       end
     join
     foreach (fillers[k])
       wait_quiet(fillers[k], 1000, what);
-    stim.hold_grace = 0;
 
     // A message of the reopened connection
     @(negedge clk);
