@@ -4659,6 +4659,126 @@ module courser_tb;
   endtask
 
   // ====================================================================
+  // Queued replay and refusal cases
+  // ====================================================================
+  // Gaps between consecutive cycles of a list, and the widest of them
+  function automatic string gap_list(longint sent[$], output int widest);
+    string text;
+    text = "";
+    widest = 0;
+    for (int k = 1; k < sent.size(); k++) begin
+      text = {text, $sformatf(" %0d", sent[k] - sent[k - 1])};
+      if (sent[k] - sent[k - 1] > longint'(widest))
+        widest = int'(sent[k] - sent[k - 1]);
+    end
+    return text == "" ? " none" : text;
+  endfunction
+
+  // Connection A sends four messages of the given length and B four
+  // single-packet messages. With nothing else in the engine, a NAK of A's
+  // first PSN is followed by a NAK of B's first PSN delay cycles later, so
+  // that B's rewind waits behind A's replay. B's replay must offer one header
+  // a cycle from its first header to its last. A's replay runs while B's
+  // rewind is on its way through the engine, so its gaps are printed and
+  // not held to that rule.
+  task automatic queued_replays(int first, int second, int length, int delay, output int widest);
+    int total;
+    int count_first;
+    int count_second;
+    int widest_first;
+    int widest_second;
+    logic [23:0] start_first;
+    logic [23:0] start_second;
+    longint sent_first[$];
+    longint sent_second[$];
+    string gaps_first;
+    string gaps_second;
+    string what;
+
+    what = $sformatf("queued replays of conn %0d (4 messages of %0d) and conn %0d (4 of 1), NAK of B %0d cycles after A's",
+                     first, length, second, delay);
+    total = 4 * length;
+    @(negedge clk);
+    stim.resp_muted[first] = 1;
+    stim.resp_muted[second] = 1;
+    start_first = model.conns[first].next_psn;
+    start_second = model.conns[second].next_psn;
+    stim.script_messages(first, 4, length, 1);
+    stim.script_messages(second, 4, 1, 1);
+    wait_headers(first, 400, what);
+    wait_headers(second, 400, what);
+    wait_cycles(30);
+
+    count_first = replayed_headers[first];
+    count_second = replayed_headers[second];
+    stim.script_ack(first, ACK_NAK_SEQ, start_first, 0, 1, 0);
+    stim.script_ack(second, ACK_NAK_SEQ, start_second, 0, delay, 0);
+    for (int i = 0; i < 800 && (sent_first.size() < total || sent_second.size() < 4); i++) begin
+      @(negedge clk);
+      while (replayed_headers[first] - count_first > sent_first.size())
+        sent_first.push_back(cycle);
+      while (replayed_headers[second] - count_second > sent_second.size())
+        sent_second.push_back(cycle);
+    end
+    if (last_ack_cycle[second] - last_ack_cycle[first] != longint'(delay))
+      fail($sformatf("%s: NAKs transferred %0d cycles apart", what, last_ack_cycle[second] - last_ack_cycle[first]));
+
+    gaps_first = gap_list(sent_first, widest_first);
+    gaps_second = gap_list(sent_second, widest_second);
+    if (widest_first > 1)
+      $display("QUEUE %s: B gaps%s, A gaps%s", what, gaps_second, gaps_first);
+    else
+      $display("QUEUE %s: B gaps%s, A widest %0d", what, gaps_second, widest_first);
+    if (sent_first.size() != total || sent_second.size() != 4)
+      fail($sformatf("%s: %0d of %0d and %0d of 4 replayed headers within 800 cycles", what, sent_first.size(),
+                     total, sent_second.size()));
+    if (widest_second > 1)
+      fail($sformatf("%s: replay of B with gaps%s", what, gaps_second));
+    widest = widest_second;
+
+    stim.script_ack(first, ACK_ACK, psn_add(start_first, total - 1), 0, 1, 0);
+    stim.script_ack(second, ACK_ACK, psn_add(start_second, 3), 0, 1, 0);
+    wait_completions(first, 400, what);
+    wait_completions(second, 400, what);
+    @(negedge clk);
+    stim.resp_muted[first] = 0;
+    stim.resp_muted[second] = 0;
+    wait_quiet(first, 400, what);
+    wait_quiet(second, 400, what);
+  endtask
+
+  task automatic test_queue();
+    int lengths[6] = '{2, 5, 8, 1, 3, 11};
+    int first_bank[3] = '{1, 2, 0};
+    int second_bank[3] = '{1, 3, 6};
+    int first;
+    int second;
+    int widest;
+    int widest_all;
+
+    stim.resp_enable = 1;
+    stim.resp_rate = 1024;
+    widest_all = 0;
+    foreach (first_bank[layout]) begin
+      first = conn_of(first_bank[layout], 40);
+      second = conn_of(second_bank[layout], 41);
+      open_conn(first, stim.rand_psn(), 0, first_bank[layout] % 5 + 1, 7, 7);
+      open_conn(second, stim.rand_psn(), 0, second_bank[layout] % 5 + 1, 7, 7);
+      stim.add_responder(first);
+      stim.add_responder(second);
+      foreach (lengths[k])
+        for (int delay = 2; delay <= 5; delay++) begin
+          queued_replays(first, second, lengths[k], delay, widest);
+          widest_all = widest > widest_all ? widest : widest_all;
+        end
+      close_conn(first);
+      close_conn(second);
+    end
+    $display("QUEUE widest gap in the replay of a rewind that waited %0d cycles", widest_all);
+    drain(1000);
+  endtask
+
+  // ====================================================================
   // Main sequence
   // ====================================================================
   task automatic ports_idle();
@@ -4764,6 +4884,7 @@ module courser_tb;
       "seeds":   return 400000;
       "stale":   return 120000;
       "rnr7":    return 30000;
+      "queue":   return 60000;
       default:   return 40000;
     endcase
   endfunction
@@ -4790,6 +4911,7 @@ module courser_tb;
       "tail":         test_tail();
       "overtake":     test_overtake();
       "volley":       test_volley();
+      "queue":        test_queue();
       default:        abort_run($sformatf("unknown test %s", name));
     endcase
   endtask
