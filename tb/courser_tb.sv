@@ -157,6 +157,7 @@ module courser_tb;
   longint           arm_cycle[CONNS];
   longint           last_ack_cycle[CONNS];
   int               replayed_headers[CONNS];
+  int               requests_taken[CONNS];
 
   // Output readies
   int               hdr_mode;
@@ -175,6 +176,8 @@ module courser_tb;
   logic [511:0]     idle_outputs;
   longint           req_ready_low_cycles;
   longint           ack_ready_low_cycles;
+  longint           req_low_run;
+  longint           req_low_longest;
 
   // Registers as last written
   bit               regs_known;
@@ -369,6 +372,7 @@ module courser_tb;
       if (model.conns[req_data[153:144]].outstanding() == 0)
         arm_cycle[req_data[153:144]] = cycle;
       model.request(req_data, stim.req_from_resend);
+      requests_taken[req_data[153:144]]++;
       last_req_cycle[req_data[153:144]] = cycle;
     end
     if (ack_xfer) begin
@@ -413,8 +417,14 @@ module courser_tb;
         window_ready_drops++;
       end
     end
-    if (req_up && req_ready !== 1'b1)
+    if (req_up && req_ready !== 1'b1) begin
       req_ready_low_cycles++;
+      req_low_run++;
+      if (req_low_run > req_low_longest)
+        req_low_longest = req_low_run;
+    end else begin
+      req_low_run = 0;
+    end
     if (ack_up && ack_ready !== 1'b1)
       ack_ready_low_cycles++;
     if (idle_active && output_snapshot() !== idle_outputs) begin
@@ -4778,6 +4788,156 @@ module courser_tb;
     drain(1000);
   endtask
 
+  // Connection x of one bank fills its ring and then the bank's park storage,
+  // and keeps it full through six RNR waits of code 1. Two connections of
+  // every bank send one message a round and are acknowledged as their headers
+  // leave. Those requests never park, so they must be taken at once: the
+  // port may stop for no more than a few cycles of credit return. Connection
+  // y of the same bank, with its own ring full, is refused, and resumes once
+  // its ring is acknowledged after round 2.
+  localparam int REFUSE_ROUNDS    = 6;
+  localparam int REFUSE_READY_LOW = 8;
+
+  task automatic refuse_rounds(int bank, output longint longest_low);
+    int x;
+    int y;
+    int others[$];
+    int taken_before[$];
+    int taken;
+    int waiting;
+    int replays;
+    longint round_start;
+    logic [23:0] x_start;
+    logic [23:0] y_start;
+    string what;
+
+    x = conn_of(bank, 90);
+    y = conn_of(bank, 91);
+    x_start = stim.rand_psn();
+    y_start = stim.rand_psn();
+    open_conn(x, x_start, 0, 1, 7, 7);
+    open_conn(y, y_start, 0, 2, 7, 7);
+    stim.add_responder(x);
+    stim.add_responder(y);
+    for (int b = 0; b < BANK_COUNT; b++)
+      for (int row = 92; row < 94; row++) begin
+        others.push_back(conn_of(b, row));
+        open_conn(conn_of(b, row), stim.rand_psn(), 0, b % 5 + 1, 7, 7);
+        stim.add_responder(conn_of(b, row));
+      end
+    @(negedge clk);
+    stim.resp_muted[x] = 1;
+    stim.resp_muted[y] = 1;
+
+    // Full rings, then x fills the park storage
+    stim.script_messages(x, 4, 1, 1);
+    stim.script_messages(y, 4, 1, 1);
+    wait_headers(x, 300, "refusal rings");
+    wait_headers(y, 300, "refusal rings");
+    stim.hold_grace = 7;
+    stim.gen_enable = 0;
+    stim.gen_conns.delete();
+    stim.gen_conns.push_back(x);
+    stim.gen_conns.push_back(y);
+    stim.begin_message(x, 24, KIND_SEND);
+    for (int i = 0; i < 400 && !model.conns[x].held; i++)
+      @(negedge clk);
+    if (!model.conns[x].held)
+      fail($sformatf("refusal on bank %0d: conn %0d never held", bank, x));
+    wait_cycles(40);
+    stim.begin_message(y, 3, KIND_WRITE);
+
+    // Rounds of an RNR wait and a replay of x
+    for (int round = 0; round < REFUSE_ROUNDS; round++) begin
+      what = $sformatf("refusal on bank %0d, round %0d", bank, round);
+      @(negedge clk);
+      round_start = cycle;
+      req_low_longest = 0;
+      taken_before.delete();
+      foreach (others[k]) begin
+        taken_before.push_back(requests_taken[others[k]]);
+        stim.script_message(others[k], 1, kind_t'(stim.rand_below(4)), 1);
+      end
+      replays = model.conns[x].replays;
+      stim.script_ack(x, ACK_NAK_RNR, model.conns[x].oldest, 1, 1, 0);
+      if (round == 2)
+        stim.script_ack(y, ACK_ACK, psn_add(y_start, 3), 0, 1, 0);
+      wait_replay(x, replays + 1, 3000, what);
+      wait_cycles(20);
+
+      taken = 0;
+      waiting = 0;
+      foreach (others[k]) begin
+        taken += requests_taken[others[k]] - taken_before[k];
+        waiting += model.conns[others[k]].pending_headers();
+      end
+      $display("REFUSE bank %0d round %0d: %0d cycles, requests of other connections taken %0d of %0d, headers due %0d, longest req_ready low %0d cycles, refusals of x %0d and y %0d",
+               bank, round, cycle - round_start, taken, others.size(), waiting, req_low_longest,
+               model.conns[x].refusals, model.conns[y].refusals);
+      if (taken != others.size() || waiting != 0)
+        fail($sformatf("%s: %0d of %0d requests of other connections taken, %0d headers due", what, taken,
+                       others.size(), waiting));
+      if (req_low_longest > REFUSE_READY_LOW)
+        fail($sformatf("%s: req_ready low for %0d cycles in a row, limit %0d", what, req_low_longest,
+                       REFUSE_READY_LOW));
+      if (req_low_longest > longest_low)
+        longest_low = req_low_longest;
+    end
+
+    // y resumed while x still holds the storage
+    if (model.conns[y].refusals == 0 || model.conns[y].dropping || model.conns[y].resend.size() != 0 ||
+        model.conns[y].pending_headers() != 0)
+      fail($sformatf("refusal on bank %0d: conn %0d refused %0d times, resumed %0d, dropping %0d, %0d headers due",
+                     bank, y, model.conns[y].refusals, model.conns[y].resumes, model.conns[y].dropping,
+                     model.conns[y].pending_headers()));
+
+    // x acknowledged: its parked and refused packets follow
+    stim.script_ack(x, ACK_ACK, psn_add(x_start, 3), 0, 1, 0);
+    wait_acks_sent(50);
+    @(negedge clk);
+    stim.resp_muted[x] = 0;
+    stim.resp_muted[y] = 0;
+    wait_quiet(x, 4000, "refusal, x after its acknowledgment");
+    wait_quiet(y, 1000, "refusal, y");
+    if (model.conns[x].refusals == 0 || model.conns[x].resumes != model.conns[x].refusals ||
+        psn_distance(x_start, model.conns[x].next_psn) != 28 || model.conns[x].sent.size() != 28)
+      fail($sformatf("refusal on bank %0d: conn %0d refused %0d times, resumed %0d, %0d PSNs used and %0d headers, expected 28",
+                     bank, x, model.conns[x].refusals, model.conns[x].resumes,
+                     psn_distance(x_start, model.conns[x].next_psn), model.conns[x].sent.size()));
+    $display("REFUSE bank %0d: conn %0d refused %0d times, conn %0d %0d times, %0d packets dropped",
+             bank, x, model.conns[x].refusals, y, model.conns[y].refusals, model.conns[x].dropped + model.conns[y].dropped);
+    stim.hold_grace = 0;
+    stim.gen_conns.delete();
+    close_conn(x);
+    close_conn(y);
+
+    // The others never have to park, so they are never refused.
+    foreach (others[k]) begin
+      wait_quiet(others[k], 400, "refusal, other connections");
+      if (model.conns[others[k]].refusals != 0)
+        fail($sformatf("refusal on bank %0d: conn %0d refused %0d times with its ring never full", bank,
+                       others[k], model.conns[others[k]].refusals));
+      close_conn(others[k]);
+    end
+  endtask
+
+  task automatic test_refuse();
+    int banks[2] = '{0, 5};
+    longint longest;
+    longint longest_all;
+    set_sweep(1);
+    stim.resp_enable = 1;
+    stim.resp_rate = 1024;
+    longest_all = 0;
+    foreach (banks[k]) begin
+      longest = 0;
+      refuse_rounds(banks[k], longest);
+      longest_all = longest > longest_all ? longest : longest_all;
+    end
+    $display("REFUSE longest req_ready low in the rounds %0d cycles", longest_all);
+    drain(4000);
+  endtask
+
   // ====================================================================
   // Main sequence
   // ====================================================================
@@ -4812,6 +4972,7 @@ module courser_tb;
       arm_cycle[i] = 0;
       last_ack_cycle[i] = 0;
       replayed_headers[i] = 0;
+      requests_taken[i] = 0;
     end
     hdr_mode = READY_HIGH;
     cpl_mode = READY_HIGH;
@@ -4827,6 +4988,8 @@ module courser_tb;
     idle_outputs = '0;
     req_ready_low_cycles = 0;
     ack_ready_low_cycles = 0;
+    req_low_run = 0;
+    req_low_longest = 0;
     regs_known = 0;
     reg_psn = '0;
     reg_params = '0;
@@ -4885,6 +5048,7 @@ module courser_tb;
       "stale":   return 120000;
       "rnr7":    return 30000;
       "queue":   return 60000;
+      "refuse":  return 60000;
       default:   return 40000;
     endcase
   endfunction
@@ -4912,6 +5076,7 @@ module courser_tb;
       "overtake":     test_overtake();
       "volley":       test_volley();
       "queue":        test_queue();
+      "refuse":       test_refuse();
       default:        abort_run($sformatf("unknown test %s", name));
     endcase
   endtask
