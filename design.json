@@ -72,8 +72,8 @@
       "+test=backpressure+volley",
       "+test=config+tail+overtake",
       "+test=reset",
-      "+test=park",
-      "+test=order+chain+pace",
+      "+test=park+refuse",
+      "+test=order+chain+pace+queue",
       "+test=seeds"
     ]
   },
