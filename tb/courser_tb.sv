@@ -157,6 +157,7 @@ module courser_tb;
   longint           arm_cycle[CONNS];
   longint           last_ack_cycle[CONNS];
   int               replayed_headers[CONNS];
+  int               requests_taken[CONNS];
 
   // Output readies
   int               hdr_mode;
@@ -175,6 +176,8 @@ module courser_tb;
   logic [511:0]     idle_outputs;
   longint           req_ready_low_cycles;
   longint           ack_ready_low_cycles;
+  longint           req_low_run;
+  longint           req_low_longest;
 
   // Registers as last written
   bit               regs_known;
@@ -368,7 +371,8 @@ module courser_tb;
     if (req_xfer) begin
       if (model.conns[req_data[153:144]].outstanding() == 0)
         arm_cycle[req_data[153:144]] = cycle;
-      model.request(req_data);
+      model.request(req_data, stim.req_from_resend);
+      requests_taken[req_data[153:144]]++;
       last_req_cycle[req_data[153:144]] = cycle;
     end
     if (ack_xfer) begin
@@ -383,6 +387,8 @@ module courser_tb;
     end
     if (hdr_xfer) begin
       model.header(hdr_data);
+      if (hdr_data[161:160] == 2'(REFUSE_NOTICE))
+        stim.refused(int'(hdr_data[153:144]));
       if (hdr_data[161:160] == 2'(NOTICE_PACKET) && hdr_data[162])
         replayed_headers[hdr_data[153:144]]++;
       else if (hdr_data[161:160] == 2'(NOTICE_PACKET))
@@ -394,6 +400,7 @@ module courser_tb;
       model.core_reset();
       foreach (stim.gen_left[i])
         stim.gen_left[i] = 0;
+      stim.resend_conns.delete();
       regs_known = 0;
     end
 
@@ -410,8 +417,14 @@ module courser_tb;
         window_ready_drops++;
       end
     end
-    if (req_up && req_ready !== 1'b1)
+    if (req_up && req_ready !== 1'b1) begin
       req_ready_low_cycles++;
+      req_low_run++;
+      if (req_low_run > req_low_longest)
+        req_low_longest = req_low_run;
+    end else begin
+      req_low_run = 0;
+    end
     if (ack_up && ack_ready !== 1'b1)
       ack_ready_low_cycles++;
     if (idle_active && output_snapshot() !== idle_outputs) begin
@@ -823,7 +836,8 @@ module courser_tb;
     for (int i = 0; i < limit; i++) begin
       @(negedge clk);
       if (!stim.scripted_for(index) && stim.gen_left[index] == 0 && !(req_valid && int'(req_data[153:144]) == index) &&
-          model.conns[index].pending_headers() == 0)
+          model.conns[index].pending_headers() == 0 && !model.conns[index].dropping &&
+          model.conns[index].resend.size() == 0)
         return;
     end
     fail($sformatf("%s: headers of conn %0d still missing after %0d cycles", what, index, limit));
@@ -1202,7 +1216,7 @@ module courser_tb;
       replays = model.conns[index].replays;
       stim.script_message(other, 30, KIND_WRITE, 1);
       stim.script_message(other, 1, KIND_SEND, 1);
-      stim.script_messages(index, 4, 1, 1);
+      stim.script_messages(index, 4, 3, 1);
       wait_headers(other, 200, what);
       wait_headers(index, 200, what);
       wait_cycles(12);
@@ -1239,7 +1253,7 @@ module courser_tb;
 
       wait_replay(other, model.conns[other].replays, 400, what);
       stim.script_ack(other, ACK_ACK, psn_add(other_first, 30), 0, 1, 0);
-      stim.script_ack(index, ACK_ACK, psn_add(first, 3), 0, 1, 0);
+      stim.script_ack(index, ACK_ACK, psn_add(first, 11), 0, 1, 0);
       wait_headers(index, 200, what);
       @(negedge clk);
       stim.resp_muted[index] = 0;
@@ -4501,13 +4515,13 @@ module courser_tb;
     drain(1000);
   endtask
 
-  // Connections A, B and C of one bank fill their rings and then the bank's
-  // park queue, so the bank holds its request queue. Packets at offsets 2 to
+  // Connections A, B and C of one bank send headers that stall behind a low
+  // hdr_ready, so the bank holds its request queue. Packets at offsets 2 to
   // 5 of a message of connection x, whose first two packets have left, wait
-  // in that queue when x is closed and opened again. The close and the open
-  // must follow them, so the reopened connection never numbers them. The
-  // rings are acknowledged once the open has completed, or 400 cycles after
-  // the close was issued, since a close that follows the queue waits.
+  // behind them when x is closed and opened again. The close and the open
+  // must follow them, so the reopened connection never numbers them.
+  // hdr_ready rises once the open has completed, or 400 cycles after the
+  // close was issued, since a close that follows the queue waits.
   task automatic close_behind_queue(int bank);
     int fillers[3];
     int index;
@@ -4524,25 +4538,19 @@ module courser_tb;
     open_conn(index, stim.rand_psn(), 0, 2, 7, 7);
     stim.add_responder(index);
     @(negedge clk);
-    foreach (fillers[k])
-      stim.resp_muted[fillers[k]] = 1;
     stim.resp_muted[index] = 1;
 
-    // Full rings, and the first two packets of x
-    stim.hold_grace = 1000;
-    foreach (fillers[k])
-      stim.script_messages(fillers[k], 4, 1, 1);
+    // The first two packets of x
     stim.begin_message(index, 6, KIND_WRITE);
     script_packet(index, 1);
     script_packet(index, 1);
-    foreach (fillers[k])
-      wait_headers(fillers[k], 200, what);
     for (int i = 0; i < 200 && (stim.scripted_for(index) || req_valid === 1'b1 ||
                                 model.conns[index].pending_headers() != 0); i++)
       @(negedge clk);
 
-    // Eight requests park and four wait in the queue, with x's four behind.
-    for (int round = 0; round < 4; round++)
+    // Six headers stall, and x's four packets queue behind them.
+    hdr_mode = READY_LOW;
+    for (int round = 0; round < 2; round++)
       foreach (fillers[k])
         stim.script_message(fillers[k], 1, KIND_SEND, 1);
     for (int k = 0; k < 4; k++)
@@ -4563,13 +4571,11 @@ module courser_tb;
       begin
         for (int i = 0; i < 400 && !reopened; i++)
           @(negedge clk);
-        foreach (fillers[k])
-          stim.resp_muted[fillers[k]] = 0;
+        hdr_mode = READY_HIGH;
       end
     join
     foreach (fillers[k])
       wait_quiet(fillers[k], 1000, what);
-    stim.hold_grace = 0;
 
     // A message of the reopened connection
     @(negedge clk);
@@ -4663,6 +4669,276 @@ module courser_tb;
   endtask
 
   // ====================================================================
+  // Queued replay and refusal cases
+  // ====================================================================
+  // Gaps between consecutive cycles of a list, and the widest of them
+  function automatic string gap_list(longint sent[$], output int widest);
+    string text;
+    text = "";
+    widest = 0;
+    for (int k = 1; k < sent.size(); k++) begin
+      text = {text, $sformatf(" %0d", sent[k] - sent[k - 1])};
+      if (sent[k] - sent[k - 1] > longint'(widest))
+        widest = int'(sent[k] - sent[k - 1]);
+    end
+    return text == "" ? " none" : text;
+  endfunction
+
+  // Connection A sends four messages of the given length and B four
+  // single-packet messages. With nothing else in the engine, a NAK of A's
+  // first PSN is followed by a NAK of B's first PSN delay cycles later, so
+  // that B's rewind waits behind A's replay. B's replay must offer one header
+  // a cycle from its first header to its last. A's replay runs while B's
+  // rewind is on its way through the engine, so its gaps are printed and
+  // not held to that rule.
+  task automatic queued_replays(int first, int second, int length, int delay, output int widest);
+    int total;
+    int count_first;
+    int count_second;
+    int widest_first;
+    int widest_second;
+    logic [23:0] start_first;
+    logic [23:0] start_second;
+    longint sent_first[$];
+    longint sent_second[$];
+    string gaps_first;
+    string gaps_second;
+    string what;
+
+    what = $sformatf("queued replays of conn %0d (4 messages of %0d) and conn %0d (4 of 1), NAK of B %0d cycles after A's",
+                     first, length, second, delay);
+    total = 4 * length;
+    @(negedge clk);
+    stim.resp_muted[first] = 1;
+    stim.resp_muted[second] = 1;
+    start_first = model.conns[first].next_psn;
+    start_second = model.conns[second].next_psn;
+    stim.script_messages(first, 4, length, 1);
+    stim.script_messages(second, 4, 1, 1);
+    wait_headers(first, 400, what);
+    wait_headers(second, 400, what);
+    wait_cycles(30);
+
+    count_first = replayed_headers[first];
+    count_second = replayed_headers[second];
+    stim.script_ack(first, ACK_NAK_SEQ, start_first, 0, 1, 0);
+    stim.script_ack(second, ACK_NAK_SEQ, start_second, 0, delay, 0);
+    for (int i = 0; i < 800 && (sent_first.size() < total || sent_second.size() < 4); i++) begin
+      @(negedge clk);
+      while (replayed_headers[first] - count_first > sent_first.size())
+        sent_first.push_back(cycle);
+      while (replayed_headers[second] - count_second > sent_second.size())
+        sent_second.push_back(cycle);
+    end
+    if (last_ack_cycle[second] - last_ack_cycle[first] != longint'(delay))
+      fail($sformatf("%s: NAKs transferred %0d cycles apart", what, last_ack_cycle[second] - last_ack_cycle[first]));
+
+    gaps_first = gap_list(sent_first, widest_first);
+    gaps_second = gap_list(sent_second, widest_second);
+    if (widest_first > 1)
+      $display("QUEUE %s: B gaps%s, A gaps%s", what, gaps_second, gaps_first);
+    else
+      $display("QUEUE %s: B gaps%s, A widest %0d", what, gaps_second, widest_first);
+    if (sent_first.size() != total || sent_second.size() != 4)
+      fail($sformatf("%s: %0d of %0d and %0d of 4 replayed headers within 800 cycles", what, sent_first.size(),
+                     total, sent_second.size()));
+    if (widest_second > 1)
+      fail($sformatf("%s: replay of B with gaps%s", what, gaps_second));
+    widest = widest_second;
+
+    stim.script_ack(first, ACK_ACK, psn_add(start_first, total - 1), 0, 1, 0);
+    stim.script_ack(second, ACK_ACK, psn_add(start_second, 3), 0, 1, 0);
+    wait_completions(first, 400, what);
+    wait_completions(second, 400, what);
+    @(negedge clk);
+    stim.resp_muted[first] = 0;
+    stim.resp_muted[second] = 0;
+    wait_quiet(first, 400, what);
+    wait_quiet(second, 400, what);
+  endtask
+
+  task automatic test_queue();
+    int lengths[6] = '{2, 5, 8, 1, 3, 11};
+    int first_bank[3] = '{1, 2, 0};
+    int second_bank[3] = '{1, 3, 6};
+    int first;
+    int second;
+    int widest;
+    int widest_all;
+
+    stim.resp_enable = 1;
+    stim.resp_rate = 1024;
+    widest_all = 0;
+    foreach (first_bank[layout]) begin
+      first = conn_of(first_bank[layout], 40);
+      second = conn_of(second_bank[layout], 41);
+      open_conn(first, stim.rand_psn(), 0, first_bank[layout] % 5 + 1, 7, 7);
+      open_conn(second, stim.rand_psn(), 0, second_bank[layout] % 5 + 1, 7, 7);
+      stim.add_responder(first);
+      stim.add_responder(second);
+      foreach (lengths[k])
+        for (int delay = 2; delay <= 5; delay++) begin
+          queued_replays(first, second, lengths[k], delay, widest);
+          widest_all = widest > widest_all ? widest : widest_all;
+        end
+      close_conn(first);
+      close_conn(second);
+    end
+    $display("QUEUE widest gap in the replay of a rewind that waited %0d cycles", widest_all);
+    drain(1000);
+  endtask
+
+  // Connection x of one bank fills its ring and then the bank's park storage,
+  // and keeps it full through six RNR waits of code 1. Two connections of
+  // every bank send one message a round and are acknowledged as their headers
+  // leave. Those requests never park, so they must be taken at once: the
+  // port may stop for no more than a few cycles of credit return. Connection
+  // y of the same bank, with its own ring full, is refused, and resumes once
+  // its ring is acknowledged after round 2.
+  localparam int REFUSE_ROUNDS    = 6;
+  localparam int REFUSE_READY_LOW = 8;
+
+  task automatic refuse_rounds(int bank, output longint longest_low);
+    int x;
+    int y;
+    int others[$];
+    int taken_before[$];
+    int taken;
+    int waiting;
+    int replays;
+    longint round_start;
+    logic [23:0] x_start;
+    logic [23:0] y_start;
+    string what;
+
+    x = conn_of(bank, 90);
+    y = conn_of(bank, 91);
+    x_start = stim.rand_psn();
+    y_start = stim.rand_psn();
+    open_conn(x, x_start, 0, 1, 7, 7);
+    open_conn(y, y_start, 0, 2, 7, 7);
+    stim.add_responder(x);
+    stim.add_responder(y);
+    for (int b = 0; b < BANK_COUNT; b++)
+      for (int row = 92; row < 94; row++) begin
+        others.push_back(conn_of(b, row));
+        open_conn(conn_of(b, row), stim.rand_psn(), 0, b % 5 + 1, 7, 7);
+        stim.add_responder(conn_of(b, row));
+      end
+    @(negedge clk);
+    stim.resp_muted[x] = 1;
+    stim.resp_muted[y] = 1;
+
+    // Full rings, then x fills the park storage
+    stim.script_messages(x, 4, 1, 1);
+    stim.script_messages(y, 4, 1, 1);
+    wait_headers(x, 300, "refusal rings");
+    wait_headers(y, 300, "refusal rings");
+    stim.hold_grace = 7;
+    stim.gen_enable = 0;
+    stim.gen_conns.delete();
+    stim.gen_conns.push_back(x);
+    stim.gen_conns.push_back(y);
+    stim.begin_message(x, 24, KIND_SEND);
+    for (int i = 0; i < 400 && !model.conns[x].held; i++)
+      @(negedge clk);
+    if (!model.conns[x].held)
+      fail($sformatf("refusal on bank %0d: conn %0d never held", bank, x));
+    wait_cycles(40);
+    stim.begin_message(y, 3, KIND_WRITE);
+
+    // Rounds of an RNR wait and a replay of x
+    for (int round = 0; round < REFUSE_ROUNDS; round++) begin
+      what = $sformatf("refusal on bank %0d, round %0d", bank, round);
+      @(negedge clk);
+      round_start = cycle;
+      req_low_longest = 0;
+      taken_before.delete();
+      foreach (others[k]) begin
+        taken_before.push_back(requests_taken[others[k]]);
+        stim.script_message(others[k], 1, kind_t'(stim.rand_below(4)), 1);
+      end
+      replays = model.conns[x].replays;
+      stim.script_ack(x, ACK_NAK_RNR, model.conns[x].oldest, 1, 1, 0);
+      if (round == 2)
+        stim.script_ack(y, ACK_ACK, psn_add(y_start, 3), 0, 1, 0);
+      wait_replay(x, replays + 1, 3000, what);
+      wait_cycles(20);
+
+      taken = 0;
+      waiting = 0;
+      foreach (others[k]) begin
+        taken += requests_taken[others[k]] - taken_before[k];
+        waiting += model.conns[others[k]].pending_headers();
+      end
+      $display("REFUSE bank %0d round %0d: %0d cycles, requests of other connections taken %0d of %0d, headers due %0d, longest req_ready low %0d cycles, refusals of x %0d and y %0d",
+               bank, round, cycle - round_start, taken, others.size(), waiting, req_low_longest,
+               model.conns[x].refusals, model.conns[y].refusals);
+      if (taken != others.size() || waiting != 0)
+        fail($sformatf("%s: %0d of %0d requests of other connections taken, %0d headers due", what, taken,
+                       others.size(), waiting));
+      if (req_low_longest > REFUSE_READY_LOW)
+        fail($sformatf("%s: req_ready low for %0d cycles in a row, limit %0d", what, req_low_longest,
+                       REFUSE_READY_LOW));
+      if (req_low_longest > longest_low)
+        longest_low = req_low_longest;
+    end
+
+    // y resumed while x still holds the storage
+    if (model.conns[y].refusals == 0 || model.conns[y].dropping || model.conns[y].resend.size() != 0 ||
+        model.conns[y].pending_headers() != 0)
+      fail($sformatf("refusal on bank %0d: conn %0d refused %0d times, resumed %0d, dropping %0d, %0d headers due",
+                     bank, y, model.conns[y].refusals, model.conns[y].resumes, model.conns[y].dropping,
+                     model.conns[y].pending_headers()));
+
+    // x acknowledged: its parked and refused packets follow
+    stim.script_ack(x, ACK_ACK, psn_add(x_start, 3), 0, 1, 0);
+    wait_acks_sent(50);
+    @(negedge clk);
+    stim.resp_muted[x] = 0;
+    stim.resp_muted[y] = 0;
+    wait_quiet(x, 4000, "refusal, x after its acknowledgment");
+    wait_quiet(y, 1000, "refusal, y");
+    if (model.conns[x].refusals == 0 || model.conns[x].resumes != model.conns[x].refusals ||
+        psn_distance(x_start, model.conns[x].next_psn) != 28 || model.conns[x].sent.size() != 28)
+      fail($sformatf("refusal on bank %0d: conn %0d refused %0d times, resumed %0d, %0d PSNs used and %0d headers, expected 28",
+                     bank, x, model.conns[x].refusals, model.conns[x].resumes,
+                     psn_distance(x_start, model.conns[x].next_psn), model.conns[x].sent.size()));
+    $display("REFUSE bank %0d: conn %0d refused %0d times, conn %0d %0d times, %0d packets dropped",
+             bank, x, model.conns[x].refusals, y, model.conns[y].refusals, model.conns[x].dropped + model.conns[y].dropped);
+    stim.hold_grace = 0;
+    stim.gen_conns.delete();
+    close_conn(x);
+    close_conn(y);
+
+    // The others never have to park, so they are never refused.
+    foreach (others[k]) begin
+      wait_quiet(others[k], 400, "refusal, other connections");
+      if (model.conns[others[k]].refusals != 0)
+        fail($sformatf("refusal on bank %0d: conn %0d refused %0d times with its ring never full", bank,
+                       others[k], model.conns[others[k]].refusals));
+      close_conn(others[k]);
+    end
+  endtask
+
+  task automatic test_refuse();
+    int banks[2] = '{0, 5};
+    longint longest;
+    longint longest_all;
+    set_sweep(1);
+    stim.resp_enable = 1;
+    stim.resp_rate = 1024;
+    longest_all = 0;
+    foreach (banks[k]) begin
+      longest = 0;
+      refuse_rounds(banks[k], longest);
+      longest_all = longest > longest_all ? longest : longest_all;
+    end
+    $display("REFUSE longest req_ready low in the rounds %0d cycles", longest_all);
+    drain(4000);
+  endtask
+
+  // ====================================================================
   // Main sequence
   // ====================================================================
   task automatic ports_idle();
@@ -4696,6 +4972,7 @@ module courser_tb;
       arm_cycle[i] = 0;
       last_ack_cycle[i] = 0;
       replayed_headers[i] = 0;
+      requests_taken[i] = 0;
     end
     hdr_mode = READY_HIGH;
     cpl_mode = READY_HIGH;
@@ -4711,6 +4988,8 @@ module courser_tb;
     idle_outputs = '0;
     req_ready_low_cycles = 0;
     ack_ready_low_cycles = 0;
+    req_low_run = 0;
+    req_low_longest = 0;
     regs_known = 0;
     reg_psn = '0;
     reg_params = '0;
@@ -4768,6 +5047,8 @@ module courser_tb;
       "seeds":   return 400000;
       "stale":   return 120000;
       "rnr7":    return 30000;
+      "queue":   return 60000;
+      "refuse":  return 60000;
       default:   return 40000;
     endcase
   endfunction
@@ -4794,6 +5075,8 @@ module courser_tb;
       "tail":         test_tail();
       "overtake":     test_overtake();
       "volley":       test_volley();
+      "queue":        test_queue();
+      "refuse":       test_refuse();
       default:        abort_run($sformatf("unknown test %s", name));
     endcase
   endtask
