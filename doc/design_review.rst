@@ -703,11 +703,8 @@ table.
        The interface (section 3.3) says only that the connections of that
        bank slow down.
      - Major
-     - A larger park queue is a base-layer change and is open; for the
-       metal-only release the interface (section 3.3) states that a
-       connection at limit 7 with a full ring can stop the request port for
-       as long as its responder answers RNR, and that software must close it
-       (a close is taken during the RNR wait).
+     - Closed by DR-76: a request that finds the park queue full is refused,
+       and requests that do not park are taken whatever the park queue holds.
      - Bench case: that connection with every bank streaming, ten RNR
        rounds, ``req_ready`` and other connections' headers checked, then a
        close
@@ -993,10 +990,7 @@ faults are given in the following table.
        placement and 66.6% at the end, against 62% within 3 points. The
        outline cannot grow, since the die is at its 75,800 um2 limit.
      - Major
-     - Open. The deepest use of a request queue over seeds 1 to 960 was 10
-       of its 16 credits, so two to three entries could go (about 0.3 to 0.7
-       points), and the spare islands take 0.19 points; neither closes the
-       gap alone, and both change what release 1.3 was sized for.
+     - Closed by DR-77: request queues of 13 and park queues of 4 entries.
      - Floorplan check (utilization item, listed miss in CI) and
        ``make utilization`` on the final layout
    * - DR-69
@@ -1061,7 +1055,100 @@ faults are given in the following table.
        taken as one of a closed connection, where the port may take it
        before the close reaches the bank and number it.
      - Minor
-     - Section 4.1 states the rate with no other traffic in the engine and a
-       pause of up to 11 - n cycles; section 4.4 refers the request's order
-       to section 8.
+     - Section 4.1 states the rate with no other traffic in the engine, and
+       the pause went with DR-74; section 4.4 refers the request's order to
+       section 8.
      - Review runs of these cases
+
+8. Release 1.5 defect review
+============================
+
+Release 1.5 became a base-layer revision when three faults were found at the
+ports of the release 1.4 sources, each worked through at ``BANKS`` = 4 and 8.
+Each fault was mended at its cause in the RTL with the documents and given a
+testbench case that fails on release 1.4, and the block was laid out once
+from synthesis with every mend in it (run r30). The faults, and what their
+mends brought up, are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 30 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-74
+     - Connection A is NAKed with four messages of 5 to 8 packets
+       outstanding, and connection B 2 to 5 cycles later with four one-packet
+       messages, ``hdr_ready`` high. B's descriptor arrives during A's replay,
+       drops the records that its bank sends behind it and fetches them at
+       its own start, so B's headers leave in cycles u, u + 11, u + 12 and
+       u + 13. A restart message of n packets was followed by 11 - n idle
+       cycles, because the regenerator's record store held one replay's
+       records at a time.
+     - Major
+     - Two record stores, one for the replay under the cursor and one for
+       the head of the rewind queue. The head takes its bank's records, or
+       fetches them while the replay ahead runs, and starts once they are at
+       hand (specification, section 4).
+     - Bench ``queue`` (72 rounds at each bank count, one bank, one pair and
+       two pairs, A's messages of 1 to 11 packets); bank pipeline model
+   * - DR-75
+     - Found while mending DR-74. The header merge passes one record a cycle
+       to the regenerator, taking the pairs in turn, also for records that no
+       rewind keeps. A head that took its records behind a short replay
+       could start before they arrived, and records of a rewind of another
+       pair then delayed them, so the replay waited a cycle at each message
+       boundary.
+     - Minor
+     - A head that took its records behind a running replay starts when all
+       of them have arrived. A rewind that starts at an idle regenerator
+       still starts at once, so that the NAK latency of interface section 5.2
+       holds, and it can wait a cycle at a message boundary when a rewind of
+       another pair starts within a few cycles of it (interface, section 4.1;
+       also in release 1.4).
+     - Bench ``queue`` (A's gaps printed)
+   * - DR-76
+     - A connection at RNR retry limit 7 fills its ring with four one-packet
+       messages and offers a 24-packet message. The send pipeline stops 8
+       cycles after the hold notice, as the interface allows, and the bank's
+       8 park places fill with that connection's requests. A bank took no
+       request while its park queue could fill, and ``req_ready`` falls while
+       any bank lacks credits, so the port took no request of any connection
+       for the whole RNR wait and replay, in every round (up to 4,170 cycles
+       in a row at ``SWEEP`` = 1). A full ring waiting for an acknowledgment
+       held the port the same way.
+     - Major
+     - A request that must park while its bank's park queue is full is
+       refused: it gets no PSN, a refuse notice names it, and the connection
+       drops its requests until the send pipeline offers the named packet
+       again with ``resume`` set (interface, section 3.3). Requests that do
+       not park are taken whatever the park queue holds.
+     - Bench ``refuse`` (six RNR rounds at ``SWEEP`` = 1, two connections of
+       every bank each round, a second ring-full connection), refuse notices
+       in every run; bank pipeline model
+   * - DR-77
+     - The release 1.4 mends left the frozen core 66.6% full at the end,
+       against 62% within 3 points.
+     - Major
+     - The request queue holds 13 (over workload seeds 1 to 960 at most 10
+       credits were in use) and the park queue 4, since a full park queue now
+       refuses instead of stopping the bank. The acknowledgment queue stays
+       at 14, since 12 dropped a ready in 4 of 960 seeds (specification,
+       section 5).
+     - ``make utilization`` and the floorplan check on the final layout;
+       ``make seed-sweep``
+   * - DR-78
+     - With the refusal, a send pipeline that offers a refused packet again
+       at once, while its bank's park places stay taken, is refused again
+       each time (101 refusals of one connection in one review run), and
+       each refusal takes a request slot and a header slot. A held
+       connection's progress then depends on other connections freeing
+       places, and nothing bounds its refusals.
+     - Minor
+     - The interface (section 3.3) states the cost and that a send pipeline
+       that waits for the connection's next completion or header avoids it.
+       Open.
+     - Review runs of the refusal with re-offers every 30 cycles
