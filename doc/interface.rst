@@ -231,8 +231,10 @@ or the connection still has parked requests, and a hold notice then follows
 even if one was sent before. It is refused again when the bank's places are
 still taken. Otherwise it takes the next PSN. A refuse notice ends the
 connection's hold, so no release notice follows it, also not after the header
-of a parked request that came before the refused one. Each refusal costs a
-request slot and a header slot. A send pipeline that offers the packet again
+of a parked request that came before the refused one. The dropping goes on in
+the error state and after a close of the connection, so the send pipeline
+must offer every refused packet again, also after a close. Each refusal costs
+a request slot and a header slot. A send pipeline that offers the packet again
 at once, while the bank's places stay taken, is refused again every time, and
 one that waits for the connection's next completion or header avoids that.
 
@@ -341,8 +343,11 @@ is closed.
 A close is an event in the connection's order. It completes every outstanding
 message and every parked request's message with status 3, in order, clears the
 timer and leaves the connection closed. A held connection gets its release
-notice after its last flushed parked request, and a close ends the dropping of
-a refused connection (section 3.3). A close waits until no rewind or
+notice after its last flushed parked request, unless refused packets follow
+that request. A refused connection goes on dropping its requests after the
+close until its resumed packet, which then completes as a packet of a closed
+connection, and an open of the connection waits until that packet has arrived
+(section 3.3). A close waits until no rewind or
 replay of the connection remains, so a reopened connection never inherits old
 state. The send pipeline must have stopped offering requests of the connection
 before the close is issued. A request already valid on the port then stays
@@ -497,7 +502,9 @@ follows.
   as any earlier request, or dropped as a request of a closed connection
   (status 4 at a first or only packet, nothing at a middle or last packet).
   Which of the two is free, but an opened connection never numbers such a
-  request. A request taken while the write is in
+  request. One that reaches the bank while the close's flush of parked
+  requests is under way parks behind them and is flushed with status 3, or is
+  refused when the bank's park places are taken (section 3.3). A request taken while the write is in
   progress may fall on either side of the operation.
 - Headers of different connections: the order is free. Headers of one
   connection leave in PSN order, except that a replay starts again at its

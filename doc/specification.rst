@@ -374,11 +374,11 @@ has an entry, and whether its youngest entry is flagged, from the park
 queue's own flops. Only B2 allocates, flags and removes entries, so these
 facts are current without forwarding and are not on the PSN loop's mux.
 
-The error state keeps the dropping state, so a request dropped there never
-completes. A close clears ``parked`` when its connection has no entry left, so
-that a later open is not answered ``CFG_BUSY``. A closed connection never
-drops, and the last flushed entry of a closed connection puts its release
-item on the lane whether it is flagged or not.
+The error state and a close keep the dropping state, so a request dropped
+there never completes, and the refused packet, offered again with
+``resume``, completes in message order with the flush or closed status. An
+open of a connection whose ``parked`` bit is still set is answered
+``CFG_BUSY`` and retried, so it waits for that packet.
 
 Requests that do not park are taken whatever the park queue holds, so a held
 connection slows no other connection of its bank, and through the intake's

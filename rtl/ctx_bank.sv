@@ -1532,10 +1532,12 @@ module ctx_bank
 
   // A held connection whose youngest entry has a refused request behind
   // it, or that has no entry left, drops its requests until one comes with
-  // resume set. The park queue's facts come from its flops, so only the
-  // parked and open bits pass the forwarding mux.
+  // resume set, also once it is closed, so that a refused packet offered
+  // again after a close still completes in message order. The park
+  // queue's facts come from its flops, so only the parked bit passes the
+  // forwarding mux.
   assign b2_resume   = b2_event.kind == EV_REQ && req_q_peek.resume;
-  assign b2_dropping = state_now.parked && state_now.open && (!park_has || park_refused);
+  assign b2_dropping = state_now.parked && (!park_has || park_refused);
   assign park_full   = park_count == ($clog2(PARK_DEPTH+1))'(PARK_DEPTH);
 
   // Park queue room and refusals
@@ -1711,7 +1713,7 @@ module ctx_bank
             // The last entry keeps its connection held, without a release,
             // when requests were refused behind it.
             if (e.kind == EV_PARKED && park_last[e.park_index] &&
-                !(park_flagged[e.park_index] && s.open)) begin
+                !park_flagged[e.park_index]) begin
               next_state.parked = 1'b0;
               item.kind = OUT_RELEASE;
               item.conn = e.conn;
@@ -1925,7 +1927,6 @@ module ctx_bank
             next_state.open           = 1'b0;
             next_state.error          = 1'b0;
             next_state.rewind_pending = 1'b0;
-            next_state.parked         = park_has;
             timer_stop               = 1'b1;
             pend_clear                = 1'b1;
             if (s.ring_count != '0) begin
