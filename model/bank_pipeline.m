@@ -102,6 +102,7 @@ type
     slot   : slot_t;
     kept   : boolean;
     marked : boolean;
+    resume : boolean;
     follow : boolean;
   end;
 
@@ -132,11 +133,14 @@ type
     fill  : boolean;
   end;
 
+  -- flag: a request of the connection was refused while this entry was
+  -- its youngest
   park_entry_t : record
     conn     : conn_t;
     packet   : packet_t;
     ready    : boolean;
     inflight : boolean;
+    flag     : boolean;
   end;
 
   rewind_t : record
@@ -190,6 +194,7 @@ var
   req_queue   : array [queue_t] of packet_t;
   req_conn    : array [queue_t] of conn_t;
   req_marked  : array [queue_t] of boolean;
+  req_resume  : array [queue_t] of boolean;
   req_fill    : queue_fill_t;
   ack_valid   : boolean;
   ack_event   : event_t;
@@ -222,14 +227,23 @@ var
   queued_due  : array [slot_t] of boolean;
   queued_kept : array [slot_t] of msg_t;
 
-  -- send pipeline
+  -- send pipeline; a refused packet waits to be offered again, and
+  -- messages from abandon_from on were refused before a close
   offered     : array [conn_t] of msg_count_t;
   acks_left   : 0..ACKS;
   offer_off   : array [conn_t] of offset_t;
+  refused     : array [conn_t] of boolean;
+  refused_at  : array [conn_t] of packet_t;
+  abandon_from: array [conn_t] of msg_count_t;
 
   -- reference: the state as every earlier event left it, in issue order
   shadow      : array [conn_t] of state_t;
   shadow_ring : array [conn_t] of array [slot_t] of msg_t;
+
+  -- connection of a resumed packet that B0 takes in this cycle, set only
+  -- while the cycle runs
+  b0_resume   : boolean;
+  b0_conn     : conn_t;
 
   -- observed outputs
   header_next : array [conn_t] of psn_t;
@@ -250,6 +264,16 @@ end;
 function length(c: conn_t; m: msg_t): length_t;
 begin
   if c = 1 & m = 0 then return 2; else return 1; endif;
+end;
+
+function packets(c: conn_t): 0..2*MESSAGES;
+var n: 0..2*MESSAGES;
+begin
+  n := 0;
+  for i: msg_t do
+    if i < messages(c) then n := n + length(c, i); endif;
+  endfor;
+  return n;
 end;
 
 function first_psn(c: conn_t; m: msg_t): psn_t;
@@ -375,15 +399,6 @@ begin
   return n;
 end;
 
-function new_requests_in_flight(): 0..2;
-var n: 0..2;
-begin
-  n := 0;
-  if b1.valid & b1.event.kind = EV_REQ then n := n + 1; endif;
-  if b2.valid & b2.event.kind = EV_REQ then n := n + 1; endif;
-  return n;
-end;
-
 function park_find(c: conn_t; p: packet_t): park_fill_t;
 var found: park_fill_t;
 begin
@@ -397,6 +412,62 @@ begin
     endif;
   endfor;
   return found;
+end;
+
+function park_has(c: conn_t): boolean;
+var r: boolean;
+begin
+  r := false;
+  for i: park_t do
+    if i < park_fill then
+      if park[i].conn = c then r := true; endif;
+    endif;
+  endfor;
+  return r;
+end;
+
+function youngest_flagged(c: conn_t): boolean;
+var r: boolean;
+begin
+  r := false;
+  for i: park_t do
+    if i < park_fill then
+      if park[i].conn = c then r := park[i].flag; endif;
+    endif;
+  endfor;
+  return r;
+end;
+
+-- Dropping is kept in the parked bit and the youngest entry's flag, as
+-- the bank keeps it.
+function dropping(c: conn_t; st: state_t): boolean;
+begin
+  return st.parked & st.open & (!park_has(c) | youngest_flagged(c));
+end;
+
+-- A resumed packet of the connection behind B2, in the request queue or
+-- in B0 and B1
+function resume_behind(c: conn_t): boolean;
+begin
+  return (exists j: queue_t do j < req_fill & req_conn[j] = c & req_resume[j] endexists) |
+         (b0_resume & b0_conn = c) |
+         (b1.valid & b1.event.kind = EV_REQ & b1.event.conn = c & b1.event.resume);
+end;
+
+-- Packets refused and not yet through B2 again
+function refusal_open(c: conn_t): boolean;
+begin
+  return refused[c] | resume_behind(c) |
+         (b2.valid & b2.event.kind = EV_REQ & b2.event.conn = c & b2.event.resume);
+end;
+
+-- Any request of the connection not yet numbered, parked or dropped
+function request_waiting(c: conn_t): boolean;
+begin
+  return (exists j: queue_t do j < req_fill & req_conn[j] = c endexists) |
+         (b1.valid & (b1.event.kind = EV_REQ | b1.event.kind = EV_PARKED) & b1.event.conn = c) |
+         (b2.valid & (b2.event.kind = EV_REQ | b2.event.kind = EV_PARKED) & b2.event.conn = c) |
+         park_has(c);
 end;
 
 function park_eligible(i: park_t): boolean;
@@ -432,12 +503,11 @@ begin
     return i = 0;
   case SRC_REQ:
     return i = 0 & req_fill > 0 & !blocked(req_conn[0]) &
-           park_fill + new_requests_in_flight() < PARK_SLOTS &
            buffer_fill + requests_in_flight() < BUF_DEPTH;
   case SRC_ACK:
     return i = 0 & ack_valid & !blocked(ack_event.conn) & !near(ack_event.conn) & nak_room(ack_event.kind);
   case SRC_PARK:
-    return park_eligible(i) & !blocked(park[i].conn) &
+    return i < PARK_SLOTS & park_eligible(i) & !blocked(park[i].conn) &
            buffer_fill + requests_in_flight() < BUF_DEPTH;
   case SRC_CONT:
     return false;
@@ -458,6 +528,12 @@ end;
 
 procedure complete(c: conn_t; m: msg_t; s: status_t; acked: psn_t);
 begin
+  -- A packet that the send pipeline left behind at a close can still
+  -- reach the closed connection.
+  if m >= abandon_from[c] then
+    assert s = CPL_FLUSHED | s = CPL_NOT_OPEN "message refused before a close completes";
+    return;
+  endif;
   assert m = completed[c] "completion out of message order";
   if s = CPL_OK then
     assert at_or_before(last_psn(c, m), acked) "success for a message not acknowledged";
@@ -487,15 +563,43 @@ begin
   held[c] := true;
 end;
 
+-- A close releases its connection whatever the send pipeline offered
+-- before it.
 procedure notice_release(c: conn_t);
 begin
-  assert held[c] "release notice without a hold";
+  if !(c = 1 & closed_once) then
+    assert held[c] "release notice without a hold";
+    assert !refusal_open(c) "release while refused packets wait";
+  endif;
   for i: park_t do
     if i < park_fill then
       assert park[i].conn != c "release while requests remain parked";
     endif;
   endfor;
   held[c] := false;
+end;
+
+-- Messages from the refused packet's on are left to software once the
+-- connection is closed. A message whose first packet was taken is
+-- flushed by the close.
+procedure abandon(c: conn_t; k: packet_t);
+var m: msg_count_t;
+begin
+  if k.offset = 0 then m := k.message; else m := k.message + 1; endif;
+  if m < abandon_from[c] then abandon_from[c] := m; endif;
+end;
+
+-- The send pipeline takes the refused packet as the one to offer again,
+-- unless it has issued the close of the connection.
+procedure notice_refuse(c: conn_t; k: packet_t);
+begin
+  if c = 1 & closed_once then
+    abandon(c, k);
+  else
+    assert !refused[c] "refuse notice while refused packets wait";
+    refused[c] := true;
+    refused_at[c] := k;
+  endif;
 end;
 
 -- ----------------------------------------------------------------------
@@ -809,63 +913,86 @@ begin
   park_fill := park_fill - 1;
 end;
 
-function park_has(c: conn_t): boolean;
-var r: boolean;
+procedure park_add(c: conn_t; k: packet_t);
 begin
-  r := false;
-  for i: park_t do
-    if i < park_fill then
-      if park[i].conn = c then r := true; endif;
+  assert park_fill < PARK_SLOTS "park overrun";
+  park[park_fill].conn := c;
+  park[park_fill].packet := k;
+  park[park_fill].ready := false;
+  park[park_fill].inflight := false;
+  park[park_fill].flag := false;
+  park_fill := park_fill + 1;
+end;
+
+procedure park_flag_youngest(c: conn_t);
+var young: park_fill_t;
+begin
+  young := PARK_SLOTS;
+  for j: park_t do
+    if j < park_fill then
+      if park[j].conn = c then young := j; endif;
     endif;
   endfor;
-  return r;
+  if young < PARK_SLOTS then park[young].flag := true; endif;
 end;
 
 procedure request(i: park_fill_t);
 var c: conn_t;
 var k: packet_t;
 var first: boolean;
+var flushing: boolean;
 var wait: boolean;
 var oldest: boolean;
 var marked: boolean;
+var resume: boolean;
+var flagged: boolean;
 begin
   c := e.conn;
   k := e.packet;
   first := k.offset = 0;
-  marked := false;
-  if e.kind = EV_REQ then marked := e.marked; endif;
+  flushing := !s.open | s.failed;
 
   if e.kind = EV_REQ then
-    if !s.open | s.failed | marked then
-      -- Requests of a flushed connection complete at their first packet.
-      if s.parked then
-        assert park_fill < PARK_SLOTS "park overrun";
-        park[park_fill].conn := c;
-        park[park_fill].packet := k;
-        park[park_fill].ready := false;
-        park[park_fill].inflight := false;
-        park_fill := park_fill + 1;
-      elsif first then
-        if s.open & !marked then
-          complete(c, k.message, CPL_FLUSHED, s.oldest_psn);
-        else
-          complete(c, k.message, CPL_NOT_OPEN, s.oldest_psn);
-        endif;
-      endif;
+    marked := e.marked;
+    resume := e.resume;
+
+    -- dropped until a resumed packet arrives
+    if dropping(c, s) & !resume then
+      assert refused[c] | resume_behind(c) "request dropped that is not offered again";
       return;
     endif;
-    wait := s.replaying | s.pending | s.parked | (first & s.count = SLOTS);
-    if wait then
-      assert park_fill < PARK_SLOTS "park overrun";
-      park[park_fill].conn := c;
-      park[park_fill].packet := k;
-      park[park_fill].ready := false;
-      park[park_fill].inflight := false;
-      park_fill := park_fill + 1;
-      if !s.parked then notice_hold(c); endif;
+
+    if flushing then
+      wait := park_has(c);
+    else
+      wait := s.replaying | s.pending | park_has(c) | (first & s.count = SLOTS);
+    endif;
+    assert !(marked & wait) "marked request parks";
+
+    if wait & park_fill = PARK_SLOTS then
+      -- A request taken before a close is numbered or completes.
+      assert s.open "request of a closed connection refused";
+      park_flag_youngest(c);
+      s.parked := true;
+      notice_refuse(c, k);
+    elsif wait then
+      park_add(c, k);
+      if !s.parked | resume then notice_hold(c); endif;
       s.parked := true;
     else
-      issue(c, k);
+      if flushing | marked then
+        -- Requests of a flushed connection complete at their first packet.
+        if first then
+          if s.open & !marked then
+            complete(c, k.message, CPL_FLUSHED, s.oldest_psn);
+          else
+            complete(c, k.message, CPL_NOT_OPEN, s.oldest_psn);
+          endif;
+        endif;
+      else
+        issue(c, k);
+      endif;
+      if resume then s.parked := false; endif;
     endif;
     return;
   endif;
@@ -876,7 +1003,7 @@ begin
   for j: park_t do
     if j < i & park[j].conn = c then oldest := false; endif;
   endfor;
-  if !s.open | s.failed then
+  if flushing then
     wait := !oldest;
   else
     wait := !oldest | s.replaying | s.pending | (first & s.count = SLOTS);
@@ -886,13 +1013,17 @@ begin
     park[i].inflight := false;
     return;
   endif;
+  flagged := park[i].flag;
   park_remove(i);
-  if !s.open | s.failed then
+  if flushing then
     if first then complete(c, k.message, CPL_FLUSHED, s.oldest_psn); endif;
   else
     issue(c, k);
   endif;
-  if !park_has(c) then
+
+  -- The last entry keeps an open connection held, without a release, when
+  -- requests were refused behind it.
+  if !park_has(c) & !(flagged & s.open) then
     s.parked := false;
     notice_release(c);
   endif;
@@ -988,6 +1119,7 @@ begin
       s.open := false;
       s.failed := false;
       s.pending := false;
+      s.parked := park_has(e.conn);
       pend[e.conn] := false;
       s.timer := TIMER_OFF;
       if s.count > 0 then
@@ -997,6 +1129,7 @@ begin
       endif;
     endif;
   case EV_OPEN:
+    assert s.parked -> park_has(e.conn) "open held off with no parked request left";
     if s.open then
       cfg_valid := false;
     elsif !s.parked then
@@ -1130,16 +1263,21 @@ begin
     b0.event.conn := req_conn[0];
     b0.event.packet := req_queue[0];
     b0.event.marked := req_marked[0];
+    b0.event.resume := req_resume[0];
+    b0_resume := req_resume[0];
+    b0_conn := req_conn[0];
     for j: queue_t do
       if j + 1 < req_fill then
         req_queue[j] := req_queue[j + 1];
         req_conn[j] := req_conn[j + 1];
         req_marked[j] := req_marked[j + 1];
+        req_resume[j] := req_resume[j + 1];
       endif;
     endfor;
     undefine req_queue[req_fill - 1];
     undefine req_conn[req_fill - 1];
     undefine req_marked[req_fill - 1];
+    undefine req_resume[req_fill - 1];
     req_fill := req_fill - 1;
   case SRC_ACK:
     b0.event := ack_event;
@@ -1372,6 +1510,8 @@ begin
   cont_new_valid := false;
   undefine use_kept;
   undefine pass_cont;
+  b0_resume := false;
+  undefine b0_conn;
 end;
 
 function pipeline_busy(): boolean;
@@ -1407,6 +1547,8 @@ begin
     pend[c] := false;
     offered[c] := 0;
     offer_off[c] := 0;
+    refused[c] := false;
+    abandon_from[c] := messages(c);
     header_next[c] := START_PSN;
     completed[c] := 0;
     held[c] := false;
@@ -1422,12 +1564,15 @@ begin
   undefine s; undefine e; undefine rd; undefine cont_new;
   cont_new_valid := false;
   undefine use_kept; undefine pass_cont;
+  b0_resume := false; undefine b0_conn;
 
   undefine buffer; buffer_fill := 0;
   fill_valid := false; undefine fill_other;
   kept_busy := false; undefine kept_msg;
 
-  undefine req_queue; undefine req_conn; undefine req_marked; req_fill := 0;
+  undefine req_queue; undefine req_conn; undefine req_marked; undefine req_resume;
+  req_fill := 0;
+  undefine refused_at;
   ack_valid := false; undefine ack_event;
   undefine park; park_fill := 0;
   undefine cont; cont_fill := 0;
@@ -1474,6 +1619,7 @@ ruleset c: conn_t do
     req_queue[req_fill].offset := offer_off[c];
     req_conn[req_fill] := c;
     req_marked[req_fill] := false;
+    req_resume[req_fill] := false;
     req_fill := req_fill + 1;
     if offer_off[c] + 1 < length(c, offered[c]) then
       offer_off[c] := offer_off[c] + 1;
@@ -1481,6 +1627,30 @@ ruleset c: conn_t do
       offer_off[c] := 0;
       offered[c] := offered[c] + 1;
     endif;
+  end;
+
+  -- After a refuse notice, at any time, the send pipeline offers the
+  -- refused packet again with resume set and goes on from the packet after
+  -- it. It no longer counts the connection as held.
+  rule "refused packet offered again"
+    refused[c] & req_fill < REQ_DEPTH
+  ==>
+  begin
+    req_queue[req_fill] := refused_at[c];
+    req_conn[req_fill] := c;
+    req_marked[req_fill] := false;
+    req_resume[req_fill] := true;
+    req_fill := req_fill + 1;
+    if refused_at[c].offset + 1 < length(c, refused_at[c].message) then
+      offered[c] := refused_at[c].message;
+      offer_off[c] := refused_at[c].offset + 1;
+    else
+      offered[c] := refused_at[c].message + 1;
+      offer_off[c] := 0;
+    endif;
+    refused[c] := false;
+    undefine refused_at[c];
+    held[c] := false;
   end;
 
   -- Any PSN that has left may be acknowledged or named by a NAK.  A NAK
@@ -1521,6 +1691,11 @@ begin
   cfg_valid := true;
   cfg_open := false;
   closed_once := true;
+  if refused[1] then
+    abandon(1, refused_at[1]);
+    refused[1] := false;
+    undefine refused_at[1];
+  endif;
 end;
 
 -- The connection is opened again once the close has completed, while its
@@ -1648,9 +1823,31 @@ invariant "armed flop matches the timer word"
 
 invariant "parked bit matches the park queue"
   forall c: conn_t do
-    (shadow[c].parked -> (park_has(c) | (b1.valid & b1.event.conn = c) | (b2.valid & b2.event.conn = c))) &
+    (shadow[c].parked -> (park_has(c) | refusal_open(c) | (c = 1 & closed_once) |
+                          (b1.valid & b1.event.conn = c) | (b2.valid & b2.event.conn = c))) &
     (park_has(c) -> shadow[c].parked)
   endforall;
+
+invariant "connection drops exactly while refused packets wait"
+  forall c: conn_t do
+    (shadow[c].open & !(c = 1 & closed_once)) -> (dropping(c, shadow[c]) = refusal_open(c))
+  endforall;
+
+-- Every packet offered and not refused has its PSN once nothing of the
+-- connection waits.
+invariant "no packet lost"
+  forall c: conn_t do
+    (shadow[c].open & !shadow[c].failed & !(c = 1 & closed_once) &
+     offered[c] = messages(c) & !refusal_open(c) & !request_waiting(c)) ->
+      header_next[c] = psn_add(START_PSN, packets(c))
+  endforall;
+
+-- Only a continuation, the head hold and the write buffer keep a queued
+-- request out of B0.
+invariant "request never kept out for park room"
+  (req_fill > 0 & cont_fill = 0 & !(b2.valid & (b2.chain | b2.follow)) &
+   !blocked(req_conn[0]) & buffer_fill + requests_in_flight() < BUF_DEPTH) ->
+    eligible(SRC_REQ, 0);
 
 invariant "pending flop marks a rewind waiting for a credit"
   forall c: conn_t do
@@ -1674,7 +1871,9 @@ begin
   return req_fill = 0 & !ack_valid & park_fill = 0 & cont_fill = 0 &
          !pipeline_busy() & !expiry_valid & !regen_valid & !rewind_valid &
          !replay_on & !cfg_valid &
-         forall c: conn_t do offered[c] = messages(c) & completed[c] = messages(c) endforall;
+         forall c: conn_t do
+           offered[c] = messages(c) & !refused[c] & completed[c] = abandon_from[c]
+         endforall;
 end;
 
 rule "bank settled"
