@@ -148,6 +148,28 @@ A stale NAK of a later PSN still makes a rewind pending in release 1.2. It ackno
 
 The hold of new requests while a rewind is pending, the chained rewind at replay done, the stopped ack timer during a replay and the dropping of a rewind with nothing outstanding are not needed for correctness at message level. The check of release 1.1 still holds when each is left out. They keep the replay range fixed at the rewind's start for the regenerator and keep the header order at the merge, which the message model does not see, and the stopped timer avoids spending retries on a replay in progress.
 
+1.9 Refusal at a full park queue
+''''''''''''''''''''''''''''''''
+
+A request that must park while its bank's park queue is full is refused, and its connection then drops every request without ``resume`` until the send pipeline offers the refused packet again with ``resume`` set (*Courser-RTX interface and behaviour*, section 3.3). The select takes requests whatever the park queue holds. The bank pipeline model takes the rule as the bank keeps it, in the parked bit and a flag on the connection's youngest entry (*Courser-RTX specification*, section 3.5). Its send pipeline offers the refused packet again at a moment of its choice and goes on in order from there, and it may close connection 1 while that connection's packets are refused. ``bank_park`` reaches a refusal, a second refusal of a resumed packet, a resumed packet that parks behind the entries of a held connection and one that is numbered at once, a flagged last entry that leaves without a release, and a dropped request in the error state, and it finds no error. ``bank_close`` closes a connection that drops with no entry left and opens it again. ``bank_close`` fails, because a request that the request port took before a close can be refused after the close has taken effect, while its connection still has a parked request and the park queue is full. It then gets no completion, where *Courser-RTX interface and behaviour*, section 8, gives it status 4. The trace is the model folder's counterexample 8, and the rule for that case is open. With that check removed, ``bank_close`` finds no other error. The counts and the checks are given in the model folder. The other bank runs never fill the park queue.
+
+Each check of the rule was seen to fail on a copy of the model with one part of the rule broken. The following table gives the first failure of each, found on one thread in the run named.
+
+==============================================  ==================  ===================================================  =========
+Part broken                                     Run                 First failure                                        States
+==============================================  ==================  ===================================================  =========
+A dropped request is numbered                   ``bank_park``       new header differs from the request numbering        381,236
+A resumed packet is dropped as well             ``bank_park``       request dropped that is not offered again            656,854
+A resumed packet is neither numbered nor kept   ``bank_park``       no packet lost                                       3,572,060
+A flagged last entry gives a release            ``bank_park``       release while refused packets wait                   2,355,789
+The select checks park room, as release 1.4     ``bank_park``       request never kept out for park room                 86,189
+A refusal flags no entry                        ``bank_park``       connection drops exactly while refused packets wait  197,852
+No request is dropped                           ``bank_park``       refuse notice while refused packets wait             381,236
+A close leaves the parked bit as it is          ``bank_close``      open held off with no parked request left            69,920
+==============================================  ==================  ===================================================  =========
+
+The last run was made with the check of refusals after a close removed. GBN-20 and GBN-21 are drawn from the first and the last of these.
+
 2. Test cases
 -------------
 
@@ -249,3 +271,15 @@ A connection is opened with an RNR retry limit of 7, a retry limit of 1 and the 
 '''''''''''''''''''''''''''''''''''''''''''''''''''''''''''
 
 A connection is opened with an RNR retry limit of 7, a retry limit of 1 and the ack timer enabled. Messages A and B are sent at p and p + 1. The bench answers A's packet with RNR NAK p, and the wait's expiry starts a replay of p and p + 1. When the replayed p has left, the bench returns NAK p, sent for the original of p + 1. No second replay follows, and the ``STATE`` read gives a retry count of 1 and an RNR count of 6. After ACK p + 1, A and B complete with status 0. A count that is not decremented at limit 7 reads 7 and takes the NAK as a new rewind, which gives a second replay and leaves a retry count of 0. The case is GBN-14 at an RNR retry limit of 7.
+
+2.20 GBN-20 Refused packets are numbered once
+'''''''''''''''''''''''''''''''''''''''''''''
+
+Message A is sent at p, and a sequence-error NAK of p starts a replay. While it replays, the connection's next one-packet messages B to G arrive in consecutive cycles. B parks with a hold notice, C, D and E park behind it, F is refused with a refuse notice that names it, and G is dropped with no header, completion or notice. After replay done, B to E take p + 1 to p + 4 and no release notice follows. The send pipeline then offers F with ``resume`` set and G after it, and they take p + 5 and p + 6 with no notice. A bank that does not drop G parks it or refuses it a second time, and F then follows G.
+
+The case is repeated with four messages outstanding instead of the replay, so that B to E park on the full ring. After the acknowledgments of the two oldest messages, B and C take their PSNs. F is then offered again with ``resume`` set and G after it. Both park, F with a second hold notice, and they leave in order behind D and E on later acknowledgments, with a release notice after G's header.
+
+2.21 GBN-21 Close of a dropping connection
+''''''''''''''''''''''''''''''''''''''''''
+
+As the first part of GBN-20, up to the moment at which E has left. The send pipeline does not offer F again, and the connection is closed. The close completes A to E with status 3, unless they have been acknowledged, and an open of the connection issued next is done, not answered ``CFG_BUSY``. A request of the opened connection then takes its start PSN. A close that leaves the parked bit set answers every later open with ``CFG_BUSY``.
