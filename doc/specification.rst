@@ -1411,8 +1411,11 @@ two responders, one that sends one sequence-error NAK per gap and one that
 sends one for every packet out of order, the second also with the ack timer
 off. From release 1.4 both models also run with an RNR retry limit of 7, and
 the go-back-N model then also starts each workload once with no loss and no
-ack timeout. Neither model refuses a request at a full park queue, so
-neither covers the dropping state or the ``resume`` bit of section 3.5.
+ack timeout. From release 1.5 the bank pipeline model refuses a request at a
+full park queue as section 3.5 gives it, with the dropping state, the
+``resume`` bit and a send pipeline that offers refused packets again, and a
+fifth setting closes a connection while it drops. The go-back-N model has no
+park queue limit and no refusal.
 
 15.2 Testbench runs
 -------------------
