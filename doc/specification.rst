@@ -1415,7 +1415,7 @@ ack timeout. From release 1.5 the bank pipeline model refuses a request at a
 full park queue as section 3.5 gives it, with the dropping state, the
 ``resume`` bit and a send pipeline that offers refused packets again, and a
 fifth setting closes a connection while it drops. The go-back-N model has no
-park queue limit and no refusal.
+refusal.
 
 15.2 Testbench runs
 -------------------
