@@ -273,6 +273,7 @@ package courser_ref_pkg;
     bit               held;
     longint           hold_cycle;
     int               holds;
+    int               releases;
 
     // Refusals. Packets from the refused one up to the resume packet are
     // dropped, and wait in resend to be offered again.
@@ -333,6 +334,7 @@ package courser_ref_pkg;
       held = 0;
       hold_cycle = -1;
       holds = 0;
+      releases = 0;
       dropping = 0;
       refuse_cycle = -1;
       held_at_refuse = 0;
@@ -805,6 +807,7 @@ package courser_ref_pkg;
             fail($sformatf("release of conn %0d before the header of psn %06h, accepted at cycle %0d",
                            word.conn, c.expected[0].word.psn, c.expected[0].accepted));
           c.held = 0;
+          c.releases++;
         end
         return;
       end

@@ -2895,13 +2895,120 @@ module courser_tb;
     stim.hold_grace = 0;
   endtask
 
+  // Connections of the design bank of index, other than index, that hold
+  // park places or drop their requests
+  function automatic int others_parked(int index);
+    int count;
+    count = 0;
+    foreach (model.conns[i])
+      if (i != index && i % DESIGN_BANKS == index % DESIGN_BANKS && (model.conns[i].held || model.conns[i].dropping))
+        count++;
+    return count;
+  endfunction
+
+  // The connection's ring is full and more of its packets must park than its
+  // bank has places, so one is refused. While the ring stays full it gets no
+  // release and no new header, and the others keep streaming. Its parked
+  // packets then get ring slots and leave while it still drops its requests,
+  // so no release may follow them. Its resumed packets meet a full ring
+  // again and bring a new hold notice. The caller keeps the resume back until
+  // it is released here.
+  task automatic ring_full_refusal(int index, int packets);
+    int parked;
+    int parked_messages;
+    int holds_before;
+    int holds_start;
+    int refusals_start;
+    int releases_start;
+    longint headers_before;
+    longint low_before;
+    longint header_cycle;
+    logic [23:0] start;
+    string what;
+
+    what = $sformatf("ring full on conn %0d", index);
+    start = model.conns[index].next_psn;
+    holds_start = model.conns[index].holds;
+    refusals_start = model.conns[index].refusals;
+    releases_start = model.conns[index].releases;
+
+    // Held, then refused
+    for (int i = 0; i < 600 && model.conns[index].refusals == refusals_start; i++)
+      @(negedge clk);
+    parked = model.conns[index].pending_headers();
+    if (model.conns[index].holds != holds_start + 1 || model.conns[index].refusals != refusals_start + 1)
+      fail($sformatf("%s: %0d hold and %0d refuse notices with %0d packets behind the ring, expected one of each",
+                     what, model.conns[index].holds - holds_start, model.conns[index].refusals - refusals_start,
+                     packets - RING_SLOTS * 3));
+    if (parked < 1 || parked > PARK_DEPTH)
+      fail($sformatf("%s: %0d packets parked before the refusal, %0d places", what, parked, PARK_DEPTH));
+    else if (parked != PARK_DEPTH && others_parked(index) == 0)
+      fail($sformatf("%s: refused with %0d of %0d places taken and no other connection parked", what, parked,
+                     PARK_DEPTH));
+
+    // Ring full for 200 cycles
+    wait_cycles(20);
+    headers_before = model.headers_new;
+    low_before = req_ready_low_cycles;
+    header_cycle = model.conns[index].last_header_cycle;
+    wait_cycles(200);
+    if (model.conns[index].releases != releases_start || model.conns[index].last_header_cycle != header_cycle ||
+        model.conns[index].pending_headers() != parked)
+      fail($sformatf("%s: %0d releases and %0d of %0d parked headers with the ring still full", what,
+                     model.conns[index].releases - releases_start, parked - model.conns[index].pending_headers(),
+                     parked));
+    if (model.headers_new - headers_before < 50)
+      fail($sformatf("other connections slowed while one is held: %0d headers in 200 cycles",
+                     model.headers_new - headers_before));
+    if (req_ready_low_cycles != low_before)
+      fail($sformatf("req_ready fell while one connection is held, held connections: %s", held_list()));
+
+    // Slots for the parked messages. The last parked entry leaves while the
+    // connection still drops its requests, so no release follows it.
+    parked_messages = model.conns[index].messages.size() - RING_SLOTS;
+    stim.script_ack(index, ACK_ACK, psn_add(model.conns[index].oldest, 3 * parked_messages - 1), 0, 1, 0);
+    for (int i = 0; i < 200 && model.conns[index].pending_headers() != 0; i++)
+      @(negedge clk);
+    wait_cycles(40);
+    if (model.conns[index].pending_headers() != 0 || model.conns[index].releases != releases_start ||
+        !model.conns[index].dropping)
+      fail($sformatf("%s: %0d of %0d parked packets still without a header, %0d releases and dropping %0d after %0d messages acknowledged",
+                     what, model.conns[index].pending_headers(), parked,
+                     model.conns[index].releases - releases_start, model.conns[index].dropping, parked_messages));
+
+    // The resume meets a full ring, so a new hold follows. A further
+    // refusal, possible only while another connection holds places, is
+    // resumed in the usual way.
+    holds_before = model.conns[index].holds;
+    stim.resume_low = 8;
+    stim.resume_high = 160;
+    stim.resume_at[index] = stim.cycle;
+    for (int i = 0; i < 2000 && !(model.conns[index].holds > holds_before && model.conns[index].held); i++)
+      @(negedge clk);
+    header_cycle = model.conns[index].last_header_cycle;
+    wait_cycles(100);
+    if (model.conns[index].holds == holds_before || !model.conns[index].held ||
+        model.conns[index].releases != releases_start || model.conns[index].last_header_cycle != header_cycle)
+      fail($sformatf("%s: after the resume %0d new holds, held %0d, %0d releases and a header %0d cycles ago, ring full",
+                     what, model.conns[index].holds - holds_before, model.conns[index].held,
+                     model.conns[index].releases - releases_start, cycle - model.conns[index].last_header_cycle));
+
+    // Every packet once
+    @(negedge clk);
+    stim.resp_muted[index] = 0;
+    wait_quiet(index, 1000, what);
+    if (psn_distance(start, model.conns[index].next_psn) != packets || model.conns[index].sent.size() != packets ||
+        model.conns[index].resumes != model.conns[index].refusals)
+      fail($sformatf("%s: %0d PSNs and %0d headers for %0d packets, %0d refusals and %0d resumes", what,
+                     psn_distance(start, model.conns[index].next_psn), model.conns[index].sent.size(), packets,
+                     model.conns[index].refusals, model.conns[index].resumes));
+  endtask
+
   task automatic test_park();
     int churn[3];
     int held;
     int passed;
     int held_b;
-    longint headers_before;
-    longint low_before;
 
     // Every park place of every bank, before any other parking
     @(negedge clk);
@@ -2913,7 +3020,8 @@ module courser_tb;
 
     start_background(0, 3, 700);
 
-    // Ring-full messages of several packets; others keep streaming.
+    // Ring-full messages of three packets, with more packets behind the
+    // ring than the bank has park places. Others keep streaming.
     held = conn_of(3, 60);
     open_conn(held, stim.rand_psn(), 16, 2, 7, 7);
     stim.add_responder(held);
@@ -2921,26 +3029,13 @@ module courser_tb;
     stim.resp_muted[held] = 1;
     model.conns[held].strict_release = 1;
     stim.hold_grace = 3;
-    stim.script_messages(held, 6, 3, 1);
-    for (int i = 0; i < 400 && !model.conns[held].held; i++)
-      @(negedge clk);
-    if (!model.conns[held].held)
-      fail("ring-full connection never held");
-    headers_before = model.headers_new;
-    low_before = req_ready_low_cycles;
-    wait_cycles(200);
-    if (!model.conns[held].held)
-      fail("held connection released with its ring still full");
-    if (model.headers_new - headers_before < 50)
-      fail($sformatf("other connections slowed while one is held: %0d headers in 200 cycles",
-                     model.headers_new - headers_before));
-    if (req_ready_low_cycles != low_before)
-      fail($sformatf("req_ready fell while one connection is held, held connections: %s", held_list()));
-    stim.script_ack(held, ACK_ACK, psn_add(model.conns[held].oldest, 2), 0, 1, 0);
-    wait_cycles(60);
-    @(negedge clk);
-    stim.resp_muted[held] = 0;
-    wait_quiet(held, 1000, "ring full");
+    stim.resume_low = 4000;
+    stim.resume_high = 4000;
+    stim.script_messages(held, RING_SLOTS + PARK_DEPTH / 3, 3, 1);
+    if (PARK_DEPTH % 3 != 0)
+      stim.script_message(held, PARK_DEPTH % 3, KIND_SEND, 1);
+    stim.script_message(held, 3, KIND_WRITE, 1);
+    ring_full_refusal(held, 3 * RING_SLOTS + PARK_DEPTH + 3);
     stim.hold_grace = 0;
 
     // Replay under streaming
