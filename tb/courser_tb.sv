@@ -258,6 +258,15 @@ module courser_tb;
   // ====================================================================
   // Work at every clk edge
   // ====================================================================
+  // Headers still to leave for requests taken, refused or under way
+  function automatic int headers_due();
+    int count;
+    count = 0;
+    foreach (model.conns[i])
+      count += model.conns[i].pending_headers() + model.conns[i].resend.size() + stim.gen_left[i];
+    return count + int'(req_valid === 1'b1);
+  endfunction
+
   function automatic string held_list();
     string text;
     text = "";
@@ -3255,6 +3264,8 @@ module courser_tb;
     int other;
     int bank_gap;
     int widest;
+    int slots;
+    int ready_high;
 
     start_background(0, 2, 600);
 
@@ -3369,11 +3380,33 @@ module courser_tb;
     if (!model.conns[slow].replaying)
       fail("nak in replay: replay not running");
     stim.script_ack(slow, ACK_NAK_SEQ, psn_add(model.conns[slow].oldest, 14), 0, 1, 0);
+    stim.gen_enable = 0;
     wait_acks_sent(50);
     if (model.conns[slow].replaying)
       model.conns[slow].expect_replay_next = 1;
     stim.script_message(slow, 2, KIND_SEND, 1);
-    wait_replay(slow, 2, 4000, "nak in replay");
+
+    // The streams stop with the second NAK, so that only headers due now can
+    // go ahead of the second replay. The pending rewind's marker waits in the
+    // lanes behind them, so the budget counts cycles with hdr_ready high: one
+    // for each due header, for both replays, for the notices and retries that
+    // can still come, and 16 for each replay start.
+    slots = headers_due() + 4 * stim.gen_conns.size() + model.conns[other].retry_limit + 1 + 2 + 2 + 32 +
+            psn_distance(model.conns[slow].oldest, model.conns[slow].next_psn);
+    if (model.conns[slow].replaying)
+      slots += psn_distance(model.conns[slow].replay_next, model.conns[slow].replay_last) + 1;
+    ready_high = 0;
+    for (int i = 0; i < 100000 && ready_high <= slots; i++) begin
+      @(negedge clk);
+      if (model.conns[slow].replays >= 2 && !model.conns[slow].replaying)
+        break;
+      if (hdr_ready === 1'b1)
+        ready_high++;
+    end
+    if (model.conns[slow].replays < 2 || model.conns[slow].replaying)
+      fail($sformatf("nak in replay: conn %0d has %0d replays after %0d cycles with hdr_ready high, limit %0d",
+                     slow, model.conns[slow].replays, ready_high, slots));
+    $display("ORDER second replay ended after %0d cycles with hdr_ready high, limit %0d", ready_high, slots);
     wait_replay(other, 1, 4000, "timeout in replay");
     @(negedge clk);
     hdr_mode = READY_HIGH;
