@@ -4643,30 +4643,50 @@ module courser_tb;
     drain(1000);
   endtask
 
-  // Connections A, B and C of one bank send headers that stall behind a low
-  // hdr_ready, so the bank holds its request queue. Packets at offsets 2 to
-  // 5 of a message of connection x, whose first two packets have left, wait
-  // behind them when x is closed and opened again. The close and the open
-  // must follow them, so the reopened connection never numbers them.
-  // hdr_ready rises once the open has completed, or 400 cycles after the
-  // close was issued, since a close that follows the queue waits.
-  task automatic close_behind_queue(int bank);
-    int fillers[3];
+  // With hdr_ready low, a message of a filler connection stalls the bank
+  // until its request queue holds x's packets at offsets 2 to 5, behind
+  // filler packets. x's first two packets have left. x is then closed and
+  // opened again, and the reopened connection must never number the queued
+  // packets. hdr_ready rises once the open has completed, or 400 cycles after
+  // the close was issued, since a close that follows the queue waits.
+  //
+  // The port stops only when the bank's request queue is full, so the bank
+  // is first filled to that point once to count the requests it takes. The
+  // case then offers six fewer, so the port keeps taking and x's packets are
+  // among the last six taken, which wait in the queue.
+  task automatic close_behind_queue(int bank, output int capacity);
+    int filler;
     int index;
+    int taken;
+    int idle;
     bit reopened;
+    longint low_before;
     string what;
 
     what = $sformatf("close behind the request queue on bank %0d", bank);
     index = conn_of(bank, 70);
-    foreach (fillers[k]) begin
-      fillers[k] = conn_of(bank, 71 + k);
-      open_conn(fillers[k], stim.rand_psn(), 0, 1, 7, 7);
-      stim.add_responder(fillers[k]);
-    end
+    filler = conn_of(bank, 71);
+    open_conn(filler, stim.rand_psn(), 0, 1, 7, 7);
+    stim.add_responder(filler);
     open_conn(index, stim.rand_psn(), 0, 2, 7, 7);
     stim.add_responder(index);
     @(negedge clk);
     stim.resp_muted[index] = 1;
+
+    // Requests the bank takes with its headers stalled
+    hdr_mode = READY_LOW;
+    taken = requests_taken[filler];
+    stim.script_message(filler, 64, KIND_WRITE, 1);
+    idle = 0;
+    for (int i = 0; i < 400 && idle < 32; i++) begin
+      @(negedge clk);
+      idle = last_req_cycle[filler] == cycle ? 0 : idle + 1;
+    end
+    capacity = requests_taken[filler] - taken;
+    hdr_mode = READY_HIGH;
+    wait_quiet(filler, 1000, what);
+    if (capacity < 8 || capacity >= 64)
+      fail($sformatf("%s: %0d requests taken with hdr_ready low", what, capacity));
 
     // The first two packets of x
     stim.begin_message(index, 6, KIND_WRITE);
@@ -4676,17 +4696,17 @@ module courser_tb;
                                 model.conns[index].pending_headers() != 0); i++)
       @(negedge clk);
 
-    // Six headers stall, and x's four packets queue behind them.
+    // Filler packets stall, and x's four packets queue behind them.
     hdr_mode = READY_LOW;
-    for (int round = 0; round < 2; round++)
-      foreach (fillers[k])
-        stim.script_message(fillers[k], 1, KIND_SEND, 1);
+    low_before = req_ready_low_cycles;
+    stim.script_message(filler, capacity - 6, KIND_WRITE, 1);
     for (int k = 0; k < 4; k++)
       script_packet(index, 1);
     for (int i = 0; i < 200 && (stim.req_script.size() != 0 || req_valid === 1'b1); i++)
       @(negedge clk);
     wait_cycles(20);
-    if (stim.req_script.size() != 0 || model.conns[index].pending_headers() != 4)
+    if (stim.req_script.size() != 0 || model.conns[index].pending_headers() != 4 ||
+        req_ready_low_cycles != low_before)
       fail($sformatf("%s: packets of conn %0d not waiting in the request queue", what, index));
 
     reopened = 0;
@@ -4702,8 +4722,7 @@ module courser_tb;
         hdr_mode = READY_HIGH;
       end
     join
-    foreach (fillers[k])
-      wait_quiet(fillers[k], 1000, what);
+    wait_quiet(filler, 1000, what);
 
     // A message of the reopened connection
     @(negedge clk);
@@ -4713,10 +4732,20 @@ module courser_tb;
   endtask
 
   task automatic test_overtake();
+    int capacity;
+    int lowest;
+    int highest;
     stim.resp_enable = 1;
     stim.resp_rate = 1024;
-    for (int bank = 0; bank < BANK_COUNT; bank++)
-      close_behind_queue(bank);
+    lowest = 0;
+    highest = 0;
+    for (int bank = 0; bank < BANK_COUNT; bank++) begin
+      close_behind_queue(bank, capacity);
+      lowest = bank == 0 || capacity < lowest ? capacity : lowest;
+      highest = capacity > highest ? capacity : highest;
+    end
+    $display("OVERTAKE requests taken into one bank with hdr_ready low %0d to %0d, the case offers six fewer",
+             lowest, highest);
     drain(1000);
   endtask
 
