@@ -3280,7 +3280,11 @@ module courser_tb;
       for (int k = 0; k < 4; k++)
         stim.script_message(index, k % 3 + 1, kind_t'(k), gap);
       wait_headers(index, 300, "spacing");
-      for (int k = 0; k < 10; k++)
+
+      // Only PSNs that have left are acknowledged. An acknowledgment of a
+      // later PSN can wait in the bank behind this connection's requests
+      // until the next round has given that PSN to a new packet.
+      for (int k = 0; k < int'(psn_distance(first, model.conns[index].next_psn)); k++)
         stim.script_ack(index, ACK_ACK, psn_add(first, k), 0, gap, 0);
       wait_acks_sent(100);
       @(negedge clk);
