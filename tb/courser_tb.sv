@@ -258,6 +258,15 @@ module courser_tb;
   // ====================================================================
   // Work at every clk edge
   // ====================================================================
+  // Headers still to leave for requests taken, refused or under way
+  function automatic int headers_due();
+    int count;
+    count = 0;
+    foreach (model.conns[i])
+      count += model.conns[i].pending_headers() + model.conns[i].resend.size() + stim.gen_left[i];
+    return count + int'(req_valid === 1'b1);
+  endfunction
+
   function automatic string held_list();
     string text;
     text = "";
@@ -2895,13 +2904,120 @@ module courser_tb;
     stim.hold_grace = 0;
   endtask
 
+  // Connections of the design bank of index, other than index, that hold
+  // park places or drop their requests
+  function automatic int others_parked(int index);
+    int count;
+    count = 0;
+    foreach (model.conns[i])
+      if (i != index && i % DESIGN_BANKS == index % DESIGN_BANKS && (model.conns[i].held || model.conns[i].dropping))
+        count++;
+    return count;
+  endfunction
+
+  // The connection's ring is full and more of its packets must park than its
+  // bank has places, so one is refused. While the ring stays full it gets no
+  // release and no new header, and the others keep streaming. Its parked
+  // packets then get ring slots and leave while it still drops its requests,
+  // so no release may follow them. Its resumed packets meet a full ring
+  // again and bring a new hold notice. The caller keeps the resume back until
+  // it is released here.
+  task automatic ring_full_refusal(int index, int packets);
+    int parked;
+    int parked_messages;
+    int holds_before;
+    int holds_start;
+    int refusals_start;
+    int releases_start;
+    longint headers_before;
+    longint low_before;
+    longint header_cycle;
+    logic [23:0] start;
+    string what;
+
+    what = $sformatf("ring full on conn %0d", index);
+    start = model.conns[index].next_psn;
+    holds_start = model.conns[index].holds;
+    refusals_start = model.conns[index].refusals;
+    releases_start = model.conns[index].releases;
+
+    // Held, then refused
+    for (int i = 0; i < 600 && model.conns[index].refusals == refusals_start; i++)
+      @(negedge clk);
+    parked = model.conns[index].pending_headers();
+    if (model.conns[index].holds != holds_start + 1 || model.conns[index].refusals != refusals_start + 1)
+      fail($sformatf("%s: %0d hold and %0d refuse notices with %0d packets behind the ring, expected one of each",
+                     what, model.conns[index].holds - holds_start, model.conns[index].refusals - refusals_start,
+                     packets - RING_SLOTS * 3));
+    if (parked < 1 || parked > PARK_DEPTH)
+      fail($sformatf("%s: %0d packets parked before the refusal, %0d places", what, parked, PARK_DEPTH));
+    else if (parked != PARK_DEPTH && others_parked(index) == 0)
+      fail($sformatf("%s: refused with %0d of %0d places taken and no other connection parked", what, parked,
+                     PARK_DEPTH));
+
+    // Ring full for 200 cycles
+    wait_cycles(20);
+    headers_before = model.headers_new;
+    low_before = req_ready_low_cycles;
+    header_cycle = model.conns[index].last_header_cycle;
+    wait_cycles(200);
+    if (model.conns[index].releases != releases_start || model.conns[index].last_header_cycle != header_cycle ||
+        model.conns[index].pending_headers() != parked)
+      fail($sformatf("%s: %0d releases and %0d of %0d parked headers with the ring still full", what,
+                     model.conns[index].releases - releases_start, parked - model.conns[index].pending_headers(),
+                     parked));
+    if (model.headers_new - headers_before < 50)
+      fail($sformatf("other connections slowed while one is held: %0d headers in 200 cycles",
+                     model.headers_new - headers_before));
+    if (req_ready_low_cycles != low_before)
+      fail($sformatf("req_ready fell while one connection is held, held connections: %s", held_list()));
+
+    // Slots for the parked messages. The last parked entry leaves while the
+    // connection still drops its requests, so no release follows it.
+    parked_messages = model.conns[index].messages.size() - RING_SLOTS;
+    stim.script_ack(index, ACK_ACK, psn_add(model.conns[index].oldest, 3 * parked_messages - 1), 0, 1, 0);
+    for (int i = 0; i < 200 && model.conns[index].pending_headers() != 0; i++)
+      @(negedge clk);
+    wait_cycles(40);
+    if (model.conns[index].pending_headers() != 0 || model.conns[index].releases != releases_start ||
+        !model.conns[index].dropping)
+      fail($sformatf("%s: %0d of %0d parked packets still without a header, %0d releases and dropping %0d after %0d messages acknowledged",
+                     what, model.conns[index].pending_headers(), parked,
+                     model.conns[index].releases - releases_start, model.conns[index].dropping, parked_messages));
+
+    // The resume meets a full ring, so a new hold follows. A further
+    // refusal, possible only while another connection holds places, is
+    // resumed in the usual way.
+    holds_before = model.conns[index].holds;
+    stim.resume_low = 8;
+    stim.resume_high = 160;
+    stim.resume_at[index] = stim.cycle;
+    for (int i = 0; i < 2000 && !(model.conns[index].holds > holds_before && model.conns[index].held); i++)
+      @(negedge clk);
+    header_cycle = model.conns[index].last_header_cycle;
+    wait_cycles(100);
+    if (model.conns[index].holds == holds_before || !model.conns[index].held ||
+        model.conns[index].releases != releases_start || model.conns[index].last_header_cycle != header_cycle)
+      fail($sformatf("%s: after the resume %0d new holds, held %0d, %0d releases and a header %0d cycles ago, ring full",
+                     what, model.conns[index].holds - holds_before, model.conns[index].held,
+                     model.conns[index].releases - releases_start, cycle - model.conns[index].last_header_cycle));
+
+    // Every packet once
+    @(negedge clk);
+    stim.resp_muted[index] = 0;
+    wait_quiet(index, 1000, what);
+    if (psn_distance(start, model.conns[index].next_psn) != packets || model.conns[index].sent.size() != packets ||
+        model.conns[index].resumes != model.conns[index].refusals)
+      fail($sformatf("%s: %0d PSNs and %0d headers for %0d packets, %0d refusals and %0d resumes", what,
+                     psn_distance(start, model.conns[index].next_psn), model.conns[index].sent.size(), packets,
+                     model.conns[index].refusals, model.conns[index].resumes));
+  endtask
+
   task automatic test_park();
     int churn[3];
     int held;
     int passed;
     int held_b;
-    longint headers_before;
-    longint low_before;
 
     // Every park place of every bank, before any other parking
     @(negedge clk);
@@ -2913,7 +3029,8 @@ module courser_tb;
 
     start_background(0, 3, 700);
 
-    // Ring-full messages of several packets; others keep streaming.
+    // Ring-full messages of three packets, with more packets behind the
+    // ring than the bank has park places. Others keep streaming.
     held = conn_of(3, 60);
     open_conn(held, stim.rand_psn(), 16, 2, 7, 7);
     stim.add_responder(held);
@@ -2921,26 +3038,13 @@ module courser_tb;
     stim.resp_muted[held] = 1;
     model.conns[held].strict_release = 1;
     stim.hold_grace = 3;
-    stim.script_messages(held, 6, 3, 1);
-    for (int i = 0; i < 400 && !model.conns[held].held; i++)
-      @(negedge clk);
-    if (!model.conns[held].held)
-      fail("ring-full connection never held");
-    headers_before = model.headers_new;
-    low_before = req_ready_low_cycles;
-    wait_cycles(200);
-    if (!model.conns[held].held)
-      fail("held connection released with its ring still full");
-    if (model.headers_new - headers_before < 50)
-      fail($sformatf("other connections slowed while one is held: %0d headers in 200 cycles",
-                     model.headers_new - headers_before));
-    if (req_ready_low_cycles != low_before)
-      fail($sformatf("req_ready fell while one connection is held, held connections: %s", held_list()));
-    stim.script_ack(held, ACK_ACK, psn_add(model.conns[held].oldest, 2), 0, 1, 0);
-    wait_cycles(60);
-    @(negedge clk);
-    stim.resp_muted[held] = 0;
-    wait_quiet(held, 1000, "ring full");
+    stim.resume_low = 4000;
+    stim.resume_high = 4000;
+    stim.script_messages(held, RING_SLOTS + PARK_DEPTH / 3, 3, 1);
+    if (PARK_DEPTH % 3 != 0)
+      stim.script_message(held, PARK_DEPTH % 3, KIND_SEND, 1);
+    stim.script_message(held, 3, KIND_WRITE, 1);
+    ring_full_refusal(held, 3 * RING_SLOTS + PARK_DEPTH + 3);
     stim.hold_grace = 0;
 
     // Replay under streaming
@@ -3160,6 +3264,8 @@ module courser_tb;
     int other;
     int bank_gap;
     int widest;
+    int slots;
+    int ready_high;
 
     start_background(0, 2, 600);
 
@@ -3174,7 +3280,11 @@ module courser_tb;
       for (int k = 0; k < 4; k++)
         stim.script_message(index, k % 3 + 1, kind_t'(k), gap);
       wait_headers(index, 300, "spacing");
-      for (int k = 0; k < 10; k++)
+
+      // Only PSNs that have left are acknowledged. An acknowledgment of a
+      // later PSN can wait in the bank behind this connection's requests
+      // until the next round has given that PSN to a new packet.
+      for (int k = 0; k < int'(psn_distance(first, model.conns[index].next_psn)); k++)
         stim.script_ack(index, ACK_ACK, psn_add(first, k), 0, gap, 0);
       wait_acks_sent(100);
       @(negedge clk);
@@ -3274,11 +3384,33 @@ module courser_tb;
     if (!model.conns[slow].replaying)
       fail("nak in replay: replay not running");
     stim.script_ack(slow, ACK_NAK_SEQ, psn_add(model.conns[slow].oldest, 14), 0, 1, 0);
+    stim.gen_enable = 0;
     wait_acks_sent(50);
     if (model.conns[slow].replaying)
       model.conns[slow].expect_replay_next = 1;
     stim.script_message(slow, 2, KIND_SEND, 1);
-    wait_replay(slow, 2, 4000, "nak in replay");
+
+    // The streams stop with the second NAK, so that only headers due now can
+    // go ahead of the second replay. The pending rewind's marker waits in the
+    // lanes behind them, so the budget counts cycles with hdr_ready high: one
+    // for each due header, for both replays, for the notices and retries that
+    // can still come, and 16 for each replay start.
+    slots = headers_due() + 4 * stim.gen_conns.size() + model.conns[other].retry_limit + 1 + 2 + 2 + 32 +
+            psn_distance(model.conns[slow].oldest, model.conns[slow].next_psn);
+    if (model.conns[slow].replaying)
+      slots += psn_distance(model.conns[slow].replay_next, model.conns[slow].replay_last) + 1;
+    ready_high = 0;
+    for (int i = 0; i < 100000 && ready_high <= slots; i++) begin
+      @(negedge clk);
+      if (model.conns[slow].replays >= 2 && !model.conns[slow].replaying)
+        break;
+      if (hdr_ready === 1'b1)
+        ready_high++;
+    end
+    if (model.conns[slow].replays < 2 || model.conns[slow].replaying)
+      fail($sformatf("nak in replay: conn %0d has %0d replays after %0d cycles with hdr_ready high, limit %0d",
+                     slow, model.conns[slow].replays, ready_high, slots));
+    $display("ORDER second replay ended after %0d cycles with hdr_ready high, limit %0d", ready_high, slots);
     wait_replay(other, 1, 4000, "timeout in replay");
     @(negedge clk);
     hdr_mode = READY_HIGH;
@@ -4515,30 +4647,50 @@ module courser_tb;
     drain(1000);
   endtask
 
-  // Connections A, B and C of one bank send headers that stall behind a low
-  // hdr_ready, so the bank holds its request queue. Packets at offsets 2 to
-  // 5 of a message of connection x, whose first two packets have left, wait
-  // behind them when x is closed and opened again. The close and the open
-  // must follow them, so the reopened connection never numbers them.
-  // hdr_ready rises once the open has completed, or 400 cycles after the
-  // close was issued, since a close that follows the queue waits.
-  task automatic close_behind_queue(int bank);
-    int fillers[3];
+  // With hdr_ready low, a message of a filler connection stalls the bank
+  // until its request queue holds x's packets at offsets 2 to 5, behind
+  // filler packets. x's first two packets have left. x is then closed and
+  // opened again, and the reopened connection must never number the queued
+  // packets. hdr_ready rises once the open has completed, or 400 cycles after
+  // the close was issued, since a close that follows the queue waits.
+  //
+  // The port stops only when the bank's request queue is full, so the bank
+  // is first filled to that point once to count the requests it takes. The
+  // case then offers six fewer, so the port keeps taking and x's packets are
+  // among the last six taken, which wait in the queue.
+  task automatic close_behind_queue(int bank, output int capacity);
+    int filler;
     int index;
+    int taken;
+    int idle;
     bit reopened;
+    longint low_before;
     string what;
 
     what = $sformatf("close behind the request queue on bank %0d", bank);
     index = conn_of(bank, 70);
-    foreach (fillers[k]) begin
-      fillers[k] = conn_of(bank, 71 + k);
-      open_conn(fillers[k], stim.rand_psn(), 0, 1, 7, 7);
-      stim.add_responder(fillers[k]);
-    end
+    filler = conn_of(bank, 71);
+    open_conn(filler, stim.rand_psn(), 0, 1, 7, 7);
+    stim.add_responder(filler);
     open_conn(index, stim.rand_psn(), 0, 2, 7, 7);
     stim.add_responder(index);
     @(negedge clk);
     stim.resp_muted[index] = 1;
+
+    // Requests the bank takes with its headers stalled
+    hdr_mode = READY_LOW;
+    taken = requests_taken[filler];
+    stim.script_message(filler, 64, KIND_WRITE, 1);
+    idle = 0;
+    for (int i = 0; i < 400 && idle < 32; i++) begin
+      @(negedge clk);
+      idle = last_req_cycle[filler] == cycle ? 0 : idle + 1;
+    end
+    capacity = requests_taken[filler] - taken;
+    hdr_mode = READY_HIGH;
+    wait_quiet(filler, 1000, what);
+    if (capacity < 8 || capacity >= 64)
+      fail($sformatf("%s: %0d requests taken with hdr_ready low", what, capacity));
 
     // The first two packets of x
     stim.begin_message(index, 6, KIND_WRITE);
@@ -4548,17 +4700,17 @@ module courser_tb;
                                 model.conns[index].pending_headers() != 0); i++)
       @(negedge clk);
 
-    // Six headers stall, and x's four packets queue behind them.
+    // Filler packets stall, and x's four packets queue behind them.
     hdr_mode = READY_LOW;
-    for (int round = 0; round < 2; round++)
-      foreach (fillers[k])
-        stim.script_message(fillers[k], 1, KIND_SEND, 1);
+    low_before = req_ready_low_cycles;
+    stim.script_message(filler, capacity - 6, KIND_WRITE, 1);
     for (int k = 0; k < 4; k++)
       script_packet(index, 1);
     for (int i = 0; i < 200 && (stim.req_script.size() != 0 || req_valid === 1'b1); i++)
       @(negedge clk);
     wait_cycles(20);
-    if (stim.req_script.size() != 0 || model.conns[index].pending_headers() != 4)
+    if (stim.req_script.size() != 0 || model.conns[index].pending_headers() != 4 ||
+        req_ready_low_cycles != low_before)
       fail($sformatf("%s: packets of conn %0d not waiting in the request queue", what, index));
 
     reopened = 0;
@@ -4574,8 +4726,7 @@ module courser_tb;
         hdr_mode = READY_HIGH;
       end
     join
-    foreach (fillers[k])
-      wait_quiet(fillers[k], 1000, what);
+    wait_quiet(filler, 1000, what);
 
     // A message of the reopened connection
     @(negedge clk);
@@ -4585,10 +4736,20 @@ module courser_tb;
   endtask
 
   task automatic test_overtake();
+    int capacity;
+    int lowest;
+    int highest;
     stim.resp_enable = 1;
     stim.resp_rate = 1024;
-    for (int bank = 0; bank < BANK_COUNT; bank++)
-      close_behind_queue(bank);
+    lowest = 0;
+    highest = 0;
+    for (int bank = 0; bank < BANK_COUNT; bank++) begin
+      close_behind_queue(bank, capacity);
+      lowest = bank == 0 || capacity < lowest ? capacity : lowest;
+      highest = capacity > highest ? capacity : highest;
+    end
+    $display("OVERTAKE requests taken into one bank with hdr_ready low %0d to %0d, the case offers six fewer",
+             lowest, highest);
     drain(1000);
   endtask
 
