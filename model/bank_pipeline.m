@@ -14,6 +14,7 @@ const
   MESSAGES       : 5;
   CONN0_MESSAGES : 5;
   CONN1_MESSAGES : 1;
+  CONN1_LONG     : 0;
   SLOTS          : 4;
   PARK_SLOTS     : 2;
   REQ_DEPTH      : 2;
@@ -227,14 +228,12 @@ var
   queued_due  : array [slot_t] of boolean;
   queued_kept : array [slot_t] of msg_t;
 
-  -- send pipeline; a refused packet waits to be offered again, and
-  -- messages from abandon_from on were refused before a close
+  -- send pipeline; a refused packet waits to be offered again
   offered     : array [conn_t] of msg_count_t;
   acks_left   : 0..ACKS;
   offer_off   : array [conn_t] of offset_t;
   refused     : array [conn_t] of boolean;
   refused_at  : array [conn_t] of packet_t;
-  abandon_from: array [conn_t] of msg_count_t;
 
   -- reference: the state as every earlier event left it, in issue order
   shadow      : array [conn_t] of state_t;
@@ -252,8 +251,8 @@ var
   error_seen  : array [conn_t] of boolean;
 
 -- ----------------------------------------------------------------------
--- Workload: connection 0 sends one-packet messages, connection 1 starts
--- with a two-packet message.
+-- Workload: connection 0 sends one-packet messages, connection 1 sends
+-- one two-packet message, message CONN1_LONG.
 -- ----------------------------------------------------------------------
 
 function messages(c: conn_t): msg_count_t;
@@ -263,7 +262,7 @@ end;
 
 function length(c: conn_t; m: msg_t): length_t;
 begin
-  if c = 1 & m = 0 then return 2; else return 1; endif;
+  if c = 1 & m = CONN1_LONG then return 2; else return 1; endif;
 end;
 
 function packets(c: conn_t): 0..2*MESSAGES;
@@ -439,10 +438,10 @@ begin
 end;
 
 -- Dropping is kept in the parked bit and the youngest entry's flag, as
--- the bank keeps it.
+-- the bank keeps it, in the error state and after a close as well.
 function dropping(c: conn_t; st: state_t): boolean;
 begin
-  return st.parked & st.open & (!park_has(c) | youngest_flagged(c));
+  return st.parked & (!park_has(c) | youngest_flagged(c));
 end;
 
 -- A resumed packet of the connection behind B2, in the request queue or
@@ -526,20 +525,26 @@ end;
 -- Outputs, checked as they leave
 -- ----------------------------------------------------------------------
 
-procedure complete(c: conn_t; m: msg_t; s: status_t; acked: psn_t);
+-- B2 working values
+var
+  s      : state_t;
+  e      : event_t;
+  rd     : array [half_t] of msg_t;
+  cont_new_valid : boolean;
+  cont_new : event_t;
+  use_kept : boolean;
+  pass_cont : boolean;
+
+procedure complete(c: conn_t; m: msg_t; status: status_t; acked: psn_t);
 begin
-  -- A packet that the send pipeline left behind at a close can still
-  -- reach the closed connection.
-  if m >= abandon_from[c] then
-    assert s = CPL_FLUSHED | s = CPL_NOT_OPEN "message refused before a close completes";
-    return;
-  endif;
   assert m = completed[c] "completion out of message order";
-  if s = CPL_OK then
+  assert s.open | status = CPL_FLUSHED | status = CPL_NOT_OPEN
+    "closed connection completes a message without status 3 or 4";
+  if status = CPL_OK then
     assert at_or_before(last_psn(c, m), acked) "success for a message not acknowledged";
   endif;
-  if s = CPL_RETRY | s = CPL_RNR then
-    assert !(RNR_UNLIMITED & s = CPL_RNR) "RNR exhaustion of a count without limit";
+  if status = CPL_RETRY | status = CPL_RNR then
+    assert !(RNR_UNLIMITED & status = CPL_RNR) "RNR exhaustion of a count without limit";
     assert !error_seen[c] "second error completion";
     error_seen[c] := true;
   endif;
@@ -548,12 +553,12 @@ end;
 
 procedure new_header(c: conn_t; p: psn_t; k: packet_t);
 begin
+  assert !(c = 1 & reopened) "opened connection numbers a packet of the closed one";
   assert p = header_next[c] "new header PSN not the next in order";
   assert holds_psn(c, k.message, p) & distance(first_psn(c, k.message), p) = k.offset
     "new header differs from the request numbering";
   assert !((rewind_valid & rewind.conn = c) | (replay_on & replay.conn = c))
     "new header during a rewind of its connection";
-  assert !(c = 1 & reopened) "opened connection numbers a request taken before the open";
   header_next[c] := psn_add(p, 1);
 end;
 
@@ -563,14 +568,10 @@ begin
   held[c] := true;
 end;
 
--- A close releases its connection whatever the send pipeline offered
--- before it.
 procedure notice_release(c: conn_t);
 begin
-  if !(c = 1 & closed_once) then
-    assert held[c] "release notice without a hold";
-    assert !refusal_open(c) "release while refused packets wait";
-  endif;
+  assert held[c] "release notice without a hold";
+  assert !refusal_open(c) "release while refused packets wait";
   for i: park_t do
     if i < park_fill then
       assert park[i].conn != c "release while requests remain parked";
@@ -579,41 +580,18 @@ begin
   held[c] := false;
 end;
 
--- Messages from the refused packet's on are left to software once the
--- connection is closed. A message whose first packet was taken is
--- flushed by the close.
-procedure abandon(c: conn_t; k: packet_t);
-var m: msg_count_t;
-begin
-  if k.offset = 0 then m := k.message; else m := k.message + 1; endif;
-  if m < abandon_from[c] then abandon_from[c] := m; endif;
-end;
-
 -- The send pipeline takes the refused packet as the one to offer again,
--- unless it has issued the close of the connection.
+-- also after it has issued the close of the connection.
 procedure notice_refuse(c: conn_t; k: packet_t);
 begin
-  if c = 1 & closed_once then
-    abandon(c, k);
-  else
-    assert !refused[c] "refuse notice while refused packets wait";
-    refused[c] := true;
-    refused_at[c] := k;
-  endif;
+  assert !refused[c] "refuse notice while refused packets wait";
+  refused[c] := true;
+  refused_at[c] := k;
 end;
 
 -- ----------------------------------------------------------------------
 -- B2 compute
 -- ----------------------------------------------------------------------
-
-var
-  s      : state_t;
-  e      : event_t;
-  rd     : array [half_t] of msg_t;
-  cont_new_valid : boolean;
-  cont_new : event_t;
-  use_kept : boolean;
-  pass_cont : boolean;
 
 -- A record that the pass uses must be the one last written there.
 procedure check_record(h: half_t);
@@ -970,8 +948,6 @@ begin
     assert !(marked & wait) "marked request parks";
 
     if wait & park_fill = PARK_SLOTS then
-      -- A request taken before a close is numbered or completes.
-      assert s.open "request of a closed connection refused";
       park_flag_youngest(c);
       s.parked := true;
       notice_refuse(c, k);
@@ -1021,9 +997,9 @@ begin
     issue(c, k);
   endif;
 
-  -- The last entry keeps an open connection held, without a release, when
+  -- The last entry keeps its connection held, without a release, when
   -- requests were refused behind it.
-  if !park_has(c) & !(flagged & s.open) then
+  if !park_has(c) & !flagged then
     s.parked := false;
     notice_release(c);
   endif;
@@ -1119,7 +1095,6 @@ begin
       s.open := false;
       s.failed := false;
       s.pending := false;
-      s.parked := park_has(e.conn);
       pend[e.conn] := false;
       s.timer := TIMER_OFF;
       if s.count > 0 then
@@ -1129,7 +1104,8 @@ begin
       endif;
     endif;
   case EV_OPEN:
-    assert s.parked -> park_has(e.conn) "open held off with no parked request left";
+    assert s.parked -> (park_has(e.conn) | refusal_open(e.conn))
+      "open held off with no parked or refused request left";
     if s.open then
       cfg_valid := false;
     elsif !s.parked then
@@ -1548,7 +1524,6 @@ begin
     offered[c] := 0;
     offer_off[c] := 0;
     refused[c] := false;
-    abandon_from[c] := messages(c);
     header_next[c] := START_PSN;
     completed[c] := 0;
     held[c] := false;
@@ -1629,9 +1604,10 @@ ruleset c: conn_t do
     endif;
   end;
 
-  -- After a refuse notice, at any time, the send pipeline offers the
-  -- refused packet again with resume set and goes on from the packet after
-  -- it. It no longer counts the connection as held.
+  -- After a refuse notice, at any time and also once the connection is
+  -- closed, the send pipeline offers the refused packet again with resume
+  -- set and goes on from the packet after it. It no longer counts the
+  -- connection as held.
   rule "refused packet offered again"
     refused[c] & req_fill < REQ_DEPTH
   ==>
@@ -1691,15 +1667,11 @@ begin
   cfg_valid := true;
   cfg_open := false;
   closed_once := true;
-  if refused[1] then
-    abandon(1, refused_at[1]);
-    refused[1] := false;
-    undefine refused_at[1];
-  endif;
 end;
 
 -- The connection is opened again once the close has completed, while its
--- requests may still wait in the request queue.
+-- requests may still wait in the request queue or it still drops. The
+-- open is answered busy and issued again while the parked bit is set.
 rule "open issued"
   closed_once & !opened_once & !cfg_valid
 ==>
@@ -1823,15 +1795,13 @@ invariant "armed flop matches the timer word"
 
 invariant "parked bit matches the park queue"
   forall c: conn_t do
-    (shadow[c].parked -> (park_has(c) | refusal_open(c) | (c = 1 & closed_once) |
+    (shadow[c].parked -> (park_has(c) | refusal_open(c) |
                           (b1.valid & b1.event.conn = c) | (b2.valid & b2.event.conn = c))) &
     (park_has(c) -> shadow[c].parked)
   endforall;
 
 invariant "connection drops exactly while refused packets wait"
-  forall c: conn_t do
-    (shadow[c].open & !(c = 1 & closed_once)) -> (dropping(c, shadow[c]) = refusal_open(c))
-  endforall;
+  forall c: conn_t do dropping(c, shadow[c]) = refusal_open(c) endforall;
 
 -- Every packet offered and not refused has its PSN once nothing of the
 -- connection waits.
@@ -1872,7 +1842,7 @@ begin
          !pipeline_busy() & !expiry_valid & !regen_valid & !rewind_valid &
          !replay_on & !cfg_valid &
          forall c: conn_t do
-           offered[c] = messages(c) & !refused[c] & completed[c] = abandon_from[c]
+           offered[c] = messages(c) & !refused[c] & completed[c] = messages(c)
          endforall;
 end;
 
@@ -1886,3 +1856,8 @@ end;
 -- to retire it.
 liveness "every message completes and the bank drains"
   !PROVE_LIVENESS | settled() | (!TIMERS & acks_left = 0);
+
+-- An open answered busy while its connection drops is retried, and must
+-- get through once the resumed packet has arrived.
+liveness "open completes"
+  !PROVE_LIVENESS | !(cfg_valid & cfg_open);
