@@ -151,24 +151,32 @@ The hold of new requests while a rewind is pending, the chained rewind at replay
 1.9 Refusal at a full park queue
 ''''''''''''''''''''''''''''''''
 
-A request that must park while its bank's park queue is full is refused, and its connection then drops every request without ``resume`` until the send pipeline offers the refused packet again with ``resume`` set (*Courser-RTX interface and behaviour*, section 3.3). The select takes requests whatever the park queue holds. The bank pipeline model takes the rule as the bank keeps it, in the parked bit and a flag on the connection's youngest entry (*Courser-RTX specification*, section 3.5). Its send pipeline offers the refused packet again at a moment of its choice and goes on in order from there, and it may close connection 1 while that connection's packets are refused. ``bank_park`` reaches a refusal, a second refusal of a resumed packet, a resumed packet that parks behind the entries of a held connection and one that is numbered at once, a flagged last entry that leaves without a release, and a dropped request in the error state, and it finds no error. ``bank_close`` closes a connection that drops with no entry left and opens it again. ``bank_close`` fails, because a request that the request port took before a close can be refused after the close has taken effect, while its connection still has a parked request and the park queue is full. It then gets no completion, where *Courser-RTX interface and behaviour*, section 8, gives it status 4. The trace is the model folder's counterexample 8, and the rule for that case is open. With that check removed, ``bank_close`` finds no other error. The counts and the checks are given in the model folder. The other bank runs never fill the park queue.
+A request that must park while its bank's park queue is full is refused, and its connection then drops every request without ``resume`` until the send pipeline offers the refused packet again with ``resume`` set (*Courser-RTX interface and behaviour*, section 3.3). The select takes requests whatever the park queue holds. The bank pipeline model takes the rule as the bank keeps it, in the parked bit and a flag on the connection's youngest entry (*Courser-RTX specification*, section 3.5). Its send pipeline offers the refused packet again at a moment of its choice and goes on in order from there, also after it has closed connection 1 while that connection's packets are refused. A close leaves the parked bit as it is, so the connection drops after the close until its resumed packet, and an open is answered ``CFG_BUSY`` while the bit is set (*Courser-RTX interface and behaviour*, section 4.4). ``bank_park`` reaches a refusal, a second refusal of a resumed packet, a resumed packet that parks behind the entries of a held connection and one that is numbered at once, a flagged last entry that leaves without a release, and a dropped request in the error state, and it finds no error. ``bank_close`` finds no error in 319,616 states. It reaches a request taken before the close and refused after it, a resumed packet of the closed connection that parks behind the close's flush, one that is refused again and one that completes with status 4, and an open held off while the connection drops, and it checks that every message completes once and in message order across the close and the open and that the open gets through. The other bank runs never fill the park queue.
+
+One case is still open. A packet that the send pipeline offers after a resumed one, such as the last packet of a message whose first packet was refused, can be taken after the open has taken effect, because the open waits only for the resumed packet. The opened connection then numbers it at its start PSN. ``bank_close_trail`` reaches this after 444,239 states (the model folder's counterexample 9). Section 8 of *Courser-RTX interface and behaviour* lets a request taken during the write to ``COMMAND`` fall on either side of the open, so the interface needs a rule that keeps such packets ahead of the open. The counts and the checks are given in the model folder.
 
 Each check of the rule was seen to fail on a copy of the model with one part of the rule broken. The following table gives the first failure of each, found on one thread in the run named.
 
-==============================================  ==================  ===================================================  =========
-Part broken                                     Run                 First failure                                        States
-==============================================  ==================  ===================================================  =========
-A dropped request is numbered                   ``bank_park``       new header differs from the request numbering        381,236
-A resumed packet is dropped as well             ``bank_park``       request dropped that is not offered again            656,854
-A resumed packet is neither numbered nor kept   ``bank_park``       no packet lost                                       3,572,060
-A flagged last entry gives a release            ``bank_park``       release while refused packets wait                   2,355,789
-The select checks park room, as release 1.4     ``bank_park``       request never kept out for park room                 86,189
-A refusal flags no entry                        ``bank_park``       connection drops exactly while refused packets wait  197,852
-No request is dropped                           ``bank_park``       refuse notice while refused packets wait             381,236
-A close leaves the parked bit as it is          ``bank_close``      open held off with no parked request left            69,920
-==============================================  ==================  ===================================================  =========
+===================================================  ==================  ============================================================  =========
+Part broken                                          Run                 First failure                                                 States
+===================================================  ==================  ============================================================  =========
+A dropped request is numbered                        ``bank_park``       new header differs from the request numbering                 381,236
+A resumed packet is dropped as well                  ``bank_park``       request dropped that is not offered again                     656,854
+A resumed packet is neither numbered nor kept        ``bank_park``       no packet lost                                                3,572,060
+A flagged last entry gives a release                 ``bank_park``       release while refused packets wait                            2,355,789
+The select checks park room, as release 1.4          ``bank_park``       request never kept out for park room                          86,189
+A refusal flags no entry                             ``bank_park``       connection drops exactly while refused packets wait           197,852
+No request is dropped                                ``bank_park``       refuse notice while refused packets wait                      381,236
+A close clears the parked bit without entries        ``bank_close``      connection drops exactly while refused packets wait           135,368
+Only an open connection drops                        ``bank_close``      connection drops exactly while refused packets wait           108,978
+A closed connection's flagged last entry releases    ``bank_close``      release while refused packets wait                            176,355
+An open is taken while the parked bit is set         ``bank_close``      parked bit matches the park queue                             159,773
+A resumed packet of a closed connection succeeds     ``bank_close``      closed connection completes a message without status 3 or 4   197,198
+No refused packet is offered again after a close     ``bank_close``      liveness, every message completes, and liveness, open         316,580
+                                                                         completes
+===================================================  ==================  ============================================================  =========
 
-The last run was made with the check of refusals after a close removed. GBN-20 and GBN-21 are drawn from the first and the last of these.
+The first seven rows were found before the close rule changed, on the model of that time, whose park run is unchanged. GBN-20 and GBN-21 are drawn from the first row and from the eighth.
 
 2. Test cases
 -------------
@@ -282,4 +290,4 @@ The case is repeated with four messages outstanding instead of the replay, so th
 2.21 GBN-21 Close of a dropping connection
 ''''''''''''''''''''''''''''''''''''''''''
 
-As the first part of GBN-20, up to the moment at which E has left. The send pipeline does not offer F again, and the connection is closed. The close completes A to E with status 3, unless they have been acknowledged, and an open of the connection issued next is done, not answered ``CFG_BUSY``. A request of the opened connection then takes its start PSN. A close that leaves the parked bit set answers every later open with ``CFG_BUSY``.
+As the first part of GBN-20 without G, up to the moment at which E has left. The connection is closed before F is offered again, and an open of the connection is issued as soon as the close is done. The close completes A to E with status 3, unless they have been acknowledged, and no release notice follows. The open is answered ``CFG_BUSY`` and sent again until F has arrived. The send pipeline then offers F with ``resume`` set, which completes with status 4 and gives no header, and the open is done. A request of the opened connection then takes its start PSN. A close that clears the parked bit lets the open through at once, and the F that follows it is numbered by the opened connection. G is left out, because a packet offered after a resumed one can still fall after the open (section 1.9).
