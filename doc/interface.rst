@@ -347,7 +347,10 @@ notice after its last flushed parked request, unless refused packets follow
 that request. A refused connection goes on dropping its requests after the
 close until its resumed packet, which then completes as a packet of a closed
 connection, and an open of the connection waits until that packet has arrived
-(section 3.3). A close waits until no rewind or
+(section 3.3). The send pipeline must write the open only after the request
+port has taken every packet of the connection that it offers again after a
+refusal. A packet refused after the open was written can still reach the
+reopened connection behind its resumed packet and be numbered there. A close waits until no rewind or
 replay of the connection remains, so a reopened connection never inherits old
 state. The send pipeline must have stopped offering requests of the connection
 before the close is issued. A request already valid on the port then stays

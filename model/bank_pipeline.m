@@ -1669,11 +1669,13 @@ begin
   closed_once := true;
 end;
 
--- The connection is opened again once the close has completed, while its
--- requests may still wait in the request queue or it still drops. The
--- open is answered busy and issued again while the parked bit is set.
+-- The connection is opened again once the close has completed and the
+-- send pipeline has offered again every refused packet and the packets
+-- after it, while its requests may still wait in the request queue or it
+-- still drops. The open is answered busy and issued again while the
+-- parked bit is set.
 rule "open issued"
-  closed_once & !opened_once & !cfg_valid
+  closed_once & !opened_once & !cfg_valid & !refused[1] & offered[1] = messages(1)
 ==>
 begin
   cfg_valid := true;
