@@ -1152,3 +1152,30 @@ mends brought up, are given in the following table.
        that waits for the connection's next completion or header avoids it.
        Open.
      - Review runs of the refusal with re-offers every 30 cycles
+   * - DR-79
+     - Found by the bank pipeline model (``bank_close_trail``). A connection
+       is closed while a request of it still waits in the bank's request
+       queue and the park queue is full, and the send pipeline, having
+       offered every packet, writes the open. The waiting first packet of a
+       two-packet message is refused and its last packet dropped. The open
+       waits for the resumed first packet, which completes with status 4,
+       and then takes effect, and the last packet, offered again behind it,
+       is numbered by the opened connection.
+     - Minor
+     - Open. The interface (section 4.4) asks the send pipeline to write an
+       open only after the port has taken every packet that it offers again,
+       and states this case. A close that first flushes a connection with
+       parked entries or refused packets, as an exhaustion does, and takes
+       effect only once its ``parked`` bit is clear, would leave no refusal
+       after the close.
+     - Bank pipeline model, setting ``bank_close_trail`` (fails, listed)
+   * - DR-80
+     - An acknowledgment of a connection whose requests arrive every three
+       cycles in its bank waits behind them, since each request holds its
+       connection's later events in B1 to B3; one such acknowledgment took
+       about 50 cycles from the port to B2 in the ``order`` run. No
+       interface figure is broken, and the testbench notes assumed two
+       cycles.
+     - Minor
+     - Open; seen on the release 1.5 sources and not checked on release 1.4.
+     - ``order`` run (spacing case)

@@ -153,7 +153,7 @@ The hold of new requests while a rewind is pending, the chained rewind at replay
 
 A request that must park while its bank's park queue is full is refused, and its connection then drops every request without ``resume`` until the send pipeline offers the refused packet again with ``resume`` set (*Courser-RTX interface and behaviour*, section 3.3). The select takes requests whatever the park queue holds. The bank pipeline model takes the rule as the bank keeps it, in the parked bit and a flag on the connection's youngest entry (*Courser-RTX specification*, section 3.5). Its send pipeline offers the refused packet again at a moment of its choice and goes on in order from there, also after it has closed connection 1 while that connection's packets are refused. A close leaves the parked bit as it is, so the connection drops after the close until its resumed packet, and an open is answered ``CFG_BUSY`` while the bit is set (*Courser-RTX interface and behaviour*, section 4.4). ``bank_park`` reaches a refusal, a second refusal of a resumed packet, a resumed packet that parks behind the entries of a held connection and one that is numbered at once, a flagged last entry that leaves without a release, and a dropped request in the error state, and it finds no error. ``bank_close`` finds no error in 319,616 states. It reaches a request taken before the close and refused after it, a resumed packet of the closed connection that parks behind the close's flush, one that is refused again and one that completes with status 4, and an open held off while the connection drops, and it checks that every message completes once and in message order across the close and the open and that the open gets through. The other bank runs never fill the park queue.
 
-One case is still open. A packet that the send pipeline offers after a resumed one, such as the last packet of a message whose first packet was refused, can be taken after the open has taken effect, because the open waits only for the resumed packet. The opened connection then numbers it at its start PSN. ``bank_close_trail`` reaches this after 444,239 states (the model folder's counterexample 9). Section 8 of *Courser-RTX interface and behaviour* lets a request taken during the write to ``COMMAND`` fall on either side of the open, so the interface needs a rule that keeps such packets ahead of the open. The counts and the checks are given in the model folder.
+One case is still open. The send pipeline issues the open only once it has offered every packet of the closed connection again, as section 4.4 of *Courser-RTX interface and behaviour* asks, but a packet can be refused after the open was issued. The open then waits for the resumed packet, takes effect, and the packet that the send pipeline offers again behind it, such as the last packet of a message whose first packet was refused, is numbered by the opened connection at its start PSN. ``bank_close_trail`` reaches this (the model folder's counterexample 9), and the case is open (design review, DR-79). The counts and the checks are given in the model folder.
 
 Each check of the rule was seen to fail on a copy of the model with one part of the rule broken. The following table gives the first failure of each, found on one thread in the run named.
 
