@@ -441,7 +441,7 @@ head (2), ring count (3), open, replaying, parked, error and rewind pending.
 ``parked`` is 1 while the connection has parked requests or drops its
 requests after a refusal (section 3.3). In a closed connection's state word
 only the flags are defined, and they are 0 once its parked requests have been
-flushed. The timer word holds, from bit 0
+flushed and its refused packets offered again. The timer word holds, from bit 0
 upward: timer kind (2 bits, 0 off, 1 ack, 2 RNR wait), deadline (11), scale
 (5), ack timeout code (5), MTU code (3), retry limit (3) and RNR retry limit
 (3).

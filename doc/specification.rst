@@ -560,7 +560,8 @@ mark. A mark stays with its entry until the entry is written again, so it
 holds through any number of later operations while the queue cannot move.
 Parked requests need no mark. A close leaves them to be flushed with status 3,
 and an open is answered ``CFG_BUSY`` while the connection's ``parked`` bit is
-set, which after a close means that entries remain to be flushed.
+set, which after a close means that entries remain to be flushed or a
+refused packet is still to be offered again.
 
 3.9 Initialization
 ------------------
