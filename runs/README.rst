@@ -7,7 +7,7 @@ and its figures. Times are in ps, areas in um2. WNS, TNS and hold are at the
 slow corner (SS, 0.63 V, 100 C) with 5% derates, unless the record says
 otherwise. A dash means that the run did not reach the figure. For runs r12, r14, r16 and r19 the
 WNS, TNS and hold columns are those of placement, and r12's routed figures
-equal r11's. For r13, r15, r17, r18, r20, r22, r23, r26 and r29 they are sign-off's slack (r23's row gives release 1.2's), for r21 and r27 the flow's routed slack of the ECO, for r28 the flow's routed slack of its last layout (commit aa0fea3), and for r25 sign-off's slack of its run E (``--only slack,electrical``).
+equal r11's. For r13, r15, r17, r18, r20, r22, r23, r26 and r29 they are sign-off's slack (r23's row gives release 1.2's), for r21 and r27 the flow's routed slack of the ECO, for r28 the flow's routed slack of its last layout (commit aa0fea3), for r25 sign-off's slack of its run E and for r30 that of its last layout (``--only slack,electrical``).
 
 =====  ==========  =========================  ===========  =========  ============  =======  ========  =====  ========  ===========================
 Run    Commit      Stage reached              Cells        WNS        TNS           Hold     Overflow  DRC    Area      Record
@@ -41,6 +41,7 @@ r26    7276b3d     release run, 1.3           98,497       +35.8      0         
 r27    bd60f07     ECO routed, release 1.4    98,497       -63.3      -6,894        +7.9     0         0      74,469    `r27_eco_release_1_4.rst`_
 r28    aa0fea3     routed, fill, GDS          104,097      +22.3      0             +8.4     0         0      74,469    `r28_port_defects.rst`_
 r29    7bb2a95     release run, 1.4           105,406      +24.0      0             +7.8     0         0      74,469    `r29_release_1_4_signoff.rst`_
+r30    30b8e90     routed, fill, GDS          98,704       +31.0      0             +7.4     0         0      74,469    `r30_release_1_5_faults.rst`_
 =====  ==========  =========================  ===========  =========  ============  =======  ========  =====  ========  ===========================
 
 The file ``signoff.csv`` is generated: the sign-off command wrote it in run
@@ -86,3 +87,4 @@ edges short of tracks at the end of a trial route.
 .. _r27_eco_release_1_4.rst: r27_eco_release_1_4.rst
 .. _r28_port_defects.rst: r28_port_defects.rst
 .. _r29_release_1_4_signoff.rst: r29_release_1_4_signoff.rst
+.. _r30_release_1_5_faults.rst: r30_release_1_5_faults.rst
