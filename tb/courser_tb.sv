@@ -1187,56 +1187,68 @@ module courser_tb;
     end
   endtask
 
-  // A rewind that waits behind another replay fetches its later records
-  // when its own replay starts. Connection p of another bank pair sends a
-  // message of 30 packets and a single-packet one, and connection d four
-  // single-packet messages. p is NAKed at its oldest PSN and d three cycles
-  // later, so the replay of d starts when the 31 headers of p have left. A
-  // single-packet request of d transfers 22 to 38 cycles after the first
-  // replayed header of p, one offset a round, so that it meets the fetches
-  // of d in its bank. Its hold notice must leave within FETCH_NOTICE_LIMIT
-  // cycles. The bound holds only while no replay done of d can have reached
-  // the bank, which the request must precede by its last replayed header
-  // and four cycles more.
-  task automatic request_during_waiting_fetches(int bank, output longint worst);
+  // Three rewinds queue up: the replay of a runs, b waits at the head of
+  // the rewind queue with its own records, and d arrives behind b, so d
+  // fetches its later records from its bank once b starts. a sends a
+  // message of 30 packets and a single-packet one, b a message of 16 packets
+  // and a single-packet one, and d four three-packet messages. The NAKs of
+  // a, b and d transfer three cycles apart. A single-packet request of d
+  // transfers 24 to 52 cycles after the first replayed header of a, one
+  // offset a round, so that it meets the fetches of d in its bank.
+  // Its hold notice must leave within FETCH_NOTICE_LIMIT cycles. The bound
+  // holds only while no replay done of d can have reached the bank, which
+  // the request must precede by its last replayed header and four cycles
+  // more.
+  task automatic request_during_queued_fetches(int bank, output longint worst);
     int index;
-    int other;
+    int first_ahead;
+    int second_ahead;
     int replays;
     logic [23:0] first;
-    logic [23:0] other_first;
+    logic [23:0] first_start;
+    logic [23:0] second_start;
     longint anchor;
     longint latency;
     string what;
 
     index = conn_of(bank, 56);
-    other = conn_of((bank + 2) % BANK_COUNT, 57);
+    first_ahead = conn_of((bank + 2) % BANK_COUNT, 57);
+    second_ahead = conn_of((bank + 1) % BANK_COUNT, 58);
     open_conn(index, stim.rand_psn(), 0, bank % 5 + 1, 7, 7);
-    open_conn(other, stim.rand_psn(), 0, (bank + 1) % 5 + 1, 7, 7);
+    open_conn(first_ahead, stim.rand_psn(), 0, (bank + 1) % 5 + 1, 7, 7);
+    open_conn(second_ahead, stim.rand_psn(), 0, (bank + 2) % 5 + 1, 7, 7);
     stim.add_responder(index);
-    stim.add_responder(other);
+    stim.add_responder(first_ahead);
+    stim.add_responder(second_ahead);
     worst = 0;
-    for (int offset = 22; offset <= 38; offset++) begin
-      what = $sformatf("request %0d cycles into a waiting rewind's replay on bank %0d", offset, bank);
+    for (int offset = 24; offset <= 52; offset++) begin
+      what = $sformatf("request %0d cycles into the replays ahead of a fetching rewind on bank %0d", offset, bank);
       @(negedge clk);
       stim.resp_muted[index] = 1;
-      stim.resp_muted[other] = 1;
+      stim.resp_muted[first_ahead] = 1;
+      stim.resp_muted[second_ahead] = 1;
       first = model.conns[index].next_psn;
-      other_first = model.conns[other].next_psn;
+      first_start = model.conns[first_ahead].next_psn;
+      second_start = model.conns[second_ahead].next_psn;
       replays = model.conns[index].replays;
-      stim.script_message(other, 30, KIND_WRITE, 1);
-      stim.script_message(other, 1, KIND_SEND, 1);
+      stim.script_message(first_ahead, 30, KIND_WRITE, 1);
+      stim.script_message(first_ahead, 1, KIND_SEND, 1);
+      stim.script_message(second_ahead, 16, KIND_WRITE_IMM, 1);
+      stim.script_message(second_ahead, 1, KIND_SEND, 1);
       stim.script_messages(index, 4, 3, 1);
-      wait_headers(other, 200, what);
+      wait_headers(first_ahead, 200, what);
+      wait_headers(second_ahead, 200, what);
       wait_headers(index, 200, what);
       wait_cycles(12);
-      stim.script_ack(other, ACK_NAK_SEQ, other_first, 0, 1, 0);
+      stim.script_ack(first_ahead, ACK_NAK_SEQ, first_start, 0, 1, 0);
+      stim.script_ack(second_ahead, ACK_NAK_SEQ, second_start, 0, 3, 0);
       stim.script_ack(index, ACK_NAK_SEQ, first, 0, 3, 0);
       wait_acks_sent(50);
 
-      // Anchor at the first replayed header of p
-      for (int i = 0; i < 100 && !model.conns[other].replaying; i++)
+      // Anchor at the first replayed header of a
+      for (int i = 0; i < 100 && !model.conns[first_ahead].replaying; i++)
         @(negedge clk);
-      anchor = model.conns[other].replay_start_cycle;
+      anchor = model.conns[first_ahead].replay_start_cycle;
       while (cycle < anchor + longint'(offset) - 2)
         @(negedge clk);
       stim.script_message(index, 1, KIND_SEND, 1);
@@ -1246,7 +1258,7 @@ module courser_tb;
       latency = model.conns[index].hold_cycle - last_req_cycle[index];
       if (last_req_cycle[index] != anchor + longint'(offset))
         fail($sformatf("%s: request taken %0d cycles after the first replayed header of conn %0d", what,
-                       last_req_cycle[index] - anchor, other));
+                       last_req_cycle[index] - anchor, first_ahead));
       else if (last_req_cycle[index] > model.conns[index].replay_end_cycle - 4)
         fail($sformatf("%s: request taken %0d cycles before the last replayed header, at least 4 needed", what,
                        model.conns[index].replay_end_cycle - last_req_cycle[index]));
@@ -1260,15 +1272,23 @@ module courser_tb;
           worst = latency;
       end
 
-      wait_replay(other, model.conns[other].replays, 400, what);
-      stim.script_ack(other, ACK_ACK, psn_add(other_first, 30), 0, 1, 0);
+      wait_replay(first_ahead, model.conns[first_ahead].replays, 400, what);
+      wait_replay(second_ahead, model.conns[second_ahead].replays, 400, what);
+      $display("FETCH bank %0d request %0d cycles after the first replayed header of conn %0d, conn %0d replays from %0d to %0d, conn %0d from %0d: hold notice after %0d cycles",
+               bank, offset, first_ahead, second_ahead, model.conns[second_ahead].replay_start_cycle - anchor,
+               model.conns[second_ahead].replay_end_cycle - anchor, index,
+               model.conns[index].replay_start_cycle - anchor, latency);
+      stim.script_ack(first_ahead, ACK_ACK, psn_add(first_start, 30), 0, 1, 0);
+      stim.script_ack(second_ahead, ACK_ACK, psn_add(second_start, 16), 0, 1, 0);
       stim.script_ack(index, ACK_ACK, psn_add(first, 11), 0, 1, 0);
       wait_headers(index, 200, what);
       @(negedge clk);
       stim.resp_muted[index] = 0;
-      stim.resp_muted[other] = 0;
+      stim.resp_muted[first_ahead] = 0;
+      stim.resp_muted[second_ahead] = 0;
       wait_quiet(index, 400, what);
-      wait_quiet(other, 400, what);
+      wait_quiet(first_ahead, 400, what);
+      wait_quiet(second_ahead, 400, what);
     end
   endtask
 
@@ -1540,14 +1560,14 @@ module courser_tb;
     end
     $display("FETCH hold notice at most %0d cycles after its request, limit %0d", worst_all, FETCH_NOTICE_LIMIT);
 
-    // Requests among the fetches of a rewind that waited behind another replay
+    // Requests among the fetches of a rewind queued behind two others
     worst_all = 0;
     for (int bank = 0; bank < BANK_COUNT; bank++) begin
-      request_during_waiting_fetches(bank, latency);
+      request_during_queued_fetches(bank, latency);
       if (latency > worst_all)
         worst_all = latency;
     end
-    $display("FETCH after a waiting rewind, hold notice at most %0d cycles after its request, limit %0d",
+    $display("FETCH behind two queued rewinds, hold notice at most %0d cycles after its request, limit %0d",
              worst_all, FETCH_NOTICE_LIMIT);
     drain(1000);
   endtask
@@ -5202,7 +5222,7 @@ module courser_tb;
     case (name)
       "timeout": return 220000;
       "workload": return 80000;
-      "nak":     return 100000;
+      "nak":     return 140000;
       "quarter": return 80000;
       "config":  return 60000;
       "seeds":   return 400000;
