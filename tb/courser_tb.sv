@@ -2336,6 +2336,76 @@ module courser_tb;
       wait_quiet(keys[k], 400, what);
   endtask
 
+  // Two records of one ring slot in the write buffer at once. Sequence-error
+  // NAKs outside their window stream into the bank, one a cycle over six
+  // connections, and take every cycle after a fill read, so the buffer's
+  // head entry (the second record of connection x, which needs a fill) stays
+  // put and the old record of connection d queues behind it. d is closed and
+  // reopened, and its new message takes the same slot, so the buffer fills
+  // and drains x, which leaves the old and the new record of the slot. The
+  // new message must complete with its own work-request index and kind. No
+  // timer is armed in the bank, because a timer visit would let the fill
+  // write through.
+  task automatic reopen_behind_stolen_fills(int bank);
+    int index;
+    int filler;
+    int keys[6];
+    string what;
+
+    what = $sformatf("reopen behind a held fill on bank %0d", bank);
+    index = conn_of(bank, 60);
+    filler = conn_of(bank, 61);
+    foreach (keys[k]) begin
+      keys[k] = conn_of(bank, 62 + k);
+      open_conn(keys[k], stim.rand_psn(), 0, 1, 7, 7);
+      stim.add_responder(keys[k]);
+    end
+    open_conn(filler, stim.rand_psn(), 0, 1, 7, 7);
+    stim.add_responder(filler);
+    open_conn(index, stim.rand_psn(), 0, 1, 7, 7);
+    stim.add_responder(index);
+    @(negedge clk);
+    stim.resp_enable = 1;
+    stim.resp_muted[index] = 1;
+    stim.resp_muted[filler] = 1;
+    foreach (keys[k]) begin
+      stim.resp_muted[keys[k]] = 1;
+      stim.script_message(keys[k], 1, KIND_SEND, 1);
+    end
+    stim.script_message(filler, 1, KIND_SEND, 1);
+    foreach (keys[k])
+      wait_headers(keys[k], 300, what);
+    wait_headers(filler, 300, what);
+    wait_cycles(20);
+
+    // Stale NAKs of the PSN before the oldest
+    for (int i = 0; i < 1500; i++)
+      stim.script_ack(keys[i % 6], ACK_NAK_SEQ, psn_add(model.conns[keys[i % 6]].oldest, -1), 0, 1, 0);
+    wait_cycles(20);
+    stim.script_message(filler, 1, KIND_WRITE, 1);
+    wait_headers(filler, 100, what);
+    stim.script_message(index, 1, KIND_WRITE_IMM, 1);
+    wait_headers(index, 100, what);
+    close_conn(index);
+    open_conn(index, stim.rand_psn(), 0, 1, 7, 7);
+    @(negedge clk);
+    stim.script_message(index, 1, KIND_SEND, 1);
+    wait_headers(index, 100, what);
+    if (stim.ack_script.size() == 0)
+      fail($sformatf("%s: the NAK stream ended before the new record was written", what));
+
+    wait_acks_sent(2000);
+    @(negedge clk);
+    stim.resp_muted[index] = 0;
+    stim.resp_muted[filler] = 0;
+    foreach (keys[k])
+      stim.resp_muted[keys[k]] = 0;
+    wait_quiet(index, 400, what);
+    wait_quiet(filler, 400, what);
+    foreach (keys[k])
+      wait_quiet(keys[k], 400, what);
+  endtask
+
   // A close meets a first packet of its own connection that waits in the
   // bank's request queue behind stalled headers. The close starts 6 cycles
   // after the fork and hdr_ready rises a given number of cycles after it, so
@@ -2566,6 +2636,8 @@ module courser_tb;
     // Reopen while the old record still waits to be written
     for (int bank = 0; bank < BANK_COUNT; bank++)
       reopen_behind_buffer(bank);
+    for (int bank = 0; bank < BANK_COUNT; bank++)
+      reopen_behind_stolen_fills(bank);
     drain(3000);
 
     // Accesses while the core is in reset and initializing
