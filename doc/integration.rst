@@ -147,8 +147,12 @@ are consecutive with offsets 0, 1, ... and the matching place, and the address
 of the packet at offset k is the message's address plus k times the MTU. The
 engine relies on these rules and does not check them. On a hold notice the
 send pipeline must stop offering requests of that connection within 8 cycles
-of the notice's transfer. It must have stopped offering requests of a
-connection before a close of that connection is issued. On every port a valid,
+of the notice's transfer. From release 1.5 it must do the same on a refuse
+notice, and then offer the named packet again with request bit 164 set,
+followed by the connection's later packets (interface, section 3.3, and
+section 14 below). It must have stopped offering requests of a connection
+before a close of that connection is issued, except for the packets that it
+offers again after a refusal. On every port a valid,
 once high, stays high with its data unchanged until the transfer.
 
 4. Clocks
@@ -478,3 +482,63 @@ old one was not run on release 1.4.
 The utilization of the frozen core is 66.6% against the floorplan's 62%
 within 3 points (design review, DR-68), and no top level has been timed on
 the 1.4 views.
+
+14. Release 1.5
+===============
+
+Release 1.5 (commit b30d297, runs r31 and r32, whose sources and layout scripts are those of 026cc1f) is laid out anew from synthesis. Its
+ports, their budgets, the outline, the die and the supply bumps are those of
+release 1.4, and each pin stays on its edge and in its stretch of that edge
+(section 2); the pins move along their edges again, and their positions were
+not compared with release 1.4's. Every view of section 1 was rebuilt by
+``make handoff`` in the release run and replaces release 1.4's. Each timing
+view was written in a session of its own corner, and its port timing lies
+within 0.78, 0.69 and 0.58 ps at SS, TT and FF of the flat block.
+
+The send pipeline must take the refusal of *Courser-RTX interface and
+behaviour*, section 3.3, which is new in this release, and a top level must
+pass two new fields between the block and the send pipeline:
+
+- Request word bit 164, ``resume``, which the send pipeline sets on the
+  packet that a refuse notice named when it offers that packet again.
+- Header notice code 3, the refuse notice, with ``conn``, ``wr_index`` and
+  ``offset`` of the refused packet.
+
+On a refuse notice the send pipeline stops offering the connection within 8
+cycles, as for a hold notice, and later offers its packets again from the
+named one, in order, also after a close of the connection. No release notice
+follows a refusal. An open of a closed connection waits until its refused
+packet has been offered again, and must be written only after the request
+port has taken every packet that the send pipeline offers again (section
+4.4). A send pipeline that leaves bit 164 at zero and never sees notice 3
+works as before only while no bank's four park places fill, which
+interface section 3.3 does not promise.
+
+The other changes at the ports are these (interface, in the sections named).
+
+- A bank parks at most 4 requests, and requests that do not park are taken
+  whatever the park places hold, so a held connection never stops the
+  request port (section 3.3).
+- A rewind that waited behind other replays replays one header a cycle
+  throughout, and the gap moves to between replays (section 4.1).
+- The ``parked`` bit of a state read is also set while a refused connection
+  drops its requests (section 6).
+
+The scan chains keep their count and polarity, with an order and lengths
+that follow the new netlist (section 6 and the chain list of the hand-off).
+The scan shift passed through all 16 chains (2,472 chain edges), and the
+84 spare flops are in no chain.
+
+The clock tree of ``clk`` at the typical corner has an insertion delay of
+283.4 to 334.4 ps (mean 308.9 ps), 50.9 ps of skew and 53.3 ps of slew at
+most, with the port registers within 21.7 ps of the mean (``make
+clock-tree``). The static IR drop is 0.88% on VDD and 0.89% on VSS (an
+estimate, section 7), and the cell power at the typical corner is 47.0 mW at
+full load, 30.5% of it at quarter load and 1.8% idle, with no SRAM enabled
+when idle and the quarter-load run enabling them in 25.3% of the full-load
+count. The full-load figure is above the 42.7 mW that release 1.1 met on its
+workload of 64 connections; the two workloads differ, and the old one was
+not run on release 1.5.
+
+The utilization of the frozen core is 64.8% against the floorplan's 62%
+within 3 points, and no top level has been timed on the 1.5 views.
