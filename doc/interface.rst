@@ -507,8 +507,9 @@ follows.
   Which of the two is free, but an opened connection never numbers such a
   request. One that reaches the bank while the close's flush of parked
   requests is under way parks behind them and is flushed with status 3, or is
-  refused when the bank's park places are taken (section 3.3). A request taken while the write is in
-  progress may fall on either side of the operation.
+  refused when the bank's park places are taken (section 3.3). A request
+  taken while the write is in progress may fall on either side of the
+  operation.
 - Headers of different connections: the order is free. Headers of one
   connection leave in PSN order, except that a replay starts again at its
   restart PSN.
