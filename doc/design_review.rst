@@ -1149,7 +1149,8 @@ mends brought up, are given in the following table.
        places, and nothing bounds its refusals.
      - Minor
      - The interface (section 3.3) states the cost and that a send pipeline
-       that waits for the connection's next completion or header avoids it.
+       that waits, for example for the connection's next completion or header,
+       is refused less often.
        Open.
      - Review runs of the refusal with re-offers every 30 cycles
    * - DR-79

@@ -236,7 +236,8 @@ the error state and after a close of the connection, so the send pipeline
 must offer every refused packet again, also after a close. Each refusal costs
 a request slot and a header slot. A send pipeline that offers the packet again
 at once, while the bank's places stay taken, is refused again every time, and
-one that waits for the connection's next completion or header avoids that.
+one that waits, for example for the connection's next completion or header,
+is refused less often.
 
 Requests that do not park are taken in every cycle whatever the banks' park
 places hold, so one connection never blocks another.
