@@ -79,7 +79,8 @@ queue ran the workload over seeds 1 to 960. On release 1.4 with the request
 queue at 13, the acknowledgment queue at 12 and the park queue at 6, 4 seeds
 dropped ``ack_ready`` (seeds 263, 336, 696 and 697), so the acknowledgment
 queue stays at 14. On the merged sources with request queues of 13 and park
-queues of 4 every seed passed, with at most 10 of the request queue's 13
+queues of 4 (commit 2ad6e2d, and again on the RTL of 026cc1f, which adds the
+close rule) every seed passed, with at most 10 of the request queue's 13
 credits and 12 of the acknowledgment queue's 14 in use.
 
 4. Layouts
