@@ -6,7 +6,136 @@ Courser-RTX release notes
 repository holds no tags, so each release is named by its commit. The
 releases are given newest first.
 
-1. Release 1.4
+1. Release 1.5
+==============
+
+Release 1.5 is a base-layer revision of release 1.4 with a new layout from
+synthesis. Its sources mend three faults that were found at the ports of
+release 1.4 (design review, section 8). The ports, their budgets, the
+outline and the die are those of release 1.4, but the send pipeline must
+take the new refusal (section 1.1). The release is summarized in the
+following table.
+
+=======================  =====================================================
+Item                     Value
+=======================  =====================================================
+Version                  1.5
+Commit                   b30d297 (run r32); its sources and layout scripts
+                         are those of 026cc1f (run r31), and it adds the
+                         testbench's mutant cases and the sign-off
+                         configuration's fix; later commits add records
+Sign-off runs            r31, ``make signoff SIGNOFF_RECORD=--record`` of
+                         026cc1f from a clean checkout and an empty build
+                         folder, 91 minutes on 15 cores; r32, the same
+                         command of b30d297 on r31's build folder, whose
+                         layout stages their inputs left unchanged
+Verdict                  r31: every project check passed, and the sign-off
+                         command failed only its structure check, on a
+                         stale entry for ``req_data[164]``; r32: SIGNOFF PASS, 29 checks passed
+                         with the lock check, and every project check
+                         passed
+Start                    Release 1.4's sources, a new layout from synthesis on
+                         the mended sources
+Setup and hold, SS       +31.0 ps and +22.9 ps (``func``)
+=======================  =====================================================
+
+1.1 Changes
+-----------
+
+- A rewind that waits behind another replay keeps its records in a second
+  record store of the regenerator, taken from its bank or fetched while the
+  replay ahead runs, so its replay gives one header a cycle across every
+  message boundary (DR-74, DR-75; interface, section 4.1).
+- A request that must park while its bank's park places are all taken is
+  refused with a refuse notice (header notice 3), and its connection drops
+  its requests until the send pipeline offers the named packet again with
+  ``resume`` (request bit 164). Requests that do not park are taken whatever
+  the park places hold, so one connection held by RNR waits or by a full
+  ring no longer stops the request port (DR-76; interface, section 3.3).
+- The request queues hold 13 entries instead of 16 and the park queues 4
+  instead of 8, which brings the final utilization to 64.8% (DR-77).
+- The testbench's send pipeline takes refuse notices in every run, and the
+  runs ``queue`` and ``refuse`` cover the first two faults.
+
+1.2 Targets against release 1.4
+-------------------------------
+
+Every target was measured on release 1.5's layout by run r31 and the
+project's scripts, and the sign-off command's bench, coverage and mutant
+figures also by run r32 on the later testbench, as given in the following
+table.
+
+=====================================  =====================  =====================
+Figure                                 1.4 (r29)              1.5 (r31)
+=====================================  =====================  =====================
+Synthesized cells                      105,406                98,704
+Placed cells, final                    129,639                123,459
+Utilization, placed and final          65.0%, 66.6% (miss)    63.3%, 64.8%
+Sign-off setup, ``func``, SS/TT/FF     +24.0/+147.5/+195.5    +31.0/+145.1/+191.2
+                                       ps                     ps
+Sign-off hold, ``func``, SS/TT/FF      +25.5/+14.3/+7.8 ps    +22.9/+14.4/+7.4 ps
+Sign-off setup, ``shift``, SS/TT/FF    +6.33/+6.52/+6.61 ns   +6.25/+6.44/+6.55 ns
+Placed WNS, ``func``, SS               -127.5 ps              -3.4 ps
+Flow's routed setup and hold, SS       +21.5, +8.2 ps         +19.4, +8.1 ps
+Cell power, full load                  47.1 mW                47.0 mW
+Quarter load and idle, of full         30.2%, 1.8%            30.5%, 1.8%
+SRAM enables, quarter of full; idle    25.3%; none            25.3%; none
+IR drop, VDD and VSS                   0.88%, 0.89%           0.88%, 0.89%
+SLVT share                             14.0%                  12.0%
+Clock slew, TT (sign-off / own)        56.5 / 57.5 ps         56.3 / 53.3 ps
+Port registers from the mean, SS       22.3 ps                26.9 ps
+Scan shift, reset X check              pass, pass             pass, pass
+Equivalence with the RTL               proved                 proved
+DRC, LVS                               0, pass                0, pass
+Sustained rate, NAK latency            1,000, 16 cycles       1,000, 16 cycles
+Gate-level runs                        24 of 24               24 of 24
+Mutants, overall and control           29/30, 16/20           28/30, 17/20 (r31);
+                                                              29/30, 18/20 (r32)
+Coverage, lines and branches           99.8%, 99.5%           99.8%, 99.5%
+Timing views, port check               within 1.36 ps         within 0.78 ps
+=====================================  =====================  =====================
+
+1.3 Known limitations
+---------------------
+
+- A packet refused after the open of its closed connection was written can
+  be numbered by the reopened connection (DR-79; interface, section 4.4),
+  and the bank pipeline model's setting ``bank_close_trail`` fails on it.
+- A send pipeline that offers a refused packet again at once is refused
+  again while the park places stay taken, and nothing bounds a held
+  connection's refusals (DR-78). An acknowledgment can wait behind a stream
+  of its own connection's requests (DR-80).
+- A NAK 1 to 3 cycles behind another recovery event of its bank can take 17
+  or 18 cycles (DR-72; interface, section 5.2), and a rewind that starts at
+  an idle regenerator can wait a cycle at a message boundary when a rewind of
+  another bank pair starts within a few cycles of it (DR-75).
+- Setup at SS is +31.0 ps, 0.9 ps below the +31.9 ps aim.
+- An RNR NAK that meets a replay still counts against the retry count at
+  limit 7 (DR-49), a stale NAK past the oldest PSN still costs a retry
+  (DR-37), and the protocol model's count after a reload differs from the
+  engine's (DR-69).
+- Mutants 24, 91 and 110 of the sign-off draw change no output by the code,
+  and the pair write mutant's case catches it at ``BANKS`` = 4 only.
+- The full-load cell power of 47.0 mW is on a workload other than release
+  1.1's, whose 42.7 mW limit it exceeds; the old workload was not run.
+- The SRAM macros have a typical timing view and no layout in the kit, so
+  their paths, power and IR share are estimates, and the GDS holds them as
+  empty cells.
+- No run reaches the visit's own clear of a timer word's armed bit, and pin
+  positions are not held from one release to the next (section 1.4).
+
+1.4 Hand-off
+------------
+
+``make handoff`` writes the views of release 1.5 into ``build/handoff``,
+with the same files as release 1.1 (section 5.4), all rebuilt from the new
+layout; the integration notes' section 14 gives what changes for the top
+level, the refusal above all. The pins stay on their edges and in their
+stretches but move along them; their positions were not compared with
+release 1.4's. Run r31 built the views, and the port check found each timing
+view within 0.78, 0.69 and 0.58 ps of the flat block at SS, TT and FF.
+
+2. Release 1.4
 ==============
 
 Release 1.4 is a base-layer revision of release 1.3 with a new layout from
@@ -33,7 +162,7 @@ Start                    Release 1.3's sources with the RNR rule applied
 Setup and hold, SS       +24.0 ps and +25.5 ps (``func``)
 =======================  =====================================================
 
-1.1 Changes
+2.1 Changes
 -----------
 
 - An RNR retry limit of 7 retries without limit: an RNR wait expiry at that
@@ -63,7 +192,7 @@ Setup and hold, SS       +24.0 ps and +25.5 ps (``func``)
   targets name (DR-66), and the testbench holds eight banks to their own
   figures (DR-67).
 
-1.2 Targets against release 1.3
+2.2 Targets against release 1.3
 -------------------------------
 
 Every target was measured on release 1.4's layout by the release run and
@@ -102,7 +231,7 @@ Coverage, lines and branches           99.8%, 99.5%           99.8%, 99.5%
 Timing views, port check               within 0.68 ps         within 1.36 ps
 =====================================  =====================  =====================
 
-1.3 Known limitations
+2.3 Known limitations
 ---------------------
 
 - Utilization is 66.6% against the floorplan's 62% within 3 points, so the
@@ -127,13 +256,13 @@ Timing views, port check               within 0.68 ps         within 1.36 ps
   their paths, power and IR share are estimates, and the GDS holds them as
   empty cells.
 - No run reaches the visit's own clear of a timer word's armed bit, and pin
-  positions are not held from one release to the next (section 1.4).
+  positions are not held from one release to the next (section 2.4).
 
-1.4 Hand-off
+2.4 Hand-off
 ------------
 
 ``make handoff`` writes the views of release 1.4 into ``build/handoff``,
-with the same files as release 1.1 (section 4.4), all rebuilt from the new
+with the same files as release 1.1 (section 5.4), all rebuilt from the new
 layout; the integration notes' section 13 gives what changes for the top
 level. The pins stay on their edges and in their stretches but move along
 them, since the floorplan stage places them for the netlist that it reads;
@@ -141,7 +270,7 @@ their positions were not compared with release 1.3's. Run r29 built the
 views, and the port check found each timing view within 1.36, 0.92 and 0.86
 ps of the flat block at SS, TT and FF.
 
-2. Release 1.3
+3. Release 1.3
 ==============
 
 Release 1.3 is a base-layer revision of release 1.2. Its sources carry
@@ -150,7 +279,7 @@ a later functional change can be made in the metal layers alone, and its
 placement and repair stages win back the setup margin that release 1.1's
 changes spent. The ports, their budgets and the outline are those of
 release 1.2, and the pins stay on their edges but moved along them
-(section 2.4). The release is summarized in the following table.
+(section 3.4). The release is summarized in the following table.
 
 =======================  =====================================================
 Item                     Value
@@ -167,7 +296,7 @@ Start                    Release 1.2's function in the sources (commit
 Setup and hold, SS       +35.8 ps and +22.1 ps (``func``)
 =======================  =====================================================
 
-2.1 Changes
+3.1 Changes
 -----------
 
 - Release 1.2's patch is applied to the RTL, testbench, reference model and
@@ -187,7 +316,7 @@ Setup and hold, SS       +35.8 ps and +22.1 ps (``func``)
 - The ECO patch tool repeats its search exactly (run r24) and reads a layout
   with spare cells.
 
-2.2 Targets against release 1.2
+3.2 Targets against release 1.2
 -------------------------------
 
 Every target was measured on release 1.3's layout by the release run and
@@ -225,7 +354,7 @@ held tie outputs at their constant, and counted the synthesis ties' nets as
 switching. Hold at SS fell by 2.3 ps and at FF by 0.6 ps, and every other
 margin grew.
 
-2.3 Known limitations
+3.3 Known limitations
 ---------------------
 
 - The placed WNS misses its -40 ps aim by 40 ps, and the tree stage reads
@@ -243,13 +372,13 @@ margin grew.
   their paths, power and IR share are estimates, and the GDS holds them as
   empty cells.
 - No run reaches the visit's own clear of a timer word's armed bit.
-- Pin positions are not held from one release to the next (section 2.4).
+- Pin positions are not held from one release to the next (section 3.4).
 
-2.4 Hand-off
+3.4 Hand-off
 ------------
 
 ``make handoff`` writes the views of release 1.3 into ``build/handoff``,
-with the same files as release 1.1 (section 4.4), all rebuilt from the new
+with the same files as release 1.1 (section 5.4), all rebuilt from the new
 layout; the integration notes' section 12 gives what changes for the top
 level. The abstract keeps its size and pin list, but 621 of the 730 pins
 moved along their edges (3.6 um at the median, 56.2 um at most), because
@@ -259,7 +388,7 @@ polarity with a new order. Run r26 built the views: GDS 216,984,400 bytes,
 abstract 127,820 bytes, and the port check within 0.65, 0.65 and 0.68 ps
 at SS, TT and FF.
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
 Release 1.2 changes one rule of the acknowledgment handling and is built as a
@@ -296,7 +425,7 @@ Start                    Release 1.1 final database (commit 7e0c523, r20)
 Setup and hold, SS       +18.3 ps and +24.4 ps (``func``)
 =======================  =====================================================
 
-3.1 Behaviour change
+4.1 Behaviour change
 --------------------
 
 A sequence-error NAK of PSN ``p`` that is accepted in its window, with ``p``
@@ -313,7 +442,7 @@ go-back-N model with both responders and was reviewed (DR-34 to DR-38). The
 specification (sections 3.6 and 3.7) and the interface (sections 4.1, 4.2
 and 5.2) state it.
 
-3.2 The ECO
+4.2 The ECO
 -----------
 
 Release 1.1 holds no spare cells, so the ECO adds cells in free sites and
@@ -332,7 +461,7 @@ Nets rerouted                     945
 Ports, pins, outline, clock tree  unchanged   ``frozen`` check, runs r22, r23
 ================================  ==========  ==================================
 
-3.3 Targets on the ECO layout
+4.3 Targets on the ECO layout
 -----------------------------
 
 Every target of release 1.1 was measured again on the ECO layout by the same
@@ -362,7 +491,7 @@ Timing views, port check               within 0.68 ps         within 0.68 ps
 
 No setup or hold margin fell by more than 5 ps.
 
-3.4 Known limitations
+4.4 Known limitations
 ---------------------
 
 - A stale NAK of a PSN past the oldest one still reloads both counts and
@@ -370,9 +499,9 @@ No setup or hold margin fell by more than 5 ps.
 - Over seeds 1 to 960 of the workload run, the same five seeds as in release
   1.1 (344, 607, 644, 682 and 828) drop a ready for 2 to 4 cycles
   (``make eco-seed-sweep``, DR-29).
-- The limitations of release 1.1 (section 4.3) stand.
+- The limitations of release 1.1 (section 5.3) stand.
 
-3.5 Hand-off
+4.5 Hand-off
 ------------
 
 ``make eco-handoff`` writes the views of release 1.2 into
@@ -383,7 +512,7 @@ release 1.1's, and the standalone SDC files differ only in a comment (the
 The GDS, the netlist, the SPEF, the three timing views and the power view
 are new.
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
 Release 1.1 takes the full-load standard-cell power down from 50.2 to
@@ -405,7 +534,7 @@ Die                      615.6 x 123.12 um (75,793 um2)
 Setup and hold, SS       +19.1 ps and +24.4 ps (``func``)
 =======================  =====================================================
 
-4.1 Changes
+5.1 Changes
 -----------
 
 Each change comes from the full-load power breakdown by unit and kind
@@ -421,7 +550,7 @@ Each change comes from the full-load power breakdown by unit and kind
 - The clock tree heads every branch with BUFx6f, leaves BUFx16f out and takes
   up to 24 sinks a leaf.
 
-4.2 Power before and after
+5.2 Power before and after
 --------------------------
 
 Cell power at the typical corner, on the routed netlists with their
@@ -444,7 +573,7 @@ macro share rests on the SRAMs' typical view and is an estimate.
 No SRAM is enabled in an idle cycle, and the quarter-load SRAM enables are
 24.4% of full load, as in release 1.0.
 
-4.3 Known limitations
+5.3 Known limitations
 ---------------------
 
 - The placement comes out 305 ps short of its -40 ps aim (1.0: 23 ps short),
@@ -463,7 +592,7 @@ No SRAM is enabled in an idle cycle, and the quarter-load SRAM enables are
   empty cells.
 - No run reaches the visit's own clear of a timer word's armed bit.
 
-4.4 Hand-off views
+5.4 Hand-off views
 ------------------
 
 ``make handoff`` builds the views of release 1.1 from commit 7e0c523. The
@@ -490,7 +619,7 @@ File                        Size (bytes)   Contents
 ``SHA256SUMS``              2,280          Checksums of every file
 ==========================  =============  ===========================================
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
 Release 1.0 of ``courser_rtx`` is the flat ASAP7 block at ``BANKS`` = 4 and
@@ -522,7 +651,7 @@ figure of run r18 equals run r17's. Its views are byte for byte those of r17,
 except that the GDS differs in the dates of its library and structure records
 and the power folder in its run logs and compressed dumps.
 
-5.1 Hand-off views
+6.1 Hand-off views
 ------------------
 
 ``make handoff`` builds the views from the signed-off layout into
@@ -552,7 +681,7 @@ File                        Size (bytes)   Contents
 ``SHA256SUMS``              2,280          Checksums of every file
 ==========================  =============  ===========================================
 
-5.2 Known limitations
+6.2 Known limitations
 ---------------------
 
 - The three SRAM macros have a typical timing view and no layout in the kit.

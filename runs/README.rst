@@ -7,7 +7,7 @@ and its figures. Times are in ps, areas in um2. WNS, TNS and hold are at the
 slow corner (SS, 0.63 V, 100 C) with 5% derates, unless the record says
 otherwise. A dash means that the run did not reach the figure. For runs r12, r14, r16 and r19 the
 WNS, TNS and hold columns are those of placement, and r12's routed figures
-equal r11's. For r13, r15, r17, r18, r20, r22, r23, r26 and r29 they are sign-off's slack (r23's row gives release 1.2's), for r21 and r27 the flow's routed slack of the ECO, for r28 the flow's routed slack of its last layout (commit aa0fea3), for r25 sign-off's slack of its run E and for r30 that of its last layout (``--only slack,electrical``).
+equal r11's. For r13, r15, r17, r18, r20, r22, r23, r26, r29, r31 and r32 they are sign-off's slack (r23's row gives release 1.2's), for r21 and r27 the flow's routed slack of the ECO, for r28 the flow's routed slack of its last layout (commit aa0fea3), for r25 sign-off's slack of its run E and for r30 that of its last layout (``--only slack,electrical``).
 
 =====  ==========  =========================  ===========  =========  ============  =======  ========  =====  ========  ===========================
 Run    Commit      Stage reached              Cells        WNS        TNS           Hold     Overflow  DRC    Area      Record
@@ -42,6 +42,8 @@ r27    bd60f07     ECO routed, release 1.4    98,497       -63.3      -6,894    
 r28    aa0fea3     routed, fill, GDS          104,097      +22.3      0             +8.4     0         0      74,469    `r28_port_defects.rst`_
 r29    7bb2a95     release run, 1.4           105,406      +24.0      0             +7.8     0         0      74,469    `r29_release_1_4_signoff.rst`_
 r30    30b8e90     routed, fill, GDS          98,704       +31.0      0             +7.4     0         0      74,469    `r30_release_1_5_faults.rst`_
+r31    026cc1f     release run, 1.5           98,704       +31.0      0             +7.4     0         0      74,469    `r31_release_1_5_signoff.rst`_
+r32    b30d297     whole sign-off, 1.5        98,704       +31.0      0             +7.4     0         0      74,469    `r32_release_1_5_signoff.rst`_
 =====  ==========  =========================  ===========  =========  ============  =======  ========  =====  ========  ===========================
 
 The file ``signoff.csv`` is generated: the sign-off command wrote it in run
@@ -51,8 +53,9 @@ the rows of ``courser_rtx`` came out unchanged, and the rows of
 ``courser_rtx_eco`` (release 1.2) are new. Run r26 rewrote the rows of
 ``courser_rtx`` for release 1.3; the rows of ``courser_rtx_eco`` stay as
 release 1.2's record, since its configuration left the tree. Run r29 rewrote the rows of
-``courser_rtx`` for release 1.4. Its record check holds later whole
-runs to those figures within 2%.
+``courser_rtx`` for release 1.4, and runs r31 and r32 for release 1.5,
+r32's being the rows kept. Its record check holds later whole runs to those
+figures within 2%.
 
 The area column is the cell area plus the macros for a synthesis run, and the
 core area for a layout run. Overflow is the global router's count of gcell
@@ -88,3 +91,5 @@ edges short of tracks at the end of a trial route.
 .. _r28_port_defects.rst: r28_port_defects.rst
 .. _r29_release_1_4_signoff.rst: r29_release_1_4_signoff.rst
 .. _r30_release_1_5_faults.rst: r30_release_1_5_faults.rst
+.. _r31_release_1_5_signoff.rst: r31_release_1_5_signoff.rst
+.. _r32_release_1_5_signoff.rst: r32_release_1_5_signoff.rst
