@@ -1532,10 +1532,8 @@ module ctx_bank
 
   // A held connection whose youngest entry has a refused request behind
   // it, or that has no entry left, drops its requests until one comes with
-  // resume set, also once it is closed, so that a refused packet offered
-  // again after a close still completes in message order. The park
-  // queue's facts come from its flops, so only the parked bit passes the
-  // forwarding mux.
+  // resume set, also in the error state. The park queue's facts come from
+  // its flops, so only the parked bit passes the forwarding mux.
   assign b2_resume   = b2_event.kind == EV_REQ && req_q_peek.resume;
   assign b2_dropping = state_now.parked && (!park_has || park_refused);
   assign park_full   = park_count == ($clog2(PARK_DEPTH+1))'(PARK_DEPTH);
@@ -1547,6 +1545,7 @@ module ctx_bank
       assert (!(park_alloc && park_refuse));
       assert (!(b2_valid && b2_event.kind == EV_REQ && b2_dropping && !b2_resume &&
                 lane_push_first && lane_first.kind == OUT_PACKET));
+      assert (!(b2_valid && b2_stateful && !state_now.open && state_now.parked));
     end
   end
 
@@ -1903,8 +1902,6 @@ module ctx_bank
           rsp_valid_next = 1'b1;
           if (s.open) begin
             rsp_status_next = CFG_REFUSED;
-          end else if (s.parked) begin
-            rsp_status_next = CFG_BUSY;
           end else begin
             next_state             = '0;
             next_state.open        = 1'b1;
@@ -1923,6 +1920,25 @@ module ctx_bank
           end else if (s.replaying) begin
             rsp_valid_next  = 1'b1;
             rsp_status_next = CFG_BUSY;
+          end else if (s.parked) begin
+            // A held or refused connection is flushed as in the error state
+            // and the close is answered busy until its parked requests and
+            // refused packets are through. A closed connection then never
+            // parks, so none of its requests is refused after the close.
+            rsp_valid_next  = 1'b1;
+            rsp_status_next = CFG_BUSY;
+            if (!s.error) begin
+              next_state.error          = 1'b1;
+              next_state.rewind_pending = 1'b0;
+              timer_stop                = 1'b1;
+              pend_clear                = 1'b1;
+              if (s.ring_count != '0) begin
+                cont_push                = 1'b1;
+                cont_next.kind           = EV_FLUSH;
+                cont_next.word           = s.ring_head[1];
+                cont_next.control.status = CPL_FLUSHED;
+              end
+            end
           end else begin
             next_state.open           = 1'b0;
             next_state.error          = 1'b0;
