@@ -232,8 +232,9 @@ even if one was sent before. It is refused again when the bank's places are
 still taken. Otherwise it takes the next PSN. A refuse notice ends the
 connection's hold, so no release notice follows it, also not after the header
 of a parked request that came before the refused one. The dropping goes on in
-the error state and after a close of the connection, so the send pipeline
-must offer every refused packet again, also after a close. Each refusal costs
+the error state, and a close of the connection waits until the refused packet
+has been offered again (section 4.4), so the send pipeline must offer every
+refused packet again, also while a close of the connection waits. Each refusal costs
 a request slot and a header slot. A send pipeline that offers the packet again
 at once, while the bank's places stay taken, is refused again every time, and
 one that waits, for example for the connection's next completion or header,
@@ -343,25 +344,31 @@ is closed.
 
 A close is an event in the connection's order. It completes every outstanding
 message and every parked request's message with status 3, in order, clears the
-timer and leaves the connection closed. A held connection gets its release
-notice after its last flushed parked request, unless refused packets follow
-that request. A refused connection goes on dropping its requests after the
-close until its resumed packet, which then completes as a packet of a closed
-connection, and an open of the connection waits until that packet has arrived
-(section 3.3). The send pipeline must write the open only after the request
-port has taken every packet of the connection that it offers again after a
-refusal. A packet refused after the open was written can still reach the
-reopened connection behind its resumed packet and be numbered there. A close waits until no rewind or
+timer and leaves the connection closed. A close waits until no rewind or
 replay of the connection remains, so a reopened connection never inherits old
-state. The send pipeline must have stopped offering requests of the connection
-before the close is issued. A request already valid on the port then stays
-valid (section 1). If the port takes it after the close has taken effect, it
-is a request of a closed connection; if earlier, section 8 gives its order
-against the close. Requests that the port took before the close and that still wait
-in the engine never reach the reopened connection (section 8). A message of a
-closed connection completes with status 4 at its first or only packet, with no
-header, and its middle and last packets give nothing. Acknowledgments of a
-closed connection are ignored.
+state. A close of a held or refused connection first flushes it as the error
+state does (section 4.3), and takes effect only once its parked requests have
+been flushed and its refused packet, offered again with ``resume``, has
+arrived. Until then the write to ``COMMAND`` waits, and a read of the
+connection gives ``open``, ``error`` and ``parked`` set. The send pipeline
+must therefore offer refused packets again without waiting for the close to
+complete. A held connection gets its release notice after its last flushed
+parked request, unless refused packets follow that request.
+
+A closed connection never parks, and no request of it is refused, so no
+refuse notice of the connection follows the completion of the close's write.
+The send pipeline must have stopped offering requests of the connection
+before the close is issued, except the refused packets that it offers again.
+It must write the open only after the request port has taken every packet
+of the connection that it offers again after a refusal. A request already
+valid on the port then stays valid (section 1). If the port takes it after
+the close has taken effect, it is a request of a closed connection; if
+earlier, section 8 gives its order against the close. Requests that the port
+took before the open was written never reach the reopened connection
+(section 8), so the reopened connection numbers only packets offered after
+the open, from its start PSN. A message of a closed connection completes with
+status 4 at its first or only packet, with no header, and its middle and last
+packets give nothing. Acknowledgments of a closed connection are ignored.
 
 5. Timing rules
 ===============
@@ -441,8 +448,7 @@ unacknowledged PSN (24), retry count left (3), RNR retry count left (3), ring
 head (2), ring count (3), open, replaying, parked, error and rewind pending.
 ``parked`` is 1 while the connection has parked requests or drops its
 requests after a refusal (section 3.3). In a closed connection's state word
-only the flags are defined, and they are 0 once its parked requests have been
-flushed and its refused packets offered again. The timer word holds, from bit 0
+only the flags are defined, and they are 0. The timer word holds, from bit 0
 upward: timer kind (2 bits, 0 off, 1 ack, 2 RNR wait), deadline (11), scale
 (5), ack timeout code (5), MTU code (3), retry limit (3) and RNR retry limit
 (3).
@@ -506,10 +512,12 @@ follows.
   as any earlier request, or dropped as a request of a closed connection
   (status 4 at a first or only packet, nothing at a middle or last packet).
   Which of the two is free, but an opened connection never numbers such a
-  request. One that reaches the bank while the close's flush of parked
-  requests is under way parks behind them and is flushed with status 3, or is
-  refused when the bank's park places are taken (section 3.3). A request
-  taken while the write is in progress may fall on either side of the
+  request. One that reaches the bank while the close waits for its
+  connection's parked requests or refused packet is handled as in the error
+  state: it completes with status 3, parks behind the parked requests and is
+  flushed with status 3, or is refused when the bank's park places are taken,
+  and the close then waits for it to be offered again (sections 3.3 and 4.4).
+  A request taken while the write is in progress may fall on either side of the
   operation.
 - Headers of different connections: the order is free. Headers of one
   connection leave in PSN order, except that a replay starts again at its

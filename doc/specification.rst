@@ -374,11 +374,11 @@ has an entry, and whether its youngest entry is flagged, from the park
 queue's own flops. Only B2 allocates, flags and removes entries, so these
 facts are current without forwarding and are not on the PSN loop's mux.
 
-The error state and a close keep the dropping state, so a request dropped
-there never completes, and the refused packet, offered again with
-``resume``, completes in message order with the flush or closed status. An
-open of a connection whose ``parked`` bit is still set is answered
-``CFG_BUSY`` and retried, so it waits for that packet.
+The error state keeps the dropping state, so a request dropped there never
+completes, and the refused packet, offered again with ``resume``, completes in
+message order with the flush status. A close never leaves a connection
+dropping (section 3.8), so a closed connection never parks and none of its
+requests is refused.
 
 Requests that do not park are taken whatever the park queue holds, so a held
 connection slows no other connection of its bank, and through the intake's
@@ -530,7 +530,14 @@ A close is an event in the bank's order. It flushes the connection's
 outstanding and parked messages with status 3 and clears its timer. While a
 replay of the connection runs, the bank answers the close with ``CFG_BUSY``
 and ``csr`` sends it again, so a reopened connection never inherits old state.
-A close clears a pending rewind. An open writes the state word (next and
+A close clears a pending rewind. A close that finds the ``parked`` bit set
+puts the connection into the error state, whose flush it starts as an
+exhaustion does but with status 3 for every message, and is answered
+``CFG_BUSY``. Each retry finds the connection in the error state and is
+answered busy again until the parked entries have been flushed and the
+refused packet, if any, has arrived with ``resume``, and only then does the
+close take effect. The ``parked`` bit of a closed connection is therefore
+always 0, which an assertion in B2 checks. An open writes the state word (next and
 oldest PSN equal to the start PSN, both retry counts at their limits, ring
 empty, ``open``) and the timer half word with the connection's codes and
 limits. An open of an open connection and a close of a closed one are answered
@@ -558,10 +565,8 @@ parks, because it reaches B2 ahead of every request that the opened
 connection takes, so only the choice between numbering and dropping reads the
 mark. A mark stays with its entry until the entry is written again, so it
 holds through any number of later operations while the queue cannot move.
-Parked requests need no mark. A close leaves them to be flushed with status 3,
-and an open is answered ``CFG_BUSY`` while the connection's ``parked`` bit is
-set, which after a close means that entries remain to be flushed or a
-refused packet is still to be offered again.
+Parked requests need no mark, because a close takes effect only once they
+have been flushed.
 
 3.9 Initialization
 ------------------
@@ -1414,9 +1419,10 @@ off. From release 1.4 both models also run with an RNR retry limit of 7, and
 the go-back-N model then also starts each workload once with no loss and no
 ack timeout. From release 1.5 the bank pipeline model refuses a request at a
 full park queue as section 3.5 gives it, with the dropping state, the
-``resume`` bit and a send pipeline that offers refused packets again, and a
-fifth setting closes a connection while it drops. The go-back-N model has no
-refusal.
+``resume`` bit and a send pipeline that offers refused packets again, and two
+further settings close a connection while it drops, one of them with a
+packet that follows the refused one and an open written once the close is
+done. The go-back-N model has no refusal.
 
 15.2 Testbench runs
 -------------------

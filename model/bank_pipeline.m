@@ -438,7 +438,7 @@ begin
 end;
 
 -- Dropping is kept in the parked bit and the youngest entry's flag, as
--- the bank keeps it, in the error state and after a close as well.
+-- the bank keeps it, in the error state as well.
 function dropping(c: conn_t; st: state_t): boolean;
 begin
   return st.parked & (!park_has(c) | youngest_flagged(c));
@@ -581,7 +581,7 @@ begin
 end;
 
 -- The send pipeline takes the refused packet as the one to offer again,
--- also after it has issued the close of the connection.
+-- also after it has issued the close of the connection, which waits for it.
 procedure notice_refuse(c: conn_t; k: packet_t);
 begin
   assert !refused[c] "refuse notice while refused packets wait";
@@ -948,6 +948,7 @@ begin
     assert !(marked & wait) "marked request parks";
 
     if wait & park_fill = PARK_SLOTS then
+      assert s.open "request of a closed connection refused";
       park_flag_youngest(c);
       s.parked := true;
       notice_refuse(c, k);
@@ -1091,7 +1092,23 @@ begin
   case EV_CLOSE:
     if !s.open then
       cfg_valid := false;
-    elsif !s.replaying then
+    elsif s.replaying then
+      -- answered busy and issued again
+    elsif s.parked then
+      -- flushed as in the error state, answered busy and issued again
+      -- until no parked request or refused packet is left
+      assert park_has(e.conn) | refusal_open(e.conn)
+        "close held off with no parked or refused request left";
+      if !s.failed then
+        s.failed := true;
+        s.pending := false;
+        pend[e.conn] := false;
+        s.timer := TIMER_OFF;
+        if s.count > 0 then
+          continue_with(EV_FLUSH, CPL_FLUSHED);
+        endif;
+      endif;
+    else
       s.open := false;
       s.failed := false;
       s.pending := false;
@@ -1104,11 +1121,10 @@ begin
       endif;
     endif;
   case EV_OPEN:
-    assert s.parked -> (park_has(e.conn) | refusal_open(e.conn))
-      "open held off with no parked or refused request left";
+    assert !s.parked "open of a connection with its parked bit set";
     if s.open then
       cfg_valid := false;
-    elsif !s.parked then
+    else
       s.next_psn := START_PSN;
       s.oldest_psn := START_PSN;
       s.retry_left := RETRY_LIMIT;
@@ -1604,10 +1620,10 @@ ruleset c: conn_t do
     endif;
   end;
 
-  -- After a refuse notice, at any time and also once the connection is
-  -- closed, the send pipeline offers the refused packet again with resume
-  -- set and goes on from the packet after it. It no longer counts the
-  -- connection as held.
+  -- After a refuse notice, at any time and also while the close of the
+  -- connection waits, the send pipeline offers the refused packet again
+  -- with resume set and goes on from the packet after it. It no longer
+  -- counts the connection as held.
   rule "refused packet offered again"
     refused[c] & req_fill < REQ_DEPTH
   ==>
@@ -1671,9 +1687,7 @@ end;
 
 -- The connection is opened again once the close has completed and the
 -- send pipeline has offered again every refused packet and the packets
--- after it, while its requests may still wait in the request queue or it
--- still drops. The open is answered busy and issued again while the
--- parked bit is set.
+-- after it, while its requests may still wait in the request queue.
 rule "open issued"
   closed_once & !opened_once & !cfg_valid & !refused[1] & offered[1] = messages(1)
 ==>
@@ -1859,7 +1873,8 @@ end;
 liveness "every message completes and the bank drains"
   !PROVE_LIVENESS | settled() | (!TIMERS & acks_left = 0);
 
--- An open answered busy while its connection drops is retried, and must
--- get through once the resumed packet has arrived.
-liveness "open completes"
-  !PROVE_LIVENESS | !(cfg_valid & cfg_open);
+-- A close answered busy while its connection holds parked requests or
+-- drops is retried, and must get through once they have left and the
+-- resumed packet has arrived.
+liveness "close and open complete"
+  !PROVE_LIVENESS | !cfg_valid;
