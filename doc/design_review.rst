@@ -1154,22 +1154,25 @@ mends brought up, are given in the following table.
        Open.
      - Review runs of the refusal with re-offers every 30 cycles
    * - DR-79
-     - Found by the bank pipeline model (``bank_close_trail``). A connection
-       is closed while a request of it still waits in the bank's request
-       queue and the park queue is full, and the send pipeline, having
-       offered every packet, writes the open. The waiting first packet of a
-       two-packet message is refused and its last packet dropped. The open
-       waits for the resumed first packet, which completes with status 4,
-       and then takes effect, and the last packet, offered again behind it,
-       is numbered by the opened connection.
-     - Minor
-     - Open. The interface (section 4.4) asks the send pipeline to write an
-       open only after the port has taken every packet that it offers again,
-       and states this case. A close that first flushes a connection with
-       parked entries or refused packets, as an exhaustion does, and takes
-       effect only once its ``parked`` bit is clear, would leave no refusal
-       after the close.
-     - Bank pipeline model, setting ``bank_close_trail`` (fails, listed)
+     - Found by the bank pipeline model (``bank_close_trail``) and then at the
+       ports at ``BANKS`` = 4 and 8. A connection is closed while its
+       request still waits in the bank's request queue and the park queue is
+       full. The close took effect at once, its write completed, and the send
+       pipeline, having seen no refusal, wrote the open. The waiting first
+       packet of a two-packet message was then refused and its last packet
+       dropped, and the open waited only for the resumed first packet. The
+       last packet, offered again behind it, was numbered by the reopened
+       connection at its start PSN.
+     - Major
+     - From release 1.6 a close that finds the ``parked`` bit set flushes the
+       connection as the error state does and is answered busy until its
+       parked requests have been flushed and its refused packet has arrived
+       with ``resume``. A closed connection then never parks and none of its
+       requests is refused, so no refuse notice follows the close's
+       completion, and the open no longer waits (interface, sections 3.3 and
+       4.4; specification, section 3.8).
+     - Bench ``trail`` (fails on release 1.5); bank pipeline model,
+       ``bank_close_trail`` and ``bank_close``
    * - DR-80
      - An acknowledgment of a connection whose requests arrive every three
        cycles in its bank waits behind them, since each request holds its

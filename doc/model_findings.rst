@@ -151,32 +151,30 @@ The hold of new requests while a rewind is pending, the chained rewind at replay
 1.9 Refusal at a full park queue
 ''''''''''''''''''''''''''''''''
 
-A request that must park while its bank's park queue is full is refused, and its connection then drops every request without ``resume`` until the send pipeline offers the refused packet again with ``resume`` set (*Courser-RTX interface and behaviour*, section 3.3). The select takes requests whatever the park queue holds. The bank pipeline model takes the rule as the bank keeps it, in the parked bit and a flag on the connection's youngest entry (*Courser-RTX specification*, section 3.5). Its send pipeline offers the refused packet again at a moment of its choice and goes on in order from there, also after it has closed connection 1 while that connection's packets are refused. A close leaves the parked bit as it is, so the connection drops after the close until its resumed packet, and an open is answered ``CFG_BUSY`` while the bit is set (*Courser-RTX interface and behaviour*, section 4.4). ``bank_park`` reaches a refusal, a second refusal of a resumed packet, a resumed packet that parks behind the entries of a held connection and one that is numbered at once, a flagged last entry that leaves without a release, and a dropped request in the error state, and it finds no error. ``bank_close`` finds no error in 319,616 states. It reaches a request taken before the close and refused after it, a resumed packet of the closed connection that parks behind the close's flush, one that is refused again and one that completes with status 4, and an open held off while the connection drops, and it checks that every message completes once and in message order across the close and the open and that the open gets through. The other bank runs never fill the park queue.
-
-One case is still open. The send pipeline issues the open only once it has offered every packet of the closed connection again, as section 4.4 of *Courser-RTX interface and behaviour* asks, but a packet can be refused after the open was issued. The open then waits for the resumed packet, takes effect, and the packet that the send pipeline offers again behind it, such as the last packet of a message whose first packet was refused, is numbered by the opened connection at its start PSN. ``bank_close_trail`` reaches this (the model folder's counterexample 9), and the case is open (design review, DR-79). The counts and the checks are given in the model folder.
+A request that must park while its bank's park queue is full is refused, and its connection then drops every request without ``resume`` until the send pipeline offers the refused packet again with ``resume`` set (*Courser-RTX interface and behaviour*, section 3.3). The select takes requests whatever the park queue holds. The bank pipeline model takes the rule as the bank keeps it, in the parked bit and a flag on the connection's youngest entry (*Courser-RTX specification*, section 3.5). Its send pipeline offers the refused packet again at a moment of its choice and goes on in order from there, also while the close of connection 1 waits. From release 1.6 a close that finds the parked bit set flushes the connection as the error state does and is answered ``CFG_BUSY`` until no parked request or refused packet is left, so a closed connection never parks and none of its requests is refused (*Courser-RTX interface and behaviour*, section 4.4). ``bank_park`` reaches a refusal, a second refusal of a resumed packet, a resumed packet that parks behind the entries of a held connection and one that is numbered at once, a flagged last entry that leaves without a release, and a dropped request in the error state, and it finds no error. ``bank_close`` finds no error in 296,108 states. It reaches a request refused after the close was issued, a close held off while the connection drops, and a resumed packet that parks behind the flush of the close's error state, one that is refused again and one that completes with status 3, and it checks that every message completes once and in message order across the close and the open and that the close and the open get through. ``bank_close_trail`` (492,817 states, no error) adds a last packet that follows the resumed one, and its send pipeline writes the open once the close is done and every refused packet has been offered again. The opened connection numbers none of the closed connection's packets. With the close of release 1.5, which took effect at once, that run fails (design review, DR-79). The other bank runs never fill the park queue. The counts and the checks are given in the model folder.
 
 Each check of the rule was seen to fail on a copy of the model with one part of the rule broken. The following table gives the first failure of each, found on one thread in the run named.
 
-===================================================  ==================  ============================================================  =========
-Part broken                                          Run                 First failure                                                 States
-===================================================  ==================  ============================================================  =========
-A dropped request is numbered                        ``bank_park``       new header differs from the request numbering                 381,236
-A resumed packet is dropped as well                  ``bank_park``       request dropped that is not offered again                     656,854
-A resumed packet is neither numbered nor kept        ``bank_park``       no packet lost                                                3,572,060
-A flagged last entry gives a release                 ``bank_park``       release while refused packets wait                            2,355,789
-The select checks park room, as release 1.4          ``bank_park``       request never kept out for park room                          86,189
-A refusal flags no entry                             ``bank_park``       connection drops exactly while refused packets wait           197,852
-No request is dropped                                ``bank_park``       refuse notice while refused packets wait                      381,236
-A close clears the parked bit without entries        ``bank_close``      connection drops exactly while refused packets wait           135,368
-Only an open connection drops                        ``bank_close``      connection drops exactly while refused packets wait           108,978
-A closed connection's flagged last entry releases    ``bank_close``      release while refused packets wait                            176,355
-An open is taken while the parked bit is set         ``bank_close``      parked bit matches the park queue                             159,773
-A resumed packet of a closed connection succeeds     ``bank_close``      closed connection completes a message without status 3 or 4   197,198
-No refused packet is offered again after a close     ``bank_close``      liveness, every message completes, and liveness, open         316,580
-                                                                         completes
-===================================================  ==================  ============================================================  =========
+===================================================  ====================  ============================================================  =========
+Part broken                                          Run                   First failure                                                 States
+===================================================  ====================  ============================================================  =========
+A dropped request is numbered                        ``bank_park``         new header differs from the request numbering                 381,236
+A resumed packet is dropped as well                  ``bank_park``         request dropped that is not offered again                     656,854
+A resumed packet is neither numbered nor kept        ``bank_park``         no packet lost                                                3,572,060
+A flagged last entry gives a release                 ``bank_park``         release while refused packets wait                            2,355,789
+The select checks park room, as release 1.4          ``bank_park``         request never kept out for park room                          86,189
+A refusal flags no entry                             ``bank_park``         connection drops exactly while refused packets wait           197,852
+No request is dropped                                ``bank_park``         refuse notice while refused packets wait                      381,236
+A close takes effect with the parked bit set         ``bank_close``        request of a closed connection refused                        159,699
+A close takes effect with the parked bit set         ``bank_close_trail``  request of a closed connection refused                        260,824
+No refused packet is offered again while the close   ``bank_close``        liveness, every message completes, and liveness, close and    293,892
+waits                                                                      open complete
+A flagged last entry in the error state releases     ``bank_close``        release while refused packets wait                            176,074
+Only a connection outside the error state drops      ``bank_close``        connection drops exactly while refused packets wait           108,978
+The close waits without the error state's flush      ``bank_close``        none                                                          275,479
+===================================================  ====================  ============================================================  =========
 
-The first seven rows were found before the close rule changed, on the model of that time, whose park run is unchanged. GBN-20 and GBN-21 are drawn from the first row and from the eighth.
+The first seven rows were found on the model of release 1.5, whose park run has no close and is unchanged. The others were found on the model of release 1.6. The close that waits without the flush finds no error, because the model's timers always expire and exhaust a held connection. With the ack timer off, its parked requests would wait for acknowledgments that a closing send pipeline does not expect, so the flush stands on that argument and on the testbench run ``trail``, whose connections have the ack timer off. GBN-20 is drawn from the first row, and GBN-21 from the first row of the close.
 
 2. Test cases
 -------------
@@ -290,4 +288,4 @@ The case is repeated with four messages outstanding instead of the replay, so th
 2.21 GBN-21 Close of a dropping connection
 ''''''''''''''''''''''''''''''''''''''''''
 
-As the first part of GBN-20 without G, up to the moment at which E has left. The connection is closed before F is offered again, and an open of the connection is issued as soon as the close is done. The close completes A to E with status 3, unless they have been acknowledged, and no release notice follows. The open is answered ``CFG_BUSY`` and sent again until F has arrived. The send pipeline then offers F with ``resume`` set, which completes with status 4 and gives no header, and the open is done. A request of the opened connection then takes its start PSN. A close that clears the parked bit lets the open through at once, and the F that follows it is numbered by the opened connection. G is left out, because a packet offered after a resumed one can still fall after the open (section 1.9).
+As the first part of GBN-20, up to the moment at which E has left. The connection is closed before F is offered again. The close completes A to E with status 3, unless they have been acknowledged, no release notice follows, and the write to ``COMMAND`` waits. The send pipeline then offers F with ``resume`` set and G after it, without waiting for the close. F completes with status 3 and gives no header, and only then does the close complete. G completes with status 3 or 4 and gives no header. The open is written once the close has completed and the port has taken G, and a request of the opened connection then takes its start PSN. A close that takes effect while the connection drops, as in release 1.5, completes before F is offered, and an F or G offered after the open is numbered by the opened connection (section 1.9).
