@@ -1183,3 +1183,59 @@ mends brought up, are given in the following table.
      - Minor
      - Open; seen on the release 1.5 sources and not checked on release 1.4.
      - ``order`` run (spacing case)
+
+9. Release 1.6 defect review
+============================
+
+Release 1.6 mends DR-79 at its cause: a close that finds its connection held
+or refused waits, answered busy, until no parked request or refused packet
+of the connection is left. The mend was worked through case by case on the
+RTL and on copies of the bank pipeline model, and brought up the rows below,
+each a rule of the interface that the mend made necessary or that was
+missing before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 30 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-81
+     - A connection is closed and the open is written. While the write
+       crosses into the core, the send pipeline offers a two-packet message.
+       Its first packet is taken before the bank takes the open, is marked
+       and completes with status 4, and its last packet is taken after it
+       and is numbered at the start PSN as a last packet. The interface let a
+       request taken during the write fall on either side of the open.
+     - Major
+     - The send pipeline must offer requests of an opened connection only
+       once the write of the open has completed (interface, section 4.4).
+       The rule was missing from release 1.0 on.
+     - Interface rule; every bench run offers a connection's requests only
+       after its open has completed (``trail``, ``overtake``, ``config``)
+   * - DR-82
+     - The close of a refused connection now waits for the send pipeline to
+       offer the refused packet again, and the AHB-Lite transfer waits with
+       it. A send pipeline that waits for the connection's next completion
+       or header before it offers again, as interface section 3.3 suggested,
+       then waits for good, since none comes while the close waits.
+     - Minor
+     - Interface sections 3.3, 4.4 and 6 state that the transfer waits on the
+       send pipeline and that the packet must be offered again without such
+       a wait while a close waits.
+     - Bank pipeline model: with no offer while the close waits, the close
+       and open liveness fails; bench ``trail``
+   * - DR-83
+     - Hold and release notices that the close's flush sends can still wait
+       in the header path, while ``hdr_ready`` is low, when the write of the
+       close or of a later open completes. The interface said nothing of
+       them.
+     - Minor
+     - Interface section 4.4 states that they come as a hold and its
+       release or as a release alone, so they stop an opened connection at
+       most until the release, and that no refuse notice of the closed
+       connection comes after the close. The engine is unchanged.
+     - Bench ``trail`` (``hdr_ready`` low across the close)

@@ -238,7 +238,9 @@ refused packet again, also while a close of the connection waits. Each refusal c
 a request slot and a header slot. A send pipeline that offers the packet again
 at once, while the bank's places stay taken, is refused again every time, and
 one that waits, for example for the connection's next completion or header,
-is refused less often.
+is refused less often. While a close of the connection waits, no such event
+may come, so the send pipeline must then offer the packet again without
+waiting for one.
 
 Requests that do not park are taken in every cycle whatever the banks' park
 places hold, so one connection never blocks another.
@@ -349,10 +351,9 @@ replay of the connection remains, so a reopened connection never inherits old
 state. A close of a held or refused connection first flushes it as the error
 state does (section 4.3), and takes effect only once its parked requests have
 been flushed and its refused packet, offered again with ``resume``, has
-arrived. Until then the write to ``COMMAND`` waits, and a read of the
-connection gives ``open``, ``error`` and ``parked`` set. The send pipeline
-must therefore offer refused packets again without waiting for the close to
-complete. A held connection gets its release notice after its last flushed
+arrived. Until then the write to ``COMMAND`` waits (section 6), and the
+send pipeline must therefore offer refused packets again without waiting
+for the close to complete. A held connection gets its release notice after its last flushed
 parked request, unless refused packets follow that request.
 
 A closed connection never parks, and no request of it is refused, so no
@@ -360,7 +361,10 @@ refuse notice of the connection follows the completion of the close's write.
 The send pipeline must have stopped offering requests of the connection
 before the close is issued, except the refused packets that it offers again.
 It must write the open only after the request port has taken every packet
-of the connection that it offers again after a refusal. A request already
+of the connection that it offers again after a refusal, and must offer
+requests of the opened connection only once the write of the open has
+completed, since a message whose packets the port takes on both sides of
+the open would be split between the two connections. A request already
 valid on the port then stays valid (section 1). If the port takes it after
 the close has taken effect, it is a request of a closed connection; if
 earlier, section 8 gives its order against the close. Requests that the port
@@ -369,6 +373,15 @@ took before the open was written never reach the reopened connection
 the open, from its start PSN. A message of a closed connection completes with
 status 4 at its first or only packet, with no header, and its middle and last
 packets give nothing. Acknowledgments of a closed connection are ignored.
+
+Hold and release notices that the close's flush sends can still wait in the
+header path when the write of the close, or of a later open, completes while
+``hdr_ready`` is low. They come as a hold and its release, or as a release
+alone, so a send pipeline that takes them as notices of the opened
+connection stops offering it at most until the release arrives. A refuse
+notice of the closed connection always arrives before the close completes,
+because the close waits for the packet that the send pipeline offers again
+after it.
 
 5. Timing rules
 ===============
@@ -437,6 +450,9 @@ Offset   Name          Access  Reset                  Fields
 =======  ============  ======  =====================  ====================================
 
 A write to ``COMMAND`` completes only when the operation has taken effect.
+A close of a connection that has a refused packet to be offered again takes
+effect only once the send pipeline has offered it (section 4.4), so its
+transfer, and with it the AHB-Lite bus, waits on the send pipeline.
 The operation waits behind its bank's earlier events, so its transfer is held
 for as long as ``hdr_ready`` or ``cpl_ready`` holds back that bank's output. An
 open of an open connection and a close of a closed one are refused with an
@@ -514,9 +530,11 @@ follows.
   Which of the two is free, but an opened connection never numbers such a
   request. One that reaches the bank while the close waits for its
   connection's parked requests or refused packet is handled as in the error
-  state: it completes with status 3, parks behind the parked requests and is
-  flushed with status 3, or is refused when the bank's park places are taken,
-  and the close then waits for it to be offered again (sections 3.3 and 4.4).
+  state: it is dropped while the connection drops after a refusal, or it
+  completes at a first or only packet with status 3, parks behind the parked
+  requests and is flushed with status 3, or is refused when the bank's park
+  places are taken, and the close then waits for it to be offered again
+  (sections 3.3 and 4.4).
   A request taken while the write is in progress may fall on either side of the
   operation.
 - Headers of different connections: the order is free. Headers of one

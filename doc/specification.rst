@@ -522,7 +522,7 @@ retry limit of 7 is never exhausted by an RNR wait expiry (section 3.7). The hea
 parked requests then leave in order and complete with status 3, and only then
 do later requests. A request of a connection in the error state parks while
 records or parked entries remain. Later messages complete with status 3 at
-their last or only packet, with no header. A middle or last packet of a message
+their first or only packet, with no header. A middle or last packet of a message
 that the flush has completed, because its first packet was outstanding or
 parked, gives neither a header nor a completion.
 
@@ -548,7 +548,8 @@ requests of its connection that the request port took before the operation
 can still wait in the queue or in the three register stages from the port
 (the intake's input register and the crossbar's centre and pair registers).
 An operation does not wait for them. A close needs nothing more, since a
-request that issues after it finds the connection closed. An open marks the requests
+request that issues after it finds the connection in the error state while
+the close waits, or closed once it has taken effect. An open marks the requests
 instead. While an open that takes effect is in B3, the request queue marks
 every entry of the open's connection. Each stored entry's connection is
 compared with the held operation's, and the compare ends in the entry's mark
