@@ -282,6 +282,7 @@ package courser_ref_pkg;
     bit               held_at_refuse;
     req_word_t        resend[$];
     int               resend_insert;
+    int               refuse_incarnation;
     int               refusals;
     int               resumes;
     int               dropped;
@@ -339,6 +340,7 @@ package courser_ref_pkg;
       refuse_cycle = -1;
       held_at_refuse = 0;
       resend_insert = 0;
+      refuse_incarnation = 0;
       refusals = 0;
       resumes = 0;
       dropped = 0;
@@ -554,12 +556,12 @@ package courser_ref_pkg;
 
     // Requests have stopped; acknowledged messages may still retire first.
     // A message with no header out yet may still wait in its bank, where the
-    // close can pass it, so it may also complete as not open.
+    // close can pass it, so it may also complete as not open. Refused packets
+    // stay due, because the close waits for them.
     function void close_issued(int index);
       ref_conn c;
       c = conns[index];
       c.closing = 1;
-      c.resend.delete();
       foreach (c.messages[i])
         if (!c.messages[i].fixed) begin
           c.messages[i].flush_allowed = 1;
@@ -571,18 +573,19 @@ package courser_ref_pkg;
 
     // The last headers of a replay may still wait at the port when the
     // close completes on the register port, so a running replay is left
-    // to finish.
+    // to finish. Packets behind a resumed one may still be due, and they
+    // then reach the closed connection.
     function void close_done(int index);
       ref_conn c;
       c = conns[index];
+      if (c.dropping)
+        fail($sformatf("close of conn %0d completed before its refused packet was offered again", index));
       c.open = 0;
       c.error = 0;
       c.closing = 0;
       c.building = null;
       c.rnr_wait = 0;
       c.expect_replay_next = 0;
-      c.dropping = 0;
-      c.resend.delete();
     endfunction
 
     function void close_refused(int index);
@@ -656,6 +659,19 @@ package courser_ref_pkg;
         c.resumes++;
       end
 
+      // A packet refused before a close and offered again after a later open
+      // belongs to the closed connection, so it must not be numbered.
+      if (from_resend && c.open && c.refuse_incarnation != c.incarnation) begin
+        if (starts) begin
+          m = new(word.wr_index, word.kind, 32'(word.msg_len));
+          m.flush_allowed = 1;
+          m.not_open_allowed = 1;
+          m.packets = m.length;
+          c.messages.push_back(m);
+        end
+        return;
+      end
+
       // Closed or failed connection: one completion at the first packet,
       // nothing for the others
       if (!c.open || c.error) begin
@@ -676,6 +692,8 @@ package courser_ref_pkg;
         m.numbered = 1;
         m.incarnation = c.incarnation;
         m.first_psn = c.next_psn;
+        m.flush_allowed = c.closing;
+        m.not_open_allowed = c.closing;
         c.messages.push_back(m);
         c.building = m;
       end else begin
@@ -832,57 +850,69 @@ package courser_ref_pkg;
         new_header(c, word);
     endfunction
 
-    // A refusal removes the named packet and every later one that the model
-    // numbered, and the connection's next PSN goes back to the refused one.
-    // Messages whose first packet was removed are due again from the resume.
-    // It also ends a hold, because no release follows the last parked
-    // request of a refused connection. A resume packet that parks sends a
-    // hold of its own.
+    // A refusal removes the named packet and every later one of its
+    // incarnation that the model numbered, and the connection's next PSN goes
+    // back to the refused one. Messages whose first packet was removed are
+    // due again from the resume. It also ends a hold, because no release
+    // follows the last parked request of a refused connection. A resume
+    // packet that parks sends a hold of its own. A close waits for the resume
+    // packet, so no refusal may follow the close's completion.
     function void refused(ref_conn c, hdr_word_t word);
       int at;
+      int refused_incarnation;
+      bit after_close;
       req_word_t removed[$];
       logic [23:0] restart;
       at = -1;
       if (c.dropping)
         fail($sformatf("second refusal of conn %0d before its resume packet: %s", c.index, header_text(word)));
       foreach (c.expected[i])
-        if (at < 0 && c.expected[i].incarnation == c.incarnation && !c.expected[i].optional &&
-            c.expected[i].request.wr_index == word.wr_index && c.expected[i].request.offset == word.offset)
+        if (at < 0 && c.expected[i].request.wr_index == word.wr_index &&
+            c.expected[i].request.offset == word.offset &&
+            (!c.expected[i].optional || c.closing || !c.open || c.expected[i].incarnation != c.incarnation))
           at = i;
       if (at < 0) begin
         fail($sformatf("refusal of a packet that is not waiting for its header: %s", header_text(word)));
         return;
       end
+      refused_incarnation = c.expected[at].incarnation;
+      after_close = !c.open || refused_incarnation != c.incarnation;
+      if (after_close)
+        fail($sformatf("refusal of conn %0d after its close completed: %s", c.index, header_text(word)));
       c.refusals++;
       c.dropping = 1;
       c.refuse_cycle = cycle;
+      c.refuse_incarnation = refused_incarnation;
       c.held_at_refuse = c.held;
       c.held = 0;
       restart = c.expected[at].word.psn;
-      for (int i = at; i < c.expected.size(); i++) begin
-        removed.push_back(c.expected[i].request);
-        removed[removed.size() - 1][REQUEST_RESUME_BIT] = 1'b0;
-      end
-      while (c.expected.size() > at)
-        void'(c.expected.pop_back());
+      for (int i = c.expected.size() - 1; i >= at; i--)
+        if (c.expected[i].incarnation == refused_incarnation) begin
+          removed.push_front(c.expected[i].request);
+          removed[0][REQUEST_RESUME_BIT] = 1'b0;
+          c.expected.delete(i);
+        end
       c.resend_insert = removed.size();
       foreach (c.resend[i])
         removed.push_back(c.resend[i]);
       c.resend = removed;
-      c.next_psn = restart;
+      if (!after_close) begin
+        c.next_psn = restart;
+        c.building = null;
+      end
 
       // Messages from the refused packet on
-      c.building = null;
       for (int i = c.messages.size() - 1; i >= 0; i--) begin
         ref_message m;
         m = c.messages[i];
-        if (m.fixed || !m.numbered || m.incarnation != c.incarnation)
+        if (m.fixed || !m.numbered || m.incarnation != refused_incarnation)
           continue;
         if (psn_at_or_before(restart, m.first_psn)) begin
           c.messages.delete(i);
         end else if (psn_at_or_before(restart, m.last_psn())) begin
           m.packets = psn_distance(m.first_psn, restart);
-          c.building = m;
+          if (!after_close)
+            c.building = m;
           break;
         end else begin
           break;

@@ -56,7 +56,9 @@ package courser_stimulus_pkg;
     // Refused packets, offered again from a drawn cycle
     int               resume_low;
     int               resume_high;
+    int               resume_follow;
     longint           resume_at[CONNS];
+    longint           resumed_at[CONNS];
     int               resend_conns[$];
     bit               req_from_resend;
 
@@ -86,6 +88,7 @@ package courser_stimulus_pkg;
       req_from_script = 0;
       resume_low = 8;
       resume_high = 160;
+      resume_follow = 0;
       req_from_resend = 0;
       foreach (gen_left[i]) begin
         gen_left[i] = 0;
@@ -96,6 +99,7 @@ package courser_stimulus_pkg;
         gen_base[i] = '0;
         resp_muted[i] = 0;
         resume_at[i] = 0;
+        resumed_at[i] = 0;
       end
       resp_enable = 0;
       resp_rate = 0;
@@ -168,8 +172,9 @@ package courser_stimulus_pkg;
     endfunction
 
     // The refused packet goes out again with resume set, from its drawn
-    // cycle, also while the connection is held. The packets behind it follow
-    // under the usual hold rule.
+    // cycle, also while the connection is held or closing. The packets behind
+    // it follow under the usual hold rule, resume_follow cycles or more after
+    // it. A close waits for them, so they never wait for the close.
     function bit resend_request(output req_word_t word);
       ref_conn c;
       int index;
@@ -182,16 +187,19 @@ package courser_stimulus_pkg;
       foreach (resend_conns[k]) begin
         index = resend_conns[k];
         c = model.conns[index];
-        if (c.resend.size() == 0 || !c.open || c.closing)
+        if (c.resend.size() == 0)
           continue;
         if (c.dropping) begin
           if (cycle < resume_at[index])
             continue;
           word = c.resend.pop_front();
           word[REQUEST_RESUME_BIT] = 1'b1;
+          resumed_at[index] = cycle;
           return 1;
         end
         if (c.held && cycle - c.hold_cycle >= hold_grace)
+          continue;
+        if (cycle - resumed_at[index] < longint'(resume_follow))
           continue;
         word = c.resend.pop_front();
         return 1;

@@ -753,8 +753,20 @@ module courser_tb;
     reg_write(REG_SWEEP, value, 1'b0, "SWEEP");
   endtask
 
+  // Every packet of the connection refused and offered again has been taken
+  function automatic bit offers_taken(int index);
+    return !model.conns[index].dropping && model.conns[index].resend.size() == 0 &&
+           !(req_valid === 1'b1 && int'(req_data[153:144]) == index);
+  endfunction
+
+  // The open is written once the request port has taken every packet of the
+  // connection that the send pipeline offers again after a refusal.
   task automatic open_conn(int index, logic [23:0] start, int timeout, int mtu, int retry, int rnr);
     logic [31:0] params;
+    for (int i = 0; i < 4000 && !offers_taken(index); i++)
+      @(negedge clk);
+    if (!offers_taken(index))
+      fail($sformatf("open of conn %0d: refused packets still not taken again", index));
     params = params_word(timeout, mtu, retry, rnr);
     if (!regs_known || reg_psn != {8'h0, start})
       reg_write(REG_PSN, {8'h0, start}, 1'b0, "PSN");
