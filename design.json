@@ -70,7 +70,7 @@
       "+test=timeout",
       "+test=exhaust",
       "+test=backpressure+volley",
-      "+test=config+tail+overtake",
+      "+test=config+tail+overtake+trail",
       "+test=reset",
       "+test=park+refuse",
       "+test=order+chain+pace+queue",

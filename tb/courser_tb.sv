@@ -179,6 +179,18 @@ module courser_tb;
   longint           req_low_run;
   longint           req_low_longest;
 
+  // Closed and reopened connection of the trail run
+  int               trail_conn;
+  longint           trail_close_cycle;
+  longint           trail_open_cycle;
+  longint           trail_refuse_cycle;
+  longint           trail_resume_cycle;
+  logic [15:0]      trail_old_wr;
+  bit               trail_first_seen;
+  hdr_word_t        trail_first;
+  int               trail_old_headers;
+  int               trail_late_refusals;
+
   // Registers as last written
   bit               regs_known;
   logic [31:0]      reg_psn;
@@ -374,6 +386,26 @@ module courser_tb;
         $display("TRACE %0d req_ready %b ack_ready %b", cycle, req_ready, ack_ready);
       trace_req_ready = req_ready;
       trace_ack_ready = ack_ready;
+    end
+
+    // Trail run: the reopened connection's headers and late refusals
+    if (trail_conn >= 0) begin
+      if (req_xfer && int'(req_data[153:144]) == trail_conn && resume_of(req_data))
+        trail_resume_cycle = cycle;
+      if (hdr_xfer && int'(hdr_data[153:144]) == trail_conn) begin
+        if (hdr_data[161:160] == 2'(REFUSE_NOTICE)) begin
+          trail_refuse_cycle = cycle;
+          if (trail_close_cycle >= 0)
+            trail_late_refusals++;
+        end
+        if (hdr_data[161:160] == 2'(NOTICE_PACKET) && !hdr_data[162] && trail_open_cycle >= 0) begin
+          if (!trail_first_seen)
+            trail_first = hdr_data;
+          trail_first_seen = 1;
+          if (hdr_data[143:128] == trail_old_wr)
+            trail_old_headers++;
+        end
+      end
     end
 
     // Transfers into the model, inputs first
@@ -5203,6 +5235,165 @@ module courser_tb;
     drain(4000);
   endtask
 
+  // A close meets a packet refused while its connection held the bank's
+  // last park place. Connections f1 to f3 of the bank, with full rings,
+  // each park a request. With hdr_ready low, x parks message M in the
+  // fourth place, g sends a message of the given length and x the two
+  // packets of message W, which wait in the request queue behind g's. The
+  // close of x follows W by about 4 cycles and hdr_ready rises 80 cycles
+  // after M. The refused packet of W is offered again 22 cycles after its
+  // refuse notice, and the packet behind it 41 cycles after that. The open
+  // of x is written 38 cycles after the close has completed, once every
+  // packet offered again has been taken. Its first header must be that of
+  // the first message offered after the open, at the open's start PSN.
+  localparam int TRAIL_ROUNDS = 8;
+
+  task automatic close_trail(int bank, int length, output longint span, output bit refused);
+    int x;
+    int g;
+    int full[3];
+    int all[$];
+    longint t;
+    longint last;
+    int taken;
+    logic [23:0] start;
+    logic [15:0] next_wr;
+    string what;
+
+    what = $sformatf("close trail on bank %0d with %0d packets of g", bank, length);
+    x = conn_of(bank, 110);
+    g = conn_of(bank, 114);
+    foreach (full[k])
+      full[k] = conn_of(bank, 111 + k);
+    all = '{x, full[0], full[1], full[2], g};
+    foreach (all[k]) begin
+      open_conn(all[k], stim.rand_psn(), 0, 1, 7, 7);
+      stim.add_responder(all[k]);
+    end
+    @(negedge clk);
+    foreach (all[k])
+      stim.resp_muted[all[k]] = 1;
+
+    // Full rings, then one parked request on each of f1 to f3
+    stim.script_messages(x, 4, 1, 1);
+    foreach (full[k])
+      stim.script_messages(full[k], 4, 1, 1);
+    wait_headers(x, 300, what);
+    foreach (full[k])
+      wait_headers(full[k], 300, what);
+    foreach (full[k])
+      stim.script_messages(full[k], 1, 1, 1);
+    for (int i = 0; i < 300 && !(model.conns[full[0]].held && model.conns[full[1]].held &&
+                                 model.conns[full[2]].held); i++)
+      @(negedge clk);
+    foreach (full[k])
+      if (!model.conns[full[k]].held)
+        fail($sformatf("%s: conn %0d never held", what, full[k]));
+
+    // M, g's message and W behind stalled headers
+    hdr_mode = READY_LOW;
+    @(negedge clk);
+    taken = requests_taken[x];
+    stim.script_message(x, 1, KIND_SEND, 1);
+    stim.script_message(g, length, KIND_WRITE, 1);
+    trail_old_wr = stim.gen_wr[x];
+    stim.script_message(x, 2, KIND_SEND, 1);
+    for (int i = 0; i < 100 && requests_taken[x] == taken; i++)
+      @(negedge clk);
+    t = last_req_cycle[x];
+    for (int i = 0; i < 100 && (stim.scripted_for(x) || (req_valid === 1'b1 && int'(req_data[153:144]) == x)); i++)
+      @(negedge clk);
+    last = last_req_cycle[x];
+
+    trail_conn = x;
+    trail_close_cycle = -1;
+    trail_open_cycle = -1;
+    trail_refuse_cycle = -1;
+    trail_resume_cycle = -1;
+    trail_first_seen = 0;
+    trail_old_headers = 0;
+    trail_late_refusals = 0;
+    stim.resume_low = 22;
+    stim.resume_high = 22;
+    stim.resume_follow = 41;
+    start = stim.rand_psn();
+    fork
+      begin
+        while (cycle < last + 3)
+          @(negedge clk);
+        close_conn(x);
+        trail_close_cycle = cycle;
+        wait_cycles(38);
+        open_conn(x, start, 0, 1, 7, 7);
+        trail_open_cycle = cycle;
+      end
+      begin
+        while (cycle < t + 80)
+          @(negedge clk);
+        hdr_mode = READY_HIGH;
+      end
+    join
+
+    // A message of the reopened connection, then every connection answered
+    for (int i = 0; i < 400 && !offers_taken(x); i++)
+      @(negedge clk);
+    wait_cycles(4);
+    next_wr = stim.gen_wr[x];
+    stim.script_message(x, 2, KIND_SEND, 1);
+    @(negedge clk);
+    foreach (all[k])
+      stim.resp_muted[all[k]] = 0;
+    foreach (all[k])
+      wait_quiet(all[k], 2000, what);
+
+    refused = trail_refuse_cycle >= 0;
+    if (refused)
+      $display("TRAIL bank %0d g %0d: M at cycle %0d, W refused at +%0d and resumed at +%0d, close done +%0d, open done +%0d, first header of x psn %06h off %0d wr %0d (open at %06h, first wr %0d), headers of W after the open %0d, refusals after the close %0d",
+               bank, length, t, trail_refuse_cycle - t, trail_resume_cycle - t, trail_close_cycle - t,
+               trail_open_cycle - t, trail_first.psn, trail_first.offset, trail_first.wr_index, start, next_wr,
+               trail_old_headers, trail_late_refusals);
+    else
+      $display("TRAIL bank %0d g %0d: M at cycle %0d, W not refused, close done +%0d, open done +%0d, first header of x psn %06h off %0d wr %0d (open at %06h, first wr %0d), headers of W after the open %0d",
+               bank, length, t, trail_close_cycle - t, trail_open_cycle - t, trail_first.psn, trail_first.offset,
+               trail_first.wr_index, start, next_wr, trail_old_headers);
+    if (trail_old_headers != 0)
+      fail($sformatf("%s: the reopened conn %0d numbered %0d packets of W (wr %0d)", what, x, trail_old_headers,
+                     trail_old_wr));
+    if (!trail_first_seen || trail_first.psn != start || trail_first.wr_index != next_wr ||
+        trail_first.offset != 0)
+      fail($sformatf("%s: first header of the reopened conn %0d is %s, expected psn %06h off 0 wr %0d", what, x,
+                     header_text(trail_first), start, next_wr));
+    if (trail_late_refusals != 0)
+      fail($sformatf("%s: %0d refusals of conn %0d after its close completed", what, trail_late_refusals, x));
+    span = cycle - t;
+    trail_conn = -1;
+    stim.resume_low = 8;
+    stim.resume_high = 160;
+    stim.resume_follow = 0;
+  endtask
+
+  // Where the close reaches the bank ahead of W, W parks behind M and is
+  // flushed, which the specification allows, so some rounds need not refuse.
+  task automatic test_trail();
+    longint span;
+    longint longest;
+    bit refused;
+    int refusals;
+    stim.resp_enable = 1;
+    stim.resp_rate = 1024;
+    longest = 0;
+    refusals = 0;
+    for (int round = 0; round < TRAIL_ROUNDS; round++) begin
+      close_trail(round, 3 + round, span, refused);
+      longest = span > longest ? span : longest;
+      refusals += refused;
+    end
+    $display("TRAIL %0d rounds, W refused in %0d, longest round %0d cycles from M", TRAIL_ROUNDS, refusals, longest);
+    if (refusals == 0)
+      fail("close trail: W was never refused, so the case did not arise");
+    drain(2000);
+  endtask
+
   // ====================================================================
   // Main sequence
   // ====================================================================
@@ -5260,6 +5451,7 @@ module courser_tb;
     reg_params = '0;
     reading = 0;
     opened.delete();
+    trail_conn = -1;
   endfunction
 
   // Both resets from before the first edge, released apart. They fall 10 ps
@@ -5314,6 +5506,7 @@ module courser_tb;
       "rnr7":    return 30000;
       "queue":   return 60000;
       "refuse":  return 60000;
+      "trail":   return 40000;
       default:   return 40000;
     endcase
   endfunction
@@ -5342,6 +5535,7 @@ module courser_tb;
       "volley":       test_volley();
       "queue":        test_queue();
       "refuse":       test_refuse();
+      "trail":        test_trail();
       default:        abort_run($sformatf("unknown test %s", name));
     endcase
   endtask
