@@ -673,13 +673,15 @@ package courser_ref_pkg;
       end
 
       // Closed or failed connection: one completion at the first packet,
-      // nothing for the others
+      // nothing for the others. A close in progress may take effect on
+      // either side of a packet of a failed connection.
       if (!c.open || c.error) begin
         if (starts) begin
           m = new(word.wr_index, word.kind, 32'(word.msg_len));
-          m.fixed = 1;
+          m.fixed = !(c.open && c.closing);
           m.fixed_status = c.open ? CPL_FLUSHED : CPL_NOT_OPEN;
           m.flush_allowed = c.open;
+          m.not_open_allowed = c.closing;
           m.packets = m.length;
           c.messages.push_back(m);
         end
@@ -869,7 +871,8 @@ package courser_ref_pkg;
       foreach (c.expected[i])
         if (at < 0 && c.expected[i].request.wr_index == word.wr_index &&
             c.expected[i].request.offset == word.offset &&
-            (!c.expected[i].optional || c.closing || !c.open || c.expected[i].incarnation != c.incarnation))
+            (!c.expected[i].optional || c.closing || c.error || !c.open ||
+             c.expected[i].incarnation != c.incarnation))
           at = i;
       if (at < 0) begin
         fail($sformatf("refusal of a packet that is not waiting for its header: %s", header_text(word)));
