@@ -5246,9 +5246,24 @@ module courser_tb;
   // of x is written 38 cycles after the close has completed, once every
   // packet offered again has been taken. Its first header must be that of
   // the first message offered after the open, at the open's start PSN.
+  //
+  // In the error rounds x has retry limit 0, and a sequence-error NAK of its
+  // oldest PSN, sent right after W, exhausts it while M stays parked, so W
+  // meets the flush of the error state. The close of x is written once the
+  // exhaustion has completed, either at once or after the refuse notice.
+  // g sends at most 8 packets there, because a longer message was seen to
+  // hold the NAK until after hdr_ready rises. The open follows the close by
+  // 20 cycles, so that on release 1.5 it is written before the refuse notice
+  // leaves, as in the open rounds.
   localparam int TRAIL_ROUNDS = 8;
 
-  task automatic close_trail(int bank, int length, output longint span, output bit refused);
+  typedef enum int {
+    TRAIL_OPEN,
+    TRAIL_ERROR_EARLY,
+    TRAIL_ERROR_LATE
+  } trail_kind_t;
+
+  task automatic close_trail(int bank, int length, trail_kind_t kind, output longint span, output bit refused);
     int x;
     int g;
     int full[3];
@@ -5259,15 +5274,21 @@ module courser_tb;
     logic [23:0] start;
     logic [15:0] next_wr;
     string what;
+    int row;
+    bit exhausts;
+    longint exhausted;
+    longint head_errors;
 
-    what = $sformatf("close trail on bank %0d with %0d packets of g", bank, length);
-    x = conn_of(bank, 110);
-    g = conn_of(bank, 114);
+    what = $sformatf("close trail (%s) on bank %0d with %0d packets of g", kind.name(), bank, length);
+    exhausts = kind != TRAIL_OPEN;
+    row = 110 + 5 * int'(kind);
+    x = conn_of(bank, row);
+    g = conn_of(bank, row + 4);
     foreach (full[k])
-      full[k] = conn_of(bank, 111 + k);
+      full[k] = conn_of(bank, row + 1 + k);
     all = '{x, full[0], full[1], full[2], g};
     foreach (all[k]) begin
-      open_conn(all[k], stim.rand_psn(), 0, 1, 7, 7);
+      open_conn(all[k], stim.rand_psn(), 0, 1, exhausts && k == 0 ? 0 : 7, 7);
       stim.add_responder(all[k]);
     end
     @(negedge clk);
@@ -5305,6 +5326,18 @@ module courser_tb;
       @(negedge clk);
     last = last_req_cycle[x];
 
+    // Exhaustion of x by a NAK of its oldest PSN
+    exhausted = -1;
+    head_errors = model.completions_by_status[CPL_RETRY_EXCEEDED];
+    if (exhausts) begin
+      stim.script_ack(x, ACK_NAK_SEQ, model.conns[x].oldest, 0, 1, 0);
+      for (int i = 0; i < 200 && !model.conns[x].error; i++)
+        @(negedge clk);
+      if (!model.conns[x].error)
+        fail($sformatf("%s: NAK of the oldest PSN never exhausted conn %0d", what, x));
+      exhausted = cycle;
+    end
+
     trail_conn = x;
     trail_close_cycle = -1;
     trail_open_cycle = -1;
@@ -5321,9 +5354,14 @@ module courser_tb;
       begin
         while (cycle < last + 3)
           @(negedge clk);
+        if (kind == TRAIL_ERROR_LATE) begin
+          for (int i = 0; i < 400 && trail_refuse_cycle < 0; i++)
+            @(negedge clk);
+          wait_cycles(4);
+        end
         close_conn(x);
         trail_close_cycle = cycle;
-        wait_cycles(38);
+        wait_cycles(exhausts ? 20 : 38);
         open_conn(x, start, 0, 1, 7, 7);
         trail_open_cycle = cycle;
       end
@@ -5348,14 +5386,18 @@ module courser_tb;
 
     refused = trail_refuse_cycle >= 0;
     if (refused)
-      $display("TRAIL bank %0d g %0d: M at cycle %0d, W refused at +%0d and resumed at +%0d, close done +%0d, open done +%0d, first header of x psn %06h off %0d wr %0d (open at %06h, first wr %0d), headers of W after the open %0d, refusals after the close %0d",
-               bank, length, t, trail_refuse_cycle - t, trail_resume_cycle - t, trail_close_cycle - t,
-               trail_open_cycle - t, trail_first.psn, trail_first.offset, trail_first.wr_index, start, next_wr,
-               trail_old_headers, trail_late_refusals);
+      $display("TRAIL %s bank %0d g %0d: M at cycle %0d, exhausted +%0d, W refused at +%0d and resumed at +%0d, close done +%0d, open done +%0d, first header of x psn %06h off %0d wr %0d (open at %06h, first wr %0d), headers of W after the open %0d, refusals after the close %0d",
+               kind.name(), bank, length, t, exhausted < 0 ? 0 : exhausted - t, trail_refuse_cycle - t,
+               trail_resume_cycle - t, trail_close_cycle - t, trail_open_cycle - t, trail_first.psn,
+               trail_first.offset, trail_first.wr_index, start, next_wr, trail_old_headers, trail_late_refusals);
     else
-      $display("TRAIL bank %0d g %0d: M at cycle %0d, W not refused, close done +%0d, open done +%0d, first header of x psn %06h off %0d wr %0d (open at %06h, first wr %0d), headers of W after the open %0d",
-               bank, length, t, trail_close_cycle - t, trail_open_cycle - t, trail_first.psn, trail_first.offset,
-               trail_first.wr_index, start, next_wr, trail_old_headers);
+      $display("TRAIL %s bank %0d g %0d: M at cycle %0d, exhausted +%0d, W not refused, close done +%0d, open done +%0d, first header of x psn %06h off %0d wr %0d (open at %06h, first wr %0d), headers of W after the open %0d",
+               kind.name(), bank, length, t, exhausted < 0 ? 0 : exhausted - t, trail_close_cycle - t,
+               trail_open_cycle - t, trail_first.psn, trail_first.offset, trail_first.wr_index, start, next_wr,
+               trail_old_headers);
+    if (exhausts && model.completions_by_status[CPL_RETRY_EXCEEDED] != head_errors + 1)
+      fail($sformatf("%s: %0d completions of status 1, expected exactly one for the head of conn %0d", what,
+                     model.completions_by_status[CPL_RETRY_EXCEEDED] - head_errors, x));
     if (trail_old_headers != 0)
       fail($sformatf("%s: the reopened conn %0d numbered %0d packets of W (wr %0d)", what, x, trail_old_headers,
                      trail_old_wr));
@@ -5379,18 +5421,24 @@ module courser_tb;
     longint longest;
     bit refused;
     int refusals;
+    trail_kind_t kind;
     stim.resp_enable = 1;
     stim.resp_rate = 1024;
-    longest = 0;
-    refusals = 0;
-    for (int round = 0; round < TRAIL_ROUNDS; round++) begin
-      close_trail(round, 3 + round, span, refused);
-      longest = span > longest ? span : longest;
-      refusals += refused;
-    end
-    $display("TRAIL %0d rounds, W refused in %0d, longest round %0d cycles from M", TRAIL_ROUNDS, refusals, longest);
-    if (refusals == 0)
-      fail("close trail: W was never refused, so the case did not arise");
+    kind = kind.first();
+    do begin
+      longest = 0;
+      refusals = 0;
+      for (int round = 0; round < TRAIL_ROUNDS; round++) begin
+        close_trail(round, kind == TRAIL_OPEN ? 3 + round : 3 + round % 6, kind, span, refused);
+        longest = span > longest ? span : longest;
+        refusals += refused;
+      end
+      $display("TRAIL %s: %0d rounds, W refused in %0d, longest round %0d cycles from M", kind.name(), TRAIL_ROUNDS,
+               refusals, longest);
+      if (refusals == 0)
+        fail($sformatf("close trail (%s): W was never refused, so the case did not arise", kind.name()));
+      kind = kind.next();
+    end while (kind != kind.first());
     drain(2000);
   endtask
 
