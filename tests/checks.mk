@@ -117,3 +117,16 @@ clock-tree: $(CLOCK_LAYOUT).odb
 	CLOCK_OUT=$(CHECK_DIR)/clock_tree.tsv PLATFORM_DIR=$(PLATFORM_DIR) \
 	timeout $(CHECK_TIMEOUT) $(OPENROAD) tests/clock_tree.tcl 2>&1 \
 	    | grep -v "^\[INFO" | tee $(CHECK_DIR)/clock_tree.txt
+
+# ======================================================================
+# Pin positions against an earlier layout
+# ======================================================================
+
+# PIN_OLD names the final DEF of the earlier release, built from its commit.
+PIN_NEW ?= $(FLOW_DIR)/final.def
+
+.PHONY: pin-compare
+pin-compare: $(PIN_NEW)
+	@test -n "$(PIN_OLD)" || { echo "FAIL pin-compare: set PIN_OLD to the earlier layout's final DEF"; exit 1; }
+	mkdir -p $(CHECK_DIR)
+	set -o pipefail; tests/pin_compare.py $(PIN_OLD) $(PIN_NEW) | tee $(CHECK_DIR)/pin_compare.txt
