@@ -1214,8 +1214,9 @@ missing before.
      - The send pipeline must offer requests of an opened connection only
        once the write of the open has completed (interface, section 4.4).
        The rule was missing from release 1.0 on.
-     - Interface rule; every bench run offers a connection's requests only
-       after its open has completed (``trail``, ``overtake``, ``config``)
+     - Interface rule; the testbench's open task returns, and the
+       connection's stimulus starts, only after the open's write has
+       completed
    * - DR-82
      - The close of a refused connection now waits for the send pipeline to
        offer the refused packet again, and the AHB-Lite transfer waits with
@@ -1238,4 +1239,5 @@ missing before.
        release or as a release alone, so they stop an opened connection at
        most until the release, and that no refuse notice of the closed
        connection comes after the close. The engine is unchanged.
-     - Bench ``trail`` (``hdr_ready`` low across the close)
+     - Bench ``trail`` (``hdr_ready`` low across the close; not measured
+       whether a notice crossed the port after the close's write)

@@ -15,7 +15,8 @@ that layout that changes one rule of the acknowledgment handling, is
 described in section 11, and release 1.3, a new layout of release 1.2's
 function with spare cells for later metal-only changes, in section 12, and
 release 1.4, a new layout with the RNR rule of 1.4 and six mends at the
-ports, in section 13. Each
+ports, in section 13, release 1.5, with the refusal at a full park queue,
+in section 14, and release 1.6, with the mended close, in section 15. Each
 figure names the run that made it. The SRAM macros have a typical view only,
 so every figure that rests on them is marked as an estimate.
 
@@ -507,10 +508,10 @@ pass two new fields between the block and the send pipeline:
 On a refuse notice the send pipeline stops offering the connection within 8
 cycles, as for a hold notice, and later offers its packets again from the
 named one, in order, also after a close of the connection. No release notice
-follows a refusal. An open of a closed connection waits until its refused
-packet has been offered again, and must be written only after the request
-port has taken every packet that the send pipeline offers again (section
-4.4). A send pipeline that leaves bit 164 at zero and never sees notice 3
+follows a refusal. In release 1.5 an open of a closed connection waits until
+its refused packet has been offered again, and must be written only after
+the request port has taken every packet that the send pipeline offers again
+(section 4.4); release 1.6 moves that wait to the close (section 15). A send pipeline that leaves bit 164 at zero and never sees notice 3
 works as before only while no bank's four park places fill, which
 interface section 3.3 does not promise.
 
@@ -542,3 +543,57 @@ not run on release 1.5.
 
 The utilization of the frozen core is 64.8% against the floorplan's 62%
 within 3 points, and no top level has been timed on the 1.5 views.
+
+15. Release 1.6
+===============
+
+Release 1.6 (commit 801923c, run r34) mends the close of a held or refused
+connection (*Courser-RTX interface and behaviour*, section 4.4) and is laid
+out anew from synthesis. Its ports, their budgets, the outline, the die and
+the supply bumps are those of release 1.5. The pins stay on their edges and
+in their stretches, and 639 of the 728 signal pins move along them against release
+1.5, by 18.5 um at the median and 78.7 um at most, none changing layer
+(run r34, ``make pin-compare``). Every view of section 1 was rebuilt by
+``make handoff`` in the release run and replaces release 1.5's. Each timing
+view was written in a session of its own corner, and its port timing lies
+within 0.78, 0.67 and 0.64 ps at SS, TT and FF of the flat block.
+
+The send pipeline's rules around a close change as follows (interface, in
+the sections named).
+
+- A close of a connection that holds parked requests or drops after a
+  refusal waits until the parked requests have been flushed and the refused
+  packet has been offered again with ``resume``, and the write to
+  ``COMMAND``, with the AHB-Lite bus, waits with it. The send pipeline must
+  offer refused packets again while the close waits, without waiting for a
+  completion or header of the connection first (sections 3.3, 4.4 and 6).
+- No refuse notice of a connection follows the completion of its close, so
+  once the close has completed the send pipeline knows every packet that it
+  must offer again. It writes the open only after the port has taken them
+  (section 4.4).
+- The send pipeline offers requests of an opened connection only once the
+  write of the open has completed (section 4.4).
+- Requests that reach the bank while a close waits complete as in the error
+  state, with status 3 at a first or only packet, so a close can now give
+  status 3 where release 1.5 gave 4 (section 8).
+- Hold and release notices of a closed connection can still arrive after
+  the close's or the open's write has completed while ``hdr_ready`` is low
+  (section 4.4).
+
+The scan chains keep their count and polarity, with an order and lengths
+that follow the new netlist (section 6 and the chain list of the hand-off).
+The scan shift passed through all 16 chains (2,472 chain edges), and the
+84 spare flops are in no chain.
+
+The clock tree of ``clk`` at the typical corner has an insertion delay of
+267.5 to 308.5 ps (mean 284.6 ps), 41.0 ps of skew and 58.2 ps of slew at
+most, with the port registers within 14.3 ps of the mean (``make
+clock-tree``). The mean arrival is 24 ps earlier than release 1.5's, which
+the views carry. The static IR drop is 0.88% on VDD and 0.89% on VSS (an
+estimate, section 7), and the cell power at the typical corner is 45.4 mW at
+full load, 30.8% of it at quarter load and 1.7% idle, with no SRAM enabled
+when idle and the quarter-load run enabling them in 25.3% of the full-load
+count.
+
+The utilization of the frozen core is 64.4% against the floorplan's 62%
+within 3 points, and no top level has been timed on the 1.6 views.

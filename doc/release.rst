@@ -6,14 +6,139 @@ Courser-RTX release notes
 repository holds no tags, so each release is named by its commit. The
 releases are given newest first.
 
-1. Release 1.5
+1. Release 1.6
+==============
+
+Release 1.6 is a base-layer revision of release 1.5 with a new layout from
+synthesis. Its sources mend the close of a held or refused connection, which
+in release 1.5 could let the reopened connection number a packet of the
+closed connection's message (design review, DR-79). The ports, their
+budgets, the outline and the die are those of release 1.5, and the send
+pipeline's rules around a close change (section 1.1). The release is
+summarized in the following table.
+
+=======================  =====================================================
+Item                     Value
+=======================  =====================================================
+Version                  1.6
+Commit                   801923c (run r34); later commits add records,
+                         documents, the pending list's wording and a pin
+                         comparison script
+Sign-off run             r34, ``make signoff SIGNOFF_RECORD=--record`` of
+                         801923c from a clean checkout and an empty build
+                         folder, 90 minutes on 15 cores
+Verdict                  SIGNOFF PASS, 29 checks passed with the lock check,
+                         and every project check passed
+Start                    Release 1.5's sources, a new layout from synthesis on
+                         the mended sources
+Setup and hold, SS       +39.4 ps and +21.0 ps (``func``)
+=======================  =====================================================
+
+1.1 Changes
+-----------
+
+- A close that finds its connection's ``parked`` bit set flushes the
+  connection as the error state does and is answered busy, so its write
+  waits, until the parked requests have been flushed and the refused
+  packet, if any, has arrived again with ``resume``. A closed connection
+  never parks and none of its requests is refused, so no refuse notice
+  follows the completion of a close, and the open no longer waits for a
+  refused packet (DR-79; interface, sections 3.3 and 4.4).
+- The send pipeline must offer refused packets again while the close of
+  their connection waits, without waiting for a completion or header first
+  (DR-82), must write the open only after the port has taken every packet
+  that it offers again, and must offer an opened connection's requests only
+  once the open's write has completed (DR-81). Hold and release notices of
+  the closed connection can still arrive after the close (DR-83).
+- The bank pipeline model takes the rule, and all ten settings of ``make
+  model`` pass, ``bank_close_trail`` included. The testbench run ``trail``
+  plays the fault's input with open and error-state rounds at ``BANKS`` = 4
+  and 8, and fails on release 1.5.
+
+1.2 Targets against release 1.5
+-------------------------------
+
+Every target was measured on release 1.6's layout by run r34 and the
+project's scripts, as given in the following table.
+
+=====================================  =====================  =====================
+Figure                                 1.5 (r31, r32)         1.6 (r34)
+=====================================  =====================  =====================
+Synthesized cells                      98,704                 98,350
+Placed cells, final                    123,459                119,564
+Utilization, placed and final          63.3%, 64.8%           63.2%, 64.4%
+Sign-off setup, ``func``, SS/TT/FF     +31.0/+145.1/+191.2    +39.4/+140.8/+192.1
+                                       ps                     ps
+Sign-off hold, ``func``, SS/TT/FF      +22.9/+14.4/+7.4 ps    +21.0/+13.5/+7.2 ps
+Sign-off setup, ``shift``, SS/TT/FF    +6.25/+6.44/+6.55 ns   +6.47/+6.57/+6.63 ns
+Placed WNS, ``func``, SS               -3.4 ps                -10.9 ps
+Flow's routed setup and hold, SS       +19.4, +8.1 ps         +20.8, +7.8 ps
+Cell power, full load                  47.0 mW                45.4 mW
+Quarter load and idle, of full         30.5%, 1.8%            30.8%, 1.7%
+SRAM enables, quarter of full; idle    25.3%; none            25.3%; none
+IR drop, VDD and VSS                   0.88%, 0.89%           0.88%, 0.89%
+SLVT share                             12.0%                  11.3%
+Clock slew, TT (sign-off / own)        56.3 / 53.3 ps         55.8 / 58.2 ps
+Port registers from the mean, SS       26.9 ps                18.4 ps
+Scan shift, reset X check              pass, pass             pass, pass
+Equivalence with the RTL               proved                 proved
+DRC, LVS                               0, pass                0, pass
+Sustained rate, NAK latency            1,000, 16 cycles       1,000, 16 cycles
+Gate-level runs                        24 of 24               24 of 24
+Mutants, overall and control           29/30, 18/20 (r32)     29/30, 18/20
+Coverage, lines and branches           99.8%, 99.5%           99.9%, 99.5%
+Timing views, port check               within 0.78 ps         within 0.78 ps
+=====================================  =====================  =====================
+
+1.3 Known limitations
+---------------------
+
+- A send pipeline that offers a refused packet again at once is refused
+  again while the park places stay taken, and nothing bounds a held
+  connection's refusals (DR-78). An acknowledgment can wait behind a stream
+  of its own connection's requests (DR-80).
+- A close of a refused connection waits for the send pipeline to offer the
+  refused packet again, and the AHB-Lite bus waits with it (DR-82).
+- A NAK 1 to 3 cycles behind another recovery event of its bank can take 17
+  or 18 cycles (DR-72; interface, section 5.2), and a rewind that starts at
+  an idle regenerator can wait a cycle at a message boundary when a rewind of
+  another bank pair starts within a few cycles of it (DR-75).
+- An RNR NAK that meets a replay still counts against the retry count at
+  limit 7 (DR-49), a stale NAK past the oldest PSN still costs a retry
+  (DR-37), and the protocol model's count after a reload differs from the
+  engine's (DR-69).
+- Mutants 24, 91 and 110 of the sign-off draw change no output by the code,
+  and the pair write mutant's case catches it at ``BANKS`` = 4 only.
+- The full-load cell power of 45.4 mW is on a workload other than release
+  1.1's, whose 42.7 mW limit it exceeds; the old workload was not run.
+- The SRAM macros have a typical timing view and no layout in the kit, so
+  their paths, power and IR share are estimates, and the GDS holds them as
+  empty cells.
+- No run reaches the visit's own clear of a timer word's armed bit.
+- Pin positions are not held from one release to the next: 639 of the 728
+  signal pins moved along their edges against release 1.5, by up to 78.7 um
+  (run r34; section 1.4).
+
+1.4 Hand-off
+------------
+
+``make handoff`` writes the views of release 1.6 into ``build/handoff``,
+with the same files as release 1.1 (section 6.4), all rebuilt from the new
+layout; the integration notes' section 15 gives what changes for the top
+level, the send pipeline's rules around a close above all. The pins stay on
+their edges and in their stretches but move along them (``make pin-compare
+PIN_OLD=`` with release 1.5's final DEF lists them). Run r34 built the
+views, and the port check found each timing view within 0.78, 0.67 and
+0.64 ps of the flat block at SS, TT and FF.
+
+2. Release 1.5
 ==============
 
 Release 1.5 is a base-layer revision of release 1.4 with a new layout from
 synthesis. Its sources mend three faults that were found at the ports of
 release 1.4 (design review, section 8). The ports, their budgets, the
 outline and the die are those of release 1.4, but the send pipeline must
-take the new refusal (section 1.1). The release is summarized in the
+take the new refusal (section 2.1). The release is summarized in the
 following table.
 
 =======================  =====================================================
@@ -39,7 +164,7 @@ Start                    Release 1.4's sources, a new layout from synthesis on
 Setup and hold, SS       +31.0 ps and +22.9 ps (``func``)
 =======================  =====================================================
 
-1.1 Changes
+2.1 Changes
 -----------
 
 - A rewind that waits behind another replay keeps its records in a second
@@ -57,7 +182,7 @@ Setup and hold, SS       +31.0 ps and +22.9 ps (``func``)
 - The testbench's send pipeline takes refuse notices in every run, and the
   runs ``queue`` and ``refuse`` cover the first two faults.
 
-1.2 Targets against release 1.4
+2.2 Targets against release 1.4
 -------------------------------
 
 Every target was measured on release 1.5's layout by run r31 and the
@@ -95,12 +220,12 @@ Coverage, lines and branches           99.8%, 99.5%           99.8%, 99.5%
 Timing views, port check               within 1.36 ps         within 0.78 ps
 =====================================  =====================  =====================
 
-1.3 Known limitations
+2.3 Known limitations
 ---------------------
 
 - A packet refused after the open of its closed connection was written can
-  be numbered by the reopened connection (DR-79; interface, section 4.4),
-  and the bank pipeline model's setting ``bank_close_trail`` fails on it.
+  be numbered by the reopened connection (DR-79), which release 1.6 mends
+  (section 1).
 - A send pipeline that offers a refused packet again at once is refused
   again while the park places stay taken, and nothing bounds a held
   connection's refusals (DR-78). An acknowledgment can wait behind a stream
@@ -122,20 +247,20 @@ Timing views, port check               within 1.36 ps         within 0.78 ps
   their paths, power and IR share are estimates, and the GDS holds them as
   empty cells.
 - No run reaches the visit's own clear of a timer word's armed bit, and pin
-  positions are not held from one release to the next (section 1.4).
+  positions are not held from one release to the next (section 2.4).
 
-1.4 Hand-off
+2.4 Hand-off
 ------------
 
 ``make handoff`` writes the views of release 1.5 into ``build/handoff``,
-with the same files as release 1.1 (section 5.4), all rebuilt from the new
+with the same files as release 1.1 (section 6.4), all rebuilt from the new
 layout; the integration notes' section 14 gives what changes for the top
 level, the refusal above all. The pins stay on their edges and in their
 stretches but move along them; their positions were not compared with
 release 1.4's. Run r31 built the views, and the port check found each timing
 view within 0.78, 0.69 and 0.58 ps of the flat block at SS, TT and FF.
 
-2. Release 1.4
+3. Release 1.4
 ==============
 
 Release 1.4 is a base-layer revision of release 1.3 with a new layout from
@@ -162,7 +287,7 @@ Start                    Release 1.3's sources with the RNR rule applied
 Setup and hold, SS       +24.0 ps and +25.5 ps (``func``)
 =======================  =====================================================
 
-2.1 Changes
+3.1 Changes
 -----------
 
 - An RNR retry limit of 7 retries without limit: an RNR wait expiry at that
@@ -192,7 +317,7 @@ Setup and hold, SS       +24.0 ps and +25.5 ps (``func``)
   targets name (DR-66), and the testbench holds eight banks to their own
   figures (DR-67).
 
-2.2 Targets against release 1.3
+3.2 Targets against release 1.3
 -------------------------------
 
 Every target was measured on release 1.4's layout by the release run and
@@ -231,7 +356,7 @@ Coverage, lines and branches           99.8%, 99.5%           99.8%, 99.5%
 Timing views, port check               within 0.68 ps         within 1.36 ps
 =====================================  =====================  =====================
 
-2.3 Known limitations
+3.3 Known limitations
 ---------------------
 
 - Utilization is 66.6% against the floorplan's 62% within 3 points, so the
@@ -256,13 +381,13 @@ Timing views, port check               within 0.68 ps         within 1.36 ps
   their paths, power and IR share are estimates, and the GDS holds them as
   empty cells.
 - No run reaches the visit's own clear of a timer word's armed bit, and pin
-  positions are not held from one release to the next (section 2.4).
+  positions are not held from one release to the next (section 3.4).
 
-2.4 Hand-off
+3.4 Hand-off
 ------------
 
 ``make handoff`` writes the views of release 1.4 into ``build/handoff``,
-with the same files as release 1.1 (section 5.4), all rebuilt from the new
+with the same files as release 1.1 (section 6.4), all rebuilt from the new
 layout; the integration notes' section 13 gives what changes for the top
 level. The pins stay on their edges and in their stretches but move along
 them, since the floorplan stage places them for the netlist that it reads;
@@ -270,7 +395,7 @@ their positions were not compared with release 1.3's. Run r29 built the
 views, and the port check found each timing view within 1.36, 0.92 and 0.86
 ps of the flat block at SS, TT and FF.
 
-3. Release 1.3
+4. Release 1.3
 ==============
 
 Release 1.3 is a base-layer revision of release 1.2. Its sources carry
@@ -279,7 +404,7 @@ a later functional change can be made in the metal layers alone, and its
 placement and repair stages win back the setup margin that release 1.1's
 changes spent. The ports, their budgets and the outline are those of
 release 1.2, and the pins stay on their edges but moved along them
-(section 3.4). The release is summarized in the following table.
+(section 4.4). The release is summarized in the following table.
 
 =======================  =====================================================
 Item                     Value
@@ -296,7 +421,7 @@ Start                    Release 1.2's function in the sources (commit
 Setup and hold, SS       +35.8 ps and +22.1 ps (``func``)
 =======================  =====================================================
 
-3.1 Changes
+4.1 Changes
 -----------
 
 - Release 1.2's patch is applied to the RTL, testbench, reference model and
@@ -316,7 +441,7 @@ Setup and hold, SS       +35.8 ps and +22.1 ps (``func``)
 - The ECO patch tool repeats its search exactly (run r24) and reads a layout
   with spare cells.
 
-3.2 Targets against release 1.2
+4.2 Targets against release 1.2
 -------------------------------
 
 Every target was measured on release 1.3's layout by the release run and
@@ -354,7 +479,7 @@ held tie outputs at their constant, and counted the synthesis ties' nets as
 switching. Hold at SS fell by 2.3 ps and at FF by 0.6 ps, and every other
 margin grew.
 
-3.3 Known limitations
+4.3 Known limitations
 ---------------------
 
 - The placed WNS misses its -40 ps aim by 40 ps, and the tree stage reads
@@ -372,13 +497,13 @@ margin grew.
   their paths, power and IR share are estimates, and the GDS holds them as
   empty cells.
 - No run reaches the visit's own clear of a timer word's armed bit.
-- Pin positions are not held from one release to the next (section 3.4).
+- Pin positions are not held from one release to the next (section 4.4).
 
-3.4 Hand-off
+4.4 Hand-off
 ------------
 
 ``make handoff`` writes the views of release 1.3 into ``build/handoff``,
-with the same files as release 1.1 (section 5.4), all rebuilt from the new
+with the same files as release 1.1 (section 6.4), all rebuilt from the new
 layout; the integration notes' section 12 gives what changes for the top
 level. The abstract keeps its size and pin list, but 621 of the 730 pins
 moved along their edges (3.6 um at the median, 56.2 um at most), because
@@ -388,7 +513,7 @@ polarity with a new order. Run r26 built the views: GDS 216,984,400 bytes,
 abstract 127,820 bytes, and the port check within 0.65, 0.65 and 0.68 ps
 at SS, TT and FF.
 
-4. Release 1.2
+5. Release 1.2
 ==============
 
 Release 1.2 changes one rule of the acknowledgment handling and is built as a
@@ -425,7 +550,7 @@ Start                    Release 1.1 final database (commit 7e0c523, r20)
 Setup and hold, SS       +18.3 ps and +24.4 ps (``func``)
 =======================  =====================================================
 
-4.1 Behaviour change
+5.1 Behaviour change
 --------------------
 
 A sequence-error NAK of PSN ``p`` that is accepted in its window, with ``p``
@@ -442,7 +567,7 @@ go-back-N model with both responders and was reviewed (DR-34 to DR-38). The
 specification (sections 3.6 and 3.7) and the interface (sections 4.1, 4.2
 and 5.2) state it.
 
-4.2 The ECO
+5.2 The ECO
 -----------
 
 Release 1.1 holds no spare cells, so the ECO adds cells in free sites and
@@ -461,7 +586,7 @@ Nets rerouted                     945
 Ports, pins, outline, clock tree  unchanged   ``frozen`` check, runs r22, r23
 ================================  ==========  ==================================
 
-4.3 Targets on the ECO layout
+5.3 Targets on the ECO layout
 -----------------------------
 
 Every target of release 1.1 was measured again on the ECO layout by the same
@@ -491,7 +616,7 @@ Timing views, port check               within 0.68 ps         within 0.68 ps
 
 No setup or hold margin fell by more than 5 ps.
 
-4.4 Known limitations
+5.4 Known limitations
 ---------------------
 
 - A stale NAK of a PSN past the oldest one still reloads both counts and
@@ -499,9 +624,9 @@ No setup or hold margin fell by more than 5 ps.
 - Over seeds 1 to 960 of the workload run, the same five seeds as in release
   1.1 (344, 607, 644, 682 and 828) drop a ready for 2 to 4 cycles
   (``make eco-seed-sweep``, DR-29).
-- The limitations of release 1.1 (section 5.3) stand.
+- The limitations of release 1.1 (section 6.3) stand.
 
-4.5 Hand-off
+5.5 Hand-off
 ------------
 
 ``make eco-handoff`` writes the views of release 1.2 into
@@ -512,7 +637,7 @@ release 1.1's, and the standalone SDC files differ only in a comment (the
 The GDS, the netlist, the SPEF, the three timing views and the power view
 are new.
 
-5. Release 1.1
+6. Release 1.1
 ==============
 
 Release 1.1 takes the full-load standard-cell power down from 50.2 to
@@ -534,7 +659,7 @@ Die                      615.6 x 123.12 um (75,793 um2)
 Setup and hold, SS       +19.1 ps and +24.4 ps (``func``)
 =======================  =====================================================
 
-5.1 Changes
+6.1 Changes
 -----------
 
 Each change comes from the full-load power breakdown by unit and kind
@@ -550,7 +675,7 @@ Each change comes from the full-load power breakdown by unit and kind
 - The clock tree heads every branch with BUFx6f, leaves BUFx16f out and takes
   up to 24 sinks a leaf.
 
-5.2 Power before and after
+6.2 Power before and after
 --------------------------
 
 Cell power at the typical corner, on the routed netlists with their
@@ -573,7 +698,7 @@ macro share rests on the SRAMs' typical view and is an estimate.
 No SRAM is enabled in an idle cycle, and the quarter-load SRAM enables are
 24.4% of full load, as in release 1.0.
 
-5.3 Known limitations
+6.3 Known limitations
 ---------------------
 
 - The placement comes out 305 ps short of its -40 ps aim (1.0: 23 ps short),
@@ -592,7 +717,7 @@ No SRAM is enabled in an idle cycle, and the quarter-load SRAM enables are
   empty cells.
 - No run reaches the visit's own clear of a timer word's armed bit.
 
-5.4 Hand-off views
+6.4 Hand-off views
 ------------------
 
 ``make handoff`` builds the views of release 1.1 from commit 7e0c523. The
@@ -619,7 +744,7 @@ File                        Size (bytes)   Contents
 ``SHA256SUMS``              2,280          Checksums of every file
 ==========================  =============  ===========================================
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
 Release 1.0 of ``courser_rtx`` is the flat ASAP7 block at ``BANKS`` = 4 and
@@ -651,7 +776,7 @@ figure of run r18 equals run r17's. Its views are byte for byte those of r17,
 except that the GDS differs in the dates of its library and structure records
 and the power folder in its run logs and compressed dumps.
 
-6.1 Hand-off views
+7.1 Hand-off views
 ------------------
 
 ``make handoff`` builds the views from the signed-off layout into
@@ -681,7 +806,7 @@ File                        Size (bytes)   Contents
 ``SHA256SUMS``              2,280          Checksums of every file
 ==========================  =============  ===========================================
 
-6.2 Known limitations
+7.2 Known limitations
 ---------------------
 
 - The three SRAM macros have a typical timing view and no layout in the kit.

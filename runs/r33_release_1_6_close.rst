@@ -133,7 +133,7 @@ finish FLOW_THREADS=4`` and ``make gds`` in one build folder, and timed with
 Figure                             Release 1.5     Mended sources
                                    (r31)           (bb2cd13)
 =================================  ==============  ==============
-Synthesized cells                  98,704          98,374
+Synthesized cells                  98,704          98,350
 Placed WNS, ``func``, SS           -3.4 ps         -10.9 ps
 Utilization, placed and final      63.3%, 64.8%    63.2%, 64.4%
 Flow's routed setup and hold, SS   +19.4, +8.1 ps  +20.8, +7.8 ps

@@ -17,19 +17,19 @@ courser_rtx,bench_sustained_acks_per_kcycle,1000
 courser_rtx,bench_sustained_requests_per_kcycle,1000
 courser_rtx,bench_window_end_ns,32426
 courser_rtx,bench_window_start_ns,25872
-courser_rtx,cell_area_um2,21534.3
+courser_rtx,cell_area_um2,21258.4
 courser_rtx,core_area_um2,74468.8
 courser_rtx,die_area_um2,75792.7
 courser_rtx,excepted_endpoints,740
 courser_rtx,exceptions,16
-courser_rtx,hold_slack_ns,0.00739
+courser_rtx,hold_slack_ns,0.007211
 courser_rtx,max_delays_ns,10.8
 courser_rtx,period_ns,0.8
-courser_rtx,power_mw,93.7398
-courser_rtx,setup_slack_ns,0.031004
-courser_rtx,synth_cells,98704
+courser_rtx,power_mw,93.4357
+courser_rtx,setup_slack_ns,0.039354
+courser_rtx,synth_cells,98350
 courser_rtx,timed_endpoints,143474
-courser_rtx,wire_length_um,1.58737e+06
+courser_rtx,wire_length_um,1.48585e+06
 courser_rtx_eco,bench_ahb_operation_hclk_cycles,12
 courser_rtx_eco,bench_cycles,13688
 courser_rtx_eco,bench_idle_window_end_ns,16395

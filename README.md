@@ -9,9 +9,9 @@ after a sequence-error NAK, an RNR NAK or an ack timeout. It is one flat block,
 and the receive pipeline (south), with `BANKS` = 4 context banks of two
 macros of each of the three SRAM kinds (24 in all).
 
-![Routed layout of release 1.5](doc/figures/layout_small.png)
+![Routed layout of release 1.6](doc/figures/layout_small.png)
 
-The routed layout of release 1.5 (run r31): west to east the AHB slice,
+The routed layout of release 1.6 (run r34): west to east the AHB slice,
 banks 0 and 1, the central slice, banks 2 and 3, each bank with its ring
 macros at the edges of its column and its two-port macros in the middle.
 [doc/figures/spares.png](doc/figures/spares.png) marks its 84 spare cell
@@ -22,77 +22,75 @@ the size. `make figures` draws them from the final DEF (`flow/image.tcl`,
 
 ## Targets and results
 
-Release 1.5's sources and scripts are commit 026cc1f, laid out and checked by
-run r31 (`make signoff SIGNOFF_RECORD=--record` from a clean checkout, 91
-minutes on 15 cores). Every check of the project's own passed on the final
-layout, and the sign-off command passed 28 checks but failed its structure
-check on a stale entry of the configuration's list of unread inputs
-(`req_data[164]`, which the sources now read). Run r32 ran the whole
-sign-off command again on commit b30d297, whose configuration drops that
-entry and whose testbench adds the mutant cases of section 6 of the
-testbench notes, on r31's build folder, whose layout stages its inputs left
-unchanged: SIGNOFF PASS, 29 checks passed, and every project check passed, so release 1.5 is signed off. Release 1.4's figures are those of run r29 (commit
-7bb2a95). Figures are at `BANKS` = 4.
+Release 1.6 is commit 801923c, laid out and checked by run r34 (`make
+signoff SIGNOFF_RECORD=--record` from a clean checkout with an empty build
+folder, an empty `HOME` and the locked limits beside it, 90 minutes on 15
+cores): SIGNOFF PASS, 29 checks passed, and every check of the project's own
+passed, so release 1.6 is signed off. Later commits add only records,
+documents, the pending list's wording and a pin comparison script. Release 1.5's figures are those of
+runs r31 and r32 (commits 026cc1f and b30d297). Figures are at `BANKS` = 4.
 
-| Target | Specification | Release 1.5 (r31, r32) | Release 1.4 (r29, 7bb2a95) |
+| Target | Specification | Release 1.6 (r34, 801923c) | Release 1.5 (r31, r32) |
 |---|---|---|---|
 | Sustained requests and acknowledgments | 1,000 each per 1,000 cycles, over all connections | 1,000 and 1,000 | 1,000 and 1,000 |
-| Sustained rate over seeds | every seed | seeds 1 to 960 pass (the workload over seeds 1 to 960 on the RTL of 026cc1f, run r30), at most 10 of the request queue's 13 credits in use | seeds 1 to 960 pass (on b0c80ff) |
+| Sustained rate over seeds | every seed | seeds 1 to 960 pass (the workload on the RTL of 801923c, commit 92e7b05, run r33) | seeds 1 to 960 pass |
 | Quarter load | 250 per 1,000 cycles | 254 requests, 245 acknowledgments | 254, 245 |
 | NAK to first replayed header | at most 16 cycles | 16 | 16 |
-| One replayed header a cycle | with no other traffic, also behind another replay | every B replay of `queue` one header a cycle (72 of 72 rounds at 4 and 8 banks) | B's headers at gaps of 11, 1, 1 |
-| Request port with a held connection | one connection never blocks another | `refuse`: other connections' requests taken 16 of 16 in every RNR round, `req_ready` never low | port stopped for up to 4,170 cycles a round |
+| Close and reopen | a reopened connection numbers no packet of the closed one | `trail`: 0 of 24 rounds fail at 4 and at 8 banks; no refuse notice after a close | 16 of 24 rounds fail (W's last packet at the open's start PSN) |
+| Request port with a held connection | one connection never blocks another | `refuse`: other connections' requests taken 16 of 16 in every RNR round | the same |
 | Testbench runs | all pass | 12 of 12 (sign-off bench check, 16 of 16 items; also at `BANKS` = 8) | 12 of 12 |
 | Gate-level runs, synthesized and final netlists | pass from every start state | 24 of 24 | 24 of 24 |
-| Mutants caught | 85% overall, 70% in control | r32: 29 of 30, 18 of 20 (survivors 24, 91 and 110 change no output, listed in `signoff/pending`); r31: 28 of 30, 17 of 20 | 29 of 30, 16 of 20 |
-| Coverage | 90% of lines and branches | 99.8%, 99.5% | 99.8%, 99.5% |
-| Cells | about 82,000 planned | 98,704 synthesized (33,332 registers); 123,459 placed in the final layout, 1,260 of them spares | 105,406; 129,639 |
-| SLVT share | at most 25% | 12.0% | 14.0% |
-| Placed WNS, `func`, SS | at least -40 ps at this stage | -3.4 ps | -127.5 ps (miss) |
-| Sign-off setup, `func`, SS / TT / FF | 0 or more; aim +31.9 ps at SS | +31.0 / +145.1 / +191.2 ps (0.9 ps below the aim at SS) | +24.0 / +147.5 / +195.5 ps |
-| Sign-off hold, `func`, SS / TT / FF | 0 or more | +22.9 / +14.4 / +7.4 ps | +25.5 / +14.3 / +7.8 ps |
-| Sign-off setup, `shift`, SS / TT / FF | 0 or more | +6.25 / +6.44 / +6.55 ns | +6.33 / +6.52 / +6.61 ns |
-| Sign-off hold, `shift`, SS / TT / FF | 0 or more | +22.9 / +14.4 / +7.4 ps | +25.5 / +14.3 / +7.8 ps |
-| Routed slack, flow's own timing, SS | 0 or more (the repairs aim at 25 ps) | setup +19.4 ps, hold +8.1 ps | +21.5, +8.2 ps |
+| Mutants caught | 85% overall, 70% in control | 29 of 30, 18 of 20 (survivors 24, 91 and 110 change no output, listed in `signoff/pending`) | 29 of 30, 18 of 20 (r32) |
+| Coverage | 90% of lines and branches | 99.9%, 99.5% | 99.8%, 99.5% |
+| Bank pipeline model | every setting passes | 10 of 10 (`make model`, run r33) | 9 of 10 (`bank_close_trail` failed) |
+| Cells | about 82,000 planned | 98,350 synthesized (33,332 registers); 119,564 placed in the final layout, 1,260 of them spares | 98,704; 123,459 |
+| SLVT share | at most 25% | 11.3% | 12.0% |
+| Placed WNS, `func`, SS | at least -40 ps at this stage | -10.9 ps | -3.4 ps |
+| Sign-off setup, `func`, SS / TT / FF | 0 or more; aim +31.9 ps at SS | +39.4 / +140.8 / +192.1 ps | +31.0 / +145.1 / +191.2 ps |
+| Sign-off hold, `func`, SS / TT / FF | 0 or more | +21.0 / +13.5 / +7.2 ps | +22.9 / +14.4 / +7.4 ps |
+| Sign-off setup, `shift`, SS / TT / FF | 0 or more | +6.47 / +6.57 / +6.63 ns | +6.25 / +6.44 / +6.55 ns |
+| Sign-off hold, `shift`, SS / TT / FF | 0 or more | +21.0 / +13.5 / +7.2 ps | +22.9 / +14.4 / +7.4 ps |
+| Routed slack, flow's own timing, SS | 0 or more (the repairs aim at 25 ps) | setup +20.8 ps, hold +7.8 ps | +19.4, +8.1 ps |
 | Router violations, DRC, LVS | 0, 0, pass | 0, 0, pass | 0, 0, pass |
-| Clock tree, `clk`, TT | slew at most 60 ps; port registers within 40 ps of the mean | insertion 283.4 to 334.4 ps, skew 50.9 ps, slew 53.3 ps, port registers within 21.7 ps (`make clock-tree`); sign-off slew 56.3 ps, port registers at SS within 26.9 ps | 274.4 to 324.3 ps, 49.9 ps, 57.5 ps, 16.3 ps |
-| Core, die, utilization | 5:1 at 62% within 3 points, die at most 75,800 um2 | outline unchanged (core 610.2 x 122.0 um, die 75,793 um2); 63.3% placed, 64.8% final | unchanged; 66.6% final (miss) |
+| Clock tree, `clk`, TT | slew at most 60 ps; port registers within 40 ps of the mean | insertion 267.5 to 308.5 ps, skew 41.0 ps, slew 58.2 ps, port registers within 14.3 ps (`make clock-tree`); sign-off slew 55.8 ps, port registers at SS within 18.4 ps | 283.4 to 334.4 ps, 50.9 ps, 53.3 ps, 21.7 ps |
+| Core, die, utilization | 5:1 at 62% within 3 points, die at most 75,800 um2 | outline unchanged (core 610.2 x 122.0 um, die 75,793 um2); 63.2% placed, 64.4% final | unchanged; 63.3%, 64.8% |
 | Spare cells | a spare of each kind within 30 um of every cell, about 1% of the area at most | 84 islands, 1,260 cells, 142.1 um2; floorplan check's spare items pass | the same |
 | Static IR drop per rail | at most 2.4% | 0.88% VDD, 0.89% VSS (sign-off `ir`, estimated macro power) | 0.88%, 0.89% |
-| Cell power, full load | at most 42.7 mW (set by release 1.1 on 64 connections) | 47.0 mW on the workload over all 1,024 connections (not comparable; the old workload was not run) | 47.1 mW |
-| Cell power, quarter and idle of full | at most 40% and 15% | 30.5%, 1.8% (idle 0.85 mW) | 30.2%, 1.8% |
+| Cell power, full load | at most 42.7 mW (set by release 1.1 on 64 connections) | 45.4 mW on the workload over all 1,024 connections (not comparable; the old workload was not run) | 47.0 mW |
+| Cell power, quarter and idle of full | at most 40% and 15% | 30.8%, 1.7% (idle 0.78 mW) | 30.5%, 1.8% |
 | SRAM enables, quarter of full; idle | at most 30%; none | 25.3%; none | 25.3%; none |
 | Scan shift, 16 chains | every chain passes | pass, 2,472 chain edges, 84 spare flops out of the chains | pass |
 | Four-state reset check | no control output unknown after reset | pass (6,811 `clk` and 2,724 `hclk` cycles) | pass |
 | Equivalence, routed netlist | proved | proved | proved |
 | Hand-off views | all built | all built; Liberty port timing within 0.78 ps of the flat block | all built |
-| Sign-off verdict | SIGNOFF PASS and the project's checks | r31: SIGNOFF FAIL on the structure check's stale entry alone, 28 checks passed, every project check passed; r32: SIGNOFF PASS, 29 checks passed with the lock check, every project check passed | SIGNOFF PASS, utilization check failed |
+| Pins against the previous release | (no target) | 639 of 728 signal pins moved along their edges, up to 78.7 um (`make pin-compare`) | not compared |
+| Sign-off verdict | SIGNOFF PASS and the project's checks | SIGNOFF PASS, 29 checks passed with the lock check, every project check passed | r32: SIGNOFF PASS, every project check passed |
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 is a base-layer revision of release 1.4 with a new layout from
-synthesis. Its sources mend three faults found at the ports of release 1.4
-(design review, section 8): a rewind that waited behind another replay
-paused for up to 11 - n cycles after its restart message (DR-74, with DR-75
-found on the way), one connection held by RNR waits or by a full ring
-stopped the request port for every connection (DR-76, which closes DR-50),
-and the final utilization of 66.6% (DR-77, which closes DR-68). The first is
-mended by a second record store in the regenerator, the second by refusing a
-request that finds its bank's park places taken, with a refuse notice and a
-`resume` bit on the packet offered again (interface, section 3.3), and the
-third by request queues of 13 and park queues of 4 entries. Runs r30, r31
-and r32 record the work.
+Release 1.6 is a base-layer revision of release 1.5 with a new layout from
+synthesis. Its sources mend the close of a connection that holds parked
+requests or drops after a refusal (design review, DR-79): such a close now
+flushes the connection as the error state does and waits, answered busy,
+until no parked request or refused packet is left, so no request of a closed
+connection is refused and a reopened connection never numbers a packet of
+the closed one. The testbench run `trail` plays the fault's input and fails
+on release 1.5, and the bank pipeline model's `bank_close_trail` passes.
+Runs r33 and r34 record the work.
 
-The send pipeline must take the refusal: it stops a refused connection as
-for a hold, and offers the named packet again with request bit 164 set
-(integration notes, section 14). Release 1.4's metal-only ECO rules, patch
-and configuration stay in the tree outside the build and CI, and run at
-commit 9e7b3bf ([eco/README.rst](eco/README.rst)).
+The send pipeline must offer refused packets again while their connection's
+close waits, write the open only after the port has taken them, and offer an
+opened connection's requests only once the open's write has completed
+(interface, sections 3.3 and 4.4; integration notes, section 15). Release
+1.4's metal-only ECO rules, patch and configuration stay in the tree outside
+the build and CI, and run at commit 9e7b3bf
+([eco/README.rst](eco/README.rst)).
 
 ## Releases
 
 | Release | Commit | Sign-off run | What it changed |
 |---|---|---|---|
+| 1.6 | 801923c | r34 | Base-layer revision of 1.5: a close of a held or refused connection waits for its parked and refused requests |
 | 1.5 | b30d297 (sources of 026cc1f) | r31, r32 | Base-layer revision of 1.4: no pause behind another replay, refusal at a full park queue, utilization 64.8% |
 | 1.4 | 7bb2a95 | r29, not signed off (utilization) | Base-layer revision of 1.3: RNR limit 7 without limit, six port faults mended |
 | 1.3 | 7276b3d | r26 | Base-layer revision of 1.2: spare cell islands, setup margin won back |
@@ -107,48 +105,43 @@ The repository holds no tags.
 
 ## Closed and open
 
-Closed in release 1.5 (records r30, r31 and r32):
+Closed in release 1.6 (records r33 and r34):
 
-- A rewind that waited behind another replay replays one header a cycle
-  (DR-74, DR-75), with the testbench run `queue`.
-- A request that must park in a full park queue is refused, so no
-  connection stops the request port (DR-76, DR-50), with the run `refuse`,
-  refuse notices in every run, and the bank pipeline model's refusal in its
-  park and close settings (`make model`).
-- Utilization is 64.8% final against 62% within 3 points (DR-77, DR-68),
-  with request queues of 13 and park queues of 4 entries; the seed sweep
-  still passes every seed.
-- The mutants that the release 1.5 draw found surviving the release bench
-  are caught (the record fetch by `nak`, the pair write by `config`) or
-  change no output by the code (24, 91 and 110, listed in
-  `signoff/pending`).
+- A request refused after its connection's close is no longer numbered by
+  the reopened connection (DR-79): the close waits for the connection's
+  parked requests and refused packet, with the testbench run `trail` (open
+  and error-state rounds at 4 and 8 banks, failing on release 1.5) and the
+  bank pipeline model's `bank_close_trail`, so `make model` passes.
+- The interface states the send pipeline's rules that the mend needs or
+  that were missing: offers again while a close waits (DR-82), an opened
+  connection's requests only after the open's write (DR-81), and the close's
+  late hold and release notices (DR-83).
+- Setup at SS is +39.4 ps, above the +31.9 ps aim.
+- Pin positions are compared with the previous release (`make
+  pin-compare`).
 
 Open:
 
-- DR-79: a packet refused after the open of its closed connection was
-  written can be numbered by the reopened connection; the interface
-  (section 4.4) states the case and the send pipeline's rule that narrows
-  it, and the bank model's setting `bank_close_trail` fails on it, so
-  `make model` fails.
 - DR-78: a send pipeline that offers a refused packet again at once can be
   refused again without bound while the park places stay taken; DR-80: an
-  acknowledgment waits behind a stream of its own connection's requests.
+  acknowledgment waits behind a stream of its own connection's requests;
+  DR-82: the close of a refused connection, and the AHB-Lite bus with it,
+  waits on the send pipeline's offer.
 - DR-72: a NAK 1 to 3 cycles behind another recovery event of its bank can
-  take 17 or 18 cycles; the interface states the condition. DR-49, DR-37
-  and DR-69 as in release 1.4.
+  take 17 or 18 cycles; the interface states the condition. DR-75's
+  residual, DR-49, DR-37 and DR-69 as in release 1.5.
 - The pair write mutant's case catches it at `BANKS` = 4 only, and the
   four-state trace comparison of the mutants that change no output was made
   on release 1.1's RTL only.
-- Setup at SS is +31.0 ps, 0.9 ps below the +31.9 ps aim.
-- The full-load cell power is 47.0 mW on the workload over all 1,024
+- The full-load cell power is 45.4 mW on the workload over all 1,024
   connections, against the 42.7 mW that release 1.1 set on a workload of 64
   connections; it was not measured again on the old workload.
 - The SRAM macros have a typical timing view and no layout in the kit, so
   their paths, power and IR share are estimates, and the GDS holds them as
   empty cells.
 - No run reaches the visit's own clear of a timer word's armed bit.
-- Pins are placed anew in each layout, and no top level has been timed on
-  the 1.5 views.
+- Pins are placed anew in each layout (639 of 728 moved against release
+  1.5), and no top level has been timed on the 1.6 views.
 - The sign-off's lock check applies only where the locked copy of the limits
   stands beside the checkout; `signoff/courser_rtx.limits.toml` is that
   copy, unedited.
