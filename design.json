@@ -67,7 +67,7 @@
       "+test=quarter+idle",
       "+test=nak+stale",
       "+test=rnr+rnr7",
-      "+test=timeout",
+      "+test=timeout+partner",
       "+test=exhaust",
       "+test=backpressure+volley",
       "+test=config+tail+overtake+trail",

@@ -1908,6 +1908,168 @@ module courser_tb;
     drain(4000);
   endtask
 
+  // ====================================================================
+  // Partner of an arming connection
+  // ====================================================================
+  // A timer word holds local rows 2k and 2k + 1 of its bank, which are
+  // bench connections c and c + 4 with four banks and c and c + 8 with eight.
+  function automatic int word_conn(int bank, int word, bit upper);
+    if (DESIGN_BANKS == 8)
+      return conn_of(bank, 2 * word + int'(upper));
+    return conn_of(bank + 4 * int'(upper), word);
+  endfunction
+
+  localparam int PARTNER_WORD  = 20;
+  localparam int PARTNER_FIRST = -3;
+  localparam int PARTNER_LAST  = 6;
+
+  // One round on every bank of the design at once. On each bank, connection
+  // A requests a single-packet message with its acknowledgments withheld, and
+  // its partner B in the same timer word is acknowledged offset cycles after
+  // that request, which leaves the timer of B stopped. B is idle (duplicate
+  // acknowledgment) or has its one packet retired. The banks go one cycle
+  // apart on each port, so every pair keeps the same offset.
+  task automatic partner_round(bit upper, bit retire, int offset, output bit missed);
+    int active[DESIGN_BANKS];
+    int partner[DESIGN_BANKS];
+    int replays[DESIGN_BANKS];
+    longint earliest;
+    longint latest;
+    longint elapsed;
+    string figures;
+    string late;
+    string half;
+    string partner_kind;
+    string what;
+    bit done;
+    ref_conn c;
+
+    half = "lower";
+    if (upper)
+      half = "upper";
+    partner_kind = "idle";
+    if (retire)
+      partner_kind = "retired";
+    what = $sformatf("partner round with A %s and B %s, offset %0d", half, partner_kind, offset);
+    earliest = longint'(timer_min_cycles(ack_timeout_fraction(1), TICK_VISITS));
+    latest = longint'(timer_max_cycles(ack_timeout_fraction(1), TICK_VISITS)) + 48;
+    for (int bank = 0; bank < DESIGN_BANKS; bank++) begin
+      active[bank] = word_conn(bank, PARTNER_WORD, upper);
+      partner[bank] = word_conn(bank, PARTNER_WORD, !upper);
+      replays[bank] = model.conns[active[bank]].replays;
+    end
+
+    // Last packet of B outstanding
+    if (retire) begin
+      @(negedge clk);
+      foreach (partner[bank])
+        stim.script_message(partner[bank], 1, KIND_SEND, 1);
+      foreach (partner[bank])
+        wait_headers(partner[bank], 200, what);
+    end
+    wait_cycles(8);
+
+    // Requests of A and acknowledgments of B
+    if (offset < 0) begin
+      foreach (partner[bank])
+        stim.script_ack(partner[bank], ACK_ACK, psn_add(model.conns[partner[bank]].next_psn, -1), 0, 1, 0);
+      wait_cycles(-offset);
+    end
+    foreach (active[bank])
+      stim.script_message(active[bank], 1, KIND_SEND, 1);
+    if (offset >= 0) begin
+      wait_cycles(offset);
+      foreach (partner[bank])
+        stim.script_ack(partner[bank], ACK_ACK, psn_add(model.conns[partner[bank]].next_psn, -1), 0, 1, 0);
+    end
+    wait_acks_sent(50);
+    foreach (active[bank])
+      wait_headers(active[bank], 200, what);
+    foreach (active[bank])
+      if (last_ack_cycle[partner[bank]] - last_req_cycle[active[bank]] != longint'(offset))
+        fail($sformatf("%s: conn %0d acknowledged %0d cycles after the request of conn %0d", what, partner[bank],
+                       last_ack_cycle[partner[bank]] - last_req_cycle[active[bank]], active[bank]));
+
+    // Expiry of every A
+    done = 0;
+    while (!done && cycle - last_req_cycle[active[DESIGN_BANKS - 1]] <= latest) begin
+      @(negedge clk);
+      done = 1;
+      foreach (active[bank])
+        if (model.conns[active[bank]].replays == replays[bank])
+          done = 0;
+    end
+    figures = "";
+    late = "";
+    foreach (active[bank]) begin
+      c = model.conns[active[bank]];
+      if (c.replays == replays[bank]) begin
+        figures = {figures, "    -"};
+        late = {late, $sformatf(" %0d", active[bank])};
+        continue;
+      end
+      elapsed = c.replay_start_cycle - last_req_cycle[active[bank]];
+      figures = {figures, $sformatf(" %4d", elapsed)};
+      if (elapsed < earliest || elapsed > latest)
+        late = {late, $sformatf(" %0d", active[bank])};
+    end
+    $display("PARTNER A %s, B %s, offset %2d: expiry%s cycles, bounds %0d to %0d", half, partner_kind, offset,
+             figures, earliest, latest);
+    missed = late != "";
+    if (missed)
+      fail($sformatf("%s: no replay of conn%s by its ack timeout %0d to %0d cycles after its request", what, late,
+                     earliest, latest));
+
+    // A acknowledged and quiet again
+    foreach (active[bank])
+      if (model.conns[active[bank]].replays > replays[bank])
+        wait_replay(active[bank], replays[bank] + 1, 400, what);
+    @(negedge clk);
+    foreach (active[bank])
+      stim.resp_muted[active[bank]] = 0;
+    foreach (active[bank])
+      wait_quiet(active[bank], 400, what);
+    foreach (partner[bank])
+      wait_quiet(partner[bank], 400, what);
+    @(negedge clk);
+    foreach (active[bank])
+      stim.resp_muted[active[bank]] = 1;
+  endtask
+
+  task automatic test_partner();
+    int index;
+    int rounds;
+    int failed;
+    bit missed;
+    longint start;
+
+    set_sweep(1);
+    @(negedge clk);
+    stim.resp_enable = 1;
+    stim.resp_rate = 1024;
+    start = cycle;
+    for (int bank = 0; bank < DESIGN_BANKS; bank++)
+      for (int half = 0; half < 2; half++) begin
+        index = word_conn(bank, PARTNER_WORD, half[0]);
+        open_conn(index, stim.rand_psn(), 1, 2, 7, 7);
+        stim.add_responder(index);
+        stim.resp_muted[index] = 1;
+      end
+
+    rounds = 0;
+    failed = 0;
+    for (int upper = 0; upper < 2; upper++)
+      for (int retire = 0; retire < 2; retire++)
+        for (int offset = PARTNER_FIRST; offset <= PARTNER_LAST; offset++) begin
+          partner_round(upper[0], retire[0], offset, missed);
+          rounds++;
+          if (missed)
+            failed++;
+        end
+    $display("PARTNER %0d rounds on %0d banks in %0d cycles, %0d failed", rounds, DESIGN_BANKS, cycle - start, failed);
+    drain(2000);
+  endtask
+
   // Six-packet messages stream with a pause of five cycles while an RNR
   // wait with no RNR retry left runs out. The expiry waits for a pause in
   // its connection's events, so the next first packet follows it by one or
@@ -5545,6 +5707,7 @@ module courser_tb;
   function automatic longint test_cycle_limit(string name);
     case (name)
       "timeout": return 220000;
+      "partner": return 60000;
       "workload": return 80000;
       "nak":     return 140000;
       "quarter": return 80000;
@@ -5567,6 +5730,7 @@ module courser_tb;
       "nak":          test_nak();
       "rnr":          test_rnr();
       "timeout":      test_timeout();
+      "partner":      test_partner();
       "exhaust":      test_exhaust();
       "backpressure": test_backpressure();
       "config":       test_config();
