@@ -317,7 +317,8 @@ test that is to show it.
        other connection in B3 in the three cycles from the read, the newest
        first. The visit's clear stays for words that it finds stopped.
      - ``make sram-enables`` (idle: 8 timer reads before the fix, 0 after),
-       every testbench run
+       every testbench run, and ``+test=partner`` for the other half's
+       forwarding (DR-84)
    * - DR-29
      - The header port takes one word a cycle, as many as requests arrive,
        so a cycle without a header is never made up and hold and release
@@ -1241,3 +1242,40 @@ missing before.
        connection comes after the close. The engine is unchanged.
      - Bench ``trail`` (``hdr_ready`` low across the close; not measured
        whether a notice crossed the port after the close's write)
+
+10. Release 1.6 test review
+===========================
+
+The clear of a timer word's armed bit was checked by single-line faults of
+the forwarding that feeds it, each of which inverts the other connection's
+timer as the write in B3 takes it. The fault on the event two ahead passed
+every testbench run of release 1.6. The row below gives the case and the run
+that covers it now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 30 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-84
+     - Connection A arms its ack timer, and an event of the other connection
+       of A's timer word that leaves its own timer stopped reaches B2 one to
+       three cycles behind A's event. The write in B3 must take A's timer
+       from A's write ahead of it, not from the macro read. With the value
+       inverted the write clears the word's armed bit while A's timer runs,
+       so the sweep drops every visit of the word and A's ack timeout never
+       fires. No testbench run placed such an event at one to three cycles
+       from an arming, so each of these faults passed every run.
+     - Major
+     - Testbench run ``partner`` (testbench notes, section 12): on every bank,
+       the other connection of the word is acknowledged 3 cycles before to 6
+       cycles after A's request, idle or with its last packet retired, with A
+       in either half of the word, and A must be replayed by its ack timeout
+       within its bound. The engine is unchanged.
+     - ``+test=partner``: fails with each of the five inverted forwards at
+       ``BANKS`` = 4 and with the two-cycle one at 8 (testbench notes,
+       section 12; run r35), passes on release 1.6
