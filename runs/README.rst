@@ -7,7 +7,7 @@ and its figures. Times are in ps, areas in um2. WNS, TNS and hold are at the
 slow corner (SS, 0.63 V, 100 C) with 5% derates, unless the record says
 otherwise. A dash means that the run did not reach the figure. For runs r12, r14, r16 and r19 the
 WNS, TNS and hold columns are those of placement, and r12's routed figures
-equal r11's. For r13, r15, r17, r18, r20, r22, r23, r26, r29, r31, r32 and r34 they are sign-off's slack (r23's row gives release 1.2's), for r21 and r27 the flow's routed slack of the ECO, for r28 the flow's routed slack of its last layout (commit aa0fea3), for r25 sign-off's slack of its run E and for r30 and r33 that of its last layout (``--only slack,electrical``).
+equal r11's. For r13, r15, r17, r18, r20, r22, r23, r26, r29, r31, r32, r34 and r35 they are sign-off's slack (r23's row gives release 1.2's), for r21 and r27 the flow's routed slack of the ECO, for r28 the flow's routed slack of its last layout (commit aa0fea3), for r25 sign-off's slack of its run E and for r30 and r33 that of its last layout (``--only slack,electrical``).
 
 =====  ==========  =========================  ===========  =========  ============  =======  ========  =====  ========  ===========================
 Run    Commit      Stage reached              Cells        WNS        TNS           Hold     Overflow  DRC    Area      Record
@@ -46,6 +46,7 @@ r31    026cc1f     release run, 1.5           98,704       +31.0      0         
 r32    b30d297     whole sign-off, 1.5        98,704       +31.0      0             +7.4     0         0      74,469    `r32_release_1_5_signoff.rst`_
 r33    bb2cd13     routed, fill, GDS          98,350       +39.4      0             +7.2     0         0      74,469    `r33_release_1_6_close.rst`_
 r34    801923c     release run, 1.6           98,350       +39.4      0             +7.2     0         0      74,469    `r34_release_1_6_signoff.rst`_
+r35    3ffd7cb     whole sign-off, partner    98,350       +39.4      0             +7.2     0         0      74,469    `r35_partner_signoff.rst`_
 =====  ==========  =========================  ===========  =========  ============  =======  ========  =====  ========  ===========================
 
 The file ``signoff.csv`` is generated: the sign-off command wrote it in run
@@ -57,7 +58,7 @@ the rows of ``courser_rtx`` came out unchanged, and the rows of
 release 1.2's record, since its configuration left the tree. Run r29 rewrote the rows of
 ``courser_rtx`` for release 1.4, runs r31 and r32 for release 1.5, and
 run r34 for release 1.6, whose rows are kept. Its record check holds later whole runs to those
-figures within 2%.
+figures within 2%, and run r35 passed it.
 
 The area column is the cell area plus the macros for a synthesis run, and the
 core area for a layout run. Overflow is the global router's count of gcell
@@ -97,3 +98,4 @@ edges short of tracks at the end of a trial route.
 .. _r32_release_1_5_signoff.rst: r32_release_1_5_signoff.rst
 .. _r33_release_1_6_close.rst: r33_release_1_6_close.rst
 .. _r34_release_1_6_signoff.rst: r34_release_1_6_signoff.rst
+.. _r35_partner_signoff.rst: r35_partner_signoff.rst
