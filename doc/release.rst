@@ -22,8 +22,10 @@ Item                     Value
 =======================  =====================================================
 Version                  1.6
 Commit                   801923c (run r34); later commits add records,
-                         documents, the pending list's wording and a pin
-                         comparison script
+                         documents, the pending list's wording, a pin
+                         comparison script and the testbench run
+                         ``partner``, with which run r35 (3ffd7cb) passed
+                         the whole sign-off again
 Sign-off run             r34, ``make signoff SIGNOFF_RECORD=--record`` of
                          801923c from a clean checkout and an empty build
                          folder, 90 minutes on 15 cores

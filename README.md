@@ -26,8 +26,12 @@ Release 1.6 is commit 801923c, laid out and checked by run r34 (`make
 signoff SIGNOFF_RECORD=--record` from a clean checkout with an empty build
 folder, an empty `HOME` and the locked limits beside it, 90 minutes on 15
 cores): SIGNOFF PASS, 29 checks passed, and every check of the project's own
-passed, so release 1.6 is signed off. Later commits add only records,
-documents, the pending list's wording and a pin comparison script. Release 1.5's figures are those of
+passed, so release 1.6 is signed off. Later commits add records,
+documents, the pending list's wording, a pin comparison script and the
+testbench run `partner` (commit 3ffd7cb), with which run r35 made the whole
+sign-off again on the same sources: SIGNOFF PASS, 30 checks passed
+with the lock and record checks, every project check passed, and every
+figure below came out as in r34. Release 1.5's figures are those of
 runs r31 and r32 (commits 026cc1f and b30d297). Figures are at `BANKS` = 4.
 
 | Target | Specification | Release 1.6 (r34, 801923c) | Release 1.5 (r31, r32) |
@@ -38,7 +42,8 @@ runs r31 and r32 (commits 026cc1f and b30d297). Figures are at `BANKS` = 4.
 | NAK to first replayed header | at most 16 cycles | 16 | 16 |
 | Close and reopen | a reopened connection numbers no packet of the closed one | `trail`: 0 of 24 rounds fail at 4 and at 8 banks; no refuse notice after a close | 16 of 24 rounds fail (W's last packet at the open's start PSN) |
 | Request port with a held connection | one connection never blocks another | `refuse`: other connections' requests taken 16 of 16 in every RNR round | the same |
-| Testbench runs | all pass | 12 of 12 (sign-off bench check, 16 of 16 items; also at `BANKS` = 8) | 12 of 12 |
+| Testbench runs | all pass | 12 of 12 (sign-off bench check, 16 of 16 items; also at `BANKS` = 8); with `partner`, 12 of 12 and 24 of 24 gate-level in r35 (3ffd7cb) | 12 of 12 |
+| Timer word's armed bit | a running ack timer always expires | `partner`: 0 of 40 rounds fail at 4 and at 8 banks; each of five inverted forwards of the other connection's timer fails 4 to 12 rounds (r35) | not run |
 | Gate-level runs, synthesized and final netlists | pass from every start state | 24 of 24 | 24 of 24 |
 | Mutants caught | 85% overall, 70% in control | 29 of 30, 18 of 20 (survivors 24, 91 and 110 change no output, listed in `signoff/pending`) | 29 of 30, 18 of 20 (r32) |
 | Coverage | 90% of lines and branches | 99.9%, 99.5% | 99.8%, 99.5% |
@@ -64,7 +69,7 @@ runs r31 and r32 (commits 026cc1f and b30d297). Figures are at `BANKS` = 4.
 | Equivalence, routed netlist | proved | proved | proved |
 | Hand-off views | all built | all built; Liberty port timing within 0.78 ps of the flat block | all built |
 | Pins against the previous release | (no target) | 639 of 728 signal pins moved along their edges, up to 78.7 um (`make pin-compare`) | not compared |
-| Sign-off verdict | SIGNOFF PASS and the project's checks | SIGNOFF PASS, 29 checks passed with the lock check, every project check passed | r32: SIGNOFF PASS, every project check passed |
+| Sign-off verdict | SIGNOFF PASS and the project's checks | SIGNOFF PASS, 29 checks passed with the lock check, every project check passed; r35 (3ffd7cb, with `partner`): SIGNOFF PASS, 30 passed with the record check | r32: SIGNOFF PASS, every project check passed |
 
 ## Release 1.6
 
@@ -90,7 +95,7 @@ the build and CI, and run at commit 9e7b3bf
 
 | Release | Commit | Sign-off run | What it changed |
 |---|---|---|---|
-| 1.6 | 801923c | r34 | Base-layer revision of 1.5: a close of a held or refused connection waits for its parked and refused requests |
+| 1.6 | 801923c | r34 (r35 on 3ffd7cb with the `partner` run) | Base-layer revision of 1.5: a close of a held or refused connection waits for its parked and refused requests |
 | 1.5 | b30d297 (sources of 026cc1f) | r31, r32 | Base-layer revision of 1.4: no pause behind another replay, refusal at a full park queue, utilization 64.8% |
 | 1.4 | 7bb2a95 | r29, not signed off (utilization) | Base-layer revision of 1.3: RNR limit 7 without limit, six port faults mended |
 | 1.3 | 7276b3d | r26 | Base-layer revision of 1.2: spare cell islands, setup margin won back |
@@ -105,7 +110,7 @@ The repository holds no tags.
 
 ## Closed and open
 
-Closed in release 1.6 (records r33 and r34):
+Closed in release 1.6 (records r33, r34 and r35):
 
 - A request refused after its connection's close is no longer numbered by
   the reopened connection (DR-79): the close waits for the connection's
@@ -119,6 +124,11 @@ Closed in release 1.6 (records r33 and r34):
 - Setup at SS is +39.4 ps, above the +31.9 ps aim.
 - Pin positions are compared with the previous release (`make
   pin-compare`).
+- DR-84: the testbench run `partner` places an acknowledgment of the other
+  connection of a timer word 3 cycles before to 6 cycles after an arming
+  request, so a fault in the forwarding of the other connection's timer into
+  the clear of the word's armed bit now fails a run (testbench notes,
+  section 12).
 
 Open:
 
@@ -139,7 +149,10 @@ Open:
 - The SRAM macros have a typical timing view and no layout in the kit, so
   their paths, power and IR share are estimates, and the GDS holds them as
   empty cells.
-- No run reaches the visit's own clear of a timer word's armed bit.
+- No run reaches the visit's own clear of a timer word's armed bit. A
+  fault that keeps a word's bit set too long changes no output, and
+  `partner` arms only ack timers of code 1 and stops the other timer only by
+  acknowledgments.
 - Pins are placed anew in each layout (639 of 728 moved against release
   1.5), and no top level has been timed on the 1.6 views.
 - The sign-off's lock check applies only where the locked copy of the limits
