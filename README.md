@@ -176,7 +176,7 @@ equivalence check of the routed netlist against the RTL, the clock tree's
 insertion delay, skew and slew at the typical corner, the scan chains traced
 from the routed netlist against the stitching stage's list, and the SLVT
 share. A miss of one of the project's own checks fails CI unless
-`signoff/pending` lists it. CI took 9.0 minutes on commit e67ca0e from a clean
+`signoff/pending` lists it. CI took 23.2 minutes on commit ef68b14 from a clean
 clone with an empty `HOME`.
 
 `make signoff` builds the layout to GDS with its hand-off views, runs the
